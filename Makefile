@@ -12,7 +12,7 @@ RTL      := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 
 export TMPDIR := /tmp
 
-.PHONY: all ci lint test test-release synth pack mutants pnr seeds model release clean
+.PHONY: all ci lint test test-release synth pack mutants pnr seeds model release clean rtl-list area
 
 all: lint test synth pack
 
@@ -26,6 +26,17 @@ $(BUILD)/rtl.f: $(RTL) Makefile
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL) > $@.tmp
 	@cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+
+rtl-list:
+	@printf '%s\n' $(RTL)
+
+# Each major unit synthesized alone, side by side
+AREA_UNITS := tsn_sched tsn_recovery tsn_egress_queue tsn_host_queue tsn_tagger \
+              tsn_net_mac tsn_host_mac tsn_report_gen tsn_host_merge tsn_timebase \
+              tsn_sys_regs tsn_spi_slave tsn_mdio tsn_reset_ctrl
+area:
+	@printf '%s\n' $(AREA_UNITS) | xargs -P $(JOBS) -I{} bash scripts/unit_area.sh {} $(BUILD)/area/{} \
+	  | sort | tee $(BUILD)/area/summary.txt
 
 # ============================================================================
 # Lint
