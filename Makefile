@@ -16,8 +16,10 @@ export TMPDIR := /tmp
 
 all: lint test synth pack
 
-# The CI entry: everything that must pass before a change lands.
-ci: lint test synth pack mutants
+# The CI entry: everything that must pass before a change lands. Synthesis
+# is single-threaded, so it runs beside the tests and the planted faults.
+ci: lint
+	$(MAKE) -j3 -O test pack mutants
 
 # ============================================================================
 # File list
