@@ -241,7 +241,10 @@ register table describes, and no register has a read side effect.
 4.2 Time-Out and Errors
 -----------------------
 
-A register target answers within REG_TIMEOUT (64) core cycles. If none
+The SPI slave waits REG_TIMEOUT (64) core cycles for an answer. The
+top-level and lane decoders register the request and the answer, two cycles
+each, so a unit of the system block must answer within 62 cycles of its
+request and a unit of a lane within 60. If none
 answers, the read returns 0xDEADBEEF, the time-out counter in the system
 block is incremented and the address is held in its register. At 10 MHz
 the time-out answer reaches MISO 6 ns before the MCU samples the first data

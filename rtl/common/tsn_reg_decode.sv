@@ -1,8 +1,12 @@
 // ----------------------------------------------------------------------------
-// tsn_reg_decode.sv  -  register bus fan-out by address window
+// tsn_reg_decode.sv  -  registered register bus fan-out by address window
 // ----------------------------------------------------------------------------
 // Target i owns the addresses whose bits under MASK[i] equal BASE[i]. An
-// address that no target owns is answered here with zero.
+// address that no target owns is answered here with zero. Any target's ack
+// completes the access, because a parent may merge several windows into one
+// unit and return its answer on one of them. The request and
+// the response are each registered once, so a bus that spans the die takes
+// two more cycles per level and no path runs from the master to a target.
 module tsn_reg_decode
   import tsn_pkg::*;
 #(
@@ -19,26 +23,73 @@ module tsn_reg_decode
 );
 
   logic [TARGETS-1:0] hit;
-  logic               miss_ack;
+  logic [TARGETS-1:0] select;
+  logic [TARGETS-1:0] dn_ack;
+  logic [31:0]        dn_rdata;
+  reg_req_t           held;
+  logic               busy;
+  logic               acked;
+  logic               miss;
 
+  // ==========================================================================
+  // Window match and response mux
+  // ==========================================================================
   always_comb begin
+    dn_rdata = '0;
     for (int i = 0; i < TARGETS; i++) begin
-      hit[i]       = (up_req.addr & MASK[i]) == BASE[i];
-      dn_req[i]     = up_req;
-      dn_req[i].req = up_req.req & hit[i];
+      hit[i]    = (up_req.addr & MASK[i]) == BASE[i];
+      dn_ack[i] = dn_rsp[i].ack;
+      dn_rdata |= dn_ack[i] ? dn_rsp[i].rdata : 32'h0;
     end
   end
 
+  // ==========================================================================
+  // Slice
+  // ==========================================================================
+  // A request is taken when the slice is idle and has not acked in this
+  // cycle. The target's req falls in the cycle after its ack, as the bus
+  // requires. A master that drops req before the ack (its time-out) aborts
+  // the access here too.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) miss_ack <= 1'b0;
-    else        miss_ack <= up_req.req & ~|hit & ~miss_ack;
+    if (!rst_n) begin
+      held   <= '0;
+      select <= '0;
+      busy   <= 1'b0;
+      acked  <= 1'b0;
+      miss   <= 1'b0;
+      up_rsp <= '0;
+    end else begin
+      up_rsp.ack <= 1'b0;
+
+      if (!busy) begin
+        if (up_req.req) begin
+          held   <= up_req;
+          select <= hit;
+          miss   <= ~|hit;
+          busy   <= 1'b1;
+        end
+      end else if (acked) begin
+        busy  <= 1'b0;
+        acked <= 1'b0;
+      end else if (!up_req.req) begin
+        select <= '0;
+        busy   <= 1'b0;
+      end else if (|dn_ack || miss) begin
+        up_rsp <= '{ack: 1'b1, rdata: dn_rdata};
+        select <= '0;
+        miss   <= 1'b0;
+        acked  <= 1'b1;
+      end
+    end
   end
 
+  // ==========================================================================
+  // Targets
+  // ==========================================================================
   always_comb begin
-    up_rsp = '{ack: miss_ack, rdata: '0};
     for (int i = 0; i < TARGETS; i++) begin
-      up_rsp.ack   |= dn_rsp[i].ack;
-      up_rsp.rdata |= dn_rsp[i].ack ? dn_rsp[i].rdata : 32'h0;
+      dn_req[i]     = held;
+      dn_req[i].req = select[i];
     end
   end
 

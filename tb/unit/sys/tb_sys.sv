@@ -143,7 +143,8 @@ module tb_sys;
   // ==========================================================================
   // Test targets: one answers late by a set number of cycles, one never
   // ==========================================================================
-  int       slow_delay = REG_TIMEOUT - 2;     // ack in the last allowed cycle
+  // The decoder's request and response registers take two of the cycles.
+  int       slow_delay = REG_TIMEOUT - 4;     // ack in the last allowed cycle
   int       slow_count = 0;
   reg_rsp_t slow_rsp = '0;
 
@@ -384,10 +385,10 @@ module tb_sys;
     check("slow 2", data[2], 32'hA5A5_4012);
 
     // one cycle later is a time-out
-    slow_delay = REG_TIMEOUT - 1;
+    slow_delay = REG_TIMEOUT - 3;
     read1(16'h4020, value);
     check("one cycle too slow", value, 32'hDEAD_BEEF);
-    slow_delay = REG_TIMEOUT - 2;
+    slow_delay = REG_TIMEOUT - 4;
     read1(A_SYS + 16'd10, value);
     check("time-out count after a late ack, word and prefetch", value, 32'd2);
     write1(A_SYS + 16'd6, 32'h1);
