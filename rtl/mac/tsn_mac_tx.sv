@@ -428,10 +428,9 @@ module tsn_mac_tx
     end
   end
 
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) pattern_fall <= 2'b10;
-    else        pattern_fall <= pattern;
-  end
+  // No reset here: the reset net would be timed to the falling edge across
+  // the die, and the register follows the reset value of pattern anyway.
+  always_ff @(negedge clk) pattern_fall <= pattern;
 
   tsn_oddr #(.WIDTH(1)) u_txc_oddr (
     .clk (clk_txc),
