@@ -11,6 +11,7 @@ RTL_PKG   := $(ROOT)/rtl/pkg/tsn_pkg.sv
 RTL       := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard $(ROOT)/rtl/*/*.sv)))
 TB_SRC    := $(sort $(wildcard $(CURDIR)/*.cpp))
 TB_HDR    := $(sort $(wildcard $(CURDIR)/*.hpp))
+TB_SV     := $(sort $(wildcard $(CURDIR)/*.sv))
 
 # ============================================================================
 # Options
@@ -36,9 +37,9 @@ all:
 # ============================================================================
 # Verilate and compile
 # ============================================================================
-$(BUILD)/Vtb: $(RTL) $(TB_SRC) $(TB_HDR) $(MODEL_LIB) Makefile
+$(BUILD)/Vtb: $(RTL) $(TB_SV) $(TB_SRC) $(TB_HDR) $(MODEL_LIB) Makefile
 	@mkdir -p $(BUILD)
-	verilator $(VFLAGS) --Mdir $(BUILD)/obj -o $(BUILD)/Vtb $(RTL) $(TB_SRC) > $(BUILD)/verilator.log 2>&1 \
+	verilator $(VFLAGS) --Mdir $(BUILD)/obj -o $(BUILD)/Vtb $(RTL) $(TB_SV) $(TB_SRC) > $(BUILD)/verilator.log 2>&1 \
 	  || { tail -40 $(BUILD)/verilator.log; exit 1; }
 
 clean:

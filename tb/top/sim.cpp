@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 #include "sim.hpp"
 
+#include <cctype>
 #include <cinttypes>
 #include <climits>
 #include <cmath>
@@ -49,6 +50,7 @@ Sim::Sim(const Options& options) : options(options), rng(options.seed) {
   context->randReset(2);
   top = std::make_unique<Vpalomar_top>(context.get(), "TOP");
   find_pll();
+  find_rx_probes();
 
   std::uniform_real_distribution<double> error(-options.ppm_limit, options.ppm_limit);
   std::uniform_real_distribution<double> unit(0.0, 1.0);
@@ -127,6 +129,43 @@ void Sim::find_pll() {
       pll_found = pll_txc && pll_core && pll_lock;
       return;
     }
+  }
+}
+
+// A probe's port follows from its scope: the lane's generate index, then
+// g_port[0] or g_port[1] for A or B, or u_host_mac for the host.
+void Sim::find_rx_probes() {
+  const VerilatedScopeNameMap* scopes = context->scopeNameMap();
+  if (!scopes) return;
+  for (const auto& entry : *scopes) {
+    std::string scope = entry.first;
+    if (scope.size() < 11 || scope.compare(scope.size() - 11, 11, ".u_rx_probe") != 0) continue;
+    VerilatedVarNameMap* variables = entry.second->varsp();
+    if (!variables) continue;
+    auto find = [variables](const char* name) -> uint32_t* {
+      auto it = variables->find(name);
+      return it == variables->end() ? nullptr : static_cast<uint32_t*>(it->second.datap());
+    };
+    auto index_after = [&scope](const std::string& key) -> int {
+      size_t at = scope.find(key);
+      if (at == std::string::npos) return -1;
+      at += key.size();
+      if (scope.compare(at, 1, "[") == 0) at += 1;
+      else if (scope.compare(at, 7, "__BRA__") == 0) at += 7;
+      else return -1;
+      return at < scope.size() && std::isdigit(static_cast<unsigned char>(scope[at])) ? scope[at] - '0' : -1;
+    };
+    int lane = index_after("g_lane");
+    int group = scope.find("u_host_mac") != std::string::npos ? GROUP_H : index_after("g_port");
+    if (lane < 0 || lane >= LANES || group < 0 || group > GROUP_H) {
+      error("RX probe in an unknown scope " + scope);
+      continue;
+    }
+    RxProbe& probe = rx_probes[port_of(group, lane)];
+    probe.peak_words = find("peak_words");
+    probe.longest_transfer = find("longest_transfer");
+    probe.longest_wait = find("longest_wait");
+    probe.frames = find("frames");
   }
 }
 

@@ -62,6 +62,26 @@ struct Oscillator {
 };
 
 // ============================================================================
+// RX probe
+// ============================================================================
+// Counters of the probe that the testbench binds into every MAC
+// (rx_probe.sv): peak RX FIFO occupancy in words, and in core cycles the
+// longest transfer of one frame into the core and the longest wait of a
+// complete frame for the merge.
+struct RxProbe {
+  uint32_t* peak_words       = nullptr;
+  uint32_t* longest_transfer = nullptr;
+  uint32_t* longest_wait     = nullptr;
+  uint32_t* frames           = nullptr;
+
+  bool found() const { return peak_words && longest_transfer && longest_wait && frames; }
+  void clear() const {
+    if (!found()) return;
+    *peak_words = *longest_transfer = *longest_wait = *frames = 0;
+  }
+};
+
+// ============================================================================
 // Options
 // ============================================================================
 struct Options {
@@ -96,6 +116,8 @@ class Sim {
   uint8_t* pll_core  = nullptr;
   uint8_t* pll_lock  = nullptr;
   std::string pll_scope;
+
+  RxProbe rx_probes[PORTS];
 
   Oscillator reference;
   Oscillator tx;
@@ -163,6 +185,7 @@ class Sim {
   bool     last_pps       = false;
 
   void find_pll();
+  void find_rx_probes();
   void clock_event(Oscillator& oscillator, bool& evaluate);
   void rx_event(int port, bool& evaluate);
   void loop_back(int port, bool rising);

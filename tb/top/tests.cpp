@@ -332,6 +332,39 @@ double utilization(Bench& bench, int port, bool gigabit, fs_t from, fs_t to) {
   return busy / static_cast<double>(last - first);
 }
 
+// ============================================================================
+// Network RX FIFO budget
+// ============================================================================
+// The specification's budget for a network RX FIFO: one frame of the
+// maximum length register (1536 bytes, 384 words and the metadata word)
+// plus what arrives at 1000 Mb/s while the merge takes the other port's
+// frame of that length, 385 core cycles (616 bytes, 154 words). The short
+// runs print the figures, and the full-length runs check them.
+constexpr uint32_t RX_FIFO_BUDGET_WORDS = 385 + 154;
+constexpr uint32_t RX_TRANSFER_LIMIT_CYCLES = 385;
+
+void check_rx_budget(Bench& bench, bool gigabit) {
+  for (int port = 0; port < PORTS; ++port) {
+    if (group_of(port) == GROUP_H) continue;
+    const RxProbe& probe = bench.sim.rx_probes[port];
+    if (!bench.check(probe.found(), port_name(port) + " has no RX probe, so the RX FIFO budget was not checked"))
+      continue;
+    std::printf("%s at %s Mb/s: RX FIFO peak %u words, longest transfer %u cycles, longest wait %u cycles, "
+                "%u frames\n",
+                port_name(port).c_str(), gigabit ? "1000" : "100", *probe.peak_words, *probe.longest_transfer,
+                *probe.longest_wait, *probe.frames);
+    bench.check(*probe.frames > 0, port_name(port) + " RX probe saw no frame");
+    if (!bench.options.full_length) continue;
+    bench.check(*probe.peak_words <= RX_FIFO_BUDGET_WORDS,
+                port_name(port) + " RX FIFO peak " + std::to_string(*probe.peak_words) + " words, over the " +
+                    std::to_string(RX_FIFO_BUDGET_WORDS) + "-word budget");
+    bench.check(*probe.longest_transfer <= RX_TRANSFER_LIMIT_CYCLES,
+                port_name(port) + " took " + std::to_string(*probe.longest_transfer) +
+                    " core cycles to pass one frame to the merge, over " +
+                    std::to_string(RX_TRANSFER_LIMIT_CYCLES));
+  }
+}
+
 }  // namespace
 
 // ============================================================================
@@ -381,6 +414,9 @@ static void line_rate(Bench& bench, size_t length) {
   for (int port = 0; port < PORTS; ++port) bench.may_drop[port] = group_of(port) != GROUP_H;
   int streams_used = 0;
 
+  // The numbers run on across both speeds, because numbers that restart
+  // fall inside the recovery history and every copy would be discarded.
+  uint16_t sequence[LANES] = {};
   for (bool gigabit : {true, false}) {
     if (!gigabit) {
       for (int port = 0; port < PORTS; ++port)
@@ -392,7 +428,7 @@ static void line_rate(Bench& bench, size_t length) {
     int frames = static_cast<int>(duration / frame_time) + 1;
     streams_used = std::max(streams_used, frames);
     fs_t start = bench.sim.now;
-    uint16_t sequence[LANES] = {};
+    for (int port = 0; port < PORTS; ++port) bench.sim.rx_probes[port].clear();
     for (int index = 0; index < frames; ++index) {
       for (int lane = 0; lane < LANES; ++lane) {
         bench.send(port_of(GROUP_H, lane), host_stream_frame(lane, index % 8, index % 8, length));
@@ -407,6 +443,15 @@ static void line_rate(Bench& bench, size_t length) {
       std::printf("%s at %s Mb/s: egress busy %.2f %%\n", port_name(port).c_str(), gigabit ? "1000" : "100",
                   busy * 100);
       bench.check(busy >= 0.99, port_name(port) + " egress busy only " + std::to_string(busy * 100) + " %");
+    }
+    check_rx_budget(bench, gigabit);
+    for (int lane = 0; lane < LANES; ++lane) {
+      int port = port_of(GROUP_H, lane);
+      auto delivered = std::count_if(bench.board.matches.begin(), bench.board.matches.end(),
+                                     [&](const Match& match) { return match.port == port && match.first_bit >= start; });
+      bench.check(delivered == frames, port_name(port) + " received " + std::to_string(delivered) + " of " +
+                                           std::to_string(frames) + " recovered frames at " +
+                                           (gigabit ? "1000" : "100") + " Mb/s");
     }
   }
   for (int lane = 0; lane < LANES; ++lane)
