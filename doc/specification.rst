@@ -703,17 +703,25 @@ to the lane's default port (register: A, B or both, default both).
 ---------
 
 The network RX FIFOs hold complete frames only. The merge takes whole frames
-from A and B in turn. A port waits at most for one frame of the other
-port (section 14.2). Status records carry no frame and are not forwarded.
+from A and B in turn, one word per core cycle, with one idle cycle between
+frames. A port waits at most for one frame of the other port (section
+14.2). Status records carry no frame and are not forwarded.
 
-Recovery copies each frame into a staging buffer of one EBR and issues its
-recovery operation after the frame's last word. The merge is therefore
-store and forward as well, and it adds the transfer of one frame at one
-word per core cycle to the receive latency (up to 382 core cycles, 4.9 us,
-for a 1528-byte tagged frame). With all 512 entries of the receive table in
-use, the unit testbench passes tagged minimum frames from both ports at
-21.1 core cycles per frame. Two ports at line rate leave 28.1 cycles per
-tagged minimum frame and 26.25 per 64-byte frame.
+Recovery copies each frame into a staging buffer of one EBR (512 words) and
+issues its recovery operation after the frame's last word. The merge is
+therefore store and forward as well, and it adds the transfer of one frame
+at one word per core cycle to the receive latency (up to 382 core cycles,
+4.9 us, for a 1528-byte tagged frame). With all 512 entries of the receive
+table in use, the unit testbench passes tagged minimum frames from both
+ports at 21.1 core cycles per frame. Two ports at line rate leave 28.1
+cycles per tagged minimum frame and 26.25 per 64-byte frame.
+
+A passed frame is read out of the staging buffer while the merge writes the
+next frame into it. The buffer holds one frame of the maximum length (385
+words) and 127 words more, so the merge keeps its rate only if the space of
+a passed frame is released word by word as the frame is read out. Space
+that is released only after the frame's last word has left holds up the
+frame that follows every passed frame. Section 14.2 gives the figures.
 
 7.2 gPTP Frames
 ---------------
@@ -1636,7 +1644,11 @@ lane's recovery path is given in the following table.
      - 102 cycles
 
 For long frames the load tends to 80 %, so two ports at line rate never
-exceed the 2.5 Gb/s core. The transmit path carries one host link, at most
+exceed the 2.5 Gb/s core. The merge adds one idle cycle between frames,
+which the table leaves out. With it, two ports at line rate load the core to
+64.8 % with 64-byte frames (9.25 spare cycles per frame) and to 79.2 % with
+1528-byte frames. These figures hold only while the merge never waits for
+recovery (section 7.1). The transmit path carries one host link, at most
 40 % of the core with any frame size. On the host side of recovery, the
 receive tag adds 14 bytes and the removed R-TAG saves 6. A host link that
 receives all frames with their tag can therefore be oversubscribed, and the
@@ -1653,16 +1665,63 @@ frames the port carries 1542 / 1548 = 99.6 %.
 --------------------
 
 The RX FIFO of a network port holds 4 KB of data in two EBRs. In the worst
-case it holds one complete frame of the maximum length register (1536 bytes)
-while the merge drains the other port's frame of the same length, 384 core
-cycles or 4.92 us. Meanwhile 614 bytes arrive, and the FIFO holds about
-2.16 KB. The remaining 1.94 KB absorb a further 15.5 us of stall on the
-host path at line rate before the FIFO overflows and counts the loss.
+case it holds one complete frame of the maximum length register (1536 bytes
+and its metadata word, 385 words) while the merge takes the other port's
+frame of the same length, 385 core cycles or 4.93 us. Meanwhile 616 bytes
+(154 words) arrive, so the FIFO holds at most 539 words, about 2.16 KB. The
+remaining 1.94 KB absorb a further 15.5 us of stall on the host path at line
+rate before the FIFO overflows and counts the loss.
 
-The full-length test rel_line_rate_1522 contradicts this budget. With
-1528-byte duplicates at line rate on both ports the RX FIFOs of B0, B1 and
-B2 overflow 32 times each. The cause has not been found, and the test is a
-listed miss.
+The budget needs the merge to take every frame at one word per core cycle.
+That holds only if recovery releases the staging space of a passed frame as
+the frame is read out (section 7.1). The recovery unit releases it only
+after the frame's last word has left, so the budget is not met. With
+1528-byte copies at line rate on both ports, the space of the passed copy
+returns about 399 core cycles after its last word has entered, about 13
+cycles of lookup and recovery operation and 386 cycles of readout. The staging buffer
+takes only about 128 words of the following copy in that time. That copy is
+held for about 270 cycles and takes 652 cycles instead of 382. A pair of
+copies then takes 1,036 core cycles against the 967.5 in which it arrives
+(12.384 us), and each FIFO falls about 27 words further behind with every
+pair until the FIFO of the port served second overflows. The host path does
+not hold the merge, because the host queue takes a word in every cycle and
+the host link carries one 1522-byte frame per pair (1542 of 1548 byte
+times).
+
+The testbench binds a probe into every MAC. It records the peak occupancy of
+the RX FIFO, counting the frame being written, the longest transfer of one
+frame into the core and the longest wait of a complete frame for the merge.
+The full-length test rel_line_rate_1522 checks the first two against the
+budget above. Its figures at 1000 Mb/s at commit 405f2ac are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Budget
+     - A ports
+     - B ports
+   * - Peak RX FIFO occupancy
+     - 539 words
+     - 946 to 947 words
+     - 1,022 words
+   * - Longest transfer of one frame
+     - 385 cycles
+     - 652 cycles
+     - 654 cycles
+   * - Longest wait for the merge
+     - 385 cycles
+     - 656 cycles
+     - 654 cycles
+   * - RX FIFO overflows in 2 ms
+     - 0
+     - 0
+     - 32
+
+The test remains a listed miss until the staging space is released as it is
+read.
 
 14.3 Latency
 ------------
