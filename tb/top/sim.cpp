@@ -333,7 +333,10 @@ bool Sim::tx_clock_pin(int port) const { return (read_tx_clocks() >> port) & 1; 
 bool Sim::tx_ctl_pin(int port) const { return (read_tx_ctl() >> port) & 1; }
 unsigned Sim::tx_data_pin(int port) const { return (read_tx_data() >> (4 * port)) & 0xF; }
 
-void Sim::set_reset_pin(bool level) { top->rst_n = level; }
+void Sim::set_reset_pin(bool level) {
+  top->rst_n = level;
+  if (level) reset_released = true;
+}
 
 void Sim::set_spi(bool sck, bool cs_n, bool mosi) {
   top->spi_sck = sck;
@@ -349,10 +352,13 @@ bool Sim::top_pps() const { return top->pps_out & 1; }
 // After every evaluation
 // ============================================================================
 // The receivers sample the pins as they were ahead of the edge, like a flop.
+// They ignore the pins until the reset pin is first released, because the
+// random initial state can drive TX_CTL for a cycle before the reset takes
+// hold, at a time when a real device is still being configured.
 void Sim::after_eval() {
   uint32_t clocks = read_tx_clocks();
   uint32_t changed = clocks ^ last_tx_clocks;
-  if (changed) {
+  if (changed && reset_released) {
     for (int port = 0; port < PORTS; ++port) {
       if (!((changed >> port) & 1) || port == loopback_port) continue;
       bool ctl = (last_tx_ctl >> port) & 1;

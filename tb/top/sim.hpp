@@ -155,6 +155,7 @@ class Sim {
   bool tx_ctl_pin(int port) const;
   unsigned tx_data_pin(int port) const;
   void set_reset_pin(bool level);
+  bool reset_released = false;
   void set_spi(bool sck, bool cs_n, bool mosi);
   bool spi_miso() const;
   bool top_pps() const;
