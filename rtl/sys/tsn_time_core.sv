@@ -18,10 +18,12 @@ module tsn_time_core
   input  logic [31:0]        snap_frac,
   input  logic               snap_restart,
 
-  // pair for tick conversion
+  // pair for tick conversion, replaced only while the converter is empty
   output logic [TICK_W-1:0]  pair_tick,
   output ptp_time_t          pair_time,
   output logic [31:0]        pair_frac,
+  output logic               pair_hold,
+  input  logic               cvt_idle,
 
   output core_time_t         now,
   output logic               time_valid,
@@ -29,62 +31,54 @@ module tsn_time_core
 );
 
   localparam logic [29:0] BILLION     = 30'd1_000_000_000;
-  localparam int          FIRST_BIT   = 9;       // 10^9 = 1953125 * 2^9
-  localparam int          LAST_BIT    = 29;
+  localparam int          FIRST_BIT   = 29;
+  localparam int          LAST_BIT    = 9;       // 10^9 = 1953125 * 2^9
 
   // 12.8 ns in 2^-16 ns, rounded up from 838860.8
   localparam logic [31:0] CORE_PERIOD = 32'd838861;
 
   // Time from the snapshot's own edge to the latch edge: one tx period
   // (8 ns), the first synchronizer stage (0 to 12.8 ns, centred at 6.4) and
-  // two core periods. 40 ns in 2^-16 ns.
-  localparam logic [31:0] LATCH_AGE   = 32'd2_621_440;
+  // two core periods, 40 ns, plus the nominal increment of the latch cycle
+  // itself. 52.8 ns in 2^-16 ns.
+  localparam logic [47:0] LATCH_AGE   = 48'd3_460_301;
 
   // ==========================================================================
   // Increment per core cycle, 12.8 ns scaled by the rate
   // ==========================================================================
-  // rate * 1.6 * 2^-16 from shifted copies of rate * 2^16. The sum of the
-  // eight terms is 1.59998 times rate, an error below 2^-21 ns per cycle at
-  // 1000 ppm.
-  logic signed [47:0] rate_wide;
-  logic signed [47:0] term_a, term_b, term_c, term_d, pair_ab, pair_cd;
+  // scaled settles on 8 * 16 * rate / 1.25 = 102.4 * rate, the fixed point
+  // of scaled = 128 * rate - scaled / 4. Each cycle divides the distance
+  // by four, so a rate change has settled after 20 cycles. 102.4 * rate *
+  // 2^-22 is 1.6 * rate * 2^-16, the rate's share of 12.8 ns in 2^-16 ns.
+  logic signed [39:0] scaled;
   logic signed [31:0] increment;
-
-  assign rate_wide = {rate, 16'h0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      term_a    <= '0;
-      term_b    <= '0;
-      term_c    <= '0;
-      term_d    <= '0;
-      pair_ab   <= '0;
-      pair_cd   <= '0;
+      scaled    <= '0;
       increment <= CORE_PERIOD;
     end else begin
-      term_a    <= rate_wide + (rate_wide >>> 1);
-      term_b    <= (rate_wide >>> 4) + (rate_wide >>> 5);
-      term_c    <= (rate_wide >>> 8) + (rate_wide >>> 9);
-      term_d    <= (rate_wide >>> 12) + (rate_wide >>> 13);
-      pair_ab   <= term_a + term_b;
-      pair_cd   <= term_c + term_d;
-      increment <= $signed(CORE_PERIOD) + 32'((pair_ab + pair_cd) >>> 32);
+      scaled    <= (40'(rate) <<< 7) - (scaled >>> 2);
+      increment <= $signed(CORE_PERIOD) + 32'(scaled >>> 22);
     end
   end
 
   // ==========================================================================
-  // Snapshot receive and conversion to linear time
+  // Snapshot load
   // ==========================================================================
-  typedef enum logic [1:0] {S_IDLE, S_MULTIPLY, S_ADD, S_LOAD} state_e;
+  // The snapshot fields are read in place, because the tx side holds them
+  // until the acknowledge, which leaves with the load. The seconds become
+  // linear nanoseconds / 2^9 by shift and add from the top bit of 10^9.
+  // The nanoseconds, fraction, latch age and the increments since the
+  // latch gather in elapsed.
+  typedef enum logic [1:0] {S_IDLE, S_MULTIPLY, S_LOAD} state_e;
 
   state_e             state;
-  logic               toggle_sync;
+  logic               toggle_sync, taken;
   logic [4:0]         bit_index;
-  logic [63:0]        product, addend;
-  logic [31:0]        latched_ns;
-  logic [15:0]        latched_frac;
-  logic               latched_restart;
-  logic [31:0]        elapsed;
+  logic [54:0]        product;
+  logic [47:0]        elapsed, elapsed_base, elapsed_step;
+  logic               pair_pending;
 
   tsn_sync u_sync (
     .clk   (clk),
@@ -93,60 +87,66 @@ module tsn_time_core
     .q     (toggle_sync)
   );
 
+  assign taken     = state == S_IDLE && toggle_sync != snap_ack;
+  assign pair_hold = pair_pending;
+
+  always_comb begin
+    if (taken) begin
+      elapsed_base = {2'b00, snap_time.ns[29:0], snap_frac[31:16]};
+      elapsed_step = LATCH_AGE;
+    end else begin
+      elapsed_base = elapsed;
+      elapsed_step = 48'(increment);
+    end
+  end
+
   always_ff @(posedge clk or negedge hs_rst_n) begin
     if (!hs_rst_n) begin
-      state           <= S_IDLE;
-      snap_ack        <= 1'b0;
-      bit_index       <= '0;
-      product         <= '0;
-      addend          <= '0;
-      latched_ns      <= '0;
-      latched_frac    <= '0;
-      latched_restart <= 1'b0;
-      elapsed         <= '0;
-      time_valid      <= 1'b0;
-      time_restart    <= 1'b0;
-      pair_tick       <= '0;
-      pair_time       <= '0;
-      pair_frac       <= '0;
+      state        <= S_IDLE;
+      snap_ack     <= 1'b0;
+      bit_index    <= '0;
+      product      <= '0;
+      elapsed      <= '0;
+      pair_pending <= 1'b0;
+      time_valid   <= 1'b0;
+      time_restart <= 1'b0;
+      pair_tick    <= '0;
+      pair_time    <= '0;
+      pair_frac    <= '0;
     end else begin
       time_restart <= 1'b0;
-      elapsed      <= elapsed + increment;
+      elapsed      <= elapsed_base + elapsed_step;
+
+      // The converter stops granting while a new pair waits and drains
+      // within its pipeline depth, well before the load.
+      if (pair_pending && cvt_idle) begin
+        pair_tick    <= snap_tick;
+        pair_time    <= snap_time;
+        pair_frac    <= snap_frac;
+        pair_pending <= 1'b0;
+      end
 
       unique case (state)
-              // The snapshot is acknowledged only once it is loaded, so the tx
+        // The snapshot is acknowledged only once it is loaded, so the tx
         // side never captures while this side is busy and every capture
         // is latched within the synchronizer delay.
-        S_IDLE: if (toggle_sync != snap_ack) begin
-          addend          <= {16'h0, snap_time.sec} << FIRST_BIT;
-          product         <= '0;
-          bit_index       <= 5'(FIRST_BIT);
-          latched_ns      <= snap_time.ns;
-          latched_frac    <= snap_frac[31:16];
-          latched_restart <= snap_restart;
-          elapsed         <= LATCH_AGE + increment;
-          pair_tick       <= snap_tick;
-          pair_time       <= snap_time;
-          pair_frac       <= snap_frac;
-          state           <= S_MULTIPLY;
+        S_IDLE: if (taken) begin
+          product      <= '0;
+          bit_index    <= 5'(FIRST_BIT);
+          pair_pending <= 1'b1;
+          state        <= S_MULTIPLY;
         end
 
         S_MULTIPLY: begin
-          if (BILLION[bit_index]) product <= product + addend;
-          addend    <= addend << 1;
-          bit_index <= bit_index + 1'b1;
-          if (bit_index == 5'(LAST_BIT)) state <= S_ADD;
+          product   <= (product << 1) + (BILLION[bit_index] ? 55'(snap_time.sec) : 55'd0);
+          bit_index <= bit_index - 1'b1;
+          if (bit_index == 5'(LAST_BIT)) state <= S_LOAD;
         end
 
-        S_ADD: begin
-          product <= product + {32'h0, latched_ns};
-          state   <= S_LOAD;
-        end
-
-        S_LOAD: begin
+        S_LOAD: if (!pair_pending) begin
           snap_ack     <= ~snap_ack;
           time_valid   <= 1'b1;
-          time_restart <= latched_restart || !time_valid;
+          time_restart <= snap_restart || !time_valid;
           state        <= S_IDLE;
         end
 
@@ -161,8 +161,8 @@ module tsn_time_core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       now <= '0;
-    end else if (state == S_LOAD) begin
-      now <= {product, latched_frac} + {48'h0, elapsed};
+    end else if (state == S_LOAD && !pair_pending) begin
+      now <= {product + 55'(elapsed[47:25]), elapsed[24:0]};
     end else begin
       now <= now + {{48{increment[31]}}, increment};
     end

@@ -11,6 +11,8 @@ module tsn_time_cvt
   input  logic [TICK_W-1:0]             pair_tick,
   input  ptp_time_t                     pair_time,
   input  logic [31:0]                   pair_frac,
+  input  logic                          pair_hold,
+  output logic                          idle,
 
   input  logic [LANES-1:0]              cvt_req,
   input  logic [LANES-1:0][TICK_W-1:0]  cvt_tick,
@@ -19,16 +21,18 @@ module tsn_time_cvt
 );
 
   localparam logic signed [33:0] BILLION = 34'sd1_000_000_000;
-  localparam int                 STAGES  = 7;
+  localparam int                 STAGES  = 6;
 
   // ==========================================================================
   // Round-robin accept
   // ==========================================================================
+  // No grant while a new pair waits. The pair is read in place at each
+  // stage, so it changes only while the pipeline is empty.
   logic [LANES-1:0] busy, eligible;
   logic [1:0]       last, pick;
   logic             accept;
 
-  assign eligible = cvt_req & ~busy;
+  assign eligible = pair_hold ? '0 : cvt_req & ~busy;
 
   always_comb begin
     accept = 1'b0;
@@ -45,24 +49,30 @@ module tsn_time_cvt
   // ==========================================================================
   // Pipeline
   // ==========================================================================
-  logic [STAGES-1:0]       valid;
-  logic [STAGES-1:0][1:0]  lane;
-  logic [STAGES-1:0][47:0] sec;
-  logic [STAGES-1:0][31:0] ns;
+  logic [STAGES-1:0]      valid;
+  logic [STAGES-1:0][1:0] lane;
 
-  logic [TICK_W-1:0] tick_0, pair_tick_0;
-  logic signed [15:0] delta_1, delta_2, delta_3;
-  logic [31:0]        frac_0, frac_1, frac_2, frac_3;
-  logic signed [17:0] mul_a, mul_high, mul_low;
-  logic signed [35:0] product_high, product_low;
-  logic signed [51:0] partial, base, total;
+  logic [TICK_W-1:0]  tick_0;
+  logic signed [15:0] delta_1, delta_2;
+  logic signed [31:0] product_high;
+  logic signed [32:0] product_low;
+  logic signed [35:0] high, total;
+  logic signed [33:0] low;
   logic signed [19:0] offset;
   // only the sign bits above bit 31 are used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [33:0] sum_mid, sum_up, sum_down;
+  logic signed [33:0] sum_mid, sum_up;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]        sum_5;
+  logic               up_5, down_5;
 
-  assign total = partial + base;
+  assign idle  = valid == '0;
+  assign total = high + 36'(low >>> 16);
+
+  always_comb begin
+    sum_mid = $signed({2'b00, pair_time.ns}) + 34'(offset);
+    sum_up  = sum_mid - BILLION;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,53 +86,46 @@ module tsn_time_cvt
 
   always_ff @(posedge clk) begin
     lane[0] <= pick;
-    sec[0]  <= pair_time.sec;
-    ns[0]   <= pair_time.ns;
-    for (int s = 1; s < STAGES; s++) begin
-      lane[s] <= lane[s-1];
-      sec[s]  <= sec[s-1];
-      ns[s]   <= ns[s-1];
-    end
+    for (int s = 1; s < STAGES; s++) lane[s] <= lane[s-1];
 
-    // 0: the granted lane's tick and the pair it goes with
-    tick_0      <= cvt_tick[pick];
-    pair_tick_0 <= pair_tick;
-    frac_0      <= pair_frac;
+    // 0: the granted lane's tick
+    tick_0 <= cvt_tick[pick];
 
     // 1: tick difference
-    delta_1 <= $signed(tick_0 - pair_tick_0);
-    frac_1  <= frac_0;
+    delta_1 <= $signed(tick_0 - pair_tick);
 
-    // 2: multiplier operands, rate split into a signed high and an
-    // unsigned low half
-    mul_a    <= 18'(delta_1);
-    mul_high <= 18'($signed(rate[31:16]));
-    mul_low  <= $signed({2'b00, rate[15:0]});
-    delta_2  <= delta_1;
-    frac_2   <= frac_1;
+    // 2: products, one MULT18X18D each, rate split into a signed high and
+    // an unsigned low half
+    product_high <= delta_1 * $signed(rate[31:16]);
+    product_low  <= delta_1 * $signed({1'b0, rate[15:0]});
+    delta_2      <= delta_1;
 
-    // 3: products, one MULT18X18D each
-    product_high <= mul_a * mul_high;
-    product_low  <= mul_a * mul_low;
-    delta_3      <= delta_2;
-    frac_3       <= frac_2;
+    // 3: the high half in 2^-16 ns with 8 ns per tick, the low half in
+    // 2^-32 ns with the pair's fraction
+    high <= 36'(product_high) + (36'(delta_2) <<< 19);
+    low  <= 34'(product_low) + $signed({2'b00, pair_frac});
 
-    // 4: offset from the pair in 2^-32 ns, 8 ns per tick plus rate
-    partial <= (52'(product_high) <<< 16) + 52'(product_low);
-    base    <= (52'(delta_3) <<< 35) + $signed({20'h0, frac_3});
+    // 4: whole nanoseconds
+    offset <= 20'(total >>> 16);
 
-    // 5: whole nanoseconds
-    offset <= 20'(total >>> 32);
-
-    // 6: add to the pair and fold into the second
-    sum_mid  <= $signed({2'b00, ns[5]}) + 34'(offset);
-    sum_up   <= $signed({2'b00, ns[5]}) + 34'(offset) - BILLION;
-    sum_down <= $signed({2'b00, ns[5]}) + 34'(offset) + BILLION;
+    // 5: added to the pair, upward wrap found
+    sum_5  <= sum_mid[31:0];
+    down_5 <= sum_mid[33];
+    up_5   <= !sum_up[33];
   end
 
   // ==========================================================================
   // Result
   // ==========================================================================
+  logic [31:0] ns_folded;
+  logic [47:0] sec_folded;
+
+  // one adder each, the second and the constant selected by the wrap
+  always_comb begin
+    ns_folded  = sum_5 + (down_5 ? 32'(BILLION) : up_5 ? -32'(BILLION) : 32'd0);
+    sec_folded = pair_time.sec + (down_5 ? '1 : {47'd0, up_5});
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cvt_ack  <= '0;
@@ -132,13 +135,7 @@ module tsn_time_cvt
       cvt_ack <= '0;
       if (valid[STAGES-1]) begin
         cvt_ack[lane[STAGES-1]] <= 1'b1;
-        if (sum_mid[33]) begin
-          cvt_time <= '{sec: sec[STAGES-1] - 1'b1, ns: sum_down[31:0]};
-        end else if (!sum_up[33]) begin
-          cvt_time <= '{sec: sec[STAGES-1] + 1'b1, ns: sum_up[31:0]};
-        end else begin
-          cvt_time <= '{sec: sec[STAGES-1], ns: sum_mid[31:0]};
-        end
+        cvt_time                <= '{sec: sec_folded, ns: ns_folded};
       end
 
       // a lane is free again in the cycle after its ack

@@ -8,7 +8,7 @@ module tsn_time_tx
   input  logic               rst_n,
   input  logic               hs_rst_n,      // handshakes, either side in reset
 
-  // command from the core, held while cmd_toggle differs from cmd_ack
+  // command from the core, every field held until cmd_ack follows cmd_toggle
   input  logic               cmd_toggle,
   output logic               cmd_ack,
   input  logic               cmd_set,
@@ -50,144 +50,132 @@ module tsn_time_tx
   // ==========================================================================
   // Command sequencer
   // ==========================================================================
+  // The command fields are read in place. The core holds them from the
+  // toggle until it has seen the acknowledge, which leaves only in C_DONE.
   typedef enum logic [2:0] {
-    C_IDLE, C_LATCH, C_PREPARE, C_ARM, C_SET, C_STEP, C_DONE
+    C_IDLE, C_LATCH, C_ARM, C_SET, C_STEP, C_DONE
   } cmd_state_e;
 
   cmd_state_e         cmd_state;
-  logic               want_set, want_step;
-  ptp_time_t          set_time;
-  logic signed [31:0] rate, step_ns;
-  logic [31:0]        pps_width, pps_width_early;
-  logic signed [33:0] step_mid, step_up, set_up;
-  logic [47:0]        set_sec_plus, set_sec_minus;
-  logic               step_back;
+  logic signed [31:0] rate;
+  logic [31:0]        pps_width;
   logic               entering_set, entering_step;
 
-  // registered a cycle early, since they steer 70 adder inputs
+  // registered a cycle early, since they steer 68 addend inputs
   always_ff @(posedge clk or negedge hs_rst_n) begin
     if (!hs_rst_n) begin
       entering_set  <= 1'b0;
       entering_step <= 1'b0;
     end else begin
-      entering_set  <= want_set && cmd_state == C_PREPARE;
-      entering_step <= want_step && ((cmd_state == C_PREPARE && !want_set) || (cmd_state == C_ARM && want_set));
+      entering_set  <= cmd_set && cmd_state == C_LATCH;
+      entering_step <= cmd_step && ((cmd_state == C_LATCH && !cmd_set) || (cmd_state == C_ARM && cmd_set));
     end
   end
-
-  logic forced_snap, restart_pending;
 
   always_ff @(posedge clk or negedge hs_rst_n) begin
     if (!hs_rst_n) begin
       cmd_state <= C_IDLE;
       cmd_seen  <= 1'b0;
       cmd_ack   <= 1'b0;
-      want_set  <= 1'b0;
-      want_step <= 1'b0;
     end else begin
       unique case (cmd_state)
-        C_IDLE:    if (cmd_sync != cmd_seen) cmd_state <= C_LATCH;
+        C_IDLE:  if (cmd_sync != cmd_seen) cmd_state <= C_LATCH;
         C_LATCH: begin
           cmd_seen  <= cmd_sync;
-          want_set  <= cmd_set;
-          want_step <= cmd_step;
-          cmd_state <= C_PREPARE;
+          cmd_state <= C_ARM;
         end
-        C_PREPARE: cmd_state <= C_ARM;
-        C_ARM:     cmd_state <= want_set ? C_SET : want_step ? C_STEP : C_DONE;
-        C_SET:     cmd_state <= want_step ? C_STEP : C_DONE;
-        C_STEP:    cmd_state <= C_DONE;
+        C_ARM:   cmd_state <= cmd_set ? C_SET : cmd_step ? C_STEP : C_DONE;
+        C_SET:   cmd_state <= cmd_step ? C_STEP : C_DONE;
+        C_STEP:  cmd_state <= C_DONE;
         C_DONE: begin
           cmd_ack   <= cmd_seen;
           cmd_state <= C_IDLE;
         end
-        default:   cmd_state <= C_IDLE;
+        default: cmd_state <= C_IDLE;
       endcase
     end
   end
 
-  // the command fields have been stable since the toggle changed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      set_time        <= '0;
-      rate            <= '0;
-      step_ns         <= '0;
-      pps_width       <= PPS_DEF;
-      pps_width_early <= PPS_DEF - 32'd8;
-      step_mid        <= '0;
-      step_up         <= '0;
-      step_back       <= 1'b0;
-      set_up          <= '0;
-      set_sec_plus    <= '0;
-      set_sec_minus   <= '0;
+      rate      <= '0;
+      pps_width <= PPS_DEF;
     end else if (cmd_state == C_LATCH) begin
-      set_time  <= cmd_time;
-      step_ns   <= cmd_step_ns;
-      pps_width <= cmd_pps_width;
       rate      <= cmd_rate;
-    end else if (cmd_state == C_PREPARE) begin
-      // A step back borrows a second up front, so the sum never goes
-      // below zero and only the upward wrap needs a test.
-      step_back       <= step_ns < 0;
-      step_mid        <= 34'sd8 + 34'(step_ns) + (step_ns < 0 ? BILLION : 34'sd0);
-      step_up         <= 34'sd8 + 34'(step_ns) + (step_ns < 0 ? 34'sd0 : -BILLION);
-      set_up          <= $signed({2'b00, set_time.ns}) - BILLION;
-      set_sec_plus    <= set_time.sec + 1'b1;
-      set_sec_minus   <= set_time.sec - 1'b1;
-      pps_width_early <= pps_width > 32'd8 ? pps_width - 32'd8 : '0;
+      pps_width <= cmd_pps_width;
     end
   end
 
   // ==========================================================================
-  // Fraction, two cycles ahead of the nanoseconds
+  // Fraction, two cycles ahead of the published time
   // ==========================================================================
-  // The fraction runs two cycles early and hands its carry (-1, 0 or +1)
-  // over in a register, so the nanosecond adders see only registered
-  // operands. frac_now is the fraction that belongs to ns.
-  logic [31:0]        frac_ahead2, frac_ahead1, frac_now;
+  // The fraction hands its carry (-1, 0 or +1) over in a register, so the
+  // nanosecond adders see only registered operands.
+  logic [31:0]        frac;
   logic signed [33:0] frac_sum;
   logic signed [1:0]  carry;
 
-  assign frac_sum = $signed({2'b00, frac_ahead2}) + 34'(rate);
+  assign frac_sum = $signed({2'b00, frac}) + 34'(rate);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frac_ahead2 <= '0;
-      frac_ahead1 <= '0;
-      frac_now    <= '0;
-      carry       <= '0;
+      frac  <= '0;
+      carry <= '0;
     end else begin
-      frac_ahead2 <= frac_sum[31:0];
-      frac_ahead1 <= frac_ahead2;
-      frac_now    <= frac_ahead1;
-      carry       <= frac_sum[33] ? -2'sd1 : frac_sum[32] ? 2'sd1 : 2'sd0;
+      frac  <= frac_sum[31:0];
+      carry <= frac_sum[33] ? -2'sd1 : frac_sum[32] ? 2'sd1 : 2'sd0;
     end
   end
 
   // ==========================================================================
   // Addends for the next cycle
   // ==========================================================================
-  // A set runs through the same adders: the nanosecond operand is cleared
-  // for that cycle and the addend is the new value.
+  // The constant parts are selected whole, so that no adder sits in front
+  // of the carry input. A step back borrows a second up front, so the sum
+  // never goes below zero and only the upward wrap needs a test. A set runs
+  // through the same adders with the nanosecond operand cleared.
+  logic               step_back;
+  logic signed [33:0] near_mid, near_up, step_mid_const, step_up_const;
   logic signed [33:0] add_mid, add_up;
+
+  assign step_back = cmd_step_ns[31];
+
+  always_comb begin
+    unique case (carry)
+      -2'sd1: begin near_mid = 34'sd7; near_up = 34'sd7 - BILLION; end
+      2'sd1:  begin near_mid = 34'sd9; near_up = 34'sd9 - BILLION; end
+      default: begin near_mid = 34'sd8; near_up = 34'sd8 - BILLION; end
+    endcase
+    unique case ({step_back, carry})
+      3'b1_11: begin step_mid_const = 34'sd7 + BILLION; step_up_const = 34'sd7; end
+      3'b1_01: begin step_mid_const = 34'sd9 + BILLION; step_up_const = 34'sd9; end
+      3'b1_00: begin step_mid_const = 34'sd8 + BILLION; step_up_const = 34'sd8; end
+      3'b0_11: begin step_mid_const = 34'sd7; step_up_const = 34'sd7 - BILLION; end
+      3'b0_01: begin step_mid_const = 34'sd9; step_up_const = 34'sd9 - BILLION; end
+      default: begin step_mid_const = 34'sd8; step_up_const = 34'sd8 - BILLION; end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       add_mid <= 34'sd8;
       add_up  <= 34'sd8 - BILLION;
     end else if (entering_set) begin
-      add_mid <= $signed({2'b00, set_time.ns});
-      add_up  <= set_up;
+      add_mid <= $signed({2'b00, cmd_time.ns});
+      add_up  <= $signed({2'b00, cmd_time.ns}) - BILLION;
+    end else if (entering_step) begin
+      add_mid <= 34'(cmd_step_ns) + step_mid_const;
+      add_up  <= 34'(cmd_step_ns) + step_up_const;
     end else begin
-      add_mid <= entering_step ? step_mid + 34'(carry) : 34'sd8 + 34'(carry);
-      add_up  <= entering_step ? step_up  + 34'(carry) : 34'sd8 - BILLION + 34'(carry);
+      add_mid <= near_mid;
+      add_up  <= near_up;
     end
   end
 
   // ==========================================================================
   // Nanoseconds, one cycle ahead of the published time
   // ==========================================================================
-  logic [31:0] ns_ahead, ns_operand, ns_next;
+  logic [31:0]       ns_ahead, ns_operand, ns_next;
   logic [TICK_W-1:0] tick_ahead;
 
   // only the sign bits above bit 31 are used
@@ -219,14 +207,16 @@ module tsn_time_tx
   // Published time: seconds follow the registered wrap decision
   // ==========================================================================
   // The seconds are updated one cycle after the wrap is decided, which
-  // keeps the wide wrap fan-out off the adder path. Nanoseconds, fraction
-  // and tick are delayed by the same cycle, so every output pairs values
-  // of one tx cycle.
-  logic [47:0] sec, sec_plus, sec_minus;
-  logic [31:0] ns, frac;
-  logic [TICK_W-1:0] tick;
+  // keeps the wrap fan-out off the adder path. The nanoseconds are delayed
+  // by the same cycle, and the tick is published as tick_gray only.
+  logic [47:0] sec;
+  logic [31:0] ns;
   logic        wrapped, set_done, stepped_back, jumped;
   logic        setting, stepping;
+  logic        sec_up, sec_down;
+
+  assign sec_up   = wrapped && !stepped_back;
+  assign sec_down = stepped_back && !wrapped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,11 +227,7 @@ module tsn_time_tx
       stepped_back <= 1'b0;
       jumped       <= 1'b0;
       sec          <= '0;
-      sec_plus     <= 48'd1;
-      sec_minus    <= '1;
       ns           <= '0;
-      frac         <= '0;
-      tick         <= '0;
       tick_gray    <= '0;
       pps          <= 1'b0;
     end else begin
@@ -253,30 +239,15 @@ module tsn_time_tx
       jumped       <= setting || stepping;
 
       ns           <= ns_ahead;
-      frac         <= frac_now;
-      tick         <= tick_ahead;
       tick_gray    <= tick_ahead ^ (tick_ahead >> 1);
 
-      // Neighbours of the seconds are kept in registers, so no adder sits
-      // behind the selection.
-      if (set_done) begin
-        sec       <= set_time.sec;
-        sec_plus  <= set_sec_plus;
-        sec_minus <= set_sec_minus;
-      end else if (stepped_back && !wrapped) begin
-        sec       <= sec_minus;
-        sec_plus  <= sec;
-        sec_minus <= sec_minus - 1'b1;
-      end else if (wrapped && !stepped_back) begin
-        sec       <= sec_plus;
-        sec_plus  <= sec_plus + 1'b1;
-        sec_minus <= sec;
-      end
+      if (set_done)                sec <= cmd_time.sec;
+      else if (sec_up || sec_down) sec <= sec + (sec_down ? '1 : 48'd1);
 
-      // The pulse rises with the second boundary and falls once the width
-      // has passed. A width of zero turns it off, and a set or step never
-      // starts a pulse.
-      pps <= (wrapped && !jumped && pps_width != '0) || (pps && ns_ahead < pps_width_early);
+      // The pulse rises with the second boundary and stays high while the
+      // nanoseconds are below the width. A width of zero turns it off, and
+      // a set or step never starts a pulse.
+      pps <= (wrapped && !jumped && pps_width != '0) || (pps && ns_ahead < pps_width);
     end
   end
 
@@ -285,24 +256,27 @@ module tsn_time_tx
   // ==========================================================================
   // Snapshots
   // ==========================================================================
+  // A capture decided in cycle k takes the fraction at once and the time
+  // and tick two cycles later, when they have caught up with it, and only
+  // then toggles. The held fields follow the time while no snapshot is
+  // outstanding, so each wide load depends on a few flags only. The first
+  // capture waits until the core side of the handshake has surely left its
+  // reset (3 core cycles after this side at most).
   logic [PERIOD_W-1:0] period;
-  logic                periodic_snap;
+  logic                periodic_snap, forced_snap, restart_pending;
   logic [4:0]          holdoff;
-  logic                idle, capture;
+  logic                idle, capture, capture_1, capture_2;
 
-  // The first capture waits until the core side of the handshake has
-  // surely left its reset (3 core cycles after this side at most). The
-  // held fields follow the time while no snapshot is outstanding, so the
-  // wide load depends on one comparison only.
   assign idle    = ack_sync == snap_toggle;
-  assign capture = idle && (periodic_snap || forced_snap) && holdoff == '0 && cmd_state != C_DONE;
+  assign capture = idle && !capture_1 && !capture_2 && (periodic_snap || forced_snap) &&
+                   holdoff == '0 && cmd_state == C_IDLE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_pending <= 1'b1;
-    end else if (capture) begin
+    end else if (capture_2) begin
       restart_pending <= 1'b0;
-    end else if (cmd_state == C_DONE && (want_set || want_step)) begin
+    end else if (cmd_state == C_DONE && (cmd_set || cmd_step)) begin
       restart_pending <= 1'b1;
     end
   end
@@ -313,29 +287,34 @@ module tsn_time_tx
       holdoff       <= '1;
       periodic_snap <= 1'b0;
       forced_snap   <= 1'b1;
+      capture_1     <= 1'b0;
+      capture_2     <= 1'b0;
       snap_toggle   <= 1'b0;
       snap_tick     <= '0;
       snap_time     <= '0;
       snap_frac     <= '0;
       snap_restart  <= 1'b0;
     end else begin
-      period <= period + 1'b1;
+      period    <= period + 1'b1;
+      capture_1 <= capture;
+      capture_2 <= capture_1;
       if (period == '1)  periodic_snap <= 1'b1;
       if (holdoff != '0) holdoff       <= holdoff - 1'b1;
       if (cmd_state == C_DONE) forced_snap <= 1'b1;
 
+      // tick_ahead is the tick of the next published cycle
+      if (idle && !capture_1 && !capture_2) snap_frac <= frac;
+      if (idle && !capture_2)               snap_tick <= tick_ahead;
       if (idle) begin
-        snap_tick    <= tick;
         snap_time    <= '{sec: sec, ns: ns};
-        snap_frac    <= frac;
         snap_restart <= restart_pending;
       end
 
       if (capture) begin
-        snap_toggle   <= ~snap_toggle;
         periodic_snap <= 1'b0;
         forced_snap   <= 1'b0;
       end
+      if (capture_2) snap_toggle <= ~snap_toggle;
     end
   end
 

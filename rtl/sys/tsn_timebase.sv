@@ -62,9 +62,12 @@ module tsn_timebase
   // ==========================================================================
   // Registers
   // ==========================================================================
-  ptp_time_t          set_time;
-  logic signed [31:0] step_ns, rate;
-  logic [31:0]        pps_width;
+  // SET, STEP, RATE and PPS_WIDTH are the command fields themselves. The tx
+  // domain reads them in place, so a write to one of them waits while a
+  // command is in flight, at most about ten core cycles.
+  ptp_time_t          command_time;
+  logic signed [31:0] command_step_ns, command_rate;
+  logic [31:0]        command_pps_width;
   logic               step_rejected;
   core_time_t         cap_now;
   ptp_time_t          cap_time;
@@ -74,31 +77,31 @@ module tsn_timebase
   ptp_time_t          pair_time;
   logic [31:0]        pair_frac;
 
-  logic       access, write;
+  logic       access, write, held;
   logic [7:0] offset;
-  assign access = reg_req.req && !reg_rsp.ack;
-  assign write  = access && reg_req.we;
-  assign offset = reg_req.addr[7:0];
+  logic       want_set, want_step, want_config;
+  logic       command_toggle, command_ack, command_ack_sync, command_busy;
+  logic       command_set, command_step;
+  logic       step_in_range;
 
-  logic want_set, want_step, want_config;
-  logic               command_toggle, command_ack, command_ack_sync, command_busy;
-  logic               command_set, command_step;
-  ptp_time_t          command_time;
-  logic signed [31:0] command_step_ns, command_rate;
-  logic [31:0]        command_pps_width;
-  logic step_in_range;
-  assign step_in_range = step_ns <= STEP_LIMIT && step_ns >= -STEP_LIMIT;
+  assign offset = reg_req.addr[7:0];
+  assign held   = reg_req.we && command_busy &&
+                  (offset inside {R_SET_SEC_HI, R_SET_SEC_LO, R_SET_NS, R_STEP_NS, R_RATE, R_PPS_WIDTH});
+  assign access = reg_req.req && !reg_rsp.ack && !held;
+  assign write  = access && reg_req.we;
+
+  assign step_in_range = command_step_ns <= STEP_LIMIT && command_step_ns >= -STEP_LIMIT;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      set_time      <= '0;
-      step_ns       <= '0;
-      rate          <= '0;
-      pps_width     <= 32'd100_000_000;
-      step_rejected <= 1'b0;
-      cap_now       <= '0;
-      cap_time      <= '0;
-      cap_tick      <= '0;
+      command_time      <= '0;
+      command_step_ns   <= '0;
+      command_rate      <= '0;
+      command_pps_width <= 32'd100_000_000;
+      step_rejected     <= 1'b0;
+      cap_now           <= '0;
+      cap_time          <= '0;
+      cap_tick          <= '0;
     end else if (write) begin
       unique case (offset)
         R_CTRL: begin
@@ -110,12 +113,12 @@ module tsn_timebase
           end
         end
         R_STATUS:     if (reg_req.wdata[8]) step_rejected <= 1'b0;
-        R_SET_SEC_HI: set_time.sec[47:32] <= reg_req.wdata[15:0];
-        R_SET_SEC_LO: set_time.sec[31:0]  <= reg_req.wdata;
-        R_SET_NS:     set_time.ns         <= reg_req.wdata;
-        R_STEP_NS:    step_ns             <= reg_req.wdata;
-        R_RATE:       rate                <= reg_req.wdata;
-        R_PPS_WIDTH:  pps_width           <= reg_req.wdata;
+        R_SET_SEC_HI: command_time.sec[47:32] <= reg_req.wdata[15:0];
+        R_SET_SEC_LO: command_time.sec[31:0]  <= reg_req.wdata;
+        R_SET_NS:     command_time.ns         <= reg_req.wdata;
+        R_STEP_NS:    command_step_ns         <= reg_req.wdata;
+        R_RATE:       command_rate            <= reg_req.wdata;
+        R_PPS_WIDTH:  command_pps_width       <= reg_req.wdata;
         default: ;
       endcase
     end
@@ -132,12 +135,12 @@ module tsn_timebase
           R_STATUS:     reg_rsp.rdata <= {23'h0, step_rejected, 6'h0,
                                           want_set || want_step || want_config || command_busy,
                                           time_valid};
-          R_SET_SEC_HI: reg_rsp.rdata <= {16'h0, set_time.sec[47:32]};
-          R_SET_SEC_LO: reg_rsp.rdata <= set_time.sec[31:0];
-          R_SET_NS:     reg_rsp.rdata <= set_time.ns;
-          R_STEP_NS:    reg_rsp.rdata <= step_ns;
-          R_RATE:       reg_rsp.rdata <= rate;
-          R_PPS_WIDTH:  reg_rsp.rdata <= pps_width;
+          R_SET_SEC_HI: reg_rsp.rdata <= {16'h0, command_time.sec[47:32]};
+          R_SET_SEC_LO: reg_rsp.rdata <= command_time.sec[31:0];
+          R_SET_NS:     reg_rsp.rdata <= command_time.ns;
+          R_STEP_NS:    reg_rsp.rdata <= command_step_ns;
+          R_RATE:       reg_rsp.rdata <= command_rate;
+          R_PPS_WIDTH:  reg_rsp.rdata <= command_pps_width;
           R_CAP_NOW_HI: reg_rsp.rdata <= cap_now.ns[63:32];
           R_CAP_NOW_LO: reg_rsp.rdata <= cap_now.ns[31:0];
           R_CAP_NOW_FR: reg_rsp.rdata <= {16'h0, cap_now.frac};
@@ -169,16 +172,12 @@ module tsn_timebase
 
   always_ff @(posedge clk_core or negedge hs_core_rst_n) begin
     if (!hs_core_rst_n) begin
-      want_set          <= 1'b0;
-      want_step         <= 1'b0;
-      want_config       <= 1'b1;
-      command_toggle    <= 1'b0;
-      command_set       <= 1'b0;
-      command_step      <= 1'b0;
-      command_time      <= '0;
-      command_step_ns   <= '0;
-      command_rate      <= '0;
-      command_pps_width <= '0;
+      want_set       <= 1'b0;
+      want_step      <= 1'b0;
+      want_config    <= 1'b1;
+      command_toggle <= 1'b0;
+      command_set    <= 1'b0;
+      command_step   <= 1'b0;
     end else begin
       if (write && offset == R_CTRL) begin
         if (reg_req.wdata[0])                  want_set    <= 1'b1;
@@ -187,16 +186,12 @@ module tsn_timebase
       if (write && (offset == R_RATE || offset == R_PPS_WIDTH)) want_config <= 1'b1;
 
       if (!command_busy && (want_set || want_step || want_config) && !write) begin
-        command_toggle    <= ~command_toggle;
-        command_set       <= want_set;
-        command_step      <= want_step;
-        command_time      <= set_time;
-        command_step_ns   <= step_ns;
-        command_rate      <= rate;
-        command_pps_width <= pps_width;
-        want_set          <= 1'b0;
-        want_step         <= 1'b0;
-        want_config       <= 1'b0;
+        command_toggle <= ~command_toggle;
+        command_set    <= want_set;
+        command_step   <= want_step;
+        want_set       <= 1'b0;
+        want_step      <= 1'b0;
+        want_config    <= 1'b0;
       end
     end
   end
@@ -235,11 +230,13 @@ module tsn_timebase
   // ==========================================================================
   // Core copy and conversion
   // ==========================================================================
+  logic pair_hold, cvt_idle;
+
   tsn_time_core u_core (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
     .hs_rst_n     (hs_core_rst_n),
-    .rate         (rate),
+    .rate         (command_rate),
     .snap_toggle  (snap_toggle),
     .snap_ack     (snap_ack),
     .snap_tick    (snap_tick),
@@ -249,6 +246,8 @@ module tsn_timebase
     .pair_tick    (pair_tick),
     .pair_time    (pair_time),
     .pair_frac    (pair_frac),
+    .pair_hold    (pair_hold),
+    .cvt_idle     (cvt_idle),
     .now          (now),
     .time_valid   (time_valid),
     .time_restart (time_restart)
@@ -257,10 +256,12 @@ module tsn_timebase
   tsn_time_cvt u_cvt (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
-    .rate      (rate),
+    .rate      (command_rate),
     .pair_tick (pair_tick),
     .pair_time (pair_time),
     .pair_frac (pair_frac),
+    .pair_hold (pair_hold),
+    .idle      (cvt_idle),
     .cvt_req   (cvt_req),
     .cvt_tick  (cvt_tick),
     .cvt_ack   (cvt_ack),

@@ -98,15 +98,21 @@ module tb_timebase;
   logic [TICK_W-1:0] last_gray;
   real     rate_ns = 0.0;          // rate in ns per tx cycle
 
+  // The fraction runs two tx cycles ahead of the published time, and the
+  // published tick is one cycle behind tick_ahead.
+  logic [31:0] frac_delay [2];
+
   always @(posedge clk_tx) begin
     longint value;
     edge_ps = $time;
     #1;
     value = linear(tx_time);
     edge_value = value;
-    edge_frac  = real'(dut.u_tx.frac) / 4294967296.0;
+    edge_frac  = real'(frac_delay[1]) / 4294967296.0;
+    frac_delay[1] = frac_delay[0];
+    frac_delay[0] = dut.u_tx.frac;
     if (!rst_tx_n) begin tick_time.delete(); epoch++; end
-    else           tick_time[int'(dut.u_tx.tick)] = value;
+    else           tick_time[int'(16'(dut.u_tx.tick_ahead - 1'b1))] = value;
     if (checking_tx && rst_tx_n) begin
       automatic longint delta = value - last_value;
       if ((tick_gray ^ last_gray) == 0 || ((tick_gray ^ last_gray) & ((tick_gray ^ last_gray) - 1)) != 0)
@@ -162,7 +168,7 @@ module tb_timebase;
         repeat (gap) @(negedge clk_core);
         if (checking_cvt && time_valid) begin
           automatic int age = $urandom_range(3, 8000);
-          automatic int tick = (int'(dut.u_tx.tick) - age) & 16'hFFFF;
+          automatic int tick = (int'(dut.u_tx.tick_ahead) - 1 - age) & 16'hFFFF;
           if (tick_time.exists(tick)) begin
             automatic longint expected = tick_time[tick];
             automatic int     asked_in = epoch;
@@ -299,10 +305,14 @@ module tb_timebase;
     for (int r = 0; r < 2; r++) begin
       automatic int rate = r == 0 ? 32'sd16777216 : -32'sd16777216;
       rate_ns = real'(rate) / 4294967296.0;
+      // the converter takes the new rate at once, the tx time only when
+      // the command arrives, so answers in between are not checked
       checking_core = 1'b0;
+      checking_cvt  = 1'b0;
       reg_write(8'h06, rate);
       wait_idle();
       begin tick_time.delete(); epoch++; end
+      checking_cvt  = 1'b1;
       repeat (2000) @(posedge clk_core);
       checking_core = 1'b1;
       @(posedge clk_tx); #2;
@@ -317,9 +327,11 @@ module tb_timebase;
       if (end_value - start_value - expected > 1 || expected - (end_value - start_value) > 1)
         fail($sformatf("rate %0d: %0d ns in %0d cycles, expected %0d", rate, end_value - start_value, cycles, expected));
     end
+    checking_cvt = 1'b0;
     reg_write(8'h06, 32'h0);
     wait_idle();
     begin tick_time.delete(); epoch++; end
+    checking_cvt = 1'b1;
     rate_ns = 0.0;
     repeat (2000) @(posedge clk_core);
 
