@@ -133,7 +133,8 @@ module tsn_time_tx
   // The constant parts are selected whole, so that no adder sits in front
   // of the carry input. A step back borrows a second up front, so the sum
   // never goes below zero and only the upward wrap needs a test. A set runs
-  // through the same adders with the nanosecond operand cleared.
+  // through the same adders with the nanosecond operand cleared and never
+  // wraps in its own cycle, so SET_NS of 10^9 or more wraps one cycle later.
   logic               step_back;
   logic signed [33:0] near_mid, near_up, step_mid_const, step_up_const;
   logic signed [33:0] add_mid, add_up;
@@ -162,7 +163,7 @@ module tsn_time_tx
       add_up  <= 34'sd8 - BILLION;
     end else if (entering_set) begin
       add_mid <= $signed({2'b00, cmd_time.ns});
-      add_up  <= $signed({2'b00, cmd_time.ns}) - BILLION;
+      add_up  <= -BILLION;
     end else if (entering_step) begin
       add_mid <= 34'(cmd_step_ns) + step_mid_const;
       add_up  <= 34'(cmd_step_ns) + step_up_const;

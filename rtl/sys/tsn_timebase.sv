@@ -128,9 +128,9 @@ module tsn_timebase
     if (!rst_core_n) begin
       reg_rsp <= '0;
     end else begin
-      reg_rsp.ack   <= access;
-      reg_rsp.rdata <= '0;
-      if (access && !reg_req.we) begin
+      // rdata counts only with ack, so it follows the address freely
+      reg_rsp.ack <= access;
+      begin
         unique case (offset)
           R_STATUS:     reg_rsp.rdata <= {23'h0, step_rejected, 6'h0,
                                           want_set || want_step || want_config || command_busy,
