@@ -59,19 +59,15 @@ module tsn_tagger
   localparam logic [6:0] R_DEFAULT_PORT  = 7'h04;
   localparam logic [6:0] R_DEFAULT_CLASS = 7'h05;
   localparam logic [6:0] R_MGMT_CLASS    = 7'h06;
-  localparam logic [6:0] R_TAGGED        = 7'h08;
-  localparam logic [6:0] R_DEFAULTED     = 7'h09;
-  localparam logic [6:0] R_MANAGED       = 7'h0A;
-  localparam logic [6:0] R_ABORTED       = 7'h0B;
-  localparam logic [6:0] R_REFUSED       = 7'h0C;
+  // 0x08 to 0x0C: TAGGED, DEFAULTED, MANAGED, ABORTED, REFUSED counters
 
   logic        active_bank, swap_pend, swap_now;
-  logic [9:0]  bank_count [2];
+  logic [9:0]  count_active, count_inactive, count_written;
   logic [1:0]  default_port;
   logic [2:0]  default_class, mgmt_class;
-  logic [31:0] tagged_count, defaulted_count, managed_count, aborted_count, refused_count;
   logic        count_tagged, count_defaulted, count_managed, count_aborted, count_refused;
   logic        init_busy;
+  logic [HANDLE_W:0] init_count;
 
   logic        access, table_access;
   logic [47:0] stage_da;
@@ -88,20 +84,86 @@ module tsn_tagger
   assign table_waddr = {~active_bank, reg_req.addr[10:2]};
   assign table_wdata = '{da: stage_da, vid: stage_vid, handle: reg_req.wdata[HANDLE_W-1:0]};
 
+  assign count_written = (reg_req.wdata[9:0] > 10'(STREAMS)) ? 10'(STREAMS) : reg_req.wdata[9:0];
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  // The five counters sit in distributed RAM and take one increment at a
+  // time through a shared adder. Count events are at least two cycles
+  // apart, and a register read, which has the read port first, is never
+  // followed by another in the next cycle, so one pending event suffices.
+  // A read in the cycle of an increment thus returns the old value.
+  localparam logic [2:0] N_TAGGED    = 3'd0;
+  localparam logic [2:0] N_DEFAULTED = 3'd1;
+  localparam logic [2:0] N_MANAGED   = 3'd2;
+  localparam logic [2:0] N_ABORTED   = 3'd3;
+  localparam logic [2:0] N_REFUSED   = 3'd4;
+
+  logic [31:0] counter_mem [8];
+  logic        counter_read, event_valid, counter_we;
+  logic [2:0]  event_index, counter_raddr, counter_waddr;
+  logic [31:0] counter_value, counter_wdata;
+
+  assign counter_read  = access & ~reg_req.we & ~table_access & (reg_req.addr[6:3] == 4'b0001);
+  assign counter_raddr = counter_read ? reg_req.addr[2:0] : event_index;
+  assign counter_value = counter_mem[counter_raddr];
+
+  // every counter cleared while the input is held after reset
+  always_comb begin
+    counter_we    = event_valid & ~counter_read;
+    counter_waddr = event_index;
+    counter_wdata = counter_value + 32'd1;
+    if (init_busy) begin
+      counter_we    = 1'b1;
+      counter_waddr = init_count[2:0];
+      counter_wdata = '0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (counter_we) counter_mem[counter_waddr] <= counter_wdata;
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      reg_rsp       <= '0;
-      swap_pend     <= 1'b0;
-      bank_count[0] <= '0;
-      bank_count[1] <= '0;
-      default_port  <= 2'b11;
-      default_class <= 3'd0;
-      mgmt_class    <= 3'd7;
-      stage_da      <= '0;
-      stage_vid     <= '0;
+      event_valid <= 1'b0;
+      event_index <= '0;
+    end else begin
+      if (counter_we) event_valid <= 1'b0;
+      if (count_tagged || count_defaulted || count_managed || count_aborted || count_refused) begin
+        event_valid <= 1'b1;
+        event_index <= count_tagged    ? N_TAGGED    :
+                       count_defaulted ? N_DEFAULTED :
+                       count_managed   ? N_MANAGED   :
+                       count_aborted   ? N_ABORTED   : N_REFUSED;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register file
+  // ==========================================================================
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reg_rsp        <= '0;
+      swap_pend      <= 1'b0;
+      active_bank    <= 1'b0;
+      count_active   <= '0;
+      count_inactive <= '0;
+      default_port   <= 2'b11;
+      default_class  <= 3'd0;
+      mgmt_class     <= 3'd7;
+      stage_da       <= '0;
+      stage_vid      <= '0;
     end else begin
       reg_rsp.ack <= access;
-      if (swap_now) swap_pend <= 1'b0;
+      if (swap_now) begin
+        swap_pend      <= 1'b0;
+        active_bank    <= ~active_bank;
+        count_active   <= count_inactive;
+        count_inactive <= count_active;
+      end
 
       if (access && reg_req.we && table_access) begin
         case (reg_req.addr[1:0])
@@ -112,8 +174,8 @@ module tsn_tagger
       end else if (access && reg_req.we) begin
         case (reg_req.addr[6:0])
           R_CONTROL:       if (reg_req.wdata[0]) swap_pend <= 1'b1;
-          R_COUNT:         bank_count[~active_bank] <= (reg_req.wdata[9:0] > 10'(STREAMS)) ?
-                                                        10'(STREAMS) : reg_req.wdata[9:0];
+          R_COUNT:         if (swap_now) count_active   <= count_written;
+                           else          count_inactive <= count_written;
           R_DEFAULT_PORT:  default_port  <= reg_req.wdata[1:0];
           R_DEFAULT_CLASS: default_class <= reg_req.wdata[2:0];
           R_MGMT_CLASS:    mgmt_class    <= reg_req.wdata[2:0];
@@ -123,40 +185,20 @@ module tsn_tagger
 
       if (table_access) begin
         reg_rsp.rdata <= '0;
+      end else if (reg_req.addr[6:3] == 4'b0001) begin
+        reg_rsp.rdata <= init_busy ? '0 : counter_value;
       end else begin
         case (reg_req.addr[6:0])
           R_CONTROL:       reg_rsp.rdata <= {31'h0, swap_pend};
           R_STATUS:        reg_rsp.rdata <= {30'h0, ~init_busy, active_bank};
-          R_COUNT:         reg_rsp.rdata <= 32'(bank_count[~active_bank]);
-          R_ACTIVE_COUNT:  reg_rsp.rdata <= 32'(bank_count[active_bank]);
+          R_COUNT:         reg_rsp.rdata <= 32'(count_inactive);
+          R_ACTIVE_COUNT:  reg_rsp.rdata <= 32'(count_active);
           R_DEFAULT_PORT:  reg_rsp.rdata <= {30'h0, default_port};
           R_DEFAULT_CLASS: reg_rsp.rdata <= {29'h0, default_class};
           R_MGMT_CLASS:    reg_rsp.rdata <= {29'h0, mgmt_class};
-          R_TAGGED:        reg_rsp.rdata <= tagged_count;
-          R_DEFAULTED:     reg_rsp.rdata <= defaulted_count;
-          R_MANAGED:       reg_rsp.rdata <= managed_count;
-          R_ABORTED:       reg_rsp.rdata <= aborted_count;
-          R_REFUSED:       reg_rsp.rdata <= refused_count;
           default:         reg_rsp.rdata <= '0;
         endcase
       end
-    end
-  end
-
-  // Counters wrap. A read in the cycle of an increment sees the old value.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      tagged_count    <= '0;
-      defaulted_count <= '0;
-      managed_count   <= '0;
-      aborted_count   <= '0;
-      refused_count   <= '0;
-    end else begin
-      if (count_tagged)    tagged_count    <= tagged_count + 32'd1;
-      if (count_defaulted) defaulted_count <= defaulted_count + 32'd1;
-      if (count_managed)   managed_count   <= managed_count + 32'd1;
-      if (count_aborted)   aborted_count   <= aborted_count + 32'd1;
-      if (count_refused)   refused_count   <= refused_count + 32'd1;
     end
   end
 
@@ -185,7 +227,6 @@ module tsn_tagger
   // Every counter starts at zero after a core reset. The input stays held
   // for 1024 cycles, longer than the egress queues take to link their
   // 640 pages, because those queues cannot hold off their writer.
-  logic [HANDLE_W:0] init_count;
   logic [HANDLE_W-1:0] init_handle;
 
   assign init_handle = init_count[HANDLE_W-1:0];
@@ -237,21 +278,28 @@ module tsn_tagger
   // ==========================================================================
   // Header capture
   // ==========================================================================
+  // Header words go straight to the fields that the parse needs: words 0
+  // and 1 into the key of the engine that takes the frame, word 3 and 4 as
+  // flags and their low halves. A frame that ends early leaves the older
+  // word 3 and 4 fields in place, which only a frame without lookup sees.
   logic                   in_open;
   logic [2:0]             head_count;
-  logic [HEAD_WORDS-1:0][31:0] head;
-  logic                   is_meta, is_data;
+  logic                   is_meta, is_data, head_word;
   logic                   engine_busy;
   logic                   head_done, head_short, head_cut;
   logic                   parse_start, parse_short, parse_drop;
   logic                   head_pending;
+  logic                   is_mgmt, is_vlan, inner_vlan;
+  logic [15:0]            word3_low;
+  logic [2:0]             word4_pcp;
 
   // header words of a new frame wait while the engine holds the last one
   assign head_pending = in_open & (head_count < 3'(HEAD_WORDS));
   assign in_ready     = ~init_busy & ~fifo_full & ~(engine_busy & head_pending);
 
-  assign is_meta  = in_valid & in_ready & in_word.sof & ~in_word.eof;
-  assign is_data  = in_valid & in_ready & in_open & ~in_word.sof;
+  assign is_meta   = in_valid & in_ready & in_word.sof & ~in_word.eof;
+  assign is_data   = in_valid & in_ready & in_open & ~in_word.sof;
+  assign head_word = is_data & head_pending;
 
   // A metadata word inside an open frame closes it as aborted.
   logic closes_open;
@@ -262,26 +310,36 @@ module tsn_tagger
                                  : '{cut: 1'b0, eof: in_word.eof, cnt: in_word.cnt, data: in_word.data};
 
   // header complete, or frame over before it was
-  assign head_done  = (is_data & head_pending & ((head_count == 3'(HEAD_WORDS - 1)) | in_word.eof)) |
+  assign head_done  = (head_word & ((head_count == 3'(HEAD_WORDS - 1)) | in_word.eof)) |
                       (closes_open & head_pending);
-  assign head_short = is_data & head_pending & in_word.eof & (head_count != 3'(HEAD_WORDS - 1));
+  assign head_short = head_word & in_word.eof & (head_count != 3'(HEAD_WORDS - 1));
   assign head_cut   = closes_open & head_pending;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       in_open     <= 1'b0;
       head_count  <= '0;
-      head        <= '0;
       parse_start <= 1'b0;
       parse_short <= 1'b0;
       parse_drop  <= 1'b0;
+      is_mgmt     <= 1'b0;
+      is_vlan     <= 1'b0;
+      inner_vlan  <= 1'b0;
+      word3_low   <= '0;
+      word4_pcp   <= '0;
     end else begin
       parse_start <= head_done;
       parse_short <= head_short;
       parse_drop  <= head_cut;
-      if (is_data && head_pending) begin
-        head[head_count] <= in_word.data;
-        head_count       <= head_count + 3'd1;
+      if (head_word) head_count <= head_count + 3'd1;
+      if (head_word && head_count == 3'd3) begin
+        is_mgmt   <= in_word.data[31:16] == mgmt_ethertype;
+        is_vlan   <= in_word.data[31:16] == ETH_VLAN;
+        word3_low <= in_word.data[15:0];
+      end
+      if (head_word && head_count == 3'd4) begin
+        inner_vlan <= in_word.data[31:16] == ETH_VLAN;
+        word4_pcp  <= in_word.data[15:13];
       end
       if (is_data && in_word.eof) in_open <= 1'b0;
       if (closes_open)            in_open <= 1'b0;
@@ -295,21 +353,14 @@ module tsn_tagger
   // ==========================================================================
   // Header parse
   // ==========================================================================
-  logic                        is_mgmt, is_vlan, inner_vlan;
   decision_t                   parsed;
-  logic [59:0]                 parsed_key;
   logic                        parsed_lookup;
 
   always_comb begin
-    is_mgmt    = head[3][31:16] == mgmt_ethertype;
-    is_vlan    = head[3][31:16] == ETH_VLAN;
-    inner_vlan = head[4][31:16] == ETH_VLAN;
-
     parsed        = '0;
     parsed.mask   = default_port;
-    parsed.tc     = is_vlan ? head[3][15:13] : default_class;
+    parsed.tc     = is_vlan ? word3_low[15:13] : default_class;
     parsed_lookup = 1'b0;
-    parsed_key    = {head[0], head[1][31:16], is_vlan ? head[3][11:0] : 12'h000};
 
     if (parse_drop) begin
       parsed.drop = 1'b1;
@@ -317,10 +368,10 @@ module tsn_tagger
       parsed.mode = M_PASS;
     end else if (is_mgmt) begin
       parsed.mode   = M_STRIP;
-      parsed.mask   = (head[3][15:14] == 2'b00) ? default_port : head[3][15:14];
-      parsed.ts_req = head[3][13];
-      parsed.cookie = head[3][7:0];
-      parsed.tc     = inner_vlan ? head[4][15:13] : mgmt_class;
+      parsed.mask   = (word3_low[15:14] == 2'b00) ? default_port : word3_low[15:14];
+      parsed.ts_req = word3_low[13];
+      parsed.cookie = word3_low[7:0];
+      parsed.tc     = inner_vlan ? word4_pcp : mgmt_class;
     end else begin
       parsed.at_word4 = is_vlan;
       parsed_lookup   = 1'b1;
@@ -336,26 +387,42 @@ module tsn_tagger
   // probe takes two cycles. Two engines take frames in turn and own the
   // table's read port on alternate cycles, so together they finish one
   // lookup every 11 cycles. Decisions leave in the order frames arrived.
+  // The keys and the parsed decisions of both engines sit in distributed
+  // RAM, addressed by engine.
   localparam int ENGINES = 2;
 
   typedef enum logic [1:0] {E_IDLE, E_WAIT, E_SEARCH, E_PUSH} engine_e;
 
+  // decision fields known at the parse, the handle comes from the search
+  localparam int PARSED_W = $bits(decision_t) - HANDLE_W;
+
   engine_e             engine      [ENGINES];
-  decision_t           pending     [ENGINES];
-  logic [59:0]         key         [ENGINES];
-  logic                bank        [ENGINES];
-  logic [9:0]          limit       [ENGINES];
   logic [8:0]          base        [ENGINES];
   logic [3:0]          step        [ENGINES];
   logic                probe_valid [ENGINES];
   logic                found       [ENGINES];
+  logic [HANDLE_W-1:0] handle      [ENGINES];
   logic                owner, start_slot, push_slot;
   entry_t              entry;
-  logic                decision_push, decision_full;
+  logic                decision_take;
   logic [59:0]         entry_key;
   logic                entry_le, entry_eq;
   logic [8:0]          new_base;
   logic [8:0]          next_probe;
+
+  logic [31:0]         key_high [ENGINES];
+  logic [15:0]         key_mid  [ENGINES];
+  logic [11:0]         key_vid  [ENGINES];
+  logic [PARSED_W-1:0] parsed_mem [ENGINES];
+
+  always_ff @(posedge clk_core) begin
+    if (head_word && head_count == 3'd0) key_high[start_slot] <= in_word.data;
+    if (head_word && head_count == 3'd1) key_mid[start_slot]  <= in_word.data[31:16];
+    if (parse_start) begin
+      key_vid[start_slot]    <= is_vlan ? word3_low[11:0] : 12'h000;
+      parsed_mem[start_slot] <= parsed[$bits(decision_t)-1:HANDLE_W];
+    end
+  end
 
   assign engine_busy = (engine[start_slot] != E_IDLE) | parse_start;
   assign swap_now    = swap_pend & (engine[0] == E_IDLE) & (engine[1] == E_IDLE) & ~parse_start;
@@ -364,7 +431,6 @@ module tsn_tagger
   // two cycles ago. Its search state is copied into registers in the cycle
   // before, to keep the engine select off the compare path.
   logic [59:0] owner_key;
-  logic [9:0]  owner_limit;
   logic        owner_valid;
   logic [3:0]  owner_step;
   logic [8:0]  owner_base;
@@ -381,59 +447,49 @@ module tsn_tagger
   always_comb begin
     this_bit   = (owner_step == 4'd0) ? 9'd0 : 9'd1 << (STEPS - int'(owner_step));
     next_bit   = (owner_step < 4'(STEPS)) ? 9'd1 << (STEPS - 1 - int'(owner_step)) : 9'd0;
-    low_valid  = {1'b0, owner_base | next_bit} < owner_limit;
-    high_valid = {1'b0, owner_base | this_bit | next_bit} < owner_limit;
+    low_valid  = {1'b0, owner_base | next_bit} < count_active;
+    high_valid = {1'b0, owner_base | this_bit | next_bit} < count_active;
     new_base   = entry_le ? (owner_base | this_bit) : owner_base;
     next_probe = new_base | next_bit;
   end
 
   // step 0 reads entry 0, steps 1 to 9 test the bits of the index from
-  // the top, step 10 takes the last answer
-  assign lookup_raddr = (engine[owner] == E_WAIT) ? {bank[owner], 9'd0} : {bank[owner], next_probe};
+  // the top, step 10 takes the last answer. A swap waits for idle engines,
+  // so every search runs in the active bank.
+  assign lookup_raddr = (engine[owner] == E_WAIT) ? {active_bank, 9'd0} : {active_bank, next_probe};
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       for (int e = 0; e < ENGINES; e++) begin
         engine[e]      <= E_IDLE;
-        pending[e]     <= '0;
-        key[e]         <= '0;
-        bank[e]        <= 1'b0;
-        limit[e]       <= '0;
         base[e]        <= '0;
         step[e]        <= '0;
         probe_valid[e] <= 1'b0;
         found[e]       <= 1'b0;
+        handle[e]      <= '0;
       end
       owner       <= 1'b0;
       owner_key   <= '0;
-      owner_limit <= '0;
       owner_valid <= 1'b0;
       owner_step  <= '0;
       owner_base  <= '0;
       start_slot  <= 1'b0;
       push_slot   <= 1'b0;
       entry       <= '0;
-      active_bank <= 1'b0;
     end else begin
       entry       <= lookup_rdata;
       owner       <= ~owner;
-      owner_key   <= key[~owner];
-      owner_limit <= limit[~owner];
+      owner_key   <= {key_high[~owner], key_mid[~owner], key_vid[~owner]};
       owner_valid <= probe_valid[~owner];
       owner_step  <= step[~owner];
       owner_base  <= base[~owner];
-      if (swap_now) active_bank <= ~active_bank;
 
       // frame taken
       if (parse_start) begin
-        pending[start_slot]     <= parsed;
-        key[start_slot]         <= parsed_key;
-        bank[start_slot]        <= active_bank;
-        limit[start_slot]       <= bank_count[active_bank];
         base[start_slot]        <= '0;
         step[start_slot]        <= '0;
         found[start_slot]       <= 1'b0;
-        probe_valid[start_slot] <= bank_count[active_bank] != '0;
+        probe_valid[start_slot] <= count_active != '0;
         engine[start_slot]      <= parsed_lookup ? E_WAIT : E_PUSH;
         start_slot              <= ~start_slot;
       end
@@ -444,8 +500,8 @@ module tsn_tagger
 
         E_SEARCH: begin
           if (entry_eq) begin
-            found[owner]          <= 1'b1;
-            pending[owner].handle <= entry.handle;
+            found[owner]  <= 1'b1;
+            handle[owner] <= entry.handle;
           end
           if (owner_step == 4'd0 && !entry_le) begin
             // every key is above the frame's
@@ -461,54 +517,29 @@ module tsn_tagger
         default: ;
       endcase
 
-      // decision handed over in arrival order
-      if (decision_push) begin
+      // decision handed to the output in arrival order
+      if (decision_take) begin
         engine[push_slot] <= E_IDLE;
         push_slot         <= ~push_slot;
       end
     end
   end
 
-  decision_t pushed;
+  // ==========================================================================
+  // Decision of the oldest frame
+  // ==========================================================================
+  decision_t current;
+  logic      decision_ready;
 
   always_comb begin
-    pushed = pending[push_slot];
+    current = {parsed_mem[push_slot], handle[push_slot]};
     if (found[push_slot]) begin
-      pushed.mode = M_INSERT;
-      pushed.mask = 2'b11;
+      current.mode = M_INSERT;
+      current.mask = 2'b11;
     end
   end
 
-  assign decision_push = (engine[push_slot] == E_PUSH) & ~decision_full;
-
-  // ==========================================================================
-  // Decision queue
-  // ==========================================================================
-  decision_t decision [2];
-  logic      decision_wr, decision_rd;
-  logic [1:0] decision_count;
-  logic      decision_pop;
-  decision_t current;
-
-  assign decision_full = decision_count == 2'd2;
-  assign current       = decision[decision_rd];
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      decision_wr    <= 1'b0;
-      decision_rd    <= 1'b0;
-      decision_count <= '0;
-      decision[0]    <= '0;
-      decision[1]    <= '0;
-    end else begin
-      if (decision_push) begin
-        decision[decision_wr] <= pushed;
-        decision_wr           <= ~decision_wr;
-      end
-      if (decision_pop) decision_rd <= ~decision_rd;
-      decision_count <= decision_count + 2'(decision_push) - 2'(decision_pop);
-    end
-  end
+  assign decision_ready = engine[push_slot] == E_PUSH;
 
   // ==========================================================================
   // Frame output
@@ -519,20 +550,19 @@ module tsn_tagger
 
   out_e                out_state;
   decision_t           frame;
-  logic [8:0]          word_index;
+  logic [2:0]          word_index;
   logic                shifted, frame_cut;
   logic [15:0]         carry;
   logic [1:0]          tail_cnt;
-  logic [SEQ_W-1:0]    sequence_number;
-  logic                sequence_load, sequence_capture;
+  logic                sequence_load;
   logic [2:0]          tag_word;
   logic                at_tag, at_strip;
   logic [2:0]          in_bytes;
   eq_meta_t            meta;
 
   assign tag_word  = frame.at_word4 ? 3'd4 : 3'd3;
-  assign at_tag    = frame.mode == M_INSERT && !shifted && word_index == 9'(tag_word);
-  assign at_strip  = frame.mode == M_STRIP && word_index == 9'd3;
+  assign at_tag    = frame.mode == M_INSERT && !shifted && word_index == tag_word;
+  assign at_strip  = frame.mode == M_STRIP && word_index == 3'd3;
   assign in_bytes  = (fifo_head.cnt == 2'd0) ? 3'd4 : {1'b0, fifo_head.cnt};
   assign meta      = '{mask: current.mask, tc: current.tc, ts_req: current.ts_req,
                        cookie: current.cookie, reserved: '0};
@@ -542,9 +572,9 @@ module tsn_tagger
 
   always_comb begin
     fifo_pop     = 1'b0;
-    decision_pop = 1'b0;
-    if (out_state == O_IDLE && decision_count != '0) begin
-      decision_pop = 1'b1;
+    decision_take = 1'b0;
+    if (out_state == O_IDLE && decision_ready) begin
+      decision_take = 1'b1;
     end else if (out_state == O_RUN && !fifo_empty) begin
       fifo_pop = !at_tag || fifo_head.cut;
     end else if (out_state == O_SKIP && !fifo_empty) begin
@@ -561,9 +591,7 @@ module tsn_tagger
       frame_cut       <= 1'b0;
       carry           <= '0;
       tail_cnt        <= '0;
-      sequence_number <= '0;
       sequence_load   <= 1'b0;
-      sequence_capture <= 1'b0;
       eq_word         <= '0;
       eq_valid        <= 1'b0;
       count_defaulted <= 1'b0;
@@ -572,15 +600,13 @@ module tsn_tagger
     end else begin
       eq_valid        <= 1'b0;
       sequence_load    <= 1'b0;
-      sequence_capture <= sequence_load;
       count_defaulted  <= 1'b0;
       count_managed    <= 1'b0;
       count_aborted    <= 1'b0;
-      if (sequence_capture) sequence_number <= seq_rdata;
 
       case (out_state)
         O_IDLE: begin
-          if (decision_count != '0) begin
+          if (decision_ready) begin
             frame      <= current;
             word_index <= '0;
             shifted    <= 1'b0;
@@ -611,12 +637,12 @@ module tsn_tagger
               eq_valid <= 1'b1;
               eq_word  <= '{sof: 1'b0, eof: 1'b0, cnt: 2'd0, data: {ETH_RTAG, 16'h0000}};
               shifted  <= 1'b1;
-              carry    <= sequence_number;
+              carry    <= seq_rdata;
             end else if (at_strip) begin
-              word_index <= word_index + 9'd1;
+              if (word_index != 3'd7) word_index <= word_index + 3'd1;
             end else if (shifted) begin
               eq_valid   <= 1'b1;
-              word_index <= word_index + 9'd1;
+              if (word_index != 3'd7) word_index <= word_index + 3'd1;
               carry      <= fifo_head.data[15:0];
               eq_word    <= '{sof: 1'b0, eof: 1'b0, cnt: 2'd0, data: {carry, fifo_head.data[31:16]}};
               if (fifo_head.eof) begin
@@ -631,7 +657,7 @@ module tsn_tagger
               end
             end else begin
               eq_valid   <= 1'b1;
-              word_index <= word_index + 9'd1;
+              if (word_index != 3'd7) word_index <= word_index + 3'd1;
               eq_word    <= '{sof: 1'b0, eof: fifo_head.eof, cnt: fifo_head.cnt, data: fifo_head.data};
               if (fifo_head.eof) out_state <= O_DONE;
             end
@@ -667,7 +693,7 @@ module tsn_tagger
   always_comb begin
     seq_we    = 1'b0;
     seq_waddr = frame.handle;
-    seq_wdata = sequence_number + 1'b1;
+    seq_wdata = seq_rdata + 1'b1;
     if (init_busy) begin
       seq_we    = 1'b1;
       seq_waddr = init_handle;
@@ -678,7 +704,8 @@ module tsn_tagger
   end
 
   logic unused_fields;
-  assign unused_fields = ^{head[2], frame.drop, frame.mask, frame.tc, frame.ts_req, frame.cookie};
+  assign unused_fields = ^{frame.drop, frame.mask, frame.tc, frame.ts_req, frame.cookie,
+                           word3_low[12], parsed.handle};
 
   assign count_tagged  = out_state == O_DONE && eq_done != '0 && admitted && frame.mode == M_INSERT;
   assign count_refused = out_state == O_DONE && eq_done != '0 && !admitted && !frame_cut;

@@ -327,6 +327,36 @@ module tb_tagger;
   end
 
   // ==========================================================================
+  // Counter reads during traffic
+  // ==========================================================================
+  // Reads race the increments, so every counter must only grow and never
+  // pass the checker's own count of the events it has seen.
+  logic polling = 1'b0, poll_idle = 1'b1;
+  int   counter_reads = 0;
+
+  initial begin
+    logic [31:0] seen [5];
+    logic [31:0] value;
+    int          index, limit;
+    foreach (seen[i]) seen[i] = '0;
+    forever begin
+      wait (polling);
+      poll_idle = 1'b0;
+      while (polling) begin
+        index = $urandom_range(0, 4);
+        reg_access(1'b0, 16'h0108 + 16'(index), 0, value);
+        counter_reads++;
+        limit = (index == 0) ? tagged_frames : (index == 3) ? aborted : (index == 4) ? refused : 32'h7FFF_FFFF;
+        if (value < seen[index]) fail($sformatf("counter %0d went back from %0d to %0d", index, seen[index], value));
+        if (value > limit)       fail($sformatf("counter %0d reads %0d, only %0d events so far", index, value, limit));
+        seen[index] = value;
+        repeat ($urandom_range(0, 3)) @(posedge clk);
+      end
+      poll_idle = 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Test sequence
   // ==========================================================================
   initial begin
@@ -343,11 +373,15 @@ module tb_tagger;
 
     // full table
     load_table(ENTRIES, 9'h000);
+    polling = 1'b1;
     for (int n = 0; n < FRAMES; n++) begin
       kind = $urandom_range(0, 9);
       make_frame(n, (kind < 5) ? 0 : (kind < 8) ? 1 : 2);
       if (n == FRAMES / 2) admit_rate = 30;
     end
+    polling = 1'b0;
+    wait (poll_idle);
+    if (counter_reads < 1000) fail($sformatf("only %0d counter reads during traffic", counter_reads));
     repeat (200) @(posedge clk);
     if (expected.size() != 0) fail($sformatf("%0d frames never came out", expected.size()));
 
