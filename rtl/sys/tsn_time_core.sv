@@ -76,6 +76,7 @@ module tsn_time_core
   state_e             state;
   logic               toggle_sync, taken;
   logic [4:0]         bit_index;
+  logic               bit_set;
   logic [54:0]        product;
   logic [47:0]        elapsed, elapsed_base, elapsed_step;
   logic               pair_pending;
@@ -105,6 +106,7 @@ module tsn_time_core
       state        <= S_IDLE;
       snap_ack     <= 1'b0;
       bit_index    <= '0;
+      bit_set      <= 1'b0;
       product      <= '0;
       elapsed      <= '0;
       pair_pending <= 1'b0;
@@ -133,13 +135,15 @@ module tsn_time_core
         S_IDLE: if (taken) begin
           product      <= '0;
           bit_index    <= 5'(FIRST_BIT);
+          bit_set      <= BILLION[FIRST_BIT];
           pair_pending <= 1'b1;
           state        <= S_MULTIPLY;
         end
 
         S_MULTIPLY: begin
-          product   <= (product << 1) + (BILLION[bit_index] ? 55'(snap_time.sec) : 55'd0);
+          product   <= (product << 1) + (bit_set ? 55'(snap_time.sec) : 55'd0);
           bit_index <= bit_index - 1'b1;
+          bit_set   <= BILLION[bit_index - 1'b1];
           if (bit_index == 5'(LAST_BIT)) state <= S_LOAD;
         end
 

@@ -109,52 +109,52 @@ module tsn_time_tx
   // ==========================================================================
   // Fraction, two cycles ahead of the published time
   // ==========================================================================
-  // The fraction hands its carry (-1, 0 or +1) over in a register, so the
-  // nanosecond adders see only registered operands.
+  // The fraction hands its carry over in a register as the low four bits
+  // of the next addend, 8 ns plus the carry (7, 8 or 9), so the nanosecond
+  // adders see only registered operands.
   logic [31:0]        frac;
   logic signed [33:0] frac_sum;
-  logic signed [1:0]  carry;
+  logic [3:0]         addend_low;
 
   assign frac_sum = $signed({2'b00, frac}) + 34'(rate);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frac  <= '0;
-      carry <= '0;
+      frac       <= '0;
+      addend_low <= 4'd8;
     end else begin
-      frac  <= frac_sum[31:0];
-      carry <= frac_sum[33] ? -2'sd1 : frac_sum[32] ? 2'sd1 : 2'sd0;
+      frac       <= frac_sum[31:0];
+      addend_low <= frac_sum[33] ? 4'd7 : frac_sum[32] ? 4'd9 : 4'd8;
     end
   end
 
   // ==========================================================================
   // Addends for the next cycle
   // ==========================================================================
-  // The constant parts are selected whole, so that no adder sits in front
-  // of the carry input. A step back borrows a second up front, so the sum
-  // never goes below zero and only the upward wrap needs a test. A set runs
-  // through the same adders with the nanosecond operand cleared and never
-  // wraps in its own cycle, so SET_NS of 10^9 or more wraps one cycle later.
-  logic               step_back;
-  logic signed [33:0] near_mid, near_up, step_mid_const, step_up_const;
-  logic signed [33:0] add_mid, add_up;
+  // 10^9 is a multiple of 512, so every addend is a multiple of 16 plus
+  // addend_low, and its upper bits are 0, 10^9 or -10^9 as a whole. Each
+  // operand bit is then a register or a constant, and no logic sits in
+  // front of a carry chain. A step back borrows a second up front, so the
+  // sum never goes below zero and only the upward wrap needs a test. A set
+  // runs through the same adders with the nanosecond operand cleared and
+  // never wraps in its own cycle, so SET_NS of 10^9 or more wraps one cycle
+  // later.
+  localparam logic [33:0] PLUS_SECOND  = BILLION;
+  localparam logic [33:0] MINUS_SECOND = -BILLION;
+
+  logic               step_back, step_ahead;
+  logic signed [33:0] add_mid, add_up, step_mid, step_up;
 
   assign step_back = cmd_step_ns[31];
 
+  always_ff @(posedge clk or negedge hs_rst_n) begin
+    if (!hs_rst_n)                 step_ahead <= 1'b1;
+    else if (cmd_state == C_LATCH) step_ahead <= !cmd_step_ns[31];
+  end
+
   always_comb begin
-    unique case (carry)
-      -2'sd1: begin near_mid = 34'sd7; near_up = 34'sd7 - BILLION; end
-      2'sd1:  begin near_mid = 34'sd9; near_up = 34'sd9 - BILLION; end
-      default: begin near_mid = 34'sd8; near_up = 34'sd8 - BILLION; end
-    endcase
-    unique case ({step_back, carry})
-      3'b1_11: begin step_mid_const = 34'sd7 + BILLION; step_up_const = 34'sd7; end
-      3'b1_01: begin step_mid_const = 34'sd9 + BILLION; step_up_const = 34'sd9; end
-      3'b1_00: begin step_mid_const = 34'sd8 + BILLION; step_up_const = 34'sd8; end
-      3'b0_11: begin step_mid_const = 34'sd7; step_up_const = 34'sd7 - BILLION; end
-      3'b0_01: begin step_mid_const = 34'sd9; step_up_const = 34'sd9 - BILLION; end
-      default: begin step_mid_const = 34'sd8; step_up_const = 34'sd8 - BILLION; end
-    endcase
+    step_mid = 34'(cmd_step_ns) + $signed({PLUS_SECOND[33:4] & {30{step_back}}, addend_low});
+    step_up  = 34'(cmd_step_ns) + $signed({MINUS_SECOND[33:4] & {30{step_ahead}}, addend_low});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,11 +165,11 @@ module tsn_time_tx
       add_mid <= $signed({2'b00, cmd_time.ns});
       add_up  <= -BILLION;
     end else if (entering_step) begin
-      add_mid <= 34'(cmd_step_ns) + step_mid_const;
-      add_up  <= 34'(cmd_step_ns) + step_up_const;
+      add_mid <= step_mid;
+      add_up  <= step_up;
     end else begin
-      add_mid <= near_mid;
-      add_up  <= near_up;
+      add_mid <= $signed({30'd0, addend_low});
+      add_up  <= $signed({MINUS_SECOND[33:4], addend_low});
     end
   end
 
@@ -242,8 +242,10 @@ module tsn_time_tx
       ns           <= ns_ahead;
       tick_gray    <= tick_ahead ^ (tick_ahead >> 1);
 
+      // The operand depends on the step flag alone, and the wrap decision
+      // only enables, so no logic sits in front of the carry chain.
       if (set_done)                sec <= cmd_time.sec;
-      else if (sec_up || sec_down) sec <= sec + (sec_down ? '1 : 48'd1);
+      else if (sec_up || sec_down) sec <= sec + (stepped_back ? '1 : 48'd1);
 
       // The pulse rises with the second boundary and stays high while the
       // nanoseconds are below the width. A width of zero turns it off, and

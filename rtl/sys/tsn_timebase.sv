@@ -90,7 +90,12 @@ module tsn_timebase
   assign access = reg_req.req && !reg_rsp.ack && !held;
   assign write  = access && reg_req.we;
 
-  assign step_in_range = command_step_ns <= STEP_LIMIT && command_step_ns >= -STEP_LIMIT;
+  // The range check is registered. A CTRL write comes three cycles or more
+  // after the STEP_NS write that it uses.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) step_in_range <= 1'b1;
+    else             step_in_range <= command_step_ns <= STEP_LIMIT && command_step_ns >= -STEP_LIMIT;
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
