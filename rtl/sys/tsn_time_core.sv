@@ -18,12 +18,12 @@ module tsn_time_core
   input  logic [31:0]        snap_frac,
   input  logic               snap_restart,
 
-  // pair for tick conversion, replaced only while the converter is empty
+  // pair for tick conversion, its fields replaced in the converter's stage
+  // order, so that every conversion sees one pair
   output logic [TICK_W-1:0]  pair_tick,
   output ptp_time_t          pair_time,
   output logic [31:0]        pair_frac,
-  output logic               pair_hold,
-  input  logic               cvt_idle,
+  output logic               pair_changing,
 
   output core_time_t         now,
   output logic               time_valid,
@@ -67,7 +67,8 @@ module tsn_time_core
   // Snapshot load
   // ==========================================================================
   // The snapshot fields are read in place, because the tx side holds them
-  // until the acknowledge, which leaves with the load. The seconds become
+  // until the acknowledge, which leaves with the load 22 cycles after the
+  // latch. The seconds become
   // linear nanoseconds / 2^9 by shift and add from the top bit of 10^9.
   // The nanoseconds, fraction, latch age and the increments since the
   // latch gather in elapsed.
@@ -79,7 +80,7 @@ module tsn_time_core
   logic               bit_set;
   logic [54:0]        product;
   logic [47:0]        elapsed, elapsed_base, elapsed_step;
-  logic               pair_pending;
+  logic [5:0]         pair_stage;
 
   tsn_sync u_sync (
     .clk   (clk),
@@ -88,8 +89,8 @@ module tsn_time_core
     .q     (toggle_sync)
   );
 
-  assign taken     = state == S_IDLE && toggle_sync != snap_ack;
-  assign pair_hold = pair_pending;
+  assign taken         = state == S_IDLE && toggle_sync != snap_ack;
+  assign pair_changing = pair_stage != '0;
 
   always_comb begin
     if (taken) begin
@@ -109,7 +110,7 @@ module tsn_time_core
       bit_set      <= 1'b0;
       product      <= '0;
       elapsed      <= '0;
-      pair_pending <= 1'b0;
+      pair_stage   <= '0;
       time_valid   <= 1'b0;
       time_restart <= 1'b0;
       pair_tick    <= '0;
@@ -119,14 +120,15 @@ module tsn_time_core
       time_restart <= 1'b0;
       elapsed      <= elapsed_base + elapsed_step;
 
-      // The converter stops granting while a new pair waits and drains
-      // within its pipeline depth, well before the load.
-      if (pair_pending && cvt_idle) begin
-        pair_tick    <= snap_tick;
-        pair_time    <= snap_time;
-        pair_frac    <= snap_frac;
-        pair_pending <= 1'b0;
-      end
+      // The converter reads the tick one cycle after a grant, the fraction
+      // three, the nanoseconds five and the seconds six, so each field
+      // changes that many cycles after the tick. A conversion granted
+      // before the change sees only old fields, a later one only new ones.
+      pair_stage <= {pair_stage[4:0], taken};
+      if (pair_stage[0]) pair_tick     <= snap_tick;
+      if (pair_stage[2]) pair_frac     <= snap_frac;
+      if (pair_stage[4]) pair_time.ns  <= snap_time.ns;
+      if (pair_stage[5]) pair_time.sec <= snap_time.sec;
 
       unique case (state)
         // The snapshot is acknowledged only once it is loaded, so the tx
@@ -136,7 +138,6 @@ module tsn_time_core
           product      <= '0;
           bit_index    <= 5'(FIRST_BIT);
           bit_set      <= BILLION[FIRST_BIT];
-          pair_pending <= 1'b1;
           state        <= S_MULTIPLY;
         end
 
@@ -147,7 +148,7 @@ module tsn_time_core
           if (bit_index == 5'(LAST_BIT)) state <= S_LOAD;
         end
 
-        S_LOAD: if (!pair_pending) begin
+        S_LOAD: begin
           snap_ack     <= ~snap_ack;
           time_valid   <= 1'b1;
           time_restart <= snap_restart || !time_valid;
@@ -165,7 +166,7 @@ module tsn_time_core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       now <= '0;
-    end else if (state == S_LOAD && !pair_pending) begin
+    end else if (state == S_LOAD) begin
       now <= {product + 55'(elapsed[47:25]), elapsed[24:0]};
     end else begin
       now <= now + {{48{increment[31]}}, increment};

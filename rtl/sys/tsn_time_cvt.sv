@@ -11,8 +11,6 @@ module tsn_time_cvt
   input  logic [TICK_W-1:0]             pair_tick,
   input  ptp_time_t                     pair_time,
   input  logic [31:0]                   pair_frac,
-  input  logic                          pair_hold,
-  output logic                          idle,
 
   input  logic [LANES-1:0]              cvt_req,
   input  logic [LANES-1:0][TICK_W-1:0]  cvt_tick,
@@ -26,13 +24,11 @@ module tsn_time_cvt
   // ==========================================================================
   // Round-robin accept
   // ==========================================================================
-  // No grant while a new pair waits. The pair is read in place at each
-  // stage, so it changes only while the pipeline is empty.
   logic [LANES-1:0] busy, eligible;
   logic [1:0]       last, pick;
   logic             accept;
 
-  assign eligible = pair_hold ? '0 : cvt_req & ~busy;
+  assign eligible = cvt_req & ~busy;
 
   always_comb begin
     accept = 1'b0;
@@ -49,6 +45,9 @@ module tsn_time_cvt
   // ==========================================================================
   // Pipeline
   // ==========================================================================
+  // The pair is read in place, its tick in stage 1, fraction in stage 3,
+  // nanoseconds in stage 5 and seconds with the result. The core copy
+  // changes the fields in the same order.
   logic [STAGES-1:0]      valid;
   logic [STAGES-1:0][1:0] lane;
 
@@ -66,7 +65,6 @@ module tsn_time_cvt
   logic [31:0]        sum_5;
   logic               up_5, down_5;
 
-  assign idle  = valid == '0;
   assign total = high + 36'(low >>> 16);
 
   always_comb begin

@@ -64,7 +64,8 @@ module tsn_timebase
   // ==========================================================================
   // SET, STEP, RATE and PPS_WIDTH are the command fields themselves. The tx
   // domain reads them in place, so a write to one of them waits while a
-  // command is in flight, at most about ten core cycles.
+  // command is in flight, at most about ten core cycles. A capture waits
+  // the six cycles in which a new conversion pair is taken over.
   ptp_time_t          command_time;
   logic signed [31:0] command_step_ns, command_rate;
   logic [31:0]        command_pps_width;
@@ -76,6 +77,7 @@ module tsn_timebase
   logic [TICK_W-1:0]  pair_tick;
   ptp_time_t          pair_time;
   logic [31:0]        pair_frac;
+  logic               pair_changing;
 
   logic       access, write, held;
   logic [7:0] offset;
@@ -85,8 +87,10 @@ module tsn_timebase
   logic       step_in_range;
 
   assign offset = reg_req.addr[7:0];
-  assign held   = reg_req.we && command_busy &&
-                  (offset inside {R_SET_SEC_HI, R_SET_SEC_LO, R_SET_NS, R_STEP_NS, R_RATE, R_PPS_WIDTH});
+  assign held   = reg_req.we &&
+                  ((command_busy && offset inside {R_SET_SEC_HI, R_SET_SEC_LO, R_SET_NS, R_STEP_NS,
+                                                   R_RATE, R_PPS_WIDTH}) ||
+                   (pair_changing && offset == R_CTRL && reg_req.wdata[2]));
   assign access = reg_req.req && !reg_rsp.ack && !held;
   assign write  = access && reg_req.we;
 
@@ -235,27 +239,24 @@ module tsn_timebase
   // ==========================================================================
   // Core copy and conversion
   // ==========================================================================
-  logic pair_hold, cvt_idle;
-
   tsn_time_core u_core (
-    .clk          (clk_core),
-    .rst_n        (rst_core_n),
-    .hs_rst_n     (hs_core_rst_n),
-    .rate         (command_rate),
-    .snap_toggle  (snap_toggle),
-    .snap_ack     (snap_ack),
-    .snap_tick    (snap_tick),
-    .snap_time    (snap_time),
-    .snap_frac    (snap_frac),
-    .snap_restart (snap_restart),
-    .pair_tick    (pair_tick),
-    .pair_time    (pair_time),
-    .pair_frac    (pair_frac),
-    .pair_hold    (pair_hold),
-    .cvt_idle     (cvt_idle),
-    .now          (now),
-    .time_valid   (time_valid),
-    .time_restart (time_restart)
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .hs_rst_n      (hs_core_rst_n),
+    .rate          (command_rate),
+    .snap_toggle   (snap_toggle),
+    .snap_ack      (snap_ack),
+    .snap_tick     (snap_tick),
+    .snap_time     (snap_time),
+    .snap_frac     (snap_frac),
+    .snap_restart  (snap_restart),
+    .pair_tick     (pair_tick),
+    .pair_time     (pair_time),
+    .pair_frac     (pair_frac),
+    .pair_changing (pair_changing),
+    .now           (now),
+    .time_valid    (time_valid),
+    .time_restart  (time_restart)
   );
 
   tsn_time_cvt u_cvt (
@@ -265,8 +266,6 @@ module tsn_timebase
     .pair_tick (pair_tick),
     .pair_time (pair_time),
     .pair_frac (pair_frac),
-    .pair_hold (pair_hold),
-    .idle      (cvt_idle),
     .cvt_req   (cvt_req),
     .cvt_tick  (cvt_tick),
     .cvt_ack   (cvt_ack),

@@ -160,6 +160,7 @@ module tb_timebase;
   // ==========================================================================
   logic checking_cvt = 1'b0;
   int   conversions = 0;
+  int   longest_wait = 0;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     initial begin
@@ -182,6 +183,7 @@ module tb_timebase;
             end while (!cvt_ack[l] && waited < 40);
             got = linear(cvt_time);
             cvt_req[l] = 1'b0;
+            if (waited > longest_wait) longest_wait = waited;
             if (!cvt_ack[l]) fail($sformatf("lane %0d conversion not answered", l));
             else if (checking_cvt && asked_in == epoch && (got - expected > 1 || expected - got > 1))
               fail($sformatf("lane %0d tick %0d converted to %0d, expected %0d", l, tick, got, expected));
@@ -380,9 +382,10 @@ module tb_timebase;
 
     checking_cvt = 1'b0;
     repeat (100) @(posedge clk_core);
-    $display("worst core copy error %.3f ns, %0d conversions, core phase %0d ps",
-             worst_error, conversions, core_phase_ps);
+    $display("worst core copy error %.3f ns, %0d conversions, longest wait %0d cycles, core phase %0d ps",
+             worst_error, conversions, longest_wait, core_phase_ps);
     if (conversions < 100) fail("too few conversions checked");
+    if (longest_wait > 10) fail($sformatf("a conversion waited %0d cycles", longest_wait));
     if (errors == 0) $display("PASS tb_timebase");
     else $fatal(1, "FAIL tb_timebase: %0d errors", errors);
     $finish;
