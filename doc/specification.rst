@@ -1260,8 +1260,12 @@ adds 8 ns + rate_adj, where rate_adj is a signed 32-bit register in units of
 2^-32 ns (one unit is 2.9 x 10^-11 of the rate, and the range is +-0.5 ns
 per 8 ns). The MCU can set the time (load) and step it by a signed offset of
 at most 999,999,999 ns either way. A larger step is refused and flagged in
-the time base status register. PPS is high for the first part of each
-second, 100 ms by default (register).
+the time base status register. PPS rises with each second and stays high
+while the nanoseconds are below its width register, 100 ms by default.
+
+The tx domain reads the set, step, rate and PPS width registers in place
+while it applies a command, so a write to one of them is acknowledged only
+once the command in flight has been applied, about ten core cycles at most.
 
 11.2 Core Copy of Time
 ----------------------
@@ -1280,11 +1284,15 @@ The error of the copy against tx time is at most 7 ns. It is derived in
 the time base register tables of the interface document: 6.4 ns for the
 phase of the toggle against the first synchronizer stage, compensated at
 its centre, 0.5 ns assumed for that stage's setup window and the clock
-skew, and less than 0.05 ns for the rounding of the increment and the
+skew, and less than 0.08 ns for the rounding of the increment and the
 unscaled latch age. The two clocks share one VCO, so between captures the
-copy drifts only by that rounding. The unit testbench measured at most
-6.43 ns at five core clock phases, with rates of +-488 ppm, sets, steps and
-resets of either domain. The guard band of section 9.3 uses the 7 ns bound.
+copy drifts only by that rounding. The rate's share of the increment is
+found by an iteration that divides its distance by four each core cycle,
+so it settles within 20 cycles of a rate write, well before the command
+reaches the tx domain's own rate. At commit aa51597 the unit testbench
+measured at most 6.40 ns at five core clock phases (1, 4, 7, 10 and
+12 ns), with rates of +-488 ppm, sets, steps and resets of either domain.
+The guard band of section 9.3 uses the 7 ns bound.
 A load can move the copy by up to one core cycle when the capture phase
 changes, which happens only after a command or a reset. time_restart
 follows a set or step 0.35 to 0.58 us after the jump of tx time.
@@ -1346,7 +1354,11 @@ taken together in the tx domain:
 
 The difference is a signed 16-bit number and the product uses the two
 MULT18X18D multipliers, shared by the three lanes by request and
-acknowledge. The difference is correct while it lies within +-2^15 ticks
+acknowledge. The converter is a six-stage pipeline that reads the pair in
+place, its tick, fraction, nanoseconds and seconds in successive stages,
+and the core copy replaces a new pair's fields in the same order and with
+the same delays. Each conversion therefore uses one pair, and a request is
+answered within 9 core cycles. The difference is correct while it lies within +-2^15 ticks
 (262 us). Since the snapshot pair is at most about 8.2 us old, a frame's
 tick must be converted within 254 us of its SFD. At 100 Mb/s a maximum frame
 lasts 123 us from its SFD to its end, which leaves 131 us for the frame to

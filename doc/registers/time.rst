@@ -121,7 +121,13 @@ and the fraction of a nanosecond runs on. A step moves the time by STEP_NS
 plus the cycle's own increment, also across a second boundary in either
 direction. A set or step never starts a PPS pulse. Busy clears when the tx
 domain has applied the command. The core copy follows with time_restart
-0.35 to 0.58 us after the jump of tx time in the unit testbench.
+0.35 to 0.58 us after the jump of tx time in the unit testbench. The tx
+domain reads SET_SEC_HI, SET_SEC_LO, SET_NS, STEP_NS, RATE_ADJ and
+PPS_WIDTH in place, so a write to one of them while a command is in flight
+is acknowledged when busy clears, about ten core cycles later at most. A
+capture through CTRL waits up to six cycles while a new snapshot pair is
+taken over. PPS rises with the second and stays high while the nanoseconds
+are below PPS_WIDTH.
 
 **Core copy.** The tx domain captures {tick, seconds, nanoseconds,
 fraction} every 1024 tx cycles (8.2 us), after every command and after
@@ -129,11 +135,12 @@ either domain leaves reset. The capture is held until the core has loaded
 it and toggled its acknowledge back, so the core never sees a capture while
 it is busy. The core latches the capture in the cycle after its two-flop
 synchronizer shows the toggle, turns the seconds into linear nanoseconds in
-21 cycles of shift and add, and loads the copy 23 cycles after the latch.
-The loaded value is the captured time plus 40 ns for the age at the latch
-(one tx cycle of 8 ns, half a core cycle for the unknown phase of the first
-synchronizer stage, and two core cycles) plus one rate-scaled core
-increment for every cycle after the latch.
+21 cycles of shift and add from the held capture, and loads the copy 22
+cycles after the latch. The loaded value is the captured time plus 40 ns
+for the age at the latch (one tx cycle of 8 ns, half a core cycle for the
+unknown phase of the first synchronizer stage, and two core cycles), plus
+the nominal 12.8 ns of the latch cycle and one rate-scaled core increment
+for every later cycle.
 
 The error of the copy against tx time is derived in the following table.
 The 24 ns that the specification allows for this term covers it.
@@ -150,17 +157,17 @@ The 24 ns that the specification allows for this term covers it.
    * - Setup and hold window of that stage and tx to core clock skew
        *(assumed)*
      - 0.5 ns
-   * - Core increment of 12.8 ns rounded to 838,861 x 2^-16 ns, over
-       650 cycles between captures
-     - 0.002 ns
-   * - 40 ns latch age not scaled by a rate of up to 1000 ppm
-     - 0.04 ns
+   * - Core increment rounded to 2^-16 ns (838,861 for 12.8 ns, the rate's
+       share truncated), over 650 cycles between captures
+     - 0.02 ns
+   * - 52.8 ns latch age not scaled by a rate of up to 1000 ppm
+     - 0.06 ns
    * - **Total, rounded up**
      - **7 ns**
 
-The unit testbench measures at most 6.43 ns against tx time at five core
-clock phases, with rates of +-488 ppm, sets, steps and resets of either
-domain. A load can move the copy by up to one core cycle in either
+At commit aa51597 the unit testbench measures at most 6.40 ns against tx
+time at five core clock phases, with rates of +-488 ppm, sets, steps and
+resets of either domain. A load can move the copy by up to one core cycle in either
 direction when the capture phase changes, which happens only after a
 command or a reset. time_valid is low until the first load and again
 whenever either domain is in reset. time_restart is a one-cycle pulse with
@@ -170,11 +177,14 @@ set or step.
 **Tick conversion.** Each lane holds cvt_req with cvt_tick until cvt_ack
 and may raise a new request in the cycle after it. The converter grants one
 lane per cycle in round robin, keeps at most one request per lane in its
-seven-stage pipeline and answers 8 cycles after the grant, so a request
-waits at most 10 cycles. cvt_time is valid only in the cycle of cvt_ack. A
-conversion uses the latest snapshot pair and the rate register of the
-cycle it is granted, so a tick taken before a rate change is converted with
-the new rate.
+six-stage pipeline and answers 7 cycles after the grant, so a request
+waits at most 9 cycles. cvt_time is valid only in the cycle of cvt_ack. The
+pipeline reads the snapshot pair in place, the tick one cycle after the
+grant, the fraction three, the nanoseconds five and the seconds six, and
+the core copy replaces a new pair's fields with the same delays after its
+latch, so a conversion never mixes two pairs. A conversion uses the latest
+snapshot pair and the rate register two cycles after its grant, so a tick
+taken before a rate change is converted with the new rate.
 
 **Resets.** A tx domain reset clears the time to zero, the rate and PPS
 width to their defaults, and lowers time_valid until the first capture
