@@ -133,33 +133,55 @@ module tsn_timebase
     end
   end
 
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+  // Offsets 0x02 to 0x07 are read from a distributed RAM copy written with
+  // the registers, which takes six sources off every bit of the read mux.
+  // A word not written since reset reads its reset value.
+  logic [31:0] copy_mem [8];
+  logic [7:0]  copy_written;
+  logic [31:0] copy_value;
+  logic        copy_write;
+
+  assign copy_write = write && offset[7:3] == 5'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (copy_write) copy_mem[offset[2:0]] <= reg_req.wdata;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)     copy_written <= '0;
+    else if (copy_write) copy_written[offset[2:0]] <= 1'b1;
+  end
+
+  always_comb begin
+    copy_value = copy_written[offset[2:0]] ? copy_mem[offset[2:0]] : '0;
+    if (offset == R_PPS_WIDTH && !copy_written[3'(R_PPS_WIDTH)]) copy_value = 32'd100_000_000;
+    if (offset == R_SET_SEC_HI) copy_value[31:16] = '0;
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       reg_rsp <= '0;
     end else begin
       // rdata counts only with ack, so it follows the address freely
       reg_rsp.ack <= access;
-      begin
-        unique case (offset)
-          R_STATUS:     reg_rsp.rdata <= {23'h0, step_rejected, 6'h0,
-                                          want_set || want_step || want_config || command_busy,
-                                          time_valid};
-          R_SET_SEC_HI: reg_rsp.rdata <= {16'h0, command_time.sec[47:32]};
-          R_SET_SEC_LO: reg_rsp.rdata <= command_time.sec[31:0];
-          R_SET_NS:     reg_rsp.rdata <= command_time.ns;
-          R_STEP_NS:    reg_rsp.rdata <= command_step_ns;
-          R_RATE:       reg_rsp.rdata <= command_rate;
-          R_PPS_WIDTH:  reg_rsp.rdata <= command_pps_width;
-          R_CAP_NOW_HI: reg_rsp.rdata <= cap_now.ns[63:32];
-          R_CAP_NOW_LO: reg_rsp.rdata <= cap_now.ns[31:0];
-          R_CAP_NOW_FR: reg_rsp.rdata <= {16'h0, cap_now.frac};
-          R_CAP_SEC_HI: reg_rsp.rdata <= {16'h0, cap_time.sec[47:32]};
-          R_CAP_SEC_LO: reg_rsp.rdata <= cap_time.sec[31:0];
-          R_CAP_NS:     reg_rsp.rdata <= cap_time.ns;
-          R_CAP_TICK:   reg_rsp.rdata <= {16'h0, cap_tick};
-          default:      reg_rsp.rdata <= '0;
-        endcase
-      end
+      unique case (offset)
+        R_STATUS:     reg_rsp.rdata <= {23'h0, step_rejected, 6'h0,
+                                        want_set || want_step || want_config || command_busy,
+                                        time_valid};
+        R_SET_SEC_HI, R_SET_SEC_LO, R_SET_NS, R_STEP_NS, R_RATE, R_PPS_WIDTH:
+                      reg_rsp.rdata <= copy_value;
+        R_CAP_NOW_HI: reg_rsp.rdata <= cap_now.ns[63:32];
+        R_CAP_NOW_LO: reg_rsp.rdata <= cap_now.ns[31:0];
+        R_CAP_NOW_FR: reg_rsp.rdata <= {16'h0, cap_now.frac};
+        R_CAP_SEC_HI: reg_rsp.rdata <= {16'h0, cap_time.sec[47:32]};
+        R_CAP_SEC_LO: reg_rsp.rdata <= cap_time.sec[31:0];
+        R_CAP_NS:     reg_rsp.rdata <= cap_time.ns;
+        R_CAP_TICK:   reg_rsp.rdata <= {16'h0, cap_tick};
+        default:      reg_rsp.rdata <= '0;
+      endcase
     end
   end
 

@@ -183,7 +183,8 @@ module tb_timebase;
             end while (!cvt_ack[l] && waited < 40);
             got = linear(cvt_time);
             cvt_req[l] = 1'b0;
-            if (waited > longest_wait) longest_wait = waited;
+            // a request that meets a core reset waits for its end
+            if (checking_cvt && asked_in == epoch && waited > longest_wait) longest_wait = waited;
             if (!cvt_ack[l]) fail($sformatf("lane %0d conversion not answered", l));
             else if (checking_cvt && asked_in == epoch && (got - expected > 1 || expected - got > 1))
               fail($sformatf("lane %0d tick %0d converted to %0d, expected %0d", l, tick, got, expected));
@@ -253,6 +254,19 @@ module tb_timebase;
     checking_core = 1'b1;
     checking_cvt = 1'b1;
     repeat (3000) @(posedge clk_core);
+
+    // register reset values and read-back, SET_SEC_HI 16 bits wide
+    for (int r = 2; r <= 7; r++) begin
+      reg_read(8'(r), value);
+      if (value != (r == 7 ? 32'd100_000_000 : 32'd0))
+        fail($sformatf("register %0h reads %0h after reset", r, value));
+    end
+    reg_write(8'h02, 32'hFFFF_0000);
+    reg_write(8'h05, 32'h8000_0001);
+    reg_read(8'h02, value);
+    if (value != 32'h0) fail($sformatf("SET_SEC_HI reads %0h", value));
+    reg_read(8'h05, value);
+    if (value != 32'h8000_0001) fail($sformatf("STEP_NS reads %0h", value));
 
     // set near a second boundary, PPS 2 us wide
     reg_write(8'h07, 32'd2000);
@@ -375,6 +389,8 @@ module tb_timebase;
     if (value[0]) fail("time valid in the first cycle after a core reset");
     reg_read(8'h06, value);
     if (value != 0) fail("rate not back to its default after a core reset");
+    reg_read(8'h07, value);
+    if (value != 32'd100_000_000) fail("PPS width not back to its default after a core reset");
     wait (time_valid);
     checking_cvt = 1'b1;
     repeat (3000) @(posedge clk_core);
