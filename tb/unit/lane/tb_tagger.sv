@@ -356,6 +356,15 @@ module tb_tagger;
     end
   end
 
+  // The tagger keeps one pending count event, so a new event must never
+  // meet one that a register read has held back.
+  always @(posedge clk) begin
+    if (rst_n && dut.event_valid && !(dut.counter_we && !dut.init_busy) &&
+        (dut.count_tagged || dut.count_defaulted || dut.count_managed ||
+         dut.count_aborted || dut.count_refused))
+      fail("count event arrived while another was held back");
+  end
+
   // ==========================================================================
   // Test sequence
   // ==========================================================================
