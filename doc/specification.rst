@@ -1289,7 +1289,7 @@ unscaled latch age. The two clocks share one VCO, so between captures the
 copy drifts only by that rounding. The rate's share of the increment is
 found by an iteration that divides its distance by four each core cycle,
 so it settles within 20 cycles of a rate write, well before the command
-reaches the tx domain's own rate. At commit aa51597 the unit testbench
+reaches the tx domain's own rate. At commit 41368d5 the unit testbench
 measured at most 6.40 ns at five core clock phases (1, 4, 7, 10 and
 12 ns), with rates of +-488 ppm, sets, steps and resets of either domain.
 The guard band of section 9.3 uses the 7 ns bound.

@@ -165,7 +165,7 @@ The 24 ns that the specification allows for this term covers it.
    * - **Total, rounded up**
      - **7 ns**
 
-At commit aa51597 the unit testbench measures at most 6.40 ns against tx
+At commit 41368d5 the unit testbench measures at most 6.40 ns against tx
 time at five core clock phases, with rates of +-488 ppm, sets, steps and
 resets of either domain. A load can move the copy by up to one core cycle in either
 direction when the capture phase changes, which happens only after a
