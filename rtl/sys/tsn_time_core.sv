@@ -68,10 +68,9 @@ module tsn_time_core
   // ==========================================================================
   // The snapshot fields are read in place, because the tx side holds them
   // until the acknowledge, which leaves with the load 22 cycles after the
-  // latch. The seconds become
-  // linear nanoseconds / 2^9 by shift and add from the top bit of 10^9.
-  // The nanoseconds, fraction, latch age and the increments since the
-  // latch gather in elapsed.
+  // latch. The seconds become linear nanoseconds / 2^9 by shift and add
+  // from the top bit of 10^9. The nanoseconds, fraction, latch age and the
+  // increments since the latch gather in elapsed.
   typedef enum logic [1:0] {S_IDLE, S_MULTIPLY, S_LOAD} state_e;
 
   state_e             state;
@@ -121,9 +120,10 @@ module tsn_time_core
       elapsed      <= elapsed_base + elapsed_step;
 
       // The converter reads the tick one cycle after a grant, the fraction
-      // three, the nanoseconds five and the seconds six, so each field
-      // changes that many cycles after the tick. A conversion granted
-      // before the change sees only old fields, a later one only new ones.
+      // three, the nanoseconds five and the seconds six cycles after it.
+      // The fields are replaced with the same spacing, so a conversion
+      // granted before the new tick sees only old fields, a later one only
+      // new ones.
       pair_stage <= {pair_stage[4:0], taken};
       if (pair_stage[0]) pair_tick     <= snap_tick;
       if (pair_stage[2]) pair_frac     <= snap_frac;
