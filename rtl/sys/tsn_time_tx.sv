@@ -131,10 +131,10 @@ module tsn_time_tx
   // ==========================================================================
   // Addends for the next cycle
   // ==========================================================================
-  // 10^9 is a multiple of 512, so every addend is a multiple of 16 plus
-  // addend_low, and its upper bits are 0, 10^9 or -10^9 as a whole. Each
-  // operand bit is then a register or a constant, and no logic sits in
-  // front of a carry chain. A step back borrows a second up front, so the
+  // 10^9 is a multiple of 512, so the constant part of every addend is
+  // addend_low in its low four bits and 0, 10^9 or -10^9 above them. Each
+  // operand bit of the step adders is then a register or a constant, and
+  // no logic sits in front of a carry chain. A step back borrows a second up front, so the
   // sum never goes below zero and only the upward wrap needs a test. A set
   // runs through the same adders with the nanosecond operand cleared and
   // never wraps in its own cycle, so SET_NS of 10^9 or more wraps one cycle
