@@ -357,12 +357,15 @@ module tb_tagger;
   end
 
   // The tagger keeps one pending count event, so a new event must never
-  // meet one that a register read has held back.
+  // meet one that a register read has held back, nor another new one.
   always @(posedge clk) begin
     if (rst_n && dut.event_valid && !(dut.counter_we && !dut.init_busy) &&
         (dut.count_tagged || dut.count_defaulted || dut.count_managed ||
          dut.count_aborted || dut.count_refused))
       fail("count event arrived while another was held back");
+    if (rst_n && int'(dut.count_tagged) + int'(dut.count_defaulted) + int'(dut.count_managed) +
+                 int'(dut.count_aborted) + int'(dut.count_refused) > 1)
+      fail("two count events in one cycle");
   end
 
   // ==========================================================================
