@@ -236,6 +236,32 @@ module tb_timebase;
     checking_cvt = 1'b1;
   endtask
 
+  // A capture takes the core copy and the conversion pair of one moment.
+  // Some captures are aimed at the cycles in which a new pair is taken over.
+  task automatic capture_check(int rounds);
+    logic [31:0] word [7];
+    longint      earliest, latest, copy, pair;
+    int          tick;
+    for (int n = 0; n < rounds; n++) begin
+      repeat ($urandom_range(1, 700)) @(negedge clk_core);
+      if (n % 4 == 0) begin
+        wait (dut.pair_changing);
+        @(negedge clk_core);
+      end
+      earliest = edge_value;
+      reg_write(8'h00, 32'h4);
+      latest = edge_value;
+      for (int r = 0; r < 7; r++) reg_read(8'(8'h08 + r), word[r]);
+      copy = longint'({word[0], word[1]});
+      pair = longint'({word[3][15:0], word[4]}) * 64'd1_000_000_000 + longint'(word[5]);
+      tick = int'(word[6][15:0]);
+      if (copy < earliest - 40 || copy > latest + 40)
+        fail($sformatf("captured core copy %0d outside %0d to %0d", copy, earliest, latest));
+      if (tick_time.exists(tick) && tick_time[tick] != pair)
+        fail($sformatf("captured pair tick %0d time %0d, the tick's time is %0d", tick, pair, tick_time[tick]));
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
     longint start_value, start_ps, end_value, end_ps, expected;
@@ -316,6 +342,8 @@ module tb_timebase;
     repeat (50) @(posedge clk_core);
     if (jumps != 0) fail("step beyond the limit was applied");
     reg_write(8'h01, 32'h100);
+
+    capture_check(100);
 
     // rates, +488 ppm and -488 ppm
     for (int r = 0; r < 2; r++) begin
