@@ -62,9 +62,13 @@ module tsn_timebase
   // ==========================================================================
   // Registers
   // ==========================================================================
-  ptp_time_t          set_time;
-  logic signed [31:0] step_ns, rate;
-  logic [31:0]        pps_width;
+  // SET, STEP, RATE and PPS_WIDTH are the command fields themselves. The tx
+  // domain reads them in place, so a write to one of them waits while a
+  // command is in flight, at most about ten core cycles. A capture waits
+  // the six cycles in which a new conversion pair is taken over.
+  ptp_time_t          command_time;
+  logic signed [31:0] command_step_ns, command_rate;
+  logic [31:0]        command_pps_width;
   logic               step_rejected;
   core_time_t         cap_now;
   ptp_time_t          cap_time;
@@ -73,32 +77,40 @@ module tsn_timebase
   logic [TICK_W-1:0]  pair_tick;
   ptp_time_t          pair_time;
   logic [31:0]        pair_frac;
+  logic               pair_changing;
 
-  logic       access, write;
+  logic       access, write, held;
   logic [7:0] offset;
-  assign access = reg_req.req && !reg_rsp.ack;
-  assign write  = access && reg_req.we;
-  assign offset = reg_req.addr[7:0];
+  logic       want_set, want_step, want_config;
+  logic       command_toggle, command_ack, command_ack_sync, command_busy;
+  logic       command_set, command_step;
+  logic       step_in_range;
 
-  logic want_set, want_step, want_config;
-  logic               command_toggle, command_ack, command_ack_sync, command_busy;
-  logic               command_set, command_step;
-  ptp_time_t          command_time;
-  logic signed [31:0] command_step_ns, command_rate;
-  logic [31:0]        command_pps_width;
-  logic step_in_range;
-  assign step_in_range = step_ns <= STEP_LIMIT && step_ns >= -STEP_LIMIT;
+  assign offset = reg_req.addr[7:0];
+  assign held   = reg_req.we &&
+                  ((command_busy && offset inside {R_SET_SEC_HI, R_SET_SEC_LO, R_SET_NS, R_STEP_NS,
+                                                   R_RATE, R_PPS_WIDTH}) ||
+                   (pair_changing && offset == R_CTRL && reg_req.wdata[2]));
+  assign access = reg_req.req && !reg_rsp.ack && !held;
+  assign write  = access && reg_req.we;
+
+  // The range check is registered. A CTRL write comes three cycles or more
+  // after the STEP_NS write that it uses.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) step_in_range <= 1'b1;
+    else             step_in_range <= command_step_ns <= STEP_LIMIT && command_step_ns >= -STEP_LIMIT;
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      set_time      <= '0;
-      step_ns       <= '0;
-      rate          <= '0;
-      pps_width     <= 32'd100_000_000;
-      step_rejected <= 1'b0;
-      cap_now       <= '0;
-      cap_time      <= '0;
-      cap_tick      <= '0;
+      command_time      <= '0;
+      command_step_ns   <= '0;
+      command_rate      <= '0;
+      command_pps_width <= 32'd100_000_000;
+      step_rejected     <= 1'b0;
+      cap_now           <= '0;
+      cap_time          <= '0;
+      cap_tick          <= '0;
     end else if (write) begin
       unique case (offset)
         R_CTRL: begin
@@ -110,44 +122,66 @@ module tsn_timebase
           end
         end
         R_STATUS:     if (reg_req.wdata[8]) step_rejected <= 1'b0;
-        R_SET_SEC_HI: set_time.sec[47:32] <= reg_req.wdata[15:0];
-        R_SET_SEC_LO: set_time.sec[31:0]  <= reg_req.wdata;
-        R_SET_NS:     set_time.ns         <= reg_req.wdata;
-        R_STEP_NS:    step_ns             <= reg_req.wdata;
-        R_RATE:       rate                <= reg_req.wdata;
-        R_PPS_WIDTH:  pps_width           <= reg_req.wdata;
+        R_SET_SEC_HI: command_time.sec[47:32] <= reg_req.wdata[15:0];
+        R_SET_SEC_LO: command_time.sec[31:0]  <= reg_req.wdata;
+        R_SET_NS:     command_time.ns         <= reg_req.wdata;
+        R_STEP_NS:    command_step_ns         <= reg_req.wdata;
+        R_RATE:       command_rate            <= reg_req.wdata;
+        R_PPS_WIDTH:  command_pps_width       <= reg_req.wdata;
         default: ;
       endcase
     end
+  end
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+  // Offsets 0x02 to 0x07 are read from a distributed RAM copy written with
+  // the registers, which takes six sources off every bit of the read mux.
+  // A word not written since reset reads its reset value.
+  logic [31:0] copy_mem [8];
+  logic [7:0]  copy_written;
+  logic [31:0] copy_value;
+  logic        copy_write;
+
+  assign copy_write = write && offset[7:3] == 5'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (copy_write) copy_mem[offset[2:0]] <= reg_req.wdata;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)     copy_written <= '0;
+    else if (copy_write) copy_written[offset[2:0]] <= 1'b1;
+  end
+
+  always_comb begin
+    copy_value = copy_written[offset[2:0]] ? copy_mem[offset[2:0]] : '0;
+    if (offset == R_PPS_WIDTH && !copy_written[3'(R_PPS_WIDTH)]) copy_value = 32'd100_000_000;
+    if (offset == R_SET_SEC_HI) copy_value[31:16] = '0;
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       reg_rsp <= '0;
     end else begin
-      reg_rsp.ack   <= access;
-      reg_rsp.rdata <= '0;
-      if (access && !reg_req.we) begin
-        unique case (offset)
-          R_STATUS:     reg_rsp.rdata <= {23'h0, step_rejected, 6'h0,
-                                          want_set || want_step || want_config || command_busy,
-                                          time_valid};
-          R_SET_SEC_HI: reg_rsp.rdata <= {16'h0, set_time.sec[47:32]};
-          R_SET_SEC_LO: reg_rsp.rdata <= set_time.sec[31:0];
-          R_SET_NS:     reg_rsp.rdata <= set_time.ns;
-          R_STEP_NS:    reg_rsp.rdata <= step_ns;
-          R_RATE:       reg_rsp.rdata <= rate;
-          R_PPS_WIDTH:  reg_rsp.rdata <= pps_width;
-          R_CAP_NOW_HI: reg_rsp.rdata <= cap_now.ns[63:32];
-          R_CAP_NOW_LO: reg_rsp.rdata <= cap_now.ns[31:0];
-          R_CAP_NOW_FR: reg_rsp.rdata <= {16'h0, cap_now.frac};
-          R_CAP_SEC_HI: reg_rsp.rdata <= {16'h0, cap_time.sec[47:32]};
-          R_CAP_SEC_LO: reg_rsp.rdata <= cap_time.sec[31:0];
-          R_CAP_NS:     reg_rsp.rdata <= cap_time.ns;
-          R_CAP_TICK:   reg_rsp.rdata <= {16'h0, cap_tick};
-          default:      reg_rsp.rdata <= '0;
-        endcase
-      end
+      // rdata counts only with ack, so it follows the address freely
+      reg_rsp.ack <= access;
+      unique case (offset)
+        R_STATUS:     reg_rsp.rdata <= {23'h0, step_rejected, 6'h0,
+                                        want_set || want_step || want_config || command_busy,
+                                        time_valid};
+        R_SET_SEC_HI, R_SET_SEC_LO, R_SET_NS, R_STEP_NS, R_RATE, R_PPS_WIDTH:
+                      reg_rsp.rdata <= copy_value;
+        R_CAP_NOW_HI: reg_rsp.rdata <= cap_now.ns[63:32];
+        R_CAP_NOW_LO: reg_rsp.rdata <= cap_now.ns[31:0];
+        R_CAP_NOW_FR: reg_rsp.rdata <= {16'h0, cap_now.frac};
+        R_CAP_SEC_HI: reg_rsp.rdata <= {16'h0, cap_time.sec[47:32]};
+        R_CAP_SEC_LO: reg_rsp.rdata <= cap_time.sec[31:0];
+        R_CAP_NS:     reg_rsp.rdata <= cap_time.ns;
+        R_CAP_TICK:   reg_rsp.rdata <= {16'h0, cap_tick};
+        default:      reg_rsp.rdata <= '0;
+      endcase
     end
   end
 
@@ -169,16 +203,12 @@ module tsn_timebase
 
   always_ff @(posedge clk_core or negedge hs_core_rst_n) begin
     if (!hs_core_rst_n) begin
-      want_set          <= 1'b0;
-      want_step         <= 1'b0;
-      want_config       <= 1'b1;
-      command_toggle    <= 1'b0;
-      command_set       <= 1'b0;
-      command_step      <= 1'b0;
-      command_time      <= '0;
-      command_step_ns   <= '0;
-      command_rate      <= '0;
-      command_pps_width <= '0;
+      want_set       <= 1'b0;
+      want_step      <= 1'b0;
+      want_config    <= 1'b1;
+      command_toggle <= 1'b0;
+      command_set    <= 1'b0;
+      command_step   <= 1'b0;
     end else begin
       if (write && offset == R_CTRL) begin
         if (reg_req.wdata[0])                  want_set    <= 1'b1;
@@ -187,16 +217,12 @@ module tsn_timebase
       if (write && (offset == R_RATE || offset == R_PPS_WIDTH)) want_config <= 1'b1;
 
       if (!command_busy && (want_set || want_step || want_config) && !write) begin
-        command_toggle    <= ~command_toggle;
-        command_set       <= want_set;
-        command_step      <= want_step;
-        command_time      <= set_time;
-        command_step_ns   <= step_ns;
-        command_rate      <= rate;
-        command_pps_width <= pps_width;
-        want_set          <= 1'b0;
-        want_step         <= 1'b0;
-        want_config       <= 1'b0;
+        command_toggle <= ~command_toggle;
+        command_set    <= want_set;
+        command_step   <= want_step;
+        want_set       <= 1'b0;
+        want_step      <= 1'b0;
+        want_config    <= 1'b0;
       end
     end
   end
@@ -236,28 +262,29 @@ module tsn_timebase
   // Core copy and conversion
   // ==========================================================================
   tsn_time_core u_core (
-    .clk          (clk_core),
-    .rst_n        (rst_core_n),
-    .hs_rst_n     (hs_core_rst_n),
-    .rate         (rate),
-    .snap_toggle  (snap_toggle),
-    .snap_ack     (snap_ack),
-    .snap_tick    (snap_tick),
-    .snap_time    (snap_time),
-    .snap_frac    (snap_frac),
-    .snap_restart (snap_restart),
-    .pair_tick    (pair_tick),
-    .pair_time    (pair_time),
-    .pair_frac    (pair_frac),
-    .now          (now),
-    .time_valid   (time_valid),
-    .time_restart (time_restart)
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .hs_rst_n      (hs_core_rst_n),
+    .rate          (command_rate),
+    .snap_toggle   (snap_toggle),
+    .snap_ack      (snap_ack),
+    .snap_tick     (snap_tick),
+    .snap_time     (snap_time),
+    .snap_frac     (snap_frac),
+    .snap_restart  (snap_restart),
+    .pair_tick     (pair_tick),
+    .pair_time     (pair_time),
+    .pair_frac     (pair_frac),
+    .pair_changing (pair_changing),
+    .now           (now),
+    .time_valid    (time_valid),
+    .time_restart  (time_restart)
   );
 
   tsn_time_cvt u_cvt (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
-    .rate      (rate),
+    .rate      (command_rate),
     .pair_tick (pair_tick),
     .pair_time (pair_time),
     .pair_frac (pair_frac),

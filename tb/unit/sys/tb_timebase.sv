@@ -98,15 +98,21 @@ module tb_timebase;
   logic [TICK_W-1:0] last_gray;
   real     rate_ns = 0.0;          // rate in ns per tx cycle
 
+  // The fraction runs two tx cycles ahead of the published time, and the
+  // published tick is one cycle behind tick_ahead.
+  logic [31:0] frac_delay [2];
+
   always @(posedge clk_tx) begin
     longint value;
     edge_ps = $time;
     #1;
     value = linear(tx_time);
     edge_value = value;
-    edge_frac  = real'(dut.u_tx.frac) / 4294967296.0;
+    edge_frac  = real'(frac_delay[1]) / 4294967296.0;
+    frac_delay[1] = frac_delay[0];
+    frac_delay[0] = dut.u_tx.frac;
     if (!rst_tx_n) begin tick_time.delete(); epoch++; end
-    else           tick_time[int'(dut.u_tx.tick)] = value;
+    else           tick_time[int'(16'(dut.u_tx.tick_ahead - 1'b1))] = value;
     if (checking_tx && rst_tx_n) begin
       automatic longint delta = value - last_value;
       if ((tick_gray ^ last_gray) == 0 || ((tick_gray ^ last_gray) & ((tick_gray ^ last_gray) - 1)) != 0)
@@ -154,6 +160,7 @@ module tb_timebase;
   // ==========================================================================
   logic checking_cvt = 1'b0;
   int   conversions = 0;
+  int   longest_wait = 0;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     initial begin
@@ -162,7 +169,7 @@ module tb_timebase;
         repeat (gap) @(negedge clk_core);
         if (checking_cvt && time_valid) begin
           automatic int age = $urandom_range(3, 8000);
-          automatic int tick = (int'(dut.u_tx.tick) - age) & 16'hFFFF;
+          automatic int tick = (int'(dut.u_tx.tick_ahead) - 1 - age) & 16'hFFFF;
           if (tick_time.exists(tick)) begin
             automatic longint expected = tick_time[tick];
             automatic int     asked_in = epoch;
@@ -176,6 +183,8 @@ module tb_timebase;
             end while (!cvt_ack[l] && waited < 40);
             got = linear(cvt_time);
             cvt_req[l] = 1'b0;
+            // a request that meets a core reset waits for its end
+            if (checking_cvt && asked_in == epoch && waited > longest_wait) longest_wait = waited;
             if (!cvt_ack[l]) fail($sformatf("lane %0d conversion not answered", l));
             else if (checking_cvt && asked_in == epoch && (got - expected > 1 || expected - got > 1))
               fail($sformatf("lane %0d tick %0d converted to %0d, expected %0d", l, tick, got, expected));
@@ -227,6 +236,32 @@ module tb_timebase;
     checking_cvt = 1'b1;
   endtask
 
+  // A capture takes the core copy and the conversion pair of one moment.
+  // Some captures are aimed at the cycles in which a new pair is taken over.
+  task automatic capture_check(int rounds);
+    logic [31:0] word [7];
+    longint      earliest, latest, copy, pair;
+    int          tick;
+    for (int n = 0; n < rounds; n++) begin
+      repeat ($urandom_range(1, 700)) @(negedge clk_core);
+      if (n % 4 == 0) begin
+        wait (dut.pair_changing);
+        @(negedge clk_core);
+      end
+      earliest = edge_value;
+      reg_write(8'h00, 32'h4);
+      latest = edge_value;
+      for (int r = 0; r < 7; r++) reg_read(8'(8'h08 + r), word[r]);
+      copy = longint'({word[0], word[1]});
+      pair = longint'({word[3][15:0], word[4]}) * 64'd1_000_000_000 + longint'(word[5]);
+      tick = int'(word[6][15:0]);
+      if (copy < earliest - 40 || copy > latest + 40)
+        fail($sformatf("captured core copy %0d outside %0d to %0d", copy, earliest, latest));
+      if (tick_time.exists(tick) && tick_time[tick] != pair)
+        fail($sformatf("captured pair tick %0d time %0d, the tick's time is %0d", tick, pair, tick_time[tick]));
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
     longint start_value, start_ps, end_value, end_ps, expected;
@@ -245,6 +280,19 @@ module tb_timebase;
     checking_core = 1'b1;
     checking_cvt = 1'b1;
     repeat (3000) @(posedge clk_core);
+
+    // register reset values and read-back, SET_SEC_HI 16 bits wide
+    for (int r = 2; r <= 7; r++) begin
+      reg_read(8'(r), value);
+      if (value != (r == 7 ? 32'd100_000_000 : 32'd0))
+        fail($sformatf("register %0h reads %0h after reset", r, value));
+    end
+    reg_write(8'h02, 32'hFFFF_0000);
+    reg_write(8'h05, 32'h8000_0001);
+    reg_read(8'h02, value);
+    if (value != 32'h0) fail($sformatf("SET_SEC_HI reads %0h", value));
+    reg_read(8'h05, value);
+    if (value != 32'h8000_0001) fail($sformatf("STEP_NS reads %0h", value));
 
     // set near a second boundary, PPS 2 us wide
     reg_write(8'h07, 32'd2000);
@@ -295,14 +343,20 @@ module tb_timebase;
     if (jumps != 0) fail("step beyond the limit was applied");
     reg_write(8'h01, 32'h100);
 
+    capture_check(100);
+
     // rates, +488 ppm and -488 ppm
     for (int r = 0; r < 2; r++) begin
       automatic int rate = r == 0 ? 32'sd16777216 : -32'sd16777216;
       rate_ns = real'(rate) / 4294967296.0;
+      // the converter takes the new rate at once, the tx time only when
+      // the command arrives, so answers in between are not checked
       checking_core = 1'b0;
+      checking_cvt  = 1'b0;
       reg_write(8'h06, rate);
       wait_idle();
       begin tick_time.delete(); epoch++; end
+      checking_cvt  = 1'b1;
       repeat (2000) @(posedge clk_core);
       checking_core = 1'b1;
       @(posedge clk_tx); #2;
@@ -317,9 +371,11 @@ module tb_timebase;
       if (end_value - start_value - expected > 1 || expected - (end_value - start_value) > 1)
         fail($sformatf("rate %0d: %0d ns in %0d cycles, expected %0d", rate, end_value - start_value, cycles, expected));
     end
+    checking_cvt = 1'b0;
     reg_write(8'h06, 32'h0);
     wait_idle();
     begin tick_time.delete(); epoch++; end
+    checking_cvt = 1'b1;
     rate_ns = 0.0;
     repeat (2000) @(posedge clk_core);
 
@@ -361,6 +417,8 @@ module tb_timebase;
     if (value[0]) fail("time valid in the first cycle after a core reset");
     reg_read(8'h06, value);
     if (value != 0) fail("rate not back to its default after a core reset");
+    reg_read(8'h07, value);
+    if (value != 32'd100_000_000) fail("PPS width not back to its default after a core reset");
     wait (time_valid);
     checking_cvt = 1'b1;
     repeat (3000) @(posedge clk_core);
@@ -368,9 +426,10 @@ module tb_timebase;
 
     checking_cvt = 1'b0;
     repeat (100) @(posedge clk_core);
-    $display("worst core copy error %.3f ns, %0d conversions, core phase %0d ps",
-             worst_error, conversions, core_phase_ps);
+    $display("worst core copy error %.3f ns, %0d conversions, longest wait %0d cycles, core phase %0d ps",
+             worst_error, conversions, longest_wait, core_phase_ps);
     if (conversions < 100) fail("too few conversions checked");
+    if (longest_wait > 10) fail($sformatf("a conversion waited %0d cycles", longest_wait));
     if (errors == 0) $display("PASS tb_timebase");
     else $fatal(1, "FAIL tb_timebase: %0d errors", errors);
     $finish;
