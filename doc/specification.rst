@@ -2316,9 +2316,10 @@ in the following table.
      - The FIFO and MAC scoreboards each flag one wrong expected word
      - Testbench self-checks
    * - unit_tagger, unit_tagger_catches_sequence_gap,
-       unit_tagger_catches_short_search
+       unit_tagger_catches_short_search, unit_tagger_catches_counter_race
      - Classification, binary search, R-TAG insertion, sequence write-back
-       only on admission, two lookup engines
+       only on admission, two lookup engines, no counter event lost to a
+       register read
      - Section 6, R8
    * - unit_egress_queue, unit_egress_queue_catches_page_leak,
        unit_egress_queue_catches_stale_class
@@ -2375,9 +2376,10 @@ in the following table.
      - Verilator lint of the system block and time base
      - RTL rules
    * - sys_timebase_phase_1ns, sys_timebase_phase_4ns,
-       sys_timebase_catches_latch_age
+       sys_timebase_catches_latch_age, sys_timebase_catches_pair_order
      - Core copy of time against tx time at two core clock phases, with
-       rates, sets, steps and resets. A wrong latch age must be caught.
+       rates, sets, steps and resets. A wrong latch age and a conversion
+       pair replaced out of the converter's order must be caught.
      - Section 11.2
    * - sys_spi_regs_mdio, sys_spi_catches_timeout_off_by_one
      - SPI transactions, system registers, soft resets, bus time-out and
