@@ -1,72 +1,164 @@
 // ----------------------------------------------------------------------------
-// tsn_sched_arith.sv  -  sequential seconds scaling and remainder
+// tsn_sched_arith.sv  -  sequential cycle position and change time
 // ----------------------------------------------------------------------------
-// One bit per cycle: 48 cycles for sec * 10^9, 64 cycles for a remainder.
-// Both run only at a config change or a restart. The divisor must be held
-// from start to done.
 module tsn_sched_arith (
   input  logic        clk,
   input  logic        rst_n,
 
   input  logic        start,
-  input  logic        op_mod,     // 0 scale seconds, 1 remainder
-  input  logic [63:0] operand,    // seconds (47:0) or dividend
-  input  logic [31:0] divisor,
+  input  logic        op_change,    // 1 change time from the pending base, 0 cycle start
+  input  logic [63:0] now_ns,
+  input  logic [47:0] base_sec,
+  input  logic [31:0] base_ns,
+  input  logic [63:0] oper_base,
+  input  logic [31:0] divisor,      // held from start to done
+
   output logic        busy,
   output logic        done,
-  output logic [63:0] result
+  output logic        base_ready,   // value holds the pending base, one cycle
+  output logic        base_ahead,   // now lies before the base
+  output logic        far,          // before the base by 2^35 ns or more
+  output logic [63:0] value
 );
 
   localparam logic [63:0] NS_PER_SEC = 64'd1_000_000_000;
 
-  logic        mode;
-  logic [6:0]  count;
-  logic [63:0] shift;
-  logic [63:0] acc;
-  logic [63:0] acc_next;
-  logic [31:0] rem;
-  logic [32:0] rem_shift;
-  logic [32:0] rem_less;
-  logic [31:0] rem_next;
+  typedef enum logic [2:0] {A_IDLE, A_MUL, A_DIFF, A_SIGN, A_DIV, A_SUB, A_ADD} arith_state_e;
 
-  assign acc_next  = {acc[62:0], 1'b0} + (shift[63] ? NS_PER_SEC : 64'h0);
-  assign rem_shift = {rem, shift[63]};
+  arith_state_e state;
+  logic         change;
+  logic [5:0]   count;
+  logic [63:0]  t0;             // time the result refers to
+  logic [31:0]  rem;
+  logic [32:0]  rem_shift, rem_less;
+  logic [63:0]  operand_p, operand_q, sum;
+  logic         carry_in;
+
+  // ==========================================================================
+  // One 64-bit adder for every step
+  // ==========================================================================
+  // base = sec * 10^9 + ns by Horner's rule over the second bits, the ns bits
+  // entering as carries at their own weight
+  always_comb begin
+    operand_p = value;
+    operand_q = '0;
+    carry_in  = 1'b0;
+    case (state)
+      A_MUL: begin
+        operand_p = {value[62:0], 1'b0};
+        operand_q = base_sec[count] ? NS_PER_SEC : 64'h0;
+        carry_in  = (count < 6'd32) & base_ns[count[4:0]];
+      end
+      A_DIFF: begin
+        operand_p = t0;
+        operand_q = change ? ~value : ~oper_base;
+        carry_in  = 1'b1;
+      end
+      A_SIGN: begin
+        operand_p = t0;
+        operand_q = ~value;
+        carry_in  = 1'b1;
+      end
+      A_DIV:   operand_p = {value[62:0], 1'b0};
+      A_SUB: begin
+        operand_p = t0;
+        operand_q = ~{32'h0, rem};
+        carry_in  = 1'b1;
+      end
+      A_ADD:   operand_q = {32'h0, divisor};
+      default: ;
+    endcase
+  end
+
+  assign sum       = operand_p + operand_q + {63'h0, carry_in};
+  assign rem_shift = {rem, value[63]};
   assign rem_less  = rem_shift - {1'b0, divisor};
-  assign rem_next  = rem_less[32] ? rem_shift[31:0] : rem_less[31:0];
 
-  assign result = mode ? 64'(rem) : acc;
-
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy        <= 1'b0;
-      done        <= 1'b0;
-      mode        <= 1'b0;
-      count       <= '0;
-      shift       <= '0;
-      acc         <= '0;
-      rem         <= '0;
+      state      <= A_IDLE;
+      change     <= 1'b0;
+      count      <= '0;
+      busy       <= 1'b0;
+      done       <= 1'b0;
+      base_ready <= 1'b0;
+      base_ahead     <= 1'b0;
+      far        <= 1'b0;
     end else begin
-      done <= 1'b0;
+      done       <= 1'b0;
+      base_ready <= 1'b0;
+      count      <= count - 6'd1;
 
-      if (start && !busy) begin
-        busy        <= 1'b1;
-        mode        <= op_mod;
-        count       <= op_mod ? 7'd64 : 7'd48;
-        shift       <= op_mod ? operand : {operand[47:0], 16'h0};
-        acc         <= '0;
-        rem         <= '0;
-      end else if (busy) begin
-        shift <= {shift[62:0], 1'b0};
-        count <= count - 7'd1;
-        acc   <= acc_next;
-        rem   <= rem_next;
+      case (state)
+        A_IDLE:
+          if (start) begin
+            busy   <= 1'b1;
+            change <= op_change;
+            base_ahead <= 1'b0;
+            far    <= 1'b0;
+            count  <= 6'd47;
+            state  <= op_change ? A_MUL : A_DIFF;
+          end
 
-        if (count == 7'd1) begin
-          busy <= 1'b0;
-          done <= 1'b1;
+        A_MUL:
+          if (count == 6'd0) begin
+            base_ready <= 1'b1;
+            state      <= A_DIFF;
+          end
+
+        A_DIFF: state <= A_SIGN;
+
+        // a negative difference is turned back into the base itself
+        A_SIGN: begin
+          count <= 6'd63;
+          if (value[63]) begin
+            base_ahead <= 1'b1;
+            far    <= ~&value[62:35];
+            busy   <= 1'b0;
+            done   <= 1'b1;
+            state  <= A_IDLE;
+          end else begin
+            state <= A_DIV;
+          end
         end
-      end
+
+        A_DIV: if (count == 6'd0) state <= A_SUB;
+
+        A_SUB: begin
+          if (change) begin
+            state <= A_ADD;
+          end else begin
+            busy  <= 1'b0;
+            done  <= 1'b1;
+            state <= A_IDLE;
+          end
+        end
+
+        A_ADD: begin
+          busy  <= 1'b0;
+          done  <= 1'b1;
+          state <= A_IDLE;
+        end
+
+        default: state <= A_IDLE;
+      endcase
     end
+  end
+
+  // Datapath without reset: the sequence loads every register before use
+  always_ff @(posedge clk) begin
+    if (state == A_IDLE) begin
+      value <= '0;
+      rem   <= '0;
+    end else if (state != A_SIGN || value[63]) begin
+      value <= sum;
+    end
+    if (state == A_DIV) rem <= rem_less[32] ? rem_shift[31:0] : rem_less[31:0];
+    if (state == A_IDLE && start) t0 <= now_ns;
+    else if (state == A_MUL && count == 6'd0) t0 <= now_ns;
   end
 
 endmodule

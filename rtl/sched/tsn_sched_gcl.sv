@@ -53,45 +53,27 @@ module tsn_sched_gcl
   output logic                         restart_pulse
 );
 
-  // Lower bounds on a close time are clamped to this distance from now,
-  // so that every limit stays inside the 2^31 ns modular compare range.
-  localparam logic [63:0] LIMIT_CLAMP = 64'h4000_0000;
+  // Positions are the low 37 bits of the time. Every pair compared lies
+  // within 2^36 ns, because the change time takes part only once it is
+  // less than 2^35 ns ahead (change_near).
+  localparam int W = 37;
 
-  // ==========================================================================
-  // Types
-  // ==========================================================================
+  typedef logic [W-1:0] pos_t;
+
+  // A walk context. At a cycle end the context stays in the old cycle
+  // (at_end), so cend is always the nominal end of the cycle of pos.
   typedef struct packed {
-    logic [63:0] cycle_start;
-    logic [33:0] cycle_len;
-    logic        cycle_to_change;   // this cycle ends at the config change
-    logic [8:0]  index;
-    logic [33:0] offset;
-  } walk_t;
+    logic [7:0] index;
+    pos_t       pos;
+    pos_t       cend;
+    logic       at_end;
+    logic       at_switch;
+  } ctx_t;
 
-  typedef struct packed {
-    logic [63:0]        at;
-    logic [CLASSES-1:0] gates;
-    logic               switch_list;
-    walk_t              entry;      // where the event's entry starts
-  } event_t;
-
-  // A cycle ends after the oper cycle time unless a switch is pending and
-  // start + cycle + extension passes the change time (to_change below the
-  // span, precomputed as near_change), in which case it ends at the change
-  // time.
-  function automatic walk_t cycle_begin(input logic [63:0] start, input logic [64:0] to_change,
-                                        input logic take, input logic [31:0] cycle);
-    logic unused_to_change;
-    walk_t w;
-    unused_to_change  = ^to_change[63:34];
-    w                 = '0;
-    w.cycle_start     = start;
-    w.cycle_len       = {2'b0, cycle};
-    if (take) begin
-      w.cycle_to_change = 1'b1;
-      w.cycle_len       = to_change[64] ? 34'h0 : to_change[33:0];
-    end
-    return w;
+  function automatic logic later_or_equal(input pos_t a, input pos_t b);
+    pos_t diff;
+    diff = a - b;
+    return ~diff[W-1];
   endfunction
 
   // ==========================================================================
@@ -134,14 +116,9 @@ module tsn_sched_gcl
 
   // The EBR output register is not used, so its data is registered once in
   // the fabric before any logic sees it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gate_rdata     <= '0;
-      interval_rdata <= '0;
-    end else begin
-      gate_rdata     <= gate_word;
-      interval_rdata <= interval_word;
-    end
+  always_ff @(posedge clk) begin
+    gate_rdata     <= gate_word;
+    interval_rdata <= interval_word;
   end
 
   // ==========================================================================
@@ -149,18 +126,17 @@ module tsn_sched_gcl
   // ==========================================================================
   logic       walk_rd, pass_rd;
   logic [7:0] walk_entry, pass_entry;
-  logic       grant_bus, grant_walk, grant_pass;
+  logic       grant_walk, grant_pass;
   logic       bus_word, bus_wait;
 
-  assign grant_bus  = list_re;
-  assign grant_walk = walk_rd & ~grant_bus;
-  assign grant_pass = pass_rd & ~grant_bus & ~walk_rd;
-  assign ram_re     = grant_bus | grant_walk | grant_pass;
+  assign grant_walk = walk_rd & ~list_re;
+  assign grant_pass = pass_rd & ~list_re & ~walk_rd;
+  assign ram_re     = list_re | walk_rd | pass_rd;
 
   always_comb begin
     ram_raddr = {oper_bank, pass_entry};
-    if (grant_bus)       ram_raddr = {list_roper ? oper_bank : ~oper_bank, list_raddr[8:1]};
-    else if (grant_walk) ram_raddr = {oper_bank, walk_entry};
+    if (list_re)      ram_raddr = {list_roper ? oper_bank : ~oper_bank, list_raddr[8:1]};
+    else if (walk_rd) ram_raddr = {oper_bank, walk_entry};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -169,9 +145,9 @@ module tsn_sched_gcl
       list_rvalid <= 1'b0;
       bus_word    <= 1'b0;
     end else begin
-      bus_wait    <= grant_bus;
+      bus_wait    <= list_re;
       list_rvalid <= bus_wait;
-      if (grant_bus) bus_word <= list_raddr[0];
+      if (list_re) bus_word <= list_raddr[0];
     end
   end
 
@@ -180,528 +156,451 @@ module tsn_sched_gcl
   // ==========================================================================
   // Sequential arithmetic
   // ==========================================================================
-  logic        arith_start, arith_mod, arith_busy, arith_done;
-  logic [63:0] arith_operand, arith_result;
-  logic [31:0] arith_divisor;
+  logic        arith_start, arith_change, arith_busy, arith_done;
+  logic        arith_base_ready, arith_before, arith_far;
+  logic [63:0] arith_value;
+  logic [63:0] oper_base, pend_base;
+  logic [47:0] pend_base_sec;
+  logic [31:0] pend_base_ns, pend_cycle, pend_ext;
+  logic [8:0]  pend_len;
 
   tsn_sched_arith u_arith (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .start   (arith_start),
-    .op_mod  (arith_mod),
-    .operand (arith_operand),
-    .divisor (arith_divisor),
-    .busy    (arith_busy),
-    .done    (arith_done),
-    .result  (arith_result)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (arith_start),
+    .op_change  (arith_change),
+    .now_ns     (now_ns),
+    .base_sec   (pend_base_sec),
+    .base_ns    (pend_base_ns),
+    .oper_base  (oper_base),
+    .divisor    (arith_change ? pend_cycle : oper_cycle),
+    .busy       (arith_busy),
+    .done       (arith_done),
+    .base_ready (arith_base_ready),
+    .base_ahead (arith_before),
+    .far        (arith_far),
+    .value      (arith_value)
   );
 
   // ==========================================================================
   // State
   // ==========================================================================
-  typedef enum logic [3:0] {W_IDLE, W_READ, W_WAIT, W_DATA, W_EVENT, W_BOUND, W_RULE, W_NEXT,
-                            W_CYCLE, W_HOLD} walk_state_e;
-  typedef enum logic [3:0] {
-    C_RUN, C_RS_SUB, C_RS_MOD, C_RS_WAIT, C_RS_DIFF, C_RS_RULE, C_RS_LEN,
-    C_CF_MUL, C_CF_SUB, C_CF_MOD, C_CF_WAIT, C_CF_ADD, C_CF_SET, C_CF_DIFF, C_CF_RULE, C_CF_LEN
-  } ctl_state_e;
+  typedef enum logic [2:0] {C_IDLE, C_CONFIG, C_RESTART, C_FAR, C_REPLAN} ctl_state_e;
+  typedef enum logic [3:0] {W_IDLE, W_READ, W_WAIT, W_DATA, W_CMP, W_EMIT, W_POST, W_CROSS,
+                            W_SWITCH} walk_state_e;
+  // walker work: end of the current segment, the next segment, lookahead,
+  // catch-up after a restart
+  typedef enum logic [1:0] {PH_LOOK, PH_NEXT, PH_END, PH_CATCH} phase_e;
 
-  ctl_state_e          ctl;
-  walk_state_e         wstate;
+  ctl_state_e         ctl;
+  walk_state_e        wstate;
+  phase_e             phase;
 
-  // operational and pending parameters
-  logic [63:0]         oper_base;
-  logic [33:0]         oper_span;           // cycle plus extension
-  logic [63:0]         pend_base;
-  logic [47:0]         pend_base_sec;
-  logic [31:0]         pend_base_ns;
-  logic [31:0]         pend_cycle, pend_ext;
-  logic [8:0]          pend_len;
+  logic               config_wait, restart_wait, time_valid_q;
+  logic [15:0]        far_wait;
+  logic               hold, catchup;
 
-  // restart and config working values
-  logic [63:0]         t0;
-  logic [64:0]         work_diff;
-  logic                near_change;     // work_diff below the oper span
-  logic [63:0]         work_start;
-  logic                config_wait, restart_wait;
-  logic                restart_at_change;
-  logic                hold;
-  logic                catchup;
-  logic                lookahead_reset_on_apply;
+  // current chain
+  logic [CLASSES-1:0] gate_state;
+  pos_t               seg_end;
+  logic               nxt_valid, nxt_ready, nxt_switch;
+  logic [CLASSES-1:0] nxt_gates;
+  ctx_t               node;             // context at the end of the newest known segment
+  logic [7:0]         cur_index;
+  pos_t               cur_start;
+  logic               cur_valid;
 
-  // walkers
-  walk_t               cur_ctx, look_ctx, work;
-  walk_t               applied;             // entry of the last applied event
-  logic                unused_applied;
-  logic                cur_run;
-  logic                look_active;
-  event_t              next_event;
-  logic                next_valid;
-  logic                walk_sel;            // 0 current, 1 lookahead
-  logic                walk_abort;
-  logic [34:0]         work_rem;
-  logic                work_last;
-  logic [33:0]         work_seg;
-  logic                work_seg_nonzero;
-  logic [CLASSES-1:0]  work_gates;
-  logic [63:0]         work_at;
-  logic                work_bound;
+  // walker
+  ctx_t               look;
+  logic               look_active;
+  logic [1:0]         look_settle;
+  logic               step_last, step_zero, step_change, step_over;
+  logic [CLASSES-1:0] step_gates;
+  pos_t               step_sum, step_end;
 
-  // gates and limits
-  logic [CLASSES-1:0]  gate_state;
-  logic [CLASSES-1:0]  known;
-  logic [CLASSES-1:0]  walk_open;
+  // lookahead state of each class
+  logic [CLASSES-1:0] known, walk_open, trail;
+  logic [8:0]         walk_steps, skip_left;
   logic [CLASSES-1:0][31:0] limit_q;
 
   // time compares
-  logic                due_late;
-  logic                due;
-  logic [1:0]          due_age;
-  logic                idle_early;
-  logic                idle_due;
-  logic [63:0]         look_position;
-  logic                near;
-  logic [64:0]         ext_diff;
-  logic [31:0]         ext_now;
-  logic [31:0]         ext_limit;
-  logic [1:0]          ext_age;   // limit extension pipeline is three deep
-  logic                time_valid_q;
+  pos_t               now_pos, change_pos, theta;
+  pos_t               ahead;            // walker position less now
+  logic [31:0]        ahead_base;       // walker position taken with ahead
+  logic               due_q, change_near;
+  logic               ahead_past, ahead_far, ahead_near, ahead_beyond;
+  logic [29:0]        change_gap;
 
-  assign unused_applied = ^{applied.cycle_len, applied.cycle_to_change};
-  assign gates         = hold ? '0 : gate_state;
-  assign limit         = limit_q;
-  assign restarting    = restart_wait | catchup |
-                         (ctl inside {C_RS_SUB, C_RS_MOD, C_RS_WAIT, C_RS_DIFF, C_RS_RULE, C_RS_LEN});
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) oper_span <= '0;
-    else        oper_span <= {2'b0, oper_cycle} + {2'b0, oper_ext};
+  assign now_pos    = now_ns[W-1:0];
+  assign change_pos = change_time[W-1:0];
+  assign gates      = hold ? '0 : gate_state;
+  assign limit      = limit_q;
+  assign walk_rd    = (wstate == W_READ);
+  assign walk_entry = look.index;
+  assign restarting = restart_wait | catchup | (ctl == C_RESTART) | (ctl == C_FAR);
+
+  // ==========================================================================
+  // Time compares
+  // ==========================================================================
+  // The cycle starting at S ends at the change time when pending and
+  // S + cycle + extension > change, i.e. nominal end >= theta. With no
+  // extension a nominal end equal to the change time also counts.
+  logic eng_pending;
+  assign eng_pending = pending & change_near;
+
+  always_ff @(posedge clk) begin
+    change_gap  <= change_time[63:34] - now_ns[63:34];
+    change_near <= $signed(change_gap) <= 30'sd1;
+    theta       <= change_pos - pos_t'(oper_ext) + pos_t'(oper_ext != '0);
+    due_q       <= later_or_equal(now_pos, seg_end);
+    ahead       <= look.pos - now_pos;
+    ahead_base  <= look.pos[31:0];
+    ahead_near  <= ahead[W-1] | (~|ahead[W-2:32] & (ahead[31:0] < lookahead));
   end
 
+  assign ahead_past   = ahead[W-1];
+  assign ahead_beyond = ~ahead[W-1] & (ahead != '0);
+  assign ahead_far    = ~ahead[W-1] & |ahead[W-2:30];
+
   // ==========================================================================
-  // Event and horizon compares
+  // Walker step
   // ==========================================================================
-  // a < b over 64 bits from halves registered one cycle earlier
-  typedef struct packed {
-    logic high_less;
-    logic high_equal;
-    logic low_less;
-  } split_less_t;
+  logic               look_go;
+  ctx_t               look_next;
+  logic [CLASSES-1:0] closes, opens;
+  logic               step_events;
+  logic [31:0]        sum_addend;
 
-  function automatic split_less_t split_less(input logic [63:0] a, input logic [63:0] b);
-    split_less_t r;
-    r.high_less  = a[63:32] <  b[63:32];
-    r.high_equal = a[63:32] == b[63:32];
-    r.low_less   = a[31:0]  <  b[31:0];
-    return r;
-  endfunction
+  assign sum_addend = (wstate == W_CROSS) ? oper_cycle : interval_rdata;
 
-  function automatic logic less(input split_less_t r);
-    return r.high_less | (r.high_equal & r.low_less);
-  endfunction
-
-  split_less_t due_halves, idle_halves;
-
-  // Each compare is one registered subtract, so a result is one cycle old.
-  // An event is therefore applied one or two cycles after its time, which
-  // only delays gate_open. Close limits come from the list times themselves.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      due_halves    <= '{high_less: 1'b1, high_equal: 1'b0, low_less: 1'b0};
-      idle_halves   <= '{high_less: 1'b1, high_equal: 1'b0, low_less: 1'b0};
-      look_position <= '0;
-      ext_diff  <= '0;
-      ext_now   <= '0;
-      ext_limit <= '0;
+  always_comb begin
+    look_next = look;
+    if (step_over) begin
+      look_next.pos       = step_end;
+      look_next.at_end    = ~step_change;
+      look_next.at_switch = step_change;
     end else begin
-      due_halves    <= split_less(now_ns, next_event.at);
-      idle_halves   <= split_less(now_ns, change_time);
-      look_position <= look_ctx.cycle_start + 64'(look_ctx.offset);
-      ext_diff      <= {1'b0, look_position} - {1'b0, now_ns};
-      ext_now   <= now_ns[31:0];
-      ext_limit <= ext_now + (ext_diff[64]         ? 32'h0 :
-                              |ext_diff[63:30]     ? LIMIT_CLAMP[31:0] : ext_diff[31:0]);
+      look_next.pos   = step_sum;
+      look_next.index = look.index + 8'd1;
     end
   end
 
-  assign due_late   = less(due_halves);
-  assign idle_early = less(idle_halves);
-  assign near       = ext_diff[64] | (~|ext_diff[63:32] & (ext_diff[31:0] < lookahead));
-  assign due        = ~due_late & (due_age == 2'd2);
-  assign idle_due   = ~idle_early;
-
-  // ==========================================================================
-  // Walker: one step engine shared by the current and lookahead contexts
-  // ==========================================================================
-  logic cur_need, look_need;
-  logic walk_emit, walk_emit_look, walk_emit_cur;
-  event_t emit_event;
-
-  assign cur_need  = cur_run & ~next_valid;
-  // registered a cycle ahead; a step it starts after the walk has stopped
-  // is not taken (see walk_emit_look)
-  logic look_need_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) look_need_q <= 1'b0;
-    else        look_need_q <= look_active & |(~known) & near;
+  // the step is taken as soon as the chain needs it, the lookahead only
+  // while the position is within the lookahead of now
+  always_comb begin
+    case (phase)
+      PH_LOOK:  look_go = look_active & ahead_near & ~&known & (look_settle == '0);
+      PH_CATCH: look_go = look_active & (look_settle == '0) & ~ahead_beyond & ~look.at_switch;
+      default:  look_go = look_active;
+    endcase
   end
 
-  assign look_need = look_need_q & look_active;
-  assign walk_rd   = (wstate == W_READ);
-  assign walk_entry = work.index[7:0];
+  assign step_events = (phase == PH_LOOK) | (phase == PH_NEXT);
+  assign closes      = walk_open & ~known & ~step_gates;
+  assign opens       = ~walk_open & ~known & step_gates;
 
-  // event leaving the step engine this cycle
+  // ==========================================================================
+  // Close limits, loaded over one shared bus
+  // ==========================================================================
+  // Open classes with no close found follow the walker position, clamped to
+  // 2^30 ns ahead. Classes neither open nor opening in the walk keep the
+  // current time, so a stale limit never fits.
+  logic [31:0]        limit_value;
+  logic [CLASSES-1:0] limit_load;
+  logic               refresh_phase;
+  logic               lower_all;
+  logic               emit_close, emit_switch_close;
+  logic [CLASSES-1:0] extend;
+
+  assign extend = walk_open & ~known & (trail | {CLASSES{skip_left == '0}});
+
   always_comb begin
-    walk_emit           = 1'b0;
-    emit_event          = '0;
-    emit_event.entry    = work;
-    emit_event.gates    = work_gates;
-    emit_event.at       = work_at;
-    if (wstate == W_EVENT && !work_bound && work_seg_nonzero) walk_emit = 1'b1;
-    if (wstate == W_NEXT && work.cycle_to_change) begin
-      walk_emit              = 1'b1;
-      emit_event.switch_list = 1'b1;
-      emit_event.gates       = '0;
-      emit_event.at          = work_start;
+    limit_value = now_ns[31:0];
+    limit_load  = '0;
+    if (hold || lower_all) begin
+      limit_load = '1;
+    end else if (emit_close) begin
+      limit_value = look.pos[31:0];
+      limit_load  = closes;
+    end else if (emit_switch_close) begin
+      limit_value = look.pos[31:0];
+      limit_load  = walk_open & ~known;
+    end else if (refresh_phase) begin
+      limit_value = ahead_far ? {now_ns[31:30] + 2'd1, now_ns[29:0]} : ahead_base;
+      if ((phase == PH_LOOK || phase == PH_NEXT) && !ahead_past && look_settle == '0 && look_active)
+        limit_load = extend;
+    end else begin
+      limit_load = ~known & ~walk_open;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_q       <= '0;
+      refresh_phase <= 1'b0;
+    end else begin
+      refresh_phase <= ~refresh_phase;
+      for (int c = 0; c < CLASSES; c++)
+        if (limit_load[c]) limit_q[c] <= limit_value;
     end
   end
 
   // ==========================================================================
   // Control
   // ==========================================================================
-  logic               apply;
-  logic               apply_ready, reopen_ready;
+  logic               apply, switch_now, restart_go, config_go;
   logic [CLASSES-1:0] falls;
-  logic               look_restart;
-  logic               switch_now;
-  logic               override_cur, override_look;
 
-  assign apply  = apply_ready & next_valid;
-  assign falls  = gate_state & ~next_event.gates;
-  // The switch condition is registered once and checked again when used,
-  // to keep the decode off the control fan-out.
-  logic switch_hit;
-  logic gates_differ;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      switch_hit   <= 1'b0;
-      gates_differ <= 1'b0;
-      apply_ready  <= 1'b0;
-      reopen_ready <= 1'b0;
-    end else begin
-      apply_ready  <= cur_run & next_valid & due & ~next_event.switch_list & ~apply &
-                      (ctl != C_CF_LEN);
-      reopen_ready <= catchup & next_valid & ~due & (due_age == 2'd2);
-      switch_hit   <= (cur_run & next_valid & due & next_event.switch_list) |
-                      (~oper_valid & pending & idle_due & (due_age == 2'd2));
-      gates_differ <= next_event.gates != gate_state;
-    end
-  end
-
-  assign switch_now = switch_hit & (ctl == C_RUN) & ~config_wait & time_valid &
-                      ((cur_run & next_valid & next_event.switch_list) | (~oper_valid & pending));
-  assign look_restart = apply & ~catchup & (gates_differ | lookahead_reset_on_apply);
-
-  // Results are registered once before they fan out. A result registered in
-  // the cycle of an override is dropped. One taken in the cycle of an
-  // override is still applied, because every override writes the same
-  // registers later in the cycle and what is left is list information that
-  // stays true. The engine waits a cycle after each result (W_HOLD), so it
-  // never starts from a context that is about to change.
-  logic   result_cur, result_look;
-  event_t result;
-  walk_t  result_next;
+  assign falls      = gate_state & ~nxt_gates;
+  assign apply      = due_q & nxt_ready & nxt_valid & ~nxt_switch & ~catchup;
+  assign switch_now = due_q & nxt_ready & nxt_valid & nxt_switch & ~catchup &
+                      (ctl == C_IDLE) & ~config_wait & time_valid;
+  assign restart_go = (ctl == C_IDLE) & ~switch_now & restart_wait & time_valid & ~catchup &
+                      ~config_wait;
+  assign config_go  = (ctl == C_IDLE) & ~switch_now & ~restart_go & config_wait & time_valid &
+                      ~catchup & ~arith_busy;
+  assign emit_close        = (wstate == W_EMIT) & step_events & ~(step_zero & ~step_over);
+  assign emit_switch_close = (wstate == W_SWITCH) & step_events;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_cur  <= 1'b0;
-      result_look <= 1'b0;
-      result      <= '0;
-      result_next <= '0;
-    end else begin
-      result_cur  <= walk_emit & ~walk_sel & ~walk_abort & ~override_cur;
-      result_look <= walk_emit &  walk_sel & ~walk_abort & ~override_look;
-      result      <= emit_event;
-      result_next <= work;
-      result_next.index  <= work.index + 9'd1;
-      result_next.offset <= work.offset + work_seg;
-    end
-  end
-
-  assign walk_emit_cur  = result_cur;
-  assign walk_emit_look = result_look & look_active;
-
-  always_comb begin
-    override_cur  = 1'b0;
-    override_look = look_restart;
-    if (switch_now || (ctl == C_RUN && restart_wait && time_valid && !catchup && !config_wait))
-      begin override_cur = 1'b1; override_look = 1'b1; end
-    if (ctl == C_CF_LEN) begin override_cur = 1'b1; override_look = 1'b1; end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ctl                      <= C_RUN;
-      wstate                   <= W_IDLE;
-      oper_valid               <= 1'b0;
-      oper_bank                <= 1'b0;
-      pending                  <= 1'b0;
-      config_error             <= 1'b0;
-      oper_base                <= '0;
-      oper_base_sec            <= '0;
-      oper_base_ns             <= '0;
-      oper_cycle               <= '0;
-      oper_ext                 <= '0;
-      oper_len                 <= '0;
-      change_time              <= '0;
-      pend_base                <= '0;
-      pend_base_sec            <= '0;
-      pend_base_ns             <= '0;
-      pend_cycle               <= '0;
-      pend_ext                 <= '0;
-      pend_len                 <= '0;
-      t0                       <= '0;
-      work_diff                <= '0;
-      near_change              <= 1'b0;
-      work_start               <= '0;
-      config_wait              <= 1'b0;
-      restart_wait             <= 1'b0;
-      restart_at_change        <= 1'b0;
-      hold                     <= 1'b1;
-      catchup                  <= 1'b0;
-      lookahead_reset_on_apply <= 1'b0;
-      cur_ctx                  <= '0;
-      look_ctx                 <= '0;
-      work                     <= '0;
-      applied                  <= '0;
-      cur_run                  <= 1'b0;
-      look_active              <= 1'b0;
-      next_event               <= '0;
-      next_valid               <= 1'b0;
-      walk_sel                 <= 1'b0;
-      walk_abort               <= 1'b0;
-      work_rem                 <= '0;
-      work_last                <= 1'b0;
-      work_seg                 <= '0;
-      work_seg_nonzero         <= 1'b0;
-      work_gates               <= '0;
-      work_at                  <= '0;
-      work_bound               <= 1'b0;
-      gate_state               <= '0;
-      known                    <= '0;
-      walk_open                <= '0;
-      limit_q                  <= '0;
-      limit_lowered            <= 1'b0;
-      due_age                  <= '0;
-      ext_age                  <= '0;
-      time_valid_q             <= 1'b0;
-      arith_start              <= 1'b0;
-      arith_mod                <= 1'b0;
-      arith_operand            <= '0;
-      arith_divisor            <= '0;
-      restart_pulse            <= 1'b0;
+      ctl           <= C_IDLE;
+      wstate        <= W_IDLE;
+      phase         <= PH_LOOK;
+      config_wait   <= 1'b0;
+      restart_wait  <= 1'b0;
+      time_valid_q  <= 1'b0;
+      far_wait      <= '0;
+      hold          <= 1'b1;
+      catchup       <= 1'b0;
+      oper_valid    <= 1'b0;
+      oper_bank     <= 1'b0;
+      pending       <= 1'b0;
+      config_error  <= 1'b0;
+      oper_base_sec <= '0;
+      oper_base_ns  <= '0;
+      oper_cycle    <= '0;
+      oper_ext      <= '0;
+      oper_len      <= '0;
+      oper_base     <= '0;
+      change_time   <= '0;
+      pend_base     <= '0;
+      pend_base_sec <= '0;
+      pend_base_ns  <= '0;
+      pend_cycle    <= '0;
+      pend_ext      <= '0;
+      pend_len      <= '0;
+      arith_start   <= 1'b0;
+      arith_change  <= 1'b0;
+      restart_pulse <= 1'b0;
+      limit_lowered <= 1'b0;
+      lower_all     <= 1'b0;
+      gate_state    <= '0;
+      seg_end       <= '0;
+      nxt_valid     <= 1'b0;
+      nxt_ready     <= 1'b0;
+      nxt_switch    <= 1'b0;
+      nxt_gates     <= '0;
+      node          <= '0;
+      cur_index     <= '0;
+      cur_start     <= '0;
+      cur_valid     <= 1'b0;
+      look          <= '0;
+      look_active   <= 1'b0;
+      look_settle   <= '0;
+      step_last     <= 1'b0;
+      step_zero     <= 1'b0;
+      step_change   <= 1'b0;
+      step_over     <= 1'b0;
+      step_gates    <= '0;
+      step_sum      <= '0;
+      step_end      <= '0;
+      known         <= '0;
+      walk_open     <= '0;
+      trail         <= '0;
+      walk_steps    <= '0;
+      skip_left     <= '0;
     end else begin
       arith_start   <= 1'b0;
       restart_pulse <= 1'b0;
-      near_change   <= work_diff[64] | (~|work_diff[63:34] & (work_diff[33:0] < oper_span));
       limit_lowered <= 1'b0;
+      lower_all     <= 1'b0;
       time_valid_q  <= time_valid;
-      if (due_age != 2'd2) due_age <= due_age + 2'd1;
-      if (ext_age != 2'd3) ext_age <= ext_age + 2'd1;
+      nxt_ready     <= nxt_valid;
+      if (look_settle != '0) look_settle <= look_settle - 2'd1;
 
       // ----------------------------------------------------------------------
       // Requests
       // ----------------------------------------------------------------------
       if (config_req) config_wait <= 1'b1;
-      if ((time_restart || (time_valid && !time_valid_q)) && oper_valid) begin
-        restart_wait      <= 1'b1;
-        restart_at_change <= 1'b0;
-      end
+      if ((time_restart || (time_valid && !time_valid_q)) && oper_valid) restart_wait <= 1'b1;
       if (!time_valid) hold <= 1'b1;
 
       // ----------------------------------------------------------------------
-      // Step engine
+      // Walker
       // ----------------------------------------------------------------------
       case (wstate)
-        // a step started in the cycle of an override is aborted below
-        W_IDLE: begin
-          walk_abort <= 1'b0;
-          if (cur_need) begin
-            walk_sel <= 1'b0;
-            work     <= cur_ctx;
-            wstate   <= W_READ;
-          end else if (look_need) begin
-            walk_sel <= 1'b1;
-            work     <= look_ctx;
-            wstate   <= W_READ;
+        W_IDLE:
+          if (look_go) begin
+            if (look.at_switch)   wstate <= W_SWITCH;
+            else if (look.at_end) wstate <= W_CROSS;
+            else                  wstate <= W_READ;
           end
-        end
 
         W_READ: begin
-          work_rem  <= {1'b0, work.cycle_len} - {1'b0, work.offset};
-          work_last <= (work.index == oper_len - 9'd1);
+          step_last   <= ({1'b0, look.index} == oper_len - 9'd1);
+          step_change <= eng_pending & later_or_equal(look.cend, theta);
           if (grant_walk) wstate <= W_WAIT;
         end
 
         W_WAIT: wstate <= W_DATA;
 
         W_DATA: begin
-          work_bound <= work_rem[34] || work_rem == '0;
-          work_gates <= gate_rdata[CLASSES-1:0];
-          work_at    <= work.cycle_start + 64'(work.offset);
-          if (work_last || {3'b0, interval_rdata} >= work_rem) begin
-            work_seg         <= work_rem[33:0];
-            work_seg_nonzero <= work_rem != '0;
-          end else begin
-            work_seg         <= {2'b0, interval_rdata};
-            work_seg_nonzero <= interval_rdata != '0;
+          step_gates <= gate_rdata[CLASSES-1:0];
+          step_sum   <= look.pos + pos_t'(sum_addend);
+          step_end   <= step_change ? change_pos : look.cend;
+          step_zero  <= (interval_rdata == '0) & ~step_last;
+          wstate     <= W_CMP;
+        end
+
+        W_CMP: begin
+          step_over <= step_last | later_or_equal(step_sum, step_end);
+          wstate    <= W_EMIT;
+        end
+
+        // zero intervals are skipped, except that the last entry always
+        // holds to the cycle end
+        W_EMIT: begin
+          look      <= look_next;
+          look_settle <= 2'd3;
+          wstate    <= W_POST;
+          if (!(step_zero && !step_over)) begin
+            case (phase)
+              PH_END: begin
+                seg_end <= step_over ? step_end : step_sum;
+                node    <= look_next;
+                phase   <= PH_NEXT;
+              end
+              PH_NEXT: begin
+                nxt_gates  <= step_gates;
+                nxt_switch <= 1'b0;
+                nxt_valid  <= 1'b1;
+                phase      <= PH_LOOK;
+              end
+              PH_CATCH: begin
+                gate_state <= step_gates;
+                cur_index  <= look.index;
+                cur_start  <= look.pos;
+                cur_valid  <= 1'b1;
+              end
+              default: ;
+            endcase
+            if (step_events) begin
+              known     <= known | closes;
+              walk_open <= (walk_open & ~closes) | opens;
+              trail     <= trail | opens;
+              if (walk_steps != '1) walk_steps <= walk_steps + 9'd1;
+              if (skip_left != '0)  skip_left  <= skip_left - 9'd1;
+            end
           end
-          wstate <= W_EVENT;
         end
 
-        W_EVENT: begin
-          if (work_bound) begin
-            work_start <= work.cycle_start + 64'(work.cycle_len);
-            wstate     <= W_BOUND;
-          end else begin
-            work.index    <= work.index + 9'd1;
-            work.offset   <= work.offset + work_seg;
-            if (work_seg_nonzero) wstate <= W_HOLD;
-            else                  wstate <= W_READ;
+        W_POST: wstate <= W_IDLE;
+
+        W_CROSS: begin
+          look.index  <= '0;
+          look.cend   <= look.pos + pos_t'(sum_addend);
+          look.at_end <= 1'b0;
+          look_settle <= 2'd3;
+          wstate      <= W_POST;
+        end
+
+        // a pending list switch closes every gate at the change time
+        W_SWITCH: begin
+          if (phase == PH_NEXT) begin
+            nxt_gates  <= '0;
+            nxt_switch <= 1'b1;
+            nxt_valid  <= 1'b1;
           end
-        end
-
-        W_BOUND: begin
-          work_diff <= {1'b0, change_time} - {1'b0, work_start};
-          wstate    <= W_RULE;
-        end
-
-        W_RULE: wstate <= W_NEXT;
-
-        // cycle start: the CycleTimer rule decides where this cycle ends
-        W_NEXT: begin
-          if (work.cycle_to_change) begin
-            wstate <= W_HOLD;
-          end else begin
-            work   <= cycle_begin(work_start, work_diff, pending & near_change, oper_cycle);
-            wstate <= W_CYCLE;
+          if (step_events) begin
+            known       <= '1;
+            walk_open   <= '0;
+            look_active <= 1'b0;
           end
+          phase  <= PH_LOOK;
+          wstate <= W_IDLE;
         end
-
-        W_CYCLE: wstate <= W_READ;
-
-        W_HOLD: wstate <= W_IDLE;
 
         default: wstate <= W_IDLE;
       endcase
 
-      if (wstate != W_IDLE && ((walk_sel == 1'b0 && override_cur) ||
-                               (walk_sel == 1'b1 && override_look)))
-        walk_abort <= 1'b1;
-      if (wstate == W_IDLE && ((cur_need && override_cur) ||
-                               (!cur_need && look_need && override_look)))
-        walk_abort <= 1'b1;
-      if (walk_abort && wstate != W_IDLE) wstate <= W_IDLE;
-
-      // results of the step engine
-      if (walk_emit_cur) begin
-        next_event <= result;
-        next_valid <= 1'b1;
-        due_age    <= '0;
-        if (!result.switch_list) cur_ctx <= result_next;
-      end
-
-      if (walk_emit_look) begin
-        if (result.switch_list) begin
-          for (int c = 0; c < CLASSES; c++)
-            if (walk_open[c] && !known[c]) begin
-              known[c]   <= 1'b1;
-              limit_q[c] <= result.at[31:0];
-            end
-          walk_open   <= '0;
+      // ----------------------------------------------------------------------
+      // End of the catch-up: the walk has passed now
+      // ----------------------------------------------------------------------
+      if (phase == PH_CATCH && wstate == W_IDLE && look_active && look_settle == '0 &&
+          (ahead_beyond || look.at_switch)) begin
+        seg_end   <= look.pos;
+        node      <= look;
+        known      <= '0;
+        walk_open  <= gate_state;
+        trail      <= '0;
+        skip_left  <= '0;
+        walk_steps <= '0;
+        if (look.at_switch) begin
+          nxt_gates  <= '0;
+          nxt_switch <= 1'b1;
+          nxt_valid  <= 1'b1;
           look_active <= 1'b0;
+          phase      <= PH_LOOK;
         end else begin
-          // a class open in the walk closes here, a closed one opens
-          for (int c = 0; c < CLASSES; c++)
-            if (!known[c]) begin
-              if (walk_open[c] && !result.gates[c]) begin
-                walk_open[c] <= 1'b0;
-                known[c]     <= 1'b1;
-                limit_q[c]   <= result.at[31:0];
-              end else if (!walk_open[c] && result.gates[c]) begin
-                walk_open[c] <= 1'b1;
-                limit_q[c]   <= result.at[31:0];
-              end
-            end
-          look_ctx <= result_next;
+          phase <= PH_NEXT;
         end
       end
 
-      // ----------------------------------------------------------------------
-      // Limit extension for open classes with no close found yet
-      // ----------------------------------------------------------------------
-      if (look_active && ext_age == 2'd3) begin
-        for (int c = 0; c < CLASSES; c++)
-          if (walk_open[c] && !known[c] && $signed(ext_limit - limit_q[c]) > 0)
-            limit_q[c] <= ext_limit;
-      end
-
-      // a class with no open run in sight keeps its limit at now, so a
-      // stale limit never fits
-      for (int c = 0; c < CLASSES; c++)
-        if (!known[c] && !walk_open[c] || hold) limit_q[c] <= now_ns[31:0];
-
-      // ----------------------------------------------------------------------
-      // Current walker: apply events as their time comes
-      // ----------------------------------------------------------------------
-      if (apply) begin
-        gate_state <= next_event.gates;
-        applied    <= next_event.entry;
-        next_valid <= 1'b0;
-        if (!catchup) begin
-          known <= known & ~falls;
-          for (int c = 0; c < CLASSES; c++)
-            if (falls[c]) limit_q[c] <= now_ns[31:0];
-        end
-      end
-
-      if (look_restart) begin
-        lookahead_reset_on_apply <= 1'b0;
-        look_ctx    <= cur_ctx;
-        walk_open   <= next_event.gates;
-        look_active <= 1'b1;
-        ext_age     <= '0;
-      end
-
-      // end of catch-up: the next event lies ahead, so reopen. The walk
-      // starts at that event's entry, which the current walker has passed.
-      if (reopen_ready && catchup && next_valid && !next_event.switch_list) begin
-        catchup     <= 1'b0;
-        hold        <= ~time_valid;
-        known       <= '0;
-        look_ctx    <= next_event.entry;
-        walk_open   <= gate_state;
-        look_active <= 1'b1;
-        ext_age     <= '0;
-      end
-      if (reopen_ready && catchup && next_valid && next_event.switch_list) begin
+      // reopen once the next segment is known
+      if (catchup && phase != PH_CATCH && nxt_ready) begin
         catchup <= 1'b0;
         hold    <= ~time_valid;
-        known   <= '0;
       end
 
       // ----------------------------------------------------------------------
-      // Restart and config change sequences
+      // Current chain: apply the next segment at its time
+      // ----------------------------------------------------------------------
+      if (apply) begin
+        gate_state  <= nxt_gates;
+        known       <= known & ~falls;
+        walk_open   <= nxt_gates;
+        trail       <= '0;
+        skip_left   <= (walk_steps == '0) ? 9'd0 : walk_steps - 9'd1;
+        walk_steps  <= '0;
+        nxt_valid   <= 1'b0;
+        nxt_ready   <= 1'b0;
+        cur_index   <= node.index;
+        cur_start   <= node.pos;
+        cur_valid   <= 1'b1;
+        look        <= node;
+        look_settle <= 2'd3;
+        look_active <= 1'b1;
+        phase       <= PH_END;
+        wstate      <= W_IDLE;
+      end
+
+      // first list: wait for the change time
+      if (!oper_valid && pending && change_near && !nxt_valid && ctl == C_IDLE && !config_wait) begin
+        seg_end    <= change_pos;
+        nxt_gates  <= '0;
+        nxt_switch <= 1'b1;
+        nxt_valid  <= 1'b1;
+      end
+
+      // ----------------------------------------------------------------------
+      // Switch, restart and config change sequences
       // ----------------------------------------------------------------------
       case (ctl)
-        C_RUN: begin
+        C_IDLE: begin
           if (switch_now) begin
             hold          <= 1'b1;
-            catchup       <= 1'b0;
-            cur_run       <= 1'b0;
-            next_valid    <= 1'b0;
-            look_active   <= 1'b0;
+            gate_state    <= '0;
             oper_valid    <= 1'b1;
             oper_bank     <= ~oper_bank;
             oper_base     <= pend_base;
@@ -710,22 +609,36 @@ module tsn_sched_gcl
             oper_cycle    <= pend_cycle;
             oper_ext      <= pend_ext;
             oper_len      <= pend_len;
-            pending           <= 1'b0;
-            restart_wait      <= 1'b1;
-            restart_at_change <= 1'b1;
-          end else if (restart_wait && time_valid && !catchup && !config_wait) begin
+            pending       <= 1'b0;
+            restart_pulse <= 1'b1;
+            restart_wait  <= 1'b0;
+            known         <= '0;
+            walk_open     <= '0;
+            nxt_valid     <= 1'b0;
+            nxt_ready     <= 1'b0;
+            cur_valid     <= 1'b0;
+            catchup       <= 1'b1;
+            look          <= '{index: '0, pos: seg_end, cend: seg_end, at_end: 1'b1, at_switch: 1'b0};
+            look_settle   <= 2'd3;
+            look_active   <= 1'b1;
+            phase         <= PH_CATCH;
+            wstate        <= W_IDLE;
+          end else if (restart_go) begin
             restart_wait  <= 1'b0;
             restart_pulse <= 1'b1;
             hold          <= 1'b1;
             gate_state    <= '0;
             known         <= '0;
             walk_open     <= '0;
+            nxt_valid     <= 1'b0;
+            nxt_ready     <= 1'b0;
+            cur_valid     <= 1'b0;
             look_active   <= 1'b0;
-            cur_run       <= 1'b0;
-            next_valid    <= 1'b0;
-            t0            <= now_ns;
-            ctl           <= C_RS_SUB;
-          end else if (config_wait && time_valid && !catchup && !arith_busy) begin
+            wstate        <= W_IDLE;
+            arith_start   <= 1'b1;
+            arith_change  <= 1'b0;
+            ctl           <= C_RESTART;
+          end else if (config_go) begin
             if (admin_cycle == '0 || admin_len == '0 || admin_len > 9'd256) begin
               config_wait  <= 1'b0;
               config_error <= 1'b1;
@@ -737,172 +650,123 @@ module tsn_sched_gcl
               pend_ext      <= admin_ext;
               pend_len      <= admin_len;
               arith_start   <= 1'b1;
-              arith_mod     <= 1'b0;
-              arith_operand <= {16'h0, admin_base_sec};
-              ctl           <= C_CF_MUL;
+              arith_change  <= 1'b1;
+              ctl           <= C_CONFIG;
             end
           end
         end
 
-        // cycle position: start = base + k * cycle <= now, or the change
-        // time itself right after a switch
-        C_RS_SUB: begin
-          work_diff         <= {1'b0, t0} - {1'b0, oper_base};
-          work_start        <= change_time;
-          restart_at_change <= 1'b0;
-          ctl               <= restart_at_change ? C_RS_DIFF : C_RS_MOD;
-        end
-
-        C_RS_MOD: begin
-          if (work_diff[64]) begin
-            work_start <= oper_base;
-            ctl        <= C_RS_DIFF;
-          end else begin
-            arith_start   <= 1'b1;
-            arith_mod     <= 1'b1;
-            arith_operand <= work_diff[63:0];
-            arith_divisor <= oper_cycle;
-            ctl           <= C_RS_WAIT;
-          end
-        end
-
-        C_RS_WAIT: begin
+        // cycle start = base + k * cycle <= now, or the base itself ahead
+        C_RESTART:
           if (arith_done) begin
-            work_start <= t0 - arith_result;
-            ctl        <= C_RS_DIFF;
+            if (arith_before && arith_far) begin
+              far_wait <= '1;
+              ctl      <= C_FAR;
+            end else begin
+              catchup     <= 1'b1;
+              look        <= '{index: '0, pos: arith_value[W-1:0], cend: arith_value[W-1:0],
+                               at_end: 1'b1, at_switch: 1'b0};
+              look_settle <= 2'd3;
+              look_active <= 1'b1;
+              phase       <= PH_CATCH;
+              wstate      <= W_IDLE;
+              ctl         <= C_IDLE;
+            end
           end
-        end
 
-        C_RS_DIFF: begin
-          work_diff <= {1'b0, change_time} - {1'b0, work_start};
-          ctl       <= C_RS_RULE;
-        end
-
-        C_RS_RULE: ctl <= C_RS_LEN;
-
-        C_RS_LEN: begin
-          cur_ctx <= cycle_begin(work_start, work_diff, pending & near_change, oper_cycle);
-          applied <= cycle_begin(work_start, work_diff, pending & near_change, oper_cycle);
-          cur_run <= 1'b1;
-          catchup <= 1'b1;
-          ctl     <= C_RUN;
+        // the base is too far ahead for the position compares, look again later
+        C_FAR: begin
+          far_wait <= far_wait - 16'd1;
+          if (far_wait == '0) begin
+            restart_wait <= 1'b1;
+            ctl          <= C_IDLE;
+          end
         end
 
         // config change time: admin base if ahead, else the next base + N * cycle
-        C_CF_MUL: begin
+        C_CONFIG: begin
+          if (arith_base_ready) pend_base <= arith_value;
           if (arith_done) begin
-            pend_base <= arith_result + 64'(pend_base_ns);
-            t0        <= now_ns;
-            ctl       <= C_CF_SUB;
+            change_time <= arith_value;
+            pending     <= 1'b1;
+            config_wait <= 1'b0;
+            if (!oper_valid) nxt_valid <= 1'b0;
+            ctl <= (oper_valid && !catchup) ? C_REPLAN : C_IDLE;
           end
         end
 
-        C_CF_SUB: begin
-          work_diff <= {1'b0, t0} - {1'b0, pend_base};
-          ctl       <= C_CF_MOD;
-        end
-
-        C_CF_MOD: begin
-          if (work_diff[64]) begin
-            change_time <= pend_base;
-            ctl         <= C_CF_SET;
+        // The running cycle is planned again under the new change time,
+        // from the start of the current segment. Every limit is lowered
+        // until the walk has found the closes again.
+        C_REPLAN: begin
+          known         <= '0;
+          walk_open     <= gate_state;
+          trail         <= '0;
+          skip_left     <= '0;
+          walk_steps    <= '0;
+          limit_lowered <= 1'b1;
+          lower_all     <= 1'b1;
+          nxt_valid     <= 1'b0;
+          nxt_ready     <= 1'b0;
+          look_active   <= 1'b1;
+          look_settle   <= 2'd3;
+          wstate        <= W_IDLE;
+          if (cur_valid) begin
+            look  <= '{index: cur_index, pos: cur_start, cend: node.cend, at_end: 1'b0,
+                       at_switch: 1'b0};
+            phase <= PH_END;
           end else begin
-            arith_start   <= 1'b1;
-            arith_mod     <= 1'b1;
-            arith_operand <= work_diff[63:0];
-            arith_divisor <= pend_cycle;
-            ctl           <= C_CF_WAIT;
+            look  <= node;
+            phase <= PH_NEXT;
           end
+          ctl <= C_IDLE;
         end
 
-        C_CF_WAIT: begin
-          if (arith_done) begin
-            work_start <= t0 - arith_result;
-            ctl        <= C_CF_ADD;
-          end
-        end
-
-        C_CF_ADD: begin
-          change_time <= work_start + 64'(pend_cycle);
-          ctl         <= C_CF_SET;
-        end
-
-        C_CF_SET: begin
-          pending     <= 1'b1;
-          config_wait <= 1'b0;
-          due_age     <= '0;
-          if (oper_valid && cur_run && !catchup) ctl <= C_CF_DIFF;
-          else                                   ctl <= C_RUN;
-        end
-
-        C_CF_DIFF: begin
-          work_diff <= {1'b0, change_time} - {1'b0, applied.cycle_start};
-          ctl       <= C_CF_RULE;
-        end
-
-        C_CF_RULE: ctl <= C_CF_LEN;
-
-        // redo the running cycle under the new rule, from the applied entry
-        C_CF_LEN: begin
-          begin
-            walk_t redo;
-            redo          = cycle_begin(applied.cycle_start, work_diff, near_change, oper_cycle);
-            redo.index    = applied.index;
-            redo.offset   = applied.offset;
-            cur_ctx      <= redo;
-          end
-          next_valid               <= 1'b0;
-          known                    <= '0;
-          walk_open                <= '0;
-          look_active              <= 1'b0;
-          lookahead_reset_on_apply <= 1'b1;
-          limit_lowered            <= 1'b1;
-          for (int c = 0; c < CLASSES; c++) limit_q[c] <= now_ns[31:0];
-          ctl <= C_RUN;
-        end
-
-        default: ctl <= C_RUN;
+        default: ctl <= C_IDLE;
       endcase
+
     end
   end
 
   // ==========================================================================
   // Longest open window per class, one pass per class after each switch
   // ==========================================================================
-  typedef enum logic [2:0] {P_IDLE, P_READ, P_WAIT, P_DATA, P_ACC, P_END} pass_state_e;
+  // A run still open at the cycle end is followed into the next cycle up to
+  // its first close, so a window across the cycle boundary counts as one.
+  typedef enum logic [2:0] {P_IDLE, P_READ, P_WAIT, P_DATA, P_ACC, P_MAX, P_END} pass_state_e;
 
   pass_state_e  pstate;
   logic [2:0]   pass_class;
-  logic [33:0]  pass_offset, pass_run, pass_max, pass_first;
-  logic [34:0]  pass_rem;
-  logic [33:0]  pass_seg;
-  logic         pass_last, pass_open, pass_closed, pass_first_done;
-  logic         pass_start;
-  logic [31:0]  pass_window;
+  logic [32:0]  pass_pos, pass_sum, pass_start, pass_len;
+  logic [31:0]  pass_max;
+  logic         pass_last, pass_zero, pass_gate;
+  logic         pass_open, pass_closed, pass_second;
+  logic         pass_over;
+  logic         pass_begin;
 
-  assign pass_window  = (pass_run + pass_first > pass_max) ? 32'(pass_run + pass_first) : pass_max[31:0];
   assign window_we    = (pstate == P_END) & ~window_hold;
   assign window_class = pass_class;
-  assign window_word  = pass_closed ? pass_window : 32'hFFFF_FFFF;
-
-  assign pass_rd    = (pstate == P_READ);
-  assign pass_start = switch_now;
+  assign window_word  = pass_closed ? pass_max : 32'hFFFF_FFFF;
+  assign pass_rd      = (pstate == P_READ);
+  assign pass_begin   = switch_now;
+  assign pass_over    = ~pass_second & (pass_last | (pass_sum >= {1'b0, oper_cycle}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pstate           <= P_IDLE;
       pass_class       <= '0;
       pass_entry       <= '0;
-      pass_offset      <= '0;
-      pass_run         <= '0;
+      pass_pos         <= '0;
+      pass_sum         <= '0;
+      pass_start       <= '0;
+      pass_len         <= '0;
       pass_max         <= '0;
-      pass_first       <= '0;
-      pass_rem         <= '0;
-      pass_seg         <= '0;
       pass_last        <= 1'b0;
+      pass_zero        <= 1'b0;
+      pass_gate        <= 1'b0;
       pass_open        <= 1'b0;
       pass_closed      <= 1'b0;
-      pass_first_done  <= 1'b0;
+      pass_second      <= 1'b0;
       window           <= '0;
       window_unbounded <= '0;
       window_valid     <= 1'b0;
@@ -911,7 +775,6 @@ module tsn_sched_gcl
         P_IDLE: ;
 
         P_READ: begin
-          pass_rem  <= {3'b0, oper_cycle} - {1'b0, pass_offset};
           pass_last <= ({1'b0, pass_entry} == oper_len - 9'd1);
           if (grant_pass) pstate <= P_WAIT;
         end
@@ -919,46 +782,58 @@ module tsn_sched_gcl
         P_WAIT: pstate <= P_DATA;
 
         P_DATA: begin
-          pass_open <= gate_rdata[{1'b0, pass_class}];
-          if (pass_rem[34] || pass_rem == '0)             pass_seg <= '0;
-          else if (pass_last || {3'b0, interval_rdata} >= pass_rem) pass_seg <= pass_rem[33:0];
-          else                                             pass_seg <= {2'b0, interval_rdata};
-          pstate <= P_ACC;
+          pass_gate <= gate_rdata[{1'b0, pass_class}];
+          pass_sum  <= pass_pos + {1'b0, interval_rdata};
+          pass_zero <= (interval_rdata == '0) & ~pass_last;
+          pstate    <= P_ACC;
         end
 
         P_ACC: begin
-          if (pass_seg != '0) begin
-            if (pass_open) begin
-              pass_run <= pass_run + pass_seg;
-            end else begin
-              pass_closed <= 1'b1;
-              pass_run    <= '0;
-              if (!pass_first_done) begin
-                pass_first_done <= 1'b1;
-                pass_first      <= pass_run;
-              end
-              if (pass_run > pass_max) pass_max <= pass_run;
+          pass_len <= pass_pos - pass_start;
+          if (pass_zero) begin
+            pass_entry <= pass_entry + 8'd1;
+            pstate     <= P_READ;
+          end else if (pass_gate) begin
+            if (!pass_open) pass_start <= pass_pos;
+            pass_open  <= 1'b1;
+            pass_pos   <= pass_over ? {1'b0, oper_cycle} : pass_sum;
+            pass_entry <= pass_entry + 8'd1;
+            pstate     <= P_READ;
+            if (pass_over) begin
+              pass_entry  <= '0;
+              pass_second <= 1'b1;
+              if (!pass_closed) pstate <= P_END;
             end
+          end else begin
+            pass_closed <= 1'b1;
+            pass_open   <= 1'b0;
+            pass_pos    <= pass_over ? {1'b0, oper_cycle} : pass_sum;
+            pass_entry  <= pass_entry + 8'd1;
+            if (pass_open)      pstate <= P_MAX;
+            else if (pass_over) pstate <= P_END;
+            else                pstate <= P_READ;
           end
-          pass_offset <= pass_offset + pass_seg;
-          pass_entry  <= pass_entry + 8'd1;
-          if (pass_last || pass_rem[34] || pass_rem == '0) pstate <= P_END;
-          else                                             pstate <= P_READ;
         end
 
-        // the open run at the cycle end continues into the next cycle
+        // a close: the run that ends here against the longest so far
+        P_MAX: begin
+          if (pass_len > {1'b0, pass_max}) pass_max <= pass_len[31:0];
+          if (pass_second || pass_over) pstate <= P_END;
+          else                          pstate <= P_READ;
+        end
+
         // waits while the bus writes the read-back copy
         P_END: if (!window_hold) begin
           window_unbounded[pass_class] <= ~pass_closed;
-          window[pass_class]           <= pass_window;
-          pass_class      <= pass_class + 3'd1;
-          pass_entry      <= '0;
-          pass_offset     <= '0;
-          pass_run        <= '0;
-          pass_max        <= '0;
-          pass_first      <= '0;
-          pass_closed     <= 1'b0;
-          pass_first_done <= 1'b0;
+          window[pass_class]           <= pass_max;
+          pass_class  <= pass_class + 3'd1;
+          pass_entry  <= '0;
+          pass_pos    <= '0;
+          pass_start  <= '0;
+          pass_max    <= '0;
+          pass_open   <= 1'b0;
+          pass_closed <= 1'b0;
+          pass_second <= 1'b0;
           if (pass_class == 3'(CLASSES - 1)) begin
             window_valid <= 1'b1;
             pstate       <= P_IDLE;
@@ -970,17 +845,17 @@ module tsn_sched_gcl
         default: pstate <= P_IDLE;
       endcase
 
-      if (pass_start) begin
-        window_valid    <= 1'b0;
-        pass_class      <= '0;
-        pass_entry      <= '0;
-        pass_offset     <= '0;
-        pass_run        <= '0;
-        pass_max        <= '0;
-        pass_first      <= '0;
-        pass_closed     <= 1'b0;
-        pass_first_done <= 1'b0;
-        pstate          <= P_READ;
+      if (pass_begin) begin
+        window_valid <= 1'b0;
+        pass_class   <= '0;
+        pass_entry   <= '0;
+        pass_pos     <= '0;
+        pass_start   <= '0;
+        pass_max     <= '0;
+        pass_open    <= 1'b0;
+        pass_closed  <= 1'b0;
+        pass_second  <= 1'b0;
+        pstate       <= P_READ;
       end
     end
   end

@@ -338,7 +338,7 @@ module tb_sched;
     longint device_change, model_change;
     reg_write(SCHED + R_CONTROL, 32'h3);
     while (dut.u_gcl.ctl != 0 || dut.u_gcl.config_wait) @(posedge clk);
-    model_change = model_request(longint'(dut.u_gcl.t0));
+    model_change = model_request(longint'(dut.u_gcl.u_arith.t0));
     read_change_into(device_change);
     model_on = 1;
     expect_eq("change time against the model", device_change, model_change);
@@ -892,12 +892,11 @@ module tb_sched;
 
   initial if ($test$plusargs("trace")) forever begin
     #1000000;
-    $display("%0d ctl=%0d ov=%0d pend=%0d run=%0d nv=%0d nat=%0d sw=%0d cu=%0d hold=%0d g=%02h w=%0d cur_cs=%0d clen=%0d idx=%0d off=%0d",
-      now_ns(), dut.u_gcl.ctl, dut.u_gcl.oper_valid, dut.u_gcl.pending, dut.u_gcl.cur_run, dut.u_gcl.next_valid,
-      dut.u_gcl.next_event.at, dut.u_gcl.next_event.switch_list, dut.u_gcl.catchup, dut.u_gcl.hold,
-      dut.u_gcl.gate_state, dut.u_gcl.wstate, dut.u_gcl.cur_ctx.cycle_start, dut.u_gcl.cur_ctx.cycle_len,
-      dut.u_gcl.cur_ctx.index, dut.u_gcl.cur_ctx.offset);
-    $display("   cct=%0d pbase=%0d idle_early=%0d age=%0d", dut.u_gcl.change_time, dut.u_gcl.pend_base, dut.u_gcl.idle_early, dut.u_gcl.due_age);
+    $display("%0d ctl=%0d ov=%0d pend=%0d nv=%0d nsw=%0d seg_end=%0d cu=%0d hold=%0d g=%02h w=%0d ph=%0d idx=%0d pos=%0d cend=%0d",
+      now_ns(), dut.u_gcl.ctl, dut.u_gcl.oper_valid, dut.u_gcl.pending, dut.u_gcl.nxt_valid,
+      dut.u_gcl.nxt_switch, dut.u_gcl.seg_end, dut.u_gcl.catchup, dut.u_gcl.hold, dut.u_gcl.gate_state,
+      dut.u_gcl.wstate, dut.u_gcl.phase, dut.u_gcl.look.index, dut.u_gcl.look.pos, dut.u_gcl.look.cend);
+    $display("   cct=%0d pbase=%0d near=%0d", dut.u_gcl.change_time, dut.u_gcl.pend_base, dut.u_gcl.change_near);
   end
 
   initial begin
