@@ -188,9 +188,9 @@ module tsn_sched_gcl
   typedef enum logic [2:0] {C_IDLE, C_CONFIG, C_RESTART, C_FAR, C_REPLAN} ctl_state_e;
   typedef enum logic [3:0] {W_IDLE, W_READ, W_WAIT, W_DATA, W_CMP, W_EMIT, W_POST, W_CROSS,
                             W_SWITCH} walk_state_e;
-  // walker work: end of the current segment, the next segment, lookahead,
-  // catch-up after a restart
-  typedef enum logic [1:0] {PH_LOOK, PH_NEXT, PH_END, PH_CATCH} phase_e;
+  // walker work: lookahead, the next segment, end of the current segment,
+  // catch-up after a restart, check of the current segment after a change
+  typedef enum logic [2:0] {PH_LOOK, PH_NEXT, PH_END, PH_CATCH, PH_REPLAN} phase_e;
 
   ctl_state_e         ctl;
   walk_state_e        wstate;
@@ -206,9 +206,6 @@ module tsn_sched_gcl
   logic               nxt_valid, nxt_ready, nxt_switch;
   logic [CLASSES-1:0] nxt_gates;
   ctx_t               node;             // context at the end of the newest known segment
-  logic [7:0]         cur_index;
-  pos_t               cur_start;
-  logic               cur_valid;
 
   // walker
   ctx_t               look;
@@ -271,7 +268,8 @@ module tsn_sched_gcl
   logic               step_events;
   logic [31:0]        sum_addend;
 
-  assign sum_addend = (wstate == W_CROSS) ? oper_cycle : interval_rdata;
+  assign sum_addend = (wstate == W_CROSS)   ? oper_cycle :
+                      (phase == PH_REPLAN) ? 32'h0 : interval_rdata;
 
   always_comb begin
     look_next = look;
@@ -314,25 +312,33 @@ module tsn_sched_gcl
 
   assign extend = walk_open & ~known & (trail | {CLASSES{skip_left == '0}});
 
+  logic limit_at_walk, limit_far;
+
   always_comb begin
-    limit_value = now_ns[31:0];
-    limit_load  = '0;
+    limit_at_walk = 1'b0;
+    limit_far     = 1'b0;
+    limit_load    = '0;
     if (hold || lower_all) begin
       limit_load = '1;
     end else if (emit_close) begin
-      limit_value = look.pos[31:0];
-      limit_load  = closes;
+      limit_at_walk = 1'b1;
+      limit_load    = closes;
     end else if (emit_switch_close) begin
-      limit_value = look.pos[31:0];
-      limit_load  = walk_open & ~known;
+      limit_at_walk = 1'b1;
+      limit_load    = walk_open & ~known;
     end else if (refresh_phase) begin
-      limit_value = ahead_far ? {now_ns[31:30] + 2'd1, now_ns[29:0]} : ahead_base;
+      limit_at_walk = ~ahead_far;
+      limit_far     = ahead_far;
       if ((phase == PH_LOOK || phase == PH_NEXT) && !ahead_past && look_settle == '0 && look_active)
         limit_load = extend;
     end else begin
       limit_load = ~known & ~walk_open;
     end
   end
+
+  // the walker position, or now, or now + 2^30
+  assign limit_value = limit_at_walk ? ahead_base :
+                       {now_ns[31:30] + {1'b0, limit_far}, now_ns[29:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -402,9 +408,6 @@ module tsn_sched_gcl
       nxt_switch    <= 1'b0;
       nxt_gates     <= '0;
       node          <= '0;
-      cur_index     <= '0;
-      cur_start     <= '0;
-      cur_valid     <= 1'b0;
       look          <= '0;
       look_active   <= 1'b0;
       look_settle   <= '0;
@@ -442,7 +445,8 @@ module tsn_sched_gcl
       case (wstate)
         W_IDLE:
           if (look_go) begin
-            if (look.at_switch)   wstate <= W_SWITCH;
+            if (phase == PH_REPLAN) wstate <= W_READ;
+            else if (look.at_switch) wstate <= W_SWITCH;
             else if (look.at_end) wstate <= W_CROSS;
             else                  wstate <= W_READ;
           end
@@ -450,7 +454,8 @@ module tsn_sched_gcl
         W_READ: begin
           step_last   <= ({1'b0, look.index} == oper_len - 9'd1);
           step_change <= eng_pending & later_or_equal(look.cend, theta);
-          if (grant_walk) wstate <= W_WAIT;
+          if (phase == PH_REPLAN) wstate <= W_DATA;
+          else if (grant_walk)    wstate <= W_WAIT;
         end
 
         W_WAIT: wstate <= W_DATA;
@@ -464,17 +469,39 @@ module tsn_sched_gcl
         end
 
         W_CMP: begin
-          step_over <= step_last | later_or_equal(step_sum, step_end);
+          step_over <= (step_last & (phase != PH_REPLAN)) | later_or_equal(step_sum, step_end);
           wstate    <= W_EMIT;
         end
 
         // zero intervals are skipped, except that the last entry always
         // holds to the cycle end
         W_EMIT: begin
-          look      <= look_next;
-          look_settle <= 2'd3;
-          wstate    <= W_POST;
-          if (!(step_zero && !step_over)) begin
+          wstate <= W_POST;
+          if (phase != PH_REPLAN) begin
+            look        <= look_next;
+            look_settle <= 2'd3;
+          end
+          if (phase == PH_REPLAN) begin
+            // The current segment ends at the change time when the change
+            // cuts it or stretches a last entry. A stretch past an entry
+            // cut at the nominal cycle end needs that entry's start, so it
+            // is left to a restart, as is a current segment that was cut
+            // by the change time being replaced.
+            if (step_change && (step_over || (look.at_end && step_last))) begin
+              seg_end     <= change_pos;
+              nxt_gates   <= '0;
+              nxt_switch  <= 1'b1;
+              nxt_valid   <= 1'b1;
+              look_active <= 1'b0;
+              phase       <= PH_LOOK;
+            end else if ((step_change && look.at_end) || look.at_switch) begin
+              restart_wait <= 1'b1;
+              look_active  <= 1'b0;
+              phase        <= PH_LOOK;
+            end else begin
+              phase <= PH_NEXT;
+            end
+          end else if (!(step_zero && !step_over)) begin
             case (phase)
               PH_END: begin
                 seg_end <= step_over ? step_end : step_sum;
@@ -487,12 +514,7 @@ module tsn_sched_gcl
                 nxt_valid  <= 1'b1;
                 phase      <= PH_LOOK;
               end
-              PH_CATCH: begin
-                gate_state <= step_gates;
-                cur_index  <= look.index;
-                cur_start  <= look.pos;
-                cur_valid  <= 1'b1;
-              end
+              PH_CATCH: gate_state <= step_gates;
               default: ;
             endcase
             if (step_events) begin
@@ -575,9 +597,6 @@ module tsn_sched_gcl
         walk_steps  <= '0;
         nxt_valid   <= 1'b0;
         nxt_ready   <= 1'b0;
-        cur_index   <= node.index;
-        cur_start   <= node.pos;
-        cur_valid   <= 1'b1;
         look        <= node;
         look_settle <= 2'd3;
         look_active <= 1'b1;
@@ -616,7 +635,6 @@ module tsn_sched_gcl
             walk_open     <= '0;
             nxt_valid     <= 1'b0;
             nxt_ready     <= 1'b0;
-            cur_valid     <= 1'b0;
             catchup       <= 1'b1;
             look          <= '{index: '0, pos: seg_end, cend: seg_end, at_end: 1'b1, at_switch: 1'b0};
             look_settle   <= 2'd3;
@@ -632,7 +650,6 @@ module tsn_sched_gcl
             walk_open     <= '0;
             nxt_valid     <= 1'b0;
             nxt_ready     <= 1'b0;
-            cur_valid     <= 1'b0;
             look_active   <= 1'b0;
             wstate        <= W_IDLE;
             arith_start   <= 1'b1;
@@ -695,10 +712,9 @@ module tsn_sched_gcl
           end
         end
 
-        // The running cycle is planned again under the new change time,
-        // from the start of the current segment. Every limit is lowered
-        // until the walk has found the closes again.
-        C_REPLAN: begin
+        // The running cycle is planned again under the new change time.
+        // Every limit is lowered until the walk has found the closes again.
+        C_REPLAN: if (!(wstate == W_EMIT && phase == PH_END)) begin
           known         <= '0;
           walk_open     <= gate_state;
           trail         <= '0;
@@ -711,15 +727,11 @@ module tsn_sched_gcl
           look_active   <= 1'b1;
           look_settle   <= 2'd3;
           wstate        <= W_IDLE;
-          if (cur_valid) begin
-            look  <= '{index: cur_index, pos: cur_start, cend: node.cend, at_end: 1'b0,
-                       at_switch: 1'b0};
-            phase <= PH_END;
-          end else begin
-            look  <= node;
-            phase <= PH_NEXT;
-          end
-          ctl <= C_IDLE;
+          look          <= node;
+          // right after an apply the node is the start of the current
+          // segment, whose end is then simply derived again
+          phase         <= (phase == PH_END || apply) ? PH_END : PH_REPLAN;
+          ctl           <= C_IDLE;
         end
 
         default: ctl <= C_IDLE;
