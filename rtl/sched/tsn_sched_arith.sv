@@ -23,13 +23,13 @@ module tsn_sched_arith (
 
   localparam logic [63:0] NS_PER_SEC = 64'd1_000_000_000;
 
-  typedef enum logic [2:0] {A_IDLE, A_MUL, A_DIFF, A_SIGN, A_DIV, A_SUB, A_ADD} arith_state_e;
+  typedef enum logic [2:0] {A_IDLE, A_MUL, A_DIFF, A_SIGN, A_DIV, A_ADJUST, A_SUB} arith_state_e;
 
   arith_state_e state;
   logic         change;
   logic [5:0]   count;
   logic [63:0]  t0;             // time the result refers to
-  logic [31:0]  rem;
+  logic [32:0]  rem;            // remainder, less the divisor for a change time
   logic [32:0]  rem_shift, rem_less;
   logic [63:0]  operand_p, operand_q, sum;
   logic         carry_in;
@@ -40,7 +40,7 @@ module tsn_sched_arith (
   // base = sec * 10^9 + ns by Horner's rule over the second bits, the ns bits
   // entering as carries at their own weight
   always_comb begin
-    operand_p = value;
+    operand_p = t0;
     operand_q = '0;
     carry_in  = 1'b0;
     case (state)
@@ -50,28 +50,25 @@ module tsn_sched_arith (
         carry_in  = (count < 6'd32) & base_ns[count[4:0]];
       end
       A_DIFF: begin
-        operand_p = t0;
         operand_q = change ? ~value : ~oper_base;
         carry_in  = 1'b1;
       end
       A_SIGN: begin
-        operand_p = t0;
         operand_q = ~value;
         carry_in  = 1'b1;
       end
       A_DIV:   operand_p = {value[62:0], 1'b0};
       A_SUB: begin
-        operand_p = t0;
-        operand_q = ~{32'h0, rem};
+        operand_q = ~{{31{rem[32]}}, rem};
         carry_in  = 1'b1;
       end
-      A_ADD:   operand_q = {32'h0, divisor};
       default: ;
     endcase
   end
 
   assign sum       = operand_p + operand_q + {63'h0, carry_in};
-  assign rem_shift = {rem, value[63]};
+  // t0 - (rem - divisor) is the first cycle start after t0
+  assign rem_shift = (state == A_ADJUST) ? rem : {rem[31:0], value[63]};
   assign rem_less  = rem_shift - {1'b0, divisor};
 
   // ==========================================================================
@@ -125,19 +122,11 @@ module tsn_sched_arith (
           end
         end
 
-        A_DIV: if (count == 6'd0) state <= A_SUB;
+        A_DIV: if (count == 6'd0) state <= change ? A_ADJUST : A_SUB;
+
+        A_ADJUST: state <= A_SUB;
 
         A_SUB: begin
-          if (change) begin
-            state <= A_ADD;
-          end else begin
-            busy  <= 1'b0;
-            done  <= 1'b1;
-            state <= A_IDLE;
-          end
-        end
-
-        A_ADD: begin
           busy  <= 1'b0;
           done  <= 1'b1;
           state <= A_IDLE;
@@ -156,7 +145,8 @@ module tsn_sched_arith (
     end else if (state != A_SIGN || value[63]) begin
       value <= sum;
     end
-    if (state == A_DIV) rem <= rem_less[32] ? rem_shift[31:0] : rem_less[31:0];
+    if (state == A_DIV)    rem <= rem_less[32] ? {1'b0, rem_shift[31:0]} : {1'b0, rem_less[31:0]};
+    if (state == A_ADJUST) rem <= rem_less;
     if (state == A_IDLE && start) t0 <= now_ns;
     else if (state == A_MUL && count == 6'd0) t0 <= now_ns;
   end

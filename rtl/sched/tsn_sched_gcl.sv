@@ -185,7 +185,7 @@ module tsn_sched_gcl
   // ==========================================================================
   // State
   // ==========================================================================
-  typedef enum logic [2:0] {C_IDLE, C_CONFIG, C_RESTART, C_FAR, C_REPLAN} ctl_state_e;
+  typedef enum logic [2:0] {C_IDLE, C_CONFIG, C_RESTART, C_FAR, C_REPLAN, C_START} ctl_state_e;
   typedef enum logic [3:0] {W_IDLE, W_READ, W_WAIT, W_DATA, W_CMP, W_EMIT, W_POST, W_CROSS,
                             W_SWITCH} walk_state_e;
   // walker work: lookahead, the next segment, end of the current segment,
@@ -213,7 +213,7 @@ module tsn_sched_gcl
   logic [1:0]         look_settle;
   logic               step_last, step_zero, step_change, step_over;
   logic [CLASSES-1:0] step_gates;
-  pos_t               step_sum, step_end;
+  pos_t               step_sum, step_end, step_next;
 
   // lookahead state of each class
   logic [CLASSES-1:0] known, walk_open, trail;
@@ -226,8 +226,10 @@ module tsn_sched_gcl
   logic [31:0]        ahead_base;       // walker position taken with ahead
   logic               due_q, change_near;
   logic               ahead_past, ahead_far, ahead_near, ahead_beyond;
-  logic [29:0]        change_gap;
+  logic [29:0]        change_gap;       // change time less now, in units of 2^34 ns
+  logic               unused_gap;
 
+  assign unused_gap = change_gap[0];
   assign now_pos    = now_ns[W-1:0];
   assign change_pos = change_time[W-1:0];
   assign gates      = hold ? '0 : gate_state;
@@ -247,7 +249,7 @@ module tsn_sched_gcl
 
   always_ff @(posedge clk) begin
     change_gap  <= change_time[63:34] - now_ns[63:34];
-    change_near <= $signed(change_gap) <= 30'sd1;
+    change_near <= change_gap[29] | ~|change_gap[28:1];   // gap of at most 1
     theta       <= change_pos - pos_t'(oper_ext) + pos_t'(oper_ext != '0);
     due_q       <= later_or_equal(now_pos, seg_end);
     ahead       <= look.pos - now_pos;
@@ -274,11 +276,11 @@ module tsn_sched_gcl
   always_comb begin
     look_next = look;
     if (step_over) begin
-      look_next.pos       = step_end;
+      look_next.pos       = step_next;
       look_next.at_end    = ~step_change;
       look_next.at_switch = step_change;
     end else begin
-      look_next.pos   = step_sum;
+      look_next.pos   = step_next;
       look_next.index = look.index + 8'd1;
     end
   end
@@ -418,6 +420,7 @@ module tsn_sched_gcl
       step_gates    <= '0;
       step_sum      <= '0;
       step_end      <= '0;
+      step_next     <= '0;
       known         <= '0;
       walk_open     <= '0;
       trail         <= '0;
@@ -469,7 +472,13 @@ module tsn_sched_gcl
         end
 
         W_CMP: begin
-          step_over <= (step_last & (phase != PH_REPLAN)) | later_or_equal(step_sum, step_end);
+          if ((step_last && phase != PH_REPLAN) || later_or_equal(step_sum, step_end)) begin
+            step_over <= 1'b1;
+            step_next <= step_end;
+          end else begin
+            step_over <= 1'b0;
+            step_next <= step_sum;
+          end
           wstate    <= W_EMIT;
         end
 
@@ -504,7 +513,7 @@ module tsn_sched_gcl
           end else if (!(step_zero && !step_over)) begin
             case (phase)
               PH_END: begin
-                seg_end <= step_over ? step_end : step_sum;
+                seg_end <= step_next;
                 node    <= look_next;
                 phase   <= PH_NEXT;
               end
@@ -606,7 +615,6 @@ module tsn_sched_gcl
 
       // first list: wait for the change time
       if (!oper_valid && pending && change_near && !nxt_valid && ctl == C_IDLE && !config_wait) begin
-        seg_end    <= change_pos;
         nxt_gates  <= '0;
         nxt_switch <= 1'b1;
         nxt_valid  <= 1'b1;
@@ -680,16 +688,21 @@ module tsn_sched_gcl
               far_wait <= '1;
               ctl      <= C_FAR;
             end else begin
-              catchup     <= 1'b1;
-              look        <= '{index: '0, pos: arith_value[W-1:0], cend: arith_value[W-1:0],
-                               at_end: 1'b1, at_switch: 1'b0};
-              look_settle <= 2'd3;
-              look_active <= 1'b1;
-              phase       <= PH_CATCH;
-              wstate      <= W_IDLE;
-              ctl         <= C_IDLE;
+              seg_end <= arith_value[W-1:0];
+              ctl     <= C_START;
             end
           end
+
+        // the walk starts at the end of the cycle before the cycle start
+        C_START: begin
+          catchup     <= 1'b1;
+          look        <= '{index: '0, pos: seg_end, cend: seg_end, at_end: 1'b1, at_switch: 1'b0};
+          look_settle <= 2'd3;
+          look_active <= 1'b1;
+          phase       <= PH_CATCH;
+          wstate      <= W_IDLE;
+          ctl         <= C_IDLE;
+        end
 
         // the base is too far ahead for the position compares, look again later
         C_FAR: begin
@@ -707,7 +720,10 @@ module tsn_sched_gcl
             change_time <= arith_value;
             pending     <= 1'b1;
             config_wait <= 1'b0;
-            if (!oper_valid) nxt_valid <= 1'b0;
+            if (!oper_valid) begin
+              seg_end   <= arith_value[W-1:0];
+              nxt_valid <= 1'b0;
+            end
             ctl <= (oper_valid && !catchup) ? C_REPLAN : C_IDLE;
           end
         end
@@ -743,13 +759,14 @@ module tsn_sched_gcl
   // ==========================================================================
   // Longest open window per class, one pass per class after each switch
   // ==========================================================================
-  // A run still open at the cycle end is followed into the next cycle up to
-  // its first close, so a window across the cycle boundary counts as one.
+  // The pass counts the time left to the cycle end. A run still open at the
+  // cycle end is followed into the next cycle up to its first close, so a
+  // window across the cycle boundary counts as one.
   typedef enum logic [2:0] {P_IDLE, P_READ, P_WAIT, P_DATA, P_ACC, P_MAX, P_END} pass_state_e;
 
   pass_state_e  pstate;
   logic [2:0]   pass_class;
-  logic [32:0]  pass_pos, pass_sum, pass_start, pass_len;
+  logic [33:0]  pass_rem, pass_left, pass_run, pass_len;
   logic [31:0]  pass_max;
   logic         pass_last, pass_zero, pass_gate;
   logic         pass_open, pass_closed, pass_second;
@@ -761,21 +778,13 @@ module tsn_sched_gcl
   assign window_word  = pass_closed ? pass_max : 32'hFFFF_FFFF;
   assign pass_rd      = (pstate == P_READ);
   assign pass_begin   = switch_now;
-  assign pass_over    = ~pass_second & (pass_last | (pass_sum >= {1'b0, oper_cycle}));
+  assign pass_over    = ~pass_second & (pass_last | pass_left[33] | (pass_left == '0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pstate           <= P_IDLE;
       pass_class       <= '0;
       pass_entry       <= '0;
-      pass_pos         <= '0;
-      pass_sum         <= '0;
-      pass_start       <= '0;
-      pass_len         <= '0;
-      pass_max         <= '0;
-      pass_last        <= 1'b0;
-      pass_zero        <= 1'b0;
-      pass_gate        <= 1'b0;
       pass_open        <= 1'b0;
       pass_closed      <= 1'b0;
       pass_second      <= 1'b0;
@@ -786,29 +795,18 @@ module tsn_sched_gcl
       case (pstate)
         P_IDLE: ;
 
-        P_READ: begin
-          pass_last <= ({1'b0, pass_entry} == oper_len - 9'd1);
-          if (grant_pass) pstate <= P_WAIT;
-        end
+        P_READ: if (grant_pass) pstate <= P_WAIT;
 
         P_WAIT: pstate <= P_DATA;
 
-        P_DATA: begin
-          pass_gate <= gate_rdata[{1'b0, pass_class}];
-          pass_sum  <= pass_pos + {1'b0, interval_rdata};
-          pass_zero <= (interval_rdata == '0) & ~pass_last;
-          pstate    <= P_ACC;
-        end
+        P_DATA: pstate <= P_ACC;
 
         P_ACC: begin
-          pass_len <= pass_pos - pass_start;
           if (pass_zero) begin
             pass_entry <= pass_entry + 8'd1;
             pstate     <= P_READ;
           end else if (pass_gate) begin
-            if (!pass_open) pass_start <= pass_pos;
             pass_open  <= 1'b1;
-            pass_pos   <= pass_over ? {1'b0, oper_cycle} : pass_sum;
             pass_entry <= pass_entry + 8'd1;
             pstate     <= P_READ;
             if (pass_over) begin
@@ -819,7 +817,6 @@ module tsn_sched_gcl
           end else begin
             pass_closed <= 1'b1;
             pass_open   <= 1'b0;
-            pass_pos    <= pass_over ? {1'b0, oper_cycle} : pass_sum;
             pass_entry  <= pass_entry + 8'd1;
             if (pass_open)      pstate <= P_MAX;
             else if (pass_over) pstate <= P_END;
@@ -829,7 +826,6 @@ module tsn_sched_gcl
 
         // a close: the run that ends here against the longest so far
         P_MAX: begin
-          if (pass_len > {1'b0, pass_max}) pass_max <= pass_len[31:0];
           if (pass_second || pass_over) pstate <= P_END;
           else                          pstate <= P_READ;
         end
@@ -840,9 +836,6 @@ module tsn_sched_gcl
           window[pass_class]           <= pass_max;
           pass_class  <= pass_class + 3'd1;
           pass_entry  <= '0;
-          pass_pos    <= '0;
-          pass_start  <= '0;
-          pass_max    <= '0;
           pass_open   <= 1'b0;
           pass_closed <= 1'b0;
           pass_second <= 1'b0;
@@ -861,14 +854,31 @@ module tsn_sched_gcl
         window_valid <= 1'b0;
         pass_class   <= '0;
         pass_entry   <= '0;
-        pass_pos     <= '0;
-        pass_start   <= '0;
-        pass_max     <= '0;
         pass_open    <= 1'b0;
         pass_closed  <= 1'b0;
         pass_second  <= 1'b0;
         pstate       <= P_READ;
       end
+    end
+  end
+
+  // Datapath without reset: each pass loads it before use
+  always_ff @(posedge clk) begin
+    if (pstate == P_READ) pass_last <= ({1'b0, pass_entry} == oper_len - 9'd1);
+    if (pstate == P_DATA) begin
+      pass_gate <= gate_rdata[{1'b0, pass_class}];
+      pass_left <= pass_rem - {2'b0, interval_rdata};
+      pass_zero <= (interval_rdata == '0) & ~pass_last;
+    end
+    if (pstate == P_ACC) begin
+      pass_len <= pass_run - pass_rem;
+      if (pass_gate && !pass_open) pass_run <= pass_rem;
+      if (!pass_zero) pass_rem <= pass_over ? '0 : pass_left;
+    end
+    if (pstate == P_MAX && pass_len > {2'b0, pass_max}) pass_max <= pass_len[31:0];
+    if (pass_begin || (pstate == P_END && !window_hold)) begin
+      pass_rem <= {2'b0, oper_cycle};
+      pass_max <= '0;
     end
   end
 
