@@ -206,6 +206,7 @@ module tsn_sched_gcl
   logic               nxt_valid, nxt_ready, nxt_switch;
   logic [CLASSES-1:0] nxt_gates;
   ctx_t               node;             // context at the end of the newest known segment
+  logic               node_load;
 
   // walker
   ctx_t               look;
@@ -410,6 +411,7 @@ module tsn_sched_gcl
       nxt_switch    <= 1'b0;
       nxt_gates     <= '0;
       node          <= '0;
+      node_load     <= 1'b0;
       look          <= '0;
       look_active   <= 1'b0;
       look_settle   <= '0;
@@ -471,15 +473,15 @@ module tsn_sched_gcl
           wstate     <= W_CMP;
         end
 
+        // a check after a change keeps the change time as the end
         W_CMP: begin
-          if ((step_last && phase != PH_REPLAN) || later_or_equal(step_sum, step_end)) begin
-            step_over <= 1'b1;
+          step_over <= (step_last && phase != PH_REPLAN) || later_or_equal(step_sum, step_end);
+          if ((step_last && phase != PH_REPLAN) || later_or_equal(step_sum, step_end) ||
+              phase == PH_REPLAN)
             step_next <= step_end;
-          end else begin
-            step_over <= 1'b0;
+          else
             step_next <= step_sum;
-          end
-          wstate    <= W_EMIT;
+          wstate <= W_EMIT;
         end
 
         // zero intervals are skipped, except that the last entry always
@@ -497,12 +499,12 @@ module tsn_sched_gcl
             // is left to a restart, as is a current segment that was cut
             // by the change time being replaced.
             if (step_change && (step_over || (look.at_end && step_last))) begin
-              seg_end     <= change_pos;
-              nxt_gates   <= '0;
-              nxt_switch  <= 1'b1;
-              nxt_valid   <= 1'b1;
-              look_active <= 1'b0;
-              phase       <= PH_LOOK;
+              look.pos       <= step_next;
+              look.at_end    <= 1'b0;
+              look.at_switch <= 1'b1;
+              look_settle    <= 2'd3;
+              node_load      <= 1'b1;
+              phase          <= PH_NEXT;
             end else if ((step_change && look.at_end) || look.at_switch) begin
               restart_wait <= 1'b1;
               look_active  <= 1'b0;
@@ -513,9 +515,8 @@ module tsn_sched_gcl
           end else if (!(step_zero && !step_over)) begin
             case (phase)
               PH_END: begin
-                seg_end <= step_next;
-                node    <= look_next;
-                phase   <= PH_NEXT;
+                node_load <= 1'b1;
+                phase     <= PH_NEXT;
               end
               PH_NEXT: begin
                 nxt_gates  <= step_gates;
@@ -536,7 +537,15 @@ module tsn_sched_gcl
           end
         end
 
-        W_POST: wstate <= W_IDLE;
+        // the segment just derived is the current one
+        W_POST: begin
+          if (node_load) begin
+            node    <= look;
+            seg_end <= look.pos;
+          end
+          node_load <= 1'b0;
+          wstate    <= W_IDLE;
+        end
 
         W_CROSS: begin
           look.index  <= '0;
@@ -730,7 +739,7 @@ module tsn_sched_gcl
 
         // The running cycle is planned again under the new change time.
         // Every limit is lowered until the walk has found the closes again.
-        C_REPLAN: if (!(wstate == W_EMIT && phase == PH_END)) begin
+        C_REPLAN: if (!(wstate == W_EMIT && phase == PH_END) && !node_load) begin
           known         <= '0;
           walk_open     <= gate_state;
           trail         <= '0;
