@@ -33,6 +33,8 @@ module tsn_sched_arith (
   logic [32:0]  rem_shift, rem_less;
   logic [63:0]  operand_p, operand_q, sum;
   logic         carry_in;
+  logic         sec_bit, ns_bit;   // bits of the next Horner step
+  logic [5:0]   next_count;
 
   // ==========================================================================
   // One 64-bit adder for every step
@@ -46,8 +48,8 @@ module tsn_sched_arith (
     case (state)
       A_MUL: begin
         operand_p = {value[62:0], 1'b0};
-        operand_q = base_sec[count] ? NS_PER_SEC : 64'h0;
-        carry_in  = (count < 6'd32) & base_ns[count[4:0]];
+        operand_q = sec_bit ? NS_PER_SEC : 64'h0;
+        carry_in  = ns_bit;
       end
       A_DIFF: begin
         operand_q = change ? ~value : ~oper_base;
@@ -137,8 +139,13 @@ module tsn_sched_arith (
     end
   end
 
+  // The base bits are selected a cycle ahead, off the carry chain
+  assign next_count = (state == A_IDLE) ? 6'd47 : count - 6'd1;
+
   // Datapath without reset: the sequence loads every register before use
   always_ff @(posedge clk) begin
+    sec_bit <= base_sec[next_count];
+    ns_bit  <= (next_count < 6'd32) & base_ns[next_count[4:0]];
     if (state == A_IDLE) begin
       value <= '0;
       rem   <= '0;
