@@ -357,7 +357,7 @@ module tsn_sched_gcl
   // ==========================================================================
   // Control
   // ==========================================================================
-  logic               apply, switch_now, restart_go, config_go;
+  logic               apply, switch_now, restart_go, config_go, replan_go;
   logic [CLASSES-1:0] falls;
 
   assign falls      = gate_state & ~nxt_gates;
@@ -368,6 +368,7 @@ module tsn_sched_gcl
                       ~config_wait;
   assign config_go  = (ctl == C_IDLE) & ~switch_now & ~restart_go & config_wait & time_valid &
                       ~catchup & ~arith_busy;
+  assign replan_go  = (ctl == C_REPLAN) & ~(wstate == W_EMIT && phase == PH_END) & ~node_load;
   assign emit_close        = (wstate == W_EMIT) & step_events & ~(step_zero & ~step_over);
   assign emit_switch_close = (wstate == W_SWITCH) & step_events;
 
@@ -558,7 +559,6 @@ module tsn_sched_gcl
         // a pending list switch closes every gate at the change time
         W_SWITCH: begin
           if (phase == PH_NEXT) begin
-            nxt_gates  <= '0;
             nxt_switch <= 1'b1;
             nxt_valid  <= 1'b1;
           end
@@ -587,7 +587,6 @@ module tsn_sched_gcl
         skip_left  <= '0;
         walk_steps <= '0;
         if (look.at_switch) begin
-          nxt_gates  <= '0;
           nxt_switch <= 1'b1;
           nxt_valid  <= 1'b1;
           look_active <= 1'b0;
@@ -615,8 +614,6 @@ module tsn_sched_gcl
         walk_steps  <= '0;
         nxt_valid   <= 1'b0;
         nxt_ready   <= 1'b0;
-        look        <= node;
-        look_settle <= 2'd3;
         look_active <= 1'b1;
         phase       <= PH_END;
         wstate      <= W_IDLE;
@@ -624,7 +621,6 @@ module tsn_sched_gcl
 
       // first list: wait for the change time
       if (!oper_valid && pending && change_near && !nxt_valid && ctl == C_IDLE && !config_wait) begin
-        nxt_gates  <= '0;
         nxt_switch <= 1'b1;
         nxt_valid  <= 1'b1;
       end
@@ -653,8 +649,6 @@ module tsn_sched_gcl
             nxt_valid     <= 1'b0;
             nxt_ready     <= 1'b0;
             catchup       <= 1'b1;
-            look          <= '{index: '0, pos: seg_end, cend: seg_end, at_end: 1'b1, at_switch: 1'b0};
-            look_settle   <= 2'd3;
             look_active   <= 1'b1;
             phase         <= PH_CATCH;
             wstate        <= W_IDLE;
@@ -705,8 +699,6 @@ module tsn_sched_gcl
         // the walk starts at the end of the cycle before the cycle start
         C_START: begin
           catchup     <= 1'b1;
-          look        <= '{index: '0, pos: seg_end, cend: seg_end, at_end: 1'b1, at_switch: 1'b0};
-          look_settle <= 2'd3;
           look_active <= 1'b1;
           phase       <= PH_CATCH;
           wstate      <= W_IDLE;
@@ -739,7 +731,7 @@ module tsn_sched_gcl
 
         // The running cycle is planned again under the new change time.
         // Every limit is lowered until the walk has found the closes again.
-        C_REPLAN: if (!(wstate == W_EMIT && phase == PH_END) && !node_load) begin
+        C_REPLAN: if (replan_go) begin
           known         <= '0;
           walk_open     <= gate_state;
           trail         <= '0;
@@ -750,9 +742,7 @@ module tsn_sched_gcl
           nxt_valid     <= 1'b0;
           nxt_ready     <= 1'b0;
           look_active   <= 1'b1;
-          look_settle   <= 2'd3;
           wstate        <= W_IDLE;
-          look          <= node;
           // right after an apply the node is the start of the current
           // segment, whose end is then simply derived again
           phase         <= (phase == PH_END || apply) ? PH_END : PH_REPLAN;
@@ -762,6 +752,16 @@ module tsn_sched_gcl
         default: ctl <= C_IDLE;
       endcase
 
+
+      // walk restarts: from the node, or from the end of the cycle before
+      // a new cycle start
+      if (apply || replan_go) begin
+        look        <= node;
+        look_settle <= 2'd3;
+      end else if (switch_now || ctl == C_START) begin
+        look        <= '{index: '0, pos: seg_end, cend: seg_end, at_end: 1'b1, at_switch: 1'b0};
+        look_settle <= 2'd3;
+      end
     end
   end
 
