@@ -235,7 +235,6 @@ module tsn_sched_gcl
   assign change_pos = change_time[W-1:0];
   assign gates      = hold ? '0 : gate_state;
   assign limit      = limit_q;
-  assign walk_rd    = (wstate == W_READ);
   assign walk_entry = look.index;
   assign restarting = restart_wait | catchup | (ctl == C_RESTART) | (ctl == C_FAR);
 
@@ -295,6 +294,11 @@ module tsn_sched_gcl
       default:  look_go = look_active;
     endcase
   end
+
+  // a step reads the list from the cycle it starts
+  assign walk_rd    = (wstate == W_READ) |
+                      ((wstate == W_IDLE) & look_go & ~look.at_switch & ~look.at_end &
+                       (phase != PH_REPLAN));
 
   assign step_events = (phase == PH_LOOK) | (phase == PH_NEXT);
   assign closes      = walk_open & ~known & ~step_gates;
@@ -448,21 +452,22 @@ module tsn_sched_gcl
       // ----------------------------------------------------------------------
       // Walker
       // ----------------------------------------------------------------------
+      if (wstate == W_IDLE || wstate == W_READ) begin
+        step_last   <= ({1'b0, look.index} == oper_len - 9'd1);
+        step_change <= eng_pending & later_or_equal(look.cend, theta);
+      end
+
       case (wstate)
         W_IDLE:
           if (look_go) begin
-            if (phase == PH_REPLAN) wstate <= W_READ;
+            if (phase == PH_REPLAN)  wstate <= W_DATA;
             else if (look.at_switch) wstate <= W_SWITCH;
-            else if (look.at_end) wstate <= W_CROSS;
-            else                  wstate <= W_READ;
+            else if (look.at_end)    wstate <= W_CROSS;
+            else if (grant_walk)     wstate <= W_WAIT;
+            else                     wstate <= W_READ;
           end
 
-        W_READ: begin
-          step_last   <= ({1'b0, look.index} == oper_len - 9'd1);
-          step_change <= eng_pending & later_or_equal(look.cend, theta);
-          if (phase == PH_REPLAN) wstate <= W_DATA;
-          else if (grant_walk)    wstate <= W_WAIT;
-        end
+        W_READ: if (grant_walk) wstate <= W_WAIT;
 
         W_WAIT: wstate <= W_DATA;
 
@@ -488,7 +493,7 @@ module tsn_sched_gcl
         // zero intervals are skipped, except that the last entry always
         // holds to the cycle end
         W_EMIT: begin
-          wstate <= W_POST;
+          wstate <= W_IDLE;
           if (phase != PH_REPLAN) begin
             look        <= look_next;
             look_settle <= 2'd3;
@@ -505,6 +510,7 @@ module tsn_sched_gcl
               look.at_switch <= 1'b1;
               look_settle    <= 2'd3;
               node_load      <= 1'b1;
+              wstate         <= W_POST;
               phase          <= PH_NEXT;
             end else if ((step_change && look.at_end) || look.at_switch) begin
               restart_wait <= 1'b1;
@@ -517,6 +523,7 @@ module tsn_sched_gcl
             case (phase)
               PH_END: begin
                 node_load <= 1'b1;
+                wstate    <= W_POST;
                 phase     <= PH_NEXT;
               end
               PH_NEXT: begin
@@ -553,7 +560,7 @@ module tsn_sched_gcl
           look.cend   <= look.pos + pos_t'(sum_addend);
           look.at_end <= 1'b0;
           look_settle <= 2'd3;
-          wstate      <= W_POST;
+          wstate      <= W_IDLE;
         end
 
         // a pending list switch closes every gate at the change time
@@ -708,7 +715,7 @@ module tsn_sched_gcl
         // the base is too far ahead for the position compares, look again later
         C_FAR: begin
           far_wait <= far_wait - 16'd1;
-          if (far_wait == '0) begin
+          if (far_wait == '0 || restart_wait) begin
             restart_wait <= 1'b1;
             ctl          <= C_IDLE;
           end
@@ -771,7 +778,7 @@ module tsn_sched_gcl
   // The pass counts the time left to the cycle end. A run still open at the
   // cycle end is followed into the next cycle up to its first close, so a
   // window across the cycle boundary counts as one.
-  typedef enum logic [2:0] {P_IDLE, P_READ, P_WAIT, P_DATA, P_ACC, P_MAX, P_END} pass_state_e;
+  typedef enum logic [2:0] {P_IDLE, P_INIT, P_READ, P_WAIT, P_DATA, P_ACC, P_MAX, P_END} pass_state_e;
 
   pass_state_e  pstate;
   logic [2:0]   pass_class;
@@ -803,6 +810,9 @@ module tsn_sched_gcl
     end else begin
       case (pstate)
         P_IDLE: ;
+
+        // the cycle time of a new list is in place one cycle after the switch
+        P_INIT: pstate <= P_READ;
 
         P_READ: if (grant_pass) pstate <= P_WAIT;
 
@@ -852,7 +862,7 @@ module tsn_sched_gcl
             window_valid <= 1'b1;
             pstate       <= P_IDLE;
           end else begin
-            pstate <= P_READ;
+            pstate <= P_INIT;
           end
         end
 
@@ -866,7 +876,7 @@ module tsn_sched_gcl
         pass_open    <= 1'b0;
         pass_closed  <= 1'b0;
         pass_second  <= 1'b0;
-        pstate       <= P_READ;
+        pstate       <= P_INIT;
       end
     end
   end
@@ -885,7 +895,7 @@ module tsn_sched_gcl
       if (!pass_zero) pass_rem <= pass_over ? '0 : pass_left;
     end
     if (pstate == P_MAX && pass_len > {2'b0, pass_max}) pass_max <= pass_len[31:0];
-    if (pass_begin || (pstate == P_END && !window_hold)) begin
+    if (pstate == P_INIT) begin
       pass_rem <= {2'b0, oper_cycle};
       pass_max <= '0;
     end
