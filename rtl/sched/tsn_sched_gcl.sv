@@ -218,13 +218,12 @@ module tsn_sched_gcl
 
   // lookahead state of each class
   logic [CLASSES-1:0] known, walk_open, trail;
-  logic [8:0]         walk_steps, skip_left;
+  logic [5:0]         walk_steps, skip_left;   // lookahead steps since the last restart
   logic [CLASSES-1:0][31:0] limit_q;
 
   // time compares
   pos_t               now_pos, change_pos, theta;
   pos_t               ahead;            // walker position less now
-  logic [31:0]        ahead_base;       // walker position taken with ahead
   logic               due_q, change_near;
   logic               ahead_past, ahead_far, ahead_near, ahead_beyond;
   logic [29:0]        change_gap;       // change time less now, in units of 2^34 ns
@@ -253,7 +252,6 @@ module tsn_sched_gcl
     theta       <= change_pos - pos_t'(oper_ext) + pos_t'(oper_ext != '0);
     due_q       <= later_or_equal(now_pos, seg_end);
     ahead       <= look.pos - now_pos;
-    ahead_base  <= look.pos[31:0];
     ahead_near  <= ahead[W-1] | (~|ahead[W-2:32] & (ahead[31:0] < lookahead));
   end
 
@@ -344,7 +342,9 @@ module tsn_sched_gcl
   end
 
   // the walker position, or now, or now + 2^30
-  assign limit_value = limit_at_walk ? ahead_base :
+  // The walker position has been still for three cycles whenever it is
+  // taken, so it matches the registered difference ahead.
+  assign limit_value = limit_at_walk ? look.pos[31:0] :
                        {now_ns[31:30] + {1'b0, limit_far}, now_ns[29:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -539,8 +539,8 @@ module tsn_sched_gcl
               known     <= known | closes;
               walk_open <= (walk_open & ~closes) | opens;
               trail     <= trail | opens;
-              if (walk_steps != '1) walk_steps <= walk_steps + 9'd1;
-              if (skip_left != '0)  skip_left  <= skip_left - 9'd1;
+              if (walk_steps != '1) walk_steps <= walk_steps + 6'd1;
+              if (skip_left != '0)  skip_left  <= skip_left - 6'd1;
             end
           end
         end
@@ -617,7 +617,7 @@ module tsn_sched_gcl
         known       <= known & ~falls;
         walk_open   <= nxt_gates;
         trail       <= '0;
-        skip_left   <= (walk_steps == '0) ? 9'd0 : walk_steps - 9'd1;
+        skip_left   <= (walk_steps == '0) ? 6'd0 : walk_steps - 6'd1;
         walk_steps  <= '0;
         nxt_valid   <= 1'b0;
         nxt_ready   <= 1'b0;
