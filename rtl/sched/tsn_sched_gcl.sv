@@ -298,7 +298,9 @@ module tsn_sched_gcl
                       ((wstate == W_IDLE) & look_go & ~look.at_switch & ~look.at_end &
                        (phase != PH_REPLAN));
 
-  assign step_events = (phase == PH_LOOK) | (phase == PH_NEXT);
+  // A next segment that starts 2^30 ns or more ahead leaves the walker
+  // where it is, so its closes are found by the lookahead once in range.
+  assign step_events = (phase == PH_LOOK) | ((phase == PH_NEXT) & ~ahead_far);
   assign closes      = walk_open & ~known & ~step_gates;
   assign opens       = ~walk_open & ~known & step_gates;
 
@@ -494,7 +496,8 @@ module tsn_sched_gcl
         // holds to the cycle end
         W_EMIT: begin
           wstate <= W_IDLE;
-          if (phase != PH_REPLAN) begin
+          if (phase != PH_REPLAN &&
+              !(phase == PH_NEXT && ahead_far && !(step_zero && !step_over))) begin
             look        <= look_next;
             look_settle <= 2'd3;
           end

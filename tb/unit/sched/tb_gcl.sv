@@ -179,7 +179,7 @@ module tb_gcl;
               longint close;
               close = gcl_next_close(c, t);
               limit_checks++;
-              if (close >= 0 && $signed(32'(close) - limit[c]) < 0)
+              if (close >= 0 && close - t < 64'sh4000_0000 && $signed(32'(close) - limit[c]) < 0)
                 fail($sformatf("class %0d limit %0d after the close at %0d", c, limit[c], close));
               if ($signed(limit[c] - 32'(t)) > 32'sh4000_0100)
                 fail($sformatf("class %0d limit %0d more than 2^30 ns ahead", c, limit[c]));
@@ -407,6 +407,33 @@ module tb_gcl;
       dut.look_active, dut.gate_state);
   end
 
+  // short entries ending in one open entry of 4.29 s, the longest interval
+  task automatic test_long_entry();
+    list_t l;
+    l.base = t_ns() + 20_000;
+    l.len = 16;
+    for (int e = 0; e < 15; e++) begin
+      l.gates[e] = 8'(1 << (e % 8)) | 8'h80;
+      l.interval[e] = 2_000;
+    end
+    l.gates[15] = 8'hFF; l.interval[15] = 32'hFFFF_FFFF;
+    l.cycle = 32'hFFFF_FFFF;
+    l.ext = 0;
+    write_list(l);
+    request(change);
+    // every class open in the long entry sees its limit at the clamp
+    wait_until(l.base + 15 * 2_000 + 5_000);
+    if ($test$plusargs("trace"))
+      $display("known=%b open=%b trail=%b skip=%0d ph=%0d w=%0d act=%0d ahead=%0d g=%02h look=%0d/%0d/%0d",
+        dut.known, dut.walk_open, dut.trail, dut.skip_left, dut.phase, dut.wstate, dut.look_active,
+        $signed(dut.ahead), gates, dut.look.index, dut.look.pos - l.base, dut.look.cend - l.base);
+    for (int c = 0; c < CLASSES; c++)
+      if ($signed(limit[c] - 32'(t_ns())) < 32'sh3F00_0000)
+        fail($sformatf("class %0d limit only %0d ns ahead in the long entry", c,
+                       $signed(limit[c] - 32'(t_ns()))));
+    wait_ns(20_000);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -424,6 +451,7 @@ module tb_gcl;
       "gcl_replan":    test_replan();
       "gcl_base_wait": test_base_wait();
       "gcl_random":    test_random();
+      "gcl_long_entry": test_long_entry();
       default: begin
         $display("FAIL: unknown test '%s'", test_name);
         $finish;
