@@ -122,21 +122,25 @@ module tsn_sched_gcl
   end
 
   // ==========================================================================
-  // Read port arbitration: register bus, walker, window pass
+  // Read port arbitration: register bus, window pass, walker
   // ==========================================================================
+  // The RAMs read every cycle and each user takes its word two cycles after
+  // its grant. The pass goes ahead of the walker, so the address select
+  // depends on state registers only. The pass reads at most every fourth
+  // cycle, so the walker waits a cycle at most.
   logic       walk_rd, pass_rd;
   logic [7:0] walk_entry, pass_entry;
   logic       grant_walk, grant_pass;
   logic       bus_word, bus_wait;
 
-  assign grant_walk = walk_rd & ~list_re;
-  assign grant_pass = pass_rd & ~list_re & ~walk_rd;
-  assign ram_re     = list_re | walk_rd | pass_rd;
+  assign grant_pass = pass_rd & ~list_re;
+  assign grant_walk = walk_rd & ~list_re & ~pass_rd;
+  assign ram_re     = 1'b1;
 
   always_comb begin
-    ram_raddr = {oper_bank, pass_entry};
+    ram_raddr = {oper_bank, walk_entry};
     if (list_re)      ram_raddr = {list_roper ? oper_bank : ~oper_bank, list_raddr[8:1]};
-    else if (walk_rd) ram_raddr = {oper_bank, walk_entry};
+    else if (pass_rd) ram_raddr = {oper_bank, pass_entry};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -252,12 +256,12 @@ module tsn_sched_gcl
     theta       <= change_pos - pos_t'(oper_ext) + pos_t'(oper_ext != '0);
     due_q       <= later_or_equal(now_pos, seg_end);
     ahead       <= look.pos - now_pos;
-    ahead_near  <= ahead[W-1] | (~|ahead[W-2:32] & (ahead[31:0] < lookahead));
+    ahead_near   <= ahead[W-1] | (~|ahead[W-2:32] & (ahead[31:0] < lookahead));
+    ahead_beyond <= ~ahead[W-1] & (ahead != '0);
+    ahead_far    <= ~ahead[W-1] & |ahead[W-2:30];
   end
 
   assign ahead_past   = ahead[W-1];
-  assign ahead_beyond = ~ahead[W-1] & (ahead != '0);
-  assign ahead_far    = ~ahead[W-1] & |ahead[W-2:30];
 
   // ==========================================================================
   // Walker step
