@@ -928,16 +928,34 @@ last entry's gates hold until the cycle ends, whatever its interval. Any
 other entry with a zero interval is skipped. Before the oper base time is
 reached all gates stay closed.
 
+The engine holds times as the low 37 bits of the core time, which covers
+every pair it compares, and keeps full 64-bit values only for the change
+time and the oper base. It applies an entry's gates two core cycles after
+the core time reaches the entry's start. While an entry runs, the engine
+reads and prepares the next one, which is ready 13 core cycles after a gate
+change, plus 5 for each zero-interval entry passed over and 1 at a cycle
+end. An entry shorter than that delays the gate changes after it by the
+difference. The close times of section 8.4 do not depend on it.
+
 The MCU starts a configuration change by setting a bit. The change time is
 the admin base time if that lies in the future, else base + *N* x cycle,
-the first such time after now. At each cycle start, if a change is pending
-and start + OperCycleTime + OperCycleTimeExtension > change time, the next
-cycle starts at the change time, so the last old cycle is stretched or cut.
-At the change time the admin list and parameters become oper. Every gate
-closes at the change time and reopens on the new list within 40 core cycles
-(0.5 us). Computing the change time takes about 120 core cycles after the
-request. A request with a cycle time of zero or a list length outside 1 to
-256 is refused and flagged.
+the first such time after the time sampled 50 core cycles after the
+request. Computing it takes about 120 core cycles after the request. At
+each cycle start, if a change is pending and start + OperCycleTime +
+OperCycleTimeExtension > change time, the next cycle starts at the change
+time, so the last old cycle is stretched or cut. At the change time the
+admin list and parameters become oper. Every gate closes at the change time
+and reopens on the new list within 40 core cycles (0.5 us). A request with
+a cycle time of zero or a list length outside 1 to 256 is refused and
+flagged.
+
+A request while a list runs plans the running cycle again from the entry
+in progress, and every close time is lowered to the current time until the
+lookahead has found the closes again. Two cases restart the engine instead
+(section 8.3), with all gates closed for the restart: the running cycle is
+stretched while its current entry was cut at the nominal cycle end before
+the last entry, or the current entry was cut at a change time that the new
+request replaces.
 
 8.3 Restart
 -----------
@@ -947,11 +965,17 @@ time_restart pulse and at each list switch the engine therefore closes all
 gates, computes the current cycle start as the largest base + *k* x cycle
 not after now, walks the list to the current entry, refills the close times
 of all classes and opens the gates again (design review row R5). All gates
-stay closed while it runs. A restart takes a 64-cycle division, which a
-list switch leaves out because the change time is a cycle start, and six
-core cycles for each entry that the walk passes, so it lasts at most about
-21 us with a full list. In the unit testbench a restart after a one-second
-step on a three-entry list took 1.3 us.
+stay closed while it runs. A restart takes about 70 core cycles for a
+64-cycle division, which a list switch leaves out because the change time
+is a cycle start, and eight core cycles for each entry that the walk
+passes, so it lasts at most about 27 us with a full list. In the unit
+testbench a restart after a one-second step on a three-entry list took
+0.9 us.
+
+When the time falls 2^35 ns (34 s) or more before the oper base, the engine
+keeps all gates closed and repeats the restart every 65,536 core cycles
+(0.84 ms) or at the next time step, whichever comes first, until the base
+is within that range.
 
 8.4 Close-Time Lookahead
 ------------------------
@@ -993,18 +1017,22 @@ The lookahead is a register per speed. It must be at least 13.1 us at
 longest frames of an always-open class waiting for ever, since the window
 rule of section 9.4 never drops them.
 
-The lookahead walker passes one entry every six core cycles (77 ns) and
-starts again from the current entry at every gate change, keeping the
-limits already found. Between two gate changes it reaches a lookahead *L*
-only when the entries last on average at least sqrt(77 ns x *L*), which is
-1.6 us at 1000 Mb/s and 4.5 us at 100 Mb/s with the default lookahead. With
-shorter entries a class that stays open across many entries sees a shorter
-lookahead. Its long frames then wait for the walker, but no frame is sent
-across a close that the walker has not seen, because where no close has
-been found the limit is the point the walker has reached. A pending list
-switch counts as a close of every gate at the change time. Limits are kept
-as the low 32 bits of the time and clamped to 2^30 ns ahead, so both
-lookahead registers must stay below 2^30 ns.
+The lookahead walker passes one entry every eight core cycles (102 ns) and
+starts again from the next entry at every gate change. Close times already
+found are kept, and a class still open at the walker's position keeps its
+limit until the new walk passes the point that the previous walk reached,
+counted over at most 63 entries. Between two gate changes the walker
+reaches a lookahead *L* only when the entries last on average at least
+sqrt(102 ns x *L*), which is 1.8 us at 1000 Mb/s and 5.2 us at 100 Mb/s
+with the default lookahead. With shorter entries a class that stays open
+across many entries sees a shorter lookahead. Its long frames then wait for
+the walker, but no frame is sent across a close that the walker has not
+seen, because where no close has been found the limit is the point the
+walker has reached. A pending list switch counts as a close of every gate
+at the change time. Limits are kept as the low 32 bits of the time and
+clamped to 2^30 ns ahead, so both lookahead registers must stay below
+2^30 ns. A close that lies 2^30 ns or more ahead is recorded only once the
+lookahead reaches it within that range.
 
 9 Shaping and Selection
 =======================
@@ -2281,6 +2309,12 @@ in the following table.
      - Gate timelines, change times, stretched and cut cycles and restarts
        against the reference model's gate timeline
      - Sections 8.2, 8.3, R5
+   * - sched_gcl_replan, sched_gcl_base_wait, sched_gcl_random,
+       sched_gcl_long_entry
+     - The gate engine alone: gates and close limits against the reference
+       model's gate timeline through change requests in each kind of entry,
+       steps before the base, random lists and a 4.29 s entry
+     - Sections 8.2 to 8.4
    * - sched_cbs_credit, sched_selection_order, sched_gated_backlog
      - Credit arithmetic, strict priority order and class traffic across a
        list switch
