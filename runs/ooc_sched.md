@@ -198,3 +198,88 @@ Only seeds 1 and 2 were run, and only for the RTL after steps 3 to 5. The top-le
 were run on a copy of the committed tree with the MAC files of the commit
 before the MAC's one-hot receive change, because top_smoke stops at an
 assertion in the MAC receive path at the committed tree.
+
+## Gate engine rewritten for area
+
+### Cause and fix
+
+The gate engine kept five 142-bit walk contexts and two 215-bit events with
+64-bit absolute times, an event queue between a current and a lookahead
+walker, and the multiplexers between them. It was rewritten on a new
+structure. Times inside the engine are the low 37 bits of the core time,
+which covers every pair that it compares, because the change time takes
+part only once it is less than 2^35 ns ahead. Full 64-bit values are kept
+for the change time, the oper and pending bases and the two registers of
+the sequential unit. One walker with one 84-bit context serves both the
+current entry and the lookahead: after each gate change it derives the end
+of the new entry and the next entry from a saved node, then walks on for
+the close times. All 64-bit work (the Horner product of the base seconds,
+the difference to now, the 64-cycle division and the result) runs through
+one adder in tsn_sched_arith. Close limits load from one shared bus, and
+the window pass counts the time left to the cycle end with three carry
+chains.
+
+The own testbench tb_gcl (run_gcl.sh) drives the engine alone and checks
+its gates and the close limit of every open class against the reference
+gate timeline each cycle. It failed on four faults before they were fixed:
+the window pass took the cycle time of the previous list for class 0, the
+far-base wait ignored a new time step for up to 0.84 ms, a gate change after
+entries shorter than the preparation time came up to four cycles late (now
+specified, and the random lists use entries of at least 300 ns), and a close
+4.29 s ahead was recorded as a limit that aliased into the past in 32 bits.
+The last one also cut top_gcl_full_longest_interval from 280 to 80 frames
+on A0 at commit 08240cf; it sends 280 again after the fix, as main does.
+
+### Cells
+
+Each figure comes from `bash scripts/unit_area.sh MODULE OUTDIR` (Yosys
+read_slang and synth_ecp5 -nowidelut of the module alone). A LUT site is one
+LUT4, two per CCU2C and four per TRELLIS_DPR16X4. The gate engine figure
+includes tsn_sched_arith. The following table compares main at 667a4c1 with
+the branch at 987aaf2.
+
+| Module          | Commit  | LUT4  | CCU2C | LUT sites | FF    | DPR16X4 | DP16KD |
+|-----------------|---------|------:|------:|----------:|------:|--------:|-------:|
+| tsn_sched_gcl   | 667a4c1 | 3,664 | 849   | 5,362     | 3,273 | 0       | 2      |
+| tsn_sched_gcl   | 987aaf2 | 1,647 | 278   | 2,203     | 2,060 | 0       | 2      |
+| tsn_sched_arith | 667a4c1 | 277   | 48    | 373       | 161   | 0       | 0      |
+| tsn_sched_arith | 987aaf2 | 411   | 52    | 515       | 182   | 0       | 0      |
+| tsn_sched       | 667a4c1 | 6,313 | 1,740 | 9,985     | 5,220 | 48      | 2      |
+| tsn_sched       | 987aaf2 | 4,349 | 1,169 | 6,879     | 4,007 | 48      | 2      |
+
+The target of 1,400 LUT sites and 700 flip-flops for the gate engine is not
+met. The flip-flops cannot reach it with the fixed ports: the limits and
+windows take 512, the oper parameters 153 and the change time 64, which is
+already 729. Of the 2,203 LUT sites the sequential unit takes 515, the
+window pass about 240 and the change-time rule (the threshold, its compare
+and the change-near test) about 200, measured by synthesizing copies
+without each part.
+
+### Out-of-context runs
+
+Both runs used the committed flow at 104 MHz on the RTL of 987aaf2:
+
+    bash flow/ooc.sh tsn_sched 104 build/ooc_sched rtl/common/tsn_ram_sdp.sv rtl/sched/*.sv
+
+| Run | Seed | clk_core MHz | TRELLIS_COMB | FF    | RAMW | Worst path |
+|-----|-----:|-------------:|-------------:|------:|-----:|------------|
+| 17  | 1    | 118.32       | 7,317        | 4,007 | 48   | Selection unit, charge length through the counter increment, 2.67 ns logic and 5.29 ns routing |
+| 18  | 2    | 111.77       | 7,317        | 4,007 | 48   | Gate engine, due flag through the apply decode, 1.47 ns logic and 7.02 ns routing |
+
+No hold violation was reported. Earlier runs on the branch: 08240cf met
+104.29 MHz on seed 1 and failed at 102.54 MHz on seed 2, limited by the
+Horner bit selects feeding the carry-in of the 64-bit adder (now registered
+a cycle ahead), f1a1223 met 112.96 and 113.58 MHz, and b5a62fb failed at
+93.62 and 95.19 MHz because a walker step started the RAM read from the
+unregistered lookahead compare. At 987aaf2 the RAMs read every cycle and the
+address select depends on state registers only.
+
+### Not checked
+
+Only seeds 1 and 2 were run, on the unit alone. The window pass now follows
+a run still open at the cycle end into the next cycle, so a list whose first
+close lies in its last entry takes up to twice the entry visits; the pass
+time of section 9.4 was not measured again. The two replan cases that fall
+back to a restart close every gate for the restart; tb_gcl covers the first
+of them, and the second (a request that replaces a change time which
+already cut the current entry) was not simulated.
