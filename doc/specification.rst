@@ -933,7 +933,7 @@ every pair it compares, and keeps full 64-bit values only for the change
 time and the oper base. It applies an entry's gates two core cycles after
 the core time reaches the entry's start. While an entry runs, the engine
 reads and prepares the next one, which is ready 13 core cycles after a gate
-change, plus 5 for each zero-interval entry passed over and 1 at a cycle
+change, plus 5 for each zero-interval entry passed over and 2 at a cycle
 end. An entry shorter than that delays the gate changes after it by the
 difference. The close times of section 8.4 do not depend on it.
 
