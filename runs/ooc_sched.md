@@ -250,10 +250,11 @@ the branch at 987aaf2.
 The target of 1,400 LUT sites and 700 flip-flops for the gate engine is not
 met. The flip-flops cannot reach it with the fixed ports: the limits and
 windows take 512, the oper parameters 153 and the change time 64, which is
-already 729. Of the 2,203 LUT sites the sequential unit takes 515, the
-window pass about 240 and the change-time rule (the threshold, its compare
-and the change-near test) about 200, measured by synthesizing copies
-without each part.
+already 729. Of the 2,203 LUT sites the sequential unit takes 515. Copies
+of the gate engine synthesized without a part, on earlier commits of the
+branch (01d2480 and 9b883cc), put the window pass at about 240 LUT sites and
+the change-time rule (the threshold, its compare and the change-near test)
+at about 200.
 
 ### Out-of-context runs
 
