@@ -8,9 +8,9 @@ CFLAGS := -O2 -mcx16
 LIMIT  := 300
 MEMORY := 8000000
 
-CHECKS := recovery_msg recovery_pipe recovery_pipe_time
-SEEDS  := recovery_msg_early_timeout recovery_pipe_no_retired \
-          recovery_pipe_no_older recovery_pipe_no_stall recovery_pipe_count_delay
+CHECKS := recovery_msg recovery_pipe recovery_pipe_pairs recovery_pipe_handles recovery_pipe_time
+SEEDS  := recovery_msg_early_timeout recovery_pipe_early_decide recovery_pipe_early_write \
+          recovery_pipe_wide_clear recovery_pipe_no_count_wait
 
 .PHONY: all seeded clean
 .SECONDARY:
@@ -33,11 +33,13 @@ $(BUILD)/$(1).m: $(2).m
 endef
 
 $(eval $(call variant,recovery_msg_early_timeout,recovery_msg,s/^  EARLY_TIMEOUT : false;/  EARLY_TIMEOUT : true;/,1))
-$(eval $(call variant,recovery_pipe_time,recovery_pipe,s/^  HANDLES  : 2;/  HANDLES  : 1;/;s/^  SEQ_MOD  : 4;/  SEQ_MOD  : 6;/;s/^  HIST     : 2;/  HIST     : 3;/;s/^  MS_MOD   : 1;/  MS_MOD   : 2;/;s/^  TIMEOUT  : 0;/  TIMEOUT  : 1;/,5))
-$(eval $(call variant,recovery_pipe_no_retired,recovery_pipe,s/^  BYPASS_RETIRED  : true;/  BYPASS_RETIRED  : false;/,1))
-$(eval $(call variant,recovery_pipe_no_older,recovery_pipe,s/^  BYPASS_RETIRED2 : true;/  BYPASS_RETIRED2 : false;/,1))
-$(eval $(call variant,recovery_pipe_no_stall,recovery_pipe,s/^  ISSUE_STALL     : true;/  ISSUE_STALL     : false;/,1))
-$(eval $(call variant,recovery_pipe_count_delay,recovery_pipe,s/^  COUNT_DELAY     : false;/  COUNT_DELAY     : true;/,1))
+$(eval $(call variant,recovery_pipe_pairs,recovery_pipe,s/^  WORD_SLOTS : 2;/  WORD_SLOTS : 1;/;s/^  WORDS      : 2;/  WORDS      : 4;/;s/^  PAIRS      : 1;/  PAIRS      : 2;/,3))
+$(eval $(call variant,recovery_pipe_handles,recovery_pipe,s/^  HANDLES    : 1;/  HANDLES    : 2;/;s/^  SEQ_MOD    : 8;/  SEQ_MOD    : 4;/;s/^  HIST       : 4;/  HIST       : 2;/;s/^  WORD_SLOTS : 2;/  WORD_SLOTS : 1;/,4))
+$(eval $(call variant,recovery_pipe_time,recovery_pipe,s/^  MS_MOD     : 1;/  MS_MOD     : 2;/;s/^  TIMEOUT    : 0;/  TIMEOUT    : 1;/,2))
+$(eval $(call variant,recovery_pipe_early_decide,recovery_pipe,s/^  EARLY_DECIDE  : false;/  EARLY_DECIDE  : true;/,1))
+$(eval $(call variant,recovery_pipe_early_write,recovery_pipe,s/^  EARLY_WRITE   : false;/  EARLY_WRITE   : true;/,1))
+$(eval $(call variant,recovery_pipe_wide_clear,recovery_pipe,s/^  WIDE_CLEAR    : false;/  WIDE_CLEAR    : true;/,1))
+$(eval $(call variant,recovery_pipe_no_count_wait,recovery_pipe,s/^  NO_COUNT_WAIT : false;/  NO_COUNT_WAIT : true;/,1))
 
 $(BUILD)/%.m: %.m
 	@mkdir -p $(@D)

@@ -1,114 +1,143 @@
 -- ----------------------------------------------------------------------------
--- recovery_pipe.m  -  recovery state read-modify-write pipeline, per cycle
+-- recovery_pipe.m  -  recovery state engine, word by word, per cycle
 -- ----------------------------------------------------------------------------
 
 -- ============================================================================
 -- Sizes and switches
 -- ============================================================================
 const
-  HANDLES  : 2;
-  SEQ_MOD  : 4;
-  HIST     : 2;
-  QUEUE    : 1;      -- looked-up frames waiting for their end
-  MS_MOD   : 1;      -- millisecond count seen by the stamp
-  TIMEOUT  : 0;      -- reset timeout in milliseconds
+  HANDLES    : 1;
+  SEQ_MOD    : 8;
+  HIST       : 4;
+  WORD_SLOTS : 2;      -- slots per history word, 32 in the design
+  WORDS      : 2;      -- HIST / WORD_SLOTS, 8 in the design
+  PAIRS      : 1;      -- WORDS / 2, word pairs read at once
+  QUEUE      : 1;      -- looked-up frames waiting for their end
+  MS_MOD     : 1;      -- millisecond count seen by the stamp
+  TIMEOUT    : 0;      -- reset timeout in milliseconds
 
-  -- The design registers the EBR word once, forwards to the hold stage the
-  -- state in the write stage and the states written at the last two edges,
-  -- and issues at most one operation every third cycle. Any switch set
-  -- false is a seeded fault.
-  BYPASS_WRITE    : true;
-  BYPASS_RETIRED  : true;
-  BYPASS_RETIRED2 : true;
-  ISSUE_STALL     : true;
-
-  -- The counters are read in the write stage and written back two edges
-  -- later. A true switch adds a register between, a seeded fault.
-  COUNT_DELAY     : false;
+  -- Every switch set true is a seeded fault: the decision taken as the
+  -- last pair is read rather than once it has arrived, a word written back
+  -- in the cycle after its read before it is held, the slot of RecovSeqNum
+  -- cleared with the run above it, and the engine released before its
+  -- counter write.
+  EARLY_DECIDE  : false;
+  EARLY_WRITE   : false;
+  WIDE_CLEAR    : false;
+  NO_COUNT_WAIT : false;
 
 type
   handle_t : scalarset(HANDLES);
   seq_t    : 0 .. SEQ_MOD - 1;
   delta_t  : -SEQ_MOD .. SEQ_MOD;
   slot_t   : 0 .. HIST - 1;
+  word_t   : 0 .. WORDS - 1;
+  bit_t    : 0 .. WORD_SLOTS - 1;
+  pair_t   : 0 .. PAIRS - 1;
+  step_t   : 0 .. WORDS;
+  half_t   : 0 .. 1;
   ms_t     : 0 .. MS_MOD - 1;
   qidx_t   : 0 .. QUEUE - 1;
 
   op_e       : enum { OP_FRAME, OP_TAGLESS, OP_SWEEP, OP_RESET };
   decision_e : enum { D_PASS, D_OUT_OF_ORDER, D_DUPLICATE, D_ROGUE, D_NONE };
+  engine_e   : enum { E_IDLE, E_GATHER, E_DECIDE, E_ACT, E_WRITE, E_WAIT };
+  count_e    : enum { K_IDLE, K_READ, K_DATA, K_WRITE };
 
-  state_t : record
+  slots_t : array [bit_t] of boolean;
+
+  -- short state, held in the nibbles of the history words, and the
+  -- reference parities of the two counters, which the table does not hold
+  short_t : record
     take_any  : boolean;
     recov_seq : seq_t;
-    history   : array [slot_t] of boolean;
     stamp     : ms_t;
-    counted   : boolean;      -- reference parity of the counter increments
+    counted   : boolean;
+    late      : boolean;
+  end;
+
+  -- RecovSeqNum sits in word 0, the other fields in the last word
+  ram_word_t : record
+    slots : slots_t;
+    short : short_t;
+  end;
+
+  state_t : record
+    short   : short_t;
+    history : array [slot_t] of boolean;
   end;
 
   op_t : record
-    kind     : op_e;
-    handle   : handle_t;
-    seq      : seq_t;
-    ms       : ms_t;          -- millisecond count sampled in the calc stage
+    kind   : op_e;
+    handle : handle_t;
+    seq    : seq_t;
   end;
 
-  stage_t : record
-    valid    : boolean;
-    op       : op_t;
-    data     : state_t;
-    collided : boolean;       -- read met a write of its address
-    decision : decision_e;
-    counts   : boolean;       -- the operation updates a counter
+  -- engine registers
+  engine_t : record
+    phase         : engine_e;
+    op            : op_t;
+    step          : step_t;
+    reading       : boolean;
+    fetched       : boolean;
+    fetched_word  : word_t;
+    gathered      : short_t;
+    held          : slots_t;
+    held_collided : boolean;
+    write_valid   : boolean;
+    write_word    : word_t;
+    in_history    : boolean;
+    ahead         : boolean;
+    seen          : boolean;
+    expire_due    : boolean;
+    ms            : ms_t;         -- millisecond count of the sweep's age check
+    take          : boolean;
+    advance       : boolean;
+    late          : boolean;
+    small         : boolean;
+    old_newest    : slot_t;
+    span          : word_t;
   end;
 
-  count_stage_t : record
-    valid    : boolean;
+  -- counter engine registers
+  count_t : record
+    phase    : count_e;
     handle   : handle_t;
-    counts   : boolean;
-    expect   : boolean;       -- reference parity after the operation
-    value    : boolean;       -- counter read in the write stage
+    index    : half_t;
+    again    : boolean;
+    value    : boolean;
     collided : boolean;
   end;
 
-  retired_t : record
-    valid  : boolean;
-    handle : handle_t;
-    data   : state_t;
-  end;
-
   pending_t : record
-    tagged    : boolean;
-    handle    : handle_t;
-    seq       : seq_t;
-    complete  : boolean;
+    tagged   : boolean;
+    handle   : handle_t;
+    seq      : seq_t;
+    complete : boolean;
   end;
 
 var
-  -- recovery state table, one EBR word per handle
-  ram     : array [handle_t] of state_t;
+  -- history RAM of even and odd words, and its output registers
+  ram          : array [handle_t] of array [word_t] of ram_word_t;
+  out          : array [half_t] of ram_word_t;
+  out_collided : array [half_t] of boolean;
 
-  -- pipeline registers
-  read_stage  : stage_t;      -- EBR output
-  hold_stage  : stage_t;      -- EBR word registered
-  calc_stage  : stage_t;      -- selected state
-  write_stage : stage_t;      -- new state, written at the end of the cycle
-  last_write  : retired_t;    -- state written at the last edge
-  older_write : retired_t;    -- state written at the edge before
+  -- reference, the algorithm applied at each decision
+  abstract : array [handle_t] of state_t;
 
-  -- counter RAM, one parity per handle, and its read-modify-write stages
-  counters    : array [handle_t] of boolean;
-  count_read  : count_stage_t;
-  count_delay : count_stage_t;
-  count_write : count_stage_t;
+  eng : engine_t;
 
-  -- lookup results of frames still being received
+  -- counter RAM, one parity per handle and counter
+  counters : array [handle_t] of array [half_t] of boolean;
+  cnt      : count_t;
+
   queue_count : 0 .. QUEUE;
   queue       : array [qidx_t] of pending_t;
 
-  ms_now  : ms_t;
+  ms_now : ms_t;
 
 -- ============================================================================
--- Algorithm, shared by the pipeline and the observer
+-- Algorithm, the reference
 -- ============================================================================
 function wrap(value : delta_t) : seq_t;
 begin
@@ -123,233 +152,444 @@ begin
   return d;
 end;
 
-procedure clear_history(var st : state_t);
-begin
-  for i : slot_t do st.history[i] := false; end;
-end;
-
-function decide(op : op_t; st : state_t) : decision_e;
+function decide(o : op_t; st : state_t) : decision_e;
 var d : delta_t;
 begin
-  if op.kind != OP_FRAME then return D_NONE; endif;
-  if st.take_any then return D_PASS; endif;
-  d := signed_delta(op.seq, st.recov_seq);
+  if o.kind != OP_FRAME then return D_NONE; endif;
+  if st.short.take_any then return D_PASS; endif;
+  d := signed_delta(o.seq, st.short.recov_seq);
   if d >= HIST | d <= -HIST then return D_ROGUE; endif;
   if d > 0 then return D_PASS; endif;
-  if st.history[op.seq % HIST] then return D_DUPLICATE; endif;
+  if st.history[o.seq % HIST] then return D_DUPLICATE; endif;
   return D_OUT_OF_ORDER;
 end;
 
-function counts(op : op_t; st : state_t) : boolean;
+procedure void(var st : state_t);
 begin
-  switch op.kind
-  case OP_FRAME, OP_TAGLESS, OP_RESET:
-    return true;
-  case OP_SWEEP:
-    return !st.take_any & wrap(op.ms - st.stamp) >= TIMEOUT;
-  else
-    return false;
-  endswitch;
+  if st.short.take_any then
+    undefine st.short.recov_seq;
+    undefine st.short.stamp;
+    undefine st.history;
+  endif;
 end;
 
-function update(op : op_t; st : state_t) : state_t;
+function update(o : op_t; st : state_t; ms : ms_t) : state_t;
 var n : state_t;
 var d : delta_t;
-var verdict : decision_e;
 begin
   n := st;
-  switch op.kind
+  switch o.kind
   case OP_FRAME:
-    verdict := decide(op, st);
-    switch verdict
+    switch decide(o, st)
     case D_PASS:
-      if st.take_any then
-        clear_history(n);
+      if st.short.take_any then
+        for i : slot_t do n.history[i] := false; end;
       else
-        d := signed_delta(op.seq, st.recov_seq);
+        d := signed_delta(o.seq, st.short.recov_seq);
         for k : 1 .. HIST - 1 do
-          if k < d then n.history[(st.recov_seq + k) % HIST] := false; endif;
+          if k < d then n.history[(st.short.recov_seq + k) % HIST] := false; endif;
         end;
       endif;
-      n.history[op.seq % HIST] := true;
-      n.recov_seq := op.seq;
-      n.take_any := false;
-      n.stamp := op.ms;
-      n.counted := !st.counted;
+      n.history[o.seq % HIST] := true;
+      n.short.recov_seq := o.seq;
+      n.short.take_any := false;
+      n.short.stamp := ms;
+      n.short.counted := !st.short.counted;
     case D_OUT_OF_ORDER:
-      n.history[op.seq % HIST] := true;
-      n.stamp := op.ms;
-      n.counted := !st.counted;
-    case D_DUPLICATE, D_ROGUE:
-      n.counted := !st.counted;
+      n.history[o.seq % HIST] := true;
+      n.short.stamp := ms;
+      n.short.counted := !st.short.counted;
+      n.short.late := !st.short.late;
     else
-      error "frame without a decision";
+      n.short.counted := !st.short.counted;
     endswitch;
   case OP_TAGLESS:
-    n.counted := !st.counted;
+    n.short.counted := !st.short.counted;
   case OP_SWEEP:
-    if !st.take_any & wrap(op.ms - st.stamp) >= TIMEOUT then
-      n.take_any := true;
-      n.counted := !st.counted;
+    if !st.short.take_any & wrap(ms - st.short.stamp) >= TIMEOUT then
+      n.short.take_any := true;
+      n.short.counted := !st.short.counted;
     endif;
   case OP_RESET:
-    n.take_any := true;
-    clear_history(n);
-    n.counted := !st.counted;
-  else
-    error "unknown operation";
+    n.short.take_any := true;
+    n.short.counted := !st.short.counted;
   endswitch;
-  if n.take_any then
-    undefine n.recov_seq;
-    undefine n.stamp;
-    undefine n.history;
+  void(n);
+  return n;
+end;
+
+-- Void fields hold whatever the RAM kept, which the model leaves
+-- undefined, so they are copied only through these procedures.
+procedure copy_seq(var target : seq_t; var source : seq_t);
+begin
+  if isundefined(source) then undefine target; else target := source; endif;
+end;
+
+procedure copy_ms(var target : ms_t; var source : ms_t);
+begin
+  if isundefined(source) then undefine target; else target := source; endif;
+end;
+
+procedure copy_bit(var target : boolean; var source : boolean);
+begin
+  if isundefined(source) then undefine target; else target := source; endif;
+end;
+
+-- the table as the algorithm sees it
+function view(h : handle_t) : state_t;
+var st : state_t;
+begin
+  st.short := ram[h][WORDS - 1].short;
+  copy_seq(st.short.recov_seq, ram[h][0].short.recov_seq);
+  st.short.counted := abstract[h].short.counted;
+  st.short.late := abstract[h].short.late;
+  for i : slot_t do
+    copy_bit(st.history[i], ram[h][i / WORD_SLOTS].slots[i % WORD_SLOTS]);
+  end;
+  void(st);
+  return st;
+end;
+
+-- ============================================================================
+-- Word written back, as the RTL builds it
+-- ============================================================================
+function written(w : word_t) : ram_word_t;
+var n : ram_word_t;
+var offset : word_t;
+var rw : word_t;
+var rb : bit_t;
+var sb : bit_t;
+var newest_word, arrival_word, whole, wipe, above : boolean;
+begin
+  -- RecovSeqNum is defined only for an advance, the arrival only for a frame
+  newest_word := false;
+  arrival_word := false;
+  offset := 0;
+  rb := 0;
+  sb := 0;
+  if eng.advance then
+    rw := eng.old_newest / WORD_SLOTS;
+    rb := eng.old_newest % WORD_SLOTS;
+    offset := (w - rw + WORDS) % WORDS;
+    newest_word := offset = 0;
+  endif;
+  if eng.op.kind = OP_FRAME then
+    sb := (eng.op.seq % HIST) % WORD_SLOTS;
+    arrival_word := w = (eng.op.seq % HIST) / WORD_SLOTS;
+  endif;
+  whole := eng.take | (eng.advance & offset != 0
+                       & (offset < eng.span | (eng.span = 0 & !eng.small)));
+  for b : bit_t do
+    above := b > rb | (WIDE_CLEAR & b = rb);
+    if whole then
+      wipe := true;
+    elsif newest_word & eng.small then
+      wipe := above & b < sb;
+    else
+      wipe := (newest_word & above) | (eng.advance & arrival_word & b < sb);
+    endif;
+    if (eng.take | eng.advance | eng.late) & arrival_word & b = sb then
+      n.slots[b] := true;
+    elsif wipe then
+      n.slots[b] := false;
+    else
+      assert !eng.held_collided "word read during its write is used";
+      copy_bit(n.slots[b], eng.held[b]);
+    endif;
+  end;
+  undefine n.short;
+  if w = 0 then copy_seq(n.short.recov_seq, eng.gathered.recov_seq); endif;
+  if w = WORDS - 1 then
+    n.short := eng.gathered;
+    undefine n.short.recov_seq;
+    undefine n.short.counted;
+    undefine n.short.late;
   endif;
   return n;
+end;
+
+procedure forget(h : handle_t);
+begin
+  if ram[h][WORDS - 1].short.take_any then
+    for w : word_t do
+      undefine ram[h][w].slots;
+    end;
+    undefine ram[h][0].short.recov_seq;
+    undefine ram[h][WORDS - 1].short.stamp;
+  endif;
 end;
 
 -- ============================================================================
 -- One core clock edge, with the operation issued in this cycle
 -- ============================================================================
-procedure clock(issue : boolean; op : op_t);
-var next_read  : stage_t;
-var next_hold  : stage_t;
-var next_calc  : stage_t;
-var next_write : stage_t;
-var next_count : count_stage_t;
-var o : op_t;
+procedure clock(issue : boolean; o : op_t);
+var n : engine_t;
+var k : count_t;
+var read_enable : boolean;
+var read_pair : pair_t;
+var write_now : boolean;
+var write_target : word_t;
+var write_data : ram_word_t;
+var d : delta_t;
+var take, advance, late, duplicate, rogue, expire, wipe, pass : boolean;
+var decision : decision_e;
+var count_start, count_twice : boolean;
+var w : word_t;
 begin
-  -- counter write two edges after the read; a word read during a write of
-  -- its address is undefined
-  if count_write.valid & count_write.counts then
-    assert !count_write.collided "counter read during its write is used";
-    assert !count_write.value = count_write.expect "counter differs from the algorithm";
+  n := eng;
+  k := cnt;
+
+  -- history RAM ports of this cycle
+  read_enable := (eng.phase = E_GATHER & eng.step < PAIRS) | (eng.phase = E_WRITE & eng.reading);
+  read_pair := 0;
+  if read_enable then
+    if eng.phase = E_GATHER then read_pair := eng.step; else read_pair := eng.step / 2; endif;
+  endif;
+  write_now := eng.write_valid;
+  write_target := 0;
+  undefine write_data;
+  if write_now then
+    write_target := eng.write_word;
+    write_data := written(eng.write_word);
+  endif;
+  if EARLY_WRITE & eng.phase = E_WRITE & eng.fetched then
+    write_now := true;
+    write_target := eng.fetched_word;
+    write_data := written(eng.fetched_word);
   endif;
 
-  -- counter read with the operation in the write stage
-  next_count.valid := write_stage.valid;
-  if write_stage.valid then
-    next_count.handle := write_stage.op.handle;
-    next_count.counts := write_stage.counts;
-    next_count.expect := write_stage.data.counted;
-    next_count.value := counters[write_stage.op.handle];
-    next_count.collided := count_write.valid & count_write.counts
-                           & count_write.handle = write_stage.op.handle;
-  else
-    undefine next_count;
-    next_count.valid := false;
-  endif;
-
-  -- write stage: the write is the commit point, so the algorithm applied
-  -- to the table at this edge is the reference
-  if write_stage.valid then
-    o := write_stage.op;
-    if o.kind = OP_FRAME then
-      assert write_stage.decision = decide(o, ram[o.handle]) "decision differs from the algorithm";
+  -- decision, checked against the algorithm, which is applied here
+  take := false; advance := false; late := false; duplicate := false;
+  rogue := false; expire := false; wipe := false;
+  count_start := false; count_twice := false;
+  if eng.phase = E_ACT then
+    switch eng.op.kind
+    case OP_FRAME:
+      if eng.gathered.take_any then take := true;
+      elsif !eng.in_history then rogue := true;
+      elsif eng.ahead then advance := true;
+      elsif eng.seen then duplicate := true;
+      else late := true;
+      endif;
+      count_start := true;
+      count_twice := late;
+    case OP_TAGLESS:
+      count_start := true;
+    case OP_SWEEP:
+      expire := !eng.gathered.take_any & eng.expire_due;
+      count_start := expire;
+    case OP_RESET:
+      wipe := true;
+      count_start := true;
+    endswitch;
+    pass := take | advance | late;
+    if pass & !late then decision := D_PASS;
+    elsif late then decision := D_OUT_OF_ORDER;
+    elsif duplicate then decision := D_DUPLICATE;
+    elsif rogue then decision := D_ROGUE;
+    else decision := D_NONE;
     endif;
-    assert write_stage.counts = counts(o, ram[o.handle]) "counter update differs from the algorithm";
-    assert write_stage.data = update(o, ram[o.handle]) "state written differs from the algorithm";
-  endif;
-
-  -- calc stage: new state
-  next_write.valid := calc_stage.valid;
-  undefine next_write.collided;
-  if calc_stage.valid then
-    o := calc_stage.op;
-    if o.kind = OP_FRAME | o.kind = OP_SWEEP then o.ms := ms_now; endif;
-    next_write.op := o;
-    next_write.data := update(o, calc_stage.data);
-    next_write.counts := counts(o, calc_stage.data);
-    if o.kind = OP_FRAME then
-      next_write.decision := decide(o, calc_stage.data);
+    assert decision = decide(eng.op, abstract[eng.op.handle]) "decision differs from the algorithm";
+    if eng.op.kind = OP_SWEEP & !eng.gathered.take_any then
+      abstract[eng.op.handle] := update(eng.op, abstract[eng.op.handle], eng.ms);
     else
-      undefine next_write.decision;
+      abstract[eng.op.handle] := update(eng.op, abstract[eng.op.handle], ms_now);
     endif;
-  else
-    undefine next_write.op;
-    undefine next_write.data;
-    undefine next_write.decision;
-    undefine next_write.counts;
   endif;
 
-  -- hold stage: take the held EBR word or forward a recent write. The
-  -- calc stage selects the history again from the same register one cycle
-  -- later, so that register must not be reloaded at this edge.
-  next_calc.valid := hold_stage.valid;
-  if hold_stage.valid then
-    next_calc.op := hold_stage.op;
-    if BYPASS_WRITE & write_stage.valid & write_stage.op.handle = hold_stage.op.handle then
-      next_calc.data := write_stage.data;
-      assert !calc_stage.valid "write stage register reloaded before the calc stage";
-    elsif BYPASS_RETIRED & last_write.valid & last_write.handle = hold_stage.op.handle then
-      next_calc.data := last_write.data;
-      assert !calc_stage.valid "write stage register reloaded before the calc stage";
-    elsif BYPASS_RETIRED2 & older_write.valid & older_write.handle = hold_stage.op.handle then
-      next_calc.data := older_write.data;
-      assert !calc_stage.valid "write stage register reloaded before the calc stage";
+  -- counter engine: read, register, write back incremented
+  if cnt.phase = K_WRITE then
+    assert !cnt.collided "counter read during its write is used";
+    counters[cnt.handle][cnt.index] := !cnt.value;
+  endif;
+  switch cnt.phase
+  case K_IDLE:
+    if count_start then
+      k.phase := K_READ;
+      k.handle := eng.op.handle;
+      k.index := 0;
+      k.again := count_twice;
+    endif;
+  case K_READ:
+    k.value := counters[cnt.handle][cnt.index];
+    k.collided := false;
+    k.phase := K_DATA;
+  case K_DATA:
+    k.phase := K_WRITE;
+  case K_WRITE:
+    if cnt.again then
+      k.index := 1;
+      k.again := false;
+      k.phase := K_READ;
     else
-      assert !hold_stage.collided "word read during its write is used";
-      assert !read_stage.valid "held word reloaded before the calc stage";
-      next_calc.data := hold_stage.data;
+      undefine k;
+      k.phase := K_IDLE;
     endif;
-  else
-    undefine next_calc.op;
-    undefine next_calc.data;
-  endif;
-  undefine next_calc.collided;
-  undefine next_calc.counts;
-  undefine next_calc.decision;
+  endswitch;
 
-  -- read stage: register the EBR word
-  next_hold := read_stage;
+  -- engine
+  n.fetched := read_enable;
+  undefine n.fetched_word;
+  if read_enable then
+    if eng.phase = E_GATHER then n.fetched_word := read_pair * 2; else n.fetched_word := eng.step; endif;
+  endif;
+  n.write_valid := eng.fetched & eng.phase = E_WRITE & !EARLY_WRITE;
+  undefine n.write_word;
+  if eng.fetched & eng.phase = E_WRITE then n.write_word := eng.fetched_word; endif;
 
-  -- issue: the EBR word is undefined when this edge writes its address,
-  -- so it is kept as the old word and marked
-  next_read.valid := issue;
-  if issue then
-    next_read.op := op;
-    next_read.data := ram[op.handle];
-    next_read.collided := write_stage.valid & write_stage.op.handle = op.handle;
-  else
-    undefine next_read.op;
-    undefine next_read.data;
-    undefine next_read.collided;
-  endif;
-  undefine next_read.decision;
-  undefine next_read.counts;
+  switch eng.phase
+  case E_IDLE:
+    if issue then
+      n.op := o;
+      n.step := 0;
+      undefine n.gathered;
+      undefine n.held;
+      undefine n.held_collided;
+      if o.kind = OP_TAGLESS then n.phase := E_ACT; else n.phase := E_GATHER; endif;
+    endif;
 
-  if write_stage.valid then
-    ram[write_stage.op.handle] := write_stage.data;
+  case E_GATHER:
+    if eng.step < PAIRS then n.step := eng.step + 1; endif;
+    if EARLY_DECIDE & eng.step = PAIRS - 1 then n.phase := E_DECIDE; endif;
+    if eng.fetched then
+      for half : half_t do
+        w := eng.fetched_word + half;
+        if w = 0 then copy_seq(n.gathered.recov_seq, out[half].short.recov_seq); endif;
+        if w = WORDS - 1 then
+          copy_bit(n.gathered.take_any, out[half].short.take_any);
+          copy_ms(n.gathered.stamp, out[half].short.stamp);
+        endif;
+        if eng.op.kind = OP_FRAME & w = (eng.op.seq % HIST) / WORD_SLOTS then
+          n.held := out[half].slots;
+          n.held_collided := out_collided[half];
+        endif;
+      end;
+      if eng.fetched_word / 2 = PAIRS - 1 then n.phase := E_DECIDE; endif;
+    endif;
+
+  case E_DECIDE:
+    -- RecovSeqNum and the stamp are read only while tracking
+    assert !isundefined(eng.gathered.take_any) "short state used before it is gathered";
+    undefine n.in_history;
+    undefine n.ahead;
+    undefine n.seen;
+    undefine n.expire_due;
+    if !eng.gathered.take_any then
+      if eng.op.kind = OP_FRAME then
+        d := signed_delta(eng.op.seq, eng.gathered.recov_seq);
+        n.in_history := d > -HIST & d < HIST;
+        n.ahead := d > 0;
+        if n.in_history & !n.ahead then
+          assert !eng.held_collided "word read during its write is used";
+          n.seen := eng.held[(eng.op.seq % HIST) % WORD_SLOTS];
+        endif;
+      endif;
+      if eng.op.kind = OP_SWEEP then
+        n.expire_due := wrap(ms_now - eng.gathered.stamp) >= TIMEOUT;
+        n.ms := ms_now;
+      endif;
+    endif;
+    n.phase := E_ACT;
+
+  case E_ACT:
+    n.take := take;
+    n.advance := advance;
+    n.late := late;
+    undefine n.old_newest;
+    undefine n.span;
+    undefine n.small;
+    if advance then
+      n.old_newest := eng.gathered.recov_seq % HIST;
+      n.span := ((eng.op.seq % HIST) / WORD_SLOTS - n.old_newest / WORD_SLOTS + WORDS) % WORDS;
+      n.small := n.old_newest / WORD_SLOTS = (eng.op.seq % HIST) / WORD_SLOTS
+                 & n.old_newest % WORD_SLOTS < (eng.op.seq % HIST) % WORD_SLOTS;
+    endif;
+    if take | advance then n.gathered.recov_seq := eng.op.seq; endif;
+    if pass then
+      n.gathered.stamp := ms_now;
+      n.gathered.take_any := false;
+    endif;
+    if expire | wipe then n.gathered.take_any := true; endif;
+    undefine n.in_history;
+    undefine n.ahead;
+    undefine n.seen;
+    undefine n.expire_due;
+    undefine n.ms;
+    undefine n.held;
+    undefine n.held_collided;
+    n.step := 0;
+    n.reading := pass | expire | wipe;
+    if pass | expire | wipe then n.phase := E_WRITE; else n.phase := E_WAIT; endif;
+
+  case E_WRITE:
+    if eng.reading then
+      if eng.step = WORDS - 1 then n.reading := false; endif;
+      n.step := eng.step + 1;
+    endif;
+    if eng.fetched then
+      n.held := out[eng.fetched_word % 2].slots;
+      n.held_collided := out_collided[eng.fetched_word % 2];
+    endif;
+    if eng.write_valid & eng.write_word = WORDS - 1 then n.phase := E_WAIT; endif;
+
+  case E_WAIT:
+    if NO_COUNT_WAIT | cnt.phase = K_IDLE then
+      n.phase := E_IDLE;
+      undefine n.op;
+      undefine n.gathered;
+      undefine n.held;
+      undefine n.held_collided;
+      undefine n.in_history;
+      undefine n.ahead;
+      undefine n.seen;
+      undefine n.expire_due;
+      undefine n.take;
+      undefine n.advance;
+      undefine n.late;
+      undefine n.small;
+      undefine n.old_newest;
+      undefine n.span;
+      n.step := 0;
+      n.reading := false;
+      undefine n.write_word;
+    endif;
+  endswitch;
+
+  -- EBR ports: a read that meets a write of its word returns an undefined
+  -- word. The output registers are used only in the cycle after a read.
+  undefine out;
+  undefine out_collided;
+  if read_enable then
+    for half : half_t do
+      out[half] := ram[eng.op.handle][read_pair * 2 + half];
+      out_collided[half] := write_now & write_target = read_pair * 2 + half;
+    end;
+  endif;
+  if write_now then
+    ram[eng.op.handle][write_target] := write_data;
   endif;
 
-  if count_write.valid & count_write.counts then
-    counters[count_write.handle] := !count_write.value;
+  -- With TakeAny set, RecovSeqNum, the stamp and the history are void.
+  -- The model forgets them once the operation is over, so that any later
+  -- use of them is a read of an undefined value.
+  if n.phase = E_IDLE & eng.phase != E_IDLE then
+    forget(eng.op.handle);
   endif;
-  if COUNT_DELAY then
-    count_write := count_delay;
-    count_delay := count_read;
-  else
-    count_write := count_read;
-  endif;
-  count_read := next_count;
 
-  older_write := last_write;
-  last_write.valid := write_stage.valid;
-  if write_stage.valid then
-    last_write.handle := write_stage.op.handle;
-    last_write.data := write_stage.data;
-  else
-    undefine last_write.handle;
-    undefine last_write.data;
-  endif;
-  read_stage := next_read;
-  hold_stage := next_hold;
-  calc_stage := next_calc;
-  write_stage := next_write;
+  eng := n;
+  cnt := k;
+end;
+
+function agrees(h : handle_t) : boolean;
+var st : state_t;
+begin
+  st := view(h);
+  return st = abstract[h];
 end;
 
 function issue_allowed() : boolean;
 begin
-  return !ISSUE_STALL | (!read_stage.valid & !hold_stage.valid);
+  return eng.phase = E_IDLE;
 end;
 
 procedure make_op(var o : op_t; kind : op_e; h : handle_t; s : seq_t);
@@ -357,7 +597,6 @@ begin
   o.kind := kind;
   o.handle := h;
   if kind = OP_FRAME then o.seq := s; else undefine o.seq; endif;
-  undefine o.ms;
 end;
 
 procedure pop_queue();
@@ -457,49 +696,48 @@ end;
 -- ============================================================================
 -- Start and properties
 -- ============================================================================
-startstate "reset"
+startstate "after initialization"
 begin
   for h : handle_t do
-    ram[h].take_any := true;
-    undefine ram[h].recov_seq;
-    undefine ram[h].stamp;
-    undefine ram[h].history;
-    ram[h].counted := false;
+    for w : word_t do
+      undefine ram[h][w];
+    end;
+    ram[h][0].short.recov_seq := 0;
+    ram[h][WORDS - 1].short.take_any := true;
+    abstract[h].short.counted := false;
+    abstract[h].short.late := false;
+    abstract[h] := view(h);
+    counters[h][0] := false;
+    counters[h][1] := false;
   end;
-  read_stage.valid := false;
-  undefine read_stage.op;
-  undefine read_stage.data;
-  undefine read_stage.collided;
-  undefine read_stage.decision;
-  undefine read_stage.counts;
-  hold_stage := read_stage;
-  calc_stage := read_stage;
-  write_stage := read_stage;
-  last_write.valid := false;
-  undefine last_write.handle;
-  undefine last_write.data;
-  older_write := last_write;
-  for h : handle_t do counters[h] := false; end;
-  undefine count_read;
-  count_read.valid := false;
-  count_delay := count_read;
-  count_write := count_read;
+  undefine out;
+  undefine out_collided;
+  undefine eng;
+  eng.phase := E_IDLE;
+  eng.step := 0;
+  eng.reading := false;
+  eng.fetched := false;
+  eng.write_valid := false;
+  undefine cnt;
+  cnt.phase := K_IDLE;
   queue_count := 0;
   undefine queue;
   ms_now := 0;
 end;
 
-invariant "at most one operation every third cycle"
-  !ISSUE_STALL | (!(read_stage.valid & hold_stage.valid) & !(hold_stage.valid & calc_stage.valid)
-                  & !(read_stage.valid & calc_stage.valid));
+invariant "table agrees with the algorithm when idle"
+  eng.phase != E_IDLE | forall h : handle_t do agrees(h) end;
 
 invariant "counters agree with the algorithm when idle"
-  (write_stage.valid | count_read.valid | count_delay.valid | count_write.valid)
-  | forall h : handle_t do counters[h] = ram[h].counted end;
+  eng.phase != E_IDLE | cnt.phase != K_IDLE
+  | forall h : handle_t do
+      counters[h][0] = abstract[h].short.counted & counters[h][1] = abstract[h].short.late
+    end;
 
-liveness "pipeline drains"
-  !read_stage.valid & !hold_stage.valid & !calc_stage.valid & !write_stage.valid
-  & !count_read.valid & !count_delay.valid & !count_write.valid & queue_count = 0;
+liveness "engine drains"
+  eng.phase = E_IDLE & cnt.phase = K_IDLE & queue_count = 0;
 
-cover "same handle in consecutive slots"
-  hold_stage.valid & last_write.valid & hold_stage.op.handle = last_write.handle;
+-- An advance that leaves RecovSeqNum's word for every other word and comes
+-- back into it needs more than one slot per word.
+cover "advance through every word"
+  WORD_SLOTS = 1 | (eng.phase = E_WRITE & eng.advance & eng.span = 0 & !eng.small);

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tsn_recovery_state.sv  -  recovery state read-modify-write pipeline
+// tsn_recovery_state.sv  -  recovery state engine, one word at a time
 // ----------------------------------------------------------------------------
 module tsn_recovery_state
   import tsn_pkg::*;
@@ -36,24 +36,14 @@ module tsn_recovery_state
 );
 
   // ==========================================================================
-  // Table word
+  // Sizes and operations
   // ==========================================================================
-  localparam int SLOTS         = 256;
-  localparam int MS_CYCLES     = 78_125;
-  localparam int SWEEP_CYCLES  = 128;
-  localparam int COUNT_DEPTH   = 3 * STREAMS;
-  localparam int COUNT_AW      = HANDLE_W + 2;
-
-  typedef struct packed {
-    logic [14:0]      stamp;
-    logic             take_any;
-    logic [15:0]      recov_seq;
-    logic [SLOTS-1:0] history;
-  } entry_t;
-
-  localparam int ENTRY_W = $bits(entry_t);
-
-  localparam entry_t ENTRY_INIT = '{take_any: 1'b1, default: '0};
+  localparam int MS_CYCLES    = 78_125;
+  localparam int SWEEP_CYCLES = 128;
+  localparam int INIT_CYCLES  = 3 * STREAMS;
+  localparam int INIT_AW      = HANDLE_W + 2;
+  localparam int HISTORY_AW   = HANDLE_W + 2;
+  localparam int COUNT_AW     = HANDLE_W + 1;
 
   typedef enum logic [2:0] {
     OP_PLAIN   = 3'd0,
@@ -68,14 +58,22 @@ module tsn_recovery_state
   localparam logic [1:0] KIND_FRAME   = 2'd1;
   localparam logic [1:0] KIND_TAGLESS = 2'd2;
 
+  // counters, numbered as the MCU pages them
+  localparam logic [2:0] C_PASSED    = 3'd0;
+  localparam logic [2:0] C_DISCARDED = 3'd1;
+  localparam logic [2:0] C_LATE      = 3'd2;
+  localparam logic [2:0] C_ROGUE     = 3'd3;
+  localparam logic [2:0] C_TAGLESS   = 3'd4;
+  localparam logic [2:0] C_RESETS    = 3'd5;
+
+  // Each handle owns eight 36-bit history words. Bits 31:0 of word w hold
+  // slots 32w to 32w+31, and bits 35:32 hold nibble w of the short state
+  // {TakeAny, stamp, RecovSeqNum}, so the 288 bits fill eight EBRs.
   typedef struct packed {
-    op_e                 kind;
-    logic [HANDLE_W-1:0] handle;
-    logic [SEQ_W-1:0]    seq;
-    logic [1:0]          select;
-    logic                page;
-    logic [INFO_W-1:0]   info;
-  } op_t;
+    logic        take_any;
+    logic [14:0] stamp;
+    logic [15:0] recov_seq;
+  } short_t;
 
   // ==========================================================================
   // Millisecond count and sweep pacing
@@ -113,13 +111,14 @@ module tsn_recovery_state
   end
 
   // ==========================================================================
-  // Table initialization
+  // Initialization
   // ==========================================================================
-  // The counter RAMs are three handles deep, so the state table is
-  // written three times over while they are cleared.
-  logic                init_busy;
-  logic [COUNT_AW-1:0] init_address;
-  logic [HANDLE_W-1:0] init_handle;
+  // Words 0 to 3 and 6 to 7 of every handle are written, so RecovSeqNum
+  // reads 0 and TakeAny is set. Words 4 and 5 hold the low stamp, which
+  // TakeAny makes void.
+  logic               init_busy;
+  logic [INIT_AW-1:0] init_address;
+  logic [1:0]         init_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,178 +126,107 @@ module tsn_recovery_state
       init_address <= '0;
     end else if (init_busy) begin
       init_address <= init_address + 1'b1;
-      if (init_address == COUNT_AW'(COUNT_DEPTH - 1)) init_busy <= 1'b0;
+      if (init_address == INIT_AW'(INIT_CYCLES - 1)) init_busy <= 1'b0;
     end
   end
 
-  assign init_handle = init_address[HANDLE_W-1:0];
-
+  assign init_pair = init_address[INIT_AW-1] ? 2'd3 : init_address[INIT_AW-1 -: 2];
   assign init_done = !init_busy;
 
   // ==========================================================================
   // Issue
   // ==========================================================================
-  // At most one operation every third cycle, so one forwarding register
-  // covers every hazard.
-  logic read_valid, hold_valid, calc_valid, write_valid, write_enable;
-  logic issue_slot, issue;
-  op_t  issue_op;
+  typedef enum logic [2:0] {
+    E_IDLE, E_GATHER, E_DECIDE, E_ACT, E_WRITE, E_WAIT
+  } engine_e;
 
-  assign issue_slot  = !init_busy && !read_valid && !hold_valid;
+  engine_e             engine;
+  logic                issue_slot, issue;
+  op_e                 issue_kind;
+  op_e                 op_kind;
+  logic [HANDLE_W-1:0] op_handle;
+  logic [SEQ_W-1:0]    op_seq;
+  logic [2:0]          op_counter;
+  logic [INFO_W-1:0]   op_info;
+
+  assign issue_slot  = !init_busy && engine == E_IDLE;
   assign frame_ready = issue_slot;
   assign mcu_ready   = issue_slot && !frame_valid;
   assign sweep_issue = issue_slot && !frame_valid && !mcu_valid && sweep_due;
   assign issue       = issue_slot && (frame_valid || mcu_valid || sweep_due);
 
   always_comb begin
-    issue_op        = '0;
     if (frame_valid) begin
       unique case (frame_kind)
-        KIND_FRAME:   issue_op.kind = OP_FRAME;
-        KIND_TAGLESS: issue_op.kind = OP_TAGLESS;
-        KIND_PLAIN:   issue_op.kind = OP_PLAIN;
-        default:      issue_op.kind = OP_PLAIN;
+        KIND_FRAME:   issue_kind = OP_FRAME;
+        KIND_TAGLESS: issue_kind = OP_TAGLESS;
+        KIND_PLAIN:   issue_kind = OP_PLAIN;
+        default:      issue_kind = OP_PLAIN;
       endcase
-      issue_op.handle = frame_handle;
-      issue_op.seq    = frame_seq;
-      issue_op.info   = frame_info;
     end else if (mcu_valid) begin
-      issue_op.kind   = mcu_reset ? OP_RESET : OP_READ;
-      issue_op.handle = mcu_handle;
-      issue_op.select = mcu_select;
-      issue_op.page   = mcu_page;
+      issue_kind = mcu_reset ? OP_RESET : OP_READ;
     end else begin
-      issue_op.kind   = OP_SWEEP;
-      issue_op.handle = sweep_handle;
+      issue_kind = OP_SWEEP;
     end
   end
 
   // ==========================================================================
-  // Table
+  // History RAM, even and odd words
   // ==========================================================================
-  entry_t              ram_rdata;
-  entry_t              write_entry;
-  logic [HANDLE_W-1:0] write_handle;
+  logic                  history_re;
+  logic [1:0]            history_pair;
+  logic [1:0]            history_we;
+  logic [HISTORY_AW-1:0] history_waddr;
+  logic [35:0]           history_wdata;
+  logic [35:0]           history_rdata [2];
 
-  tsn_recovery_ram #(
-    .ADDR_W (HANDLE_W),
-    .DATA_W (ENTRY_W)
-  ) u_table (
-    .clk   (clk),
-    .we    (init_busy || write_enable),
-    .waddr (init_busy ? init_handle : write_handle),
-    .wdata (init_busy ? ENTRY_INIT : write_entry),
-    .re    (1'b1),
-    .raddr (issue_op.handle),
-    .rdata (ram_rdata)
-  );
-
-  // ==========================================================================
-  // Read and hold stages
-  // ==========================================================================
-  // The EBR word is registered once before use because of the EBR's long
-  // clock-to-output time. A word written up to two cycles before the
-  // forwarding decision is missing from the held word, so it is forwarded
-  // from the write stage register, which the issue stall keeps unchanged
-  // for those cycles. Its slot bit is therefore looked up in the read
-  // stage already, which halves the load on the hold stage's slot select.
-  op_t                 read_op, hold_op;
-  entry_t              hold_entry;
-  logic                retired_valid;
-  logic                forward;
-  op_t                 calc_op;
-  logic [14:0]         calc_stamp;
-  logic                calc_take_any;
-  logic [15:0]         calc_recov_seq;
-  logic                calc_forward;
-  logic [SLOTS-1:0]    calc_history;
-  logic [14:0]         selected_stamp;
-  logic                selected_take_any;
-  logic [15:0]         selected_seq;
-  logic [15:0]         hold_delta;
-  logic                calc_in_history, calc_ahead;
-  logic                calc_ascending, calc_seen;
-  logic                write_seen;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_op    <= '0;
-      hold_valid <= 1'b0;
-      hold_op    <= '0;
-      hold_entry <= '0;
-      forward    <= 1'b0;
-      write_seen <= 1'b0;
-    end else begin
-      read_valid <= issue;
-      if (issue) read_op <= issue_op;
-      hold_valid <= read_valid;
-      if (read_valid) begin
-        hold_op    <= read_op;
-        hold_entry <= ram_rdata;
-        forward    <= (write_enable || retired_valid) && write_handle == read_op.handle;
-        write_seen <= write_entry.history[read_op.seq[7:0]];
-      end
-    end
-  end
-
-  assign selected_stamp    = forward ? write_entry.stamp     : hold_entry.stamp;
-  assign selected_take_any = forward ? write_entry.take_any  : hold_entry.take_any;
-  assign selected_seq      = forward ? write_entry.recov_seq : hold_entry.recov_seq;
-
-  // the distance class, the slot order and the slot lookup are taken here
-  // so that the calc stage starts from registers
-  assign hold_delta = hold_op.seq - selected_seq;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      calc_valid      <= 1'b0;
-      calc_op         <= '0;
-      calc_stamp      <= '0;
-      calc_take_any   <= 1'b0;
-      calc_recov_seq  <= '0;
-      calc_forward    <= 1'b0;
-      calc_in_history <= 1'b0;
-      calc_ahead      <= 1'b0;
-      calc_ascending  <= 1'b0;
-      calc_seen       <= 1'b0;
-    end else begin
-      calc_valid <= hold_valid;
-      if (hold_valid) begin
-        calc_op         <= hold_op;
-        calc_stamp      <= selected_stamp;
-        calc_take_any   <= selected_take_any;
-        calc_recov_seq  <= selected_seq;
-        calc_forward    <= forward;
-        calc_in_history <= (hold_delta[15:8] == 8'h00)
-                        || (hold_delta[15:8] == 8'hFF && hold_delta[7:0] != 8'h00);
-        calc_ahead      <= !hold_delta[15] && hold_delta != 16'h0000;
-        calc_ascending  <= selected_seq[7:0] < hold_op.seq[7:0];
-        calc_seen       <= forward ? write_seen : hold_entry.history[hold_op.seq[7:0]];
-      end
-    end
+  for (genvar half = 0; half < 2; half++) begin : g_history
+    tsn_recovery_ram #(
+      .ADDR_W (HISTORY_AW),
+      .DATA_W (36)
+    ) u_history (
+      .clk   (clk),
+      .we    (history_we[half]),
+      .waddr (history_waddr),
+      .wdata (history_wdata),
+      .re    (history_re),
+      .raddr ({op_handle, history_pair}),
+      .rdata (history_rdata[half])
+    );
   end
 
   // ==========================================================================
-  // Calc stage
+  // Engine
   // ==========================================================================
-  logic             in_history, ahead, seen;
-  logic             take, advance, late, duplicate, rogue, expire, clear;
-  logic [7:0]       newest, arrival;
-  logic [14:0]      age;
-  entry_t           next_entry;
+  // Gather reads the four word pairs and collects the short state from
+  // their nibbles. Write reads every word once more and writes it back two
+  // cycles later. Nothing else is in flight, so no word needs forwarding.
+  short_t      short_state;
+  logic [31:0] held_word;
+  logic        held_select;
+  logic [2:0]  step;
+  logic        reading;
+  logic        fetched;
+  logic [2:0]  fetched_word;
+  logic        write_valid;
+  logic [2:0]  write_word;
 
-  assign in_history = calc_in_history;
-  assign ahead      = calc_ahead;
-  assign newest     = calc_recov_seq[7:0];
-  assign arrival    = calc_op.seq[7:0];
-  assign seen       = calc_seen;
+  logic        in_history, ahead, seen, expire_due;
+  logic        take, advance, late, duplicate, rogue, expire, clear;
+  logic        pass, changes;
+  logic [15:0] delta;
+  logic [14:0] age;
 
-  // The history is not copied into the calc stage. The issue stall keeps
-  // the held word and the write stage register unchanged for the cycle
-  // after the hold stage, so the calc stage selects it there again.
-  assign calc_history = calc_forward ? write_entry.history : hold_entry.history;
-  assign age        = ms_now - calc_stamp;
+  logic        act_take, act_advance, act_late, act_small;
+  logic [7:0]  old_newest;
+  logic [2:0]  word_span;
+
+  logic        count_start, count_busy;
+  logic [2:0]  count_first;
+  logic        count_twice, count_increment;
+
+  assign delta = op_seq - short_state.recov_seq;
+  assign age   = ms_now - short_state.stamp;
 
   always_comb begin
     take      = 1'b0;
@@ -308,264 +236,293 @@ module tsn_recovery_state
     rogue     = 1'b0;
     expire    = 1'b0;
     clear     = 1'b0;
-    unique case (calc_op.kind)
+    unique case (op_kind)
       OP_FRAME: begin
-        if (calc_take_any)  take      = 1'b1;
+        if (short_state.take_any) take      = 1'b1;
         else if (!in_history)     rogue     = 1'b1;
         else if (ahead)           advance   = 1'b1;
         else if (seen)            duplicate = 1'b1;
         else                      late      = 1'b1;
       end
-      OP_SWEEP:
-        expire = !calc_take_any && timeout_ms != 15'd0 && age >= timeout_ms;
-      OP_RESET:
-        clear = 1'b1;
+      OP_SWEEP: expire = !short_state.take_any && expire_due;
+      OP_RESET: clear  = 1'b1;
       default: ;
     endcase
   end
 
-  // Slots to clear, decoded per 16-slot group: a group lies wholly in the
-  // cleared range or holds RecovSeqNum or the arrival, and only these two
-  // groups need a mask of their own.
-  logic [15:0] group_inside, group_newest, group_arrival;
-  logic [15:0] low_above, low_below, low_arrival, mask_newest;
-  logic [15:0] clear_group, clear_newest, clear_arrival, set_group;
-  logic [SLOTS-1:0] clear_slot, set_slot;
+  assign pass    = take || advance || late;
+  assign changes = pass || expire || clear;
 
+  // counters of the operation, the second one only for an out-of-order pass
   always_comb begin
-    for (int group = 0; group < 16; group++) begin
-      group_newest[group]  = newest[7:4] == 4'(group);
-      group_arrival[group] = arrival[7:4] == 4'(group);
-      group_inside[group]  = calc_ascending ? (4'(group) > newest[7:4] && 4'(group) < arrival[7:4])
-                                            : (4'(group) > newest[7:4] || 4'(group) < arrival[7:4]);
-    end
-    for (int low = 0; low < 16; low++) begin
-      low_above[low]   = 4'(low) > newest[3:0];
-      low_below[low]   = 4'(low) < arrival[3:0];
-      low_arrival[low] = 4'(low) == arrival[3:0];
-    end
-    if (newest[7:4] != arrival[7:4]) mask_newest = low_above;
-    else if (calc_ascending)         mask_newest = low_above & low_below;
-    else                             mask_newest = low_above | low_below;
-
-    clear_group   = {16{take}} | ({16{advance}} & group_inside);
-    clear_newest  = {16{advance}} & group_newest;
-    clear_arrival = {16{advance}} & group_arrival & ~group_newest;
-    set_group     = {16{take || advance || late}} & group_arrival;
-
-    for (int group = 0; group < 16; group++) begin
-      for (int low = 0; low < 16; low++) begin
-        clear_slot[16 * group + low] = clear_group[group]
-                                     | (clear_newest[group] & mask_newest[low])
-                                     | (clear_arrival[group] & low_below[low]);
-        set_slot[16 * group + low]   = set_group[group] & low_arrival[low];
+    count_first     = C_PASSED;
+    count_twice     = late;
+    count_increment = 1'b1;
+    count_start     = engine == E_ACT;
+    unique case (op_kind)
+      OP_FRAME:   count_first = pass ? C_PASSED : duplicate ? C_DISCARDED : C_ROGUE;
+      OP_TAGLESS: count_first = C_TAGLESS;
+      OP_RESET:   count_first = C_RESETS;
+      OP_SWEEP: begin
+        count_first = C_RESETS;
+        count_start = engine == E_ACT && expire;
       end
-    end
+      OP_READ: begin
+        count_first     = op_counter;
+        count_increment = 1'b0;
+        count_start     = engine == E_ACT && op_counter != 3'd7;
+      end
+      default: count_start = 1'b0;
+    endcase
   end
 
-  always_comb begin
-    next_entry = '{stamp: calc_stamp, take_any: calc_take_any, recov_seq: calc_recov_seq,
-                   history: calc_history};
+  assign held_select  = engine == E_GATHER ? op_seq[5] : fetched_word[0];
+  assign history_re   = (engine == E_GATHER && !step[2]) || (engine == E_WRITE && reading);
+  assign history_pair = engine == E_GATHER ? step[1:0] : step[2:1];
 
-    next_entry.history = (calc_history & ~clear_slot) | set_slot;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine       <= E_IDLE;
+      op_kind      <= OP_PLAIN;
+      op_handle    <= '0;
+      op_seq       <= '0;
+      op_counter   <= '0;
+      op_info      <= '0;
+      step         <= '0;
+      reading      <= 1'b0;
+      fetched      <= 1'b0;
+      fetched_word <= '0;
+      write_valid  <= 1'b0;
+      write_word   <= '0;
+      short_state  <= '0;
+      held_word    <= '0;
+      in_history   <= 1'b0;
+      ahead        <= 1'b0;
+      seen         <= 1'b0;
+      expire_due   <= 1'b0;
+      act_take     <= 1'b0;
+      act_advance  <= 1'b0;
+      act_late     <= 1'b0;
+      act_small    <= 1'b0;
+      old_newest   <= '0;
+      word_span    <= '0;
+    end else begin
+      fetched     <= history_re;
+      write_valid <= fetched && engine == E_WRITE;
+      write_word  <= fetched_word;
+      if (history_re) fetched_word <= engine == E_GATHER ? {step[1:0], 1'b0} : step;
 
-    if (take || advance) next_entry.recov_seq = calc_op.seq;
-    if (take || advance || late) begin
-      next_entry.stamp    = ms_now;
-      next_entry.take_any = 1'b0;
-    end
-    if (expire || clear) next_entry.take_any = 1'b1;
-  end
+      unique case (engine)
+        E_IDLE: begin
+          step <= '0;
+          if (issue) begin
+            op_kind <= issue_kind;
+            op_info <= frame_info;
+            op_seq  <= frame_seq;
+            if (frame_valid) begin
+              op_handle <= frame_handle;
+            end else if (mcu_valid) begin
+              op_handle <= mcu_handle;
+            end else begin
+              op_handle <= sweep_handle;
+            end
+            // MCU counter number, 7 for the state word
+            op_counter <= mcu_select == 2'd0 ? 3'd7 : 3'(mcu_select) - 3'd1 + (mcu_page ? 3'd3 : 3'd0);
+            if (issue_kind == OP_PLAIN || issue_kind == OP_TAGLESS
+                || (issue_kind == OP_READ && mcu_select != 2'd0))
+              engine <= E_ACT;
+            else
+              engine <= E_GATHER;
+          end
+        end
 
-  // ==========================================================================
-  // Counter selection
-  // ==========================================================================
-  // Counter RAM 0 holds passed, discarded and rogue, RAM 1 out of order,
-  // tagless and resets, so that an out-of-order pass updates both at once.
-  localparam logic [1:0] C0_PASSED    = 2'd0;
-  localparam logic [1:0] C0_DISCARDED = 2'd1;
-  localparam logic [1:0] C0_ROGUE     = 2'd2;
-  localparam logic [1:0] C1_LATE      = 2'd0;
-  localparam logic [1:0] C1_TAGLESS   = 2'd1;
-  localparam logic [1:0] C1_RESETS    = 2'd2;
+        // four pair reads, nibbles shifted in as the pairs arrive
+        E_GATHER: begin
+          if (!step[2]) step <= step + 3'd1;
+          if (fetched) begin
+            short_state <= {history_rdata[1][35:32], history_rdata[0][35:32], short_state[31:8]};
+            if (fetched_word[2:1] == op_seq[7:6]) held_word <= held_select ? history_rdata[1][31:0] : history_rdata[0][31:0];
+            if (fetched_word[2:1] == 2'd3) engine <= E_DECIDE;
+          end
+        end
 
-  logic       count_0, count_1, read_from_1;
-  logic [1:0] index_0, index_1;
+        E_DECIDE: begin
+          in_history <= (delta[15:8] == 8'h00) || (delta[15:8] == 8'hFF && delta[7:0] != 8'h00);
+          ahead      <= !delta[15] && delta != 16'h0000;
+          seen       <= held_word[op_seq[4:0]];
+          expire_due <= timeout_ms != 15'd0 && age >= timeout_ms;
+          engine     <= E_ACT;
+        end
 
-  always_comb begin
-    count_0     = take || advance || late || duplicate || rogue;
-    count_1     = late || expire || clear || calc_op.kind == OP_TAGLESS;
-    index_0     = (take || advance || late) ? C0_PASSED : duplicate ? C0_DISCARDED : C0_ROGUE;
-    index_1     = late ? C1_LATE : (calc_op.kind == OP_TAGLESS) ? C1_TAGLESS : C1_RESETS;
-    read_from_1 = 1'b0;
-    if (calc_op.kind == OP_READ) begin
-      unique case ({calc_op.page, calc_op.select})
-        3'b001:  index_0 = C0_PASSED;
-        3'b010:  index_0 = C0_DISCARDED;
-        3'b101:  index_0 = C0_ROGUE;
-        3'b011: begin index_1 = C1_LATE;    read_from_1 = 1'b1; end
-        3'b110: begin index_1 = C1_TAGLESS; read_from_1 = 1'b1; end
-        3'b111: begin index_1 = C1_RESETS;  read_from_1 = 1'b1; end
-        default: ;
+        // decision, new short state, and the plan of the write pass
+        E_ACT: begin
+          act_take    <= take;
+          act_advance <= advance;
+          act_late    <= late;
+          act_small   <= short_state.recov_seq[7:5] == op_seq[7:5]
+                      && short_state.recov_seq[4:0] < op_seq[4:0];
+          old_newest  <= short_state.recov_seq[7:0];
+          word_span   <= op_seq[7:5] - short_state.recov_seq[7:5];
+          if (take || advance) short_state.recov_seq <= op_seq;
+          if (pass) begin
+            short_state.stamp    <= ms_now;
+            short_state.take_any <= 1'b0;
+          end
+          if (expire || clear) short_state.take_any <= 1'b1;
+          step    <= '0;
+          reading <= changes;
+          engine  <= changes ? E_WRITE : E_WAIT;
+        end
+
+        // eight word reads, each written back two cycles after its read
+        E_WRITE: begin
+          step <= step + 3'd1;
+          if (step == 3'd7) reading <= 1'b0;
+          if (fetched) held_word <= held_select ? history_rdata[1][31:0] : history_rdata[0][31:0];
+          if (write_valid && write_word == 3'd7) engine <= E_WAIT;
+        end
+
+        default: begin
+          if (!count_busy && !count_start) engine <= E_IDLE;
+        end
       endcase
     end
   end
 
   // ==========================================================================
-  // Write stage
+  // History word written back
   // ==========================================================================
-  op_e               write_kind;
-  logic [1:0]        write_select;
-  logic [INFO_W-1:0] write_info;
-  logic              write_pass, write_strip, write_discard;
-  logic              write_count_0, write_count_1, write_from_1;
-  logic [1:0]        write_index_0, write_index_1;
+  // A pass clears the slots from RecovSeqNum + 1 to the arrival - 1. In
+  // RecovSeqNum's word that is the run above its bit, in the arrival's word
+  // the run below its bit, and the words between are cleared whole. When
+  // both lie in one word the two runs are ANDed for a short advance and
+  // ORed for an advance of almost the whole history.
+  logic [31:0] above_newest, below_arrival, arrival_bit, clear_bits;
+  logic [2:0]  word_offset;
+  logic        newest_word, arrival_word, whole_word;
+  logic [3:0]  nibble;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_valid   <= 1'b0;
-      write_enable  <= 1'b0;
-      write_kind    <= OP_PLAIN;
-      write_select  <= '0;
-      write_info    <= '0;
-      write_handle  <= '0;
-      write_entry   <= '0;
-      write_pass    <= 1'b0;
-      write_strip   <= 1'b0;
-      write_discard <= 1'b0;
-      write_count_0 <= 1'b0;
-      write_count_1 <= 1'b0;
-      write_from_1  <= 1'b0;
-      write_index_0 <= '0;
-      write_index_1 <= '0;
-    end else begin
-      write_valid  <= calc_valid;
-      write_enable <= calc_valid && calc_op.kind != OP_PLAIN;
-      if (calc_valid) begin
-        write_kind    <= calc_op.kind;
-        write_select  <= calc_op.select;
-        write_info    <= calc_op.info;
-        write_handle  <= calc_op.handle;
-        write_entry   <= next_entry;
-        write_pass    <= !(duplicate || rogue);
-        write_strip   <= take || advance || late;
-        write_discard <= duplicate || rogue;
-        write_count_0 <= count_0;
-        write_count_1 <= count_1;
-        write_from_1  <= read_from_1;
-        write_index_0 <= index_0;
-        write_index_1 <= index_1;
-      end
+  assign word_offset  = write_word - old_newest[7:5];
+  assign newest_word  = act_advance && word_offset == 3'd0;
+  assign arrival_word = write_word == op_seq[7:5];
+  assign whole_word   = act_take
+                     || (act_advance && word_offset != 3'd0
+                         && (word_offset < word_span || (word_span == 3'd0 && !act_small)));
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      above_newest[bit_index]  = 5'(bit_index) > old_newest[4:0];
+      below_arrival[bit_index] = 5'(bit_index) < op_seq[4:0];
+      arrival_bit[bit_index]   = 5'(bit_index) == op_seq[4:0];
+    end
+    clear_bits = '0;
+    if (whole_word)
+      clear_bits = '1;
+    else if (newest_word && act_small)
+      clear_bits = above_newest & below_arrival;
+    else begin
+      if (newest_word)                  clear_bits = clear_bits | above_newest;
+      if (act_advance && arrival_word)  clear_bits = clear_bits | below_arrival;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) retired_valid <= 1'b0;
-    else        retired_valid <= write_enable;
-  end
+  assign nibble = short_state[4 * write_word +: 4];
+
+  assign history_we    = init_busy ? 2'b11 : {2{write_valid}} & {write_word[0], !write_word[0]};
+  assign history_wdata = init_busy ? {init_pair == 2'd3 ? 4'h8 : 4'h0, 32'd0}
+                       : {nibble, (held_word & ~clear_bits)
+                                  | ({32{act_take || act_advance || act_late}} & {32{arrival_word}} & arrival_bit)};
+  assign history_waddr = init_busy ? {init_address[HANDLE_W-1:0], init_pair} : {op_handle, write_word[2:1]};
 
   // ==========================================================================
   // Counters
   // ==========================================================================
-  // Each counter is read when its operation is in the write stage and
-  // written back two cycles later. The issue stall brings the next
-  // operation to the write stage three cycles later at the earliest, after
-  // that write, so the counters need no forwarding.
-  logic                count_read_valid, count_done;
-  logic                count_read_0, count_read_1, count_write_0, count_write_1;
-  logic [COUNT_AW-1:0] count_address_0, count_address_1;
-  logic [COUNT_AW-1:0] count_read_address_0, count_read_address_1;
-  logic [31:0]         count_rdata_0, count_rdata_1, count_value_0, count_value_1;
-  logic                count_is_read, count_from_1, count_state;
-  logic [31:0]         count_word;
+  // Counter c of handle h sits in RAM c / 2 at {c mod 2, h}. An operation
+  // reads a counter, registers it and writes it back incremented, and an
+  // out-of-order pass does this twice.
+  typedef enum logic [1:0] { K_IDLE, K_READ, K_DATA, K_WRITE } count_e;
 
-  assign count_address_0 = {write_index_0, write_handle};
-  assign count_address_1 = {write_index_1, write_handle};
+  count_e             count_phase;
+  logic [2:0]         count_index;
+  logic               count_again, count_add;
+  logic [31:0]        count_value;
+  logic [31:0]        count_rdata [3];
+  logic [2:0]         count_we;
+  logic [COUNT_AW-1:0] count_address;
 
-  tsn_recovery_ram #(
-    .ADDR_W (COUNT_AW),
-    .DEPTH  (COUNT_DEPTH),
-    .DATA_W (32)
-  ) u_counters_0 (
-    .clk   (clk),
-    .we    (init_busy || count_write_0),
-    .waddr (init_busy ? init_address : count_read_address_0),
-    .wdata (init_busy ? 32'd0 : count_value_0 + 32'd1),
-    .re    (write_valid),
-    .raddr (count_address_0),
-    .rdata (count_rdata_0)
-  );
+  assign count_busy    = count_phase != K_IDLE;
+  assign count_address = init_busy ? init_address[COUNT_AW-1:0] : {count_index[0], op_handle};
 
-  tsn_recovery_ram #(
-    .ADDR_W (COUNT_AW),
-    .DEPTH  (COUNT_DEPTH),
-    .DATA_W (32)
-  ) u_counters_1 (
-    .clk   (clk),
-    .we    (init_busy || count_write_1),
-    .waddr (init_busy ? init_address : count_read_address_1),
-    .wdata (init_busy ? 32'd0 : count_value_1 + 32'd1),
-    .re    (write_valid),
-    .raddr (count_address_1),
-    .rdata (count_rdata_1)
-  );
+  for (genvar bank = 0; bank < 3; bank++) begin : g_counters
+    assign count_we[bank] = init_busy
+                         || (count_phase == K_WRITE && count_add && count_index[2:1] == 2'(bank));
+
+    tsn_recovery_ram #(
+      .ADDR_W (COUNT_AW),
+      .DATA_W (32)
+    ) u_counters (
+      .clk   (clk),
+      .we    (count_we[bank]),
+      .waddr (count_address),
+      .wdata (init_busy ? 32'd0 : count_value + 32'd1),
+      .re    (count_phase == K_READ),
+      .raddr (count_address),
+      .rdata (count_rdata[bank])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_read_valid     <= 1'b0;
-      count_read_0         <= 1'b0;
-      count_read_1         <= 1'b0;
-      count_read_address_0 <= '0;
-      count_read_address_1 <= '0;
-      count_done           <= 1'b0;
-      count_write_0        <= 1'b0;
-      count_write_1        <= 1'b0;
-      count_value_0        <= '0;
-      count_value_1        <= '0;
-      count_is_read        <= 1'b0;
-      count_from_1         <= 1'b0;
-      count_state          <= 1'b0;
-      count_word           <= '0;
+      count_phase <= K_IDLE;
+      count_index <= '0;
+      count_again <= 1'b0;
+      count_add   <= 1'b0;
+      count_value <= '0;
     end else begin
-      count_read_valid <= write_valid;
-      count_read_0     <= write_valid && write_count_0;
-      count_read_1     <= write_valid && write_count_1;
-      if (write_valid) begin
-        count_read_address_0 <= count_address_0;
-        count_read_address_1 <= count_address_1;
-        count_is_read        <= write_kind == OP_READ || write_kind == OP_RESET;
-        count_from_1         <= write_from_1;
-        count_state          <= write_select == 2'd0;
-        count_word           <= {write_entry.take_any, 15'd0, write_entry.recov_seq};
-      end
-
-      count_done    <= count_read_valid;
-      count_write_0 <= count_read_0;
-      count_write_1 <= count_read_1;
-      if (count_read_valid) begin
-        count_value_0 <= count_rdata_0;
-        count_value_1 <= count_rdata_1;
-      end
+      unique case (count_phase)
+        K_IDLE:
+          if (count_start) begin
+            count_index <= count_first;
+            count_again <= count_twice;
+            count_add   <= count_increment;
+            count_phase <= K_READ;
+          end
+        K_READ:
+          count_phase <= K_DATA;
+        K_DATA: begin
+          count_value <= count_rdata[count_index[2:1]];
+          count_phase <= K_WRITE;
+        end
+        default: begin
+          if (count_again) begin
+            count_index <= C_LATE;
+            count_again <= 1'b0;
+            count_phase <= K_READ;
+          end else begin
+            count_phase <= K_IDLE;
+          end
+        end
+      endcase
     end
   end
 
   // ==========================================================================
   // Results
   // ==========================================================================
-  logic is_frame_op;
+  assign result_valid   = engine == E_ACT
+                       && (op_kind == OP_FRAME || op_kind == OP_TAGLESS || op_kind == OP_PLAIN);
+  assign result_pass    = !(duplicate || rogue);
+  assign result_strip   = pass;
+  assign result_discard = duplicate || rogue;
+  assign result_info    = op_info;
 
-  assign is_frame_op    = write_kind == OP_FRAME || write_kind == OP_TAGLESS
-                       || write_kind == OP_PLAIN;
-  assign result_valid   = write_valid && is_frame_op;
-  assign result_pass    = write_pass;
-  assign result_strip   = write_strip && write_kind == OP_FRAME;
-  assign result_discard = write_discard && write_kind == OP_FRAME;
-  assign result_info    = write_info;
-
-  // MCU requests complete with their counter read, two cycles after the
-  // write stage
-  assign mcu_done  = count_done && count_is_read;
-  assign mcu_rdata = count_state  ? count_word
-                   : count_from_1 ? count_value_1 : count_value_0;
+  // A state read completes with its decision, a counter read with its
+  // counter, and a handle reset once its counter is written.
+  assign mcu_done  = (engine == E_ACT && op_kind == OP_READ && op_counter == 3'd7)
+                  || (count_phase == K_WRITE && !count_again
+                      && (op_kind == OP_READ || op_kind == OP_RESET));
+  assign mcu_rdata = op_kind == OP_READ && op_counter == 3'd7
+                   ? {short_state.take_any, 15'd0, short_state.recov_seq}
+                   : count_value;
 
 endmodule

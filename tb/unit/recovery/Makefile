@@ -27,11 +27,11 @@ $(BUILD)/frames/Vtb_recovery: $(UNIT) tb_recovery.sv
 	@mkdir -p $(@D)
 	verilator $(VFLAGS) --top-module tb_recovery -Mdir $(BUILD)/frames $^
 
-# The seeded copy forwards the written word for one cycle too few, the
-# fault of the pipeline model's counterexample.
+# The seeded copy clears the slot of RecovSeqNum with the run above it,
+# the pipeline model's WIDE_CLEAR fault.
 $(BUILD)/seeded/tsn_recovery_state.sv: $(STATE)
 	@mkdir -p $(@D)
-	sed -e 's/forward    <= (write_enable || retired_valid)/forward    <= write_enable/' $< > $@
+	sed -e "s/= 5'(bit_index) > old_newest/= 5'(bit_index) >= old_newest/" $< > $@
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { rm -f $@; echo "seeded copy: edit did not apply"; exit 1; }
 
 $(BUILD)/seeded/Vtb_recovery_state: $(COMMON) $(BUILD)/seeded/tsn_recovery_state.sv tb_recovery_state.sv
@@ -49,6 +49,6 @@ frames: $(BUILD)/frames/Vtb_recovery
 
 seeded: $(BUILD)/seeded/Vtb_recovery_state
 	@if $< +seed=1 +count=2000 > $(BUILD)/seeded/run.log 2>&1; then \
-	  echo "FAIL: the seeded forwarding fault was not detected"; exit 1; fi
+	  echo "FAIL: the seeded clear fault was not detected"; exit 1; fi
 	@grep -m3 FAIL $(BUILD)/seeded/run.log
-	@echo "PASS: seeded forwarding fault detected"
+	@echo "PASS: seeded clear fault detected"
