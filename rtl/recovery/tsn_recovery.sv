@@ -656,52 +656,12 @@ module tsn_recovery
   end
 
   // ==========================================================================
-  // Lane counters
-  // ==========================================================================
-  // The events are registered first, so that the input and output
-  // handshakes do not drive the counters' clock enables. A counter thus
-  // moves one cycle after its event.
-  logic [31:0] count_a, count_b, count_out, count_discard, count_ptp, count_error;
-  logic        event_a, event_b, event_out, event_discard, event_ptp, event_error;
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      event_a       <= 1'b0;
-      event_b       <= 1'b0;
-      event_out     <= 1'b0;
-      event_discard <= 1'b0;
-      event_ptp     <= 1'b0;
-      event_error   <= 1'b0;
-      count_a       <= '0;
-      count_b       <= '0;
-      count_out     <= '0;
-      count_discard <= '0;
-      count_ptp     <= '0;
-      count_error   <= '0;
-    end else begin
-      event_a       <= frame_end && !select_b;
-      event_b       <= frame_end &&  select_b;
-      event_out     <= frame_done;
-      event_discard <= decided && decided_discard;
-      event_ptp     <= frame_end && pending_in.frame.ptp;
-      event_error   <= error_event;
-
-      if (event_a)       count_a       <= count_a + 32'd1;
-      if (event_b)       count_b       <= count_b + 32'd1;
-      if (event_out)     count_out     <= count_out + 32'd1;
-      if (event_discard) count_discard <= count_discard + 32'd1;
-      if (event_ptp)     count_ptp     <= count_ptp + 32'd1;
-      if (event_error)   count_error   <= count_error + 32'd1;
-    end
-  end
-
-  // ==========================================================================
   // Register access
   // ==========================================================================
   typedef enum logic [2:0] { R_IDLE, R_TABLE, R_STATE_ISSUE, R_STATE_WAIT, R_ACK, R_HOLD } reg_e;
 
   reg_e        reg_state;
-  logic [31:0] reg_rdata;
+  logic [31:0] reg_rdata, count_word;
   logic        in_control, in_table, in_state;
   logic [7:0]  reg_offset;
 
@@ -729,12 +689,8 @@ module tsn_recovery
       8'h03:   reg_rdata = {6'd0, active_count, 14'd0, active_bank, swap_pending};
       8'h04:   reg_rdata = {31'd0, counter_page};
       8'h05:   reg_rdata = {31'd0, state_ready};
-      8'h08:   reg_rdata = count_a;
-      8'h09:   reg_rdata = count_b;
-      8'h0A:   reg_rdata = count_out;
-      8'h0B:   reg_rdata = count_discard;
-      8'h0C:   reg_rdata = count_ptp;
-      8'h0D:   reg_rdata = count_error;
+      8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D:
+               reg_rdata = state_ready ? count_word : 32'd0;
       default: reg_rdata = '0;
     endcase
   end
@@ -809,6 +765,55 @@ module tsn_recovery
         default:
           reg_state <= R_IDLE;
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Lane counters
+  // ==========================================================================
+  // The six counters share one distributed RAM and one incrementer. An
+  // event sets its pending bit, and one pending counter is incremented per
+  // cycle, the error counter first because status records can follow each
+  // other within two cycles. A register read takes the RAM's read port for
+  // one cycle. The RAM cannot be reset, so it is cleared while the state
+  // table is, and reads return 0 until then.
+  localparam int LANE_COUNTERS = 6;
+  localparam logic [2:0] N_ERROR = 3'd5;
+
+  logic [31:0] lane_count [8];
+  logic [LANE_COUNTERS-1:0] count_pending, count_event, count_served;
+  logic [2:0]  count_index, count_slot, clear_index;
+  logic        count_port_taken, count_write;
+
+  assign count_event = {error_event, frame_end && pending_in.frame.ptp, decided && decided_discard,
+                        frame_done, frame_end && select_b, frame_end && !select_b};
+
+  always_comb begin
+    count_slot = N_ERROR;
+    for (int index = LANE_COUNTERS - 2; index >= 0; index--)
+      if (count_pending[index]) count_slot = 3'(index);
+    if (count_pending[N_ERROR]) count_slot = N_ERROR;
+  end
+
+  assign count_port_taken = reg_state == R_IDLE && reg_req.req && in_control && !reg_req.we
+                         && reg_offset[7:3] == 5'b00001;
+  assign count_write      = !state_ready || (count_pending != '0 && !count_port_taken);
+  assign count_index      = !state_ready ? clear_index
+                          : count_port_taken ? reg_offset[2:0] : count_slot;
+  assign count_served     = count_write && state_ready ? LANE_COUNTERS'(1) << count_slot : '0;
+  assign count_word       = lane_count[count_index];
+
+  always_ff @(posedge clk_core) begin
+    if (count_write) lane_count[count_index] <= state_ready ? count_word + 32'd1 : 32'd0;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      count_pending <= '0;
+      clear_index   <= '0;
+    end else begin
+      count_pending <= (count_pending & ~count_served) | count_event;
+      clear_index   <= clear_index + 3'd1;
     end
   end
 

@@ -556,6 +556,26 @@ module tb_recovery;
       $display("FAIL: port A counter %0d, %0d frames sent", value, accepted_frames[0]);
       errors++;
     end
+    reg_read(RECOVERY + 16'h09, value);
+    if (int'(value) != accepted_frames[1]) begin
+      $display("FAIL: port B counter %0d, %0d frames sent", value, accepted_frames[1]);
+      errors++;
+    end
+    reg_read(RECOVERY + 16'h0B, value);
+    if (int'(value) != dropped) begin
+      $display("FAIL: discard counter %0d, %0d frames discarded", value, dropped);
+      errors++;
+    end
+    reg_read(RECOVERY + 16'h0C, value);
+    if (int'(value) != ptp_seen) begin
+      $display("FAIL: gPTP counter %0d, %0d gPTP frames sent", value, ptp_seen);
+      errors++;
+    end
+    reg_read(RECOVERY + 16'h0D, value);
+    if (value != 32'd0) begin
+      $display("FAIL: error counter %0d, no bad frames sent", value);
+      errors++;
+    end
 
     if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
     $display("PASS: %0d frames delivered, %0d discarded, %0d gPTP, %0d from A, %0d from B",
