@@ -225,16 +225,16 @@ module tsn_recovery
   // ==========================================================================
   logic     stage_re;
   pointer_t stage_raddr;
-  word_t    stage_rdata;
+  logic [31:0] stage_rdata;
 
   tsn_recovery_ram #(
     .ADDR_W (STAGE_AW),
-    .DATA_W (WORD_W)
+    .DATA_W (32)
   ) u_stage (
     .clk   (clk_core),
     .we    (stage_we),
     .waddr (write_ptr),
-    .wdata (in_word),
+    .wdata (in_word.data),
     .re    (stage_re),
     .raddr (stage_raddr),
     .rdata (stage_rdata)
@@ -409,37 +409,40 @@ module tsn_recovery
   // ==========================================================================
   // Output, R-TAG removal and receive tag insertion
   // ==========================================================================
+  // Staged words pass through a small prefetch FIFO. Each cycle the next
+  // word, or the next receive tag word, gives the halfwords it keeps, and
+  // one halfword can wait in a carry register, so an output word is
+  // either a whole word or the carry and the next kept halfword.
   typedef enum logic [1:0] { O_IDLE, O_META, O_BODY } out_e;
+
+  localparam int PREFETCH = 4;
 
   out_e        out_state;
   pointer_t    read_ptr;
   logic        read_pending;
-  word_t       prefetch [3];
-  logic [1:0]  prefetch_count;
+  logic [31:0] prefetch [PREFETCH];
+  logic [1:0]  prefetch_head, prefetch_tail;
+  logic [2:0]  prefetch_count;
   logic        insert, strip, ctag, port_b, time_ready;
   logic [2:0]  out_class;
   logic [11:0] remaining;
   logic        last_word;
+  logic [1:0]  needed;
   logic [2:0]  word_number;
   logic [2:0]  tag_step;
-  logic [15:0] halves [6];
-  logic [2:0]  half_count;
+  logic [15:0] carry;
+  logic        carry_valid;
   ptp_time_t   tag_time;
 
-  logic        tag_phase, take_word;
-  logic [1:0]  push_count, pop_count;
-  logic [15:0] push_first, push_second;
-  logic [2:0]  needed;
-  logic        emit;
-  logic [31:0] tag_word;
+  logic        tag_phase, source_valid, consume, emit, step_carry;
+  logic [31:0] source_word, tag_word, head_word;
   logic        keep_high, keep_low;
-  logic [15:0] flags;
-
-  assign emit      = out_state == O_BODY && half_count >= needed;
-  assign pop_count = emit && out_ready ? needed[1:0] : 2'd0;
+  logic [15:0] first_kept, flags;
+  logic [1:0]  kept;
 
   assign flags     = {port_b ? 2'b10 : 2'b01, 14'd0};
   assign tag_phase = insert && word_number == 3'd4 && tag_step != 3'd4;
+  assign head_word = prefetch[prefetch_head];
 
   always_comb begin
     unique case (tag_step)
@@ -455,7 +458,9 @@ module tsn_recovery
   always_comb begin
     keep_high = 1'b1;
     keep_low  = 1'b1;
-    if (strip) begin
+    if (tag_phase) begin
+      keep_low = tag_step != 3'd3;
+    end else if (strip) begin
       if (word_number == (ctag ? 3'd5 : 3'd4)) begin
         keep_high = 1'b0;
         keep_low  = 1'b0;
@@ -465,29 +470,32 @@ module tsn_recovery
     end
   end
 
+  assign source_valid = tag_phase ? time_ready : prefetch_count != 3'd0;
+  assign source_word  = tag_phase ? tag_word : head_word;
+  assign kept         = 2'(keep_high) + 2'(keep_low);
+  assign first_kept   = keep_high ? source_word[31:16] : source_word[15:0];
+
+  // The last word may need one halfword only, which the carry can hold
+  // alone. Otherwise a word is sent when the carry and the next source
+  // word together keep two halfwords.
   always_comb begin
-    push_count  = 2'd0;
-    push_first  = '0;
-    push_second = '0;
-    take_word   = 1'b0;
+    emit       = 1'b0;
+    consume    = 1'b0;
+    step_carry = 1'b0;
     if (out_state == O_BODY) begin
-      if (tag_phase) begin
-        if (time_ready) begin
-          push_count  = tag_step == 3'd3 ? 2'd1 : 2'd2;
-          push_first  = tag_word[31:16];
-          push_second = tag_word[15:0];
+      if (carry_valid && last_word && needed == 2'd1) begin
+        emit = 1'b1;
+      end else if (source_valid) begin
+        if (kept == 2'd0) begin
+          consume = 1'b1;
+        end else if (kept == 2'd2 || carry_valid || (last_word && needed == 2'd1)) begin
+          emit    = 1'b1;
+          consume = out_ready;
+        end else begin
+          consume    = 1'b1;
+          step_carry = 1'b1;
         end
-      end else if (prefetch_count != 2'd0) begin
-        take_word   = 1'b1;
-        push_count  = 2'(keep_high) + 2'(keep_low);
-        push_first  = keep_high ? prefetch[0].data[31:16] : prefetch[0].data[15:0];
-        push_second = prefetch[0].data[15:0];
       end
-    end
-    // push only into two free places, so that the check needs no pop count
-    if (half_count > 3'd4) begin
-      push_count = 2'd0;
-      take_word  = 1'b0;
     end
   end
 
@@ -505,14 +513,18 @@ module tsn_recovery
       out_valid     = 1'b1;
       out_word.eof  = last_word;
       out_word.cnt  = last_word ? remaining[1:0] : 2'd0;
-      out_word.data = {halves[0], halves[1]};
+      out_word.data = carry_valid ? {carry, first_kept} : {first_kept, source_word[15:0]};
     end
   end
 
   assign stage_re    = (out_state == O_BODY || out_state == O_META)
                     && stage_raddr != decision.frame.end_ptr
-                    && 3'(prefetch_count) + 3'(read_pending) < 3'd3;
+                    && prefetch_count + 3'(read_pending) < 3'd3;
   assign stage_raddr = read_ptr;
+
+  always_ff @(posedge clk_core) begin
+    if (read_pending) prefetch[prefetch_tail] <= stage_rdata;
+  end
 
   // The R-TAG removal and tag insertion are added as one offset, and the
   // one-word case is decided on the received length, to keep a single
@@ -539,9 +551,8 @@ module tsn_recovery
       free_ptr       <= '0;
       read_ptr       <= '0;
       read_pending   <= 1'b0;
-      prefetch[0]    <= '0;
-      prefetch[1]    <= '0;
-      prefetch[2]    <= '0;
+      prefetch_head  <= '0;
+      prefetch_tail  <= '0;
       prefetch_count <= '0;
       insert         <= 1'b0;
       strip          <= 1'b0;
@@ -550,11 +561,11 @@ module tsn_recovery
       out_class      <= '0;
       remaining      <= '0;
       last_word      <= 1'b0;
-      needed         <= 3'd2;
+      needed         <= 2'd2;
       word_number    <= '0;
       tag_step       <= '0;
-      half_count     <= '0;
-      for (int i = 0; i < 6; i++) halves[i] <= '0;
+      carry          <= '0;
+      carry_valid    <= 1'b0;
       cvt_req        <= 1'b0;
       cvt_tick       <= '0;
       time_ready     <= 1'b0;
@@ -563,46 +574,28 @@ module tsn_recovery
       // prefetch of staged words
       read_pending <= stage_re;
       if (stage_re) read_ptr <= read_ptr + 1'b1;
-      begin
-        automatic word_t      buffer [3] = prefetch;
-        automatic logic [1:0] count      = prefetch_count;
-        if (take_word) begin
-          buffer[0] = buffer[1];
-          buffer[1] = buffer[2];
-          count     = count - 2'd1;
-        end
-        if (read_pending) begin
-          buffer[count] = stage_rdata;
-          count         = count + 2'd1;
-        end
-        prefetch       <= buffer;
-        prefetch_count <= count;
+      if (read_pending) prefetch_tail <= prefetch_tail + 2'd1;
+      if (consume && !tag_phase) prefetch_head <= prefetch_head + 2'd1;
+      prefetch_count <= prefetch_count + 3'(read_pending) - 3'(consume && !tag_phase);
+
+      // carry halfword
+      if (step_carry) begin
+        carry       <= first_kept;
+        carry_valid <= 1'b1;
+      end else if (emit && out_ready) begin
+        carry       <= source_word[15:0];
+        carry_valid <= carry_valid && consume && kept == 2'd2;
       end
 
-      // halfword queue
-      begin
-        automatic logic [15:0] shifted [8];
-        automatic int          fill;
-        for (int i = 0; i < 8; i++) shifted[i] = 16'h0000;
-        for (int i = 0; i < 6; i++) begin
-          if (i + int'(pop_count) < 6) shifted[i] = halves[i + int'(pop_count)];
-        end
-        fill = int'(half_count) - int'(pop_count);
-        if (push_count != 2'd0) shifted[fill] = push_first;
-        if (push_count == 2'd2) shifted[fill + 1] = push_second;
-        for (int i = 0; i < 6; i++) halves[i] <= shifted[i];
-        half_count <= 3'(fill + int'(push_count));
-      end
-
-      if (take_word && word_number != 3'd7) word_number <= word_number + 3'd1;
-      if (tag_phase && push_count != 2'd0) tag_step <= tag_step + 3'd1;
+      if (consume && !tag_phase && word_number != 3'd7) word_number <= word_number + 3'd1;
+      if (consume && tag_phase) tag_step <= tag_step + 3'd1;
       // halfwords that the next output word takes, registered with the
       // byte count so that the output handshake starts from registers
       if (emit && out_ready && !last_word) begin
         remaining <= remaining - 12'd4;
         last_word <= remaining <= 12'd8;
         needed    <= (remaining <= 12'd8 && (remaining[2:0] == 3'd5 || remaining[2:0] == 3'd6))
-                   ? 3'd1 : 3'd2;
+                   ? 2'd1 : 2'd2;
       end
 
       // conversion of the receive tick
@@ -628,7 +621,7 @@ module tsn_recovery
               out_class   <= decision.frame.ptp ? ptp_class : decision.frame.pcp;
               remaining   <= setup_length;
               last_word   <= setup_short;
-              needed      <= (setup_short && setup_length[2:0] inside {3'd1, 3'd2}) ? 3'd1 : 3'd2;
+              needed      <= (setup_short && setup_length[2:0] inside {3'd1, 3'd2}) ? 2'd1 : 2'd2;
               word_number <= 3'd1;
               tag_step    <= '0;
               time_ready  <= 1'b0;
@@ -646,9 +639,11 @@ module tsn_recovery
             out_state      <= O_IDLE;
             free_ptr       <= decision.frame.end_ptr;
             read_ptr       <= decision.frame.end_ptr;
+            prefetch_head  <= '0;
+            prefetch_tail  <= '0;
             prefetch_count <= '0;
             read_pending   <= 1'b0;
-            half_count     <= '0;
+            carry_valid    <= 1'b0;
           end
         end
       endcase
