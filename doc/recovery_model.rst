@@ -11,29 +11,36 @@ Vector recovery model checking
 Vector recovery is checked with two Murphi models before its RTL, run by
 ``make model`` (``make -C models``) with Rumur. The message model holds one
 stream sent by a talker over two lossy paths into the recovery state of one
-handle. The pipeline model holds the recovery state table, the pipeline
-registers and the forwarding paths of the RTL cycle by cycle, and compares
-every decision and every written word with the VectorRecoveryAlgorithm of
-IEEE 802.1CB (Frame Replication and Elimination for Reliability), as the
-specification restates it.
-A search passes only if it completes with no error in under five minutes.
+handle. The engine model (``recovery_pipe.m``) holds the history RAM with
+its word layout, the engine registers and the counter RAM of the RTL cycle
+by cycle, and compares every decision and every table word with the
+VectorRecoveryAlgorithm of IEEE 802.1CB (Frame Replication and Elimination
+for Reliability), as the specification restates it. A search passes only
+if it completes with no error in under five minutes.
 
 Both models are reduced to the smallest size at which requests collide.
-The table below gives the sizes used against the design's own.
+The engine model runs in four configurations, each a copy of the checked-in
+model with some constants changed by the Makefile. The table below gives
+the sizes used against the design's own.
 
-===================  =================  ===========  ===========
-Parameter            Design             Messages     Pipeline
-===================  =================  ===========  ===========
-Sequence space       65,536             16           4 (6)
-History              256                4            2 (3)
-Handles              512                1            2 (1)
-Frames in flight     path delay         2 per path   1 waiting
-Reset timeout        register, ms       2 periods    0 ms (1 ms)
-===================  =================  ===========  ===========
+=================  ============  ==========  ======  ======  =======  ======
+Parameter          Design        Messages    Engine  Pairs   Handles  Time
+=================  ============  ==========  ======  ======  =======  ======
+Sequence space     65,536        16          8       8       4        8
+History            256           4           4       4       2        4
+Slots per word     32            \-          2       1       1        2
+Words (pairs)      8 (4)         \-          2 (1)   4 (2)   2 (1)    2 (1)
+Handles            512           1           1       1       2        1
+Frames in flight   path delay    2 per path  1       1       1        1
+Reset timeout      register, ms  2 periods   0 ms    0 ms    0 ms     1 ms
+=================  ============  ==========  ======  ======  =======  ======
 
-Figures in parentheses belong to the pipeline model's second
-configuration (``recovery_pipe_time``), which adds the millisecond stamp
-and the sweep's expiry with one handle.
+The engine configuration checks the partial clear of RecovSeqNum's and the
+arrival's words and the advance through every word. The pairs configuration
+gathers the short state over two reads and clears whole words between the
+two edges. The handles configuration interleaves the operations of two
+handles, and the time configuration adds the millisecond stamp and the
+sweep's expiry.
 
 2 Message model
 ---------------
@@ -72,53 +79,64 @@ history of the talker's next number, since that is the limit within which
 exempt from the duplicate check, because after a reset the standard
 accepts one copy again.
 
-3 Pipeline model
-----------------
+3 Engine model
+--------------
 
-Each operation on the table passes four registers. The issue cycle
-presents the handle to the EBR, the read stage holds the EBR output, the
-hold stage holds that word registered once more, the calc stage holds the
-selected word, and the write stage holds the new word, which is written at
-the end of its cycle. The EBR word is undefined when a read and a write of
-one address meet at one edge, and the model marks such a word and fails if
-it is ever used. A word written up to two edges before the hold stage's
-choice is missing from the held word or undefined, and the hold stage
-forwards, in this order, the word in the write stage, the word
-written at the last edge and the word written at the edge before, when
-their handle matches. At most one operation is issued every third cycle,
-so the write stage source is never needed, and the RTL keeps the other two
-in the write stage register, which the stall leaves unchanged for two
-cycles after its write. The RTL takes the forwarding choice one cycle
-early, in the read stage, when the word to forward already sits in that
-register. The calc stage keeps only the short fields of the selected word
-and selects the 256-bit history again from the hold or write stage
-register, so the model asserts that the register chosen is not reloaded at
-the edge between the hold and calc stages. The slot bit of a forwarded
-word is looked up in the write stage register during the read stage. The
-invariant that no two operations are in flight within three cycles keeps
-that register unchanged until the hold stage, so the model does not
-repeat this lookup.
+The history RAM holds, for every handle, its history words, each with the
+slots of its word and a share of the short state. RecovSeqNum sits in word
+0 and TakeAny and the stamp in the last word, which is as far apart as the
+design's nibbles are. The two halves of even and odd words are read as one
+pair and written one word at a time.
+
+An operation is issued only while the engine is idle. It reads the word
+pairs of its handle one per cycle, and each pair is used in the cycle after
+its read, when it sits in the EBR output registers. The short state is
+collected from the pairs, and the arrival's word is held. The decide cycle
+classifies the frame on the collected RecovSeqNum and the held slot, and
+the act cycle takes the decision. A write pass then reads every word once
+more, holds it for one cycle and writes it back, with the slots cleared and
+set as the RTL builds them per word: the run above RecovSeqNum's bit, the
+run below the arrival's bit, their intersection or union when both are in
+one word, and whole words between. The EBR word is undefined when a read
+and a write of one address meet at one edge, and the model marks such a
+word and fails if it is ever used.
 
 The operations are a frame with an R-TAG, a frame without one (counters
 only), a sweep visit and an MCU handle reset. A looked-up frame waits for
 its last word, and either issues its operation then or is aborted and
 issues nothing. The environment chooses freely which operation to issue in
-each cycle, so the model covers any arbitration the RTL might have.
+each idle cycle, so the model covers any arbitration the RTL might have.
 
-The write stage is the commit point and operations retire in issue order.
-The reference is thus the algorithm applied to the table word at that edge,
-and the model asserts that the pipeline's decision and new word equal it.
+The act cycle is the commit point. There the model applies the algorithm
+to its reference state of the handle and asserts that the engine's decision
+equals the algorithm's. Whenever the engine is idle, the table read through
+the word layout must equal the reference state, and every counter must
+equal the reference parity of its counted events. With TakeAny set,
+RecovSeqNum, the stamp and the history are void, and the model forgets them
+when the operation ends, so any later use of them is a read of an undefined
+value, which Rumur reports as an error.
 
-The per-stream counters are kept apart from the state word, in two counter
-RAMs of their own. An operation reads its counters while it is in the write
-stage, and the incremented values are written back two edges later. The
-next operation reaches the write stage three edges later at the earliest,
-after that write, so the counters need no forwarding. The model keeps one
-counter parity per handle, flipped by every counted event, and a reference
-parity in the state word that the algorithm flips at the commit point. It
-asserts that every counter write equals the reference and that no counter
-read during its write is used. A switch that delays the counter write by
-one edge is a seeded fault.
+The per-stream counters are kept in a counter RAM of their own, with one
+parity per handle for the first counter of an operation and one for the
+out-of-order counter. The counter engine reads a counter, registers it and
+writes it back two edges after the read, and an out-of-order pass runs it
+twice. The state engine waits for the last counter write before it takes
+the next operation.
+
+The four switches below are seeded faults, each run as a variant that must
+stop on an error.
+
+=================  =========================================================
+Switch             Fault
+=================  =========================================================
+``EARLY_DECIDE``   the decision is taken as the last pair is read, before
+                   it has arrived
+``EARLY_WRITE``    a word is written back in the cycle after its read,
+                   before it is held
+``WIDE_CLEAR``     the slot of RecovSeqNum is cleared with the run above it
+``NO_COUNT_WAIT``  the engine takes the next operation before the counter
+                   write
+=================  =========================================================
 
 4 Decisions
 -----------
@@ -129,21 +147,30 @@ RTL follow.
 * A frame's operation is issued after its last word, so an aborted frame
   leaves the state untouched and a decision is always followed by the
   whole frame.
-* The millisecond stamp is sampled when the operation is in the calc
-  stage, so the earlier stages need not carry it.
+* A pass samples the millisecond count for its stamp in the act cycle,
+  and a sweep visit samples it for its age check in the decide cycle. Each
+  operation samples it once, and the reference applies the algorithm with
+  that value. The first engine model applied every operation with the
+  count of the act cycle and failed on a sweep whose age check fell one
+  cycle before a millisecond step, so the reference was brought in line
+  with the RTL.
 * In TakeAny, RecovSeqNum, the stamp and the history are don't-care. The
   next pass rewrites them, so neither an expiry nor a handle reset needs to
   clear the history.
 * Counter updates, sweep visits, handle resets and MCU reads use the same
-  pipeline as frames, so they are ordered with them.
+  engine as frames, so they are ordered with them.
 * The reset timeout must exceed the largest path difference, or a late
   copy is delivered twice (finding 1).
 * A talker restart is assumed to outlast the largest path delay (finding
   2). Recovery cannot tell two numberings apart.
 * Every frame's delay is bounded by the history (finding 3).
-* The EBR word is registered before use, for timing, and operations are
-  spaced three cycles apart so that one forwarding register suffices
-  (findings 4 and 5).
+* Operations do not overlap. The engine takes an operation only after
+  the last word and counter writes of the one before, so no word is
+  forwarded. This replaced the forwarding of findings 4 and 5, which a
+  pipeline that read and wrote the 288-bit state in one word needed.
+* The short state is spread over the nibbles of all eight words, so that
+  the 288 bits of a handle still fill eight EBRs. Every operation that
+  changes the state therefore rewrites all eight words.
 
 5 Findings
 ----------
@@ -177,25 +204,33 @@ name.
 6 Results
 ---------
 
-The figures below are from ``make -C models BUILD=... all seeded -j4``,
-four searches in parallel on a shared host at a load of about 25, so the
-times are longer than on an idle host. The search of finding 4's first
-pipeline is not kept, because its switch now belongs to the registered
-pipeline. The seeded variants are generated from the checked-in models by
-the Makefile and must stop on an error.
+Findings 4 and 5 belong to the earlier overlapped pipeline. The engine
+cannot reach them, and their tests are kept and pass on it.
 
-==============================  ===========  ===========  ==========================================
-Search                          States       Time         Result
-==============================  ===========  ===========  ==========================================
-recovery_msg                    5,783,556    119 s        no error
-recovery_pipe                   1,786,059    52 s         no error
-recovery_pipe_time              1,392,840    53 s         no error
-recovery_msg_early_timeout      977          0 s          duplicate delivered
-recovery_pipe_no_retired        216          0 s          written word differs
-recovery_pipe_no_older          488          0 s          word read during its write is used
-recovery_pipe_no_stall          53           0 s          held word reloaded before the calc stage
-recovery_pipe_count_delay       9,252        0 s          counter read during its write is used
-==============================  ===========  ===========  ==========================================
+The figures below are from ``make -C models BUILD=... all seeded -j9`` at
+commit c5cf8b3, nine searches in parallel on a shared host at a load of
+about 25, so the times are longer than on an idle host. The seeded variants
+are generated from the checked-in models by the Makefile and must stop on
+an error.
+
+=============================  ===========  ========  ================================================
+Search                         States       Time      Result
+=============================  ===========  ========  ================================================
+recovery_msg                   5,783,556    108 s     no error
+recovery_pipe                  460,180      15 s      no error
+recovery_pipe_pairs            545,224      22 s      no error
+recovery_pipe_handles          1,639,100    40 s      no error
+recovery_pipe_time             2,194,424    39 s      no error
+recovery_msg_early_timeout     1,375        0 s       duplicate delivered
+recovery_pipe_early_decide     67           0 s       short state used before it is gathered
+recovery_pipe_early_write      926          0 s       read of an undefined held word
+recovery_pipe_wide_clear       6,929        0 s       table differs from the algorithm when idle
+recovery_pipe_no_count_wait    1,006        0 s       counters differ from the algorithm when idle
+=============================  ===========  ========  ================================================
+
+An engine model with two handles and the engine configuration's four-slot
+history was stopped by its five-minute limit after more than 80 million
+states, so two handles are checked with one slot per word only.
 
 7 Limits
 --------
@@ -207,11 +242,14 @@ top-level testbenches.
   lookup result is a free choice of handle, so a handle reused across a
   swap is covered only as an MCU reset followed by a new stream.
 * The history's size. The clearing of slots is checked with histories of
-  4 and 3 slots, never 256.
-* Two handles together with time. That search ran past five minutes and
-  the memory limit, so expiry is checked with one handle and handle
-  matching without time.
-* Counter widths and the MCU's read data, which take the counter path.
-  The two counter RAMs share one parity in the model, because both are
-  read and written in the same cycles.
+  4 and 2 slots in words of 1 and 2 slots, never 256 slots in words of 32.
+* Two handles together with time or with words of more than one slot.
+  Those searches ran past five minutes, so expiry and the partial word
+  clears are checked with one handle, and handle interleaving with one
+  slot per word and without time.
+* Counter widths, the three counter RAMs and the MCU's read data, which
+  take the counter path. The model keeps one parity for each of the two
+  counters that an operation can update.
+* The operation times of the engine, which only the unit testbench
+  measures.
 * More than one looked-up frame waiting for its end.

@@ -712,8 +712,9 @@ store and forward as well, and it adds the transfer of one frame at one
 word per core cycle to the receive latency (up to 382 core cycles, 4.9 us,
 for a 1528-byte tagged frame). With all 512 entries of the receive table in
 use, the unit testbench passes tagged minimum frames from both ports at
-21.1 core cycles per frame. Two ports at line rate leave 28.1 cycles per
-tagged minimum frame and 26.25 per 64-byte frame.
+21.1 to 21.2 core cycles per frame (seeds 1 to 3 at commit 399d271). Two
+ports at line rate leave 28.1 cycles per tagged minimum frame and 26.25 per
+64-byte frame.
 
 7.2 gPTP Frames
 ---------------
@@ -803,8 +804,8 @@ TakeAny accepts it again.
 7.5 Recovery State
 ------------------
 
-The state of one handle is held in 288 bits, laid out as in the following
-table.
+The state of one handle is held in 288 bits, whose fields are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -826,17 +827,42 @@ table.
      - 1
      - Accept the next frame whatever its number
 
-The 512 handles of a lane take 512 x 288 bits, exactly eight EBRs in the
-512 x 36 mode, against two for a 32-frame history. The stamp wraps after
-32.768 s. This is harmless because the sweep visits each handle once every
-0.84 ms and the reset timeout register is limited to 32,767 ms, so the age
-of a stamp reaches the timeout before it can wrap.
+The 288 bits are kept as eight history words of 36 bits, at address
+{handle, *w*} of a 4,096 x 36 history RAM. Bits 31:0 of word *w* hold slots
+32 *w* to 32 *w* + 31, and bits 35:32 hold nibble *w* of the 32-bit short
+state {TakeAny, stamp, RecovSeqNum}, as the following table shows. Even and
+odd words sit in two halves of four EBRs each (2,048 x 9 mode), so one read
+returns a word pair. The 512 handles of a lane take eight EBRs, against two
+for a 32-frame history.
 
-The six per-stream counters are kept apart from the state, in two counter
-RAMs of three 32-bit counters per handle (1,536 x 32 bits, three EBRs
-each). An operation reads its counters in the write stage of the state
-pipeline and writes them back two cycles later, before the next operation
-can reach that stage, so the counters need no forwarding.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Word
+     - Bits 35:32
+     - Bits 31:0
+   * - 0 to 3
+     - RecovSeqNum, bits 4 *w* + 3 to 4 *w*
+     - History slots 32 *w* to 32 *w* + 31
+   * - 4 to 6
+     - Stamp, bits 4 *w* - 13 to 4 *w* - 16
+     - History slots 32 *w* to 32 *w* + 31
+   * - 7
+     - TakeAny and stamp bits 14 to 12
+     - History slots 224 to 255
+
+The stamp wraps after 32.768 s. This is harmless because the sweep visits
+each handle once every 0.84 ms and the reset timeout register is limited to
+32,767 ms, so the age of a stamp reaches the timeout before it can wrap.
+
+The six per-stream counters are kept apart from the state, in three counter
+RAMs of 1,024 x 32 bits (two EBRs each). Counter *c* of handle *h* sits in
+RAM *c* / 2 at address {*c* mod 2, *h*}, with the counters numbered as in
+the register map. An operation reads its counter, registers it and writes
+it back incremented two cycles after the read, and an out-of-order pass
+does so for its two counters in turn. The state engine takes its next
+operation only after the last counter write.
 
 7.6 Reset Timer and Handle Reset
 --------------------------------
@@ -864,20 +890,56 @@ setting is 2 ms. A talker that restarts its numbering must stay silent for
 longer than the largest path delay, because recovery cannot tell two
 numberings apart.
 
-7.7 Pipeline and Commit
------------------------
+7.7 State Engine and Commit
+---------------------------
 
-The recovery state is read, updated and written back in a short pipeline.
-Frames of one stream can follow each other from A and B in consecutive
-slots. The pipeline therefore forwards the updated state to a following read
-of the same handle. The decision is taken on the header of a frame that is
-already complete in the store-and-forward RX FIFO, and the state is
-committed with the frame, so a frame that recovery passes is always
-delivered in full. A sweep visit that meets a frame of the same handle in
-the pipeline is judged on the state that the frame leaves, and an MCU handle
-reset that meets one is applied after that frame.
+The recovery state is read, updated and written back by an engine that
+handles one operation at a time. An operation first reads the four word
+pairs of its handle and collects the short state from their nibbles,
+together with the history word that holds the arrival's slot. The next
+cycle classifies the frame, and the cycle after takes the decision, sets
+the new short state and plans the write. A write pass then reads every
+word once more and writes it back two cycles after its read. A pass clears
+the slots from RecovSeqNum + 1 to the arrival - 1, which is the run above
+RecovSeqNum's bit in its word, the run below the arrival's bit in the
+arrival's word, and the whole of every word in between. When both lie in
+one word the two runs are combined, as their intersection for a short
+advance and as their union for an advance of almost 256.
 
-The recovery protocol and this pipeline were model-checked before the RTL
+Because no two operations overlap, no state is forwarded, and a frame of
+one stream that follows another from the other port is judged on the state
+that its predecessor wrote. The engine time of each operation from its
+issue to the next issue is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Operation
+     - Core cycles
+   * - Frame that passes, sweep expiry, handle reset
+     - 19
+   * - Discarded frame
+     - 12
+   * - Sweep visit without expiry, state read
+     - 9
+   * - Tagless frame, counter read
+     - 6
+   * - Frame without an R-TAG or a match
+     - 3
+
+Two ports at line rate bring a tagged minimum frame every 28.1 cycles and a
+sweep visit comes every 128, so the engine is busy for 19 / 28.1 + 9 / 128
+= 75 % of the time in the worst case. The stream lookup of up to 21 cycles
+per frame with a full table remains the slower stage (section 7.1).
+
+The decision is taken on the header of a frame that is already complete in
+the store-and-forward RX FIFO, and the state is committed with the frame,
+so a frame that recovery passes is always delivered in full. A sweep visit
+or an MCU handle reset that is issued after a frame of the same handle is
+applied to the state that the frame leaves.
+
+The recovery protocol and this engine were model-checked before the RTL
 was written. The models, their sizes, what they leave out and what they
 found are described in the appendix at the end of this document.
 

@@ -43,6 +43,11 @@ window after the swap has completed, and every frame looked up in the old
 bank has then been decided. Frames longer than 2,000 bytes are discarded
 and counted in ERRORS.
 
+The six lane counters share one incrementer, which serves one counter per
+cycle, so a counter can move a few core cycles after its event. A read in
+the same cycle as an increment returns the old value, and the increment is
+kept.
+
 Stream table
 ~~~~~~~~~~~~
 
@@ -87,4 +92,5 @@ Word    Bits    Page  Access  Description
 The state table and the counters are cleared in the first 1,536 core cycles
 (19.7 us) after a core reset, and the unit takes no frame from A or B until
 then. During that time a read of word 0 returns TakeAny set, other reads
-return 0 and a handle reset has no further effect.
+return 0 and a handle reset has no further effect. The lane counters read 0
+during that time as well.
