@@ -33,6 +33,7 @@ module tsn_recovery
   localparam int STAGE_AW     = 9;
   localparam int PENDING      = 4;
   localparam int DECISIONS    = 8;
+  localparam int FRAMES       = 16;      // PENDING + DECISIONS, rounded up
   localparam int FRAME_LIMIT  = 500;     // words, so one frame always fits
 
   typedef logic [STAGE_AW-1:0] pointer_t;
@@ -49,7 +50,8 @@ module tsn_recovery
   } frame_t;
 
   typedef struct packed {
-    frame_t           frame;
+    logic             ptp;
+    logic             rtag;
     logic [59:0]      key;
     logic [SEQ_W-1:0] seq;
   } pending_t;
@@ -83,6 +85,7 @@ module tsn_recovery
   logic        stage_we;
   logic        frame_end;
   pending_t    pending_in;
+  frame_t      frame_in;
 
   logic [31:0] word_da, word_tag;
   logic [15:0] half_da, half_16, half_20;
@@ -207,17 +210,18 @@ module tsn_recovery
   assign frame_length = LEN_W'({data_words - 11'd1, 2'b00}) + LEN_W'(in_word.cnt == 2'd0 ? 3'd4 : {1'b0, in_word.cnt});
 
   always_comb begin
-    pending_in                = '0;
-    pending_in.frame.port_b   = frame_meta.port == PORT_B;
-    pending_in.frame.tick     = frame_meta.tick;
-    pending_in.frame.ctag     = has_ctag;
-    pending_in.frame.pcp      = has_ctag ? word_tag[15:13] : 3'd0;
-    pending_in.frame.rtag     = inner_type == ETH_RTAG;
-    pending_in.frame.ptp      = inner_type == ETH_PTP;
-    pending_in.frame.length   = frame_length;
-    pending_in.frame.end_ptr  = write_ptr + 1'b1;
-    pending_in.key            = {word_da, half_da, has_ctag ? word_tag[11:0] : 12'd0};
-    pending_in.seq            = has_ctag ? half_20 : half_16;
+    frame_in.port_b   = frame_meta.port == PORT_B;
+    frame_in.tick     = frame_meta.tick;
+    frame_in.ctag     = has_ctag;
+    frame_in.pcp      = has_ctag ? word_tag[15:13] : 3'd0;
+    frame_in.rtag     = inner_type == ETH_RTAG;
+    frame_in.ptp      = inner_type == ETH_PTP;
+    frame_in.length   = frame_length;
+    frame_in.end_ptr  = write_ptr + 1'b1;
+    pending_in.ptp    = frame_in.ptp;
+    pending_in.rtag   = frame_in.rtag;
+    pending_in.key    = {word_da, half_da, has_ctag ? word_tag[11:0] : 12'd0};
+    pending_in.seq    = has_ctag ? half_20 : half_16;
   end
 
   // ==========================================================================
@@ -288,7 +292,7 @@ module tsn_recovery
   tsn_recovery_lookup u_lookup (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
-    .req_valid     (pending_valid && !pending.frame.ptp && !lookup_sent),
+    .req_valid     (pending_valid && !pending.ptp && !lookup_sent),
     .req_ready     (lookup_ready),
     .req_key       (pending.key),
     .res_valid     (result_valid),
@@ -316,17 +320,17 @@ module tsn_recovery
       lookup_sent <= 1'b0;
     else if (pending_pop)
       lookup_sent <= 1'b0;
-    else if (pending_valid && !pending.frame.ptp && lookup_ready)
+    else if (pending_valid && !pending.ptp && lookup_ready)
       lookup_sent <= 1'b1;
   end
 
   assign frame_op_valid = pending_valid && decision_room
-                       && (pending.frame.ptp || result_valid);
+                       && (pending.ptp || result_valid);
   assign pending_pop    = frame_op_valid && frame_op_ready;
 
   always_comb begin
-    if (pending.frame.ptp || !result_match) frame_kind = 2'd0;
-    else if (pending.frame.rtag)            frame_kind = 2'd1;
+    if (pending.ptp || !result_match) frame_kind = 2'd0;
+    else if (pending.rtag)            frame_kind = 2'd1;
     else                                    frame_kind = 2'd2;
   end
 
@@ -369,12 +373,13 @@ module tsn_recovery
   // ==========================================================================
   // Decisions in frame order
   // ==========================================================================
-  // A frame's descriptor is queued when its operation is issued and its
-  // verdict is added when the operation retires, in the same order, so the
-  // descriptor does not pass through the state pipeline.
-  frame_t     frame_q [DECISIONS];
-  logic [1:0] verdict_q [DECISIONS];
-  logic [2:0] decision_head, issue_tail, decided_tail;
+  // A frame's descriptor is queued at its end, behind the frames that wait
+  // for their lookup, and its verdict is added when its operation is
+  // decided. Frames are issued, decided and sent in the order they end, so
+  // one queue serves from the frame's end to its output.
+  frame_t     frame_q [FRAMES];
+  logic [1:0] verdict_q [FRAMES];
+  logic [3:0] decision_head, frame_tail, decided_tail;
   logic [3:0] issued_count, decided_count;
   decision_t  decision;
   logic       decision_valid, decision_pop;
@@ -385,22 +390,21 @@ module tsn_recovery
                             strip: verdict_q[decision_head][0]};
 
   always_ff @(posedge clk_core) begin
-    if (pending_pop) frame_q[issue_tail] <= pending.frame;
+    if (frame_end) frame_q[frame_tail] <= frame_in;
+    if (decided)   verdict_q[decided_tail] <= {decided_pass, decided_strip};
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       decision_head <= '0;
-      issue_tail    <= '0;
+      frame_tail    <= '0;
       decided_tail  <= '0;
       issued_count  <= '0;
       decided_count <= '0;
-      for (int i = 0; i < DECISIONS; i++) verdict_q[i] <= '0;
     end else begin
-      if (pending_pop)  issue_tail    <= issue_tail + 1'b1;
+      if (frame_end)    frame_tail    <= frame_tail + 1'b1;
       if (decided)      decided_tail  <= decided_tail + 1'b1;
       if (decision_pop) decision_head <= decision_head + 1'b1;
-      if (decided)      verdict_q[decided_tail] <= {decided_pass, decided_strip};
       issued_count  <= issued_count + 4'(pending_pop) - 4'(decision_pop);
       decided_count <= decided_count + 4'(decided) - 4'(decision_pop);
     end
@@ -780,7 +784,7 @@ module tsn_recovery
   logic [2:0]  count_index, count_slot, clear_index;
   logic        count_port_taken, count_write;
 
-  assign count_event = {error_event, frame_end && pending_in.frame.ptp, decided && decided_discard,
+  assign count_event = {error_event, frame_end && frame_in.ptp, decided && decided_discard,
                         frame_done, frame_end && select_b, frame_end && !select_b};
 
   always_comb begin
