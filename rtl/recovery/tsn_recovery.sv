@@ -771,18 +771,19 @@ module tsn_recovery
   // Lane counters
   // ==========================================================================
   // The six counters share one distributed RAM and one incrementer. An
-  // event sets its pending bit, and one pending counter is incremented per
-  // cycle, the error counter first because status records can follow each
-  // other within two cycles. A register read takes the RAM's read port for
-  // one cycle. The RAM cannot be reset, so it is cleared while the state
-  // table is, and reads return 0 until then.
+  // event sets its pending bit, one pending counter is chosen per cycle,
+  // the error counter first because status records can follow each other
+  // within two cycles, and the chosen counter is incremented in the next
+  // cycle. A register read takes the RAM's read port for one cycle and
+  // holds the increment back. The RAM cannot be reset, so it is cleared
+  // while the state table is, and reads return 0 until then.
   localparam int LANE_COUNTERS = 6;
   localparam logic [2:0] N_ERROR = 3'd5;
 
   logic [31:0] lane_count [8];
   logic [LANE_COUNTERS-1:0] count_pending, count_event, count_served;
-  logic [2:0]  count_index, count_slot, clear_index;
-  logic        count_port_taken, count_write;
+  logic [2:0]  count_index, count_slot, count_chosen, clear_index;
+  logic        count_port_taken, count_increment, count_choose, count_write;
 
   assign count_event = {error_event, frame_end && frame_in.ptp, decided && decided_discard,
                         frame_done, frame_end && select_b, frame_end && !select_b};
@@ -796,23 +797,33 @@ module tsn_recovery
 
   assign count_port_taken = reg_state == R_IDLE && reg_req.req && in_control && !reg_req.we
                          && reg_offset[7:3] == 5'b00001;
-  assign count_write      = !state_ready || (count_pending != '0 && !count_port_taken);
+  assign count_write      = count_increment && !count_port_taken;
+  assign count_choose     = state_ready && count_pending != '0 && (!count_increment || count_write);
+  assign count_served     = count_choose ? LANE_COUNTERS'(1) << count_slot : '0;
   assign count_index      = !state_ready ? clear_index
-                          : count_port_taken ? reg_offset[2:0] : count_slot;
-  assign count_served     = count_write && state_ready ? LANE_COUNTERS'(1) << count_slot : '0;
+                          : count_port_taken ? reg_offset[2:0] : count_chosen;
   assign count_word       = lane_count[count_index];
 
   always_ff @(posedge clk_core) begin
-    if (count_write) lane_count[count_index] <= state_ready ? count_word + 32'd1 : 32'd0;
+    if (!state_ready)     lane_count[count_index] <= 32'd0;
+    else if (count_write) lane_count[count_index] <= count_word + 32'd1;
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      count_pending <= '0;
-      clear_index   <= '0;
+      count_pending   <= '0;
+      count_increment <= 1'b0;
+      count_chosen    <= '0;
+      clear_index     <= '0;
     end else begin
       count_pending <= (count_pending & ~count_served) | count_event;
-      clear_index   <= clear_index + 3'd1;
+      if (count_choose) begin
+        count_increment <= 1'b1;
+        count_chosen    <= count_slot;
+      end else if (count_write) begin
+        count_increment <= 1'b0;
+      end
+      clear_index <= clear_index + 3'd1;
     end
   end
 
