@@ -396,15 +396,17 @@ module tsn_recovery_state
   // RecovSeqNum's word that is the run above its bit, in the arrival's word
   // the run below its bit, and the words between are cleared whole. When
   // both lie in one word the two runs are ANDed for a short advance and
-  // ORed for an advance of almost the whole history.
-  logic [31:0] above_newest, below_arrival, arrival_bit, clear_bits;
+  // ORed for an advance of almost the whole history. The masks are built
+  // for the word that arrives from the RAM and registered with it, so that
+  // the write data is one gate behind the held word.
+  logic [31:0] above_newest, below_arrival, arrival_bit, clear_bits, write_clear;
   logic [2:0]  word_offset;
-  logic        newest_word, arrival_word, whole_word;
-  logic [3:0]  nibble;
+  logic        newest_word, arrival_word, whole_word, write_sets;
+  logic [3:0]  write_nibble;
 
-  assign word_offset  = write_word - old_newest[7:5];
+  assign word_offset  = fetched_word - old_newest[7:5];
   assign newest_word  = act_advance && word_offset == 3'd0;
-  assign arrival_word = write_word == op_seq[7:5];
+  assign arrival_word = fetched_word == op_seq[7:5];
   assign whole_word   = act_take
                      || (act_advance && word_offset != 3'd0
                          && (word_offset < word_span || (word_span == 3'd0 && !act_small)));
@@ -426,12 +428,21 @@ module tsn_recovery_state
     end
   end
 
-  assign nibble = short_state[4 * write_word +: 4];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_clear  <= '0;
+      write_sets   <= 1'b0;
+      write_nibble <= '0;
+    end else begin
+      write_clear  <= clear_bits;
+      write_sets   <= (act_take || act_advance || act_late) && arrival_word;
+      write_nibble <= short_state[4 * fetched_word +: 4];
+    end
+  end
 
   assign history_we    = init_busy ? 2'b11 : {2{write_valid}} & {write_word[0], !write_word[0]};
   assign history_wdata = init_busy ? {init_pair == 2'd3 ? 4'h8 : 4'h0, 32'd0}
-                       : {nibble, (held_word & ~clear_bits)
-                                  | ({32{act_take || act_advance || act_late}} & {32{arrival_word}} & arrival_bit)};
+                       : {write_nibble, (held_word & ~write_clear) | ({32{write_sets}} & arrival_bit)};
   assign history_waddr = init_busy ? {init_address[HANDLE_W-1:0], init_pair} : {op_handle, write_word[2:1]};
 
   // ==========================================================================
