@@ -178,8 +178,8 @@ module tb_recovery_state;
     repeat (cycles) @(posedge clk);
   endtask
 
-  // Operations on one handle at issue distances 2, 3 and 4, the cases of
-  // the pipeline model's counterexamples
+  // Operations on one handle back to back and with gaps of up to three
+  // cycles, the cases of the earlier pipeline's counterexamples
   task automatic directed();
     for (int distance = 0; distance < 4; distance++) begin
       send_frame(0, 16'd100 + 16'(distance * 8), 0);
