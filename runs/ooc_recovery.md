@@ -207,3 +207,118 @@ with the rest of the lane. The 19.7 us initialization after a core reset
 per port, within the 4 KB RX FIFO. It was checked only by
 `top_domain_reset_core` at the traffic of that test, not with both ports
 at line rate through the reset.
+
+# Word-serial recovery state
+
+After the area steps above the unit still took 4,865 LUT sites and 1,975
+flip-flops per lane (`bash scripts/unit_area.sh tsn_recovery OUTDIR` at
+667a4c1), against a target of 2,500 LUT sites and 1,200 flip-flops with at
+most 19 DP16KD. Three structures held most of it. The recovery state was
+read and written as one 288-bit word, so the history update, the slot
+masks, two 256:1 slot lookups, the forwarding select and the held and
+written words were all 256 bits wide. The six lane counters were 192
+flip-flops with six incrementers. The output path kept a six-entry
+halfword queue and a three-word prefetch, both shifted in place.
+
+## Changes
+
+The history now sits in a 4,096 x 36 RAM, eight 36-bit words per handle.
+Bits 31:0 of word *w* hold slots 32*w* to 32*w*+31 and bits 35:32 hold
+nibble *w* of {TakeAny, stamp, RecovSeqNum}, so the 288 bits still fill
+eight EBRs and the short state needs no RAM of its own. A state engine
+handles one operation at a time. It reads the four word pairs to collect
+the short state and the arrival's word, decides, and then reads and
+writes back the eight words one per cycle with masks built per word. No
+operation overlaps another, so nothing is forwarded. The per-stream
+counters moved to three 1,024 x 32 RAMs with one incrementer. The pipeline
+model was rewritten for the engine (model document, section 3) and run
+with `make -C models all seeded` before the RTL was kept.
+
+In the rest of the unit the lane counters share one distributed RAM and
+one incrementer, the output packs halfwords through one carry register fed
+from a four-word LUT RAM FIFO, and one descriptor queue carries a frame
+from its end to its output while the lookup queue keeps only the key, the
+sequence number and the frame type.
+
+The engine takes 19 core cycles for a frame that passes and 12 for one
+that is discarded, measured in simulation. Two ports at line rate bring a
+tagged minimum frame every 28.1 cycles. The frames testbench still passes
+tagged minimum frames from both ports at 21.1 to 21.2 cycles per frame,
+limited by the lookup as before.
+
+## Area
+
+Each row is `bash scripts/unit_area.sh tsn_recovery OUTDIR` on the commit
+named, one lane.
+
+| Commit | Change | LUT4 | CCU2C | LUT sites | FF | DPR16X4 | DP16KD |
+|--------|--------|-----:|------:|----------:|---:|--------:|-------:|
+| 667a4c1 | start | 4,049 | 326 | 4,865 | 1,975 | 41 | 19 |
+| c5cf8b3 | word-serial state engine, counters in three RAMs | 2,253 | 340 | 3,097 | 1,304 | 41 | 19 |
+| d6bf746 | lane counters in distributed RAM | 2,199 | 260 | 2,915 | 1,115 | 49 | 19 |
+| 399d271 | output through one carry register | 1,746 | 258 | 2,490 | 940 | 57 | 19 |
+| f207bc7 | one descriptor queue | 1,712 | 258 | 2,420 | 927 | 48 | 19 |
+| c19399c | lane counter chosen a cycle early | 1,721 | 258 | 2,429 | 931 | 48 | 19 |
+| bb9849e | history write masks registered | 1,713 | 258 | 2,421 | 968 | 48 | 19 |
+
+The state engine alone (`bash scripts/unit_area.sh tsn_recovery_state
+OUTDIR`, 8-bit frame field) went from 2,412 LUT4, 91 CCU2C, 2,594 LUT
+sites and 938 flip-flops at 667a4c1 to 649 LUT4, 105 CCU2C, 859 LUT sites
+and 243 flip-flops at c5cf8b3, with its 14 EBRs unchanged.
+
+## Timing
+
+Each run is `SEED=N bash flow/ooc.sh tsn_recovery 104 OUTDIR
+rtl/common/*.sv rtl/recovery/*.sv`.
+
+| Commit | Seed | Fmax (MHz) | Worst path |
+|--------|-----:|-----------:|------------|
+| c5cf8b3 | 1 | 114.01 (met) | table EBR (5.05 ns), key part compare, part register |
+| 399d271 | 1 | 97.36 | lane counter choice, four LUT levels, LUT RAM read, 32-bit carry, LUT RAM write data, 6.93 ns routing |
+| 399d271 | 2 | 103.31 | same path, 6.34 ns routing |
+| c19399c | 1 | 116.89 (met) | table EBR (5.05 ns), key part compare, part register |
+| c19399c | 2 | 106.99 (met) | engine register, history masks in five LUT levels, history EBR write data, 7.03 ns routing |
+| c19399c | 3 | 111.62 (met) | table EBR (5.05 ns), key part compare, part register |
+| bb9849e | 1 | 113.55 (met) | table EBR (5.05 ns), key part compare, part register, 2.93 ns routing |
+| bb9849e | 2 | 114.61 (met) | same path, 2.85 ns routing |
+| bb9849e | 3 | 113.52 (met) | same path, 2.93 ns routing |
+| bb9849e | 4 | 109.41 (met) | same path, 3.26 ns routing |
+
+The 399d271 misses came from incrementing a lane counter in the cycle that
+chose it, which c19399c split over two cycles. The history mask path of
+c19399c seed 2 was cut by registering the masks with the word they apply
+to (bb9849e). The worst path is again the stream table EBR's output, and
+nextpnr reports no hold violation. Placement of bb9849e reports the cells
+below for one lane's unit.
+
+| Cell | Step 11 above | bb9849e |
+|------|--------------:|--------:|
+| TRELLIS_COMB | 5,145 | 2,751 |
+| TRELLIS_FF | 1,975 | 968 |
+| TRELLIS_RAMW | 41 | 48 |
+| DP16KD | 19 | 19 |
+
+## Checks
+
+`make -C tb/unit/recovery lint state frames seeded` (seeds 1 to 3) passed
+on every commit above, and the frames testbench now reads all six lane
+counters. Its check was seen to fail on a copy that swapped the port A and
+B events. The seeded state testbench clears RecovSeqNum's slot with the
+run above it, the engine model's `WIDE_CLEAR` fault, and is caught. The
+Murphi searches and seeded variants are listed in the model document at
+c5cf8b3, and the model has not changed since. `make lint` is clean.
+
+The top-level tests `top_smoke`, `top_replicate_streams`,
+`top_cut_port_mid_merge`, `top_talker_restart`,
+`top_handle_reuse_bank_swap`, `top_rejoin_then_cut_partner`,
+`top_model_cex_1` to `top_model_cex_5`, `top_domain_reset_core` and
+`top_line_rate_64` pass on an export of bb9849e.
+
+## Not done
+
+The unit was not placed with the rest of the lane, and the netlist smoke
+test and the four-state Icarus run were not made. History words 4 and 5
+of a handle are not cleared after a core reset, since the 1,536-cycle clear
+has room for six of the eight words. They hold the low stamp and slots 128
+to 191, which TakeAny makes void, but a four-state simulation sees them
+unknown until the handle's first pass.
