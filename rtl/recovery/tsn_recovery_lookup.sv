@@ -111,10 +111,9 @@ module tsn_recovery_lookup
 
   search_e             search;
   logic [59:0]         key;
-  logic signed [10:0]  low, high;
-  logic signed [10:0]  next_low, next_high;
-  logic [8:0]          middle, up_middle, down_middle;
-  logic                less, equal, exhausted, up_empty, down_empty;
+  logic [8:0]          below, step, span, probe;
+  logic [8:0]          probe_if_less, probe_if_not;
+  logic                valid, less, equal, last;
   localparam int PARTS = 10;
   localparam int PART_W = 6;
   logic [PARTS-1:0]    part_less, part_equal;
@@ -124,32 +123,30 @@ module tsn_recovery_lookup
   assign search_idle = search == S_IDLE;
   assign req_ready   = search_idle && !res_valid && !table_re;
 
-  // both possible next probes are prepared in the compare cycle, so that
-  // the step cycle only chooses one
-  assign next_low  = less ? $signed({2'b00, middle}) + 11'sd1 : low;
-  assign next_high = less ? high : $signed({2'b00, middle}) - 11'sd1;
-  assign exhausted = less ? up_empty : down_empty;
+  // The search finds how many entries lie below the key, one bit of that
+  // count per probe from bit 8 down, and then probes the entry at the
+  // count. Entry below + step - 1 is probed for bit step, and below has no
+  // bits under 2 * step, so every probe address is an OR of registers and
+  // both possible next probes are ready before the compare is.
+  // An entry at or above the bank's count holds a stale key and counts as
+  // not less and not equal.
+  assign probe_if_less = below | step | (span >> 1);
+  assign probe_if_not  = below | (span >> 1);
+  assign last          = step == 9'd0;
 
   // The key compare is split into registered 6-bit parts, since the EBR's
   // clock-to-output time leaves room for little more than one LUT level.
   // The parts are then ranked on a carry chain: a part that is less
   // generates the carry, an equal part propagates it.
   assign order_carry = {1'b0, part_less} + {1'b0, part_less | part_equal};
-  assign less        = order_carry[PARTS];
-  assign equal       = &part_equal;
-
-  logic signed [10:0] up_sum, down_sum;
-  assign up_sum   = $signed({2'b00, middle}) + 11'sd1 + high;
-  assign down_sum = low + $signed({2'b00, middle}) - 11'sd1;
-
-  logic unused_sum;
-  assign unused_sum = ^{up_sum[10], up_sum[0], down_sum[10], down_sum[0]};
+  assign less        = order_carry[PARTS] && valid;
+  assign equal       = &part_equal && valid;
 
   always_comb begin
     read_enable = 1'b1;
-    read_addr   = {bank, middle};
+    read_addr   = {bank, probe};
     unique case (search)
-      S_STEP:  read_addr = {bank, less ? up_middle : down_middle};
+      S_STEP:  read_addr = {bank, less ? probe_if_less : probe_if_not};
       S_TABLE: read_addr = {!bank, table_index};
       default: ;
     endcase
@@ -159,15 +156,13 @@ module tsn_recovery_lookup
     if (!rst_n) begin
       search      <= S_IDLE;
       key         <= '0;
-      low         <= '0;
-      high        <= '0;
-      middle      <= '0;
+      below       <= '0;
+      step        <= '0;
+      span        <= '0;
+      probe       <= '0;
+      valid       <= 1'b0;
       part_less   <= '0;
       part_equal  <= '0;
-      up_middle   <= '0;
-      down_middle <= '0;
-      up_empty    <= 1'b0;
-      down_empty  <= 1'b0;
       res_valid   <= 1'b0;
       res_match   <= 1'b0;
       res_handle  <= '0;
@@ -184,10 +179,11 @@ module tsn_recovery_lookup
             read_word <= table_word;
             search    <= S_TABLE;
           end else if (req_valid && !res_valid) begin
-            key    <= req_key;
-            low    <= '0;
-            high   <= $signed({1'b0, count[bank]}) - 11'sd1;
-            middle <= 9'(({1'b0, count[bank]} - 11'd1) >> 1);
+            key   <= req_key;
+            below <= '0;
+            step  <= 9'h100;
+            span  <= 9'h0FF;
+            probe <= 9'h0FF;
             if (count[bank] == 10'd0) begin
               res_valid <= 1'b1;
               res_match <= 1'b0;
@@ -205,11 +201,8 @@ module tsn_recovery_lookup
             part_less[part]  <= read_entry.key[PART_W * part +: PART_W] < key[PART_W * part +: PART_W];
             part_equal[part] <= read_entry.key[PART_W * part +: PART_W] == key[PART_W * part +: PART_W];
           end
-          up_middle   <= up_sum[9:1];
-          down_middle <= down_sum[9:1];
-          up_empty    <= $signed({2'b00, middle}) >= high;
-          down_empty  <= low >= $signed({2'b00, middle});
-          search      <= S_STEP;
+          valid  <= {1'b0, probe} < count[bank];
+          search <= S_STEP;
         end
 
         S_STEP: begin
@@ -218,14 +211,15 @@ module tsn_recovery_lookup
             res_match  <= 1'b1;
             res_handle <= read_entry.handle;
             search     <= S_IDLE;
-          end else if (exhausted) begin
+          end else if (last) begin
             res_valid <= 1'b1;
             res_match <= 1'b0;
             search    <= S_IDLE;
           end else begin
-            low    <= next_low;
-            high   <= next_high;
-            middle <= less ? up_middle : down_middle;
+            if (less) below <= below | step;
+            probe  <= less ? probe_if_less : probe_if_not;
+            step   <= step >> 1;
+            span   <= span >> 1;
             search <= S_COMPARE;
           end
         end
