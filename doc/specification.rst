@@ -710,11 +710,15 @@ Recovery copies each frame into a staging buffer of one EBR and issues its
 recovery operation after the frame's last word. The merge is therefore
 store and forward as well, and it adds the transfer of one frame at one
 word per core cycle to the receive latency (up to 382 core cycles, 4.9 us,
-for a 1528-byte tagged frame). With all 512 entries of the receive table in
-use, the unit testbench passes tagged minimum frames from both ports at
-21.1 to 21.2 core cycles per frame (seeds 1 to 3 at commit 399d271). Two
-ports at line rate leave 28.1 cycles per tagged minimum frame and 26.25 per
-64-byte frame.
+for a 1528-byte tagged frame). The receive lookup finds the number of
+entries below the key one bit per probe, from bit 8 down, and then probes
+the entry at that count. Each probe takes two cycles, the lookup stops at
+the first probe that matches, and an entry at or above the bank's count
+never matches. With all 512 entries of the receive table in use, the unit
+testbench passes tagged minimum frames from both ports at 21.1 to 21.2
+core cycles per frame (seeds 1 to 3 at commit bec6a9a). Two ports at line
+rate leave 28.1 cycles per tagged minimum frame and 26.25 per 64-byte
+frame.
 
 7.2 gPTP Frames
 ---------------
@@ -930,8 +934,9 @@ issue to the next issue is given in the following table.
 
 Two ports at line rate bring a tagged minimum frame every 28.1 cycles and a
 sweep visit comes every 128, so the engine is busy for 19 / 28.1 + 9 / 128
-= 75 % of the time in the worst case. The stream lookup of up to 21 cycles
-per frame with a full table remains the slower stage (section 7.1).
+= 75 % of the time in the worst case. The stream lookup, which passes a
+frame every 21.2 cycles with a full table, remains the slower stage
+(section 7.1).
 
 The decision is taken on the header of a frame that is already complete in
 the store-and-forward RX FIFO, and the state is committed with the frame,
