@@ -238,7 +238,10 @@ In the rest of the unit the lane counters share one distributed RAM and
 one incrementer, the output packs halfwords through one carry register fed
 from a four-word LUT RAM FIFO, and one descriptor queue carries a frame
 from its end to its output while the lookup queue keeps only the key, the
-sequence number and the frame type.
+sequence number and the frame type. The stream lookup no longer keeps two
+search bounds with their sums and compares. It finds the number of entries
+below the key one bit per probe, so each probe address is an OR of
+registers, with at most ten reads as before.
 
 The engine takes 19 core cycles for a frame that passes and 12 for one
 that is discarded, measured in simulation. Two ports at line rate bring a
@@ -260,11 +263,14 @@ named, one lane.
 | f207bc7 | one descriptor queue | 1,712 | 258 | 2,420 | 927 | 48 | 19 |
 | c19399c | lane counter chosen a cycle early | 1,721 | 258 | 2,429 | 931 | 48 | 19 |
 | bb9849e | history write masks registered | 1,713 | 258 | 2,421 | 968 | 48 | 19 |
+| bec6a9a | lookup probes built by OR | 1,706 | 221 | 2,340 | 952 | 48 | 19 |
 
 The state engine alone (`bash scripts/unit_area.sh tsn_recovery_state
 OUTDIR`, 8-bit frame field) went from 2,412 LUT4, 91 CCU2C, 2,594 LUT
 sites and 938 flip-flops at 667a4c1 to 649 LUT4, 105 CCU2C, 859 LUT sites
-and 243 flip-flops at c5cf8b3, with its 14 EBRs unchanged.
+and 243 flip-flops at c5cf8b3, with its 14 EBRs unchanged. The lookup
+alone went from 266 LUT4, 78 CCU2C, 422 LUT sites and 264 flip-flops to
+252 LUT4, 41 CCU2C, 334 LUT sites and 248 flip-flops at bec6a9a.
 
 ## Timing
 
@@ -283,18 +289,20 @@ rtl/common/*.sv rtl/recovery/*.sv`.
 | bb9849e | 2 | 114.61 (met) | same path, 2.85 ns routing |
 | bb9849e | 3 | 113.52 (met) | same path, 2.93 ns routing |
 | bb9849e | 4 | 109.41 (met) | same path, 3.26 ns routing |
+| bec6a9a | 1 | 114.43 (met) | table EBR (5.05 ns), key part compare, part register, 2.86 ns routing |
+| bec6a9a | 2 | 116.74 (met) | same path, 2.40 ns routing |
 
 The 399d271 misses came from incrementing a lane counter in the cycle that
 chose it, which c19399c split over two cycles. The history mask path of
 c19399c seed 2 was cut by registering the masks with the word they apply
 to (bb9849e). The worst path is again the stream table EBR's output, and
-nextpnr reports no hold violation. Placement of bb9849e reports the cells
+nextpnr reports no hold violation. Placement of bec6a9a reports the cells
 below for one lane's unit.
 
-| Cell | Step 11 above | bb9849e |
+| Cell | Step 11 above | bec6a9a |
 |------|--------------:|--------:|
-| TRELLIS_COMB | 5,145 | 2,751 |
-| TRELLIS_FF | 1,975 | 968 |
+| TRELLIS_COMB | 5,145 | 2,642 |
+| TRELLIS_FF | 1,975 | 952 |
 | TRELLIS_RAMW | 41 | 48 |
 | DP16KD | 19 | 19 |
 
@@ -312,7 +320,9 @@ The top-level tests `top_smoke`, `top_replicate_streams`,
 `top_cut_port_mid_merge`, `top_talker_restart`,
 `top_handle_reuse_bank_swap`, `top_rejoin_then_cut_partner`,
 `top_model_cex_1` to `top_model_cex_5`, `top_domain_reset_core` and
-`top_line_rate_64` pass on an export of bb9849e.
+`top_line_rate_64` pass on an export of bb9849e and on an export of
+bec6a9a. A copy of the lookup that took every probed entry as valid was
+seen to fail the frames testbench.
 
 ## Not done
 
