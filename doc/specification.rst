@@ -938,6 +938,12 @@ sweep visit comes every 128, so the engine is busy for 19 / 28.1 + 9 / 128
 frame every 21.2 cycles with a full table, remains the slower stage
 (section 7.1).
 
+An MCU request is taken before a waiting frame, and a frame before a sweep
+visit. An MCU request therefore waits at most for the operation in
+progress, and it completes within 28 core cycles of its request while
+frames wait without a break (unit simulation at the commit that made this
+change), inside the register bus time-out of 64 cycles.
+
 The decision is taken on the header of a frame that is already complete in
 the store-and-forward RX FIFO, and the state is committed with the frame,
 so a frame that recovery passes is always delivered in full. A sweep visit

@@ -149,22 +149,24 @@ module tsn_recovery_state
   logic [2:0]          op_counter;
   logic [INFO_W-1:0]   op_info;
 
+  // An MCU request goes first, so that a register access is answered
+  // within the bus time-out while frames keep the engine busy.
   assign issue_slot  = !init_busy && engine == E_IDLE;
-  assign frame_ready = issue_slot;
-  assign mcu_ready   = issue_slot && !frame_valid;
+  assign frame_ready = issue_slot && !mcu_valid;
+  assign mcu_ready   = issue_slot;
   assign sweep_issue = issue_slot && !frame_valid && !mcu_valid && sweep_due;
   assign issue       = issue_slot && (frame_valid || mcu_valid || sweep_due);
 
   always_comb begin
-    if (frame_valid) begin
+    if (mcu_valid) begin
+      issue_kind = mcu_reset ? OP_RESET : OP_READ;
+    end else if (frame_valid) begin
       unique case (frame_kind)
         KIND_FRAME:   issue_kind = OP_FRAME;
         KIND_TAGLESS: issue_kind = OP_TAGLESS;
         KIND_PLAIN:   issue_kind = OP_PLAIN;
         default:      issue_kind = OP_PLAIN;
       endcase
-    end else if (mcu_valid) begin
-      issue_kind = mcu_reset ? OP_RESET : OP_READ;
     end else begin
       issue_kind = OP_SWEEP;
     end
@@ -319,10 +321,10 @@ module tsn_recovery_state
             op_kind <= issue_kind;
             op_info <= frame_info;
             op_seq  <= frame_seq;
-            if (frame_valid) begin
-              op_handle <= frame_handle;
-            end else if (mcu_valid) begin
+            if (mcu_valid) begin
               op_handle <= mcu_handle;
+            end else if (frame_valid) begin
+              op_handle <= frame_handle;
             end else begin
               op_handle <= sweep_handle;
             end
