@@ -940,9 +940,9 @@ frame every 21.2 cycles with a full table, remains the slower stage
 
 An MCU request is taken before a waiting frame, and a frame before a sweep
 visit. An MCU request therefore waits at most for the operation in
-progress, and it completes within 28 core cycles of its request while
-frames wait without a break (unit simulation at the commit that made this
-change), inside the register bus time-out of 64 cycles.
+progress. While frames wait without a break, the state testbench sees every
+MCU request complete within 28 core cycles (seeds 1 to 3 at commit
+c726171) and fails above 40, inside the register bus time-out of 64 cycles.
 
 The decision is taken on the header of a frame that is already complete in
 the store-and-forward RX FIFO, and the state is committed with the frame,

@@ -45,10 +45,18 @@ module tb_recovery_state;
     bit discard;
   } verdict_t;
 
+  // An MCU request must complete well inside the register bus time-out of
+  // REG_TIMEOUT cycles, the unit's own answer adding a few cycles.
+  localparam int MCU_LIMIT = 40;
+
   state_t   reference [0:1];
   verdict_t expected [int];
   int       mcu_expect [$];      // -1 for a reset, else the read value
-  int       errors, decisions, reads;
+  int       mcu_asked [$];       // cycle of each request
+  int       errors, decisions, reads, mcu_worst;
+  int       cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
 
   function automatic verdict_t apply_frame(int handle, bit [15:0] seq);
     verdict_t  v;
@@ -115,6 +123,12 @@ module tb_recovery_state;
         errors++;
       end else begin
         automatic int value = mcu_expect.pop_front();
+        automatic int waited = cycle - mcu_asked.pop_front();
+        if (waited > mcu_worst) mcu_worst = waited;
+        if (waited > MCU_LIMIT) begin
+          $display("FAIL: MCU request completed after %0d cycles", waited);
+          errors++;
+        end
         if (value != -1) begin
           reads++;
           if (mcu_rdata != value) begin
@@ -139,7 +153,7 @@ module tb_recovery_state;
     frame_seq    = seq;
     frame_info   = INFO_W'(serial);
     #1;
-    while (!frame_ready) @(negedge clk);
+    while (!frame_ready) begin @(negedge clk); #1; end
     @(posedge clk);
     if (tagless) begin
       reference[handle].counter[4]++;
@@ -159,8 +173,9 @@ module tb_recovery_state;
     mcu_handle = HANDLE_W'(handle);
     mcu_select = 2'(select);
     mcu_page   = page;
+    mcu_asked.push_back(cycle);
     #1;
-    while (!mcu_ready) @(negedge clk);
+    while (!mcu_ready) begin @(negedge clk); #1; end
     @(posedge clk);
     if (reset) begin
       reference[handle].take_any = 1;
@@ -193,6 +208,19 @@ module tb_recovery_state;
       send_mcu(0, 0, 1, 0);
       gap(6);
     end
+  endtask
+
+  // MCU requests while frames wait back to back, so the engine is never
+  // idle without a frame to take
+  task automatic mcu_under_load();
+    fork
+      for (int n = 0; n < 300; n++) send_frame(0, reference[0].recov_seq + 16'd1, 0);
+      for (int n = 0; n < 30; n++) begin
+        gap($urandom_range(0, 40));
+        send_mcu(1, n % 3 == 0, n % 4, 1'(n % 2));
+      end
+    join
+    gap(40);
   endtask
 
   // A stream with a frame every 0.5 ms stays; after 5 ms of silence the
@@ -237,6 +265,7 @@ module tb_recovery_state;
     while (!init_done) @(posedge clk);
 
     directed();
+    mcu_under_load();
 
     for (int n = 0; n < count; n++) begin
       automatic int        handle = $urandom_range(0, 1);
@@ -276,7 +305,8 @@ module tb_recovery_state;
       errors++;
     end
     if (errors != 0) $fatal(1, "FAIL: %0d mismatches", errors);
-    $display("PASS: %0d decisions and %0d reads match the algorithm", decisions, reads);
+    $display("PASS: %0d decisions and %0d reads match the algorithm, MCU requests done within %0d cycles",
+             decisions, reads, mcu_worst);
     $finish;
   end
 
