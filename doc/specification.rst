@@ -942,7 +942,7 @@ An MCU request is taken before a waiting frame, and a frame before a sweep
 visit. An MCU request therefore waits at most for the operation in
 progress. While frames wait without a break, the state testbench sees every
 MCU request complete within 28 core cycles (seeds 1 to 3 at commit
-c726171) and fails above 40, inside the register bus time-out of 64 cycles.
+b75379c) and fails above 40, inside the register bus time-out of 64 cycles.
 
 The decision is taken on the header of a frame that is already complete in
 the store-and-forward RX FIFO, and the state is committed with the frame,
