@@ -264,6 +264,7 @@ named, one lane.
 | c19399c | lane counter chosen a cycle early | 1,721 | 258 | 2,429 | 931 | 48 | 19 |
 | bb9849e | history write masks registered | 1,713 | 258 | 2,421 | 968 | 48 | 19 |
 | bec6a9a | lookup probes built by OR | 1,706 | 221 | 2,340 | 952 | 48 | 19 |
+| c726171 | MCU requests before frames | 1,708 | 221 | 2,342 | 952 | 48 | 19 |
 
 The state engine alone (`bash scripts/unit_area.sh tsn_recovery_state
 OUTDIR`, 8-bit frame field) went from 2,412 LUT4, 91 CCU2C, 2,594 LUT
@@ -291,17 +292,21 @@ rtl/common/*.sv rtl/recovery/*.sv`.
 | bb9849e | 4 | 109.41 (met) | same path, 3.26 ns routing |
 | bec6a9a | 1 | 114.43 (met) | table EBR (5.05 ns), key part compare, part register, 2.86 ns routing |
 | bec6a9a | 2 | 116.74 (met) | same path, 2.40 ns routing |
+| bec6a9a | 3 | 113.62 (met) | same path, 2.92 ns routing |
+| bec6a9a | 4 | 115.79 (met) | same path, 2.76 ns routing |
+| c726171 | 1 | 113.70 (met) | table EBR (5.05 ns), key part compare, part register, 2.92 ns routing |
+| c726171 | 2 | 110.80 (met) | chosen lane counter, LUT RAM read, 32-bit carry, LUT RAM write data, 5.92 ns routing |
 
 The 399d271 misses came from incrementing a lane counter in the cycle that
 chose it, which c19399c split over two cycles. The history mask path of
 c19399c seed 2 was cut by registering the masks with the word they apply
 to (bb9849e). The worst path is again the stream table EBR's output, and
-nextpnr reports no hold violation. Placement of bec6a9a reports the cells
+nextpnr reports no hold violation. Placement of c726171 reports the cells
 below for one lane's unit.
 
-| Cell | Step 11 above | bec6a9a |
+| Cell | Step 11 above | c726171 |
 |------|--------------:|--------:|
-| TRELLIS_COMB | 5,145 | 2,642 |
+| TRELLIS_COMB | 5,145 | 2,644 |
 | TRELLIS_FF | 1,975 | 952 |
 | TRELLIS_RAMW | 41 | 48 |
 | DP16KD | 19 | 19 |
@@ -320,9 +325,18 @@ The top-level tests `top_smoke`, `top_replicate_streams`,
 `top_cut_port_mid_merge`, `top_talker_restart`,
 `top_handle_reuse_bank_swap`, `top_rejoin_then_cut_partner`,
 `top_model_cex_1` to `top_model_cex_5`, `top_domain_reset_core` and
-`top_line_rate_64` pass on an export of bb9849e and on an export of
-bec6a9a. A copy of the lookup that took every probed entry as valid was
-seen to fail the frames testbench.
+`top_line_rate_64` pass on exports of bb9849e and bec6a9a. A copy of the
+lookup that took every probed entry as valid was seen to fail the frames
+testbench.
+
+The engine first took frames before MCU requests, as the pipeline had. An
+MCU request then waits as long as frames are ready whenever the engine
+falls idle, which a backlog in the RX FIFOs can hold for far longer than
+the register bus time-out of 64 cycles, whereas the pipeline had a free
+issue slot every third cycle. c726171 takes MCU requests first, and the
+state testbench now issues requests while frames wait back to back and
+fails any that takes more than 40 cycles. It measures 28 at most, and a
+copy with frames first fails it at 5,684 cycles.
 
 ## Not done
 
