@@ -325,7 +325,9 @@ The top-level tests `top_smoke`, `top_replicate_streams`,
 `top_cut_port_mid_merge`, `top_talker_restart`,
 `top_handle_reuse_bank_swap`, `top_rejoin_then_cut_partner`,
 `top_model_cex_1` to `top_model_cex_5`, `top_domain_reset_core` and
-`top_line_rate_64` pass on exports of bb9849e and bec6a9a. A copy of the
+`top_line_rate_64` pass on exports of bb9849e, bec6a9a and c726171, the
+last RTL change. `make -C models all seeded` passed again at 640ca30 with
+every seeded fault caught. A copy of the
 lookup that took every probed entry as valid was seen to fail the frames
 testbench.
 
