@@ -269,7 +269,8 @@ named, one lane.
 The state engine alone (`bash scripts/unit_area.sh tsn_recovery_state
 OUTDIR`, 8-bit frame field) went from 2,412 LUT4, 91 CCU2C, 2,594 LUT
 sites and 938 flip-flops at 667a4c1 to 649 LUT4, 105 CCU2C, 859 LUT sites
-and 243 flip-flops at c5cf8b3, with its 14 EBRs unchanged. The lookup
+and 243 flip-flops at c5cf8b3, and to 857 LUT sites and 280 flip-flops
+with the registered write masks of bb9849e, with its 14 EBRs unchanged. The lookup
 alone went from 266 LUT4, 78 CCU2C, 422 LUT sites and 264 flip-flops to
 252 LUT4, 41 CCU2C, 334 LUT sites and 248 flip-flops at bec6a9a.
 
@@ -296,6 +297,8 @@ rtl/common/*.sv rtl/recovery/*.sv`.
 | bec6a9a | 4 | 115.79 (met) | same path, 2.76 ns routing |
 | c726171 | 1 | 113.70 (met) | table EBR (5.05 ns), key part compare, part register, 2.92 ns routing |
 | c726171 | 2 | 110.80 (met) | chosen lane counter, LUT RAM read, 32-bit carry, LUT RAM write data, 5.92 ns routing |
+| c726171 | 3 | 110.75 (met) | table EBR (5.05 ns), key part compare, part register, 3.15 ns routing |
+| c726171 | 4 | 115.34 (met) | chosen lane counter to LUT RAM write data, 5.47 ns routing |
 
 The 399d271 misses came from incrementing a lane counter in the cycle that
 chose it, which c19399c split over two cycles. The history mask path of
