@@ -33,6 +33,7 @@ module tsn_recovery
   localparam int STAGE_AW     = 9;
   localparam int PENDING      = 4;
   localparam int DECISIONS    = 8;
+  localparam int FRAMES       = 16;      // PENDING + DECISIONS, rounded up
   localparam int FRAME_LIMIT  = 500;     // words, so one frame always fits
 
   typedef logic [STAGE_AW-1:0] pointer_t;
@@ -49,7 +50,8 @@ module tsn_recovery
   } frame_t;
 
   typedef struct packed {
-    frame_t           frame;
+    logic             ptp;
+    logic             rtag;
     logic [59:0]      key;
     logic [SEQ_W-1:0] seq;
   } pending_t;
@@ -83,6 +85,7 @@ module tsn_recovery
   logic        stage_we;
   logic        frame_end;
   pending_t    pending_in;
+  frame_t      frame_in;
 
   logic [31:0] word_da, word_tag;
   logic [15:0] half_da, half_16, half_20;
@@ -207,17 +210,18 @@ module tsn_recovery
   assign frame_length = LEN_W'({data_words - 11'd1, 2'b00}) + LEN_W'(in_word.cnt == 2'd0 ? 3'd4 : {1'b0, in_word.cnt});
 
   always_comb begin
-    pending_in                = '0;
-    pending_in.frame.port_b   = frame_meta.port == PORT_B;
-    pending_in.frame.tick     = frame_meta.tick;
-    pending_in.frame.ctag     = has_ctag;
-    pending_in.frame.pcp      = has_ctag ? word_tag[15:13] : 3'd0;
-    pending_in.frame.rtag     = inner_type == ETH_RTAG;
-    pending_in.frame.ptp      = inner_type == ETH_PTP;
-    pending_in.frame.length   = frame_length;
-    pending_in.frame.end_ptr  = write_ptr + 1'b1;
-    pending_in.key            = {word_da, half_da, has_ctag ? word_tag[11:0] : 12'd0};
-    pending_in.seq            = has_ctag ? half_20 : half_16;
+    frame_in.port_b   = frame_meta.port == PORT_B;
+    frame_in.tick     = frame_meta.tick;
+    frame_in.ctag     = has_ctag;
+    frame_in.pcp      = has_ctag ? word_tag[15:13] : 3'd0;
+    frame_in.rtag     = inner_type == ETH_RTAG;
+    frame_in.ptp      = inner_type == ETH_PTP;
+    frame_in.length   = frame_length;
+    frame_in.end_ptr  = write_ptr + 1'b1;
+    pending_in.ptp    = frame_in.ptp;
+    pending_in.rtag   = frame_in.rtag;
+    pending_in.key    = {word_da, half_da, has_ctag ? word_tag[11:0] : 12'd0};
+    pending_in.seq    = has_ctag ? half_20 : half_16;
   end
 
   // ==========================================================================
@@ -225,16 +229,16 @@ module tsn_recovery
   // ==========================================================================
   logic     stage_re;
   pointer_t stage_raddr;
-  word_t    stage_rdata;
+  logic [31:0] stage_rdata;
 
   tsn_recovery_ram #(
     .ADDR_W (STAGE_AW),
-    .DATA_W (WORD_W)
+    .DATA_W (32)
   ) u_stage (
     .clk   (clk_core),
     .we    (stage_we),
     .waddr (write_ptr),
-    .wdata (in_word),
+    .wdata (in_word.data),
     .re    (stage_re),
     .raddr (stage_raddr),
     .rdata (stage_rdata)
@@ -288,7 +292,7 @@ module tsn_recovery
   tsn_recovery_lookup u_lookup (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
-    .req_valid     (pending_valid && !pending.frame.ptp && !lookup_sent),
+    .req_valid     (pending_valid && !pending.ptp && !lookup_sent),
     .req_ready     (lookup_ready),
     .req_key       (pending.key),
     .res_valid     (result_valid),
@@ -316,17 +320,17 @@ module tsn_recovery
       lookup_sent <= 1'b0;
     else if (pending_pop)
       lookup_sent <= 1'b0;
-    else if (pending_valid && !pending.frame.ptp && lookup_ready)
+    else if (pending_valid && !pending.ptp && lookup_ready)
       lookup_sent <= 1'b1;
   end
 
   assign frame_op_valid = pending_valid && decision_room
-                       && (pending.frame.ptp || result_valid);
+                       && (pending.ptp || result_valid);
   assign pending_pop    = frame_op_valid && frame_op_ready;
 
   always_comb begin
-    if (pending.frame.ptp || !result_match) frame_kind = 2'd0;
-    else if (pending.frame.rtag)            frame_kind = 2'd1;
+    if (pending.ptp || !result_match) frame_kind = 2'd0;
+    else if (pending.rtag)            frame_kind = 2'd1;
     else                                    frame_kind = 2'd2;
   end
 
@@ -369,12 +373,13 @@ module tsn_recovery
   // ==========================================================================
   // Decisions in frame order
   // ==========================================================================
-  // A frame's descriptor is queued when its operation is issued and its
-  // verdict is added when the operation retires, in the same order, so the
-  // descriptor does not pass through the state pipeline.
-  frame_t     frame_q [DECISIONS];
-  logic [1:0] verdict_q [DECISIONS];
-  logic [2:0] decision_head, issue_tail, decided_tail;
+  // A frame's descriptor is queued at its end, behind the frames that wait
+  // for their lookup, and its verdict is added when its operation is
+  // decided. Frames are issued, decided and sent in the order they end, so
+  // one queue serves from the frame's end to its output.
+  frame_t     frame_q [FRAMES];
+  logic [1:0] verdict_q [FRAMES];
+  logic [3:0] decision_head, frame_tail, decided_tail;
   logic [3:0] issued_count, decided_count;
   decision_t  decision;
   logic       decision_valid, decision_pop;
@@ -385,22 +390,21 @@ module tsn_recovery
                             strip: verdict_q[decision_head][0]};
 
   always_ff @(posedge clk_core) begin
-    if (pending_pop) frame_q[issue_tail] <= pending.frame;
+    if (frame_end) frame_q[frame_tail] <= frame_in;
+    if (decided)   verdict_q[decided_tail] <= {decided_pass, decided_strip};
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       decision_head <= '0;
-      issue_tail    <= '0;
+      frame_tail    <= '0;
       decided_tail  <= '0;
       issued_count  <= '0;
       decided_count <= '0;
-      for (int i = 0; i < DECISIONS; i++) verdict_q[i] <= '0;
     end else begin
-      if (pending_pop)  issue_tail    <= issue_tail + 1'b1;
+      if (frame_end)    frame_tail    <= frame_tail + 1'b1;
       if (decided)      decided_tail  <= decided_tail + 1'b1;
       if (decision_pop) decision_head <= decision_head + 1'b1;
-      if (decided)      verdict_q[decided_tail] <= {decided_pass, decided_strip};
       issued_count  <= issued_count + 4'(pending_pop) - 4'(decision_pop);
       decided_count <= decided_count + 4'(decided) - 4'(decision_pop);
     end
@@ -409,37 +413,40 @@ module tsn_recovery
   // ==========================================================================
   // Output, R-TAG removal and receive tag insertion
   // ==========================================================================
+  // Staged words pass through a small prefetch FIFO. Each cycle the next
+  // word, or the next receive tag word, gives the halfwords it keeps, and
+  // one halfword can wait in a carry register, so an output word is
+  // either a whole word or the carry and the next kept halfword.
   typedef enum logic [1:0] { O_IDLE, O_META, O_BODY } out_e;
+
+  localparam int PREFETCH = 4;
 
   out_e        out_state;
   pointer_t    read_ptr;
   logic        read_pending;
-  word_t       prefetch [3];
-  logic [1:0]  prefetch_count;
+  logic [31:0] prefetch [PREFETCH];
+  logic [1:0]  prefetch_head, prefetch_tail;
+  logic [2:0]  prefetch_count;
   logic        insert, strip, ctag, port_b, time_ready;
   logic [2:0]  out_class;
   logic [11:0] remaining;
   logic        last_word;
+  logic [1:0]  needed;
   logic [2:0]  word_number;
   logic [2:0]  tag_step;
-  logic [15:0] halves [6];
-  logic [2:0]  half_count;
+  logic [15:0] carry;
+  logic        carry_valid;
   ptp_time_t   tag_time;
 
-  logic        tag_phase, take_word;
-  logic [1:0]  push_count, pop_count;
-  logic [15:0] push_first, push_second;
-  logic [2:0]  needed;
-  logic        emit;
-  logic [31:0] tag_word;
+  logic        tag_phase, source_valid, consume, emit, step_carry;
+  logic [31:0] source_word, tag_word, head_word;
   logic        keep_high, keep_low;
-  logic [15:0] flags;
-
-  assign emit      = out_state == O_BODY && half_count >= needed;
-  assign pop_count = emit && out_ready ? needed[1:0] : 2'd0;
+  logic [15:0] first_kept, flags;
+  logic [1:0]  kept;
 
   assign flags     = {port_b ? 2'b10 : 2'b01, 14'd0};
   assign tag_phase = insert && word_number == 3'd4 && tag_step != 3'd4;
+  assign head_word = prefetch[prefetch_head];
 
   always_comb begin
     unique case (tag_step)
@@ -455,7 +462,9 @@ module tsn_recovery
   always_comb begin
     keep_high = 1'b1;
     keep_low  = 1'b1;
-    if (strip) begin
+    if (tag_phase) begin
+      keep_low = tag_step != 3'd3;
+    end else if (strip) begin
       if (word_number == (ctag ? 3'd5 : 3'd4)) begin
         keep_high = 1'b0;
         keep_low  = 1'b0;
@@ -465,29 +474,32 @@ module tsn_recovery
     end
   end
 
+  assign source_valid = tag_phase ? time_ready : prefetch_count != 3'd0;
+  assign source_word  = tag_phase ? tag_word : head_word;
+  assign kept         = 2'(keep_high) + 2'(keep_low);
+  assign first_kept   = keep_high ? source_word[31:16] : source_word[15:0];
+
+  // The last word may need one halfword only, which the carry can hold
+  // alone. Otherwise a word is sent when the carry and the next source
+  // word together keep two halfwords.
   always_comb begin
-    push_count  = 2'd0;
-    push_first  = '0;
-    push_second = '0;
-    take_word   = 1'b0;
+    emit       = 1'b0;
+    consume    = 1'b0;
+    step_carry = 1'b0;
     if (out_state == O_BODY) begin
-      if (tag_phase) begin
-        if (time_ready) begin
-          push_count  = tag_step == 3'd3 ? 2'd1 : 2'd2;
-          push_first  = tag_word[31:16];
-          push_second = tag_word[15:0];
+      if (carry_valid && last_word && needed == 2'd1) begin
+        emit = 1'b1;
+      end else if (source_valid) begin
+        if (kept == 2'd0) begin
+          consume = 1'b1;
+        end else if (kept == 2'd2 || carry_valid || (last_word && needed == 2'd1)) begin
+          emit    = 1'b1;
+          consume = out_ready;
+        end else begin
+          consume    = 1'b1;
+          step_carry = 1'b1;
         end
-      end else if (prefetch_count != 2'd0) begin
-        take_word   = 1'b1;
-        push_count  = 2'(keep_high) + 2'(keep_low);
-        push_first  = keep_high ? prefetch[0].data[31:16] : prefetch[0].data[15:0];
-        push_second = prefetch[0].data[15:0];
       end
-    end
-    // push only into two free places, so that the check needs no pop count
-    if (half_count > 3'd4) begin
-      push_count = 2'd0;
-      take_word  = 1'b0;
     end
   end
 
@@ -505,14 +517,18 @@ module tsn_recovery
       out_valid     = 1'b1;
       out_word.eof  = last_word;
       out_word.cnt  = last_word ? remaining[1:0] : 2'd0;
-      out_word.data = {halves[0], halves[1]};
+      out_word.data = carry_valid ? {carry, first_kept} : {first_kept, source_word[15:0]};
     end
   end
 
   assign stage_re    = (out_state == O_BODY || out_state == O_META)
                     && stage_raddr != decision.frame.end_ptr
-                    && 3'(prefetch_count) + 3'(read_pending) < 3'd3;
+                    && prefetch_count + 3'(read_pending) < 3'd3;
   assign stage_raddr = read_ptr;
+
+  always_ff @(posedge clk_core) begin
+    if (read_pending) prefetch[prefetch_tail] <= stage_rdata;
+  end
 
   // The R-TAG removal and tag insertion are added as one offset, and the
   // one-word case is decided on the received length, to keep a single
@@ -539,9 +555,8 @@ module tsn_recovery
       free_ptr       <= '0;
       read_ptr       <= '0;
       read_pending   <= 1'b0;
-      prefetch[0]    <= '0;
-      prefetch[1]    <= '0;
-      prefetch[2]    <= '0;
+      prefetch_head  <= '0;
+      prefetch_tail  <= '0;
       prefetch_count <= '0;
       insert         <= 1'b0;
       strip          <= 1'b0;
@@ -550,11 +565,11 @@ module tsn_recovery
       out_class      <= '0;
       remaining      <= '0;
       last_word      <= 1'b0;
-      needed         <= 3'd2;
+      needed         <= 2'd2;
       word_number    <= '0;
       tag_step       <= '0;
-      half_count     <= '0;
-      for (int i = 0; i < 6; i++) halves[i] <= '0;
+      carry          <= '0;
+      carry_valid    <= 1'b0;
       cvt_req        <= 1'b0;
       cvt_tick       <= '0;
       time_ready     <= 1'b0;
@@ -563,46 +578,28 @@ module tsn_recovery
       // prefetch of staged words
       read_pending <= stage_re;
       if (stage_re) read_ptr <= read_ptr + 1'b1;
-      begin
-        automatic word_t      buffer [3] = prefetch;
-        automatic logic [1:0] count      = prefetch_count;
-        if (take_word) begin
-          buffer[0] = buffer[1];
-          buffer[1] = buffer[2];
-          count     = count - 2'd1;
-        end
-        if (read_pending) begin
-          buffer[count] = stage_rdata;
-          count         = count + 2'd1;
-        end
-        prefetch       <= buffer;
-        prefetch_count <= count;
+      if (read_pending) prefetch_tail <= prefetch_tail + 2'd1;
+      if (consume && !tag_phase) prefetch_head <= prefetch_head + 2'd1;
+      prefetch_count <= prefetch_count + 3'(read_pending) - 3'(consume && !tag_phase);
+
+      // carry halfword
+      if (step_carry) begin
+        carry       <= first_kept;
+        carry_valid <= 1'b1;
+      end else if (emit && out_ready) begin
+        carry       <= source_word[15:0];
+        carry_valid <= carry_valid && consume && kept == 2'd2;
       end
 
-      // halfword queue
-      begin
-        automatic logic [15:0] shifted [8];
-        automatic int          fill;
-        for (int i = 0; i < 8; i++) shifted[i] = 16'h0000;
-        for (int i = 0; i < 6; i++) begin
-          if (i + int'(pop_count) < 6) shifted[i] = halves[i + int'(pop_count)];
-        end
-        fill = int'(half_count) - int'(pop_count);
-        if (push_count != 2'd0) shifted[fill] = push_first;
-        if (push_count == 2'd2) shifted[fill + 1] = push_second;
-        for (int i = 0; i < 6; i++) halves[i] <= shifted[i];
-        half_count <= 3'(fill + int'(push_count));
-      end
-
-      if (take_word && word_number != 3'd7) word_number <= word_number + 3'd1;
-      if (tag_phase && push_count != 2'd0) tag_step <= tag_step + 3'd1;
+      if (consume && !tag_phase && word_number != 3'd7) word_number <= word_number + 3'd1;
+      if (consume && tag_phase) tag_step <= tag_step + 3'd1;
       // halfwords that the next output word takes, registered with the
       // byte count so that the output handshake starts from registers
       if (emit && out_ready && !last_word) begin
         remaining <= remaining - 12'd4;
         last_word <= remaining <= 12'd8;
         needed    <= (remaining <= 12'd8 && (remaining[2:0] == 3'd5 || remaining[2:0] == 3'd6))
-                   ? 3'd1 : 3'd2;
+                   ? 2'd1 : 2'd2;
       end
 
       // conversion of the receive tick
@@ -628,7 +625,7 @@ module tsn_recovery
               out_class   <= decision.frame.ptp ? ptp_class : decision.frame.pcp;
               remaining   <= setup_length;
               last_word   <= setup_short;
-              needed      <= (setup_short && setup_length[2:0] inside {3'd1, 3'd2}) ? 3'd1 : 3'd2;
+              needed      <= (setup_short && setup_length[2:0] inside {3'd1, 3'd2}) ? 2'd1 : 2'd2;
               word_number <= 3'd1;
               tag_step    <= '0;
               time_ready  <= 1'b0;
@@ -646,52 +643,14 @@ module tsn_recovery
             out_state      <= O_IDLE;
             free_ptr       <= decision.frame.end_ptr;
             read_ptr       <= decision.frame.end_ptr;
+            prefetch_head  <= '0;
+            prefetch_tail  <= '0;
             prefetch_count <= '0;
             read_pending   <= 1'b0;
-            half_count     <= '0;
+            carry_valid    <= 1'b0;
           end
         end
       endcase
-    end
-  end
-
-  // ==========================================================================
-  // Lane counters
-  // ==========================================================================
-  // The events are registered first, so that the input and output
-  // handshakes do not drive the counters' clock enables. A counter thus
-  // moves one cycle after its event.
-  logic [31:0] count_a, count_b, count_out, count_discard, count_ptp, count_error;
-  logic        event_a, event_b, event_out, event_discard, event_ptp, event_error;
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      event_a       <= 1'b0;
-      event_b       <= 1'b0;
-      event_out     <= 1'b0;
-      event_discard <= 1'b0;
-      event_ptp     <= 1'b0;
-      event_error   <= 1'b0;
-      count_a       <= '0;
-      count_b       <= '0;
-      count_out     <= '0;
-      count_discard <= '0;
-      count_ptp     <= '0;
-      count_error   <= '0;
-    end else begin
-      event_a       <= frame_end && !select_b;
-      event_b       <= frame_end &&  select_b;
-      event_out     <= frame_done;
-      event_discard <= decided && decided_discard;
-      event_ptp     <= frame_end && pending_in.frame.ptp;
-      event_error   <= error_event;
-
-      if (event_a)       count_a       <= count_a + 32'd1;
-      if (event_b)       count_b       <= count_b + 32'd1;
-      if (event_out)     count_out     <= count_out + 32'd1;
-      if (event_discard) count_discard <= count_discard + 32'd1;
-      if (event_ptp)     count_ptp     <= count_ptp + 32'd1;
-      if (event_error)   count_error   <= count_error + 32'd1;
     end
   end
 
@@ -701,7 +660,7 @@ module tsn_recovery
   typedef enum logic [2:0] { R_IDLE, R_TABLE, R_STATE_ISSUE, R_STATE_WAIT, R_ACK, R_HOLD } reg_e;
 
   reg_e        reg_state;
-  logic [31:0] reg_rdata;
+  logic [31:0] reg_rdata, count_word;
   logic        in_control, in_table, in_state;
   logic [7:0]  reg_offset;
 
@@ -729,12 +688,8 @@ module tsn_recovery
       8'h03:   reg_rdata = {6'd0, active_count, 14'd0, active_bank, swap_pending};
       8'h04:   reg_rdata = {31'd0, counter_page};
       8'h05:   reg_rdata = {31'd0, state_ready};
-      8'h08:   reg_rdata = count_a;
-      8'h09:   reg_rdata = count_b;
-      8'h0A:   reg_rdata = count_out;
-      8'h0B:   reg_rdata = count_discard;
-      8'h0C:   reg_rdata = count_ptp;
-      8'h0D:   reg_rdata = count_error;
+      8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D:
+               reg_rdata = state_ready ? count_word : 32'd0;
       default: reg_rdata = '0;
     endcase
   end
@@ -809,6 +764,66 @@ module tsn_recovery
         default:
           reg_state <= R_IDLE;
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Lane counters
+  // ==========================================================================
+  // The six counters share one distributed RAM and one incrementer. An
+  // event sets its pending bit, one pending counter is chosen per cycle,
+  // the error counter first because status records can follow each other
+  // within two cycles, and the chosen counter is incremented in the next
+  // cycle. A register read takes the RAM's read port for one cycle and
+  // holds the increment back. The RAM cannot be reset, so it is cleared
+  // while the state table is, and reads return 0 until then.
+  localparam int LANE_COUNTERS = 6;
+  localparam logic [2:0] N_ERROR = 3'd5;
+
+  logic [31:0] lane_count [8];
+  logic [LANE_COUNTERS-1:0] count_pending, count_event, count_served;
+  logic [2:0]  count_index, count_slot, count_chosen, clear_index;
+  logic        count_port_taken, count_increment, count_choose, count_write;
+
+  assign count_event = {error_event, frame_end && frame_in.ptp, decided && decided_discard,
+                        frame_done, frame_end && select_b, frame_end && !select_b};
+
+  always_comb begin
+    count_slot = N_ERROR;
+    for (int index = LANE_COUNTERS - 2; index >= 0; index--)
+      if (count_pending[index]) count_slot = 3'(index);
+    if (count_pending[N_ERROR]) count_slot = N_ERROR;
+  end
+
+  assign count_port_taken = reg_state == R_IDLE && reg_req.req && in_control && !reg_req.we
+                         && reg_offset[7:3] == 5'b00001;
+  assign count_write      = count_increment && !count_port_taken;
+  assign count_choose     = state_ready && count_pending != '0 && (!count_increment || count_write);
+  assign count_served     = count_choose ? LANE_COUNTERS'(1) << count_slot : '0;
+  assign count_index      = !state_ready ? clear_index
+                          : count_port_taken ? reg_offset[2:0] : count_chosen;
+  assign count_word       = lane_count[count_index];
+
+  always_ff @(posedge clk_core) begin
+    if (!state_ready)     lane_count[count_index] <= 32'd0;
+    else if (count_write) lane_count[count_index] <= count_word + 32'd1;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      count_pending   <= '0;
+      count_increment <= 1'b0;
+      count_chosen    <= '0;
+      clear_index     <= '0;
+    end else begin
+      count_pending <= (count_pending & ~count_served) | count_event;
+      if (count_choose) begin
+        count_increment <= 1'b1;
+        count_chosen    <= count_slot;
+      end else if (count_write) begin
+        count_increment <= 1'b0;
+      end
+      clear_index <= clear_index + 3'd1;
     end
   end
 
