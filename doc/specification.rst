@@ -1786,55 +1786,47 @@ remaining 1.94 KB absorb a further 15.5 us of stall on the host path at line
 rate before the FIFO overflows and counts the loss.
 
 The budget needs the merge to take every frame at one word per core cycle.
-That holds only if recovery releases the staging space of a passed frame as
-the frame is read out (section 7.1). The recovery unit releases it only
-after the frame's last word has left, so the budget is not met. With
-1528-byte copies at line rate on both ports, the space of the passed copy
-returns about 399 core cycles after its last word has entered, about 13
-cycles of lookup and recovery operation and 386 cycles of readout. The staging buffer
-takes only about 128 words of the following copy in that time. That copy is
-held for about 270 cycles and takes 652 cycles instead of 382. A pair of
-copies then takes 1,036 core cycles against the 967.5 in which it arrives
-(12.384 us), and each FIFO falls about 27 words further behind with every
-pair until the FIFO of the port served second overflows. The host path does
-not hold the merge, because the host queue takes a word in every cycle and
-the host link carries one 1522-byte frame per pair (1542 of 1548 byte
-times).
+That holds because recovery releases the staging space of a passed frame
+word by word as the frame is read out (section 7.1). Released only after
+the frame's last word had left, the space of a passed 1528-byte copy
+returned about 399 core cycles after its last word entered, the following
+copy took 652 cycles instead of 382, and a pair of copies took 1,036 core
+cycles against the 967.5 in which it arrives (12.384 us), so the FIFO of the
+port served second overflowed. The host path does not hold the merge,
+because the host queue takes a word in every cycle and the host link carries
+one 1522-byte frame per pair (1542 of 1548 byte times).
 
 The testbench binds a probe into every MAC. It records the peak occupancy of
 the RX FIFO, counting the frame being written, the longest transfer of one
 frame into the core and the longest wait of a complete frame for the merge.
 The full-length test rel_line_rate_1522 checks the first two against the
-budget above. Its figures at 1000 Mb/s at commit 405f2ac are given in the
-following table.
+budget above. Its figures at 1000 Mb/s are given in the following table,
+before the release as read (commit 405f2ac) and after it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 16 25 25
 
    * - Figure
      - Budget
-     - A ports
-     - B ports
+     - Released at frame end
+     - Released as read
    * - Peak RX FIFO occupancy
      - 539 words
-     - 946 to 947 words
      - 1,022 words
+     - 532 words
    * - Longest transfer of one frame
      - 385 cycles
-     - 652 cycles
      - 654 cycles
+     - 382 cycles
    * - Longest wait for the merge
      - 385 cycles
      - 656 cycles
-     - 654 cycles
+     - 384 cycles
    * - RX FIFO overflows in 2 ms
      - 0
-     - 0
      - 32
-
-The test remains a listed miss until the staging space is released as it is
-read.
+     - 0
 
 14.3 Latency
 ------------

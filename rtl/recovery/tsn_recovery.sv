@@ -576,8 +576,13 @@ module tsn_recovery
       tag_time       <= '0;
     end else begin
       // prefetch of staged words
+      // A staged word is free once read, so the next frame can fill the
+      // space of a passed frame while it drains.
       read_pending <= stage_re;
-      if (stage_re) read_ptr <= read_ptr + 1'b1;
+      if (stage_re) begin
+        read_ptr <= read_ptr + 1'b1;
+        free_ptr <= read_ptr + 1'b1;
+      end
       if (read_pending) prefetch_tail <= prefetch_tail + 2'd1;
       if (consume && !tag_phase) prefetch_head <= prefetch_head + 2'd1;
       prefetch_count <= prefetch_count + 3'(read_pending) - 3'(consume && !tag_phase);
