@@ -4,15 +4,19 @@
 // Target i owns the addresses whose bits under MASK[i] equal BASE[i]. An
 // address that no target owns is answered here with zero. Any target's ack
 // completes the access, because a parent may merge several windows into one
-// unit and return its answer on one of them. The request and
-// the response are each registered once, so a bus that spans the die takes
-// two more cycles per level and no path runs from the master to a target.
+// unit and return its answer on one of them. The request and the response
+// are each registered once, so a bus that spans the die takes two more
+// cycles per level. Each target has its own copy of the request, loaded
+// only on its own hit, so synthesis cannot share one address decode between
+// targets that are placed far apart. A target whose SHARE entry names
+// another target uses that target's copy, for windows that one unit serves.
 module tsn_reg_decode
   import tsn_pkg::*;
 #(
   parameter int                           TARGETS = 2,
   parameter logic [TARGETS-1:0][15:0]     BASE    = '0,
-  parameter logic [TARGETS-1:0][15:0]     MASK    = '1
+  parameter logic [TARGETS-1:0][15:0]     MASK    = '1,
+  parameter logic [TARGETS-1:0][7:0]      SHARE   = '1
 ) (
   input  logic      clk,
   input  logic      rst_n,
@@ -26,14 +30,25 @@ module tsn_reg_decode
   logic [TARGETS-1:0] select;
   logic [TARGETS-1:0] dn_ack;
   logic [31:0]        dn_rdata;
-  reg_req_t           held;
+  reg_req_t [TARGETS-1:0] held;
   logic               busy;
   logic               acked;
   logic               miss;
+  logic [TARGETS-1:0] load;
+
+  function automatic int owner(input int target);
+    return (SHARE[target] == 8'hFF) ? target : int'(SHARE[target]);
+  endfunction
 
   // ==========================================================================
   // Window match and response mux
   // ==========================================================================
+  always_comb begin
+    load = '0;
+    for (int i = 0; i < TARGETS; i++)
+      if (hit[i]) load[owner(i)] = 1'b1;
+  end
+
   always_comb begin
     dn_rdata = '0;
     for (int i = 0; i < TARGETS; i++) begin
@@ -63,7 +78,8 @@ module tsn_reg_decode
 
       if (!busy) begin
         if (up_req.req) begin
-          held   <= up_req;
+          for (int i = 0; i < TARGETS; i++)
+            if (load[i]) held[i] <= up_req;
           select <= hit;
           miss   <= ~|hit;
           busy   <= 1'b1;
@@ -88,7 +104,7 @@ module tsn_reg_decode
   // ==========================================================================
   always_comb begin
     for (int i = 0; i < TARGETS; i++) begin
-      dn_req[i]     = held;
+      dn_req[i]     = held[owner(i)];
       dn_req[i].req = select[i];
     end
   end

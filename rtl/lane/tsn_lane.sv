@@ -106,10 +106,19 @@ module tsn_lane
   reg_req_t [TARGETS-1:0] dn_req;
   reg_rsp_t [TARGETS-1:0] dn_rsp;
 
+  // windows served by one unit share its copy of the request
+  localparam logic [TARGETS-1:0][7:0] SHARE = {
+    8'(T_B_SCHED), 8'hFF, 8'hFF, 8'hFF,
+    8'(T_A_SCHED), 8'hFF, 8'hFF, 8'hFF,
+    8'(T_RECOVERY), 8'(T_RECOVERY), 8'(T_TAGGER), 8'hFF,
+    8'hFF, 8'hFF, 8'hFF, 8'hFF
+  };
+
   tsn_reg_decode #(
     .TARGETS (TARGETS),
     .BASE    (BASE),
-    .MASK    (MASK)
+    .MASK    (MASK),
+    .SHARE   (SHARE)
   ) u_decode (
     .clk    (clk_core),
     .rst_n  (rst_core_n),
