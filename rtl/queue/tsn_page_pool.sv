@@ -53,6 +53,7 @@ module tsn_page_pool
   localparam int LIST_W     = $clog2(PAGES);
   localparam int MAX_WORDS  = 512;
   localparam int FIFO_DEPTH = 4;
+  localparam int DATA_LOW   = (PAGES * PAGE_WORDS > 4096) ? 4096 : 0;
 
   typedef logic [PTR_W-1:0] page_t;
   typedef logic [CNT_W-1:0] count_t;
@@ -205,7 +206,7 @@ module tsn_page_pool
   page_t  frame_waddr, frame_raddr;
   frame_t frame_wdata, frame_rdata;
 
-  tsn_queue_ram #(.DEPTH(PAGES * PAGE_WORDS), .DATA_W(32)) u_data (
+  tsn_queue_ram #(.DEPTH(PAGES * PAGE_WORDS), .DATA_W(32), .LOW_DEPTH(DATA_LOW)) u_data (
     .clk (clk), .we (data_we), .waddr (data_waddr), .wdata (data_wdata),
     .re (data_re), .raddr (data_raddr), .rdata (data_rdata)
   );
