@@ -47,16 +47,17 @@ module tsn_page_pool
 
   localparam int OFFSET_W   = 3;
   localparam int PAGE_WORDS = 1 << OFFSET_W;
-  localparam int PTR_W      = 10;
+  localparam int PTR_W      = $clog2(PAGES);
   localparam int CNT_W      = 10;
   localparam int ADDR_W     = $clog2(PAGES * PAGE_WORDS);
-  localparam int LIST_W     = $clog2(PAGES);
+  localparam int INDEX_W    = 9;
   localparam int MAX_WORDS  = 512;
   localparam int FIFO_DEPTH = 4;
   localparam int DATA_LOW   = (PAGES * PAGE_WORDS > 4096) ? 4096 : 0;
 
-  typedef logic [PTR_W-1:0] page_t;
-  typedef logic [CNT_W-1:0] count_t;
+  typedef logic [PTR_W-1:0]  page_t;
+  typedef logic [CNT_W-1:0]  count_t;
+  typedef logic [INDEX_W-1:0] word_index_t;
 
   typedef struct packed {
     page_t            page;
@@ -66,35 +67,37 @@ module tsn_page_pool
   } frame_t;
 
   // ==========================================================================
-  // Registers
+  // Shared state
   // ==========================================================================
-  count_t               free_count;
-  logic                 spare_valid;
-  logic                 init_busy;
-  logic [PTR_W-1:0]     init_page;
+  count_t     free_count;
+  logic       init_busy;
+  page_t      init_page;
 
   logic       pop_discard;
   logic [2:0] pop_tc;
 
-  // writer state shared with the page accounting
   logic       wr_open, wr_dropping;
   count_t     wr_pages;
   logic       enq_pend;
   logic [2:0] enq_tc;
+  logic [2:0] wr_class;
+  logic       take_page;
 
   // counter events: kind 0 admitted, 1 dropped, 2 discarded
   logic       event_valid;
   logic [1:0] event_kind;
   logic [2:0] event_tc;
 
-  logic access, access_held, counter_addr, class_addr, access_wait;
-  assign access       = reg_req.req & ~reg_rsp.ack;
+  logic        access, access_held, counter_addr, class_addr, access_wait;
+  logic        read_ack;
+  logic [31:0] read_data;
+
+  assign access       = reg_req.req & ~read_ack;
   assign counter_addr = reg_req.addr[7:3] == 5'h02 || reg_req.addr[7:3] == 5'h03 ||
                         reg_req.addr[7:3] == 5'h06;
   assign class_addr   = reg_req.addr[7:3] == 5'h00 || reg_req.addr[7:3] == 5'h01 ||
                         reg_req.addr[7:3] == 5'h04;
 
-  // class limits and the sweep over the classes
   logic       limits_ready;
   logic [2:0] sweep_tc;
   count_t     reserve_sweep, cap_sweep, used_sweep;
@@ -111,7 +114,7 @@ module tsn_page_pool
   logic [31:0] counter_mem [32];
   logic        counter_we;
   logic [4:0]  counter_index, counter_read, counter_other;
-  logic [31:0] counter_wdata;
+  logic [31:0] counter_value, counter_wdata;
   logic        counter_free;
   logic        discard_pend, discard_next;
   logic [2:0]  discard_tc, discard_tc_next;
@@ -123,7 +126,8 @@ module tsn_page_pool
   // No writer event or discard happens during link initialisation
   assign counter_we    = init_busy | event_valid | discard_pend;
   assign counter_index = event_valid ? {event_kind, event_tc} : counter_other;
-  assign counter_wdata = init_busy ? 32'h0 : counter_mem[counter_index] + 32'd1;
+  assign counter_value = counter_mem[counter_index];
+  assign counter_wdata = init_busy ? 32'h0 : counter_value + 32'd1;
 
   always_ff @(posedge clk) begin
     if (counter_we) counter_mem[counter_index] <= counter_wdata;
@@ -165,29 +169,40 @@ module tsn_page_pool
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reg_rsp <= '0;
-    end else begin
-      reg_rsp.ack <= access & ~access_wait;
-      case (reg_req.addr[7:3])
-        5'h00:   reg_rsp.rdata <= 32'(reserve_sweep);
-        5'h01:   reg_rsp.rdata <= 32'(cap_sweep);
-        5'h02, 5'h03, 5'h06:
-                 reg_rsp.rdata <= init_busy ? 32'h0 : counter_mem[counter_index];
-        5'h04:   reg_rsp.rdata <= 32'(used_sweep);
-        5'h05: begin
-          case (reg_req.addr[2:0])
-            3'd0:    reg_rsp.rdata <= 32'(free_count) + 32'(spare_valid);
-            3'd1:    reg_rsp.rdata <= 32'(PAGES);
-            3'd2:    reg_rsp.rdata <= {23'h0, ready, status_in};
-            default: reg_rsp.rdata <= '0;
-          endcase
-        end
-        default: reg_rsp.rdata <= '0;
-      endcase
-    end
+  logic [CNT_W-1:0] read_low;
+
+  always_comb begin
+    case (reg_req.addr[7:3])
+      5'h00:   read_low = reserve_sweep;
+      5'h01:   read_low = cap_sweep;
+      5'h04:   read_low = used_sweep;
+      5'h05: begin
+        case (reg_req.addr[2:0])
+          3'd0:    read_low = free_count;
+          3'd1:    read_low = count_t'(PAGES);
+          3'd2:    read_low = count_t'({ready, status_in});
+          default: read_low = '0;
+        endcase
+      end
+      5'h02, 5'h03, 5'h06:
+               read_low = counter_value[CNT_W-1:0];
+      default: read_low = '0;
+    endcase
   end
+
+  // Read data needs no reset, because the register bus looks at it only
+  // with ack. Counters read zero while they are cleared.
+  always_ff @(posedge clk) begin
+    read_data[31:CNT_W]  <= (counter_addr & ~init_busy) ? counter_value[31:CNT_W] : '0;
+    read_data[CNT_W-1:0] <= (counter_addr & init_busy) ? '0 : read_low;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) read_ack <= 1'b0;
+    else        read_ack <= access & ~access_wait;
+  end
+
+  assign reg_rsp = '{ack: read_ack, rdata: read_data};
 
   // ==========================================================================
   // Memories
@@ -211,31 +226,26 @@ module tsn_page_pool
     .re (data_re), .raddr (data_raddr), .rdata (data_rdata)
   );
 
-  tsn_queue_ram #(.DEPTH(PAGES), .DATA_W(PTR_W), .ADDR_W(LIST_W)) u_link (
-    .clk (clk), .we (link_we), .waddr (LIST_W'(link_waddr)), .wdata (link_wdata),
-    .re (link_re), .raddr (LIST_W'(link_raddr)), .rdata (link_rdata)
+  tsn_queue_ram #(.DEPTH(PAGES), .DATA_W(PTR_W), .ADDR_W(PTR_W)) u_link (
+    .clk (clk), .we (link_we), .waddr (link_waddr), .wdata (link_wdata),
+    .re (link_re), .raddr (link_raddr), .rdata (link_rdata)
   );
 
-  tsn_queue_ram #(.DEPTH(PAGES), .DATA_W($bits(frame_t)), .ADDR_W(LIST_W)) u_frame (
-    .clk (clk), .we (frame_we), .waddr (LIST_W'(frame_waddr)), .wdata (frame_wdata),
-    .re (frame_re), .raddr (LIST_W'(frame_raddr)), .rdata (frame_rdata)
+  tsn_queue_ram #(.DEPTH(PAGES), .DATA_W($bits(frame_t)), .ADDR_W(PTR_W)) u_frame (
+    .clk (clk), .we (frame_we), .waddr (frame_waddr), .wdata (frame_wdata),
+    .re (frame_re), .raddr (frame_raddr), .rdata (frame_rdata)
   );
-
-  // The top page bit is constant when the pool is a power of two
-  logic unused_list;
-  assign unused_list = ^{link_waddr, link_raddr, frame_waddr, frame_raddr};
 
   // ==========================================================================
   // Link initialisation
   // ==========================================================================
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_busy <= 1'b1;
       init_page <= '0;
     end else if (init_busy) begin
-      init_page <= init_page + page_t'(1);
       if (init_page == page_t'(PAGES - 1)) init_busy <= 1'b0;
+      else                                 init_page <= init_page + page_t'(1);
     end
   end
 
@@ -244,10 +254,12 @@ module tsn_page_pool
   // ==========================================================================
   // Free list
   // ==========================================================================
+  // The free count includes the spare, the page fetched ahead for the
+  // writer. The list itself never gives up its last page.
   page_t free_head, free_tail, spare;
+  logic  spare_valid;
   logic  fetch_wait;
   logic  fetch_issue;
-  logic  spare_take;
 
   // chain return from the writer, single pages from the reader
   logic   chain_pend;
@@ -255,10 +267,10 @@ module tsn_page_pool
   count_t chain_pages;
   logic   chain_serve;
 
-  logic   single_pend;
-  page_t  single_page;
+  logic       single_pend;
+  page_t      single_page;
   logic [2:0] single_tc;
-  logic   single_serve;
+  logic       single_serve;
 
   assign fetch_issue  = ~init_busy & ~spare_valid & ~fetch_wait & (free_count >= count_t'(2));
   assign chain_serve  = ~init_busy & chain_pend;
@@ -293,7 +305,7 @@ module tsn_page_pool
       if (fetch_issue) begin
         spare       <= free_head;
         spare_valid <= 1'b1;
-      end else if (spare_take) begin
+      end else if (take_page) begin
         spare_valid <= 1'b0;
       end
       if (fetch_wait) free_head <= link_rdata;
@@ -301,9 +313,8 @@ module tsn_page_pool
       if (chain_serve)       free_tail <= chain_tail;
       else if (single_serve) free_tail <= single_page;
 
-      free_count <= free_count - count_t'(fetch_issue)
-                  + (chain_serve ? chain_pages : count_t'(0))
-                  + count_t'(single_serve);
+      free_count <= free_count - count_t'(take_page)
+                  + (chain_serve ? chain_pages : count_t'(single_serve));
     end
   end
 
@@ -319,7 +330,7 @@ module tsn_page_pool
   logic [2:0] limit_index;
   count_t     reserve_wdata, cap_wdata;
 
-  assign limits_ready = |init_page[PTR_W-1:3];
+  assign limits_ready = ~init_busy | (init_page >= page_t'(CLASSES));
   assign limit_init   = init_busy & ~limits_ready;
 
   always_comb begin
@@ -358,7 +369,7 @@ module tsn_page_pool
   always_comb begin
     used_we    = enq_pend | single_serve;
     used_index = enq_pend ? enq_tc : single_tc;
-    used_wdata = enq_pend ? used_mem[used_index] + wr_pages : used_mem[used_index] - count_t'(1);
+    used_wdata = used_mem[used_index] + (enq_pend ? wr_pages : '1);
     if (limit_init) begin
       used_we    = 1'b1;
       used_index = init_page[2:0];
@@ -377,8 +388,7 @@ module tsn_page_pool
   // them stricter. Any metadata word on the write port selects its class,
   // also one that starts no frame here, because that word leaves no frame
   // open and the next takes no page.
-  logic [2:0] wr_class, class_next;
-  logic       take_page;
+  logic [2:0] class_next;
   count_t     used_class;
   logic       cap_ok, reserve_ok;
 
@@ -395,15 +405,15 @@ module tsn_page_pool
     end
   end
 
-  // The pages left over the unused reserves are summed by a sweep that
-  // visits one class per cycle. The free count is sampled as the sweep
-  // starts, before any class, so a page returned during the sweep can only
-  // make the sum smaller than the truth. Every page taken since that sample
-  // is counted against the sum, so a reserve is never eaten into.
-  logic             sweep_first, sweep_last;
+  // The pages left over the unused reserves are found by a sweep that
+  // visits one class per cycle and takes each class's unused reserve off
+  // the pages free as the sweep starts. A page returned during the sweep
+  // can only make the result smaller than the truth. Every page taken since
+  // that sample is counted against it, so a reserve is never eaten into.
+  logic             sweep_last;
   logic [CNT_W:0]   short_diff;
-  count_t           short_class, short_sum;
-  logic [CNT_W:0]   avail_sample, shared;
+  count_t           short_class;
+  logic [CNT_W:0]   remaining, shared;
   logic [4:0]       taken_run, taken_sum, taken_now;
   logic             shared_ok;
   logic             may_alloc;
@@ -416,29 +426,26 @@ module tsn_page_pool
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_tc     <= '0;
-      sweep_first  <= 1'b0;
-      sweep_last   <= 1'b0;
-      short_class  <= '0;
-      short_sum    <= '0;
-      avail_sample <= '0;
-      shared       <= '0;
-      taken_run    <= '0;
-      taken_sum    <= '0;
-      shared_ok    <= 1'b0;
+      sweep_tc    <= '0;
+      sweep_last  <= 1'b0;
+      short_class <= '0;
+      remaining   <= '0;
+      shared      <= '0;
+      taken_run   <= '0;
+      taken_sum   <= '0;
+      shared_ok   <= 1'b0;
     end else begin
       sweep_tc    <= sweep_tc + 3'd1;
-      sweep_first <= sweep_tc == 3'd0;
       sweep_last  <= sweep_tc == 3'(CLASSES - 1);
       short_class <= short_diff[CNT_W] ? '0 : short_diff[CNT_W-1:0];
-      short_sum   <= sweep_first ? short_class : short_sum + short_class;
 
-      if (sweep_tc == 3'd0)
-        avail_sample <= (CNT_W + 1)'(free_count) + (CNT_W + 1)'(spare_valid) - (CNT_W + 1)'(1);
+      // the first class's share arrives as the free count is sampled
+      if (sweep_tc == 3'd0) remaining <= (CNT_W + 1)'(free_count) - (CNT_W + 1)'(1);
+      else                  remaining <= remaining - (CNT_W + 1)'(short_class);
 
       // the last class's share arrives as the next sweep samples
       if (sweep_last) begin
-        shared    <= avail_sample - (CNT_W + 1)'(short_sum + short_class);
+        shared    <= remaining - (CNT_W + 1)'(short_class);
         taken_sum <= taken_run + 5'(take_page);
         taken_run <= 5'(take_page);
       end else begin
@@ -458,23 +465,23 @@ module tsn_page_pool
   logic             wr_class_ts;
   logic [7:0]       wr_class_cookie;
   page_t            wr_first, wr_page;
-  logic [8:0]       wr_words;
-  logic [LEN_W-1:0] wr_length;
+  word_index_t      wr_words, wr_words_next;
 
   logic             word_in, need_page, fail_page, frame_end, too_long;
   frame_t           enq_frame;
-  logic [LEN_W-1:0] word_bytes;
+  logic [LEN_W-1:0] wr_length;
   logic             abort_open;
 
-  assign word_in    = wr_data_valid & wr_open & ~wr_dropping & ~init_busy;
-  assign need_page  = word_in & (wr_words[OFFSET_W-1:0] == '0);
-  assign too_long   = word_in & (wr_words == 9'(MAX_WORDS - 1));
-  assign take_page  = need_page & spare_valid & may_alloc;
-  assign fail_page  = (need_page & ~take_page) | too_long;
-  assign spare_take = take_page;
-  assign frame_end  = word_in & wr_eof & ~fail_page;
-  assign word_bytes = (wr_cnt == 2'd0) ? LEN_W'(4) : LEN_W'(wr_cnt);
-  assign abort_open = wr_open & (wr_abort | wr_start);
+  assign word_in       = wr_data_valid & wr_open & ~wr_dropping & ~init_busy;
+  assign need_page     = word_in & (wr_words[OFFSET_W-1:0] == '0);
+  assign too_long      = word_in & (wr_words == word_index_t'(MAX_WORDS - 1));
+  assign take_page     = need_page & spare_valid & may_alloc;
+  assign fail_page     = (need_page & ~take_page) | too_long;
+  assign frame_end     = word_in & wr_eof & ~fail_page;
+  assign abort_open    = wr_open & (wr_abort | wr_start);
+  assign wr_words_next = wr_words + word_index_t'(1);
+  // four bytes for every word before the last, cnt bytes in the last
+  assign wr_length     = (wr_cnt == 2'd0) ? {wr_words_next, 2'b00} : {wr_words, wr_cnt};
 
   assign data_we    = word_in & ~fail_page;
   assign data_waddr = ADDR_W'({need_page ? spare : wr_page, wr_words[OFFSET_W-1:0]});
@@ -491,7 +498,6 @@ module tsn_page_pool
       wr_page         <= '0;
       wr_words        <= '0;
       wr_pages        <= '0;
-      wr_length       <= '0;
       wr_done         <= 1'b0;
       wr_admitted     <= 1'b0;
       enq_pend        <= 1'b0;
@@ -534,8 +540,7 @@ module tsn_page_pool
       end
 
       if (word_in && !fail_page) begin
-        wr_words  <= wr_words + 9'd1;
-        wr_length <= wr_length + (wr_eof ? word_bytes : LEN_W'(4));
+        wr_words <= wr_words_next;
         if (need_page) begin
           wr_page  <= spare;
           wr_pages <= wr_pages + count_t'(1);
@@ -550,7 +555,7 @@ module tsn_page_pool
         enq_pend    <= 1'b1;
         enq_tc      <= wr_class;
         enq_frame   <= '{page:   need_page && wr_words == '0 ? spare : wr_first,
-                         length: wr_length + word_bytes,
+                         length: wr_length,
                          ts_req: wr_class_ts,
                          cookie: wr_class_cookie};
         event_valid <= 1'b1;
@@ -566,7 +571,6 @@ module tsn_page_pool
         wr_class_cookie <= wr_cookie;
         wr_words        <= '0;
         wr_pages        <= '0;
-        wr_length       <= '0;
       end
     end
   end
@@ -574,18 +578,17 @@ module tsn_page_pool
   // ==========================================================================
   // Class lists
   // ==========================================================================
-  logic   [CLASSES-1:0]            head_wait, drop_pend;
-  logic                            pop;
-  logic                            pop_read, pop_wait, pop_land;
-  logic   [2:0]                    pop_read_tc, pop_wait_tc, pop_land_tc;
-  frame_t                          link_frame;
-  logic   [CLASSES-1:0]            nonempty, multi;
-  logic                            late_load;
-  logic   [2:0]                    late_tc;
-  logic                            pop_to_reader;
-  logic   [2:0]                    drop_pick;
-  logic                            drop_any;
-  logic                            reader_idle;
+  logic   [CLASSES-1:0] head_wait, drop_pend;
+  logic                 pop;
+  logic                 pop_read, pop_wait, land_pend;
+  logic   [2:0]         pop_read_tc, pop_wait_tc, land_tc;
+  frame_t               link_frame;
+  logic   [CLASSES-1:0] nonempty, multi;
+  logic                 late_load;
+  logic   [2:0]         drop_pick;
+  logic                 drop_any;
+  logic                 pop_to_reader;
+  logic                 reader_idle;
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
@@ -606,87 +609,83 @@ module tsn_page_pool
   assign pop           = pop_to_reader | pop_discard;
   assign pop_tc        = pop_to_reader ? deq_tc : drop_pick;
 
-  // Head descriptors and tails sit in distributed RAM indexed by class.
-  // Heads have two writers, the enqueue into an empty class and the refill
-  // from the frame list, so each writes its own bank and a bit per class
-  // says which bank is current.
-  frame_t             head_enq_mem  [CLASSES];
-  frame_t             head_link_mem [CLASSES];
-  page_t              tail_mem      [CLASSES];
-  logic [CLASSES-1:0] head_linked;
-  logic               head_enq_we;
-  logic [2:0]         head_enq_tc;
-  frame_t             head;
-  page_t              tail_enq, tail_land;
+  // Head descriptors and tails sit in distributed RAM indexed by class. A
+  // head is written by an enqueue into an empty class or by the refill from
+  // the frame list. The enqueue goes first and a refill waits, which costs
+  // it at most one cycle because enqueues are two cycles apart.
+  frame_t     head_mem [CLASSES];
+  page_t      tail_mem [CLASSES];
+  logic       head_we, enq_head, land_go;
+  logic [2:0] head_tc;
+  frame_t     head_wdata, head;
+  page_t      tail_enq, tail_land;
 
-  assign head_enq_we = (enq_pend & ~nonempty[enq_tc]) | late_load;
-  assign head_enq_tc = late_load ? late_tc : enq_tc;
+  assign enq_head   = late_load | (enq_pend & ~nonempty[enq_tc]);
+  assign land_go    = land_pend & ~enq_head;
+  assign head_we    = enq_head | land_go;
+  assign head_tc    = enq_head ? enq_tc : land_tc;
+  assign head_wdata = enq_head ? enq_frame : link_frame;
 
   always_ff @(posedge clk) begin
-    if (head_enq_we) head_enq_mem[head_enq_tc] <= enq_frame;
-    if (pop_land)    head_link_mem[pop_land_tc] <= link_frame;
-    if (enq_pend)    tail_mem[enq_tc] <= enq_frame.page;
+    if (head_we)  head_mem[head_tc] <= head_wdata;
+    if (enq_pend) tail_mem[enq_tc]  <= enq_frame.page;
   end
 
-  // The reader loads the popped head and its link is read in the same
-  // cycle, the one after the pop.
-  assign head      = head_linked[pop_read_tc] ? head_link_mem[pop_read_tc] : head_enq_mem[pop_read_tc];
+  // The reader loads the popped head in the cycle after the pop, and the
+  // link of that head is read in the same cycle. No head is written in the
+  // cycle of a pop of its class, so the reader always finds the popped one.
+  assign head      = head_mem[pop_read_tc];
   assign tail_enq  = tail_mem[enq_tc];
-  assign tail_land = tail_mem[pop_land_tc];
+  assign tail_land = tail_mem[land_tc];
 
-  // The link of a popped head is read one cycle later from registers, to
-  // keep the pop decision off the block RAM enable.
   assign frame_re    = pop_read;
   assign frame_raddr = head.page;
 
-  always_comb begin
-    frame_we    = 1'b0;
-    frame_waddr = tail_enq;
-    frame_wdata = enq_frame;
-    // A link written behind a head popped in the same cycle is never read.
-    if (enq_pend && nonempty[enq_tc]) frame_we = 1'b1;
-  end
+  // A link written behind a head popped in the same cycle is never read.
+  assign frame_we    = enq_pend & nonempty[enq_tc];
+  assign frame_waddr = tail_enq;
+  assign frame_wdata = enq_frame;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_wire_len <= '0;
-      head_linked   <= '0;
       head_wait     <= '0;
       drop_pend     <= '0;
       pop_read      <= 1'b0;
       pop_read_tc   <= '0;
       pop_wait      <= 1'b0;
       pop_wait_tc   <= '0;
-      pop_land      <= 1'b0;
-      pop_land_tc   <= '0;
+      land_pend     <= 1'b0;
+      land_tc       <= '0;
       link_frame    <= '0;
       nonempty      <= '0;
       multi         <= '0;
       late_load     <= 1'b0;
-      late_tc       <= '0;
     end else begin
-      pop_read      <= pop & multi[pop_tc];
-      pop_read_tc   <= pop_tc;
-      pop_wait      <= pop_read;
-      pop_wait_tc   <= pop_read_tc;
-      pop_land      <= pop_wait;
-      pop_land_tc   <= pop_wait_tc;
-      link_frame    <= frame_rdata;
+      pop_read    <= pop & multi[pop_tc];
+      pop_read_tc <= pop_tc;
+      pop_wait    <= pop_read;
+      pop_wait_tc <= pop_read_tc;
+      if (pop_wait) begin
+        land_pend  <= 1'b1;
+        land_tc    <= pop_wait_tc;
+        link_frame <= frame_rdata;
+      end else if (land_go) begin
+        land_pend  <= 1'b0;
+      end
 
       // A frame that joins as the only one is the head at once, unless the
       // old head leaves in the same cycle. The reader still reads that one
-      // in the next cycle, so the new head lands a cycle later.
+      // in the next cycle, so the new head is written a cycle later.
       late_load <= enq_pend & pop & (pop_tc == enq_tc) & ~multi[enq_tc];
-      late_tc   <= enq_tc;
 
-      // head refill from the frame link
       // A list holds more than one frame exactly when its head and tail
       // differ, so the count is taken again when the new head arrives.
-      if (pop_land) begin
-        multi[pop_land_tc]         <= link_frame.page != tail_land;
-        head_wait[pop_land_tc]     <= 1'b0;
-        head_wire_len[pop_land_tc] <= wire_length(link_frame.length);
-        head_linked[pop_land_tc]   <= 1'b1;
+      if (land_go) multi[land_tc] <= link_frame.page != tail_land;
+
+      if (head_we) begin
+        head_wait[head_tc]     <= 1'b0;
+        head_wire_len[head_tc] <= wire_length(head_wdata.length);
       end
 
       if (drop_valid && head_valid[drop_tc] && !(pop_to_reader && deq_tc == drop_tc))
@@ -707,13 +706,7 @@ module tsn_page_pool
           end
           default: ;
         endcase
-        if (leave && multi[c]) head_wait[c] <= 1'b1;
-        if (enter && leave && !multi[c]) head_wait[c] <= 1'b1;
-        if (head_enq_we && head_enq_tc == 3'(c)) begin
-          head_wait[c]     <= 1'b0;
-          head_wire_len[c] <= wire_length(enq_frame.length);
-          head_linked[c]   <= 1'b0;
-        end
+        if (leave && (multi[c] || enter)) head_wait[c] <= 1'b1;
       end
     end
   end
@@ -726,15 +719,12 @@ module tsn_page_pool
   reader_e          rd_state;
   logic [2:0]       rd_tc;
   page_t            rd_page, rd_next;
-  logic             rd_next_valid, rd_next_wait, rd_next_need;
-  logic [8:0]       rd_words_left;
-  logic [OFFSET_W-1:0] rd_offset;
-  logic [8:0]       rd_page_left;
+  logic             rd_next_valid, rd_next_wait, rd_next_issue;
+  word_index_t      rd_word, rd_last_word;
   logic [1:0]       rd_cnt;
   logic             rd_discard;
   tx_meta_t         rd_meta;
-  logic             rd_next_issue;
-  logic             rd_issue, rd_page_done, rd_last;
+  logic             rd_issue, rd_page_done, rd_last, rd_last_page;
 
   // output FIFO and reads in flight
   word_t            fifo [FIFO_DEPTH];
@@ -753,22 +743,22 @@ module tsn_page_pool
   // reads can be on their way to the FIFO.
   assign room        = (fifo_count + 3'(flight) + 3'(landed)) < 3'(FIFO_DEPTH);
 
-  // next-page read shares the link read port; the free list goes first
-  assign rd_next_issue = rd_next_need & ~rd_next_wait & ~rd_next_valid & ~fetch_issue;
+  // The next page's link is read while a page is read, only when the frame
+  // goes on past it. The free list goes first on the shared read port.
+  assign rd_last       = rd_word == rd_last_word;
+  assign rd_last_page  = rd_word[INDEX_W-1:OFFSET_W] == rd_last_word[INDEX_W-1:OFFSET_W];
+  assign rd_next_issue = (rd_state == R_META || rd_state == R_DATA || rd_state == R_DISCARD) &
+                         ~rd_last_page & ~rd_next_valid & ~rd_next_wait & ~fetch_issue;
   assign link_re    = fetch_issue | rd_next_issue;
   assign link_raddr = fetch_issue ? free_head : rd_page;
 
-  assign rd_last      = rd_words_left == 9'd1;
-  // words from the current one to the end of its page
-  assign rd_page_left = 9'(PAGE_WORDS) - 9'(rd_offset);
-  assign rd_page_done = (rd_state == R_DATA) ? (rd_offset == OFFSET_W'(PAGE_WORDS - 1) || rd_last)
-                                             : (rd_state == R_DISCARD);
-  assign rd_issue = ((rd_state == R_DATA && room) || rd_state == R_DISCARD) &&
-                    (!single_pend || single_serve) &&
-                    (!rd_page_done || rd_words_left <= rd_page_left || rd_next_valid);
+  assign rd_page_done = (rd_state == R_DISCARD) | (&rd_word[OFFSET_W-1:0]) | rd_last;
+  assign rd_issue     = ((rd_state == R_DATA && room) || rd_state == R_DISCARD) &&
+                        (!rd_page_done || ((!single_pend || single_serve) &&
+                                           (rd_last_page || rd_next_valid)));
 
   assign data_re    = rd_issue & (rd_state == R_DATA);
-  assign data_raddr = ADDR_W'({rd_page, rd_offset});
+  assign data_raddr = ADDR_W'({rd_page, rd_word[OFFSET_W-1:0]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -778,9 +768,8 @@ module tsn_page_pool
       rd_next       <= '0;
       rd_next_valid <= 1'b0;
       rd_next_wait  <= 1'b0;
-      rd_next_need  <= 1'b0;
-      rd_words_left <= '0;
-      rd_offset     <= '0;
+      rd_word       <= '0;
+      rd_last_word  <= '0;
       rd_cnt        <= '0;
       rd_discard    <= 1'b0;
       rd_meta       <= '0;
@@ -799,7 +788,6 @@ module tsn_page_pool
       if (rd_next_wait) begin
         rd_next       <= link_rdata;
         rd_next_valid <= 1'b1;
-        rd_next_need  <= 1'b0;
       end
       if (single_serve) single_pend <= 1'b0;
       flight      <= data_re;
@@ -816,7 +804,6 @@ module tsn_page_pool
             rd_state      <= R_LOAD;
             rd_discard    <= pop_discard;
             rd_tc         <= pop_tc;
-            rd_offset     <= '0;
             rd_next_valid <= 1'b0;
           end
         end
@@ -824,42 +811,40 @@ module tsn_page_pool
         // The popped head stays in place for this cycle: a refill from the
         // link or an enqueue into an empty class lands at its end.
         R_LOAD: begin
-          rd_state      <= rd_discard ? R_DISCARD : R_META;
-          rd_page       <= head.page;
-          rd_cnt        <= head.length[1:0];
-          rd_words_left <= 9'((head.length + LEN_W'(3)) >> 2);
-          rd_next_need  <= head.length > LEN_W'(PAGE_WORDS * 4);
-          rd_meta       <= '{ts_req:   head.ts_req & TX_META,
-                             cookie:   head.cookie & {8{TX_META}},
-                             length:   head.length,
-                             tc:       rd_tc,
-                             reserved: '0};
+          rd_state     <= rd_discard ? R_DISCARD : R_META;
+          rd_page      <= head.page;
+          rd_word      <= '0;
+          rd_last_word <= INDEX_W'((head.length - LEN_W'(1)) >> 2);
+          rd_cnt       <= head.length[1:0];
+          rd_meta      <= '{ts_req:   head.ts_req & TX_META,
+                            cookie:   head.cookie & {8{TX_META}},
+                            length:   head.length,
+                            tc:       rd_tc,
+                            reserved: '0};
         end
 
         R_META: begin
           if (room) rd_state <= R_DATA;
         end
 
+        // A discard steps a page per cycle.
         default: begin
           if (rd_issue) begin
             if (rd_page_done) begin
               single_pend <= 1'b1;
               single_page <= rd_page;
               single_tc   <= rd_tc;
+              if (rd_last_page) begin
+                rd_state <= R_IDLE;
+              end else begin
+                rd_page       <= rd_next;
+                rd_next_valid <= 1'b0;
+              end
             end
-            if (rd_state == R_DISCARD) begin
-              rd_words_left <= (rd_words_left > 9'(PAGE_WORDS)) ? rd_words_left - 9'(PAGE_WORDS) : '0;
-              if (rd_words_left <= 9'(PAGE_WORDS)) rd_state <= R_IDLE;
-            end else begin
-              rd_words_left <= rd_words_left - 9'd1;
-              rd_offset     <= rd_offset + 1'b1;
-              if (rd_last) rd_state <= R_IDLE;
-            end
-            if (rd_page_done && !(rd_words_left <= rd_page_left)) begin
-              rd_page       <= rd_next;
-              rd_next_valid <= 1'b0;
-              rd_next_need  <= rd_words_left - rd_page_left > 9'(PAGE_WORDS);
-            end
+            if (rd_state == R_DISCARD)
+              rd_word[INDEX_W-1:OFFSET_W] <= rd_word[INDEX_W-1:OFFSET_W] + 1'b1;
+            else
+              rd_word <= rd_word + word_index_t'(1);
           end
         end
       endcase
