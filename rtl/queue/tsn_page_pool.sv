@@ -265,6 +265,7 @@ module tsn_page_pool
   logic   chain_pend;
   page_t  chain_head, chain_tail;
   count_t chain_pages;
+  logic [2:0] chain_tc;
   logic   chain_serve;
 
   logic       single_pend;
@@ -273,8 +274,11 @@ module tsn_page_pool
   logic       single_serve;
 
   assign fetch_issue  = ~init_busy & ~spare_valid & ~fetch_wait & (free_count >= count_t'(2));
-  assign chain_serve  = ~init_busy & chain_pend;
-  assign single_serve = ~init_busy & single_pend & ~chain_pend & ~enq_pend;
+  // A page taken by the writer goes first on the count of pages held per
+  // class, so a return waits a cycle for it. Pages are taken at least two
+  // cycles apart, so the wait is never longer.
+  assign chain_serve  = ~init_busy & chain_pend & ~take_page;
+  assign single_serve = ~init_busy & single_pend & ~chain_pend & ~enq_pend & ~take_page;
 
   always_comb begin
     link_we    = 1'b0;
@@ -353,23 +357,20 @@ module tsn_page_pool
     if (cap_we)     cap_mem[limit_index]     <= cap_wdata;
   end
 
-  // Pages held per class sit in distributed RAM. The frame being written
-  // counts from a register until it is queued, and the pages of a refused
-  // frame never reach the RAM, so the RAM takes one change a cycle: a
-  // queued frame's pages, else a page freed by the reader, which waits a
-  // cycle for it.
+  // Pages held per class sit in distributed RAM, which takes one change a
+  // cycle: a page taken by the writer, else the pages of a refused frame
+  // as they return, else a page freed by the reader.
   count_t     used_mem [CLASSES];
-  count_t     writer_pages;
-  logic       used_we;
+  logic       used_we, used_less;
   logic [2:0] used_index;
-  count_t     used_wdata;
-
-  assign writer_pages = ((wr_open & ~wr_dropping) | enq_pend) ? wr_pages : '0;
+  count_t     used_step, used_wdata;
 
   always_comb begin
-    used_we    = enq_pend | single_serve;
-    used_index = enq_pend ? enq_tc : single_tc;
-    used_wdata = used_mem[used_index] + (enq_pend ? wr_pages : '1);
+    used_we    = take_page | chain_serve | single_serve;
+    used_index = take_page ? wr_class : (chain_serve ? chain_tc : single_tc);
+    used_less  = ~take_page;
+    used_step  = chain_serve ? chain_pages : count_t'(1);
+    used_wdata = used_mem[used_index] + (used_less ? ~used_step : used_step) + count_t'(used_less);
     if (limit_init) begin
       used_we    = 1'b1;
       used_index = init_page[2:0];
@@ -393,7 +394,7 @@ module tsn_page_pool
   logic       cap_ok, reserve_ok;
 
   assign class_next = wr_meta ? wr_tc : wr_class;
-  assign used_class = used_mem[class_next] + ((class_next == wr_class) ? writer_pages : '0);
+  assign used_class = used_mem[class_next];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -420,7 +421,7 @@ module tsn_page_pool
 
   assign reserve_sweep = reserve_mem[sweep_tc];
   assign cap_sweep     = cap_mem[sweep_tc];
-  assign used_sweep    = used_mem[sweep_tc] + ((sweep_tc == wr_class) ? writer_pages : '0);
+  assign used_sweep    = used_mem[sweep_tc];
   assign short_diff    = {1'b0, reserve_sweep} - {1'b0, used_sweep};
   assign taken_now     = taken_sum + 5'(take_page);
 
@@ -507,6 +508,7 @@ module tsn_page_pool
       chain_head      <= '0;
       chain_tail      <= '0;
       chain_pages     <= '0;
+      chain_tc        <= '0;
       event_valid     <= 1'b0;
       event_kind      <= '0;
       event_tc        <= '0;
@@ -514,7 +516,7 @@ module tsn_page_pool
       wr_done     <= 1'b0;
       wr_admitted <= 1'b0;
       enq_pend    <= 1'b0;
-      chain_pend  <= 1'b0;
+      if (chain_serve) chain_pend <= 1'b0;
       event_valid <= 1'b0;
 
       // frame closed without admission
@@ -530,9 +532,10 @@ module tsn_page_pool
         event_tc    <= wr_class;
       end
 
-      // pages of a refused frame go back at once
+      // pages of a refused frame go back as one chain
       if ((abort_open && !wr_dropping) || fail_page) begin
-        chain_pend  <= wr_pages != '0;
+        if (wr_pages != '0) chain_pend <= 1'b1;
+        chain_tc    <= wr_class;
         chain_head  <= wr_first;
         chain_tail  <= wr_page;
         chain_pages <= wr_pages;
@@ -575,6 +578,14 @@ module tsn_page_pool
     end
   end
 
+`ifndef SYNTHESIS
+  // a chain waits at most the cycle of one page taken
+  always_ff @(posedge clk) begin
+    if (rst_n && chain_pend && !chain_serve && ((abort_open && !wr_dropping) || fail_page))
+      $error("%m: pages of a refused frame returned while a chain waits");
+  end
+`endif
+
   // ==========================================================================
   // Class lists
   // ==========================================================================
@@ -611,17 +622,22 @@ module tsn_page_pool
 
   // Head descriptors and tails sit in distributed RAM indexed by class. A
   // head is written by an enqueue into an empty class or by the refill from
-  // the frame list. The enqueue goes first and a refill waits, which costs
-  // it at most one cycle because enqueues are two cycles apart.
+  // the frame list. The enqueue goes first, and a refill waits for a cycle
+  // without one, since it shares the tail read with it. Enqueues are two
+  // cycles apart, so the refill waits at most two cycles.
   frame_t     head_mem [CLASSES];
   page_t      tail_mem [CLASSES];
   logic       head_we, enq_head, land_go;
+  logic       length_pend;
+  logic [2:0] length_tc;
+  logic [LEN_W-1:0] length_held;
   logic [2:0] head_tc;
   frame_t     head_wdata, head;
-  page_t      tail_enq, tail_land;
+  page_t      tail;
+  logic [2:0] tail_tc;
 
   assign enq_head   = late_load | (enq_pend & ~nonempty[enq_tc]);
-  assign land_go    = land_pend & ~enq_head;
+  assign land_go    = land_pend & ~enq_pend & ~late_load;
   assign head_we    = enq_head | land_go;
   assign head_tc    = enq_head ? enq_tc : land_tc;
   assign head_wdata = enq_head ? enq_frame : link_frame;
@@ -635,21 +651,24 @@ module tsn_page_pool
   // link of that head is read in the same cycle. No head is written in the
   // cycle of a pop of its class, so the reader always finds the popped one.
   assign head      = head_mem[pop_read_tc];
-  assign tail_enq  = tail_mem[enq_tc];
-  assign tail_land = tail_mem[land_tc];
+  assign tail_tc   = enq_pend ? enq_tc : land_tc;
+  assign tail      = tail_mem[tail_tc];
 
   assign frame_re    = pop_read;
   assign frame_raddr = head.page;
 
   // A link written behind a head popped in the same cycle is never read.
   assign frame_we    = enq_pend & nonempty[enq_tc];
-  assign frame_waddr = tail_enq;
+  assign frame_waddr = tail;
   assign frame_wdata = enq_frame;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_wire_len <= '0;
       head_wait     <= '0;
+      length_pend   <= 1'b0;
+      length_tc     <= '0;
+      length_held   <= '0;
       drop_pend     <= '0;
       pop_read      <= 1'b0;
       pop_read_tc   <= '0;
@@ -681,12 +700,18 @@ module tsn_page_pool
 
       // A list holds more than one frame exactly when its head and tail
       // differ, so the count is taken again when the new head arrives.
-      if (land_go) multi[land_tc] <= link_frame.page != tail_land;
+      if (land_go) multi[land_tc] <= link_frame.page != tail;
 
-      if (head_we) begin
-        head_wait[head_tc]     <= 1'b0;
-        head_wire_len[head_tc] <= wire_length(head_wdata.length);
+      // The wire length is worked out a cycle after the head is written, and
+      // the head shows only then, to keep the head choice off the adder.
+      length_pend <= head_we;
+      length_tc   <= head_tc;
+      length_held <= head_wdata.length;
+      if (length_pend) begin
+        head_wait[length_tc]     <= 1'b0;
+        head_wire_len[length_tc] <= wire_length(length_held);
       end
+      if (head_we) head_wait[head_tc] <= 1'b1;
 
       if (drop_valid && head_valid[drop_tc] && !(pop_to_reader && deq_tc == drop_tc))
         drop_pend[drop_tc] <= 1'b1;
