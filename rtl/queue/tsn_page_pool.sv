@@ -80,7 +80,7 @@ module tsn_page_pool
   count_t     wr_pages;
   logic       enq_pend;
   logic [2:0] enq_tc;
-  logic [2:0] wr_class;
+  logic [2:0] wr_class, class_next;
   logic       take_page;
 
   // counter events: kind 0 admitted, 1 dropped, 2 discarded
@@ -360,17 +360,21 @@ module tsn_page_pool
   // Pages held per class sit in distributed RAM, which takes one change a
   // cycle: a page taken by the writer, else the pages of a refused frame
   // as they return, else a page freed by the reader.
+  // A page taken adds to the writer's class as read for the cap compare,
+  // which keeps the writer's handshake off the RAM address.
   count_t     used_mem [CLASSES];
-  logic       used_we, used_less;
-  logic [2:0] used_index;
-  count_t     used_step, used_wdata;
+  logic       used_we;
+  logic [2:0] used_index, return_tc;
+  count_t     used_class, used_return, used_wdata;
+
+  assign return_tc   = chain_pend ? chain_tc : single_tc;
+  assign used_return = used_mem[return_tc];
 
   always_comb begin
     used_we    = take_page | chain_serve | single_serve;
-    used_index = take_page ? wr_class : (chain_serve ? chain_tc : single_tc);
-    used_less  = ~take_page;
-    used_step  = chain_serve ? chain_pages : count_t'(1);
-    used_wdata = used_mem[used_index] + (used_less ? ~used_step : used_step) + count_t'(used_less);
+    used_index = take_page ? wr_class : return_tc;
+    used_wdata = take_page ? used_class + count_t'(1)
+                           : used_return - (chain_pend ? chain_pages : count_t'(1));
     if (limit_init) begin
       used_we    = 1'b1;
       used_index = init_page[2:0];
@@ -389,8 +393,6 @@ module tsn_page_pool
   // them stricter. Any metadata word on the write port selects its class,
   // also one that starts no frame here, because that word leaves no frame
   // open and the next takes no page.
-  logic [2:0] class_next;
-  count_t     used_class;
   logic       cap_ok, reserve_ok;
 
   assign class_next = wr_meta ? wr_tc : wr_class;
@@ -581,7 +583,7 @@ module tsn_page_pool
 `ifndef SYNTHESIS
   // a chain waits at most the cycle of one page taken
   always_ff @(posedge clk) begin
-    if (rst_n && chain_pend && !chain_serve && ((abort_open && !wr_dropping) || fail_page))
+    if (chain_pend && !chain_serve && ((abort_open && !wr_dropping) || fail_page))
       $error("%m: pages of a refused frame returned while a chain waits");
   end
 `endif
@@ -797,7 +799,6 @@ module tsn_page_pool
       rd_last_word  <= '0;
       rd_cnt        <= '0;
       rd_discard    <= 1'b0;
-      rd_meta       <= '0;
       single_pend   <= 1'b0;
       single_page   <= '0;
       single_tc     <= '0;
@@ -807,7 +808,6 @@ module tsn_page_pool
       landed        <= 1'b0;
       landed_eof    <= 1'b0;
       landed_cnt    <= '0;
-      landed_data   <= '0;
     end else begin
       rd_next_wait <= rd_next_issue;
       if (rd_next_wait) begin
@@ -821,7 +821,6 @@ module tsn_page_pool
       landed      <= flight;
       landed_eof  <= flight_eof;
       landed_cnt  <= flight_cnt;
-      landed_data <= data_rdata;
 
       case (rd_state)
         R_IDLE: begin
@@ -841,11 +840,6 @@ module tsn_page_pool
           rd_word      <= '0;
           rd_last_word <= INDEX_W'((head.length - LEN_W'(1)) >> 2);
           rd_cnt       <= head.length[1:0];
-          rd_meta      <= '{ts_req:   head.ts_req & TX_META,
-                            cookie:   head.cookie & {8{TX_META}},
-                            length:   head.length,
-                            tc:       rd_tc,
-                            reserved: '0};
         end
 
         R_META: begin
@@ -880,9 +874,10 @@ module tsn_page_pool
   // Output FIFO
   // ==========================================================================
   assign fifo_push = (rd_state == R_META && room) || landed;
-  assign fifo_in   = landed ? '{sof: 1'b0, eof: landed_eof, cnt: landed_eof ? landed_cnt : 2'd0,
-                                data: landed_data}
-                            : '{sof: 1'b1, eof: 1'b0, cnt: 2'd0, data: rd_meta};
+  // The metadata word and a data word never reach the FIFO in one cycle,
+  // and each register reads zero when it holds no word, so an OR joins them.
+  assign fifo_in   = '{sof: ~landed, eof: landed_eof, cnt: landed_eof ? landed_cnt : 2'd0,
+                       data: landed_data | rd_meta};
   assign fifo_pop  = tx_valid & tx_ready;
   assign tx_valid  = fifo_count != '0;
   assign tx_word   = fifo[fifo_rd];
@@ -901,6 +896,18 @@ module tsn_page_pool
 
   always_ff @(posedge clk) begin
     if (fifo_push) fifo[fifo_wr] <= fifo_in;
+  end
+
+  always_ff @(posedge clk) begin
+    landed_data <= flight ? data_rdata : '0;
+    if (rd_state == R_LOAD)
+      rd_meta <= '{ts_req:   head.ts_req & TX_META,
+                   cookie:   head.cookie & {8{TX_META}},
+                   length:   head.length,
+                   tc:       rd_tc,
+                   reserved: '0};
+    else if (rd_state != R_META || room)
+      rd_meta <= '0;
   end
 
 endmodule
