@@ -54,6 +54,9 @@ module tsn_page_pool
   localparam int MAX_WORDS  = 512;
   localparam int FIFO_DEPTH = 4;
   localparam int DATA_LOW   = (PAGES * PAGE_WORDS > 4096) ? 4096 : 0;
+  localparam int RECORD_W   = PTR_W + LEN_W + (TX_META ? 9 : 0);
+  // page links and frame list in one 512 x 36 block RAM when they fit
+  localparam bit ONE_LIST   = PAGES <= 512 && PTR_W <= 9 && RECORD_W <= 27;
 
   typedef logic [PTR_W-1:0]  page_t;
   typedef logic [CNT_W-1:0]  count_t;
@@ -226,15 +229,53 @@ module tsn_page_pool
     .re (data_re), .raddr (data_raddr), .rdata (data_rdata)
   );
 
-  tsn_queue_ram #(.DEPTH(PAGES), .DATA_W(PTR_W), .ADDR_W(PTR_W)) u_link (
-    .clk (clk), .we (link_we), .waddr (link_waddr), .wdata (link_wdata),
-    .re (link_re), .raddr (link_raddr), .rdata (link_rdata)
-  );
+  if (ONE_LIST) begin : g_one_list
+    // A link write and a frame-list write never fall in one cycle, so the
+    // two share the write port with separate byte enables. Reads take turns
+    // on the read port, the free list first.
+    logic [RECORD_W-1:0] record_wdata, record_rdata;
+    logic [PTR_W-1:0]    list_waddr, list_raddr;
+    logic [35:0]         list_rdata;
 
-  tsn_queue_ram #(.DEPTH(PAGES), .DATA_W($bits(frame_t)), .ADDR_W(PTR_W)) u_frame (
-    .clk (clk), .we (frame_we), .waddr (frame_waddr), .wdata (frame_wdata),
-    .re (frame_re), .raddr (frame_raddr), .rdata (frame_rdata)
-  );
+    (* no_rw_check *) logic [35:0] list_mem [0:PAGES-1];
+
+    assign record_wdata = RECORD_W'({frame_wdata.page, frame_wdata.length,
+                                     frame_wdata.ts_req, frame_wdata.cookie} >> (TX_META ? 0 : 9));
+    assign list_waddr   = frame_we ? frame_waddr : link_waddr;
+    assign list_raddr   = link_re ? link_raddr : frame_raddr;
+
+    always_ff @(posedge clk) begin
+      if (link_we)  list_mem[list_waddr][8:0]  <= 9'(link_wdata);
+      if (frame_we) list_mem[list_waddr][35:9] <= 27'(record_wdata);
+    end
+
+    always_ff @(posedge clk) begin
+      if (link_re || frame_re) list_rdata <= list_mem[list_raddr];
+    end
+
+    assign link_rdata   = PTR_W'(list_rdata[8:0]);
+    assign record_rdata = RECORD_W'(list_rdata[35:9]);
+    assign frame_rdata  = TX_META ? frame_t'(record_rdata) : frame_t'({record_rdata, 9'h0});
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (link_we && frame_we) $error("%m: link and frame-list writes in one cycle");
+      if (link_re && frame_re) $error("%m: link and frame-list reads in one cycle");
+      if ((link_we || frame_we) && (link_re || frame_re) && list_waddr == list_raddr)
+        $error("%m: read and write of address %0d in one cycle", list_waddr);
+    end
+`endif
+  end else begin : g_two_lists
+    tsn_queue_ram #(.DEPTH(PAGES), .DATA_W(PTR_W), .ADDR_W(PTR_W)) u_link (
+      .clk (clk), .we (link_we), .waddr (link_waddr), .wdata (link_wdata),
+      .re (link_re), .raddr (link_raddr), .rdata (link_rdata)
+    );
+
+    tsn_queue_ram #(.DEPTH(PAGES), .DATA_W($bits(frame_t)), .ADDR_W(PTR_W)) u_frame (
+      .clk (clk), .we (frame_we), .waddr (frame_waddr), .wdata (frame_wdata),
+      .re (frame_re), .raddr (frame_raddr), .rdata (frame_rdata)
+    );
+  end
 
   // ==========================================================================
   // Link initialisation
@@ -593,7 +634,7 @@ module tsn_page_pool
   // ==========================================================================
   logic   [CLASSES-1:0] head_wait, drop_pend;
   logic                 pop;
-  logic                 pop_read, pop_wait, land_pend;
+  logic                 pop_read, pop_wait, land_pend, frame_issue;
   logic   [2:0]         pop_read_tc, pop_wait_tc, land_tc;
   frame_t               link_frame;
   logic   [CLASSES-1:0] nonempty, multi;
@@ -656,7 +697,9 @@ module tsn_page_pool
   assign tail_tc   = enq_pend ? enq_tc : land_tc;
   assign tail      = tail_mem[tail_tc];
 
-  assign frame_re    = pop_read;
+  // With one list RAM the frame-list read waits while the free list reads.
+  assign frame_issue = pop_read & ~(ONE_LIST & fetch_issue);
+  assign frame_re    = frame_issue;
   assign frame_raddr = head.page;
 
   // A link written behind a head popped in the same cycle is never read.
@@ -683,9 +726,13 @@ module tsn_page_pool
       multi         <= '0;
       late_load     <= 1'b0;
     end else begin
-      pop_read    <= pop & multi[pop_tc];
-      pop_read_tc <= pop_tc;
-      pop_wait    <= pop_read;
+      if (pop) begin
+        pop_read    <= multi[pop_tc];
+        pop_read_tc <= pop_tc;
+      end else if (frame_issue) begin
+        pop_read    <= 1'b0;
+      end
+      pop_wait    <= frame_issue;
       pop_wait_tc <= pop_read_tc;
       if (pop_wait) begin
         land_pend  <= 1'b1;
@@ -775,7 +822,8 @@ module tsn_page_pool
   assign rd_last       = rd_word == rd_last_word;
   assign rd_last_page  = rd_word[INDEX_W-1:OFFSET_W] == rd_last_word[INDEX_W-1:OFFSET_W];
   assign rd_next_issue = (rd_state == R_META || rd_state == R_DATA || rd_state == R_DISCARD) &
-                         ~rd_last_page & ~rd_next_valid & ~rd_next_wait & ~fetch_issue;
+                         ~rd_last_page & ~rd_next_valid & ~rd_next_wait & ~fetch_issue &
+                         ~(ONE_LIST & pop_read);
   assign link_re    = fetch_issue | rd_next_issue;
   assign link_raddr = fetch_issue ? free_head : rd_page;
 
