@@ -80,7 +80,6 @@ module tsn_page_pool
   logic [2:0] pop_tc;
 
   logic       wr_open, wr_dropping;
-  count_t     wr_pages;
   logic       enq_pend;
   logic [2:0] enq_tc;
   logic [2:0] wr_class, class_next;
@@ -358,8 +357,9 @@ module tsn_page_pool
       if (chain_serve)       free_tail <= chain_tail;
       else if (single_serve) free_tail <= single_page;
 
-      free_count <= free_count - count_t'(take_page)
-                  + (chain_serve ? chain_pages : count_t'(single_serve));
+      // a page taken never meets a return in one cycle
+      free_count <= free_count + (take_page   ? '1 :
+                                  chain_serve ? chain_pages : count_t'(single_serve));
     end
   end
 
@@ -454,6 +454,8 @@ module tsn_page_pool
   // the pages free as the sweep starts. A page returned during the sweep
   // can only make the result smaller than the truth. Every page taken since
   // that sample is counted against it, so a reserve is never eaten into.
+  // The count of pages taken starts at one for the page that the free list
+  // keeps.
   logic             sweep_last;
   logic [CNT_W:0]   short_diff;
   count_t           short_class;
@@ -484,14 +486,14 @@ module tsn_page_pool
       short_class <= short_diff[CNT_W] ? '0 : short_diff[CNT_W-1:0];
 
       // the first class's share arrives as the free count is sampled
-      if (sweep_tc == 3'd0) remaining <= (CNT_W + 1)'(free_count) - (CNT_W + 1)'(1);
+      if (sweep_tc == 3'd0) remaining <= (CNT_W + 1)'(free_count);
       else                  remaining <= remaining - (CNT_W + 1)'(short_class);
 
       // the last class's share arrives as the next sweep samples
       if (sweep_last) begin
         shared    <= remaining - (CNT_W + 1)'(short_class);
         taken_sum <= taken_run + 5'(take_page);
-        taken_run <= 5'(take_page);
+        taken_run <= take_page ? 5'd2 : 5'd1;
       end else begin
         taken_sum <= taken_now;
         taken_run <= taken_run + 5'(take_page);
@@ -513,7 +515,9 @@ module tsn_page_pool
 
   logic             word_in, need_page, fail_page, frame_end, too_long;
   frame_t           enq_frame;
-  logic [LEN_W-1:0] wr_length;
+  logic [LEN_W-1:0] wr_length, enq_length;
+  logic             enq_ts_req;
+  logic [7:0]       enq_cookie;
   logic             abort_open;
 
   assign word_in       = wr_data_valid & wr_open & ~wr_dropping & ~init_busy;
@@ -526,6 +530,11 @@ module tsn_page_pool
   assign wr_words_next = wr_words + word_index_t'(1);
   // four bytes for every word before the last, cnt bytes in the last
   assign wr_length     = (wr_cnt == 2'd0) ? {wr_words_next, 2'b00} : {wr_words, wr_cnt};
+
+  // The first page of a queued frame is read from the writer for two
+  // cycles after its end, because the next frame takes its first page no
+  // earlier than the third.
+  assign enq_frame = '{page: wr_first, length: enq_length, ts_req: enq_ts_req, cookie: enq_cookie};
 
   assign data_we    = word_in & ~fail_page;
   assign data_waddr = ADDR_W'({need_page ? spare : wr_page, wr_words[OFFSET_W-1:0]});
@@ -541,12 +550,13 @@ module tsn_page_pool
       wr_first        <= '0;
       wr_page         <= '0;
       wr_words        <= '0;
-      wr_pages        <= '0;
       wr_done         <= 1'b0;
       wr_admitted     <= 1'b0;
       enq_pend        <= 1'b0;
       enq_tc          <= '0;
-      enq_frame       <= '0;
+      enq_length      <= '0;
+      enq_ts_req      <= 1'b0;
+      enq_cookie      <= '0;
       chain_pend      <= 1'b0;
       chain_head      <= '0;
       chain_tail      <= '0;
@@ -577,11 +587,11 @@ module tsn_page_pool
 
       // pages of a refused frame go back as one chain
       if ((abort_open && !wr_dropping) || fail_page) begin
-        if (wr_pages != '0) chain_pend <= 1'b1;
+        if (wr_words != '0) chain_pend <= 1'b1;
         chain_tc    <= wr_class;
         chain_head  <= wr_first;
         chain_tail  <= wr_page;
-        chain_pages <= wr_pages;
+        chain_pages <= count_t'(wr_words[INDEX_W-1:OFFSET_W]) + count_t'(|wr_words[OFFSET_W-1:0]);
         wr_dropping <= 1'b1;
       end
 
@@ -589,7 +599,6 @@ module tsn_page_pool
         wr_words <= wr_words_next;
         if (need_page) begin
           wr_page  <= spare;
-          wr_pages <= wr_pages + count_t'(1);
           if (wr_words == '0) wr_first <= spare;
         end
       end
@@ -600,10 +609,9 @@ module tsn_page_pool
         wr_admitted <= 1'b1;
         enq_pend    <= 1'b1;
         enq_tc      <= wr_class;
-        enq_frame   <= '{page:   need_page && wr_words == '0 ? spare : wr_first,
-                         length: wr_length,
-                         ts_req: wr_class_ts,
-                         cookie: wr_class_cookie};
+        enq_length  <= wr_length;
+        enq_ts_req  <= wr_class_ts;
+        enq_cookie  <= wr_class_cookie;
         event_valid <= 1'b1;
         event_kind  <= 2'd0;
         event_tc    <= wr_class;
@@ -616,7 +624,6 @@ module tsn_page_pool
         wr_class_ts     <= wr_ts_req;
         wr_class_cookie <= wr_cookie;
         wr_words        <= '0;
-        wr_pages        <= '0;
       end
     end
   end
@@ -908,10 +915,7 @@ module tsn_page_pool
                 rd_next_valid <= 1'b0;
               end
             end
-            if (rd_state == R_DISCARD)
-              rd_word[INDEX_W-1:OFFSET_W] <= rd_word[INDEX_W-1:OFFSET_W] + 1'b1;
-            else
-              rd_word <= rd_word + word_index_t'(1);
+            rd_word <= rd_word + ((rd_state == R_DISCARD) ? word_index_t'(PAGE_WORDS) : word_index_t'(1));
           end
         end
       endcase
