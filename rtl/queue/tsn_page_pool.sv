@@ -871,7 +871,7 @@ module tsn_page_pool
       end
       if (single_serve) single_pend <= 1'b0;
       flight      <= data_re;
-      flight_eof  <= rd_last;
+      flight_eof  <= data_re & rd_last;
       flight_cnt  <= rd_cnt;
       landed      <= flight;
       landed_eof  <= flight_eof;

@@ -185,6 +185,7 @@ module tb_egress_queue;
     if (rst_n && tx_valid && tx_ready) begin
       if (tx_word.sof) begin
         if (in_frame) fail("sof inside a frame");
+        if (tx_word.eof || tx_word.cnt != 0) fail("metadata word with eof or a byte count");
         if (on_wire.size() == 0) begin
           fail("frame out without a dequeue");
         end else begin

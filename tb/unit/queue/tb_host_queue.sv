@@ -109,6 +109,7 @@ module tb_host_queue;
     if (rst_n && tx_valid && tx_ready) begin
       if (tx_word.sof) begin
         if (in_frame) fail("sof inside a frame");
+        if (tx_word.eof || tx_word.cnt != 0) fail("metadata word with eof or a byte count");
         got_meta  = tx_meta_t'(tx_word.data);
         in_frame  = 1'b1;
         got_words = 0;
