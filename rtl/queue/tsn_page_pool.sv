@@ -128,8 +128,11 @@ module tsn_page_pool
   // No writer event or discard happens during link initialisation
   assign counter_we    = init_busy | event_valid | discard_pend;
   assign counter_index = event_valid ? {event_kind, event_tc} : counter_other;
-  assign counter_value = counter_mem[counter_index];
-  assign counter_wdata = init_busy ? 32'h0 : counter_value + 32'd1;
+  // A counter reads zero while the counters are cleared, which also makes
+  // the clearing write zero. The mask sits in the LUT of the RAM's bank
+  // select.
+  assign counter_value = init_busy ? 32'h0 : counter_mem[counter_index];
+  assign counter_wdata = counter_value + {31'h0, !init_busy};
 
   always_ff @(posedge clk) begin
     if (counter_we) counter_mem[counter_index] <= counter_wdata;
@@ -193,10 +196,10 @@ module tsn_page_pool
   end
 
   // Read data needs no reset, because the register bus looks at it only
-  // with ack. Counters read zero while they are cleared.
+  // with ack.
   always_ff @(posedge clk) begin
-    read_data[31:CNT_W]  <= (counter_addr & ~init_busy) ? counter_value[31:CNT_W] : '0;
-    read_data[CNT_W-1:0] <= (counter_addr & init_busy) ? '0 : read_low;
+    read_data[31:CNT_W]  <= counter_addr ? counter_value[31:CNT_W] : '0;
+    read_data[CNT_W-1:0] <= read_low;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
