@@ -133,6 +133,28 @@ module tb_egress_queue;
   // ==========================================================================
   // Scheduler stand-in
   // ==========================================================================
+  // The scheduler counts a class as backlogged for six cycles after its
+  // dequeue, so a class with another frame must show its next head by then.
+  localparam int REFILL_CYCLES = 6;
+  int refill_due [CLASSES];
+  int refills = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (head_valid[c]) refill_due[c] = 0;
+        else if (refill_due[c] != 0 && cycle >= refill_due[c]) begin
+          fail($sformatf("class %0d next head later than %0d cycles", c, REFILL_CYCLES));
+          refill_due[c] = 0;
+        end
+      end
+      if (deq_valid && deq_ready && class_queue[deq_tc].size() > 1) begin
+        refill_due[deq_tc] = cycle + REFILL_CYCLES;
+        refills++;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       deq_valid  <= 1'b0;
@@ -336,8 +358,9 @@ module tb_egress_queue;
     repeat (REG_TIMEOUT) @(posedge clk);
     drain();
     check_empty("random traffic");
-    $display("random: admitted %0d refused %0d masked %0d received %0d dropped %0d dequeued %0d wire %0d",
-             admitted, refused, skipped, received, dropped, dequeued, on_wire.size());
+    $display("random: admitted %0d refused %0d masked %0d received %0d dropped %0d dequeued %0d wire %0d refills %0d",
+             admitted, refused, skipped, received, dropped, dequeued, on_wire.size(), refills);
+    if (refills == 0) fail("no dequeue left a frame behind in its class");
     if (refused == 0) fail("random traffic never filled the pool");
     begin
       logic [31:0] value, total;
