@@ -217,7 +217,8 @@ module tsn_page_pool
   // writer takes them and the writer never writes a link.
   logic              data_we, data_re;
   logic [ADDR_W-1:0] data_waddr, data_raddr;
-  logic [31:0]       data_wdata, data_rdata;
+  logic [31:0]       data_wdata, data_low_rdata, data_high_rdata;
+  logic              data_high_q;
 
   logic  link_we, link_re;
   page_t link_waddr, link_raddr, link_wdata, link_rdata;
@@ -226,10 +227,42 @@ module tsn_page_pool
   page_t  frame_waddr, frame_raddr;
   frame_t frame_wdata, frame_rdata;
 
-  tsn_queue_ram #(.DEPTH(PAGES * PAGE_WORDS), .DATA_W(32), .LOW_DEPTH(DATA_LOW)) u_data (
-    .clk (clk), .we (data_we), .waddr (data_waddr), .wdata (data_wdata),
-    .re (data_re), .raddr (data_raddr), .rdata (data_rdata)
-  );
+  // A pool that is not a power of two in words is built from a 4096-word
+  // part and the rest above it, so its block RAMs take two shapes (4096 x 4
+  // and 1024 x 18) and need no select deeper than two ways. The two parts
+  // are joined after the read register, where each reads zero when the
+  // word came from the other.
+  if (DATA_LOW != 0) begin : g_data_split
+    localparam int HIGH_WORDS = PAGES * PAGE_WORDS - DATA_LOW;
+    localparam int LOW_W      = $clog2(DATA_LOW);
+    localparam int HIGH_W     = $clog2(HIGH_WORDS);
+    logic high_write, high_read;
+
+    assign high_write = data_waddr >= ADDR_W'(DATA_LOW);
+    assign high_read  = data_raddr >= ADDR_W'(DATA_LOW);
+
+    tsn_queue_ram #(.DEPTH(DATA_LOW), .DATA_W(32)) u_data_low (
+      .clk (clk), .we (data_we & ~high_write), .waddr (LOW_W'(data_waddr)), .wdata (data_wdata),
+      .re (data_re & ~high_read), .raddr (LOW_W'(data_raddr)), .rdata (data_low_rdata)
+    );
+
+    tsn_queue_ram #(.DEPTH(HIGH_WORDS), .DATA_W(32)) u_data_high (
+      .clk (clk), .we (data_we & high_write), .waddr (HIGH_W'(data_waddr)), .wdata (data_wdata),
+      .re (data_re & high_read), .raddr (HIGH_W'(data_raddr)), .rdata (data_high_rdata)
+    );
+
+    always_ff @(posedge clk) begin
+      if (data_re) data_high_q <= high_read;
+    end
+  end else begin : g_data_one
+    tsn_queue_ram #(.DEPTH(PAGES * PAGE_WORDS), .DATA_W(32)) u_data (
+      .clk (clk), .we (data_we), .waddr (data_waddr), .wdata (data_wdata),
+      .re (data_re), .raddr (data_raddr), .rdata (data_low_rdata)
+    );
+
+    assign data_high_rdata = '0;
+    assign data_high_q     = 1'b0;
+  end
 
   if (ONE_LIST) begin : g_one_list
     // A link write and a frame-list write never fall in one cycle, so the
@@ -819,7 +852,7 @@ module tsn_page_pool
   logic             flight, landed;
   logic             flight_eof, landed_eof;
   logic [1:0]       flight_cnt, landed_cnt;
-  logic [31:0]      landed_data;
+  logic [31:0]      landed_low, landed_high;
   logic             room;
 
   assign reader_idle = (rd_state == R_IDLE) & ~init_busy;
@@ -930,9 +963,10 @@ module tsn_page_pool
   // ==========================================================================
   assign fifo_push = (rd_state == R_META && room) || landed;
   // The metadata word and a data word never reach the FIFO in one cycle,
-  // and each register reads zero when it holds no word, so an OR joins them.
+  // and each register reads zero when it holds no word, so an OR joins
+  // them and the two parts of the data RAM.
   assign fifo_in   = '{sof: ~landed, eof: landed_eof, cnt: landed_eof ? landed_cnt : 2'd0,
-                       data: landed_data | rd_meta};
+                       data: landed_low | landed_high | rd_meta};
   assign fifo_pop  = tx_valid & tx_ready;
   assign tx_valid  = fifo_count != '0;
   assign tx_word   = fifo[fifo_rd];
@@ -954,7 +988,8 @@ module tsn_page_pool
   end
 
   always_ff @(posedge clk) begin
-    landed_data <= flight ? data_rdata : '0;
+    landed_low  <= (flight & ~data_high_q) ? data_low_rdata : '0;
+    landed_high <= (flight & data_high_q) ? data_high_rdata : '0;
     if (rd_state == R_LOAD)
       rd_meta <= '{ts_req:   head.ts_req & TX_META,
                    cookie:   head.cookie & {8{TX_META}},
