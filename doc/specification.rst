@@ -1171,6 +1171,13 @@ One page always stays in the free list, so 639 can be handed out. Because
 pages return as they are read, one class can carry line rate with maximum
 frames from two frames' worth of pages, about 3 KB (design review row R7).
 
+The head frame of each class is offered to the scheduler with its wire
+length. A frame queued into an empty class is offered three cycles after
+its eof word, or four when the class's only frame is dequeued in the cycle
+of its done report. After a dequeue the next frame of the class is offered
+within six cycles, the span for which the scheduler counts the class as
+backlogged (section 9.1).
+
 10.2 Closed Windows Held
 ------------------------
 
@@ -1234,7 +1241,8 @@ proportion to the pages they withhold.
 -----------------------
 
 Each lane has a 16 KB page pool in eight EBRs, 512 pages of 32 bytes, with
-the same reserve, cap and drop rules. It serves its classes toward the host
+the same reserve, cap and drop rules. Its page links and frame list share
+a ninth EBR. It serves its classes toward the host
 MAC by strict priority, 7 highest, and may hold off its writer with
 wr_ready. Two network ports can deliver up to twice the host link's rate
 when their streams are not replicated, and the excess is dropped by class
@@ -2252,8 +2260,14 @@ in the following table.
    * - unit_egress_queue, unit_egress_queue_catches_page_leak,
        unit_egress_queue_catches_stale_class
      - Page pool admission, reserve and cap, drops by class, register
-       reset values and counter reads under traffic
+       reset values, counter reads under traffic and the next head within
+       six cycles of a dequeue
      - Section 10.1, R7
+   * - unit_host_queue, unit_host_queue_catches_list_address
+     - Host queue under random traffic with aborts, overflow and a
+       link-down flush: order, data and metadata per class, counters and
+       pages returned
+     - Section 10.3
    * - unit_host_path, unit_host_path_catches_priority
      - Host queue strict priority, report frames and the host-path merge
      - Sections 10.3, 11.5
