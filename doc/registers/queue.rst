@@ -92,11 +92,10 @@ The egress pool holds 20 KB (640 pages, ten EBRs) and the host pool 16 KB
 (512 pages, eight EBRs). The egress pool uses three more EBRs, one for the
 page links and two for the frame lists. The host pool uses one more, which
 holds each page's link and frame-list entry side by side in 512 x 36 mode.
-A page of 32 bytes wastes at most 31
-bytes of a frame. A tagged 1528-byte frame takes 48 pages, so the egress pool
-holds 13 maximum frames and one class carries line rate while one frame is
-read and the next written. One page is never handed out, because the free
-list keeps it as its tail.
+A page of 32 bytes wastes at most 31 bytes of a frame. A tagged 1528-byte
+frame takes 48 pages, so the egress pool holds 13 maximum frames and one
+class carries line rate while one frame is read and the next written. One
+page is never handed out, because the free list keeps it as its tail.
 
 The longest closed window that a class at 60 % load survives at 1 Gb/s
 without a drop depends on the frame size, because a frame occupies whole
