@@ -506,11 +506,15 @@ module tsn_page_pool
   assign short_diff    = {1'b0, reserve_sweep} - {1'b0, used_sweep};
   assign taken_now     = taken_sum + 5'(take_page);
 
+  // clamped at zero by a synchronous reset, so it has no reset of its own
+  always_ff @(posedge clk) begin
+    short_class <= short_diff[CNT_W] ? '0 : short_diff[CNT_W-1:0];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_tc    <= '0;
       sweep_last  <= 1'b0;
-      short_class <= '0;
       remaining   <= '0;
       shared      <= '0;
       taken_run   <= '0;
@@ -519,7 +523,6 @@ module tsn_page_pool
     end else begin
       sweep_tc    <= sweep_tc + 3'd1;
       sweep_last  <= sweep_tc == 3'(CLASSES - 1);
-      short_class <= short_diff[CNT_W] ? '0 : short_diff[CNT_W-1:0];
 
       // the first class's share arrives as the free count is sampled
       if (sweep_tc == 3'd0) remaining <= (CNT_W + 1)'(free_count);
@@ -716,13 +719,18 @@ module tsn_page_pool
   logic       head_we, enq_head, land_go;
   logic       length_pend;
   logic [2:0] length_tc;
-  logic [LEN_W-1:0] length_held;
+  logic [LEN_W-1:0] length_held, wire_bytes;
   logic [2:0] head_tc;
   frame_t     head_wdata, head;
   page_t      tail;
   logic [2:0] tail_tc;
 
   assign enq_head   = late_load | (enq_pend & ~nonempty[enq_tc]);
+
+  // tsn_pkg::wire_length with the pad decided on the length's top bits and
+  // the FCS added above its two low bits
+  assign wire_bytes = (length_held[LEN_W-1:6] == '0 && length_held[5:2] != 4'hF) ? LEN_W'(64) :
+                      {length_held[LEN_W-1:2] + 9'd1, length_held[1:0]};
   assign land_go    = land_pend & ~enq_pend & ~late_load;
   assign head_we    = enq_head | land_go;
   assign head_tc    = enq_head ? enq_tc : land_tc;
@@ -801,7 +809,7 @@ module tsn_page_pool
       length_held <= head_wdata.length;
       if (length_pend) begin
         head_wait[length_tc]     <= 1'b0;
-        head_wire_len[length_tc] <= wire_length(length_held);
+        head_wire_len[length_tc] <= wire_bytes;
       end
       if (head_we) head_wait[head_tc] <= 1'b1;
 
