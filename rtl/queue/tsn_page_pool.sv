@@ -52,7 +52,6 @@ module tsn_page_pool
   localparam int ADDR_W     = $clog2(PAGES * PAGE_WORDS);
   localparam int INDEX_W    = 9;
   localparam int MAX_WORDS  = 512;
-  localparam int FIFO_DEPTH = 4;
   localparam int DATA_LOW   = (PAGES * PAGE_WORDS > 4096) ? 4096 : 0;
   localparam int RECORD_W   = PTR_W + LEN_W + (TX_META ? 9 : 0);
   // page links and frame list in one 512 x 36 block RAM when they fit
@@ -851,22 +850,21 @@ module tsn_page_pool
   tx_meta_t         rd_meta;
   logic             rd_issue, rd_page_done, rd_last, rd_last_page;
 
-  // output FIFO and reads in flight
-  word_t            fifo [FIFO_DEPTH];
-  logic [1:0]       fifo_wr, fifo_rd;
-  logic [2:0]       fifo_count;
-  logic             fifo_push, fifo_pop;
-  word_t            fifo_in;
-  logic             flight, landed;
+  // output pipeline: block RAM read register, landing register, output
+  logic             flight, landed, out_valid;
   logic             flight_eof, landed_eof;
   logic [1:0]       flight_cnt, landed_cnt;
   logic [31:0]      landed_low, landed_high;
+  logic             out_free, move_out, move_land, meta_push;
   logic             room;
 
-  assign reader_idle = (rd_state == R_IDLE) & ~init_busy;
-  // A read lands in a register a cycle after the block RAM answers, so two
-  // reads can be on their way to the FIFO.
-  assign room        = (fifo_count + 3'(flight) + 3'(landed)) < 3'(FIFO_DEPTH);
+  // The next frame is taken only when the last one has left the read and
+  // landing registers, so the metadata word never waits behind a data word.
+  assign reader_idle = (rd_state == R_IDLE) & ~init_busy & ~flight & ~landed;
+  // Each stage holds its word until the next one is free. A read is issued
+  // only while one stage is empty, which frees the read register in the
+  // same cycle without a path from tx_ready to the block RAM.
+  assign room        = ~(flight & landed & out_valid);
 
   // The next page's link is read while a page is read, only when the frame
   // goes on past it. The free list goes first on the shared read port.
@@ -907,6 +905,7 @@ module tsn_page_pool
       landed        <= 1'b0;
       landed_eof    <= 1'b0;
       landed_cnt    <= '0;
+      out_valid     <= 1'b0;
     end else begin
       rd_next_wait <= rd_next_issue;
       if (rd_next_wait) begin
@@ -914,12 +913,17 @@ module tsn_page_pool
         rd_next_valid <= 1'b1;
       end
       if (single_serve) single_pend <= 1'b0;
-      flight      <= data_re;
-      flight_eof  <= data_re & rd_last;
-      flight_cnt  <= rd_cnt;
-      landed      <= flight;
-      landed_eof  <= flight_eof;
-      landed_cnt  <= flight_cnt;
+      flight    <= data_re | (flight & ~move_land);
+      landed    <= move_land | (landed & ~move_out);
+      out_valid <= move_out | meta_push | (out_valid & ~tx_ready);
+      if (data_re) begin
+        flight_eof <= rd_last;
+        flight_cnt <= rd_cnt;
+      end
+      if (move_land) begin
+        landed_eof <= flight_eof;
+        landed_cnt <= flight_cnt;
+      end
 
       case (rd_state)
         R_IDLE: begin
@@ -942,7 +946,7 @@ module tsn_page_pool
         end
 
         R_META: begin
-          if (room) rd_state <= R_DATA;
+          if (meta_push) rd_state <= R_DATA;
         end
 
         // A discard steps a page per cycle.
@@ -967,44 +971,40 @@ module tsn_page_pool
   end
 
   // ==========================================================================
-  // Output FIFO
+  // Output register
   // ==========================================================================
-  assign fifo_push = (rd_state == R_META && room) || landed;
-  // The metadata word and a data word never reach the FIFO in one cycle,
-  // and each register reads zero when it holds no word, so an OR joins
-  // them and the two parts of the data RAM.
-  assign fifo_in   = '{sof: ~landed, eof: landed_eof, cnt: landed_eof ? landed_cnt : 2'd0,
-                       data: landed_low | landed_high | rd_meta};
-  assign fifo_pop  = tx_valid & tx_ready;
-  assign tx_valid  = fifo_count != '0;
-  assign tx_word   = fifo[fifo_rd];
+  assign out_free  = ~out_valid | tx_ready;
+  assign move_out  = landed & out_free;
+  assign move_land = flight & (~landed | move_out);
+  assign meta_push = (rd_state == R_META) & out_free;
+  assign tx_valid  = out_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_wr    <= '0;
-      fifo_rd    <= '0;
-      fifo_count <= '0;
-    end else begin
-      if (fifo_push) fifo_wr <= fifo_wr + 2'd1;
-      if (fifo_pop)  fifo_rd <= fifo_rd + 2'd1;
-      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+  // The metadata word and a data word never move out in one cycle, and each
+  // register reads zero when it holds no word, so an OR joins them and the
+  // two parts of the data RAM.
+  always_ff @(posedge clk) begin
+    if (move_out || meta_push)
+      tx_word <= '{sof:  meta_push,
+                   eof:  landed_eof & ~meta_push,
+                   cnt:  (landed_eof & ~meta_push) ? landed_cnt : 2'd0,
+                   data: landed_low | landed_high | rd_meta};
+  end
+
+  always_ff @(posedge clk) begin
+    if (move_land) begin
+      landed_low  <= data_high_q ? '0 : data_low_rdata;
+      landed_high <= data_high_q ? data_high_rdata : '0;
+    end else if (move_out) begin
+      landed_low  <= '0;
+      landed_high <= '0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fifo_push) fifo[fifo_wr] <= fifo_in;
-  end
-
-  always_ff @(posedge clk) begin
-    landed_low  <= (flight & ~data_high_q) ? data_low_rdata : '0;
-    landed_high <= (flight & data_high_q) ? data_high_rdata : '0;
     if (rd_state == R_LOAD)
       rd_meta <= '{ts_req:   head.ts_req & TX_META,
                    cookie:   head.cookie & {8{TX_META}},
                    length:   head.length,
                    tc:       rd_tc,
                    reserved: '0};
-    else if (rd_state != R_META || room)
+    else if (rd_state != R_META || meta_push)
       rd_meta <= '0;
   end
 

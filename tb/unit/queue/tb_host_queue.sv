@@ -47,11 +47,11 @@ module tb_host_queue;
   endfunction
 
   // A broken queue soon reads pages in flux, which the RAM model stops on,
-  // so the verdict is given after a few errors.
+  // so the verdict is given at the first error.
   task automatic fail(string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors == 5) begin
+    if (errors == 1) begin
       $display("FAIL tb_host_queue: %0d errors", errors);
       $finish(1);
     end
