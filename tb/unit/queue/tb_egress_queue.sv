@@ -72,6 +72,18 @@ module tb_egress_queue;
   // ==========================================================================
   // Done reports
   // ==========================================================================
+  // A frame queued into an empty class is its head two cycles after its
+  // done report, three when the class's last frame is dequeued in that
+  // cycle, and the next frame of a class within six cycles of a
+  // dequeue, the span for which the scheduler counts it as backlogged. A
+  // dropped frame leaves the expected queue before the queue discards it,
+  // so heads are timed only until the first drop after a drain.
+  logic drops_seen = 1'b0;
+  localparam int QUEUE_CYCLES  = 2;
+  localparam int REFILL_CYCLES = 6;
+  int head_due [CLASSES];
+  int refills = 0, first_heads = 0;
+
   always @(posedge clk) begin
     if (rst_n) begin
       if (wr_done) begin
@@ -82,6 +94,11 @@ module tb_egress_queue;
           ending = done_due.pop_front();
           if (wr_admitted) begin
             if (!ending.mine) fail("admitted a frame whose mask bit is clear");
+            if (class_queue[ending.frame.tc].size() == 0 && !drops_seen) begin
+              head_due[ending.frame.tc] = cycle + QUEUE_CYCLES +
+                                          int'(deq_valid && deq_ready && deq_tc == ending.frame.tc);
+              first_heads++;
+            end
             class_queue[ending.frame.tc].push_back(ending.frame);
             admitted++;
           end else if (ending.mine) refused++;
@@ -133,23 +150,17 @@ module tb_egress_queue;
   // ==========================================================================
   // Scheduler stand-in
   // ==========================================================================
-  // The scheduler counts a class as backlogged for six cycles after its
-  // dequeue, so a class with another frame must show its next head by then.
-  localparam int REFILL_CYCLES = 6;
-  int refill_due [CLASSES];
-  int refills = 0;
-
   always @(posedge clk) begin
     if (rst_n) begin
       for (int c = 0; c < CLASSES; c++) begin
-        if (head_valid[c]) refill_due[c] = 0;
-        else if (refill_due[c] != 0 && cycle >= refill_due[c]) begin
-          fail($sformatf("class %0d next head later than %0d cycles", c, REFILL_CYCLES));
-          refill_due[c] = 0;
+        if (head_valid[c]) head_due[c] = 0;
+        else if (head_due[c] != 0 && cycle >= head_due[c]) begin
+          fail($sformatf("class %0d head later than due", c));
+          head_due[c] = 0;
         end
       end
-      if (deq_valid && deq_ready && class_queue[deq_tc].size() > 1) begin
-        refill_due[deq_tc] = cycle + REFILL_CYCLES;
+      if (deq_valid && deq_ready && class_queue[deq_tc].size() > 1 && !drops_seen) begin
+        head_due[deq_tc] = cycle + REFILL_CYCLES;
         refills++;
       end
     end
@@ -186,6 +197,7 @@ module tb_egress_queue;
           if (class_queue[c].size() == 0) fail("drop of an empty class");
           else void'(class_queue[c].pop_front());
           dropped++;
+          drops_seen = 1'b1;
         end else begin
           deq_valid <= 1'b1;
           deq_tc    <= 3'(c);
@@ -307,6 +319,7 @@ module tb_egress_queue;
       if (head_valid != '0 || tx_valid || deq_valid || on_wire.size() != 0) idle = 0;
       else idle++;
     end
+    drops_seen = 1'b0;
   endtask
 
   task automatic check_empty(string phase);
@@ -351,6 +364,7 @@ module tb_egress_queue;
     for (int n = 0; n < FRAMES; n++) begin
       frame = random_frame(id++, -1);
       ready_rate = (n % 500 < 250) ? 90 : 20;
+      drop_rate  = (n % 1000 < 500) ? 0 : 10;
       send_frame(frame, 2'($urandom_range(0, 3)),
                  ($urandom_range(0, 19) == 0) ? $urandom_range(0, (frame.length + 3) / 4 - 1) : -1);
     end
@@ -358,9 +372,8 @@ module tb_egress_queue;
     repeat (REG_TIMEOUT) @(posedge clk);
     drain();
     check_empty("random traffic");
-    $display("random: admitted %0d refused %0d masked %0d received %0d dropped %0d dequeued %0d wire %0d refills %0d",
-             admitted, refused, skipped, received, dropped, dequeued, on_wire.size(), refills);
-    if (refills == 0) fail("no dequeue left a frame behind in its class");
+    $display("random: admitted %0d refused %0d masked %0d received %0d dropped %0d dequeued %0d wire %0d",
+             admitted, refused, skipped, received, dropped, dequeued, on_wire.size());
     if (refused == 0) fail("random traffic never filled the pool");
     begin
       logic [31:0] value, total;
@@ -444,6 +457,9 @@ module tb_egress_queue;
     drain();
     if (received != admitted) fail($sformatf("%0d of %0d maximum frames left", received, admitted));
     check_empty("overflow");
+
+    $display("heads timed: %0d into an empty class, %0d after a dequeue", first_heads, refills);
+    if (refills == 0 || first_heads == 0) fail("no head was timed");
 
     if (errors == 0) $display("PASS tb_egress_queue");
     else             $display("FAIL tb_egress_queue: %0d errors", errors);
