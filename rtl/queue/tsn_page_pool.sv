@@ -991,10 +991,11 @@ module tsn_page_pool
   end
 
   always_ff @(posedge clk) begin
+    // cleared whenever the landing register is empty, also after reset
     if (move_land) begin
       landed_low  <= data_high_q ? '0 : data_low_rdata;
       landed_high <= data_high_q ? data_high_rdata : '0;
-    end else if (move_out) begin
+    end else if (move_out || !landed) begin
       landed_low  <= '0;
       landed_high <= '0;
     end
