@@ -198,3 +198,94 @@ links and frame lists (3 and 2 block RAMs) need 25,600 and 15,872 bits. In
 distributed RAM they would take about 400 and 250 DPR16X4, roughly 2,400
 and 1,500 LUT sites per queue before their read selectors, so they were
 left in block RAM.
+
+## Queue area, second pass
+
+The queues still held about 1,700 and 1,400 LUT sites against their shares
+of 1,100 and 700. The pool was restructured without a change to the ports,
+the register map or the behaviour of the specification's queue section.
+Each step passed `unit_egress_queue`, `unit_host_path` and their planted
+faults before it was committed, and the figures come from
+`bash scripts/unit_area.sh UNIT` at the commit named.
+
+| Commit  | Change                                                                 | Egress sites | Host sites | Host DP16KD |
+|---------|------------------------------------------------------------------------|-------------:|-----------:|------------:|
+| 667a4c1 | Start                                                                  |        1,699 |      1,395 |          10 |
+| 57a861b | Egress data RAM as a 4096-word and a 1024-word part                     |        1,613 |      1,395 |          10 |
+| fbc1def | One head bank, reader and writer counted by word index, free count with the spare, read data without reset | 1,301 | 1,191 | 10 |
+| eb1f35c | Writer's pages counted per class as taken, one tail read port, head wire length a cycle late | 1,250 | 1,151 | 10 |
+| ef01d2b | Metadata and data joined by OR, used-page update off the writer handshake |      1,239 |      1,141 |          10 |
+| 447a3bf | Host page links and frame list in one 512 x 36 EBR                      |        1,246 |      1,158 |           9 |
+| d7c41c9 | One adder each for the free count and the reader index, writer page count from its word count | 1,177 | 1,099 | 9 |
+| 0f1bbee | Counter clearing mask shared with the RAM bank select                   |        1,151 |      1,059 |           9 |
+| e262a34 | Egress data parts joined by OR after their read registers               |        1,133 |      1,061 |           9 |
+| 4091794 | Cheaper head wire length, sweep clamp as a synchronous reset            |        1,129 |      1,056 |           9 |
+| 4f323a1 | Output FIFO replaced by holding read, landing and output registers      |        1,073 |      1,004 |           9 |
+
+The cells of each queue before and after are given in the following table.
+
+| Unit             | Commit  | LUT4  | CCU2C | LUT sites | FF  | DPR16X4 | DP16KD |
+|------------------|---------|------:|------:|----------:|----:|--------:|-------:|
+| tsn_egress_queue | 667a4c1 | 1,097 |   165 |     1,699 | 599 |      68 |     13 |
+| tsn_egress_queue | 4f323a1 |   679 |   101 |     1,073 | 628 |      48 |     13 |
+| tsn_host_queue   | 667a4c1 |   845 |   147 |     1,395 | 470 |      64 |     10 |
+| tsn_host_queue   | 4f323a1 |   628 |    96 |     1,004 | 449 |      46 |      9 |
+
+Over six egress and three host queues this is 4,929 LUT sites and three
+EBRs less. The largest single gain was the deep read select of the egress
+data RAM. Yosys built its 5,120 words as five rows of 1024 x 18 with a
+five-way select on every output bit, while 4,096 words map to 4096 x 4
+blocks with none. The distributed RAM went from 68 and 64 DPR16X4 to 48 and
+46: two head banks became one, the output FIFO went, and a read port each
+came off the tail and page-count RAMs. The host frame list fits beside the
+page links because a link write and a frame-list write never fall in one
+cycle, so they share the write port with byte enables, and the free list
+goes first on the shared read port.
+
+Three steps failed before they were fixed. The first out-of-context run
+after fbc1def missed on the egress queue, from the head choice through the
+wire-length adder.
+
+    Max frequency for clock 'clk_core': 95.17 MHz (FAIL at 104.00 MHz)
+
+The wire length is now worked out a cycle after the head is written, and
+the head shows only then. After ef01d2b, top_smoke lost every frame: a
+metadata word carried the eof of the frame before it, which the unit
+testbenches did not check. The eof now follows only a word that was read,
+and both queue testbenches check every metadata word for eof and byte
+count. After e076920, top_smoke saw TX_ER on the first frame of each port:
+the landing registers have no reset, and under the top-level testbench's
+random initial values the first metadata word took in their power-up bits.
+They are now cleared whenever they are empty.
+
+The final out-of-context runs are given in the following table. The flow's
+static placer converged on both queues, so no placer option was needed.
+
+| Unit             | Commit  | Seed | Fmax (MHz) | Result | COMB  | FF  | RAMW | DP16KD |
+|------------------|---------|-----:|-----------:|--------|------:|----:|-----:|-------:|
+| tsn_egress_queue | 4f323a1 |    1 |     108.26 | met    | 1,247 | 628 |   48 |     13 |
+| tsn_host_queue   | 4f323a1 |    1 |     111.15 | met    | 1,170 | 449 |   46 |      9 |
+
+Hold was reported without a violation. Both worst paths run from writer
+state registers into the registered cap compare of the writer's class.
+
+    clk-to-q  0.46  0.46 Source wr_valid_LUT4_C_Z_LUT4_C_Z_TRELLIS_FF_CE.Q
+    setup     0.00  9.24 Source u_pool.cap_mem.0.2_DO_1_CCU2C_B1_COUT_..._TRELLIS_FF_Q_2.DI
+
+At 4f323a1 these passed: the queue and lane unit tests with their planted
+faults, the new `unit_host_queue` (random traffic with aborts, overflow and
+a link-down flush) and its planted fault, top_smoke, top_line_rate_64,
+top_line_rate_1522, top_seq_no_gap_on_overflow, top_host_oversubscribed,
+top_cbs_backlog, top_domain_reset_core and rel_closed_window_200us. The
+egress testbench now times the heads against the scheduler's assumptions:
+a frame queued into an empty class is its head two cycles after its done
+report, and the next frame of a class within six cycles of a dequeue.
+
+The egress queue meets its 1,100 target with 27 LUT sites to spare. The
+host queue, at 1,004, misses its 800. In the host queue the 24 counters alone take about 150 sites (16 DPR16X4, a
+32-bit incrementer and its bank select), admission with its sweep about
+170, and no EBR is free to take the counters. Only seed 1 was routed. The
+unit testbenches are built without random initial values, so a missing
+reset shows only in the top-level tests. The host queue's head refill can
+take up to three cycles longer than the egress queue's, because its
+frame-list read waits for the free list, and no test bounds it.
