@@ -264,7 +264,9 @@ static placer converged on both queues, so no placer option was needed.
 | Unit             | Commit  | Seed | Fmax (MHz) | Result | COMB  | FF  | RAMW | DP16KD |
 |------------------|---------|-----:|-----------:|--------|------:|----:|-----:|-------:|
 | tsn_egress_queue | 4f323a1 |    1 |     108.26 | met    | 1,247 | 628 |   48 |     13 |
+| tsn_egress_queue | 4f323a1 |    2 |     123.87 | met    | 1,247 | 628 |   48 |     13 |
 | tsn_host_queue   | 4f323a1 |    1 |     111.15 | met    | 1,170 | 449 |   46 |      9 |
+| tsn_host_queue   | 4f323a1 |    2 |     119.96 | met    | 1,170 | 449 |   46 |      9 |
 
 Hold was reported without a violation. Both worst paths run from writer
 state registers into the registered cap compare of the writer's class.
@@ -282,10 +284,13 @@ a frame queued into an empty class is its head two cycles after its done
 report, and the next frame of a class within six cycles of a dequeue.
 
 The egress queue meets its 1,100 target with 27 LUT sites to spare. The
-host queue, at 1,004, misses its 800. In the host queue the 24 counters alone take about 150 sites (16 DPR16X4, a
-32-bit incrementer and its bank select), admission with its sweep about
-170, and no EBR is free to take the counters. Only seed 1 was routed. The
-unit testbenches are built without random initial values, so a missing
-reset shows only in the top-level tests. The host queue's head refill can
-take up to three cycles longer than the egress queue's, because its
-frame-list read waits for the free list, and no test bounds it.
+host queue, at 1,004, misses its 800. In the host queue the 24 counters
+alone take about 150 sites (16 DPR16X4, a 32-bit incrementer and its bank
+select) and admission with its sweep about 170, and no EBR is free to take
+the counters.
+
+Seeds 3 and 4 were not routed. The unit testbenches are built without
+random initial values, so a missing reset shows only in the top-level
+tests. The host queue's head refill can take up to three cycles longer
+than the egress queue's, because its frame-list read waits for the free
+list, and no test bounds it.
