@@ -284,10 +284,11 @@ a frame queued into an empty class is its head two cycles after its done
 report, and the next frame of a class within six cycles of a dequeue.
 
 The egress queue meets its 1,100 target with 27 LUT sites to spare. The
-host queue, at 1,004, misses its 800. In the host queue the 24 counters
-alone take about 150 sites (16 DPR16X4, a 32-bit incrementer and its bank
-select) and admission with its sweep about 170, and no EBR is free to take
-the counters.
+host queue, at 1,004, misses its 800. Copies of the host queue synthesized
+without its counters and without its admission checks came to 848 and 877
+LUT sites, so the 24 counters (16 DPR16X4, a 32-bit incrementer and its
+bank select) take 156 sites and the cap, reserve and sweep logic 127. No
+EBR is free to take the counters.
 
 Seeds 3 and 4 were not routed. The unit testbenches are built without
 random initial values, so a missing reset shows only in the top-level
