@@ -232,7 +232,9 @@ The cells of each queue before and after are given in the following table.
 | tsn_host_queue   | 4f323a1 |   628 |    96 |     1,004 | 449 |      46 |      9 |
 
 Over six egress and three host queues this is 4,929 LUT sites and three
-EBRs less. The largest single gain was the deep read select of the egress
+EBRs less. `make synth` of the whole design at ab74683, where every other
+unit is as at 667a4c1, reported 111,525 LUT sites of 83,640 and 204 of 208
+DP16KD. The largest single gain was the deep read select of the egress
 data RAM. Yosys built its 5,120 words as five rows of 1024 x 18 with a
 five-way select on every output bit, while 4,096 words map to 4096 x 4
 blocks with none. The distributed RAM went from 68 and 64 DPR16X4 to 48 and
