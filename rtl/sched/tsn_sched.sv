@@ -93,9 +93,8 @@ module tsn_sched
   logic [47:0]               admin_base_sec;
   logic [31:0]               admin_cycle, admin_ext;
   logic [8:0]                admin_len;
-  logic [31:0]               start_delay, guard_band, lookahead;   // current speed
+  logic [31:0]               lookahead;          // current speed
   logic [CLASSES-1:0]        class_cbs;
-  logic [CLASSES-1:0][31:0]  idle_slope;
 
   // ==========================================================================
   // Gate control
@@ -169,101 +168,127 @@ module tsn_sched
   // ==========================================================================
   // Shapers and selection
   // ==========================================================================
-  logic [CLASSES-1:0][43:0] credit;
-  logic [CLASSES-1:0]       dequeued, dropped;
+  logic        slope_we;
+  logic [2:0]  slope_class;
+  logic [31:0] slope_word;
+  logic        delay_load, guard_load;
+  logic [31:0] shadow_data;
+  logic [2:0]  credit_class;
+  logic [31:0] credit_word;
+  logic        deq_event;
+  logic [2:0]  deq_event_tc;
+  logic        unused_window;
+
+  // The selection keeps its own copy of the windows, written with the
+  // read-back copy below.
+  assign unused_window = ^{window, window_unbounded};
 
   tsn_sched_select u_select (
-    .clk              (clk_core),
-    .rst_n            (rst_core_n),
-    .now_ns           (now_ns[31:0]),
-    .time_restart     (time_restart_q),
-    .port_up          (port_up),
-    .speed_1g         (speed_1g),
-    .head_valid       (head_valid),
-    .head_wire_len    (head_wire_len),
-    .deq_valid        (deq_valid),
-    .deq_tc           (deq_tc),
-    .deq_ready        (deq_ready),
-    .drop_valid       (drop_valid),
-    .drop_tc          (drop_tc),
-    .tx_done          (tx_done),
-    .gates            (gate_open),
-    .limit            (limit),
-    .unlimited        (~gate_enable),
-    .limit_lowered    (limit_lowered),
-    .window           (window),
-    .window_unbounded (window_unbounded),
-    .window_valid     (window_valid),
-    .class_cbs        (class_cbs),
-    .idle_slope       (idle_slope),
-    .start_delay      (start_delay),
-    .guard_band       (guard_band),
-    .credit           (credit),
-    .dequeued         (dequeued),
-    .dropped          (dropped)
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .now_ns        (now_ns[31:0]),
+    .time_restart  (time_restart_q),
+    .port_up       (port_up),
+    .speed_1g      (speed_1g),
+    .head_valid    (head_valid),
+    .head_wire_len (head_wire_len),
+    .deq_valid     (deq_valid),
+    .deq_tc        (deq_tc),
+    .deq_ready     (deq_ready),
+    .drop_valid    (drop_valid),
+    .drop_tc       (drop_tc),
+    .tx_done       (tx_done),
+    .gates         (gate_open),
+    .limit         (limit),
+    .unlimited     (~gate_enable),
+    .limit_lowered (limit_lowered),
+    .window_we     (window_we),
+    .window_class  (window_class),
+    .window_word   (window_word),
+    .window_valid  (window_valid),
+    .class_cbs     (class_cbs),
+    .slope_we      (slope_we),
+    .slope_class   (slope_class),
+    .slope_word    (slope_word),
+    .delay_load    (delay_load),
+    .guard_load    (guard_load),
+    .setting_word  (shadow_data),
+    .credit_class  (credit_class),
+    .credit_word   (credit_word),
+    .deq_event     (deq_event),
+    .deq_event_tc  (deq_event_tc)
   );
 
   // ==========================================================================
   // Counters in distributed RAM, one increment per cycle
   // ==========================================================================
-  // Each source keeps a two-bit backlog. Dequeues come at most every four
-  // cycles and drops every two, so the backlog never saturates. The bus
-  // reads through a second read port, so it never stalls an increment.
-  logic [31:0]                count_mem [0:31];
-  logic [COUNTERS-1:0][1:0]   backlog;
-  logic [COUNTERS-1:0]        event_in;
-  logic [COUNTERS-1:0]        count_waiting;
-  logic [COUNTERS-1:0]        count_grant;     // lowest waiting source, one-hot
-  logic                       count_pick_valid;
-  logic [4:0]                 count_pick;
-  logic                       count_step;
-  logic [4:0]                 count_addr;
-  logic                       clearing;
-  logic [4:0]                 clear_addr;
-  logic                       bus_count_read;
-  logic [4:0]                 bus_count_addr;
-  logic [31:0]                bus_count_data;
+  // Drops come at least 12 cycles apart and dequeues at least 16, so one
+  // pending event per source is enough when drops go first. The bus shares
+  // the read port and waits for a cycle without an increment.
+  logic [31:0] count_mem [0:31];
+  logic        drop_pend, deq_pend, restart_pend;
+  logic [2:0]  drop_pend_tc, deq_pend_tc;
+  logic        count_step;
+  logic [4:0]  count_addr;
+  logic [4:0]  count_raddr;
+  logic [31:0] count_rdata;
+  logic        clearing;
+  logic [4:0]  clear_addr;
+  logic [4:0]  bus_count_addr;
 
-  assign event_in = {restart_pulse, dropped, dequeued};
-
-  always_comb begin
-    for (int i = 0; i < COUNTERS; i++) count_waiting[i] = backlog[i] != '0;
-    count_grant      = count_waiting & (~count_waiting + COUNTERS'(1));
-    count_pick_valid = |count_waiting;
-    count_pick       = '0;
-    for (int i = 0; i < COUNTERS; i++)
-      if (count_grant[i]) count_pick = 5'(i);
-  end
-
-  assign bus_count_data = count_mem[bus_count_addr];
+  assign count_raddr = count_step ? count_addr : bus_count_addr;
+  assign count_rdata = count_mem[count_raddr];
 
   always_ff @(posedge clk_core) begin
     if (clearing)
       count_mem[clear_addr] <= '0;
     else if (count_step)
-      count_mem[count_addr] <= count_mem[count_addr] + 32'd1;
+      count_mem[count_addr] <= count_rdata + 32'd1;
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      backlog    <= '0;
-      clearing   <= 1'b1;
-      clear_addr <= '0;
-      count_step <= 1'b0;
-      count_addr <= '0;
+      clearing     <= 1'b1;
+      clear_addr   <= '0;
+      count_step   <= 1'b0;
+      count_addr   <= '0;
+      drop_pend    <= 1'b0;
+      drop_pend_tc <= '0;
+      deq_pend     <= 1'b0;
+      deq_pend_tc  <= '0;
+      restart_pend <= 1'b0;
     end else begin
       if (clearing) begin
         clear_addr <= clear_addr + 5'd1;
         if (clear_addr == 5'd31) clearing <= 1'b0;
       end
-      count_step <= count_pick_valid & ~clearing;
-      count_addr <= count_pick;
-      for (int i = 0; i < COUNTERS; i++) begin
-        logic taken;
-        taken = !clearing && count_grant[i];
-        if (event_in[i] && !taken && backlog[i] != 2'd3) backlog[i] <= backlog[i] + 2'd1;
-        else if (!event_in[i] && taken)                  backlog[i] <= backlog[i] - 2'd1;
+
+      count_step <= 1'b0;
+      if (!clearing) begin
+        if (drop_pend) begin
+          count_step <= 1'b1;
+          count_addr <= {2'b01, drop_pend_tc};
+          drop_pend  <= 1'b0;
+        end else if (deq_pend) begin
+          count_step <= 1'b1;
+          count_addr <= {2'b00, deq_pend_tc};
+          deq_pend   <= 1'b0;
+        end else if (restart_pend) begin
+          count_step   <= 1'b1;
+          count_addr   <= 5'd16;
+          restart_pend <= 1'b0;
+        end
       end
+
+      if (drop_valid) begin
+        drop_pend    <= 1'b1;
+        drop_pend_tc <= drop_tc;
+      end
+      if (deq_event) begin
+        deq_pend    <= 1'b1;
+        deq_pend_tc <= deq_event_tc;
+      end
+      if (restart_pulse) restart_pend <= 1'b1;
     end
   end
 
@@ -276,6 +301,7 @@ module tsn_sched
   logic [1:0]  window_sel;
   logic [8:0]  offset;
   logic [31:0] read_data;
+  logic        count_hit, credit_hit, read_wait;
   logic        unused_addr;
 
   assign window_sel  = reg_req.addr[10:9];
@@ -287,10 +313,14 @@ module tsn_sched
   assign list_raddr = offset;
   assign list_roper = window_sel[0];
 
+  // counter words 0x40 to 0x50 map to count slots 0 to 16
   assign bus_count_addr = 5'(offset - R_COUNTERS);
-  assign bus_count_read = (bus_state == B_IDLE) & reg_req.req & ~reg_rsp.ack & ~clearing &
-                          (window_sel == 2'b01) & (offset >= R_COUNTERS) &
-                          (offset < R_COUNTERS + 9'(COUNTERS));
+  assign count_hit      = (offset >= R_COUNTERS) && (offset < R_COUNTERS + 9'(COUNTERS));
+  assign credit_hit     = offset[8:3] == R_CREDIT[8:3];
+
+  // A credit is read as its class passes the update, a counter in a cycle
+  // without an increment.
+  assign read_wait = (credit_hit && credit_class != offset[2:0]) || (count_hit && count_step);
 
   // ==========================================================================
   // Read-back copy of the settings in distributed RAM
@@ -305,7 +335,6 @@ module tsn_sched
   logic        shadow_we;
   logic [4:0]  shadow_addr;
   logic [31:0] shadow_wdata;
-  logic [31:0] shadow_data;
 
   // settings at their offset, idle slopes at 24 and windows at 8
   function automatic logic [4:0] shadow_slot(input logic [5:0] word);
@@ -373,6 +402,15 @@ module tsn_sched
   end
   assign shadow_data  = shadow_mem[loading ? load_slot : shadow_slot(offset[5:0])];
 
+  assign delay_load  = loading && load_step == 2'd0;
+  assign guard_load  = loading && load_step == 2'd1;
+
+  // the selection's own slope copy, cleared with the counters
+  assign slope_we    = clearing ? clear_addr[4:3] == 2'b00 :
+                                  setting_write && offset[8:3] == R_IDLE_SLOPE[8:3];
+  assign slope_class = clearing ? clear_addr[2:0] : offset[2:0];
+  assign slope_word  = clearing ? 32'h0 : reg_req.wdata;
+
   always_ff @(posedge clk_core) begin
     if (shadow_we) shadow_mem[shadow_addr] <= shadow_wdata;
   end
@@ -391,9 +429,9 @@ module tsn_sched
       R_CHANGE_LO:    read_data = change_time[31:0];
       R_CHANGE_HI:    read_data = change_time[63:32];
       default: begin
-        if (offset[8:3] == R_CREDIT[8:3])     read_data = credit[offset[2:0]][43:12];
-        if (bus_count_read) read_data = bus_count_data;
-        if (shadow_hit)     read_data = shadow_data;
+        if (credit_hit) read_data = credit_word;
+        if (count_hit)  read_data = count_rdata;
+        if (shadow_hit) read_data = shadow_data;
       end
     endcase
   end
@@ -411,15 +449,12 @@ module tsn_sched
       admin_cycle    <= 32'd1_000_000;
       admin_ext      <= '0;
       admin_len      <= 9'd1;
-      start_delay    <= 32'd512;
-      guard_band     <= 32'd64;
       lookahead      <= 32'd32_768;
       speed_q        <= 1'b1;
       reload         <= 1'b1;
       loading        <= 1'b0;
       load_step      <= '0;
       class_cbs      <= '0;
-      idle_slope     <= '0;
     end else begin
       reg_rsp.ack <= 1'b0;
       list_we     <= 1'b0;
@@ -437,7 +472,7 @@ module tsn_sched
                 list_re   <= 1'b1;
                 bus_state <= B_LIST;
               end
-            end else begin
+            end else if (reg_req.we || !read_wait) begin
               reg_rsp.ack   <= 1'b1;
               reg_rsp.rdata <= read_data;
               if (reg_req.we && window_sel == 2'b01) begin
@@ -455,8 +490,7 @@ module tsn_sched
                   R_DELAY_1G, R_DELAY_100M, R_GUARD_1G, R_GUARD_100M, R_AHEAD_1G, R_AHEAD_100M:
                     reload <= 1'b1;
                   R_CLASS_MODE:    class_cbs              <= reg_req.wdata[CLASSES-1:0];
-                  default:
-                    if (offset[8:3] == R_IDLE_SLOPE[8:3]) idle_slope[offset[2:0]] <= reg_req.wdata;
+                  default: ;
                 endcase
               end
             end
@@ -477,9 +511,8 @@ module tsn_sched
       // load the current speed's settings
       if (loading) begin
         case (load_step)
-          2'd0:    start_delay <= shadow_data;
-          2'd1:    guard_band  <= shadow_data;
-          default: lookahead   <= shadow_data;
+          2'd0, 2'd1: ;
+          default: lookahead <= shadow_data;
         endcase
         load_step <= load_step + 2'd1;
         if (load_step == 2'd2) loading <= 1'b0;

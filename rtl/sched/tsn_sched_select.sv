@@ -25,184 +25,336 @@ module tsn_sched_select
   input  logic [CLASSES-1:0][31:0]      limit,
   input  logic                          unlimited,
   input  logic                          limit_lowered,
-  input  logic [CLASSES-1:0][31:0]      window,
-  input  logic [CLASSES-1:0]            window_unbounded,
+  input  logic                          window_we,
+  input  logic [2:0]                    window_class,
+  input  logic [31:0]                   window_word,
   input  logic                          window_valid,
 
   input  logic [CLASSES-1:0]            class_cbs,
-  input  logic [CLASSES-1:0][31:0]      idle_slope,
-  input  logic [31:0]                   start_delay,
-  input  logic [31:0]                   guard_band,
+  input  logic                          slope_we,
+  input  logic [2:0]                    slope_class,
+  input  logic [31:0]                   slope_word,
+  input  logic                          delay_load,
+  input  logic                          guard_load,
+  input  logic [31:0]                   setting_word,
 
-  output logic [CLASSES-1:0][43:0]      credit,
-  output logic [CLASSES-1:0]            dequeued,
-  output logic [CLASSES-1:0]            dropped
+  output logic [2:0]                    credit_class,
+  output logic [31:0]                   credit_word,
+  output logic                          deq_event,
+  output logic [2:0]                    deq_event_tc
 );
 
-  // The decision uses a time that is up to six core cycles old, so the fit
-  // check adds this much on top of the start delay register.
-  localparam logic [31:0] PIPE_NS = 32'd80;
+  // A ranking result is used for up to eleven cycles after the time that
+  // it was computed from, so the fit check starts the frame this much later.
+  localparam logic [31:0] PIPE_NS = 32'd144;
 
-  // After a dequeue every class waits until the queue's next head of the
-  // dequeued class has passed the fit pipeline, so that strict priority
-  // sees it. This assumes a refill gap of at most one cycle in the queue.
-  localparam logic [2:0] ALL_SETTLE  = 3'd6;
-  localparam logic [3:0] HEAD_SETTLE = 4'd4;
+  // A dequeued or dropped class shows its next head four cycles later, so
+  // ranking restarts from evaluations that begin after that.
+  localparam logic [2:0] REFILL = 3'd3;
+
+  // Waiting status of a dequeued class, held over the queue's refill gap
+  // and until its charge has landed
+  localparam logic [3:0] RECENT = 4'd12;
 
   localparam logic signed [45:0] CREDIT_MAX = 46'sh07FF_FFFF_FFFF;
-  localparam logic signed [45:0] CREDIT_MIN = -46'sh0800_0000_0000;
-
-  // ==========================================================================
-  // Per-speed constants
-  // ==========================================================================
-  logic [31:0] overhead;        // preamble time plus guard band
-  logic [31:0] gap_overhead;    // preamble and interframe gap
-  logic [31:0] start_offset;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      overhead     <= '0;
-      gap_overhead <= '0;
-      start_offset <= '0;
-    end else begin
-      overhead     <= (speed_1g ? 32'd64 : 32'd640) + guard_band;
-      gap_overhead <= speed_1g ? 32'd160 : 32'd1600;
-      start_offset <= start_delay + PIPE_NS;
-    end
-  end
 
   function automatic logic [17:0] byte_times(input logic [LEN_W-1:0] bytes, input logic fast);
     return fast ? {4'b0, bytes, 3'b0} : {1'b0, bytes, 6'b0} + {3'b0, bytes, 4'b0};
   endfunction
 
   // ==========================================================================
-  // Frame time and fit pipeline
+  // Per-speed constants
   // ==========================================================================
-  logic [CLASSES-1:0]            head_q;
-  logic [CLASSES-1:0][LEN_W-1:0] length_q;
-  logic [CLASSES-1:0][2:0]       head_history;
-  logic [CLASSES-1:0]            head_steady;
-  logic [CLASSES-1:0][31:0]      need_ns;        // frame, preamble and guard band
-  logic [CLASSES-1:0][31:0]      slack;
-  logic [CLASSES-1:0]            fits;
-  logic [CLASSES-1:0]            too_long;
-  logic [CLASSES-1:0]            gate_q;
-  logic [31:0]                   earliest;
-  logic [31:0]                   latest_start;
-  logic [7:0]                    start_lead;     // earliest - latest start, 31:24
-  logic                          restart_q;      // earliest holds the new time
-
-  always_comb begin
-    for (int c = 0; c < CLASSES; c++)
-      head_steady[c] = head_q[c] & (&head_history[c]);
-  end
+  logic [31:0] start_offset;    // start delay plus result age
+  logic [31:0] overhead;        // preamble time plus guard band
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_q       <= '0;
-      length_q     <= '0;
-      head_history <= '0;
-      need_ns      <= '0;
-      slack        <= '0;
-      fits         <= '0;
-      too_long     <= '0;
-      gate_q       <= '0;
-      earliest     <= '0;
+      start_offset <= 32'd512 + PIPE_NS;
+      overhead     <= 32'd128;
     end else begin
-      head_q   <= head_valid;
-      length_q <= head_wire_len;
-      gate_q   <= gates;
-      earliest <= now_ns + start_offset;
-      for (int c = 0; c < CLASSES; c++) begin
-        head_history[c] <= {head_history[c][1:0], head_q[c]};
-        need_ns[c]      <= 32'(byte_times(length_q[c], speed_1g)) + overhead;
-        slack[c]        <= limit[c] - need_ns[c];
-        fits[c]         <= $signed(slack[c] - latest_start) >= 0;
-        too_long[c]     <= ~window_unbounded[c] & (need_ns[c] > window[c]);
-      end
+      if (delay_load) start_offset <= setting_word + PIPE_NS;
+      if (guard_load) overhead     <= setting_word + (speed_1g ? 32'd64 : 32'd640);
     end
   end
 
   // ==========================================================================
-  // Selection
+  // Class rotation
   // ==========================================================================
-  logic [CLASSES-1:0]      eligible;
-  logic [CLASSES-1:0][3:0] head_block;
-  logic                    win_valid;
-  logic [2:0]              win_tc;
-  logic [1:0]              outstanding;
-  logic [2:0]              settle;
-  logic [CLASSES-1:0]      recent;
-  logic [CLASSES-1:0]      backlogged;
-  logic                    handshake;
-  logic                    taken;
-  logic [2:0]              taken_tc;
-  logic                    charge;
-  logic [2:0]              charge_tc;
-  logic [LEN_W-1:0]        charge_len;
-  logic [31:0]             charge_frame_ns;
-  logic                    advance;
-  logic                    drop_want;
-  logic [2:0]              drop_pick;
+  // One class per cycle, 7 down to 0, through both the credit update and the
+  // fit check. Stage 0 reads the class's head, slope and counts, stage 1
+  // its limit and credit, stage 2 ranks it.
+  logic [2:0]         slot;
+  logic [CLASSES-1:0] slot_hot;
+  logic [2:0]         class1, class2;
+  logic               clean0, clean1, clean2;
+  logic               valid1, valid2;
+  logic [2:0]         refill_wait;
+  logic               invalidate;
 
-  always_comb begin
-    for (int c = 0; c < CLASSES; c++)
-      eligible[c] = head_steady[c] & gate_q[c] & (head_block[c] == '0) &
-                    (~class_cbs[c] | ~credit[c][43]) & (unlimited | fits[c]);
-  end
-
-  assign start_lead = 8'((earliest - latest_start) >> 24);
-
-  always_comb begin
-    drop_want = 1'b0;
-    drop_pick = '0;
-    for (int c = 0; c < CLASSES; c++)
-      if (head_steady[c] && head_block[c] == '0 && too_long[c]) begin
-        drop_want = 1'b1;
-        drop_pick = 3'(c);
-      end
-  end
-
-  assign deq_valid = win_valid & port_up & (outstanding != 2'd2) & (settle == '0);
-  assign deq_tc    = win_tc;
-  assign handshake = deq_valid & deq_ready;
+  assign clean0 = refill_wait == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      win_valid       <= 1'b0;
-      win_tc          <= '0;
-      outstanding     <= '0;
-      settle          <= ALL_SETTLE;
-      recent          <= '0;
-      head_block      <= '0;
-      taken           <= 1'b0;
-      taken_tc        <= '0;
-      charge          <= 1'b0;
-      charge_tc       <= '0;
-      charge_len      <= '0;
-      charge_frame_ns <= '0;
-      advance         <= 1'b0;
-      latest_start    <= '0;
-      restart_q       <= 1'b0;
-      drop_valid      <= 1'b0;
-      drop_tc         <= '0;
-      dequeued        <= '0;
-      dropped         <= '0;
+      slot     <= 3'd7;
+      slot_hot <= 8'h80;
+      class1   <= '0;
+      class2   <= '0;
+      clean1   <= 1'b0;
+      clean2   <= 1'b0;
     end else begin
-      // highest eligible class
-      win_valid <= |eligible;
-      win_tc    <= '0;
-      for (int c = 0; c < CLASSES; c++)
-        if (eligible[c]) win_tc <= 3'(c);
+      slot     <= slot - 3'd1;
+      slot_hot <= {slot_hot[0], slot_hot[CLASSES-1:1]};
+      class1   <= slot;
+      class2   <= class1;
+      clean1   <= clean0 & ~invalidate;
+      clean2   <= clean1 & ~invalidate;
+    end
+  end
 
-      if (settle != '0) settle <= settle - 3'd1;
-      for (int c = 0; c < CLASSES; c++)
-        if (head_block[c] != '0) head_block[c] <= head_block[c] - 4'd1;
+  // ==========================================================================
+  // Latest start
+  // ==========================================================================
+  logic [31:0] latest_start;
+  logic [31:0] earliest;
+  logic [7:0]  start_lead;       // earliest - latest start, bits 31:24
+  logic        advance;
+  logic [17:0] frame_ns;
+  logic        restart_q;
 
-      dequeued <= '0;
-      dropped  <= '0;
-      charge   <= 1'b0;
-      advance  <= 1'b0;
+  assign earliest   = now_ns + start_offset;
+  assign start_lead = 8'((earliest - latest_start) >> 24);
+
+  // A start more than 2^24 ns ahead is left over from a time jump, since
+  // two outstanding frames end within 260 us. The modular compare alone
+  // would hold it for up to 2^31 ns.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latest_start <= '0;
+      restart_q    <= 1'b0;
+    end else begin
+      restart_q <= time_restart;
+      if (restart_q)
+        latest_start <= earliest;
+      else if (advance)
+        latest_start <= latest_start + 32'(frame_ns);
+      else if (!start_lead[7] || !(&start_lead[6:0]))
+        latest_start <= earliest;
+    end
+  end
+
+  // ==========================================================================
+  // Fit and window check
+  // ==========================================================================
+  logic [2:0]  window_raddr;
+  logic [31:0] window_mem [CLASSES];
+  logic [31:0] window_now;
+  logic [31:0] limit_now;
+  logic [17:0] frame_time1;
+  logic [31:0] need2, room2;
+  logic        fits, too_long;
+
+  logic [LEN_W-1:0] length_now;
+  logic [LEN_W-1:0] length_mem [CLASSES];
+
+  // The length of each head is kept for the charge of a dequeue. A head
+  // changes only by a dequeue or a drop, so every sample of it agrees.
+  assign length_now = head_wire_len[slot];
+
+  always_ff @(posedge clk) begin
+    if (window_we) window_mem[window_class] <= window_word;
+    length_mem[slot] <= length_now;
+  end
+  assign window_raddr = class2;
+  assign window_now   = window_mem[window_raddr];
+
+  always_comb begin
+    limit_now = '0;
+    for (int c = 0; c < CLASSES; c++)
+      limit_now |= limit[c] & {32{slot_hot[(c + CLASSES - 1) % CLASSES]}};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_time1 <= '0;
+      valid1      <= 1'b0;
+      need2       <= '0;
+      room2       <= '0;
+      valid2      <= 1'b0;
+    end else begin
+      frame_time1 <= byte_times(length_now, speed_1g);
+      valid1      <= head_valid[slot];
+      need2       <= 32'(frame_time1) + overhead;
+      room2       <= limit_now - latest_start;
+      valid2      <= valid1 & head_valid[class1];
+    end
+  end
+
+  assign fits     = $signed(room2 - need2) >= 0;
+  assign too_long = need2 > window_now;
+
+  // ==========================================================================
+  // Credit-based shapers
+  // ==========================================================================
+  // The credits sit in distributed RAM and each class is updated once per
+  // rotation. The cycles in which a class earns its slope are counted, and
+  // every eight of them add eight times the slope at its update, so the
+  // remainder carries into the next rotation. A cycle with no frame waiting
+  // and a stored credit of zero or more clears the count and restarts the
+  // credit from zero at the update.
+  logic [31:0]              slope_mem  [CLASSES];
+  logic [43:0]              credit_mem [CLASSES];
+  logic [CLASSES-1:0][3:0]  earned;
+  logic [CLASSES-1:0][3:0]  earned_next;
+  logic [CLASSES-1:0]       restarted;
+  logic [CLASSES-1:0]       negative;
+  logic [CLASSES-1:0]       waiting;
+  logic [CLASSES-1:0]       earning;
+  logic [CLASSES-1:0]       restarting;
+  logic [31:0]              slope_now;
+  logic                     carry0;
+  logic                     charge0;
+  logic [11:0]              charge_units;    // wire length plus preamble and gap
+  logic signed [45:0]       addend1;
+  logic                     restart1;
+  logic                     recent;
+  logic [2:0]               recent_tc;
+  logic [3:0]               recent_left;
+  logic                     charge_pend;
+  logic [2:0]               charge_tc;
+  logic [LEN_W-1:0]         charge_len;
+  logic [43:0]              credit_now;
+  logic signed [45:0]       credit_sum;
+  logic [43:0]              credit_next;
+
+  always_ff @(posedge clk) begin
+    if (slope_we) slope_mem[slope_class] <= slope_word;
+  end
+  assign slope_now = slope_mem[slot];
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      waiting[c]     = head_valid[c] | (recent & recent_tc == 3'(c));
+      restarting[c]  = ~waiting[c] & ~negative[c];
+      earning[c]     = gates[c] & (waiting[c] | negative[c]);
+      earned_next[c] = earned[c] + {3'b0, earning[c]};
+    end
+  end
+
+  assign carry0       = earned_next[slot][3] & ~restarting[slot];
+  assign charge0      = charge_pend & (charge_tc == slot);
+  assign charge_units = 12'(charge_len) + 12'd20;
+
+  // The count needs no reset, because the credit of a strict class is held
+  // at zero and every class starts strict.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CLASSES; c++) begin
+      if (restarting[c])      earned[c] <= '0;
+      else if (slot == 3'(c)) earned[c] <= {1'b0, earned_next[c][2:0]};
+      else                    earned[c] <= earned_next[c];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restarted <= '0;
+      addend1   <= '0;
+      restart1  <= 1'b0;
+    end else begin
+      for (int c = 0; c < CLASSES; c++)
+        if (slot == 3'(c))      restarted[c] <= 1'b0;
+        else if (restarting[c]) restarted[c] <= 1'b1;
+      addend1  <= $signed({11'b0, carry0 ? slope_now : 32'h0, 3'b0}) -
+                  $signed({11'b0, charge0 ? charge_units : 12'h0, 23'b0});
+      restart1 <= restarting[slot] | restarted[slot];
+    end
+  end
+
+  // stage 1: read, add, saturate, write back. Only the positive limit can
+  // be reached, since a class is charged only after a non-negative credit.
+  assign credit_now   = credit_mem[class1];
+  assign credit_word  = credit_now[43:12];
+  assign credit_class = class1;
+
+  always_comb begin
+    credit_sum = (restart1 ? 46'sh0 : 46'($signed(credit_now))) + addend1;
+    if (!class_cbs[class1])
+      credit_next = '0;
+    else if (credit_sum[45:43] == 3'b000 || credit_sum[45:43] == 3'b111)
+      credit_next = credit_sum[43:0];
+    else
+      credit_next = CREDIT_MAX[43:0];
+  end
+
+  always_ff @(posedge clk) begin
+    credit_mem[class1] <= credit_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) negative <= '0;
+    else        negative[class1] <= credit_next[43];
+  end
+
+  // ==========================================================================
+  // Ranking
+  // ==========================================================================
+  // Every class's bit is rewritten once per rotation. After a dequeue, a
+  // drop or a change of the limits the bits are cleared, and the winner is
+  // taken only once all eight have been evaluated again.
+  logic [CLASSES-1:0] eligible;
+  logic [3:0]         filled;
+  logic [1:0]         outstanding;
+  logic               handshake;
+  logic               drop_now;
+  logic               taken;
+  logic [2:0]         winner;
+  logic               credit_ok;
+
+  always_comb begin
+    winner = '0;
+    for (int c = 0; c < CLASSES; c++)
+      if (eligible[c]) winner = 3'(c);
+  end
+
+  assign deq_valid = port_up & (outstanding != 2'd2) & filled[3] & (|eligible);
+  assign deq_tc    = winner;
+  assign handshake = deq_valid & deq_ready;
+
+  assign credit_ok = ~class_cbs[class2] | ~negative[class2];
+  assign drop_now  = clean2 & valid2 & too_long & window_valid & ~unlimited & ~drop_valid;
+  assign invalidate = handshake | drop_now | restart_q | limit_lowered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eligible    <= '0;
+      filled      <= '0;
+      refill_wait <= REFILL;
+      outstanding <= '0;
+      drop_valid  <= 1'b0;
+      drop_tc     <= '0;
+      taken       <= 1'b0;
+      deq_event    <= 1'b0;
+      deq_event_tc <= '0;
+      recent      <= 1'b0;
+      recent_tc   <= '0;
+      recent_left <= '0;
+      charge_pend <= 1'b0;
+      charge_tc   <= '0;
+      charge_len  <= '0;
+      advance     <= 1'b0;
+      frame_ns    <= '0;
+    end else begin
+      // evaluation of the class in stage 2
+      if (clean2) begin
+        eligible[class2] <= valid2 & gates[class2] & credit_ok & (unlimited | fits);
+        if (!filled[3]) filled <= filled + 4'd1;
+      end
+      if (refill_wait != '0) refill_wait <= refill_wait - 3'd1;
+      if (invalidate) begin
+        eligible    <= '0;
+        filled      <= '0;
+        refill_wait <= REFILL;
+      end
 
       // frames on the wire or waiting in the TX path
       if (!port_up)
@@ -212,102 +364,31 @@ module tsn_sched_select
       else if (!handshake && tx_done && outstanding != '0)
         outstanding <= outstanding - 2'd1;
 
-      // the dequeue is registered once before it fans out
-      taken    <= handshake;
-      taken_tc <= win_tc;
-      if (settle == 3'd1) recent <= '0;
+      // the charge waits for the class's next credit update
+      if (charge0) charge_pend <= 1'b0;
+      if (recent_left != '0) recent_left <= recent_left - 4'd1;
+      else                   recent      <= 1'b0;
+      taken <= handshake;
       if (handshake) begin
-        settle         <= ALL_SETTLE;
-        recent         <= '0;
-        recent[win_tc] <= 1'b1;
-      end
-      if (taken) begin
-        dequeued[taken_tc] <= 1'b1;
-        charge             <= 1'b1;
-        charge_tc          <= taken_tc;
-        charge_len         <= length_q[taken_tc];
+        charge_pend <= 1'b1;
+        charge_tc   <= winner;
+        charge_len  <= length_mem[winner];
+        recent      <= 1'b1;
+        recent_tc   <= winner;
+        recent_left <= RECENT;
       end
 
       // the next frame can start no earlier than this one's end plus the gap
-      if (charge) begin
-        advance         <= 1'b1;
-        charge_frame_ns <= 32'(byte_times(charge_len, speed_1g)) + gap_overhead;
-      end
-      restart_q <= time_restart;
-
-      // A start more than 2^24 ns ahead is left over from a time jump, since
-      // two outstanding frames end within 260 us. The modular compare alone
-      // would hold it for up to 2^31 ns.
-      if (advance)
-        latest_start <= latest_start + charge_frame_ns;
-      else if (!start_lead[7] || !(&start_lead[6:0]))
-        latest_start <= earliest;
-
-      if (time_restart) settle <= ALL_SETTLE;
-      if (restart_q)    latest_start <= earliest;
-      if (limit_lowered) settle <= ALL_SETTLE;
+      advance  <= taken;
+      frame_ns <= speed_1g ? {3'b0, charge_units, 3'b0} :
+                             {charge_units, 6'b0} + {2'b0, charge_units, 4'b0};
 
       // window rule: a head frame that never fits its class's window
-      drop_valid <= 1'b0;
-      if (drop_want && window_valid && !unlimited && !drop_valid) begin
-        drop_valid           <= 1'b1;
-        drop_tc              <= drop_pick;
-        dropped[drop_pick]   <= 1'b1;
-        head_block[drop_pick] <= HEAD_SETTLE;
-      end
-    end
-  end
+      drop_valid <= drop_now;
+      if (drop_now) drop_tc <= class2;
 
-  // ==========================================================================
-  // Credit-based shapers
-  // ==========================================================================
-  // Per cycle, from the credit at the start of the cycle: an empty queue
-  // with a non-negative credit restarts from zero, an open gate with a frame
-  // waiting or a negative credit adds the idle slope, and a selected frame
-  // is charged its wire length plus preamble and gap. The class just
-  // dequeued counts as backlogged until its next head shows, because the
-  // queue's refill gap is not an empty queue.
-  logic signed [45:0] charge_bits;
-  logic signed [45:0] slope_less_charge;
-  logic [CLASSES-1:0] charge_apply;     // one-hot class charged this cycle
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      charge_bits       <= '0;
-      slope_less_charge <= '0;
-      charge_apply      <= '0;
-    end else begin
-      charge_apply            <= '0;
-      charge_apply[charge_tc] <= charge;
-      charge_bits       <= 46'(({35'b0, charge_len} + 46'd20) << 23);
-      slope_less_charge <= $signed({14'b0, idle_slope[charge_tc]}) -
-                           $signed(46'(({35'b0, charge_len} + 46'd20) << 23));
-    end
-  end
-
-  assign backlogged = head_q | recent;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      credit <= '0;
-    end else begin
-      for (int c = 0; c < CLASSES; c++) begin
-        logic               add_slope, restart, charged;
-        logic signed [45:0] base, addend, sum;
-        restart   = ~backlogged[c] & ~credit[c][43];
-        add_slope = gate_q[c] & (backlogged[c] | credit[c][43]);
-        charged   = charge_apply[c];
-        base      = restart ? 46'sh0 : 46'($signed(credit[c]));
-        if (charged)
-          addend = add_slope ? slope_less_charge : -charge_bits;
-        else
-          addend = add_slope ? $signed({14'b0, idle_slope[c]}) : 46'sh0;
-        sum = base + addend;
-        if (!class_cbs[c])                         credit[c] <= '0;
-        else if (sum[45:43] == 3'b000 || sum[45:43] == 3'b111) credit[c] <= sum[43:0];
-        else if (sum[45])                          credit[c] <= CREDIT_MIN[43:0];
-        else                                       credit[c] <= CREDIT_MAX[43:0];
-      end
+      deq_event <= handshake;
+      if (handshake) deq_event_tc <= winner;
     end
   end
 

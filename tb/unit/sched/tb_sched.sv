@@ -8,6 +8,9 @@ module tb_sched;
 
   localparam longint PERIOD_PS = 12_800;
   localparam int     MAX_ENTRIES = 16;
+  localparam longint PIPE_NS = 144;
+  localparam longint DECISION_LOOP = 14;   // cycles from one dequeue to the next
+  localparam longint DECISION_LAG = 15;    // cycles from a gate open to a dequeue
 
   // ==========================================================================
   // Clock, time and reset
@@ -610,7 +613,7 @@ module tb_sched;
     expect_eq("frames sent", order.size(), 7);
     // the second frame goes one decision loop after the first
     if (deq_cycle.size() >= 2) expect_eq("cycles between the first two dequeues",
-                                         deq_cycle[1] - deq_cycle[0], 7);
+                                         deq_cycle[1] - deq_cycle[0], DECISION_LOOP);
     for (int i = 0; i < order.size(); i++) begin
       int want = (i < 2) ? 7 : (i < 4) ? 5 : (i < 6) ? 2 : 0;
       expect_eq($sformatf("class of frame %0d", i), order[i], want);
@@ -630,10 +633,10 @@ module tb_sched;
     wait_ns(100_000);
   endtask
 
-  // class 0 open 4 us per 10 us; 1 Gb/s, start delay 512, guard 64, the
-  // model adds 80 ns of pipeline: with no frame ahead a frame fits when
-  // decision + 592 + (wire + 8) * 8 + 64 <= close. The decision comes at
-  // most six cycles after the open.
+  // class 0 open 4 us per 10 us; 1 Gb/s, start delay 512, guard 64, and
+  // 144 ns for the age of a ranking: with no frame ahead a frame fits when
+  // decision + 656 + (wire + 8) * 8 + 64 <= close. The decision comes at
+  // most DECISION_LAG cycles after the open.
   task automatic test_fit_limit();
     list_t l;
     longint close_time, open_time;
@@ -646,8 +649,8 @@ module tb_sched;
     start_list(l);
     wait_until(l.base + 5_000);
 
-    // 4000 - 592 - 64 = 3344 ns = 418 byte times: wire 411 never fits, and
-    // wire 395 fits when decided within 120 ns of the open
+    // 4000 - 656 - 64 = 3280 ns = 410 byte times: wire 411 never fits, and
+    // wire 375 fits when decided within 216 ns of the open
     open_time  = l.base + 10_000;
     close_time = open_time + 4_000;
     push_frames(0, 1, 411);
@@ -659,11 +662,11 @@ module tb_sched;
     queue_len[0].delete();
     @(posedge clk);
     wait_until(l.base + 35_000);
-    push_frames(0, 1, 395);
+    push_frames(0, 1, 375);
     clear_stats();
     wait_until(l.base + 45_000);
-    expect_eq("frame of 395 bytes against a 4 us window", sent[0], 1);
-    if (sent[0] == 1 && frame_start[0] - start_latency > l.base + 40_000 + 6 * 13)
+    expect_eq("frame of 375 bytes against a 4 us window", sent[0], 1);
+    if (sent[0] == 1 && frame_start[0] - start_latency > l.base + 40_000 + DECISION_LAG * 13)
       fail($sformatf("fitting frame decided late, %0d ns after the open",
                      frame_start[0] - start_latency - l.base - 40_000));
 
@@ -677,9 +680,9 @@ module tb_sched;
     expect_eq("late frame sent in the next window", sent[0], 1);
   endtask
 
-  // 100 Mb/s: class 0 open 40 us per 100 us, start delay 1600 + 80 and
-  // guard 160: (wire + 8) * 80 <= 40000 - 1840 gives wire 469 at the open,
-  // so 470 never fits and 460 fits when decided within 720 ns
+  // 100 Mb/s: class 0 open 40 us per 100 us, start delay 1600 + 144 and
+  // guard 160: (wire + 8) * 80 <= 40000 - 1904 gives wire 468 at the open,
+  // so 470 never fits and 460 fits when decided within 656 ns
   task automatic test_fit_limit_100m();
     list_t l;
     speed_1g = 1'b0;
@@ -702,7 +705,7 @@ module tb_sched;
     clear_stats();
     wait_until(l.base + 250_000);
     expect_eq("frame of 460 bytes against a 40 us window", sent[0], 1);
-    if (sent[0] == 1 && frame_start[0] - start_latency > l.base + 200_000 + 6 * 13)
+    if (sent[0] == 1 && frame_start[0] - start_latency > l.base + 200_000 + DECISION_LAG * 13)
       fail($sformatf("fitting frame decided late, %0d ns after the open",
                      frame_start[0] - start_latency - l.base - 200_000));
   endtask
@@ -820,30 +823,40 @@ module tb_sched;
     wait_until(l.base + 5_000);
     check_timeline(300_000);
     $display("sent class 0: %0d, class 1: %0d", sent[0], sent[1]);
-    if (sent[0] < 20 || sent[1] < 20)
+    if (sent[0] < 18 || sent[1] < 18)
       fail($sformatf("gated classes sent %0d and %0d frames in 300 us", sent[0], sent[1]));
   endtask
 
   // only the current speed's start delay, guard band and lookahead sit in
-  // registers; they follow writes and speed changes
+  // registers; they follow writes and speed changes. The selection holds
+  // the start delay with the result age and the guard band with the
+  // preamble time.
+  function automatic longint start_delay();
+    return longint'(dut.u_select.start_offset) - PIPE_NS;
+  endfunction
+
+  function automatic longint guard_band();
+    return longint'(dut.u_select.overhead) - 8 * byte_ns();
+  endfunction
+
   task automatic test_speed_settings();
     reg_write(SCHED + R_DELAY_1G, 32'd700);
     reg_write(SCHED + R_DELAY_100M, 32'd1_700);
     repeat (2) @(posedge clk);
-    expect_eq("start delay at 1000 Mb/s", dut.start_delay, 700);
+    expect_eq("start delay at 1000 Mb/s", start_delay(), 700);
     speed_1g = 1'b0;
     repeat (8) @(posedge clk);
-    expect_eq("start delay at 100 Mb/s", dut.start_delay, 1_700);
-    expect_eq("guard band at 100 Mb/s", dut.guard_band, 160);
+    expect_eq("start delay at 100 Mb/s", start_delay(), 1_700);
+    expect_eq("guard band at 100 Mb/s", guard_band(), 160);
     expect_eq("lookahead at 100 Mb/s", dut.lookahead, 262_144);
     reg_write(SCHED + R_GUARD_100M, 32'd200);
     reg_write(SCHED + R_GUARD_1G, 32'd90);
     repeat (2) @(posedge clk);
-    expect_eq("guard band after writes at 100 Mb/s", dut.guard_band, 200);
+    expect_eq("guard band after writes at 100 Mb/s", guard_band(), 200);
     speed_1g = 1'b1;
     repeat (8) @(posedge clk);
-    expect_eq("guard band back at 1000 Mb/s", dut.guard_band, 90);
-    expect_eq("start delay back at 1000 Mb/s", dut.start_delay, 700);
+    expect_eq("guard band back at 1000 Mb/s", guard_band(), 90);
+    expect_eq("start delay back at 1000 Mb/s", start_delay(), 700);
     expect_eq("lookahead back at 1000 Mb/s", dut.lookahead, 32_768);
     reg_read(SCHED + R_DELAY_100M, value);
     expect_eq("start delay register at 100 Mb/s", value, 1_700);
