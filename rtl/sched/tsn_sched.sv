@@ -173,14 +173,15 @@ module tsn_sched
   logic [31:0] slope_word;
   logic        delay_load, guard_load;
   logic [31:0] shadow_data;
+  logic [2:0]  window_read_class;
+  logic        window_ready;
   logic [2:0]  credit_class;
   logic [31:0] credit_word;
   logic        deq_event;
   logic [2:0]  deq_event_tc;
   logic        unused_window;
 
-  // The selection keeps its own copy of the windows, written with the
-  // read-back copy below.
+  // The selection reads the windows from the read-back copy below.
   assign unused_window = ^{window, window_unbounded};
 
   tsn_sched_select u_select (
@@ -202,10 +203,10 @@ module tsn_sched
     .limit         (limit),
     .unlimited     (~gate_enable),
     .limit_lowered (limit_lowered),
-    .window_we     (window_we),
-    .window_class  (window_class),
-    .window_word   (window_word),
     .window_valid  (window_valid),
+    .window_class  (window_read_class),
+    .window_word   (shadow_data),
+    .window_ready  (window_ready),
     .class_cbs     (class_cbs),
     .slope_we      (slope_we),
     .slope_class   (slope_class),
@@ -400,7 +401,12 @@ module tsn_sched
       shadow_wdata = reg_req.wdata & setting_mask(offset);
     end
   end
-  assign shadow_data  = shadow_mem[loading ? load_slot : shadow_slot(offset[5:0])];
+  // The read port serves the setting loads, then the bus, and otherwise
+  // the window check of the selection.
+  assign window_ready = !loading && !reg_req.req;
+  assign shadow_data  = shadow_mem[loading     ? load_slot :
+                                   reg_req.req ? shadow_slot(offset[5:0]) :
+                                                 {2'b01, window_read_class}];
 
   assign delay_load  = loading && load_step == 2'd0;
   assign guard_load  = loading && load_step == 2'd1;

@@ -25,10 +25,10 @@ module tsn_sched_select
   input  logic [CLASSES-1:0][31:0]      limit,
   input  logic                          unlimited,
   input  logic                          limit_lowered,
-  input  logic                          window_we,
-  input  logic [2:0]                    window_class,
-  input  logic [31:0]                   window_word,
   input  logic                          window_valid,
+  output logic [2:0]                    window_class,
+  input  logic [31:0]                   window_word,
+  input  logic                          window_ready,
 
   input  logic [CLASSES-1:0]            class_cbs,
   input  logic                          slope_we,
@@ -68,13 +68,17 @@ module tsn_sched_select
   logic [31:0] start_offset;    // start delay plus result age
   logic [31:0] overhead;        // preamble time plus guard band
 
+  logic [31:0] load_sum;
+
+  assign load_sum = setting_word + (delay_load ? PIPE_NS : speed_1g ? 32'd64 : 32'd640);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_offset <= 32'd512 + PIPE_NS;
       overhead     <= 32'd128;
     end else begin
-      if (delay_load) start_offset <= setting_word + PIPE_NS;
-      if (guard_load) overhead     <= setting_word + (speed_1g ? 32'd64 : 32'd640);
+      if (delay_load) start_offset <= load_sum;
+      if (guard_load) overhead     <= load_sum;
     end
   end
 
@@ -146,9 +150,6 @@ module tsn_sched_select
   // ==========================================================================
   // Fit and window check
   // ==========================================================================
-  logic [2:0]  window_raddr;
-  logic [31:0] window_mem [CLASSES];
-  logic [31:0] window_now;
   logic [31:0] limit_now;
   logic [17:0] frame_time1;
   logic [31:0] need2, room2;
@@ -162,11 +163,11 @@ module tsn_sched_select
   assign length_now = head_wire_len[slot];
 
   always_ff @(posedge clk) begin
-    if (window_we) window_mem[window_class] <= window_word;
     length_mem[slot] <= length_now;
   end
-  assign window_raddr = class2;
-  assign window_now   = window_mem[window_raddr];
+  // the windows are read from the register block's copy when the bus
+  // leaves it free
+  assign window_class = class2;
 
   always_comb begin
     limit_now = '0;
@@ -191,7 +192,7 @@ module tsn_sched_select
   end
 
   assign fits     = $signed(room2 - need2) >= 0;
-  assign too_long = need2 > window_now;
+  assign too_long = need2 > window_word;
 
   // ==========================================================================
   // Credit-based shapers
@@ -264,8 +265,9 @@ module tsn_sched_select
       for (int c = 0; c < CLASSES; c++)
         if (slot == 3'(c))      restarted[c] <= 1'b0;
         else if (restarting[c]) restarted[c] <= 1'b1;
-      addend1  <= $signed({11'b0, carry0 ? slope_now : 32'h0, 3'b0}) -
-                  $signed({11'b0, charge0 ? charge_units : 12'h0, 23'b0});
+      addend1  <= {{11'b0, carry0 ? slope_now[31:20] : 12'h0} -
+                   {11'b0, charge0 ? charge_units : 12'h0},
+                   carry0 ? slope_now[19:0] : 20'h0, 3'b0};
       restart1 <= restarting[slot] | restarted[slot];
     end
   end
@@ -321,7 +323,8 @@ module tsn_sched_select
   assign handshake = deq_valid & deq_ready;
 
   assign credit_ok = ~class_cbs[class2] | ~negative[class2];
-  assign drop_now  = clean2 & valid2 & too_long & window_valid & ~unlimited & ~drop_valid;
+  assign drop_now  = clean2 & valid2 & too_long & window_ready & window_valid & ~unlimited &
+                     ~drop_valid;
   assign invalidate = handshake | drop_now | restart_q | limit_lowered;
 
   always_ff @(posedge clk or negedge rst_n) begin
