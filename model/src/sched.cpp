@@ -50,29 +50,77 @@ bool Scheduler::too_long(int tc, unsigned wire_len) const {
   return frame_ns(wire_len) + config.guard_ns > window;
 }
 
-// Every term comes from the credit at the start of the cycle. An empty
-// queue with a credit of zero or more restarts from zero, whatever the
-// gate. An open gate with a frame waiting or a negative credit adds the
-// idle slope. The charge lands in the same sum, saturated once.
-void Scheduler::cycle(uint8_t gate_open, uint8_t head_valid, int charge_tc,
-                      unsigned charge_wire_len) {
+// Each class earns its slope in a cycle with its gate open and either a
+// frame waiting or a negative stored credit. A cycle with no frame waiting
+// and a stored credit of zero or more clears the count, and the class's
+// next update restarts from zero. In its slot cycle a class hands over
+// eight slopes if it has earned eight since the last hand-over, keeping
+// the rest, and any pending charge. The stored credit changes at the end
+// of the following cycle, saturated once.
+void Scheduler::cycle(uint8_t gate_open, uint8_t head_valid, int select_tc,
+                      unsigned select_wire_len) {
+  Update next;
   for (unsigned tc = 0; tc < kClasses; ++tc) {
-    if (!config.cbs[tc]) {
-      credit[tc] = 0;
-      continue;
-    }
-    bool waiting = (head_valid >> tc) & 1;
-    bool open = (gate_open >> tc) & 1;
+    bool recent = recent_left_ != 0 && recent_tc_ == tc;
+    bool waiting = ((head_valid >> tc) & 1) || recent;
     bool negative = credit[tc] < 0;
-    int64_t sum = !waiting && !negative ? 0 : credit[tc];
-    if (open && (waiting || negative))
-      sum += config.idle_slope[tc];
-    if (charge_tc == static_cast<int>(tc))
-      sum -= frame_charge(charge_wire_len);
-    credit[tc] = saturate_credit(sum);
+    bool restarting = !waiting && !negative;
+    bool earning = ((gate_open >> tc) & 1) && (waiting || negative);
+    unsigned earned = earned_[tc] + (earning ? 1 : 0);
+    if (tc == slot_) {
+      next.valid = true;
+      next.tc = tc;
+      next.restart = restarting || restarted_[tc];
+      if (earned >= 8 && !restarting)
+        next.addend += static_cast<int64_t>(config.idle_slope[tc]) * 8;
+      if (charge_pending_ && charge_tc_ == tc) {
+        next.charge = frame_charge(charge_wire_len_);
+        next.addend -= next.charge;
+        charge_pending_ = false;
+      }
+    }
+    if (restarting)
+      earned_[tc] = 0;
+    else if (tc == slot_)
+      earned_[tc] = earned & 7;
+    else
+      earned_[tc] = earned;
+    if (tc == slot_)
+      restarted_[tc] = false;
+    else if (restarting)
+      restarted_[tc] = true;
+  }
+
+  if (update_.valid) {
+    unsigned tc = update_.tc;
+    int64_t base = update_.restart ? 0 : credit[tc];
+    credit[tc] = config.cbs[tc] ? saturate_credit(base + update_.addend) : 0;
+  }
+  update_ = next;
+  slot_ = (slot_ + kClasses - 1) % kClasses;
+
+  if (recent_left_ != 0)
+    --recent_left_;
+  if (select_tc >= 0) {
+    charge_pending_ = true;
+    charge_tc_ = static_cast<unsigned>(select_tc);
+    charge_wire_len_ = select_wire_len;
+    recent_left_ = kRecentCycles;
+    recent_tc_ = static_cast<unsigned>(select_tc);
   }
 }
 
+int64_t Scheduler::charge_due(unsigned tc) const {
+  int64_t due = 0;
+  if (charge_pending_ && charge_tc_ == tc)
+    due += frame_charge(charge_wire_len_);
+  if (update_.valid && update_.tc == tc)
+    due += update_.charge;
+  return due;
+}
+
+// The ranking sees a dequeued class's charge before it ranks that class
+// again, so a charge on its way counts as already made.
 SchedDecision Scheduler::decide(uint64_t now, const Heads& heads) const {
   SchedDecision decision;
   uint64_t start = latest_start(now);
@@ -89,7 +137,7 @@ SchedDecision Scheduler::decide(uint64_t now, const Heads& heads) const {
     }
     if (!((open >> tc) & 1))
       continue;
-    if (config.cbs[tc] && credit[tc] < 0)
+    if (config.cbs[tc] && credit[tc] - charge_due(static_cast<unsigned>(tc)) < 0)
       continue;
 
     uint64_t close = gate.next_close(tc, now);

@@ -25,6 +25,9 @@ int64_t  frame_charge(unsigned wire_len);
 uint32_t idle_slope_register(double bits_per_second);
 double   idle_slope_bps(uint32_t reg);
 
+// Cycles that a dequeued class counts as waiting, over the queue's refill gap
+constexpr unsigned kRecentCycles = 13;
+
 // Lowest idle slope at which one frame of quantization stays within the
 // tolerance over the window
 double min_idle_slope_bps(unsigned wire_len, double window_s, double tolerance);
@@ -74,10 +77,13 @@ class Scheduler {
   uint64_t latest_start(uint64_t now) const;
   bool     too_long(int tc, unsigned wire_len) const;
 
-  // One core cycle of credit for every CBS class, with the charge of a
-  // frame selected in this cycle
-  void cycle(uint8_t gate_open, uint8_t head_valid, int charge_tc = -1,
-             unsigned charge_wire_len = 0);
+  // One core cycle of credit bookkeeping. Credits are updated in a fixed
+  // rotation, one class per cycle from 7 down to 0, so each class once in
+  // eight cycles. select_tc is a frame dequeued in this cycle. Its charge
+  // waits for the class's next update.
+  void cycle(uint8_t gate_open, uint8_t head_valid, int select_tc = -1,
+             unsigned select_wire_len = 0);
+  unsigned slot() const { return slot_; }
 
   // Decision at time now from the credit at the start of the cycle
   SchedDecision decide(uint64_t now, const Heads& heads) const;
@@ -94,9 +100,31 @@ class Scheduler {
   uint64_t last_end() const { return last_end_; }
 
  private:
+  // Update pipeline: the counts are taken in the slot cycle and the credit
+  // is written at the end of the next one.
+  struct Update {
+    bool     valid = false;
+    unsigned tc = 0;
+    bool     restart = false;
+    int64_t  addend = 0;
+    int64_t  charge = 0;
+  };
+
+  // Charge of a dequeued frame not yet in the stored credit
+  int64_t charge_due(unsigned tc) const;
+
   unsigned outstanding_ = 0;
   uint64_t last_end_ = 0;
   bool     sent_ = false;
+  unsigned slot_ = kClasses - 1;
+  std::array<unsigned, kClasses> earned_{};
+  std::array<bool, kClasses>     restarted_{};
+  Update   update_;
+  bool     charge_pending_ = false;
+  unsigned charge_tc_ = 0;
+  unsigned charge_wire_len_ = 0;
+  unsigned recent_left_ = 0;
+  unsigned recent_tc_ = 0;
 };
 
 }  // namespace tsnref
