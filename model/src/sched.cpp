@@ -55,8 +55,8 @@ bool Scheduler::too_long(int tc, unsigned wire_len) const {
 // and a stored credit of zero or more clears the count, and the class's
 // next update restarts from zero. In its slot cycle a class hands over
 // eight slopes if it has earned eight since the last hand-over, keeping
-// the rest, and any pending charge. The stored credit changes at the end
-// of the following cycle, saturated once.
+// the rest, and any pending charge, and its mode is sampled. The stored
+// credit changes at the end of the following cycle, saturated once.
 void Scheduler::cycle(uint8_t gate_open, uint8_t head_valid, int select_tc,
                       unsigned select_wire_len) {
   Update next;
@@ -71,6 +71,7 @@ void Scheduler::cycle(uint8_t gate_open, uint8_t head_valid, int select_tc,
       next.valid = true;
       next.tc = tc;
       next.restart = restarting || restarted_[tc];
+      next.strict = !config.cbs[tc];
       if (earned >= 8 && !restarting)
         next.addend += static_cast<int64_t>(config.idle_slope[tc]) * 8;
       if (charge_pending_ && charge_tc_ == tc) {
@@ -94,7 +95,7 @@ void Scheduler::cycle(uint8_t gate_open, uint8_t head_valid, int select_tc,
   if (update_.valid) {
     unsigned tc = update_.tc;
     int64_t base = update_.restart ? 0 : credit[tc];
-    credit[tc] = config.cbs[tc] ? saturate_credit(base + update_.addend) : 0;
+    credit[tc] = update_.strict ? 0 : saturate_credit(base + update_.addend);
   }
   update_ = next;
   slot_ = (slot_ + kClasses - 1) % kClasses;

@@ -269,6 +269,10 @@ module tsn_sched_select
                    {11'b0, charge0 ? charge_units : 12'h0},
                    carry0 ? slope_now[19:0] : 20'h0, 3'b0};
       restart1 <= restarting[slot] | restarted[slot];
+      if (!class_cbs[slot]) begin
+        addend1  <= '0;
+        restart1 <= 1'b1;
+      end
     end
   end
 
@@ -278,10 +282,11 @@ module tsn_sched_select
   assign credit_word  = credit_now[43:12];
   assign credit_class = class1;
 
+  // A restart takes the addend alone, which is zero for a strict class.
   always_comb begin
-    credit_sum = (restart1 ? 46'sh0 : 46'($signed(credit_now))) + addend1;
-    if (!class_cbs[class1])
-      credit_next = '0;
+    credit_sum = 46'($signed(credit_now)) + addend1;
+    if (restart1)
+      credit_next = addend1[43:0];
     else if (credit_sum[45:43] == 3'b000 || credit_sum[45:43] == 3'b111)
       credit_next = credit_sum[43:0];
     else

@@ -106,6 +106,7 @@ class Scheduler {
     bool     valid = false;
     unsigned tc = 0;
     bool     restart = false;
+    bool     strict = false;
     int64_t  addend = 0;
     int64_t  charge = 0;
   };
