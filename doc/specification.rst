@@ -1026,21 +1026,34 @@ given in the following table.
      - Unsigned 32 bits, bits per core cycle with 20 fraction bits,
        idleSlope x 12.8 ns x 2^20
    * - Credit
-     - Signed 44 bits (24 integer, 20 fraction), saturating
-   * - Each core cycle
-     - If the gate is open and (a frame is queued or credit < 0), credit +=
-       idle slope. If no frame is queued and credit > 0, credit = 0. While
-       the gate is closed the credit holds.
+     - Signed 44 bits (24 integer, 20 fraction), saturating, held in
+       distributed RAM
+   * - Earning cycle
+     - A core cycle in which the gate is open and either a frame is queued
+       or the stored credit is negative
+   * - Update
+     - One class per core cycle in the order 7 down to 0, so each class
+       once in 8 cycles. A class that has earned in 8 cycles since its last
+       addition adds 8 x idle slope and keeps the rest of its count.
+   * - Restart
+     - A cycle with no frame queued and a stored credit of zero or more
+       clears the count, and the next update restarts the credit from zero
    * - On selection
-     - credit -= (wire length + 8 + 12) x 8 bits
+     - credit -= (wire length + 8 + 12) x 8 bits at the class's next update
 
 Charging the whole frame at selection while the idle slope keeps running
 gives the same credit at each frame boundary as the sendSlope of the
-standard. The charge lands three core cycles after the dequeue. For six
-cycles after its own dequeue a class counts as having a head frame, so the
-queue's refill gap does not clear a positive credit. One unit of the idle
-slope register is 2^-20 bits per 12.8 ns, or 74.5 b/s. Because the core and
-tx clocks share one VCO, the slope is exact against the wire.
+standard. Every earning cycle is added exactly once, so over any span the
+credit gains exactly the earned slope. The stored credit lags by fewer than
+8 slopes, and by one rotation after a frame is charged. The sign used
+between updates is the one of the last update, so a negative credit that
+reaches zero between two updates earns until the next one, at most 8 slopes
+more, and is restarted after that. For 13 cycles after its own dequeue a
+class counts as having a frame queued, so the queue's refill gap does not
+restart a credit before the charge has landed. One unit of the idle slope
+register is 2^-20 bits per 12.8 ns, or 74.5 b/s. Because the core and tx
+clocks share one VCO, the slope is exact against the wire. The reference
+model follows the same rotation from the first cycle after reset.
 
 9.2 Eligibility
 ---------------
@@ -1049,17 +1062,31 @@ A class is eligible when all of these hold:
 
 - its queue has a head frame,
 - its gate is open,
-- for a CBS class, its credit is not negative,
+- for a CBS class, its stored credit is not negative,
 - the frame fits: latest start + (wire length + 8) byte times + guard band
   <= close time of the class.
 
-The latest start is the later of now + start delay + 80 ns (section 9.3) and
-the estimated end of the frame in progress plus the interframe gap. The
-highest eligible class wins. At most two frames are outstanding at a port,
-one on the wire and one handed to the MAC. The next decision is thus made
-before the current frame ends, and the decision time bounds the start time.
-The loop from one decision to the next closes within one interframe gap (96
-ns, 7 core cycles).
+The latest start is the later of now + start delay + 144 ns (section 9.3)
+and the estimated end of the frame in progress plus the interframe gap. The
+classes are evaluated in the rotation of section 9.1 through one datapath
+of three stages: the head and its frame time, then the close time and the
+credit, then the eligible bit of the class. Each bit is thus rewritten once
+in 8 cycles, and the highest class whose bit is set is offered for dequeue.
+A class that becomes eligible is offered about 11 core cycles (141 ns)
+later at most. After a dequeue, a window drop, a time set or step, or a change of
+the close times, every bit is cleared. The next dequeue then waits until
+each class has been evaluated again from samples taken four cycles after
+the event or later, because the queue shows the next head of the dequeued
+class after three cycles. The loop from one dequeue to the next therefore
+takes 14 core cycles (179 ns).
+
+At most two frames are outstanding at a port, one on the wire and one
+handed to the MAC. The frame that follows on the wire is thus always chosen
+while its predecessor is being sent, and the decision time bounds only the
+start time. The tightest case is 64-byte frames at 1000 Mb/s. A frame then
+takes (64 + 8 + 12) x 8 ns = 672 ns, or 52.5 core cycles, on the wire,
+against the 14-cycle loop. The test top_line_rate_64 carries line rate with
+64-byte frames on every port (run at commit 3a79182).
 
 The estimated end is reloaded from the new time after a time set or step,
 and an estimate more than 2^24 ns (16.8 ms) ahead of now is discarded.
@@ -1071,8 +1098,11 @@ of the time.
 9.3 Start Delay and Guard Band
 ------------------------------
 
-The scheduler adds 80 ns to the start delay for the age of the time sample
-that its fit pipeline uses at a dequeue. The start delay register then holds
+The scheduler adds 144 ns to the start delay for the age of the time
+sample behind a dequeue. The latest start reaches the fit stage two cycles
+after the time that it was computed from, and the eligible bit that results
+stands for up to 8 more cycles, so a dequeue uses a time up to 11 core
+cycles (140.8 ns) old. The start delay register then holds
 the fixed part of the delay from the dequeue to the first preamble bit at
 the pin, and the guard band register holds the variable part and the error
 of the core time. Both are per speed. A TX MAC starts a frame once its TX

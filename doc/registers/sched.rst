@@ -285,35 +285,44 @@ credit is not negative (CBS classes only) and the frame fits:
    latest start + (wire length + 8) x byte time + guard band <= close limit
 
 The latest start is the later of the current time plus the start delay plus
-80 ns, and the estimated end of the last dequeued frame plus the
+144 ns, and the estimated end of the last dequeued frame plus the
 interframe gap. The estimate is kept as the low 32 bits of the time. It is
 reloaded from the new time after a time set or step, and an estimate more
 than 2^24 ns (16.8 ms) ahead of the current time is discarded, because two
-outstanding frames end within 260 us and only a time jump can leave one that
-far ahead. The 80 ns cover the age of the time that the fit pipeline
-uses at the moment of a dequeue. The byte time is 8 ns at 1000 Mb/s and
-80 ns at 100 Mb/s. The highest eligible class is offered on deq_valid and
-deq_tc. These can change while deq_ready is low, and the dequeue happens in
-the cycle that both are high. At most two frames are outstanding between a
-dequeue and tx_done. With port_up low nothing is dequeued.
+outstanding frames end within 260 us and only a time jump can leave one
+that far ahead. The 144 ns cover the age of the time behind a dequeue. The
+byte time is 8 ns at 1000 Mb/s and 80 ns at 100 Mb/s. The highest eligible
+class is offered on deq_valid and deq_tc. These can change while deq_ready
+is low, and the dequeue happens in the cycle that both are high. At most
+two frames are outstanding between a dequeue and tx_done. With port_up low
+nothing is dequeued.
 
-After a dequeue every class waits six cycles, so that the queue's next head
-of the same class reaches the fit pipeline before the next ranking. The
-next dequeue can follow seven cycles after the last. This relies on the
-queue showing that next head within one cycle after the dequeue.
+The classes are evaluated one per core cycle, 7 down to 0, so each class's
+eligibility is renewed every 8 cycles. After a dequeue, a window drop, a
+time set or step, or a change of the close times, the next dequeue waits
+for a full new round of evaluations that start at least four cycles after
+the event. The next dequeue can follow 14 cycles after the last. This
+relies on the queue showing the next head of a dequeued class within three
+cycles.
 
 The credit of a CBS class is 44 bits, signed, with 20 fraction bits, and
-saturates. Each core cycle, from the credit at the start of the cycle: a
-class with no head frame and a credit of zero or more restarts from zero, a
-class with its gate open and either a head frame or a negative credit adds
-its idle slope, and three cycles after a dequeue the class is charged
-(wire length + 20) x 8 bits. For six cycles after its own dequeue a class
-counts as having a head frame, because the queue's refill gap is not an
-empty queue. Strict classes hold a credit of zero.
+saturates. The credits are updated in the same rotation. A class earns its
+idle slope in each cycle in which its gate is open and either a head frame
+waits or its stored credit is negative, and its update adds eight slopes
+for every eight cycles earned, keeping the rest of the count. A cycle with
+no head frame and a stored credit of zero or more clears the count, and the
+next update restarts from zero. A dequeued class is charged (wire length +
+20) x 8 bits at its next update. For 13 cycles after its own dequeue a
+class counts as having a head frame, because the queue's refill gap is not
+an empty queue. Strict classes hold a credit of zero. A read of CREDIT[c]
+is answered when class c passes its update, within 8 core cycles, and a
+counter read waits for a cycle without a counter increment.
 
 A head frame whose (wire length + 8) byte times plus the guard band exceed
 the longest open window of its class is dropped with drop_valid and counted,
 so frames behind it go on. The windows are computed after every switch, one
 pass of the list per class (about 105 us for a full list), and no frame is
 dropped until they are ready. A window that wraps over the cycle end counts
-as one. The rule does not apply while the gate enable is clear.
+as one. The rule does not apply while the gate enable is clear. The check
+reads each window from the read-back copy in cycles that the bus leaves
+free, so a drop waits while a bus access is in progress.
