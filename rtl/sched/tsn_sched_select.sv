@@ -58,8 +58,8 @@ module tsn_sched_select
 
   localparam logic signed [45:0] CREDIT_MAX = 46'sh07FF_FFFF_FFFF;
 
-  function automatic logic [17:0] byte_times(input logic [LEN_W-1:0] bytes, input logic fast);
-    return fast ? {4'b0, bytes, 3'b0} : {1'b0, bytes, 6'b0} + {3'b0, bytes, 4'b0};
+  function automatic logic [17:0] byte_times(input logic [11:0] bytes, input logic fast);
+    return fast ? {3'b0, bytes, 3'b0} : {bytes, 6'b0} + {2'b0, bytes, 4'b0};
   endfunction
 
   // ==========================================================================
@@ -95,6 +95,10 @@ module tsn_sched_select
   logic               valid1, valid2;
   logic [2:0]         refill_wait;
   logic               invalidate;
+  logic               taken;           // dequeue in the previous cycle
+  logic [LEN_W-1:0]   charge_len;
+  logic [11:0]        charge_units;    // wire length plus preamble and gap
+  logic [17:0]        frame_time1;
 
   assign clean0 = refill_wait == '0;
 
@@ -123,7 +127,6 @@ module tsn_sched_select
   logic [31:0] earliest;
   logic [7:0]  start_lead;       // earliest - latest start, bits 31:24
   logic        advance;
-  logic [17:0] frame_ns;
   logic        restart_q;
 
   assign earliest   = now_ns + start_offset;
@@ -141,7 +144,7 @@ module tsn_sched_select
       if (restart_q)
         latest_start <= earliest;
       else if (advance)
-        latest_start <= latest_start + 32'(frame_ns);
+        latest_start <= latest_start + 32'(frame_time1);
       else if (!start_lead[7] || !(&start_lead[6:0]))
         latest_start <= earliest;
     end
@@ -151,7 +154,6 @@ module tsn_sched_select
   // Fit and window check
   // ==========================================================================
   logic [31:0] limit_now;
-  logic [17:0] frame_time1;
   logic [31:0] need2, room2;
   logic        fits, too_long;
 
@@ -183,7 +185,7 @@ module tsn_sched_select
       room2       <= '0;
       valid2      <= 1'b0;
     end else begin
-      frame_time1 <= byte_times(length_now, speed_1g);
+      frame_time1 <= byte_times(taken ? charge_units : {1'b0, length_now}, speed_1g);
       valid1      <= head_valid[slot];
       need2       <= 32'(frame_time1) + overhead;
       room2       <= limit_now - latest_start;
@@ -215,7 +217,6 @@ module tsn_sched_select
   logic [31:0]              slope_now;
   logic                     carry0;
   logic                     charge0;
-  logic [11:0]              charge_units;    // wire length plus preamble and gap
   logic signed [45:0]       addend1;
   logic                     restart1;
   logic                     recent;
@@ -223,7 +224,6 @@ module tsn_sched_select
   logic [3:0]               recent_left;
   logic                     charge_pend;
   logic [2:0]               charge_tc;
-  logic [LEN_W-1:0]         charge_len;
   logic [43:0]              credit_now;
   logic signed [45:0]       credit_sum;
   logic [43:0]              credit_next;
@@ -313,7 +313,6 @@ module tsn_sched_select
   logic [1:0]         outstanding;
   logic               handshake;
   logic               drop_now;
-  logic               taken;
   logic [2:0]         winner;
   logic               credit_ok;
 
@@ -350,7 +349,6 @@ module tsn_sched_select
       charge_tc   <= '0;
       charge_len  <= '0;
       advance     <= 1'b0;
-      frame_ns    <= '0;
     end else begin
       // evaluation of the class in stage 2
       if (clean2) begin
@@ -386,10 +384,10 @@ module tsn_sched_select
         recent_left <= RECENT;
       end
 
-      // the next frame can start no earlier than this one's end plus the gap
-      advance  <= taken;
-      frame_ns <= speed_1g ? {3'b0, charge_units, 3'b0} :
-                             {charge_units, 6'b0} + {2'b0, charge_units, 4'b0};
+      // The next frame can start no earlier than this one's end plus the gap.
+      // Its frame time is formed in stage 0 in the cycle after the dequeue,
+      // whose own evaluation is discarded anyway.
+      advance <= taken;
 
       // window rule: a head frame that never fits its class's window
       drop_valid <= drop_now;
