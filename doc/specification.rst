@@ -1033,8 +1033,9 @@ given in the following table.
        or the stored credit is negative
    * - Update
      - One class per core cycle in the order 7 down to 0, so each class
-       once in 8 cycles. A class that has earned in 8 cycles since its last
-       addition adds 8 x idle slope and keeps the rest of its count.
+       once in 8 cycles. A class that has earned in 8 cycles before its
+       update cycle since its last addition adds 8 x idle slope and keeps
+       the rest of its count.
    * - Restart
      - A cycle with no frame queued and a stored credit of zero or more
        clears the count, and the next update restarts the credit from zero

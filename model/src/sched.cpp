@@ -54,8 +54,9 @@ bool Scheduler::too_long(int tc, unsigned wire_len) const {
 // frame waiting or a negative stored credit. A cycle with no frame waiting
 // and a stored credit of zero or more clears the count, and the class's
 // next update restarts from zero. In its slot cycle a class hands over
-// eight slopes if it has earned eight since the last hand-over, keeping
-// the rest, and any pending charge, and its mode is sampled. The stored
+// eight slopes if it has earned eight before that cycle since the last
+// hand-over, keeping the rest, and any pending charge, and its mode is
+// sampled. The stored
 // credit changes at the end of the following cycle, saturated once.
 void Scheduler::cycle(uint8_t gate_open, uint8_t head_valid, int select_tc,
                       unsigned select_wire_len) {
@@ -66,13 +67,12 @@ void Scheduler::cycle(uint8_t gate_open, uint8_t head_valid, int select_tc,
     bool negative = credit[tc] < 0;
     bool restarting = !waiting && !negative;
     bool earning = ((gate_open >> tc) & 1) && (waiting || negative);
-    unsigned earned = earned_[tc] + (earning ? 1 : 0);
     if (tc == slot_) {
       next.valid = true;
       next.tc = tc;
       next.restart = restarting || restarted_[tc];
       next.strict = !config.cbs[tc];
-      if (earned >= 8 && !restarting)
+      if (earned_[tc] >= 8 && !restarting)
         next.addend += static_cast<int64_t>(config.idle_slope[tc]) * 8;
       if (charge_pending_ && charge_tc_ == tc) {
         next.charge = frame_charge(charge_wire_len_);
@@ -83,9 +83,9 @@ void Scheduler::cycle(uint8_t gate_open, uint8_t head_valid, int select_tc,
     if (restarting)
       earned_[tc] = 0;
     else if (tc == slot_)
-      earned_[tc] = earned & 7;
+      earned_[tc] = (earned_[tc] & 7) + (earning ? 1 : 0);
     else
-      earned_[tc] = earned;
+      earned_[tc] += earning ? 1 : 0;
     if (tc == slot_)
       restarted_[tc] = false;
     else if (restarting)

@@ -91,7 +91,7 @@ module tsn_sched_select
   logic [2:0]         slot;
   logic [CLASSES-1:0] slot_hot;
   logic [2:0]         class1, class2;
-  logic               clean0, clean1, clean2;
+  logic               clean0, clean1, clean2, clean3;
   logic               valid1, valid2;
   logic [2:0]         refill_wait;
   logic               invalidate;
@@ -110,6 +110,7 @@ module tsn_sched_select
       class2   <= '0;
       clean1   <= 1'b0;
       clean2   <= 1'b0;
+      clean3   <= 1'b0;
     end else begin
       slot     <= slot - 3'd1;
       slot_hot <= {slot_hot[0], slot_hot[CLASSES-1:1]};
@@ -117,6 +118,7 @@ module tsn_sched_select
       class2   <= class1;
       clean1   <= clean0 & ~invalidate;
       clean2   <= clean1 & ~invalidate;
+      clean3   <= clean2 & ~invalidate;
     end
   end
 
@@ -219,8 +221,7 @@ module tsn_sched_select
   logic                     charge0;
   logic signed [45:0]       addend1;
   logic                     restart1;
-  logic                     recent;
-  logic [2:0]               recent_tc;
+  logic [CLASSES-1:0]       recent;
   logic [3:0]               recent_left;
   logic                     charge_pend;
   logic [2:0]               charge_tc;
@@ -235,14 +236,14 @@ module tsn_sched_select
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      waiting[c]     = head_valid[c] | (recent & recent_tc == 3'(c));
+      waiting[c]     = head_valid[c] | recent[c];
       restarting[c]  = ~waiting[c] & ~negative[c];
       earning[c]     = gates[c] & (waiting[c] | negative[c]);
       earned_next[c] = earned[c] + {3'b0, earning[c]};
     end
   end
 
-  assign carry0       = earned_next[slot][3] & ~restarting[slot];
+  assign carry0       = earned[slot][3] & ~restarting[slot];
   assign charge0      = charge_pend & (charge_tc == slot);
   assign charge_units = 12'(charge_len) + 12'd20;
 
@@ -251,7 +252,7 @@ module tsn_sched_select
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLASSES; c++) begin
       if (restarting[c])      earned[c] <= '0;
-      else if (slot == 3'(c)) earned[c] <= {1'b0, earned_next[c][2:0]};
+      else if (slot == 3'(c)) earned[c] <= {1'b0, earned[c][2:0]} + {3'b0, earning[c]};
       else                    earned[c] <= earned_next[c];
     end
   end
@@ -313,6 +314,8 @@ module tsn_sched_select
   logic [1:0]         outstanding;
   logic               handshake;
   logic               drop_now;
+  logic               drop_due;      // window check result, one stage behind
+  logic [2:0]         class3;
   logic [2:0]         winner;
   logic               credit_ok;
 
@@ -327,8 +330,7 @@ module tsn_sched_select
   assign handshake = deq_valid & deq_ready;
 
   assign credit_ok = ~class_cbs[class2] | ~negative[class2];
-  assign drop_now  = clean2 & valid2 & too_long & window_ready & window_valid & ~unlimited &
-                     ~drop_valid;
+  assign drop_now  = drop_due & clean3 & window_valid & ~unlimited & ~drop_valid;
   assign invalidate = handshake | drop_now | restart_q | limit_lowered;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -339,11 +341,12 @@ module tsn_sched_select
       outstanding <= '0;
       drop_valid  <= 1'b0;
       drop_tc     <= '0;
+      drop_due    <= 1'b0;
+      class3      <= '0;
       taken       <= 1'b0;
       deq_event    <= 1'b0;
       deq_event_tc <= '0;
-      recent      <= 1'b0;
-      recent_tc   <= '0;
+      recent      <= '0;
       recent_left <= '0;
       charge_pend <= 1'b0;
       charge_tc   <= '0;
@@ -373,14 +376,14 @@ module tsn_sched_select
       // the charge waits for the class's next credit update
       if (charge0) charge_pend <= 1'b0;
       if (recent_left != '0) recent_left <= recent_left - 4'd1;
-      else                   recent      <= 1'b0;
+      else                   recent      <= '0;
       taken <= handshake;
       if (handshake) begin
         charge_pend <= 1'b1;
         charge_tc   <= winner;
         charge_len  <= length_mem[winner];
-        recent      <= 1'b1;
-        recent_tc   <= winner;
+        recent      <= '0;
+        recent[winner] <= 1'b1;
         recent_left <= RECENT;
       end
 
@@ -390,8 +393,10 @@ module tsn_sched_select
       advance <= taken;
 
       // window rule: a head frame that never fits its class's window
+      drop_due   <= valid2 & too_long & window_ready;
+      class3     <= class2;
       drop_valid <= drop_now;
-      if (drop_now) drop_tc <= class2;
+      if (drop_now) drop_tc <= class3;
 
       deq_event <= handshake;
       if (handshake) deq_event_tc <= winner;
