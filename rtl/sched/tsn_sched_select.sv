@@ -89,7 +89,7 @@ module tsn_sched_select
   // fit check. Stage 0 reads the class's head, slope and counts, stage 1
   // its limit and credit, stage 2 ranks it.
   logic [2:0]         slot;
-  logic [CLASSES-1:0] slot_hot;
+  logic [CLASSES-1:0] slot_hot, class1_hot, class2_hot;
   logic [2:0]         class1, class2;
   logic               clean0, clean1, clean2, clean3;
   logic               valid1, valid2;
@@ -105,7 +105,9 @@ module tsn_sched_select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot     <= 3'd7;
-      slot_hot <= 8'h80;
+      slot_hot   <= 8'h80;
+      class1_hot <= 8'h01;
+      class2_hot <= 8'h01;
       class1   <= '0;
       class2   <= '0;
       clean1   <= 1'b0;
@@ -113,7 +115,9 @@ module tsn_sched_select
       clean3   <= 1'b0;
     end else begin
       slot     <= slot - 3'd1;
-      slot_hot <= {slot_hot[0], slot_hot[CLASSES-1:1]};
+      slot_hot   <= {slot_hot[0], slot_hot[CLASSES-1:1]};
+      class1_hot <= slot_hot;
+      class2_hot <= class1_hot;
       class1   <= slot;
       class2   <= class1;
       clean1   <= clean0 & ~invalidate;
@@ -164,7 +168,11 @@ module tsn_sched_select
 
   // The length of each head is kept for the charge of a dequeue. A head
   // changes only by a dequeue or a drop, so every sample of it agrees.
-  assign length_now = head_wire_len[slot];
+  always_comb begin
+    length_now = '0;
+    for (int c = 0; c < CLASSES; c++)
+      length_now |= head_wire_len[c] & {LEN_W{slot_hot[c]}};
+  end
 
   always_ff @(posedge clk) begin
     length_mem[slot] <= length_now;
@@ -188,10 +196,10 @@ module tsn_sched_select
       valid2      <= 1'b0;
     end else begin
       frame_time1 <= byte_times(taken ? charge_units : {1'b0, length_now}, speed_1g);
-      valid1      <= head_valid[slot];
+      valid1      <= |(head_valid & slot_hot);
       need2       <= 32'(frame_time1) + overhead;
       room2       <= limit_now - latest_start;
-      valid2      <= valid1 & head_valid[class1];
+      valid2      <= valid1 & |(head_valid & class1_hot);
     end
   end
 
@@ -243,7 +251,12 @@ module tsn_sched_select
     end
   end
 
-  assign carry0       = earned[slot][3] & ~restarting[slot];
+  always_comb begin
+    carry0 = 1'b0;
+    for (int c = 0; c < CLASSES; c++)
+      carry0 |= slot_hot[c] & earned[c][3] & ~restarting[c];
+  end
+
   assign charge0      = charge_pend & (charge_tc == slot);
   assign charge_units = 12'(charge_len) + 12'd20;
 
@@ -252,7 +265,7 @@ module tsn_sched_select
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLASSES; c++) begin
       if (restarting[c])      earned[c] <= '0;
-      else if (slot == 3'(c)) earned[c] <= {1'b0, earned[c][2:0]} + {3'b0, earning[c]};
+      else if (slot_hot[c])    earned[c] <= {1'b0, earned[c][2:0]} + {3'b0, earning[c]};
       else                    earned[c] <= earned_next[c];
     end
   end
@@ -264,13 +277,13 @@ module tsn_sched_select
       restart1  <= 1'b0;
     end else begin
       for (int c = 0; c < CLASSES; c++)
-        if (slot == 3'(c))      restarted[c] <= 1'b0;
+        if (slot_hot[c])        restarted[c] <= 1'b0;
         else if (restarting[c]) restarted[c] <= 1'b1;
       addend1  <= {{11'b0, carry0 ? slope_now[31:20] : 12'h0} -
                    {11'b0, charge0 ? charge_units : 12'h0},
                    carry0 ? slope_now[19:0] : 20'h0, 3'b0};
-      restart1 <= restarting[slot] | restarted[slot];
-      if (!class_cbs[slot]) begin
+      restart1 <= |((restarting | restarted) & slot_hot);
+      if (!(|(class_cbs & slot_hot))) begin
         addend1  <= '0;
         restart1 <= 1'b1;
       end
@@ -329,7 +342,7 @@ module tsn_sched_select
   assign deq_tc    = winner;
   assign handshake = deq_valid & deq_ready;
 
-  assign credit_ok = ~class_cbs[class2] | ~negative[class2];
+  assign credit_ok = ~(|(class_cbs & negative & class2_hot));
   assign drop_now  = drop_due & clean3 & window_valid & ~unlimited & ~drop_valid;
   assign invalidate = handshake | drop_now | restart_q | limit_lowered;
 
@@ -355,7 +368,7 @@ module tsn_sched_select
     end else begin
       // evaluation of the class in stage 2
       if (clean2) begin
-        eligible[class2] <= valid2 & gates[class2] & credit_ok & (unlimited | fits);
+        eligible[class2] <= valid2 & (|(gates & class2_hot)) & credit_ok & (unlimited | fits);
         if (!filled[3]) filled <= filled + 4'd1;
       end
       if (refill_wait != '0) refill_wait <= refill_wait - 3'd1;
