@@ -422,24 +422,20 @@ module tsn_sched
   end
 
   always_comb begin
-    read_data = '0;
-    case (offset)
-      R_STATUS:       read_data = {16'h0, gate_open, 2'b0, oper_bank, config_error,
-                                   window_valid, restarting, pending, oper_valid};
-      R_OPER_BASE_NS: read_data = oper_base_ns;
-      R_OPER_SEC_LO:  read_data = oper_base_sec[31:0];
-      R_OPER_SEC_HI:  read_data = {16'h0, oper_base_sec[47:32]};
-      R_OPER_CYCLE:   read_data = oper_cycle;
-      R_OPER_EXT:     read_data = oper_ext;
-      R_OPER_LEN:     read_data = {23'h0, oper_len};
-      R_CHANGE_LO:    read_data = change_time[31:0];
-      R_CHANGE_HI:    read_data = change_time[63:32];
-      default: begin
-        if (credit_hit) read_data = credit_word;
-        if (count_hit)  read_data = count_rdata;
-        if (shadow_hit) read_data = shadow_data;
-      end
-    endcase
+    // the sources are disjoint, so they are merged by AND-OR
+    read_data = ({32{offset == R_STATUS}}       & {16'h0, gate_open, 2'b0, oper_bank, config_error,
+                                                   window_valid, restarting, pending, oper_valid}) |
+                ({32{offset == R_OPER_BASE_NS}} & oper_base_ns) |
+                ({32{offset == R_OPER_SEC_LO}}  & oper_base_sec[31:0]) |
+                ({32{offset == R_OPER_SEC_HI}}  & {16'h0, oper_base_sec[47:32]}) |
+                ({32{offset == R_OPER_CYCLE}}   & oper_cycle) |
+                ({32{offset == R_OPER_EXT}}     & oper_ext) |
+                ({32{offset == R_OPER_LEN}}     & {23'h0, oper_len}) |
+                ({32{offset == R_CHANGE_LO}}    & change_time[31:0]) |
+                ({32{offset == R_CHANGE_HI}}    & change_time[63:32]) |
+                ({32{credit_hit}}               & credit_word) |
+                ({32{count_hit}}                & count_rdata) |
+                ({32{shadow_hit}}               & shadow_data);
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
