@@ -80,7 +80,7 @@ void Scheduler::cycle(uint8_t gate_open, uint8_t head_valid, int select_tc,
         charge_pending_ = false;
       }
     }
-    if (restarting)
+    if (restarting || !config.cbs[tc])
       earned_[tc] = 0;
     else if (tc == slot_)
       earned_[tc] = (earned_[tc] & 7) + (earning ? 1 : 0);

@@ -260,13 +260,13 @@ module tsn_sched_select
   assign charge0      = charge_pend & (charge_tc == slot);
   assign charge_units = 12'(charge_len) + 12'd20;
 
-  // The count needs no reset, because the credit of a strict class is held
-  // at zero and every class starts strict.
+  // The count needs no reset, because it is held at zero for a strict class
+  // and every class starts strict.
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLASSES; c++) begin
-      if (restarting[c])      earned[c] <= '0;
-      else if (slot_hot[c])    earned[c] <= {1'b0, earned[c][2:0]} + {3'b0, earning[c]};
-      else                    earned[c] <= earned_next[c];
+      if (restarting[c] || !class_cbs[c]) earned[c] <= '0;
+      else if (slot_hot[c])               earned[c] <= {1'b0, earned[c][2:0]} + {3'b0, earning[c]};
+      else                                earned[c] <= earned_next[c];
     end
   end
 
