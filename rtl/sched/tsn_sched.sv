@@ -175,6 +175,9 @@ module tsn_sched
   logic [31:0] shadow_data;
   logic [2:0]  window_read_class;
   logic        window_ready;
+  logic        window_store, window_valid_q;
+  logic [2:0]  window_store_class;
+  logic [31:0] window_store_word;
   logic [2:0]  credit_class;
   logic [31:0] credit_word;
   logic        deq_event;
@@ -203,7 +206,7 @@ module tsn_sched
     .limit         (limit),
     .unlimited     (~gate_enable),
     .limit_lowered (limit_lowered),
-    .window_valid  (window_valid),
+    .window_valid  (window_valid & window_valid_q),
     .window_class  (window_read_class),
     .window_word   (shadow_data),
     .window_ready  (window_ready),
@@ -385,14 +388,31 @@ module tsn_sched
   assign shadow_hit  = setting_hit || (offset[8:3] == R_WINDOW[8:3]);
 
   // The window pass waits for a bus write, which has no other cycle to go.
+  // Its words are stored a cycle later from a register, to keep the pass's
+  // own arithmetic off the RAM's write path, and a bus write waits for that
+  // cycle.
   assign setting_write = bus_state == B_IDLE && reg_req.req && !reg_rsp.ack && !loading &&
-                         window_sel == 2'b01 && reg_req.we && setting_hit;
+                         !window_store && window_sel == 2'b01 && reg_req.we && setting_hit;
   assign window_hold   = clearing | setting_write;
 
-  assign shadow_we    = clearing | setting_write | window_we;
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      window_store       <= 1'b0;
+      window_store_class <= '0;
+      window_store_word  <= '0;
+      window_valid_q     <= 1'b0;
+    end else begin
+      window_store       <= window_we;
+      window_store_class <= window_class;
+      window_store_word  <= window_word;
+      window_valid_q     <= window_valid;
+    end
+  end
+
+  assign shadow_we    = clearing | setting_write | window_store;
   always_comb begin
-    shadow_addr  = {2'b01, window_class};
-    shadow_wdata = window_word;
+    shadow_addr  = {2'b01, window_store_class};
+    shadow_wdata = window_store_word;
     if (clearing) begin
       shadow_addr  = clear_addr;
       shadow_wdata = setting_reset(clear_addr);
@@ -465,7 +485,8 @@ module tsn_sched
 
       case (bus_state)
         B_IDLE: begin
-          if (reg_req.req && !reg_rsp.ack && !clearing && !loading) begin
+          if (reg_req.req && !reg_rsp.ack && !clearing && !loading &&
+              !(window_store && reg_req.we)) begin
             if (window_sel[1]) begin
               if (reg_req.we) begin
                 list_we     <= ~window_sel[0];

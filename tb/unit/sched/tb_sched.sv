@@ -865,10 +865,15 @@ module tb_sched;
   endtask
 
   int held_windows = 0;
-  always @(posedge clk) if (dut.u_gcl.pstate == dut.u_gcl.P_END && dut.window_hold) held_windows++;
+  int held_writes = 0;
+  always @(posedge clk) begin
+    if (dut.u_gcl.pstate == dut.u_gcl.P_END && dut.window_hold) held_windows++;
+    if (dut.window_store && dut.reg_req.req && dut.reg_req.we && !dut.reg_rsp.ack) held_writes++;
+  end
 
   // window read-back: classes 0 to 6 never close, class 7 is open 6 us;
-  // bus writes run through the window pass to meet its read-back writes
+  // bus writes at varied spacing run through the window pass to meet its
+  // read-back writes in both orders
   task automatic test_window_readback();
     list_t l;
     l.base = now_ns() + 20_000;
@@ -880,10 +885,16 @@ module tb_sched;
     start_list(l);
     wait_until(l.base - 500);
     held_windows = 0;
-    for (int i = 0; i < 200; i++) reg_write(SCHED + R_SLOPE + 16'(i % 8), 32'(1000 + i));
+    held_writes  = 0;
+    for (int i = 0; i < 200; i++) begin
+      reg_write(SCHED + R_SLOPE + 16'(i % 8), 32'(1000 + i));
+      repeat ((i * 7) % 11) @(posedge clk);
+    end
     wait_until(l.base + 10_000);
-    $display("window writes held by a bus write: %0d", held_windows);
+    $display("window writes held by a bus write: %0d, bus writes held by a window store: %0d",
+             held_windows, held_writes);
     if (held_windows == 0) fail("no window write met a bus write");
+    if (held_writes == 0) fail("no bus write met a window store");
     reg_read(SCHED + R_STATUS, value);
     expect_eq("windows valid", value[3], 1);
     for (int c = 0; c < 7; c++) begin
