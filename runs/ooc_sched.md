@@ -198,3 +198,128 @@ Only seeds 1 and 2 were run, and only for the RTL after steps 3 to 5. The top-le
 were run on a copy of the committed tree with the MAC files of the commit
 before the MAC's one-hot receive change, because top_smoke stops at an
 assertion in the MAC receive path at the committed tree.
+
+## Shared selection datapath and register block
+
+At 667a4c1 the selection unit evaluated all eight classes in every core
+cycle, with eight 46-bit saturating credit adders, eight fit sums and
+compares and eight window compares: 3,526 LUT sites and 1,279 FFs per port.
+The register block in tsn_sched.sv added about 1,270 LUT sites, mostly its
+bus read multiplexer, the counter RAM kept twice for its two read ports and
+eight 32-bit idle slope registers.
+
+The selection unit now takes one class per core cycle, 7 down to 0, through
+one three-stage datapath. Stage 0 takes the head and its frame time and the
+class's earning count, stage 1 its close limit and credit, and stage 2
+rewrites the class's eligible bit. The winner is the highest bit set, and
+after a dequeue, a drop or a limit change it waits for a full new round,
+14 cycles from one dequeue to the next. A ranking is up to 11 cycles old
+when it is used, so the fit check adds 144 ns to the start delay in place of
+80 ns. Credits, idle slopes and head lengths sit in distributed RAM. Each
+class hands over eight slopes for every eight cycles it has earned, keeps
+the rest of its count, and is charged at its next update. The reference
+model and cbs_credit.case follow the rotation. The register block loads the
+start delay and guard band straight into the selection unit, shares the
+counter RAM's read port with the bus, lets the selection unit read the
+longest windows from its read-back RAM when the bus leaves the port free,
+and merges its read sources by AND-OR.
+
+The following table gives the areas. The selection unit and the whole
+scheduler come from `bash scripts/unit_area.sh MODULE OUTDIR`. The register
+block's own logic comes from the same Yosys commands with tsn_sched_gcl and
+tsn_sched_select read as black boxes. Subtracting the two units from the
+whole scheduler gives 744 LUT sites instead of 866 at b9bfe10, because the
+gate engine's window output registers go unused and are trimmed.
+
+| Unit                    | Commit  | LUT4  | CCU2C | LUT sites | FF    | DPR16X4 | DP16KD |
+|-------------------------|---------|------:|------:|----------:|------:|--------:|-------:|
+| tsn_sched_select        | 667a4c1 | 1,820 |   853 |     3,526 | 1,279 |       0 |      0 |
+| tsn_sched_select        | b9bfe10 |   632 |   163 |     1,046 |   336 |      22 |      0 |
+| tsn_sched own logic     | 667a4c1 | 1,011 |    34 |     1,271 |   668 |      48 |      0 |
+| tsn_sched own logic     | b9bfe10 |   680 |    29 |       866 |   360 |      32 |      0 |
+| tsn_sched, whole        | 667a4c1 | 6,313 | 1,740 |     9,985 | 5,220 |      48 |      2 |
+| tsn_sched, whole        | b9bfe10 | 4,846 | 1,045 |     7,152 | 3,705 |      54 |      2 |
+
+The steps, with the selection unit and the register block's own logic in
+LUT sites, are listed in the following table.
+
+| Commit  | Step                                                   | Selection | FF  | Register block |
+|---------|--------------------------------------------------------|----------:|----:|---------------:|
+| a5dc3d9 | Class rotation, credits, slopes and windows in RAM     |     1,164 | 337 |            874 |
+| 3a79182 | Windows read from the read-back RAM, one load adder    |     1,107 | 337 |            897 |
+| 010d5d9 | Restart and strict mode folded into the addend         |     1,082 | 337 |            897 |
+| 6b98a50 | Dequeued frame time formed in stage 0                  |     1,068 | 322 |            897 |
+| 526bfc4 | Hand-over from the count before the update, late drop  |     1,076 | 334 |            897 |
+| bc3fe6b | One-hot selection of the rotating class's inputs       |     1,041 | 336 |            897 |
+| 6ae6465 | AND-OR bus read                                        |     1,041 | 336 |            886 |
+| 75ab9ea | Strict class's count held at zero                      |     1,046 | 336 |            886 |
+| b9bfe10 | Window words stored from a register                    |     1,046 | 336 |            866 |
+
+The first out-of-context runs failed on paths that the new structure had
+made. In run 17 the gate enable passed through the gate mask, the earning
+count and the hand-over into the addend's carry chain. In run 18 the window
+read from the read-back RAM fed the window compare, the drop and the clear
+of the eligible bits in one cycle. Commit 526bfc4 takes the hand-over from
+the count before the update cycle and decides the drop a stage later. The
+worst paths of runs 19 to 23 then lay in the gate engine, which this work
+leaves as it is, apart from runs 22 and 23, which ran from the window pass's
+arithmetic into the read-back RAM's write data. Commit b9bfe10 registers
+that write.
+
+### Out-of-context runs
+
+All runs used the committed flow at 104 MHz on copies of the RTL:
+
+    bash flow/ooc.sh tsn_sched 104 OUTDIR rtl/common/tsn_ram_sdp.sv rtl/sched/*.sv
+    bash flow/ooc.sh tsn_sched_select 104 OUTDIR rtl/sched/tsn_sched_select.sv
+
+| Run | Top              | RTL     | Seed | clk_core MHz | TRELLIS_COMB | FF    | RAMW | Worst path          |
+|-----|------------------|---------|-----:|-------------:|-------------:|------:|-----:|---------------------|
+| 17  | tsn_sched        | 010d5d9 | 1    |  93.71       |              |       |      | Earning count       |
+| 18  | tsn_sched        | 010d5d9 | 2    |  95.39       |              |       |      | Window drop         |
+| 19  | tsn_sched        | 526bfc4 | 1    | 106.42       | 7,482        | 3,666 | 54   | Gate engine         |
+| 20  | tsn_sched        | 526bfc4 | 2    |  98.75       | 7,482        | 3,666 | 54   | Gate engine         |
+| 21  | tsn_sched        | 6ae6465 | 1    | 106.61       | 7,485        | 3,668 | 54   | Counter RAM         |
+| 22  | tsn_sched        | 6ae6465 | 2    | 103.71       | 7,485        | 3,668 | 54   | Window pass store   |
+| 23  | tsn_sched        | 6ae6465 | 3    | 103.85       | 7,485        | 3,668 | 54   | Window pass store   |
+| 24  | tsn_sched_select | 6b98a50 | 1    | 109.48       |              |       |      | Earning count       |
+| 25  | tsn_sched_select | 526bfc4 | 1    | 126.31       | 1,170        |   334 | 22   | Latest start        |
+| 26  | tsn_sched        | b9bfe10 | 1    | 113.44       | 7,506        | 3,705 | 54   | Latest start        |
+| 27  | tsn_sched        | b9bfe10 | 2    | 109.21       | 7,506        | 3,705 | 54   | Credit update       |
+| 28  | tsn_sched        | b9bfe10 | 3    | 113.51       | 7,506        | 3,705 | 54   | Counter increment   |
+| 29  | tsn_sched_select | b9bfe10 | 1    | 123.18       | 1,140        |   336 | 22   | Window port to credit |
+
+No hold violation was reported. Runs 17, 18, 20, 22 and 23 failed at
+104 MHz. Runs 26 to 28 meet it on three seeds with 5 % or more to spare,
+with the gate engine of 667a4c1 in place. A routed run 26 reports:
+
+    clk_core                                       113.44     104.00  met
+    hold: no violation reported
+    TRELLIS_COMB      7506 of   83640
+
+### Outcome
+
+The selection unit is 70 % smaller in LUT sites and 74 % in flip-flops, and
+the register block 32 % smaller in LUT sites. Neither reaches its target.
+The selection unit's 1,046 LUT sites exceed the 1,000 by 46, and its 336
+flip-flops meet the 450. Its largest parts are the 8-to-1 multiplexer of
+the gate engine's close limits (160 LUT4), the latest start with its three
+carry chains (about 140 LUT sites), the four fit and window chains and the
+credit update with its RAMs. The register block's 866 LUT sites exceed the
+500 by 366. Its read multiplexer still carries the eight oper and change
+time words that the gate engine's fixed port list gives as parallel
+registers (about 210 LUT sites), beside its two distributed RAMs (128 LUT
+sites).
+
+### Not checked
+
+The unit tests, the reference model's cases, the gate scan, the lint and
+the top-level tests top_smoke, top_cbs_backlog, top_line_rate_64,
+top_line_rate_1522, top_latency_limits, top_gate_close_limit_1g,
+top_gate_close_limit_100m, top_head_longer_than_window and
+top_seq_no_gap_on_overflow, with rel_cbs_accuracy_10ms and
+rel_closed_window_200us, passed at b9bfe10. The 10 ms shaper runs gave
+-0.078 %, -0.006 % and +0.128 %. No other top-level or release test was run.
+The selection unit's credit timing is checked against the model only through
+the model's own cases and the unit tests, and no testbench compares the two
+cycle by cycle. Out-of-context runs used the gate engine of 667a4c1.
