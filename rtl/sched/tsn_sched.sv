@@ -226,7 +226,7 @@ module tsn_sched
   // ==========================================================================
   // Counters in distributed RAM, one increment per cycle
   // ==========================================================================
-  // Drops come at least 12 cycles apart and dequeues at least 16, so one
+  // Drops come at least 7 cycles apart and dequeues at least 14, so one
   // pending event per source is enough when drops go first. The bus shares
   // the read port and waits for a cycle without an increment.
   logic [31:0] count_mem [0:31];

@@ -48,8 +48,9 @@ module tsn_sched_select
   // it was computed from, so the fit check starts the frame this much later.
   localparam logic [31:0] PIPE_NS = 32'd144;
 
-  // A dequeued or dropped class shows its next head four cycles later, so
-  // ranking restarts from evaluations that begin after that.
+  // The queue shows the next head of a dequeued or dropped class four
+  // cycles after the handshake, so ranking restarts from evaluations that
+  // begin then.
   localparam logic [2:0] REFILL = 3'd3;
 
   // Waiting status of a dequeued class, held over the queue's refill gap
@@ -67,7 +68,6 @@ module tsn_sched_select
   // ==========================================================================
   logic [31:0] start_offset;    // start delay plus result age
   logic [31:0] overhead;        // preamble time plus guard band
-
   logic [31:0] load_sum;
 
   assign load_sum = setting_word + (delay_load ? PIPE_NS : speed_1g ? 32'd64 : 32'd640);
@@ -104,25 +104,25 @@ module tsn_sched_select
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot     <= 3'd7;
+      slot       <= 3'd7;
       slot_hot   <= 8'h80;
       class1_hot <= 8'h01;
       class2_hot <= 8'h01;
-      class1   <= '0;
-      class2   <= '0;
-      clean1   <= 1'b0;
-      clean2   <= 1'b0;
-      clean3   <= 1'b0;
+      class1     <= '0;
+      class2     <= '0;
+      clean1     <= 1'b0;
+      clean2     <= 1'b0;
+      clean3     <= 1'b0;
     end else begin
-      slot     <= slot - 3'd1;
+      slot       <= slot - 3'd1;
       slot_hot   <= {slot_hot[0], slot_hot[CLASSES-1:1]};
       class1_hot <= slot_hot;
       class2_hot <= class1_hot;
-      class1   <= slot;
-      class2   <= class1;
-      clean1   <= clean0 & ~invalidate;
-      clean2   <= clean1 & ~invalidate;
-      clean3   <= clean2 & ~invalidate;
+      class1     <= slot;
+      class2     <= class1;
+      clean1     <= clean0 & ~invalidate;
+      clean2     <= clean1 & ~invalidate;
+      clean3     <= clean2 & ~invalidate;
     end
   end
 
@@ -177,6 +177,7 @@ module tsn_sched_select
   always_ff @(posedge clk) begin
     length_mem[slot] <= length_now;
   end
+
   // the windows are read from the register block's copy when the bus
   // leaves it free
   assign window_class = class2;
@@ -357,7 +358,7 @@ module tsn_sched_select
       drop_due    <= 1'b0;
       class3      <= '0;
       taken       <= 1'b0;
-      deq_event    <= 1'b0;
+      deq_event   <= 1'b0;
       deq_event_tc <= '0;
       recent      <= '0;
       recent_left <= '0;
@@ -395,9 +396,9 @@ module tsn_sched_select
         charge_pend <= 1'b1;
         charge_tc   <= winner;
         charge_len  <= length_mem[winner];
-        recent      <= '0;
+        recent         <= '0;
         recent[winner] <= 1'b1;
-        recent_left <= RECENT;
+        recent_left    <= RECENT;
       end
 
       // The next frame can start no earlier than this one's end plus the gap.
