@@ -288,14 +288,25 @@ All runs used the committed flow at 104 MHz on copies of the RTL:
 | 27  | tsn_sched        | b9bfe10 | 2    | 109.21       | 7,506        | 3,705 | 54   | Credit update       |
 | 28  | tsn_sched        | b9bfe10 | 3    | 113.51       | 7,506        | 3,705 | 54   | Counter increment   |
 | 29  | tsn_sched_select | b9bfe10 | 1    | 123.18       | 1,140        |   336 | 22   | Window port to credit |
+| 30  | tsn_sched        | 542cc5e, 09cf0b1 | 1 | 104.92 | 4,281     | 2,492 | 54   | Gate engine         |
+| 31  | tsn_sched        | 542cc5e, 09cf0b1 | 2 | 116.32 | 4,281     | 2,492 | 54   | Gate engine         |
 
 No hold violation was reported. Runs 17, 18, 20, 22 and 23 failed at
 104 MHz. Runs 26 to 28 meet it on three seeds with 5 % or more to spare,
-with the gate engine of 667a4c1 in place. A routed run 26 reports:
+with the gate engine of 667a4c1 in place. Run 26 reports:
 
     clk_core                                       113.44     104.00  met
     hold: no violation reported
     TRELLIS_COMB      7506 of   83640
+
+Runs 30 and 31 used a scratch
+merge of 542cc5e (b9bfe10 with comment changes) into main at 09cf0b1, which
+holds the rewritten gate engine. There unit_area.sh gives the whole
+scheduler 4,015 LUT sites and 2,492 FFs, and the sched, refmodel and six
+top-level tests passed (top_smoke, top_cbs_backlog, top_line_rate_64,
+top_gate_close_limit_1g, top_gate_close_limit_100m and
+top_head_longer_than_window). The merge conflicts only in this file, where
+both sections are kept.
 
 ### Outcome
 
@@ -322,4 +333,4 @@ rel_closed_window_200us, passed at b9bfe10. The 10 ms shaper runs gave
 -0.078 %, -0.006 % and +0.128 %. No other top-level or release test was run.
 The selection unit's credit timing is checked against the model only through
 the model's own cases and the unit tests, and no testbench compares the two
-cycle by cycle. Out-of-context runs used the gate engine of 667a4c1.
+cycle by cycle. Runs 17 to 29 used the gate engine of 667a4c1.
