@@ -299,14 +299,13 @@ with the gate engine of 667a4c1 in place. Run 26 reports:
     hold: no violation reported
     TRELLIS_COMB      7506 of   83640
 
-Runs 30 and 31 used a scratch
-merge of 542cc5e (b9bfe10 with comment changes) into main at 09cf0b1, which
-holds the rewritten gate engine. There unit_area.sh gives the whole
-scheduler 4,015 LUT sites and 2,492 FFs, and the sched, refmodel and six
-top-level tests passed (top_smoke, top_cbs_backlog, top_line_rate_64,
-top_gate_close_limit_1g, top_gate_close_limit_100m and
-top_head_longer_than_window). The merge conflicts only in this file, where
-both sections are kept.
+Runs 30 and 31 used a scratch merge of 542cc5e (b9bfe10 with comment
+changes) into main at 09cf0b1, which holds the rewritten gate engine. There
+unit_area.sh gives the whole scheduler 4,015 LUT sites and 2,492 FFs, and
+the sched, refmodel and six top-level tests passed (top_smoke,
+top_cbs_backlog, top_line_rate_64, top_gate_close_limit_1g,
+top_gate_close_limit_100m and top_head_longer_than_window). The merge
+conflicts only in this file, where both sections are kept.
 
 ### Outcome
 
