@@ -53,6 +53,9 @@ module tsn_sched_select
   // begin then.
   localparam logic [2:0] REFILL = 3'd3;
 
+  // cycles from an invalidation to a complete round of fresh evaluations
+  localparam logic [3:0] SETTLE = 4'(REFILL) + 4'd10;
+
   // Waiting status of a dequeued class, held over the queue's refill gap
   // and until its charge has landed
   localparam logic [3:0] RECENT = 4'd12;
@@ -66,19 +69,21 @@ module tsn_sched_select
   // ==========================================================================
   // Per-speed constants
   // ==========================================================================
-  logic [31:0] start_offset;    // start delay plus result age
-  logic [31:0] overhead;        // preamble time plus guard band
-  logic [31:0] load_sum;
+  logic [31:0] start_delay;
+  logic [31:0] guard_band;
+  logic [9:0]  fit_margin;      // result age plus preamble time
+  logic [9:0]  preamble_ns;
 
-  assign load_sum = setting_word + (delay_load ? PIPE_NS : speed_1g ? 32'd64 : 32'd640);
+  assign preamble_ns = speed_1g ? 10'd64 : 10'd640;
+  assign fit_margin  = 10'(PIPE_NS) + preamble_ns;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_offset <= 32'd512 + PIPE_NS;
-      overhead     <= 32'd128;
+      start_delay <= 32'd512;
+      guard_band  <= 32'd64;
     end else begin
-      if (delay_load) start_offset <= load_sum;
-      if (guard_load) overhead     <= load_sum;
+      if (delay_load) start_delay <= setting_word;
+      if (guard_load) guard_band  <= setting_word;
     end
   end
 
@@ -93,14 +98,14 @@ module tsn_sched_select
   logic [2:0]         class1, class2;
   logic               clean0, clean1, clean2, clean3;
   logic               valid1, valid2;
-  logic [2:0]         refill_wait;
+  logic [3:0]         settle;
   logic               invalidate;
   logic               taken;           // dequeue in the previous cycle
   logic [LEN_W-1:0]   charge_len;
   logic [11:0]        charge_units;    // wire length plus preamble and gap
   logic [17:0]        frame_time1;
 
-  assign clean0 = refill_wait == '0;
+  assign clean0 = settle <= SETTLE - {1'b0, REFILL};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,7 +140,7 @@ module tsn_sched_select
   logic        advance;
   logic        restart_q;
 
-  assign earliest   = now_ns + start_offset;
+  assign earliest   = now_ns + start_delay;
   assign start_lead = 8'((earliest - latest_start) >> 24);
 
   // A start more than 2^24 ns ahead is left over from a time jump, since
@@ -161,6 +166,8 @@ module tsn_sched_select
   // ==========================================================================
   logic [31:0] limit_now;
   logic [31:0] need2, room2;
+  logic [31:0] room_left;
+  logic [32:0] window_left;
   logic        fits, too_long;
 
   logic [LEN_W-1:0] length_now;
@@ -198,14 +205,16 @@ module tsn_sched_select
     end else begin
       frame_time1 <= byte_times(taken ? charge_units : {1'b0, length_now}, speed_1g);
       valid1      <= |(head_valid & slot_hot);
-      need2       <= 32'(frame_time1) + overhead;
+      need2       <= 32'(frame_time1) + guard_band;
       room2       <= limit_now - latest_start;
-      valid2      <= valid1 & |(head_valid & class1_hot);
+      valid2      <= valid1;
     end
   end
 
-  assign fits     = $signed(room2 - need2) >= 0;
-  assign too_long = need2 > window_word;
+  assign room_left   = room2 - need2;
+  assign window_left = {1'b0, window_word} - {1'b0, need2};
+  assign fits        = !room_left[31] && (room_left[30:10] != '0 || room_left[9:0] >= fit_margin);
+  assign too_long    = window_left[32] || (window_left[31:10] == '0 && window_left[9:0] < preamble_ns);
 
   // ==========================================================================
   // Credit-based shapers
@@ -324,7 +333,6 @@ module tsn_sched_select
   // drop or a change of the limits the bits are cleared, and the winner is
   // taken only once all eight have been evaluated again.
   logic [CLASSES-1:0] eligible;
-  logic [3:0]         filled;
   logic [1:0]         outstanding;
   logic               handshake;
   logic               drop_now;
@@ -339,8 +347,11 @@ module tsn_sched_select
       if (eligible[c]) winner = 3'(c);
   end
 
-  assign deq_valid = port_up & (outstanding != 2'd2) & filled[3] & (|eligible);
+  assign deq_valid = port_up & (outstanding != 2'd2) & (settle == '0) & (|eligible);
   assign deq_tc    = winner;
+
+  assign deq_event    = taken;
+  assign deq_event_tc = charge_tc;
   assign handshake = deq_valid & deq_ready;
 
   assign credit_ok = ~(|(class_cbs & negative & class2_hot));
@@ -350,16 +361,13 @@ module tsn_sched_select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eligible    <= '0;
-      filled      <= '0;
-      refill_wait <= REFILL;
+      settle      <= SETTLE;
       outstanding <= '0;
       drop_valid  <= 1'b0;
       drop_tc     <= '0;
       drop_due    <= 1'b0;
       class3      <= '0;
       taken       <= 1'b0;
-      deq_event   <= 1'b0;
-      deq_event_tc <= '0;
       recent      <= '0;
       recent_left <= '0;
       charge_pend <= 1'b0;
@@ -368,15 +376,12 @@ module tsn_sched_select
       advance     <= 1'b0;
     end else begin
       // evaluation of the class in stage 2
-      if (clean2) begin
+      if (clean2)
         eligible[class2] <= valid2 & (|(gates & class2_hot)) & credit_ok & (unlimited | fits);
-        if (!filled[3]) filled <= filled + 4'd1;
-      end
-      if (refill_wait != '0) refill_wait <= refill_wait - 3'd1;
+      if (settle != '0) settle <= settle - 4'd1;
       if (invalidate) begin
-        eligible    <= '0;
-        filled      <= '0;
-        refill_wait <= REFILL;
+        eligible <= '0;
+        settle   <= SETTLE;
       end
 
       // frames on the wire or waiting in the TX path
@@ -412,8 +417,6 @@ module tsn_sched_select
       drop_valid <= drop_now;
       if (drop_now) drop_tc <= class3;
 
-      deq_event <= handshake;
-      if (handshake) deq_event_tc <= winner;
     end
   end
 

@@ -8,7 +8,6 @@ module tb_sched;
 
   localparam longint PERIOD_PS = 12_800;
   localparam int     MAX_ENTRIES = 16;
-  localparam longint PIPE_NS = 144;
   localparam longint DECISION_LOOP = 14;   // cycles from one dequeue to the next
   localparam longint DECISION_LAG = 15;    // cycles from a gate open to a dequeue
 
@@ -739,6 +738,20 @@ module tb_sched;
     reg_read(SCHED + R_DEQUEUED + 16'd2, value);
     expect_eq("dequeue counter", value, 2);
 
+    // the rule's boundary: (235 + 8) * 8 + 64 = 2008 ns exceeds the window,
+    // (234 + 8) * 8 + 64 = 2000 ns does not, and the start delay keeps that
+    // frame waiting
+    clear_stats();
+    push_frames(2, 1, 235);
+    wait_ns(30_000);
+    expect_eq("frame 8 ns longer than the window dropped", drops_seen[2], 1);
+    push_frames(2, 1, 234);
+    wait_ns(30_000);
+    expect_eq("frame exactly as long as the window kept", drops_seen[2], 1);
+    expect_eq("frame exactly as long as the window not sent", sent[2], 0);
+    queue_len[2].delete();
+    @(posedge clk);
+
     // wrap-around window: open at the end and the start of the cycle
     l.base = now_ns() + 30_000;
     l.len = 3;
@@ -828,15 +841,14 @@ module tb_sched;
   endtask
 
   // only the current speed's start delay, guard band and lookahead sit in
-  // registers; they follow writes and speed changes. The selection holds
-  // the start delay with the result age and the guard band with the
-  // preamble time.
+  // registers, the first two in the selection unit; they follow writes and
+  // speed changes
   function automatic longint start_delay();
-    return longint'(dut.u_select.start_offset) - PIPE_NS;
+    return longint'(dut.u_select.start_delay);
   endfunction
 
   function automatic longint guard_band();
-    return longint'(dut.u_select.overhead) - 8 * byte_ns();
+    return longint'(dut.u_select.guard_band);
   endfunction
 
   task automatic test_speed_settings();
