@@ -168,6 +168,8 @@ module tsn_sched_select
   logic [31:0] need2, room2;
   logic [31:0] room_left;
   logic [32:0] window_left;
+  logic [31:0] window2;
+  logic        window_read2;
   logic        fits, too_long;
 
   logic [LEN_W-1:0] length_now;
@@ -185,9 +187,9 @@ module tsn_sched_select
     length_mem[slot] <= length_now;
   end
 
-  // the windows are read from the register block's copy when the bus
-  // leaves it free
-  assign window_class = class2;
+  // The windows are read from the register block's copy when the bus
+  // leaves it free, a stage ahead of their compare.
+  assign window_class = class1;
 
   always_comb begin
     limit_now = '0;
@@ -202,17 +204,21 @@ module tsn_sched_select
       need2       <= '0;
       room2       <= '0;
       valid2      <= 1'b0;
+      window2     <= '0;
+      window_read2 <= 1'b0;
     end else begin
       frame_time1 <= byte_times(taken ? charge_units : {1'b0, length_now}, speed_1g);
       valid1      <= |(head_valid & slot_hot);
       need2       <= 32'(frame_time1) + guard_band;
       room2       <= limit_now - latest_start;
       valid2      <= valid1;
+      window2     <= window_word;
+      window_read2 <= window_ready;
     end
   end
 
   assign room_left   = room2 - need2;
-  assign window_left = {1'b0, window_word} - {1'b0, need2};
+  assign window_left = {1'b0, window2} - {1'b0, need2};
   assign fits        = !room_left[31] && (room_left[30:10] != '0 || room_left[9:0] >= fit_margin);
   assign too_long    = window_left[32] || (window_left[31:10] == '0 && window_left[9:0] < preamble_ns);
 
@@ -412,7 +418,7 @@ module tsn_sched_select
       advance <= taken;
 
       // window rule: a head frame that never fits its class's window
-      drop_due   <= valid2 & too_long & window_ready;
+      drop_due   <= valid2 & too_long & window_read2;
       class3     <= class2;
       drop_valid <= drop_now;
       if (drop_now) drop_tc <= class3;
