@@ -228,17 +228,17 @@ The following table gives the areas. The selection unit and the whole
 scheduler come from `bash scripts/unit_area.sh MODULE OUTDIR`. The register
 block's own logic comes from the same Yosys commands with tsn_sched_gcl and
 tsn_sched_select read as black boxes. Subtracting the two units from the
-whole scheduler gives 744 LUT sites instead of 866 at b9bfe10, because the
+whole scheduler gives 727 LUT sites instead of 866 at e58bc38, because the
 gate engine's window output registers go unused and are trimmed.
 
 | Unit                    | Commit  | LUT4  | CCU2C | LUT sites | FF    | DPR16X4 | DP16KD |
 |-------------------------|---------|------:|------:|----------:|------:|--------:|-------:|
 | tsn_sched_select        | 667a4c1 | 1,820 |   853 |     3,526 | 1,279 |       0 |      0 |
-| tsn_sched_select        | b9bfe10 |   632 |   163 |     1,046 |   336 |      22 |      0 |
+| tsn_sched_select        | e58bc38 |   613 |   153 |     1,007 |   366 |      22 |      0 |
 | tsn_sched own logic     | 667a4c1 | 1,011 |    34 |     1,271 |   668 |      48 |      0 |
-| tsn_sched own logic     | b9bfe10 |   680 |    29 |       866 |   360 |      32 |      0 |
+| tsn_sched own logic     | e58bc38 |   680 |    29 |       866 |   360 |      32 |      0 |
 | tsn_sched, whole        | 667a4c1 | 6,313 | 1,740 |     9,985 | 5,220 |      48 |      2 |
-| tsn_sched, whole        | b9bfe10 | 4,846 | 1,045 |     7,152 | 3,705 |      54 |      2 |
+| tsn_sched, whole        | e58bc38 | 4,810 | 1,035 |     7,096 | 3,735 |      54 |      2 |
 
 The steps, with the selection unit and the register block's own logic in
 LUT sites, are listed in the following table.
@@ -254,6 +254,8 @@ LUT sites, are listed in the following table.
 | 6ae6465 | AND-OR bus read                                        |     1,041 | 336 |            886 |
 | 75ab9ea | Strict class's count held at zero                      |     1,046 | 336 |            886 |
 | b9bfe10 | Window words stored from a register                    |     1,046 | 336 |            866 |
+| 6a5dd82 | Result age and preamble in constant compares           |     1,010 | 333 |            866 |
+| e58bc38 | Window read a stage ahead of its compare               |     1,007 | 366 |            866 |
 
 The first out-of-context runs failed on paths that the new structure had
 made. In run 17 the gate enable passed through the gate mask, the earning
@@ -264,7 +266,10 @@ the count before the update cycle and decides the drop a stage later. The
 worst paths of runs 19 to 23 then lay in the gate engine, which this work
 leaves as it is, apart from runs 22 and 23, which ran from the window pass's
 arithmetic into the read-back RAM's write data. Commit b9bfe10 registers
-that write.
+that write. Commit 6a5dd82 replaced the window compare by a subtraction and
+a constant compare. The path from the read-back RAM into the drop decision
+became the worst one in runs 32 to 36, and four of them failed. Commit
+e58bc38 reads the window a stage earlier.
 
 ### Out-of-context runs
 
@@ -290,14 +295,22 @@ All runs used the committed flow at 104 MHz on copies of the RTL:
 | 29  | tsn_sched_select | b9bfe10 | 1    | 123.18       | 1,140        |   336 | 22   | Window port to credit |
 | 30  | tsn_sched        | 542cc5e, 09cf0b1 | 1 | 104.92 | 4,281     | 2,492 | 54   | Gate engine         |
 | 31  | tsn_sched        | 542cc5e, 09cf0b1 | 2 | 116.32 | 4,281     | 2,492 | 54   | Gate engine         |
+| 32  | tsn_sched        | 6a5dd82 | 1    | 102.54       | 7,446        | 3,702 | 54   | Window drop         |
+| 33  | tsn_sched        | 6a5dd82 | 2    | 101.17       | 7,446        | 3,702 | 54   | Window drop         |
+| 34  | tsn_sched        | 6a5dd82 | 3    | 104.12       | 7,446        | 3,702 | 54   | Window drop         |
+| 35  | tsn_sched        | 6a5dd82, 09cf0b1 | 1 |  90.24 | 4,233     | 2,489 | 54   | Window drop         |
+| 36  | tsn_sched        | 6a5dd82, 09cf0b1 | 2 | 103.76 | 4,233     | 2,489 | 54   | Window drop         |
+| 37  | tsn_sched        | e58bc38 | 1    | 114.23       | 7,450        | 3,735 | 54   | Counter increment   |
+| 38  | tsn_sched        | e58bc38 | 2    | 111.37       | 7,450        | 3,735 | 54   | Counter increment   |
+| 39  | tsn_sched        | e58bc38 | 3    | 115.53       | 7,450        | 3,735 | 54   | Counter increment   |
 
-No hold violation was reported. Runs 17, 18, 20, 22 and 23 failed at
-104 MHz. Runs 26 to 28 meet it on three seeds with 5 % or more to spare,
-with the gate engine of 667a4c1 in place. Run 26 reports:
+No hold violation was reported. Runs 17, 18, 20, 22, 23, 32, 33, 35 and 36
+failed at 104 MHz. Runs 37 to 39 meet it on three seeds with 7 % or more to
+spare, with the gate engine of 667a4c1 in place. Run 37 reports:
 
-    clk_core                                       113.44     104.00  met
+    clk_core                                       114.23     104.00  met
     hold: no violation reported
-    TRELLIS_COMB      7506 of   83640
+    TRELLIS_COMB      7450 of   83640
 
 Runs 30 and 31 used a scratch merge of 542cc5e (b9bfe10 with comment
 changes) into main at 09cf0b1, which holds the rewritten gate engine. There
@@ -309,9 +322,9 @@ conflicts only in this file, where both sections are kept.
 
 ### Outcome
 
-The selection unit is 70 % smaller in LUT sites and 74 % in flip-flops, and
+The selection unit is 71 % smaller in LUT sites and 71 % in flip-flops, and
 the register block 32 % smaller in LUT sites. Neither reaches its target.
-The selection unit's 1,046 LUT sites exceed the 1,000 by 46, and its 336
+The selection unit's 1,007 LUT sites exceed the 1,000 by 7, and its 366
 flip-flops meet the 450. Its largest parts are the 8-to-1 multiplexer of
 the gate engine's close limits (160 LUT4), the latest start with its three
 carry chains (about 140 LUT sites), the four fit and window chains and the
@@ -328,8 +341,9 @@ the top-level tests top_smoke, top_cbs_backlog, top_line_rate_64,
 top_line_rate_1522, top_latency_limits, top_gate_close_limit_1g,
 top_gate_close_limit_100m, top_head_longer_than_window and
 top_seq_no_gap_on_overflow, with rel_cbs_accuracy_10ms and
-rel_closed_window_200us, passed at b9bfe10. The 10 ms shaper runs gave
--0.078 %, -0.006 % and +0.128 %. No other top-level or release test was run.
+rel_closed_window_200us, passed at b9bfe10 and again at e58bc38. The 10 ms
+shaper runs gave -0.078 %, -0.006 % and +0.128 % at both. No other top-level or release test was run.
 The selection unit's credit timing is checked against the model only through
 the model's own cases and the unit tests, and no testbench compares the two
-cycle by cycle. Runs 17 to 29 used the gate engine of 667a4c1.
+cycle by cycle. Runs 17 to 29, 32 to 34 and 37 to 39 used the gate engine
+of 667a4c1.
