@@ -303,6 +303,8 @@ All runs used the committed flow at 104 MHz on copies of the RTL:
 | 37  | tsn_sched        | e58bc38 | 1    | 114.23       | 7,450        | 3,735 | 54   | Counter increment   |
 | 38  | tsn_sched        | e58bc38 | 2    | 111.37       | 7,450        | 3,735 | 54   | Counter increment   |
 | 39  | tsn_sched        | e58bc38 | 3    | 115.53       | 7,450        | 3,735 | 54   | Counter increment   |
+| 40  | tsn_sched        | e58bc38, 09cf0b1 | 1 | 116.10 | 4,247     | 2,522 | 54   | Gate engine         |
+| 41  | tsn_sched        | e58bc38, 09cf0b1 | 2 | 114.38 | 4,247     | 2,522 | 54   | Gate engine         |
 
 No hold violation was reported. Runs 17, 18, 20, 22, 23, 32, 33, 35 and 36
 failed at 104 MHz. Runs 37 to 39 meet it on three seeds with 7 % or more to
@@ -317,8 +319,11 @@ changes) into main at 09cf0b1, which holds the rewritten gate engine. There
 unit_area.sh gives the whole scheduler 4,015 LUT sites and 2,492 FFs, and
 the sched, refmodel and six top-level tests passed (top_smoke,
 top_cbs_backlog, top_line_rate_64, top_gate_close_limit_1g,
-top_gate_close_limit_100m and top_head_longer_than_window). The merge
-conflicts only in this file, where both sections are kept.
+top_gate_close_limit_100m and top_head_longer_than_window). Runs 35 and 36
+merged 6a5dd82 the same way, and runs 40 and 41 merged e58bc38, for which
+unit_area.sh gives 3,985 LUT sites and 2,522 FFs and the sched and refmodel
+tests passed. Each merge conflicts only in this file, where both sections
+are kept.
 
 ### Outcome
 
