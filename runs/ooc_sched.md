@@ -263,10 +263,10 @@ count and the hand-over into the addend's carry chain. In run 18 the window
 read from the read-back RAM fed the window compare, the drop and the clear
 of the eligible bits in one cycle. Commit 526bfc4 takes the hand-over from
 the count before the update cycle and decides the drop a stage later. The
-worst paths of runs 19 to 23 then lay in the gate engine, which this work
-leaves as it is, apart from runs 22 and 23, which ran from the window pass's
-arithmetic into the read-back RAM's write data. Commit b9bfe10 registers
-that write. Commit 6a5dd82 replaced the window compare by a subtraction and
+worst paths of runs 19 and 20 then lay in the gate engine, which this work
+leaves as it is, and that of run 21 in the counter update. Those of runs 22
+and 23 ran from the window pass's arithmetic into the read-back RAM's write
+data, and commit b9bfe10 registers that write. Commit 6a5dd82 replaced the window compare by a subtraction and
 a constant compare. The path from the read-back RAM into the drop decision
 became the worst one in runs 32 to 36, and four of them failed. Commit
 e58bc38 reads the window a stage earlier.
@@ -284,7 +284,7 @@ All runs used the committed flow at 104 MHz on copies of the RTL:
 | 18  | tsn_sched        | 010d5d9 | 2    |  95.39       |              |       |      | Window drop         |
 | 19  | tsn_sched        | 526bfc4 | 1    | 106.42       | 7,482        | 3,666 | 54   | Gate engine         |
 | 20  | tsn_sched        | 526bfc4 | 2    |  98.75       | 7,482        | 3,666 | 54   | Gate engine         |
-| 21  | tsn_sched        | 6ae6465 | 1    | 106.61       | 7,485        | 3,668 | 54   | Counter RAM         |
+| 21  | tsn_sched        | 6ae6465 | 1    | 106.61       | 7,485        | 3,668 | 54   | Counter increment   |
 | 22  | tsn_sched        | 6ae6465 | 2    | 103.71       | 7,485        | 3,668 | 54   | Window pass store   |
 | 23  | tsn_sched        | 6ae6465 | 3    | 103.85       | 7,485        | 3,668 | 54   | Window pass store   |
 | 24  | tsn_sched_select | 6b98a50 | 1    | 109.48       |              |       |      | Earning count       |
@@ -293,8 +293,8 @@ All runs used the committed flow at 104 MHz on copies of the RTL:
 | 27  | tsn_sched        | b9bfe10 | 2    | 109.21       | 7,506        | 3,705 | 54   | Credit update       |
 | 28  | tsn_sched        | b9bfe10 | 3    | 113.51       | 7,506        | 3,705 | 54   | Counter increment   |
 | 29  | tsn_sched_select | b9bfe10 | 1    | 123.18       | 1,140        |   336 | 22   | Window port to credit |
-| 30  | tsn_sched        | 542cc5e, 09cf0b1 | 1 | 104.92 | 4,281     | 2,492 | 54   | Gate engine         |
-| 31  | tsn_sched        | 542cc5e, 09cf0b1 | 2 | 116.32 | 4,281     | 2,492 | 54   | Gate engine         |
+| 30  | tsn_sched        | 542cc5e, 09cf0b1 | 1 | 104.92 | 4,281     | 2,492 | 54   | Window drop         |
+| 31  | tsn_sched        | 542cc5e, 09cf0b1 | 2 | 116.32 | 4,281     | 2,492 | 54   | Window drop         |
 | 32  | tsn_sched        | 6a5dd82 | 1    | 102.54       | 7,446        | 3,702 | 54   | Window drop         |
 | 33  | tsn_sched        | 6a5dd82 | 2    | 101.17       | 7,446        | 3,702 | 54   | Window drop         |
 | 34  | tsn_sched        | 6a5dd82 | 3    | 104.12       | 7,446        | 3,702 | 54   | Window drop         |
@@ -303,8 +303,8 @@ All runs used the committed flow at 104 MHz on copies of the RTL:
 | 37  | tsn_sched        | e58bc38 | 1    | 114.23       | 7,450        | 3,735 | 54   | Counter increment   |
 | 38  | tsn_sched        | e58bc38 | 2    | 111.37       | 7,450        | 3,735 | 54   | Counter increment   |
 | 39  | tsn_sched        | e58bc38 | 3    | 115.53       | 7,450        | 3,735 | 54   | Counter increment   |
-| 40  | tsn_sched        | e58bc38, 09cf0b1 | 1 | 116.10 | 4,247     | 2,522 | 54   | Gate engine         |
-| 41  | tsn_sched        | e58bc38, 09cf0b1 | 2 | 114.38 | 4,247     | 2,522 | 54   | Gate engine         |
+| 40  | tsn_sched        | e58bc38, 09cf0b1 | 1 | 116.10 | 4,247     | 2,522 | 54   | Counter increment   |
+| 41  | tsn_sched        | e58bc38, 09cf0b1 | 2 | 114.38 | 4,247     | 2,522 | 54   | Counter increment   |
 
 No hold violation was reported. Runs 17, 18, 20, 22, 23, 32, 33, 35 and 36
 failed at 104 MHz. Runs 37 to 39 meet it on three seeds with 7 % or more to
