@@ -284,3 +284,157 @@ time of section 9.4 was not measured again. The two replan cases that fall
 back to a restart close every gate for the restart; tb_gcl covers the first
 of them, and the second (a request that replaces a change time which
 already cut the current entry) was not simulated.
+
+## Shared selection datapath and register block
+
+At 667a4c1 the selection unit evaluated all eight classes in every core
+cycle, with eight 46-bit saturating credit adders, eight fit sums and
+compares and eight window compares: 3,526 LUT sites and 1,279 FFs per port.
+The register block in tsn_sched.sv added about 1,270 LUT sites, mostly its
+bus read multiplexer, the counter RAM kept twice for its two read ports and
+eight 32-bit idle slope registers.
+
+The selection unit now takes one class per core cycle, 7 down to 0, through
+one three-stage datapath. Stage 0 takes the head and its frame time and the
+class's earning count, stage 1 its close limit and credit, and stage 2
+rewrites the class's eligible bit. The winner is the highest bit set, and
+after a dequeue, a drop or a limit change it waits for a full new round,
+14 cycles from one dequeue to the next. A ranking is up to 11 cycles old
+when it is used, so the fit check adds 144 ns to the start delay in place of
+80 ns. Credits, idle slopes and head lengths sit in distributed RAM. Each
+class hands over eight slopes for every eight cycles it has earned, keeps
+the rest of its count, and is charged at its next update. The reference
+model and cbs_credit.case follow the rotation. The register block loads the
+start delay and guard band straight into the selection unit, shares the
+counter RAM's read port with the bus, lets the selection unit read the
+longest windows from its read-back RAM when the bus leaves the port free,
+and merges its read sources by AND-OR.
+
+The following table gives the areas. The selection unit and the whole
+scheduler come from `bash scripts/unit_area.sh MODULE OUTDIR`. The register
+block's own logic comes from the same Yosys commands with tsn_sched_gcl and
+tsn_sched_select read as black boxes. Subtracting the two units from the
+whole scheduler gives 727 LUT sites instead of 866 at e58bc38, because the
+gate engine's window output registers go unused and are trimmed.
+
+| Unit                    | Commit  | LUT4  | CCU2C | LUT sites | FF    | DPR16X4 | DP16KD |
+|-------------------------|---------|------:|------:|----------:|------:|--------:|-------:|
+| tsn_sched_select        | 667a4c1 | 1,820 |   853 |     3,526 | 1,279 |       0 |      0 |
+| tsn_sched_select        | e58bc38 |   613 |   153 |     1,007 |   366 |      22 |      0 |
+| tsn_sched own logic     | 667a4c1 | 1,011 |    34 |     1,271 |   668 |      48 |      0 |
+| tsn_sched own logic     | e58bc38 |   680 |    29 |       866 |   360 |      32 |      0 |
+| tsn_sched, whole        | 667a4c1 | 6,313 | 1,740 |     9,985 | 5,220 |      48 |      2 |
+| tsn_sched, whole        | e58bc38 | 4,810 | 1,035 |     7,096 | 3,735 |      54 |      2 |
+
+The steps, with the selection unit and the register block's own logic in
+LUT sites, are listed in the following table.
+
+| Commit  | Step                                                   | Selection | FF  | Register block |
+|---------|--------------------------------------------------------|----------:|----:|---------------:|
+| a5dc3d9 | Class rotation, credits, slopes and windows in RAM     |     1,164 | 337 |            874 |
+| 3a79182 | Windows read from the read-back RAM, one load adder    |     1,107 | 337 |            897 |
+| 010d5d9 | Restart and strict mode folded into the addend         |     1,082 | 337 |            897 |
+| 6b98a50 | Dequeued frame time formed in stage 0                  |     1,068 | 322 |            897 |
+| 526bfc4 | Hand-over from the count before the update, late drop  |     1,076 | 334 |            897 |
+| bc3fe6b | One-hot selection of the rotating class's inputs       |     1,041 | 336 |            897 |
+| 6ae6465 | AND-OR bus read                                        |     1,041 | 336 |            886 |
+| 75ab9ea | Strict class's count held at zero                      |     1,046 | 336 |            886 |
+| b9bfe10 | Window words stored from a register                    |     1,046 | 336 |            866 |
+| 6a5dd82 | Result age and preamble in constant compares           |     1,010 | 333 |            866 |
+| e58bc38 | Window read a stage ahead of its compare               |     1,007 | 366 |            866 |
+
+The first out-of-context runs failed on paths that the new structure had
+made. In run 17 the gate enable passed through the gate mask, the earning
+count and the hand-over into the addend's carry chain. In run 18 the window
+read from the read-back RAM fed the window compare, the drop and the clear
+of the eligible bits in one cycle. Commit 526bfc4 takes the hand-over from
+the count before the update cycle and decides the drop a stage later. The
+worst paths of runs 19 and 20 then lay in the gate engine, which this work
+leaves as it is, and that of run 21 in the counter update. Those of runs 22
+and 23 ran from the window pass's arithmetic into the read-back RAM's write
+data, and commit b9bfe10 registers that write. Commit 6a5dd82 replaced the window compare by a subtraction and
+a constant compare. The path from the read-back RAM into the drop decision
+became the worst one in runs 32 to 36, and four of them failed. Commit
+e58bc38 reads the window a stage earlier.
+
+### Out-of-context runs
+
+All runs used the committed flow at 104 MHz on copies of the RTL:
+
+    bash flow/ooc.sh tsn_sched 104 OUTDIR rtl/common/tsn_ram_sdp.sv rtl/sched/*.sv
+    bash flow/ooc.sh tsn_sched_select 104 OUTDIR rtl/sched/tsn_sched_select.sv
+
+| Run | Top              | RTL     | Seed | clk_core MHz | TRELLIS_COMB | FF    | RAMW | Worst path          |
+|-----|------------------|---------|-----:|-------------:|-------------:|------:|-----:|---------------------|
+| 17  | tsn_sched        | 010d5d9 | 1    |  93.71       |              |       |      | Earning count       |
+| 18  | tsn_sched        | 010d5d9 | 2    |  95.39       |              |       |      | Window drop         |
+| 19  | tsn_sched        | 526bfc4 | 1    | 106.42       | 7,482        | 3,666 | 54   | Gate engine         |
+| 20  | tsn_sched        | 526bfc4 | 2    |  98.75       | 7,482        | 3,666 | 54   | Gate engine         |
+| 21  | tsn_sched        | 6ae6465 | 1    | 106.61       | 7,485        | 3,668 | 54   | Counter increment   |
+| 22  | tsn_sched        | 6ae6465 | 2    | 103.71       | 7,485        | 3,668 | 54   | Window pass store   |
+| 23  | tsn_sched        | 6ae6465 | 3    | 103.85       | 7,485        | 3,668 | 54   | Window pass store   |
+| 24  | tsn_sched_select | 6b98a50 | 1    | 109.48       |              |       |      | Earning count       |
+| 25  | tsn_sched_select | 526bfc4 | 1    | 126.31       | 1,170        |   334 | 22   | Latest start        |
+| 26  | tsn_sched        | b9bfe10 | 1    | 113.44       | 7,506        | 3,705 | 54   | Latest start        |
+| 27  | tsn_sched        | b9bfe10 | 2    | 109.21       | 7,506        | 3,705 | 54   | Credit update       |
+| 28  | tsn_sched        | b9bfe10 | 3    | 113.51       | 7,506        | 3,705 | 54   | Counter increment   |
+| 29  | tsn_sched_select | b9bfe10 | 1    | 123.18       | 1,140        |   336 | 22   | Window port to credit |
+| 30  | tsn_sched        | 542cc5e, 09cf0b1 | 1 | 104.92 | 4,281     | 2,492 | 54   | Window drop         |
+| 31  | tsn_sched        | 542cc5e, 09cf0b1 | 2 | 116.32 | 4,281     | 2,492 | 54   | Window drop         |
+| 32  | tsn_sched        | 6a5dd82 | 1    | 102.54       | 7,446        | 3,702 | 54   | Window drop         |
+| 33  | tsn_sched        | 6a5dd82 | 2    | 101.17       | 7,446        | 3,702 | 54   | Window drop         |
+| 34  | tsn_sched        | 6a5dd82 | 3    | 104.12       | 7,446        | 3,702 | 54   | Window drop         |
+| 35  | tsn_sched        | 6a5dd82, 09cf0b1 | 1 |  90.24 | 4,233     | 2,489 | 54   | Window drop         |
+| 36  | tsn_sched        | 6a5dd82, 09cf0b1 | 2 | 103.76 | 4,233     | 2,489 | 54   | Window drop         |
+| 37  | tsn_sched        | e58bc38 | 1    | 114.23       | 7,450        | 3,735 | 54   | Counter increment   |
+| 38  | tsn_sched        | e58bc38 | 2    | 111.37       | 7,450        | 3,735 | 54   | Counter increment   |
+| 39  | tsn_sched        | e58bc38 | 3    | 115.53       | 7,450        | 3,735 | 54   | Counter increment   |
+| 40  | tsn_sched        | e58bc38, 09cf0b1 | 1 | 116.10 | 4,247     | 2,522 | 54   | Counter increment   |
+| 41  | tsn_sched        | e58bc38, 09cf0b1 | 2 | 114.38 | 4,247     | 2,522 | 54   | Counter increment   |
+
+No hold violation was reported. Runs 17, 18, 20, 22, 23, 32, 33, 35 and 36
+failed at 104 MHz. Runs 37 to 39 meet it on three seeds with 7 % or more to
+spare, with the gate engine of 667a4c1 in place. Run 37 reports:
+
+    clk_core                                       114.23     104.00  met
+    hold: no violation reported
+    TRELLIS_COMB      7450 of   83640
+
+Runs 30 and 31 used a scratch merge of 542cc5e (b9bfe10 with comment
+changes) into main at 09cf0b1, which holds the rewritten gate engine. There
+unit_area.sh gives the whole scheduler 4,015 LUT sites and 2,492 FFs, and
+the sched, refmodel and six top-level tests passed (top_smoke,
+top_cbs_backlog, top_line_rate_64, top_gate_close_limit_1g,
+top_gate_close_limit_100m and top_head_longer_than_window). Runs 35 and 36
+merged 6a5dd82 the same way, and runs 40 and 41 merged e58bc38, for which
+unit_area.sh gives 3,985 LUT sites and 2,522 FFs and the sched and refmodel
+tests passed. Each merge conflicts only in this file, where both sections
+are kept.
+
+### Outcome
+
+The selection unit is 71 % smaller in LUT sites and 71 % in flip-flops, and
+the register block 32 % smaller in LUT sites. Neither reaches its target.
+The selection unit's 1,007 LUT sites exceed the 1,000 by 7, and its 366
+flip-flops meet the 450. Its largest parts are the 8-to-1 multiplexer of
+the gate engine's close limits (160 LUT4), the latest start with its three
+carry chains (about 140 LUT sites), the four fit and window chains and the
+credit update with its RAMs. The register block's 866 LUT sites exceed the
+500 by 366. Its read multiplexer still carries the eight oper and change
+time words that the gate engine's fixed port list gives as parallel
+registers (about 210 LUT sites), beside its two distributed RAMs (128 LUT
+sites).
+
+### Not checked
+
+The unit tests, the reference model's cases, the gate scan, the lint and
+the top-level tests top_smoke, top_cbs_backlog, top_line_rate_64,
+top_line_rate_1522, top_latency_limits, top_gate_close_limit_1g,
+top_gate_close_limit_100m, top_head_longer_than_window and
+top_seq_no_gap_on_overflow, with rel_cbs_accuracy_10ms and
+rel_closed_window_200us, passed at b9bfe10 and again at e58bc38. The 10 ms
+shaper runs gave -0.078 %, -0.006 % and +0.128 % at both. No other top-level or release test was run.
+The selection unit's credit timing is checked against the model only through
+the model's own cases and the unit tests, and no testbench compares the two
+cycle by cycle. Runs 17 to 29, 32 to 34 and 37 to 39 used the gate engine
+of 667a4c1.
