@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# netlist.tcl  -  hierarchical synthesis for netlist simulation
+# ----------------------------------------------------------------------------
+yosys -import
+
+# ============================================================================
+# Read and elaborate
+# ============================================================================
+set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+set root  [file normalize [file join [file dirname [info script]] ..]]
+set files {}
+foreach line [split [read [open $::env(RTL_F)]] "\n"] {
+  if {$line ne ""} { lappend files [file join $root $line] }
+}
+read_slang -D SYNTHESIS --keep-hierarchy $cells {*}$files --top palomar_top
+hierarchy -check -top palomar_top
+
+# ============================================================================
+# One module per distinct body
+# ============================================================================
+# The frontend names every instance's module after its path. Identical
+# copies are merged, so the simulator compiles a repeated unit once.
+write_rtlil elaborated.il
+puts [exec python3 [file join $root tb top netlist_dedup.py] elaborated.il shared.il]
+design -reset
+read_rtlil shared.il
+hierarchy -check -top palomar_top
+
+# ============================================================================
+# Map with the hierarchy kept
+# ============================================================================
+# Same mapping as synth.tcl, without flattening
+synth_ecp5 -top palomar_top -nowidelut -noflatten
+
+tee -o utilization.rpt stat -top palomar_top
+write_verilog -noattr palomar_top.v
