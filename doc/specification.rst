@@ -2181,8 +2181,11 @@ in the following table.
        90 %
      - Release coverage
    * - rel_netlist_smoke
-     - top_smoke on the Verilog netlist that Yosys writes of the whole
-       design
+     - top_smoke on a netlist of the whole design from a second synth_ecp5
+       run with the same options and the hierarchy kept, simulated with the
+       ECP5 cell models. The flat netlist of the main synthesis is not
+       simulated. The RAM cell models are first checked against the RTL RAM
+       in every port width.
      - Synthesized netlist
    * - rel_fourstate_after_reset
      - Icarus run of the design as Yosys elaborates it. No output pin is
