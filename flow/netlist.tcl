@@ -20,8 +20,20 @@ hierarchy -check -top palomar_top
 # ============================================================================
 # The frontend names every instance's module after its path. Identical
 # copies are merged, so the simulator compiles a repeated unit once.
+set dedup [file join $root tb top netlist_dedup.py]
 write_rtlil elaborated.il
-puts [exec python3 [file join $root tb top netlist_dedup.py] elaborated.il shared.il]
+puts [exec python3 $dedup elaborated.il shared.il]
+
+# Flattened, the merged design must equal the elaborated one
+foreach name {elaborated shared} {
+  design -reset
+  read_rtlil $name.il
+  hierarchy -check -top palomar_top
+  flatten
+  write_rtlil ${name}_flat.il
+}
+puts [exec python3 $dedup --compare elaborated_flat.il shared_flat.il]
+
 design -reset
 read_rtlil shared.il
 hierarchy -check -top palomar_top

@@ -7,7 +7,8 @@ named after its instance path. Copies of one module body differ only in
 the numbers of generated names, so each module is compared with those
 numbers replaced by their rank and its statements sorted. Identical copies
 become one module named after the source module, and every instance refers
-to it. The first copy is written unchanged apart from names."""
+to it. The first copy is written unchanged apart from names. With
+--compare, two flattened designs are checked to be equal in the same way."""
 import collections
 import re
 import sys
@@ -96,9 +97,28 @@ def cell_type_rewrite(statement, mapping):
     return statement
 
 
+# Flattening names each scope after its module, which the merge renames
+def compare(first, second):
+    keys = []
+    for path in (first, second):
+        text = re.sub(r'^  attribute \\module "[^"]*"\n', "", open(path).read(), flags=re.M)
+        _, modules = parse(text)
+        keys.append({m["name"]: sorted(rank_counters(s) for s in statements(m["body"])) for m in modules})
+    if keys[0].keys() != keys[1].keys():
+        sys.exit(f"netlist_dedup: {first} and {second} hold different modules")
+    for name in keys[0]:
+        if keys[0][name] != keys[1][name]:
+            missing = len(set(keys[0][name]) - set(keys[1][name]))
+            sys.exit(f"netlist_dedup: {name} differs in {missing} statements between {first} and {second}")
+    print(f"netlist_dedup: {first} and {second} are equal up to generated names")
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--compare":
+        compare(sys.argv[2], sys.argv[3])
+        return
     if len(sys.argv) != 3:
-        sys.exit("usage: netlist_dedup.py INPUT.il OUTPUT.il")
+        sys.exit("usage: netlist_dedup.py INPUT.il OUTPUT.il | --compare FLAT1.il FLAT2.il")
     header, modules = parse(open(sys.argv[1]).read())
     by_name = {module["name"]: module for module in modules}
     if len(by_name) != len(modules):
