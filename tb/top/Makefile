@@ -75,10 +75,10 @@ netlist:
 $(NETLIST_OUT)/palomar_top.v: $(RTL) $(ROOT)/flow/netlist.tcl netlist_dedup.py
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL) > $(@D)/rtl.f
-	cd $(@D) && RTL_F=$(@D)/rtl.f yosys -q -l synth.log -c $(ROOT)/flow/netlist.tcl
+	cd $(@D) && RTL_F=$(@D)/rtl.f yosys -q -l synth.log -c $(ROOT)/flow/netlist.tcl > summary.txt
 
 $(NETLIST_OUT)/blocks.vlt: $(NETLIST_OUT)/palomar_top.v netlist_blocks.py
-	python3 netlist_blocks.py $< palomar_top $@
+	python3 netlist_blocks.py $< palomar_top $@ > $(NETLIST_OUT)/blocks.txt
 
 $(NETLIST_OUT)/ecp5_models.v: netlist_models.py
 	@mkdir -p $(@D)

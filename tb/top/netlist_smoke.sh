@@ -43,6 +43,7 @@ elif [ "$status" -ne 0 ]; then
   exit 2
 fi
 echo "netlist build: $((SECONDS - start)) s"
+cat "$build/netlist/summary.txt" "$build/netlist/blocks.txt"
 awk '/=== design hierarchy ===/ { total = 1 }
      total && NF == 2 && $2 ~ /^(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D)$/ { print "netlist cells: " $2, $1 }' \
   "$build/netlist/utilization.rpt"
