@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build="$PWD/build/tb/top_netlist"
+build="${NETLIST_BUILD:-$PWD/build/tb/top_netlist}"
 limit=${NETLIST_BUILD_LIMIT:-5400}
 mkdir -p "$build"
 
