@@ -23,7 +23,6 @@ module tsn_async_fifo #(
   input  logic              w_rewind,
   input  logic              w_patch,
   input  logic [ADDR_W-1:0] w_patch_addr,
-  input  logic [DATA_W-1:0] w_patch_data,
   output logic [ADDR_W-1:0] w_addr,
   output logic [ADDR_W:0]   w_free,
   output logic              w_room,
@@ -139,36 +138,32 @@ module tsn_async_fifo #(
   // Both pointer copies are converted to binary in a register stage of their
   // own, so the Gray decode stays out of the full, empty and level logic.
   // The write side also keeps the read pointer plus the free entries that
-  // each room check asks for, a cycle later again. A check is then one
+  // the room check asks for, a cycle later again. The check is then one
   // subtraction whose top bit is set when fewer entries are free, since the
   // used count never exceeds DEPTH. The older read pointer only hides
   // space, so the checks stay safe.
-  ptr_t space_limit;
   ptr_t room_limit;
-  ptr_t space_left;
   ptr_t room_left;
 
   always_ff @(posedge wclk or negedge w_local_n) begin
     if (!w_local_n) begin
-      rsync       <= '0;
-      space_limit <= ptr_t'(DEPTH - 2);
-      room_limit  <= ptr_t'(DEPTH - 3);
+      rsync      <= '0;
+      room_limit <= ptr_t'(DEPTH - 3);
     end else begin
-      rsync       <= to_binary(rsync_gray);
-      space_limit <= rsync + ptr_t'(DEPTH - 2);
-      room_limit  <= rsync + ptr_t'(DEPTH - 3);
+      rsync      <= to_binary(rsync_gray);
+      room_limit <= rsync + ptr_t'(DEPTH - 3);
     end
   end
 
-  assign space_left = space_limit - wptr;
-  assign room_left  = room_limit - wptr;
+  assign room_left = room_limit - wptr;
 
-  // Ready comes from a flag registered a cycle earlier with room for two.
-  // w_room reports room for three, unregistered.
-  // It may refuse one word that would still fit, but it keeps the free
-  // count subtraction out of the push and pointer path. Running is
-  // registered too, and the write-domain reset clears it directly, so it
-  // falls at once when that reset asserts. Both resets release in wclk.
+  // w_room reports room for three, unregistered. Ready comes from a flag
+  // registered a cycle earlier with room for two, which is the same
+  // difference at -1 or above. It may refuse one word that would still
+  // fit, but it keeps the subtraction out of the push and pointer path.
+  // Running is registered too, and the write-domain reset clears it
+  // directly, so it falls at once when that reset asserts. Both resets
+  // release in wclk.
   logic space_q;
   logic run_rst_n;
 
@@ -181,7 +176,7 @@ module tsn_async_fifo #(
 
   always_ff @(posedge wclk or negedge w_local_n) begin
     if (!w_local_n) space_q <= 1'b0;
-    else            space_q <= !space_left[ADDR_W];
+    else            space_q <= !room_left[ADDR_W] || room_left == '1;
   end
 
   always_ff @(posedge wclk or negedge run_rst_n) begin
@@ -214,44 +209,62 @@ module tsn_async_fifo #(
   // ==========================================================================
   logic              ram_we;
   logic [ADDR_W-1:0] ram_waddr;
-  logic [DATA_W-1:0] ram_wdata;
   logic              fetch;
   ptr_t              rptr;
 
-  // A patch takes the write port; the writer never pushes in the same cycle
-  always_comb begin
-    ram_we    = push | (w_patch & w_running);
-    ram_waddr = w_patch ? w_patch_addr : wptr_base[ADDR_W-1:0];
-    ram_wdata = w_patch ? w_patch_data : w_data;
-  end
+  // A patch takes the write port and its data; the writer never pushes in
+  // the same cycle
+  assign ram_we    = push | (w_patch & w_running);
+  assign ram_waddr = w_patch ? w_patch_addr : wptr_base[ADDR_W-1:0];
 
   // Block RAM output goes through a fabric register, so the 5 ns clock to
   // out of the EBR never reaches the reader's logic. The RAM output then
-  // forms a first prefetch stage with its own valid flag.
-  logic              ram_valid;
-  logic              ram_move;
+  // forms a first prefetch stage with its own valid flag. Distributed RAM
+  // is read straight at the read pointer, and the reader registers it.
+  logic ram_valid;
+  logic out_valid;
+  logic words_left;
 
   if (ADDR_W >= 9) begin : g_block
     logic [DATA_W-1:0] ram_data;
+    logic              ram_move;
 
     tsn_ram_sdp #(.ADDR_W(ADDR_W), .DATA_W(DATA_W)) u_ram (
-      .wclk(wclk), .we(ram_we), .waddr(ram_waddr), .wdata(ram_wdata),
+      .wclk(wclk), .we(ram_we), .waddr(ram_waddr), .wdata(w_data),
       .rclk(rclk), .re(fetch), .raddr(rptr[ADDR_W-1:0]), .rdata(ram_data)
     );
 
+    assign ram_move = ram_valid && (!out_valid || r_ready);
+    assign fetch    = words_left && (!ram_valid || ram_move);
+    assign r_valid  = out_valid;
+
     always_ff @(posedge rclk) begin
       if (ram_move) r_data <= ram_data;
+    end
+
+    always_ff @(posedge rclk or negedge r_local_n) begin
+      if (!r_local_n) begin
+        ram_valid <= 1'b0;
+        out_valid <= 1'b0;
+      end else begin
+        if (fetch)         ram_valid <= 1'b1;
+        else if (ram_move) ram_valid <= 1'b0;
+        if (ram_move)      out_valid <= 1'b1;
+        else if (r_ready)  out_valid <= 1'b0;
+      end
     end
   end else begin : g_distributed
     (* ram_style = "distributed" *) logic [DATA_W-1:0] mem [0:DEPTH-1];
 
     always_ff @(posedge wclk) begin
-      if (ram_we) mem[ram_waddr] <= ram_wdata;
+      if (ram_we) mem[ram_waddr] <= w_data;
     end
 
-    always_ff @(posedge rclk) begin
-      if (fetch) r_data <= mem[rptr[ADDR_W-1:0]];
-    end
+    assign r_data    = mem[rptr[ADDR_W-1:0]];
+    assign r_valid   = words_left;
+    assign fetch     = words_left && r_ready;
+    assign ram_valid = 1'b0;
+    assign out_valid = 1'b0;
   end
 
   // ==========================================================================
@@ -264,7 +277,6 @@ module tsn_async_fifo #(
   ptr_t             wsync;
   ptr_t             target;
   ptr_t             wlimit;
-  logic             out_valid;
   logic             w_up;
   logic             lost_sync;
   logic             open_sync;
@@ -287,29 +299,17 @@ module tsn_async_fifo #(
   end
 
   // Level counts every word not yet taken, one cycle late
-  localparam bit STAGED = ADDR_W >= 9;
-
-  logic staged_valid;
   logic pipe_empty;
 
-  assign staged_valid = STAGED & ram_valid;
-  assign pipe_empty   = !out_valid && !staged_valid;
-  assign wlimit       = (DRAIN && rstate == R_DRAIN) ? target : wsync;
-  assign r_valid      = out_valid;
-  assign r_accepting  = (rstate == R_RUN);
-  assign r_running    = (rstate == R_RUN);
-
-  if (STAGED) begin : g_staged_fetch
-    assign ram_move = ram_valid && (!out_valid || r_ready);
-    assign fetch    = (rstate != R_WAIT) && (rptr != wlimit) && (!ram_valid || ram_move);
-  end else begin : g_direct_fetch
-    assign ram_move = 1'b0;
-    assign fetch    = (rstate != R_WAIT) && (rptr != wlimit) && (!out_valid || r_ready);
-  end
+  assign wlimit      = (DRAIN && rstate == R_DRAIN) ? target : wsync;
+  assign words_left  = (rstate != R_WAIT) && (rptr != wlimit);
+  assign pipe_empty  = !out_valid && !ram_valid;
+  assign r_accepting = (rstate == R_RUN);
+  assign r_running   = (rstate == R_RUN);
 
   always_ff @(posedge rclk or negedge r_local_n) begin
     if (!r_local_n) r_level <= '0;
-    else            r_level <= (wlimit - rptr) + ptr_t'(out_valid) + ptr_t'(staged_valid);
+    else            r_level <= (wlimit - rptr) + ptr_t'(out_valid) + ptr_t'(ram_valid);
   end
 
   always_ff @(posedge rclk or negedge r_local_n) begin
@@ -317,8 +317,6 @@ module tsn_async_fifo #(
       rstate    <= R_WAIT;
       rptr      <= '0;
       rptr_gray <= '0;
-      ram_valid <= 1'b0;
-      out_valid <= 1'b0;
       target    <= '0;
       settle    <= '0;
       r_open    <= 1'b0;
@@ -329,16 +327,6 @@ module tsn_async_fifo #(
       if (fetch) begin
         rptr      <= rptr + 1'b1;
         rptr_gray <= to_gray(rptr + 1'b1);
-      end
-
-      if (STAGED) begin
-        if (fetch)         ram_valid <= 1'b1;
-        else if (ram_move) ram_valid <= 1'b0;
-        if (ram_move)      out_valid <= 1'b1;
-        else if (r_ready)  out_valid <= 1'b0;
-      end else begin
-        if (fetch)         out_valid <= 1'b1;
-        else if (r_ready)  out_valid <= 1'b0;
       end
 
       unique case (rstate)

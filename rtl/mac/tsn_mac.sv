@@ -86,7 +86,12 @@ module tsn_mac
   logic [2:0]                 status;
   logic [COUNTERS-1:0][11:0]  count_add;
 
-  tsn_mac_regs #(.COUNTERS(COUNTERS)) u_regs (
+  localparam logic [COUNTERS-1:0] WIDE_COUNTERS = COUNTERS'((1 << C_RX_BYTES) | (1 << C_TX_BYTES));
+
+  tsn_mac_regs #(
+    .COUNTERS (COUNTERS),
+    .WIDE     (WIDE_COUNTERS)
+  ) u_regs (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
     .reg_req     (reg_req),
@@ -213,7 +218,6 @@ module tsn_mac
   logic                 rxf_w_rewind;
   logic                 rxf_w_patch;
   logic [RX_ADDR_W-1:0] rxf_w_patch_addr;
-  word_t                rxf_w_patch_data;
   logic [RX_ADDR_W-1:0] rxf_w_addr;
   logic [RX_ADDR_W:0]   unused_rxf_free;
   logic                 rxf_w_room;
@@ -242,7 +246,6 @@ module tsn_mac
     .w_rewind      (rxf_w_rewind),
     .w_patch       (rxf_w_patch),
     .w_patch_addr  (rxf_w_patch_addr),
-    .w_patch_data  (rxf_w_patch_data),
     .w_running     (rxf_w_running),
     .w_addr        (rxf_w_addr),
     .w_room        (rxf_w_room),
@@ -274,7 +277,6 @@ module tsn_mac
     .w_rewind     (rxf_w_rewind),
     .w_patch      (rxf_w_patch),
     .w_patch_addr (rxf_w_patch_addr),
-    .w_patch_data (rxf_w_patch_data),
     .w_addr       (rxf_w_addr),
     .w_free       (unused_rxf_free),
     .w_room       (rxf_w_room),
@@ -401,7 +403,6 @@ module tsn_mac
     .w_rewind     (1'b0),
     .w_patch      (1'b0),
     .w_patch_addr ('0),
-    .w_patch_data ('0),
     .w_addr       (unused_txf_addr),
     .w_free       (unused_txf_free),
     .w_room       (unused_txf_room),
@@ -499,7 +500,6 @@ module tsn_mac
     .w_rewind     (1'b0),
     .w_patch      (1'b0),
     .w_patch_addr ('0),
-    .w_patch_data ('0),
     .w_addr       (unused_donef_addr),
     .w_free       (unused_donef_free),
     .w_room       (unused_donef_room),
@@ -527,24 +527,15 @@ module tsn_mac
     assign unused_time = done_time;
   end
 
-  // A report waits for its taker; completions behind it wait with it
-  assign donef_r_ready = donef_r_valid &&
-                         (!NETWORK || !entry_ts_req || !tx_report_valid || tx_report_ready);
+  // The head entry is the report itself, so a report waits for its taker
+  // and completions behind it wait with it
+  assign tx_report_valid = NETWORK && donef_r_valid && entry_ts_req;
+  assign tx_report       = '{ts_req: 1'b1, cookie: entry_cookie, time_sfd: entry_time};
+  assign donef_r_ready   = donef_r_valid && (!NETWORK || !entry_ts_req || tx_report_ready);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      tx_done         <= 1'b0;
-      tx_report_valid <= 1'b0;
-      tx_report       <= '0;
-    end else begin
-      tx_done <= NETWORK && donef_r_ready;
-      if (NETWORK && donef_r_ready && entry_ts_req) begin
-        tx_report_valid <= 1'b1;
-        tx_report       <= '{ts_req: 1'b1, cookie: entry_cookie, time_sfd: entry_time};
-      end else if (tx_report_ready) begin
-        tx_report_valid <= 1'b0;
-      end
-    end
+    if (!rst_core_n) tx_done <= 1'b0;
+    else             tx_done <= NETWORK && donef_r_ready;
   end
 
   // ==========================================================================

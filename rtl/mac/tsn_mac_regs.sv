@@ -4,7 +4,8 @@
 module tsn_mac_regs
   import tsn_pkg::*;
 #(
-  parameter int COUNTERS = 10
+  parameter int                  COUNTERS = 10,
+  parameter logic [COUNTERS-1:0] WIDE     = '0
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -34,14 +35,24 @@ module tsn_mac_regs
   localparam logic [LEN_W-1:0] MAX_LENGTH_RESET  = LEN_W'(1536);
   localparam logic [23:0]      STABLE_TIME_RESET = 24'd25000;
 
-  logic [COUNTERS-1:0][31:0] counter;
-  logic [COUNTERS-1:0][11:0] pending;
-  logic [7:0]                offset;
-  logic                      access;
-  logic [31:0]               read_value;
+  localparam int INDEX_W   = $clog2(COUNTERS);
+  localparam int NARROW_W  = 4;
+  localparam int PENDING_W = 16;
 
-  assign offset = reg_req.addr[7:0];
-  assign access = reg_req.req && !reg_rsp.ack;
+  typedef logic [INDEX_W-1:0] index_t;
+
+  logic [7:0]  offset;
+  logic        access;
+  logic        clearing;
+  logic        counter_read;
+  index_t      read_index;
+  logic [31:0] read_value;
+
+  assign offset       = reg_req.addr[7:0];
+  assign access       = reg_req.req && !reg_rsp.ack && !clearing;
+  assign read_index   = index_t'(offset - R_COUNTERS);
+  assign counter_read = access && !reg_req.we &&
+                        offset >= R_COUNTERS && offset < R_COUNTERS + 8'(COUNTERS);
 
   // ==========================================================================
   // Control
@@ -68,15 +79,72 @@ module tsn_mac_regs
   end
 
   // ==========================================================================
-  // Counters
+  // Pending counts
   // ==========================================================================
+  // Events gather in narrow pending counts, and a walker folds one count per
+  // cycle into the counter RAM. A bus read of a counter takes the RAM read
+  // port for one cycle and holds the walker. Bus accesses are at least three
+  // cycles apart, so every counter is visited within 15 cycles. In that
+  // time an event counter sees at most 15 events and a byte counter at most
+  // 15 frames of 2047 bytes, which fit 4 and 16 bits.
+  index_t                             walk;
+  logic                               fold;
+  logic [COUNTERS-1:0][PENDING_W:0]   total;
+  logic [COUNTERS-1:0][PENDING_W-1:0] pending;
+  logic [PENDING_W-1:0]               fold_add;
+
+  assign fold     = !counter_read;
+  assign fold_add = pending[walk];
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      total[i] = (PENDING_W + 1)'(count_add[i]);
+      if (!fold || walk != index_t'(i)) total[i] = total[i] + pending[i];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counter <= '0;
       pending <= '0;
     end else begin
-      pending <= count_add;
-      for (int i = 0; i < COUNTERS; i++) counter[i] <= counter[i] + 32'(pending[i]);
+      for (int i = 0; i < COUNTERS; i++) begin
+        pending[i] <= WIDE[i] ? total[i][PENDING_W-1:0] : PENDING_W'(total[i][NARROW_W-1:0]);
+`ifndef SYNTHESIS
+        if (total[i] >= (PENDING_W + 1)'(WIDE[i] ? 1 << PENDING_W : 1 << NARROW_W))
+          $error("%m: pending count %0d overflows", i);
+`endif
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Counter RAM
+  // ==========================================================================
+  // Distributed RAM without reset. The first walk after reset writes the
+  // pending counts over whatever the RAM holds, and the bus waits for it.
+  (* ram_style = "distributed" *) logic [31:0] counter_mem [0:(1 << INDEX_W)-1];
+
+  index_t      ram_index;
+  logic [31:0] ram_value;
+
+  assign ram_index = counter_read ? read_index : walk;
+  assign ram_value = counter_mem[ram_index];
+
+  always_ff @(posedge clk) begin
+    if (fold) counter_mem[walk] <= (clearing ? 32'd0 : ram_value) + 32'(fold_add);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk     <= '0;
+      clearing <= 1'b1;
+    end else if (fold) begin
+      if (walk == index_t'(COUNTERS - 1)) begin
+        walk     <= '0;
+        clearing <= 1'b0;
+      end else begin
+        walk <= walk + 1'b1;
+      end
     end
   end
 
@@ -89,8 +157,7 @@ module tsn_mac_regs
     else if (offset == R_MAX_LENGTH)  read_value = 32'(max_length);
     else if (offset == R_STABLE_TIME) read_value = 32'(stable_time);
     else if (offset == R_STATUS)      read_value = 32'(status);
-    else if (offset >= R_COUNTERS && offset < R_COUNTERS + 8'(COUNTERS))
-      read_value = counter[offset - R_COUNTERS];
+    else if (counter_read)            read_value = ram_value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

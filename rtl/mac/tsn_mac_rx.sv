@@ -8,11 +8,12 @@
 // Cut-through (host): the metadata word goes first and every word is
 // committed as it is written. A bad frame ends with an abort record.
 //
-// Data words need two free entries, so the record that closes a frame
-// always fits. Room for three is checked a cycle ahead, since at most one
-// word goes in meanwhile. Every FIFO control leaves through a register,
-// which delays each write by one cycle but keeps the order of writes and
-// patches.
+// Each data word is held back until the next one is complete, so the last
+// word can still take its eof flag when the carrier drops. Data words need
+// two free entries, so the record that closes a frame always fits. Room
+// for three is checked a cycle ahead, since at most one word goes in
+// meanwhile. Every FIFO control leaves through a register, which delays
+// each write by one cycle but keeps the order of writes and patches.
 module tsn_mac_rx
   import tsn_pkg::*;
 #(
@@ -40,7 +41,6 @@ module tsn_mac_rx
   output logic              w_rewind,
   output logic              w_patch,
   output logic [ADDR_W-1:0] w_patch_addr,
-  output word_t             w_patch_data,
   input  logic              w_running,
   input  logic [ADDR_W-1:0] w_addr,
   input  logic              w_room,
@@ -53,13 +53,14 @@ module tsn_mac_rx
   localparam int          MIN_WIRE  = MIN_FRAME + FCS_BYTES;
 
   // One-hot, so each state test is a single register bit
-  typedef enum logic [5:0] {
-    S_IDLE    = 6'b000001,
-    S_DATA    = 6'b000010,
-    S_DISCARD = 6'b000100,
-    S_END     = 6'b001000,
-    S_WRITE   = 6'b010000,
-    S_CLOSE   = 6'b100000
+  typedef enum logic [6:0] {
+    S_IDLE    = 7'b0000001,
+    S_DATA    = 7'b0000010,
+    S_DISCARD = 7'b0000100,
+    S_END     = 7'b0001000,
+    S_WRITE   = 7'b0010000,
+    S_CLOSE   = 7'b0100000,
+    S_PATCH   = 7'b1000000
   } state_e;
 
   state_e              state;
@@ -69,8 +70,9 @@ module tsn_mac_rx
   logic                st_end;
   logic                st_write;
   logic                st_close;
+  logic                st_patch;
 
-  assign {st_close, st_write, st_end, st_discard, st_data, st_idle} = state;
+  assign {st_patch, st_close, st_write, st_end, st_discard, st_data, st_idle} = state;
 
   logic [COUNT_W-1:0]  count;
   logic [31:0]         crc;
@@ -78,11 +80,9 @@ module tsn_mac_rx
   logic [3:0][7:0]     delay;
   logic [23:0]         partial;
   logic [1:0]          partial_bytes;
-  logic [31:0]         last_word;
   logic [31:0]         held_word;
   logic                held_valid;
   logic [ADDR_W-1:0]   meta_addr;
-  logic [ADDR_W-1:0]   last_addr;
   logic [TICK_W-1:0]   sfd_tick;
   logic                overflow;
   logic                oversize;
@@ -102,17 +102,12 @@ module tsn_mac_rx
   // Frame status at the end
   // ==========================================================================
   // Registered every cycle. The last byte enters two cycles before S_END,
-  // so status, length and the last partial word are settled when the end
-  // is decided.
-  logic [31:0] final_data;
-
+  // so status and length are settled when the end is decided.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       length     <= '0;
       status     <= RX_OK;
-      final_data <= '0;
     end else begin
-      final_data <= {partial, 8'h00} << {2'd3 - partial_bytes, 3'b000};
       length     <= (count < COUNT_W'(FCS_BYTES)) ? '0
                   : (count > COUNT_W'({LEN_W{1'b1}} + FCS_BYTES)) ? '1
                   : LEN_W'(count - COUNT_W'(FCS_BYTES));
@@ -138,7 +133,7 @@ module tsn_mac_rx
   logic        end_ok;
   rx_meta_t    meta;
 
-  typedef enum logic [2:0] {E_NONE, E_HELD, E_FINAL, E_PATCH, E_RECORD} end_e;
+  typedef enum logic [1:0] {E_NONE, E_HELD, E_RECORD} end_e;
 
   logic end_ok_next;
   end_e end_next;
@@ -156,11 +151,9 @@ module tsn_mac_rx
 
     end_ok_next = !overflow && count >= COUNT_W'(MIN_WIRE) && !oversize && !line_error &&
                   crc == RESIDUE && !lost;
-    if (lost)                       end_next = E_NONE;
-    else if (!end_ok)               end_next = E_RECORD;
-    else if (CUT_THROUGH)           end_next = room ? E_HELD : E_RECORD;
-    else if (partial_bytes == 2'd0) end_next = E_PATCH;
-    else                            end_next = room ? E_FINAL : E_RECORD;
+    if (lost)         end_next = E_NONE;
+    else if (!end_ok) end_next = E_RECORD;
+    else              end_next = room ? E_HELD : E_RECORD;
   end
 
   // The frame status is registered in the first idle cycle (S_END) and the
@@ -185,8 +178,10 @@ module tsn_mac_rx
   logic              next_commit;
   logic              next_rewind;
   logic              next_patch;
-  logic [ADDR_W-1:0] next_patch_addr;
-  word_t             next_patch_data;
+
+  // The patch lands on the slot reserved at the SFD, and the write port
+  // takes its data from w_data
+  assign w_patch_addr = meta_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,16 +190,12 @@ module tsn_mac_rx
       w_commit     <= CUT_THROUGH;
       w_rewind     <= 1'b0;
       w_patch      <= 1'b0;
-      w_patch_addr <= '0;
-      w_patch_data <= '0;
     end else begin
       w_valid      <= next_valid;
       w_data       <= next_data;
       w_commit     <= next_commit;
       w_rewind     <= next_rewind;
       w_patch      <= next_patch;
-      w_patch_addr <= next_patch_addr;
-      w_patch_data <= next_patch_data;
     end
   end
 
@@ -220,35 +211,32 @@ module tsn_mac_rx
   word_t overflow_record;
   word_t write_word;
   word_t close_word;
+  word_t patch_word;
 
   always_comb begin
     start_word      = '{sof: 1'b1, eof: 1'b0, cnt: 2'd0, data: {tick, {LEN_W{1'b0}}, PORT, RX_OK}};
-    body_word       = '{sof: 1'b0, eof: 1'b0, cnt: 2'd0, data: CUT_THROUGH ? held_word : full_word};
-    final_word      = '{sof: 1'b0, eof: 1'b1, cnt: partial_bytes, data: final_data};
+    body_word       = '{sof: 1'b0, eof: 1'b0, cnt: 2'd0, data: held_word};
+    final_word      = '{sof: 1'b0, eof: 1'b1, cnt: partial_bytes, data: {partial, 8'h00}};
     held_end_word   = '{sof: 1'b0, eof: partial_bytes == 2'd0, cnt: 2'd0, data: held_word};
     end_record      = '{sof: 1'b1, eof: 1'b1, cnt: 2'd0,
                         data: (end_ok ? {sfd_tick, meta.length, PORT, RX_OVERFLOW} : meta)};
     overflow_record = '{sof: 1'b1, eof: 1'b1, cnt: 2'd0,
                         data: {sfd_tick, {LEN_W{1'b0}}, PORT, RX_OVERFLOW}};
+    patch_word      = '{sof: 1'b1, eof: 1'b0, cnt: 2'd0, data: meta};
 
-    write_word      = (end_action == E_RECORD) ? end_record
-                    : (end_action == E_HELD)   ? held_end_word
-                    : final_word;
-    close_word      = room ? final_word : overflow_record;
+    write_word      = (end_action == E_RECORD) ? end_record : held_end_word;
+    close_word      = (!CUT_THROUGH || room) ? final_word : overflow_record;
     next_data       = word_t'(({WORD_W{st_idle}}  & start_word) | ({WORD_W{st_data}}  & body_word) |
-                              ({WORD_W{st_write}} & write_word) | ({WORD_W{st_close}} & close_word));
+                              ({WORD_W{st_write}} & write_word) | ({WORD_W{st_close}} & close_word) |
+                              ({WORD_W{st_patch && !CUT_THROUGH}} & patch_word));
 
     next_valid      = st_idle  && sfd && enable && room
-                   || st_data  && word_done && can_store && room && (!CUT_THROUGH || held_valid)
-                   || st_write && (end_action == E_HELD || end_action == E_FINAL ||
-                                   end_action == E_RECORD && w_running)
-                   || st_close && CUT_THROUGH && (room || w_running);
+                   || st_data  && word_done && can_store && room && held_valid
+                   || st_write && (end_action == E_HELD || end_action == E_RECORD && w_running)
+                   || st_close && (!CUT_THROUGH || room || w_running);
     next_rewind     = st_write && end_action == E_RECORD && !CUT_THROUGH;
-    next_commit     = CUT_THROUGH || st_write && end_action == E_RECORD || st_close;
-    next_patch      = st_write && end_action == E_PATCH || st_close && !CUT_THROUGH;
-    next_patch_addr = st_close ? meta_addr : last_addr;
-    next_patch_data = st_close ? word_t'{sof: 1'b1, eof: 1'b0, cnt: 2'd0, data: meta}
-                               : word_t'{sof: 1'b0, eof: 1'b1, cnt: 2'd0, data: last_word};
+    next_commit     = CUT_THROUGH || st_write && end_action == E_RECORD || st_patch;
+    next_patch      = st_patch && !CUT_THROUGH;
   end
 
   // ==========================================================================
@@ -279,11 +267,9 @@ module tsn_mac_rx
       delay          <= '0;
       partial        <= '0;
       partial_bytes  <= '0;
-      last_word      <= '0;
       held_word      <= '0;
       held_valid     <= 1'b0;
       meta_addr      <= '0;
-      last_addr      <= '0;
       sfd_tick       <= '0;
       overflow       <= 1'b0;
       oversize       <= 1'b0;
@@ -342,18 +328,21 @@ module tsn_mac_rx
               if (count[1:0] == 2'd3) body <= 1'b1;
               if (count >= COUNT_W'(max_length)) oversize <= 1'b1;
             end
+            // Bytes land in their final lanes, and the first byte of a
+            // word clears the others, so a short last word is zero-padded
             if (data_byte) begin
-              partial       <= {partial[15:0], delay[3]};
               partial_bytes <= partial_bytes + 1'b1;
+              unique case (partial_bytes)
+                2'd0:    partial        <= {delay[3], 16'h0000};
+                2'd1:    partial[15:8]  <= delay[3];
+                2'd2:    partial[7:0]   <= delay[3];
+                default: ;
+              endcase
             end
-            // Data words are four bytes apart, so no write is in flight
-            // and the word lands at the current write address
             if (word_done) begin
-              last_addr  <= w_addr;
-              last_word  <= full_word;
               held_word  <= full_word;
               held_valid <= 1'b1;
-              if (can_store && !room && (!CUT_THROUGH || held_valid)) begin
+              if (can_store && !room && held_valid) begin
                 if (w_running) overflow <= 1'b1;
                 else           lost     <= 1'b1;
               end
@@ -368,14 +357,17 @@ module tsn_mac_rx
         st_end: state <= S_WRITE;
 
         st_write: begin
-          if (end_action == E_PATCH || end_action == E_FINAL ||
-              end_action == E_HELD && partial_bytes != 2'd0)
+          if (end_action == E_HELD && partial_bytes != 2'd0)
             state <= S_CLOSE;
+          else if (end_action == E_HELD && !CUT_THROUGH)
+            state <= S_PATCH;
           else
             state <= S_IDLE;
         end
 
-        st_close: state <= S_IDLE;
+        st_close: state <= CUT_THROUGH ? S_IDLE : S_PATCH;
+
+        st_patch: state <= S_IDLE;
 
         default: state <= S_IDLE;
       endcase

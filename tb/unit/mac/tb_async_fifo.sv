@@ -47,7 +47,6 @@ module tb_async_fifo;
   logic              w_rewind = 1'b0;
   logic              w_patch = 1'b0;
   logic [ADDR_W-1:0] w_patch_addr = '0;
-  logic [DATA_W-1:0] w_patch_data = '0;
   logic [ADDR_W-1:0] w_addr;
   logic [ADDR_W:0]   w_free;
   logic              w_room;
@@ -84,7 +83,7 @@ module tb_async_fifo;
   always @(posedge wclk) begin
     if (wrst_n && w_running) begin
       if (w_rewind) pending.delete();
-      if (w_patch) pending[0] = w_patch_data;
+      if (w_patch) pending[0] = w_data;
       if (w_valid && w_ready) pending.push_back(w_data);
       if (w_commit) begin
         if ($test$plusargs("debug")) $display("%0t commit %0d words from %h", $realtime, pending.size(), pending.size() ? pending[0] : 0);
@@ -129,7 +128,7 @@ module tb_async_fifo;
           1, 2: begin
             w_patch      <= 1'b1;
             w_patch_addr <= ADDR_W'(placeholder_addr);
-            w_patch_data <= DATA_W'(sequence_number) | (DATA_W'(1) << 35);
+            w_data       <= DATA_W'(sequence_number) | (DATA_W'(1) << 35);
             w_commit     <= 1'b1;
             sequence_number++;
             frame_open = 1'b0;
