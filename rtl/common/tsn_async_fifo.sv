@@ -9,16 +9,22 @@
 // The read side first delivers every committed word, then asserts the FIFO
 // reset and holds it until the write domain is out of reset. Uncommitted
 // words (a frame being written) are discarded.
+//
+// In distributed RAM the low EARLY_W bits of a word can be written ahead of
+// its push, by w_early at the same write pointer, so the writer need not
+// hold them. A push then writes only the bits above.
 module tsn_async_fifo #(
-  parameter int DATA_W = 36,
-  parameter int ADDR_W = 5,
-  parameter bit DRAIN  = 1'b0
+  parameter int DATA_W  = 36,
+  parameter int ADDR_W  = 5,
+  parameter bit DRAIN   = 1'b0,
+  parameter int EARLY_W = 0
 ) (
   input  logic              wclk,
   input  logic              wrst_n,
   input  logic              w_valid,
   input  logic [DATA_W-1:0] w_data,
   output logic              w_ready,
+  input  logic              w_early,
   input  logic              w_commit,
   input  logic              w_rewind,
   input  logic              w_patch,
@@ -228,6 +234,9 @@ module tsn_async_fifo #(
   if (ADDR_W >= 9) begin : g_block
     logic [DATA_W-1:0] ram_data;
     logic              ram_move;
+    logic              unused_early;
+
+    assign unused_early = w_early;
 
     tsn_ram_sdp #(.ADDR_W(ADDR_W), .DATA_W(DATA_W)) u_ram (
       .wclk(wclk), .we(ram_we), .waddr(ram_waddr), .wdata(w_data),
@@ -255,9 +264,15 @@ module tsn_async_fifo #(
     end
   end else begin : g_distributed
     (* ram_style = "distributed" *) logic [DATA_W-1:0] mem [0:DEPTH-1];
+    logic [DATA_W-1:0] bit_we;
+
+    always_comb begin
+      for (int i = 0; i < DATA_W; i++) bit_we[i] = (i < EARLY_W) ? w_early & w_ready : ram_we;
+    end
 
     always_ff @(posedge wclk) begin
-      if (ram_we) mem[ram_waddr] <= w_data;
+      for (int i = 0; i < DATA_W; i++)
+        if (bit_we[i]) mem[ram_waddr][i] <= w_data[i];
     end
 
     assign r_data    = mem[rptr[ADDR_W-1:0]];

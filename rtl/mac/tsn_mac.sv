@@ -56,7 +56,8 @@ module tsn_mac
   localparam int TX_ADDR_W   = 5;
   localparam int TX_START    = 16;
   localparam int DONE_ADDR_W = 3;
-  localparam int DONE_W      = 1 + 1 + 8 + LEN_W + (NETWORK ? $bits(ptp_time_t) : 0);
+  localparam int STAMP_W     = NETWORK ? 48 + 30 : 0;
+  localparam int DONE_W      = 1 + 1 + 8 + LEN_W + STAMP_W;
 
   localparam int C_RX_FRAMES    = 0;
   localparam int C_RX_BYTES     = 1;
@@ -273,6 +274,7 @@ module tsn_mac
     .w_valid      (rxf_w_valid),
     .w_data       (rxf_w_data),
     .w_ready      (unused_rxf_ready),
+    .w_early      (1'b0),
     .w_commit     (rxf_w_commit),
     .w_rewind     (rxf_w_rewind),
     .w_patch      (rxf_w_patch),
@@ -399,6 +401,7 @@ module tsn_mac
     .w_valid      (tx_valid),
     .w_data       (tx_word),
     .w_ready      (tx_ready),
+    .w_early      (1'b0),
     .w_commit     (1'b1),
     .w_rewind     (1'b0),
     .w_patch      (1'b0),
@@ -421,13 +424,14 @@ module tsn_mac
   // ==========================================================================
   // Transmit, TX domain
   // ==========================================================================
+  logic             done_stamp;
   logic             done_valid;
   logic             done_ready;
+  logic             done_running;
   logic             done_underrun;
   logic             done_ts_req;
   logic [7:0]       done_cookie;
   logic [LEN_W-1:0] done_length;
-  ptp_time_t        done_time;
 
   tsn_sync #(.WIDTH(2), .INIT(2'b11)) u_tx_settings (
     .clk   (clk_tx),
@@ -445,19 +449,19 @@ module tsn_mac
     .clk_txc       (clk_txc),
     .speed_1g      (tx_speed_1g),
     .enable        (tx_enable),
-    .tx_time       (NETWORK ? tx_time : '0),
     .r_running     (txf_r_running),
     .r_valid       (txf_r_valid),
     .r_data        (txf_r_data),
     .r_ready       (txf_r_ready),
     .r_level       (txf_r_level),
+    .done_stamp    (done_stamp),
     .done_valid    (done_valid),
     .done_ready    (done_ready),
+    .done_running  (done_running),
     .done_underrun (done_underrun),
     .done_ts_req   (done_ts_req),
     .done_cookie   (done_cookie),
     .done_length   (done_length),
-    .done_time     (done_time),
     .rgmii_txc     (rgmii_txc),
     .rgmii_tx_ctl  (rgmii_tx_ctl),
     .rgmii_txd     (rgmii_txd)
@@ -466,8 +470,8 @@ module tsn_mac
   // ==========================================================================
   // Completions, TX to core
   // ==========================================================================
-  // An entry offered while the FIFO is in reset is dropped rather than held,
-  // so the core never sees a completion from before its own reset.
+  // The SFD time takes the low bits of an entry and is written at the SFD.
+  // The nanoseconds stay below 10^9, so their top two bits are not kept.
   logic [DONE_W-1:0]      done_entry;
   logic [DONE_ADDR_W-1:0] unused_donef_addr;
   logic [DONE_ADDR_W:0]   unused_donef_free;
@@ -485,17 +489,20 @@ module tsn_mac
   logic [LEN_W-1:0]  entry_length;
   ptp_time_t         entry_time;
 
-  assign done_ready = donef_w_ready | ~donef_w_running;
+  assign done_ready   = donef_w_ready;
+  assign done_running = donef_w_running;
 
   tsn_async_fifo #(
-    .DATA_W (DONE_W),
-    .ADDR_W (DONE_ADDR_W)
+    .DATA_W  (DONE_W),
+    .ADDR_W  (DONE_ADDR_W),
+    .EARLY_W (STAMP_W)
   ) u_done_fifo (
     .wclk         (clk_tx),
     .wrst_n       (rst_tx_n),
     .w_valid      (done_valid),
     .w_data       (done_entry),
     .w_ready      (donef_w_ready),
+    .w_early      (done_stamp),
     .w_commit     (1'b1),
     .w_rewind     (1'b0),
     .w_patch      (1'b0),
@@ -516,15 +523,20 @@ module tsn_mac
   );
 
   if (NETWORK) begin : g_done_time
-    assign done_entry = {done_underrun, done_ts_req, done_cookie, done_length, done_time};
-    assign {entry_underrun, entry_ts_req, entry_cookie, entry_length, entry_time} = donef_r_data;
+    logic [29:0] entry_ns;
+    logic [1:0]  unused_ns;
+
+    assign done_entry = {done_underrun, done_ts_req, done_cookie, done_length, tx_time.sec, tx_time.ns[29:0]};
+    assign {entry_underrun, entry_ts_req, entry_cookie, entry_length, entry_time.sec, entry_ns} = donef_r_data;
+    assign entry_time.ns = {2'b00, entry_ns};
+    assign unused_ns     = tx_time.ns[31:30];
   end else begin : g_done_plain
-    assign done_entry = {done_underrun, done_ts_req, done_cookie, done_length};
     ptp_time_t unused_time;
 
+    assign done_entry = {done_underrun, done_ts_req, done_cookie, done_length};
     assign {entry_underrun, entry_ts_req, entry_cookie, entry_length} = donef_r_data;
     assign entry_time  = '0;
-    assign unused_time = done_time;
+    assign unused_time = tx_time;
   end
 
   // The head entry is the report itself, so a report waits for its taker

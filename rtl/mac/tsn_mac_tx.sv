@@ -16,7 +16,6 @@ module tsn_mac_tx
   input  logic               clk_txc,
   input  logic               speed_1g,
   input  logic               enable,
-  input  ptp_time_t          tx_time,
 
   input  logic               r_running,
   input  logic               r_valid,
@@ -24,13 +23,14 @@ module tsn_mac_tx
   output logic               r_ready,
   input  logic [LEVEL_W-1:0] r_level,
 
+  output logic               done_stamp,
   output logic               done_valid,
   input  logic               done_ready,
+  input  logic               done_running,
   output logic               done_underrun,
   output logic               done_ts_req,
   output logic [7:0]         done_cookie,
   output logic [LEN_W-1:0]   done_length,
-  output ptp_time_t          done_time,
 
   output logic               rgmii_txc,
   output logic               rgmii_tx_ctl,
@@ -344,29 +344,24 @@ module tsn_mac_tx
     end
   end
 
-  // Completions
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      done_valid    <= 1'b0;
-      done_underrun <= 1'b0;
-      done_ts_req   <= 1'b0;
-      done_cookie   <= '0;
-      done_length   <= '0;
-      done_time     <= '0;
-    end else begin
-      if (sfd_step) done_time <= tx_time;
+  // Completions. The SFD time goes into the completion FIFO at the SFD, and
+  // the rest of the entry follows at the frame end into the same slot,
+  // since nothing else is pushed in between. A frame that finds the FIFO
+  // full at its SFD, or that sees it reset, writes no entry.
+  logic stamp_ok;
 
-      if (underrun || fcs_end) begin
-        done_valid    <= 1'b1;
-        done_underrun <= underrun;
-        done_ts_req   <= meta.ts_req;
-        done_cookie   <= meta.cookie;
-        done_length   <= meta.length;
-      end else if (done_ready) begin
-        done_valid <= 1'b0;
-      end
-    end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)             stamp_ok <= 1'b0;
+    else if (!done_running) stamp_ok <= 1'b0;
+    else if (sfd_step)      stamp_ok <= done_ready;
   end
+
+  assign done_stamp    = sfd_step && done_ready;
+  assign done_valid    = (underrun || fcs_end) && stamp_ok;
+  assign done_underrun = underrun;
+  assign done_ts_req   = meta.ts_req;
+  assign done_cookie   = meta.cookie;
+  assign done_length   = meta.length;
 
   // ==========================================================================
   // Output registers

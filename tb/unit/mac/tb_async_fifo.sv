@@ -46,6 +46,7 @@ module tb_async_fifo;
   logic              w_commit = 1'b1;
   logic              w_rewind = 1'b0;
   logic              w_patch = 1'b0;
+  logic              w_early = 1'b0;
   logic [ADDR_W-1:0] w_patch_addr = '0;
   logic [ADDR_W-1:0] w_addr;
   logic [ADDR_W:0]   w_free;
