@@ -4,21 +4,24 @@
 // A Gray count of RX clock cycles is sampled in the ref domain. Each window
 // of WINDOW ref cycles must hold the count expected at the configured speed
 // within a few cycles, or the RX domain is reset. It is released once the
-// clock has passed every window for stable_time ref cycles.
+// clock has passed every window for the stable time, given as whole windows
+// and a flag for a part window.
 module tsn_clock_monitor #(
-  parameter int WINDOW = 32
+  parameter int WINDOW   = 32,
+  parameter int STABLE_W = 19
 ) (
-  input  logic        clk_ref,
-  input  logic        rst_ref_n,
-  input  logic        speed_1g,
-  input  logic        force_reset,
-  input  logic [23:0] stable_time,
+  input  logic                clk_ref,
+  input  logic                rst_ref_n,
+  input  logic                speed_1g,
+  input  logic                force_reset,
+  input  logic [STABLE_W-1:0] stable_windows,
+  input  logic                stable_part,
 
-  input  logic        rxc,
-  output logic        rst_rx_n,
+  input  logic                rxc,
+  output logic                rst_rx_n,
 
-  output logic        present,
-  output logic        holding
+  output logic                present,
+  output logic                holding
 );
 
   localparam int          COUNT_W   = 6;
@@ -59,35 +62,42 @@ module tsn_clock_monitor #(
   // ==========================================================================
   // Rate check per window
   // ==========================================================================
-  count_t               sampled_gray;
-  count_t               sampled;
-  count_t               previous;
-  logic [TOTAL_W-1:0]   total;
+  // A window starts with the most counts allowed and takes off what arrives.
+  // It passes if between zero and twice the tolerance are left at its end.
+  // The count is wide enough for 63 counts in every ref cycle, the most
+  // that the sampled 6-bit code can show.
+  localparam int LEFT_W = TOTAL_W + 2;
+
+  typedef logic [LEFT_W-1:0] left_t;
+
+  count_t                    sampled_gray;
+  count_t                    sampled;
+  count_t                    previous;
+  left_t                     left;
+  left_t                     left_next;
+  left_t                     allowance;
   logic [$clog2(WINDOW)-1:0] tick;
-  logic [23:0]          stable;
-  logic                 rate_ok;
-  logic [TOTAL_W-1:0]   expected;
-  logic [TOTAL_W-1:0]   window_sum;
-  logic                 release_n;
+  logic [STABLE_W-1:0]       stable;
+  logic                      rate_ok;
+  logic                      release_n;
 
   tsn_sync #(.WIDTH(COUNT_W)) u_sample (
     .clk(clk_ref), .rst_n(rst_ref_n), .d(rx_gray), .q(sampled_gray)
   );
 
-  assign sampled  = to_binary(sampled_gray);
-  assign expected = speed_1g ? TOTAL_W'(FAST) : TOTAL_W'(SLOW);
-  assign window_sum = total + TOTAL_W'(count_t'(sampled - previous));
-  assign rate_ok    = (window_sum + TOTAL_W'(TOLERANCE) >= expected) &&
-                      (window_sum <= expected + TOTAL_W'(TOLERANCE));
+  assign sampled   = to_binary(sampled_gray);
+  assign allowance = speed_1g ? left_t'(FAST + TOLERANCE) : left_t'(SLOW + TOLERANCE);
+  assign left_next = left - left_t'(count_t'(sampled - previous));
+  assign rate_ok   = !left_next[LEFT_W-1] && left_next <= left_t'(2 * TOLERANCE);
 
   always_ff @(posedge clk_ref or negedge rst_ref_n) begin
     if (!rst_ref_n) begin
-      previous <= '0;
-      total    <= '0;
-      tick     <= '0;
-      stable   <= '0;
-      present  <= 1'b0;
-      holding  <= 1'b1;
+      previous  <= '0;
+      left      <= left_t'(FAST + TOLERANCE);
+      tick      <= '0;
+      stable    <= '0;
+      present   <= 1'b0;
+      holding   <= 1'b1;
       release_n <= 1'b0;
     end else begin
       release_n <= ~holding;
@@ -96,18 +106,18 @@ module tsn_clock_monitor #(
       tick     <= tick + 1'b1;
 
       if (tick == '1) begin
-        total   <= '0;
+        left    <= allowance;
         present <= rate_ok;
         if (!rate_ok) begin
           stable  <= '0;
           holding <= 1'b1;
-        end else if (stable < stable_time) begin
-          stable <= stable + 24'(WINDOW);
+        end else if ({stable, 1'b0} < {stable_windows, stable_part}) begin
+          stable <= stable + 1'b1;
         end else begin
           holding <= 1'b0;
         end
       end else begin
-        total <= window_sum;
+        left <= left_next;
       end
 
       if (force_reset) begin

@@ -111,30 +111,37 @@ module tsn_mac
   // ==========================================================================
   // Settings cross as static levels; they are changed only while the port
   // is disabled.
+  // The monitor counts the stable time in 32-cycle windows, so the low five
+  // bits cross as one flag for a part window.
   logic        ref_speed_1g;
   logic        ref_rx_reset;
-  logic [23:0] ref_stable_time;
+  logic [18:0] ref_stable_windows;
+  logic        ref_stable_part;
   logic        rst_rx_n;
   logic        present;
   logic        holding;
 
-  tsn_sync #(.WIDTH(26)) u_ref_settings (
+  tsn_sync #(.WIDTH(22)) u_ref_settings (
     .clk   (clk_ref),
     .rst_n (rst_ref_n),
-    .d     ({speed_1g, rx_reset, stable_time}),
-    .q     ({ref_speed_1g, ref_rx_reset, ref_stable_time})
+    .d     ({speed_1g, rx_reset, stable_time[23:5], |stable_time[4:0]}),
+    .q     ({ref_speed_1g, ref_rx_reset, ref_stable_windows, ref_stable_part})
   );
 
-  tsn_clock_monitor u_monitor (
-    .clk_ref     (clk_ref),
-    .rst_ref_n   (rst_ref_n),
-    .speed_1g    (ref_speed_1g),
-    .force_reset (ref_rx_reset),
-    .stable_time (ref_stable_time),
-    .rxc         (rgmii_rxc),
-    .rst_rx_n    (rst_rx_n),
-    .present     (present),
-    .holding     (holding)
+  tsn_clock_monitor #(
+    .WINDOW   (32),
+    .STABLE_W (19)
+  ) u_monitor (
+    .clk_ref        (clk_ref),
+    .rst_ref_n      (rst_ref_n),
+    .speed_1g       (ref_speed_1g),
+    .force_reset    (ref_rx_reset),
+    .stable_windows (ref_stable_windows),
+    .stable_part    (ref_stable_part),
+    .rxc            (rgmii_rxc),
+    .rst_rx_n       (rst_rx_n),
+    .present        (present),
+    .holding        (holding)
   );
 
   // ==========================================================================

@@ -35,7 +35,7 @@ module tsn_mac_regs
   localparam logic [LEN_W-1:0] MAX_LENGTH_RESET  = LEN_W'(1536);
   localparam logic [23:0]      STABLE_TIME_RESET = 24'd25000;
 
-  localparam int INDEX_W   = $clog2(COUNTERS);
+  localparam int INDEX_W   = $clog2(COUNTERS + 1);
   localparam int NARROW_W  = 4;
   localparam int PENDING_W = 16;
 
@@ -122,16 +122,24 @@ module tsn_mac_regs
   // ==========================================================================
   // Distributed RAM without reset. The first walk after reset writes the
   // pending counts over whatever the RAM holds, and the bus waits for it.
-  (* ram_style = "distributed" *) logic [31:0] counter_mem [0:(1 << INDEX_W)-1];
+  // That walk reads the last entry, which is never written and keeps the
+  // zero that configuration loads, so the adder needs no clear gate.
+  localparam int ENTRIES = 1 << INDEX_W;
+
+  (* ram_style = "distributed" *) logic [31:0] counter_mem [0:ENTRIES-1];
 
   index_t      ram_index;
   logic [31:0] ram_value;
 
-  assign ram_index = counter_read ? read_index : walk;
+  initial begin
+    for (int i = 0; i < ENTRIES; i++) counter_mem[i] = '0;
+  end
+
+  assign ram_index = counter_read ? read_index : clearing ? index_t'(ENTRIES - 1) : walk;
   assign ram_value = counter_mem[ram_index];
 
   always_ff @(posedge clk) begin
-    if (fold) counter_mem[walk] <= (clearing ? 32'd0 : ram_value) + 32'(fold_add);
+    if (fold) counter_mem[walk] <= ram_value + 32'(fold_add);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
