@@ -39,6 +39,7 @@ module tsn_async_fifo #(
   output logic              r_valid,
   output logic [DATA_W-1:0] r_data,
   input  logic              r_ready,
+  input  logic              r_hold,
   output logic [ADDR_W:0]   r_level,
   output logic              r_running,
   output logic              r_flush,
@@ -247,8 +248,9 @@ module tsn_async_fifo #(
     assign fetch    = words_left && (!ram_valid || ram_move);
     assign r_valid  = out_valid;
 
-    always_ff @(posedge rclk) begin
-      if (ram_move) r_data <= ram_data;
+    always_ff @(posedge rclk or negedge r_local_n) begin
+      if (!r_local_n)    r_data <= '0;
+      else if (ram_move) r_data <= ram_data;
     end
 
     always_ff @(posedge rclk or negedge r_local_n) begin
@@ -290,8 +292,6 @@ module tsn_async_fifo #(
   rstate_e          rstate;
   ptr_t             wsync_gray;
   ptr_t             wsync;
-  ptr_t             target;
-  ptr_t             wlimit;
   logic             w_up;
   logic             lost_sync;
   logic             open_sync;
@@ -316,15 +316,14 @@ module tsn_async_fifo #(
   // Level counts every word not yet taken, one cycle late
   logic pipe_empty;
 
-  assign wlimit      = (DRAIN && rstate == R_DRAIN) ? target : wsync;
-  assign words_left  = (rstate != R_WAIT) && (rptr != wlimit);
+  assign words_left  = (rstate != R_WAIT) && (rptr != wsync);
   assign pipe_empty  = !out_valid && !ram_valid;
   assign r_accepting = (rstate == R_RUN);
   assign r_running   = (rstate == R_RUN);
 
   always_ff @(posedge rclk or negedge r_local_n) begin
     if (!r_local_n) r_level <= '0;
-    else            r_level <= (wlimit - rptr) + ptr_t'(out_valid) + ptr_t'(ram_valid);
+    else            r_level <= (wsync - rptr) + ptr_t'(out_valid) + ptr_t'(ram_valid);
   end
 
   always_ff @(posedge rclk or negedge r_local_n) begin
@@ -332,7 +331,6 @@ module tsn_async_fifo #(
       rstate    <= R_WAIT;
       rptr      <= '0;
       rptr_gray <= '0;
-      target    <= '0;
       settle    <= '0;
       r_open    <= 1'b0;
       r_flush   <= 1'b0;
@@ -352,15 +350,15 @@ module tsn_async_fifo #(
                   end else if (r_far) begin
                     rstate <= R_RUN;
                   end
-        // Let the last commit cross before freezing the drain target
+        // Let the last commit cross. The write side is stopped, so the
+        // pointer copy then stays put and marks the end of the drain.
         R_SETTLE: if (settle == '0) begin
                     rstate <= R_DRAIN;
-                    target <= wsync;
                     r_open <= open_sync;
                   end else begin
                     settle <= settle - 1'b1;
                   end
-        R_DRAIN:  if (rptr == target && pipe_empty && !r_flush && !flush_hold) r_flush <= 1'b1;
+        R_DRAIN:  if (rptr == wsync && pipe_empty && !r_flush && !flush_hold) r_flush <= 1'b1;
         default:  rstate <= R_WAIT;
       endcase
     end
@@ -370,7 +368,8 @@ module tsn_async_fifo #(
   // Flush hold
   // ==========================================================================
   // Lives outside the FIFO reset that it drives. Held for a few cycles at
-  // least, then until the write domain is out of reset.
+  // least, then until the write domain is out of reset and the reader lets
+  // go of r_hold. The output register reads zero all the while.
   if (DRAIN) begin : g_flush
     logic [2:0] flush_count;
 
@@ -383,11 +382,14 @@ module tsn_async_fifo #(
         flush_count <= 3'(FLUSH);
       end else if (flush_hold) begin
         if (flush_count != '0) flush_count <= flush_count - 1'b1;
-        else if (w_up)         flush_hold  <= 1'b0;
+        else if (w_up && !r_hold) flush_hold <= 1'b0;
       end
     end
   end else begin : g_no_flush
-    assign flush_hold = 1'b0;
+    logic unused_hold;
+
+    assign flush_hold  = 1'b0;
+    assign unused_hold = r_hold;
   end
 
 endmodule

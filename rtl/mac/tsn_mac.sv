@@ -270,6 +270,7 @@ module tsn_mac
   logic               rxf_r_running;
   logic               rxf_r_flush;
   logic               rxf_r_open;
+  logic               truncate_pending;
 
   tsn_async_fifo #(
     .DATA_W (WORD_W),
@@ -295,6 +296,7 @@ module tsn_mac
     .r_valid      (rxf_r_valid),
     .r_data       (rxf_r_data),
     .r_ready      (rxf_r_ready),
+    .r_hold       (truncate_pending),
     .r_level      (unused_rxf_level),
     .r_running    (rxf_r_running),
     .r_flush      (rxf_r_flush),
@@ -306,15 +308,16 @@ module tsn_mac
   // ==========================================================================
   // A frame cut by RX clock loss or an RX reset is closed with a truncation
   // record: on the network side only if it was being written, on the host
-  // side if part of it has already gone out.
-  logic  truncate_pending;
+  // side if part of it has already gone out. The FIFO stays in reset with
+  // its output register at zero until the record is taken, so the record
+  // is ORed onto that output rather than muxed.
   logic  frame_open;
   word_t truncate_word;
   logic  rx_fire;
 
   assign truncate_word = '{sof: 1'b1, eof: 1'b1, cnt: 2'd0,
                            data: {TICK_W'(0), LEN_W'(0), PORT, RX_TRUNC}};
-  assign rx_word       = truncate_pending ? truncate_word : rxf_r_data;
+  assign rx_word       = rxf_r_data | (truncate_pending ? truncate_word : '0);
   assign rx_valid      = truncate_pending | rxf_r_valid;
   assign rxf_r_ready   = rx_ready & ~truncate_pending;
   assign rx_fire       = rx_valid & rx_ready;
@@ -330,6 +333,10 @@ module tsn_mac
       end
       if (rxf_r_flush && (NETWORK ? rxf_r_open : frame_open)) truncate_pending <= 1'b1;
       else if (rx_fire && truncate_pending)                   truncate_pending <= 1'b0;
+`ifndef SYNTHESIS
+      if (truncate_pending && (rxf_r_valid || rxf_r_data != '0))
+        $error("%m: RX FIFO output not clear under a truncation record");
+`endif
     end
   end
 
@@ -422,6 +429,7 @@ module tsn_mac
     .r_valid      (txf_r_valid),
     .r_data       (txf_r_data),
     .r_ready      (txf_r_ready),
+    .r_hold       (1'b0),
     .r_level      (txf_r_level),
     .r_running    (txf_r_running),
     .r_flush      (unused_txf_read[0]),
@@ -523,6 +531,7 @@ module tsn_mac
     .r_valid      (donef_r_valid),
     .r_data       (donef_r_data),
     .r_ready      (donef_r_ready),
+    .r_hold       (1'b0),
     .r_level      (unused_donef_level),
     .r_running    (unused_donef_read[0]),
     .r_flush      (unused_donef_read[1]),

@@ -55,6 +55,7 @@ module tb_async_fifo;
   logic              r_valid;
   logic [DATA_W-1:0] r_data;
   logic              r_ready = 1'b0;
+  logic              r_hold = 1'b0;
   logic [ADDR_W:0]   r_level;
   logic              r_running;
   logic              r_flush;
