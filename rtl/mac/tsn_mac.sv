@@ -57,7 +57,7 @@ module tsn_mac
   localparam int TX_START    = 16;
   localparam int DONE_ADDR_W = 3;
   localparam int STAMP_W     = NETWORK ? 48 + 30 : 0;
-  localparam int DONE_W      = 1 + 1 + 8 + LEN_W + STAMP_W;
+  localparam int DONE_W      = 1 + LEN_W + (NETWORK ? 1 + 8 + STAMP_W : 0);
 
   localparam int C_RX_FRAMES    = 0;
   localparam int C_RX_BYTES     = 1;
@@ -547,12 +547,17 @@ module tsn_mac
     assign entry_time.ns = {2'b00, entry_ns};
     assign unused_ns     = tx_time.ns[31:30];
   end else begin : g_done_plain
-    ptp_time_t unused_time;
+    ptp_time_t  unused_time;
+    logic [8:0] unused_report;
 
-    assign done_entry = {done_underrun, done_ts_req, done_cookie, done_length};
-    assign {entry_underrun, entry_ts_req, entry_cookie, entry_length} = donef_r_data;
-    assign entry_time  = '0;
-    assign unused_time = tx_time;
+    // The host port sends no reports, so its entries serve the counters alone
+    assign done_entry    = {done_underrun, done_length};
+    assign {entry_underrun, entry_length} = donef_r_data;
+    assign entry_ts_req  = 1'b0;
+    assign entry_cookie  = '0;
+    assign entry_time    = '0;
+    assign unused_time   = tx_time;
+    assign unused_report = {done_ts_req, done_cookie};
   end
 
   // The head entry is the report itself, so a report waits for its taker
