@@ -281,7 +281,10 @@ truncated. A frame whose recovery decision has been taken is therefore
 always delivered in full (design review row R3).
 
 A host RX reset ends the frame in progress with an abort record (status
-RX_TRUNC). When a TX FIFO resets while its MAC is sending, the MAC ends the
+RX_TRUNC). The RX_TRUNC record of either port is driven onto the RX FIFO's
+output while the FIFO reset holds that output at zero, and the FIFO stays
+in reset until the core has taken the record and the RX domain is
+released. When a TX FIFO resets while its MAC is sending, the MAC ends the
 frame with a transmit error (TX_CTL error encoding) for its remaining
 bytes, so the partner discards it and no frame with a valid FCS ever holds
 stale words. port_up is low while the port's TX FIFO is in reset, and the
@@ -333,10 +336,12 @@ nine MACs (RX data, TX data and TX completions).
      - Async FIFO in distributed RAM, Gray pointers, start rule that cannot
        underrun
      - Pointer bit skew under 8 ns
-   * - TX completion entries {underrun, ts_req, cookie, length, SFD time}
+   * - TX completion entries {underrun, ts_req, cookie, length, SFD time},
+       host ports {underrun, length}
      - tx to core
      - 9
-     - 8-entry async FIFO, Gray pointers
+     - 8-entry async FIFO, Gray pointers. The SFD time is written at the SFD
+       into the free slot that the rest of the entry fills at the frame end
      - Pointer bit skew under 8 ns
    * - Far-side release flag of each FIFO side (u_w_far, u_r_far)
      - Each side to the other

@@ -12,6 +12,13 @@ count 32-bit words, and unlisted offsets read zero. Counters are 32 bits
 and wrap. A read in the same cycle as an increment returns the old value and
 the increment is kept. The registers are listed in the following table.
 
+The counters are held in distributed RAM. Events collect in narrow pending
+counts, and a walker adds one pending count per core cycle to its counter.
+A counter read takes the RAM for one cycle and holds the walker, so every
+counter is updated at least once in 15 core cycles and a read shows every
+event that is more than 17 core cycles old. After a core reset the first
+walk clears the RAM, and an access waits up to 10 core cycles for it.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 16 8 10 8 50
@@ -123,16 +130,17 @@ between the port and the core are running.
 ---------
 
 The network RX FIFO holds 1024 words (4 KB, two EBRs). At the SFD a slot is
-reserved for the metadata word, and it is filled when the frame ends. A good
-frame is then committed whole. A bad frame is rewound and replaced by one
+reserved for the metadata word, and it is filled when the frame ends. Each
+data word is written when the next one is complete, so the last word takes
+its eof flag when it is written. A good frame is then committed whole. A bad frame is rewound and replaced by one
 status record (sof and eof set, status FCS, RUNT, OVERSIZE or OVERFLOW). Data
 words are written only while two entries are free, so the closing record
 always fits. A frame that finds no free slot at its SFD is dropped without a
 record. Both kinds of overflow count in RX_OVERFLOW.
 
 The host RX FIFO holds 512 words (one EBR) and is cut-through. The metadata
-word (length 0) is written at the SFD and each word follows as it is
-complete. The frame ends with eof, or with an abort record carrying the
+word (length 0) is written at the SFD and each word follows when the next
+one is complete. The frame ends with eof, or with an abort record carrying the
 reason.
 
 An SFD is accepted only after an unbroken run of preamble bytes from the
@@ -179,9 +187,14 @@ into the TXC ODDR on clk_txc, which leaves 6 ns for that path. TXC then
 rises 18 ns after each data nibble changes and 22 ns before the next change.
 
 Every finished frame writes one entry (timestamp request, cookie, length,
-SFD time, underrun) into an 8-entry completion FIFO to the core. The core
-pulses tx_done for each entry and presents entries with a timestamp request
-on tx_report. An entry waits while a report is held by its taker.
+SFD time, underrun) into an 8-entry completion FIFO to the core. The SFD
+time is written into the free slot at the SFD, and the rest of the entry
+fills the same slot at the frame end. A frame that finds no free slot at
+its SFD, or whose completion FIFO resets before its end, writes no entry.
+The core pulses tx_done for each entry. An entry with a timestamp request
+is presented on tx_report straight from the FIFO, and the entries behind it
+wait until the taker accepts it. The host MAC sends no reports, so its
+entries hold only the underrun flag and the length.
 
 4 Clock Monitor
 ---------------
@@ -189,11 +202,14 @@ on tx_report. An entry waits while a report is held by its taker.
 A 6-bit Gray count of RX clock cycles is sampled in the ref domain. Each
 window of 32 ref cycles (1.28 us) must hold 160 counts at 1000 Mb/s or 32
 at 100 Mb/s, within 3. A window that fails holds the RX domain in reset at
-once. The domain is released after STABLE_TIME ref cycles of passing
-windows. The RX reset bit of CONTROL holds it the same way.
+once. The domain is released at the end of the passing window that follows
+STABLE_TIME ref cycles of passing windows, counted in whole windows. The RX
+reset bit of CONTROL holds it the same way. The expected count is taken at
+the start of each window, so a window that spans a speed change can fail.
 
 When the RX domain resets, the core side of the RX FIFO lets the last commit
 cross, freezes its copy of the write pointer, delivers every word below it,
-and only then resets the FIFO. It holds the FIFO reset until the RX domain
-is released. The frame being written is discarded and closed by an RX_TRUNC
-record (for the host port, only if part of it was already forwarded).
+and only then resets the FIFO. The frame being written is discarded and
+closed by an RX_TRUNC record (for the host port, only if part of it was
+already forwarded). The FIFO stays in reset until the RX domain is released
+and the core has taken that record.
