@@ -301,6 +301,8 @@ module tsn_async_fifo #(
   // sample taken while its bits arrive can mix old and new bits. Such a
   // sample lasts one read cycle, in which at most one word at or below the
   // old pointer is fetched, and every word below the new one is written.
+  // Empty is a compare of the two Gray codes, so it needs no decode. Only
+  // the level uses the binary copy, a cycle later.
   tsn_sync #(.WIDTH(ADDR_W + 1)) u_wptr_sync (
     .clk(rclk), .rst_n(r_local_n), .d(wcommit_gray), .q(wsync_gray)
   );
@@ -316,7 +318,7 @@ module tsn_async_fifo #(
   // Level counts every word not yet taken, one cycle late
   logic pipe_empty;
 
-  assign words_left  = (rstate != R_WAIT) && (rptr != wsync);
+  assign words_left  = (rstate != R_WAIT) && (rptr_gray != wsync_gray);
   assign pipe_empty  = !out_valid && !ram_valid;
   assign r_accepting = (rstate == R_RUN);
   assign r_running   = (rstate == R_RUN);
@@ -358,7 +360,7 @@ module tsn_async_fifo #(
                   end else begin
                     settle <= settle - 1'b1;
                   end
-        R_DRAIN:  if (rptr == wsync && pipe_empty && !r_flush && !flush_hold) r_flush <= 1'b1;
+        R_DRAIN:  if (rptr_gray == wsync_gray && pipe_empty && !r_flush && !flush_hold) r_flush <= 1'b1;
         default:  rstate <= R_WAIT;
       endcase
     end

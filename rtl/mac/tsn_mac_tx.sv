@@ -345,20 +345,27 @@ module tsn_mac_tx
   end
 
   // Completions. The SFD time goes into the completion FIFO at the SFD, and
-  // the rest of the entry follows at the frame end into the same slot,
-  // since nothing else is pushed in between. A frame that finds the FIFO
-  // full at its SFD, or that sees it reset, writes no entry.
+  // the rest of the entry follows a cycle after the frame end into the same
+  // slot, since nothing else is pushed in between. The metadata holds until
+  // then, because the next one is taken on an idle line at the earliest. A
+  // frame that finds the FIFO full at its SFD, or that sees it reset,
+  // writes no entry.
   logic stamp_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)             stamp_ok <= 1'b0;
-    else if (!done_running) stamp_ok <= 1'b0;
-    else if (sfd_step)      stamp_ok <= done_ready;
+    if (!rst_n) begin
+      stamp_ok      <= 1'b0;
+      done_valid    <= 1'b0;
+      done_underrun <= 1'b0;
+    end else begin
+      if (!done_running) stamp_ok <= 1'b0;
+      else if (sfd_step) stamp_ok <= done_ready;
+      done_valid    <= (underrun || fcs_end) && stamp_ok;
+      done_underrun <= underrun;
+    end
   end
 
   assign done_stamp    = sfd_step && done_ready;
-  assign done_valid    = (underrun || fcs_end) && stamp_ok;
-  assign done_underrun = underrun;
   assign done_ts_req   = meta.ts_req;
   assign done_cookie   = meta.cookie;
   assign done_length   = meta.length;
