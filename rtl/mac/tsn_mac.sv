@@ -84,6 +84,7 @@ module tsn_mac
   logic                       rx_reset;
   logic [LEN_W-1:0]           max_length;
   logic [23:0]                stable_time;
+  logic                       stable_part;
   logic [2:0]                 status;
   logic [COUNTERS-1:0][11:0]  count_add;
 
@@ -102,6 +103,7 @@ module tsn_mac
     .rx_reset    (rx_reset),
     .max_length  (max_length),
     .stable_time (stable_time),
+    .stable_part (stable_part),
     .status      (status),
     .count_add   (count_add)
   );
@@ -112,19 +114,22 @@ module tsn_mac
   // Settings cross as static levels; they are changed only while the port
   // is disabled.
   // The monitor counts the stable time in 32-cycle windows, so the low five
-  // bits cross as one flag for a part window.
+  // bits cross as one flag for a part window
   logic        ref_speed_1g;
   logic        ref_rx_reset;
   logic [18:0] ref_stable_windows;
   logic        ref_stable_part;
+  logic [4:0]  unused_stable;
   logic        rst_rx_n;
   logic        present;
   logic        holding;
 
+  assign unused_stable = stable_time[4:0];
+
   tsn_sync #(.WIDTH(22)) u_ref_settings (
     .clk   (clk_ref),
     .rst_n (rst_ref_n),
-    .d     ({speed_1g, rx_reset, stable_time[23:5], |stable_time[4:0]}),
+    .d     ({speed_1g, rx_reset, stable_time[23:5], stable_part}),
     .q     ({ref_speed_1g, ref_rx_reset, ref_stable_windows, ref_stable_part})
   );
 

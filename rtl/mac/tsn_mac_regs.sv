@@ -18,6 +18,7 @@ module tsn_mac_regs
   output logic                        rx_reset,
   output logic [LEN_W-1:0]            max_length,
   output logic [23:0]                 stable_time,
+  output logic                        stable_part,
 
   input  logic [2:0]                  status,
   input  logic [COUNTERS-1:0][11:0]   count_add
@@ -64,6 +65,7 @@ module tsn_mac_regs
       rx_reset    <= 1'b0;
       max_length  <= MAX_LENGTH_RESET;
       stable_time <= STABLE_TIME_RESET;
+      stable_part <= |STABLE_TIME_RESET[4:0];
     end else if (access && reg_req.we) begin
       unique case (offset)
         R_CONTROL: begin
@@ -72,7 +74,10 @@ module tsn_mac_regs
           rx_reset <= reg_req.wdata[2];
         end
         R_MAX_LENGTH:  max_length  <= reg_req.wdata[LEN_W-1:0];
-        R_STABLE_TIME: stable_time <= reg_req.wdata[23:0];
+        R_STABLE_TIME: begin
+          stable_time <= reg_req.wdata[23:0];
+          stable_part <= |reg_req.wdata[4:0];
+        end
         default: ;
       endcase
     end
