@@ -14,10 +14,11 @@ the increment is kept. The registers are listed in the following table.
 
 The counters are held in distributed RAM. Events collect in narrow pending
 counts, and a walker adds one pending count per core cycle to its counter.
-A counter read takes the RAM for one cycle and holds the walker, so every
-counter is updated at least once in 15 core cycles and a read shows every
-event that is more than 17 core cycles old. After a core reset the first
-walk clears the RAM, and an access waits up to 10 core cycles for it.
+A counter read takes the RAM for one cycle, holds the walker in it and is
+acknowledged a cycle later than other accesses. Every counter is therefore
+updated at least once in 14 core cycles, and a read shows every event
+counted at least 14 core cycles before the request. After a core reset the
+first walk clears the RAM, and an access waits up to 10 core cycles for it.
 
 .. list-table::
    :header-rows: 1

@@ -46,12 +46,14 @@ module tsn_mac_regs
   logic        access;
   logic        clearing;
   logic        counter_read;
+  logic        read_pending;
   index_t      read_index;
   logic [31:0] read_value;
 
+  // A counter read is answered a cycle later, from the RAM read in that
+  // cycle, so the bus decode stays off the RAM address and adder path
   assign offset       = reg_req.addr[7:0];
-  assign access       = reg_req.req && !reg_rsp.ack && !clearing;
-  assign read_index   = index_t'(offset - R_COUNTERS);
+  assign access       = reg_req.req && !reg_rsp.ack && !read_pending && !clearing;
   assign counter_read = access && !reg_req.we &&
                         offset >= R_COUNTERS && offset < R_COUNTERS + 8'(COUNTERS);
 
@@ -88,17 +90,17 @@ module tsn_mac_regs
   // ==========================================================================
   // Events gather in narrow pending counts, and a walker folds one count per
   // cycle into the counter RAM. A bus read of a counter takes the RAM read
-  // port for one cycle and holds the walker. Bus accesses are at least three
-  // cycles apart, so every counter is visited within 15 cycles. In that
-  // time an event counter sees at most 15 events and a byte counter at most
-  // 15 frames of 2047 bytes, which fit 4 and 16 bits.
+  // port for one cycle and holds the walker. Counter reads are at least four
+  // cycles apart, so every counter is visited within 14 cycles. In that
+  // time an event counter sees at most 14 events and a byte counter at most
+  // 14 frames of 2047 bytes, which fit 4 and 16 bits.
   index_t                             walk;
   logic                               fold;
   logic [COUNTERS-1:0][PENDING_W:0]   total;
   logic [COUNTERS-1:0][PENDING_W-1:0] pending;
   logic [PENDING_W-1:0]               fold_add;
 
-  assign fold     = !counter_read;
+  assign fold     = !read_pending;
   assign fold_add = pending[walk];
 
   always_comb begin
@@ -140,7 +142,7 @@ module tsn_mac_regs
     for (int i = 0; i < ENTRIES; i++) counter_mem[i] = '0;
   end
 
-  assign ram_index = counter_read ? read_index : clearing ? index_t'(ENTRIES - 1) : walk;
+  assign ram_index = read_pending ? read_index : clearing ? index_t'(ENTRIES - 1) : walk;
   assign ram_value = counter_mem[ram_index];
 
   always_ff @(posedge clk) begin
@@ -170,15 +172,19 @@ module tsn_mac_regs
     else if (offset == R_MAX_LENGTH)  read_value = 32'(max_length);
     else if (offset == R_STABLE_TIME) read_value = 32'(stable_time);
     else if (offset == R_STATUS)      read_value = 32'(status);
-    else if (counter_read)            read_value = ram_value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_rsp <= '0;
+      reg_rsp      <= '0;
+      read_pending <= 1'b0;
+      read_index   <= '0;
     end else begin
-      reg_rsp.ack <= access;
-      if (access) reg_rsp.rdata <= reg_req.we ? 32'h0 : read_value;
+      read_pending <= counter_read;
+      read_index   <= index_t'(offset - R_COUNTERS);
+      reg_rsp.ack  <= access && !counter_read || read_pending;
+      if (read_pending)  reg_rsp.rdata <= ram_value;
+      else if (access)   reg_rsp.rdata <= reg_req.we ? 32'h0 : read_value;
     end
   end
 
