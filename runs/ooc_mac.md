@@ -218,3 +218,134 @@ out of context. The falling-edge TXC path reads 1.56 ns in run 17 against
 its 6 ns budget, from the same unconstrained log line as before. The host MAC was run with the
 same clocks as the network MAC. The MAC unit tests pass on every committed
 step. No whole-device run was made with this RTL.
+
+## Area reduction
+
+The MACs were cut in area after the rest of the design had been halved.
+Figures come from scripts/unit_area.sh (Yosys read_slang and synth_ecp5
+-nowidelut of the unit alone), where a LUT site counts a LUT4 as one, a
+CCU2C as two and a DPR16X4 as four. The targets were 1,500 LUT sites and
+1,100 FF per network MAC and 1,300 and 900 per host MAC.
+
+### Causes and fixes
+
+The ten 32-bit counters took about 640 LUT sites and 510 FF per MAC, one
+adder and one register set each. They now sit in a 16 x 32 distributed RAM.
+Events collect in pending counts (4 bits, or 16 bits for the two byte
+counters), and a walker adds one pending count per core cycle through a
+single adder. A counter read takes the RAM read port for a cycle. Bus
+accesses are at least three cycles apart, so every counter is visited
+within 15 cycles, and a simulation assertion fails if a pending count would
+overflow. The first walk after a core reset reads an entry that is never
+written, so the adder needs no clear gate.
+
+The completion path held the SFD time three times (a register in the TX
+MAC, the FIFO and a register for tx_report), each 80 bits wide. The time is
+now written into the completion FIFO slot at the SFD, and the rest of the
+entry fills the same slot a cycle after the frame end. tx_report is driven
+straight from the FIFO head. Distributed FIFOs read their RAM at the read
+pointer without an output register, since the TX MAC and the core register
+the word anyway. The receiver holds each data word back by one word, so the
+last word takes its eof flag when it is written and the patch of the last
+word (32-bit copy, address and data registers) is gone. Bytes land in their
+final lanes, which removes the shifted last-word register. The truncation
+record is ORed onto the RX FIFO output, which the FIFO reset holds at zero
+until the record has been taken, instead of a 36-bit mux. The drain target
+register is the frozen pointer copy itself. The FIFO empty test compares
+the Gray codes, so the RX and completion FIFOs keep no binary copy of the
+write pointer. The clock monitor counts down within each window and keeps
+the stable time in whole windows, which takes four bits off its crossing.
+
+Run 21 below failed the tx clock of the host MAC on seed 2 at 160.49 MHz.
+The path ran from the TX FIFO read pointer through the binary empty compare
+into the word buffer of the TX MAC. The Gray compare and a registered
+completion push fixed it in run 22. The push was also on the network MAC's
+worst tx path in runs 20 and 21, from the underrun decision into the
+completion FIFO pointer. After run 23 the core clock was limited by the
+counter walker, from the bus acknowledge through the read decode into the
+counter RAM address, the 32-bit adder and the RAM write. Counter reads are
+now answered a cycle later from a registered read index (run 24).
+
+### Area
+
+The following table gives the cells of each unit before and after, from
+bash scripts/unit_area.sh tsn_net_mac (and tsn_host_mac) at main 03c553e
+and at fe8bc48.
+
+| Unit        | Commit  | LUT4  | CCU2C | LUT sites | FF    | DPR16X4 | DP16KD |
+|-------------|---------|------:|------:|----------:|------:|--------:|-------:|
+| Network MAC | 03c553e | 1,382 |   325 |     2,208 | 1,930 |      44 |      2 |
+| Network MAC | fe8bc48 | 1,121 |   178 |     1,685 | 1,205 |      52 |      2 |
+| Host MAC    | 03c553e | 1,215 |   315 |     1,933 | 1,464 |      22 |      1 |
+| Host MAC    | fe8bc48 | 1,036 |   169 |     1,490 | 1,061 |      29 |      1 |
+
+The steps are listed in the following table, in LUT sites and FF.
+
+| Commit  | Change                                                              | Net sites | Net FF | Host sites | Host FF |
+|---------|---------------------------------------------------------------------|----------:|-------:|-----------:|--------:|
+| 341471c | Counter RAM, reports from the FIFO, unregistered distributed reads, held RX words | 1,793 | 1,331 | 1,597 | 1,098 |
+| 9cd9172 | SFD time written into the completion FIFO at the SFD                 |     1,799 |  1,230 |      1,596 |   1,085 |
+| 389f757 | Zero entry for the counter clear, clock monitor windows              |     1,748 |  1,223 |      1,553 |   1,078 |
+| 1c7bdd9 | Drain without a target register, truncation record ORed              |     1,699 |  1,212 |      1,506 |   1,068 |
+| f151e87 | Host completion entries without cookie and timestamp request         | not run   |        |      1,507 |   1,067 |
+| c8167a1 | Registered completion push, Gray empty compare                       |     1,687 |  1,199 |      1,488 |   1,055 |
+| a0c5bd5 | Part-window flag registered ahead of u_ref_settings                  |     1,688 |  1,200 |      1,485 |   1,056 |
+| fe8bc48 | Counter reads answered a cycle later from a registered index         |     1,685 |  1,205 |      1,490 |   1,061 |
+
+### Runs
+
+The runs used the closure recipe above (flow/ooc.sh with TSN_OOC, clk_core
+104, clk_tx and clk_txc 166, rgmii_rxc 166 and clk_ref 40 MHz). The
+following table gives the achieved frequencies in MHz.
+
+| Run | Commit  | Unit        | Seed | RX     | tx     | core   | ref    |
+|-----|---------|-------------|-----:|-------:|-------:|-------:|-------:|
+| 18  | 9cd9172 | Network MAC |    1 | 177.65 | 175.47 | 115.90 |  86.11 |
+| 19  | 9cd9172 | Host MAC    |    1 | 184.54 | 170.91 | 110.69 |  88.18 |
+| 20  | f151e87 | Network MAC |    1 | 190.33 | 168.58 | 123.66 | 101.16 |
+| 20  | f151e87 | Network MAC |    2 | 189.79 | 170.42 | 120.35 |  98.45 |
+| 21  | f151e87 | Host MAC    |    1 | 207.04 | 170.77 | 124.21 |  93.17 |
+| 21  | f151e87 | Host MAC    |    2 | failed | 160.49 |        |        |
+| 22  | c8167a1 | Network MAC |    1 | 201.82 | 199.24 | 113.92 | 103.43 |
+| 22  | c8167a1 | Network MAC |    2 | 190.66 | 171.38 | 116.23 |  95.27 |
+| 22  | c8167a1 | Host MAC    |    1 | 194.63 | 174.79 | 119.20 |  94.39 |
+| 22  | c8167a1 | Host MAC    |    2 | 214.55 | 172.38 | 123.15 | 101.09 |
+| 23  | a0c5bd5 | Network MAC |    1 | 190.01 | 174.13 | 118.74 |  97.64 |
+| 23  | a0c5bd5 | Network MAC |    2 | 166.33 | 173.22 | 119.55 | 103.83 |
+| 23  | a0c5bd5 | Network MAC |    3 | 191.13 | 167.70 | 115.50 |  98.01 |
+| 23  | a0c5bd5 | Network MAC |    4 | 193.12 | 170.77 | 122.13 | 101.27 |
+| 23  | a0c5bd5 | Host MAC    |    1 | 200.00 | 187.51 | 120.89 | 103.48 |
+| 23  | a0c5bd5 | Host MAC    |    2 | 192.49 | 175.78 | 126.71 | 102.23 |
+| 23  | a0c5bd5 | Host MAC    |    3 | 214.41 | 200.00 | 124.05 | 103.35 |
+| 23  | a0c5bd5 | Host MAC    |    4 | 218.15 | 188.01 | 120.50 | 104.23 |
+| 24  | fe8bc48 | Network MAC |    1 | 178.38 | 184.43 | 132.71 |  99.11 |
+| 24  | fe8bc48 | Network MAC |    2 | 188.54 | 180.44 | 135.06 | 104.76 |
+| 24  | fe8bc48 | Host MAC    |    1 | 203.46 | 187.34 | 129.53 |  99.39 |
+| 24  | fe8bc48 | Host MAC    |    2 | 195.01 | 182.55 | 130.40 | 102.74 |
+
+Every clock met its target in run 23 on all four seeds and in run 24 on
+seeds 1 and 2, and no hold violation was reported. The network MAC of run
+24 on seed 1 reads:
+
+    Info: Max frequency for clock   'clk_ref': 99.11 MHz (PASS at 40.00 MHz)
+    Info: Max frequency for clock 'rgmii_rxc': 178.38 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock    'clk_tx': 184.43 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock  'clk_core': 132.71 MHz (PASS at 104.00 MHz)
+
+### Not met and not checked
+
+Neither unit meets its area target. At fe8bc48 the network MAC is 185 LUT
+sites and 105 FF above it, and the host MAC 190 LUT sites and 161 FF. The
+tx margin of run 23 was thin on the network MAC (167.70 MHz on seed 3, from
+the TX FIFO read pointer through the empty compare into the word buffer of
+the TX MAC), and the RX margin on seed 2 (166.33 MHz, a receiver path
+through a carry chain into a FIFO control register). The core clock is
+limited by the counter walker (132.71 MHz, from a pending count through the
+32-bit adder into the RAM write), against about 160 MHz before. No
+whole-device run and no routed CDC check were made with this RTL. The MAC
+unit tests, unit_lane_regs and the top-level tests top_smoke,
+top_line_rate_64, top_line_rate_1522, top_rx_errors, top_gptp_timestamps,
+top_domain_reset_rx_a, top_domain_reset_rx_b, top_domain_reset_rx_h,
+top_domain_reset_tx, top_domain_reset_core, top_cut_port_mid_merge,
+top_txc_100m_pattern, top_min_frames_padded and top_mdio_phy_access pass at
+fe8bc48.
