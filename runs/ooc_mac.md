@@ -322,10 +322,19 @@ following table gives the achieved frequencies in MHz.
 | 24  | fe8bc48 | Network MAC |    2 | 188.54 | 180.44 | 135.06 | 104.76 |
 | 24  | fe8bc48 | Host MAC    |    1 | 203.46 | 187.34 | 129.53 |  99.39 |
 | 24  | fe8bc48 | Host MAC    |    2 | 195.01 | 182.55 | 130.40 | 102.74 |
+| 24  | fe8bc48 | Network MAC |    3 | 167.25 | 185.32 | 127.71 | 102.10 |
+| 24  | fe8bc48 | Network MAC |    4 | 165.51 | 185.63 | 129.60 |  98.30 |
+| 24  | fe8bc48 | Host MAC    |    3 | 209.38 | 177.24 | 125.41 | 102.72 |
+| 24  | fe8bc48 | Host MAC    |    4 | 197.63 | 161.24 | 125.66 |  95.31 |
 
 Every clock met its target in run 23 on all four seeds and in run 24 on
-seeds 1 and 2, and no hold violation was reported. The network MAC of run
-24 on seed 1 reads:
+seeds 1 to 3, and no hold violation was reported. Run 24 failed on seed 4:
+the network MAC's RX clock at 165.51 MHz and the host MAC's tx clock at
+161.24 MHz. The RX path is the Gray decode of the synchronized read pointer
+into its binary register, which Yosys maps as a chain of six LUTs, and the
+tx path runs from the speed register through the strobe logic of the TX
+MAC. Neither path changed in this work. The network MAC of run 24 on seed 1
+reads:
 
     Info: Max frequency for clock   'clk_ref': 99.11 MHz (PASS at 40.00 MHz)
     Info: Max frequency for clock 'rgmii_rxc': 178.38 MHz (PASS at 166.00 MHz)
