@@ -332,9 +332,9 @@ seeds 1 to 3, and no hold violation was reported. Run 24 failed on seed 4:
 the network MAC's RX clock at 165.51 MHz and the host MAC's tx clock at
 161.24 MHz. The RX path is the Gray decode of the synchronized read pointer
 into its binary register, which Yosys maps as a chain of six LUTs, and the
-tx path runs from the speed register through the strobe logic of the TX
-MAC. Neither path changed in this work. The network MAC of run 24 on seed 1
-reads:
+tx path runs from the byte strobe register into the byte engine of the TX
+MAC. This work changed neither the decode nor the byte engine. The network
+MAC of run 24 on seed 1 reads:
 
     Info: Max frequency for clock   'clk_ref': 99.11 MHz (PASS at 40.00 MHz)
     Info: Max frequency for clock 'rgmii_rxc': 178.38 MHz (PASS at 166.00 MHz)
