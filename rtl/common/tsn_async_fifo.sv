@@ -9,21 +9,26 @@
 // The read side first delivers every committed word, then asserts the FIFO
 // reset and holds it until the write domain is out of reset. Uncommitted
 // words (a frame being written) are discarded.
+//
+// In distributed RAM the low EARLY_W bits of a word can be written ahead of
+// its push, by w_early at the same write pointer, so the writer need not
+// hold them. A push then writes only the bits above.
 module tsn_async_fifo #(
-  parameter int DATA_W = 36,
-  parameter int ADDR_W = 5,
-  parameter bit DRAIN  = 1'b0
+  parameter int DATA_W  = 36,
+  parameter int ADDR_W  = 5,
+  parameter bit DRAIN   = 1'b0,
+  parameter int EARLY_W = 0
 ) (
   input  logic              wclk,
   input  logic              wrst_n,
   input  logic              w_valid,
   input  logic [DATA_W-1:0] w_data,
   output logic              w_ready,
+  input  logic              w_early,
   input  logic              w_commit,
   input  logic              w_rewind,
   input  logic              w_patch,
   input  logic [ADDR_W-1:0] w_patch_addr,
-  input  logic [DATA_W-1:0] w_patch_data,
   output logic [ADDR_W-1:0] w_addr,
   output logic [ADDR_W:0]   w_free,
   output logic              w_room,
@@ -34,6 +39,7 @@ module tsn_async_fifo #(
   output logic              r_valid,
   output logic [DATA_W-1:0] r_data,
   input  logic              r_ready,
+  input  logic              r_hold,
   output logic [ADDR_W:0]   r_level,
   output logic              r_running,
   output logic              r_flush,
@@ -139,36 +145,32 @@ module tsn_async_fifo #(
   // Both pointer copies are converted to binary in a register stage of their
   // own, so the Gray decode stays out of the full, empty and level logic.
   // The write side also keeps the read pointer plus the free entries that
-  // each room check asks for, a cycle later again. A check is then one
+  // the room check asks for, a cycle later again. The check is then one
   // subtraction whose top bit is set when fewer entries are free, since the
   // used count never exceeds DEPTH. The older read pointer only hides
   // space, so the checks stay safe.
-  ptr_t space_limit;
   ptr_t room_limit;
-  ptr_t space_left;
   ptr_t room_left;
 
   always_ff @(posedge wclk or negedge w_local_n) begin
     if (!w_local_n) begin
-      rsync       <= '0;
-      space_limit <= ptr_t'(DEPTH - 2);
-      room_limit  <= ptr_t'(DEPTH - 3);
+      rsync      <= '0;
+      room_limit <= ptr_t'(DEPTH - 3);
     end else begin
-      rsync       <= to_binary(rsync_gray);
-      space_limit <= rsync + ptr_t'(DEPTH - 2);
-      room_limit  <= rsync + ptr_t'(DEPTH - 3);
+      rsync      <= to_binary(rsync_gray);
+      room_limit <= rsync + ptr_t'(DEPTH - 3);
     end
   end
 
-  assign space_left = space_limit - wptr;
-  assign room_left  = room_limit - wptr;
+  assign room_left = room_limit - wptr;
 
-  // Ready comes from a flag registered a cycle earlier with room for two.
-  // w_room reports room for three, unregistered.
-  // It may refuse one word that would still fit, but it keeps the free
-  // count subtraction out of the push and pointer path. Running is
-  // registered too, and the write-domain reset clears it directly, so it
-  // falls at once when that reset asserts. Both resets release in wclk.
+  // w_room reports room for three, unregistered. Ready comes from a flag
+  // registered a cycle earlier with room for two, which is the same
+  // difference at -1 or above. It may refuse one word that would still
+  // fit, but it keeps the subtraction out of the push and pointer path.
+  // Running is registered too, and the write-domain reset clears it
+  // directly, so it falls at once when that reset asserts. Both resets
+  // release in wclk.
   logic space_q;
   logic run_rst_n;
 
@@ -181,7 +183,7 @@ module tsn_async_fifo #(
 
   always_ff @(posedge wclk or negedge w_local_n) begin
     if (!w_local_n) space_q <= 1'b0;
-    else            space_q <= !space_left[ADDR_W];
+    else            space_q <= !room_left[ADDR_W] || room_left == '1;
   end
 
   always_ff @(posedge wclk or negedge run_rst_n) begin
@@ -214,44 +216,72 @@ module tsn_async_fifo #(
   // ==========================================================================
   logic              ram_we;
   logic [ADDR_W-1:0] ram_waddr;
-  logic [DATA_W-1:0] ram_wdata;
   logic              fetch;
   ptr_t              rptr;
 
-  // A patch takes the write port; the writer never pushes in the same cycle
-  always_comb begin
-    ram_we    = push | (w_patch & w_running);
-    ram_waddr = w_patch ? w_patch_addr : wptr_base[ADDR_W-1:0];
-    ram_wdata = w_patch ? w_patch_data : w_data;
-  end
+  // A patch takes the write port and its data; the writer never pushes in
+  // the same cycle
+  assign ram_we    = push | (w_patch & w_running);
+  assign ram_waddr = w_patch ? w_patch_addr : wptr_base[ADDR_W-1:0];
 
   // Block RAM output goes through a fabric register, so the 5 ns clock to
   // out of the EBR never reaches the reader's logic. The RAM output then
-  // forms a first prefetch stage with its own valid flag.
-  logic              ram_valid;
-  logic              ram_move;
+  // forms a first prefetch stage with its own valid flag. Distributed RAM
+  // is read straight at the read pointer, and the reader registers it.
+  logic ram_valid;
+  logic out_valid;
+  logic words_left;
 
   if (ADDR_W >= 9) begin : g_block
     logic [DATA_W-1:0] ram_data;
+    logic              ram_move;
+    logic              unused_early;
+
+    assign unused_early = w_early;
 
     tsn_ram_sdp #(.ADDR_W(ADDR_W), .DATA_W(DATA_W)) u_ram (
-      .wclk(wclk), .we(ram_we), .waddr(ram_waddr), .wdata(ram_wdata),
+      .wclk(wclk), .we(ram_we), .waddr(ram_waddr), .wdata(w_data),
       .rclk(rclk), .re(fetch), .raddr(rptr[ADDR_W-1:0]), .rdata(ram_data)
     );
 
-    always_ff @(posedge rclk) begin
-      if (ram_move) r_data <= ram_data;
+    assign ram_move = ram_valid && (!out_valid || r_ready);
+    assign fetch    = words_left && (!ram_valid || ram_move);
+    assign r_valid  = out_valid;
+
+    always_ff @(posedge rclk or negedge r_local_n) begin
+      if (!r_local_n)    r_data <= '0;
+      else if (ram_move) r_data <= ram_data;
+    end
+
+    always_ff @(posedge rclk or negedge r_local_n) begin
+      if (!r_local_n) begin
+        ram_valid <= 1'b0;
+        out_valid <= 1'b0;
+      end else begin
+        if (fetch)         ram_valid <= 1'b1;
+        else if (ram_move) ram_valid <= 1'b0;
+        if (ram_move)      out_valid <= 1'b1;
+        else if (r_ready)  out_valid <= 1'b0;
+      end
     end
   end else begin : g_distributed
     (* ram_style = "distributed" *) logic [DATA_W-1:0] mem [0:DEPTH-1];
+    logic [DATA_W-1:0] bit_we;
+
+    always_comb begin
+      for (int i = 0; i < DATA_W; i++) bit_we[i] = (i < EARLY_W) ? w_early & w_ready : ram_we;
+    end
 
     always_ff @(posedge wclk) begin
-      if (ram_we) mem[ram_waddr] <= ram_wdata;
+      for (int i = 0; i < DATA_W; i++)
+        if (bit_we[i]) mem[ram_waddr][i] <= w_data[i];
     end
 
-    always_ff @(posedge rclk) begin
-      if (fetch) r_data <= mem[rptr[ADDR_W-1:0]];
-    end
+    assign r_data    = mem[rptr[ADDR_W-1:0]];
+    assign r_valid   = words_left;
+    assign fetch     = words_left && r_ready;
+    assign ram_valid = 1'b0;
+    assign out_valid = 1'b0;
   end
 
   // ==========================================================================
@@ -262,9 +292,6 @@ module tsn_async_fifo #(
   rstate_e          rstate;
   ptr_t             wsync_gray;
   ptr_t             wsync;
-  ptr_t             target;
-  ptr_t             wlimit;
-  logic             out_valid;
   logic             w_up;
   logic             lost_sync;
   logic             open_sync;
@@ -274,6 +301,8 @@ module tsn_async_fifo #(
   // sample taken while its bits arrive can mix old and new bits. Such a
   // sample lasts one read cycle, in which at most one word at or below the
   // old pointer is fetched, and every word below the new one is written.
+  // Empty is a compare of the two Gray codes, so it needs no decode. Only
+  // the level uses the binary copy, a cycle later.
   tsn_sync #(.WIDTH(ADDR_W + 1)) u_wptr_sync (
     .clk(rclk), .rst_n(r_local_n), .d(wcommit_gray), .q(wsync_gray)
   );
@@ -287,29 +316,16 @@ module tsn_async_fifo #(
   end
 
   // Level counts every word not yet taken, one cycle late
-  localparam bit STAGED = ADDR_W >= 9;
-
-  logic staged_valid;
   logic pipe_empty;
 
-  assign staged_valid = STAGED & ram_valid;
-  assign pipe_empty   = !out_valid && !staged_valid;
-  assign wlimit       = (DRAIN && rstate == R_DRAIN) ? target : wsync;
-  assign r_valid      = out_valid;
-  assign r_accepting  = (rstate == R_RUN);
-  assign r_running    = (rstate == R_RUN);
-
-  if (STAGED) begin : g_staged_fetch
-    assign ram_move = ram_valid && (!out_valid || r_ready);
-    assign fetch    = (rstate != R_WAIT) && (rptr != wlimit) && (!ram_valid || ram_move);
-  end else begin : g_direct_fetch
-    assign ram_move = 1'b0;
-    assign fetch    = (rstate != R_WAIT) && (rptr != wlimit) && (!out_valid || r_ready);
-  end
+  assign words_left  = (rstate != R_WAIT) && (rptr_gray != wsync_gray);
+  assign pipe_empty  = !out_valid && !ram_valid;
+  assign r_accepting = (rstate == R_RUN);
+  assign r_running   = (rstate == R_RUN);
 
   always_ff @(posedge rclk or negedge r_local_n) begin
     if (!r_local_n) r_level <= '0;
-    else            r_level <= (wlimit - rptr) + ptr_t'(out_valid) + ptr_t'(staged_valid);
+    else            r_level <= (wsync - rptr) + ptr_t'(out_valid) + ptr_t'(ram_valid);
   end
 
   always_ff @(posedge rclk or negedge r_local_n) begin
@@ -317,9 +333,6 @@ module tsn_async_fifo #(
       rstate    <= R_WAIT;
       rptr      <= '0;
       rptr_gray <= '0;
-      ram_valid <= 1'b0;
-      out_valid <= 1'b0;
-      target    <= '0;
       settle    <= '0;
       r_open    <= 1'b0;
       r_flush   <= 1'b0;
@@ -331,16 +344,6 @@ module tsn_async_fifo #(
         rptr_gray <= to_gray(rptr + 1'b1);
       end
 
-      if (STAGED) begin
-        if (fetch)         ram_valid <= 1'b1;
-        else if (ram_move) ram_valid <= 1'b0;
-        if (ram_move)      out_valid <= 1'b1;
-        else if (r_ready)  out_valid <= 1'b0;
-      end else begin
-        if (fetch)         out_valid <= 1'b1;
-        else if (r_ready)  out_valid <= 1'b0;
-      end
-
       unique case (rstate)
         R_WAIT,
         R_RUN:    if (DRAIN && (!w_up || lost_sync)) begin
@@ -349,15 +352,15 @@ module tsn_async_fifo #(
                   end else if (r_far) begin
                     rstate <= R_RUN;
                   end
-        // Let the last commit cross before freezing the drain target
+        // Let the last commit cross. The write side is stopped, so the
+        // pointer copy then stays put and marks the end of the drain.
         R_SETTLE: if (settle == '0) begin
                     rstate <= R_DRAIN;
-                    target <= wsync;
                     r_open <= open_sync;
                   end else begin
                     settle <= settle - 1'b1;
                   end
-        R_DRAIN:  if (rptr == target && pipe_empty && !r_flush && !flush_hold) r_flush <= 1'b1;
+        R_DRAIN:  if (rptr_gray == wsync_gray && pipe_empty && !r_flush && !flush_hold) r_flush <= 1'b1;
         default:  rstate <= R_WAIT;
       endcase
     end
@@ -367,7 +370,8 @@ module tsn_async_fifo #(
   // Flush hold
   // ==========================================================================
   // Lives outside the FIFO reset that it drives. Held for a few cycles at
-  // least, then until the write domain is out of reset.
+  // least, then until the write domain is out of reset and the reader lets
+  // go of r_hold. The output register reads zero all the while.
   if (DRAIN) begin : g_flush
     logic [2:0] flush_count;
 
@@ -380,11 +384,14 @@ module tsn_async_fifo #(
         flush_count <= 3'(FLUSH);
       end else if (flush_hold) begin
         if (flush_count != '0) flush_count <= flush_count - 1'b1;
-        else if (w_up)         flush_hold  <= 1'b0;
+        else if (w_up && !r_hold) flush_hold <= 1'b0;
       end
     end
   end else begin : g_no_flush
-    assign flush_hold = 1'b0;
+    logic unused_hold;
+
+    assign flush_hold  = 1'b0;
+    assign unused_hold = r_hold;
   end
 
 endmodule

@@ -56,7 +56,8 @@ module tsn_mac
   localparam int TX_ADDR_W   = 5;
   localparam int TX_START    = 16;
   localparam int DONE_ADDR_W = 3;
-  localparam int DONE_W      = 1 + 1 + 8 + LEN_W + (NETWORK ? $bits(ptp_time_t) : 0);
+  localparam int STAMP_W     = NETWORK ? 48 + 30 : 0;
+  localparam int DONE_W      = 1 + LEN_W + (NETWORK ? 1 + 8 + STAMP_W : 0);
 
   localparam int C_RX_FRAMES    = 0;
   localparam int C_RX_BYTES     = 1;
@@ -83,10 +84,16 @@ module tsn_mac
   logic                       rx_reset;
   logic [LEN_W-1:0]           max_length;
   logic [23:0]                stable_time;
+  logic                       stable_part;
   logic [2:0]                 status;
   logic [COUNTERS-1:0][11:0]  count_add;
 
-  tsn_mac_regs #(.COUNTERS(COUNTERS)) u_regs (
+  localparam logic [COUNTERS-1:0] WIDE_COUNTERS = COUNTERS'((1 << C_RX_BYTES) | (1 << C_TX_BYTES));
+
+  tsn_mac_regs #(
+    .COUNTERS (COUNTERS),
+    .WIDE     (WIDE_COUNTERS)
+  ) u_regs (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
     .reg_req     (reg_req),
@@ -96,6 +103,7 @@ module tsn_mac
     .rx_reset    (rx_reset),
     .max_length  (max_length),
     .stable_time (stable_time),
+    .stable_part (stable_part),
     .status      (status),
     .count_add   (count_add)
   );
@@ -105,30 +113,40 @@ module tsn_mac
   // ==========================================================================
   // Settings cross as static levels; they are changed only while the port
   // is disabled.
+  // The monitor counts the stable time in 32-cycle windows, so the low five
+  // bits cross as one flag for a part window
   logic        ref_speed_1g;
   logic        ref_rx_reset;
-  logic [23:0] ref_stable_time;
+  logic [18:0] ref_stable_windows;
+  logic        ref_stable_part;
+  logic [4:0]  unused_stable;
   logic        rst_rx_n;
   logic        present;
   logic        holding;
 
-  tsn_sync #(.WIDTH(26)) u_ref_settings (
+  assign unused_stable = stable_time[4:0];
+
+  tsn_sync #(.WIDTH(22)) u_ref_settings (
     .clk   (clk_ref),
     .rst_n (rst_ref_n),
-    .d     ({speed_1g, rx_reset, stable_time}),
-    .q     ({ref_speed_1g, ref_rx_reset, ref_stable_time})
+    .d     ({speed_1g, rx_reset, stable_time[23:5], stable_part}),
+    .q     ({ref_speed_1g, ref_rx_reset, ref_stable_windows, ref_stable_part})
   );
 
-  tsn_clock_monitor u_monitor (
-    .clk_ref     (clk_ref),
-    .rst_ref_n   (rst_ref_n),
-    .speed_1g    (ref_speed_1g),
-    .force_reset (ref_rx_reset),
-    .stable_time (ref_stable_time),
-    .rxc         (rgmii_rxc),
-    .rst_rx_n    (rst_rx_n),
-    .present     (present),
-    .holding     (holding)
+  tsn_clock_monitor #(
+    .WINDOW   (32),
+    .STABLE_W (19)
+  ) u_monitor (
+    .clk_ref        (clk_ref),
+    .rst_ref_n      (rst_ref_n),
+    .speed_1g       (ref_speed_1g),
+    .force_reset    (ref_rx_reset),
+    .stable_windows (ref_stable_windows),
+    .stable_part    (ref_stable_part),
+    .rxc            (rgmii_rxc),
+    .rst_rx_n       (rst_rx_n),
+    .present        (present),
+    .holding        (holding)
   );
 
   // ==========================================================================
@@ -213,7 +231,6 @@ module tsn_mac
   logic                 rxf_w_rewind;
   logic                 rxf_w_patch;
   logic [RX_ADDR_W-1:0] rxf_w_patch_addr;
-  word_t                rxf_w_patch_data;
   logic [RX_ADDR_W-1:0] rxf_w_addr;
   logic [RX_ADDR_W:0]   unused_rxf_free;
   logic                 rxf_w_room;
@@ -242,7 +259,6 @@ module tsn_mac
     .w_rewind      (rxf_w_rewind),
     .w_patch       (rxf_w_patch),
     .w_patch_addr  (rxf_w_patch_addr),
-    .w_patch_data  (rxf_w_patch_data),
     .w_running     (rxf_w_running),
     .w_addr        (rxf_w_addr),
     .w_room        (rxf_w_room),
@@ -259,6 +275,7 @@ module tsn_mac
   logic               rxf_r_running;
   logic               rxf_r_flush;
   logic               rxf_r_open;
+  logic               truncate_pending;
 
   tsn_async_fifo #(
     .DATA_W (WORD_W),
@@ -270,11 +287,11 @@ module tsn_mac
     .w_valid      (rxf_w_valid),
     .w_data       (rxf_w_data),
     .w_ready      (unused_rxf_ready),
+    .w_early      (1'b0),
     .w_commit     (rxf_w_commit),
     .w_rewind     (rxf_w_rewind),
     .w_patch      (rxf_w_patch),
     .w_patch_addr (rxf_w_patch_addr),
-    .w_patch_data (rxf_w_patch_data),
     .w_addr       (rxf_w_addr),
     .w_free       (unused_rxf_free),
     .w_room       (rxf_w_room),
@@ -284,6 +301,7 @@ module tsn_mac
     .r_valid      (rxf_r_valid),
     .r_data       (rxf_r_data),
     .r_ready      (rxf_r_ready),
+    .r_hold       (truncate_pending),
     .r_level      (unused_rxf_level),
     .r_running    (rxf_r_running),
     .r_flush      (rxf_r_flush),
@@ -295,15 +313,16 @@ module tsn_mac
   // ==========================================================================
   // A frame cut by RX clock loss or an RX reset is closed with a truncation
   // record: on the network side only if it was being written, on the host
-  // side if part of it has already gone out.
-  logic  truncate_pending;
+  // side if part of it has already gone out. The FIFO stays in reset with
+  // its output register at zero until the record is taken, so the record
+  // is ORed onto that output rather than muxed.
   logic  frame_open;
   word_t truncate_word;
   logic  rx_fire;
 
   assign truncate_word = '{sof: 1'b1, eof: 1'b1, cnt: 2'd0,
                            data: {TICK_W'(0), LEN_W'(0), PORT, RX_TRUNC}};
-  assign rx_word       = truncate_pending ? truncate_word : rxf_r_data;
+  assign rx_word       = rxf_r_data | (truncate_pending ? truncate_word : '0);
   assign rx_valid      = truncate_pending | rxf_r_valid;
   assign rxf_r_ready   = rx_ready & ~truncate_pending;
   assign rx_fire       = rx_valid & rx_ready;
@@ -319,6 +338,10 @@ module tsn_mac
       end
       if (rxf_r_flush && (NETWORK ? rxf_r_open : frame_open)) truncate_pending <= 1'b1;
       else if (rx_fire && truncate_pending)                   truncate_pending <= 1'b0;
+`ifndef SYNTHESIS
+      if (truncate_pending && (rxf_r_valid || rxf_r_data != '0))
+        $error("%m: RX FIFO output not clear under a truncation record");
+`endif
     end
   end
 
@@ -397,11 +420,11 @@ module tsn_mac
     .w_valid      (tx_valid),
     .w_data       (tx_word),
     .w_ready      (tx_ready),
+    .w_early      (1'b0),
     .w_commit     (1'b1),
     .w_rewind     (1'b0),
     .w_patch      (1'b0),
     .w_patch_addr ('0),
-    .w_patch_data ('0),
     .w_addr       (unused_txf_addr),
     .w_free       (unused_txf_free),
     .w_room       (unused_txf_room),
@@ -411,6 +434,7 @@ module tsn_mac
     .r_valid      (txf_r_valid),
     .r_data       (txf_r_data),
     .r_ready      (txf_r_ready),
+    .r_hold       (1'b0),
     .r_level      (txf_r_level),
     .r_running    (txf_r_running),
     .r_flush      (unused_txf_read[0]),
@@ -420,13 +444,14 @@ module tsn_mac
   // ==========================================================================
   // Transmit, TX domain
   // ==========================================================================
+  logic             done_stamp;
   logic             done_valid;
   logic             done_ready;
+  logic             done_running;
   logic             done_underrun;
   logic             done_ts_req;
   logic [7:0]       done_cookie;
   logic [LEN_W-1:0] done_length;
-  ptp_time_t        done_time;
 
   tsn_sync #(.WIDTH(2), .INIT(2'b11)) u_tx_settings (
     .clk   (clk_tx),
@@ -444,19 +469,19 @@ module tsn_mac
     .clk_txc       (clk_txc),
     .speed_1g      (tx_speed_1g),
     .enable        (tx_enable),
-    .tx_time       (NETWORK ? tx_time : '0),
     .r_running     (txf_r_running),
     .r_valid       (txf_r_valid),
     .r_data        (txf_r_data),
     .r_ready       (txf_r_ready),
     .r_level       (txf_r_level),
+    .done_stamp    (done_stamp),
     .done_valid    (done_valid),
     .done_ready    (done_ready),
+    .done_running  (done_running),
     .done_underrun (done_underrun),
     .done_ts_req   (done_ts_req),
     .done_cookie   (done_cookie),
     .done_length   (done_length),
-    .done_time     (done_time),
     .rgmii_txc     (rgmii_txc),
     .rgmii_tx_ctl  (rgmii_tx_ctl),
     .rgmii_txd     (rgmii_txd)
@@ -465,8 +490,8 @@ module tsn_mac
   // ==========================================================================
   // Completions, TX to core
   // ==========================================================================
-  // An entry offered while the FIFO is in reset is dropped rather than held,
-  // so the core never sees a completion from before its own reset.
+  // The SFD time takes the low bits of an entry and is written at the SFD.
+  // The nanoseconds stay below 10^9, so their top two bits are not kept.
   logic [DONE_W-1:0]      done_entry;
   logic [DONE_ADDR_W-1:0] unused_donef_addr;
   logic [DONE_ADDR_W:0]   unused_donef_free;
@@ -484,22 +509,24 @@ module tsn_mac
   logic [LEN_W-1:0]  entry_length;
   ptp_time_t         entry_time;
 
-  assign done_ready = donef_w_ready | ~donef_w_running;
+  assign done_ready   = donef_w_ready;
+  assign done_running = donef_w_running;
 
   tsn_async_fifo #(
-    .DATA_W (DONE_W),
-    .ADDR_W (DONE_ADDR_W)
+    .DATA_W  (DONE_W),
+    .ADDR_W  (DONE_ADDR_W),
+    .EARLY_W (STAMP_W)
   ) u_done_fifo (
     .wclk         (clk_tx),
     .wrst_n       (rst_tx_n),
     .w_valid      (done_valid),
     .w_data       (done_entry),
     .w_ready      (donef_w_ready),
+    .w_early      (done_stamp),
     .w_commit     (1'b1),
     .w_rewind     (1'b0),
     .w_patch      (1'b0),
     .w_patch_addr ('0),
-    .w_patch_data ('0),
     .w_addr       (unused_donef_addr),
     .w_free       (unused_donef_free),
     .w_room       (unused_donef_room),
@@ -509,6 +536,7 @@ module tsn_mac
     .r_valid      (donef_r_valid),
     .r_data       (donef_r_data),
     .r_ready      (donef_r_ready),
+    .r_hold       (1'b0),
     .r_level      (unused_donef_level),
     .r_running    (unused_donef_read[0]),
     .r_flush      (unused_donef_read[1]),
@@ -516,35 +544,36 @@ module tsn_mac
   );
 
   if (NETWORK) begin : g_done_time
-    assign done_entry = {done_underrun, done_ts_req, done_cookie, done_length, done_time};
-    assign {entry_underrun, entry_ts_req, entry_cookie, entry_length, entry_time} = donef_r_data;
-  end else begin : g_done_plain
-    assign done_entry = {done_underrun, done_ts_req, done_cookie, done_length};
-    ptp_time_t unused_time;
+    logic [29:0] entry_ns;
+    logic [1:0]  unused_ns;
 
-    assign {entry_underrun, entry_ts_req, entry_cookie, entry_length} = donef_r_data;
-    assign entry_time  = '0;
-    assign unused_time = done_time;
+    assign done_entry = {done_underrun, done_ts_req, done_cookie, done_length, tx_time.sec, tx_time.ns[29:0]};
+    assign {entry_underrun, entry_ts_req, entry_cookie, entry_length, entry_time.sec, entry_ns} = donef_r_data;
+    assign entry_time.ns = {2'b00, entry_ns};
+    assign unused_ns     = tx_time.ns[31:30];
+  end else begin : g_done_plain
+    ptp_time_t  unused_time;
+    logic [8:0] unused_report;
+
+    // The host port sends no reports, so its entries serve the counters alone
+    assign done_entry    = {done_underrun, done_length};
+    assign {entry_underrun, entry_length} = donef_r_data;
+    assign entry_ts_req  = 1'b0;
+    assign entry_cookie  = '0;
+    assign entry_time    = '0;
+    assign unused_time   = tx_time;
+    assign unused_report = {done_ts_req, done_cookie};
   end
 
-  // A report waits for its taker; completions behind it wait with it
-  assign donef_r_ready = donef_r_valid &&
-                         (!NETWORK || !entry_ts_req || !tx_report_valid || tx_report_ready);
+  // The head entry is the report itself, so a report waits for its taker
+  // and completions behind it wait with it
+  assign tx_report_valid = NETWORK && donef_r_valid && entry_ts_req;
+  assign tx_report       = '{ts_req: 1'b1, cookie: entry_cookie, time_sfd: entry_time};
+  assign donef_r_ready   = donef_r_valid && (!NETWORK || !entry_ts_req || tx_report_ready);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      tx_done         <= 1'b0;
-      tx_report_valid <= 1'b0;
-      tx_report       <= '0;
-    end else begin
-      tx_done <= NETWORK && donef_r_ready;
-      if (NETWORK && donef_r_ready && entry_ts_req) begin
-        tx_report_valid <= 1'b1;
-        tx_report       <= '{ts_req: 1'b1, cookie: entry_cookie, time_sfd: entry_time};
-      end else if (tx_report_ready) begin
-        tx_report_valid <= 1'b0;
-      end
-    end
+    if (!rst_core_n) tx_done <= 1'b0;
+    else             tx_done <= NETWORK && donef_r_ready;
   end
 
   // ==========================================================================

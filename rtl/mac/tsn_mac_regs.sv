@@ -4,7 +4,8 @@
 module tsn_mac_regs
   import tsn_pkg::*;
 #(
-  parameter int COUNTERS = 10
+  parameter int                  COUNTERS = 10,
+  parameter logic [COUNTERS-1:0] WIDE     = '0
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -17,6 +18,7 @@ module tsn_mac_regs
   output logic                        rx_reset,
   output logic [LEN_W-1:0]            max_length,
   output logic [23:0]                 stable_time,
+  output logic                        stable_part,
 
   input  logic [2:0]                  status,
   input  logic [COUNTERS-1:0][11:0]   count_add
@@ -34,14 +36,26 @@ module tsn_mac_regs
   localparam logic [LEN_W-1:0] MAX_LENGTH_RESET  = LEN_W'(1536);
   localparam logic [23:0]      STABLE_TIME_RESET = 24'd25000;
 
-  logic [COUNTERS-1:0][31:0] counter;
-  logic [COUNTERS-1:0][11:0] pending;
-  logic [7:0]                offset;
-  logic                      access;
-  logic [31:0]               read_value;
+  localparam int INDEX_W   = $clog2(COUNTERS + 1);
+  localparam int NARROW_W  = 4;
+  localparam int PENDING_W = 16;
 
-  assign offset = reg_req.addr[7:0];
-  assign access = reg_req.req && !reg_rsp.ack;
+  typedef logic [INDEX_W-1:0] index_t;
+
+  logic [7:0]  offset;
+  logic        access;
+  logic        clearing;
+  logic        counter_read;
+  logic        read_pending;
+  index_t      read_index;
+  logic [31:0] read_value;
+
+  // A counter read is answered a cycle later, from the RAM read in that
+  // cycle, so the bus decode stays off the RAM address and adder path
+  assign offset       = reg_req.addr[7:0];
+  assign access       = reg_req.req && !reg_rsp.ack && !read_pending && !clearing;
+  assign counter_read = access && !reg_req.we &&
+                        offset >= R_COUNTERS && offset < R_COUNTERS + 8'(COUNTERS);
 
   // ==========================================================================
   // Control
@@ -53,6 +67,7 @@ module tsn_mac_regs
       rx_reset    <= 1'b0;
       max_length  <= MAX_LENGTH_RESET;
       stable_time <= STABLE_TIME_RESET;
+      stable_part <= |STABLE_TIME_RESET[4:0];
     end else if (access && reg_req.we) begin
       unique case (offset)
         R_CONTROL: begin
@@ -61,22 +76,90 @@ module tsn_mac_regs
           rx_reset <= reg_req.wdata[2];
         end
         R_MAX_LENGTH:  max_length  <= reg_req.wdata[LEN_W-1:0];
-        R_STABLE_TIME: stable_time <= reg_req.wdata[23:0];
+        R_STABLE_TIME: begin
+          stable_time <= reg_req.wdata[23:0];
+          stable_part <= |reg_req.wdata[4:0];
+        end
         default: ;
       endcase
     end
   end
 
   // ==========================================================================
-  // Counters
+  // Pending counts
   // ==========================================================================
+  // Events gather in narrow pending counts, and a walker folds one count per
+  // cycle into the counter RAM. A bus read of a counter takes the RAM read
+  // port for one cycle and holds the walker. Counter reads are at least four
+  // cycles apart, so every counter is visited within 14 cycles. In that
+  // time an event counter sees at most 14 events and a byte counter at most
+  // 14 frames of 2047 bytes, which fit 4 and 16 bits.
+  index_t                             walk;
+  logic                               fold;
+  logic [COUNTERS-1:0][PENDING_W:0]   total;
+  logic [COUNTERS-1:0][PENDING_W-1:0] pending;
+  logic [PENDING_W-1:0]               fold_add;
+
+  assign fold     = !read_pending;
+  assign fold_add = pending[walk];
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      total[i] = (PENDING_W + 1)'(count_add[i]);
+      if (!fold || walk != index_t'(i)) total[i] = total[i] + pending[i];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counter <= '0;
       pending <= '0;
     end else begin
-      pending <= count_add;
-      for (int i = 0; i < COUNTERS; i++) counter[i] <= counter[i] + 32'(pending[i]);
+      for (int i = 0; i < COUNTERS; i++) begin
+        pending[i] <= WIDE[i] ? total[i][PENDING_W-1:0] : PENDING_W'(total[i][NARROW_W-1:0]);
+`ifndef SYNTHESIS
+        if (total[i] >= (PENDING_W + 1)'(WIDE[i] ? 1 << PENDING_W : 1 << NARROW_W))
+          $error("%m: pending count %0d overflows", i);
+`endif
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Counter RAM
+  // ==========================================================================
+  // Distributed RAM without reset. The first walk after reset writes the
+  // pending counts over whatever the RAM holds, and the bus waits for it.
+  // That walk reads the last entry, which is never written and keeps the
+  // zero that configuration loads, so the adder needs no clear gate.
+  localparam int ENTRIES = 1 << INDEX_W;
+
+  (* ram_style = "distributed" *) logic [31:0] counter_mem [0:ENTRIES-1];
+
+  index_t      ram_index;
+  logic [31:0] ram_value;
+
+  initial begin
+    for (int i = 0; i < ENTRIES; i++) counter_mem[i] = '0;
+  end
+
+  assign ram_index = read_pending ? read_index : clearing ? index_t'(ENTRIES - 1) : walk;
+  assign ram_value = counter_mem[ram_index];
+
+  always_ff @(posedge clk) begin
+    if (fold) counter_mem[walk] <= ram_value + 32'(fold_add);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk     <= '0;
+      clearing <= 1'b1;
+    end else if (fold) begin
+      if (walk == index_t'(COUNTERS - 1)) begin
+        walk     <= '0;
+        clearing <= 1'b0;
+      end else begin
+        walk <= walk + 1'b1;
+      end
     end
   end
 
@@ -89,16 +172,19 @@ module tsn_mac_regs
     else if (offset == R_MAX_LENGTH)  read_value = 32'(max_length);
     else if (offset == R_STABLE_TIME) read_value = 32'(stable_time);
     else if (offset == R_STATUS)      read_value = 32'(status);
-    else if (offset >= R_COUNTERS && offset < R_COUNTERS + 8'(COUNTERS))
-      read_value = counter[offset - R_COUNTERS];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_rsp <= '0;
+      reg_rsp      <= '0;
+      read_pending <= 1'b0;
+      read_index   <= '0;
     end else begin
-      reg_rsp.ack <= access;
-      if (access) reg_rsp.rdata <= reg_req.we ? 32'h0 : read_value;
+      read_pending <= counter_read;
+      read_index   <= index_t'(offset - R_COUNTERS);
+      reg_rsp.ack  <= access && !counter_read || read_pending;
+      if (read_pending)  reg_rsp.rdata <= ram_value;
+      else if (access)   reg_rsp.rdata <= reg_req.we ? 32'h0 : read_value;
     end
   end
 
