@@ -454,13 +454,16 @@ scripts/cdc_check.py on the routed dump, and flow/postroute.sh does the
 same for a cut of the device. The check traces the clock of every capturing
 pin, and it fails on a crossing that is not in this table, on logic between
 the launching register and the first stage of a synchronizer, and on a
-bound that the routed delays exceed. It failed on both cuts that were
-routed, because the far-side release flags of every async FIFO were formed
-by gates ahead of u_w_far and u_r_far, and a glitch there can release the
-far side early. Each flag now has a register of its own in its own domain
-(commit d92207b). The cuts have not been routed again since, so
-rel_postroute_partial and rel_postroute_lane stay listed misses until they
-are. The whole device has not been routed (section 14.5).
+bound that the routed delays exceed. It failed on both cuts when they were
+first routed, because the far-side release flags of every async FIFO were
+formed by gates ahead of u_w_far and u_r_far, and a glitch there can
+release the far side early. Each flag now has a register of its own in its
+own domain (commit d92207b). Routed again after that commit, the cut with
+ports A0 and B0 (rel_postroute_partial) passed with 66 crossing groups and
+the device without lanes 1 and 2 (rel_postroute_lane) with 93, all within
+their bounds. Both cuts were synthesized before the area reductions were
+merged and have not been routed with the current RTL. The whole device has
+not been routed (section 14.5).
 
 4.1 TXC Pattern at 100 Mb/s
 ---------------------------
@@ -1895,28 +1898,32 @@ allocation at 1000 Mb/s on all links is given in the following table.
      - 60 ns
    * - Egress queue done and head valid
      - 30 ns
-   * - Scheduler decision
-     - 90 ns
+   * - Scheduler decision, class eligible to dequeue (section 9.2)
+     - 141 ns
    * - Start delay, decision to first preamble bit (section 9.3)
      - 380 ns
    * - Preamble and SFD at the pin (8 bytes)
      - 64 ns
    * - **Total**
-     - **714 ns**
+     - **765 ns**
 
 At 100 Mb/s the host RX stages are five times slower in the RX domain
 (about 0.2 us more), and the start delay and the preamble become 440 ns
 and 640 ns, about 1.6 us in all. Both are well under 4 us.
 
-The two copies are written to both egress queues in the same cycles. They
-can part by the phase of the two schedulers (up to 7 core cycles, 90 ns),
-the TX FIFO synchronizers (8 ns) and, at 100 Mb/s, the enable phase (40 ns),
-so at one speed they leave within 0.14 us of each other. When one port runs
-at 1000 Mb/s and the other at 100 Mb/s, the start delay and preamble differ
-by 640 ns, and the copies leave within 0.8 us. The test top_latency_limits
-measures both figures at each speed pairing. Its results at commit 065b597
-are given in the following table, as the larger of the 64-byte and 1522-byte
-host frames.
+The two copies are written to both egress queues in the same cycles. The
+two schedulers of a lane rotate through their classes in step from the core
+reset, so with both ports idle at one speed they dequeue the copies in the
+same cycle, and the copies part only by the TX FIFO synchronizers (8 ns)
+and, at 100 Mb/s, the enable phase (40 ns). A scheduler that has just
+dequeued another frame evaluates every class again first, which can delay
+its copy by up to one loop of 14 core cycles (179 ns), so at one speed the
+copies leave within 0.23 us of each other. When one port runs at 1000 Mb/s
+and the other at 100 Mb/s, the start delay and preamble differ by 640 ns,
+and the copies leave within 0.9 us. The test top_latency_limits measures
+both figures at each speed pairing. Its results at commit a0774bd are given
+in the following table, as the larger of the 64-byte and 1522-byte host
+frames.
 
 .. list-table::
    :header-rows: 1
@@ -1927,27 +1934,28 @@ host frames.
      - Copies apart
      - Estimate
    * - 1000 and 1000 Mb/s
-     - 0.83 us
+     - 0.90 us
      - 0
-     - 0.71 us
+     - 0.77 us
    * - 1000 and 100 Mb/s
-     - 1.41 us
-     - 0.61 us
-     - 1.6 us, 0.8 us apart
+     - 1.47 us
+     - 0.62 us
+     - 1.6 us, 0.9 us apart
    * - 100 and 1000 Mb/s
-     - 1.43 us
-     - 0.64 us
-     - 1.6 us, 0.8 us apart
+     - 1.57 us
+     - 0.63 us
+     - 1.6 us, 0.9 us apart
    * - 100 and 100 Mb/s
-     - 1.46 us
+     - 1.51 us
      - 0
      - 1.6 us
 
-Every figure meets the limits with at least 2.5 us to spare. At 1000 Mb/s
-the 64-byte frame takes 0.12 us longer than the allocation above, and the
-excess has not been assigned to a stage. A 1522-byte frame leaves 0.19 us
-sooner after its last byte than a 64-byte one, which the allocation does
-not explain either.
+Every figure meets the limits with at least 2.4 us to spare. The figures
+are 0.05 to 0.14 us above those of commit 065b597, before the selection was
+shared among the classes (section 14.7). At 1000 Mb/s the 64-byte frame
+takes 0.13 us longer than the allocation above, and the excess has not been
+assigned to a stage. A 1522-byte frame leaves 0.22 us sooner after its last
+byte than a 64-byte one, which the allocation does not explain either.
 
 14.4 CBS Accuracy
 -----------------
@@ -2020,87 +2028,239 @@ bound. No case below the limit is run yet.
 14.5 Resources
 --------------
 
-The estimate per unit is given in the following table, against the 83,640
-LUTs, 208 EBRs and 156 multipliers of the device. The LUT figures are the
-product estimate. The EBR figures are those that the units map, as
-described below the table.
+The device holds 83,640 LUT4 sites, 83,640 flip-flops, 208 EBRs and 156
+multipliers. A LUT site counts one per LUT4, two per CCU2C and four per
+TRELLIS_DPR16X4. Each unit is synthesized alone by make area (Yosys
+read_slang and synth_ecp5 -nowidelut of that module), and its cells per
+instance at commit a0774bd are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 10 16 16 18
+   :widths: 22 8 10 10 12 12 12 14
+
+   * - Module
+     - Count
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - LUT sites
+     - FF
+     - EBRs
+   * - tsn_net_mac
+     - 6
+     - 1,125
+     - 178
+     - 52
+     - 1,689
+     - 1,207
+     - 2
+   * - tsn_host_mac
+     - 3
+     - 1,034
+     - 169
+     - 29
+     - 1,488
+     - 1,063
+     - 1
+   * - tsn_tagger
+     - 3
+     - 764
+     - 81
+     - 46
+     - 1,110
+     - 500
+     - 5
+   * - tsn_report_gen
+     - 3
+     - 418
+     - 16
+     - 0
+     - 450
+     - 255
+     - 0
+   * - tsn_host_merge
+     - 3
+     - 49
+     - 0
+     - 0
+     - 49
+     - 3
+     - 0
+   * - tsn_recovery
+     - 3
+     - 1,722
+     - 221
+     - 48
+     - 2,356
+     - 952
+     - 19
+   * - tsn_sched
+     - 6
+     - 2,849
+     - 460
+     - 54
+     - 3,985
+     - 2,522
+     - 2
+   * - tsn_egress_queue
+     - 6
+     - 679
+     - 101
+     - 48
+     - 1,073
+     - 628
+     - 13
+   * - tsn_host_queue
+     - 3
+     - 628
+     - 96
+     - 46
+     - 1,004
+     - 449
+     - 9
+   * - tsn_timebase
+     - 1
+     - 812
+     - 440
+     - 8
+     - 1,724
+     - 1,637
+     - 0
+   * - tsn_sys_regs
+     - 1
+     - 186
+     - 22
+     - 0
+     - 230
+     - 197
+     - 0
+   * - tsn_spi_slave
+     - 1
+     - 377
+     - 14
+     - 0
+     - 405
+     - 257
+     - 0
+   * - tsn_mdio
+     - 1
+     - 279
+     - 20
+     - 0
+     - 319
+     - 291
+     - 0
+   * - tsn_reset_ctrl
+     - 1
+     - 35
+     - 10
+     - 0
+     - 55
+     - 39
+     - 0
+
+The time base also maps the two MULT18X18D of the tick conversion. The
+totals per unit of section 1.1 are compared with the product estimate in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 12 10 14
 
    * - Unit
      - Count
-     - LUTs
+     - LUT sites
+     - FF
      - EBRs
-     - Multipliers
+     - Estimate, LUTs
    * - Network MAC with timestamps
      - 6
-     - 14,400
+     - 10,134
+     - 7,242
      - 12
-     - 0
+     - 14,400
    * - Host MAC
      - 3
-     - 5,400
+     - 4,464
+     - 3,189
      - 3
-     - 0
+     - 5,400
    * - Stream tagging and replication
      - 3
-     - 4,200
+     - 3,330
+     - 1,500
      - 15
+     - 4,200
+   * - Transmit report generator and host-path merge
+     - 3
+     - 1,497
+     - 774
      - 0
+     - None
    * - Vector recovery
      - 3
-     - 4,800
+     - 7,068
+     - 2,856
      - 57
-     - 0
+     - 4,800
    * - Gate, shaper and selection
      - 6
-     - 10,200
+     - 23,910
+     - 15,132
      - 12
-     - 0
+     - 10,200
    * - Egress queue
      - 6
-     - 6,600
+     - 6,438
+     - 3,768
      - 78
-     - 0
+     - 6,600
    * - Host receive queue
      - 3
+     - 3,012
+     - 1,347
+     - 27
      - 2,100
-     - 30
-     - 0
-   * - Time base, registers, counters
+   * - Time base and system block
      - 1
-     - 3,000
+     - 2,733
+     - 2,421
      - 0
-     - 2
-   * - **Total**
+     - 3,000
+   * - **Total of the units**
      -
+     - **62,586**
+     - **38,229**
+     - **204**
      - **50,700**
-     - **207**
-     - **2**
    * - Share of the device
      -
-     - 61 %
-     - 99.5 %
-     - 1.3 %
+     - 74.8 %
+     - 45.7 %
+     - 98.1 %
+     - 60.6 %
+
+The totals leave out the logic between the units, which is mainly the
+registered register decoders of each lane and of the top level, and the
+I/O cells and PLL. The scheduler is the largest unit, at 2.3 times its
+estimate.
 
 A network MAC has a 4 KB RX FIFO (1024 x 36, 2 EBRs), and a host MAC a
 2 KB one (1 EBR). Their TX and completion FIFOs sit in distributed RAM.
 Each tagger holds its two table banks (1024 x 69 bits, 4 EBRs) and its
 sequence counters (1 EBR). Each recovery unit holds its two table banks (4
-EBRs), its recovery state (8 EBRs, section 7.5), its two counter RAMs (6
+EBRs), its recovery state (8 EBRs, section 7.5), its three counter RAMs (6
 EBRs) and its staging buffer (1 EBR). Each scheduler keeps both lists in 2
 EBRs. Each egress pool takes 10 EBRs of data and 3 for its page links and
-frame lists, and each host pool 8 and 2. The time base and registers use
+frame lists, and each host pool 8 and 1. The time base and registers use
 none. The 256-frame history costs 18 EBRs more than a 32-frame one, and
 each further 32-bit counter per stream would cost 3 more.
 
 The product estimate was 133 EBRs. The shared page pools with their lists,
 the two-EBR gate lists, the 256-frame history and six counters per stream
-raise it to 207 of the 208 that the device holds, and frame preemption may
+raise it to 204 of the 208 that the device holds, and frame preemption may
 add a tenth on top. Recovery was given a target of 12 EBRs per lane, which
-would bring the design to 186 EBRs and leave 22 for the upgrade. The target
+would bring the design to 183 EBRs and leave 25 for the upgrade. The target
 cannot be met with the storage that this specification requires. One lane
 holds 512 x 288 bits of state, 512 x 6 x 32 bits of counters, 1,024 x 69
 bits of stream table and one EBR of staging, 334,848 bits or 18.2 EBRs.
@@ -2109,113 +2269,14 @@ DPR16X4 cells, far above recovery's LUT target. The EBRs for frame
 preemption are therefore not found yet, and no unit has a plan that returns
 them.
 
-The whole design has been synthesized twice with all units in place
-(make synth). The later run is that of commit c7f607b, whose place and
-route is recorded in runs/ with the commit in its name. Its figures are
-given in the following table, where a LUT site counts a LUT4 as one and a
-CCU2C as two.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Cell
-     - Used
-     - Of
-     - Share
-   * - LUT4
-     - 83,378
-     - 83,640
-     - 99.7 %
-   * - CCU2C
-     - 17,167
-     - 41,820
-     - 41.0 %
-   * - **LUT sites**
-     - **122,908**
-     - **83,640**
-     - **146.9 %**
-   * - TRELLIS_FF
-     - 67,193
-     - 83,640
-     - 80.3 %
-   * - DP16KD
-     - 207
-     - 208
-     - 99.5 %
-   * - MULT18X18D
-     - 2
-     - 156
-     - 1.3 %
-
-nextpnr packed this netlist into 131,702 TRELLIS_COMB cells (157 %) and
-1,299 TRELLIS_RAMW, and its placer could not legalize it. The earlier run,
-on a checkout that included the MACs at or just before commit f1f8e44 (the
-exact commit was not recorded), reported 86,808 LUT4, 17,467 CCU2C, 1,227
-DPR16X4, 72,259 flip-flops and 207 EBRs, or 126,650 LUT sites when a
-DPR16X4 counts as four. The two runs count LUT sites differently and do
-not isolate any one change.
-
-The design does not fit and cannot be placed. For release 2 to fit within
-its tenth, release 1 must come down to about 76,000 LUT sites, some 47,000
-fewer than at commit c7f607b by the count of its table. The units are being
-reduced against the targets of the following table, which gives each unit's
-latest recorded figure per instance. The figures come from different counts,
-which the table names: Yosys LUT4 cells, LUT sites, or nextpnr TRELLIS_COMB
-cells after placement. The queues were reduced after the first whole-design
-run, and the record of their steps puts the saving at about 11,400 LUT sites
-over all nine queues. A make synth of a working tree that held uncommitted
-changes of other units reported 124,328 LUT sites and 207 EBRs. It belongs
-to no commit and is not used here.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 22 18 14 16
-
-   * - Unit, per instance
-     - Latest figure
-     - Estimate
-     - EBRs
-     - Target
-   * - Gate, shaper and selection
-     - 9,793 LUT sites (step 5)
-     - 1,700 LUTs
-     - 2
-     - About 2,500 LUT sites
-   * - Vector recovery
-     - 5,145 COMB (step 11)
-     - 1,600 LUTs
-     - 19
-     - About 2,500 LUT sites, 12 EBRs
-   * - Egress queue
-     - 1,684 LUT sites
-     - 1,100 LUTs
-     - 13
-     - As reduced
-   * - Host receive queue
-     - 1,395 LUT sites
-     - 700 LUTs
-     - 10
-     - As reduced
-   * - Stream tagging
-     - 1,521 COMB
-     - 1,400 LUTs
-     - 5
-     - None set
-   * - Network MAC
-     - 2,193 LUT sites (run 16)
-     - 2,400 LUTs
-     - 2
-     - None set
-
-The scheduler, recovery and MAC figures are from the area steps and runs of
-their out-of-context records, and the queue and tagger figures from the
-record of the lane units. The host MAC takes 1,929 LUT sites. The
-scheduler's target alone would remove about 44,000 LUT sites over six ports.
-It needs a different structure, for example one fit and credit datapath
-shared by the eight classes over the seven-cycle ranking window and times
-held relative to the cycle start. Frame preemption may add 5,070 LUTs to the
-estimate, for 55,770 (67 %).
+For release 2 to fit within its tenth, release 1 must come down to about
+76,000 LUT sites, and the units were reduced toward about 62,000 so that
+the whole design places and routes with room. The last whole-design
+synthesis, that of commit c7f607b before the reductions, reported 83,378
+LUT4, 17,167 CCU2C and 207 EBRs, and nextpnr packed 1,299 distributed RAM
+cells, 122,908 LUT sites in all. It could not place the design. Its record is kept in runs/ with the
+commit in its name. Frame preemption may add 5,070 LUTs to the estimate,
+for 55,770 (67 %).
 
 14.6 Clocks, PLLs and I/O
 -------------------------
@@ -2251,7 +2312,18 @@ at a third above its clock, as given in the following table.
      - 33 MHz
 
 The per-port gate, shaper and select loop in the core domain is the hardest
-path. It must rank eight classes within 7 core cycles.
+path. The requirements ask it to rank eight classes within one interframe
+gap (96 ns, 7 core cycles), and this is not met. To save area, each port
+evaluates its classes through one shared datapath, one class per core cycle
+in rotation (section 9.2). The loop from one dequeue to the next takes 14
+core cycles (179 ns), a class that becomes eligible is offered about 11
+core cycles (141 ns) later, and the fit check adds 144 ns for the age of
+the time sample. The next decision is still taken while the current frame
+is on the wire, because even a 64-byte frame occupies 52.5 core cycles, and
+top_line_rate_64 carries line rate with 64-byte frames on every port (run
+at commit a0774bd). The
+cost is a later start after a class becomes eligible, which the latency of
+section 14.3 includes, and 144 ns more of guard at the end of each window.
 
 15 Frame Preemption Provisions
 ==============================
@@ -2455,6 +2527,11 @@ in the following table.
    * - mac_fifo_check_fails, mac_check_fails_rx, mac_check_fails_tx
      - The FIFO and MAC scoreboards each flag one wrong expected word
      - Testbench self-checks
+   * - mac_pending_check_fails, mac_truncate_check_fails
+     - A copy of the MAC RTL whose first counter keeps its pending count
+       after the walker has added it, and one whose RX FIFO output resets
+       to ones under a truncation record, must each fail the MAC testbench
+     - Interface section 6, section 3.3
    * - unit_tagger, unit_tagger_catches_sequence_gap,
        unit_tagger_catches_short_search, unit_tagger_catches_counter_race
      - Classification, binary search, R-TAG insertion, sequence write-back
