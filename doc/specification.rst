@@ -227,6 +227,11 @@ given in the following table.
      - None
      - The txc domain holds only output registers fed from the tx domain.
 
+Each MAC releases the tx reset once more through a two-stage synchronizer
+of its own (u_tx_reset), so the release fans out only within the MAC. Its
+TX MAC, the read side of its TX FIFO and the write side of its completion
+FIFO therefore leave reset two tx cycles after the rest of the tx domain.
+
 After a core reset several units fill their memories before they take
 traffic, and each holds its input not ready meanwhile. The tagger waits
 1,024 core cycles, which covers the 640 cycles in which each egress queue
@@ -958,7 +963,8 @@ An MCU request is taken before a waiting frame, and a frame before a sweep
 visit. An MCU request therefore waits at most for the operation in
 progress. While frames wait without a break, the state testbench sees every
 MCU request complete within 28 core cycles (seeds 1 to 3 at commit
-b75379c) and fails above 40, inside the register bus time-out of 64 cycles.
+b75379c) and fails above 40, inside the 60 cycles that the register bus
+leaves a lane unit (section 13.3).
 
 The decision is taken on the header of a frame that is already complete in
 the store-and-forward RX FIFO, and the state is committed with the frame,
@@ -1323,8 +1329,8 @@ The head frame of each class is offered to the scheduler with its wire
 length. A frame queued into an empty class is offered three cycles after
 its eof word, or four when the class's only frame is dequeued in the cycle
 of its done report. After a dequeue the next frame of the class is offered
-within six cycles, the span for which the scheduler counts the class as
-backlogged (section 9.1).
+within six cycles, inside the 13 cycles for which the scheduler counts the
+class as backlogged (section 9.1).
 
 10.2 Closed Windows Held
 ------------------------
@@ -1732,9 +1738,13 @@ A read has nine SCK periods (900 ns at 10 MHz) for its register access,
 from the rising edge of the last address bit to that of the first data bit.
 The edge detection (at most 38.4 ns), the load of the answer into the MISO
 register (12.8 ns), the output delay (8 ns) and the MCU's setup time (15 ns)
-leave 825 ns, or 64.5 core cycles, for the answer. Each target answers
-within a few cycles, and even a read that runs into the 64-cycle bus
-time-out delivers its 0xDEADBEEF in time, with 6 ns to spare.
+leave 825 ns, or 64.5 core cycles, for the answer, and a read that runs
+into the 64-cycle bus time-out still delivers its 0xDEADBEEF with 6 ns to
+spare. The top-level and lane decoders each register the request and the
+answer, which adds two cycles per level, so a unit of the system block
+must answer within 62 core cycles of its request and a unit of a lane
+within 60 (interface, section 4.2). Most units answer within a few cycles,
+and a recovery state access within 40 (section 7.7).
 
 13.4 MDIO
 ---------
@@ -2559,9 +2569,10 @@ in the following table.
      - Verilator lint of the recovery unit
      - RTL rules
    * - recovery_state_unit, recovery_state_seeded
-     - State pipeline against the recovery algorithm with forwarding,
-       sweep and handle resets. The seeded run must catch a forwarding
-       fault.
+     - State engine against the recovery algorithm with frames from both
+       ports, sweep visits, handle resets and MCU requests while frames
+       wait. The seeded run must catch a copy that clears RecovSeqNum's own
+       slot with the run above it.
      - Sections 7.3 to 7.7
    * - recovery_frames_unit
      - Whole recovery unit with frames from A and B, tagless and unknown
@@ -2673,30 +2684,39 @@ of writing.
    * - Figure
      - Produced by
      - Latest result
+   * - LUTs, EBRs and multipliers of each unit
+     - make area
+     - 62,586 LUT sites, 38,229 flip-flops, 204 EBRs and 2 multipliers
+       summed over the units at commit a0774bd, without the logic between
+       them (section 14.5)
    * - LUTs, EBRs and multipliers of the whole design
      - make synth
      - 122,908 LUT sites (147 %) and 207 of 208 EBRs at commit c7f607b,
-       which nextpnr could not place (section 14.5)
+       before the area reductions, which nextpnr could not place. Not run
+       since
    * - Maximum frequency of each clock, setup and hold, four seeds
      - make seeds
-     - Not run, because the design does not fit
+     - Not run, because the whole design has not been placed
    * - Out-of-context maximum frequency of each unit
      - flow/ooc.sh, per unit
-     - Met by the scheduler (seeds 1 and 2, and seed 1 after its step 5),
-       both MACs on every clock
-       (seeds 1 to 4), the tagger, both queues (seeds 1 to 3) and the time
-       base. Recovery's final step met on seeds 1 to 4 (107.93 to
-       112.93 MHz)
+     - Met by the scheduler at e58bc38 merged with the gate engine of
+       09cf0b1 (seeds 1 and 2, 116.10 and 114.38 MHz), recovery at c726171
+       (seeds 1 to 4, 110.75 to 115.34 MHz), both queues at 4f323a1 (seeds
+       1 and 2), the time base at 41368d5 and the tagger at a9f36de (seeds
+       1 to 3), and both MACs on every clock at fe8bc48 (seeds 1 to 3). On
+       seed 4 at fe8bc48 the network MAC's RX clock reached 165.51 MHz and
+       the host MAC's tx clock 161.24 MHz, both below 166 MHz. None of the
+       units was run at a0774bd
    * - Timestamp transfer error of each network port (section 11.6)
      - make pnr or flow/postroute.sh, through scripts/cdc_check.py
-     - 9.26 to 9.50 ns on A0 and B0 in the two routed cuts, limit 16 ns.
-       The whole device is not routed
+     - 9.30 to 9.66 ns on A0 and B0 in the two routed cuts that passed
+       (section 4), limit 16 ns. The whole device is not routed
    * - TXC pattern path delay and tx to txc skew (section 4.1)
      - As above
-     - Worst setup and hold slack 4.28 and 3.08 ns in the two cuts
+     - Worst setup and hold slack 3.73 and 2.60 ns in the two cuts
    * - Bit skew of each Gray bus and held-register path (section 4)
      - As above
-     - Gray bus skew at most 1.75 ns, held-register paths at most 2.96 ns
+     - Gray bus skew at most 0.75 ns, held-register paths at most 3.44 ns
    * - RGMII receive clock insertion less data delay *k* (section 13.1)
      - make pnr, routed report, no check yet
      - Not measured
