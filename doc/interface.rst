@@ -550,12 +550,19 @@ occur and the testbench accepts both.
    * - Oper list read and a list switch
      - The read returns the entry of the list that is oper in the cycle of
        the read (order free).
-   * - Handle reset by the MCU and a frame of that handle in the recovery
-       pipeline
-     - The reset is applied after that frame.
-   * - Reset-timer sweep and a frame of the same handle in the pipeline
-     - The sweep judges the state that the frame leaves, so a frame that
-       passes also restarts the timer.
+   * - Handle reset by the MCU and a frame of that handle at the recovery
+       state engine
+     - The engine takes one operation at a time, and an MCU request goes
+       before a waiting frame. A reset issued after the frame's operation
+       is applied to the state that the frame leaves. A reset that reaches
+       the engine while the frame waits is applied first, and the frame
+       then passes on TakeAny.
+   * - Reset-timer sweep and a frame of the same handle at the state engine
+     - A waiting frame goes before a waiting sweep visit, so the visit
+       judges the state that the frame leaves, and a frame that passes also
+       restarts the timer. A visit already under way when the frame arrives
+       is applied first, and an expiry that it finds makes the frame pass
+       on TakeAny.
    * - Copies of one frame from A and B in consecutive recovery operations
      - The second sees the state that the first leaves. The first copy
        passes and the second is discarded as a duplicate.
@@ -596,7 +603,7 @@ occur and the testbench accepts both.
      - The transaction is lost. The MCU waits as in section 4.3.
    * - Two lanes requesting tick conversion at once
      - Served round robin, one grant per cycle, each request answered
-       within 10 core cycles.
+       within 9 core cycles.
    * - RX clock loss and a frame being merged from that port
      - The frame is delivered in full, with every other frame complete in
        that FIFO. Only the frame being written is discarded.
