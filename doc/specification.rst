@@ -1210,7 +1210,7 @@ while its predecessor is being sent, and the decision time bounds only the
 start time. The tightest case is 64-byte frames at 1000 Mb/s. A frame then
 takes (64 + 8 + 12) x 8 ns = 672 ns, or 52.5 core cycles, on the wire,
 against the 14-cycle loop. The test top_line_rate_64 carries line rate with
-64-byte frames on every port (run at commit e58bc38).
+64-byte frames on every port (run at commits e58bc38 and a0774bd).
 
 The estimated end is reloaded from the new time after a time set or step,
 and an estimate more than 2^24 ns (16.8 ms) ahead of now is discarded.

@@ -70,8 +70,8 @@ Recovery state and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Handle ``h`` occupies words ``4h`` to ``4h+3`` of ``L_RX_STATE``. Every
-access passes through the recovery pipeline, so it is ordered with the
-frames of that handle. A read returns the state after every frame decided
+access is an operation of the state engine, which takes one operation at a
+time, so it is ordered with the frames of that handle. A read returns the state after every frame decided
 before it, and a reset applies to every frame decided after it. The
 counters are 32 bits and wrap.
 
