@@ -136,9 +136,12 @@ each following word when the MCU clocks the first bit of the word before it,
 so a read of N words reads N + 1 registers. No register has a read side
 effect. An access that no target acknowledges within 64 core cycles returns
 0xDEADBEEF, sets BUS_TIMEOUT, counts in BUS_TIMEOUTS and records its address.
-An address that no block owns reads as zero without a time-out. A target
-that acknowledges in the 64th cycle after the request is in time, and at
-10 MHz its data still reaches the first data bit on MISO.
+An address that no block owns reads as zero without a time-out. An
+acknowledge that reaches the SPI slave in the 64th cycle after the request
+is in time, and at 10 MHz its data still reaches the first data bit on
+MISO. The top-level and lane decoders register the request and the
+acknowledge, two cycles per level, so a unit of the system block must
+answer within 62 cycles of its own request and a unit of a lane within 60.
 
 **Soft resets.** A write of SOFT_RESET raises a request that the ref domain
 turns into a reset pulse of 32 ref cycles (1.28 us) for the chosen domain,
