@@ -2010,9 +2010,9 @@ measurable error.
 
 The release test rel_cbs_accuracy_10ms runs a backlogged class with its
 gate held open for 10 ms in each of three cases, all above the lowest idle
-slope, and checks each window against its bound. Its results at commit
-065b597 are given in the following table, each well inside its 1 %
-bound. No case below the limit is run yet.
+slope, and checks each window against its bound. Its results, the same at
+commits 065b597 and a0774bd, are given in the following table, each well
+inside its 1 % bound. No case below the limit is run yet.
 
 .. list-table::
    :header-rows: 1
@@ -2251,9 +2251,11 @@ the following table.
      - 60.6 %
 
 The totals leave out the logic between the units, which is mainly the
-registered register decoders of each lane and of the top level, and the
-I/O cells and PLL. The scheduler is the largest unit, at 2.3 times its
-estimate.
+registered register decoders of each lane and of the top level. One lane
+(tsn_lane) synthesized alone in the same way at commit a0774bd takes 19,995
+LUT sites, 12,262 flip-flops and 68 EBRs, which is 44 LUT sites and 326
+flip-flops more than its units. The scheduler is the largest unit, at 2.3
+times its estimate.
 
 A network MAC has a 4 KB RX FIFO (1024 x 36, 2 EBRs), and a host MAC a
 2 KB one (1 EBR). Their TX and completion FIFOs sit in distributed RAM.
