@@ -2254,8 +2254,9 @@ The totals leave out the logic between the units, which is mainly the
 registered register decoders of each lane and of the top level. One lane
 (tsn_lane) synthesized alone in the same way at commit a0774bd takes 19,995
 LUT sites, 12,262 flip-flops and 68 EBRs, which is 44 LUT sites and 326
-flip-flops more than its units. The scheduler is the largest unit, at 2.3
-times its estimate.
+flip-flops more than its units. The whole design takes 127 LUT sites and
+1,104 flip-flops more than the units. The scheduler is the largest unit, at
+2.3 times its estimate.
 
 A network MAC has a 4 KB RX FIFO (1024 x 36, 2 EBRs), and a host MAC a
 2 KB one (1 EBR). Their TX and completion FIFOs sit in distributed RAM.
@@ -2283,12 +2284,52 @@ them.
 
 For release 2 to fit within its tenth, release 1 must come down to about
 76,000 LUT sites, and the units were reduced toward about 62,000 so that
-the whole design places and routes with room. The last whole-design
-synthesis, that of commit c7f607b before the reductions, reported 83,378
-LUT4, 17,167 CCU2C and 207 EBRs, and nextpnr packed 1,299 distributed RAM
-cells, 122,908 LUT sites in all. It could not place the design. Its record is kept in runs/ with the
-commit in its name. Frame preemption may add 5,070 LUTs to the estimate,
-for 55,770 (67 %).
+the whole design places and routes with room. The whole design at commit
+a0774bd, synthesized with the commands of make synth, takes the cells of
+the following table. It has not been placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - Used
+     - Of
+     - Share
+   * - LUT4
+     - 43,525
+     - 83,640
+     - 52.0 %
+   * - CCU2C
+     - 6,716
+     - 41,820
+     - 16.1 %
+   * - TRELLIS_DPR16X4
+     - 1,439
+     -
+     -
+   * - **LUT sites**
+     - **62,713**
+     - **83,640**
+     - **75.0 %**
+   * - TRELLIS_FF
+     - 39,333
+     - 83,640
+     - 47.0 %
+   * - DP16KD
+     - 204
+     - 208
+     - 98.1 %
+   * - MULT18X18D
+     - 2
+     - 156
+     - 1.3 %
+
+The previous whole-design synthesis, that of commit c7f607b before the
+reductions, reported 83,378 LUT4, 17,167 CCU2C and 207 EBRs, and nextpnr
+packed 1,299 distributed RAM cells, 122,908 LUT sites in all. It could not
+place that design. Its record is kept in runs/ with the commit in its name.
+Frame preemption may add 5,070 LUTs to the estimate, for 55,770 (67 %).
 
 14.6 Clocks, PLLs and I/O
 -------------------------
@@ -2693,12 +2734,12 @@ of writing.
        them (section 14.5)
    * - LUTs, EBRs and multipliers of the whole design
      - make synth
-     - 122,908 LUT sites (147 %) and 207 of 208 EBRs at commit c7f607b,
-       before the area reductions, which nextpnr could not place. Not run
-       since
+     - 62,713 LUT sites (75.0 %), 39,333 flip-flops and 204 of 208 EBRs at
+       commit a0774bd, from the same synthesis commands run on palomar_top
+       by scripts/unit_area.sh (section 14.5)
    * - Maximum frequency of each clock, setup and hold, four seeds
      - make seeds
-     - Not run, because the whole design has not been placed
+     - Not run at a0774bd, because the whole design has not been placed
    * - Out-of-context maximum frequency of each unit
      - flow/ooc.sh, per unit
      - Met by the scheduler at e58bc38 merged with the gate engine of
