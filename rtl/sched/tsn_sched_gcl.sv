@@ -234,6 +234,7 @@ module tsn_sched_gcl
   logic               unused_gap;
 
   assign unused_gap = change_gap[0];
+
   assign now_pos    = now_ns[W-1:0];
   assign change_pos = change_time[W-1:0];
   assign gates      = hold ? '0 : gate_state;
@@ -251,7 +252,6 @@ module tsn_sched_gcl
   assign eng_pending = pending & change_near;
 
   always_ff @(posedge clk) begin
-    change_gap  <= change_time[63:34] - now_ns[63:34];
     change_near <= change_gap[29] | ~|change_gap[28:1];   // gap of at most 1
     theta       <= change_pos - pos_t'(oper_ext) + pos_t'(oper_ext != '0);
     due_q       <= later_or_equal(now_pos, seg_end);
@@ -261,7 +261,8 @@ module tsn_sched_gcl
     ahead_far    <= ~ahead[W-1] & |ahead[W-2:30];
   end
 
-  assign ahead_past   = ahead[W-1];
+  assign ahead_past = ahead[W-1];
+  assign change_gap = change_time[63:34] - now_ns[63:34];
 
   // ==========================================================================
   // Walker step
@@ -274,6 +275,11 @@ module tsn_sched_gcl
 
   assign sum_addend = (wstate == W_CROSS)   ? oper_cycle :
                       (phase == PH_REPLAN) ? 32'h0 : interval_rdata;
+
+  // The end of the step is the change time or the cycle end. Both stay
+  // still from the read of the entry until the step is taken.
+  assign step_end  = step_change ? change_pos : look.cend;
+  assign step_next = (step_over || phase == PH_REPLAN) ? step_end : step_sum;
 
   always_comb begin
     look_next = look;
@@ -432,8 +438,6 @@ module tsn_sched_gcl
       step_over     <= 1'b0;
       step_gates    <= '0;
       step_sum      <= '0;
-      step_end      <= '0;
-      step_next     <= '0;
       known         <= '0;
       walk_open     <= '0;
       trail         <= '0;
@@ -480,7 +484,6 @@ module tsn_sched_gcl
         W_DATA: begin
           step_gates <= gate_rdata[CLASSES-1:0];
           step_sum   <= look.pos + pos_t'(sum_addend);
-          step_end   <= step_change ? change_pos : look.cend;
           step_zero  <= (interval_rdata == '0) & ~step_last;
           wstate     <= W_CMP;
         end
@@ -488,12 +491,7 @@ module tsn_sched_gcl
         // a check after a change keeps the change time as the end
         W_CMP: begin
           step_over <= (step_last && phase != PH_REPLAN) || later_or_equal(step_sum, step_end);
-          if ((step_last && phase != PH_REPLAN) || later_or_equal(step_sum, step_end) ||
-              phase == PH_REPLAN)
-            step_next <= step_end;
-          else
-            step_next <= step_sum;
-          wstate <= W_EMIT;
+          wstate    <= W_EMIT;
         end
 
         // zero intervals are skipped, except that the last entry always
