@@ -7,6 +7,7 @@ module tsn_sched_arith (
 
   input  logic        start,
   input  logic        op_change,    // 1 change time from the pending base, 0 cycle start
+  input  logic        op_base,      // the pending base alone
   input  logic [63:0] now_ns,
   input  logic [47:0] base_sec,
   input  logic [31:0] base_ns,
@@ -15,7 +16,6 @@ module tsn_sched_arith (
 
   output logic        busy,
   output logic        done,
-  output logic        base_ready,   // value holds the pending base, one cycle
   output logic        base_ahead,   // now lies before the base
   output logic        far,          // before the base by 2^35 ns or more
   output logic [63:0] value
@@ -26,7 +26,7 @@ module tsn_sched_arith (
   typedef enum logic [2:0] {A_IDLE, A_MUL, A_DIFF, A_SIGN, A_DIV, A_ADJUST, A_SUB} arith_state_e;
 
   arith_state_e state;
-  logic         change;
+  logic         change, base_only;
   logic [5:0]   count;
   logic [63:0]  t0;             // time the result refers to
   logic [32:0]  rem;            // remainder, less the divisor for a change time
@@ -81,31 +81,36 @@ module tsn_sched_arith (
       state      <= A_IDLE;
       change     <= 1'b0;
       count      <= '0;
+      base_only  <= 1'b0;
       busy       <= 1'b0;
       done       <= 1'b0;
-      base_ready <= 1'b0;
-      base_ahead     <= 1'b0;
+      base_ahead <= 1'b0;
       far        <= 1'b0;
     end else begin
       done       <= 1'b0;
-      base_ready <= 1'b0;
       count      <= count - 6'd1;
 
       case (state)
         A_IDLE:
           if (start) begin
-            busy   <= 1'b1;
-            change <= op_change;
+            busy       <= 1'b1;
+            change     <= op_change;
+            base_only  <= op_base;
             base_ahead <= 1'b0;
-            far    <= 1'b0;
-            count  <= 6'd47;
-            state  <= op_change ? A_MUL : A_DIFF;
+            far        <= 1'b0;
+            count      <= 6'd47;
+            state      <= (op_change || op_base) ? A_MUL : A_DIFF;
           end
 
         A_MUL:
           if (count == 6'd0) begin
-            base_ready <= 1'b1;
-            state      <= A_DIFF;
+            if (base_only) begin
+              busy  <= 1'b0;
+              done  <= 1'b1;
+              state <= A_IDLE;
+            end else begin
+              state <= A_DIFF;
+            end
           end
 
         A_DIFF: state <= A_SIGN;

@@ -160,10 +160,10 @@ module tsn_sched_gcl
   // ==========================================================================
   // Sequential arithmetic
   // ==========================================================================
-  logic        arith_start, arith_change, arith_busy, arith_done;
-  logic        arith_base_ready, arith_before, arith_far;
+  logic        arith_start, arith_change, arith_base, arith_busy, arith_done;
+  logic        arith_before, arith_far;
   logic [63:0] arith_value;
-  logic [63:0] oper_base, pend_base;
+  logic [63:0] oper_base;
   logic [47:0] pend_base_sec;
   logic [31:0] pend_base_ns, pend_cycle, pend_ext;
   logic [8:0]  pend_len;
@@ -173,6 +173,7 @@ module tsn_sched_gcl
     .rst_n      (rst_n),
     .start      (arith_start),
     .op_change  (arith_change),
+    .op_base    (arith_base),
     .now_ns     (now_ns),
     .base_sec   (pend_base_sec),
     .base_ns    (pend_base_ns),
@@ -180,7 +181,6 @@ module tsn_sched_gcl
     .divisor    (arith_change ? pend_cycle : oper_cycle),
     .busy       (arith_busy),
     .done       (arith_done),
-    .base_ready (arith_base_ready),
     .base_ahead (arith_before),
     .far        (arith_far),
     .value      (arith_value)
@@ -381,9 +381,9 @@ module tsn_sched_gcl
   assign switch_now = due_q & nxt_ready & nxt_valid & nxt_switch & ~catchup &
                       (ctl == C_IDLE) & ~config_wait & time_valid;
   assign restart_go = (ctl == C_IDLE) & ~switch_now & restart_wait & time_valid & ~catchup &
-                      ~config_wait;
+                      ~config_wait & ~arith_busy & ~arith_start;
   assign config_go  = (ctl == C_IDLE) & ~switch_now & ~restart_go & config_wait & time_valid &
-                      ~catchup & ~arith_busy;
+                      ~catchup & ~arith_busy & ~arith_start;
   assign replan_go  = (ctl == C_REPLAN) & ~(wstate == W_EMIT && phase == PH_END) & ~node_load;
   assign emit_close        = (wstate == W_EMIT) & step_events & ~(step_zero & ~step_over);
   assign emit_switch_close = (wstate == W_SWITCH) & step_events;
@@ -410,7 +410,6 @@ module tsn_sched_gcl
       oper_len      <= '0;
       oper_base     <= '0;
       change_time   <= '0;
-      pend_base     <= '0;
       pend_base_sec <= '0;
       pend_base_ns  <= '0;
       pend_cycle    <= '0;
@@ -418,6 +417,7 @@ module tsn_sched_gcl
       pend_len      <= '0;
       arith_start   <= 1'b0;
       arith_change  <= 1'b0;
+      arith_base    <= 1'b0;
       restart_pulse <= 1'b0;
       limit_lowered <= 1'b0;
       lower_all     <= 1'b0;
@@ -647,7 +647,9 @@ module tsn_sched_gcl
             gate_state    <= '0;
             oper_valid    <= 1'b1;
             oper_bank     <= ~oper_bank;
-            oper_base     <= pend_base;
+            arith_start   <= 1'b1;
+            arith_change  <= 1'b0;
+            arith_base    <= 1'b1;
             oper_base_sec <= pend_base_sec;
             oper_base_ns  <= pend_base_ns;
             oper_cycle    <= pend_cycle;
@@ -677,6 +679,7 @@ module tsn_sched_gcl
             wstate        <= W_IDLE;
             arith_start   <= 1'b1;
             arith_change  <= 1'b0;
+            arith_base    <= 1'b0;
             ctl           <= C_RESTART;
           end else if (config_go) begin
             if (admin_cycle == '0 || admin_len == '0 || admin_len > 9'd256) begin
@@ -691,6 +694,7 @@ module tsn_sched_gcl
               pend_len      <= admin_len;
               arith_start   <= 1'b1;
               arith_change  <= 1'b1;
+              arith_base    <= 1'b0;
               ctl           <= C_CONFIG;
             end
           end
@@ -728,7 +732,6 @@ module tsn_sched_gcl
 
         // config change time: admin base if ahead, else the next base + N * cycle
         C_CONFIG: begin
-          if (arith_base_ready) pend_base <= arith_value;
           if (arith_done) begin
             change_time <= arith_value;
             pending     <= 1'b1;
@@ -763,6 +766,10 @@ module tsn_sched_gcl
 
         default: ctl <= C_IDLE;
       endcase
+
+      // The linear oper base is derived after each switch from the pending
+      // copy, which then holds the oper parameters. Restarts wait for it.
+      if (arith_done && arith_base) oper_base <= arith_value;
 
 
       // walk restarts: from the node, or from the end of the cycle before
