@@ -201,7 +201,7 @@ module tsn_sched_gcl
   phase_e             phase;
 
   logic               config_wait, restart_wait, time_valid_q;
-  logic [15:0]        far_wait;
+  logic               far_mark;         // time bit 20 when the wait began
   logic               hold, catchup;
 
   // current chain
@@ -396,7 +396,7 @@ module tsn_sched_gcl
       config_wait   <= 1'b0;
       restart_wait  <= 1'b0;
       time_valid_q  <= 1'b0;
-      far_wait      <= '0;
+      far_mark      <= 1'b0;
       hold          <= 1'b1;
       catchup       <= 1'b0;
       oper_valid    <= 1'b0;
@@ -704,7 +704,7 @@ module tsn_sched_gcl
         C_RESTART:
           if (arith_done) begin
             if (arith_before && arith_far) begin
-              far_wait <= '1;
+              far_mark <= now_ns[20];
               ctl      <= C_FAR;
             end else begin
               seg_end <= arith_value[W-1:0];
@@ -721,10 +721,10 @@ module tsn_sched_gcl
           ctl         <= C_IDLE;
         end
 
-        // the base is too far ahead for the position compares, look again later
+        // the base is too far ahead for the position compares, look again
+        // when bit 20 of the time changes
         C_FAR: begin
-          far_wait <= far_wait - 16'd1;
-          if (far_wait == '0 || restart_wait) begin
+          if (now_ns[20] != far_mark || restart_wait) begin
             restart_wait <= 1'b1;
             ctl          <= C_IDLE;
           end

@@ -349,6 +349,10 @@ module tb_gcl;
     wait_until(change + 30_000);
   endtask
 
+  int far_restarts = 0;
+
+  always @(posedge clk) if (restart_pulse) far_restarts++;
+
   // Steps back before the base, once within reach of the position
   // compares and once 40 s back, then forward again
   task automatic test_base_wait();
@@ -361,6 +365,13 @@ module tb_gcl;
     step(-longint'(40) * 1_000_000_000);
     wait_ns(20_000);
     if (gates != '0) fail("gates open 40 s before the base");
+
+    // the far wait repeats the restart each time bit 20 of the time changes
+    far_restarts = 0;
+    wait_ns(2_200_000);
+    if (far_restarts < 2 || far_restarts > 3)
+      fail($sformatf("%0d restarts in 2.2 ms before a far base, 2 or 3 expected", far_restarts));
+    if (gates != '0) fail("gates open during the far wait");
     step(longint'(40) * 1_000_000_000);
     wait_ns(60_000);
     if (dut.hold) fail("gates still held after the step back to the list");
