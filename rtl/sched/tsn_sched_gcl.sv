@@ -163,10 +163,12 @@ module tsn_sched_gcl
   logic        arith_start, arith_change, arith_base, arith_busy, arith_done;
   logic        arith_before, arith_far;
   logic [63:0] arith_value;
-  logic [63:0] oper_base;
+  logic [63:0] oper_base, pend_base;
   logic [47:0] pend_base_sec;
   logic [31:0] pend_base_ns, pend_cycle, pend_ext;
   logic [8:0]  pend_len;
+
+  assign pend_base = arith_value;
 
   tsn_sched_arith u_arith (
     .clk        (clk),
@@ -206,10 +208,10 @@ module tsn_sched_gcl
 
   // current chain
   logic [CLASSES-1:0] gate_state;
-  pos_t               seg_end;
   logic               nxt_valid, nxt_ready, nxt_switch;
   logic [CLASSES-1:0] nxt_gates;
-  ctx_t               node;             // context at the end of the newest known segment
+  ctx_t               node;             // context at the end of the current segment
+  pos_t               seg_end;
   logic               node_load;
 
   // walker
@@ -240,6 +242,7 @@ module tsn_sched_gcl
   assign gates      = hold ? '0 : gate_state;
   assign limit      = limit_q;
   assign walk_entry = look.index;
+  assign seg_end    = node.pos;
   assign restarting = restart_wait | catchup | (ctl == C_RESTART) | (ctl == C_FAR);
 
   // ==========================================================================
@@ -422,7 +425,6 @@ module tsn_sched_gcl
       limit_lowered <= 1'b0;
       lower_all     <= 1'b0;
       gate_state    <= '0;
-      seg_end       <= '0;
       nxt_valid     <= 1'b0;
       nxt_ready     <= 1'b0;
       nxt_switch    <= 1'b0;
@@ -553,8 +555,7 @@ module tsn_sched_gcl
         // the segment just derived is the current one
         W_POST: begin
           if (node_load) begin
-            node    <= look;
-            seg_end <= look.pos;
+            node <= look;
           end
           node_load <= 1'b0;
           wstate    <= W_IDLE;
@@ -591,8 +592,7 @@ module tsn_sched_gcl
       // ----------------------------------------------------------------------
       if (phase == PH_CATCH && wstate == W_IDLE && look_active && look_settle == '0 &&
           (ahead_beyond || look.at_switch)) begin
-        seg_end   <= look.pos;
-        node      <= look;
+        node       <= look;
         known      <= '0;
         walk_open  <= gate_state;
         trail      <= '0;
@@ -707,7 +707,7 @@ module tsn_sched_gcl
               far_mark <= now_ns[20];
               ctl      <= C_FAR;
             end else begin
-              seg_end <= arith_value[W-1:0];
+              node.pos <= arith_value[W-1:0];
               ctl     <= C_START;
             end
           end
@@ -737,7 +737,7 @@ module tsn_sched_gcl
             pending     <= 1'b1;
             config_wait <= 1'b0;
             if (!oper_valid) begin
-              seg_end   <= arith_value[W-1:0];
+              node.pos  <= arith_value[W-1:0];
               nxt_valid <= 1'b0;
             end
             ctl <= (oper_valid && !catchup) ? C_REPLAN : C_IDLE;
@@ -769,7 +769,7 @@ module tsn_sched_gcl
 
       // The linear oper base is derived after each switch from the pending
       // copy, which then holds the oper parameters. Restarts wait for it.
-      if (arith_done && arith_base) oper_base <= arith_value;
+      if (arith_done && arith_base) oper_base <= pend_base;
 
 
       // walk restarts: from the node, or from the end of the cycle before
@@ -778,7 +778,7 @@ module tsn_sched_gcl
         look        <= node;
         look_settle <= 2'd3;
       end else if (switch_now || ctl == C_START) begin
-        look        <= '{index: '0, pos: seg_end, cend: seg_end, at_end: 1'b1, at_switch: 1'b0};
+        look        <= '{index: '0, pos: node.pos, cend: node.pos, at_end: 1'b1, at_switch: 1'b0};
         look_settle <= 2'd3;
       end
     end

@@ -412,9 +412,9 @@ module tb_gcl;
 
   initial if ($test$plusargs("state")) forever begin
     #500000;
-    $display("%0d ctl=%0d w=%0d ph=%0d cu=%0d hold=%0d rw=%0d nv=%0d seg_end=%0d look=%0d/%0d/%0d/%0d%0d act=%0d g=%02h",
+    $display("%0d ctl=%0d w=%0d ph=%0d cu=%0d hold=%0d rw=%0d nv=%0d node=%0d look=%0d/%0d/%0d/%0d%0d act=%0d g=%02h",
       t_ns(), dut.ctl, dut.wstate, dut.phase, dut.catchup, dut.hold, dut.restart_wait, dut.nxt_valid,
-      dut.seg_end, dut.look.index, dut.look.pos, dut.look.cend, dut.look.at_end, dut.look.at_switch,
+      dut.node.pos, dut.look.index, dut.look.pos, dut.look.cend, dut.look.at_end, dut.look.at_switch,
       dut.look_active, dut.gate_state);
   end
 
