@@ -233,9 +233,6 @@ module tsn_sched_gcl
   logic               due_q, change_near;
   logic               ahead_past, ahead_far, ahead_near, ahead_beyond;
   logic [29:0]        change_gap;       // change time less now, in units of 2^34 ns
-  logic               unused_gap;
-
-  assign unused_gap = change_gap[0];
 
   assign now_pos    = now_ns[W-1:0];
   assign change_pos = change_time[W-1:0];
@@ -249,14 +246,21 @@ module tsn_sched_gcl
   // Time compares
   // ==========================================================================
   // The cycle starting at S ends at the change time when pending and
-  // S + cycle + extension > change, i.e. nominal end >= theta. With no
-  // extension a nominal end equal to the change time also counts.
-  logic eng_pending;
+  // S + cycle + extension > change, i.e. nominal end > theta with
+  // theta = change - extension - 1. With no extension a nominal end equal
+  // to the change time also counts, so theta is then change - 1. The
+  // extra low bit carries the flag into one adder.
+  logic         eng_pending;
+  logic [W:0]   theta_sum;
+  logic         unused_low;
+
   assign eng_pending = pending & change_near;
+  assign theta_sum   = {change_pos, 1'b1} + {~pos_t'(oper_ext), oper_ext != '0};
+  assign unused_low  = change_gap[0] | theta_sum[0];
 
   always_ff @(posedge clk) begin
     change_near <= change_gap[29] | ~|change_gap[28:1];   // gap of at most 1
-    theta       <= change_pos - pos_t'(oper_ext) + pos_t'(oper_ext != '0);
+    theta       <= theta_sum[W:1];
     due_q       <= later_or_equal(now_pos, seg_end);
     ahead       <= look.pos - now_pos;
     ahead_near   <= ahead[W-1] | (~|ahead[W-2:32] & (ahead[31:0] < lookahead));
@@ -466,7 +470,7 @@ module tsn_sched_gcl
       // ----------------------------------------------------------------------
       if (wstate == W_IDLE || wstate == W_READ) begin
         step_last   <= ({1'b0, look.index} == oper_len - 9'd1);
-        step_change <= eng_pending & later_or_equal(look.cend, theta);
+        step_change <= eng_pending & ~later_or_equal(theta, look.cend);
       end
 
       case (wstate)
