@@ -776,14 +776,17 @@ module tsn_sched_gcl
       if (arith_done && arith_base) oper_base <= pend_base;
 
 
-      // walk restarts: from the node, or from the end of the cycle before
-      // a new cycle start
-      if (apply || replan_go) begin
+      // Walk restarts: from the node, or from the end of the cycle before a
+      // new cycle start. The crossing sets the index and cycle end of a
+      // context at a cycle end, so those two are taken from the node as
+      // they are.
+      if (apply || replan_go || switch_now || ctl == C_START) begin
         look        <= node;
         look_settle <= 2'd3;
-      end else if (switch_now || ctl == C_START) begin
-        look        <= '{index: '0, pos: node.pos, cend: node.pos, at_end: 1'b1, at_switch: 1'b0};
-        look_settle <= 2'd3;
+        if (switch_now || ctl == C_START) begin
+          look.at_end    <= 1'b1;
+          look.at_switch <= 1'b0;
+        end
       end
     end
   end
