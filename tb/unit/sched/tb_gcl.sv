@@ -189,6 +189,26 @@ module tb_gcl;
     end
   end
 
+  // Preparation time: cycles from a gate change until the next segment is
+  // ready, reported for the short-entry figure of the specification
+  int prep_count = -1;
+  int prep_min = 1_000_000;
+  int prep_max = 0;
+
+  always @(posedge clk) begin
+    if (dut.apply) prep_count = 0;
+    else if (prep_count >= 0) begin
+      prep_count++;
+      if (dut.nxt_valid && dut.nxt_ready) begin
+        if (prep_count < prep_min) prep_min = prep_count;
+        if (prep_count > prep_max) prep_max = prep_count;
+        prep_count = -1;
+      end else if (!dut.nxt_valid && dut.phase == 0 && dut.wstate == 0) begin
+        prep_count = -1;
+      end
+    end
+  end
+
   // ==========================================================================
   // Lists and requests
   // ==========================================================================
@@ -471,6 +491,8 @@ module tb_gcl;
 
     $display("%0d gate checks, %0d limit checks, longest hold %0d cycles", gate_checks,
              limit_checks, longest_hold);
+    if (prep_max > 0)
+      $display("next segment ready %0d to %0d cycles after a gate change", prep_min, prep_max);
     if (gate_checks < 1_000 || limit_checks < 1_000) fail("too few checks ran");
     if (errors == 0) $display("PASS %s", test_name);
     else             $display("FAIL %s: %0d errors", test_name, errors);
