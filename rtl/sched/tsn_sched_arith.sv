@@ -33,14 +33,14 @@ module tsn_sched_arith (
   logic [32:0]  rem_shift, rem_less;
   logic [63:0]  operand_p, operand_q, sum;
   logic         carry_in;
-  logic         sec_bit, ns_bit;   // bits of the next Horner step
+  logic         scale_bit, last_step;   // next Horner step
   logic [5:0]   next_count;
 
   // ==========================================================================
   // One 64-bit adder for every step
   // ==========================================================================
-  // base = sec * 10^9 + ns by Horner's rule over the second bits, the ns bits
-  // entering as carries at their own weight
+  // base = sec * 10^9 + ns by Horner's rule over the 30 bits of 10^9. Its
+  // lowest bit is zero, so the ns are added in the last step.
   always_comb begin
     operand_p = t0;
     operand_q = '0;
@@ -48,8 +48,8 @@ module tsn_sched_arith (
     case (state)
       A_MUL: begin
         operand_p = {value[62:0], 1'b0};
-        operand_q = sec_bit ? NS_PER_SEC : 64'h0;
-        carry_in  = ns_bit;
+        if (last_step)      operand_q = {32'h0, base_ns};
+        else if (scale_bit) operand_q = {16'h0, base_sec};
       end
       A_DIFF: begin
         operand_q = change ? ~value : ~oper_base;
@@ -98,7 +98,7 @@ module tsn_sched_arith (
             base_only  <= op_base;
             base_ahead <= 1'b0;
             far        <= 1'b0;
-            count      <= 6'd47;
+            count      <= 6'd29;
             state      <= (op_change || op_base) ? A_MUL : A_DIFF;
           end
 
@@ -144,13 +144,13 @@ module tsn_sched_arith (
     end
   end
 
-  // The base bits are selected a cycle ahead, off the carry chain
-  assign next_count = (state == A_IDLE) ? 6'd47 : count - 6'd1;
+  // The step is decoded a cycle ahead, off the carry chain
+  assign next_count = (state == A_IDLE) ? 6'd29 : count - 6'd1;
 
   // Datapath without reset: the sequence loads every register before use
   always_ff @(posedge clk) begin
-    sec_bit <= base_sec[next_count];
-    ns_bit  <= (next_count < 6'd32) & base_ns[next_count[4:0]];
+    scale_bit <= NS_PER_SEC[next_count];
+    last_step <= next_count == 6'd0;
     if (state == A_IDLE) begin
       value <= '0;
       rem   <= '0;
