@@ -1020,8 +1020,9 @@ difference. The close times of section 8.4 do not depend on it.
 
 The MCU starts a configuration change by setting a bit. The change time is
 the admin base time if that lies in the future, else base + *N* x cycle,
-the first such time after the time sampled 50 core cycles after the
-request. Computing it takes about 120 core cycles after the request. At
+the first such time after the time sampled 32 core cycles after the
+request. Computing it takes 101 core cycles after the request, or 35 when
+the admin base lies in the future. At
 each cycle start, if a change is pending and start + OperCycleTime +
 OperCycleTimeExtension > change time, the next cycle starts at the change
 time, so the last old cycle is stretched or cut. At the change time the
@@ -1051,12 +1052,14 @@ stay closed while it runs. A restart takes about 70 core cycles for a
 is a cycle start, and eight core cycles for each entry that the walk
 passes, so it lasts at most about 27 us with a full list. In the unit
 testbench a restart after a one-second step on a three-entry list took
-0.9 us.
+0.9 us. The linear oper base is derived again from the oper seconds and ns
+in the 32 core cycles after each list switch, and a time_restart pulse in
+that time is served when it is done.
 
 When the time falls 2^35 ns (34 s) or more before the oper base, the engine
-keeps all gates closed and repeats the restart every 65,536 core cycles
-(0.84 ms) or at the next time step, whichever comes first, until the base
-is within that range.
+keeps all gates closed and repeats the restart each time bit 20 of the core
+time changes (every 1.05 ms) or at the next time step, whichever comes
+first, until the base is within that range.
 
 8.4 Close-Time Lookahead
 ------------------------
