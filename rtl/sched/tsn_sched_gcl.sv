@@ -796,12 +796,14 @@ module tsn_sched_gcl
   // ==========================================================================
   // The pass counts the time left to the cycle end. A run still open at the
   // cycle end is followed into the next cycle up to its first close, so a
-  // window across the cycle boundary counts as one.
-  typedef enum logic [2:0] {P_IDLE, P_INIT, P_READ, P_WAIT, P_DATA, P_ACC, P_MAX, P_END} pass_state_e;
+  // window across the cycle boundary counts as one. The entry's data step
+  // takes its interval off the time left and measures the open run up to
+  // the entry, and the next step decides on both.
+  typedef enum logic [2:0] {P_IDLE, P_INIT, P_READ, P_WAIT, P_DATA, P_ACC, P_END} pass_state_e;
 
   pass_state_e  pstate;
   logic [2:0]   pass_class;
-  logic [33:0]  pass_rem, pass_left, pass_run, pass_len;
+  logic [33:0]  pass_rem, pass_run, pass_len;
   logic [31:0]  pass_max;
   logic         pass_last, pass_zero, pass_gate;
   logic         pass_open, pass_closed, pass_second;
@@ -813,7 +815,7 @@ module tsn_sched_gcl
   assign window_word  = pass_closed ? pass_max : 32'hFFFF_FFFF;
   assign pass_rd      = (pstate == P_READ);
   assign pass_begin   = switch_now;
-  assign pass_over    = ~pass_second & (pass_last | pass_left[33] | (pass_left == '0));
+  assign pass_over    = ~pass_second & (pass_last | pass_rem[33] | (pass_rem == '0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -856,16 +858,8 @@ module tsn_sched_gcl
             pass_closed <= 1'b1;
             pass_open   <= 1'b0;
             pass_entry  <= pass_entry + 8'd1;
-            if (pass_open)      pstate <= P_MAX;
-            else if (pass_over) pstate <= P_END;
-            else                pstate <= P_READ;
+            pstate      <= (pass_over || (pass_open && pass_second)) ? P_END : P_READ;
           end
-        end
-
-        // a close: the run that ends here against the longest so far
-        P_MAX: begin
-          if (pass_second || pass_over) pstate <= P_END;
-          else                          pstate <= P_READ;
         end
 
         // waits while the bus writes the read-back copy
@@ -905,15 +899,16 @@ module tsn_sched_gcl
     if (pstate == P_READ) pass_last <= ({1'b0, pass_entry} == oper_len - 9'd1);
     if (pstate == P_DATA) begin
       pass_gate <= gate_rdata[{1'b0, pass_class}];
-      pass_left <= pass_rem - {2'b0, interval_rdata};
       pass_zero <= (interval_rdata == '0) & ~pass_last;
+      pass_rem  <= pass_rem - {2'b0, interval_rdata};
+      pass_len  <= pass_run - pass_rem;
+      if (!pass_open) pass_run <= pass_rem;
     end
-    if (pstate == P_ACC) begin
-      pass_len <= pass_run - pass_rem;
-      if (pass_gate && !pass_open) pass_run <= pass_rem;
-      if (!pass_zero) pass_rem <= pass_over ? '0 : pass_left;
+    if (pstate == P_ACC && !pass_zero) begin
+      if (pass_over) pass_rem <= '0;
+      // a close: the run that ends here against the longest so far
+      if (!pass_gate && pass_open && pass_len > {2'b0, pass_max}) pass_max <= pass_len[31:0];
     end
-    if (pstate == P_MAX && pass_len > {2'b0, pass_max}) pass_max <= pass_len[31:0];
     if (pstate == P_INIT) begin
       pass_rem <= {2'b0, oper_cycle};
       pass_max <= '0;
