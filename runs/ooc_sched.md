@@ -284,3 +284,113 @@ time of section 9.4 was not measured again. The two replan cases that fall
 back to a restart close every gate for the restart; tb_gcl covers the first
 of them, and the second (a request that replaces a change time which
 already cut the current entry) was not simulated.
+
+## Second area pass on the gate engine
+
+### Cause and fix
+
+After the rewrite the gate engine still held 1,331 flip-flops above the 729
+of its ports and 2,203 LUT sites. Synthesizing copies of the engine with one
+part removed showed where they sat: the window pass took 299 LUT sites and
+192 flip-flops besides the window registers, the change threshold about 100
+LUT sites (a three-operand sum that Yosys built as a compressor in LUTs),
+and the oper base source of the arithmetic's second operand 49 LUT4.
+
+The steps below were each kept only when the four tb_gcl tests passed. The
+walker takes the end of a step and its next position from registers that
+are still at that point, in place of two 37-bit pipeline registers. The
+pending linear base is gone, because the arithmetic derives the linear oper
+base again in the 32 cycles after each list switch, from the pending copy
+of the seconds and ns that then holds the oper values. A restart waits for
+that. The segment end is the position of the saved node, which the restart
+and the first change time load directly. The change threshold is one adder
+with the extension flag as the carry, compared as a strict bound. A restart
+or switch loads the walker from the node with the cycle-end flags set,
+since the crossing rewrites the index and the cycle end anyway. The base is
+built by Horner's rule over the 30 bits of 10^9 with the seconds as the
+addend and the ns added in the last step, which removes two bit selects
+over the base and takes 18 cycles off a change request. The window pass
+subtracts the interval and measures the run in its data step and compares
+in its decision step. The far-base wait ends when bit 20 of the time
+changes, in place of a 16-bit counter.
+
+### Cells
+
+Each figure comes from `bash scripts/unit_area.sh tsn_sched_gcl OUTDIR`
+(the gate engine with tsn_sched_arith). The following table lists the steps
+in order.
+
+| Step | Commit  | Change                                             | LUT4  | CCU2C | LUT sites | FF    |
+|------|---------|----------------------------------------------------|------:|------:|----------:|------:|
+| 0    | 01aad9b | Start of the work                                  | 1,647 | 278   | 2,203     | 2,060 |
+| 1    | 910e3ab | Step end, next position and change gap without pipeline registers | 1,657 | 278 | 2,213 | 1,957 |
+| 2    | 9bfe7cf | Oper base derived after each switch, no pending linear base | 1,649 | 278 | 2,205 | 1,894 |
+| 3    | 6338f65 | Far-base wait on time bit 20                       | 1,617 | 270   | 2,157     | 1,879 |
+| 4    | 9a0c40b | Segment end from the node                          | 1,582 | 270   | 2,122     | 1,842 |
+| 5    | 45a6402 | Change threshold in one adder                      | 1,554 | 270   | 2,094     | 1,842 |
+| 6    | 54dd999 | Restart and switch load the walker from the node   | 1,523 | 270   | 2,063     | 1,842 |
+| 7    | 38ad28f | Horner's rule over the bits of 10^9                | 1,495 | 270   | 2,035     | 1,842 |
+| 8    | 87fc48c | Window pass without the interval difference register | 1,518 | 270 | 2,058     | 1,807 |
+
+Step 8 trades 23 LUT sites for 35 flip-flops. The following table compares
+the start with the end of the work for each module.
+
+| Module          | Commit  | LUT4  | CCU2C | LUT sites | FF    | DPR16X4 | DP16KD |
+|-----------------|---------|------:|------:|----------:|------:|--------:|-------:|
+| tsn_sched_gcl   | 01aad9b | 1,647 | 278   | 2,203     | 2,060 | 0       | 2      |
+| tsn_sched_gcl   | 87fc48c | 1,518 | 270   | 2,058     | 1,807 | 0       | 2      |
+| tsn_sched_arith | 01aad9b | 411   | 52    | 515       | 182   | 0       | 0      |
+| tsn_sched_arith | 87fc48c | 392   | 52    | 496       | 182   | 0       | 0      |
+| tsn_sched       | 01aad9b | 4,349 | 1,169 | 6,879     | 4,007 | 48      | 2      |
+| tsn_sched       | 87fc48c | 4,216 | 1,165 | 6,738     | 3,754 | 48      | 2      |
+
+The targets of 1,500 LUT sites and 1,300 flip-flops are not met. Of the
+1,807 flip-flops the ports hold 729, the pending copy of the admin
+parameters 153, the arithmetic 182 (time sample, value and remainder), the
+linear oper base 64, the walker context and saved node 168 and the window
+pass about 155. A 32-bit arithmetic datapath over two passes was not built.
+An estimate from the cells of the 64-bit one puts its saving at about 25
+LUT sites, because the multiplexers that select the halves of the time
+sample and the oper base take back most of what the narrower adder and
+operand multiplexers save. Moving the node or the parameter copies into
+distributed RAM costs as many LUT sites as it saves flip-flops, since each
+is a single wide word. Removing the linear oper base, with restarts building it
+from the oper seconds and ns, would save 64 flip-flops for an estimated 31
+more LUT4 and was not done.
+
+### Out-of-context runs
+
+Each run used the committed flow at 104 MHz on a copy of the RTL of the
+commit named:
+
+    bash flow/ooc.sh tsn_sched 104 build/ooc_sched rtl/common/tsn_ram_sdp.sv rtl/sched/*.sv
+
+| Run | Commit  | Seed | clk_core MHz | TRELLIS_COMB | FF    | RAMW |
+|-----|---------|-----:|-------------:|-------------:|------:|-----:|
+| 19  | 910e3ab | 1    | 113.58       | 7,299        | 3,904 | 48   |
+| 20  | 54dd999 | 1    | 111.16       | 7,157        | 3,789 | 48   |
+| 21  | 54dd999 | 2    | 115.70       | 7,157        | 3,789 | 48   |
+| 22  | 87fc48c | 1    | 114.50       | 7,176        | 3,754 | 48   |
+| 23  | 87fc48c | 2    | 113.91       | 7,176        | 3,754 | 48   |
+
+No hold violation was reported.
+
+### Tests
+
+At 87fc48c the 19 tests of tests/ci.d/sched.list, refmodel_gate_scan,
+doc_check, make lint and the top-level tests top_smoke,
+top_gate_close_limit_1g, top_gate_close_limit_100m,
+top_time_step_and_list_switch, top_gcl_full_longest_interval,
+top_head_longer_than_window and top_cbs_backlog passed. gcl_base_wait now
+counts the restarts of a far-base wait over 2.2 ms and failed on a copy whose
+wait never ended. tb_gcl reports the cycles from a gate change until the
+next segment is ready: 10 to 15 in gcl_replan and 13 to 15 in gcl_base_wait
+and gcl_long_entry, as with the RTL of 01aad9b, so the short-entry weakness
+is no worse.
+
+### Not checked
+
+Only seeds 1 and 2 were run, on the unit alone. The restart after a
+one-second step (0.9 us in section 8.3) was not measured again. The names
+pend_base and seg_end are kept in the engine because the scheduler
+testbench probes them.
