@@ -799,7 +799,7 @@ module tsn_sched_gcl
   // window across the cycle boundary counts as one. The entry's data step
   // takes its interval off the time left and measures the open run up to
   // the entry, and the next step decides on both.
-  typedef enum logic [2:0] {P_IDLE, P_INIT, P_READ, P_WAIT, P_DATA, P_ACC, P_END} pass_state_e;
+  typedef enum logic [2:0] {P_IDLE, P_INIT, P_READ, P_WAIT, P_DATA, P_ACC, P_MAX, P_END} pass_state_e;
 
   pass_state_e  pstate;
   logic [2:0]   pass_class;
@@ -858,9 +858,14 @@ module tsn_sched_gcl
             pass_closed <= 1'b1;
             pass_open   <= 1'b0;
             pass_entry  <= pass_entry + 8'd1;
-            pstate      <= (pass_over || (pass_open && pass_second)) ? P_END : P_READ;
+            if (pass_open)      pstate <= P_MAX;
+            else if (pass_over) pstate <= P_END;
+            else                pstate <= P_READ;
           end
         end
+
+        // a close: the run that ends here against the longest so far
+        P_MAX: pstate <= (pass_second || pass_over) ? P_END : P_READ;
 
         // waits while the bus writes the read-back copy
         P_END: if (!window_hold) begin
@@ -904,10 +909,11 @@ module tsn_sched_gcl
       pass_len  <= pass_run - pass_rem;
       if (!pass_open) pass_run <= pass_rem;
     end
-    if (pstate == P_ACC && !pass_zero) begin
+    // the time left is cleared at the cycle end, after the compare of a close
+    if (pstate == P_ACC && !pass_zero && pass_over && (pass_gate || !pass_open)) pass_rem <= '0;
+    if (pstate == P_MAX) begin
       if (pass_over) pass_rem <= '0;
-      // a close: the run that ends here against the longest so far
-      if (!pass_gate && pass_open && pass_len > {2'b0, pass_max}) pass_max <= pass_len[31:0];
+      if (pass_len > {2'b0, pass_max}) pass_max <= pass_len[31:0];
     end
     if (pstate == P_INIT) begin
       pass_rem <= {2'b0, oper_cycle};
