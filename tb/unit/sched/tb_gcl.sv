@@ -189,8 +189,7 @@ module tb_gcl;
     end
   end
 
-  // Preparation time: cycles from a gate change until the next segment is
-  // ready, reported for the short-entry figure of the specification
+  // cycles from a gate change until the next segment is ready
   int prep_count = -1;
   int prep_min = 1_000_000;
   int prep_max = 0;
@@ -203,7 +202,7 @@ module tb_gcl;
         if (prep_count < prep_min) prep_min = prep_count;
         if (prep_count > prep_max) prep_max = prep_count;
         prep_count = -1;
-      end else if (!dut.nxt_valid && dut.phase == 0 && dut.wstate == 0) begin
+      end else if (!dut.nxt_valid && dut.phase == dut.PH_LOOK && dut.wstate == dut.W_IDLE) begin
         prep_count = -1;
       end
     end
