@@ -310,8 +310,8 @@ since the crossing rewrites the index and the cycle end anyway. The base is
 built by Horner's rule over the 30 bits of 10^9 with the seconds as the
 addend and the ns added in the last step, which removes two bit selects
 over the base and takes 18 cycles off a change request. The window pass
-subtracts the interval and measures the run in its data step and compares
-in its decision step. The far-base wait ends when bit 20 of the time
+subtracts the interval and measures the run in its data step, so the
+interval difference needs no register of its own. The far-base wait ends when bit 20 of the time
 changes, in place of a 16-bit counter.
 
 ### Cells
@@ -331,21 +331,28 @@ in order.
 | 6    | 54dd999 | Restart and switch load the walker from the node   | 1,523 | 270   | 2,063     | 1,842 |
 | 7    | 38ad28f | Horner's rule over the bits of 10^9                | 1,495 | 270   | 2,035     | 1,842 |
 | 8    | 87fc48c | Window pass without the interval difference register | 1,518 | 270 | 2,058     | 1,807 |
+| 9    | 8500674 | Window pass keeps its compare step                 | 1,518 | 270   | 2,058     | 1,808 |
 
-Step 8 trades 23 LUT sites for 35 flip-flops. The following table compares
-the start with the end of the work for each module.
+Step 8 trades 23 LUT sites for 35 flip-flops. It also merged the compare
+step of the window pass into the decision step, which shortened each close
+by a cycle. The scheduler testbench of main at 7e11281 counts the window
+stores that meet a bus write, and with the engine of step 8 in that tree
+sched_window_readback failed (no window write met a bus write). Step 9
+restores the separate compare step and its timing, and the 19 sched tests
+then pass in that tree as well. The following table compares the start
+with the end of the work for each module.
 
 | Module          | Commit  | LUT4  | CCU2C | LUT sites | FF    | DPR16X4 | DP16KD |
 |-----------------|---------|------:|------:|----------:|------:|--------:|-------:|
 | tsn_sched_gcl   | 01aad9b | 1,647 | 278   | 2,203     | 2,060 | 0       | 2      |
-| tsn_sched_gcl   | 87fc48c | 1,518 | 270   | 2,058     | 1,807 | 0       | 2      |
+| tsn_sched_gcl   | 8500674 | 1,518 | 270   | 2,058     | 1,808 | 0       | 2      |
 | tsn_sched_arith | 01aad9b | 411   | 52    | 515       | 182   | 0       | 0      |
-| tsn_sched_arith | 87fc48c | 392   | 52    | 496       | 182   | 0       | 0      |
+| tsn_sched_arith | 8500674 | 392   | 52    | 496       | 182   | 0       | 0      |
 | tsn_sched       | 01aad9b | 4,349 | 1,169 | 6,879     | 4,007 | 48      | 2      |
-| tsn_sched       | 87fc48c | 4,216 | 1,165 | 6,738     | 3,754 | 48      | 2      |
+| tsn_sched       | 8500674 | 4,206 | 1,165 | 6,728     | 3,755 | 48      | 2      |
 
 The targets of 1,500 LUT sites and 1,300 flip-flops are not met. Of the
-1,807 flip-flops the ports hold 729, the pending copy of the admin
+1,808 flip-flops the ports hold 729, the pending copy of the admin
 parameters 153, the arithmetic 182 (time sample, value and remainder), the
 linear oper base 64, the walker context and saved node 168 and the window
 pass about 155. A 32-bit arithmetic datapath over two passes was not built.
@@ -354,9 +361,9 @@ LUT sites, because the multiplexers that select the halves of the time
 sample and the oper base take back most of what the narrower adder and
 operand multiplexers save. Moving the node or the parameter copies into
 distributed RAM costs as many LUT sites as it saves flip-flops, since each
-is a single wide word. Removing the linear oper base, with restarts building it
-from the oper seconds and ns, would save 64 flip-flops for an estimated 31
-more LUT4 and was not done.
+is a single wide word. Removing the linear oper base, with restarts
+building it from the oper seconds and ns, would save 64 flip-flops for an
+estimated 31 more LUT4 and was not done.
 
 ### Out-of-context runs
 
@@ -372,12 +379,17 @@ commit named:
 | 21  | 54dd999 | 2    | 115.70       | 7,157        | 3,789 | 48   |
 | 22  | 87fc48c | 1    | 114.50       | 7,176        | 3,754 | 48   |
 | 23  | 87fc48c | 2    | 113.91       | 7,176        | 3,754 | 48   |
+| 24  | 8500674 | 1    | 116.52       | 7,166        | 3,755 | 48   |
+| 25  | 8500674 | 2    | 114.82       | 7,166        | 3,755 | 48   |
 
-No hold violation was reported.
+No hold violation was reported. The worst path of run 24 runs into the
+clock enable of the pending parameter copy (the configuration start), 1.92
+ns of logic and 6.67 ns of routing, and that of run 25 lies in the
+selection unit's counter path, 3.16 ns and 5.55 ns.
 
 ### Tests
 
-At 87fc48c the 19 tests of tests/ci.d/sched.list, refmodel_gate_scan,
+At 8500674 the 19 tests of tests/ci.d/sched.list, refmodel_gate_scan,
 doc_check, make lint and the top-level tests top_smoke,
 top_gate_close_limit_1g, top_gate_close_limit_100m,
 top_time_step_and_list_switch, top_gcl_full_longest_interval,
