@@ -160,19 +160,22 @@ module tsn_sched_gcl
   // ==========================================================================
   // Sequential arithmetic
   // ==========================================================================
-  logic        arith_start, arith_change, arith_busy, arith_done;
-  logic        arith_base_ready, arith_before, arith_far;
+  logic        arith_start, arith_change, arith_base, arith_busy, arith_done;
+  logic        arith_before, arith_far;
   logic [63:0] arith_value;
   logic [63:0] oper_base, pend_base;
   logic [47:0] pend_base_sec;
   logic [31:0] pend_base_ns, pend_cycle, pend_ext;
   logic [8:0]  pend_len;
 
+  assign pend_base = arith_value;
+
   tsn_sched_arith u_arith (
     .clk        (clk),
     .rst_n      (rst_n),
     .start      (arith_start),
     .op_change  (arith_change),
+    .op_base    (arith_base),
     .now_ns     (now_ns),
     .base_sec   (pend_base_sec),
     .base_ns    (pend_base_ns),
@@ -180,7 +183,6 @@ module tsn_sched_gcl
     .divisor    (arith_change ? pend_cycle : oper_cycle),
     .busy       (arith_busy),
     .done       (arith_done),
-    .base_ready (arith_base_ready),
     .base_ahead (arith_before),
     .far        (arith_far),
     .value      (arith_value)
@@ -201,15 +203,15 @@ module tsn_sched_gcl
   phase_e             phase;
 
   logic               config_wait, restart_wait, time_valid_q;
-  logic [15:0]        far_wait;
+  logic               far_mark;         // time bit 20 when the wait began
   logic               hold, catchup;
 
   // current chain
   logic [CLASSES-1:0] gate_state;
-  pos_t               seg_end;
   logic               nxt_valid, nxt_ready, nxt_switch;
   logic [CLASSES-1:0] nxt_gates;
-  ctx_t               node;             // context at the end of the newest known segment
+  ctx_t               node;             // context at the end of the current segment
+  pos_t               seg_end;
   logic               node_load;
 
   // walker
@@ -231,29 +233,34 @@ module tsn_sched_gcl
   logic               due_q, change_near;
   logic               ahead_past, ahead_far, ahead_near, ahead_beyond;
   logic [29:0]        change_gap;       // change time less now, in units of 2^34 ns
-  logic               unused_gap;
 
-  assign unused_gap = change_gap[0];
   assign now_pos    = now_ns[W-1:0];
   assign change_pos = change_time[W-1:0];
   assign gates      = hold ? '0 : gate_state;
   assign limit      = limit_q;
   assign walk_entry = look.index;
+  assign seg_end    = node.pos;
   assign restarting = restart_wait | catchup | (ctl == C_RESTART) | (ctl == C_FAR);
 
   // ==========================================================================
   // Time compares
   // ==========================================================================
   // The cycle starting at S ends at the change time when pending and
-  // S + cycle + extension > change, i.e. nominal end >= theta. With no
-  // extension a nominal end equal to the change time also counts.
-  logic eng_pending;
+  // S + cycle + extension > change, i.e. nominal end > theta with
+  // theta = change - extension - 1. With no extension a nominal end equal
+  // to the change time also counts, so theta is then change - 1. The
+  // extra low bit carries the flag into one adder.
+  logic         eng_pending;
+  logic [W:0]   theta_sum;
+  logic         unused_low;
+
   assign eng_pending = pending & change_near;
+  assign theta_sum   = {change_pos, 1'b1} + {~pos_t'(oper_ext), oper_ext != '0};
+  assign unused_low  = change_gap[0] | theta_sum[0];
 
   always_ff @(posedge clk) begin
-    change_gap  <= change_time[63:34] - now_ns[63:34];
     change_near <= change_gap[29] | ~|change_gap[28:1];   // gap of at most 1
-    theta       <= change_pos - pos_t'(oper_ext) + pos_t'(oper_ext != '0);
+    theta       <= theta_sum[W:1];
     due_q       <= later_or_equal(now_pos, seg_end);
     ahead       <= look.pos - now_pos;
     ahead_near   <= ahead[W-1] | (~|ahead[W-2:32] & (ahead[31:0] < lookahead));
@@ -261,7 +268,8 @@ module tsn_sched_gcl
     ahead_far    <= ~ahead[W-1] & |ahead[W-2:30];
   end
 
-  assign ahead_past   = ahead[W-1];
+  assign ahead_past = ahead[W-1];
+  assign change_gap = change_time[63:34] - now_ns[63:34];
 
   // ==========================================================================
   // Walker step
@@ -274,6 +282,11 @@ module tsn_sched_gcl
 
   assign sum_addend = (wstate == W_CROSS)   ? oper_cycle :
                       (phase == PH_REPLAN) ? 32'h0 : interval_rdata;
+
+  // The end of the step is the change time or the cycle end. Both stay
+  // still from the read of the entry until the step is taken.
+  assign step_end  = step_change ? change_pos : look.cend;
+  assign step_next = (step_over || phase == PH_REPLAN) ? step_end : step_sum;
 
   always_comb begin
     look_next = look;
@@ -375,9 +388,9 @@ module tsn_sched_gcl
   assign switch_now = due_q & nxt_ready & nxt_valid & nxt_switch & ~catchup &
                       (ctl == C_IDLE) & ~config_wait & time_valid;
   assign restart_go = (ctl == C_IDLE) & ~switch_now & restart_wait & time_valid & ~catchup &
-                      ~config_wait;
+                      ~config_wait & ~arith_busy & ~arith_start;
   assign config_go  = (ctl == C_IDLE) & ~switch_now & ~restart_go & config_wait & time_valid &
-                      ~catchup & ~arith_busy;
+                      ~catchup & ~arith_busy & ~arith_start;
   assign replan_go  = (ctl == C_REPLAN) & ~(wstate == W_EMIT && phase == PH_END) & ~node_load;
   assign emit_close        = (wstate == W_EMIT) & step_events & ~(step_zero & ~step_over);
   assign emit_switch_close = (wstate == W_SWITCH) & step_events;
@@ -390,7 +403,7 @@ module tsn_sched_gcl
       config_wait   <= 1'b0;
       restart_wait  <= 1'b0;
       time_valid_q  <= 1'b0;
-      far_wait      <= '0;
+      far_mark      <= 1'b0;
       hold          <= 1'b1;
       catchup       <= 1'b0;
       oper_valid    <= 1'b0;
@@ -404,7 +417,6 @@ module tsn_sched_gcl
       oper_len      <= '0;
       oper_base     <= '0;
       change_time   <= '0;
-      pend_base     <= '0;
       pend_base_sec <= '0;
       pend_base_ns  <= '0;
       pend_cycle    <= '0;
@@ -412,11 +424,11 @@ module tsn_sched_gcl
       pend_len      <= '0;
       arith_start   <= 1'b0;
       arith_change  <= 1'b0;
+      arith_base    <= 1'b0;
       restart_pulse <= 1'b0;
       limit_lowered <= 1'b0;
       lower_all     <= 1'b0;
       gate_state    <= '0;
-      seg_end       <= '0;
       nxt_valid     <= 1'b0;
       nxt_ready     <= 1'b0;
       nxt_switch    <= 1'b0;
@@ -432,8 +444,6 @@ module tsn_sched_gcl
       step_over     <= 1'b0;
       step_gates    <= '0;
       step_sum      <= '0;
-      step_end      <= '0;
-      step_next     <= '0;
       known         <= '0;
       walk_open     <= '0;
       trail         <= '0;
@@ -460,7 +470,7 @@ module tsn_sched_gcl
       // ----------------------------------------------------------------------
       if (wstate == W_IDLE || wstate == W_READ) begin
         step_last   <= ({1'b0, look.index} == oper_len - 9'd1);
-        step_change <= eng_pending & later_or_equal(look.cend, theta);
+        step_change <= eng_pending & ~later_or_equal(theta, look.cend);
       end
 
       case (wstate)
@@ -480,7 +490,6 @@ module tsn_sched_gcl
         W_DATA: begin
           step_gates <= gate_rdata[CLASSES-1:0];
           step_sum   <= look.pos + pos_t'(sum_addend);
-          step_end   <= step_change ? change_pos : look.cend;
           step_zero  <= (interval_rdata == '0) & ~step_last;
           wstate     <= W_CMP;
         end
@@ -488,12 +497,7 @@ module tsn_sched_gcl
         // a check after a change keeps the change time as the end
         W_CMP: begin
           step_over <= (step_last && phase != PH_REPLAN) || later_or_equal(step_sum, step_end);
-          if ((step_last && phase != PH_REPLAN) || later_or_equal(step_sum, step_end) ||
-              phase == PH_REPLAN)
-            step_next <= step_end;
-          else
-            step_next <= step_sum;
-          wstate <= W_EMIT;
+          wstate    <= W_EMIT;
         end
 
         // zero intervals are skipped, except that the last entry always
@@ -555,8 +559,7 @@ module tsn_sched_gcl
         // the segment just derived is the current one
         W_POST: begin
           if (node_load) begin
-            node    <= look;
-            seg_end <= look.pos;
+            node <= look;
           end
           node_load <= 1'b0;
           wstate    <= W_IDLE;
@@ -593,8 +596,7 @@ module tsn_sched_gcl
       // ----------------------------------------------------------------------
       if (phase == PH_CATCH && wstate == W_IDLE && look_active && look_settle == '0 &&
           (ahead_beyond || look.at_switch)) begin
-        seg_end   <= look.pos;
-        node      <= look;
+        node       <= look;
         known      <= '0;
         walk_open  <= gate_state;
         trail      <= '0;
@@ -649,7 +651,9 @@ module tsn_sched_gcl
             gate_state    <= '0;
             oper_valid    <= 1'b1;
             oper_bank     <= ~oper_bank;
-            oper_base     <= pend_base;
+            arith_start   <= 1'b1;
+            arith_change  <= 1'b0;
+            arith_base    <= 1'b1;
             oper_base_sec <= pend_base_sec;
             oper_base_ns  <= pend_base_ns;
             oper_cycle    <= pend_cycle;
@@ -679,6 +683,7 @@ module tsn_sched_gcl
             wstate        <= W_IDLE;
             arith_start   <= 1'b1;
             arith_change  <= 1'b0;
+            arith_base    <= 1'b0;
             ctl           <= C_RESTART;
           end else if (config_go) begin
             if (admin_cycle == '0 || admin_len == '0 || admin_len > 9'd256) begin
@@ -693,6 +698,7 @@ module tsn_sched_gcl
               pend_len      <= admin_len;
               arith_start   <= 1'b1;
               arith_change  <= 1'b1;
+              arith_base    <= 1'b0;
               ctl           <= C_CONFIG;
             end
           end
@@ -702,10 +708,10 @@ module tsn_sched_gcl
         C_RESTART:
           if (arith_done) begin
             if (arith_before && arith_far) begin
-              far_wait <= '1;
+              far_mark <= now_ns[20];
               ctl      <= C_FAR;
             end else begin
-              seg_end <= arith_value[W-1:0];
+              node.pos <= arith_value[W-1:0];
               ctl     <= C_START;
             end
           end
@@ -719,10 +725,10 @@ module tsn_sched_gcl
           ctl         <= C_IDLE;
         end
 
-        // the base is too far ahead for the position compares, look again later
+        // the base is too far ahead for the position compares, look again
+        // when bit 20 of the time changes
         C_FAR: begin
-          far_wait <= far_wait - 16'd1;
-          if (far_wait == '0 || restart_wait) begin
+          if (now_ns[20] != far_mark || restart_wait) begin
             restart_wait <= 1'b1;
             ctl          <= C_IDLE;
           end
@@ -730,13 +736,12 @@ module tsn_sched_gcl
 
         // config change time: admin base if ahead, else the next base + N * cycle
         C_CONFIG: begin
-          if (arith_base_ready) pend_base <= arith_value;
           if (arith_done) begin
             change_time <= arith_value;
             pending     <= 1'b1;
             config_wait <= 1'b0;
             if (!oper_valid) begin
-              seg_end   <= arith_value[W-1:0];
+              node.pos  <= arith_value[W-1:0];
               nxt_valid <= 1'b0;
             end
             ctl <= (oper_valid && !catchup) ? C_REPLAN : C_IDLE;
@@ -766,15 +771,22 @@ module tsn_sched_gcl
         default: ctl <= C_IDLE;
       endcase
 
+      // The linear oper base is derived after each switch from the pending
+      // copy, which then holds the oper parameters. Restarts wait for it.
+      if (arith_done && arith_base) oper_base <= pend_base;
 
-      // walk restarts: from the node, or from the end of the cycle before
-      // a new cycle start
-      if (apply || replan_go) begin
+
+      // Walk restarts: from the node, or from the end of the cycle before a
+      // new cycle start. The crossing sets the index and cycle end of a
+      // context at a cycle end, so those two are taken from the node as
+      // they are.
+      if (apply || replan_go || switch_now || ctl == C_START) begin
         look        <= node;
         look_settle <= 2'd3;
-      end else if (switch_now || ctl == C_START) begin
-        look        <= '{index: '0, pos: seg_end, cend: seg_end, at_end: 1'b1, at_switch: 1'b0};
-        look_settle <= 2'd3;
+        if (switch_now || ctl == C_START) begin
+          look.at_end    <= 1'b1;
+          look.at_switch <= 1'b0;
+        end
       end
     end
   end
@@ -784,12 +796,14 @@ module tsn_sched_gcl
   // ==========================================================================
   // The pass counts the time left to the cycle end. A run still open at the
   // cycle end is followed into the next cycle up to its first close, so a
-  // window across the cycle boundary counts as one.
+  // window across the cycle boundary counts as one. The entry's data step
+  // takes its interval off the time left and measures the open run up to
+  // the entry, and the next step decides on both.
   typedef enum logic [2:0] {P_IDLE, P_INIT, P_READ, P_WAIT, P_DATA, P_ACC, P_MAX, P_END} pass_state_e;
 
   pass_state_e  pstate;
   logic [2:0]   pass_class;
-  logic [33:0]  pass_rem, pass_left, pass_run, pass_len;
+  logic [33:0]  pass_rem, pass_run, pass_len;
   logic [31:0]  pass_max;
   logic         pass_last, pass_zero, pass_gate;
   logic         pass_open, pass_closed, pass_second;
@@ -801,7 +815,7 @@ module tsn_sched_gcl
   assign window_word  = pass_closed ? pass_max : 32'hFFFF_FFFF;
   assign pass_rd      = (pstate == P_READ);
   assign pass_begin   = switch_now;
-  assign pass_over    = ~pass_second & (pass_last | pass_left[33] | (pass_left == '0));
+  assign pass_over    = ~pass_second & (pass_last | pass_rem[33] | (pass_rem == '0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -851,10 +865,7 @@ module tsn_sched_gcl
         end
 
         // a close: the run that ends here against the longest so far
-        P_MAX: begin
-          if (pass_second || pass_over) pstate <= P_END;
-          else                          pstate <= P_READ;
-        end
+        P_MAX: pstate <= (pass_second || pass_over) ? P_END : P_READ;
 
         // waits while the bus writes the read-back copy
         P_END: if (!window_hold) begin
@@ -893,15 +904,17 @@ module tsn_sched_gcl
     if (pstate == P_READ) pass_last <= ({1'b0, pass_entry} == oper_len - 9'd1);
     if (pstate == P_DATA) begin
       pass_gate <= gate_rdata[{1'b0, pass_class}];
-      pass_left <= pass_rem - {2'b0, interval_rdata};
       pass_zero <= (interval_rdata == '0) & ~pass_last;
+      pass_rem  <= pass_rem - {2'b0, interval_rdata};
+      pass_len  <= pass_run - pass_rem;
+      if (!pass_open) pass_run <= pass_rem;
     end
-    if (pstate == P_ACC) begin
-      pass_len <= pass_run - pass_rem;
-      if (pass_gate && !pass_open) pass_run <= pass_rem;
-      if (!pass_zero) pass_rem <= pass_over ? '0 : pass_left;
+    // the time left is cleared at the cycle end, after the compare of a close
+    if (pstate == P_ACC && !pass_zero && pass_over && (pass_gate || !pass_open)) pass_rem <= '0;
+    if (pstate == P_MAX) begin
+      if (pass_over) pass_rem <= '0;
+      if (pass_len > {2'b0, pass_max}) pass_max <= pass_len[31:0];
     end
-    if (pstate == P_MAX && pass_len > {2'b0, pass_max}) pass_max <= pass_len[31:0];
     if (pstate == P_INIT) begin
       pass_rem <= {2'b0, oper_cycle};
       pass_max <= '0;

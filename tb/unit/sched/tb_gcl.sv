@@ -189,6 +189,25 @@ module tb_gcl;
     end
   end
 
+  // cycles from a gate change until the next segment is ready
+  int prep_count = -1;
+  int prep_min = 1_000_000;
+  int prep_max = 0;
+
+  always @(posedge clk) begin
+    if (dut.apply) prep_count = 0;
+    else if (prep_count >= 0) begin
+      prep_count++;
+      if (dut.nxt_valid && dut.nxt_ready) begin
+        if (prep_count < prep_min) prep_min = prep_count;
+        if (prep_count > prep_max) prep_max = prep_count;
+        prep_count = -1;
+      end else if (!dut.nxt_valid && dut.phase == dut.PH_LOOK && dut.wstate == dut.W_IDLE) begin
+        prep_count = -1;
+      end
+    end
+  end
+
   // ==========================================================================
   // Lists and requests
   // ==========================================================================
@@ -349,6 +368,10 @@ module tb_gcl;
     wait_until(change + 30_000);
   endtask
 
+  int far_restarts = 0;
+
+  always @(posedge clk) if (restart_pulse) far_restarts++;
+
   // Steps back before the base, once within reach of the position
   // compares and once 40 s back, then forward again
   task automatic test_base_wait();
@@ -361,6 +384,13 @@ module tb_gcl;
     step(-longint'(40) * 1_000_000_000);
     wait_ns(20_000);
     if (gates != '0) fail("gates open 40 s before the base");
+
+    // the far wait repeats the restart each time bit 20 of the time changes
+    far_restarts = 0;
+    wait_ns(2_200_000);
+    if (far_restarts < 2 || far_restarts > 3)
+      fail($sformatf("%0d restarts in 2.2 ms before a far base, 2 or 3 expected", far_restarts));
+    if (gates != '0) fail("gates open during the far wait");
     step(longint'(40) * 1_000_000_000);
     wait_ns(60_000);
     if (dut.hold) fail("gates still held after the step back to the list");
@@ -401,9 +431,9 @@ module tb_gcl;
 
   initial if ($test$plusargs("state")) forever begin
     #500000;
-    $display("%0d ctl=%0d w=%0d ph=%0d cu=%0d hold=%0d rw=%0d nv=%0d seg_end=%0d look=%0d/%0d/%0d/%0d%0d act=%0d g=%02h",
+    $display("%0d ctl=%0d w=%0d ph=%0d cu=%0d hold=%0d rw=%0d nv=%0d node=%0d look=%0d/%0d/%0d/%0d%0d act=%0d g=%02h",
       t_ns(), dut.ctl, dut.wstate, dut.phase, dut.catchup, dut.hold, dut.restart_wait, dut.nxt_valid,
-      dut.seg_end, dut.look.index, dut.look.pos, dut.look.cend, dut.look.at_end, dut.look.at_switch,
+      dut.node.pos, dut.look.index, dut.look.pos, dut.look.cend, dut.look.at_end, dut.look.at_switch,
       dut.look_active, dut.gate_state);
   end
 
@@ -460,6 +490,8 @@ module tb_gcl;
 
     $display("%0d gate checks, %0d limit checks, longest hold %0d cycles", gate_checks,
              limit_checks, longest_hold);
+    if (prep_max > 0)
+      $display("next segment ready %0d to %0d cycles after a gate change", prep_min, prep_max);
     if (gate_checks < 1_000 || limit_checks < 1_000) fail("too few checks ran");
     if (errors == 0) $display("PASS %s", test_name);
     else             $display("FAIL %s: %0d errors", test_name, errors);
