@@ -165,15 +165,21 @@ planned in the specification's test plan.
 3 Results
 =========
 
-The CI suite was run in full on an export of commit 065b597. Of its 110
-tests 108 passed and one, top_seq_no_gap_on_overflow, failed as a listed
-miss. doc_check failed at that commit, because two tests registered just
-before it were not yet in the test plan, which the following commits brought
-up to date. The release tests rel_cbs_accuracy_10ms and
-rel_line_rate_one_class were run on the same export and passed. The other
-release tests named below were not run again, and their state is that of the
-known-failures list. The state of each row's covering tests is given in the
-following table.
+The CI suite was run in full on an export of commit 7e11281, whose RTL is
+that of commit a0774bd after the area reductions, and all of its 120 tests
+passed. The release tests rel_line_rate_64, rel_line_rate_1522,
+rel_line_rate_one_class, rel_closed_window_200us and rel_cbs_accuracy_10ms
+were run at commit a0774bd and passed. rel_line_rate_1522 has passed since
+recovery began to free staged words as they are read (commit 4364b84), and
+at a0774bd its RX FIFO peak was 531 words against the budget of 539. The
+routed cuts rel_postroute_partial and rel_postroute_lane passed, with 66
+and 93 crossing groups within their bounds, once the FIFO release flags
+were registered (commit d92207b). Their netlists were synthesized before
+the area reductions were merged and have not been routed since.
+rel_postroute_full stays a listed miss, because the whole design has not
+been placed. rel_top_line_coverage, rel_netlist_smoke and
+rel_fourstate_after_reset were not run at a0774bd. The state of each row's
+covering tests is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -207,13 +213,10 @@ following table.
        top_model_cex_2
      - None
    * - R7
-     - rel_line_rate_one_class, unit_egress_queue,
-       rel_closed_window_200us (at af680ab, once the test set its base time
-       after both lists were loaded)
+     - rel_line_rate_one_class, rel_closed_window_200us, unit_egress_queue
      - None
    * - R8
-     - unit_tagger_catches_sequence_gap, top_seq_no_gap_on_overflow (at
-       af680ab, for the same reason as R7)
+     - top_seq_no_gap_on_overflow, unit_tagger_catches_sequence_gap
      - None
    * - R9
      - top_gcl_full_longest_interval, sched_synth_ebr
@@ -225,18 +228,23 @@ following table.
      - top_head_longer_than_window, sched_drop_rule
      - None
    * - S2
-     - top_txc_100m_pattern
-     - rel_postroute_partial and rel_postroute_lane, listed misses on the
-       FIFO release flags, which commit d92207b registers. Their TXC
-       pattern figures pass. rel_postroute_full, listed miss, because the
-       design does not fit.
+     - top_txc_100m_pattern, rel_postroute_partial and rel_postroute_lane
+       (on netlists from before the area reductions)
+     - rel_postroute_full, listed miss, because the whole design has not
+       been placed
    * - S3
      - top_rejoin_then_cut_partner
      - None
 
-Two budgets that the review found to hold are contradicted by later runs.
-rel_line_rate_1522, a listed miss, overflows the network RX FIFOs of port B
-at line rate with maximum frames, which the RX FIFO budget says fit. The
-host-to-network latency at 1000 Mb/s (0.83 us) exceeds the specification's
-allocation of 0.71 us, though it is far inside the 4 us limit. The
-specification states both.
+The RX FIFO budget, which a maximum-frame run at line rate once
+contradicted, now holds in rel_line_rate_1522. The host-to-network latency
+at 1000 Mb/s (0.90 us at a0774bd) exceeds the specification's allocation of
+0.77 us, though it is far inside the 4 us limit.
+
+Two later changes depart from the architecture that was reviewed. Each
+port's selection now evaluates one class per core cycle through a shared
+datapath, so the loop from one dequeue to the next takes 14 core cycles
+instead of closing within one interframe gap (specification, section
+14.7). The recovery state is read and written by an engine that handles
+one operation at a time, so no state is forwarded between operations
+(specification, section 7.7). No review of either change is recorded here.
