@@ -2777,7 +2777,7 @@ of writing.
      - Section 14.4
    * - Line coverage of the RTL by the testbench
      - rel_top_line_coverage (make test-release)
-     - 91.00 % (3,196 of 3,499 lines), on a build that predates the last
-       area changes of the queues, scheduler and recovery
+     - 91.00 % (3,370 of 3,693 lines) on an export of commit 7e11281,
+       whose RTL is that of a0774bd
 
 .. include:: recovery_model.rst
