@@ -2045,7 +2045,7 @@ The device holds 83,640 LUT4 sites, 83,640 flip-flops, 208 EBRs and 156
 multipliers. A LUT site counts one per LUT4, two per CCU2C and four per
 TRELLIS_DPR16X4. Each unit is synthesized alone by make area (Yosys
 read_slang and synth_ecp5 -nowidelut of that module), and its cells per
-instance at commit a0774bd are given in the following table.
+instance at commit 7945663 are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -2109,11 +2109,11 @@ instance at commit a0774bd are given in the following table.
      - 19
    * - tsn_sched
      - 6
-     - 2,849
-     - 460
+     - 2,750
+     - 456
      - 54
-     - 3,985
-     - 2,522
+     - 3,878
+     - 2,270
      - 2
    * - tsn_egress_queue
      - 6
@@ -2218,8 +2218,8 @@ the following table.
      - 4,800
    * - Gate, shaper and selection
      - 6
-     - 23,910
-     - 15,132
+     - 23,268
+     - 13,620
      - 12
      - 10,200
    * - Egress queue
@@ -2242,22 +2242,24 @@ the following table.
      - 3,000
    * - **Total of the units**
      -
-     - **62,586**
-     - **38,229**
+     - **61,944**
+     - **36,717**
      - **204**
      - **50,700**
    * - Share of the device
      -
-     - 74.8 %
-     - 45.7 %
+     - 74.1 %
+     - 43.9 %
      - 98.1 %
      - 60.6 %
 
 The totals leave out the logic between the units, which is mainly the
-registered register decoders of each lane and of the top level. One lane
-(tsn_lane) synthesized alone in the same way at commit a0774bd takes 19,995
-LUT sites, 12,262 flip-flops and 68 EBRs, which is 44 LUT sites and 326
-flip-flops more than its units. The whole design takes 127 LUT sites and
+registered register decoders of each lane and of the top level. At commit
+a0774bd, before the second area pass of the gate engine, the scheduler took
+3,985 LUT sites and 2,522 flip-flops, and the units 62,586 and 38,229 in
+all. One lane (tsn_lane) synthesized alone in the same way at that commit
+took 19,995 LUT sites, 12,262 flip-flops and 68 EBRs, 44 LUT sites and 326
+flip-flops more than its units, and the whole design 127 LUT sites and
 1,104 flip-flops more than the units. The scheduler is the largest unit, at
 2.3 times its estimate.
 
@@ -2732,8 +2734,8 @@ of writing.
      - Latest result
    * - LUTs, EBRs and multipliers of each unit
      - make area
-     - 62,586 LUT sites, 38,229 flip-flops, 204 EBRs and 2 multipliers
-       summed over the units at commit a0774bd, without the logic between
+     - 61,944 LUT sites, 36,717 flip-flops, 204 EBRs and 2 multipliers
+       summed over the units at commit 7945663, without the logic between
        them (section 14.5)
    * - LUTs, EBRs and multipliers of the whole design
      - make synth
