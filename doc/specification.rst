@@ -2330,11 +2330,12 @@ the following table. It has not been placed.
      - 156
      - 1.3 %
 
-The previous whole-design synthesis, that of commit c7f607b before the
-reductions, reported 83,378 LUT4, 17,167 CCU2C and 207 EBRs, and nextpnr
-packed 1,299 distributed RAM cells, 122,908 LUT sites in all. It could not
-place that design. Its record is kept in runs/ with the commit in its name.
-Frame preemption may add 5,070 LUTs to the estimate, for 55,770 (67 %).
+Before the area reductions, make synth reported 116,454 LUT sites and 207
+EBRs at commit af680ab, and nextpnr could not place the netlist of commit
+c7f607b, which it packed into 122,908 LUT sites. After them, make synth
+reported 62,657 LUT sites at commit 557ebc1. These runs are recorded in
+runs/, in the records named after commits c7f607b and 557ebc1. Frame
+preemption may add 5,070 LUTs to the estimate, for 55,770 (67 %).
 
 14.6 Clocks, PLLs and I/O
 -------------------------
