@@ -2380,9 +2380,9 @@ core cycles (141 ns) later, and the fit check adds 144 ns for the age of
 the time sample. The next decision is still taken while the current frame
 is on the wire, because even a 64-byte frame occupies 52.5 core cycles, and
 top_line_rate_64 carries line rate with 64-byte frames on every port (run
-at commit a0774bd). The
-cost is a later start after a class becomes eligible, which the latency of
-section 14.3 includes, and 144 ns more of guard at the end of each window.
+at commit a0774bd). The cost is a later start after a class becomes
+eligible, which the latency of section 14.3 includes, and a usable part of
+each window shortened by the 144 ns of the time sample's age.
 
 15 Frame Preemption Provisions
 ==============================
