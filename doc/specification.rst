@@ -1934,9 +1934,9 @@ its copy by up to one loop of 14 core cycles (179 ns), so at one speed the
 copies leave within 0.23 us of each other. When one port runs at 1000 Mb/s
 and the other at 100 Mb/s, the start delay and preamble differ by 640 ns,
 and the copies leave within 0.9 us. The test top_latency_limits measures
-both figures at each speed pairing. Its results at commit a0774bd are given
-in the following table, as the larger of the 64-byte and 1522-byte host
-frames.
+both figures at each speed pairing. Its results, the same at commits
+a0774bd and 7945663, are given in the following table, as the larger of the
+64-byte and 1522-byte host frames.
 
 .. list-table::
    :header-rows: 1
