@@ -2254,14 +2254,12 @@ the following table.
      - 60.6 %
 
 The totals leave out the logic between the units, which is mainly the
-registered register decoders of each lane and of the top level. At commit
-a0774bd, before the second area pass of the gate engine, the scheduler took
-3,985 LUT sites and 2,522 flip-flops, and the units 62,586 and 38,229 in
-all. One lane (tsn_lane) synthesized alone in the same way at that commit
-took 19,995 LUT sites, 12,262 flip-flops and 68 EBRs, 44 LUT sites and 326
-flip-flops more than its units, and the whole design 127 LUT sites and
-1,104 flip-flops more than the units. The scheduler is the largest unit, at
-2.3 times its estimate.
+registered register decoders of each lane and of the top level. One lane
+(tsn_lane) synthesized alone in the same way takes 19,714 LUT sites, 11,758
+flip-flops and 68 EBRs, within 23 LUT sites of its units and 326
+flip-flops above them. The whole design takes 88 LUT sites and 1,104
+flip-flops more than the units. The scheduler is the largest unit, at 2.3
+times its estimate.
 
 A network MAC has a 4 KB RX FIFO (1024 x 36, 2 EBRs), and a host MAC a
 2 KB one (1 EBR). Their TX and completion FIFOs sit in distributed RAM.
@@ -2290,7 +2288,7 @@ them.
 For release 2 to fit within its tenth, release 1 must come down to about
 76,000 LUT sites, and the units were reduced toward about 62,000 so that
 the whole design places and routes with room. The whole design at commit
-a0774bd, synthesized with the commands of make synth, takes the cells of
+7945663, synthesized with the commands of make synth, takes the cells of
 the following table. It has not been placed.
 
 .. list-table::
@@ -2302,25 +2300,25 @@ the following table. It has not been placed.
      - Of
      - Share
    * - LUT4
-     - 43,525
+     - 42,948
      - 83,640
-     - 52.0 %
+     - 51.3 %
    * - CCU2C
-     - 6,716
+     - 6,664
      - 41,820
-     - 16.1 %
+     - 15.9 %
    * - TRELLIS_DPR16X4
      - 1,439
-     -
-     -
+     - 20,910
+     - 6.9 %
    * - **LUT sites**
-     - **62,713**
+     - **62,032**
      - **83,640**
-     - **75.0 %**
+     - **74.2 %**
    * - TRELLIS_FF
-     - 39,333
+     - 37,821
      - 83,640
-     - 47.0 %
+     - 45.2 %
    * - DP16KD
      - 204
      - 208
@@ -2740,12 +2738,12 @@ of writing.
        them (section 14.5)
    * - LUTs, EBRs and multipliers of the whole design
      - make synth
-     - 62,713 LUT sites (75.0 %), 39,333 flip-flops and 204 of 208 EBRs at
-       commit a0774bd, from the same synthesis commands run on palomar_top
+     - 62,032 LUT sites (74.2 %), 37,821 flip-flops and 204 of 208 EBRs at
+       commit 7945663, from the same synthesis commands run on palomar_top
        by scripts/unit_area.sh (section 14.5)
    * - Maximum frequency of each clock, setup and hold, four seeds
      - make seeds
-     - Not run at a0774bd, because the whole design has not been placed
+     - Not run at 7945663, because the whole design has not been placed
    * - Out-of-context maximum frequency of each unit
      - flow/ooc.sh, per unit
      - Met by the scheduler at e58bc38 merged with the gate engine of
