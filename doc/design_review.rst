@@ -167,7 +167,9 @@ planned in the specification's test plan.
 
 The CI suite was run in full on an export of commit 7e11281, whose RTL is
 that of commit a0774bd after the area reductions, and all of its 120 tests
-passed. The release tests rel_line_rate_64, rel_line_rate_1522,
+passed. After the second area pass of the gate engine, its 37 top-level
+tests and 19 scheduler tests were run again on an export of commit 7945663
+and passed. The release tests rel_line_rate_64, rel_line_rate_1522,
 rel_line_rate_one_class, rel_closed_window_200us and rel_cbs_accuracy_10ms
 were run at commit a0774bd and passed. rel_line_rate_1522 has passed since
 recovery began to free staged words as they are read (commit 4364b84), and
