@@ -246,7 +246,7 @@ at 1000 Mb/s (0.90 us at a0774bd) exceeds the specification's allocation of
 
 Two later changes depart from the architecture that was reviewed. Each
 port's selection now evaluates one class per core cycle through a shared
-datapath, so the loop from one dequeue to the next takes 14 core cycles
+datapath, so the loop from one dequeue to the next takes 15 core cycles
 instead of closing within one interframe gap (specification, section
 14.7). The recovery state is read and written by an engine that handles
 one operation at a time, so no state is forwarded between operations

@@ -1202,17 +1202,17 @@ in 8 cycles, and the highest class whose bit is set is offered for dequeue.
 A class that becomes eligible is offered about 11 core cycles (141 ns)
 later at most. After a dequeue, a window drop, a time set or step, or a change of
 the close times, every bit is cleared. The next dequeue then waits until
-each class has been evaluated again from samples taken four cycles after
+each class has been evaluated again from samples taken five cycles after
 the event or later, because the queue shows the next head of the dequeued
-class after three cycles. The loop from one dequeue to the next therefore
-takes 14 core cycles (179 ns).
+class in the fifth cycle (checked by unit_egress_queue). The loop from one
+dequeue to the next therefore takes 15 core cycles (192 ns).
 
 At most two frames are outstanding at a port, one on the wire and one
 handed to the MAC. The frame that follows on the wire is thus always chosen
 while its predecessor is being sent, and the decision time bounds only the
 start time. The tightest case is 64-byte frames at 1000 Mb/s. A frame then
 takes (64 + 8 + 12) x 8 ns = 672 ns, or 52.5 core cycles, on the wire,
-against the 14-cycle loop. The test top_line_rate_64 carries line rate with
+against the 15-cycle loop. The test top_line_rate_64 carries line rate with
 64-byte frames on every port (run at commits e58bc38 and a0774bd).
 
 The estimated end is reloaded from the new time after a time set or step,
@@ -1930,7 +1930,7 @@ reset, so with both ports idle at one speed they dequeue the copies in the
 same cycle, and the copies part only by the TX FIFO synchronizers (8 ns)
 and, at 100 Mb/s, the enable phase (40 ns). A scheduler that has just
 dequeued another frame evaluates every class again first, which can delay
-its copy by up to one loop of 14 core cycles (179 ns), so at one speed the
+its copy by up to one loop of 15 core cycles (192 ns), so at one speed the
 copies leave within 0.23 us of each other. When one port runs at 1000 Mb/s
 and the other at 100 Mb/s, the start delay and preamble differ by 640 ns,
 and the copies leave within 0.9 us. The test top_latency_limits measures
@@ -2372,8 +2372,8 @@ The per-port gate, shaper and select loop in the core domain is the hardest
 path. The requirements ask it to rank eight classes within one interframe
 gap (96 ns, 7 core cycles), and this is not met. To save area, each port
 evaluates its classes through one shared datapath, one class per core cycle
-in rotation (section 9.2). The loop from one dequeue to the next takes 14
-core cycles (179 ns), a class that becomes eligible is offered about 11
+in rotation (section 9.2). The loop from one dequeue to the next takes 15
+core cycles (192 ns), a class that becomes eligible is offered about 11
 core cycles (141 ns) later, and the fit check adds 144 ns for the age of
 the time sample. The next decision is still taken while the current frame
 is on the wire, because even a 64-byte frame occupies 52.5 core cycles, and

@@ -300,10 +300,10 @@ nothing is dequeued.
 The classes are evaluated one per core cycle, 7 down to 0, so each class's
 eligibility is renewed every 8 cycles. After a dequeue, a window drop, a
 time set or step, or a change of the close times, the next dequeue waits
-for a full new round of evaluations that start at least four cycles after
-the event. The next dequeue can follow 14 cycles after the last. This
-relies on the queue showing the next head of a dequeued class within three
-cycles.
+for a full new round of evaluations that start at least five cycles after
+the event. The next dequeue can follow 15 cycles after the last. This
+relies on the queue showing the next head of a dequeued class in the fifth
+cycle after the dequeue, which unit_egress_queue checks.
 
 The credit of a CBS class is 44 bits, signed, with 20 fraction bits, and
 saturates. The credits are updated in the same rotation. A class earns its

@@ -48,10 +48,10 @@ module tsn_sched_select
   // it was computed from, so the fit check starts the frame this much later.
   localparam logic [31:0] PIPE_NS = 32'd144;
 
-  // The queue shows the next head of a dequeued or dropped class four
+  // The queue shows the next head of a dequeued or dropped class five
   // cycles after the handshake, so ranking restarts from evaluations that
   // begin then.
-  localparam logic [2:0] REFILL = 3'd3;
+  localparam logic [2:0] REFILL = 3'd4;
 
   // cycles from an invalidation to a complete round of fresh evaluations
   localparam logic [3:0] SETTLE = 4'(REFILL) + 4'd10;

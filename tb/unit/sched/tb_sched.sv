@@ -8,7 +8,7 @@ module tb_sched;
 
   localparam longint PERIOD_PS = 12_800;
   localparam int     MAX_ENTRIES = 16;
-  localparam longint DECISION_LOOP = 14;   // cycles from one dequeue to the next
+  localparam longint DECISION_LOOP = 15;   // cycles from one dequeue to the next
   localparam longint DECISION_LAG = 15;    // cycles from a gate open to a dequeue
 
   // ==========================================================================
@@ -223,6 +223,10 @@ module tb_sched;
   // ==========================================================================
   // Egress queue and transmitter models
   // ==========================================================================
+  // The egress queue shows the next head of a class in the fifth cycle
+  // after its dequeue, as its own testbench checks.
+  localparam int QUEUE_REFILL = 4;
+
   int     queue_len [CLASSES][$];
   int     refill [CLASSES];
   int     reader_busy = 0;
@@ -263,7 +267,7 @@ module tb_sched;
         int len;
         tc  = deq_tc;
         len = queue_len[tc].pop_front();
-        refill[tc]  = 1;
+        refill[tc]  = QUEUE_REFILL;
         reader_busy = 4;
         start = now_ns() + start_latency;
         if (start < last_end + 12 * byte_ns()) start = last_end + 12 * byte_ns();
@@ -289,7 +293,7 @@ module tb_sched;
       if (drop_valid) begin
         tc = drop_tc;
         void'(queue_len[tc].pop_front());
-        refill[tc] = 1;
+        refill[tc] = QUEUE_REFILL;
         drops_seen[tc]++;
       end
 
