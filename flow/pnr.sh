@@ -17,12 +17,19 @@ cd "$out"
 # ============================================================================
 # router2 because router1 routed only 37,000 of 288,000 arcs of the whole
 # device in 40 minutes.
+# A clock that misses its target is an error that nextpnr reports at the
+# end, after it has written the routed design. The reports and the
+# bitstream below are then still made, and the run fails at the end.
+status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf "$root/flow/palomar.lpf" \
   --placer static --router router2 --seed "$seed" \
   --report report.json --textcfg palomar_top.config \
   --write routed.json --post-route "$root/flow/postroute_dump.py" \
-  --log pnr.log -q
+  --log pnr.log -q || status=1
+for output in report.json palomar_top.config routed.json postroute.json; do
+  [ -s "$output" ] || { echo "pnr: nextpnr-ecp5 wrote no $output"; exit 1; }
+done
 
 # ============================================================================
 # Bitstream
@@ -32,7 +39,6 @@ ecppack --compress palomar_top.config palomar_top.bit
 # ============================================================================
 # Summary, clock crossings and timestamp error, placement picture
 # ============================================================================
-status=0
 python3 "$root/scripts/pnr_report.py" pnr.log report.json | tee summary.txt || status=1
 python3 "$root/scripts/cdc_check.py" postroute.json "$netlist" --tick-ports 6 --txc-paths 18 \
   | tee cdc_report.txt || status=1
