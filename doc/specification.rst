@@ -1097,8 +1097,8 @@ it is derived in the following table.
      - 512 ns
      - 1,600 ns
    * - Age of the time sample, added by the scheduler
-     - 80 ns
-     - 80 ns
+     - 144 ns
+     - 144 ns
    * - (1542 + 8) byte times
      - 12,400 ns
      - 124,000 ns
@@ -1106,8 +1106,8 @@ it is derived in the following table.
      - 64 ns
      - 160 ns
    * - Lookahead needed
-     - 13,056 ns
-     - 125,840 ns
+     - 13,120 ns
+     - 125,904 ns
 
 The lookahead is a register per speed. It must be at least 13.1 us at
 1000 Mb/s and 126 us at 100 Mb/s, and its defaults (32,768 ns and
@@ -2289,7 +2289,9 @@ For release 2 to fit within its tenth, release 1 must come down to about
 76,000 LUT sites, and the units were reduced toward about 62,000 so that
 the whole design places and routes with room. The whole design at commit
 7945663, synthesized with the commands of make synth, takes the cells of
-the following table. It has not been placed.
+the following table. nextpnr packs it into 82 % of the TRELLIS_COMB cells
+and places it, but router2 has not converged on it (runs/pnr_full_557ebc1.md
+and runs/pnr_full_3ffb535.md).
 
 .. list-table::
    :header-rows: 1
