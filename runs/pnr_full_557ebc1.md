@@ -85,6 +85,7 @@ decoder, with a copy of the request per target) and the tx reset release
 
 ## What followed
 
-The runs on the netlist of the final RTL, with timing-driven placement and
-routing turned off on seed 1 and with the heap placer at a 65 % density on
-seeds 1 and 2, are recorded in pnr_full_3ffb535.md.
+The runs on the netlist of the final RTL, with the committed flow, with
+timing-driven placement and routing turned off, and with the heap placer at
+a 65 % density, are recorded in pnr_full_3ffb535.md. None of them routed
+either.
