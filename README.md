@@ -26,9 +26,9 @@ which is what `.ci/run` calls after installing what it uses. It lints the
 RTL with Verilator, runs every test listed in `tests/ci.d/*.list` (unit
 testbenches, the reference model's hand-worked cases, the document checks,
 the routed-check self-tests and the short top-level testbench), synthesizes
-the whole design with Yosys, packs it with nextpnr-ecp5 (`--pack-only`)
-and runs the planted-fault table `tests/mutants.tsv`, each of whose faults
-must be caught by its check.
+the whole design with Yosys and packs it with nextpnr-ecp5 (`--pack-only`)
+beside the tests, and runs the planted-fault table `tests/mutants.tsv`,
+each of whose faults must be caught by its check.
 
 | Target | What it does | In CI |
 |---|---|---|
@@ -37,6 +37,7 @@ must be caught by its check.
 | `make synth` | Yosys `read_slang` and `synth_ecp5 -nowidelut` of `palomar_top` | yes |
 | `make pack` | nextpnr-ecp5 `--pack-only` for the LFE5U-85F-7 CABGA554 | yes |
 | `make mutants` | plants each listed fault in a copy and demands a failing check | yes |
+| `make area` | synthesizes each major unit alone and lists its cells | no |
 | `make model` | Murphi models of vector recovery (rumur), and their seeded faults with `make -C models seeded` | no |
 | `make pnr SEED=n` | place and route, routed crossing check, placement picture, ecppack | no |
 | `make seeds` | place and route on seeds 1 to 4 side by side | no |
@@ -76,90 +77,141 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
 | Specification, interface document, review table (R1 to R10, S1 to S3) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
-| Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 119 s, recovery_pipe 1,786,059 in 52 s, recovery_pipe_time 1,392,840 in 53 s | 4ce19f2, doc/recovery_model.rst |
-| Reference model unit tests | pass | 18 hand-worked case files, 351 checks, and a nanosecond scan of the gate queries | `refmodel_unit`, `refmodel_gate_scan` |
-| CI suite (`make test` within `.ci/run`) | pass | 110 passed, 0 failed, no listed miss | clean clone of af680ab, empty HOME, `bash .ci/run` |
-| Whole CI run (`bash .ci/run`: install, lint, tests, synthesis, pack, planted faults) | pass | 61 min 39 s | clean clone of af680ab, empty HOME |
-| Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent; M001 first survived and was caught once the MDIO status check was added | tests/mutants.tsv, af680ab, `bash .ci/run` |
-| Whole-design synthesis (`make synth`) | does not fit | 116,454 LUT sites (139.2 %: 77,026 LUT4 and 16,924 CCU2C), 65,605 FFs (78.4 %), 207 of 208 DP16KD, 2 MULT18X18D | af680ab, clean clone, `bash .ci/run` |
-| Whole-design synthesis, earlier | does not fit | 122,908 LUT sites (146.9 %), 67,193 FFs, 207 DP16KD, 38 min 44 s | c7f607b, runs/pnr_full_c7f607b.md |
-| Packing (`make pack`) | pass | | af680ab, `bash .ci/run` |
-| Whole-device place and route | not placeable | TRELLIS_COMB 157 % at packing | c7f607b, runs/pnr_full_c7f607b.md |
-| Out-of-context timing, network and host MAC (rx and tx 166, core 104 MHz) | met on seeds 1 to 4 | network MAC seed 1: RX 190.91, tx 181.03, core 161.39 MHz | 065b597, runs/ooc_mac.md |
-| Out-of-context timing, vector recovery (104 MHz) | met on seeds 1 to 4 | 112.02, 112.93, 112.59, 107.93 MHz | 2ba2967, runs/ooc_recovery.md |
-| Out-of-context timing, scheduler (104 MHz) | met on seed 1; seed 2 not routed | 108.12 MHz, 9,793 LUT sites and 5,220 FFs per port | 19c7720, runs/ooc_sched.md, run 15 |
-| Out-of-context timing, egress and host queues, tagger (104 MHz) | met | egress 112.32, host 111.04, tagger 108.78 MHz on seed 1 | runs/ooc_lane.md |
-| Out-of-context timing, time base (tx 166, core 104 MHz) | met on seeds 1 to 3 | seed 1: tx 171.6, core 143.8 MHz | runs/ooc_sys.md |
-| 200 us closed window at 60 % load (`rel_closed_window_200us`) | pass | 194 frames per port, none lost, least gate slack 996 ns | af680ab |
-| Sequence numbers across an overflow of both queues (`top_seq_no_gap_on_overflow`) | pass | sequence 0 to 12 on the wire with no gap after 47 drops on each port | af680ab |
-| CBS accuracy over 10 ms (`rel_cbs_accuracy_10ms`) | pass | -0.078 % and -0.006 % at 1000 Mb/s, +0.128 % at 100 Mb/s | 065b597, doc/design_review.rst |
-| Latency, host to both ports | within the 4 us and 1 us limits | 0.83 us at 1000 Mb/s, copies at most 0.64 us apart | 065b597, `top_latency_limits` |
-| Line coverage of the top-level testbench | 91.00 % | 3,196 of 3,499 lines | `rel_top_line_coverage`, on the RTL before the area changes |
-| Four-state run after reset (Icarus) | pass | no X or Z on any output pin over 32,000 samples | `rel_fourstate_after_reset`, runs/postroute_checks.md |
-| Routed crossing and timestamp check | run on two cuts of the device only | timestamp transfer error 9.2 to 9.5 ns against 16 ns | runs/postroute_checks.md |
+| Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 108 s, four engine searches up to 2,194,424 states, five seeded faults caught | c5cf8b3, doc/recovery_model.rst |
+| Reference model unit tests | pass | hand-worked case files and a nanosecond scan of the gate queries | `refmodel_unit`, `refmodel_gate_scan` |
+| CI suite (`make test` within `.ci/run`) | pass | 120 passed, 0 failed, no listed miss | clean clone of 622f520, empty HOME, `bash .ci/run` |
+| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | 17 min 12 s, with place-and-route runs loading the machine; synthesis 62,030 LUT sites | clean clone of 622f520, empty HOME |
+| Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent | tests/mutants.tsv, 622f520, `bash .ci/run` |
+| Whole-design synthesis (`make synth`) | fits | 62,032 LUT sites (74.2 %: 42,948 LUT4, 6,664 CCU2C, 1,439 DPR16X4), 37,821 FFs (45.2 %), 204 of 208 DP16KD, 2 MULT18X18D | 3ffb535, runs/area_557ebc1.md, specification section 14.5 |
+| Whole-design synthesis before the unit rewrites | did not fit | 116,454 LUT sites (139.2 %), 65,605 FFs | af680ab |
+| Whole-device placement | placed on every run | TRELLIS_COMB 82 %, 204 of 208 DP16KD, 13 global clocks; placer estimates clk_core 39.69 to 54.59 MHz (target 78.125), clk_tx 61.12 to 78.06 MHz (target 125) | 557ebc1 seeds 1 to 4 and 3ffb535, runs/pnr_full_557ebc1.md, runs/pnr_full_3ffb535.md (with a picture) |
+| Whole-device routing | not converged | nine runs, none routed: overuse fell to 684 wires at best (seed 1, iteration 32, 557ebc1) and rose again on every run | 557ebc1 and 3ffb535, runs/pnr_full_557ebc1.md, runs/pnr_full_3ffb535.md |
+| Out-of-context timing, network and host MAC (rx and tx 166, core 104 MHz) | met on seeds 1 to 3, missed on seed 4 | network seed 1: RX 178.38, tx 184.43, core 132.71 MHz; seed 4 network RX 165.51 and host tx 161.24 MHz | fe8bc48, runs/ooc_mac.md |
+| Out-of-context timing, vector recovery (104 MHz) | met on seeds 1 to 4 | 113.70, 110.80, 110.75, 115.34 MHz | c726171, runs/ooc_recovery.md |
+| Out-of-context timing, scheduler (104 MHz) | met on seeds 1 and 2 | 116.52 and 114.82 MHz | 8500674 with the selection of e58bc38, runs/ooc_sched.md |
+| Out-of-context timing, egress and host queues (104 MHz) | met on seeds 1 and 2 | egress 108.26 and 123.87, host 111.15 and 119.96 MHz | 4f323a1, runs/ooc_lane.md |
+| Out-of-context timing, time base (tx 166, core 104 MHz) and tagger (104 MHz) | met on seeds 1 to 3 | time base seed 1: tx 177.9, core 131.8 MHz; tagger 117.2, 113.1, 121.1 MHz | 41368d5, runs/ooc_sys.md, runs/ooc_lane.md |
+| Line rate with maximum frames (`rel_line_rate_1522`) | pass | RX FIFO peak 531 words against the 539-word budget, no overflow | 342ae1c (RTL of 622f520) |
+| Line rate with 64-byte frames and in one class (`rel_line_rate_64`, `rel_line_rate_one_class`) | pass | | 342ae1c |
+| 200 us closed window at 60 % load (`rel_closed_window_200us`) | pass | 194 frames per port, no gate violation, least slack 868 ns | 342ae1c |
+| CBS accuracy over 10 ms (`rel_cbs_accuracy_10ms`) | pass | -0.078 % and -0.006 % at 1000 Mb/s, +0.128 % at 100 Mb/s | 342ae1c |
+| Latency, host to both ports (`top_latency_limits`) | within the 4 us and 1 us limits | 0.90 us at 1000 Mb/s, copies at most 0.63 us apart | 7945663, specification section 14.3 |
+| Line coverage of the top-level testbench (`rel_top_line_coverage`) | 91.00 % | 3,370 of 3,693 lines | a0774bd |
+| Netlist smoke test (`rel_netlist_smoke`) | pass, on a hierarchical netlist | top_smoke on a second synthesis with the hierarchy kept, 1,200 s | 0393dd5 (RTL of 667a4c1) |
+| Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no X or Z on any output pin | 5f8b18f (before the area rewrites) |
+| Routed crossing and timestamp checks on two cuts (`rel_postroute_partial`, `rel_postroute_lane`) | pass | 66 crossing groups within bounds at 9abf838 and 93 at 5f8b18f, timestamp transfer error 9.30 to 9.73 ns against 16 ns | 9abf838 and 5f8b18f (before the area rewrites) |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and known weakness is in
 this one list.
 
-1. **The design does not fit the LFE5U-85F.** Synthesis at af680ab gives
-   116,454 LUT sites (139.2 %) and 207 of 208 EBRs; at c7f607b the packer
-   counted 157 % of the logic cells (runs/pnr_full_c7f607b.md).
-   The six schedulers are about 9,800 LUT sites each (19c7720) against an
-   estimate of 1,700, recovery about 5,100 per lane against 1,600, the egress and host
-   queues about 1,950 and 1,640 against 1,100 and 700. The scheduler keeps
-   64-bit absolute times in its walk contexts and runs eight credit adders
-   and eight fit compares every cycle; the remedy (times relative to a
-   per-port reference, one shared credit and fit datapath) is described in
-   runs/ooc_sched.md and not yet built.
-2. **No whole-device place and route, timing, hold, routed crossing check or
-   bitstream exists**, because of item 1. Every clock of the whole device is
-   therefore unmet as far as anything has shown. `rel_postroute_full` is a
-   listed miss for this reason.
-3. **No EBRs are left for the preemption release's 10 %.** Recovery needs
-   18.2 EBRs per lane for its specified storage (history 256, six 32-bit
-   counters per stream, two table banks), the egress queue 13 per port.
-4. **`rel_line_rate_1522` fails** (listed miss): the B-port RX FIFOs overflow
-   with maximum frames at line rate on both ports, against the receive merge
-   budget. The cause is not found.
-5. **`rel_netlist_smoke` has not run** (listed miss): Verilator compiles the
-   flat Yosys netlist too slowly for the release time-out.
-6. **`rel_postroute_partial` and `rel_postroute_lane` are listed misses** for
-   logic ahead of the async FIFOs' far-side release synchronizers. The flags
-   are registered since d92207b, but the routed runs have not been repeated.
-7. **CI takes about an hour** (61 min 39 s at af680ab) against an aim of 20
-   minutes: synthesis of the oversized design takes 20 to 39 minutes, and a
-   planted fault that stalls the tagger testbench waited for the test
-   time-out, since cut from 30 to 10 minutes for planted-fault checks.
-8. The scheduler's lookahead reaches its full range only when list entries
-   average at least 1.6 us at 1000 Mb/s (4.5 us at 100 Mb/s); shorter entries
-   delay long frames, never letting one cross a close. Gates stay closed up
-   to 0.5 us after a list switch, and the longest windows take about 105 us
-   to recompute. After a switch the admin window reads the old oper list.
-9. Handles released at a bank swap are reset by the MCU, not by hardware.
-    The recovery reset timer counts core-clock milliseconds, not PTP time
-    (expiry up to about 1 ms early or 0.84 ms late), and the timeout must
-    exceed the largest path difference (found by the message model).
-10. The history of 256 frames covers a path difference of up to 255 frames of
-    one stream (306 us at one frame per 1.2 us); beyond it a rejoined port's
-    frames are rogue and a later cut of its partner loses frames until the
-    reset timeout.
-11. Receive tags read 16 to 20 ns and transmit reports 24 ns before the SFD at
-    the pin; the 100 Mb/s receive offset has not been measured at the pins.
-12. The reference model is not cycle-exact: checks against it are on
-    outcomes, with the scheduler's 80 ns fit pipeline and three-cycle charge
-    delay allowed for.
-13. The routed crossing check takes cell delays as constants and names
+1. **The whole device is placed but not routed.** The design fits (62,032
+   LUT sites, 74.2 %, at 3ffb535), but after packing it fills 82 % of the
+   TRELLIS_COMB cells against the architecture's 61 %, and 204 of 208 EBRs.
+   router2 brought the overused wires down to a few hundred at best and lost
+   them again on every one of nine runs (runs/pnr_full_557ebc1.md,
+   runs/pnr_full_3ffb535.md).
+   No routed Fmax, hold figure, routed crossing check of the whole device,
+   picture of a routed run or bitstream exists, and `rel_postroute_full` is
+   a listed miss. The placer estimates the core clock at 40 to 55 MHz
+   against 78.125, the tx clock at 61 to 78 MHz against 125, and b_rxc[1]
+   at 110 to 123 MHz against 125 on every seed, so these clocks would miss
+   even once routed. Neither routing without timing weights nor a 65 %
+   placement density helped. The placement interleaves the three lanes,
+   and the core reset is the largest single congested net. The next steps
+   are logic toward the estimates, a floorplan with one band per lane and a
+   reset synchronizer per unit in the core domain.
+2. **Several units stay above the architecture's estimates.** At ed57c26
+   (runs/area_557ebc1.md) the scheduler takes 3,985 LUT sites per port
+   against 1,700, recovery 2,356 per lane against 1,600, the egress and host
+   queues 1,073 and 1,004 against 1,100 and 700, and the network and host
+   MACs 1,689 and 1,488 (the gate engine's second pass brought the
+   scheduler to 3,878 at 7945663). The gate engine's fixed ports alone hold 729
+   flip-flops. The whole design is 74.9 % of the LUTs, against the
+   estimate's 61 %.
+3. **No EBRs are left for the preemption release's 10 %.** The design uses
+   204 of 208. Recovery needs 19 per lane for its specified storage
+   (history 256, six 32-bit counters per stream, two table banks), the
+   egress queue 13 per port, because links and frame list need 40 bits per
+   page.
+4. **The selection loop misses the requirement to rank eight classes within
+   one interframe gap.** To save area the selection checks one class per
+   core cycle through one shared fit datapath, so one dequeue follows the
+   last after 15 core cycles (192 ns) against 7 (96 ns), a class that
+   becomes eligible is offered about 11 cycles later, and the fit check
+   allows 144 ns for the age of its time sample (80 ns before), which
+   shortens every window by 64 ns. The next decision is still made while
+   the current frame is on the wire, and line rate with 64-byte frames
+   holds (`top_line_rate_64`). Credits are updated per class every eighth
+   cycle. The unit test `sched_gated_backlog` now asks for 18 frames per
+   class instead of 20, and `sched_fit_limit` for a 375-byte frame
+   instead of 395. Negative credit saturation was removed on the argument
+   that a class is charged only at a non-negative credit, which nothing
+   proves.
+5. **Gate engine timing.** The next list entry is ready 10 to 15 core
+   cycles after a gate change and each zero-interval entry passed adds 5,
+   so entries shorter than that make later gate changes late (close limits
+   stay exact). The lookahead walker passes one entry every 8 core cycles,
+   so a class open across many short entries sees a shorter lookahead and
+   its long frames wait, never crossing a close. A restart takes about 70
+   cycles plus 8 per entry walked (up to about 27 us with a full list). Two
+   rare change requests fall back to a restart with all gates closed, one
+   of which was not simulated. With the time 2^35 ns or more before the
+   oper base the engine restarts every 1.05 ms. After a switch the admin
+   window reads the old oper list.
+6. **`rel_netlist_smoke` runs a hierarchical netlist**, a second
+   synthesis of the same RTL with the hierarchy kept (5.5 % more LUT sites
+   than the flat netlist that is packed), because Verilator could not
+   compile the flat netlist in time. A mismatch that only the flat netlist
+   has would not be seen. The hierarchy relies on `read_slang
+   --keep-hierarchy`, which its help calls experimental.
+7. Handles released at a bank swap are reset by the MCU, not by hardware.
+   The recovery reset timer counts core-clock milliseconds, not PTP time
+   (expiry up to about 1 ms early or 0.84 ms late), and the timeout must
+   exceed the largest path difference (found by the message model). Words
+   4 and 5 of each handle's history are not cleared after a core reset; the
+   TakeAny flag makes them void, but a four-state run shows them unknown
+   until the handle's first pass.
+8. The history of 256 frames covers a path difference of up to 255 frames of
+   one stream (306 us at one frame per 1.2 us); beyond it a rejoined port's
+   frames are rogue and a later cut of its partner loses frames until the
+   reset timeout. The Murphi engine model checks two handles only with one
+   slot per word, and never the history at its full 256 slots.
+9. Receive tags read 16 to 20 ns and transmit reports 24 ns before the SFD
+    at the pin; the 100 Mb/s receive offset has not been measured at the
+    pins.
+10. The reference model is not cycle-exact: checks against it are on
+    outcomes, with the selection's rotation and decision age allowed for.
+11. The routed crossing check takes cell delays as constants and names
     synchronizers by pattern; it does not check that held registers are
     captured only under their toggle, nor that static settings change only
     while a port is disabled. RGMII receive timing at the IDDR (clock
     insertion against data) is unchecked.
-14. The four-state run keeps the RX domains in reset for its whole length,
+12. The four-state run keeps the RX domains in reset for its whole length,
     because the clock monitors need 1 ms of stable clock.
-15. The default host frame limit of 1,536 bytes becomes 1,542 once tagged,
-    above a partner's 1,536-byte limit; a speed write to an enabled port can cut a frame being received; no
-    pull-ups are set on MDIO, PHY interrupts, `spi_cs_n` or `rst_n`; nothing
-    constrains each MAC to its own side of the die.
-16. Planted fault M002 (the MDIO read flag's reset value) is equivalent: the
+13. The default host frame limit of 1,536 bytes becomes 1,542 once tagged,
+    above a partner's 1,536-byte limit. A speed write to an enabled port can
+    cut a frame being received. No pull-ups are set on MDIO, PHY
+    interrupts, `spi_cs_n` or `rst_n`. Nothing constrains each MAC to its
+    own side of the die.
+14. MAC counters show an event up to 14 core cycles late, and a counter
+    read is acknowledged a cycle later than other accesses. A frame that
+    finds the transmit completion FIFO full at its SFD writes no completion.
+    A clock-monitor window that spans a speed change can fail once. Out of
+    context on seed 4 the network MAC's RX clock reached 165.51 MHz and the
+    host MAC's tx clock 161.24 MHz against 166 (runs/ooc_mac.md); seeds 1
+    to 3 meet.
+15. The host receive queue's head refill after a dequeue can take up to
+    three cycles longer than the egress queue's, and no test bounds it. The
+    egress queue's next head arrives within the six cycles the selection
+    allows, with no spare cycle.
+16. The tagger's single pending counter event relies on events at least two
+    cycles apart, which only a testbench assertion checks.
+17. Some release tests were not repeated on the final RTL: the four-state
+    run and both routed cuts ran before the area rewrites (5f8b18f and
+    9abf838), the netlist smoke test on the RTL of 667a4c1, and line
+    coverage at a0774bd, before the gate engine's second pass and the
+    selection's refill fix.
+18. Planted fault M002 (the MDIO read flag's reset value) is equivalent: the
     flag is written at every command start before it is read.
