@@ -178,8 +178,11 @@ routed cuts rel_postroute_partial and rel_postroute_lane passed, with 66
 and 93 crossing groups within their bounds, once the FIFO release flags
 were registered (commit d92207b). Their netlists were synthesized before
 the area reductions were merged and have not been routed since.
-rel_postroute_full stays a listed miss, because the whole design has not
-been placed. rel_top_line_coverage passed on the same export with 91.00 %
+rel_postroute_full stays a listed miss, because the whole design is placed
+but router2 has not converged on it (runs/pnr_full_3ffb535.md). The whole
+CI run passed on a clean clone of commit 622f520, whose selection waits for
+the queue's refill, and the five release tests above passed again at
+342ae1c, which has the same RTL. rel_top_line_coverage passed on the same export with 91.00 %
 of the RTL lines. rel_netlist_smoke and rel_fourstate_after_reset were not
 run at a0774bd. The state of each row's covering tests is given in the
 following table.
@@ -234,7 +237,7 @@ following table.
      - top_txc_100m_pattern, rel_postroute_partial and rel_postroute_lane
        (on netlists from before the area reductions)
      - rel_postroute_full, listed miss, because the whole design has not
-       been placed
+       been routed
    * - S3
      - top_rejoin_then_cut_partner
      - None
