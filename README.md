@@ -98,7 +98,7 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Latency, host to both ports (`top_latency_limits`) | within the 4 us and 1 us limits | 0.90 us at 1000 Mb/s, copies at most 0.63 us apart | 7945663, specification section 14.3 |
 | Line coverage of the top-level testbench (`rel_top_line_coverage`) | 91.00 % | 3,370 of 3,693 lines | a0774bd |
 | Netlist smoke test (`rel_netlist_smoke`) | pass, on a hierarchical netlist | top_smoke on a second synthesis with the hierarchy kept, 1,200 s | 0393dd5 (RTL of 667a4c1) |
-| Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no X or Z on any output pin | 5f8b18f (before the area rewrites) |
+| Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no unknown output over 32,000 samples; the run without reset is caught | 342ae1c (RTL of 622f520) |
 | Routed crossing and timestamp checks on two cuts (`rel_postroute_partial`, `rel_postroute_lane`) | pass | 66 crossing groups within bounds at 9abf838 and 93 at 5f8b18f, timestamp transfer error 9.30 to 9.73 ns against 16 ns | 9abf838 and 5f8b18f (before the area rewrites) |
 
 ## Known issues
@@ -208,10 +208,9 @@ this one list.
     allows, with no spare cycle.
 16. The tagger's single pending counter event relies on events at least two
     cycles apart, which only a testbench assertion checks.
-17. Some release tests were not repeated on the final RTL: the four-state
-    run and both routed cuts ran before the area rewrites (5f8b18f and
-    9abf838), the netlist smoke test on the RTL of 667a4c1, and line
-    coverage at a0774bd, before the gate engine's second pass and the
-    selection's refill fix.
+17. Some release tests were not repeated on the final RTL: both routed
+    cuts ran before the area rewrites (9abf838 and 5f8b18f), the netlist
+    smoke test on the RTL of 667a4c1, and line coverage at a0774bd, before
+    the gate engine's second pass and the selection's refill fix.
 18. Planted fault M002 (the MDIO read flag's reset value) is equivalent: the
     flag is written at every command start before it is read.
