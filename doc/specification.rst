@@ -466,9 +466,12 @@ release the far side early. Each flag now has a register of its own in its
 own domain (commit d92207b). Routed again after that commit, the cut with
 ports A0 and B0 (rel_postroute_partial) passed with 66 crossing groups and
 the device without lanes 1 and 2 (rel_postroute_lane) with 93, all within
-their bounds. Both cuts were synthesized before the area reductions were
-merged and have not been routed with the current RTL. The whole device has
-not been routed (section 14.5).
+their bounds. Routed again with the RTL after the area reductions (commit
+892a905), the partial cut fails. The rewritten time base feeds the core's
+set, step and rate registers straight into the tx side's adders, held by
+the command handshake, and the check finds 122 such crossings that the table
+above does not list, and the time snapshot data path at 25.33 ns against
+its 25.0 ns bound. The whole device has not been routed (section 14.5).
 
 4.1 TXC Pattern at 100 Mb/s
 ---------------------------

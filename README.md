@@ -99,7 +99,7 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Line coverage of the top-level testbench (`rel_top_line_coverage`) | 91.00 % | 3,370 of 3,693 lines | a0774bd |
 | Netlist smoke test (`rel_netlist_smoke`) | pass, on a hierarchical netlist | top_smoke on a second synthesis with the hierarchy kept, 1,200 s | 0393dd5 (RTL of 667a4c1) |
 | Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no unknown output over 32,000 samples; the run without reset is caught | 342ae1c (RTL of 622f520) |
-| Routed crossing and timestamp checks on two cuts (`rel_postroute_partial`, `rel_postroute_lane`) | pass | 66 crossing groups within bounds at 9abf838 and 93 at 5f8b18f, timestamp transfer error 9.30 to 9.73 ns against 16 ns | 9abf838 and 5f8b18f (before the area rewrites) |
+| Routed crossing and timestamp checks on two cuts (`rel_postroute_partial`, `rel_postroute_lane`) | partial cut fails on the final RTL; both passed before the area rewrites | 122 unlisted core-to-tx crossings of the time base and a 25.33 ns snapshot path against 25.0 ns at 892a905; before, 66 crossing groups within bounds at 9abf838 and 93 at 5f8b18f | 892a905, 9abf838, 5f8b18f |
 
 ## Known issues
 
@@ -208,9 +208,17 @@ this one list.
     allows, with no spare cycle.
 16. The tagger's single pending counter event relies on events at least two
     cycles apart, which only a testbench assertion checks.
-17. Some release tests were not repeated on the final RTL: both routed
-    cuts ran before the area rewrites (9abf838 and 5f8b18f), the netlist
-    smoke test on the RTL of 667a4c1, and line coverage at a0774bd, before
-    the gate engine's second pass and the selection's refill fix.
-18. Planted fault M002 (the MDIO read flag's reset value) is equivalent: the
+17. **`rel_postroute_partial` fails on the final RTL** (listed miss). The
+    time base's tx side now reads the core's set, step and rate registers
+    straight into its adders, held by the command handshake, instead of
+    through the copy registers that the crossing list names. The routed
+    check finds 122 such unlisted core-to-tx crossings, and the time
+    snapshot data path at 25.33 ns against its 25.0 ns bound. The crossing
+    list and its bounds must be brought up to the new time base, and the
+    snapshot path shortened. `rel_postroute_lane` was not completed on the
+    final RTL; it routes the same time base.
+18. Some release tests were not repeated on the final RTL: the netlist
+    smoke test ran on the RTL of 667a4c1 and line coverage at a0774bd,
+    before the gate engine's second pass and the selection's refill fix.
+19. Planted fault M002 (the MDIO read flag's reset value) is equivalent: the
     flag is written at every command start before it is read.
