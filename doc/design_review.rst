@@ -234,10 +234,10 @@ following table.
      - top_head_longer_than_window, sched_drop_rule
      - None
    * - S2
-     - top_txc_100m_pattern, rel_postroute_lane (on a netlist from before
-       the area reductions)
-     - rel_postroute_partial, listed miss at 892a905 for unlisted time-base
-       crossings (its TXC pattern figures are not affected), and
+     - top_txc_100m_pattern
+     - rel_postroute_partial and rel_postroute_lane, listed misses at
+       892a905 for unlisted time-base crossings (their TXC pattern figures
+       are not affected), and
        rel_postroute_full, listed miss, because the whole design has not
        been routed
    * - S3

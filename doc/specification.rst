@@ -467,7 +467,7 @@ own domain (commit d92207b). Routed again after that commit, the cut with
 ports A0 and B0 (rel_postroute_partial) passed with 66 crossing groups and
 the device without lanes 1 and 2 (rel_postroute_lane) with 93, all within
 their bounds. Routed again with the RTL after the area reductions (commit
-892a905), the partial cut fails. The rewritten time base feeds the core's
+892a905), both cuts fail. The rewritten time base feeds the core's
 set, step and rate registers straight into the tx side's adders, held by
 the command handshake, and the check finds 122 such crossings that the table
 above does not list, and the time snapshot data path at 25.33 ns against

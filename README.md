@@ -99,7 +99,7 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Line coverage of the top-level testbench (`rel_top_line_coverage`) | 91.00 % | 3,369 of 3,691 lines | 892a905 (RTL of 622f520) |
 | Netlist smoke test (`rel_netlist_smoke`) | pass, on a hierarchical netlist | top_smoke on a second synthesis with the hierarchy kept, 1,200 s | 0393dd5 (RTL of 667a4c1) |
 | Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no unknown output over 32,000 samples; the run without reset is caught | 342ae1c (RTL of 622f520) |
-| Routed crossing and timestamp checks on two cuts (`rel_postroute_partial`, `rel_postroute_lane`) | partial cut fails on the final RTL; both passed before the area rewrites | 122 unlisted core-to-tx crossings of the time base and a 25.33 ns snapshot path against 25.0 ns at 892a905; before, 66 crossing groups within bounds at 9abf838 and 93 at 5f8b18f | 892a905, 9abf838, 5f8b18f |
+| Routed crossing and timestamp checks on two cuts (`rel_postroute_partial`, `rel_postroute_lane`) | both cuts fail on the final RTL; both passed before the area rewrites | 122 unlisted core-to-tx crossings of the time base and a 25.33 ns (partial) and 25.29 ns (lane) snapshot path against 25.0 ns at 892a905; before, 66 crossing groups within bounds at 9abf838 and 93 at 5f8b18f | 892a905, 9abf838, 5f8b18f |
 
 ## Known issues
 
@@ -208,15 +208,17 @@ this one list.
     allows, with no spare cycle.
 16. The tagger's single pending counter event relies on events at least two
     cycles apart, which only a testbench assertion checks.
-17. **`rel_postroute_partial` fails on the final RTL** (listed miss). The
-    time base's tx side now reads the core's set, step and rate registers
-    straight into its adders, held by the command handshake, instead of
-    through the copy registers that the crossing list names. The routed
-    check finds 122 such unlisted core-to-tx crossings, and the time
-    snapshot data path at 25.33 ns against its 25.0 ns bound. The crossing
-    list and its bounds must be brought up to the new time base, and the
-    snapshot path shortened. `rel_postroute_lane` was not completed on the
-    final RTL; it routes the same time base.
+17. **`rel_postroute_partial` and `rel_postroute_lane` fail on the final
+    RTL** (listed misses). The time base's tx side now reads the core's
+    set, step and rate registers straight into its adders, held by the
+    command handshake, instead of through the copy registers that the
+    crossing list names. On both cuts the routed check finds 122 such
+    unlisted core-to-tx crossings, and the time snapshot data path at 25.33
+    and 25.29 ns against its 25.0 ns bound. The crossing list and its bounds
+    must be brought up to the new time base, and the snapshot path
+    shortened. The lane cut routed with the core clock at 61.32 MHz and tx
+    at 124.38 MHz, the core limited by a path from recovery's output into
+    the host queue (runs/pnr_full_3ffb535.md).
 18. The netlist smoke test was not repeated on the final RTL; it last ran
     on the RTL of 667a4c1, before the area rewrites.
 19. Planted fault M002 (the MDIO read flag's reset value) is equivalent: the

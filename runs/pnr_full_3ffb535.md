@@ -82,3 +82,22 @@ in the time given. The next steps follow from the figures:
 
 No run routed, so there is no routed Fmax, hold figure, routed crossing
 check or bitstream, and the critical paths were not printed.
+
+## Lane cut on the final RTL
+
+The cut of the device to lane 0, the time base and the system block
+(`rel_postroute_lane`, tests/cases/postroute/lane_top.sv) routed at 892a905
+with the final RTL, about a third of the design. Its routed clocks were:
+
+    ERROR: Max frequency for clock                '$glbnet$clk_tx': 124.38 MHz (FAIL at 125.00 MHz)
+    ERROR: Max frequency for clock              '$glbnet$clk_core': 61.32 MHz (FAIL at 78.12 MHz)
+
+The core clock was 49.63 MHz on the same cut at 5f8b18f, before the
+register decoders copied the request per target. Its worst path now runs
+from recovery's output stage through the frame length arithmetic into the
+host queue's page-count RAM, 3.53 ns of logic and 12.77 ns of routing, so
+the interface from recovery to the host queue needs a register. The
+routed crossing check failed on this cut as on the partial one, with the
+same 122 time-base crossings and the snapshot path at 25.29 ns. The
+timestamp transfer error was 10.06 ns on rx_a0 and 9.67 ns on rx_b0,
+within 16 ns.
