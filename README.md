@@ -79,9 +79,9 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Specification, interface document, review table (R1 to R10, S1 to S3) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
 | Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 108 s, four engine searches up to 2,194,424 states, five seeded faults caught | c5cf8b3, doc/recovery_model.rst |
 | Reference model unit tests | pass | hand-worked case files and a nanosecond scan of the gate queries | `refmodel_unit`, `refmodel_gate_scan` |
-| CI suite (`make test` within `.ci/run`) | pass | 120 passed, 0 failed, no listed miss | clean clone of 622f520, empty HOME, `bash .ci/run` |
-| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | 17 min 12 s, with place-and-route runs loading the machine; synthesis 62,030 LUT sites | clean clone of 622f520, empty HOME |
-| Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent | tests/mutants.tsv, 622f520, `bash .ci/run` |
+| CI suite (`make test` within `.ci/run`) | pass | 120 passed, 0 failed, no listed miss | clean clones of 622f520 and 0fc5987, empty HOME, `bash .ci/run` |
+| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | 15 min 22 s at 0fc5987 and 17 min 12 s at 622f520, with other runs loading the machine; synthesis 62,030 LUT sites | clean clones of 622f520 and 0fc5987, empty HOME |
+| Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent | tests/mutants.tsv, 622f520 and 0fc5987, `bash .ci/run` |
 | Whole-design synthesis (`make synth`) | fits | 62,032 LUT sites (74.2 %: 42,948 LUT4, 6,664 CCU2C, 1,439 DPR16X4), 37,821 FFs (45.2 %), 204 of 208 DP16KD, 2 MULT18X18D | 3ffb535, runs/area_557ebc1.md, specification section 14.5 |
 | Whole-design synthesis before the unit rewrites | did not fit | 116,454 LUT sites (139.2 %), 65,605 FFs | af680ab |
 | Whole-device placement | placed on every run | TRELLIS_COMB 82 %, 204 of 208 DP16KD, 13 global clocks; placer estimates clk_core 39.69 to 54.59 MHz (target 78.125), clk_tx 61.12 to 78.06 MHz (target 125) | 557ebc1 seeds 1 to 4 and 3ffb535, runs/pnr_full_557ebc1.md, runs/pnr_full_3ffb535.md (with a picture) |
