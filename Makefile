@@ -60,9 +60,10 @@ test-release:
 # ============================================================================
 synth: $(BUILD)/synth/$(TOP).json
 
-$(BUILD)/synth/$(TOP).json: $(BUILD)/rtl.f flow/synth.tcl
+$(BUILD)/synth/$(TOP).json: $(BUILD)/rtl.f flow/synth.tcl scripts/netlist_tune.py
 	@mkdir -p $(@D)
 	cd $(BUILD)/synth && RTL_F=$(abspath $(BUILD)/rtl.f) yosys -q -l synth.log -c $(abspath flow/synth.tcl)
+	python3 scripts/netlist_tune.py $(BUILD)/synth/mapped.json $@ | tee $(BUILD)/synth/tune.txt
 	python3 scripts/synth_report.py $(BUILD)/synth/synth.log > $(BUILD)/synth/utilization.txt
 	cat $(BUILD)/synth/utilization.txt
 

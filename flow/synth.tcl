@@ -20,6 +20,6 @@ hierarchy -check -top palomar_top
 # ============================================================================
 # Map
 # ============================================================================
-synth_ecp5 -top palomar_top -nowidelut -json palomar_top.json
+synth_ecp5 -top palomar_top -nowidelut -json mapped.json
 
 tee -o utilization.rpt stat
