@@ -29,6 +29,13 @@ $(BUILD)/rtl.f: $(RTL) Makefile
 	@printf '%s\n' $(RTL) > $@.tmp
 	@cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
 
+# Content of the sources, so that synthesis is redone when they change and
+# not when a checkout only renews their dates
+$(BUILD)/rtl.sha: $(RTL) flow/synth.tcl scripts/netlist_tune.py Makefile
+	@mkdir -p $(@D)
+	@sha256sum $^ > $@.tmp
+	@cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+
 rtl-list:
 	@printf '%s\n' $(RTL)
 
@@ -60,7 +67,7 @@ test-release:
 # ============================================================================
 synth: $(BUILD)/synth/$(TOP).json
 
-$(BUILD)/synth/$(TOP).json: $(BUILD)/rtl.f flow/synth.tcl scripts/netlist_tune.py
+$(BUILD)/synth/$(TOP).json: $(BUILD)/rtl.f $(BUILD)/rtl.sha
 	@mkdir -p $(@D)
 	cd $(BUILD)/synth && RTL_F=$(abspath $(BUILD)/rtl.f) yosys -q -l synth.log -c $(abspath flow/synth.tcl)
 	python3 scripts/netlist_tune.py $(BUILD)/synth/mapped.json $@ | tee $(BUILD)/synth/tune.txt
