@@ -1620,8 +1620,16 @@ the top PLL input pins (ULC_GPLL1T_IN in bank 0, URC_GPLL1T_IN in bank 1) are
 present in the device database for this package. Each RX clock enters on a
 primary clock pin so that it reaches the global network directly. Each
 network MAC is meant to sit near its bank with the lane logic between, so
-that a fault on one side leaves the other side's path intact. No placement
-constraint enforces this yet.
+that a fault on one side leaves the other side's path intact.
+
+The lanes are stacked in horizontal bands. The data pins of A0 and B0 lie
+in rows 14 to 20 of the die, those of A1 and B1 in rows 50 to 71 and those
+of A2 and B2 in rows 77 to 83, each lane's A port on the left and its B
+port on the right at the same height, so the logic of one lane can sit in
+its own band and no lane's nets cross another lane. The RX clocks enter on
+their PCLK pins (rows 44 and 47) whatever the band, because they go straight
+to the global network. scripts/gen_lpf.py writes this plan from the device
+database.
 
 13 External Interface Timing
 ============================

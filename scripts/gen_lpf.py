@@ -27,13 +27,19 @@ RGMII = [
     ("h", 0, "top",   "PCLKT0_0"),
     ("h", 1, "top",   "PCLKT0_1"),
     ("h", 2, "top",   "PCLKT1_0"),
-    ("a", 0, "left",  "PCLKT6_0"),
-    ("a", 1, "left",  "PCLKT6_1"),
-    ("a", 2, "left",  "PCLKT7_0"),
+    ("a", 0, "left",  "PCLKT7_0"),
+    ("a", 1, "left",  "PCLKT6_0"),
+    ("a", 2, "left",  "PCLKT6_1"),
     ("b", 0, "right", "PCLKT2_0"),
     ("b", 1, "right", "PCLKT2_1"),
     ("b", 2, "right", "PCLKT3_0"),
 ]
+
+# Each lane takes one horizontal band of the die, with its A port on the
+# left and its B port on the right at the same height, so that no lane
+# crosses another. Rows of the band centres; the receive clocks enter on
+# their PCLK pins wherever those are and reach the global network directly.
+LANE_ROW = {0: 22, 1: 52, 2: 80}
 
 # other signals: port name, width, side
 MISC = [
@@ -126,6 +132,12 @@ def assign(pins):
 
     take("clk_ref", by_function(REF_CLOCK_FUNCTION), "top")
 
+    def band_anchor(side, row):
+        banks = SIDES[side]["banks"]
+        return min((n for n, p in pins.items()
+                    if p["bank"] in banks and n not in used and n not in special),
+                   key=lambda n: (abs(pins[n]["row"] - row), n))
+
     for prefix, index, side, function in RGMII:
         clock_pin = by_function(function)
         take(f"{prefix}_rxc[{index}]", clock_pin, side)
@@ -133,7 +145,8 @@ def assign(pins):
                  [f"{prefix}_rxd[{4 * index + b}]" for b in range(4)] +
                  [f"{prefix}_txc[{index}]", f"{prefix}_tx_ctl[{index}]"] +
                  [f"{prefix}_txd[{4 * index + b}]" for b in range(4)])
-        for name, pin in zip(names, nearest(clock_pin, side, len(names))):
+        anchor = clock_pin if side == "top" else band_anchor(side, LANE_ROW[index])
+        for name, pin in zip(names, nearest(anchor, side, len(names))):
             take(name, pin, side)
 
     anchors = {"left": "a_rxc[1]", "right": "b_rxc[1]", "top": "h_rxc[2]"}
