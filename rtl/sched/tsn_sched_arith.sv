@@ -29,8 +29,9 @@ module tsn_sched_arith (
   logic         change, base_only;
   logic [5:0]   count;
   logic [63:0]  t0;             // time the result refers to
-  logic [32:0]  rem;            // remainder, less the divisor for a change time
-  logic [32:0]  rem_shift, rem_less;
+  logic [32:0]  rem;            // signed partial remainder
+  logic [32:0]  rem_shift, rem_next;
+  logic         rem_add;
   logic [63:0]  operand_p, operand_q, sum;
   logic         carry_in;
   logic         scale_bit, last_step;   // next Horner step
@@ -68,10 +69,16 @@ module tsn_sched_arith (
     endcase
   end
 
-  assign sum       = operand_p + operand_q + {63'h0, carry_in};
-  // t0 - (rem - divisor) is the first cycle start after t0
+  assign sum = operand_p + operand_q + {63'h0, carry_in};
+
+  // Non-restoring division: the partial remainder stays within the divisor
+  // either side of zero, and a negative one takes the divisor back on the
+  // next step. The adjust step leaves the remainder in [0, divisor) for a
+  // cycle start and in [-divisor, 0) for a change time, where t0 - rem is
+  // the first cycle start after t0.
+  assign rem_add   = rem[32];
   assign rem_shift = (state == A_ADJUST) ? rem : {rem[31:0], value[63]};
-  assign rem_less  = rem_shift - {1'b0, divisor};
+  assign rem_next  = rem_shift + ({1'b0, divisor} ^ {33{~rem_add}}) + {32'h0, ~rem_add};
 
   // ==========================================================================
   // Sequence
@@ -129,7 +136,7 @@ module tsn_sched_arith (
           end
         end
 
-        A_DIV: if (count == 6'd0) state <= change ? A_ADJUST : A_SUB;
+        A_DIV: if (count == 6'd0) state <= A_ADJUST;
 
         A_ADJUST: state <= A_SUB;
 
@@ -157,8 +164,7 @@ module tsn_sched_arith (
     end else if (state != A_SIGN || value[63]) begin
       value <= sum;
     end
-    if (state == A_DIV)    rem <= rem_less[32] ? {1'b0, rem_shift[31:0]} : {1'b0, rem_less[31:0]};
-    if (state == A_ADJUST) rem <= rem_less;
+    if (state == A_DIV || (state == A_ADJUST && (rem_add ^ change))) rem <= rem_next;
     if (state == A_IDLE && start) t0 <= now_ns;
     else if (state == A_MUL && count == 6'd0) t0 <= now_ns;
   end
