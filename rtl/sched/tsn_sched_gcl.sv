@@ -909,16 +909,17 @@ module tsn_sched_gcl
       pass_len  <= pass_run - pass_rem;
       if (!pass_open) pass_run <= pass_rem;
     end
-    // the time left is cleared at the cycle end, after the compare of a close
-    if (pstate == P_ACC && !pass_zero && pass_over && (pass_gate || !pass_open)) pass_rem <= '0;
-    if (pstate == P_MAX) begin
-      if (pass_over) pass_rem <= '0;
-      if (pass_len > {2'b0, pass_max}) pass_max <= pass_len[31:0];
-    end
+    if (pstate == P_MAX && pass_len > {2'b0, pass_max}) pass_max <= pass_len[31:0];
     if (pstate == P_INIT) begin
       pass_rem <= {2'b0, oper_cycle};
       pass_max <= '0;
     end
+
+    // The time left is cleared at the cycle end, after the compare of a
+    // close. The clear comes last so that it maps to the flip-flops' reset.
+    if ((pstate == P_ACC && !pass_zero && pass_over && (pass_gate || !pass_open)) ||
+        (pstate == P_MAX && pass_over))
+      pass_rem <= '0;
   end
 
 endmodule
