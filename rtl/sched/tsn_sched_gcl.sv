@@ -247,23 +247,30 @@ module tsn_sched_gcl
   // ==========================================================================
   // The cycle starting at S ends at the change time when pending and
   // S + cycle + extension > change, i.e. nominal end > theta with
-  // theta = change - extension - 1. With no extension a nominal end equal
-  // to the change time also counts, so theta is then change - 1. The
-  // extra low bit carries the flag into one adder.
+  // theta = change - extension. With no extension a nominal end equal to
+  // the change time also counts, so theta is then change - 1. The extra
+  // low bit borrows the one from the same subtraction.
+  //
+  // Compares are written as subtractions, because Yosys maps a relational
+  // operator or an inverted addend to a carry chain plus one inverter LUT
+  // per bit and a subtraction to the chain alone.
   logic         eng_pending;
   logic [W:0]   theta_sum;
   logic         unused_low;
+  logic         look_short;
+  logic [31:0]  unused_look;
 
   assign eng_pending = pending & change_near;
-  assign theta_sum   = {change_pos, 1'b1} + {~pos_t'(oper_ext), oper_ext != '0};
+  assign theta_sum   = {change_pos, 1'b0} - {pos_t'(oper_ext), oper_ext == '0};
   assign unused_low  = change_gap[0] | theta_sum[0];
+  assign {look_short, unused_look} = {1'b0, ahead[31:0]} - {1'b0, lookahead};
 
   always_ff @(posedge clk) begin
     change_near <= change_gap[29] | ~|change_gap[28:1];   // gap of at most 1
     theta       <= theta_sum[W:1];
     due_q       <= later_or_equal(now_pos, seg_end);
     ahead       <= look.pos - now_pos;
-    ahead_near   <= ahead[W-1] | (~|ahead[W-2:32] & (ahead[31:0] < lookahead));
+    ahead_near   <= ahead[W-1] | (~|ahead[W-2:32] & look_short);
     ahead_beyond <= ~ahead[W-1] & (ahead != '0);
     ahead_far    <= ~ahead[W-1] & |ahead[W-2:30];
   end
@@ -804,6 +811,8 @@ module tsn_sched_gcl
   pass_state_e  pstate;
   logic [2:0]   pass_class;
   logic [33:0]  pass_rem, pass_run, pass_len;
+  logic         pass_longer;
+  logic [33:0]  unused_gain;
   logic [31:0]  pass_max;
   logic         pass_last, pass_zero, pass_gate;
   logic         pass_open, pass_closed, pass_second;
@@ -816,6 +825,7 @@ module tsn_sched_gcl
   assign pass_rd      = (pstate == P_READ);
   assign pass_begin   = switch_now;
   assign pass_over    = ~pass_second & (pass_last | pass_rem[33] | (pass_rem == '0));
+  assign {pass_longer, unused_gain} = {3'b0, pass_max} - {1'b0, pass_len};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -909,7 +919,7 @@ module tsn_sched_gcl
       pass_len  <= pass_run - pass_rem;
       if (!pass_open) pass_run <= pass_rem;
     end
-    if (pstate == P_MAX && pass_len > {2'b0, pass_max}) pass_max <= pass_len[31:0];
+    if (pstate == P_MAX && pass_longer) pass_max <= pass_len[31:0];
     if (pstate == P_INIT) begin
       pass_rem <= {2'b0, oper_cycle};
       pass_max <= '0;
