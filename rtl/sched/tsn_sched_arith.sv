@@ -34,6 +34,7 @@ module tsn_sched_arith (
   logic         rem_add;
   logic [63:0]  operand_p, operand_q, sum;
   logic         carry_in;
+  logic         sel_shift, sel_sec, sel_ns, sel_value, sel_base, sel_rem;
   logic         scale_bit, last_step;   // next Horner step
   logic [5:0]   next_count;
 
@@ -41,33 +42,22 @@ module tsn_sched_arith (
   // One 64-bit adder for every step
   // ==========================================================================
   // base = sec * 10^9 + ns by Horner's rule over the 30 bits of 10^9. Its
-  // lowest bit is zero, so the ns are added in the last step.
-  always_comb begin
-    operand_p = t0;
-    operand_q = '0;
-    carry_in  = 1'b0;
-    case (state)
-      A_MUL: begin
-        operand_p = {value[62:0], 1'b0};
-        if (last_step)      operand_q = {32'h0, base_ns};
-        else if (scale_bit) operand_q = {16'h0, base_sec};
-      end
-      A_DIFF: begin
-        operand_q = change ? ~value : ~oper_base;
-        carry_in  = 1'b1;
-      end
-      A_SIGN: begin
-        operand_q = ~value;
-        carry_in  = 1'b1;
-      end
-      A_DIV:   operand_p = {value[62:0], 1'b0};
-      A_SUB: begin
-        operand_q = ~{{31{rem[32]}}, rem};
-        carry_in  = 1'b1;
-      end
-      default: ;
-    endcase
-  end
+  // lowest bit is zero, so the ns are added in the last step. The operands
+  // are an AND-OR of one-hot selects, which maps to fewer LUTs than a case.
+  assign sel_shift = (state == A_MUL) | (state == A_DIV);
+  assign sel_ns    = (state == A_MUL) & last_step;
+  assign sel_sec   = (state == A_MUL) & ~last_step & scale_bit;
+  assign sel_value = ((state == A_DIFF) & change) | (state == A_SIGN);
+  assign sel_base  = (state == A_DIFF) & ~change;
+  assign sel_rem   = (state == A_SUB);
+  assign carry_in  = sel_value | sel_base | sel_rem;
+
+  assign operand_p = sel_shift ? {value[62:0], 1'b0} : t0;
+  assign operand_q = ({64{sel_ns}}    & {32'h0, base_ns}) |
+                     ({64{sel_sec}}   & {16'h0, base_sec}) |
+                     ({64{sel_value}} & ~value) |
+                     ({64{sel_base}}  & ~oper_base) |
+                     ({64{sel_rem}}   & ~{{31{rem[32]}}, rem});
 
   assign sum = operand_p + operand_q + {63'h0, carry_in};
 
