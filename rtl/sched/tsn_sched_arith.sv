@@ -150,11 +150,11 @@ module tsn_sched_arith (
     last_step <= next_count == 6'd0;
     if (state == A_IDLE) begin
       value <= '0;
-      rem   <= '0;
     end else if (state != A_SIGN || value[63]) begin
       value <= sum;
     end
     if (state == A_DIV || (state == A_ADJUST && (rem_add ^ change))) rem <= rem_next;
+    if (state == A_IDLE) rem <= '0;
     if (state == A_IDLE && start) t0 <= now_ns;
     else if (state == A_MUL && count == 6'd0) t0 <= now_ns;
   end
