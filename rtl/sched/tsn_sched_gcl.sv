@@ -224,7 +224,8 @@ module tsn_sched_gcl
 
   // lookahead state of each class
   logic [CLASSES-1:0] known, walk_open, trail;
-  logic [5:0]         walk_steps, skip_left;   // lookahead steps since the last restart
+  logic [5:0]         walk_steps;       // lookahead steps since the last restart
+  logic [5:0]         skip_left;        // steps to the reach of the previous walk, plus one
   logic [CLASSES-1:0][31:0] limit_q;
 
   // time compares
@@ -341,7 +342,7 @@ module tsn_sched_gcl
   logic               emit_close, emit_switch_close;
   logic [CLASSES-1:0] extend;
 
-  assign extend = walk_open & ~known & (trail | {CLASSES{skip_left == '0}});
+  assign extend = walk_open & ~known & (trail | {CLASSES{skip_left[5:1] == '0}});
 
   logic limit_at_walk, limit_far;
 
@@ -633,7 +634,7 @@ module tsn_sched_gcl
         known       <= known & ~falls;
         walk_open   <= nxt_gates;
         trail       <= '0;
-        skip_left   <= (walk_steps == '0) ? 6'd0 : walk_steps - 6'd1;
+        skip_left   <= walk_steps;
         walk_steps  <= '0;
         nxt_valid   <= 1'b0;
         nxt_ready   <= 1'b0;
