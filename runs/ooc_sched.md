@@ -560,3 +560,141 @@ Only seeds 1 and 2 were run, on the unit alone. The restart after a
 one-second step (0.9 us in section 8.3) was not measured again. The names
 pend_base and seg_end are kept in the engine because the scheduler
 testbench probes them.
+
+## Third area pass on the gate engine
+
+### Cause and fix
+
+At cd3490b the gate engine took 2,058 LUT sites with its arithmetic, against
+a target of 1,300. Test modules synthesized with the project's Yosys
+commands showed that part of that came from how Yosys maps a few operators
+to the ECP5 rather than from the structure. A relational operator or an
+addition with an inverted operand becomes a carry chain plus one inverter
+LUT per bit, where a subtraction becomes the chain alone. A 34-bit a > b
+took 17 CCU2C and 35 LUT4, and the same compare taken from the borrow of a
+subtraction took 18 CCU2C and 1 LUT4. A constant load that is not the last
+assignment to a register also keeps the register from using the
+flip-flops' synchronous reset, so it costs a LUT per bit as one more data
+source.
+
+Six steps were kept, each after the four tb_gcl tests passed. The division
+became non-restoring: the partial remainder stays within one divisor of
+zero, each step adds or subtracts the divisor by its sign, and the adjust
+step that the change time already had also brings a cycle start's remainder
+into range. The remainder register then takes one source, and the add or
+subtract folds into the divisor select. The window pass and the
+arithmetic clear their time left and remainder as the last assignment, so
+the clears map to the flip-flops' reset. The theta sum, the lookahead
+compare and the window pass's longest-run compare are written as
+subtractions. The arithmetic's operands are an AND-OR of one-hot selects in
+place of a case. The lookahead skip count is loaded with the previous walk's
+step count and tested for at most one, which is the same condition as a
+count one lower tested for zero and needs no decrement at each gate change.
+
+None of the steps changes the behaviour at the ports or the register
+timing, except that a restart now runs the adjust step as well, one core
+cycle more than before, so section 8.3's "about 70 core cycles" stands.
+tb_gcl reports the next segment ready 10 to 15 cycles after a gate change in
+gcl_replan and 13 to 15 in gcl_base_wait and gcl_long_entry at 4c11dd8, as
+at cd3490b, so the short-entry weakness is no worse.
+
+### Cells
+
+Each figure comes from `bash scripts/unit_area.sh tsn_sched_gcl OUTDIR`
+(the gate engine with tsn_sched_arith). The following table lists the steps
+in order.
+
+| Step | Commit  | Change                                             | LUT4  | CCU2C | LUT sites | FF    |
+|------|---------|----------------------------------------------------|------:|------:|----------:|------:|
+| 0    | cd3490b | Start of the work                                  | 1,518 | 270   | 2,058     | 1,808 |
+| 1    | 76d2332 | Non-restoring division                             | 1,503 | 270   | 2,043     | 1,808 |
+| 2    | 733ace1 | Window pass clear on the synchronous reset         | 1,457 | 270   | 1,997     | 1,808 |
+| 3    | f314343 | Compares and the theta sum as subtractions         | 1,411 | 272   | 1,955     | 1,808 |
+| 4    | 46a9c1a | Arithmetic operands as an AND-OR                   | 1,386 | 272   | 1,930     | 1,808 |
+| 5    | 06421e8 | Remainder clear on the synchronous reset           | 1,376 | 272   | 1,920     | 1,808 |
+| 6    | 4c11dd8 | Skip count without a decrement                     | 1,369 | 269   | 1,907     | 1,808 |
+
+The following table compares the start with the end of the work for each
+module. The figures for cd3490b were made with the same script on an
+unmodified export of that commit.
+
+| Module          | Commit  | LUT4  | CCU2C | LUT sites | FF    | DPR16X4 | DP16KD |
+|-----------------|---------|------:|------:|----------:|------:|--------:|-------:|
+| tsn_sched_gcl   | cd3490b | 1,518 | 270   | 2,058     | 1,808 | 0       | 2      |
+| tsn_sched_gcl   | 4c11dd8 | 1,369 | 269   | 1,907     | 1,808 | 0       | 2      |
+| tsn_sched_arith | cd3490b | 392   | 52    | 496       | 182   | 0       | 0      |
+| tsn_sched_arith | 4c11dd8 | 376   | 52    | 480       | 182   | 0       | 0      |
+| tsn_sched       | cd3490b | 2,743 | 456   | 3,871     | 2,270 | 54      | 2      |
+| tsn_sched       | 4c11dd8 | 2,587 | 455   | 3,713     | 2,270 | 54      | 2      |
+
+The target of 1,300 LUT sites is not met. Copies of the engine at 4c11dd8
+synthesized with the arithmetic as a black box and without the window pass
+put the arithmetic at 427 LUT sites in place, the window pass at 253 and the
+rest (walker, time compares, close limits, control and the RAM ports) at
+1,227. Copies of f314343 with one part removed gave these shares: the
+theta sum 70, the change-near test 52, the close-limit value select 59, the
+bus read select 50, the due compare 44 and the step-end compare 58. The
+lookahead skip counters took 64 at 06421e8, before step 6. The arithmetic's 64-bit operand
+selects and adder take about 290 LUT sites. Yosys results move by up to
+about 10 LUT sites for equivalent RTL, so smaller steps were not kept.
+
+Four changes were tried and not kept. A 32-bit arithmetic datapath over two
+cycles, with the value register turning by half a word, gave 2,075 LUT
+sites at step 0, because the half selects of t0, the oper base and the
+seconds widen every operand select. Test modules of the operand path and
+adder alone gave 278 LUT sites for the 32-bit form and 290 for the 64-bit
+one with AND-OR selects. Holding the window pass's time left less one, so
+that its sign alone marks the cycle end, gave 1,905, and taking the
+last-entry test from the index increment gave 1,905. A bit-serial window
+pass was estimated at about 150 LUT sites less and not built, because it
+would make the pass of section 9.4 many times longer, and that section is
+outside this work. Reaching the
+target needs that kind of change, or a walker that compares fewer times
+against 37-bit positions.
+
+### Out-of-context runs
+
+Each run used the committed flow at 104 MHz on a copy of the RTL of the
+commit named:
+
+    bash flow/ooc.sh tsn_sched 104 build/ooc_sched rtl/common/tsn_ram_sdp.sv rtl/sched/*.sv
+    bash flow/ooc.sh tsn_sched_gcl 104 build/ooc_gcl rtl/common/tsn_ram_sdp.sv rtl/sched/tsn_sched_arith.sv rtl/sched/tsn_sched_gcl.sv
+
+| Run | Top           | Commit  | Seed | clk_core MHz | TRELLIS_COMB | FF    | RAMW | Worst path |
+|-----|---------------|---------|-----:|-------------:|-------------:|------:|-----:|------------|
+| 26  | tsn_sched     | cd3490b | 1    | 117.67       | 4,133        | 2,270 | 54   | Counter read address into the counter RAM write data, 2.42 ns logic and 6.08 ns routing |
+| 27  | tsn_sched     | 06421e8 | 1    | 105.70       | 3,982        | 2,270 | 54   | The same path, 2.92 ns and 6.54 ns |
+| 28  | tsn_sched     | 06421e8 | 2    | 111.47       | 3,982        | 2,270 | 54   | The same path, 2.80 ns and 6.17 ns |
+| 29  | tsn_sched     | 4c11dd8 | 1    | 113.77       | 3,971        | 2,270 | 54   | The same path, 2.99 ns and 5.80 ns |
+| 30  | tsn_sched     | 4c11dd8 | 2    | 117.36       | 3,971        | 2,270 | 54   | The same path, 2.86 ns and 5.66 ns |
+| 31  | tsn_sched     | 4c11dd8 | 3    | 115.67       | 3,971        | 2,270 | 54   | The same path, 2.73 ns and 5.91 ns |
+| 32  | tsn_sched_gcl | cd3490b | 1    | 135.74       | 2,140        | 1,808 | 0    | Arithmetic request into its own clock enable, 1.71 ns and 5.66 ns |
+| 33  | tsn_sched_gcl | 4c11dd8 | 1    | 138.37       | 1,985        | 1,808 | 0    | Restart request into the clock enable of the arithmetic's operation, 1.71 ns and 5.52 ns |
+| 34  | tsn_sched_gcl | 4c11dd8 | 2    | 125.68       | 1,985        | 1,808 | 0    | Due flag into the clock enable of the walker context, 1.92 ns and 6.04 ns |
+
+No hold violation was reported. The worst path of every scheduler run lies
+in the register block's counter update, outside the gate engine. Run 29
+reports:
+
+    clk_core                                       113.77     104.00  met
+    hold: no violation reported
+    TRELLIS_COMB      3971 of   83640
+
+### Tests
+
+At 4c11dd8 the 19 tests of tests/ci.d/sched.list, refmodel_gate_scan,
+doc_check, make lint and the top-level tests top_smoke,
+top_gate_close_limit_1g, top_gate_close_limit_100m,
+top_time_step_and_list_switch, top_gcl_full_longest_interval,
+top_head_longer_than_window and top_cbs_backlog passed. gcl_random failed
+on a copy whose adjust step ran on the sign of the remainder alone, with a
+change time 9.8 us off the model's, so its random requests and steps reach
+the new division.
+
+### Not checked
+
+Only seeds 1 to 3 were run for the scheduler and seeds 1 and 2 for the gate
+engine alone, and the unit was not placed inside the full design. The
+window pass is compared with the model only in gcl_replan and the scheduler
+tests, not in the random lists. The restart time of section 8.3 was not
+measured again.
