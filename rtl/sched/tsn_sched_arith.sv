@@ -153,6 +153,7 @@ module tsn_sched_arith (
     end else if (state != A_SIGN || value[63]) begin
       value <= sum;
     end
+    // the clear comes last so that it maps to the flip-flops' reset
     if (state == A_DIV || (state == A_ADJUST && (rem_add ^ change))) rem <= rem_next;
     if (state == A_IDLE) rem <= '0;
     if (state == A_IDLE && start) t0 <= now_ns;
