@@ -596,7 +596,9 @@ timing, except that a restart now runs the adjust step as well, one core
 cycle more than before, so section 8.3's "about 70 core cycles" stands.
 tb_gcl reports the next segment ready 10 to 15 cycles after a gate change in
 gcl_replan and 13 to 15 in gcl_base_wait and gcl_long_entry at 4c11dd8, as
-at cd3490b, so the short-entry weakness is no worse.
+at cd3490b, so the short-entry weakness is no worse. gcl_random reports 10
+to 131 cycles against 10 to 130 at cd3490b, its longest case spanning a
+restart.
 
 ### Cells
 
