@@ -29,10 +29,12 @@ module tsn_sched_arith (
   logic         change, base_only;
   logic [5:0]   count;
   logic [63:0]  t0;             // time the result refers to
-  logic [32:0]  rem;            // remainder, less the divisor for a change time
-  logic [32:0]  rem_shift, rem_less;
+  logic [32:0]  rem;            // signed partial remainder
+  logic [32:0]  rem_shift, rem_next;
+  logic         rem_add;
   logic [63:0]  operand_p, operand_q, sum;
   logic         carry_in;
+  logic         sel_shift, sel_sec, sel_ns, sel_value, sel_base, sel_rem;
   logic         scale_bit, last_step;   // next Horner step
   logic [5:0]   next_count;
 
@@ -40,38 +42,33 @@ module tsn_sched_arith (
   // One 64-bit adder for every step
   // ==========================================================================
   // base = sec * 10^9 + ns by Horner's rule over the 30 bits of 10^9. Its
-  // lowest bit is zero, so the ns are added in the last step.
-  always_comb begin
-    operand_p = t0;
-    operand_q = '0;
-    carry_in  = 1'b0;
-    case (state)
-      A_MUL: begin
-        operand_p = {value[62:0], 1'b0};
-        if (last_step)      operand_q = {32'h0, base_ns};
-        else if (scale_bit) operand_q = {16'h0, base_sec};
-      end
-      A_DIFF: begin
-        operand_q = change ? ~value : ~oper_base;
-        carry_in  = 1'b1;
-      end
-      A_SIGN: begin
-        operand_q = ~value;
-        carry_in  = 1'b1;
-      end
-      A_DIV:   operand_p = {value[62:0], 1'b0};
-      A_SUB: begin
-        operand_q = ~{{31{rem[32]}}, rem};
-        carry_in  = 1'b1;
-      end
-      default: ;
-    endcase
-  end
+  // lowest bit is zero, so the ns are added in the last step. The operands
+  // are an AND-OR of one-hot selects, which maps to fewer LUTs than a case.
+  assign sel_shift = (state == A_MUL) | (state == A_DIV);
+  assign sel_ns    = (state == A_MUL) & last_step;
+  assign sel_sec   = (state == A_MUL) & ~last_step & scale_bit;
+  assign sel_value = ((state == A_DIFF) & change) | (state == A_SIGN);
+  assign sel_base  = (state == A_DIFF) & ~change;
+  assign sel_rem   = (state == A_SUB);
+  assign carry_in  = sel_value | sel_base | sel_rem;
 
-  assign sum       = operand_p + operand_q + {63'h0, carry_in};
-  // t0 - (rem - divisor) is the first cycle start after t0
+  assign operand_p = sel_shift ? {value[62:0], 1'b0} : t0;
+  assign operand_q = ({64{sel_ns}}    & {32'h0, base_ns}) |
+                     ({64{sel_sec}}   & {16'h0, base_sec}) |
+                     ({64{sel_value}} & ~value) |
+                     ({64{sel_base}}  & ~oper_base) |
+                     ({64{sel_rem}}   & ~{{31{rem[32]}}, rem});
+
+  assign sum = operand_p + operand_q + {63'h0, carry_in};
+
+  // Non-restoring division: the partial remainder stays within the divisor
+  // either side of zero, and a negative one takes the divisor back on the
+  // next step. The adjust step leaves the remainder in [0, divisor) for a
+  // cycle start and in [-divisor, 0) for a change time, where t0 - rem is
+  // the first cycle start after t0.
+  assign rem_add   = rem[32];
   assign rem_shift = (state == A_ADJUST) ? rem : {rem[31:0], value[63]};
-  assign rem_less  = rem_shift - {1'b0, divisor};
+  assign rem_next  = rem_shift + ({1'b0, divisor} ^ {33{~rem_add}}) + {32'h0, ~rem_add};
 
   // ==========================================================================
   // Sequence
@@ -129,7 +126,7 @@ module tsn_sched_arith (
           end
         end
 
-        A_DIV: if (count == 6'd0) state <= change ? A_ADJUST : A_SUB;
+        A_DIV: if (count == 6'd0) state <= A_ADJUST;
 
         A_ADJUST: state <= A_SUB;
 
@@ -153,12 +150,12 @@ module tsn_sched_arith (
     last_step <= next_count == 6'd0;
     if (state == A_IDLE) begin
       value <= '0;
-      rem   <= '0;
     end else if (state != A_SIGN || value[63]) begin
       value <= sum;
     end
-    if (state == A_DIV)    rem <= rem_less[32] ? {1'b0, rem_shift[31:0]} : {1'b0, rem_less[31:0]};
-    if (state == A_ADJUST) rem <= rem_less;
+    // the clear comes last so that it maps to the flip-flops' reset
+    if (state == A_DIV || (state == A_ADJUST && (rem_add ^ change))) rem <= rem_next;
+    if (state == A_IDLE) rem <= '0;
     if (state == A_IDLE && start) t0 <= now_ns;
     else if (state == A_MUL && count == 6'd0) t0 <= now_ns;
   end

@@ -224,7 +224,8 @@ module tsn_sched_gcl
 
   // lookahead state of each class
   logic [CLASSES-1:0] known, walk_open, trail;
-  logic [5:0]         walk_steps, skip_left;   // lookahead steps since the last restart
+  logic [5:0]         walk_steps;       // lookahead steps since the last restart
+  logic [5:0]         skip_left;        // steps to the reach of the previous walk, plus one
   logic [CLASSES-1:0][31:0] limit_q;
 
   // time compares
@@ -247,23 +248,30 @@ module tsn_sched_gcl
   // ==========================================================================
   // The cycle starting at S ends at the change time when pending and
   // S + cycle + extension > change, i.e. nominal end > theta with
-  // theta = change - extension - 1. With no extension a nominal end equal
-  // to the change time also counts, so theta is then change - 1. The
-  // extra low bit carries the flag into one adder.
+  // theta = change - extension. With no extension a nominal end equal to
+  // the change time also counts, so theta is then change - 1. The extra
+  // low bit borrows the one from the same subtraction.
+  //
+  // Compares are written as subtractions, because Yosys maps a relational
+  // operator or an inverted addend to a carry chain plus one inverter LUT
+  // per bit and a subtraction to the chain alone.
   logic         eng_pending;
   logic [W:0]   theta_sum;
   logic         unused_low;
+  logic         look_short;
+  logic [31:0]  unused_look;
 
   assign eng_pending = pending & change_near;
-  assign theta_sum   = {change_pos, 1'b1} + {~pos_t'(oper_ext), oper_ext != '0};
+  assign theta_sum   = {change_pos, 1'b0} - {pos_t'(oper_ext), oper_ext == '0};
   assign unused_low  = change_gap[0] | theta_sum[0];
+  assign {look_short, unused_look} = {1'b0, ahead[31:0]} - {1'b0, lookahead};
 
   always_ff @(posedge clk) begin
     change_near <= change_gap[29] | ~|change_gap[28:1];   // gap of at most 1
     theta       <= theta_sum[W:1];
     due_q       <= later_or_equal(now_pos, seg_end);
     ahead       <= look.pos - now_pos;
-    ahead_near   <= ahead[W-1] | (~|ahead[W-2:32] & (ahead[31:0] < lookahead));
+    ahead_near   <= ahead[W-1] | (~|ahead[W-2:32] & look_short);
     ahead_beyond <= ~ahead[W-1] & (ahead != '0);
     ahead_far    <= ~ahead[W-1] & |ahead[W-2:30];
   end
@@ -334,7 +342,7 @@ module tsn_sched_gcl
   logic               emit_close, emit_switch_close;
   logic [CLASSES-1:0] extend;
 
-  assign extend = walk_open & ~known & (trail | {CLASSES{skip_left == '0}});
+  assign extend = walk_open & ~known & (trail | {CLASSES{skip_left[5:1] == '0}});
 
   logic limit_at_walk, limit_far;
 
@@ -626,7 +634,7 @@ module tsn_sched_gcl
         known       <= known & ~falls;
         walk_open   <= nxt_gates;
         trail       <= '0;
-        skip_left   <= (walk_steps == '0) ? 6'd0 : walk_steps - 6'd1;
+        skip_left   <= walk_steps;
         walk_steps  <= '0;
         nxt_valid   <= 1'b0;
         nxt_ready   <= 1'b0;
@@ -804,6 +812,8 @@ module tsn_sched_gcl
   pass_state_e  pstate;
   logic [2:0]   pass_class;
   logic [33:0]  pass_rem, pass_run, pass_len;
+  logic         pass_longer;
+  logic [33:0]  unused_gain;
   logic [31:0]  pass_max;
   logic         pass_last, pass_zero, pass_gate;
   logic         pass_open, pass_closed, pass_second;
@@ -816,6 +826,7 @@ module tsn_sched_gcl
   assign pass_rd      = (pstate == P_READ);
   assign pass_begin   = switch_now;
   assign pass_over    = ~pass_second & (pass_last | pass_rem[33] | (pass_rem == '0));
+  assign {pass_longer, unused_gain} = {3'b0, pass_max} - {1'b0, pass_len};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -909,16 +920,17 @@ module tsn_sched_gcl
       pass_len  <= pass_run - pass_rem;
       if (!pass_open) pass_run <= pass_rem;
     end
-    // the time left is cleared at the cycle end, after the compare of a close
-    if (pstate == P_ACC && !pass_zero && pass_over && (pass_gate || !pass_open)) pass_rem <= '0;
-    if (pstate == P_MAX) begin
-      if (pass_over) pass_rem <= '0;
-      if (pass_len > {2'b0, pass_max}) pass_max <= pass_len[31:0];
-    end
+    if (pstate == P_MAX && pass_longer) pass_max <= pass_len[31:0];
     if (pstate == P_INIT) begin
       pass_rem <= {2'b0, oper_cycle};
       pass_max <= '0;
     end
+
+    // The time left is cleared at the cycle end, after the compare of a
+    // close. The clear comes last so that it maps to the flip-flops' reset.
+    if ((pstate == P_ACC && !pass_zero && pass_over && (pass_gate || !pass_open)) ||
+        (pstate == P_MAX && pass_over))
+      pass_rem <= '0;
   end
 
 endmodule
