@@ -299,7 +299,7 @@ module tsn_sched
   // ==========================================================================
   // Register bus
   // ==========================================================================
-  typedef enum logic {B_IDLE, B_LIST} bus_state_e;
+  typedef enum logic [1:0] {B_IDLE, B_READ, B_LIST} bus_state_e;
 
   bus_state_e  bus_state;
   logic [1:0]  window_sel;
@@ -318,13 +318,17 @@ module tsn_sched
   assign list_roper = window_sel[0];
 
   // counter words 0x40 to 0x50 map to count slots 0 to 16
-  assign bus_count_addr = 5'(offset - R_COUNTERS);
-  assign count_hit      = (offset >= R_COUNTERS) && (offset < R_COUNTERS + 9'(COUNTERS));
+  assign bus_count_addr = offset[4:0];
+  assign count_hit      = offset[8:4] == R_COUNTERS[8:4] || offset == R_COUNTERS + 9'(COUNTERS - 1);
   assign credit_hit     = offset[8:3] == R_CREDIT[8:3];
 
-  // A credit is read as its class passes the update, a counter in a cycle
-  // without an increment.
-  assign read_wait = (credit_hit && credit_class != offset[2:0]) || (count_hit && count_step);
+  // Read sources, one-hot and registered a cycle ahead of the answer
+  typedef enum int {
+    S_STATUS, S_BASE_NS, S_SEC_LO, S_SEC_HI, S_CYCLE, S_EXT, S_LEN, S_CHANGE_LO, S_CHANGE_HI,
+    S_CREDIT, S_COUNT, S_SHADOW, SOURCES
+  } source_e;
+
+  logic [SOURCES-1:0] source, source_q;
 
   // ==========================================================================
   // Read-back copy of the settings in distributed RAM
@@ -381,9 +385,8 @@ module tsn_sched
 
   assign load_slot       = 5'(R_DELAY_1G) + {2'b0, load_step, 1'b0} + {4'b0, ~speed_q};
 
-  assign setting_hit = (offset == R_CONTROL) ||
-                       (offset >= R_ADMIN_BASE_NS && offset <= R_ADMIN_LEN) ||
-                       (offset >= R_DELAY_1G && offset <= R_CLASS_MODE) ||
+  assign setting_hit = (offset[8:3] == 6'h00 && offset[2:0] != 3'd1) ||
+                       (offset[8:3] == 6'h02 && offset[2:0] != 3'd7) ||
                        (offset[8:3] == R_IDLE_SLOPE[8:3]);
   assign shadow_hit  = setting_hit || (offset[8:3] == R_WINDOW[8:3]);
 
@@ -442,26 +445,47 @@ module tsn_sched
   end
 
   always_comb begin
-    // the sources are disjoint, so they are merged by AND-OR
-    read_data = ({32{offset == R_STATUS}}       & {16'h0, gate_open, 2'b0, oper_bank, config_error,
-                                                   window_valid, restarting, pending, oper_valid}) |
-                ({32{offset == R_OPER_BASE_NS}} & oper_base_ns) |
-                ({32{offset == R_OPER_SEC_LO}}  & oper_base_sec[31:0]) |
-                ({32{offset == R_OPER_SEC_HI}}  & {16'h0, oper_base_sec[47:32]}) |
-                ({32{offset == R_OPER_CYCLE}}   & oper_cycle) |
-                ({32{offset == R_OPER_EXT}}     & oper_ext) |
-                ({32{offset == R_OPER_LEN}}     & {23'h0, oper_len}) |
-                ({32{offset == R_CHANGE_LO}}    & change_time[31:0]) |
-                ({32{offset == R_CHANGE_HI}}    & change_time[63:32]) |
-                ({32{credit_hit}}               & credit_word) |
-                ({32{count_hit}}                & count_rdata) |
-                ({32{shadow_hit}}               & shadow_data);
+    source              = '0;
+    source[S_STATUS]    = offset == R_STATUS;
+    source[S_BASE_NS]   = offset == R_OPER_BASE_NS;
+    source[S_SEC_LO]    = offset == R_OPER_SEC_LO;
+    source[S_SEC_HI]    = offset == R_OPER_SEC_HI;
+    source[S_CYCLE]     = offset == R_OPER_CYCLE;
+    source[S_EXT]       = offset == R_OPER_EXT;
+    source[S_LEN]       = offset == R_OPER_LEN;
+    source[S_CHANGE_LO] = offset == R_CHANGE_LO;
+    source[S_CHANGE_HI] = offset == R_CHANGE_HI;
+    source[S_CREDIT]    = credit_hit;
+    source[S_COUNT]     = count_hit;
+    source[S_SHADOW]    = shadow_hit;
+  end
+
+  // A credit is read as its class passes the update, a counter in a cycle
+  // without an increment, a setting while no load runs.
+  assign read_wait = (source_q[S_CREDIT] && credit_class != offset[2:0]) ||
+                     (source_q[S_COUNT] && count_step) || (source_q[S_SHADOW] && loading);
+
+  always_comb begin
+    read_data = ({32{source_q[S_STATUS]}}    & {16'h0, gate_open, 2'b0, oper_bank, config_error,
+                                                window_valid, restarting, pending, oper_valid}) |
+                ({32{source_q[S_BASE_NS]}}   & oper_base_ns) |
+                ({32{source_q[S_SEC_LO]}}    & oper_base_sec[31:0]) |
+                ({32{source_q[S_SEC_HI]}}    & {16'h0, oper_base_sec[47:32]}) |
+                ({32{source_q[S_CYCLE]}}     & oper_cycle) |
+                ({32{source_q[S_EXT]}}       & oper_ext) |
+                ({32{source_q[S_LEN]}}       & {23'h0, oper_len}) |
+                ({32{source_q[S_CHANGE_LO]}} & change_time[31:0]) |
+                ({32{source_q[S_CHANGE_HI]}} & change_time[63:32]) |
+                ({32{source_q[S_CREDIT]}}    & credit_word) |
+                ({32{source_q[S_COUNT]}}     & count_rdata) |
+                ({32{source_q[S_SHADOW]}}    & shadow_data);
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bus_state      <= B_IDLE;
       reg_rsp        <= '0;
+      source_q       <= '0;
       list_we        <= 1'b0;
       list_re        <= 1'b0;
       config_req     <= 1'b0;
@@ -495,10 +519,12 @@ module tsn_sched
                 list_re   <= 1'b1;
                 bus_state <= B_LIST;
               end
-            end else if (reg_req.we || !read_wait) begin
-              reg_rsp.ack   <= 1'b1;
-              reg_rsp.rdata <= read_data;
-              if (reg_req.we && window_sel == 2'b01) begin
+            end else if (!reg_req.we) begin
+              source_q  <= source;
+              bus_state <= B_READ;
+            end else begin
+              reg_rsp.ack <= 1'b1;
+              if (window_sel == 2'b01) begin
                 case (offset)
                   R_CONTROL: begin
                     gate_enable <= reg_req.wdata[0];
@@ -517,6 +543,14 @@ module tsn_sched
                 endcase
               end
             end
+          end
+        end
+
+        B_READ: begin
+          if (!read_wait) begin
+            reg_rsp.ack   <= 1'b1;
+            reg_rsp.rdata <= read_data;
+            bus_state     <= B_IDLE;
           end
         end
 
