@@ -325,17 +325,19 @@ module tsn_sched
   // Read sources, one-hot and registered a cycle ahead of the answer
   typedef enum int {
     S_STATUS, S_BASE_NS, S_SEC_LO, S_SEC_HI, S_CYCLE, S_EXT, S_LEN, S_CHANGE_LO, S_CHANGE_HI,
-    S_CREDIT, S_COUNT, S_SHADOW, SOURCES
+    S_CREDIT, S_COUNT, S_SHADOW, S_LIST, SOURCES
   } source_e;
 
   logic [SOURCES-1:0] source, source_q;
+  logic [31:0]        shadow_mask;
 
   // ==========================================================================
   // Read-back copy of the settings in distributed RAM
   // ==========================================================================
   // Settings are read back from this copy, so the bus read mux carries only
   // the status, oper, credit, window and counter words. The copy takes the
-  // reset values while the counters clear.
+  // reset values while the counters clear. It stores every bit written, and
+  // a read masks the bits that the register does not implement.
   logic [31:0] shadow_mem [0:31];
   logic        shadow_hit;
   logic        setting_hit;
@@ -421,7 +423,7 @@ module tsn_sched
       shadow_wdata = setting_reset(clear_addr);
     end else if (setting_write) begin
       shadow_addr  = shadow_slot(offset[5:0]);
-      shadow_wdata = reg_req.wdata & setting_mask(offset);
+      shadow_wdata = reg_req.wdata;
     end
   end
   // The read port serves the setting loads, then the bus, and otherwise
@@ -434,11 +436,10 @@ module tsn_sched
   assign delay_load  = loading && load_step == 2'd0;
   assign guard_load  = loading && load_step == 2'd1;
 
-  // the selection's own slope copy, cleared with the counters
-  assign slope_we    = clearing ? clear_addr[4:3] == 2'b00 :
-                                  setting_write && offset[8:3] == R_IDLE_SLOPE[8:3];
-  assign slope_class = clearing ? clear_addr[2:0] : offset[2:0];
-  assign slope_word  = clearing ? 32'h0 : reg_req.wdata;
+  // the selection's own slope copy takes every write of the slope words
+  assign slope_we    = shadow_we && shadow_addr[4:3] == 2'b11;
+  assign slope_class = shadow_addr[2:0];
+  assign slope_word  = shadow_wdata;
 
   always_ff @(posedge clk_core) begin
     if (shadow_we) shadow_mem[shadow_addr] <= shadow_wdata;
@@ -458,6 +459,10 @@ module tsn_sched
     source[S_CREDIT]    = credit_hit;
     source[S_COUNT]     = count_hit;
     source[S_SHADOW]    = shadow_hit;
+    if (window_sel[1]) begin
+      source         = '0;
+      source[S_LIST] = 1'b1;
+    end
   end
 
   // A credit is read as its class passes the update, a counter in a cycle
@@ -478,7 +483,8 @@ module tsn_sched
                 ({32{source_q[S_CHANGE_HI]}} & change_time[63:32]) |
                 ({32{source_q[S_CREDIT]}}    & credit_word) |
                 ({32{source_q[S_COUNT]}}     & count_rdata) |
-                ({32{source_q[S_SHADOW]}}    & shadow_data);
+                (shadow_mask                 & shadow_data) |
+                ({32{source_q[S_LIST]}}      & list_rdata);
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -486,6 +492,7 @@ module tsn_sched
       bus_state      <= B_IDLE;
       reg_rsp        <= '0;
       source_q       <= '0;
+      shadow_mask    <= '0;
       list_we        <= 1'b0;
       list_re        <= 1'b0;
       config_req     <= 1'b0;
@@ -516,12 +523,15 @@ module tsn_sched
                 list_we     <= ~window_sel[0];
                 reg_rsp.ack <= 1'b1;
               end else begin
-                list_re   <= 1'b1;
-                bus_state <= B_LIST;
+                list_re     <= 1'b1;
+                source_q    <= source;
+                shadow_mask <= '0;
+                bus_state   <= B_LIST;
               end
             end else if (!reg_req.we) begin
-              source_q  <= source;
-              bus_state <= B_READ;
+              source_q    <= source;
+              shadow_mask <= {32{source[S_SHADOW]}} & setting_mask(offset);
+              bus_state   <= B_READ;
             end else begin
               reg_rsp.ack <= 1'b1;
               if (window_sel == 2'b01) begin
@@ -557,7 +567,7 @@ module tsn_sched
         B_LIST: begin
           if (list_rvalid) begin
             reg_rsp.ack   <= 1'b1;
-            reg_rsp.rdata <= list_rdata;
+            reg_rsp.rdata <= read_data;
             bus_state     <= B_IDLE;
           end
         end

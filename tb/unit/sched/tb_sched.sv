@@ -878,6 +878,22 @@ module tb_sched;
     expect_eq("start delay register at 100 Mb/s", value, 1_700);
     reg_read(SCHED + R_GUARD_100M, value);
     expect_eq("guard band register at 100 Mb/s", value, 200);
+
+    // unimplemented bits read as zero
+    reg_write(SCHED + R_SEC_HI, 32'hFFFF_FFFF);
+    reg_write(SCHED + R_LEN, 32'hFFFF_FFFF);
+    reg_write(SCHED + R_MODE, 32'hFFFF_FF00);
+    reg_write(SCHED + R_CONTROL, 32'hFFFF_FFFC);
+    reg_read(SCHED + R_SEC_HI, value);
+    expect_eq("admin seconds 47:32 read back", value, 32'h0000_FFFF);
+    reg_read(SCHED + R_LEN, value);
+    expect_eq("admin list length read back", value, 32'h0000_01FF);
+    reg_read(SCHED + R_MODE, value);
+    expect_eq("class mode read back", value, 32'h0000_0000);
+    reg_read(SCHED + R_CONTROL, value);
+    expect_eq("control read back", value, 32'h0000_0000);
+    reg_read(SCHED + R_CYCLE, value);
+    expect_eq("admin cycle time next to them", value, 1_000_000);
   endtask
 
   int held_windows = 0;
