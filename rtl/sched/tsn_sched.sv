@@ -240,14 +240,14 @@ module tsn_sched
   logic [4:0]  clear_addr;
   logic [4:0]  bus_count_addr;
 
+  // The clear writes the incremented all-ones word, so the increment needs
+  // no gate on its result.
   assign count_raddr = count_step ? count_addr : bus_count_addr;
-  assign count_rdata = count_mem[count_raddr];
+  assign count_rdata = clearing ? '1 : count_mem[count_raddr];
 
   always_ff @(posedge clk_core) begin
-    if (clearing)
-      count_mem[clear_addr] <= '0;
-    else if (count_step)
-      count_mem[count_addr] <= count_rdata + 32'd1;
+    if (clearing || count_step)
+      count_mem[clearing ? clear_addr : count_addr] <= count_rdata + 32'd1;
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
