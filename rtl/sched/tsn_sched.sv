@@ -169,7 +169,7 @@ module tsn_sched
   // Shapers and selection
   // ==========================================================================
   logic        slope_we;
-  logic [2:0]  slope_class;
+  logic [3:0]  slope_class;
   logic [31:0] slope_word;
   logic        delay_load, guard_load;
   logic [31:0] shadow_data;
@@ -436,9 +436,10 @@ module tsn_sched
   assign delay_load  = loading && load_step == 2'd0;
   assign guard_load  = loading && load_step == 2'd1;
 
-  // the selection's own slope copy takes every write of the slope words
-  assign slope_we    = shadow_we && shadow_addr[4:3] == 2'b11;
-  assign slope_class = shadow_addr[2:0];
+  // The selection's own slope copy takes every write of the slope words.
+  // Its upper half must read as zero and is cleared with the window words.
+  assign slope_we    = shadow_we && (shadow_addr[4:3] == 2'b11 || (clearing && shadow_addr[4:3] == 2'b01));
+  assign slope_class = {~shadow_addr[4], shadow_addr[2:0]};
   assign slope_word  = shadow_wdata;
 
   always_ff @(posedge clk_core) begin

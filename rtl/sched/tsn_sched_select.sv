@@ -32,7 +32,7 @@ module tsn_sched_select
 
   input  logic [CLASSES-1:0]            class_cbs,
   input  logic                          slope_we,
-  input  logic [2:0]                    slope_class,
+  input  logic [3:0]                    slope_class,
   input  logic [31:0]                   slope_word,
   input  logic                          delay_load,
   input  logic                          guard_load,
@@ -231,10 +231,10 @@ module tsn_sched_select
   // remainder carries into the next rotation. A cycle with no frame waiting
   // and a stored credit of zero or more clears the count and restarts the
   // credit from zero at the update.
-  logic [31:0]              slope_mem  [CLASSES];
+  logic [31:0]              slope_mem  [2*CLASSES];
   logic [43:0]              credit_mem [CLASSES];
-  logic [CLASSES-1:0][3:0]  earned;
-  logic [CLASSES-1:0][3:0]  earned_next;
+  logic [CLASSES-1:0][2:0]  earned;          // earning cycles modulo 8
+  logic [CLASSES-1:0]       earned_eight;    // eight more since the last update
   logic [CLASSES-1:0]       restarted;
   logic [CLASSES-1:0]       negative;
   logic [CLASSES-1:0]       waiting;
@@ -242,6 +242,7 @@ module tsn_sched_select
   logic [CLASSES-1:0]       restarting;
   logic [31:0]              slope_now;
   logic                     carry0;
+  logic                     charge_due;      // the charged class is in stage 0
   logic                     charge0;
   logic signed [45:0]       addend1;
   logic                     restart1;
@@ -256,33 +257,40 @@ module tsn_sched_select
   always_ff @(posedge clk) begin
     if (slope_we) slope_mem[slope_class] <= slope_word;
   end
-  assign slope_now = slope_mem[slot];
+  // The upper half of the slope RAM holds zeros, read by a class that hands
+  // over no slopes.
+  assign slope_now = slope_mem[{~carry0, slot}];
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       waiting[c]     = head_valid[c] | recent[c];
       restarting[c]  = ~waiting[c] & ~negative[c];
       earning[c]     = gates[c] & (waiting[c] | negative[c]);
-      earned_next[c] = earned[c] + {3'b0, earning[c]};
     end
   end
 
   always_comb begin
     carry0 = 1'b0;
     for (int c = 0; c < CLASSES; c++)
-      carry0 |= slot_hot[c] & earned[c][3] & ~restarting[c];
+      carry0 |= slot_hot[c] & earned_eight[c] & ~restarting[c];
   end
 
-  assign charge0      = charge_pend & (charge_tc == slot);
+  assign charge_due   = charge_pend & (charge_tc == slot);
+  assign charge0      = charge_due & (|(class_cbs & slot_hot));
   assign charge_units = 12'(charge_len) + 12'd20;
 
   // The count needs no reset, because it is held at zero for a strict class
   // and every class starts strict.
+  // The count runs on through an update, which takes only its eighth.
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLASSES; c++) begin
-      if (restarting[c] || !class_cbs[c]) earned[c] <= '0;
-      else if (slot_hot[c])               earned[c] <= {1'b0, earned[c][2:0]} + {3'b0, earning[c]};
-      else                                earned[c] <= earned_next[c];
+      if (restarting[c] || !class_cbs[c]) begin
+        earned[c]       <= '0;
+        earned_eight[c] <= 1'b0;
+      end else begin
+        earned[c]       <= earned[c] + {2'b0, earning[c]};
+        earned_eight[c] <= (earned_eight[c] & ~slot_hot[c]) | (&earned[c] & earning[c]);
+      end
     end
   end
 
@@ -295,14 +303,9 @@ module tsn_sched_select
       for (int c = 0; c < CLASSES; c++)
         if (slot_hot[c])        restarted[c] <= 1'b0;
         else if (restarting[c]) restarted[c] <= 1'b1;
-      addend1  <= {{11'b0, carry0 ? slope_now[31:20] : 12'h0} -
-                   {11'b0, charge0 ? charge_units : 12'h0},
-                   carry0 ? slope_now[19:0] : 20'h0, 3'b0};
-      restart1 <= |((restarting | restarted) & slot_hot);
-      if (!(|(class_cbs & slot_hot))) begin
-        addend1  <= '0;
-        restart1 <= 1'b1;
-      end
+      addend1  <= {{11'b0, slope_now[31:20]} - {11'b0, charge0 ? charge_units : 12'h0},
+                   slope_now[19:0], 3'b0};
+      restart1 <= |((restarting | restarted | ~class_cbs) & slot_hot);
     end
   end
 
@@ -399,7 +402,7 @@ module tsn_sched_select
         outstanding <= outstanding - 2'd1;
 
       // the charge waits for the class's next credit update
-      if (charge0) charge_pend <= 1'b0;
+      if (charge_due) charge_pend <= 1'b0;
       if (recent_left != '0) recent_left <= recent_left - 4'd1;
       else                   recent      <= '0;
       taken <= handshake;
