@@ -71,11 +71,6 @@ module tsn_sched_select
   // ==========================================================================
   logic [31:0] start_delay;
   logic [31:0] guard_band;
-  logic [9:0]  fit_margin;      // result age plus preamble time
-  logic [9:0]  preamble_ns;
-
-  assign preamble_ns = speed_1g ? 10'd64 : 10'd640;
-  assign fit_margin  = 10'(PIPE_NS) + preamble_ns;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,7 +202,7 @@ module tsn_sched_select
       window2     <= '0;
       window_read2 <= 1'b0;
     end else begin
-      frame_time1 <= byte_times(taken ? charge_units : {1'b0, length_now}, speed_1g);
+      frame_time1 <= byte_times(taken ? charge_units : 12'(length_now) + 12'd8, speed_1g);
       valid1      <= |(head_valid & slot_hot);
       need2       <= 32'(frame_time1) + guard_band;
       room2       <= limit_now - latest_start;
@@ -219,8 +214,8 @@ module tsn_sched_select
 
   assign room_left   = room2 - need2;
   assign window_left = {1'b0, window2} - {1'b0, need2};
-  assign fits        = !room_left[31] && (room_left[30:10] != '0 || room_left[9:0] >= fit_margin);
-  assign too_long    = window_left[32] || (window_left[31:10] == '0 && window_left[9:0] < preamble_ns);
+  assign fits        = !room_left[31] && (room_left[30:8] != '0 || room_left[7:0] >= 8'(PIPE_NS));
+  assign too_long    = window_left[32];
 
   // ==========================================================================
   // Credit-based shapers
