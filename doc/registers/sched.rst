@@ -178,6 +178,11 @@ bits and wrap.
      - RO
      - Gate engine restarts (time set or step, list switch)
 
+A write is acknowledged in the cycle after its request at the earliest,
+and a read one cycle later than a write, because its source is selected in
+the first cycle and the answer registered in the second. Bits that a
+register does not implement read as zero.
+
 The start delay and guard band defaults are conservative placeholders. The
 specification derives the figures that the design needs. Only the values of
 the current port speed are applied. They are reloaded in three core cycles
@@ -315,8 +320,8 @@ next update restarts from zero. A dequeued class is charged (wire length +
 20) x 8 bits at its next update. For 13 cycles after its own dequeue a
 class counts as having a head frame, because the queue's refill gap is not
 an empty queue. Strict classes hold a credit of zero. A read of CREDIT[c]
-is answered when class c passes its update, within 8 core cycles, and a
-counter read waits for a cycle without a counter increment.
+is answered when class c passes its update, within 9 core cycles of the
+request, and a counter read waits for a cycle without a counter increment.
 
 A head frame whose (wire length + 8) byte times plus the guard band exceed
 the longest open window of its class is dropped with drop_valid and counted,
