@@ -162,7 +162,6 @@ module tsn_sched_select
   logic [31:0] limit_now;
   logic [31:0] need2, room2;
   logic [31:0] room_left;
-  logic [32:0] window_left;
   logic [31:0] window2;
   logic        window_read2;
   logic        fits, too_long;
@@ -213,9 +212,8 @@ module tsn_sched_select
   end
 
   assign room_left   = room2 - need2;
-  assign window_left = {1'b0, window2} - {1'b0, need2};
   assign fits        = !room_left[31] && (room_left[30:8] != '0 || room_left[7:0] >= 8'(PIPE_NS));
-  assign too_long    = window_left[32];
+  assign too_long    = window2 < need2;
 
   // ==========================================================================
   // Credit-based shapers
