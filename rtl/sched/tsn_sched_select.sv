@@ -213,7 +213,7 @@ module tsn_sched_select
 
   assign room_left   = room2 - need2;
   assign fits        = !room_left[31] && (room_left[30:8] != '0 || room_left[7:0] >= 8'(PIPE_NS));
-  assign too_long    = window2 < need2;
+  assign too_long    = 1'(({1'b0, window2} - {1'b0, need2}) >> 32);
 
   // ==========================================================================
   // Credit-based shapers
