@@ -265,7 +265,7 @@ module tsn_sched_select
   always_comb begin
     carry0 = 1'b0;
     for (int c = 0; c < CLASSES; c++)
-      carry0 |= slot_hot[c] & earned_eight[c] & ~restarting[c];
+      carry0 |= slot_hot[c] & earned_eight[c] & ~restarting[c] & class_cbs[c];
   end
 
   assign charge_due   = charge_pend & (charge_tc == slot);
