@@ -90,6 +90,8 @@ module tsn_sched_select
   // its limit and credit, stage 2 ranks it.
   logic [2:0]         slot;
   logic [CLASSES-1:0] slot_hot, class1_hot, class2_hot;
+  logic [CLASSES-1:0] cbs;             // class modes, a cycle after the register
+  logic [CLASSES-1:0] slot_cbs;        // slot_hot of a CBS class
   logic [2:0]         class1, class2;
   logic               clean0, clean1, clean2, clean3;
   logic               valid1, valid2;
@@ -106,6 +108,8 @@ module tsn_sched_select
     if (!rst_n) begin
       slot       <= 3'd7;
       slot_hot   <= 8'h80;
+      cbs        <= '0;
+      slot_cbs   <= '0;
       class1_hot <= 8'h01;
       class2_hot <= 8'h01;
       class1     <= '0;
@@ -116,6 +120,8 @@ module tsn_sched_select
     end else begin
       slot       <= slot - 3'd1;
       slot_hot   <= {slot_hot[0], slot_hot[CLASSES-1:1]};
+      cbs        <= class_cbs;
+      slot_cbs   <= {slot_hot[0], slot_hot[CLASSES-1:1]} & class_cbs;
       class1_hot <= slot_hot;
       class2_hot <= class1_hot;
       class1     <= slot;
@@ -265,11 +271,11 @@ module tsn_sched_select
   always_comb begin
     carry0 = 1'b0;
     for (int c = 0; c < CLASSES; c++)
-      carry0 |= slot_hot[c] & earned_eight[c] & ~restarting[c] & class_cbs[c];
+      carry0 |= slot_cbs[c] & earned_eight[c] & ~restarting[c];
   end
 
   assign charge_due   = charge_pend & (charge_tc == slot);
-  assign charge0      = charge_due & (|(class_cbs & slot_hot));
+  assign charge0      = charge_due & (|slot_cbs);
   assign charge_units = 12'(charge_len) + 12'd20;
 
   // The count needs no reset, because it is held at zero for a strict class
@@ -277,7 +283,7 @@ module tsn_sched_select
   // The count runs on through an update, which takes only its eighth.
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLASSES; c++) begin
-      if (restarting[c] || !class_cbs[c]) begin
+      if (restarting[c] || !cbs[c]) begin
         earned[c]       <= '0;
         earned_eight[c] <= 1'b0;
       end else begin
@@ -298,7 +304,7 @@ module tsn_sched_select
         else if (restarting[c]) restarted[c] <= 1'b1;
       addend1  <= {{11'b0, slope_now[31:20]} - {11'b0, charge0 ? charge_units : 12'h0},
                    slope_now[19:0], 3'b0};
-      restart1 <= |((restarting | restarted | ~class_cbs) & slot_hot);
+      restart1 <= |((restarting | restarted) & slot_hot) | ~(|slot_cbs);
     end
   end
 
@@ -356,7 +362,7 @@ module tsn_sched_select
   assign deq_event_tc = charge_tc;
   assign handshake = deq_valid & deq_ready;
 
-  assign credit_ok = ~(|(class_cbs & negative & class2_hot));
+  assign credit_ok = ~(|(cbs & negative & class2_hot));
   assign drop_now  = drop_due & clean3 & window_valid & ~unlimited & ~drop_valid;
   assign invalidate = handshake | drop_now | restart_q | limit_lowered;
 
