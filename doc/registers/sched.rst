@@ -317,7 +317,8 @@ waits or its stored credit is negative, and its update adds eight slopes
 for every eight cycles earned, keeping the rest of the count. A cycle with
 no head frame and a stored credit of zero or more clears the count, and the
 next update restarts from zero. A dequeued class is charged (wire length +
-20) x 8 bits at its next update. For 13 cycles after its own dequeue a
+20) x 8 bits at its next update. A CLASS_MODE write reaches the shapers one
+core cycle after its acknowledge. For 13 cycles after its own dequeue a
 class counts as having a head frame, because the queue's refill gap is not
 an empty queue. Strict classes hold a credit of zero. A read of CREDIT[c]
 is answered when class c passes its update, within 9 core cycles of the

@@ -560,3 +560,173 @@ Only seeds 1 and 2 were run, on the unit alone. The restart after a
 one-second step (0.9 us in section 8.3) was not measured again. The names
 pend_base and seg_end are kept in the engine because the scheduler
 testbench probes them.
+
+## Third area pass on the register block and the selection
+
+### Cause and fix
+
+At cd3490b the register block in tsn_sched.sv took 869 LUT sites of its own
+and the selection unit 1,007, against targets of 500 and 700. Copies of the
+RTL synthesized with one part removed gave the cost of each part, as listed
+in the following table (LUT sites, hierarchy kept, at cd3490b).
+
+| Part removed                                                 | LUT sites |
+|--------------------------------------------------------------|----------:|
+| Oper parameters and change time in the bus read mux (8 words) |       205 |
+| Counter RAM with its increment and its read source           |       152 |
+| Credit read source                                           |        34 |
+| Close limit multiplexer of the selection (8 to 1, 32 bits)   |       170 |
+| Head length multiplexer of the selection (8 to 1, 11 bits)   |        62 |
+| Credit path (RAMs, adder, saturation, counts, addend)        |       208 |
+| Latest start (sum, catch-up compare, advance)                |        95 |
+| Window check                                                 |        42 |
+
+In the register block the read mux was built from address compares, so
+every LUT of the AND-OR tree also decoded the address. The read source is
+now decoded in the first cycle of a read into a registered one-hot select,
+and the answer is registered in the second, one cycle later than before and
+well inside the 60 cycles that the lane decoder allows. Address ranges are
+decoded from bit patterns in place of magnitude compares. The read-back RAM
+stores a setting as written and the read masks the bits that the register
+does not implement, with a mask registered alongside the select. The
+selection's slope copy takes its address and data from the read-back RAM's
+write port, which removes its own clear multiplexer, and list reads are
+answered through the same read mux. The counter clear writes the increment
+of a forced all-ones read, so the increment's result needs no clear gate.
+
+In the selection unit the slope RAM has a second half that is cleared and
+never written, and a class that hands over no slopes reads from it, which
+replaces the gate on the slope word. A strict class gets no charge and no
+hand-over and restarts from zero, so the addend needs no override. The
+earning count runs modulo 8 through an update, with a flag for the eighth
+cycle. The frame time of the fit and window checks now includes the
+preamble, so the window check is the borrow of one difference and the fit
+check compares with the 144 ns result age at both speeds. The class modes
+reach the selection a cycle after the register, with the slot's CBS bit
+registered, so the hand-over decision in front of the slope RAM's address
+has no mode term. The ports see the same behaviour, except that a register
+read is answered a cycle later and a CLASS_MODE write reaches the shapers a
+cycle later, as the register document now states.
+
+### Cells
+
+Each module figure comes from `bash scripts/unit_area.sh MODULE OUTDIR`.
+The register block's own logic is given twice. The first figure is the
+whole scheduler less its two units. The second comes from the same Yosys
+commands with the hierarchy kept (read_slang --best-effort-hierarchy,
+synth_ecp5 -noflatten), where the gate engine's unused window outputs are
+not trimmed. The following table compares main at cd3490b with the branch
+at da8c64e.
+
+| Module                          | Commit  | LUT4  | CCU2C | LUT sites | FF    | DPR16X4 | DP16KD |
+|---------------------------------|---------|------:|------:|----------:|------:|--------:|-------:|
+| tsn_sched_select                | cd3490b |   613 |   153 |     1,007 |   366 |      22 |      0 |
+| tsn_sched_select                | da8c64e |   549 |   155 |       947 |   382 |      22 |      0 |
+| tsn_sched own, whole less units | cd3490b |       |       |       806 |       |         |        |
+| tsn_sched own, whole less units | da8c64e |       |       |       635 |       |         |        |
+| tsn_sched own, hierarchy kept   | cd3490b |   683 |    29 |       869 |   360 |      32 |      0 |
+| tsn_sched own, hierarchy kept   | da8c64e |   510 |    19 |       676 |   380 |      32 |      0 |
+| tsn_sched, whole                | cd3490b | 2,743 |   456 |     3,871 | 2,270 |      54 |      2 |
+| tsn_sched, whole                | da8c64e | 2,536 |   444 |     3,640 | 2,306 |      54 |      2 |
+
+The steps are listed in the following table, with the register block and
+the selection in LUT sites with the hierarchy kept. The selection's figure
+moves by up to 7 LUT sites between runs of ABC on an unchanged unit.
+
+| Commit  | Step                                                                  | Register block | Selection |
+|---------|-----------------------------------------------------------------------|---------------:|----------:|
+| cd3490b | Start of the work                                                     |            869 |     1,005 |
+| bcd9945 | Registered one-hot read select, ranges decoded from bit patterns      |            799 |     1,012 |
+| a766bab | Settings masked on read, slope copy from the RAM's write port, list reads through the mux |  711 | 1,010 |
+| c70f36e | Counter clear through the increment                                   |            679 |     1,010 |
+| ef7efa7 | Zero half of the slope RAM, strict classes without charge, count modulo 8 |        676 |       969 |
+| 27f8359 | Preamble in the frame time of both checks                             |            676 |       951 |
+| 72e0c17 | Window check as a compare, for lint                                   |            676 |       944 |
+| 81c8963 | Window check from the borrow of a 33-bit difference                   |            676 |       950 |
+| 2a38321 | No hand-over for a class that is strict at its update                 |            676 |       948 |
+| da8c64e | Class modes a cycle late, the slot's CBS bit registered               |            676 |       950 |
+
+Three steps were measured and not kept, at bcd9945 (799 LUT sites). A
+counter RAM of 16 words with the restart counter in a register of its own
+gave 814, the oper words paired in the read mux by address bit 0 gave 815,
+and a valid flag per counter in place of the clear gave 836.
+
+### Out-of-context runs
+
+Each run used the committed flow at 104 MHz on a copy of the RTL of the
+commit named:
+
+    bash flow/ooc.sh tsn_sched 104 build/ooc_sched rtl/common/tsn_ram_sdp.sv rtl/sched/*.sv
+
+| Run | Commit  | Seed | clk_core MHz | TRELLIS_COMB | FF    | RAMW | Worst path |
+|-----|---------|-----:|-------------:|-------------:|------:|-----:|------------|
+| 42  | cd3490b | 1    | 117.67       | 4,133        | 2,270 | 54   | Counter increment |
+| 43  | bcd9945 | 1    | 121.01       | 4,050        | 2,284 | 54   | Latest start catch-up into its clock enable |
+| 44  | 27f8359 | 1    | 111.38       | 3,865        | 2,290 | 54   | Selection ranking control |
+| 45  | 27f8359 | 2    | 115.61       | 3,865        | 2,290 | 54   | Gate engine arithmetic control |
+| 46  | 72e0c17 | 1    | 116.60       | 3,911        | 2,290 | 54   | Counter increment |
+| 47  | 72e0c17 | 2    | 114.50       | 3,911        | 2,290 | 54   | Latest start catch-up |
+| 48  | 81c8963 | 1    | 118.86       | 3,855        | 2,290 | 54   | Hand-over decision through the slope RAM address into the addend |
+| 49  | 81c8963 | 2    | 115.96       | 3,855        | 2,290 | 54   | Selection ranking control |
+| 50  | 2a38321 | 1    | 110.06       | 3,867        | 2,290 | 54   | Hand-over decision through the slope RAM address into the addend |
+| 51  | 2a38321 | 2    | 117.98       | 3,867        | 2,290 | 54   | Latest start catch-up |
+| 52  | 2a38321 | 3    | 112.33       | 3,867        | 2,290 | 54   | Hand-over decision through the slope RAM address into the addend |
+| 53  | da8c64e | 1    | 111.31       | 3,886        | 2,306 | 54   | Fit check into the eligible and drop registers |
+| 54  | da8c64e | 2    | 116.89       | 3,886        | 2,306 | 54   | Time sample through the latest start sum |
+
+No hold violation was reported. Commit 2a38321 put the class mode into the
+hand-over decision, which reaches the slope RAM's read address, and runs 50
+and 52 show that path at 2.75 and 2.56 ns of logic with 6.34 ns of routing.
+Commit da8c64e takes the modes a cycle after the register, with the slot's
+CBS bit registered, so the decision has as many inputs as at 81c8963. Run
+53 reports:
+
+    clk_core                                       111.31     104.00  met
+    hold: no violation reported
+    TRELLIS_COMB      3886 of   83640
+
+Its worst path runs from a pipeline register of the fit check through the
+room difference and the fit decision into the eligible and drop registers,
+2.62 ns of logic and 6.36 ns of routing. Run 54 is limited by the time
+sample through the latest start sum, 3.40 ns and 5.15 ns.
+
+### Tests
+
+At da8c64e the 13 tests of tb_sched, sched_lint, sched_synth_ebr, the four
+tb_gcl tests, refmodel_gate_scan, doc_check, make lint, `make -C model
+test` and the top-level tests top_smoke, top_cbs_backlog, top_line_rate_64,
+top_line_rate_1522, top_gate_close_limit_1g, top_gate_close_limit_100m,
+top_head_longer_than_window, top_latency_limits,
+top_time_step_and_list_switch and top_gcl_full_longest_interval passed.
+speed_settings now also writes all ones to ADMIN_BASE_SEC_HI,
+ADMIN_LIST_LEN, CLASS_MODE and CONTROL and expects the unimplemented bits
+to read as zero. It failed with four errors on a copy that stored and read
+every bit.
+
+### Outcome
+
+The whole scheduler is 250 LUT sites smaller per port at the same function
+(3,871 to 3,621 at 2a38321, 3,640 at da8c64e), or about 1,500 over the six
+ports, and its out-of-context speed stays above 104 MHz on every seed run.
+Neither target is met. The selection unit takes 947 LUT sites against 700,
+and the register block 635 (whole less units) or 676 (hierarchy kept)
+against 500. The parts that remain are set by the fixed ports. The gate
+engine hands over eight 32-bit close limits and eight oper and change-time
+words as parallel registers, and the egress queue eight head lengths, so
+the close limit and head length multiplexers (about 230 LUT sites) and the
+oper words in the read mux (about 205) stay as long as those port lists
+do. A copy of the oper parameters in the read-back RAM would replace the
+read mux words, but it would have to follow the gate engine's capture and
+switch exactly and needs twelve more RAM words. The credit path keeps a
+44-bit saturating adder, the earning counts of eight classes and three
+RAMs, and the fit path seven 32-bit carry chains.
+
+### Not checked
+
+Only the unit alone was placed and routed. The selection unit alone was not
+run out of context. A class switched to strict at its update now restarts
+at zero in that update, as the reference model does, but no test checks
+the credit in the rotation after a mode change. The four-state run was not
+repeated, and the slope RAM's upper half reads as unknown until the clear
+after reset has written it, which a strict class's restart then carries
+into its credit for at most one rotation.
