@@ -278,9 +278,9 @@ module tsn_sched_select
   assign charge0      = charge_due & (|slot_cbs);
   assign charge_units = 12'(charge_len) + 12'd20;
 
-  // The count needs no reset, because it is held at zero for a strict class
-  // and every class starts strict.
-  // The count runs on through an update, which takes only its eighth.
+  // The count runs on through an update, which takes only its eighth. It
+  // needs no reset, because it is held at zero for a strict class and every
+  // class starts strict.
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLASSES; c++) begin
       if (restarting[c] || !cbs[c]) begin
