@@ -705,9 +705,9 @@ every bit.
 
 ### Outcome
 
-The whole scheduler is 250 LUT sites smaller per port at the same function
-(3,871 to 3,621 at 2a38321, 3,640 at da8c64e), or about 1,500 over the six
-ports, and its out-of-context speed stays above 104 MHz on every seed run.
+The whole scheduler is 231 LUT sites smaller per port at the same function
+(3,871 to 3,640 at da8c64e), or about 1,400 over the six ports, and its
+out-of-context speed stays above 104 MHz on every seed run.
 Neither target is met. The selection unit takes 947 LUT sites against 700,
 and the register block 635 (whole less units) or 676 (hierarchy kept)
 against 500. The parts that remain are set by the fixed ports. The gate
