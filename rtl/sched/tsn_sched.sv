@@ -169,7 +169,7 @@ module tsn_sched
   // Shapers and selection
   // ==========================================================================
   logic        slope_we;
-  logic [2:0]  slope_class;
+  logic [3:0]  slope_class;
   logic [31:0] slope_word;
   logic        delay_load, guard_load;
   logic [31:0] shadow_data;
@@ -240,14 +240,14 @@ module tsn_sched
   logic [4:0]  clear_addr;
   logic [4:0]  bus_count_addr;
 
+  // The clear writes the incremented all-ones word, so the increment needs
+  // no gate on its result.
   assign count_raddr = count_step ? count_addr : bus_count_addr;
-  assign count_rdata = count_mem[count_raddr];
+  assign count_rdata = clearing ? '1 : count_mem[count_raddr];
 
   always_ff @(posedge clk_core) begin
-    if (clearing)
-      count_mem[clear_addr] <= '0;
-    else if (count_step)
-      count_mem[count_addr] <= count_rdata + 32'd1;
+    if (clearing || count_step)
+      count_mem[clearing ? clear_addr : count_addr] <= count_rdata + 32'd1;
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -299,7 +299,7 @@ module tsn_sched
   // ==========================================================================
   // Register bus
   // ==========================================================================
-  typedef enum logic {B_IDLE, B_LIST} bus_state_e;
+  typedef enum logic [1:0] {B_IDLE, B_READ, B_LIST} bus_state_e;
 
   bus_state_e  bus_state;
   logic [1:0]  window_sel;
@@ -318,20 +318,26 @@ module tsn_sched
   assign list_roper = window_sel[0];
 
   // counter words 0x40 to 0x50 map to count slots 0 to 16
-  assign bus_count_addr = 5'(offset - R_COUNTERS);
-  assign count_hit      = (offset >= R_COUNTERS) && (offset < R_COUNTERS + 9'(COUNTERS));
+  assign bus_count_addr = offset[4:0];
+  assign count_hit      = offset[8:4] == R_COUNTERS[8:4] || offset == R_COUNTERS + 9'(COUNTERS - 1);
   assign credit_hit     = offset[8:3] == R_CREDIT[8:3];
 
-  // A credit is read as its class passes the update, a counter in a cycle
-  // without an increment.
-  assign read_wait = (credit_hit && credit_class != offset[2:0]) || (count_hit && count_step);
+  // Read sources, one-hot and registered a cycle ahead of the answer
+  typedef enum int {
+    S_STATUS, S_BASE_NS, S_SEC_LO, S_SEC_HI, S_CYCLE, S_EXT, S_LEN, S_CHANGE_LO, S_CHANGE_HI,
+    S_CREDIT, S_COUNT, S_SHADOW, S_LIST, SOURCES
+  } source_e;
+
+  logic [SOURCES-1:0] source, source_q;
+  logic [31:0]        shadow_mask;
 
   // ==========================================================================
   // Read-back copy of the settings in distributed RAM
   // ==========================================================================
   // Settings are read back from this copy, so the bus read mux carries only
   // the status, oper, credit, window and counter words. The copy takes the
-  // reset values while the counters clear.
+  // reset values while the counters clear. It stores every bit written, and
+  // a read masks the bits that the register does not implement.
   logic [31:0] shadow_mem [0:31];
   logic        shadow_hit;
   logic        setting_hit;
@@ -381,9 +387,8 @@ module tsn_sched
 
   assign load_slot       = 5'(R_DELAY_1G) + {2'b0, load_step, 1'b0} + {4'b0, ~speed_q};
 
-  assign setting_hit = (offset == R_CONTROL) ||
-                       (offset >= R_ADMIN_BASE_NS && offset <= R_ADMIN_LEN) ||
-                       (offset >= R_DELAY_1G && offset <= R_CLASS_MODE) ||
+  assign setting_hit = (offset[8:3] == 6'h00 && offset[2:0] != 3'd1) ||
+                       (offset[8:3] == 6'h02 && offset[2:0] != 3'd7) ||
                        (offset[8:3] == R_IDLE_SLOPE[8:3]);
   assign shadow_hit  = setting_hit || (offset[8:3] == R_WINDOW[8:3]);
 
@@ -418,7 +423,7 @@ module tsn_sched
       shadow_wdata = setting_reset(clear_addr);
     end else if (setting_write) begin
       shadow_addr  = shadow_slot(offset[5:0]);
-      shadow_wdata = reg_req.wdata & setting_mask(offset);
+      shadow_wdata = reg_req.wdata;
     end
   end
   // The read port serves the setting loads, then the bus, and otherwise
@@ -431,37 +436,64 @@ module tsn_sched
   assign delay_load  = loading && load_step == 2'd0;
   assign guard_load  = loading && load_step == 2'd1;
 
-  // the selection's own slope copy, cleared with the counters
-  assign slope_we    = clearing ? clear_addr[4:3] == 2'b00 :
-                                  setting_write && offset[8:3] == R_IDLE_SLOPE[8:3];
-  assign slope_class = clearing ? clear_addr[2:0] : offset[2:0];
-  assign slope_word  = clearing ? 32'h0 : reg_req.wdata;
+  // The selection's own slope copy takes every write of the slope words.
+  // Its upper half must read as zero and is cleared with the window words.
+  assign slope_we    = shadow_we && (shadow_addr[4:3] == 2'b11 || (clearing && shadow_addr[4:3] == 2'b01));
+  assign slope_class = {~shadow_addr[4], shadow_addr[2:0]};
+  assign slope_word  = shadow_wdata;
 
   always_ff @(posedge clk_core) begin
     if (shadow_we) shadow_mem[shadow_addr] <= shadow_wdata;
   end
 
   always_comb begin
-    // the sources are disjoint, so they are merged by AND-OR
-    read_data = ({32{offset == R_STATUS}}       & {16'h0, gate_open, 2'b0, oper_bank, config_error,
-                                                   window_valid, restarting, pending, oper_valid}) |
-                ({32{offset == R_OPER_BASE_NS}} & oper_base_ns) |
-                ({32{offset == R_OPER_SEC_LO}}  & oper_base_sec[31:0]) |
-                ({32{offset == R_OPER_SEC_HI}}  & {16'h0, oper_base_sec[47:32]}) |
-                ({32{offset == R_OPER_CYCLE}}   & oper_cycle) |
-                ({32{offset == R_OPER_EXT}}     & oper_ext) |
-                ({32{offset == R_OPER_LEN}}     & {23'h0, oper_len}) |
-                ({32{offset == R_CHANGE_LO}}    & change_time[31:0]) |
-                ({32{offset == R_CHANGE_HI}}    & change_time[63:32]) |
-                ({32{credit_hit}}               & credit_word) |
-                ({32{count_hit}}                & count_rdata) |
-                ({32{shadow_hit}}               & shadow_data);
+    source              = '0;
+    source[S_STATUS]    = offset == R_STATUS;
+    source[S_BASE_NS]   = offset == R_OPER_BASE_NS;
+    source[S_SEC_LO]    = offset == R_OPER_SEC_LO;
+    source[S_SEC_HI]    = offset == R_OPER_SEC_HI;
+    source[S_CYCLE]     = offset == R_OPER_CYCLE;
+    source[S_EXT]       = offset == R_OPER_EXT;
+    source[S_LEN]       = offset == R_OPER_LEN;
+    source[S_CHANGE_LO] = offset == R_CHANGE_LO;
+    source[S_CHANGE_HI] = offset == R_CHANGE_HI;
+    source[S_CREDIT]    = credit_hit;
+    source[S_COUNT]     = count_hit;
+    source[S_SHADOW]    = shadow_hit;
+    if (window_sel[1]) begin
+      source         = '0;
+      source[S_LIST] = 1'b1;
+    end
+  end
+
+  // A credit is read as its class passes the update, a counter in a cycle
+  // without an increment, a setting while no load runs.
+  assign read_wait = (source_q[S_CREDIT] && credit_class != offset[2:0]) ||
+                     (source_q[S_COUNT] && count_step) || (source_q[S_SHADOW] && loading);
+
+  always_comb begin
+    read_data = ({32{source_q[S_STATUS]}}    & {16'h0, gate_open, 2'b0, oper_bank, config_error,
+                                                window_valid, restarting, pending, oper_valid}) |
+                ({32{source_q[S_BASE_NS]}}   & oper_base_ns) |
+                ({32{source_q[S_SEC_LO]}}    & oper_base_sec[31:0]) |
+                ({32{source_q[S_SEC_HI]}}    & {16'h0, oper_base_sec[47:32]}) |
+                ({32{source_q[S_CYCLE]}}     & oper_cycle) |
+                ({32{source_q[S_EXT]}}       & oper_ext) |
+                ({32{source_q[S_LEN]}}       & {23'h0, oper_len}) |
+                ({32{source_q[S_CHANGE_LO]}} & change_time[31:0]) |
+                ({32{source_q[S_CHANGE_HI]}} & change_time[63:32]) |
+                ({32{source_q[S_CREDIT]}}    & credit_word) |
+                ({32{source_q[S_COUNT]}}     & count_rdata) |
+                (shadow_mask                 & shadow_data) |
+                ({32{source_q[S_LIST]}}      & list_rdata);
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bus_state      <= B_IDLE;
       reg_rsp        <= '0;
+      source_q       <= '0;
+      shadow_mask    <= '0;
       list_we        <= 1'b0;
       list_re        <= 1'b0;
       config_req     <= 1'b0;
@@ -492,13 +524,18 @@ module tsn_sched
                 list_we     <= ~window_sel[0];
                 reg_rsp.ack <= 1'b1;
               end else begin
-                list_re   <= 1'b1;
-                bus_state <= B_LIST;
+                list_re     <= 1'b1;
+                source_q    <= source;
+                shadow_mask <= '0;
+                bus_state   <= B_LIST;
               end
-            end else if (reg_req.we || !read_wait) begin
-              reg_rsp.ack   <= 1'b1;
-              reg_rsp.rdata <= read_data;
-              if (reg_req.we && window_sel == 2'b01) begin
+            end else if (!reg_req.we) begin
+              source_q    <= source;
+              shadow_mask <= {32{source[S_SHADOW]}} & setting_mask(offset);
+              bus_state   <= B_READ;
+            end else begin
+              reg_rsp.ack <= 1'b1;
+              if (window_sel == 2'b01) begin
                 case (offset)
                   R_CONTROL: begin
                     gate_enable <= reg_req.wdata[0];
@@ -520,10 +557,18 @@ module tsn_sched
           end
         end
 
+        B_READ: begin
+          if (!read_wait) begin
+            reg_rsp.ack   <= 1'b1;
+            reg_rsp.rdata <= read_data;
+            bus_state     <= B_IDLE;
+          end
+        end
+
         B_LIST: begin
           if (list_rvalid) begin
             reg_rsp.ack   <= 1'b1;
-            reg_rsp.rdata <= list_rdata;
+            reg_rsp.rdata <= read_data;
             bus_state     <= B_IDLE;
           end
         end

@@ -32,7 +32,7 @@ module tsn_sched_select
 
   input  logic [CLASSES-1:0]            class_cbs,
   input  logic                          slope_we,
-  input  logic [2:0]                    slope_class,
+  input  logic [3:0]                    slope_class,
   input  logic [31:0]                   slope_word,
   input  logic                          delay_load,
   input  logic                          guard_load,
@@ -71,11 +71,6 @@ module tsn_sched_select
   // ==========================================================================
   logic [31:0] start_delay;
   logic [31:0] guard_band;
-  logic [9:0]  fit_margin;      // result age plus preamble time
-  logic [9:0]  preamble_ns;
-
-  assign preamble_ns = speed_1g ? 10'd64 : 10'd640;
-  assign fit_margin  = 10'(PIPE_NS) + preamble_ns;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,6 +90,8 @@ module tsn_sched_select
   // its limit and credit, stage 2 ranks it.
   logic [2:0]         slot;
   logic [CLASSES-1:0] slot_hot, class1_hot, class2_hot;
+  logic [CLASSES-1:0] cbs;             // class modes, a cycle after the register
+  logic [CLASSES-1:0] slot_cbs;        // slot_hot of a CBS class
   logic [2:0]         class1, class2;
   logic               clean0, clean1, clean2, clean3;
   logic               valid1, valid2;
@@ -111,6 +108,8 @@ module tsn_sched_select
     if (!rst_n) begin
       slot       <= 3'd7;
       slot_hot   <= 8'h80;
+      cbs        <= '0;
+      slot_cbs   <= '0;
       class1_hot <= 8'h01;
       class2_hot <= 8'h01;
       class1     <= '0;
@@ -121,6 +120,8 @@ module tsn_sched_select
     end else begin
       slot       <= slot - 3'd1;
       slot_hot   <= {slot_hot[0], slot_hot[CLASSES-1:1]};
+      cbs        <= class_cbs;
+      slot_cbs   <= {slot_hot[0], slot_hot[CLASSES-1:1]} & class_cbs;
       class1_hot <= slot_hot;
       class2_hot <= class1_hot;
       class1     <= slot;
@@ -167,7 +168,6 @@ module tsn_sched_select
   logic [31:0] limit_now;
   logic [31:0] need2, room2;
   logic [31:0] room_left;
-  logic [32:0] window_left;
   logic [31:0] window2;
   logic        window_read2;
   logic        fits, too_long;
@@ -207,7 +207,7 @@ module tsn_sched_select
       window2     <= '0;
       window_read2 <= 1'b0;
     end else begin
-      frame_time1 <= byte_times(taken ? charge_units : {1'b0, length_now}, speed_1g);
+      frame_time1 <= byte_times(taken ? charge_units : 12'(length_now) + 12'd8, speed_1g);
       valid1      <= |(head_valid & slot_hot);
       need2       <= 32'(frame_time1) + guard_band;
       room2       <= limit_now - latest_start;
@@ -218,9 +218,8 @@ module tsn_sched_select
   end
 
   assign room_left   = room2 - need2;
-  assign window_left = {1'b0, window2} - {1'b0, need2};
-  assign fits        = !room_left[31] && (room_left[30:10] != '0 || room_left[9:0] >= fit_margin);
-  assign too_long    = window_left[32] || (window_left[31:10] == '0 && window_left[9:0] < preamble_ns);
+  assign fits        = !room_left[31] && (room_left[30:8] != '0 || room_left[7:0] >= 8'(PIPE_NS));
+  assign too_long    = 1'(({1'b0, window2} - {1'b0, need2}) >> 32);
 
   // ==========================================================================
   // Credit-based shapers
@@ -231,10 +230,10 @@ module tsn_sched_select
   // remainder carries into the next rotation. A cycle with no frame waiting
   // and a stored credit of zero or more clears the count and restarts the
   // credit from zero at the update.
-  logic [31:0]              slope_mem  [CLASSES];
+  logic [31:0]              slope_mem  [2*CLASSES];
   logic [43:0]              credit_mem [CLASSES];
-  logic [CLASSES-1:0][3:0]  earned;
-  logic [CLASSES-1:0][3:0]  earned_next;
+  logic [CLASSES-1:0][2:0]  earned;          // earning cycles modulo 8
+  logic [CLASSES-1:0]       earned_eight;    // eight more since the last update
   logic [CLASSES-1:0]       restarted;
   logic [CLASSES-1:0]       negative;
   logic [CLASSES-1:0]       waiting;
@@ -242,6 +241,7 @@ module tsn_sched_select
   logic [CLASSES-1:0]       restarting;
   logic [31:0]              slope_now;
   logic                     carry0;
+  logic                     charge_due;      // the charged class is in stage 0
   logic                     charge0;
   logic signed [45:0]       addend1;
   logic                     restart1;
@@ -256,33 +256,40 @@ module tsn_sched_select
   always_ff @(posedge clk) begin
     if (slope_we) slope_mem[slope_class] <= slope_word;
   end
-  assign slope_now = slope_mem[slot];
+  // The upper half of the slope RAM holds zeros, read by a class that hands
+  // over no slopes.
+  assign slope_now = slope_mem[{~carry0, slot}];
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       waiting[c]     = head_valid[c] | recent[c];
       restarting[c]  = ~waiting[c] & ~negative[c];
       earning[c]     = gates[c] & (waiting[c] | negative[c]);
-      earned_next[c] = earned[c] + {3'b0, earning[c]};
     end
   end
 
   always_comb begin
     carry0 = 1'b0;
     for (int c = 0; c < CLASSES; c++)
-      carry0 |= slot_hot[c] & earned[c][3] & ~restarting[c];
+      carry0 |= slot_cbs[c] & earned_eight[c] & ~restarting[c];
   end
 
-  assign charge0      = charge_pend & (charge_tc == slot);
+  assign charge_due   = charge_pend & (charge_tc == slot);
+  assign charge0      = charge_due & (|slot_cbs);
   assign charge_units = 12'(charge_len) + 12'd20;
 
-  // The count needs no reset, because it is held at zero for a strict class
-  // and every class starts strict.
+  // The count runs on through an update, which takes only its eighth. It
+  // needs no reset, because it is held at zero for a strict class and every
+  // class starts strict.
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLASSES; c++) begin
-      if (restarting[c] || !class_cbs[c]) earned[c] <= '0;
-      else if (slot_hot[c])               earned[c] <= {1'b0, earned[c][2:0]} + {3'b0, earning[c]};
-      else                                earned[c] <= earned_next[c];
+      if (restarting[c] || !cbs[c]) begin
+        earned[c]       <= '0;
+        earned_eight[c] <= 1'b0;
+      end else begin
+        earned[c]       <= earned[c] + {2'b0, earning[c]};
+        earned_eight[c] <= (earned_eight[c] & ~slot_hot[c]) | (&earned[c] & earning[c]);
+      end
     end
   end
 
@@ -295,14 +302,9 @@ module tsn_sched_select
       for (int c = 0; c < CLASSES; c++)
         if (slot_hot[c])        restarted[c] <= 1'b0;
         else if (restarting[c]) restarted[c] <= 1'b1;
-      addend1  <= {{11'b0, carry0 ? slope_now[31:20] : 12'h0} -
-                   {11'b0, charge0 ? charge_units : 12'h0},
-                   carry0 ? slope_now[19:0] : 20'h0, 3'b0};
-      restart1 <= |((restarting | restarted) & slot_hot);
-      if (!(|(class_cbs & slot_hot))) begin
-        addend1  <= '0;
-        restart1 <= 1'b1;
-      end
+      addend1  <= {{11'b0, slope_now[31:20]} - {11'b0, charge0 ? charge_units : 12'h0},
+                   slope_now[19:0], 3'b0};
+      restart1 <= |((restarting | restarted) & slot_hot) | ~(|slot_cbs);
     end
   end
 
@@ -360,7 +362,7 @@ module tsn_sched_select
   assign deq_event_tc = charge_tc;
   assign handshake = deq_valid & deq_ready;
 
-  assign credit_ok = ~(|(class_cbs & negative & class2_hot));
+  assign credit_ok = ~(|(cbs & negative & class2_hot));
   assign drop_now  = drop_due & clean3 & window_valid & ~unlimited & ~drop_valid;
   assign invalidate = handshake | drop_now | restart_q | limit_lowered;
 
@@ -399,7 +401,7 @@ module tsn_sched_select
         outstanding <= outstanding - 2'd1;
 
       // the charge waits for the class's next credit update
-      if (charge0) charge_pend <= 1'b0;
+      if (charge_due) charge_pend <= 1'b0;
       if (recent_left != '0) recent_left <= recent_left - 4'd1;
       else                   recent      <= '0;
       taken <= handshake;
