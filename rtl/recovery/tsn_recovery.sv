@@ -31,9 +31,8 @@ module tsn_recovery
 );
 
   localparam int STAGE_AW     = 9;
-  localparam int PENDING      = 4;
   localparam int DECISIONS    = 8;
-  localparam int FRAMES       = 16;      // PENDING + DECISIONS, rounded up
+  localparam int FRAMES       = 16;      // DECISIONS and three ahead, rounded up
   localparam int FRAME_LIMIT  = 500;     // words, so one frame always fits
 
   typedef logic [STAGE_AW-1:0] pointer_t;
@@ -52,9 +51,8 @@ module tsn_recovery
   typedef struct packed {
     logic             ptp;
     logic             rtag;
-    logic [59:0]      key;
     logic [SEQ_W-1:0] seq;
-  } pending_t;
+  } info_t;
 
   typedef struct packed {
     frame_t frame;
@@ -81,10 +79,11 @@ module tsn_recovery
   logic        frame_open, skipping;
   logic [8:0]  word_index;
   logic        space;
-  logic        pending_full;
+  logic        header_valid, header_taken;
   logic        stage_we;
   logic        frame_end;
-  pending_t    pending_in;
+  logic [59:0] header_key;
+  info_t       header_info;
   frame_t      frame_in;
 
   logic [31:0] word_da, word_tag;
@@ -97,9 +96,9 @@ module tsn_recovery
   assign free_words = free_ptr - write_ptr - 1'b1;
   assign in_word  = select_b ? b_word : a_word;
   assign in_valid = merging && (select_b ? b_valid : a_valid);
-  assign in_take  = in_valid && space && !pending_full;
-  assign a_ready  = state_ready && merging && !select_b && space && !pending_full;
-  assign b_ready  = state_ready && merging &&  select_b && space && !pending_full;
+  assign in_take  = in_valid && space;
+  assign a_ready  = state_ready && merging && !select_b && space;
+  assign b_ready  = state_ready && merging &&  select_b && space;
 
   logic status_record, abort_record, meta_word, data_word, too_long;
 
@@ -117,6 +116,7 @@ module tsn_recovery
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       merging     <= 1'b0;
+      header_valid <= 1'b0;
       space       <= 1'b0;
       select_b    <= 1'b0;
       last_b      <= 1'b1;
@@ -134,8 +134,12 @@ module tsn_recovery
     end else begin
       space <= free_words >= pointer_t'(2);
 
-      // port choice, round robin at frame boundaries
-      if (!merging && state_ready) begin
+      // port choice, round robin at frame boundaries, once the header
+      // registers are free for the next frame
+      if (frame_end) header_valid <= 1'b1;
+      else if (header_taken) header_valid <= 1'b0;
+
+      if (!merging && state_ready && (!header_valid || header_taken)) begin
         if (a_valid && (last_b || !b_valid)) begin
           merging  <= 1'b1;
           select_b <= 1'b0;
@@ -214,15 +218,16 @@ module tsn_recovery
     frame_in.tick     = frame_meta.tick;
     frame_in.ctag     = has_ctag;
     frame_in.pcp      = has_ctag ? word_tag[15:13] : 3'd0;
-    frame_in.rtag     = inner_type == ETH_RTAG;
-    frame_in.ptp      = inner_type == ETH_PTP;
+    frame_in.rtag     = header_info.rtag;
+    frame_in.ptp      = header_info.ptp;
     frame_in.length   = frame_length;
     frame_in.end_ptr  = write_ptr + 1'b1;
-    pending_in.ptp    = frame_in.ptp;
-    pending_in.rtag   = frame_in.rtag;
-    pending_in.key    = {word_da, half_da, has_ctag ? word_tag[11:0] : 12'd0};
-    pending_in.seq    = has_ctag ? half_20 : half_16;
   end
+
+  assign header_key       = {word_da, half_da, has_ctag ? word_tag[11:0] : 12'd0};
+  assign header_info.ptp  = inner_type == ETH_PTP;
+  assign header_info.rtag = inner_type == ETH_RTAG;
+  assign header_info.seq  = has_ctag ? half_20 : half_16;
 
   // ==========================================================================
   // Staging buffer
@@ -245,41 +250,13 @@ module tsn_recovery
   );
 
   // ==========================================================================
-  // Frames waiting for lookup
-  // ==========================================================================
-  pending_t pending_q [PENDING];
-  logic [1:0] pending_head, pending_tail;
-  logic [2:0] pending_count;
-  pending_t   pending;
-  logic       pending_valid, pending_pop;
-
-  assign pending_full  = pending_count == 3'(PENDING);
-  assign pending_valid = pending_count != 3'd0;
-  assign pending       = pending_q[pending_head];
-
-  always_ff @(posedge clk_core) begin
-    if (frame_end) pending_q[pending_tail] <= pending_in;
-  end
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      pending_head  <= '0;
-      pending_tail  <= '0;
-      pending_count <= '0;
-    end else begin
-      if (frame_end)   pending_tail <= pending_tail + 1'b1;
-      if (pending_pop) pending_head <= pending_head + 1'b1;
-      pending_count <= pending_count + 3'(frame_end) - 3'(pending_pop);
-    end
-  end
-
-  // ==========================================================================
   // Stream lookup
   // ==========================================================================
-  logic                lookup_sent, lookup_ready;
+  logic                lookup_ready;
   logic                result_valid, result_match;
   logic [HANDLE_W-1:0] result_handle;
-  logic                frame_op_valid, frame_op_ready, decision_room;
+  info_t               result_info;
+  logic                frame_op_valid, frame_op_ready, frame_issued, decision_room;
   logic [1:0]          frame_kind;
 
   logic                table_we, table_re, table_done;
@@ -289,16 +266,21 @@ module tsn_recovery
   logic [8:0]          reg_entry;
   logic [1:0]          reg_word;
 
-  tsn_recovery_lookup u_lookup (
+  tsn_recovery_lookup #(
+    .INFO_W ($bits(info_t))
+  ) u_lookup (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
-    .req_valid     (pending_valid && !pending.ptp && !lookup_sent),
+    .req_valid     (header_valid),
     .req_ready     (lookup_ready),
-    .req_key       (pending.key),
+    .req_key       (header_key),
+    .req_bypass    (header_info.ptp),
+    .req_info      (header_info),
     .res_valid     (result_valid),
     .res_ready     (frame_op_valid && frame_op_ready),
     .res_match     (result_match),
     .res_handle    (result_handle),
+    .res_info      (result_info),
     .table_we      (table_we),
     .table_re      (table_re),
     .table_index   (reg_entry),
@@ -315,23 +297,14 @@ module tsn_recovery
     .standby_count (standby_count)
   );
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n)
-      lookup_sent <= 1'b0;
-    else if (pending_pop)
-      lookup_sent <= 1'b0;
-    else if (pending_valid && !pending.ptp && lookup_ready)
-      lookup_sent <= 1'b1;
-  end
-
-  assign frame_op_valid = pending_valid && decision_room
-                       && (pending.ptp || result_valid);
-  assign pending_pop    = frame_op_valid && frame_op_ready;
+  assign header_taken   = header_valid && lookup_ready;
+  assign frame_op_valid = result_valid && decision_room;
+  assign frame_issued   = frame_op_valid && frame_op_ready;
 
   always_comb begin
-    if (pending.ptp || !result_match) frame_kind = 2'd0;
-    else if (pending.rtag)            frame_kind = 2'd1;
-    else                                    frame_kind = 2'd2;
+    if (result_info.ptp || !result_match) frame_kind = 2'd0;
+    else if (result_info.rtag)            frame_kind = 2'd1;
+    else                                  frame_kind = 2'd2;
   end
 
   // ==========================================================================
@@ -351,7 +324,7 @@ module tsn_recovery
     .frame_ready    (frame_op_ready),
     .frame_kind     (frame_kind),
     .frame_handle   (result_handle),
-    .frame_seq      (pending.seq),
+    .frame_seq      (result_info.seq),
     .frame_info     (1'b0),
     .result_valid   (decided),
     .result_pass    (decided_pass),
@@ -374,8 +347,8 @@ module tsn_recovery
   // Decisions in frame order
   // ==========================================================================
   // A frame's descriptor is queued at its end, behind the frames that wait
-  // for their lookup, and its verdict is added when its operation is
-  // decided. Frames are issued, decided and sent in the order they end, so
+  // for their lookup or operation, and its verdict is added when its
+  // operation is decided. Frames are issued, decided and sent in the order they end, so
   // one queue serves from the frame's end to its output.
   frame_t     frame_q [FRAMES];
   logic [1:0] verdict_q [FRAMES];
@@ -405,7 +378,7 @@ module tsn_recovery
       if (frame_end)    frame_tail    <= frame_tail + 1'b1;
       if (decided)      decided_tail  <= decided_tail + 1'b1;
       if (decision_pop) decision_head <= decision_head + 1'b1;
-      issued_count  <= issued_count + 4'(pending_pop) - 4'(decision_pop);
+      issued_count  <= issued_count + 4'(frame_issued) - 4'(decision_pop);
       decided_count <= decided_count + 4'(decided) - 4'(decision_pop);
     end
   end

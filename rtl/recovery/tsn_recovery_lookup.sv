@@ -3,18 +3,23 @@
 // ----------------------------------------------------------------------------
 module tsn_recovery_lookup
   import tsn_pkg::*;
-(
+#(
+  parameter int INFO_W = 1
+) (
   input  logic                clk,
   input  logic                rst_n,
 
   input  logic                req_valid,
   output logic                req_ready,
   input  logic [59:0]         req_key,
+  input  logic                req_bypass,
+  input  logic [INFO_W-1:0]   req_info,
 
   output logic                res_valid,
   input  logic                res_ready,
   output logic                res_match,
   output logic [HANDLE_W-1:0] res_handle,
+  output logic [INFO_W-1:0]   res_info,
 
   input  logic                table_we,
   input  logic                table_re,
@@ -166,6 +171,7 @@ module tsn_recovery_lookup
       res_valid   <= 1'b0;
       res_match   <= 1'b0;
       res_handle  <= '0;
+      res_info    <= '0;
       table_done  <= 1'b0;
       table_rdata <= '0;
       read_word   <= '0;
@@ -179,12 +185,13 @@ module tsn_recovery_lookup
             read_word <= table_word;
             search    <= S_TABLE;
           end else if (req_valid && !res_valid) begin
-            key   <= req_key;
-            below <= '0;
-            step  <= 9'h100;
-            span  <= 9'h0FF;
-            probe <= 9'h0FF;
-            if (count[bank] == 10'd0) begin
+            key      <= req_key;
+            res_info <= req_info;
+            below    <= '0;
+            step     <= 9'h100;
+            span     <= 9'h0FF;
+            probe    <= 9'h0FF;
+            if (req_bypass || count[bank] == 10'd0) begin
               res_valid <= 1'b1;
               res_match <= 1'b0;
             end else begin
