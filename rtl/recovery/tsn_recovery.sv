@@ -245,6 +245,7 @@ module tsn_recovery
     .waddr (write_ptr),
     .wdata (in_word.data),
     .re    (stage_re),
+    .rclear (1'b0),
     .raddr (stage_raddr),
     .rdata (stage_rdata)
   );

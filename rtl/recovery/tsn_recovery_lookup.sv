@@ -89,6 +89,7 @@ module tsn_recovery_lookup
     .waddr ({!bank, table_index}),
     .wdata ({staged_da, staged_vid, table_wdata[HANDLE_W-1:0]}),
     .re    (read_enable),
+    .rclear (1'b0),
     .raddr (read_addr),
     .rdata (read_entry)
   );
