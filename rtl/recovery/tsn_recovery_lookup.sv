@@ -120,8 +120,7 @@ module tsn_recovery_lookup
   logic [8:0]          below, step, span, probe;
   logic [8:0]          probe_if_less, probe_if_not;
   logic                valid, less, equal, last;
-  localparam int PARTS = 10;
-  localparam int PART_W = 6;
+  localparam int PARTS = 30;
   logic [PARTS-1:0]    part_less, part_equal;
   logic [PARTS:0]      order_carry;
   logic [1:0]          read_word;
@@ -140,10 +139,10 @@ module tsn_recovery_lookup
   assign probe_if_not  = below | (span >> 1);
   assign last          = step == 9'd0;
 
-  // The key compare is split into registered 6-bit parts, since the EBR's
-  // clock-to-output time leaves room for little more than one LUT level.
-  // The parts are then ranked on a carry chain: a part that is less
-  // generates the carry, an equal part propagates it.
+  // The key compare is split into registered 2-bit parts, one LUT each,
+  // since the EBR's clock-to-output time leaves room for little more than
+  // one LUT level. The parts are then ranked on one carry chain: a part
+  // that is less generates the carry, an equal part propagates it.
   assign order_carry = {1'b0, part_less} + {1'b0, part_less | part_equal};
   assign less        = order_carry[PARTS] && valid;
   assign equal       = &part_equal && valid;
@@ -206,8 +205,8 @@ module tsn_recovery_lookup
 
         S_COMPARE: begin
           for (int part = 0; part < PARTS; part++) begin
-            part_less[part]  <= read_entry.key[PART_W * part +: PART_W] < key[PART_W * part +: PART_W];
-            part_equal[part] <= read_entry.key[PART_W * part +: PART_W] == key[PART_W * part +: PART_W];
+            part_less[part]  <= read_entry.key[2 * part +: 2] < key[2 * part +: 2];
+            part_equal[part] <= read_entry.key[2 * part +: 2] == key[2 * part +: 2];
           end
           valid  <= {1'b0, probe} < count[bank];
           search <= S_STEP;
