@@ -221,7 +221,7 @@ module tsn_recovery_state
   logic [14:0] age;
 
   logic        act_take, act_advance, act_late, act_small;
-  logic [7:0]  old_newest;
+  logic [2:0]  newest_word_number;
   logic [2:0]  word_span;
 
   logic        count_start, count_busy;
@@ -307,7 +307,7 @@ module tsn_recovery_state
       act_advance  <= 1'b0;
       act_late     <= 1'b0;
       act_small    <= 1'b0;
-      old_newest   <= '0;
+      newest_word_number <= '0;
       word_span    <= '0;
     end else begin
       fetched     <= history_re;
@@ -364,7 +364,7 @@ module tsn_recovery_state
           act_late    <= late;
           act_small   <= short_state.recov_seq[7:5] == op_seq[7:5]
                       && short_state.recov_seq[4:0] < op_seq[4:0];
-          old_newest  <= short_state.recov_seq[7:0];
+          newest_word_number <= short_state.recov_seq[7:5];
           word_span   <= op_seq[7:5] - short_state.recov_seq[7:5];
           if (take || advance) short_state.recov_seq <= op_seq;
           if (pass) begin
@@ -407,7 +407,35 @@ module tsn_recovery_state
   logic        newest_word, arrival_word, whole_word, write_sets;
   logic [3:0]  write_nibble;
 
-  assign word_offset  = fetched_word - old_newest[7:5];
+  // slot masks
+  // One decoder gives the slots at or below a bit number. It takes the
+  // arrival's bit during the gather and RecovSeqNum's bit in the decide
+  // cycle, and both masks are held until the write pass ends.
+  logic [31:0] slot_decode, arrival_mask, newest_mask;
+  logic [4:0]  decode_bit;
+
+  assign decode_bit = engine == E_DECIDE ? short_state.recov_seq[4:0] : op_seq[4:0];
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      slot_decode[bit_index] = 5'(bit_index) <= decode_bit;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_mask <= '0;
+      newest_mask  <= '0;
+    end else begin
+      if (engine == E_GATHER) arrival_mask <= slot_decode;
+      if (engine == E_DECIDE) newest_mask  <= slot_decode;
+    end
+  end
+
+  assign above_newest  = ~newest_mask;
+  assign below_arrival = {1'b0, arrival_mask[31:1]};
+  assign arrival_bit   = arrival_mask & ~below_arrival;
+
+  assign word_offset  = fetched_word - newest_word_number;
   assign newest_word  = act_advance && word_offset == 3'd0;
   assign arrival_word = fetched_word == op_seq[7:5];
   assign whole_word   = act_take
@@ -415,11 +443,6 @@ module tsn_recovery_state
                          && (word_offset < word_span || (word_span == 3'd0 && !act_small)));
 
   always_comb begin
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      above_newest[bit_index]  = 5'(bit_index) > old_newest[4:0];
-      below_arrival[bit_index] = 5'(bit_index) < op_seq[4:0];
-      arrival_bit[bit_index]   = 5'(bit_index) == op_seq[4:0];
-    end
     clear_bits = '0;
     if (whole_word)
       clear_bits = '1;

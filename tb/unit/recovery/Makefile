@@ -31,7 +31,7 @@ $(BUILD)/frames/Vtb_recovery: $(UNIT) tb_recovery.sv
 # the pipeline model's WIDE_CLEAR fault.
 $(BUILD)/seeded/tsn_recovery_state.sv: $(STATE)
 	@mkdir -p $(@D)
-	sed -e "s/= 5'(bit_index) > old_newest/= 5'(bit_index) >= old_newest/" $< > $@
+	sed -e "s/assign above_newest  = ~newest_mask;/assign above_newest  = ~(newest_mask >> 1);/" $< > $@
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { rm -f $@; echo "seeded copy: edit did not apply"; exit 1; }
 
 $(BUILD)/seeded/Vtb_recovery_state: $(COMMON) $(BUILD)/seeded/tsn_recovery_state.sv tb_recovery_state.sv
