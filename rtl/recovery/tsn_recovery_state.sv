@@ -467,8 +467,11 @@ module tsn_recovery_state
   end
 
   assign history_we    = init_busy ? 2'b11 : {2{write_valid}} & {write_word[0], !write_word[0]};
-  assign history_wdata = init_busy ? {init_pair == 2'd3 ? 4'h8 : 4'h0, 32'd0}
-                       : {write_nibble, (held_word & ~write_clear) | ({32{write_sets}} & arrival_bit)};
+  // The engine takes no operation during the clear, so the held word, the
+  // masks and the nibble stay at their reset value of zero and the write
+  // data needs no multiplexer. Only TakeAny in word 7 is forced.
+  assign history_wdata = {write_nibble[3] | (init_busy && init_pair == 2'd3), write_nibble[2:0],
+                          (held_word & ~write_clear) | ({32{write_sets}} & arrival_bit)};
   assign history_waddr = init_busy ? {init_address[HANDLE_W-1:0], init_pair} : {op_handle, write_word[2:1]};
 
   // ==========================================================================
@@ -477,7 +480,8 @@ module tsn_recovery_state
   // Counter c of handle h sits in RAM c / 2 at {c mod 2, h}. An operation
   // reads a counter, registers it and writes it back incremented, and an
   // out-of-order pass does this twice. The two RAMs not read return zero,
-  // so their words are ORed.
+  // so their words are ORed. During the clear the counter register is
+  // still zero and the carry-in is low, so zero is written.
   typedef enum logic [1:0] { K_IDLE, K_READ, K_DATA, K_WRITE } count_e;
 
   count_e             count_phase;
@@ -502,7 +506,7 @@ module tsn_recovery_state
       .clk   (clk),
       .we    (count_we[bank]),
       .waddr (count_address),
-      .wdata (init_busy ? 32'd0 : count_value + 32'd1),
+      .wdata (count_value + 32'(!init_busy)),
       .re    (count_phase == K_READ),
       .rclear (count_phase == K_READ && count_index[2:1] != 2'(bank)),
       .raddr (count_address),
