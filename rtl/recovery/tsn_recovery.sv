@@ -38,11 +38,8 @@ module tsn_recovery
   typedef logic [STAGE_AW-1:0] pointer_t;
 
   typedef struct packed {
-    logic             port_b;
-    logic [TICK_W-1:0] tick;
     logic             ctag;
     logic [2:0]       pcp;
-    logic             rtag;
     logic             ptp;
     logic [LEN_W-1:0] length;
     pointer_t         end_ptr;
@@ -75,7 +72,7 @@ module tsn_recovery
   logic        merging, select_b, last_b;
   word_t       in_word;
   logic        in_valid, in_take;
-  pointer_t    write_ptr, frame_start, free_ptr;
+  pointer_t    write_ptr, frame_start, read_ptr;
   logic        frame_open, skipping;
   logic [8:0]  word_index;
   logic        space;
@@ -88,12 +85,11 @@ module tsn_recovery
 
   logic [31:0] word_da, word_tag;
   logic [15:0] half_da, half_16, half_20;
-  rx_meta_t    frame_meta;
 
   // space is judged a cycle late with one word in hand, so that the
   // pointer arithmetic stays off the input handshake
   pointer_t free_words;
-  assign free_words = free_ptr - write_ptr - 1'b1;
+  assign free_words = read_ptr - write_ptr - 1'b1;
   assign in_word  = select_b ? b_word : a_word;
   assign in_valid = merging && (select_b ? b_valid : a_valid);
   assign in_take  = in_valid && space;
@@ -130,7 +126,6 @@ module tsn_recovery
       word_tag    <= '0;
       half_16     <= '0;
       half_20     <= '0;
-      frame_meta  <= '0;
     end else begin
       space <= free_words >= pointer_t'(2);
 
@@ -156,7 +151,6 @@ module tsn_recovery
         frame_open  <= 1'b1;
         skipping    <= 1'b0;
         word_index  <= 9'd1;
-        frame_meta  <= rx_meta_t'(in_word.data);
         word_da     <= '0;
         half_da     <= '0;
         word_tag    <= '0;
@@ -214,11 +208,8 @@ module tsn_recovery
   assign frame_length = LEN_W'({data_words - 11'd1, 2'b00}) + LEN_W'(in_word.cnt == 2'd0 ? 3'd4 : {1'b0, in_word.cnt});
 
   always_comb begin
-    frame_in.port_b   = frame_meta.port == PORT_B;
-    frame_in.tick     = frame_meta.tick;
     frame_in.ctag     = has_ctag;
     frame_in.pcp      = has_ctag ? word_tag[15:13] : 3'd0;
-    frame_in.rtag     = header_info.rtag;
     frame_in.ptp      = header_info.ptp;
     frame_in.length   = frame_length;
     frame_in.end_ptr  = write_ptr + 1'b1;
@@ -390,13 +381,15 @@ module tsn_recovery
   // Staged words pass through a small prefetch FIFO. Each cycle the next
   // word, or the next receive tag word, gives the halfwords it keeps, and
   // one halfword can wait in a carry register, so an output word is
-  // either a whole word or the carry and the next kept halfword.
+  // either a whole word or the carry and the next kept halfword. The
+  // staged metadata word is read as word 0, which keeps no halfword and
+  // gives the tick and the port, so the read pointer never skips a word
+  // and also marks the free space.
   typedef enum logic [1:0] { O_IDLE, O_META, O_BODY } out_e;
 
   localparam int PREFETCH = 4;
 
   out_e        out_state;
-  pointer_t    read_ptr;
   logic        read_pending;
   logic [31:0] prefetch [PREFETCH];
   logic [1:0]  prefetch_head, prefetch_tail;
@@ -414,6 +407,7 @@ module tsn_recovery
 
   logic        tag_phase, source_valid, consume, emit, step_carry;
   logic [31:0] source_word, tag_word, head_word;
+  rx_meta_t    head_meta;
   logic        keep_high, keep_low;
   logic [15:0] first_kept, flags;
   logic [1:0]  kept;
@@ -421,6 +415,7 @@ module tsn_recovery
   assign flags     = {port_b ? 2'b10 : 2'b01, 14'd0};
   assign tag_phase = insert && word_number == 3'd4 && tag_step != 3'd4;
   assign head_word = prefetch[prefetch_head];
+  assign head_meta = rx_meta_t'(head_word);
 
   always_comb begin
     unique case (tag_step)
@@ -436,7 +431,10 @@ module tsn_recovery
   always_comb begin
     keep_high = 1'b1;
     keep_low  = 1'b1;
-    if (tag_phase) begin
+    if (word_number == 3'd0) begin
+      keep_high = 1'b0;
+      keep_low  = 1'b0;
+    end else if (tag_phase) begin
       keep_low = tag_step != 3'd3;
     end else if (strip) begin
       if (word_number == (ctag ? 3'd5 : 3'd4)) begin
@@ -526,7 +524,6 @@ module tsn_recovery
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       out_state      <= O_IDLE;
-      free_ptr       <= '0;
       read_ptr       <= '0;
       read_pending   <= 1'b0;
       prefetch_head  <= '0;
@@ -553,10 +550,7 @@ module tsn_recovery
       // A staged word is free once read, so the next frame can fill the
       // space of a passed frame while it drains.
       read_pending <= stage_re;
-      if (stage_re) begin
-        read_ptr <= read_ptr + 1'b1;
-        free_ptr <= read_ptr + 1'b1;
-      end
+      if (stage_re) read_ptr <= read_ptr + 1'b1;
       if (read_pending) prefetch_tail <= prefetch_tail + 2'd1;
       if (consume && !tag_phase) prefetch_head <= prefetch_head + 2'd1;
       prefetch_count <= prefetch_count + 3'(read_pending) - 3'(consume && !tag_phase);
@@ -571,6 +565,11 @@ module tsn_recovery
       end
 
       if (consume && !tag_phase && word_number != 3'd7) word_number <= word_number + 3'd1;
+      if (consume && word_number == 3'd0) begin
+        port_b     <= head_meta.port == PORT_B;
+        cvt_tick   <= head_meta.tick;
+        cvt_req    <= insert;
+      end
       if (consume && tag_phase) tag_step <= tag_step + 3'd1;
       // halfwords that the next output word takes, registered with the
       // byte count so that the output handshake starts from registers
@@ -592,24 +591,19 @@ module tsn_recovery
         O_IDLE: begin
           if (decision_valid) begin
             if (!decision.pass) begin
-              free_ptr <= decision.frame.end_ptr;
               read_ptr <= decision.frame.end_ptr;
             end else begin
               out_state   <= O_META;
-              read_ptr    <= free_ptr + 1'b1;
               insert      <= setup_insert;
               strip       <= decision.strip;
               ctag        <= decision.frame.ctag;
-              port_b      <= decision.frame.port_b;
               out_class   <= decision.frame.ptp ? ptp_class : decision.frame.pcp;
               remaining   <= setup_length;
               last_word   <= setup_short;
               needed      <= (setup_short && setup_length[2:0] inside {3'd1, 3'd2}) ? 2'd1 : 2'd2;
-              word_number <= 3'd1;
+              word_number <= 3'd0;
               tag_step    <= '0;
               time_ready  <= 1'b0;
-              cvt_req     <= setup_insert;
-              cvt_tick    <= decision.frame.tick;
             end
           end
         end
@@ -620,7 +614,6 @@ module tsn_recovery
         default: begin
           if (frame_done) begin
             out_state      <= O_IDLE;
-            free_ptr       <= decision.frame.end_ptr;
             read_ptr       <= decision.frame.end_ptr;
             prefetch_head  <= '0;
             prefetch_tail  <= '0;
@@ -807,6 +800,6 @@ module tsn_recovery
   end
 
   logic unused_inputs;
-  assign unused_inputs = ^{now, frame_meta.length, frame_meta.status, word_tag[12], decided_info};
+  assign unused_inputs = ^{now, word_tag[12], decided_info, head_meta.length, head_meta.status};
 
 endmodule
