@@ -406,6 +406,8 @@ module tsn_recovery
   ptp_time_t   tag_time;
 
   logic        tag_phase, source_valid, consume, emit, step_carry;
+  logic        send_valid, send_ready;
+  word_t       send_word;
   logic [31:0] source_word, tag_word, head_word;
   rx_meta_t    head_meta;
   logic        keep_high, keep_low;
@@ -466,7 +468,7 @@ module tsn_recovery
           consume = 1'b1;
         end else if (kept == 2'd2 || carry_valid || (last_word && needed == 2'd1)) begin
           emit    = 1'b1;
-          consume = out_ready;
+          consume = send_ready;
         end else begin
           consume    = 1'b1;
           step_carry = 1'b1;
@@ -476,20 +478,35 @@ module tsn_recovery
   end
 
   logic frame_done;
-  assign frame_done = emit && out_ready && last_word;
+  assign frame_done = emit && send_ready && last_word;
 
   always_comb begin
-    out_valid = 1'b0;
-    out_word  = '0;
+    send_valid = 1'b0;
+    send_word  = '0;
     if (out_state == O_META) begin
-      out_valid     = 1'b1;
-      out_word.sof  = 1'b1;
-      out_word.data = {out_class, 29'd0};
+      send_valid     = 1'b1;
+      send_word.sof  = 1'b1;
+      send_word.data = {out_class, 29'd0};
     end else if (emit) begin
-      out_valid     = 1'b1;
-      out_word.eof  = last_word;
-      out_word.cnt  = last_word ? remaining[1:0] : 2'd0;
-      out_word.data = carry_valid ? {carry, first_kept} : {first_kept, source_word[15:0]};
+      send_valid     = 1'b1;
+      send_word.eof  = last_word;
+      send_word.cnt  = last_word ? remaining[1:0] : 2'd0;
+      send_word.data = carry_valid ? {carry, first_kept} : {first_kept, source_word[15:0]};
+    end
+  end
+
+  // output register
+  // The host path starts from registers, because its frame length
+  // arithmetic follows. Only the ready is combinational.
+  assign send_ready = !out_valid || out_ready;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      out_valid <= 1'b0;
+      out_word  <= '0;
+    end else if (send_ready) begin
+      out_valid <= send_valid;
+      out_word  <= send_word;
     end
   end
 
@@ -559,7 +576,7 @@ module tsn_recovery
       if (step_carry) begin
         carry       <= first_kept;
         carry_valid <= 1'b1;
-      end else if (emit && out_ready) begin
+      end else if (emit && send_ready) begin
         carry       <= source_word[15:0];
         carry_valid <= carry_valid && consume && kept == 2'd2;
       end
@@ -573,7 +590,7 @@ module tsn_recovery
       if (consume && tag_phase) tag_step <= tag_step + 3'd1;
       // halfwords that the next output word takes, registered with the
       // byte count so that the output handshake starts from registers
-      if (emit && out_ready && !last_word) begin
+      if (emit && send_ready && !last_word) begin
         remaining <= remaining - 12'd4;
         last_word <= remaining <= 12'd8;
         needed    <= (remaining <= 12'd8 && (remaining[2:0] == 3'd5 || remaining[2:0] == 3'd6))
@@ -609,7 +626,7 @@ module tsn_recovery
         end
 
         O_META:
-          if (out_ready) out_state <= O_BODY;
+          if (send_ready) out_state <= O_BODY;
 
         default: begin
           if (frame_done) begin
