@@ -157,24 +157,12 @@ module tsn_recovery_lookup
     endcase
   end
 
+  // search control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      search      <= S_IDLE;
-      key         <= '0;
-      below       <= '0;
-      step        <= '0;
-      span        <= '0;
-      probe       <= '0;
-      valid       <= 1'b0;
-      part_less   <= '0;
-      part_equal  <= '0;
-      res_valid   <= 1'b0;
-      res_match   <= 1'b0;
-      res_handle  <= '0;
-      res_info    <= '0;
-      table_done  <= 1'b0;
-      table_rdata <= '0;
-      read_word   <= '0;
+      search     <= S_IDLE;
+      res_valid  <= 1'b0;
+      table_done <= 1'b0;
     end else begin
       table_done <= table_we;
       if (res_valid && res_ready) res_valid <= 1'b0;
@@ -182,51 +170,26 @@ module tsn_recovery_lookup
       unique case (search)
         S_IDLE: begin
           if (table_re) begin
-            read_word <= table_word;
-            search    <= S_TABLE;
+            search <= S_TABLE;
           end else if (req_valid && !res_valid) begin
-            key      <= req_key;
-            res_info <= req_info;
-            below    <= '0;
-            step     <= 9'h100;
-            span     <= 9'h0FF;
-            probe    <= 9'h0FF;
-            if (req_bypass || count[bank] == 10'd0) begin
+            if (req_bypass || count[bank] == 10'd0)
               res_valid <= 1'b1;
-              res_match <= 1'b0;
-            end else begin
+            else
               search <= S_READ;
-            end
           end
         end
 
         S_READ:
           search <= S_COMPARE;
 
-        S_COMPARE: begin
-          for (int part = 0; part < PARTS; part++) begin
-            part_less[part]  <= read_entry.key[2 * part +: 2] < key[2 * part +: 2];
-            part_equal[part] <= read_entry.key[2 * part +: 2] == key[2 * part +: 2];
-          end
-          valid  <= {1'b0, probe} < count[bank];
+        S_COMPARE:
           search <= S_STEP;
-        end
 
         S_STEP: begin
-          if (equal) begin
-            res_valid  <= 1'b1;
-            res_match  <= 1'b1;
-            res_handle <= read_entry.handle;
-            search     <= S_IDLE;
-          end else if (last) begin
+          if (equal || last) begin
             res_valid <= 1'b1;
-            res_match <= 1'b0;
             search    <= S_IDLE;
           end else begin
-            if (less) below <= below | step;
-            probe  <= less ? probe_if_less : probe_if_not;
-            step   <= step >> 1;
-            span   <= span >> 1;
             search <= S_COMPARE;
           end
         end
@@ -235,17 +198,60 @@ module tsn_recovery_lookup
           search <= S_TABLE_DATA;
 
         default: begin
-          unique case (read_word)
-            2'd0:    table_rdata <= read_entry.key[59:28];
-            2'd1:    table_rdata <= {read_entry.key[27:12], 4'h0, read_entry.key[11:0]};
-            2'd2:    table_rdata <= 32'(read_entry.handle);
-            default: table_rdata <= '0;
-          endcase
           table_done <= 1'b1;
           search     <= S_IDLE;
         end
       endcase
     end
+  end
+
+  // Search data
+  // These registers have no reset, so that their loads at the start of a
+  // search map to the flip-flops' own set and reset. Every one is loaded
+  // before the result or the read data that depends on it is valid.
+  always_ff @(posedge clk) begin
+    unique case (search)
+      S_IDLE: begin
+        read_word <= table_word;
+        if (req_valid && !res_valid && !table_re) begin
+          key       <= req_key;
+          res_info  <= req_info;
+          res_match <= 1'b0;
+          below     <= '0;
+          step      <= 9'h100;
+          span      <= 9'h0FF;
+          probe     <= 9'h0FF;
+        end
+      end
+
+      S_COMPARE: begin
+        for (int part = 0; part < PARTS; part++) begin
+          part_less[part]  <= read_entry.key[2 * part +: 2] < key[2 * part +: 2];
+          part_equal[part] <= read_entry.key[2 * part +: 2] == key[2 * part +: 2];
+        end
+        valid <= {1'b0, probe} < count[bank];
+      end
+
+      S_STEP: begin
+        res_match  <= equal;
+        res_handle <= read_entry.handle;
+        if (less) below <= below | step;
+        probe <= less ? probe_if_less : probe_if_not;
+        step  <= step >> 1;
+        span  <= span >> 1;
+      end
+
+      S_TABLE_DATA: begin
+        unique case (read_word)
+          2'd0:    table_rdata <= read_entry.key[59:28];
+          2'd1:    table_rdata <= {read_entry.key[27:12], 4'h0, read_entry.key[11:0]};
+          2'd2:    table_rdata <= 32'(read_entry.handle);
+          default: table_rdata <= '0;
+        endcase
+      end
+
+      default: ;
+    endcase
   end
 
 endmodule
