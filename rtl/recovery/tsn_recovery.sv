@@ -121,11 +121,6 @@ module tsn_recovery
       frame_open  <= 1'b0;
       skipping    <= 1'b0;
       word_index  <= '0;
-      word_da     <= '0;
-      half_da     <= '0;
-      word_tag    <= '0;
-      half_16     <= '0;
-      half_20     <= '0;
     end else begin
       space <= free_words >= pointer_t'(2);
 
@@ -151,24 +146,9 @@ module tsn_recovery
         frame_open  <= 1'b1;
         skipping    <= 1'b0;
         word_index  <= 9'd1;
-        word_da     <= '0;
-        half_da     <= '0;
-        word_tag    <= '0;
-        half_16     <= '0;
-        half_20     <= '0;
-      end
+                end
 
-      if (data_word) begin
-        word_index <= word_index + 9'd1;
-        unique case (word_index)
-          9'd1:    word_da     <= in_word.data;
-          9'd2:    half_da     <= in_word.data[31:16];
-          9'd4:    word_tag    <= in_word.data;
-          9'd5:    half_16     <= in_word.data[31:16];
-          9'd6:    half_20     <= in_word.data[31:16];
-          default: ;
-        endcase
-      end
+      if (data_word) word_index <= word_index + 9'd1;
 
       // an oversize frame is rewound and its tail discarded up to its end
       if (too_long) begin
@@ -189,6 +169,28 @@ module tsn_recovery
         merging    <= 1'b0;
         last_b     <= select_b;
       end
+    end
+  end
+
+  // header words
+  // Cleared at each metadata word through the flip-flops' own reset, which
+  // an asynchronous reset would take away.
+  always_ff @(posedge clk_core) begin
+    if (meta_word) begin
+      word_da  <= '0;
+      half_da  <= '0;
+      word_tag <= '0;
+      half_16  <= '0;
+      half_20  <= '0;
+    end else if (data_word) begin
+      unique case (word_index)
+        9'd1:    word_da  <= in_word.data;
+        9'd2:    half_da  <= in_word.data[31:16];
+        9'd4:    word_tag <= in_word.data;
+        9'd5:    half_16  <= in_word.data[31:16];
+        9'd6:    half_20  <= in_word.data[31:16];
+        default: ;
+      endcase
     end
   end
 
