@@ -84,21 +84,27 @@ module tsn_recovery_state
   logic                sweep_due;
   logic [HANDLE_W-1:0] sweep_handle;
   logic                sweep_issue;
+  logic                ms_step;
+  logic                init_busy;
+
+  // The divider has no reset, so that its wrap uses the flip-flops' own
+  // reset. It is held at zero during the clear, which also keeps an
+  // unknown value after reset from reaching the millisecond count.
+  assign ms_step = !init_busy && ms_divider == 17'(MS_CYCLES - 1);
+
+  always_ff @(posedge clk) begin
+    if (init_busy || ms_step) ms_divider <= '0;
+    else                      ms_divider <= ms_divider + 17'd1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ms_divider   <= '0;
       ms_now       <= '0;
       sweep_timer  <= '0;
       sweep_due    <= 1'b0;
       sweep_handle <= '0;
     end else begin
-      if (ms_divider == 17'(MS_CYCLES - 1)) begin
-        ms_divider <= '0;
-        ms_now     <= ms_now + 15'd1;
-      end else begin
-        ms_divider <= ms_divider + 17'd1;
-      end
+      if (ms_step) ms_now <= ms_now + 15'd1;
 
       sweep_timer <= sweep_timer + 7'd1;
       if (sweep_issue) begin
@@ -116,7 +122,6 @@ module tsn_recovery_state
   // Words 0 to 3 and 6 to 7 of every handle are written, so RecovSeqNum
   // reads 0 and TakeAny is set. Words 4 and 5 hold the low stamp, which
   // TakeAny makes void.
-  logic               init_busy;
   logic [INIT_AW-1:0] init_address;
   logic [1:0]         init_pair;
 
