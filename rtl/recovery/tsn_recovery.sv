@@ -120,7 +120,6 @@ module tsn_recovery
       frame_start <= '0;
       frame_open  <= 1'b0;
       skipping    <= 1'b0;
-      word_index  <= '0;
     end else begin
       space <= free_words >= pointer_t'(2);
 
@@ -145,10 +144,8 @@ module tsn_recovery
         frame_start <= write_ptr;
         frame_open  <= 1'b1;
         skipping    <= 1'b0;
-        word_index  <= 9'd1;
                 end
 
-      if (data_word) word_index <= word_index + 9'd1;
 
       // an oversize frame is rewound and its tail discarded up to its end
       if (too_long) begin
@@ -172,10 +169,13 @@ module tsn_recovery
     end
   end
 
-  // header words
-  // Cleared at each metadata word through the flip-flops' own reset, which
-  // an asynchronous reset would take away.
+  // word count and header words
+  // Loaded at each metadata word through the flip-flops' own set and reset,
+  // which an asynchronous reset would take away.
   always_ff @(posedge clk_core) begin
+    if (meta_word)      word_index <= 9'd1;
+    else if (data_word) word_index <= word_index + 9'd1;
+
     if (meta_word) begin
       word_da  <= '0;
       half_da  <= '0;
