@@ -238,7 +238,6 @@ module tsn_recovery
     .waddr (write_ptr),
     .wdata (in_word.data),
     .re    (stage_re),
-    .rclear (1'b0),
     .raddr (stage_raddr),
     .rdata (stage_rdata)
   );

@@ -89,7 +89,6 @@ module tsn_recovery_lookup
     .waddr ({!bank, table_index}),
     .wdata ({staged_da, staged_vid, table_wdata[HANDLE_W-1:0]}),
     .re    (read_enable),
-    .rclear (1'b0),
     .raddr (read_addr),
     .rdata (read_entry)
   );

@@ -11,7 +11,6 @@ module tsn_recovery_ram #(
   input  logic [ADDR_W-1:0] waddr,
   input  logic [DATA_W-1:0] wdata,
   input  logic              re,
-  input  logic              rclear,
   input  logic [ADDR_W-1:0] raddr,
   output logic [DATA_W-1:0] rdata
 );
@@ -26,19 +25,15 @@ module tsn_recovery_ram #(
     if (we) mem[waddr] <= wdata;
   end
 
-  // rclear zeroes the read register through the EBR's output reset, so
-  // that a user can OR the words of several RAMs instead of selecting one
 `ifdef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rclear)  rdata <= '0;
-    else if (re) rdata <= mem[raddr];
+    if (re) rdata <= mem[raddr];
   end
 `else
   // simulation returns a corrupted word on a collision, so that a user
   // that depends on the EBR's undefined result fails its tests
   always_ff @(posedge clk) begin
-    if (rclear)  rdata <= '0;
-    else if (re) rdata <= (we && waddr == raddr) ? ~wdata : mem[raddr];
+    if (re) rdata <= (we && waddr == raddr) ? ~wdata : mem[raddr];
   end
 `endif
 

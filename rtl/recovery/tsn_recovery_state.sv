@@ -197,7 +197,6 @@ module tsn_recovery_state
       .waddr (history_waddr),
       .wdata (history_wdata),
       .re    (history_re),
-      .rclear (1'b0),
       .raddr ({op_handle, history_pair}),
       .rdata (history_rdata[half])
     );
@@ -484,9 +483,8 @@ module tsn_recovery_state
   // ==========================================================================
   // Counter c of handle h sits in RAM c / 2 at {c mod 2, h}. An operation
   // reads a counter, registers it and writes it back incremented, and an
-  // out-of-order pass does this twice. The two RAMs not read return zero,
-  // so their words are ORed. During the clear the counter register is
-  // still zero and the carry-in is low, so zero is written.
+  // out-of-order pass does this twice. During the clear the counter
+  // register is still zero and the carry-in is low, so zero is written.
   typedef enum logic [1:0] { K_IDLE, K_READ, K_DATA, K_WRITE } count_e;
 
   count_e             count_phase;
@@ -513,7 +511,6 @@ module tsn_recovery_state
       .waddr (count_address),
       .wdata (count_value + 32'(!init_busy)),
       .re    (count_phase == K_READ),
-      .rclear (count_phase == K_READ && count_index[2:1] != 2'(bank)),
       .raddr (count_address),
       .rdata (count_rdata[bank])
     );
@@ -538,7 +535,7 @@ module tsn_recovery_state
         K_READ:
           count_phase <= K_DATA;
         K_DATA: begin
-          count_value <= count_rdata[0] | count_rdata[1] | count_rdata[2];
+          count_value <= count_rdata[count_index[2:1]];
           count_phase <= K_WRITE;
         end
         default: begin
