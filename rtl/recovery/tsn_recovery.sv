@@ -41,7 +41,6 @@ module tsn_recovery
     logic             ctag;
     logic [2:0]       pcp;
     logic             ptp;
-    logic [LEN_W-1:0] length;
     pointer_t         end_ptr;
   } frame_t;
 
@@ -199,21 +198,16 @@ module tsn_recovery
   // ==========================================================================
   logic [15:0] type_12, type_16, inner_type;
   logic        has_ctag;
-  logic [10:0] data_words;
-  logic [LEN_W-1:0] frame_length;
 
   assign type_12    = word_tag[31:16];
   assign type_16    = half_16;
   assign has_ctag   = type_12 == ETH_VLAN;
   assign inner_type = has_ctag ? type_16 : type_12;
-  assign data_words = {2'b00, word_index} ;
-  assign frame_length = LEN_W'({data_words - 11'd1, 2'b00}) + LEN_W'(in_word.cnt == 2'd0 ? 3'd4 : {1'b0, in_word.cnt});
 
   always_comb begin
     frame_in.ctag     = has_ctag;
     frame_in.pcp      = has_ctag ? word_tag[15:13] : 3'd0;
     frame_in.ptp      = header_info.ptp;
-    frame_in.length   = frame_length;
     frame_in.end_ptr  = write_ptr + 1'b1;
   end
 
@@ -225,18 +219,20 @@ module tsn_recovery
   // ==========================================================================
   // Staging buffer
   // ==========================================================================
-  logic     stage_re;
-  pointer_t stage_raddr;
-  logic [31:0] stage_rdata;
+  // Each staged word keeps its eof and byte count in the EBR's spare bits,
+  // so the output finds the end of a frame without its length.
+  logic        stage_re;
+  pointer_t    stage_raddr;
+  logic [34:0] stage_rdata;
 
   tsn_recovery_ram #(
     .ADDR_W (STAGE_AW),
-    .DATA_W (32)
+    .DATA_W (35)
   ) u_stage (
     .clk   (clk_core),
     .we    (stage_we),
     .waddr (write_ptr),
-    .wdata (in_word.data),
+    .wdata ({in_word.eof, in_word.cnt, in_word.data}),
     .re    (stage_re),
     .raddr (stage_raddr),
     .rdata (stage_rdata)
@@ -385,21 +381,20 @@ module tsn_recovery
   // either a whole word or the carry and the next kept halfword. The
   // staged metadata word is read as word 0, which keeps no halfword and
   // gives the tick and the port, so the read pointer never skips a word
-  // and also marks the free space.
+  // and also marks the free space. The last staged word ends the frame,
+  // and a halfword left in the carry after it goes out alone.
   typedef enum logic [1:0] { O_IDLE, O_META, O_BODY } out_e;
 
   localparam int PREFETCH = 4;
 
   out_e        out_state;
   logic        read_pending;
-  logic [31:0] prefetch [PREFETCH];
+  logic [34:0] prefetch [PREFETCH];
   logic [1:0]  prefetch_head, prefetch_tail;
   logic [2:0]  prefetch_count;
   logic        insert, strip, ctag, port_b, time_ready;
   logic [2:0]  out_class;
-  logic [11:0] remaining;
-  logic        last_word;
-  logic [1:0]  needed;
+  logic        source_done, last_odd;
   logic [2:0]  word_number;
   logic [2:0]  tag_step;
   logic [15:0] carry;
@@ -411,14 +406,18 @@ module tsn_recovery
   word_t       send_word;
   logic [31:0] source_word, tag_word, head_word;
   rx_meta_t    head_meta;
+  logic        head_eof, head_odd, source_last, send_last;
+  logic [1:0]  head_cnt;
   logic        keep_high, keep_low;
   logic [15:0] first_kept, flags;
   logic [1:0]  kept;
 
   assign flags     = {port_b ? 2'b10 : 2'b01, 14'd0};
   assign tag_phase = insert && word_number == 3'd4 && tag_step != 3'd4;
-  assign head_word = prefetch[prefetch_head];
-  assign head_meta = rx_meta_t'(head_word);
+  assign {head_eof, head_cnt, head_word} = prefetch[prefetch_head];
+  assign head_meta   = rx_meta_t'(head_word);
+  assign head_odd    = head_cnt[0];
+  assign source_last = !tag_phase && head_eof;
 
   always_comb begin
     unique case (tag_step)
@@ -434,7 +433,9 @@ module tsn_recovery
   always_comb begin
     keep_high = 1'b1;
     keep_low  = 1'b1;
-    if (word_number == 3'd0) begin
+    if (source_last) begin
+      keep_low = head_cnt == 2'd0 || head_cnt == 2'd3;
+    end else if (word_number == 3'd0) begin
       keep_high = 1'b0;
       keep_low  = 1'b0;
     end else if (tag_phase) begin
@@ -454,20 +455,20 @@ module tsn_recovery
   assign kept         = 2'(keep_high) + 2'(keep_low);
   assign first_kept   = keep_high ? source_word[31:16] : source_word[15:0];
 
-  // The last word may need one halfword only, which the carry can hold
-  // alone. Otherwise a word is sent when the carry and the next source
-  // word together keep two halfwords.
+  // A word is sent when the carry and the next source word together keep
+  // two halfwords, or when the last source word or the carry alone is all
+  // that is left.
   always_comb begin
     emit       = 1'b0;
     consume    = 1'b0;
     step_carry = 1'b0;
     if (out_state == O_BODY) begin
-      if (carry_valid && last_word && needed == 2'd1) begin
+      if (source_done) begin
         emit = 1'b1;
       end else if (source_valid) begin
         if (kept == 2'd0) begin
           consume = 1'b1;
-        end else if (kept == 2'd2 || carry_valid || (last_word && needed == 2'd1)) begin
+        end else if (kept == 2'd2 || carry_valid || source_last) begin
           emit    = 1'b1;
           consume = send_ready;
         end else begin
@@ -478,8 +479,14 @@ module tsn_recovery
     end
   end
 
-  logic frame_done;
-  assign frame_done = emit && send_ready && last_word;
+  // The last word holds one or two halfwords, and the frame's length has
+  // the parity of the received one because the tags are of even length.
+  logic       frame_done, last_two, odd;
+
+  assign send_last  = source_done || (source_last && (!carry_valid || kept == 2'd1));
+  assign last_two   = !source_done && (carry_valid || kept == 2'd2);
+  assign odd        = source_done ? last_odd : head_odd;
+  assign frame_done = emit && send_ready && send_last;
 
   always_comb begin
     send_valid = 1'b0;
@@ -490,8 +497,8 @@ module tsn_recovery
       send_word.data = {out_class, 29'd0};
     end else if (emit) begin
       send_valid     = 1'b1;
-      send_word.eof  = last_word;
-      send_word.cnt  = last_word ? remaining[1:0] : 2'd0;
+      send_word.eof  = send_last;
+      send_word.cnt  = send_last ? {last_two == odd, odd} : 2'd0;
       send_word.data = carry_valid ? {carry, first_kept} : {first_kept, source_word[15:0]};
     end
   end
@@ -520,23 +527,8 @@ module tsn_recovery
     if (read_pending) prefetch[prefetch_tail] <= stage_rdata;
   end
 
-  // The R-TAG removal and tag insertion are added as one offset, and the
-  // one-word case is decided on the received length, to keep a single
-  // carry chain behind the decision queue's LUT RAM.
-  logic [11:0] setup_length, setup_offset;
-  logic        setup_insert, setup_short;
+  logic setup_insert;
   assign setup_insert = decision.frame.ptp || tag_all;
-  always_comb begin
-    unique case ({decision.strip, setup_insert})
-      2'b01:   setup_offset = 12'd14;
-      2'b10:   setup_offset = -12'd6;
-      2'b11:   setup_offset = 12'd8;
-      default: setup_offset = 12'd0;
-    endcase
-  end
-  assign setup_length = 12'(decision.frame.length) + setup_offset;
-  assign setup_short  = !setup_insert
-                     && decision.frame.length <= (decision.strip ? LEN_W'(10) : LEN_W'(4));
   assign decision_pop = (out_state == O_IDLE && decision_valid && !decision.pass) || frame_done;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -552,9 +544,8 @@ module tsn_recovery
       ctag           <= 1'b0;
       port_b         <= 1'b0;
       out_class      <= '0;
-      remaining      <= '0;
-      last_word      <= 1'b0;
-      needed         <= 2'd2;
+      source_done    <= 1'b0;
+      last_odd       <= 1'b0;
       word_number    <= '0;
       tag_step       <= '0;
       carry          <= '0;
@@ -589,13 +580,10 @@ module tsn_recovery
         cvt_req    <= insert;
       end
       if (consume && tag_phase) tag_step <= tag_step + 3'd1;
-      // halfwords that the next output word takes, registered with the
-      // byte count so that the output handshake starts from registers
-      if (emit && send_ready && !last_word) begin
-        remaining <= remaining - 12'd4;
-        last_word <= remaining <= 12'd8;
-        needed    <= (remaining <= 12'd8 && (remaining[2:0] == 3'd5 || remaining[2:0] == 3'd6))
-                   ? 2'd1 : 2'd2;
+      // last source word taken with a halfword left in the carry
+      if (emit && send_ready && source_last && !send_last) begin
+        source_done <= 1'b1;
+        last_odd    <= head_odd;
       end
 
       // conversion of the receive tick
@@ -616,9 +604,7 @@ module tsn_recovery
               strip       <= decision.strip;
               ctag        <= decision.frame.ctag;
               out_class   <= decision.frame.ptp ? ptp_class : decision.frame.pcp;
-              remaining   <= setup_length;
-              last_word   <= setup_short;
-              needed      <= (setup_short && setup_length[2:0] inside {3'd1, 3'd2}) ? 2'd1 : 2'd2;
+              source_done <= 1'b0;
               word_number <= 3'd0;
               tag_step    <= '0;
               time_ready  <= 1'b0;
