@@ -82,8 +82,9 @@ module tsn_recovery
   info_t       header_info;
   frame_t      frame_in;
 
-  logic [31:0] word_da, word_tag;
-  logic [15:0] half_da, half_16, half_20;
+  logic [31:0] word_da;
+  logic [15:0] half_da, tag_control, inner_type, sequence_field;
+  logic        has_ctag;
 
   // space is judged a cycle late with one word in hand, so that the
   // pointer arithmetic stays off the input handshake
@@ -168,53 +169,62 @@ module tsn_recovery
     end
   end
 
-  // word count and header words
-  // Loaded at each metadata word through the flip-flops' own set and reset,
-  // which an asynchronous reset would take away.
+  // ==========================================================================
+  // Header fields
+  // ==========================================================================
+  // Each field is loaded from the word that holds it, which the C-TAG at
+  // offset 12 decides, so no field needs a multiplexer. The registers are
+  // cleared at each metadata word through the flip-flops' own set and
+  // reset, which an asynchronous reset would take away. An untagged frame
+  // keeps a tag control of zero, so VID and PCP read 0.
+  logic [15:0] word_type;
+  logic        word_vlan;
+
+  assign word_type = in_word.data[31:16];
+  assign word_vlan = word_type == ETH_VLAN;
+
   always_ff @(posedge clk_core) begin
     if (meta_word)      word_index <= 9'd1;
     else if (data_word) word_index <= word_index + 9'd1;
 
     if (meta_word) begin
-      word_da  <= '0;
-      half_da  <= '0;
-      word_tag <= '0;
-      half_16  <= '0;
-      half_20  <= '0;
+      word_da        <= '0;
+      half_da        <= '0;
+      tag_control    <= '0;
+      has_ctag       <= 1'b0;
+      inner_type     <= '0;
+      sequence_field <= '0;
     end else if (data_word) begin
       unique case (word_index)
-        9'd1:    word_da  <= in_word.data;
-        9'd2:    half_da  <= in_word.data[31:16];
-        9'd4:    word_tag <= in_word.data;
-        9'd5:    half_16  <= in_word.data[31:16];
-        9'd6:    half_20  <= in_word.data[31:16];
+        9'd1: word_da <= in_word.data;
+        9'd2: half_da <= word_type;
+        9'd4: begin
+          has_ctag <= word_vlan;
+          if (word_vlan) tag_control <= in_word.data[15:0];
+          else           inner_type  <= word_type;
+        end
+        9'd5: begin
+          if (has_ctag) inner_type     <= word_type;
+          else          sequence_field <= word_type;
+        end
+        9'd6:
+          if (has_ctag) sequence_field <= word_type;
         default: ;
       endcase
     end
   end
 
-  // ==========================================================================
-  // Header fields
-  // ==========================================================================
-  logic [15:0] type_12, type_16, inner_type;
-  logic        has_ctag;
-
-  assign type_12    = word_tag[31:16];
-  assign type_16    = half_16;
-  assign has_ctag   = type_12 == ETH_VLAN;
-  assign inner_type = has_ctag ? type_16 : type_12;
-
   always_comb begin
     frame_in.ctag     = has_ctag;
-    frame_in.pcp      = has_ctag ? word_tag[15:13] : 3'd0;
+    frame_in.pcp      = tag_control[15:13];
     frame_in.ptp      = header_info.ptp;
     frame_in.end_ptr  = write_ptr + 1'b1;
   end
 
-  assign header_key       = {word_da, half_da, has_ctag ? word_tag[11:0] : 12'd0};
+  assign header_key       = {word_da, half_da, tag_control[11:0]};
   assign header_info.ptp  = inner_type == ETH_PTP;
   assign header_info.rtag = inner_type == ETH_RTAG;
-  assign header_info.seq  = has_ctag ? half_20 : half_16;
+  assign header_info.seq  = sequence_field;
 
   // ==========================================================================
   // Staging buffer
@@ -804,6 +814,6 @@ module tsn_recovery
   end
 
   logic unused_inputs;
-  assign unused_inputs = ^{now, word_tag[12], decided_info, head_meta.length, head_meta.status};
+  assign unused_inputs = ^{now, tag_control[12], decided_info, head_meta.length, head_meta.status};
 
 endmodule
