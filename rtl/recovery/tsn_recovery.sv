@@ -646,11 +646,13 @@ module tsn_recovery
   typedef enum logic [2:0] { R_IDLE, R_TABLE, R_STATE_ISSUE, R_STATE_WAIT, R_ACK, R_HOLD } reg_e;
 
   reg_e        reg_state;
-  logic [31:0] reg_rdata, count_word;
+  logic [31:0] reg_rdata, count_word, remote_rdata;
   logic        in_control, in_table, in_state;
   logic [7:0]  reg_offset;
 
-  assign reg_offset = reg_req.addr[7:0];
+  // the table and the state engine each return zero when not answering
+  assign remote_rdata = table_rdata | mcu_rdata;
+  assign reg_offset   = reg_req.addr[7:0];
   assign in_control = reg_req.addr[13:8]  == 6'h02;
   assign in_table   = reg_req.addr[13:11] == 3'b010;
   assign in_state   = reg_req.addr[13:11] == 3'b011;
@@ -729,7 +731,7 @@ module tsn_recovery
 
         R_TABLE:
           if (table_done) begin
-            reg_rsp.rdata <= reg_req.we ? 32'd0 : table_rdata;
+            reg_rsp.rdata <= reg_req.we ? 32'd0 : remote_rdata;
             reg_state     <= R_ACK;
           end
 
@@ -738,7 +740,7 @@ module tsn_recovery
 
         R_STATE_WAIT:
           if (mcu_done) begin
-            reg_rsp.rdata <= reg_req.we ? 32'd0 : mcu_rdata;
+            reg_rsp.rdata <= reg_req.we ? 32'd0 : remote_rdata;
             reg_state     <= R_ACK;
           end
 

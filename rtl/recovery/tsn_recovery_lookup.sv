@@ -210,8 +210,10 @@ module tsn_recovery_lookup
   // before the result or the read data that depends on it is valid.
   always_ff @(posedge clk) begin
     unique case (search)
+      // the read data is zero but in the cycle of table_done
       S_IDLE: begin
-        read_word <= table_word;
+        read_word   <= table_word;
+        table_rdata <= '0;
         if (req_valid && !res_valid && !table_re) begin
           key       <= req_key;
           res_info  <= req_info;

@@ -562,11 +562,14 @@ module tsn_recovery_state
   assign result_info    = op_info;
 
   // A state read completes with its decision, a counter read with its
-  // counter, and a handle reset once its counter is written.
+  // counter, and a handle reset once its counter is written. The read
+  // data is zero outside the done cycle, so the unit can OR it with the
+  // table's.
   assign mcu_done  = (engine == E_ACT && op_kind == OP_READ && op_counter == 3'd7)
                   || (count_phase == K_WRITE && !count_again
                       && (op_kind == OP_READ || op_kind == OP_RESET));
-  assign mcu_rdata = op_kind == OP_READ && op_counter == 3'd7
+  assign mcu_rdata = !mcu_done ? 32'd0
+                   : op_kind == OP_READ && op_counter == 3'd7
                    ? {short_state.take_any, 15'd0, short_state.recov_seq}
                    : count_value;
 
