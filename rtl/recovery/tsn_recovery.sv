@@ -646,7 +646,8 @@ module tsn_recovery
   typedef enum logic [2:0] { R_IDLE, R_TABLE, R_STATE_ISSUE, R_STATE_WAIT, R_ACK, R_HOLD } reg_e;
 
   reg_e        reg_state;
-  logic [31:0] reg_rdata, count_word, remote_rdata;
+  logic [31:0] reg_rdata, count_word, remote_rdata, count_held;
+  logic        count_reading, count_port_taken;
   logic        in_control, in_table, in_state;
   logic [7:0]  reg_offset;
 
@@ -676,8 +677,6 @@ module tsn_recovery
       8'h03:   reg_rdata = {6'd0, active_count, 14'd0, active_bank, swap_pending};
       8'h04:   reg_rdata = {31'd0, counter_page};
       8'h05:   reg_rdata = {31'd0, state_ready};
-      8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D:
-               reg_rdata = state_ready ? count_word : 32'd0;
       default: reg_rdata = '0;
     endcase
   end
@@ -686,12 +685,15 @@ module tsn_recovery
     if (!rst_core_n) begin
       reg_state     <= R_IDLE;
       reg_rsp       <= '0;
+      count_reading <= 1'b0;
       tag_all       <= 1'b0;
       ptp_class     <= 3'd7;
       timeout_ms    <= 15'd1000;
       counter_page  <= 1'b0;
     end else begin
-      reg_rsp.ack <= 1'b0;
+      reg_rsp.ack   <= 1'b0;
+      // a lane counter read answers from the held word a cycle later
+      count_reading <= count_port_taken && reg_offset[2:0] inside {3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5};
       unique case (reg_state)
         R_IDLE: begin
           if (reg_req.req) begin
@@ -745,6 +747,7 @@ module tsn_recovery
           end
 
         R_ACK: begin
+          if (count_reading) reg_rsp.rdata <= count_held;
           reg_rsp.ack <= 1'b1;
           reg_state   <= R_HOLD;
         end
@@ -761,17 +764,21 @@ module tsn_recovery
   // The six counters share one distributed RAM and one incrementer. An
   // event sets its pending bit, one pending counter is chosen per cycle,
   // the error counter first because status records can follow each other
-  // within two cycles, and the chosen counter is incremented in the next
-  // cycle. A register read takes the RAM's read port for one cycle and
-  // holds the increment back. The RAM cannot be reset, so it is cleared
-  // while the state table is, and reads return 0 until then.
+  // within two cycles. The chosen counter is read into a held word in the
+  // next cycle and written back incremented in the cycle after, so a
+  // counter is not chosen again while it is being read. A register read
+  // takes the RAM's read port for one cycle, holds the increment back and
+  // answers from the held word. The RAM cannot be reset, so it is cleared
+  // while the state table is. The held word has no reset and is zero until
+  // then, which clears the RAM through the incrementer with its carry-in
+  // low and makes reads return 0.
   localparam int LANE_COUNTERS = 6;
   localparam logic [2:0] N_ERROR = 3'd5;
 
   logic [31:0] lane_count [8];
   logic [LANE_COUNTERS-1:0] count_pending, count_event, count_served;
-  logic [2:0]  count_index, count_slot, count_chosen, clear_index;
-  logic        count_port_taken, count_increment, count_choose, count_write;
+  logic [2:0]  count_slot, count_chosen, count_target, clear_index, read_index, write_index;
+  logic        count_increment, count_choose, count_read, count_loaded;
 
   assign count_event = {error_event, frame_end && frame_in.ptp, decided && decided_discard,
                         frame_done, frame_end && select_b, frame_end && !select_b};
@@ -785,32 +792,41 @@ module tsn_recovery
 
   assign count_port_taken = reg_state == R_IDLE && reg_req.req && in_control && !reg_req.we
                          && reg_offset[7:3] == 5'b00001;
-  assign count_write      = count_increment && !count_port_taken;
-  assign count_choose     = state_ready && count_pending != '0 && (!count_increment || count_write);
+  assign count_read       = count_increment && !count_port_taken;
+  assign count_choose     = state_ready && count_pending != '0 && (!count_increment || count_read)
+                         && !(count_increment && count_slot == count_chosen);
   assign count_served     = count_choose ? LANE_COUNTERS'(1) << count_slot : '0;
-  assign count_index      = !state_ready ? clear_index
-                          : count_port_taken ? reg_offset[2:0] : count_chosen;
-  assign count_word       = lane_count[count_index];
+  assign read_index       = count_port_taken ? reg_offset[2:0] : count_chosen;
+  assign write_index      = state_ready ? count_target : clear_index;
+  assign count_word       = lane_count[read_index];
 
   always_ff @(posedge clk_core) begin
-    if (!state_ready)     lane_count[count_index] <= 32'd0;
-    else if (count_write) lane_count[count_index] <= count_word + 32'd1;
+    if (!state_ready)                        count_held <= '0;
+    else if (count_read || count_port_taken) count_held <= count_word;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!state_ready || count_loaded) lane_count[write_index] <= count_held + 32'(state_ready);
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       count_pending   <= '0;
       count_increment <= 1'b0;
+      count_loaded    <= 1'b0;
       count_chosen    <= '0;
+      count_target    <= '0;
       clear_index     <= '0;
     end else begin
       count_pending <= (count_pending & ~count_served) | count_event;
       if (count_choose) begin
         count_increment <= 1'b1;
         count_chosen    <= count_slot;
-      end else if (count_write) begin
+      end else if (count_read) begin
         count_increment <= 1'b0;
       end
+      count_loaded <= count_read;
+      if (count_read) count_target <= count_chosen;
       clear_index <= clear_index + 3'd1;
     end
   end
