@@ -228,6 +228,13 @@ recovery_pipe_wide_clear       6,929        0 s       table differs from the alg
 recovery_pipe_no_count_wait    1,006        0 s       counters differ from the algorithm when idle
 =============================  ===========  ========  ================================================
 
+The searches were run again with ``make model`` and ``make -C models
+seeded`` at commit 58008f9, where the RTL decodes the slot masks once per
+operation and writes the clear after a core reset through its data path.
+Neither changes a cycle of the engine, so the models were left as they are.
+The five searches reached the state counts above in 82, 8, 19, 32 and
+42 s, and every seeded variant stopped on the error listed.
+
 An engine model with two handles and the engine configuration's four-slot
 history was stopped by its five-minute limit after more than 80 million
 states, so two handles are checked with one slot per word only.

@@ -731,18 +731,24 @@ at one word per core cycle to the receive latency (up to 382 core cycles,
 of entries below the key one bit per probe, from bit 8 down, and then
 probes the entry at that count. Each probe takes two cycles, the lookup
 stops at the first probe that matches, and an entry at or above the bank's
-count never matches. With all 512 entries of the receive table in use, the
-unit testbench passes tagged minimum frames from both ports at 21.1 to 21.2
-core cycles per frame (seeds 1 to 3 at commit bec6a9a). Two ports at line
-rate leave 28.1 cycles per tagged minimum frame and 26.25 per 64-byte
-frame.
+count never matches. The header fields of a frame stay in the merge's
+header registers until the lookup takes them, and the next frame is merged
+only then, so the merge runs at most one frame ahead of the lookup. With
+all 512 entries of the receive table in use, the unit testbench passes
+tagged minimum frames from both ports at 21.2 core cycles per frame (seeds
+1 to 3 at commit 852758f). Two ports at line rate leave 28.1 cycles per
+tagged minimum frame and 26.25 per 64-byte frame.
 
 A passed frame is read out of the staging buffer while the merge writes the
 next frame into it. The buffer holds one frame of the maximum length (385
 words) and 127 words more, so the space of a passed frame is released word
 by word as the frame is read out. Space released only after the frame's
 last word has left would hold up the frame that follows every passed frame
-(section 14.2).
+(section 14.2). Each staged word keeps its end flag and byte count in the
+EBR's spare bits. The output reads a frame from its staged metadata word,
+which gives the tick and the ingress port, to its last staged word, which
+gives the byte count of the last word sent. Every word toward the host
+path leaves from a register one core cycle after it is formed.
 
 7.2 gPTP Frames
 ---------------
@@ -932,7 +938,10 @@ the slots from RecovSeqNum + 1 to the arrival - 1, which is the run above
 RecovSeqNum's bit in its word, the run below the arrival's bit in the
 arrival's word, and the whole of every word in between. When both lie in
 one word the two runs are combined, as their intersection for a short
-advance and as their union for an advance of almost 256.
+advance and as their union for an advance of almost 256. Both runs come
+from one slot decoder, which is loaded with the arrival's bit during the
+gather and with RecovSeqNum's bit in the decide cycle and held for the
+write pass.
 
 Because no two operations overlap, no state is forwarded, and a frame of
 one stream that follows another from the other port is judged on the state

@@ -351,3 +351,136 @@ of a handle are not cleared after a core reset, since the 1,536-cycle clear
 has room for six of the eight words. They hold the low stamp and slots 128
 to 191, which TakeAny makes void, but a four-state simulation sees them
 unknown until the handle's first pass.
+
+# Third area pass
+
+At cd3490b the unit took 2,356 LUT sites per lane (1,722 LUT4, 221 CCU2C
+and 48 DPR16X4), 952 flip-flops and 19 DP16KD, against a target of 1,700
+LUT sites with at most 19 DP16KD. The LUTs and carry cells of the
+synthesized netlist were traced forward to the registers and RAMs they
+feed, and trial copies with one structure removed gave its cost. Four
+causes stood out. Frames waiting for their lookup sat in a four-entry queue
+of 78-bit LUT RAM (20 DPR16X4). Data registers that shared the asynchronous
+core reset with a synchronous clear or load, such as the header fields
+cleared at every metadata word and the search state of the lookup, took a
+LUT per bit, because a flip-flop has one local set/reset line and the
+asynchronous reset holds it. The output worked out every frame's byte
+count with two adders and four compares. The key compare ran on ten carry
+chains of its own, each of which nextpnr extends by two cells.
+
+## Changes
+
+The header registers now hold a frame's key until the lookup takes it, and
+the next frame is merged only then, so the pending queue is gone and the
+lookup carries the sequence number and frame type to the engine. Data
+registers with a clear or load of their own lost the asynchronous reset.
+Each staged word keeps its eof flag and byte count in the EBR's four spare
+bits, so the output reads a frame from its staged metadata word (tick and
+port) to its last word (byte count) and the descriptor queue keeps only
+the class fields and the end pointer. The key is compared in thirty 2-bit
+parts ranked on one chain. The state engine decodes its slot masks once
+per operation into held registers and writes the clear after reset
+through its data path. The lane counters read into a held word and write
+it back a cycle later, the table and the engine return zero read data
+outside their answer cycle, and the output toward the host path leaves
+from a register.
+
+Each row below is `bash scripts/unit_area.sh tsn_recovery OUTDIR` on an
+export of the commit named, one lane.
+
+| Commit | Change | LUT4 | CCU2C | LUT sites | FF | DPR16X4 | DP16KD |
+|--------|--------|-----:|------:|----------:|---:|--------:|-------:|
+| cd3490b | start | 1,722 | 221 | 2,356 | 952 | 48 | 19 |
+| db5d455 | header registers wait for the lookup, no pending queue | 1,718 | 221 | 2,272 | 963 | 28 | 19 |
+| c928a25 | counter RAMs ORed through the EBR output reset | 1,693 | 221 | 2,247 | 963 | 28 | 19 |
+| dc2b8d4 | key compare in 2-bit parts on one chain | 1,699 | 201 | 2,213 | 1,003 | 28 | 19 |
+| 6ced693 | slot masks from one held decoder | 1,676 | 185 | 2,158 | 1,062 | 28 | 19 |
+| 74ad388 | clear after reset through the data path | 1,626 | 185 | 2,108 | 1,062 | 28 | 19 |
+| 63f8f5b | staged metadata word read as word 0 | 1,615 | 180 | 2,071 | 1,035 | 24 | 19 |
+| 58008f9 | output register | 1,608 | 180 | 2,064 | 1,072 | 24 | 19 |
+| 0aa104a | lookup search data without reset | 1,572 | 180 | 2,028 | 1,073 | 24 | 19 |
+| f0ed1a0 | header registers without reset | 1,452 | 180 | 1,908 | 1,073 | 24 | 19 |
+| 5e3c7ee | millisecond divider without reset | 1,439 | 180 | 1,895 | 1,073 | 24 | 19 |
+| d9ebf24 | merge word count without reset | 1,435 | 180 | 1,891 | 1,073 | 24 | 19 |
+| e91d4dd | c928a25 reverted | 1,469 | 180 | 1,925 | 1,073 | 24 | 19 |
+| ee5b162 | eof and byte count staged, no length arithmetic | 1,438 | 150 | 1,826 | 1,061 | 22 | 19 |
+| 5467cbf | header fields loaded from their own word | 1,422 | 150 | 1,810 | 1,046 | 22 | 19 |
+| fe9ec3e | read data ORed from table and engine | 1,409 | 150 | 1,797 | 1,046 | 22 | 19 |
+| 852758f | lane counters through a held word | 1,374 | 150 | 1,762 | 1,083 | 22 | 19 |
+
+Trial copies that differ in one multiplexer or one reset moved the count
+by up to 15 LUT sites either way, since ABC maps the whole unit again, so
+steps below that size were not kept.
+
+## Timing
+
+Each run is `SEED=N bash flow/ooc.sh tsn_recovery 104 OUTDIR
+rtl/common/tsn_ram_sdp.sv rtl/recovery/*.sv` on an export of the commit.
+
+| Commit | Seed | Fmax (MHz) | Worst path |
+|--------|-----:|-----------:|------------|
+| cd3490b | 1 | 111.16 (met) | reference run of the start |
+| db5d455 | 1 | 120.38 (met) | table EBR (5.05 ns), key part compare, part register |
+| dc2b8d4 | 1 | none | static placement stopped after 20 minutes, RAM overlap 21.1 % |
+| c928a25 | 1 | none | same, stopped after 3 minutes |
+| f0ed1a0 | 1 | none | same, stopped after 3 minutes |
+| e91d4dd | 1 | 116.80 (met) | lane counter choice, LUT RAM read, 32-bit carry, LUT RAM write data, 5.62 ns routing |
+| e91d4dd | 2 | 116.85 (met) | same path, 5.36 ns routing |
+| ee5b162 | 1 | 114.71 (met) | key part register, ranking chain, probe select, table EBR address |
+| ee5b162 | 2 | 116.59 (met) | lane counter path as at e91d4dd |
+| fe9ec3e | 1 | 117.19 (met) | lane counter path |
+| fe9ec3e | 2 | 111.43 (met) | lane counter path, 5.89 ns routing |
+| 852758f | 1 | 121.20 (met) | key part register, ranking chain, probe select, table EBR address, 3.15 ns logic and 5.10 ns routing |
+| 852758f | 2 | 124.95 (met) | prefetch head pointer, prefetch LUT RAM, output data select, output register, 2.12 ns logic and 5.88 ns routing |
+
+Three commits would not place. With the counter EBRs' output reset in use
+(c928a25) the static placer left four of the 19 DP16KD overlapping and
+never converged:
+
+    Info: overlap: COMB=0.1%, FF=0.5%, RAM=21.1%, MUL=0.0%
+
+The runs were stopped, the placer reached RAM=0.0% at db5d455 before the
+change and again at e91d4dd, which reverted it, and the read clear was not
+used again. The lane counter path that limited e91d4dd to fe9ec3e is
+registered at 852758f. nextpnr reports no hold violation on any finished
+run. Placement of 852758f reports the cells below for one lane's unit.
+
+| Cell | cd3490b | 852758f |
+|------|--------:|--------:|
+| TRELLIS_COMB | 2,658 | 1,912 |
+| TRELLIS_FF | 952 | 1,083 |
+| TRELLIS_RAMW | 48 | 22 |
+| DP16KD | 19 | 19 |
+
+## Checks
+
+`make -C tb/unit/recovery lint state frames seeded` (seeds 1 to 3) passed
+on every commit that changed the unit, and the frames testbench measured
+21.2 core cycles per tagged minimum frame from both ports at 852758f
+against 28.1. Copies with a constant carry-in for the counter clear and
+with a wrong byte count in the last word each failed their testbench. The seeded state fault now widens the
+held RecovSeqNum mask and is caught. The Murphi searches and seeded
+variants were run again with `make model` and `make -C models seeded` at
+58008f9 and passed, and the models were not changed, since no engine cycle
+moved. The top-level tests `top_smoke`, `top_replicate_streams`,
+`top_cut_port_mid_merge`, `top_talker_restart`,
+`top_handle_reuse_bank_swap`, `top_seq_no_gap_on_overflow`,
+`top_gptp_timestamps`, `top_line_rate_64`, `top_line_rate_1522`,
+`top_model_cex_1` to `top_model_cex_5` and `top_domain_reset_core` passed on
+exports of 58008f9, e91d4dd and fe9ec3e.
+
+## Not met and not done
+
+The unit ends at 1,762 LUT sites, 62 above the target of 1,700. What is
+left is mostly needed logic: the 256-slot history word update (about 170
+sites), the per-stream counter RAM select and incrementer, the key compare
+(about 100), the receive tag multiplexer (about 65) and the register read
+path. A copy without the check that keeps a lane counter from being chosen
+while it is read still passes the frames testbench, because the testbench
+never brings two events of one counter that close, so that check is
+covered by review only. The header and search registers now start unknown
+in a four-state simulation until the first frame, and the four-state Icarus
+run and the netlist smoke test were not made. The merge now runs at most
+one frame ahead of the lookup instead of four, which the line rate tests
+cover only at the traffic they send. The output register adds one core
+cycle to the receive path.
