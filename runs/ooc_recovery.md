@@ -467,7 +467,9 @@ moved. The top-level tests `top_smoke`, `top_replicate_streams`,
 `top_handle_reuse_bank_swap`, `top_seq_no_gap_on_overflow`,
 `top_gptp_timestamps`, `top_line_rate_64`, `top_line_rate_1522`,
 `top_model_cex_1` to `top_model_cex_5` and `top_domain_reset_core` passed on
-exports of 58008f9, e91d4dd and fe9ec3e.
+exports of 58008f9, e91d4dd, fe9ec3e and 852758f, and the lane tests
+`unit_lane_regs` and `unit_lane_regs_catches_alias`, `make lint` and
+`doc_check` passed at 852758f.
 
 ## Not met and not done
 
