@@ -31,30 +31,24 @@ module tsn_recovery
 );
 
   localparam int STAGE_AW     = 9;
-  localparam int PENDING      = 4;
   localparam int DECISIONS    = 8;
-  localparam int FRAMES       = 16;      // PENDING + DECISIONS, rounded up
+  localparam int FRAMES       = 16;      // DECISIONS and three ahead, rounded up
   localparam int FRAME_LIMIT  = 500;     // words, so one frame always fits
 
   typedef logic [STAGE_AW-1:0] pointer_t;
 
   typedef struct packed {
-    logic             port_b;
-    logic [TICK_W-1:0] tick;
     logic             ctag;
     logic [2:0]       pcp;
-    logic             rtag;
     logic             ptp;
-    logic [LEN_W-1:0] length;
     pointer_t         end_ptr;
   } frame_t;
 
   typedef struct packed {
     logic             ptp;
     logic             rtag;
-    logic [59:0]      key;
     logic [SEQ_W-1:0] seq;
-  } pending_t;
+  } info_t;
 
   typedef struct packed {
     frame_t frame;
@@ -77,29 +71,30 @@ module tsn_recovery
   logic        merging, select_b, last_b;
   word_t       in_word;
   logic        in_valid, in_take;
-  pointer_t    write_ptr, frame_start, free_ptr;
+  pointer_t    write_ptr, frame_start, read_ptr;
   logic        frame_open, skipping;
   logic [8:0]  word_index;
   logic        space;
-  logic        pending_full;
+  logic        header_valid, header_taken;
   logic        stage_we;
   logic        frame_end;
-  pending_t    pending_in;
+  logic [59:0] header_key;
+  info_t       header_info;
   frame_t      frame_in;
 
-  logic [31:0] word_da, word_tag;
-  logic [15:0] half_da, half_16, half_20;
-  rx_meta_t    frame_meta;
+  logic [31:0] word_da;
+  logic [15:0] half_da, tag_control, inner_type, sequence_field;
+  logic        has_ctag;
 
   // space is judged a cycle late with one word in hand, so that the
   // pointer arithmetic stays off the input handshake
   pointer_t free_words;
-  assign free_words = free_ptr - write_ptr - 1'b1;
+  assign free_words = read_ptr - write_ptr - 1'b1;
   assign in_word  = select_b ? b_word : a_word;
   assign in_valid = merging && (select_b ? b_valid : a_valid);
-  assign in_take  = in_valid && space && !pending_full;
-  assign a_ready  = state_ready && merging && !select_b && space && !pending_full;
-  assign b_ready  = state_ready && merging &&  select_b && space && !pending_full;
+  assign in_take  = in_valid && space;
+  assign a_ready  = state_ready && merging && !select_b && space;
+  assign b_ready  = state_ready && merging &&  select_b && space;
 
   logic status_record, abort_record, meta_word, data_word, too_long;
 
@@ -117,6 +112,7 @@ module tsn_recovery
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       merging     <= 1'b0;
+      header_valid <= 1'b0;
       space       <= 1'b0;
       select_b    <= 1'b0;
       last_b      <= 1'b1;
@@ -124,18 +120,15 @@ module tsn_recovery
       frame_start <= '0;
       frame_open  <= 1'b0;
       skipping    <= 1'b0;
-      word_index  <= '0;
-      word_da     <= '0;
-      half_da     <= '0;
-      word_tag    <= '0;
-      half_16     <= '0;
-      half_20     <= '0;
-      frame_meta  <= '0;
     end else begin
       space <= free_words >= pointer_t'(2);
 
-      // port choice, round robin at frame boundaries
-      if (!merging && state_ready) begin
+      // port choice, round robin at frame boundaries, once the header
+      // registers are free for the next frame
+      if (frame_end) header_valid <= 1'b1;
+      else if (header_taken) header_valid <= 1'b0;
+
+      if (!merging && state_ready && (!header_valid || header_taken)) begin
         if (a_valid && (last_b || !b_valid)) begin
           merging  <= 1'b1;
           select_b <= 1'b0;
@@ -151,26 +144,8 @@ module tsn_recovery
         frame_start <= write_ptr;
         frame_open  <= 1'b1;
         skipping    <= 1'b0;
-        word_index  <= 9'd1;
-        frame_meta  <= rx_meta_t'(in_word.data);
-        word_da     <= '0;
-        half_da     <= '0;
-        word_tag    <= '0;
-        half_16     <= '0;
-        half_20     <= '0;
-      end
+                end
 
-      if (data_word) begin
-        word_index <= word_index + 9'd1;
-        unique case (word_index)
-          9'd1:    word_da     <= in_word.data;
-          9'd2:    half_da     <= in_word.data[31:16];
-          9'd4:    word_tag    <= in_word.data;
-          9'd5:    half_16     <= in_word.data[31:16];
-          9'd6:    half_20     <= in_word.data[31:16];
-          default: ;
-        endcase
-      end
 
       // an oversize frame is rewound and its tail discarded up to its end
       if (too_long) begin
@@ -197,89 +172,90 @@ module tsn_recovery
   // ==========================================================================
   // Header fields
   // ==========================================================================
-  logic [15:0] type_12, type_16, inner_type;
-  logic        has_ctag;
-  logic [10:0] data_words;
-  logic [LEN_W-1:0] frame_length;
+  // Each field is loaded from the word that holds it, which the C-TAG at
+  // offset 12 decides, so no field needs a multiplexer. The registers are
+  // cleared at each metadata word through the flip-flops' own set and
+  // reset, which an asynchronous reset would take away. An untagged frame
+  // keeps a tag control of zero, so VID and PCP read 0.
+  logic [15:0] word_type;
+  logic        word_vlan;
 
-  assign type_12    = word_tag[31:16];
-  assign type_16    = half_16;
-  assign has_ctag   = type_12 == ETH_VLAN;
-  assign inner_type = has_ctag ? type_16 : type_12;
-  assign data_words = {2'b00, word_index} ;
-  assign frame_length = LEN_W'({data_words - 11'd1, 2'b00}) + LEN_W'(in_word.cnt == 2'd0 ? 3'd4 : {1'b0, in_word.cnt});
+  assign word_type = in_word.data[31:16];
+  assign word_vlan = word_type == ETH_VLAN;
+
+  always_ff @(posedge clk_core) begin
+    if (meta_word)      word_index <= 9'd1;
+    else if (data_word) word_index <= word_index + 9'd1;
+
+    if (meta_word) begin
+      word_da        <= '0;
+      half_da        <= '0;
+      tag_control    <= '0;
+      has_ctag       <= 1'b0;
+      inner_type     <= '0;
+      sequence_field <= '0;
+    end else if (data_word) begin
+      unique case (word_index)
+        9'd1: word_da <= in_word.data;
+        9'd2: half_da <= word_type;
+        9'd4: begin
+          has_ctag <= word_vlan;
+          if (word_vlan) tag_control <= in_word.data[15:0];
+          else           inner_type  <= word_type;
+        end
+        9'd5: begin
+          if (has_ctag) inner_type     <= word_type;
+          else          sequence_field <= word_type;
+        end
+        9'd6:
+          if (has_ctag) sequence_field <= word_type;
+        default: ;
+      endcase
+    end
+  end
 
   always_comb begin
-    frame_in.port_b   = frame_meta.port == PORT_B;
-    frame_in.tick     = frame_meta.tick;
     frame_in.ctag     = has_ctag;
-    frame_in.pcp      = has_ctag ? word_tag[15:13] : 3'd0;
-    frame_in.rtag     = inner_type == ETH_RTAG;
-    frame_in.ptp      = inner_type == ETH_PTP;
-    frame_in.length   = frame_length;
+    frame_in.pcp      = tag_control[15:13];
+    frame_in.ptp      = header_info.ptp;
     frame_in.end_ptr  = write_ptr + 1'b1;
-    pending_in.ptp    = frame_in.ptp;
-    pending_in.rtag   = frame_in.rtag;
-    pending_in.key    = {word_da, half_da, has_ctag ? word_tag[11:0] : 12'd0};
-    pending_in.seq    = has_ctag ? half_20 : half_16;
   end
+
+  assign header_key       = {word_da, half_da, tag_control[11:0]};
+  assign header_info.ptp  = inner_type == ETH_PTP;
+  assign header_info.rtag = inner_type == ETH_RTAG;
+  assign header_info.seq  = sequence_field;
 
   // ==========================================================================
   // Staging buffer
   // ==========================================================================
-  logic     stage_re;
-  pointer_t stage_raddr;
-  logic [31:0] stage_rdata;
+  // Each staged word keeps its eof and byte count in the EBR's spare bits,
+  // so the output finds the end of a frame without its length.
+  logic        stage_re;
+  pointer_t    stage_raddr;
+  logic [34:0] stage_rdata;
 
   tsn_recovery_ram #(
     .ADDR_W (STAGE_AW),
-    .DATA_W (32)
+    .DATA_W (35)
   ) u_stage (
     .clk   (clk_core),
     .we    (stage_we),
     .waddr (write_ptr),
-    .wdata (in_word.data),
+    .wdata ({in_word.eof, in_word.cnt, in_word.data}),
     .re    (stage_re),
     .raddr (stage_raddr),
     .rdata (stage_rdata)
   );
 
   // ==========================================================================
-  // Frames waiting for lookup
-  // ==========================================================================
-  pending_t pending_q [PENDING];
-  logic [1:0] pending_head, pending_tail;
-  logic [2:0] pending_count;
-  pending_t   pending;
-  logic       pending_valid, pending_pop;
-
-  assign pending_full  = pending_count == 3'(PENDING);
-  assign pending_valid = pending_count != 3'd0;
-  assign pending       = pending_q[pending_head];
-
-  always_ff @(posedge clk_core) begin
-    if (frame_end) pending_q[pending_tail] <= pending_in;
-  end
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      pending_head  <= '0;
-      pending_tail  <= '0;
-      pending_count <= '0;
-    end else begin
-      if (frame_end)   pending_tail <= pending_tail + 1'b1;
-      if (pending_pop) pending_head <= pending_head + 1'b1;
-      pending_count <= pending_count + 3'(frame_end) - 3'(pending_pop);
-    end
-  end
-
-  // ==========================================================================
   // Stream lookup
   // ==========================================================================
-  logic                lookup_sent, lookup_ready;
+  logic                lookup_ready;
   logic                result_valid, result_match;
   logic [HANDLE_W-1:0] result_handle;
-  logic                frame_op_valid, frame_op_ready, decision_room;
+  info_t               result_info;
+  logic                frame_op_valid, frame_op_ready, frame_issued, decision_room;
   logic [1:0]          frame_kind;
 
   logic                table_we, table_re, table_done;
@@ -289,16 +265,21 @@ module tsn_recovery
   logic [8:0]          reg_entry;
   logic [1:0]          reg_word;
 
-  tsn_recovery_lookup u_lookup (
+  tsn_recovery_lookup #(
+    .INFO_W ($bits(info_t))
+  ) u_lookup (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
-    .req_valid     (pending_valid && !pending.ptp && !lookup_sent),
+    .req_valid     (header_valid),
     .req_ready     (lookup_ready),
-    .req_key       (pending.key),
+    .req_key       (header_key),
+    .req_bypass    (header_info.ptp),
+    .req_info      (header_info),
     .res_valid     (result_valid),
     .res_ready     (frame_op_valid && frame_op_ready),
     .res_match     (result_match),
     .res_handle    (result_handle),
+    .res_info      (result_info),
     .table_we      (table_we),
     .table_re      (table_re),
     .table_index   (reg_entry),
@@ -315,23 +296,14 @@ module tsn_recovery
     .standby_count (standby_count)
   );
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n)
-      lookup_sent <= 1'b0;
-    else if (pending_pop)
-      lookup_sent <= 1'b0;
-    else if (pending_valid && !pending.ptp && lookup_ready)
-      lookup_sent <= 1'b1;
-  end
-
-  assign frame_op_valid = pending_valid && decision_room
-                       && (pending.ptp || result_valid);
-  assign pending_pop    = frame_op_valid && frame_op_ready;
+  assign header_taken   = header_valid && lookup_ready;
+  assign frame_op_valid = result_valid && decision_room;
+  assign frame_issued   = frame_op_valid && frame_op_ready;
 
   always_comb begin
-    if (pending.ptp || !result_match) frame_kind = 2'd0;
-    else if (pending.rtag)            frame_kind = 2'd1;
-    else                                    frame_kind = 2'd2;
+    if (result_info.ptp || !result_match) frame_kind = 2'd0;
+    else if (result_info.rtag)            frame_kind = 2'd1;
+    else                                  frame_kind = 2'd2;
   end
 
   // ==========================================================================
@@ -351,7 +323,7 @@ module tsn_recovery
     .frame_ready    (frame_op_ready),
     .frame_kind     (frame_kind),
     .frame_handle   (result_handle),
-    .frame_seq      (pending.seq),
+    .frame_seq      (result_info.seq),
     .frame_info     (1'b0),
     .result_valid   (decided),
     .result_pass    (decided_pass),
@@ -374,8 +346,8 @@ module tsn_recovery
   // Decisions in frame order
   // ==========================================================================
   // A frame's descriptor is queued at its end, behind the frames that wait
-  // for their lookup, and its verdict is added when its operation is
-  // decided. Frames are issued, decided and sent in the order they end, so
+  // for their lookup or operation, and its verdict is added when its
+  // operation is decided. Frames are issued, decided and sent in the order they end, so
   // one queue serves from the frame's end to its output.
   frame_t     frame_q [FRAMES];
   logic [1:0] verdict_q [FRAMES];
@@ -405,7 +377,7 @@ module tsn_recovery
       if (frame_end)    frame_tail    <= frame_tail + 1'b1;
       if (decided)      decided_tail  <= decided_tail + 1'b1;
       if (decision_pop) decision_head <= decision_head + 1'b1;
-      issued_count  <= issued_count + 4'(pending_pop) - 4'(decision_pop);
+      issued_count  <= issued_count + 4'(frame_issued) - 4'(decision_pop);
       decided_count <= decided_count + 4'(decided) - 4'(decision_pop);
     end
   end
@@ -416,22 +388,23 @@ module tsn_recovery
   // Staged words pass through a small prefetch FIFO. Each cycle the next
   // word, or the next receive tag word, gives the halfwords it keeps, and
   // one halfword can wait in a carry register, so an output word is
-  // either a whole word or the carry and the next kept halfword.
+  // either a whole word or the carry and the next kept halfword. The
+  // staged metadata word is read as word 0, which keeps no halfword and
+  // gives the tick and the port, so the read pointer never skips a word
+  // and also marks the free space. The last staged word ends the frame,
+  // and a halfword left in the carry after it goes out alone.
   typedef enum logic [1:0] { O_IDLE, O_META, O_BODY } out_e;
 
   localparam int PREFETCH = 4;
 
   out_e        out_state;
-  pointer_t    read_ptr;
   logic        read_pending;
-  logic [31:0] prefetch [PREFETCH];
+  logic [34:0] prefetch [PREFETCH];
   logic [1:0]  prefetch_head, prefetch_tail;
   logic [2:0]  prefetch_count;
   logic        insert, strip, ctag, port_b, time_ready;
   logic [2:0]  out_class;
-  logic [11:0] remaining;
-  logic        last_word;
-  logic [1:0]  needed;
+  logic        source_done, last_odd;
   logic [2:0]  word_number;
   logic [2:0]  tag_step;
   logic [15:0] carry;
@@ -439,14 +412,22 @@ module tsn_recovery
   ptp_time_t   tag_time;
 
   logic        tag_phase, source_valid, consume, emit, step_carry;
+  logic        send_valid, send_ready;
+  word_t       send_word;
   logic [31:0] source_word, tag_word, head_word;
+  rx_meta_t    head_meta;
+  logic        head_eof, head_odd, source_last, send_last;
+  logic [1:0]  head_cnt;
   logic        keep_high, keep_low;
   logic [15:0] first_kept, flags;
   logic [1:0]  kept;
 
   assign flags     = {port_b ? 2'b10 : 2'b01, 14'd0};
   assign tag_phase = insert && word_number == 3'd4 && tag_step != 3'd4;
-  assign head_word = prefetch[prefetch_head];
+  assign {head_eof, head_cnt, head_word} = prefetch[prefetch_head];
+  assign head_meta   = rx_meta_t'(head_word);
+  assign head_odd    = head_cnt[0];
+  assign source_last = !tag_phase && head_eof;
 
   always_comb begin
     unique case (tag_step)
@@ -462,7 +443,12 @@ module tsn_recovery
   always_comb begin
     keep_high = 1'b1;
     keep_low  = 1'b1;
-    if (tag_phase) begin
+    if (source_last) begin
+      keep_low = head_cnt == 2'd0 || head_cnt == 2'd3;
+    end else if (word_number == 3'd0) begin
+      keep_high = 1'b0;
+      keep_low  = 1'b0;
+    end else if (tag_phase) begin
       keep_low = tag_step != 3'd3;
     end else if (strip) begin
       if (word_number == (ctag ? 3'd5 : 3'd4)) begin
@@ -479,22 +465,22 @@ module tsn_recovery
   assign kept         = 2'(keep_high) + 2'(keep_low);
   assign first_kept   = keep_high ? source_word[31:16] : source_word[15:0];
 
-  // The last word may need one halfword only, which the carry can hold
-  // alone. Otherwise a word is sent when the carry and the next source
-  // word together keep two halfwords.
+  // A word is sent when the carry and the next source word together keep
+  // two halfwords, or when the last source word or the carry alone is all
+  // that is left.
   always_comb begin
     emit       = 1'b0;
     consume    = 1'b0;
     step_carry = 1'b0;
     if (out_state == O_BODY) begin
-      if (carry_valid && last_word && needed == 2'd1) begin
+      if (source_done) begin
         emit = 1'b1;
       end else if (source_valid) begin
         if (kept == 2'd0) begin
           consume = 1'b1;
-        end else if (kept == 2'd2 || carry_valid || (last_word && needed == 2'd1)) begin
+        end else if (kept == 2'd2 || carry_valid || source_last) begin
           emit    = 1'b1;
-          consume = out_ready;
+          consume = send_ready;
         end else begin
           consume    = 1'b1;
           step_carry = 1'b1;
@@ -503,21 +489,42 @@ module tsn_recovery
     end
   end
 
-  logic frame_done;
-  assign frame_done = emit && out_ready && last_word;
+  // The last word holds one or two halfwords, and the frame's length has
+  // the parity of the received one because the tags are of even length.
+  logic       frame_done, last_two, odd;
+
+  assign send_last  = source_done || (source_last && (!carry_valid || kept == 2'd1));
+  assign last_two   = !source_done && (carry_valid || kept == 2'd2);
+  assign odd        = source_done ? last_odd : head_odd;
+  assign frame_done = emit && send_ready && send_last;
 
   always_comb begin
-    out_valid = 1'b0;
-    out_word  = '0;
+    send_valid = 1'b0;
+    send_word  = '0;
     if (out_state == O_META) begin
-      out_valid     = 1'b1;
-      out_word.sof  = 1'b1;
-      out_word.data = {out_class, 29'd0};
+      send_valid     = 1'b1;
+      send_word.sof  = 1'b1;
+      send_word.data = {out_class, 29'd0};
     end else if (emit) begin
-      out_valid     = 1'b1;
-      out_word.eof  = last_word;
-      out_word.cnt  = last_word ? remaining[1:0] : 2'd0;
-      out_word.data = carry_valid ? {carry, first_kept} : {first_kept, source_word[15:0]};
+      send_valid     = 1'b1;
+      send_word.eof  = send_last;
+      send_word.cnt  = send_last ? {last_two == odd, odd} : 2'd0;
+      send_word.data = carry_valid ? {carry, first_kept} : {first_kept, source_word[15:0]};
+    end
+  end
+
+  // output register
+  // The host path starts from registers, because its frame length
+  // arithmetic follows. Only the ready is combinational.
+  assign send_ready = !out_valid || out_ready;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      out_valid <= 1'b0;
+      out_word  <= '0;
+    end else if (send_ready) begin
+      out_valid <= send_valid;
+      out_word  <= send_word;
     end
   end
 
@@ -530,29 +537,13 @@ module tsn_recovery
     if (read_pending) prefetch[prefetch_tail] <= stage_rdata;
   end
 
-  // The R-TAG removal and tag insertion are added as one offset, and the
-  // one-word case is decided on the received length, to keep a single
-  // carry chain behind the decision queue's LUT RAM.
-  logic [11:0] setup_length, setup_offset;
-  logic        setup_insert, setup_short;
+  logic setup_insert;
   assign setup_insert = decision.frame.ptp || tag_all;
-  always_comb begin
-    unique case ({decision.strip, setup_insert})
-      2'b01:   setup_offset = 12'd14;
-      2'b10:   setup_offset = -12'd6;
-      2'b11:   setup_offset = 12'd8;
-      default: setup_offset = 12'd0;
-    endcase
-  end
-  assign setup_length = 12'(decision.frame.length) + setup_offset;
-  assign setup_short  = !setup_insert
-                     && decision.frame.length <= (decision.strip ? LEN_W'(10) : LEN_W'(4));
   assign decision_pop = (out_state == O_IDLE && decision_valid && !decision.pass) || frame_done;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       out_state      <= O_IDLE;
-      free_ptr       <= '0;
       read_ptr       <= '0;
       read_pending   <= 1'b0;
       prefetch_head  <= '0;
@@ -563,9 +554,8 @@ module tsn_recovery
       ctag           <= 1'b0;
       port_b         <= 1'b0;
       out_class      <= '0;
-      remaining      <= '0;
-      last_word      <= 1'b0;
-      needed         <= 2'd2;
+      source_done    <= 1'b0;
+      last_odd       <= 1'b0;
       word_number    <= '0;
       tag_step       <= '0;
       carry          <= '0;
@@ -579,10 +569,7 @@ module tsn_recovery
       // A staged word is free once read, so the next frame can fill the
       // space of a passed frame while it drains.
       read_pending <= stage_re;
-      if (stage_re) begin
-        read_ptr <= read_ptr + 1'b1;
-        free_ptr <= read_ptr + 1'b1;
-      end
+      if (stage_re) read_ptr <= read_ptr + 1'b1;
       if (read_pending) prefetch_tail <= prefetch_tail + 2'd1;
       if (consume && !tag_phase) prefetch_head <= prefetch_head + 2'd1;
       prefetch_count <= prefetch_count + 3'(read_pending) - 3'(consume && !tag_phase);
@@ -591,20 +578,22 @@ module tsn_recovery
       if (step_carry) begin
         carry       <= first_kept;
         carry_valid <= 1'b1;
-      end else if (emit && out_ready) begin
+      end else if (emit && send_ready) begin
         carry       <= source_word[15:0];
         carry_valid <= carry_valid && consume && kept == 2'd2;
       end
 
       if (consume && !tag_phase && word_number != 3'd7) word_number <= word_number + 3'd1;
+      if (consume && word_number == 3'd0) begin
+        port_b     <= head_meta.port == PORT_B;
+        cvt_tick   <= head_meta.tick;
+        cvt_req    <= insert;
+      end
       if (consume && tag_phase) tag_step <= tag_step + 3'd1;
-      // halfwords that the next output word takes, registered with the
-      // byte count so that the output handshake starts from registers
-      if (emit && out_ready && !last_word) begin
-        remaining <= remaining - 12'd4;
-        last_word <= remaining <= 12'd8;
-        needed    <= (remaining <= 12'd8 && (remaining[2:0] == 3'd5 || remaining[2:0] == 3'd6))
-                   ? 2'd1 : 2'd2;
+      // last source word taken with a halfword left in the carry
+      if (emit && send_ready && source_last && !send_last) begin
+        source_done <= 1'b1;
+        last_odd    <= head_odd;
       end
 
       // conversion of the receive tick
@@ -618,35 +607,27 @@ module tsn_recovery
         O_IDLE: begin
           if (decision_valid) begin
             if (!decision.pass) begin
-              free_ptr <= decision.frame.end_ptr;
               read_ptr <= decision.frame.end_ptr;
             end else begin
               out_state   <= O_META;
-              read_ptr    <= free_ptr + 1'b1;
               insert      <= setup_insert;
               strip       <= decision.strip;
               ctag        <= decision.frame.ctag;
-              port_b      <= decision.frame.port_b;
               out_class   <= decision.frame.ptp ? ptp_class : decision.frame.pcp;
-              remaining   <= setup_length;
-              last_word   <= setup_short;
-              needed      <= (setup_short && setup_length[2:0] inside {3'd1, 3'd2}) ? 2'd1 : 2'd2;
-              word_number <= 3'd1;
+              source_done <= 1'b0;
+              word_number <= 3'd0;
               tag_step    <= '0;
               time_ready  <= 1'b0;
-              cvt_req     <= setup_insert;
-              cvt_tick    <= decision.frame.tick;
             end
           end
         end
 
         O_META:
-          if (out_ready) out_state <= O_BODY;
+          if (send_ready) out_state <= O_BODY;
 
         default: begin
           if (frame_done) begin
             out_state      <= O_IDLE;
-            free_ptr       <= decision.frame.end_ptr;
             read_ptr       <= decision.frame.end_ptr;
             prefetch_head  <= '0;
             prefetch_tail  <= '0;
@@ -665,11 +646,14 @@ module tsn_recovery
   typedef enum logic [2:0] { R_IDLE, R_TABLE, R_STATE_ISSUE, R_STATE_WAIT, R_ACK, R_HOLD } reg_e;
 
   reg_e        reg_state;
-  logic [31:0] reg_rdata, count_word;
+  logic [31:0] reg_rdata, count_word, remote_rdata, count_held;
+  logic        count_reading, count_port_taken;
   logic        in_control, in_table, in_state;
   logic [7:0]  reg_offset;
 
-  assign reg_offset = reg_req.addr[7:0];
+  // the table and the state engine each return zero when not answering
+  assign remote_rdata = table_rdata | mcu_rdata;
+  assign reg_offset   = reg_req.addr[7:0];
   assign in_control = reg_req.addr[13:8]  == 6'h02;
   assign in_table   = reg_req.addr[13:11] == 3'b010;
   assign in_state   = reg_req.addr[13:11] == 3'b011;
@@ -693,8 +677,6 @@ module tsn_recovery
       8'h03:   reg_rdata = {6'd0, active_count, 14'd0, active_bank, swap_pending};
       8'h04:   reg_rdata = {31'd0, counter_page};
       8'h05:   reg_rdata = {31'd0, state_ready};
-      8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D:
-               reg_rdata = state_ready ? count_word : 32'd0;
       default: reg_rdata = '0;
     endcase
   end
@@ -703,12 +685,15 @@ module tsn_recovery
     if (!rst_core_n) begin
       reg_state     <= R_IDLE;
       reg_rsp       <= '0;
+      count_reading <= 1'b0;
       tag_all       <= 1'b0;
       ptp_class     <= 3'd7;
       timeout_ms    <= 15'd1000;
       counter_page  <= 1'b0;
     end else begin
-      reg_rsp.ack <= 1'b0;
+      reg_rsp.ack   <= 1'b0;
+      // a lane counter read answers from the held word a cycle later
+      count_reading <= count_port_taken && reg_offset[2:0] inside {3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5};
       unique case (reg_state)
         R_IDLE: begin
           if (reg_req.req) begin
@@ -748,7 +733,7 @@ module tsn_recovery
 
         R_TABLE:
           if (table_done) begin
-            reg_rsp.rdata <= reg_req.we ? 32'd0 : table_rdata;
+            reg_rsp.rdata <= reg_req.we ? 32'd0 : remote_rdata;
             reg_state     <= R_ACK;
           end
 
@@ -757,11 +742,12 @@ module tsn_recovery
 
         R_STATE_WAIT:
           if (mcu_done) begin
-            reg_rsp.rdata <= reg_req.we ? 32'd0 : mcu_rdata;
+            reg_rsp.rdata <= reg_req.we ? 32'd0 : remote_rdata;
             reg_state     <= R_ACK;
           end
 
         R_ACK: begin
+          if (count_reading) reg_rsp.rdata <= count_held;
           reg_rsp.ack <= 1'b1;
           reg_state   <= R_HOLD;
         end
@@ -778,17 +764,21 @@ module tsn_recovery
   // The six counters share one distributed RAM and one incrementer. An
   // event sets its pending bit, one pending counter is chosen per cycle,
   // the error counter first because status records can follow each other
-  // within two cycles, and the chosen counter is incremented in the next
-  // cycle. A register read takes the RAM's read port for one cycle and
-  // holds the increment back. The RAM cannot be reset, so it is cleared
-  // while the state table is, and reads return 0 until then.
+  // within two cycles. The chosen counter is read into a held word in the
+  // next cycle and written back incremented in the cycle after, so a
+  // counter is not chosen again while it is being read. A register read
+  // takes the RAM's read port for one cycle, holds the increment back and
+  // answers from the held word. The RAM cannot be reset, so it is cleared
+  // while the state table is. The held word has no reset and is zero until
+  // then, which clears the RAM through the incrementer with its carry-in
+  // low and makes reads return 0.
   localparam int LANE_COUNTERS = 6;
   localparam logic [2:0] N_ERROR = 3'd5;
 
   logic [31:0] lane_count [8];
   logic [LANE_COUNTERS-1:0] count_pending, count_event, count_served;
-  logic [2:0]  count_index, count_slot, count_chosen, clear_index;
-  logic        count_port_taken, count_increment, count_choose, count_write;
+  logic [2:0]  count_slot, count_chosen, count_target, clear_index, read_index, write_index;
+  logic        count_increment, count_choose, count_read, count_loaded;
 
   assign count_event = {error_event, frame_end && frame_in.ptp, decided && decided_discard,
                         frame_done, frame_end && select_b, frame_end && !select_b};
@@ -802,37 +792,46 @@ module tsn_recovery
 
   assign count_port_taken = reg_state == R_IDLE && reg_req.req && in_control && !reg_req.we
                          && reg_offset[7:3] == 5'b00001;
-  assign count_write      = count_increment && !count_port_taken;
-  assign count_choose     = state_ready && count_pending != '0 && (!count_increment || count_write);
+  assign count_read       = count_increment && !count_port_taken;
+  assign count_choose     = state_ready && count_pending != '0 && (!count_increment || count_read)
+                         && !(count_increment && count_slot == count_chosen);
   assign count_served     = count_choose ? LANE_COUNTERS'(1) << count_slot : '0;
-  assign count_index      = !state_ready ? clear_index
-                          : count_port_taken ? reg_offset[2:0] : count_chosen;
-  assign count_word       = lane_count[count_index];
+  assign read_index       = count_port_taken ? reg_offset[2:0] : count_chosen;
+  assign write_index      = state_ready ? count_target : clear_index;
+  assign count_word       = lane_count[read_index];
 
   always_ff @(posedge clk_core) begin
-    if (!state_ready)     lane_count[count_index] <= 32'd0;
-    else if (count_write) lane_count[count_index] <= count_word + 32'd1;
+    if (!state_ready)                        count_held <= '0;
+    else if (count_read || count_port_taken) count_held <= count_word;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!state_ready || count_loaded) lane_count[write_index] <= count_held + 32'(state_ready);
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       count_pending   <= '0;
       count_increment <= 1'b0;
+      count_loaded    <= 1'b0;
       count_chosen    <= '0;
+      count_target    <= '0;
       clear_index     <= '0;
     end else begin
       count_pending <= (count_pending & ~count_served) | count_event;
       if (count_choose) begin
         count_increment <= 1'b1;
         count_chosen    <= count_slot;
-      end else if (count_write) begin
+      end else if (count_read) begin
         count_increment <= 1'b0;
       end
+      count_loaded <= count_read;
+      if (count_read) count_target <= count_chosen;
       clear_index <= clear_index + 3'd1;
     end
   end
 
   logic unused_inputs;
-  assign unused_inputs = ^{now, frame_meta.length, frame_meta.status, word_tag[12], decided_info};
+  assign unused_inputs = ^{now, tag_control[12], decided_info, head_meta.length, head_meta.status};
 
 endmodule

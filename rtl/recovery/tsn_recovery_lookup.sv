@@ -3,18 +3,23 @@
 // ----------------------------------------------------------------------------
 module tsn_recovery_lookup
   import tsn_pkg::*;
-(
+#(
+  parameter int INFO_W = 1
+) (
   input  logic                clk,
   input  logic                rst_n,
 
   input  logic                req_valid,
   output logic                req_ready,
   input  logic [59:0]         req_key,
+  input  logic                req_bypass,
+  input  logic [INFO_W-1:0]   req_info,
 
   output logic                res_valid,
   input  logic                res_ready,
   output logic                res_match,
   output logic [HANDLE_W-1:0] res_handle,
+  output logic [INFO_W-1:0]   res_info,
 
   input  logic                table_we,
   input  logic                table_re,
@@ -114,8 +119,7 @@ module tsn_recovery_lookup
   logic [8:0]          below, step, span, probe;
   logic [8:0]          probe_if_less, probe_if_not;
   logic                valid, less, equal, last;
-  localparam int PARTS = 10;
-  localparam int PART_W = 6;
+  localparam int PARTS = 30;
   logic [PARTS-1:0]    part_less, part_equal;
   logic [PARTS:0]      order_carry;
   logic [1:0]          read_word;
@@ -134,10 +138,10 @@ module tsn_recovery_lookup
   assign probe_if_not  = below | (span >> 1);
   assign last          = step == 9'd0;
 
-  // The key compare is split into registered 6-bit parts, since the EBR's
-  // clock-to-output time leaves room for little more than one LUT level.
-  // The parts are then ranked on a carry chain: a part that is less
-  // generates the carry, an equal part propagates it.
+  // The key compare is split into registered 2-bit parts, one LUT each,
+  // since the EBR's clock-to-output time leaves room for little more than
+  // one LUT level. The parts are then ranked on one carry chain: a part
+  // that is less generates the carry, an equal part propagates it.
   assign order_carry = {1'b0, part_less} + {1'b0, part_less | part_equal};
   assign less        = order_carry[PARTS] && valid;
   assign equal       = &part_equal && valid;
@@ -152,23 +156,12 @@ module tsn_recovery_lookup
     endcase
   end
 
+  // search control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      search      <= S_IDLE;
-      key         <= '0;
-      below       <= '0;
-      step        <= '0;
-      span        <= '0;
-      probe       <= '0;
-      valid       <= 1'b0;
-      part_less   <= '0;
-      part_equal  <= '0;
-      res_valid   <= 1'b0;
-      res_match   <= 1'b0;
-      res_handle  <= '0;
-      table_done  <= 1'b0;
-      table_rdata <= '0;
-      read_word   <= '0;
+      search     <= S_IDLE;
+      res_valid  <= 1'b0;
+      table_done <= 1'b0;
     end else begin
       table_done <= table_we;
       if (res_valid && res_ready) res_valid <= 1'b0;
@@ -176,50 +169,26 @@ module tsn_recovery_lookup
       unique case (search)
         S_IDLE: begin
           if (table_re) begin
-            read_word <= table_word;
-            search    <= S_TABLE;
+            search <= S_TABLE;
           end else if (req_valid && !res_valid) begin
-            key   <= req_key;
-            below <= '0;
-            step  <= 9'h100;
-            span  <= 9'h0FF;
-            probe <= 9'h0FF;
-            if (count[bank] == 10'd0) begin
+            if (req_bypass || count[bank] == 10'd0)
               res_valid <= 1'b1;
-              res_match <= 1'b0;
-            end else begin
+            else
               search <= S_READ;
-            end
           end
         end
 
         S_READ:
           search <= S_COMPARE;
 
-        S_COMPARE: begin
-          for (int part = 0; part < PARTS; part++) begin
-            part_less[part]  <= read_entry.key[PART_W * part +: PART_W] < key[PART_W * part +: PART_W];
-            part_equal[part] <= read_entry.key[PART_W * part +: PART_W] == key[PART_W * part +: PART_W];
-          end
-          valid  <= {1'b0, probe} < count[bank];
+        S_COMPARE:
           search <= S_STEP;
-        end
 
         S_STEP: begin
-          if (equal) begin
-            res_valid  <= 1'b1;
-            res_match  <= 1'b1;
-            res_handle <= read_entry.handle;
-            search     <= S_IDLE;
-          end else if (last) begin
+          if (equal || last) begin
             res_valid <= 1'b1;
-            res_match <= 1'b0;
             search    <= S_IDLE;
           end else begin
-            if (less) below <= below | step;
-            probe  <= less ? probe_if_less : probe_if_not;
-            step   <= step >> 1;
-            span   <= span >> 1;
             search <= S_COMPARE;
           end
         end
@@ -228,17 +197,62 @@ module tsn_recovery_lookup
           search <= S_TABLE_DATA;
 
         default: begin
-          unique case (read_word)
-            2'd0:    table_rdata <= read_entry.key[59:28];
-            2'd1:    table_rdata <= {read_entry.key[27:12], 4'h0, read_entry.key[11:0]};
-            2'd2:    table_rdata <= 32'(read_entry.handle);
-            default: table_rdata <= '0;
-          endcase
           table_done <= 1'b1;
           search     <= S_IDLE;
         end
       endcase
     end
+  end
+
+  // Search data
+  // These registers have no reset, so that their loads at the start of a
+  // search map to the flip-flops' own set and reset. Every one is loaded
+  // before the result or the read data that depends on it is valid.
+  always_ff @(posedge clk) begin
+    unique case (search)
+      // the read data is zero but in the cycle of table_done
+      S_IDLE: begin
+        read_word   <= table_word;
+        table_rdata <= '0;
+        if (req_valid && !res_valid && !table_re) begin
+          key       <= req_key;
+          res_info  <= req_info;
+          res_match <= 1'b0;
+          below     <= '0;
+          step      <= 9'h100;
+          span      <= 9'h0FF;
+          probe     <= 9'h0FF;
+        end
+      end
+
+      S_COMPARE: begin
+        for (int part = 0; part < PARTS; part++) begin
+          part_less[part]  <= read_entry.key[2 * part +: 2] < key[2 * part +: 2];
+          part_equal[part] <= read_entry.key[2 * part +: 2] == key[2 * part +: 2];
+        end
+        valid <= {1'b0, probe} < count[bank];
+      end
+
+      S_STEP: begin
+        res_match  <= equal;
+        res_handle <= read_entry.handle;
+        if (less) below <= below | step;
+        probe <= less ? probe_if_less : probe_if_not;
+        step  <= step >> 1;
+        span  <= span >> 1;
+      end
+
+      S_TABLE_DATA: begin
+        unique case (read_word)
+          2'd0:    table_rdata <= read_entry.key[59:28];
+          2'd1:    table_rdata <= {read_entry.key[27:12], 4'h0, read_entry.key[11:0]};
+          2'd2:    table_rdata <= 32'(read_entry.handle);
+          default: table_rdata <= '0;
+        endcase
+      end
+
+      default: ;
+    endcase
   end
 
 endmodule

@@ -84,21 +84,27 @@ module tsn_recovery_state
   logic                sweep_due;
   logic [HANDLE_W-1:0] sweep_handle;
   logic                sweep_issue;
+  logic                ms_step;
+  logic                init_busy;
+
+  // The divider has no reset, so that its wrap uses the flip-flops' own
+  // reset. It is held at zero during the clear, which also keeps an
+  // unknown value after reset from reaching the millisecond count.
+  assign ms_step = !init_busy && ms_divider == 17'(MS_CYCLES - 1);
+
+  always_ff @(posedge clk) begin
+    if (init_busy || ms_step) ms_divider <= '0;
+    else                      ms_divider <= ms_divider + 17'd1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ms_divider   <= '0;
       ms_now       <= '0;
       sweep_timer  <= '0;
       sweep_due    <= 1'b0;
       sweep_handle <= '0;
     end else begin
-      if (ms_divider == 17'(MS_CYCLES - 1)) begin
-        ms_divider <= '0;
-        ms_now     <= ms_now + 15'd1;
-      end else begin
-        ms_divider <= ms_divider + 17'd1;
-      end
+      if (ms_step) ms_now <= ms_now + 15'd1;
 
       sweep_timer <= sweep_timer + 7'd1;
       if (sweep_issue) begin
@@ -116,7 +122,6 @@ module tsn_recovery_state
   // Words 0 to 3 and 6 to 7 of every handle are written, so RecovSeqNum
   // reads 0 and TakeAny is set. Words 4 and 5 hold the low stamp, which
   // TakeAny makes void.
-  logic               init_busy;
   logic [INIT_AW-1:0] init_address;
   logic [1:0]         init_pair;
 
@@ -220,7 +225,7 @@ module tsn_recovery_state
   logic [14:0] age;
 
   logic        act_take, act_advance, act_late, act_small;
-  logic [7:0]  old_newest;
+  logic [2:0]  newest_word_number;
   logic [2:0]  word_span;
 
   logic        count_start, count_busy;
@@ -306,7 +311,7 @@ module tsn_recovery_state
       act_advance  <= 1'b0;
       act_late     <= 1'b0;
       act_small    <= 1'b0;
-      old_newest   <= '0;
+      newest_word_number <= '0;
       word_span    <= '0;
     end else begin
       fetched     <= history_re;
@@ -363,7 +368,7 @@ module tsn_recovery_state
           act_late    <= late;
           act_small   <= short_state.recov_seq[7:5] == op_seq[7:5]
                       && short_state.recov_seq[4:0] < op_seq[4:0];
-          old_newest  <= short_state.recov_seq[7:0];
+          newest_word_number <= short_state.recov_seq[7:5];
           word_span   <= op_seq[7:5] - short_state.recov_seq[7:5];
           if (take || advance) short_state.recov_seq <= op_seq;
           if (pass) begin
@@ -406,7 +411,35 @@ module tsn_recovery_state
   logic        newest_word, arrival_word, whole_word, write_sets;
   logic [3:0]  write_nibble;
 
-  assign word_offset  = fetched_word - old_newest[7:5];
+  // slot masks
+  // One decoder gives the slots at or below a bit number. It takes the
+  // arrival's bit during the gather and RecovSeqNum's bit in the decide
+  // cycle, and both masks are held until the write pass ends.
+  logic [31:0] slot_decode, arrival_mask, newest_mask;
+  logic [4:0]  decode_bit;
+
+  assign decode_bit = engine == E_DECIDE ? short_state.recov_seq[4:0] : op_seq[4:0];
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      slot_decode[bit_index] = 5'(bit_index) <= decode_bit;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_mask <= '0;
+      newest_mask  <= '0;
+    end else begin
+      if (engine == E_GATHER) arrival_mask <= slot_decode;
+      if (engine == E_DECIDE) newest_mask  <= slot_decode;
+    end
+  end
+
+  assign above_newest  = ~newest_mask;
+  assign below_arrival = {1'b0, arrival_mask[31:1]};
+  assign arrival_bit   = arrival_mask & ~below_arrival;
+
+  assign word_offset  = fetched_word - newest_word_number;
   assign newest_word  = act_advance && word_offset == 3'd0;
   assign arrival_word = fetched_word == op_seq[7:5];
   assign whole_word   = act_take
@@ -414,11 +447,6 @@ module tsn_recovery_state
                          && (word_offset < word_span || (word_span == 3'd0 && !act_small)));
 
   always_comb begin
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      above_newest[bit_index]  = 5'(bit_index) > old_newest[4:0];
-      below_arrival[bit_index] = 5'(bit_index) < op_seq[4:0];
-      arrival_bit[bit_index]   = 5'(bit_index) == op_seq[4:0];
-    end
     clear_bits = '0;
     if (whole_word)
       clear_bits = '1;
@@ -443,8 +471,11 @@ module tsn_recovery_state
   end
 
   assign history_we    = init_busy ? 2'b11 : {2{write_valid}} & {write_word[0], !write_word[0]};
-  assign history_wdata = init_busy ? {init_pair == 2'd3 ? 4'h8 : 4'h0, 32'd0}
-                       : {write_nibble, (held_word & ~write_clear) | ({32{write_sets}} & arrival_bit)};
+  // The engine takes no operation during the clear, so the held word, the
+  // masks and the nibble stay at their reset value of zero and the write
+  // data needs no multiplexer. Only TakeAny in word 7 is forced.
+  assign history_wdata = {write_nibble[3] | (init_busy && init_pair == 2'd3), write_nibble[2:0],
+                          (held_word & ~write_clear) | ({32{write_sets}} & arrival_bit)};
   assign history_waddr = init_busy ? {init_address[HANDLE_W-1:0], init_pair} : {op_handle, write_word[2:1]};
 
   // ==========================================================================
@@ -452,7 +483,8 @@ module tsn_recovery_state
   // ==========================================================================
   // Counter c of handle h sits in RAM c / 2 at {c mod 2, h}. An operation
   // reads a counter, registers it and writes it back incremented, and an
-  // out-of-order pass does this twice.
+  // out-of-order pass does this twice. During the clear the counter
+  // register is still zero and the carry-in is low, so zero is written.
   typedef enum logic [1:0] { K_IDLE, K_READ, K_DATA, K_WRITE } count_e;
 
   count_e             count_phase;
@@ -477,7 +509,7 @@ module tsn_recovery_state
       .clk   (clk),
       .we    (count_we[bank]),
       .waddr (count_address),
-      .wdata (init_busy ? 32'd0 : count_value + 32'd1),
+      .wdata (count_value + 32'(!init_busy)),
       .re    (count_phase == K_READ),
       .raddr (count_address),
       .rdata (count_rdata[bank])
@@ -530,11 +562,14 @@ module tsn_recovery_state
   assign result_info    = op_info;
 
   // A state read completes with its decision, a counter read with its
-  // counter, and a handle reset once its counter is written.
+  // counter, and a handle reset once its counter is written. The read
+  // data is zero outside the done cycle, so the unit can OR it with the
+  // table's.
   assign mcu_done  = (engine == E_ACT && op_kind == OP_READ && op_counter == 3'd7)
                   || (count_phase == K_WRITE && !count_again
                       && (op_kind == OP_READ || op_kind == OP_RESET));
-  assign mcu_rdata = op_kind == OP_READ && op_counter == 3'd7
+  assign mcu_rdata = !mcu_done ? 32'd0
+                   : op_kind == OP_READ && op_counter == 3'd7
                    ? {short_state.take_any, 15'd0, short_state.recov_seq}
                    : count_value;
 
