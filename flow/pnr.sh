@@ -16,7 +16,9 @@ cd "$out"
 # Place and route
 # ============================================================================
 # router2 because router1 routed only 37,000 of 288,000 arcs of the whole
-# device in 40 minutes.
+# device in 40 minutes. route_globals.py routes the clock nets that
+# nextpnr's global router skips when more than eight of them have loads
+# other than flip-flop clocks (EBR clocks, the PLL input, the core reset).
 # A clock that misses its target is an error that nextpnr reports at the
 # end, after it has written the routed design. The reports and the
 # bitstream below are then still made, and the run fails at the end.
@@ -25,7 +27,8 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf "$root/flow/palomar.lpf" \
   --placer static --router router2 --seed "$seed" \
   --report report.json --textcfg palomar_top.config \
-  --write routed.json --post-route "$root/flow/postroute_dump.py" \
+  --write routed.json --post-route "$root/flow/route_globals.py" \
+  --post-route "$root/flow/postroute_dump.py" \
   --log pnr.log -q || status=1
 for output in report.json palomar_top.config routed.json postroute.json; do
   [ -s "$output" ] || { echo "pnr: nextpnr-ecp5 wrote no $output"; exit 1; }
