@@ -2708,6 +2708,12 @@ in the following table.
      - Routed crossing check on a small fixture. The clean case passes and
        each planted fault fails.
      - Section 4
+   * - postroute_route_globals
+     - Ten clocks that clock EBRs: nextpnr leaves two of them unrouted,
+       flow/route_globals.py routes them, the bitstream packs, nets that
+       nextpnr routed are routed again with the same wires, and a wrong
+       tap table is caught.
+     - Section 12
    * - doc_check, doc_check_self_test, doc_pins
      - Documents parse without warnings, every registered test is planned
        and every planned test registered, and the pin list matches the
