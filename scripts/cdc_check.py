@@ -70,10 +70,12 @@ SYNC_GROUPS = [
     (r"(^|\.)u_spi\.pin_meta$",              "level", None,  "SPI pins"),
 ]
 
-# Held registers read under a toggle handshake
+# Held registers read under a toggle handshake. Each one is copied into a
+# register of the far side with no logic between (a clock enable is
+# allowed), so the last column is the most cells on the data path.
 HELD = [
-    (r"(^|\.)u_time\.(u_tx\.)?snap_", "tx",   "core", 25.0, "Time snapshot"),
-    (r"(^|\.)u_time\.command_",       "core", "tx",   16.0, "Time set, step and rate"),
+    (r"(^|\.)u_time\.(u_tx\.)?snap_", "tx",   "core", 25.0, 0, "Time snapshot"),
+    (r"(^|\.)u_time\.command_",       "core", "tx",   16.0, 0, "Time set, step and rate"),
 ]
 
 FIFO_MEMORY = r"_fifo\.(g_distributed\.mem|g_block\.u_ram)"
@@ -446,11 +448,16 @@ class Checker:
             self.error("distributed RAM read across domains outside a listed FIFO: " + where)
             return
 
-        # Held register under a toggle handshake
-        for pattern, source_domain, sink_domain, bound, title in HELD:
+        # Held register under a toggle handshake, copied on the far side
+        for pattern, source_domain, sink_domain, bound, cells, title in HELD:
             if capture == sink_domain and all(
                     v[0] == "ff" and v[1] == source_domain and design.matches(k[0], pattern)
                     for k, v in foreign.items()):
+                depth = max(v[3] for v in foreign.values())
+                if depth > cells or cell["type"] != "TRELLIS_FF":
+                    self.error("%s read through %d cells, not copied into a register: %s via %s"
+                               % (title, depth, where, ", ".join(sorted(set(design.label(k[0]) for k in foreign)))))
+                    return
                 last = design.sink_delay(net, cell_name, pin)
                 arrival = max(CLK_TO_Q + v[2] + last for v in foreign.values())
                 self.held[(title, bound)].append((arrival, label))

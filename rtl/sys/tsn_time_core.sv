@@ -39,9 +39,10 @@ module tsn_time_core
 
   // Time from the snapshot's own edge to the latch edge: one tx period
   // (8 ns), the first synchronizer stage (0 to 12.8 ns, centred at 6.4) and
-  // two core periods, 40 ns, plus the nominal increment of the latch cycle
-  // itself. 52.8 ns in 2^-16 ns.
-  localparam logic [47:0] LATCH_AGE   = 48'd3_460_301;
+  // two core periods, 40 ns, plus the nominal increments of the latch cycle
+  // and of the cycle that adds the pair's nanoseconds in place of its own
+  // increment. 65.6 ns in 2^-16 ns.
+  localparam logic [47:0] LATCH_AGE   = 48'd4_299_162;
 
   // ==========================================================================
   // Increment per core cycle, 12.8 ns scaled by the rate
@@ -66,19 +67,23 @@ module tsn_time_core
   // ==========================================================================
   // Snapshot load
   // ==========================================================================
-  // The snapshot fields are read in place, because the tx side holds them
-  // until the acknowledge, which leaves with the load 22 cycles after the
-  // latch. The seconds become linear nanoseconds / 2^9 by shift and add
-  // from the top bit of 10^9. The nanoseconds, fraction, latch age and the
-  // increments since the latch gather in elapsed.
+  // The tx side holds the snapshot until the acknowledge, which leaves with
+  // the load 22 cycles after the latch. Every snapshot field is copied
+  // straight into a register here, so the held data path ends at the first
+  // flop. The seconds become linear nanoseconds / 2^9 by shift and add from
+  // the top bit of 10^9. elapsed starts at the latch age, gathers the
+  // increments and, once the new pair is in place, its nanoseconds and
+  // fraction.
   typedef enum logic [1:0] {S_IDLE, S_MULTIPLY, S_LOAD} state_e;
 
   state_e             state;
   logic               toggle_sync, taken;
   logic [4:0]         bit_index;
   logic               bit_set;
+  logic [47:0]        seconds;
+  logic               restart;
   logic [54:0]        product;
-  logic [47:0]        elapsed, elapsed_base, elapsed_step;
+  logic [47:0]        elapsed, elapsed_step;
   logic [5:0]         pair_stage;
 
   tsn_sync u_sync (
@@ -91,15 +96,7 @@ module tsn_time_core
   assign taken         = state == S_IDLE && toggle_sync != snap_ack;
   assign pair_changing = pair_stage != '0;
 
-  always_comb begin
-    if (taken) begin
-      elapsed_base = {2'b00, snap_time.ns[29:0], snap_frac[31:16]};
-      elapsed_step = LATCH_AGE;
-    end else begin
-      elapsed_base = elapsed;
-      elapsed_step = 48'(increment);
-    end
-  end
+  assign elapsed_step = pair_stage[5] ? {2'b00, pair_time.ns[29:0], pair_frac[31:16]} : 48'(increment);
 
   always_ff @(posedge clk or negedge hs_rst_n) begin
     if (!hs_rst_n) begin
@@ -107,6 +104,8 @@ module tsn_time_core
       snap_ack     <= 1'b0;
       bit_index    <= '0;
       bit_set      <= 1'b0;
+      seconds      <= '0;
+      restart      <= 1'b0;
       product      <= '0;
       elapsed      <= '0;
       pair_stage   <= '0;
@@ -117,7 +116,7 @@ module tsn_time_core
       pair_frac    <= '0;
     end else begin
       time_restart <= 1'b0;
-      elapsed      <= elapsed_base + elapsed_step;
+      elapsed      <= taken ? LATCH_AGE : elapsed + elapsed_step;
 
       // The converter reads the tick one cycle after a grant, the fraction
       // three, the nanoseconds five and the seconds six cycles after it.
@@ -135,6 +134,8 @@ module tsn_time_core
         // side never captures while this side is busy and every capture
         // is latched within the synchronizer delay.
         S_IDLE: if (taken) begin
+          seconds      <= snap_time.sec;
+          restart      <= snap_restart;
           product      <= '0;
           bit_index    <= 5'(FIRST_BIT);
           bit_set      <= BILLION[FIRST_BIT];
@@ -142,7 +143,7 @@ module tsn_time_core
         end
 
         S_MULTIPLY: begin
-          product   <= (product << 1) + (bit_set ? 55'(snap_time.sec) : 55'd0);
+          product   <= (product << 1) + (bit_set ? 55'(seconds) : 55'd0);
           bit_index <= bit_index - 1'b1;
           bit_set   <= BILLION[bit_index - 1'b1];
           if (bit_index == 5'(LAST_BIT)) state <= S_LOAD;
@@ -151,7 +152,7 @@ module tsn_time_core
         S_LOAD: begin
           snap_ack     <= ~snap_ack;
           time_valid   <= 1'b1;
-          time_restart <= snap_restart || !time_valid;
+          time_restart <= restart || !time_valid;
           state        <= S_IDLE;
         end
 

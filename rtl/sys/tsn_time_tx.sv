@@ -50,16 +50,20 @@ module tsn_time_tx
   // ==========================================================================
   // Command sequencer
   // ==========================================================================
-  // The command fields are read in place. The core holds them from the
-  // toggle until it has seen the acknowledge, which leaves only in C_DONE.
   typedef enum logic [2:0] {
     C_IDLE, C_LATCH, C_ARM, C_SET, C_STEP, C_DONE
   } cmd_state_e;
 
   cmd_state_e         cmd_state;
+  logic               cmd_new;
+  logic               copy_set, copy_step;
+  ptp_time_t          copy_time;
+  logic signed [31:0] copy_step_ns;
   logic signed [31:0] rate;
   logic [31:0]        pps_width;
   logic               entering_set, entering_step;
+
+  assign cmd_new = cmd_state == C_IDLE && cmd_sync != cmd_seen;
 
   // registered a cycle early, since they steer 68 addend inputs
   always_ff @(posedge clk or negedge hs_rst_n) begin
@@ -67,8 +71,8 @@ module tsn_time_tx
       entering_set  <= 1'b0;
       entering_step <= 1'b0;
     end else begin
-      entering_set  <= cmd_set && cmd_state == C_LATCH;
-      entering_step <= cmd_step && ((cmd_state == C_LATCH && !cmd_set) || (cmd_state == C_ARM && cmd_set));
+      entering_set  <= copy_set && cmd_state == C_LATCH;
+      entering_step <= copy_step && ((cmd_state == C_LATCH && !copy_set) || (cmd_state == C_ARM && copy_set));
     end
   end
 
@@ -79,13 +83,13 @@ module tsn_time_tx
       cmd_ack   <= 1'b0;
     end else begin
       unique case (cmd_state)
-        C_IDLE:  if (cmd_sync != cmd_seen) cmd_state <= C_LATCH;
+        C_IDLE:  if (cmd_new) cmd_state <= C_LATCH;
         C_LATCH: begin
           cmd_seen  <= cmd_sync;
           cmd_state <= C_ARM;
         end
-        C_ARM:   cmd_state <= cmd_set ? C_SET : cmd_step ? C_STEP : C_DONE;
-        C_SET:   cmd_state <= cmd_step ? C_STEP : C_DONE;
+        C_ARM:   cmd_state <= copy_set ? C_SET : copy_step ? C_STEP : C_DONE;
+        C_SET:   cmd_state <= copy_step ? C_STEP : C_DONE;
         C_STEP:  cmd_state <= C_DONE;
         C_DONE: begin
           cmd_ack   <= cmd_seen;
@@ -93,6 +97,27 @@ module tsn_time_tx
         end
         default: cmd_state <= C_IDLE;
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Command copies
+  // ==========================================================================
+  // The core holds every command field from its toggle until it has seen
+  // the acknowledge. Each field is copied here straight from its core
+  // register, set and step in the cycle that finds the toggle changed, rate
+  // and PPS width in the next, and only the copies reach the logic below.
+  always_ff @(posedge clk or negedge hs_rst_n) begin
+    if (!hs_rst_n) begin
+      copy_set     <= 1'b0;
+      copy_step    <= 1'b0;
+      copy_time    <= '0;
+      copy_step_ns <= '0;
+    end else if (cmd_new) begin
+      copy_set     <= cmd_set;
+      copy_step    <= cmd_step;
+      copy_time    <= cmd_time;
+      copy_step_ns <= cmd_step_ns;
     end
   end
 
@@ -134,27 +159,27 @@ module tsn_time_tx
   // 10^9 is a multiple of 512, so the constant part of every addend is
   // addend_low in its low four bits and 0, 10^9 or -10^9 above them. Each
   // operand bit of the step adders is then a register or a constant, and
-  // no logic sits in front of a carry chain. A step back borrows a second up front, so the
-  // sum never goes below zero and only the upward wrap needs a test. A set
-  // runs through the same adders with the nanosecond operand cleared and
-  // never wraps in its own cycle, so SET_NS of 10^9 or more wraps one cycle
-  // later.
+  // no logic sits in front of a carry chain. A step back borrows a second
+  // up front, so the sum never goes below zero and only the upward wrap
+  // needs a test. A set runs through the same adders with the nanosecond
+  // operand cleared and never wraps in its own cycle, so SET_NS of 10^9 or
+  // more wraps one cycle later.
   localparam logic [33:0] PLUS_SECOND  = BILLION;
   localparam logic [33:0] MINUS_SECOND = -BILLION;
 
   logic               step_back, step_ahead;
   logic signed [33:0] add_mid, add_up, step_mid, step_up;
 
-  assign step_back = cmd_step_ns[31];
+  assign step_back = copy_step_ns[31];
 
   always_ff @(posedge clk or negedge hs_rst_n) begin
     if (!hs_rst_n)                 step_ahead <= 1'b1;
-    else if (cmd_state == C_LATCH) step_ahead <= !cmd_step_ns[31];
+    else if (cmd_state == C_LATCH) step_ahead <= !copy_step_ns[31];
   end
 
   always_comb begin
-    step_mid = 34'(cmd_step_ns) + $signed({PLUS_SECOND[33:4] & {30{step_back}}, addend_low});
-    step_up  = 34'(cmd_step_ns) + $signed({MINUS_SECOND[33:4] & {30{step_ahead}}, addend_low});
+    step_mid = 34'(copy_step_ns) + $signed({PLUS_SECOND[33:4] & {30{step_back}}, addend_low});
+    step_up  = 34'(copy_step_ns) + $signed({MINUS_SECOND[33:4] & {30{step_ahead}}, addend_low});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,7 +187,7 @@ module tsn_time_tx
       add_mid <= 34'sd8;
       add_up  <= 34'sd8 - BILLION;
     end else if (entering_set) begin
-      add_mid <= $signed({2'b00, cmd_time.ns});
+      add_mid <= $signed({2'b00, copy_time.ns});
       add_up  <= -BILLION;
     end else if (entering_step) begin
       add_mid <= step_mid;
@@ -244,7 +269,7 @@ module tsn_time_tx
 
       // The operand depends on the step flag alone, and the wrap decision
       // only enables, so no logic sits in front of the carry chain.
-      if (set_done)                sec <= cmd_time.sec;
+      if (set_done)                sec <= copy_time.sec;
       else if (sec_up || sec_down) sec <= sec + (stepped_back ? '1 : 48'd1);
 
       // The pulse rises with the second boundary and stays high while the
@@ -279,7 +304,7 @@ module tsn_time_tx
       restart_pending <= 1'b1;
     end else if (capture_2) begin
       restart_pending <= 1'b0;
-    end else if (cmd_state == C_DONE && (cmd_set || cmd_step)) begin
+    end else if (cmd_state == C_DONE && (copy_set || copy_step)) begin
       restart_pending <= 1'b1;
     end
   end
