@@ -70,12 +70,13 @@ SYNC_GROUPS = [
     (r"(^|\.)u_spi\.pin_meta$",              "level", None,  "SPI pins"),
 ]
 
-# Held registers read under a toggle handshake. Each one is copied into a
-# register of the far side with no logic between (a clock enable is
-# allowed), so the last column is the most cells on the data path.
+# Held registers read under a toggle handshake, by their own names (names
+# that Yosys makes up from a neighbouring net do not count). Each one is
+# copied into a register of the far side with no logic between (a clock
+# enable is allowed), so the fifth column is the most cells on the path.
 HELD = [
-    (r"(^|\.)u_time\.(u_tx\.)?snap_", "tx",   "core", 25.0, 0, "Time snapshot"),
-    (r"(^|\.)u_time\.command_",       "core", "tx",   16.0, 0, "Time set, step and rate"),
+    (r"(^|\.)u_time\.(u_tx\.)?snap_[a-z_]+(\[\d+\])?$", "tx",   "core", 25.0, 0, "Time snapshot"),
+    (r"(^|\.)u_time\.command_[a-z_]+(\[\d+\])?$",       "core", "tx",   16.0, 0, "Time set, step and rate"),
 ]
 
 FIFO_MEMORY = r"_fifo\.(g_distributed\.mem|g_block\.u_ram)"

@@ -63,12 +63,15 @@ module tsn_timebase
   // Registers
   // ==========================================================================
   // SET, STEP, RATE and PPS_WIDTH are the command fields themselves. The tx
-  // domain reads them in place, so a write to one of them waits while a
-  // command is in flight, at most about ten core cycles. A capture waits
-  // the six cycles in which a new conversion pair is taken over.
-  ptp_time_t          command_time;
-  logic signed [31:0] command_step_ns, command_rate;
-  logic [31:0]        command_pps_width;
+  // domain copies them while the command is in flight, so a write to one
+  // of them waits until it has been applied, at most about ten core cycles.
+  // A capture waits the six cycles in which a new conversion pair is taken
+  // over. The held fields of both handshakes carry keep, because the routed
+  // crossing check finds them by name and synthesis can drop the name of a
+  // register that feeds logic only.
+  (* keep *) ptp_time_t          command_time;
+  (* keep *) logic signed [31:0] command_step_ns, command_rate;
+  (* keep *) logic [31:0]        command_pps_width;
   logic               step_rejected;
   core_time_t         cap_now;
   ptp_time_t          cap_time;
@@ -83,7 +86,7 @@ module tsn_timebase
   logic [7:0] offset;
   logic       want_set, want_step, want_config;
   logic       command_toggle, command_ack, command_ack_sync, command_busy;
-  logic       command_set, command_step;
+  (* keep *) logic command_set, command_step;
   logic       step_in_range;
 
   assign offset = reg_req.addr[7:0];
@@ -230,10 +233,11 @@ module tsn_timebase
   // ==========================================================================
   // tx domain
   // ==========================================================================
-  logic              snap_toggle, snap_ack, snap_restart;
-  logic [TICK_W-1:0] snap_tick;
-  ptp_time_t         snap_time;
-  logic [31:0]       snap_frac;
+  logic              snap_toggle, snap_ack;
+  (* keep *) logic              snap_restart;
+  (* keep *) logic [TICK_W-1:0] snap_tick;
+  (* keep *) ptp_time_t         snap_time;
+  (* keep *) logic [31:0]       snap_frac;
 
   tsn_time_tx u_tx (
     .clk           (clk_tx),
