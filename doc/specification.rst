@@ -375,11 +375,12 @@ nine MACs (RX data, TX data and TX completions).
      - 6
      - Two-flop synchronizer per bit
      - Section 11.6, at most 8 ns of arrival spread per port
-   * - Time snapshot {tick, sec, ns, frac}
+   * - Time snapshot {tick, sec, ns, frac, restart}
      - tx to core
      - 1
      - Held register, its toggle through a two-flop synchronizer
-       (u_time.u_core.u_sync)
+       (u_time.u_core.u_sync). Each field is copied into a core register
+       with no logic between
      - Data path under 25 ns (two core periods)
    * - Snapshot acknowledge toggle
      - core to tx
@@ -390,7 +391,8 @@ nine MACs (RX data, TX data and TX completions).
      - core to tx
      - 1
      - Held register, its toggle through a two-flop synchronizer
-       (u_time.u_tx.u_sync)
+       (u_time.u_tx.u_sync). Each field is copied into a tx register with
+       no logic between
      - Data path under 16 ns (two tx periods)
    * - Command acknowledge toggle
      - tx to core
@@ -458,8 +460,10 @@ After every place and route of the whole device, flow/pnr.sh runs
 scripts/cdc_check.py on the routed dump, and flow/postroute.sh does the
 same for a cut of the device. The check traces the clock of every capturing
 pin, and it fails on a crossing that is not in this table, on logic between
-the launching register and the first stage of a synchronizer, and on a
-bound that the routed delays exceed. It failed on both cuts when they were
+the launching register and the first stage of a synchronizer or between a
+held register and its far-side copy, and on a bound that the routed delays
+exceed. It knows the held registers by their names, which carry the keep
+attribute so that synthesis cannot drop them. It failed on both cuts when they were
 first routed, because the far-side release flags of every async FIFO were
 formed by gates ahead of u_w_far and u_r_far, and a glitch there can
 release the far side early. Each flag now has a register of its own in its
@@ -1431,9 +1435,11 @@ at most 999,999,999 ns either way. A larger step is refused and flagged in
 the time base status register. PPS rises with each second and stays high
 while the nanoseconds are below its width register, 100 ms by default.
 
-The tx domain reads the set, step, rate and PPS width registers in place
-while it applies a command, so a write to one of them is acknowledged only
-once the command in flight has been applied, about ten core cycles at most.
+The core holds the set, step, rate and PPS width registers while a command
+is in flight, and the tx domain copies them into its own registers before
+it applies the command. A write to one of them is therefore acknowledged
+only once the command in flight has been applied, about ten core cycles at
+most.
 
 11.2 Core Copy of Time
 ----------------------
@@ -1443,8 +1449,8 @@ The core keeps its own copy of time as linear nanoseconds (seconds x 10^9
 by the same rate. The tx domain captures {tick, seconds, nanoseconds,
 fraction} every 1024 tx cycles (8.2 us), after each command and after
 either domain leaves reset, and a held-register handshake carries the
-capture to the core, which reloads its copy with a fixed compensation for
-the age of the capture. time_valid is low until the first load.
+capture to the core. The core copies each field into a register of its own
+and reloads its copy with a fixed compensation for the age of the capture. time_valid is low until the first load.
 time_restart is a one-cycle core pulse after each set or step has reached
 the core copy.
 
@@ -1452,18 +1458,20 @@ The error of the copy against tx time is at most 7 ns. It is derived in
 the time base register tables of the interface document: 6.4 ns for the
 phase of the toggle against the first synchronizer stage, compensated at
 its centre, 0.5 ns assumed for that stage's setup window and the clock
-skew, and less than 0.08 ns for the rounding of the increment and the
-unscaled latch age. The two clocks share one VCO, so between captures the
-copy drifts only by that rounding. The rate's share of the increment is
+skew, and less than 0.09 ns for the rounding of the increment and the
+65.6 ns of latch age and nominal increment that are not scaled by the
+rate. The two clocks share one VCO, so between captures the copy drifts
+only by that rounding. The rate's share of the increment is
 found by an iteration that divides its distance by four each core cycle,
 so it settles within 20 cycles of a rate write, well before the command
-reaches the tx domain's own rate. At commit 41368d5 the unit testbench
-measured at most 6.40 ns at five core clock phases (1, 4, 7, 10 and
-12 ns), with rates of +-488 ppm, sets, steps and resets of either domain.
+reaches the tx domain's own rate. At commit 16a8dd3 the unit testbench
+measured at most 6.40 ns at five core clock phases (1, 4, 7, 9.5 and
+12.7 ns), with rates of +-488 ppm, sets, steps and resets of either domain.
 The guard band of section 9.3 uses the 7 ns bound.
 A load can move the copy by up to one core cycle when the capture phase
-changes, which happens only after a command or a reset. time_restart
-follows a set or step 0.35 to 0.58 us after the jump of tx time.
+changes, which happens only after a command or a reset. In the same runs
+time_restart followed each set or step 0.33 to 0.52 us after the jump of
+tx time.
 
 11.3 Tick and Receive Timestamps
 --------------------------------
@@ -2673,6 +2681,11 @@ in the following table.
        rates, sets, steps and resets. A wrong latch age and a conversion
        pair replaced out of the converter's order must be caught.
      - Section 11.2
+   * - sys_time_held_crossing_clean, sys_time_held_crossing_catches_logic
+     - Routed crossing check on a fixture with one held register each way
+       between tx and core. Direct copies pass, and an adder between a held
+       register and its copy must fail.
+     - Section 4
    * - sys_spi_regs_mdio, sys_spi_catches_timeout_off_by_one
      - SPI transactions, system registers, soft resets, bus time-out and
        both MDIO masters

@@ -121,10 +121,11 @@ and the fraction of a nanosecond runs on. A step moves the time by STEP_NS
 plus the cycle's own increment, also across a second boundary in either
 direction. A set or step never starts a PPS pulse. Busy clears when the tx
 domain has applied the command. The core copy follows with time_restart
-0.35 to 0.58 us after the jump of tx time in the unit testbench. The tx
-domain reads SET_SEC_HI, SET_SEC_LO, SET_NS, STEP_NS, RATE_ADJ and
-PPS_WIDTH in place, so a write to one of them while a command is in flight
-is acknowledged when busy clears, about ten core cycles later at most. A
+0.33 to 0.52 us after the jump of tx time in the unit testbench at commit
+16a8dd3. SET_SEC_HI, SET_SEC_LO, SET_NS, STEP_NS, RATE_ADJ and PPS_WIDTH
+are held while a command is in flight, and the tx domain copies them
+before it applies the command. A write to one of them in that time is
+acknowledged when busy clears, about ten core cycles later at most. A
 capture through CTRL waits up to six cycles while a new snapshot pair is
 taken over. PPS rises with the second and stays high while the nanoseconds
 are below PPS_WIDTH.
@@ -134,13 +135,16 @@ fraction} every 1024 tx cycles (8.2 us), after every command and after
 either domain leaves reset. The capture is held until the core has loaded
 it and toggled its acknowledge back, so the core never sees a capture while
 it is busy. The core latches the capture in the cycle after its two-flop
-synchronizer shows the toggle, turns the seconds into linear nanoseconds in
-21 cycles of shift and add from the held capture, and loads the copy 22
-cycles after the latch. The loaded value is the captured time plus 40 ns
-for the age at the latch (one tx cycle of 8 ns, half a core cycle for the
-unknown phase of the first synchronizer stage, and two core cycles), plus
-the nominal 12.8 ns of the latch cycle and one rate-scaled core increment
-for every later cycle.
+synchronizer shows the toggle. Every field is copied into a core register
+at the latch or, for the conversion pair, in the converter's stage order
+within six cycles of it. The seconds are turned into linear nanoseconds in
+21 cycles of shift and add, and the copy is loaded 22 cycles after the
+latch. The loaded value is the captured time plus 40 ns for the age at the
+latch (one tx cycle of 8 ns, half a core cycle for the unknown phase of the
+first synchronizer stage, and two core cycles), plus the nominal 12.8 ns
+of the latch cycle and of the sixth cycle after it, in which the captured
+nanoseconds are added from the pair, and one rate-scaled core increment for
+every other cycle.
 
 The error of the copy against tx time is derived in the following table.
 The 24 ns that the specification allows for this term covers it.
@@ -160,12 +164,13 @@ The 24 ns that the specification allows for this term covers it.
    * - Core increment rounded to 2^-16 ns (838,861 for 12.8 ns, the rate's
        share truncated), over 650 cycles between captures
      - 0.02 ns
-   * - 52.8 ns latch age not scaled by a rate of up to 1000 ppm
-     - 0.06 ns
+   * - 65.6 ns of latch age and nominal increments not scaled by a rate of
+       up to 1000 ppm
+     - 0.07 ns
    * - **Total, rounded up**
      - **7 ns**
 
-At commit 41368d5 the unit testbench measures at most 6.40 ns against tx
+At commit 16a8dd3 the unit testbench measures at most 6.40 ns against tx
 time at five core clock phases, with rates of +-488 ppm, sets, steps and
 resets of either domain. A load can move the copy by up to one core cycle in either
 direction when the capture phase changes, which happens only after a
