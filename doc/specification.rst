@@ -471,11 +471,18 @@ own domain (commit d92207b). Routed again after that commit, the cut with
 ports A0 and B0 (rel_postroute_partial) passed with 66 crossing groups and
 the device without lanes 1 and 2 (rel_postroute_lane) with 93, all within
 their bounds. Routed again with the RTL after the area reductions (commit
-892a905), both cuts fail. The rewritten time base feeds the core's
-set, step and rate registers straight into the tx side's adders, held by
-the command handshake, and the check finds 122 such crossings that the table
-above does not list, and the time snapshot data path at 25.33 ns against
-its 25.0 ns bound. The whole device has not been routed (section 14.5).
+892a905), both cuts failed. The rewritten time base fed the core's set,
+step and rate registers straight into the tx side's adders, which the check
+reported as 122 crossings missing from the table above, and the time
+snapshot data path reached 25.33 ns against its 25.0 ns bound. Every held
+field is now copied into a register of the far side with no logic between
+(commit 16a8dd3). Routed at that commit, neither cut has a finding in the
+time base, and the held data paths are at most 2.49 ns (command) and
+2.35 ns (snapshot). Both cuts still fail on the asynchronous reset of every
+core register, because the core reset reaches its loads through a DCCA,
+which the check takes for a clock source. With that DCCA read as a buffer
+of its register-driven input, the same routed dumps pass with 68 and 95
+crossing groups. The whole device has not been routed (section 14.5).
 
 4.1 TXC Pattern at 100 Mb/s
 ---------------------------

@@ -171,3 +171,79 @@ The following are not covered or are approximate.
   the else branch, so X-optimism can hide an unknown inside the design. It
   checks the pins only, with the receive ports idle and all RX domains
   still held by their clock monitors (1 ms stable time).
+
+## 4 Time base crossings
+
+After the area cut of the time base (892a905) both cuts failed in the time
+base. Its tx side read the core's set, step and seconds fields straight
+into its adders under the command handshake, and Yosys had dropped the
+names of most of those core registers, so the check could not match them
+to the held-register rule:
+
+    FAIL unlisted crossing: u_time.u_tx.entering_step.DI (tx) from core via
+      u_time.want_set_TRELLIS_FF_DI_Q[2], u_time.want_set_TRELLIS_FF_DI_Q[3]
+    FAIL Time snapshot data path 25.33 ns reaches 25.0 ns at
+      u_time.u_core.state_TRELLIS_FF_Q_DI_..._CCU2C_S0_B0
+
+The snapshot path ran from the held seconds through the 55-bit
+shift-and-add of the core copy. At 16a8dd3 every held field is copied into
+a register of the far side with no logic between. The tx side copies set,
+step and the set time in the cycle that finds the command toggle changed,
+and the core copies the seconds and the restart flag at its latch. The
+core's elapsed time starts at the latch age and takes the captured
+nanoseconds from the conversion pair six cycles later, in place of that
+cycle's increment, so the latch age grows to 65.6 ns. The held registers
+carry keep, and the check now takes them only by their own names and fails
+any held field read through a cell (`tb/unit/sys/held_check.sh`, which
+passes on direct copies and catches an adder in front of the copy).
+
+Both cuts were routed again at 16a8dd3 with seed 1. The figures are given
+in the following table, the earlier ones from the runs at cd3490b.
+
+| Figure | partial, before | partial, after | lane, before | lane, after |
+|---|---|---|---|---|
+| Unlisted time base crossings | 122 | 0 | 122 | 0 |
+| Time command path (ns, bound 16) | 2.01 | 2.49 | 2.06 | 2.32 |
+| Time snapshot path (ns, bound 25) | 25.33 | 1.86 | 25.29 | 2.35 |
+| Held registers checked, command and snapshot | 64, 231 | 178, 177 | 64, 231 | 178, 177 |
+| Transfer error E, A0 and B0 (ns, limit 16) | 9.40, 9.28 | 9.66, 9.44 | 10.06, 9.67 | 9.67, 9.25 |
+| Other findings | 1 (snapshot) | 1,379 (core reset) | 1 (snapshot) | 8,856 (core reset) |
+
+Neither test passes yet. Since 1860ba1 the core reset reaches its loads
+through a DCCA, and the check takes every DCCA output for a clock, so the
+asynchronous reset of each core register is reported:
+
+    FAIL asynchronous reset crossing into a register outside a reset
+      synchronizer: u_time.u_cvt.valid[0].LSR (core) from clock
+
+With the DCCA read as a buffer when its input is driven by a slice cell, a
+change that belongs to the owner of the check and is not committed here,
+the same dumps give "68 crossing groups listed, all within bounds" and 95
+for the lane cut, with Gray bus skew at most 0.92 ns and TXC setup and hold
+slack at least 4.48 and 3.14 ns. Both tests stay in the known failures
+for that reason.
+
+`bash scripts/unit_area.sh` gave the following figures.
+
+| Unit | LUT4 | CCU2C | LUT sites | FF | DPR16X4 | DP16KD |
+|---|---|---|---|---|---|---|
+| tsn_timebase, cd3490b | 812 | 440 | 1,724 | 1,637 | 8 | 0 |
+| tsn_timebase, 16a8dd3 | 818 | 440 | 1,730 | 1,800 | 8 | 0 |
+| tsn_time_tx, cd3490b | 239 | 139 | 517 | 512 | 0 | 0 |
+| tsn_time_tx, 16a8dd3 | 239 | 139 | 517 | 626 | 0 | 0 |
+| tsn_time_core, cd3490b | 276 | 152 | 580 | 391 | 0 | 0 |
+| tsn_time_core, 16a8dd3 | 300 | 152 | 604 | 440 | 0 | 0 |
+
+Out of context (`flow/ooc.sh`, tx at 166 MHz and core at 104 MHz) the time
+base at 16a8dd3 reached 175.87, 177.27 and 187.69 MHz tx and 140.88,
+146.43 and 153.09 MHz core with seeds 1 to 3, and its cross-domain paths
+fell to 1.39 to 1.60 ns from 4.16 and 5.47 ns. In the routed cuts clk_tx
+missed 125 MHz (117.98 MHz partial, 121.67 MHz lane), and clk_core reached
+80.21 and 55.73 MHz against 78.125 MHz. The worst paths lie outside the
+time base, from the TX MAC into its completion FIFO's write enable (tx),
+from the SPI chip select into the register request (core, partial) and
+from recovery into the host queue's page pool (core, lane).
+
+Not covered: seeds other than 1 for the cuts, the whole device, and the
+restart and error figures of the core copy at the pins. The unit
+testbench measured at most 6.40 ns of copy error at five core phases.
