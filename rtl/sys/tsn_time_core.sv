@@ -104,10 +104,7 @@ module tsn_time_core
       snap_ack     <= 1'b0;
       bit_index    <= '0;
       bit_set      <= 1'b0;
-      seconds      <= '0;
       restart      <= 1'b0;
-      product      <= '0;
-      elapsed      <= '0;
       pair_stage   <= '0;
       time_valid   <= 1'b0;
       time_restart <= 1'b0;
@@ -116,7 +113,6 @@ module tsn_time_core
       pair_frac    <= '0;
     end else begin
       time_restart <= 1'b0;
-      elapsed      <= taken ? LATCH_AGE : elapsed + elapsed_step;
 
       // The converter reads the tick one cycle after a grant, the fraction
       // three, the nanoseconds five and the seconds six cycles after it.
@@ -134,16 +130,13 @@ module tsn_time_core
         // side never captures while this side is busy and every capture
         // is latched within the synchronizer delay.
         S_IDLE: if (taken) begin
-          seconds      <= snap_time.sec;
           restart      <= snap_restart;
-          product      <= '0;
           bit_index    <= 5'(FIRST_BIT);
           bit_set      <= BILLION[FIRST_BIT];
           state        <= S_MULTIPLY;
         end
 
         S_MULTIPLY: begin
-          product   <= (product << 1) + (bit_set ? 55'(seconds) : 55'd0);
           bit_index <= bit_index - 1'b1;
           bit_set   <= BILLION[bit_index - 1'b1];
           if (bit_index == 5'(LAST_BIT)) state <= S_LOAD;
@@ -158,6 +151,18 @@ module tsn_time_core
 
         default: state <= S_IDLE;
       endcase
+    end
+  end
+
+  // Loaded at the latch before any use, so left without a reset, which
+  // lets the load become the flops' own synchronous set and reset
+  always_ff @(posedge clk) begin
+    elapsed <= taken ? LATCH_AGE : elapsed + elapsed_step;
+    if (taken) begin
+      seconds <= snap_time.sec;
+      product <= '0;
+    end else if (state == S_MULTIPLY) begin
+      product <= (product << 1) + (bit_set ? 55'(seconds) : 55'd0);
     end
   end
 
