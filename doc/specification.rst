@@ -475,14 +475,14 @@ their bounds. Routed again with the RTL after the area reductions (commit
 step and rate registers straight into the tx side's adders, which the check
 reported as 122 crossings missing from the table above, and the time
 snapshot data path reached 25.33 ns against its 25.0 ns bound. Every held
-field is now copied into a register of the far side with no logic between
-(commit 16a8dd3). Routed at that commit, neither cut has a finding in the
-time base, and the held data paths are at most 2.49 ns (command) and
-2.35 ns (snapshot). Both cuts still fail on the asynchronous reset of every
-core register, because the core reset reaches its loads through a DCCA,
-which the check takes for a clock source. With that DCCA read as a buffer
-of its register-driven input, the same routed dumps pass with 68 and 95
-crossing groups. The whole device has not been routed (section 14.5).
+field is now copied into a register of the far side with no logic between.
+Routed at commit be0fb14, neither cut has a finding in the time base, and
+the held data paths are at most 2.84 ns (command) and 2.58 ns (snapshot).
+Both cuts still fail on the asynchronous reset of every core register,
+because the core reset reaches its loads through a DCCA, which the check
+takes for a clock source. With that DCCA read as a buffer of its
+slice-driven input, the same routed dumps pass with 68 and 95 crossing
+groups. The whole device has not been routed (section 14.5).
 
 4.1 TXC Pattern at 100 Mb/s
 ---------------------------
@@ -1471,7 +1471,7 @@ rate. The two clocks share one VCO, so between captures the copy drifts
 only by that rounding. The rate's share of the increment is
 found by an iteration that divides its distance by four each core cycle,
 so it settles within 20 cycles of a rate write, well before the command
-reaches the tx domain's own rate. At commit 16a8dd3 the unit testbench
+reaches the tx domain's own rate. At commit be0fb14 the unit testbench
 measured at most 6.40 ns at five core clock phases (1, 4, 7, 9.5 and
 12.7 ns), with rates of +-488 ppm, sets, steps and resets of either domain.
 The guard band of section 9.3 uses the 7 ns bound.

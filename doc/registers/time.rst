@@ -122,7 +122,7 @@ plus the cycle's own increment, also across a second boundary in either
 direction. A set or step never starts a PPS pulse. Busy clears when the tx
 domain has applied the command. The core copy follows with time_restart
 0.33 to 0.52 us after the jump of tx time in the unit testbench at commit
-16a8dd3. SET_SEC_HI, SET_SEC_LO, SET_NS, STEP_NS, RATE_ADJ and PPS_WIDTH
+be0fb14. SET_SEC_HI, SET_SEC_LO, SET_NS, STEP_NS, RATE_ADJ and PPS_WIDTH
 are held while a command is in flight, and the tx domain copies them
 before it applies the command. A write to one of them in that time is
 acknowledged when busy clears, about ten core cycles later at most. A
@@ -170,7 +170,7 @@ The 24 ns that the specification allows for this term covers it.
    * - **Total, rounded up**
      - **7 ns**
 
-At commit 16a8dd3 the unit testbench measures at most 6.40 ns against tx
+At commit be0fb14 the unit testbench measures at most 6.40 ns against tx
 time at five core clock phases, with rates of +-488 ppm, sets, steps and
 resets of either domain. A load can move the copy by up to one core cycle in either
 direction when the capture phase changes, which happens only after a

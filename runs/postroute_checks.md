@@ -186,8 +186,8 @@ to the held-register rule:
       u_time.u_core.state_TRELLIS_FF_Q_DI_..._CCU2C_S0_B0
 
 The snapshot path ran from the held seconds through the 55-bit
-shift-and-add of the core copy. At 16a8dd3 every held field is copied into
-a register of the far side with no logic between. The tx side copies set,
+shift-and-add of the core copy. Every held field is now copied into a
+register of the far side with no logic between. The tx side copies set,
 step and the set time in the cycle that finds the command toggle changed,
 and the core copies the seconds and the restart flag at its latch. The
 core's elapsed time starts at the latch age and takes the captured
@@ -195,18 +195,21 @@ nanoseconds from the conversion pair six cycles later, in place of that
 cycle's increment, so the latch age grows to 65.6 ns. The held registers
 carry keep, and the check now takes them only by their own names and fails
 any held field read through a cell (`tb/unit/sys/held_check.sh`, which
-passes on direct copies and catches an adder in front of the copy).
+passes on direct copies and catches an adder in front of the copy). The
+elapsed time, seconds and product of the core copy lost their reset, so
+their loads map onto the flops' synchronous set and reset.
 
-Both cuts were routed again at 16a8dd3 with seed 1. The figures are given
+Both cuts were routed again at be0fb14 with seed 1. The figures are given
 in the following table, the earlier ones from the runs at cd3490b.
 
 | Figure | partial, before | partial, after | lane, before | lane, after |
 |---|---|---|---|---|
 | Unlisted time base crossings | 122 | 0 | 122 | 0 |
-| Time command path (ns, bound 16) | 2.01 | 2.49 | 2.06 | 2.32 |
-| Time snapshot path (ns, bound 25) | 25.33 | 1.86 | 25.29 | 2.35 |
+| Time command path (ns, bound 16) | 2.01 | 2.01 | 2.06 | 2.84 |
+| Time snapshot path (ns, bound 25) | 25.33 | 1.84 | 25.29 | 2.58 |
 | Held registers checked, command and snapshot | 64, 231 | 178, 177 | 64, 231 | 178, 177 |
-| Transfer error E, A0 and B0 (ns, limit 16) | 9.40, 9.28 | 9.66, 9.44 | 10.06, 9.67 | 9.67, 9.25 |
+| Transfer error E, A0 and B0 (ns, limit 16) | 9.40, 9.28 | 9.77, 9.69 | 10.06, 9.67 | 9.52, 9.89 |
+| clk_tx and clk_core (MHz, 125 and 78.125) | 128.55, 96.44 | 126.10, 103.34 | 124.38, 61.32 | 129.99, 62.13 |
 | Other findings | 1 (snapshot) | 1,379 (core reset) | 1 (snapshot) | 8,856 (core reset) |
 
 Neither test passes yet. Since 1860ba1 the core reset reaches its loads
@@ -219,31 +222,28 @@ asynchronous reset of each core register is reported:
 With the DCCA read as a buffer when its input is driven by a slice cell, a
 change that belongs to the owner of the check and is not committed here,
 the same dumps give "68 crossing groups listed, all within bounds" and 95
-for the lane cut, with Gray bus skew at most 0.92 ns and TXC setup and hold
-slack at least 4.48 and 3.14 ns. Both tests stay in the known failures
-for that reason.
+for the lane cut, with Gray bus skew at most 0.93 ns and TXC setup and hold
+slack at least 4.49 and 3.20 ns. Both tests stay in the known failures
+for that reason. The lane cut's clk_core path runs from recovery into the
+host queue's page pool, outside the time base.
 
 `bash scripts/unit_area.sh` gave the following figures.
 
 | Unit | LUT4 | CCU2C | LUT sites | FF | DPR16X4 | DP16KD |
 |---|---|---|---|---|---|---|
 | tsn_timebase, cd3490b | 812 | 440 | 1,724 | 1,637 | 8 | 0 |
-| tsn_timebase, 16a8dd3 | 818 | 440 | 1,730 | 1,800 | 8 | 0 |
+| tsn_timebase, be0fb14 | 714 | 440 | 1,626 | 1,800 | 8 | 0 |
 | tsn_time_tx, cd3490b | 239 | 139 | 517 | 512 | 0 | 0 |
-| tsn_time_tx, 16a8dd3 | 239 | 139 | 517 | 626 | 0 | 0 |
+| tsn_time_tx, be0fb14 | 239 | 139 | 517 | 626 | 0 | 0 |
 | tsn_time_core, cd3490b | 276 | 152 | 580 | 391 | 0 | 0 |
-| tsn_time_core, 16a8dd3 | 300 | 152 | 604 | 440 | 0 | 0 |
+| tsn_time_core, be0fb14 | 199 | 152 | 503 | 440 | 0 | 0 |
 
 Out of context (`flow/ooc.sh`, tx at 166 MHz and core at 104 MHz) the time
-base at 16a8dd3 reached 175.87, 177.27 and 187.69 MHz tx and 140.88,
-146.43 and 153.09 MHz core with seeds 1 to 3, and its cross-domain paths
-fell to 1.39 to 1.60 ns from 4.16 and 5.47 ns. In the routed cuts clk_tx
-missed 125 MHz (117.98 MHz partial, 121.67 MHz lane), and clk_core reached
-80.21 and 55.73 MHz against 78.125 MHz. The worst paths lie outside the
-time base, from the TX MAC into its completion FIFO's write enable (tx),
-from the SPI chip select into the register request (core, partial) and
-from recovery into the host queue's page pool (core, lane).
+base at be0fb14 reached 183.55, 179.47 and 172.86 MHz tx and 146.89,
+147.56 and 135.52 MHz core with seeds 1 to 3. Its cross-domain paths were
+1.45 to 1.64 ns, against 4.16 and 5.47 ns at 41368d5.
 
-Not covered: seeds other than 1 for the cuts, the whole device, and the
-restart and error figures of the core copy at the pins. The unit
-testbench measured at most 6.40 ns of copy error at five core phases.
+Not covered: seeds other than 1 for the cuts and the whole device. The
+four-state run (rel_fourstate_after_reset) fails at be0fb14 before it
+simulates, because its cell models have no DCCA since 1860ba1, so the
+unreset elapsed time, seconds and product have not been checked there.
