@@ -245,5 +245,8 @@ base at be0fb14 reached 183.55, 179.47 and 172.86 MHz tx and 146.89,
 
 Not covered: seeds other than 1 for the cuts and the whole device. The
 four-state run (rel_fourstate_after_reset) fails at be0fb14 before it
-simulates, because its cell models have no DCCA since 1860ba1, so the
-unreset elapsed time, seconds and product have not been checked there.
+simulates, because its cell models have no DCCA since 1860ba1. With a
+DCCA model that passes CLKI when CE is high added to the models in a local
+copy of the script, not committed, it passed at be0fb14 with the core
+copy's unreset registers: 32,000 samples from 8 us, no unknown output, ID
+0x50544E31, and the run without reset was caught.
