@@ -262,6 +262,11 @@ class Design:
         if kind == "EHXPLLL":
             return ("lock", None)
         if kind in ("DCCA", "DCSC"):
+            # a DCC fed by logic carries a high-fanout data net (the core
+            # reset), not a clock, so the net keeps its source's domain
+            source = self.nets[self.cells[cell_name]["ports"]["CLKI"]]["driver"]
+            if source and self.cells[source[0]]["type"] in ("TRELLIS_FF", "TRELLIS_COMB"):
+                return None
             return ("clock", None)
         return None
 
