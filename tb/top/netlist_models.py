@@ -27,6 +27,9 @@ BODIES = {
   assign REFCLK = CLKI;
   assign CLKINTFB = 1'b0;
 """,
+    "DCCA": """
+  assign CLKO = CLKI & CE;
+""",
     "IDDRX1F": """
   logic rise, fall, q0, q1;
   always @(posedge SCLK) rise <= D;
@@ -319,7 +322,7 @@ def main():
            cells,
            "`undef NO_INCLUDES"]
     write_module(out, "DP16KD", ports, params, directions, dp16kd_body(params))
-    for name in ("EHXPLLL", "IDDRX1F", "ODDRX1F", "MULT18X18D"):
+    for name in ("DCCA", "EHXPLLL", "IDDRX1F", "ODDRX1F", "MULT18X18D"):
         ports, params, directions = module_header(blackboxes, name)
         body = multiplier_body(ports) if name == "MULT18X18D" else BODIES[name]
         write_module(out, name, ports, params, directions, body)
