@@ -14,12 +14,20 @@ set files {}
 foreach line [split [read [open $::env(RTL_F)]] "\n"] {
   if {$line ne ""} { lappend files [file join $root $line] }
 }
-read_slang -D SYNTHESIS $cells {*}$files --top palomar_top
-hierarchy -check -top palomar_top
+# SYNTH_TOP lets a test case run this script on a design of its own
+set top palomar_top
+if {[info exists ::env(SYNTH_TOP)]} { set top $::env(SYNTH_TOP) }
+read_slang -D SYNTHESIS $cells {*}$files --top $top
+hierarchy -check -top $top
 
 # ============================================================================
 # Map
 # ============================================================================
-synth_ecp5 -top palomar_top -nowidelut -json mapped.json
+# Adders with a constant carry-in are mapped by flow/carry_map.v ahead of the
+# stock $alu mapping, so that nextpnr adds no feed-in CCU2C to their chains.
+set carry_map [file join $root flow carry_map.v]
+synth_ecp5 -top $top -nowidelut -run begin:map_gates
+techmap -map $carry_map
+synth_ecp5 -top $top -nowidelut -run map_gates: -json mapped.json
 
 tee -o utilization.rpt stat

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# netlist_tune.py  -  two routing savings on the mapped netlist of Yosys
+# netlist_tune.py  -  routing and packing savings on the Yosys netlist
 # ----------------------------------------------------------------------------
 # usage: netlist_tune.py IN.json OUT.json
 #
@@ -18,8 +18,15 @@
 #    share a place because a[k] was 0 for every word. INITVAL is permuted
 #    to match.
 #
-# Both changes keep the function of the netlist. The pass prints what it
-# changed and fails on anything it does not expect.
+# 3. Constant carry-in that the first half of a chain ignores. nextpnr-ecp5
+#    adds a feed-in CCU2C to every chain whose CIN is connected, constants
+#    included. flow/carry_map.v starts a chain with a half whose LUT4 is 0,
+#    so its carry out is the LUT2 of A0 and B0 alone. The pass disconnects
+#    CIN where INJECT1_0 is NO, S0 has no load and LUT4_0 is 0 for every
+#    value of its live inputs, so nothing read depends on CIN.
+#
+# All three changes keep the function of the netlist. The pass prints what
+# it changed and fails on anything it does not expect.
 import json
 import sys
 
@@ -27,6 +34,19 @@ import sys
 def fail(msg):
     print(f"netlist_tune: {msg}")
     sys.exit(1)
+
+
+def lut_is_zero(name, init, pins):
+    """True if a LUT4 gives 0 for every value of its live inputs."""
+    if len(init) != 16 or any(c not in "01" for c in init):
+        fail(f"{name}: INIT {init!r} not 16 binary digits")
+    for index in range(16):
+        if init[15 - index] == "0":
+            continue
+        if all(isinstance(p, int) or p not in ("0", "1") or int(p) == (index >> k) & 1
+               for k, p in enumerate(pins)):
+            return False
+    return True
 
 
 def main():
@@ -124,9 +144,31 @@ def main():
                     new = list(old)
                 cell["parameters"]["INITVAL"] = "".join(new)[::-1]
 
+    # ------------------------------------------------------------------------
+    # 3. Constant carry-in that the first half ignores
+    # ------------------------------------------------------------------------
+    cin_cut = 0
+    for name, cell in cells.items():
+        if cell["type"] != "CCU2C":
+            continue
+        conn = cell["connections"]
+        if conn["CIN"] not in (["0"], ["1"]):
+            continue
+        s0 = conn["S0"][0]
+        if isinstance(s0, int) and loads.get(s0, 0) > 0:
+            continue
+        if cell["parameters"].get("INJECT1_0", "YES").strip() != "NO":
+            continue
+        if not lut_is_zero(name, cell["parameters"]["INIT0"],
+                           [conn.get(pin, ["1"])[0] for pin in ("A0", "B0", "C0", "D0")]):
+            continue
+        conn["CIN"] = ["x"]
+        cin_cut += 1
+
     with open(sys.argv[2], "w") as f:
         json.dump(design, f)
     print(f"netlist_tune: {cout_cut} of {chains} CCU2C carry-outs without load disconnected")
+    print(f"netlist_tune: {cin_cut} constant CCU2C carry-ins that the first half ignores disconnected")
     print(f"netlist_tune: {ram_bits} constant address bits of {rams} TRELLIS_DPR16X4 tied to a live bit")
 
 
