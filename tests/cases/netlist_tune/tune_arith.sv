@@ -104,7 +104,7 @@ module tune_wide (
       .flags      (flags)
     );
 
-    assign result[256*i +: 256] = {40'b0, flags, 34'(signed_sum), 34'(count_down), 34'(count_up),
+    assign result[256*i +: 256] = {42'b0, flags, 34'(signed_sum), 34'(count_down), 34'(count_up),
                                    34'(diff), 34'(sum_carry), 34'(sum)};
   end
 
