@@ -2691,6 +2691,13 @@ in the following table.
      - Routed crossing check on a small fixture. The clean case passes and
        each planted fault fails.
      - Section 4
+   * - sys_netlist_tune, sys_netlist_tune_catches_rad_wad,
+       sys_netlist_tune_catches_initval, sys_netlist_tune_catches_generate
+     - Carry mapping and netlist pass on a small design. The RTL, mapped
+       and tuned netlists agree in simulation, the arithmetic is proved
+       equal to the RTL, the tuned netlist packs into fewer cells, and each
+       planted fault is caught.
+     - Section 14.5
    * - doc_check, doc_check_self_test, doc_pins
      - Documents parse without warnings, every registered test is planned
        and every planned test registered, and the pin list matches the
