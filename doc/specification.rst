@@ -2685,12 +2685,6 @@ in the following table.
      - Reference model against hand-worked cases, and its gate timeline
        against a direct scan of the list
      - Reference model
-   * - postroute_cdc_fixture_clean, postroute_cdc_catches_unsync,
-       postroute_cdc_catches_logic, postroute_cdc_catches_tick_skew,
-       postroute_cdc_fails_without_dump
-     - Routed crossing check on a small fixture. The clean case passes and
-       each planted fault fails.
-     - Section 4
    * - sys_netlist_tune, sys_netlist_tune_catches_rad_wad,
        sys_netlist_tune_catches_initval, sys_netlist_tune_catches_generate
      - Carry mapping and netlist pass on a small design. The RTL, mapped
@@ -2698,6 +2692,12 @@ in the following table.
        equal to the RTL, the tuned netlist packs into fewer cells, and each
        planted fault is caught.
      - Section 14.5
+   * - postroute_cdc_fixture_clean, postroute_cdc_catches_unsync,
+       postroute_cdc_catches_logic, postroute_cdc_catches_tick_skew,
+       postroute_cdc_fails_without_dump
+     - Routed crossing check on a small fixture. The clean case passes and
+       each planted fault fails.
+     - Section 4
    * - doc_check, doc_check_self_test, doc_pins
      - Documents parse without warnings, every registered test is planned
        and every planned test registered, and the pin list matches the
