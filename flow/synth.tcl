@@ -25,9 +25,11 @@ hierarchy -check -top $top
 # ============================================================================
 # Adders with a constant carry-in are mapped by flow/carry_map.v ahead of the
 # stock $alu mapping, so that nextpnr adds no feed-in CCU2C to their chains.
+# Unsigned compares with a constant go to LUTs (-cmp2softlogic), where one
+# LUT4 takes about three bits and a carry chain one bit per LUT site.
 set carry_map [file join $root flow carry_map.v]
-synth_ecp5 -top $top -nowidelut -run begin:map_gates
+synth_ecp5 -top $top -nowidelut -cmp2softlogic -run begin:map_gates
 techmap -map $carry_map
-synth_ecp5 -top $top -nowidelut -run map_gates: -json mapped.json
+synth_ecp5 -top $top -nowidelut -cmp2softlogic -run map_gates: -json mapped.json
 
 tee -o utilization.rpt stat
