@@ -2727,6 +2727,13 @@ in the following table.
      - Reference model against hand-worked cases, and its gate timeline
        against a direct scan of the list
      - Reference model
+   * - sys_netlist_tune, sys_netlist_tune_catches_rad_wad,
+       sys_netlist_tune_catches_initval, sys_netlist_tune_catches_generate
+     - Carry mapping and netlist pass on a small design. The RTL, mapped
+       and tuned netlists agree in simulation, the arithmetic is proved
+       equal to the RTL, the tuned netlist packs into fewer cells, and each
+       planted fault is caught.
+     - Section 14.5
    * - postroute_cdc_fixture_clean, postroute_cdc_catches_unsync,
        postroute_cdc_catches_logic, postroute_cdc_catches_tick_skew,
        postroute_cdc_fails_without_dump
