@@ -41,8 +41,11 @@ hierarchy -check -top palomar_top
 # ============================================================================
 # Map with the hierarchy kept
 # ============================================================================
-# Same mapping as synth.tcl, without flattening
-synth_ecp5 -top palomar_top -nowidelut -noflatten
+# Same mapping as synth.tcl, carry chains included, without flattening
+set carry_map [file join $root flow carry_map.v]
+synth_ecp5 -top palomar_top -nowidelut -noflatten -cmp2softlogic -run begin:map_gates
+techmap -map $carry_map
+synth_ecp5 -top palomar_top -nowidelut -noflatten -cmp2softlogic -run map_gates:
 
 tee -o utilization.rpt stat -top palomar_top
 write_verilog -noattr palomar_top.v
