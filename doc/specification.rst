@@ -2375,13 +2375,14 @@ preemption may add 5,070 LUTs to the estimate, for 55,770 (67 %).
 14.6 Clocks, PLLs and I/O
 -------------------------
 
-The design uses 14 of 16 primary clock networks (ref, tx, txc, core and
-nine RX clocks, and the core reset, which reaches about 23,600 LSR pins), 1
-of 4 PLLs and 142 of 259 I/O. nextpnr-ecp5 gives a net that also drives
-EBR clocks, the PLL input or LSR pins only networks 0 to 7, and skips such
-a net when those are taken. Twelve nets are of that kind, so
-flow/route_globals.py routes the skipped ones on free networks after
-routing.
+The design uses 13 of 16 primary clock networks (ref, tx, txc, core and
+nine RX clocks), 1 of 4 PLLs and 142 of 259 I/O. nextpnr-ecp5 gives a net
+that also drives EBR clocks, the PLL input or logic pins only networks 0 to
+7, and skips such a net when those are taken. Eleven nets are of that kind,
+so flow/route_globals.py routes the skipped ones on free networks after
+routing; networks 8 to 15 reach EBR clocks and the PLL input. The core reset
+stays on fabric routing, because networks 8 to 15 reach LSR pins only in
+some tiles.
 
 14.7 Timing Targets
 -------------------

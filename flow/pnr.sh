@@ -27,7 +27,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf "$root/flow/palomar.lpf" \
   --placer static --router router2 --seed "$seed" \
   --report report.json --textcfg palomar_top.config \
-  --write routed.json --pre-route "$root/flow/route_globals.py" \
+  --write routed.json \
   --post-route "$root/flow/route_globals.py" \
   --post-route "$root/flow/postroute_dump.py" \
   --log pnr.log -q || status=1

@@ -26,7 +26,7 @@ rm -f postroute.json
 set +e
 POSTROUTE_DUMP=postroute.json nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$netlist" --lpf "$lpf" --placer static --seed "$seed" \
-  --router router2 --report report.json --pre-route "$root/flow/route_globals.py" \
+  --router router2 --report report.json \
   --post-route "$root/flow/route_globals.py" --post-route "$root/flow/postroute_dump.py" \
   --log pnr.log -q
 pnr_status=$?

@@ -1,8 +1,7 @@
 # ----------------------------------------------------------------------------
 # route_globals.py  -  primary clock nets that nextpnr left unrouted
 # ----------------------------------------------------------------------------
-# Run by nextpnr-ecp5 with --pre-route and again with --post-route, before
-# postroute_dump.py.
+# Run by nextpnr-ecp5 with --post-route, before postroute_dump.py.
 #
 # nextpnr-ecp5 0.11 routes each promoted clock on one of the 16 primary
 # networks, but a net with any load other than a flip-flop clock, a
@@ -278,41 +277,27 @@ else:
     # Unrouted promoted nets
     # ========================================================================
     # ========================================================================
-    # Before routing: nets with logic loads; after routing: skipped nets
+    # Skipped nets
     # ========================================================================
     # Networks 8 to 15 reach EBR clocks and the PLL input through clock
-    # muxes, but an LSR pin only through a tile's local routing, which the
-    # router fills. So a promoted net with LSR or other logic loads is routed
-    # before routing, on the highest free network, which nextpnr's global
-    # router (lowest networks first) does not reach, and the router then
-    # works around it. The other skipped nets are routed after routing.
-    def logic_load(user):
-        return ((user.cell.type == "TRELLIS_FF" and user.port != "CLK") or
-                (user.cell.type == "TRELLIS_COMB" and user.port != "WCK"))
-
-    before_routing = True
-    promoted = []
+    # muxes, but LSR pins only in some tiles, so a net with logic loads that
+    # nextpnr skipped can fail here; the design keeps such nets (the core
+    # reset) off the global networks.
+    skipped = []
     for name, net in ctx.nets:
-        if len(list(net.wires)) > 0:
-            before_routing = False
-        if net.driver.cell is not None and net.driver.cell.type == "DCCA" and len(list(net.users)) > 0:
-            promoted.append(net)
-
-    if before_routing:
-        todo = [net for net in promoted if any(logic_load(u) for u in list(net.users))]
-    else:
-        todo = [net for net in promoted if len(list(net.wires)) == 0]
+        if (net.driver.cell is not None and net.driver.cell.type == "DCCA"
+                and len(list(net.users)) > 0 and len(list(net.wires)) == 0):
+            skipped.append(net)
     free = sorted(set(range(16)) - used_networks(), reverse=True)
-    for net in todo:
+    for net in skipped:
         done = None
         for network in list(free):
             done = route(net, network)
             if done is not None:
                 free.remove(network)
-                print("route_globals: %s routed on network %d, %d pips, %s routing"
-                      % (net.name, network, len(done.pips), "before" if before_routing else "after"))
+                print("route_globals: %s routed on network %d, %d pips"
+                      % (net.name, network, len(done.pips)))
                 break
         if done is None:
             fail("%s cannot be routed on any free network %s" % (net.name, free))
-    print("route_globals: %d global nets routed %s routing"
-          % (len(todo), "before" if before_routing else "after"))
+    print("route_globals: %d skipped global nets routed" % len(skipped))

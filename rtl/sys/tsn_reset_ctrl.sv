@@ -94,16 +94,11 @@ module tsn_reset_ctrl #(
   // ==========================================================================
   // PLL domains
   // ==========================================================================
+  // The core reset stays on fabric routing. On a primary network it would
+  // need one of networks 0 to 7, the only ones that reach LSR pins in every
+  // tile, and nextpnr's global router gives those to the first eight clocks
+  // it takes, never to a net driven by a DCC of the design's own.
   tsn_reset_sync u_tx_sync   (.clk(clk_tx),   .arst_n(tx_hold_n),   .rst_n(rst_tx_n));
-
-  // The core reset reaches about 30,000 flip-flops. It is carried active
-  // high on a primary clock network, the polarity of the LSR pins, so no
-  // fabric net spans the die and no inverter sits behind the buffer.
-  logic core_sync_n, core_reset;
-
-  tsn_reset_sync u_core_sync (.clk(clk_core), .arst_n(core_hold_n), .rst_n(core_sync_n));
-  tsn_gbuf       u_core_gbuf (.i(~core_sync_n), .o(core_reset));
-
-  assign rst_core_n = ~core_reset;
+  tsn_reset_sync u_core_sync (.clk(clk_core), .arst_n(core_hold_n), .rst_n(rst_core_n));
 
 endmodule

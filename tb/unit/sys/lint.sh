@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-common=(rtl/pkg/tsn_pkg.sv rtl/common/tsn_sync.sv rtl/common/tsn_reset_sync.sv rtl/ecp5/tsn_gbuf.sv)
+common=(rtl/pkg/tsn_pkg.sv rtl/common/tsn_sync.sv rtl/common/tsn_reset_sync.sv)
 time=(rtl/sys/tsn_time_tx.sv rtl/sys/tsn_time_core.sv rtl/sys/tsn_time_cvt.sv rtl/sys/tsn_timebase.sv)
 
 verilator --lint-only -Wall flow/lint.vlt "${common[@]}" rtl/ecp5/tsn_pll.sv --top-module tsn_pll

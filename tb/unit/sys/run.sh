@@ -17,7 +17,6 @@ rtl=(
   rtl/pkg/tsn_pkg.sv
   rtl/common/tsn_sync.sv
   rtl/common/tsn_reset_sync.sv
-  rtl/ecp5/tsn_gbuf.sv
   rtl/common/tsn_reg_decode.sv
   rtl/sys/tsn_reset_ctrl.sv
   rtl/sys/tsn_spi_slave.sv

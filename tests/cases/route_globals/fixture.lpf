@@ -41,8 +41,6 @@ LOCATE COMP "din[8]" SITE "E1";
 LOCATE COMP "dout[8]" SITE "E23";
 LOCATE COMP "din[9]" SITE "E24";
 LOCATE COMP "dout[9]" SITE "E26";
-LOCATE COMP "rst" SITE "E3";
-IOBUF PORT "rst" IO_TYPE=LVCMOS25;
 IOBUF PORT "clk[0]" IO_TYPE=LVCMOS25;
 IOBUF PORT "clk[1]" IO_TYPE=LVCMOS25;
 IOBUF PORT "clk[2]" IO_TYPE=LVCMOS25;

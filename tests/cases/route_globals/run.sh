@@ -11,7 +11,7 @@ rm -rf "$out"
 mkdir -p "$out"
 cd "$out"
 
-TMPDIR=/tmp yosys -q -l synth.log -p "read_slang $(yosys-config --datdir)/ecp5/cells_bb.v $here/fixture.sv --top fixture; \
+TMPDIR=/tmp yosys -q -l synth.log -p "read_slang $here/fixture.sv --top fixture; \
   synth_ecp5 -top fixture -nowidelut -json fixture.json"
 
 place_and_route() {
@@ -28,7 +28,7 @@ unrouted() {
 }
 
 # ============================================================================
-# nextpnr alone leaves some of the ten EBR clocks and the reset unrouted
+# nextpnr alone leaves some of the ten EBR clocks unrouted
 # ============================================================================
 place_and_route stock
 count=$(unrouted stock)
@@ -36,14 +36,12 @@ echo "nextpnr alone: $count unrouted nets"
 [ "$count" -gt 0 ] || { echo "FAIL the fixture no longer shows the skipped clocks"; exit 1; }
 
 # ============================================================================
-# With the script every net is routed and the bitstream packs; the reset
-# goes before routing, the skipped clocks after
+# With the script every net is routed and the bitstream packs
 # ============================================================================
-place_and_route fixed --pre-route "$root/flow/route_globals.py" --post-route "$root/flow/route_globals.py"
+place_and_route fixed --post-route "$root/flow/route_globals.py"
 count=$(unrouted fixed)
 echo "with route_globals.py: $count unrouted nets"
 [ "$count" -eq 0 ] || { echo "FAIL $count nets still unrouted"; exit 1; }
-grep -q "rst_global routed on network .*before routing" fixed/stdout.txt || { echo "FAIL the reset was not routed before routing"; exit 1; }
 grep -h "route_globals:" fixed/stdout.txt
 ecppack fixed/fixture.config fixed/fixture.bit
 
