@@ -48,6 +48,12 @@ Lane 0 (purple) holds the top band, lane 1 (blue) the middle and lower
 left, lane 2 (orange) the lower right. The time base (magenta) sits left of
 the centre.
 
+Two more runs with the band pins, seeds 2 and 3, followed. Seed 2
+converged at iteration 171 (83,201, 55, 4 and 1 overused wires at
+iterations 1, 40, 80 and 160) with clk_core at 51.30, clk_tx at 80.48 and
+b_rxc[1] at 107.72 MHz. Seed 3 did not: 8,373 overused wires at iteration
+60 and rising, and it was stopped.
+
 ## Clock nets left unrouted
 
 Run e is not a valid image. Its routed crossing check stopped at once with
@@ -63,7 +69,16 @@ stayed unrouted, and the timing report did not notice. The runs of the
 earlier records had the same thirteen clocks and must be read with this
 in mind.
 
-flow/route_globals.py now routes such nets after routing on a free
+The same placement was routed again as run i with a first version of
+flow/route_globals.py, which routed clk_core (53,419 pips), clk_ref,
+a_rxc[0] and a_rxc[2] on networks 9 to 12 after routing, but found no path
+from networks 13 to 15 to the core reset's LSR pins. Networks 8 to 15 reach
+LSR pins only in some tiles (the fixture's reset took network 15, the lane
+cut's only network 7), and nextpnr gives networks 0 to 7 to the first eight
+clocks it takes, never to a DCC of the design's own. The core reset went
+back to fabric routing at 25ea0e7.
+
+flow/route_globals.py now routes skipped nets after routing on a free
 network, in the same way as nextpnr's global router, with the taps and
 spines of the Trellis database; networks 8 and up reach EBR clock pins. Its
 fixture (tests/cases/route_globals) shows nextpnr skipping two of ten EBR
