@@ -2080,7 +2080,8 @@ The device holds 83,640 LUT4 sites, 83,640 flip-flops, 208 EBRs and 156
 multipliers. A LUT site counts one per LUT4, two per CCU2C and four per
 TRELLIS_DPR16X4. Each unit is synthesized alone by make area (Yosys
 read_slang and synth_ecp5 -nowidelut of that module), and its cells per
-instance at commit 7945663 are given in the following table.
+instance at commit 25ea0e7 are given in the following table. make area
+uses the stock carry mapping of synth_ecp5, not that of make synth.
 
 .. list-table::
    :header-rows: 1
@@ -2136,19 +2137,19 @@ instance at commit 7945663 are given in the following table.
      - 0
    * - tsn_recovery
      - 3
-     - 1,722
-     - 221
-     - 48
-     - 2,356
-     - 952
+     - 1,374
+     - 150
+     - 22
+     - 1,762
+     - 1,083
      - 19
    * - tsn_sched
      - 6
-     - 2,750
-     - 456
+     - 2,350
+     - 443
      - 54
-     - 3,878
-     - 2,270
+     - 3,452
+     - 2,306
      - 2
    * - tsn_egress_queue
      - 6
@@ -2168,11 +2169,11 @@ instance at commit 7945663 are given in the following table.
      - 9
    * - tsn_timebase
      - 1
-     - 812
+     - 714
      - 440
      - 8
-     - 1,724
-     - 1,637
+     - 1,626
+     - 1,800
      - 0
    * - tsn_sys_regs
      - 1
@@ -2247,14 +2248,14 @@ the following table.
      - None
    * - Vector recovery
      - 3
-     - 7,068
-     - 2,856
+     - 5,286
+     - 3,249
      - 57
      - 4,800
    * - Gate, shaper and selection
      - 6
-     - 23,268
-     - 13,620
+     - 20,712
+     - 13,836
      - 12
      - 10,200
    * - Egress queue
@@ -2271,29 +2272,28 @@ the following table.
      - 2,100
    * - Time base and system block
      - 1
-     - 2,733
-     - 2,421
+     - 2,635
+     - 2,584
      - 0
      - 3,000
    * - **Total of the units**
      -
-     - **61,944**
-     - **36,717**
+     - **57,508**
+     - **37,489**
      - **204**
      - **50,700**
    * - Share of the device
      -
-     - 74.1 %
-     - 43.9 %
+     - 68.8 %
+     - 44.8 %
      - 98.1 %
      - 60.6 %
 
 The totals leave out the logic between the units, which is mainly the
-registered register decoders of each lane and of the top level. One lane
-(tsn_lane) synthesized alone in the same way takes 19,714 LUT sites, 11,758
-flip-flops and 68 EBRs, within 23 LUT sites of its units and 326
-flip-flops above them. The whole design takes 88 LUT sites and 1,104
-flip-flops more than the units. The scheduler is the largest unit, at 2.3
+registered register decoders of each lane and of the top level. At
+7945663 one lane (tsn_lane) synthesized alone in the same way took 19,714
+LUT sites, 11,758 flip-flops and 68 EBRs, within 23 LUT sites of its units
+and 326 flip-flops above them. The scheduler is the largest unit, at 2.0
 times its estimate.
 
 A network MAC has a 4 KB RX FIFO (1024 x 36, 2 EBRs), and a host MAC a
@@ -2321,12 +2321,11 @@ preemption are therefore not found yet, and no unit has a plan that returns
 them.
 
 For release 2 to fit within its tenth, release 1 must come down to about
-76,000 LUT sites, and the units were reduced toward about 62,000 so that
-the whole design places and routes with room. The whole design at commit
-7945663, synthesized with the commands of make synth, takes the cells of
-the following table. nextpnr packs it into 82 % of the TRELLIS_COMB cells
-and places it, but router2 has not converged on it (runs/pnr_full_557ebc1.md
-and runs/pnr_full_3ffb535.md).
+76,000 LUT sites, and the units were reduced so that the whole design
+places and routes with room. The whole design at commit 25ea0e7,
+synthesized with the commands of make synth, takes the cells of the
+following table. Its placed and routed runs are recorded in runs/, in the
+records named after commits 174806b and 25ea0e7.
 
 .. list-table::
    :header-rows: 1
@@ -2337,25 +2336,25 @@ and runs/pnr_full_3ffb535.md).
      - Of
      - Share
    * - LUT4
-     - 42,948
+     - 40,248
      - 83,640
-     - 51.3 %
+     - 48.1 %
    * - CCU2C
-     - 6,664
+     - 6,063
      - 41,820
-     - 15.9 %
+     - 14.5 %
    * - TRELLIS_DPR16X4
-     - 1,439
+     - 1,361
      - 20,910
-     - 6.9 %
+     - 6.5 %
    * - **LUT sites**
-     - **62,032**
+     - **57,818**
      - **83,640**
-     - **74.2 %**
+     - **69.1 %**
    * - TRELLIS_FF
-     - 37,821
+     - 38,587
      - 83,640
-     - 45.2 %
+     - 46.1 %
    * - DP16KD
      - 204
      - 208
@@ -2368,8 +2367,9 @@ and runs/pnr_full_3ffb535.md).
 Before the area reductions, make synth reported 116,454 LUT sites and 207
 EBRs at commit af680ab, and nextpnr could not place the netlist of commit
 c7f607b, which it packed into 122,908 LUT sites. After them, make synth
-reported 62,657 LUT sites at commit 557ebc1. These runs are recorded in
-runs/, in the records named after commits c7f607b and 557ebc1. Frame
+reported 62,657 LUT sites at commit 557ebc1 and 62,032 at 3ffb535. These
+runs are recorded in runs/, in the records named after commits c7f607b,
+557ebc1 and 3ffb535. Frame
 preemption may add 5,070 LUTs to the estimate, for 55,770 (67 %).
 
 14.6 Clocks, PLLs and I/O
