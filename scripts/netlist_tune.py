@@ -25,10 +25,28 @@
 #    CIN where INJECT1_0 is NO, S0 has no load and LUT4_0 is 0 for every
 #    value of its live inputs, so nothing read depends on CIN.
 #
-# All three changes keep the function of the netlist. The pass prints what
+# 4. Reset nets that span the die. Yosys merges the identical reset
+#    synchronizers of the units into one, so a single net reaches the LSR
+#    pins of every core (or tx) register on the die. The pass copies the
+#    cell that drives such a net, with the same inputs, once for each unit
+#    instance (a port's scheduler, a lane's recovery) that holds a share of
+#    its LSR loads, and moves those loads to the copy. Copies of one cell
+#    with the same inputs give the same output, and each copy's net then
+#    stays within its unit's part of the die.
+#
+# All four changes keep the function of the netlist. The pass prints what
 # it changed and fails on anything it does not expect.
+import copy
 import json
+import os
 import sys
+
+# an LSR net is split above this many loads, one copy for each instance
+# three levels deep (a port's scheduler, a lane's recovery) that holds at
+# least GROUP_LOADS of them
+SPLIT_LOADS = int(os.environ.get("NETLIST_TUNE_SPLIT_LOADS", "1000"))
+GROUP_LOADS = int(os.environ.get("NETLIST_TUNE_GROUP_LOADS", "150"))
+GROUP_DEPTH = 3
 
 
 def fail(msg):
@@ -165,11 +183,62 @@ def main():
         conn["CIN"] = ["x"]
         cin_cut += 1
 
+    # ------------------------------------------------------------------------
+    # 4. Reset nets that span the die
+    # ------------------------------------------------------------------------
+    drivers = {}
+    lsr_loads = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            direction = cell["port_directions"].get(port)
+            for b in bits:
+                if not isinstance(b, int):
+                    continue
+                if direction == "output":
+                    drivers[b] = (name, port)
+                elif cell["type"] == "TRELLIS_FF" and port == "LSR":
+                    lsr_loads.setdefault(b, []).append(name)
+    next_bit = 1 + max([b for port in top["ports"].values() for b in port["bits"] if isinstance(b, int)] +
+                       [b for c in cells.values() for bits in c["connections"].values()
+                        for b in bits if isinstance(b, int)])
+    split_nets = 0
+    split_copies = 0
+    for bit, users in sorted(lsr_loads.items()):
+        if len(users) <= SPLIT_LOADS or bit not in drivers:
+            continue
+        driver, out_port = drivers[bit]
+        source = cells[driver]
+        if source["type"] not in ("LUT4", "TRELLIS_FF") or len(source["connections"][out_port]) != 1:
+            fail(f"{driver}: reset net driven by a {source['type']}, not handled")
+        groups = {}
+        for user in users:
+            parts = user.split(".")[:-1]
+            groups.setdefault(".".join(parts[:GROUP_DEPTH]), []).append(user)
+        moved = [(g, members) for g, members in sorted(groups.items())
+                 if g and len(members) >= GROUP_LOADS]
+        if len(moved) < 2:
+            continue
+        split_nets += 1
+        for group, members in moved[1:]:
+            clone_name = f"{driver}$split${group}"
+            if clone_name in cells:
+                fail(f"{clone_name} exists already")
+            clone = copy.deepcopy(source)
+            clone["connections"][out_port] = [next_bit]
+            cells[clone_name] = clone
+            top["netnames"][f"{clone_name}$net"] = {"hide_name": 1, "bits": [next_bit], "attributes": {}}
+            for member in members:
+                cells[member]["connections"]["LSR"] = [next_bit]
+            next_bit += 1
+            split_copies += 1
+
     with open(sys.argv[2], "w") as f:
         json.dump(design, f)
     print(f"netlist_tune: {cout_cut} of {chains} CCU2C carry-outs without load disconnected")
     print(f"netlist_tune: {cin_cut} constant CCU2C carry-ins that the first half ignores disconnected")
     print(f"netlist_tune: {ram_bits} constant address bits of {rams} TRELLIS_DPR16X4 tied to a live bit")
+    print(f"netlist_tune: {split_nets} reset nets of more than {SPLIT_LOADS} LSR loads split, "
+          f"{split_copies} driver copies")
 
 
 if __name__ == "__main__":
