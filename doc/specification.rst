@@ -2735,14 +2735,16 @@ in the following table.
        equal to the RTL, the tuned netlist packs into fewer cells, and each
        planted fault is caught.
      - Section 14.5
-   * - sys_netlist_tune_split, sys_netlist_tune_catches_split
+   * - sys_netlist_tune_split, sys_netlist_tune_catches_split,
+       sys_netlist_tune_split_fresh_nets
      - Reset net split of the netlist pass on a small design with a two-flop
        reset synchronizer and a second reset net driven by a LUT. Each copy
        has the same inputs as its driver and takes one whole group of LSR
        pins, and the RTL, mapped and tuned netlists agree every half cycle
        over 300 asynchronous resets. A copy of the synchronizer with a
        constant input must be caught by the netlist check and by the
-       simulation.
+       simulation. Every copy must drive a net that the input netlist does
+       not name.
      - Section 14.6
    * - postroute_cdc_fixture_clean, postroute_cdc_catches_unsync,
        postroute_cdc_catches_logic, postroute_cdc_catches_tick_skew,
