@@ -2740,11 +2740,11 @@ in the following table.
      - Reset net split of the netlist pass on a small design with a two-flop
        reset synchronizer and a second reset net driven by a LUT. Each copy
        has the same inputs as its driver and takes one whole group of LSR
-       pins, and the RTL, mapped and tuned netlists agree every half cycle
-       over 300 asynchronous resets. A copy of the synchronizer with a
-       constant input must be caught by the netlist check and by the
-       simulation. Every copy must drive a net that the input netlist does
-       not name.
+       pins, and the RTL, mapped and tuned netlists agree twice in every
+       cycle and just after each of 300 asynchronous resets. A copy of the
+       synchronizer with a constant input must be caught by the netlist
+       check and by the simulation. Every copy must drive a net that the
+       input netlist does not name.
      - Section 14.6
    * - postroute_cdc_fixture_clean, postroute_cdc_catches_unsync,
        postroute_cdc_catches_logic, postroute_cdc_catches_tick_skew,
