@@ -200,7 +200,8 @@ def main():
                     lsr_loads.setdefault(b, []).append(name)
     next_bit = 1 + max([b for port in top["ports"].values() for b in port["bits"] if isinstance(b, int)] +
                        [b for c in cells.values() for bits in c["connections"].values()
-                        for b in bits if isinstance(b, int)])
+                        for b in bits if isinstance(b, int)] +
+                       [b for net in top["netnames"].values() for b in net["bits"] if isinstance(b, int)])
     split_nets = 0
     split_copies = 0
     for bit, users in sorted(lsr_loads.items()):
