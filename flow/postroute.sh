@@ -38,3 +38,9 @@ echo "postroute: nextpnr-ecp5 exit status $pnr_status"
 # ============================================================================
 python3 "$root/scripts/cdc_check.py" postroute.json "$netlist" \
   --tick-ports "$tick_ports" --txc-paths "$txc_paths" | tee cdc_report.txt
+
+# A clock that missed its target fails the run once the checks have reported
+if [ "$pnr_status" -ne 0 ]; then
+  echo "postroute: nextpnr-ecp5 failed (status $pnr_status), a clock misses its target or routing failed"
+  exit 1
+fi
