@@ -1428,6 +1428,12 @@ wr_ready. Two network ports can deliver up to twice the host link's rate
 when their streams are not replicated, and the excess is dropped by class
 and counted.
 
+The host-path merge feeds the queue from recovery and the report generator.
+It switches source only at the end of a record and passes the chosen words
+through a two-entry register slice, so valid, word and ready at the queue
+all come from registers. The slice adds one core cycle to the host receive
+path and keeps one word per core cycle while the queue holds it off.
+
 10.4 Padding
 ------------
 
@@ -2652,6 +2658,14 @@ in the following table.
    * - unit_host_path, unit_host_path_catches_priority
      - Host queue strict priority, report frames and the host-path merge
      - Sections 10.3, 11.5
+   * - unit_host_merge, unit_host_merge_catches_skid_overwrite,
+       unit_host_merge_catches_reset_take
+     - Host-path merge with random gaps and back-pressure: order and data
+       per source, no interleaved records, one word per cycle at one cycle
+       of latency, a held output under a stall and no source taken during
+       reset. A copy whose slice overwrites its held word, and one that
+       takes a word during reset, must each fail
+     - Section 10.3
    * - unit_lane_regs, unit_lane_regs_catches_alias
      - Every register window of a lane decoded without aliasing
      - Interface section 5
