@@ -297,3 +297,71 @@ random initial values, so a missing reset shows only in the top-level
 tests. The host queue's head refill can take up to three cycles longer
 than the egress queue's, because its frame-list read waits for the free
 list, and no test bounds it.
+
+## Host receive path slice
+
+On the routed cut of lane 0 at the RTL of 25ea0e7, the worst core path ran
+from recovery's send register through the merge's source choice and the
+word multiplexer straight into the host queue, where the class of a new
+record selects the page-count RAM, whose count is incremented and written
+back in the same cycle. Recovery and the report generator sit away from the
+queue, so routing took most of the path (seed 1).
+
+    clk-to-q  0.46  0.46 Source u_lane.u_recovery.send_valid_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.Q
+    setup     0.00 15.65 Source u_lane.u_host_queue.u_pool.used_mem.0.2$DPRAM_COMB1.WD
+    3.06 ns logic, 12.59 ns routing
+
+tsn_host_merge now passes the chosen word through a two-entry register
+slice (commit 9d81985). Valid and word toward the queue come from flip-flops,
+the merge's own ready is a register, and the queue's wr_ready reaches only
+the slice's enables, so no path crosses from either source into the queue.
+The slice keeps one word per cycle under back-pressure and adds one core
+cycle to the host receive path. The new unit_host_merge testbench checks
+order, records that never interleave, exactly one cycle of latency at full
+rate, a held output under a stall and no source taken during reset. The
+combinational merge of 25ea0e7 fails it, and so do its two planted faults.
+
+The unit alone was synthesized with `bash scripts/unit_area.sh
+tsn_host_merge OUTDIR` at 5432a60 and 9d81985. The slice costs 39 LUT4 and
+75 flip-flops per lane, 117 LUT sites on the device. Out of context
+(`flow/ooc.sh tsn_host_merge 104`, seed 1) it reaches 282.25 MHz with 89
+TRELLIS_COMB and 78 TRELLIS_FF.
+
+| Commit  | LUT4 | CCU2C | LUT sites | FF | DPR16X4 | DP16KD |
+|---------|-----:|------:|----------:|---:|--------:|-------:|
+| 5432a60 |   49 |     0 |        49 |  3 |       0 |      0 |
+| 9d81985 |   88 |     0 |        88 | 78 |       0 |      0 |
+
+The lane cut was routed with `python3 scripts/run_tests.py --suite release
+--only rel_postroute_lane` (seed 1) and with `flow/postroute.sh` on the same
+netlist at seed 2. Both commits were run at both seeds. Hold was reported
+without a violation in all four runs, and the crossing check listed 95
+groups within bounds in both runs of 9d81985.
+
+| RTL     | Seed | clk_core (MHz) | clk_tx (MHz) | Worst core path                                   | ns    |
+|---------|-----:|---------------:|-------------:|---------------------------------------------------|------:|
+| 25ea0e7 |    1 |          63.89 |       115.50 | Recovery send register to host queue page count   | 15.65 |
+| 25ea0e7 |    2 |          67.85 |       114.73 | Recovery send register to host queue page count   | 14.74 |
+| 9d81985 |    1 |          73.46 |       125.47 | Shared egress write register to A's page count    | 13.61 |
+| 9d81985 |    2 |          74.31 |       116.77 | A's gate list read to the pass_last enable        | 13.46 |
+
+The host receive path no longer appears as the worst path at either seed.
+At seed 1 the worst path now has the same shape on the transmit side. One
+register feeds the write port of both egress queues and is placed beside
+port B's queue (column 101), and the path crosses to port A's queue (column
+55, then 38) before the class lookup and page-count increment.
+
+    clk-to-q  0.46  0.46 Source u_lane.g_port[1].u_queue.u_pool.data_we_..._TRELLIS_FF_Q_1.Q
+    routing   3.11  3.57 Net ...[1] (101,45) -> (55,45)
+    setup     0.00 13.61 Source u_lane.g_port[0].u_queue.u_pool.used_mem.1.2$DPRAM_COMB1.WD
+    2.50 ns logic, 11.11 ns routing
+
+At seed 2 it runs from the scheduler's list read enable of port A through
+the gate list RAM address to the enable of pass_last in tsn_sched_gcl.
+
+clk_core still misses 78.125 MHz at both seeds, and clk_tx meets 125 MHz
+only at seed 1. Seeds 3 and 4 were not routed. rel_postroute_lane exits 0
+although nextpnr exits with an error, at 5432a60 as well as at 9d81985,
+because `flow/postroute.sh` reports nextpnr's status but returns the
+crossing check's. The runner therefore reports the listed miss as an
+unexpected pass, and the test does not fail on a missed clock.
