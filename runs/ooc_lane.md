@@ -314,7 +314,7 @@ queue, so routing took most of the path (seed 1).
 tsn_host_merge now passes the chosen word through a two-entry register
 slice (commit 9d81985). Valid and word toward the queue come from flip-flops,
 the merge's own ready is a register, and the queue's wr_ready reaches only
-the slice's enables, so no path crosses from either source into the queue.
+the slice's registers, so no path crosses from either source into the queue.
 The slice keeps one word per cycle under back-pressure and adds one core
 cycle to the host receive path. The new unit_host_merge testbench checks
 order, records that never interleave, exactly one cycle of latency at full
