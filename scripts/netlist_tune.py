@@ -47,6 +47,8 @@ import sys
 SPLIT_LOADS = int(os.environ.get("NETLIST_TUNE_SPLIT_LOADS", "1000"))
 GROUP_LOADS = int(os.environ.get("NETLIST_TUNE_GROUP_LOADS", "150"))
 GROUP_DEPTH = 3
+# a reset net with this many LSR loads goes to a primary clock network
+GLOBAL_RESET_LOADS = int(os.environ.get("NETLIST_TUNE_GLOBAL_RESET_LOADS", "10000"))
 
 
 def fail(msg):
@@ -202,10 +204,14 @@ def main():
                        [b for c in cells.values() for bits in c["connections"].values()
                         for b in bits if isinstance(b, int)] +
                        [b for net in top["netnames"].values() for b in net["bits"] if isinstance(b, int)])
+    # the largest reset goes to a primary network in step 5 instead
+    global_reset = max(lsr_loads, key=lambda b: len(lsr_loads[b]), default=None)
+    if global_reset is not None and len(lsr_loads[global_reset]) < GLOBAL_RESET_LOADS:
+        global_reset = None
     split_nets = 0
     split_copies = 0
     for bit, users in sorted(lsr_loads.items()):
-        if len(users) <= SPLIT_LOADS or bit not in drivers:
+        if len(users) <= SPLIT_LOADS or bit not in drivers or bit == global_reset:
             continue
         driver, out_port = drivers[bit]
         source = cells[driver]
@@ -233,6 +239,58 @@ def main():
             next_bit += 1
             split_copies += 1
 
+    # ------------------------------------------------------------------------
+    # 5. Primary clock networks in a chosen order
+    # ------------------------------------------------------------------------
+    clock_loads = {}
+    clock_ports = {"TRELLIS_FF": ("CLK",), "TRELLIS_DPR16X4": ("WCK",), "DP16KD": ("CLKA", "CLKB"),
+                   "IDDRX1F": ("SCLK",), "ODDRX1F": ("SCLK",),
+                   "MULT18X18D": ("CLK0", "CLK1", "CLK2", "CLK3")}
+    for name, cell in cells.items():
+        for port in clock_ports.get(cell["type"], ()):
+            for b in cell["connections"].get(port, []):
+                if isinstance(b, int):
+                    clock_loads.setdefault(b, []).append((name, port))
+    clocks = [b for b, users in clock_loads.items() if len(users) >= 5]
+    if any(c["type"] in ("DCCA", "DCSC") for c in cells.values()):
+        fail("the netlist has its own DCC, which the order below would not cover")
+
+    def drives_ebr(bit):
+        return any(cells[n]["type"] in ("DP16KD", "MULT18X18D") for n, _ in clock_loads[bit])
+
+    # written last is routed first: the tx clocks, then the EBR clocks, then
+    # the reset, so that the reset takes network 0
+    plain = sorted([b for b in clocks if not drives_ebr(b)], key=lambda b: -len(clock_loads[b]))
+    ebr = sorted([b for b in clocks if drives_ebr(b)], key=lambda b: len(clock_loads[b]))
+    order = [(b, "clock") for b in plain + ebr]
+    if global_reset is not None:
+        order.append((global_reset, "reset"))
+    names = {}
+    for net_name, net in top["netnames"].items():
+        for b in net["bits"]:
+            if isinstance(b, int):
+                names.setdefault(b, net_name)
+    dccs = 0
+    for index, (bit, kind) in enumerate(order):
+        dcc_name = "~dcc%02d" % index
+        out_bit = next_bit
+        next_bit += 1
+        cells[dcc_name] = {
+            "hide_name": 0, "type": "DCCA", "parameters": {}, "attributes": {},
+            "port_directions": {"CLKI": "input", "CE": "input", "CLKO": "output"},
+            "connections": {"CLKI": [bit], "CE": ["1"], "CLKO": [out_bit]},
+        }
+        top["netnames"][f"{names.get(bit, dcc_name)}$global"] = {"hide_name": 0, "bits": [out_bit],
+                                                                  "attributes": {}}
+        if kind == "clock":
+            for name, port in clock_loads[bit]:
+                conn = cells[name]["connections"][port]
+                cells[name]["connections"][port] = [out_bit if b == bit else b for b in conn]
+        else:
+            for name in lsr_loads[bit]:
+                cells[name]["connections"]["LSR"] = [out_bit]
+        dccs += 1
+
     with open(sys.argv[2], "w") as f:
         json.dump(design, f)
     print(f"netlist_tune: {cout_cut} of {chains} CCU2C carry-outs without load disconnected")
@@ -240,6 +298,8 @@ def main():
     print(f"netlist_tune: {ram_bits} constant address bits of {rams} TRELLIS_DPR16X4 tied to a live bit")
     print(f"netlist_tune: {split_nets} reset nets of more than {SPLIT_LOADS} LSR loads split, "
           f"{split_copies} driver copies")
+    print(f"netlist_tune: {dccs} DCCs inserted, "
+          f"{'the reset' if global_reset is not None else 'no reset'} routed first")
 
 
 if __name__ == "__main__":
