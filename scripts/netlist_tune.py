@@ -34,7 +34,18 @@
 #    with the same inputs give the same output, and each copy's net then
 #    stays within its unit's part of the die.
 #
-# All four changes keep the function of the netlist. The pass prints what
+# 5. Primary clock buffers. nextpnr-ecp5 routes its global nets in the
+#    reverse of the order in which their DCCs were made, gives networks 0
+#    to 7 (the only ones that reach LSR pins in every tile) to the first
+#    eight, and makes its own DCCs after reading the netlist. The pass
+#    therefore inserts a DCCA itself on every net with five or more clock
+#    loads and on the core reset (at least 10,000 LSR loads), and writes
+#    them last, the reset last of all, so that the reset is routed first,
+#    on network 0. The PLL input stays on the reference pin's own net. The
+#    tx reset is split as in step 4. Clock nets that nextpnr then skips are
+#    routed by flow/route_globals.py.
+#
+# All five changes keep the function of the netlist. The pass prints what
 # it changed and fails on anything it does not expect.
 import copy
 import json

@@ -65,10 +65,10 @@ def copies(mapped_path, tuned_path, summary_path):
     _, before = top_of(mapped_path)
     _, after = top_of(tuned_path)
 
-    lines = open(summary_path).read().splitlines()
-    match = SUMMARY.fullmatch(lines[-1]) if lines else None
+    lines = [line for line in open(summary_path).read().splitlines() if SUMMARY.fullmatch(line)]
+    match = SUMMARY.fullmatch(lines[0]) if len(lines) == 1 else None
     if match is None:
-        fail(f"{summary_path}: last line is not the reset split summary")
+        fail(f"{summary_path}: no single reset split summary line")
     nets, count = int(match[1]), int(match[3])
     clones = copies_of(after)
     if count == 0:
@@ -108,7 +108,12 @@ def copies(mapped_path, tuned_path, summary_path):
         if now is None:
             fail(f"{name}: flip-flop missing after the pass")
         for port, bits in cell["connections"].items():
-            if port != "LSR" and now["connections"][port] != bits:
+            if port == "LSR" or now["connections"][port] == bits:
+                continue
+            # a clock moves behind the clock buffer that the pass inserts
+            buffered = [c for c in after["cells"].values() if c["type"] == "DCCA"
+                        and c["connections"]["CLKI"] == bits and c["connections"]["CLKO"] == now["connections"][port]]
+            if port != "CLK" or not buffered:
                 fail(f"{name}: {port} changed")
         old = cell["connections"]["LSR"][0]
         new = now["connections"]["LSR"][0]

@@ -40,7 +40,7 @@ fi
 
 # The synchronizer's flip-flop gets copies for u_left and u_right, the LUT of
 # rst | clear one for u_cluster.u_side.
-if ! tail -n 1 tune.txt | grep -qx "netlist_tune: 2 reset nets of more than 8 LSR loads split, 3 driver copies"; then
+if ! grep -qx "netlist_tune: 2 reset nets of more than 8 LSR loads split, 3 driver copies" tune.txt; then
   echo "split test: expected 2 split nets and 3 driver copies"
   exit 1
 fi
@@ -70,7 +70,7 @@ for netlist in mapped tuned; do
                write_verilog -noattr $netlist.v"
 done
 iverilog -g2012 -DNO_INCLUDES -I "$library" -o tb_split.vvp "$case_dir/tb_split.sv" \
-  reference.v mapped.v tuned.v "$library/cells_sim.v"
+  reference.v mapped.v tuned.v "$library/cells_sim.v" "$case_dir/dcca_sim.v"
 vvp -n tb_split.vvp +seed=11 | tee sim.log
 
 if [ -n "$mode" ]; then
