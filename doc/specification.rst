@@ -2381,14 +2381,17 @@ preemption may add 5,070 LUTs to the estimate, for 55,770 (67 %).
 14.6 Clocks, PLLs and I/O
 -------------------------
 
-The design uses 13 of 16 primary clock networks (ref, tx, txc, core and
-nine RX clocks), 1 of 4 PLLs and 142 of 259 I/O. nextpnr-ecp5 gives a net
-that also drives EBR clocks, the PLL input or logic pins only networks 0 to
-7, and skips such a net when those are taken. Eleven nets are of that kind,
-so flow/route_globals.py routes the skipped ones on free networks after
-routing; networks 8 to 15 reach EBR clocks and the PLL input. The core reset
-stays on fabric routing, because networks 8 to 15 reach LSR pins only in
-some tiles.
+The design uses 14 of 16 primary clock networks (ref, tx, txc, core and
+nine RX clocks, and the core reset with about 23,600 LSR loads), 1 of 4
+PLLs and 142 of 259 I/O. The clock buffers (DCCA) are inserted by the
+netlist pass of make synth (scripts/netlist_tune.py), not by the RTL.
+nextpnr-ecp5 gives a net that also drives EBR clocks or logic pins only
+networks 0 to 7, the first eight in an order that the pass sets, and skips
+such a net when those are taken. The pass puts the core reset first, because
+only networks 0 to 7 reach LSR pins in every tile, and flow/route_globals.py
+routes the skipped EBR clocks on free networks after routing, since networks
+8 to 15 reach EBR clock pins. The PLL input stays on the reference pin's own
+net.
 
 14.7 Timing Targets
 -------------------

@@ -281,8 +281,8 @@ else:
     # ========================================================================
     # Networks 8 to 15 reach EBR clocks and the PLL input through clock
     # muxes, but LSR pins only in some tiles, so a net with logic loads that
-    # nextpnr skipped can fail here; the design keeps such nets (the core
-    # reset) off the global networks.
+    # nextpnr skipped can fail here; the netlist pass orders the buffers so
+    # that nextpnr takes the core reset first.
     skipped = []
     for name, net in ctx.nets:
         if (net.driver.cell is not None and net.driver.cell.type == "DCCA"
