@@ -280,16 +280,34 @@ else:
     # Skipped nets
     # ========================================================================
     # Networks 8 to 15 reach EBR clocks and the PLL input through clock
-    # muxes, but LSR pins only in some tiles, so a net with logic loads that
-    # nextpnr skipped can fail here; the netlist pass orders the buffers so
-    # that nextpnr takes the core reset first.
+    # muxes, but LSR pins only in some tiles, so the core reset, when
+    # nextpnr skips it, needs one of networks 0 to 7.
+    nets = {}
     skipped = []
     for name, net in ctx.nets:
+        nets[name] = net
         if (net.driver.cell is not None and net.driver.cell.type == "DCCA"
                 and len(list(net.users)) > 0 and len(list(net.wires)) == 0):
             skipped.append(net)
+
+    def holder(network):
+        return owner("X0/Y0/G_ULPCLK%d" % network)
+
+    def rip_up(net):
+        items = list(net.wires)
+        for item in items:
+            if item.second.pip:
+                ctx.unbindPip(item.second.pip)
+        for item in items:
+            if owner(item.first) is not None:
+                ctx.unbindWire(item.first)
+
+    # Free networks are tried from the top. When none of them reaches a
+    # net's loads (LSR pins), a clock that nextpnr put on one of networks 0
+    # to 7 is moved to a free network, and the net takes its place.
     free = sorted(set(range(16)) - used_networks(), reverse=True)
-    for net in skipped:
+    skipped_names = set(net.name for net in skipped)
+    for net in sorted(skipped, key=lambda n: len(list(n.users))):
         done = None
         for network in list(free):
             done = route(net, network)
@@ -298,6 +316,33 @@ else:
                 print("route_globals: %s routed on network %d, %d pips"
                       % (net.name, network, len(done.pips)))
                 break
+        for low in range(8):
+            if done is not None:
+                break
+            other_name = holder(low)
+            if other_name is None or other_name in skipped_names:
+                continue
+            other = nets[other_name]
+            rip_up(other)
+            moved, moved_to = None, None
+            for network in free:
+                moved = route(other, network)
+                if moved is not None:
+                    moved_to = network
+                    break
+            if moved is not None:
+                done = route(net, low)
+                if done is not None:
+                    free.remove(moved_to)
+                    print("route_globals: %s moved from network %d to %d, %d pips"
+                          % (other_name, low, moved_to, len(moved.pips)))
+                    print("route_globals: %s routed on network %d, %d pips"
+                          % (net.name, low, len(done.pips)))
+                    break
+                moved.undo()
+            if route(other, low) is None:
+                fail("%s could not be put back on network %d" % (other_name, low))
         if done is None:
-            fail("%s cannot be routed on any free network %s" % (net.name, free))
+            fail("%s cannot be routed on any free network %s, nor on one of 0 to 7 made free"
+                 % (net.name, free))
     print("route_globals: %d skipped global nets routed" % len(skipped))
