@@ -34,12 +34,12 @@ each of whose faults must be caught by its check.
 |---|---|---|
 | `make lint` | Verilator lint of the whole design | yes |
 | `make test` | `scripts/run_tests.py --suite ci` | yes |
-| `make synth` | Yosys `read_slang` and `synth_ecp5 -nowidelut` of `palomar_top` | yes |
+| `make synth` | Yosys `read_slang` and `synth_ecp5 -nowidelut` of `palomar_top`, with the carry-chain mapping of `flow/carry_map.v` and the netlist pass of `scripts/netlist_tune.py` | yes |
 | `make pack` | nextpnr-ecp5 `--pack-only` for the LFE5U-85F-7 CABGA554 | yes |
 | `make mutants` | plants each listed fault in a copy and demands a failing check | yes |
 | `make area` | synthesizes each major unit alone and lists its cells | no |
 | `make model` | Murphi models of vector recovery (rumur), and their seeded faults with `make -C models seeded` | no |
-| `make pnr SEED=n` | place and route, routed crossing check, placement picture, ecppack | no |
+| `make pnr SEED=n` | place and route (with `flow/route_globals.py` for the clock nets that nextpnr skips), routed crossing check, placement picture, ecppack | no |
 | `make seeds` | place and route on seeds 1 to 4 side by side | no |
 | `make test-release` | full-length tests, line coverage, four-state run, routed checks | no |
 | `make release` | all of the above from a clean checkout | no |
@@ -77,65 +77,90 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
 | Specification, interface document, review table (R1 to R10, S1 to S3) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
-| Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 108 s, four engine searches up to 2,194,424 states, five seeded faults caught | c5cf8b3, doc/recovery_model.rst |
+| Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 108 s, four engine searches up to 2,194,424 states, five seeded faults caught; searches at most 82 s at 58008f9 | c5cf8b3 and 58008f9, doc/recovery_model.rst |
 | Reference model unit tests | pass | hand-worked case files and a nanosecond scan of the gate queries | `refmodel_unit`, `refmodel_gate_scan` |
-| CI suite (`make test` within `.ci/run`) | pass | 120 passed, 0 failed, no listed miss | clean clones of 622f520 and 0fc5987, empty HOME, `bash .ci/run` |
-| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | 15 min 22 s at 0fc5987 and 17 min 12 s at 622f520, with other runs loading the machine; synthesis 62,030 LUT sites | clean clones of 622f520 and 0fc5987, empty HOME |
-| Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent | tests/mutants.tsv, 622f520 and 0fc5987, `bash .ci/run` |
-| Whole-design synthesis (`make synth`) | fits | 62,032 LUT sites (74.2 %: 42,948 LUT4, 6,664 CCU2C, 1,439 DPR16X4), 37,821 FFs (45.2 %), 204 of 208 DP16KD, 2 MULT18X18D | 3ffb535, runs/area_557ebc1.md, specification section 14.5 |
-| Whole-design synthesis before the unit rewrites | did not fit | 116,454 LUT sites (139.2 %), 65,605 FFs | af680ab |
-| Whole-device placement | placed on every run | TRELLIS_COMB 82 %, 204 of 208 DP16KD, 13 global clocks; placer estimates clk_core 39.69 to 54.59 MHz (target 78.125), clk_tx 61.12 to 78.06 MHz (target 125) | 557ebc1 seeds 1 to 4 and 3ffb535, runs/pnr_full_557ebc1.md, runs/pnr_full_3ffb535.md (with a picture) |
-| Whole-device routing | not converged | nine runs, none routed: overuse fell to 684 wires at best (seed 1, iteration 32, 557ebc1) and rose again on every run | 557ebc1 and 3ffb535, runs/pnr_full_557ebc1.md, runs/pnr_full_3ffb535.md |
+| CI suite (`make test` within `.ci/run`) | pass | 133 passed, 0 failed, no listed miss | clean clone of 2ab1988, empty HOME, `bash .ci/run` |
+| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | 16 min 31 s at 2ab1988 (16 min 38 s at 6e88503), with place-and-route runs loading the machine; synthesis 57,961 LUT sites | clean clone of 2ab1988, empty HOME, `bash .ci/run` |
+| Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent | tests/mutants.tsv, clean clone of 2ab1988, empty HOME, `bash .ci/run` |
+| Whole-design synthesis (`make synth`) | fits | 57,818 LUT sites (69.1 %: 40,248 LUT4, 6,063 CCU2C, 1,361 DPR16X4), 38,587 FFs (46.1 %), 204 of 208 DP16KD, 2 MULT18X18D; nextpnr packs 60,690 TRELLIS_COMB (72 %) | 25ea0e7, specification section 14.5 |
+| Whole-design synthesis at the start of the routing work | fits, does not route | 62,032 LUT sites (74.2 %), 68,582 TRELLIS_COMB (82 %) after packing | 3ffb535, runs/pnr_full_3ffb535.md |
+| Whole-device routing | routed, every net, bitstream packed | router2 converged at iteration 141 (seed 2); flow/route_globals.py routed the four global nets nextpnr skipped, the core reset on network 4; hold clean; routed crossing check 247 groups within bounds; timestamp transfer error 9.42 to 11.21 ns (16) | netlist of 25ea0e7 with the netlist pass of b2e6bf7, pass and routing script of 2ab1988, runs/pnr_full_25ea0e7.md (with a picture) |
+| Whole-device clocks | missed | clk_core 49.96 MHz (78.125), clk_tx 82.76 MHz (125), b_rxc[0] 117.73 and h_rxc[0] 124.04 MHz (125); the other seven RX clocks 134.25 to 164.53 MHz, clk_ref 65.60 MHz (25) | same run |
+| Whole-device routing convergence | about half the seeds | converged on 4 of 8 runs with the core reset on a primary network, on none of 8 with it on fabric routing | runs/pnr_full_174806b.md, runs/pnr_full_25ea0e7.md |
 | Out-of-context timing, network and host MAC (rx and tx 166, core 104 MHz) | met on seeds 1 to 3, missed on seed 4 | network seed 1: RX 178.38, tx 184.43, core 132.71 MHz; seed 4 network RX 165.51 and host tx 161.24 MHz | fe8bc48, runs/ooc_mac.md |
-| Out-of-context timing, vector recovery (104 MHz) | met on seeds 1 to 4 | 113.70, 110.80, 110.75, 115.34 MHz | c726171, runs/ooc_recovery.md |
-| Out-of-context timing, scheduler (104 MHz) | met on seeds 1 and 2 | 116.52 and 114.82 MHz | 8500674 with the selection of e58bc38, runs/ooc_sched.md |
+| Out-of-context timing, vector recovery (104 MHz) | met on seeds 1 and 2 | 121.20 and 124.95 MHz | 852758f, runs/ooc_recovery.md |
+| Out-of-context timing, scheduler (104 MHz) | met on seeds 1 to 3 | gate engine pass 113.77, 117.36, 115.67 MHz at 4c11dd8; selection and registers 111.31 and 116.89 MHz at da8c64e | runs/ooc_sched.md |
 | Out-of-context timing, egress and host queues (104 MHz) | met on seeds 1 and 2 | egress 108.26 and 123.87, host 111.15 and 119.96 MHz | 4f323a1, runs/ooc_lane.md |
-| Out-of-context timing, time base (tx 166, core 104 MHz) and tagger (104 MHz) | met on seeds 1 to 3 | time base seed 1: tx 177.9, core 131.8 MHz; tagger 117.2, 113.1, 121.1 MHz | 41368d5, runs/ooc_sys.md, runs/ooc_lane.md |
+| Out-of-context timing, time base (tx 166, core 104 MHz) and tagger (104 MHz) | met on seeds 1 to 3 | time base tx 183.55, 179.47, 172.86 and core 146.89, 147.56, 135.52 MHz; tagger 117.2, 113.1, 121.1 MHz | be0fb14 and 41368d5, runs/postroute_checks.md, runs/ooc_sys.md, runs/ooc_lane.md |
 | Line rate with maximum frames (`rel_line_rate_1522`) | pass | RX FIFO peak 531 words against the 539-word budget, no overflow | 342ae1c (RTL of 622f520) |
 | Line rate with 64-byte frames and in one class (`rel_line_rate_64`, `rel_line_rate_one_class`) | pass | | 342ae1c |
 | 200 us closed window at 60 % load (`rel_closed_window_200us`) | pass | 194 frames per port, no gate violation, least slack 868 ns | 342ae1c |
 | CBS accuracy over 10 ms (`rel_cbs_accuracy_10ms`) | pass | -0.078 % and -0.006 % at 1000 Mb/s, +0.128 % at 100 Mb/s | 342ae1c |
 | Latency, host to both ports (`top_latency_limits`) | within the 4 us and 1 us limits | 0.90 us at 1000 Mb/s, copies at most 0.63 us apart | 7945663, specification section 14.3 |
 | Line coverage of the top-level testbench (`rel_top_line_coverage`) | 91.00 % | 3,369 of 3,691 lines | 892a905 (RTL of 622f520) |
-| Netlist smoke test (`rel_netlist_smoke`) | pass, on a hierarchical netlist | top_smoke on a second synthesis with the hierarchy kept, 1,200 s | 0393dd5 (RTL of 667a4c1) |
-| Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no unknown output over 32,000 samples; the run without reset is caught | 342ae1c (RTL of 622f520) |
-| Routed crossing and timestamp checks on two cuts (`rel_postroute_partial`, `rel_postroute_lane`) | both cuts fail on the final RTL; both passed before the area rewrites | 122 unlisted core-to-tx crossings of the time base and a 25.33 ns (partial) and 25.29 ns (lane) snapshot path against 25.0 ns at 892a905; before, 66 crossing groups within bounds at 9abf838 and 93 at 5f8b18f | 892a905, 9abf838, 5f8b18f |
+| Netlist smoke test (`rel_netlist_smoke`) | pass, on a hierarchical netlist with the routed netlist's carry mapping | top_smoke on a second synthesis with the hierarchy kept | RTL of 25ea0e7, 854 s; also at 7050fe5 before the carry mapping, 561 s |
+| Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no unknown output over 32,000 samples; the run without reset is caught; 2,104 s with the machine loaded | RTL of 25ea0e7, with the DCCA model of af162ca |
+| Routed crossing and timestamp checks on the partial cut (`rel_postroute_partial`) | pass | 68 crossing groups within bounds, timestamp error 9.43 and 9.53 ns against 16, every clock of the cut met | RTL of 25ea0e7 |
+| Routed crossing and timestamp checks on the lane cut (`rel_postroute_lane`) | crossings pass, clocks miss (listed) | 95 crossing groups within bounds; clk_core 63.89 MHz (78.125), clk_tx 115.50 MHz (125) | RTL of 25ea0e7 |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and known weakness is in
 this one list.
 
-1. **The whole device is placed but not routed.** The design fits (62,032
-   LUT sites, 74.2 %, at 3ffb535), but after packing it fills 82 % of the
-   TRELLIS_COMB cells against the architecture's 61 %, and 204 of 208 EBRs.
-   router2 brought the overused wires down to a few hundred at best and lost
-   them again on every one of nine runs (runs/pnr_full_557ebc1.md,
-   runs/pnr_full_3ffb535.md).
-   No routed Fmax, hold figure, routed crossing check of the whole device,
-   picture of a routed run or bitstream exists, and `rel_postroute_full` is
-   a listed miss. The placer estimates the core clock at 40 to 55 MHz
-   against 78.125, the tx clock at 61 to 78 MHz against 125, and b_rxc[1]
-   at 110 to 123 MHz against 125 on every seed, so these clocks would miss
-   even once routed. Neither routing without timing weights nor a 65 %
-   placement density helped. The placement interleaves the three lanes,
-   and the core reset is the largest single congested net. The next steps
-   are logic toward the estimates, a floorplan with one band per lane and a
-   reset synchronizer per unit in the core domain.
-2. **Several units stay above the architecture's estimates.** At ed57c26
-   (runs/area_557ebc1.md) the scheduler takes 3,985 LUT sites per port
-   against 1,700, recovery 2,356 per lane against 1,600, the egress and host
-   queues 1,073 and 1,004 against 1,100 and 700, and the network and host
-   MACs 1,689 and 1,488 (the gate engine's second pass brought the
-   scheduler to 3,878 at 7945663). The gate engine's fixed ports alone hold 729
-   flip-flops. The whole design is 74.9 % of the LUTs, against the
-   estimate's 61 %.
-3. **No EBRs are left for the preemption release's 10 %.** The design uses
+1. **The whole device routes, but no clock domain of the core or tx side
+   meets its target.** On the routed device (runs/pnr_full_25ea0e7.md, seed
+   2, netlist of 25ea0e7) clk_core reaches 49.96 MHz against 78.125,
+   clk_tx 82.76 against 125, and b_rxc[0] and h_rxc[0] 117.73 and 124.04
+   against 125; `rel_postroute_full` and `rel_postroute_lane` are listed
+   misses. The critical paths are long routes across the busy lanes: from
+   recovery through the host-path merge into the host queue's page counters
+   (20.02 ns, 17.02 of it routing), and on the tx side a completion FIFO
+   reset that Yosys merges across the nine MACs. The register slice of
+   f143d26 raised the lane cut's core clock from 63.89 to 73.46 MHz but has
+   not been routed on the whole device. Only seed 2 of the final netlist was
+   routed to the end, so the release rule of the committed seed and one of
+   three others is not met. Timing closure is the next step.
+2. **Routing converges only with help, and not on every seed.** The lanes
+   had to be stacked in bands by the pin plan (174806b), and the core
+   reset, which Yosys merges into one net of 23,571 LSR loads, has to be on
+   a primary clock network: the netlist pass inserts the DCCs, and
+   route_globals.py moves a clock off networks 0 to 7 after routing to make
+   room for it, since only those reach LSR pins in every tile. With that,
+   router2 converged on 4 of 8 runs; with the reset on fabric routing, split
+   into 30 nets by the netlist pass or not, on none of 8. The two runs of
+   f143d26's RTL did not converge.
+3. **nextpnr-ecp5 0.11 leaves clock nets unrouted without a message** when
+   more than eight of them also drive EBR clocks or the PLL input (eleven
+   do here). flow/route_globals.py routes them after routing, in the same
+   way as nextpnr's global router, from the Trellis tap and spine tables.
+   Its fixture shows it rebuilding nextpnr's own routing wire for wire and
+   catching a wrong table, but nothing was checked on hardware, and
+   nextpnr's timing report does not include the delays of the networks
+   the script routes.
+4. **The carry-chain mapping and the netlist pass rest on proofs of small
+   cases.** flow/carry_map.v and the carry-in step of
+   scripts/netlist_tune.py are proven equal to the RTL by SAT for adders,
+   subtractors and compares of 5 to 33 bits, and simulated; that a chain
+   may start on a half whose LUT4 is 0 with its carry-in unconnected rests
+   on nextpnr's own feed-in cell using the same property. The netlist smoke
+   test simulates a second, hierarchical synthesis with the same carry
+   mapping, but not the netlist pass's RAM address ties or reset copies,
+   which only the pass's own tests simulate. Reset copies are grouped by
+   the names Yosys gives, so about 800 core reset loads stay on the first
+   net. make area and flow/ooc.sh use the stock carry mapping.
+5. **Several units stay above the architecture's estimates.** At 25ea0e7
+   (make area) the scheduler takes 3,452 LUT sites per port against 1,700,
+   recovery 1,762 per lane against 1,600, the host queue 1,004 against 700;
+   the third area passes missed their own targets (gate engine 1,907 for
+   1,300, selection 947 for 700, register block 635 for 500, recovery 1,762
+   for 1,700), and say why in runs/ooc_sched.md and runs/ooc_recovery.md.
+6. **No EBRs are left for the preemption release's 10 %.** The design uses
    204 of 208. Recovery needs 19 per lane for its specified storage
    (history 256, six 32-bit counters per stream, two table banks), the
    egress queue 13 per port, because links and frame list need 40 bits per
    page.
-4. **The selection loop misses the requirement to rank eight classes within
+7. **The selection loop misses the requirement to rank eight classes within
    one interframe gap.** To save area the selection checks one class per
    core cycle through one shared fit datapath, so one dequeue follows the
    last after 15 core cycles (192 ns) against 7 (96 ns), a class that
@@ -148,8 +173,9 @@ this one list.
    class instead of 20, and `sched_fit_limit` for a 375-byte frame
    instead of 395. Negative credit saturation was removed on the argument
    that a class is charged only at a non-negative credit, which nothing
-   proves.
-5. **Gate engine timing.** The next list entry is ready 10 to 15 core
+   proves. No test checks a credit in the rotation right after a
+   class-mode change, and a register read is now answered a cycle later.
+8. **Gate engine timing.** The next list entry is ready 10 to 15 core
    cycles after a gate change and each zero-interval entry passed adds 5,
    so entries shorter than that make later gate changes late (close limits
    stay exact). The lookahead walker passes one entry every 8 core cycles,
@@ -159,67 +185,67 @@ this one list.
    rare change requests fall back to a restart with all gates closed, one
    of which was not simulated. With the time 2^35 ns or more before the
    oper base the engine restarts every 1.05 ms. After a switch the admin
-   window reads the old oper list.
-6. **`rel_netlist_smoke` runs a hierarchical netlist**, a second
-   synthesis of the same RTL with the hierarchy kept (5.5 % more LUT sites
-   than the flat netlist that is packed), because Verilator could not
-   compile the flat netlist in time. A mismatch that only the flat netlist
-   has would not be seen. The hierarchy relies on `read_slang
+   window reads the old oper list. `gcl_random` does not compare windows
+   with the model.
+9. **`rel_netlist_smoke` runs a hierarchical netlist**, a second
+   synthesis of the same RTL with the hierarchy kept, because Verilator
+   could not compile the flat netlist in time. A mismatch that only the
+   flat netlist has would not be seen. The hierarchy relies on `read_slang
    --keep-hierarchy`, which its help calls experimental.
-7. Handles released at a bank swap are reset by the MCU, not by hardware.
-   The recovery reset timer counts core-clock milliseconds, not PTP time
-   (expiry up to about 1 ms early or 0.84 ms late), and the timeout must
-   exceed the largest path difference (found by the message model). Words
-   4 and 5 of each handle's history are not cleared after a core reset; the
-   TakeAny flag makes them void, but a four-state run shows them unknown
-   until the handle's first pass.
-8. The history of 256 frames covers a path difference of up to 255 frames of
-   one stream (306 us at one frame per 1.2 us); beyond it a rejoined port's
-   frames are rogue and a later cut of its partner loses frames until the
-   reset timeout. The Murphi engine model checks two handles only with one
-   slot per word, and never the history at its full 256 slots.
-9. Receive tags read 16 to 20 ns and transmit reports 24 ns before the SFD
+10. Handles released at a bank swap are reset by the MCU, not by hardware.
+    The recovery reset timer counts core-clock milliseconds, not PTP time
+    (expiry up to about 1 ms early or 0.84 ms late), and the timeout must
+    exceed the largest path difference (found by the message model). Words
+    4 and 5 of each handle's history are not cleared after a core reset; the
+    TakeAny flag makes them void, but a four-state run shows them unknown
+    until the handle's first pass. Recovery's data registers without reset
+    start unknown until their first load. The merge now runs at most one
+    frame ahead of the lookup, which only the line-rate tests exercise, and
+    no test covers the guard that keeps a lane counter from being picked
+    again while it is read.
+11. The history of 256 frames covers a path difference of up to 255 frames of
+    one stream (306 us at one frame per 1.2 us); beyond it a rejoined port's
+    frames are rogue and a later cut of its partner loses frames until the
+    reset timeout. The Murphi engine model checks two handles only with one
+    slot per word, and never the history at its full 256 slots.
+12. Receive tags read 16 to 20 ns and transmit reports 24 ns before the SFD
     at the pin; the 100 Mb/s receive offset has not been measured at the
     pins.
-10. The reference model is not cycle-exact: checks against it are on
+13. The reference model is not cycle-exact: checks against it are on
     outcomes, with the selection's rotation and decision age allowed for.
-11. The routed crossing check takes cell delays as constants and names
-    synchronizers by pattern; it does not check that held registers are
-    captured only under their toggle, nor that static settings change only
-    while a port is disabled. RGMII receive timing at the IDDR (clock
-    insertion against data) is unchecked.
-12. The four-state run keeps the RX domains in reset for its whole length,
-    because the clock monitors need 1 ms of stable clock.
-13. The default host frame limit of 1,536 bytes becomes 1,542 once tagged,
+14. The routed crossing check takes cell delays as constants and names
+    synchronizers and held registers by pattern; it does not check that
+    held registers are captured only under their toggle, nor that static
+    settings change only while a port is disabled. RGMII receive timing at
+    the IDDR (clock insertion against data) is unchecked. The time base's
+    core copy adds the nominal 12.8 ns increment in the cycle that takes
+    the snapshot, under 0.07 ns off at 1000 ppm.
+15. The four-state run keeps the RX domains in reset for its whole length,
+    because the clock monitors need 1 ms of stable clock. Until the clear
+    after reset writes the selection's zero slope words (about 24 cycles),
+    strict classes' credits are unknown in it; they do not reach a control
+    output.
+16. The default host frame limit of 1,536 bytes becomes 1,542 once tagged,
     above a partner's 1,536-byte limit. A speed write to an enabled port can
     cut a frame being received. No pull-ups are set on MDIO, PHY
-    interrupts, `spi_cs_n` or `rst_n`. Nothing constrains each MAC to its
-    own side of the die.
-14. MAC counters show an event up to 14 core cycles late, and a counter
+    interrupts, `spi_cs_n` or `rst_n`. Nothing but the pin plan keeps each
+    lane to its band of the die.
+17. MAC counters show an event up to 14 core cycles late, and a counter
     read is acknowledged a cycle later than other accesses. A frame that
     finds the transmit completion FIFO full at its SFD writes no completion.
     A clock-monitor window that spans a speed change can fail once. Out of
     context on seed 4 the network MAC's RX clock reached 165.51 MHz and the
     host MAC's tx clock 161.24 MHz against 166 (runs/ooc_mac.md); seeds 1
-    to 3 meet.
-15. The host receive queue's head refill after a dequeue can take up to
+    to 3 meet. Yosys merges the nine MACs' own tx reset synchronizers into
+    one.
+18. The host receive queue's head refill after a dequeue can take up to
     three cycles longer than the egress queue's, and no test bounds it. The
     egress queue's next head arrives within the six cycles the selection
     allows, with no spare cycle.
-16. The tagger's single pending counter event relies on events at least two
+19. The tagger's single pending counter event relies on events at least two
     cycles apart, which only a testbench assertion checks.
-17. **`rel_postroute_partial` and `rel_postroute_lane` fail on the final
-    RTL** (listed misses). The time base's tx side now reads the core's
-    set, step and rate registers straight into its adders, held by the
-    command handshake, instead of through the copy registers that the
-    crossing list names. On both cuts the routed check finds 122 such
-    unlisted core-to-tx crossings, and the time snapshot data path at 25.33
-    and 25.29 ns against its 25.0 ns bound. The crossing list and its bounds
-    must be brought up to the new time base, and the snapshot path
-    shortened. The lane cut routed with the core clock at 61.32 MHz and tx
-    at 124.38 MHz, the core limited by a path from recovery's output into
-    the host queue (runs/pnr_full_3ffb535.md).
-18. The netlist smoke test was not repeated on the final RTL; it last ran
-    on the RTL of 667a4c1, before the area rewrites.
-19. Planted fault M002 (the MDIO read flag's reset value) is equivalent: the
+20. `doc/interface.rst` gives 0.35 to 0.58 us from a time set or step to
+    the gate restart; 0.33 to 0.52 us was measured, and the specification
+    carries the measured figures.
+21. Planted fault M002 (the MDIO read flag's reset value) is equivalent: the
     flag is written at every command start before it is read.
