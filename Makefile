@@ -4,7 +4,7 @@
 SHELL    := /bin/bash
 BUILD    ?= build
 TOP      := palomar_top
-SEED     ?= 1
+SEED     ?= 2
 JOBS     ?= $(shell nproc)
 
 RTL_PKG  := rtl/pkg/tsn_pkg.sv

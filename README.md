@@ -39,7 +39,7 @@ each of whose faults must be caught by its check.
 | `make mutants` | plants each listed fault in a copy and demands a failing check | yes |
 | `make area` | synthesizes each major unit alone and lists its cells | no |
 | `make model` | Murphi models of vector recovery (rumur), and their seeded faults with `make -C models seeded` | no |
-| `make pnr SEED=n` | place and route (with `flow/route_globals.py` for the clock nets that nextpnr skips), routed crossing check, placement picture, ecppack | no |
+| `make pnr SEED=n` | place and route (with `flow/route_globals.py` for the clock nets that nextpnr skips), routed crossing check, placement picture, ecppack; the committed seed is 2, the one on which the whole device routes | no |
 | `make seeds` | place and route on seeds 1 to 4 side by side | no |
 | `make test-release` | full-length tests, line coverage, four-state run, routed checks | no |
 | `make release` | all of the above from a clean checkout | no |
@@ -118,9 +118,10 @@ this one list.
    (20.02 ns, 17.02 of it routing), and on the tx side a completion FIFO
    reset that Yosys merges across the nine MACs. The register slice of
    f143d26 raised the lane cut's core clock from 63.89 to 73.46 MHz but has
-   not been routed on the whole device. Only seed 2 of the final netlist was
-   routed to the end, so the release rule of the committed seed and one of
-   three others is not met. Timing closure is the next step.
+   not been routed on the whole device. Only seed 2 of the final netlist, now
+   the committed seed, was routed to the end, so the release rule of the
+   committed seed and one of three others is not met. Timing closure is the
+   next step.
 2. **Routing converges only with help, and not on every seed.** The lanes
    had to be stacked in bands by the pin plan (174806b), and the core
    reset, which Yosys merges into one net of 23,571 LSR loads, has to be on

@@ -64,8 +64,10 @@ reset there (2ab1988).
 ## Routed device
 
 The same netlist and seed were routed again with that script (run m4d seed
-2 again, deterministic: router2 converged at iteration 141 as before,
-582 s). The script routed the four skipped nets:
+2 again, deterministic: router2 converged at iteration 141 as before).
+Placement took about 24 minutes, router2 582 s and the whole run 35
+minutes, with one other run beside it. Seed 2 is now the committed seed of
+`make pnr`. The script routed the four skipped nets:
 
     route_globals: b_rxc$global routed on network 15, 796 pips
     route_globals: a_rxc$global routed on network 14, 823 pips
