@@ -79,9 +79,9 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Specification, interface document, review table (R1 to R10, S1 to S3) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
 | Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 108 s, four engine searches up to 2,194,424 states, five seeded faults caught; searches at most 82 s at 58008f9 | c5cf8b3 and 58008f9, doc/recovery_model.rst |
 | Reference model unit tests | pass | hand-worked case files and a nanosecond scan of the gate queries | `refmodel_unit`, `refmodel_gate_scan` |
-| CI suite (`make test` within `.ci/run`) | pass | 133 passed, 0 failed, no listed miss | clean clone of 2ab1988, empty HOME, `bash .ci/run` |
-| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | 16 min 31 s at 2ab1988 (16 min 38 s at 6e88503), with place-and-route runs loading the machine; synthesis 57,961 LUT sites | clean clone of 2ab1988, empty HOME, `bash .ci/run` |
-| Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent | tests/mutants.tsv, clean clone of 2ab1988, empty HOME, `bash .ci/run` |
+| CI suite (`make test` within `.ci/run`) | pass | 133 passed, 0 failed, no listed miss | clean clones of 2ab1988 and d9b07be, empty HOME, `bash .ci/run` |
+| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | 15 min 28 s at d9b07be and 16 min 31 s at 2ab1988, with place-and-route runs loading the machine; synthesis 57,961 LUT sites | clean clones of 2ab1988 and d9b07be, empty HOME, `bash .ci/run` |
+| Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent | tests/mutants.tsv, clean clones of 2ab1988 and d9b07be |
 | Whole-design synthesis (`make synth`) | fits | 57,818 LUT sites (69.1 %: 40,248 LUT4, 6,063 CCU2C, 1,361 DPR16X4), 38,587 FFs (46.1 %), 204 of 208 DP16KD, 2 MULT18X18D; nextpnr packs 60,690 TRELLIS_COMB (72 %) | 25ea0e7, specification section 14.5 |
 | Whole-design synthesis at the start of the routing work | fits, does not route | 62,032 LUT sites (74.2 %), 68,582 TRELLIS_COMB (82 %) after packing | 3ffb535, runs/pnr_full_3ffb535.md |
 | Whole-device routing | routed, every net, bitstream packed | router2 converged at iteration 141 (seed 2); flow/route_globals.py routed the four global nets nextpnr skipped, the core reset on network 4; hold clean; routed crossing check 247 groups within bounds; timestamp transfer error 9.42 to 11.21 ns (16) | netlist of 25ea0e7 with the netlist pass of b2e6bf7, pass and routing script of 2ab1988, runs/pnr_full_25ea0e7.md (with a picture) |
