@@ -664,8 +664,9 @@ time, because the SPI slave is the only master of the register bus.
        received when the disable arrives may be cut and counted as an
        error.
    * - RX domain reset bit set while a frame is received
-     - The frame is cut and counted in RX_TRUNCATED. Every frame complete
-       in the RX FIFO is still delivered.
+     - The frame is cut and counted in RX_TRUNCATED, unless it is cut
+       before its first word is written (MAC registers, section 4). Every
+       frame complete in the RX FIFO is still delivered.
    * - Idle slope written while the class is shaping
      - Takes effect within a few core cycles, and the credit is kept.
    * - Start delay, guard band or lookahead written, or the port speed

@@ -292,7 +292,12 @@ committed write pointer. It drains all frames that are complete below that
 pointer, because its read side needs no RX clock, and only then joins the
 FIFO reset. The frame that was being written is discarded and counted as
 truncated. A frame whose recovery decision has been taken is therefore
-always delivered in full (design review row R3).
+always delivered in full (design review row R3). On a network or host
+port, a frame cut before its first word (the metadata word or its slot)
+enters the RX FIFO is discarded without a record and counts in no counter.
+That word is written at the fourth RXC rising edge after the one that
+completes the SFD, which is the edge of the fourth byte after the SFD at
+1000 Mb/s and of the second nibble of the second byte at 100 Mb/s.
 
 A host RX reset ends the frame in progress with an abort record (status
 RX_TRUNC). The RX_TRUNC record of either port is driven onto the RX FIFO's

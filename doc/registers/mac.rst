@@ -100,7 +100,8 @@ first walk clears the RAM, and an access waits up to 10 core cycles for it.
      - 31:0
      - 0
      - RO
-     - Frames cut by RX clock loss or an RX domain reset
+     - Frames cut by RX clock loss or an RX domain reset after their first
+       word was written (section 4)
    * - 0x17
      - TX_FRAMES
      - 31:0
@@ -217,4 +218,8 @@ cross, freezes its copy of the write pointer, delivers every word below it,
 and only then resets the FIFO. The frame being written is discarded and
 closed by an RX_TRUNC record (for the host port, only if part of it was
 already forwarded). The FIFO stays in reset until the RX domain is released
-and the core has taken that record.
+and the core has taken that record. A frame cut before its first word
+(the metadata word or its slot) is written is discarded without a record
+and counts in no counter. That word is written at the fourth RXC rising edge after the one that completes the
+SFD, which is the edge of the fourth byte after the SFD at 1000 Mb/s and of
+the second nibble of the second byte at 100 Mb/s.
