@@ -262,8 +262,9 @@ laid out as in the following table.
      - Ignored until CS_N rises
      - Not defined
 
-Addresses count 32-bit words, and the address increments after each word,
-so one transaction reads or writes any number of consecutive words. A write
+Addresses count 32-bit words, and the address increments after each word
+and wraps from 0xFFFF to 0x0000, so one transaction reads or writes any
+number of consecutive words. A write
 takes effect when the last bit of its word has been received, and a word cut
 short by CS_N is discarded. Reads fetch one word ahead, as the system
 register table describes, and no register has a read side effect.

@@ -1218,7 +1218,9 @@ rewrites it. After a bank swap has completed it resets the handles that the
 swap released, and at that point every frame looked up in the old bank has
 been decided. A reused handle or a restarted talker is therefore accepted
 (design review row R6). Each reset is counted, and a timeout register of
-zero disables the timer.
+zero disables the timer. A handle already in TakeAny is not reset again by
+the timer, so a handle that has passed no frame since its last reset
+counts no further reset.
 
 The millisecond count is divided from the core clock (78,125 cycles), not
 taken from PTP time, so it follows the reference oscillator and ignores time

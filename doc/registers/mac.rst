@@ -149,9 +149,17 @@ carrying the reason. The FIFO covers the tagger's lookups at line rate, but
 not its wait of 13.1 us after a core reset, in which host frames are lost
 and counted in RX_OVERFLOW.
 
-An SFD is accepted only after an unbroken run of preamble bytes from the
-start of the carrier. After a reset the receiver waits for the carrier to
-drop before it looks for a frame, so no frame is taken up in its middle.
+An SFD is accepted only after an unbroken run of preamble from the start of
+the carrier, one byte or more at 1000 Mb/s and one nibble or more at
+100 Mb/s. After a reset the receiver waits for the carrier to drop before
+it looks for a frame, so no frame is taken up in its middle.
+
+After a frame the receiver looks for the next SFD from the sixth RXC cycle
+on, counting the first idle cycle as the first, and from the fifth on the
+host port. At 100 Mb/s an SFD falls in the cycle of its second nibble. The
+receiver therefore takes frames separated by one idle byte or more when
+their preamble is at least 4 bytes long, at both speeds. The frame of an
+earlier SFD is not received and counts in no counter.
 
 2 Timestamps
 ------------

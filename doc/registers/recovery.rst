@@ -40,8 +40,8 @@ A swap takes effect between frames, once the lookup is idle and no
 looked-up frame waits for its recovery operation. The handles that a swap
 releases are not reset by the unit. The MCU resets them through the state
 window after the swap has completed, and every frame looked up in the old
-bank has then been decided. Frames longer than 2,000 bytes are discarded
-and counted in ERRORS.
+bank has then been decided. Frames longer than 2,000 bytes without the FCS
+are discarded and counted in ERRORS only.
 
 The six lane counters share one incrementer, which serves one counter per
 cycle, so a counter can move a few core cycles after its event. A read in

@@ -176,7 +176,10 @@ bits and wrap.
      - 31:0
      - 0
      - RO
-     - Gate engine restarts (time set or step, list switch)
+     - Gate engine restarts: every list switch and every restart of
+       specification section 8.3, including the re-planning cases of
+       section 8.2, the first valid time after a tx reset and the repeats
+       while the time lies 2^35 ns or more before the oper base
 
 A write is acknowledged in the cycle after its request at the earliest,
 and a read one cycle later than a write, because its source is selected in

@@ -76,7 +76,8 @@ registers are listed in the following table. Offsets count 32-bit words.
      - 0
      - RW
      - Bit 0 lights every LED, bit 1 darkens every LED, bit 2 hands sys_led
-       to bit 3. Otherwise sys_led toggles at every PPS edge
+       to bit 3. Otherwise sys_led toggles at each rising edge of PPS. An
+       LED pin is high while its LED is lit
    * - 0x0A
      - BUS_TIMEOUTS
      - 31:0
