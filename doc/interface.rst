@@ -218,9 +218,11 @@ host a report frame of class 7, laid out as in the following table.
        the PTP time of the frame's SFD
 
 The report holds nothing else and leaves the host TX MAC padded to 64 bytes
-with its FCS. The time is taken in the tx cycle that launches the SFD, on
-the time scale in force in that cycle, and a fixed output delay separates
-it from the SFD at the pin. A frame sent to both ports yields two reports.
+with its FCS. The time is that of the tx clock edge one cycle before the
+SFD is loaded for output, on the time scale in force then. The reported
+time lies 24 ns before the first SFD nibble at the TXD pins at 1000 Mb/s
+and 24 ns at 100 Mb/s, and the output path of specification section 13.2
+adds its delay to both. A frame sent to both ports yields two reports.
 
 3.5 Network Frames
 ------------------

@@ -2470,16 +2470,25 @@ the cycle in which it is granted.
 11.5 Transmit Timestamps
 ------------------------
 
-The TX MAC takes tx_time at the tx edge that loads the SFD byte of a frame
-whose metadata requests it. A transmit timestamp is therefore on the time
-scale in force at that cycle. The SFD leaves the output register two tx
-cycles (16 ns) later at both speeds, and the path from the output register
-to the pin adds a fixed delay to be measured in the routed design. The host
-corrects both as egress latency. At commit 065b597 the MAC unit testbench
-finds the timestamp 22 ns before the SFD at the pins at 1000 Mb/s and 38 ns
-before it at 100 Mb/s, and the top-level testbench finds the transmit
-reports of A0 and B0 24 ns before it at 1000 Mb/s. The difference from the
-two tx cycles above has not been traced to a stage.
+The TX MAC writes tx_time into its completion FIFO at the tx edge that
+loads the SFD byte of a frame whose metadata requests it. That edge samples
+the value published at the edge before, so the timestamp is the time of the
+tx edge one cycle (8 ns) ahead of the SFD load, on the time scale in force
+then. The nibble register and the ODDR launch the first SFD nibble two tx
+cycles (16 ns) after the load at both speeds. The reported time therefore
+lies 24 ns before the first SFD nibble at the TXD pins at 1000 Mb/s and
+24 ns at 100 Mb/s, and the output path of section 13.2 adds its delay to
+both. The host corrects the sum as egress latency.
+
+The testbenches agree with this count at commit f314193. The top-level
+testbench takes PTP time from the PPS edge, which rises at the tx edge that
+publishes the second, and finds the reports of A0 and B0 24 ns before the
+SFD at the pins at 1000 Mb/s (top_gptp_timestamps). The MAC unit testbench
+prints 22 ns at 1000 Mb/s and 38 ns at 100 Mb/s (mac_net_basic_1g,
+mac_net_basic_100m). Its tx_time model loads at each tx edge the time of
+that edge plus 4 ns, and it times the SFD at the TXC rising edge, 2 ns
+after the data at 1000 Mb/s and 18 ns after at 100 Mb/s, which gives
+24 - 4 + 2 and 24 - 4 + 18 ns.
 
 11.6 Timestamp Transfer Error
 -----------------------------

@@ -171,8 +171,8 @@ two RX cycles earlier, which is the same count at the nominal RX clock
 rate. In the unit testbench it reads 2 ticks (1000 Mb/s) and 5 ticks
 (100 Mb/s) below the tick at the RX clock edge that samples the first SFD
 nibble, with no spread over every frame. The transmit timestamp is the
-tx_time value at the tx edge that loads the SFD byte. The SFD leaves the
-output register 16 ns (two tx cycles) after that edge at both speeds.
+tx_time value that the tx edge loading the SFD byte samples. Section 3.4
+gives its delay to the SFD at the pins.
 
 3 Transmit
 ----------
