@@ -119,8 +119,8 @@ value, which Rumur reports as an error.
 The per-stream counters are kept in a counter RAM of their own, with one
 parity per handle for the first counter of an operation and one for the
 out-of-order counter. The counter engine reads a counter, registers it and
-writes it back two edges after the read, and an out-of-order pass runs it
-twice. The state engine waits for the last counter write before it takes
+writes it back two edges after the read, and an out-of-order pass (a late
+one, or an advance by more than one) runs it twice. The state engine waits for the last counter write before it takes
 the next operation.
 
 The four switches below are seeded faults, each run as a variant that must

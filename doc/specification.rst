@@ -1105,19 +1105,24 @@ following table, where *d* = *s* - *r* as a signed 16-bit number.
    * - *d* >= H or *d* <= -H
      - Rogue, discard
      - None
-   * - 0 < *d* < H
+   * - *d* = 1
      - Pass
+     - slot(*s*) set, *r* = *s*
+   * - 1 < *d* < H
+     - Pass, out of order
      - Slots *r* + 1 to *s* - 1 cleared, slot(*s*) set, *r* = *s*
    * - -H < *d* <= 0, slot(*s*) set
      - Duplicate, discard
      - None
    * - -H < *d* <= 0, slot(*s*) clear
-     - Pass (out of order when *d* < 0)
+     - Pass, out of order when *d* < 0
      - slot(*s*) set
 
 A pass sets the stamp to the current time. The per-stream counters
 count passed, discarded (duplicate), out-of-order, rogue and tagless frames
-and the resets of section 7.6.
+and the resets of section 7.6. A frame passed out of order is counted both
+as passed and as out of order, as frerCpsSeqRcvyOutOfOrderPackets counts
+it in clause 7.4.3.4.
 
 7.4 History Length
 ------------------
@@ -4939,7 +4944,8 @@ in the following table.
      - RTL rules
    * - recovery_state_unit, recovery_state_seeded
      - State engine against the recovery algorithm with frames from both
-       ports, sweep visits, handle resets and MCU requests while frames
+       ports, a skip ahead and a late frame that both count as out of
+       order, sweep visits, handle resets and MCU requests while frames
        wait. The seeded run must catch a copy that clears RecovSeqNum's own
        slot with the run above it.
      - Sections 7.3 to 7.7

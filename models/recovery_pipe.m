@@ -40,7 +40,7 @@ type
   qidx_t   : 0 .. QUEUE - 1;
 
   op_e       : enum { OP_FRAME, OP_TAGLESS, OP_SWEEP, OP_RESET };
-  decision_e : enum { D_PASS, D_OUT_OF_ORDER, D_DUPLICATE, D_ROGUE, D_NONE };
+  decision_e : enum { D_PASS, D_LATE, D_DUPLICATE, D_ROGUE, D_NONE };
   engine_e   : enum { E_IDLE, E_GATHER, E_DECIDE, E_ACT, E_WRITE, E_WAIT };
   count_e    : enum { K_IDLE, K_READ, K_DATA, K_WRITE };
 
@@ -49,11 +49,11 @@ type
   -- short state, held in the nibbles of the history words, and the
   -- reference parities of the two counters, which the table does not hold
   short_t : record
-    take_any  : boolean;
-    recov_seq : seq_t;
-    stamp     : ms_t;
-    counted   : boolean;
-    late      : boolean;
+    take_any     : boolean;
+    recov_seq    : seq_t;
+    stamp        : ms_t;
+    counted      : boolean;
+    out_of_order : boolean;
   end;
 
   -- RecovSeqNum sits in word 0, the other fields in the last word
@@ -88,6 +88,7 @@ type
     write_word    : word_t;
     in_history    : boolean;
     ahead         : boolean;
+    consecutive   : boolean;
     seen          : boolean;
     expire_due    : boolean;
     ms            : ms_t;         -- millisecond count of the sweep's age check
@@ -161,7 +162,7 @@ begin
   if d >= HIST | d <= -HIST then return D_ROGUE; endif;
   if d > 0 then return D_PASS; endif;
   if st.history[o.seq % HIST] then return D_DUPLICATE; endif;
-  return D_OUT_OF_ORDER;
+  return D_LATE;
 end;
 
 procedure void(var st : state_t);
@@ -189,17 +190,18 @@ begin
         for k : 1 .. HIST - 1 do
           if k < d then n.history[(st.short.recov_seq + k) % HIST] := false; endif;
         end;
+        if d > 1 then n.short.out_of_order := !st.short.out_of_order; endif;
       endif;
       n.history[o.seq % HIST] := true;
       n.short.recov_seq := o.seq;
       n.short.take_any := false;
       n.short.stamp := ms;
       n.short.counted := !st.short.counted;
-    case D_OUT_OF_ORDER:
+    case D_LATE:
       n.history[o.seq % HIST] := true;
       n.short.stamp := ms;
       n.short.counted := !st.short.counted;
-      n.short.late := !st.short.late;
+      n.short.out_of_order := !st.short.out_of_order;
     else
       n.short.counted := !st.short.counted;
     endswitch;
@@ -242,7 +244,7 @@ begin
   st.short := ram[h][WORDS - 1].short;
   copy_seq(st.short.recov_seq, ram[h][0].short.recov_seq);
   st.short.counted := abstract[h].short.counted;
-  st.short.late := abstract[h].short.late;
+  st.short.out_of_order := abstract[h].short.out_of_order;
   for i : slot_t do
     copy_bit(st.history[i], ram[h][i / WORD_SLOTS].slots[i % WORD_SLOTS]);
   end;
@@ -303,7 +305,7 @@ begin
     n.short := eng.gathered;
     undefine n.short.recov_seq;
     undefine n.short.counted;
-    undefine n.short.late;
+    undefine n.short.out_of_order;
   endif;
   return n;
 end;
@@ -372,7 +374,7 @@ begin
       else late := true;
       endif;
       count_start := true;
-      count_twice := late;
+      count_twice := late | (advance & !eng.consecutive);
     case OP_TAGLESS:
       count_start := true;
     case OP_SWEEP:
@@ -384,7 +386,7 @@ begin
     endswitch;
     pass := take | advance | late;
     if pass & !late then decision := D_PASS;
-    elsif late then decision := D_OUT_OF_ORDER;
+    elsif late then decision := D_LATE;
     elsif duplicate then decision := D_DUPLICATE;
     elsif rogue then decision := D_ROGUE;
     else decision := D_NONE;
@@ -472,6 +474,7 @@ begin
     assert !isundefined(eng.gathered.take_any) "short state used before it is gathered";
     undefine n.in_history;
     undefine n.ahead;
+    undefine n.consecutive;
     undefine n.seen;
     undefine n.expire_due;
     if !eng.gathered.take_any then
@@ -479,6 +482,7 @@ begin
         d := signed_delta(eng.op.seq, eng.gathered.recov_seq);
         n.in_history := d > -HIST & d < HIST;
         n.ahead := d > 0;
+        n.consecutive := d = 1;
         if n.in_history & !n.ahead then
           assert !eng.held_collided "word read during its write is used";
           n.seen := eng.held[(eng.op.seq % HIST) % WORD_SLOTS];
@@ -512,6 +516,7 @@ begin
     if expire | wipe then n.gathered.take_any := true; endif;
     undefine n.in_history;
     undefine n.ahead;
+    undefine n.consecutive;
     undefine n.seen;
     undefine n.expire_due;
     undefine n.ms;
@@ -541,6 +546,7 @@ begin
       undefine n.held_collided;
       undefine n.in_history;
       undefine n.ahead;
+      undefine n.consecutive;
       undefine n.seen;
       undefine n.expire_due;
       undefine n.take;
@@ -705,7 +711,7 @@ begin
     ram[h][0].short.recov_seq := 0;
     ram[h][WORDS - 1].short.take_any := true;
     abstract[h].short.counted := false;
-    abstract[h].short.late := false;
+    abstract[h].short.out_of_order := false;
     abstract[h] := view(h);
     counters[h][0] := false;
     counters[h][1] := false;
@@ -731,7 +737,7 @@ invariant "table agrees with the algorithm when idle"
 invariant "counters agree with the algorithm when idle"
   eng.phase != E_IDLE | cnt.phase != K_IDLE
   | forall h : handle_t do
-      counters[h][0] = abstract[h].short.counted & counters[h][1] = abstract[h].short.late
+      counters[h][0] = abstract[h].short.counted & counters[h][1] = abstract[h].short.out_of_order
     end;
 
 liveness "engine drains"

@@ -41,7 +41,7 @@ Decision vector_recover(RecoveryState& state, uint16_t seq, uint64_t now_ns) {
     state.history.set(slot(seq));
     state.recov_seq = seq;
     state.stamp_ns = now_ns;
-    return Decision::InOrder;
+    return delta == 1 ? Decision::InOrder : Decision::OutOfOrder;
   }
 
   if (state.history.test(slot(seq)))

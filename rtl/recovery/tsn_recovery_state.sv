@@ -218,7 +218,7 @@ module tsn_recovery_state
   logic        write_valid;
   logic [2:0]  write_word;
 
-  logic        in_history, ahead, seen, expire_due;
+  logic        in_history, ahead, consecutive, seen, expire_due;
   logic        take, advance, late, duplicate, rogue, expire, clear;
   logic        pass, changes;
   logic [15:0] delta;
@@ -260,10 +260,11 @@ module tsn_recovery_state
   assign pass    = take || advance || late;
   assign changes = pass || expire || clear;
 
-  // counters of the operation, the second one only for an out-of-order pass
+  // counters of the operation, the second one only for an out-of-order
+  // pass, which is a late one or an advance by more than one
   always_comb begin
     count_first     = C_PASSED;
-    count_twice     = late;
+    count_twice     = late || (advance && !consecutive);
     count_increment = 1'b1;
     count_start     = engine == E_ACT;
     unique case (op_kind)
@@ -383,10 +384,11 @@ module tsn_recovery_state
         if (!step[2]) step <= step + 3'd1;
 
       E_DECIDE: begin
-        in_history <= (delta[15:8] == 8'h00) || (delta[15:8] == 8'hFF && delta[7:0] != 8'h00);
-        ahead      <= !delta[15] && delta != 16'h0000;
-        seen       <= held_word[op_seq[4:0]];
-        expire_due <= timeout_ms != 15'd0 && age >= timeout_ms;
+        in_history  <= (delta[15:8] == 8'h00) || (delta[15:8] == 8'hFF && delta[7:0] != 8'h00);
+        ahead       <= !delta[15] && delta != 16'h0000;
+        consecutive <= delta == 16'h0001;
+        seen        <= held_word[op_seq[4:0]];
+        expire_due  <= timeout_ms != 15'd0 && age >= timeout_ms;
       end
 
       E_ACT: begin

@@ -41,7 +41,7 @@ Decision vector_recover(RecoveryState& state, uint16_t seq, uint64_t now_ns);
 struct StreamCounters {
   uint64_t passed = 0;
   uint64_t discarded = 0;         // duplicates
-  uint64_t out_of_order = 0;      // passed with d < 0
+  uint64_t out_of_order = 0;      // passed with d < 0 or d > 1
   uint64_t rogue = 0;
   uint64_t tagless = 0;
   uint64_t resets = 0;            // timeouts, and handle resets when counted

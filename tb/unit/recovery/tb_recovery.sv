@@ -114,6 +114,7 @@ module tb_recovery;
       s.history[seq[7:0]] = 1'b1;
       s.recov_seq = seq;
       s.counter[0]++;
+      if (d != 16'd1) s.counter[2]++;
     end else if (s.history[seq[7:0]]) begin
       pass = 0;
       s.counter[1]++;

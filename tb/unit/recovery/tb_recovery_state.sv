@@ -78,6 +78,7 @@ module tb_recovery_state;
       s.history[seq[7:0]] = 1'b1;
       s.recov_seq = seq;
       s.counter[0]++;
+      if (d != 16'd1) s.counter[2]++;
     end else if (s.history[seq[7:0]]) begin
       v = '{pass: 0, strip: 0, discard: 1};
       s.counter[1]++;
@@ -144,6 +145,7 @@ module tb_recovery_state;
   // Stimulus
   // ==========================================================================
   int serial = 0;
+  bit [15:0] skip_sequence [6] = '{16'd500, 16'd501, 16'd502, 16'd505, 16'd504, 16'd506};
 
   task automatic send_frame(int handle, bit [15:0] seq, bit tagless);
     @(negedge clk);
@@ -210,6 +212,21 @@ module tb_recovery_state;
     end
   endtask
 
+  // s, s+1, s+2, s+5, s+4, s+6 after a handle reset: the skip to s+5 and
+  // the late s+4 both count as out of order
+  task automatic skip_ahead();
+    automatic int unsigned counted;
+    send_mcu(0, 1, 0, 0);
+    counted = reference[0].counter[2];
+    foreach (skip_sequence[n]) send_frame(0, skip_sequence[n], 0);
+    send_mcu(0, 0, 3, 0);
+    if (reference[0].counter[2] - counted != 2) begin
+      $display("FAIL: reference counted %0d out-of-order passes, expected 2", reference[0].counter[2] - counted);
+      errors++;
+    end
+    gap(6);
+  endtask
+
   // MCU requests while frames wait back to back, so the engine is never
   // idle without a frame to take
   task automatic mcu_under_load();
@@ -265,6 +282,7 @@ module tb_recovery_state;
     while (!init_done) @(posedge clk);
 
     directed();
+    skip_ahead();
     mcu_under_load();
 
     for (int n = 0; n < count; n++) begin

@@ -79,10 +79,10 @@ cases where the RTL cannot differ, or state the rule it assumes.
    tag, else from the management class. Port select 00 uses the default
    port.
 3. Recovery counters are per handle. `passed` counts every delivered frame
-   of a recovered stream, `out_of_order` the delivered ones with d < 0,
-   `discarded` the duplicates and `rogue` the frames beyond the history.
-   `resets` counts timer expiries, and MCU resets too while
-   `count_mcu_reset` is set.
+   of a recovered stream, `out_of_order` the delivered ones with d < 0 or
+   d > 1 (TakeAny aside), `discarded` the duplicates and `rogue` the frames
+   beyond the history. `resets` counts timer expiries, and MCU resets too
+   while `count_mcu_reset` is set.
 4. A reset timer expiry happens once, when TakeAny is clear and the time
    since the stamp reaches the timeout. The stamp is kept in ns. The RTL
    stores a coarser stamp and visits each handle once per sweep, so the
