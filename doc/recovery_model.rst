@@ -207,33 +207,26 @@ name.
 Findings 4 and 5 belong to the earlier overlapped pipeline. The engine
 cannot reach them, and their tests are kept and pass on it.
 
-The figures below are from ``make -C models BUILD=... all seeded -j9`` at
-commit c5cf8b3, nine searches in parallel on a shared host at a load of
-about 25, so the times are longer than on an idle host. The seeded variants
-are generated from the checked-in models by the Makefile and must stop on
-an error.
+The figures below are from ``make -C models BUILD=... RUMUR="rumur
+--threads 3" all seeded`` at commit a2b4877, one search at a time with
+three threads. The seeded variants are generated from the checked-in models
+by the Makefile and must stop on an error, and the state count at which a
+threaded search stops changes from run to run.
 
 =============================  ===========  ========  ================================================
 Search                         States       Time      Result
 =============================  ===========  ========  ================================================
-recovery_msg                   5,783,556    108 s     no error
-recovery_pipe                  460,180      15 s      no error
-recovery_pipe_pairs            545,224      22 s      no error
-recovery_pipe_handles          1,639,100    40 s      no error
-recovery_pipe_time             2,194,424    39 s      no error
-recovery_msg_early_timeout     1,375        0 s       duplicate delivered
-recovery_pipe_early_decide     67           0 s       short state used before it is gathered
-recovery_pipe_early_write      926          0 s       read of an undefined held word
-recovery_pipe_wide_clear       6,929        0 s       table differs from the algorithm when idle
-recovery_pipe_no_count_wait    1,006        0 s       counters differ from the algorithm when idle
+recovery_msg                   5,783,556    44 s      no error
+recovery_pipe                  469,300      4 s       no error
+recovery_pipe_pairs            545,224      7 s       no error
+recovery_pipe_handles          1,639,100    19 s      no error
+recovery_pipe_time             2,230,904    20 s      no error
+recovery_msg_early_timeout     1,230        0 s       duplicate delivered
+recovery_pipe_early_decide     41           0 s       short state used before it is gathered
+recovery_pipe_early_write      340          0 s       read of an undefined held word
+recovery_pipe_wide_clear       4,477        0 s       table differs from the algorithm when idle
+recovery_pipe_no_count_wait    1,527        0 s       counters differ from the algorithm when idle
 =============================  ===========  ========  ================================================
-
-The searches were run again with ``make model`` and ``make -C models
-seeded`` at commit 58008f9, where the RTL decodes the slot masks once per
-operation and writes the clear after a core reset through its data path.
-Neither changes a cycle of the engine, so the models were left as they are.
-The five searches reached the state counts above in 82, 8, 19, 32 and
-42 s, and every seeded variant stopped on the error listed.
 
 An engine model with two handles and the engine configuration's four-slot
 history was stopped by its five-minute limit after more than 80 million
