@@ -5092,12 +5092,15 @@ in the following table.
    * - postroute_io_budget_fixture, postroute_io_budget_catches_no_delay,
        postroute_io_budget_catches_missing_pin,
        postroute_io_budget_catches_no_path,
-       postroute_io_budget_fails_without_dump
+       postroute_io_budget_fails_without_dump,
+       postroute_io_budget_catches_slow_network
      - scripts/io_budget.py on a routed fixture with one RGMII port, SPI,
        MDIO, PPS and reset on their device pins. The fixture with the input
        delay passes. Without the delay the receive hold margin must fail,
        and a dump without a data pin's I/O cell, without the route from a
-       data pin to its IDDR, or no dump at all must each fail.
+       data pin to its IDDR, or no dump at all must each fail. A dump whose
+       pips from RXC's DCC (3 ns) and TXC's DCC (1 ns beyond the data's)
+       exceed the assumed network and its skew must fail both budgets.
      - Section 13
    * - postroute_route_globals
      - Ten clocks that clock EBRs: nextpnr leaves two of them unrouted,

@@ -14,9 +14,12 @@ TIMING = "/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json"
 # ============================================================================
 # Assumed figures (ns)
 # ============================================================================
-# Neither the routed design nor the device database gives these. nextpnr
-# gives every sink of a DCC a route delay of 0, so the DCC and the primary
-# network are the range CLOCK_NETWORK, the same for every clock.
+# Neither the routed design nor the device database gives these. The DCC
+# and its primary network are the range CLOCK_NETWORK, the same for every
+# clock, and the two networks at one I/O tile differ by CLOCK_SKEW. The dump
+# gives a sink of a DCC only the pips walked from the DCC, a part of that
+# range, so a routed figure from a DCC is never added to it and only
+# raises the range where it exceeds it.
 SENDER_WINDOW  = 1.2          # RGMII v2.0 TsetupT and TholdT, internal delay on
 SENDER_SKEW    = 0.5          # RGMII v2.0 TskewT, sender without internal delay
 RECEIVER_SETUP = 1.0          # RGMII v2.0 TsetupR and TholdR
@@ -159,15 +162,22 @@ class Design:
             return "logic." + cell_name, delay
         return None, delay
 
+    def on_network(self, net_name):
+        driver = self.nets.get(net_name, {}).get("driver")
+        return driver is not None and self.cells[driver[0]]["type"] in ("DCCA", "DCSC")
+
     def insertion(self, cell_name, pin="CLK"):
+        """(root, routed delay up to the last DCC, routed pips from that DCC)."""
         net = self.cells[cell_name]["ports"].get(pin)
         if net is None:
-            return None, None
+            return None, None, None
         root, upstream = self.clock_root(net)
         last = self.sink_delay(net, cell_name, pin)
         if root is None or last is None:
-            return None, None
-        return root, upstream + last
+            return None, None, None
+        if self.on_network(net):
+            return root, upstream, last
+        return root, upstream + last, 0.0
 
     # ------------------------------------------------------------------------
     # Paths between pins and registers
@@ -201,7 +211,7 @@ class Design:
         cell_name, out_pin = net["driver"]
         kind = self.cells[cell_name]["type"]
         if kind == "TRELLIS_FF" or kind in ("IOLOGIC", "SIOLOGIC"):
-            root, clock = self.insertion(cell_name)
+            root, clock, _ = self.insertion(cell_name)
             if root is not None:
                 found.append((clock, CLK_TO_Q, depth, cell_name, root))
         elif kind == "TRELLIS_COMB":
@@ -291,15 +301,18 @@ class Budget:
                 self.fail("%s: the IDDR of %s is not clocked from %s's DCC" % (where, signal, clock_signal))
                 continue
             clock_last = design.sink_delay(global_net, iol, "CLK")
+            if clock_last is None:
+                self.fail("%s: the IDDR of %s has no route from %s's DCC" % (where, signal, clock_signal))
+                continue
             # Both input buffers are on one die, so they are taken at the
             # same corner and differ by IN_MISMATCH at most
             data_in = device["in"][design.io_type(name)]
             buffers = [c - d for c, d in zip(clock_in, data_in)]
             line = (taps * TAP * (1 - TAP_SPREAD), taps * TAP * (1 + TAP_SPREAD))
-            clock_path = to_buffer + clock_last
-            k_low = min(buffers) - IN_MISMATCH + clock_path + CLOCK_NETWORK[0] - to_iol - line[1]
-            k_high = max(buffers) + IN_MISMATCH + clock_path + CLOCK_NETWORK[1] - to_iol - line[0]
-            rows.append((signal, to_iol, taps, k_low, k_high))
+            network = [max(bound, clock_last) for bound in CLOCK_NETWORK]
+            k_low = min(buffers) - IN_MISMATCH + to_buffer + network[0] - to_iol - line[1]
+            k_high = max(buffers) + IN_MISMATCH + to_buffer + network[1] - to_iol - line[0]
+            rows.append((signal, to_iol, taps, k_low, k_high, clock_last))
         if not rows:
             return None
 
@@ -314,13 +327,13 @@ class Budget:
         aligned_setup = k_low - SENDER_SKEW - BOARD_SKEW - setup_t
         aligned_hold = HALF_PERIOD - SENDER_SKEW - BOARD_SKEW - k_high - hold_t
         taps = sorted(set(r[2] for r in rows))
-        result = (port, to_buffer, min(r[1] for r in rows), max(r[1] for r in rows),
+        result = (port, to_buffer, max(r[5] for r in rows), min(r[1] for r in rows), max(r[1] for r in rows),
                   "/".join(str(t) for t in taps), k_low, k_high, setup, hold, aligned_setup, aligned_hold)
         if len(rows) != len(data_signals):
             return result
         if setup < 0 or hold < 0:
             self.fail("%s: setup margin %.2f ns, hold margin %.2f ns at the IDDR (delay code %s)"
-                      % (where, setup, hold, result[4]))
+                      % (where, setup, hold, result[5]))
         return result
 
     # ------------------------------------------------------------------------
@@ -331,6 +344,7 @@ class Budget:
         _, _, clock_signal, data_signals = self.rgmii_names(port)
         where = "RGMII transmit %s" % port
         arrivals = {}
+        walked = {}
         for signal, root_wanted in [(clock_signal, "pll.CLKOS")] + [(s, "pll.CLKOP") for s in data_signals]:
             name = self.cell_of(signal, where)
             if name is None:
@@ -339,7 +353,7 @@ class Budget:
             if iol not in design.cells:
                 self.fail("%s: %s has no output DDR register" % (where, signal))
                 continue
-            root, clock = design.insertion(iol)
+            root, clock, network = design.insertion(iol)
             if root != root_wanted:
                 self.fail("%s: %s is clocked from %s, not %s" % (where, signal, root, root_wanted))
                 continue
@@ -349,12 +363,14 @@ class Budget:
                 self.fail("%s: %s has no route from its output DDR register to the pin" % (where, signal))
                 continue
             arrivals[signal] = clock + to_pin
+            walked[signal] = network
         if clock_signal not in arrivals or len(arrivals) != 1 + len(data_signals):
             return None
 
         # TXC edge after each data change, less the nominal 90 degrees
         skews = [arrivals[clock_signal] - arrivals[s] for s in data_signals]
-        loss = CLOCK_SKEW + OUT_MISMATCH + PLL_PHASE + BOARD_SKEW
+        network_skew = max([CLOCK_SKEW] + [abs(walked[clock_signal] - walked[s]) for s in data_signals])
+        loss = network_skew + OUT_MISMATCH + PLL_PHASE + BOARD_SKEW
         margins = {}
         for speed, (lead, trail) in TXC_LEAD.items():
             margins[speed] = (lead + min(skews) - loss - RECEIVER_SETUP,
@@ -418,11 +434,12 @@ def report(budget, receive, transmit, slow):
            ", ".join("%s %.3f-%.3f" % (t, min(device["in"][t]), max(device["in"][t]))
                      for t in ("LVCMOS18", "LVCMOS25", "LVCMOS33"))))
     out()
-    out("RGMII receive at the IDDR (ns; k = RXC arrival less data arrival, both from the pins)")
-    out("%-6s %8s %14s %7s %16s %8s %8s %15s" % ("Port", "Pin-DCC", "Pin-IDDR data", "Taps", "k", "Setup",
-                                                "Hold", "Aligned sender"))
+    out("RGMII receive at the IDDR (ns; k = RXC arrival less data arrival, both from the pins;")
+    out("  DCC pips, the routed part of the assumed network, are not added to it)")
+    out("%-6s %8s %9s %14s %7s %16s %8s %8s %15s" % ("Port", "Pin-DCC", "DCC pips", "Pin-IDDR data", "Taps", "k",
+                                                     "Setup", "Hold", "Aligned sender"))
     for r in receive:
-        out("%-6s %8.2f %6.2f to %5.2f %7s %7.2f to %6.2f %8.2f %8.2f %7.2f/%7.2f" % r)
+        out("%-6s %8.2f %9.2f %6.2f to %5.2f %7s %7.2f to %6.2f %8.2f %8.2f %7.2f/%7.2f" % r)
     out()
     out("RGMII transmit at the pins (ns, routed part from the PLL output; TXC less data, 2.0 ns nominal aside)")
     out("%-6s %8s %16s %16s %8s %8s" % ("Port", "TXC", "Data", "Skew", "Setup", "Hold"))

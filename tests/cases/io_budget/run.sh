@@ -7,7 +7,9 @@
 # routes it without the input delay and expects a hold failure. missing
 # and nopath take a copy of the good dump without an I/O cell or without
 # the route from a data pin to its IDDR, and nodump runs without a dump;
-# each expects the script to fail.
+# each expects the script to fail. network gives the copy 3 ns of pips from
+# RXC's DCC to the IDDRs and 1 ns from TXC's DCC to its output register,
+# beyond the assumed network and its skew, and expects both to fail.
 set -euo pipefail
 
 case_name=$1
@@ -66,12 +68,19 @@ mkdir -p "$work"
 dump=$work/postroute.json
 case $case_name in
   good|nodelay) cp "$out/postroute.json" "$dump" ;;
-  missing|nopath)
+  missing|nopath|network)
     python3 - "$out/postroute.json" "$dump" "$case_name" <<'PY'
 import json, sys
 dump = json.load(open(sys.argv[1]))
 if sys.argv[3] == "missing":
     del dump["cells"]["a_rxd[2]$tr_io"]
+elif sys.argv[3] == "network":
+    for net in dump["nets"].values():
+        for user in net["users"]:
+            if user[1] == "CLK" and user[0].startswith(("a_rxd", "a_rx_ctl")):
+                user[2] = 3000
+            if user[1] == "CLK" and user[0] == "a_txc$tr_io$IOL":
+                user[2] = 1000
 else:
     for net in dump["nets"].values():
         net["users"] = [u for u in net["users"] if u[0] != "a_rxd[1]$tr_io$IOL" or u[1] not in ("PADDI", "DI")]
@@ -98,5 +107,7 @@ case $case_name in
   nodelay) [ $status -eq 1 ] && grep -q "^FAIL RGMII receive a0: .*hold margin -" "$work/budget.txt" ;;
   missing) [ $status -eq 1 ] && grep -q "^FAIL .*a_rxd\[2\].* missing" "$work/budget.txt" ;;
   nopath)  [ $status -eq 1 ] && grep -q "^FAIL .*a_rxd\[1\].* no route" "$work/budget.txt" ;;
+  network) [ $status -eq 1 ] && grep -q "^FAIL RGMII receive a0: .*hold margin -" "$work/budget.txt" \
+             && grep -q "^FAIL RGMII transmit a0 at 1000 Mb/s: setup margin -" "$work/budget.txt" ;;
   nodump)  [ $status -eq 2 ] ;;
 esac
