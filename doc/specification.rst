@@ -4841,8 +4841,11 @@ in the following table.
 
 Each unit has its own testbench, run in CI. A test whose name holds
 "catches" or "fails" plants a fault in a copy of the RTL, the testbench or
-the input, and passes only if the check flags it. The unit tests are given
-in the following table.
+the input, and passes only if the check flags it. A test that fails for a
+known reason stays in its list as a listed miss. tests/known_failures.txt
+gives for it the lines that its output must contain and those that it must
+not, and scripts/run_tests.py fails the run if the test passes or fails
+any other way. The unit tests are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -5083,6 +5086,15 @@ in the following table.
        iterations after the least, is stopped, as is a run past its time
        limit, and an iteration line of another form fails the watch.
      - Section 14.7
+   * - sys_run_tests_listed_miss, sys_run_tests_catches_other_failure,
+       sys_run_tests_catches_rejected_line,
+       sys_run_tests_catches_unparsed_list
+     - scripts/run_tests.py on three written tests that fail. A listed
+       test whose output holds its expected line is a listed miss and the
+       run passes. A listed test without that line or with a rejected line
+       fails the run, and so does a list of misses with a line of another
+       form.
+     - Section 16.1
    * - postroute_cdc_fixture_clean, postroute_cdc_catches_unsync,
        postroute_cdc_catches_logic, postroute_cdc_catches_tick_skew,
        postroute_cdc_fails_without_dump
