@@ -2807,15 +2807,19 @@ speed grade 7, and *(routed)* when it comes from a routed design. The
 routed figures are those of the committed seed's whole-device run (netlist
 of 25ea0e7, seed 2, runs/pnr_full_25ea0e7.md), and where that netlist lacks
 the input delay of section 13.1, those of the routed fixture of
-postroute_io_budget_fixture at commit 45d945a. scripts/io_budget.py
+postroute_io_budget_fixture at commit da950aa. scripts/io_budget.py
 extracts every routed figure from a post-route dump, adds the database and
 assumed figures and fails on a negative margin, a missing pin or a missing
 path, so the budget can be checked again for any later run.
 
-nextpnr gives every load of a DCC a route delay of 0, and the Trellis
-database has no figures for the clock networks, so the delay from a DCC
-input through its primary network to any clock pin is taken as 1.5 to
-2.5 ns *(assumed)*. No timer checks that range. The input and output
+nextpnr times every load of a DCC at zero delay, and the Trellis database
+has no figures for the clock networks, so the delay from a DCC input
+through its primary network to any clock pin is taken as 1.5 to 2.5 ns
+*(assumed)*. The post-route dump gives each such load the sum of the pips
+walked from its DCC, which is only a part of that delay. scripts/io_budget.py
+therefore never adds the pips to the assumed network delay or to the
+assumed skew between two networks, and raises either only where the pips
+exceed it. No timer checks that range. The input and output
 buffers of one standard are taken at the same corner on both sides of a
 comparison, so they cancel up to an assumed mismatch.
 
@@ -2852,6 +2856,9 @@ pins. The budget is given in the following table.
      - 0.25 ns on all nine ports
    * - DCC and primary network to the IDDR *(assumed)*
      - 1.5 to 2.5 ns
+   * - Pips from the DCC to the IDDR, inside the row above *(routed,
+       fixture)*
+     - 0.30 ns
    * - Input buffers of RXC and data, same standard, mismatch *(assumed)*
      - +-0.05 ns
    * - Data pin to the IDDR without an input delay *(routed)*
@@ -2865,7 +2872,8 @@ pins. The budget is given in the following table.
      - 1.82 to 2.23 ns
    * - *k* with the input delay
      - -0.68 to 0.83 ns
-   * - **Margin, setup and hold**
+   * - **Margin, setup and hold** (postroute_io_budget_fixture at
+       commit da950aa)
      - **0.07 and 0.06 ns**
 
 Without an input delay the clock network places the RXC edge about 2 ns

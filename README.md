@@ -276,10 +276,12 @@ this one list.
     into every time base and MAC assert that held registers are copied only
     under their toggle and that static settings change only after 16 core
     cycles of disable (bfa7636). RGMII receive closes by 0.07 and 0.06 ns
-    on a routed test design (45d945a) with an 81-step input delay, and only
-    within an assumed primary clock network delay of 1.5 to 2.5 ns, which
-    no timer here models; the whole device has not been routed with the
-    delay, and nothing was measured on hardware. The time base's core copy
+    on a routed test design with an 81-step input delay
+    (postroute_io_budget_fixture at da950aa), and only within an assumed
+    delay of 1.5 to 2.5 ns for the DCC and primary clock network, of which
+    the routed design gives only the pips (0.30 ns) and no timer here
+    models the rest; the whole device has not been routed with the delay,
+    and nothing was measured on hardware. The time base's core copy
     adds the nominal 12.8 ns increment in the cycle that takes the
     snapshot, under 0.07 ns off at 1000 ppm.
 15. The four-state run keeps the RX domains in reset for its whole length,
