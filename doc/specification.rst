@@ -1110,19 +1110,24 @@ following table, where *d* = *s* - *r* as a signed 16-bit number.
    * - *d* >= H or *d* <= -H
      - Rogue, discard
      - None
-   * - 0 < *d* < H
+   * - *d* = 1
      - Pass
+     - slot(*s*) set, *r* = *s*
+   * - 1 < *d* < H
+     - Pass, out of order
      - Slots *r* + 1 to *s* - 1 cleared, slot(*s*) set, *r* = *s*
    * - -H < *d* <= 0, slot(*s*) set
      - Duplicate, discard
      - None
    * - -H < *d* <= 0, slot(*s*) clear
-     - Pass (out of order when *d* < 0)
+     - Pass, out of order when *d* < 0
      - slot(*s*) set
 
 A pass sets the stamp to the current time. The per-stream counters
 count passed, discarded (duplicate), out-of-order, rogue and tagless frames
-and the resets of section 7.6.
+and the resets of section 7.6. A frame passed out of order is counted both
+as passed and as out of order, as frerCpsSeqRcvyOutOfOrderPackets counts
+it in clause 7.4.3.4.
 
 7.4 History Length
 ------------------
@@ -2818,15 +2823,19 @@ speed grade 7, and *(routed)* when it comes from a routed design. The
 routed figures are those of the committed seed's whole-device run (netlist
 of 25ea0e7, seed 2, runs/pnr_full_25ea0e7.md), and where that netlist lacks
 the input delay of section 13.1, those of the routed fixture of
-postroute_io_budget_fixture at commit 45d945a. scripts/io_budget.py
+postroute_io_budget_fixture at commit da950aa. scripts/io_budget.py
 extracts every routed figure from a post-route dump, adds the database and
 assumed figures and fails on a negative margin, a missing pin or a missing
 path, so the budget can be checked again for any later run.
 
-nextpnr gives every load of a DCC a route delay of 0, and the Trellis
-database has no figures for the clock networks, so the delay from a DCC
-input through its primary network to any clock pin is taken as 1.5 to
-2.5 ns *(assumed)*. No timer checks that range. The input and output
+nextpnr times every load of a DCC at zero delay, and the Trellis database
+has no figures for the clock networks, so the delay from a DCC input
+through its primary network to any clock pin is taken as 1.5 to 2.5 ns
+*(assumed)*. The post-route dump gives each such load the sum of the pips
+walked from its DCC, which is only a part of that delay. scripts/io_budget.py
+therefore never adds the pips to the assumed network delay or to the
+assumed skew between two networks, and raises either only where the pips
+exceed it. No timer checks that range. The input and output
 buffers of one standard are taken at the same corner on both sides of a
 comparison, so they cancel up to an assumed mismatch.
 
@@ -2863,6 +2872,9 @@ pins. The budget is given in the following table.
      - 0.25 ns on all nine ports
    * - DCC and primary network to the IDDR *(assumed)*
      - 1.5 to 2.5 ns
+   * - Pips from the DCC to the IDDR, inside the row above *(routed,
+       fixture)*
+     - 0.30 ns
    * - Input buffers of RXC and data, same standard, mismatch *(assumed)*
      - +-0.05 ns
    * - Data pin to the IDDR without an input delay *(routed)*
@@ -2876,7 +2888,8 @@ pins. The budget is given in the following table.
      - 1.82 to 2.23 ns
    * - *k* with the input delay
      - -0.68 to 0.83 ns
-   * - **Margin, setup and hold**
+   * - **Margin, setup and hold** (postroute_io_budget_fixture at
+       commit da950aa)
      - **0.07 and 0.06 ns**
 
 Without an input delay the clock network places the RXC edge about 2 ns
@@ -4852,8 +4865,11 @@ in the following table.
 
 Each unit has its own testbench, run in CI. A test whose name holds
 "catches" or "fails" plants a fault in a copy of the RTL, the testbench or
-the input, and passes only if the check flags it. The unit tests are given
-in the following table.
+the input, and passes only if the check flags it. A test that fails for a
+known reason stays in its list as a listed miss. tests/known_failures.txt
+gives for it the lines that its output must contain and those that it must
+not, and scripts/run_tests.py fails the run if the test passes or fails
+any other way. The unit tests are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -4955,7 +4971,8 @@ in the following table.
      - RTL rules
    * - recovery_state_unit, recovery_state_seeded
      - State engine against the recovery algorithm with frames from both
-       ports, sweep visits, handle resets and MCU requests while frames
+       ports, a skip ahead and a late frame that both count as out of
+       order, sweep visits, handle resets and MCU requests while frames
        wait. The seeded run must catch a copy that clears RecovSeqNum's own
        slot with the run above it.
      - Sections 7.3 to 7.7
@@ -5093,6 +5110,15 @@ in the following table.
        iterations after the least, is stopped, as is a run past its time
        limit, and an iteration line of another form fails the watch.
      - Section 14.7
+   * - sys_run_tests_listed_miss, sys_run_tests_catches_other_failure,
+       sys_run_tests_catches_rejected_line,
+       sys_run_tests_catches_unparsed_list
+     - scripts/run_tests.py on three written tests that fail. A listed
+       test whose output holds its expected line is a listed miss and the
+       run passes. A listed test without that line or with a rejected line
+       fails the run, and so does a list of misses with a line of another
+       form.
+     - Section 16.1
    * - postroute_cdc_fixture_clean, postroute_cdc_catches_unsync,
        postroute_cdc_catches_logic, postroute_cdc_catches_tick_skew,
        postroute_cdc_fails_without_dump
@@ -5102,12 +5128,15 @@ in the following table.
    * - postroute_io_budget_fixture, postroute_io_budget_catches_no_delay,
        postroute_io_budget_catches_missing_pin,
        postroute_io_budget_catches_no_path,
-       postroute_io_budget_fails_without_dump
+       postroute_io_budget_fails_without_dump,
+       postroute_io_budget_catches_slow_network
      - scripts/io_budget.py on a routed fixture with one RGMII port, SPI,
        MDIO, PPS and reset on their device pins. The fixture with the input
        delay passes. Without the delay the receive hold margin must fail,
        and a dump without a data pin's I/O cell, without the route from a
-       data pin to its IDDR, or no dump at all must each fail.
+       data pin to its IDDR, or no dump at all must each fail. A dump whose
+       pips from RXC's DCC (3 ns) and TXC's DCC (1 ns beyond the data's)
+       exceed the assumed network and its skew must fail both budgets.
      - Section 13
    * - postroute_route_globals
      - Ten clocks that clock EBRs: nextpnr leaves two of them unrouted,
