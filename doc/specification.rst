@@ -4778,6 +4778,12 @@ in the following table.
      - Head frame longer than its class's window dropped and counted, later
        frames sent
      - S1, section 9.4
+   * - top_window_rule_unfit_head
+     - A 397-byte head in a 3,304 ns window at the default start delay and
+       guard band, which cannot meet the fit of section 9.2, dropped and
+       counted in DISCARDED and WINDOW_DROPS, the four 64-byte frames behind
+       it sent within ten cycles, gate checker on A0
+     - S1, section 9.4
    * - top_txc_100m_pattern
      - Exactly one TXC rising edge per 40 ns at 100 Mb/s
      - S2, section 4.1

@@ -110,6 +110,7 @@ constexpr Reg mac_rx_oversize {Block::mac, 0x14, "MAC oversize"};
 constexpr Reg mac_rx_overflow {Block::mac, 0x15, "MAC RX FIFO overflows"};
 constexpr Reg mac_rx_truncated {Block::mac, 0x16, "MAC truncated"};
 constexpr Reg mac_tx_frames   {Block::mac, 0x17, "MAC TX frames"};
+constexpr Reg mac_tx_underruns {Block::mac, 0x19, "MAC TX underruns"};
 constexpr Reg host_control    {Block::host_mac, 0x00, "host MAC CONTROL"};
 constexpr Reg host_monitor    {Block::host_mac, 0x02, "host MAC STABLE_TIME"};
 constexpr Reg host_rx_fcs     {Block::host_mac, 0x12, "host MAC FCS errors"};

@@ -1415,6 +1415,71 @@ TOP_TEST(top_head_longer_than_window) {
   checker.run(bench);
 }
 
+// Class 0 is open alone for 3,304 ns of each 30 us cycle. A 397-byte head
+// gives (397 + 8) x 8 ns + 64 ns = 3,304 ns, but its fit from the latest
+// start (section 9.2) needs 512 + 64 + 64 + 91 + 16 + 3,176 = 3,923 ns at
+// the register defaults, so it can never be sent. It must be dropped, and
+// the four 64-byte frames behind it need 1,259 ns each.
+TOP_TEST(top_window_rule_unfit_head) {
+  if (!bring_up(bench)) return;
+  int host = port_of(GROUP_H, 0);
+  int port = port_of(GROUP_A, 0);
+  if (!bench.write(reg::sched_delay_1g, 512, 0, 0) || !bench.write(reg::sched_guard_1g, 64, 0, 0)) return;
+  if (!calibrate_time(bench)) return;
+
+  tsnref::GclConfig config;
+  config.entries = {{0x01, 0, 3'304}, {0xFE, 0, 26'696}};
+  config.cycle_ns = 30'000;
+  config.base_ns = bench.device_ns(bench.sim.now) + 100'000;
+  GateChecker checker;
+  checker.port = port;
+  if (!program_gcl(bench, 0, 0, config)) return;
+  checker.request(bench.sim.now, config);
+  bench.sim.run_for(150 * US);
+  auto window = bench.read(reg::sched_window, 0, 0, 0);
+  std::printf("A0 class 0 longest window %u ns\n", window ? *window : 0);
+
+  // the head, 393 bytes and its FCS, may leave B0 only
+  FrameSpec head;
+  head.vlan_tci = tci(0, 0);
+  head.length = 393;
+  bench.may_drop[port] = true;
+  uint64_t head_id = bench.send(host, head);
+  bench.sim.wait_for([&] { return bench.sim.sources[host]->idle(); }, 10 * US);
+  bench.may_drop[port] = false;
+
+  std::vector<uint64_t> behind;
+  for (int i = 0; i < 4; ++i) {
+    FrameSpec spec;
+    spec.vlan_tci = tci(0, 0);
+    spec.length = 60;
+    behind.push_back(bench.send(host, spec));
+  }
+  fs_t sent = bench.sim.now;
+  bench.drain(10 * 30 * US);
+
+  auto drops = bench.read(reg::sched_window_drops, 0, 0, 0);
+  auto discarded = bench.read(reg::queue_discarded, 0, 0, 0);
+  if (!drops || !discarded) return;
+  bench.check(*drops == 1 && *discarded == 1,
+              "A0 class 0 counts " + std::to_string(*drops) + " window drops and " + std::to_string(*discarded) +
+                  " discarded, expected 1 and 1 for the 397-byte head that fits no window");
+
+  int left = 0;
+  fs_t last = 0;
+  for (const Match& match : bench.board.matches) {
+    if (match.port != port) continue;
+    bench.check(match.id != head_id, "the 397-byte head left A0");
+    if (std::find(behind.begin(), behind.end(), match.id) == behind.end()) continue;
+    ++left;
+    last = std::max(last, match.last_bit);
+  }
+  std::printf("%d of the 4 frames behind the head left A0, the last %s after they were sent\n", left,
+              format_time(last > 0 ? last - sent : 0).c_str());
+  bench.check(left == 4, std::to_string(left) + " of the 4 64-byte frames behind the head left A0 within 10 cycles");
+  checker.run(bench);
+}
+
 // ============================================================================
 // TXC pattern
 // ============================================================================
