@@ -4740,6 +4740,18 @@ in the following table.
        passed, each counted as a host RX overflow, one aborted in the
        tagger, sequence numbers from 0 afterwards
      - Section 3.1, host RX FIFO of section 15.10
+   * - top_disable_keeps_waiting_frame
+     - A0 disabled within the last 1.5 us of a frame with the next one
+       dequeued behind it and enabled 70 us later: the waiting frame leaves
+       after the enable, and every frame in DEQUEUED leaves at the pins or
+       counts as a TX underrun, with TX_FRAMES equal to the frames at the
+       pins
+     - Interface section 7
+   * - top_disable_host_keeps_waiting_frame
+     - H0 disabled within the last 1.5 us of a frame with frames from A0 and
+       B0 queued behind it: a frame leaves after the enable, and every frame
+       not delivered counts in the host queue's DROPPED or DISCARDED
+     - Interface section 7
    * - top_time_step_and_list_switch
      - Time steps back and forward, small and large, and a list switch in
        mid-traffic, gate checker throughout

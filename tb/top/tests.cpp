@@ -1006,6 +1006,135 @@ TOP_TEST(top_host_frames_after_core_reset) {
 }
 
 // ============================================================================
+// Port disable behind a frame on the wire
+// ============================================================================
+// The last rising SCK edge of a one-word write comes 5.6 us after the
+// write starts (56 bits at 10 MHz), and nothing changes ahead of it.
+constexpr fs_t WRITE_EDGE = 5600 * NS;
+
+// Start of frame `index` (from 0) at the port's pins, or -1
+static fs_t frame_start(Bench& bench, int port, size_t index, fs_t timeout) {
+  RgmiiSink& sink = *bench.sim.sinks[port];
+  if (!bench.sim.wait_for([&] { return sink.frames.size() == index && sink.busy(); }, timeout, 20 * NS)) return -1;
+  return bench.sim.now;
+}
+
+// Disables the port 1 us before the frame on the wire ends, checks that
+// the frame is still on the wire after the write, and enables the port
+// again 70 us later. Returns the last SCK edge of the enable.
+static fs_t disable_near_end(Bench& bench, int port, fs_t frame_end) {
+  const Reg& control = group_of(port) == GROUP_H ? reg::host_control : reg::mac_control;
+  int group = group_of(port) == GROUP_B ? 1 : 0;
+  size_t seen = bench.sim.sinks[port]->frames.size();
+  bench.sim.run_until(frame_end - 1 * US - WRITE_EDGE);
+  if (!bench.write(control, 0x2, lane_of(port), group)) return -1;
+  if (!bench.check(bench.sim.sinks[port]->frames.size() == seen && bench.sim.sinks[port]->busy(),
+                   port_name(port) + ": the disable did not land on the frame on the wire"))
+    return -1;
+  bench.sim.run_for(70 * US);
+  fs_t enabled = bench.sim.now + WRITE_EDGE;
+  if (!bench.write(control, 0x3, lane_of(port), group)) return -1;
+  return enabled;
+}
+
+// Seventeen class 0 frames wait in A0's queue while A0 is disabled and
+// then leave back to back. Frame 14, the only long one, is on the wire
+// when A0 is disabled, and frame 15 has been dequeued behind it.
+TOP_TEST(top_disable_keeps_waiting_frame) {
+  if (!bring_up(bench)) return;
+  int host = port_of(GROUP_H, 0);
+  int port = port_of(GROUP_A, 0);
+  if (!bench.write(reg::mac_control, 0x2, 0, 0)) return;
+
+  constexpr int FRAMES = 17;
+  constexpr int ON_WIRE = 13;
+  std::vector<uint64_t> ids;
+  for (int i = 0; i < FRAMES; ++i) {
+    FrameSpec spec;
+    spec.vlan_tci = tci(0, 0);
+    spec.length = i == ON_WIRE ? 1518 : 200;
+    ids.push_back(bench.send(host, spec));
+  }
+  bench.sim.wait_for([&] { return bench.sim.sources[host]->idle(); }, 200 * US);
+  bench.sim.run_for(5 * US);
+  if (!bench.check(bench.sim.sinks[port]->frames.empty(), "A0 sent while disabled")) return;
+  if (!bench.write(reg::mac_control, 0x3, 0, 0)) return;
+
+  fs_t start = frame_start(bench, port, ON_WIRE, 200 * US);
+  if (!bench.check(start >= 0, "frame 14 did not start at A0")) return;
+  fs_t enabled = disable_near_end(bench, port, start + (1522 + 8) * byte_time(true));
+  if (enabled < 0) return;
+  bench.drain(200 * US);
+
+  const Match* waiting = nullptr;
+  for (const Match& match : bench.board.matches)
+    if (match.port == port && match.id == ids[ON_WIRE + 1]) waiting = &match;
+  if (!waiting)
+    bench.fail("frame 15, dequeued behind frame 14 when A0 was disabled, never left A0");
+  else
+    bench.check(waiting->first_bit > enabled, "frame 15 left A0 at " + format_time(waiting->first_bit) +
+                                                  ", before the enable at " + format_time(enabled));
+
+  // every frame dequeued leaves at the pins or is counted
+  auto dequeued = bench.read(reg::sched_dequeued, 0, 0, 0);
+  auto sent = bench.read(reg::mac_tx_frames, 0, 0);
+  auto underruns = bench.read(reg::mac_tx_underruns, 0, 0);
+  if (!dequeued || !sent || !underruns) return;
+  int64_t at_pins = static_cast<int64_t>(bench.sim.sinks[port]->frames.size());
+  std::printf("A0: %u frames dequeued, %lld at the pins, %u counted as sent and %u as underruns\n", *dequeued,
+              static_cast<long long>(at_pins), *sent, *underruns);
+  bench.check(*dequeued == at_pins + *underruns,
+              "A0 dequeued " + std::to_string(*dequeued) + " class 0 frames, but " + std::to_string(at_pins) +
+                  " left at the pins and " + std::to_string(*underruns) + " were counted as TX underruns");
+  bench.check(*sent == at_pins, "A0 TX_FRAMES is " + std::to_string(*sent) + " for " + std::to_string(at_pins) +
+                                    " frames at the pins");
+}
+
+// A0 and B0 each send six long frames toward H0 at line rate, twice what
+// the host link carries, so frames wait in the host queue. H0 is disabled
+// near the end of its sixth frame. The host queue may discard what it
+// holds while the link is down, but the frame already in the TX path must
+// wait and leave after the enable.
+TOP_TEST(top_disable_host_keeps_waiting_frame) {
+  if (!bring_up(bench)) return;
+  int host = port_of(GROUP_H, 0);
+  bench.may_drop[host] = true;
+  for (int i = 0; i < 6; ++i)
+    for (int group = 0; group < 2; ++group) {
+      FrameSpec spec;
+      spec.destination = 0x0200'0000'2000ull;
+      spec.source = 0x0200'0000'3000ull + static_cast<uint64_t>(group);
+      spec.length = 1518;
+      bench.send(port_of(group, 0), spec);
+    }
+
+  constexpr size_t ON_WIRE = 5;
+  fs_t start = frame_start(bench, host, ON_WIRE, 200 * US);
+  if (!bench.check(start >= 0, "the sixth frame did not start at H0")) return;
+  fs_t enabled = disable_near_end(bench, host, start + (1522 + 8) * byte_time(true));
+  if (enabled < 0) return;
+  bench.may_drop[host] = false;
+  bench.drain(200 * US);
+
+  int64_t after = 0;
+  for (const Match& match : bench.board.matches) after += match.port == host && match.first_bit > enabled;
+  int64_t missing = static_cast<int64_t>(bench.board.pending(host));
+  int64_t counted = 0;
+  for (int tc = 0; tc < 8; ++tc) {
+    auto dropped = bench.read(reg::host_dropped, 0, 0, tc);
+    auto discarded = bench.read(reg::host_discarded, 0, 0, tc);
+    if (!dropped || !discarded) return;
+    counted += *dropped + *discarded;
+  }
+  std::printf("H0: %lld frames after the enable, %lld missing, %lld counted as dropped or discarded\n",
+              static_cast<long long>(after), static_cast<long long>(missing), static_cast<long long>(counted));
+  bench.check(after >= 1, "no frame left H0 after the enable, so the frame waiting behind the one on the wire "
+                          "was lost");
+  bench.check(missing == counted, "H0: " + std::to_string(missing) + " frames missing but " +
+                                      std::to_string(counted) + " counted in the host queue's DROPPED and DISCARDED");
+}
+
+// ============================================================================
 // Time steps and list switch
 // ============================================================================
 TOP_TEST(top_time_step_and_list_switch) {
