@@ -4752,6 +4752,12 @@ in the following table.
        B0 queued behind it: a frame leaves after the enable, and every frame
        not delivered counts in the host queue's DROPPED or DISCARDED
      - Interface section 7
+   * - top_tx_reset_host_keeps_queue
+     - A tx reset while frames from A1 and B1 wait in the host queue toward
+       H1 at 100 Mb/s, landing 2 us before the end of a frame: H1 loses at
+       most that frame and the one in its TX path, and the host queue
+       discards no head frame
+     - Section 3.1, interface section 7
    * - top_time_step_and_list_switch
      - Time steps back and forward, small and large, and a list switch in
        mid-traffic, gate checker throughout

@@ -1135,6 +1135,54 @@ TOP_TEST(top_disable_host_keeps_waiting_frame) {
 }
 
 // ============================================================================
+// Host queue across a tx reset
+// ============================================================================
+// A1 and B1 each send eight frames toward H1 at 100 Mb/s, so frames wait in
+// the host queue. A tx reset lands 2 us before the end of H1's fourth
+// frame, when the fifth is in the TX path. H1 may lose those two, and the
+// queue keeps the rest.
+TOP_TEST(top_tx_reset_host_keeps_queue) {
+  if (!bring_up(bench, true, false)) return;
+  int host = port_of(GROUP_H, 1);
+  for (int i = 0; i < 8; ++i)
+    for (int group = 0; group < 2; ++group) {
+      FrameSpec spec;
+      spec.destination = 0x0200'0000'2001ull;
+      spec.source = 0x0200'0000'3001ull + static_cast<uint64_t>(group);
+      spec.length = 300;
+      bench.send(port_of(group, 1), spec);
+    }
+
+  fs_t start = frame_start(bench, host, 3, 400 * US);
+  if (!bench.check(start >= 0, "the fourth frame did not start at H1")) return;
+  bench.sim.run_until(start + (304 + 8) * byte_time(false) - 2 * US - WRITE_EDGE);
+  bench.sim.sinks[host]->allow_cut = true;
+  std::vector<std::pair<int, uint64_t>> exposed = bench.board.allow_pending_drops();
+  if (!bench.write(reg::sys_soft_reset, 2)) return;
+  bench.drain(600 * US);
+  bench.sim.sinks[host]->allow_cut = false;
+
+  std::set<uint64_t> arrived;
+  for (const Match& match : bench.board.matches)
+    if (match.port == host) arrived.insert(match.id);
+  int lost = 0;
+  for (const auto& frame : exposed) lost += frame.first == host && !arrived.count(frame.second);
+  uint32_t discarded = 0;
+  for (int tc = 0; tc < 8; ++tc) {
+    auto count = bench.read(reg::host_discarded, 1, 0, tc);
+    if (!count) return;
+    discarded += *count;
+  }
+  std::printf("H1: %zu of 16 frames delivered, %d lost in the tx reset, %lld cut on the wire, %u discarded by "
+              "the host queue\n", arrived.size(), lost, static_cast<long long>(bench.sim.sinks[host]->cut_frames),
+              discarded);
+  bench.check(discarded == 0, "DISCARDED of the lane 1 host queue reads " + std::to_string(discarded) +
+                                  " after a tx reset, expected 0");
+  bench.check(lost <= 2, "H1 lost " + std::to_string(lost) +
+                             " frames in a tx reset, more than the frame cut on the wire and the one in its TX path");
+}
+
+// ============================================================================
 // Time steps and list switch
 // ============================================================================
 TOP_TEST(top_time_step_and_list_switch) {
