@@ -4816,6 +4816,12 @@ in the following table.
        top_model_cex_4, top_model_cex_5
      - One test per counterexample that the recovery models found
      - Section 7.7
+   * - top_recovery_out_of_order_skip
+     - One stream on A0 with sequence numbers s, s + 1, s + 2, s + 5, s + 4
+       and s + 6: all six pass, and the handle counts 2 out of order, the
+       skip ahead by 3 and the late frame, as the VectorRecoveryAlgorithm of
+       IEEE 802.1CB counts them
+     - Section 7.3
    * - top_mdio_phy_access
      - Each MDIO bus reads a PHY identifier, writes a PHY register and
        reads it back, polling busy and done, and raises its interrupt bit

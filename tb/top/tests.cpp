@@ -1932,6 +1932,33 @@ TOP_TEST(top_model_cex_5) {
 }
 
 // ============================================================================
+// Out-of-order count
+// ============================================================================
+// In the VectorRecoveryAlgorithm of IEEE 802.1CB (clause 7.4.3.4) a passed
+// frame whose delta is not 1 counts as out of order. Of s, s + 1, s + 2,
+// s + 5, s + 4 and s + 6, that is s + 5, which skips ahead by 3, and the
+// late s + 4.
+TOP_TEST(top_recovery_out_of_order_skip) {
+  if (!bring_up(bench)) return;
+  if (!bench.load_rx_streams(0, stream_entries(0, 4))) return;
+  constexpr int HANDLE = 2;
+  constexpr uint16_t FIRST = 300;
+  for (uint16_t offset : {0, 1, 2, 5, 4, 6})
+    bench.send(port_of(GROUP_A, 0), network_stream_frame(0, HANDLE, 1, static_cast<uint16_t>(FIRST + offset), 100), 40);
+  bench.check(bench.drain(100 * US), "the six frames did not all reach H0");
+
+  auto device = read_handle(bench, 0, HANDLE);
+  if (!device) return;
+  std::printf("handle %d: passed %u, duplicates %u, out of order %u, rogue %u\n", HANDLE, device->passed,
+              device->duplicates, device->out_of_order, device->rogue);
+  bench.check(device->out_of_order == 2,
+              "out-of-order count " + std::to_string(device->out_of_order) + ", expected 2 (s + 5 and s + 4)");
+  bench.check(device->passed == 6 && device->duplicates == 0 && device->rogue == 0,
+              "handle counts " + std::to_string(device->passed) + " passed, " + std::to_string(device->duplicates) +
+                  " duplicates and " + std::to_string(device->rogue) + " rogue, expected 6, 0 and 0");
+}
+
+// ============================================================================
 // Host queue stall
 // ============================================================================
 // A0 and B0 each send a different stream at line rate toward H0, twice what
