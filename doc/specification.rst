@@ -4769,6 +4769,24 @@ in the following table.
        passed, each counted as a host RX overflow, one aborted in the
        tagger, sequence numbers from 0 afterwards
      - Section 3.1, host RX FIFO of section 15.10
+   * - top_disable_keeps_waiting_frame
+     - A0 disabled within the last 1.5 us of a frame with the next one
+       dequeued behind it and enabled 70 us later: the waiting frame leaves
+       after the enable, and every frame in DEQUEUED leaves at the pins or
+       counts as a TX underrun, with TX_FRAMES equal to the frames at the
+       pins
+     - Interface section 7
+   * - top_disable_host_keeps_waiting_frame
+     - H0 disabled within the last 1.5 us of a frame with frames from A0 and
+       B0 queued behind it: a frame leaves after the enable, and every frame
+       not delivered counts in the host queue's DROPPED or DISCARDED
+     - Interface section 7
+   * - top_tx_reset_host_keeps_queue
+     - A tx reset while frames from A1 and B1 wait in the host queue toward
+       H1 at 100 Mb/s, landing 2 us before the end of a frame: H1 loses at
+       most that frame and the one in its TX path, and the host queue
+       discards no head frame
+     - Section 3.1, interface section 7
    * - top_time_step_and_list_switch
      - Time steps back and forward, small and large, and a list switch in
        mid-traffic, gate checker throughout
@@ -4807,6 +4825,12 @@ in the following table.
      - Head frame longer than its class's window dropped and counted, later
        frames sent
      - S1, section 9.4
+   * - top_window_rule_unfit_head
+     - A 397-byte head in a 3,304 ns window at the default start delay and
+       guard band, which cannot meet the fit of section 9.2, dropped and
+       counted in DISCARDED and WINDOW_DROPS, the four 64-byte frames behind
+       it sent within ten cycles, gate checker on A0
+     - S1, section 9.4
    * - top_txc_100m_pattern
      - Exactly one TXC rising edge per 40 ns at 100 Mb/s
      - S2, section 4.1
@@ -4821,6 +4845,12 @@ in the following table.
        top_model_cex_4, top_model_cex_5
      - One test per counterexample that the recovery models found
      - Section 7.7
+   * - top_recovery_out_of_order_skip
+     - One stream on A0 with sequence numbers s, s + 1, s + 2, s + 5, s + 4
+       and s + 6: all six pass, and the handle counts 2 out of order, the
+       skip ahead by 3 and the late frame, as the VectorRecoveryAlgorithm of
+       IEEE 802.1CB counts them
+     - Section 7.3
    * - top_mdio_phy_access
      - Each MDIO bus reads a PHY identifier, writes a PHY register and
        reads it back, polling busy and done, and raises its interrupt bit

@@ -1006,6 +1006,183 @@ TOP_TEST(top_host_frames_after_core_reset) {
 }
 
 // ============================================================================
+// Port disable behind a frame on the wire
+// ============================================================================
+// The last rising SCK edge of a one-word write comes 5.6 us after the
+// write starts (56 bits at 10 MHz), and nothing changes ahead of it.
+constexpr fs_t WRITE_EDGE = 5600 * NS;
+
+// Start of frame `index` (from 0) at the port's pins, or -1
+static fs_t frame_start(Bench& bench, int port, size_t index, fs_t timeout) {
+  RgmiiSink& sink = *bench.sim.sinks[port];
+  if (!bench.sim.wait_for([&] { return sink.frames.size() == index && sink.busy(); }, timeout, 20 * NS)) return -1;
+  return bench.sim.now;
+}
+
+// Disables the port 1 us before the frame on the wire ends, checks that
+// the frame is still on the wire after the write, and enables the port
+// again 70 us later. Returns the last SCK edge of the enable.
+static fs_t disable_near_end(Bench& bench, int port, fs_t frame_end) {
+  const Reg& control = group_of(port) == GROUP_H ? reg::host_control : reg::mac_control;
+  int group = group_of(port) == GROUP_B ? 1 : 0;
+  size_t seen = bench.sim.sinks[port]->frames.size();
+  bench.sim.run_until(frame_end - 1 * US - WRITE_EDGE);
+  if (!bench.write(control, 0x2, lane_of(port), group)) return -1;
+  if (!bench.check(bench.sim.sinks[port]->frames.size() == seen && bench.sim.sinks[port]->busy(),
+                   port_name(port) + ": the disable did not land on the frame on the wire"))
+    return -1;
+  bench.sim.run_for(70 * US);
+  fs_t enabled = bench.sim.now + WRITE_EDGE;
+  if (!bench.write(control, 0x3, lane_of(port), group)) return -1;
+  return enabled;
+}
+
+// Seventeen class 0 frames wait in A0's queue while A0 is disabled and
+// then leave back to back. Frame 14, the only long one, is on the wire
+// when A0 is disabled, and frame 15 has been dequeued behind it.
+TOP_TEST(top_disable_keeps_waiting_frame) {
+  if (!bring_up(bench)) return;
+  int host = port_of(GROUP_H, 0);
+  int port = port_of(GROUP_A, 0);
+  if (!bench.write(reg::mac_control, 0x2, 0, 0)) return;
+
+  constexpr int FRAMES = 17;
+  constexpr int ON_WIRE = 13;
+  std::vector<uint64_t> ids;
+  for (int i = 0; i < FRAMES; ++i) {
+    FrameSpec spec;
+    spec.vlan_tci = tci(0, 0);
+    spec.length = i == ON_WIRE ? 1518 : 200;
+    ids.push_back(bench.send(host, spec));
+  }
+  bench.sim.wait_for([&] { return bench.sim.sources[host]->idle(); }, 200 * US);
+  bench.sim.run_for(5 * US);
+  if (!bench.check(bench.sim.sinks[port]->frames.empty(), "A0 sent while disabled")) return;
+  if (!bench.write(reg::mac_control, 0x3, 0, 0)) return;
+
+  fs_t start = frame_start(bench, port, ON_WIRE, 200 * US);
+  if (!bench.check(start >= 0, "frame 14 did not start at A0")) return;
+  fs_t enabled = disable_near_end(bench, port, start + (1522 + 8) * byte_time(true));
+  if (enabled < 0) return;
+  bench.drain(200 * US);
+
+  const Match* waiting = nullptr;
+  for (const Match& match : bench.board.matches)
+    if (match.port == port && match.id == ids[ON_WIRE + 1]) waiting = &match;
+  if (!waiting)
+    bench.fail("frame 15, dequeued behind frame 14 when A0 was disabled, never left A0");
+  else
+    bench.check(waiting->first_bit > enabled, "frame 15 left A0 at " + format_time(waiting->first_bit) +
+                                                  ", before the enable at " + format_time(enabled));
+
+  // every frame dequeued leaves at the pins or is counted
+  auto dequeued = bench.read(reg::sched_dequeued, 0, 0, 0);
+  auto sent = bench.read(reg::mac_tx_frames, 0, 0);
+  auto underruns = bench.read(reg::mac_tx_underruns, 0, 0);
+  if (!dequeued || !sent || !underruns) return;
+  int64_t at_pins = static_cast<int64_t>(bench.sim.sinks[port]->frames.size());
+  std::printf("A0: %u frames dequeued, %lld at the pins, %u counted as sent and %u as underruns\n", *dequeued,
+              static_cast<long long>(at_pins), *sent, *underruns);
+  bench.check(*dequeued == at_pins + *underruns,
+              "A0 dequeued " + std::to_string(*dequeued) + " class 0 frames, but " + std::to_string(at_pins) +
+                  " left at the pins and " + std::to_string(*underruns) + " were counted as TX underruns");
+  bench.check(*sent == at_pins, "A0 TX_FRAMES is " + std::to_string(*sent) + " for " + std::to_string(at_pins) +
+                                    " frames at the pins");
+}
+
+// A0 and B0 each send six long frames toward H0 at line rate, twice what
+// the host link carries, so frames wait in the host queue. H0 is disabled
+// near the end of its sixth frame. The host queue may discard what it
+// holds while the link is down, but the frame already in the TX path must
+// wait and leave after the enable.
+TOP_TEST(top_disable_host_keeps_waiting_frame) {
+  if (!bring_up(bench)) return;
+  int host = port_of(GROUP_H, 0);
+  bench.may_drop[host] = true;
+  for (int i = 0; i < 6; ++i)
+    for (int group = 0; group < 2; ++group) {
+      FrameSpec spec;
+      spec.destination = 0x0200'0000'2000ull;
+      spec.source = 0x0200'0000'3000ull + static_cast<uint64_t>(group);
+      spec.length = 1518;
+      bench.send(port_of(group, 0), spec);
+    }
+
+  constexpr size_t ON_WIRE = 5;
+  fs_t start = frame_start(bench, host, ON_WIRE, 200 * US);
+  if (!bench.check(start >= 0, "the sixth frame did not start at H0")) return;
+  fs_t enabled = disable_near_end(bench, host, start + (1522 + 8) * byte_time(true));
+  if (enabled < 0) return;
+  bench.may_drop[host] = false;
+  bench.drain(200 * US);
+
+  int64_t after = 0;
+  for (const Match& match : bench.board.matches) after += match.port == host && match.first_bit > enabled;
+  int64_t missing = static_cast<int64_t>(bench.board.pending(host));
+  int64_t counted = 0;
+  for (int tc = 0; tc < 8; ++tc) {
+    auto dropped = bench.read(reg::host_dropped, 0, 0, tc);
+    auto discarded = bench.read(reg::host_discarded, 0, 0, tc);
+    if (!dropped || !discarded) return;
+    counted += *dropped + *discarded;
+  }
+  std::printf("H0: %lld frames after the enable, %lld missing, %lld counted as dropped or discarded\n",
+              static_cast<long long>(after), static_cast<long long>(missing), static_cast<long long>(counted));
+  bench.check(after >= 1, "no frame left H0 after the enable, so the frame waiting behind the one on the wire "
+                          "was lost");
+  bench.check(missing == counted, "H0: " + std::to_string(missing) + " frames missing but " +
+                                      std::to_string(counted) + " counted in the host queue's DROPPED and DISCARDED");
+}
+
+// ============================================================================
+// Host queue across a tx reset
+// ============================================================================
+// A1 and B1 each send eight frames toward H1 at 100 Mb/s, so frames wait in
+// the host queue. A tx reset lands 2 us before the end of H1's fourth
+// frame, when the fifth is in the TX path. H1 may lose those two, and the
+// queue keeps the rest.
+TOP_TEST(top_tx_reset_host_keeps_queue) {
+  if (!bring_up(bench, true, false)) return;
+  int host = port_of(GROUP_H, 1);
+  for (int i = 0; i < 8; ++i)
+    for (int group = 0; group < 2; ++group) {
+      FrameSpec spec;
+      spec.destination = 0x0200'0000'2001ull;
+      spec.source = 0x0200'0000'3001ull + static_cast<uint64_t>(group);
+      spec.length = 300;
+      bench.send(port_of(group, 1), spec);
+    }
+
+  fs_t start = frame_start(bench, host, 3, 400 * US);
+  if (!bench.check(start >= 0, "the fourth frame did not start at H1")) return;
+  bench.sim.run_until(start + (304 + 8) * byte_time(false) - 2 * US - WRITE_EDGE);
+  bench.sim.sinks[host]->allow_cut = true;
+  std::vector<std::pair<int, uint64_t>> exposed = bench.board.allow_pending_drops();
+  if (!bench.write(reg::sys_soft_reset, 2)) return;
+  bench.drain(600 * US);
+  bench.sim.sinks[host]->allow_cut = false;
+
+  std::set<uint64_t> arrived;
+  for (const Match& match : bench.board.matches)
+    if (match.port == host) arrived.insert(match.id);
+  int lost = 0;
+  for (const auto& frame : exposed) lost += frame.first == host && !arrived.count(frame.second);
+  uint32_t discarded = 0;
+  for (int tc = 0; tc < 8; ++tc) {
+    auto count = bench.read(reg::host_discarded, 1, 0, tc);
+    if (!count) return;
+    discarded += *count;
+  }
+  std::printf("H1: %zu of 16 frames delivered, %d lost in the tx reset, %lld cut on the wire, %u discarded by "
+              "the host queue\n", arrived.size(), lost, static_cast<long long>(bench.sim.sinks[host]->cut_frames),
+              discarded);
+  bench.check(discarded == 0, "DISCARDED of the lane 1 host queue reads " + std::to_string(discarded) +
+                                  " after a tx reset, expected 0");
+  bench.check(lost <= 2, "H1 lost " + std::to_string(lost) +
+                             " frames in a tx reset, more than the frame cut on the wire and the one in its TX path");
+}
+
+// ============================================================================
 // Time steps and list switch
 // ============================================================================
 TOP_TEST(top_time_step_and_list_switch) {
@@ -1415,6 +1592,71 @@ TOP_TEST(top_head_longer_than_window) {
   checker.run(bench);
 }
 
+// Class 0 is open alone for 3,304 ns of each 30 us cycle. A 397-byte head
+// gives (397 + 8) x 8 ns + 64 ns = 3,304 ns, but its fit from the latest
+// start (section 9.2) needs 512 + 64 + 64 + 91 + 16 + 3,176 = 3,923 ns at
+// the register defaults, so it can never be sent. It must be dropped, and
+// the four 64-byte frames behind it need 1,259 ns each.
+TOP_TEST(top_window_rule_unfit_head) {
+  if (!bring_up(bench)) return;
+  int host = port_of(GROUP_H, 0);
+  int port = port_of(GROUP_A, 0);
+  if (!bench.write(reg::sched_delay_1g, 512, 0, 0) || !bench.write(reg::sched_guard_1g, 64, 0, 0)) return;
+  if (!calibrate_time(bench)) return;
+
+  tsnref::GclConfig config;
+  config.entries = {{0x01, 0, 3'304}, {0xFE, 0, 26'696}};
+  config.cycle_ns = 30'000;
+  config.base_ns = bench.device_ns(bench.sim.now) + 100'000;
+  GateChecker checker;
+  checker.port = port;
+  if (!program_gcl(bench, 0, 0, config)) return;
+  checker.request(bench.sim.now, config);
+  bench.sim.run_for(150 * US);
+  auto window = bench.read(reg::sched_window, 0, 0, 0);
+  std::printf("A0 class 0 longest window %u ns\n", window ? *window : 0);
+
+  // the head, 393 bytes and its FCS, may leave B0 only
+  FrameSpec head;
+  head.vlan_tci = tci(0, 0);
+  head.length = 393;
+  bench.may_drop[port] = true;
+  uint64_t head_id = bench.send(host, head);
+  bench.sim.wait_for([&] { return bench.sim.sources[host]->idle(); }, 10 * US);
+  bench.may_drop[port] = false;
+
+  std::vector<uint64_t> behind;
+  for (int i = 0; i < 4; ++i) {
+    FrameSpec spec;
+    spec.vlan_tci = tci(0, 0);
+    spec.length = 60;
+    behind.push_back(bench.send(host, spec));
+  }
+  fs_t sent = bench.sim.now;
+  bench.drain(10 * 30 * US);
+
+  auto drops = bench.read(reg::sched_window_drops, 0, 0, 0);
+  auto discarded = bench.read(reg::queue_discarded, 0, 0, 0);
+  if (!drops || !discarded) return;
+  bench.check(*drops == 1 && *discarded == 1,
+              "A0 class 0 counts " + std::to_string(*drops) + " window drops and " + std::to_string(*discarded) +
+                  " discarded, expected 1 and 1 for the 397-byte head that fits no window");
+
+  int left = 0;
+  fs_t last = 0;
+  for (const Match& match : bench.board.matches) {
+    if (match.port != port) continue;
+    bench.check(match.id != head_id, "the 397-byte head left A0");
+    if (std::find(behind.begin(), behind.end(), match.id) == behind.end()) continue;
+    ++left;
+    last = std::max(last, match.last_bit);
+  }
+  std::printf("%d of the 4 frames behind the head left A0, the last %s after they were sent\n", left,
+              format_time(last > 0 ? last - sent : 0).c_str());
+  bench.check(left == 4, std::to_string(left) + " of the 4 64-byte frames behind the head left A0 within 10 cycles");
+  checker.run(bench);
+}
+
 // ============================================================================
 // TXC pattern
 // ============================================================================
@@ -1687,6 +1929,33 @@ TOP_TEST(top_model_cex_5) {
               "passed, duplicates and rogue do not add up to the frames received");
   bench.check(static_cast<int>(device->resets) == resets, "not every handle reset was counted");
   bench.check(ids.size() == static_cast<size_t>(frames / 2), "some sequence number never reached the host");
+}
+
+// ============================================================================
+// Out-of-order count
+// ============================================================================
+// In the VectorRecoveryAlgorithm of IEEE 802.1CB (clause 7.4.3.4) a passed
+// frame whose delta is not 1 counts as out of order. Of s, s + 1, s + 2,
+// s + 5, s + 4 and s + 6, that is s + 5, which skips ahead by 3, and the
+// late s + 4.
+TOP_TEST(top_recovery_out_of_order_skip) {
+  if (!bring_up(bench)) return;
+  if (!bench.load_rx_streams(0, stream_entries(0, 4))) return;
+  constexpr int HANDLE = 2;
+  constexpr uint16_t FIRST = 300;
+  for (uint16_t offset : {0, 1, 2, 5, 4, 6})
+    bench.send(port_of(GROUP_A, 0), network_stream_frame(0, HANDLE, 1, static_cast<uint16_t>(FIRST + offset), 100), 40);
+  bench.check(bench.drain(100 * US), "the six frames did not all reach H0");
+
+  auto device = read_handle(bench, 0, HANDLE);
+  if (!device) return;
+  std::printf("handle %d: passed %u, duplicates %u, out of order %u, rogue %u\n", HANDLE, device->passed,
+              device->duplicates, device->out_of_order, device->rogue);
+  bench.check(device->out_of_order == 2,
+              "out-of-order count " + std::to_string(device->out_of_order) + ", expected 2 (s + 5 and s + 4)");
+  bench.check(device->passed == 6 && device->duplicates == 0 && device->rogue == 0,
+              "handle counts " + std::to_string(device->passed) + " passed, " + std::to_string(device->duplicates) +
+                  " duplicates and " + std::to_string(device->rogue) + " rogue, expected 6, 0 and 0");
 }
 
 // ============================================================================
