@@ -4852,6 +4852,18 @@ in the following table.
        alone in mid-traffic, in distributed RAM and EBR and at several
        clock ratios
      - Sections 3.2, 3.3
+   * - mac_fifo_far_reset_phase_plain, mac_fifo_far_reset_phase_drain,
+       mac_fifo_far_reset_phase_block,
+       mac_fifo_far_reset_phase_drain_block,
+       mac_fifo_far_reset_phase_ratio
+     - Each side reset alone in mid-traffic at a random phase of the other
+       clock, clear of every edge, in distributed RAM and EBR, with and
+       without drain and at a 5:1 clock ratio. While its own reset is
+       released, every output of a side (r_data only under r_valid)
+       changes only at a rising edge of that side's clock. Every word
+       taken is one that was pushed and not yet taken, with each bit that
+       moved between two edges taken either old or new.
+     - Sections 3.1, 3.2
    * - mac_net_basic_1g, mac_net_basic_100m, mac_host_basic_1g,
        mac_host_basic_100m
      - RGMII frames both ways with errors, stalls and a drifting RX clock,
@@ -4886,6 +4898,10 @@ in the following table.
      - Section 4, interface section 7
    * - mac_fifo_check_fails, mac_check_fails_rx, mac_check_fails_tx
      - The FIFO and MAC scoreboards each flag one wrong expected word
+     - Testbench self-checks
+   * - mac_fifo_edge_check_fails
+     - The FIFO testbench's clock-edge check, with every edge stamped
+       0.5 ns early, flags outputs of both sides
      - Testbench self-checks
    * - mac_pending_check_fails, mac_truncate_check_fails
      - A copy of the MAC RTL whose first counter keeps its pending count

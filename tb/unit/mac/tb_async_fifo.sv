@@ -19,6 +19,7 @@ module tb_async_fifo;
   int      resets  = 40;
   int      seed    = 1;
   int      broken  = 0;
+  bit      phase   = 1'b0;
 
   logic wclk = 1'b0;
   logic rclk = 1'b0;
@@ -31,11 +32,28 @@ module tb_async_fifo;
     void'($value$plusargs("resets=%d", resets));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("broken=%d", broken));
+    phase = $test$plusargs("phase");
     void'($urandom(seed));
   end
 
-  always #(wperiod / 2) wclk = ~wclk;
-  always #(rperiod / 2) rclk = ~rclk;
+  // Each rising edge is time-stamped before the clock moves, so every change
+  // it causes comes after the stamp in the same time step
+  realtime w_edge   = 0.0;
+  realtime r_edge   = 0.0;
+  realtime w_toggle = 0.0;
+  realtime r_toggle = 0.0;
+
+  always #(wperiod / 2) begin
+    w_toggle = $realtime;
+    if (!wclk) w_edge = $realtime;
+    wclk = ~wclk;
+  end
+
+  always #(rperiod / 2) begin
+    r_toggle = $realtime;
+    if (!rclk) r_edge = $realtime;
+    rclk = ~rclk;
+  end
 
   // ==========================================================================
   // Device under test
@@ -68,6 +86,8 @@ module tb_async_fifo;
   // ==========================================================================
   logic [DATA_W-1:0] expected [$];
   logic [DATA_W-1:0] pending  [$];
+  logic [DATA_W-1:0] doomed   [$];
+  bit                discard = 1'b0;
   int                sequence_number = 1;
   int                delivered = 0;
   int                errors = 0;
@@ -89,10 +109,11 @@ module tb_async_fifo;
       if (w_valid && w_ready) pending.push_back(w_data);
       if (w_commit) begin
         if ($test$plusargs("debug")) $display("%0t commit %0d words from %h", $realtime, pending.size(), pending.size() ? pending[0] : 0);
-        foreach (pending[i]) expected.push_back(pending[i]);
+        if (!discard) foreach (pending[i]) expected.push_back(pending[i]);
         pending.delete();
       end
     end
+
     if (!wrst_n || FRAMES && !w_running) begin
       // A frame open across a FIFO reset is abandoned, as the MAC does
       pending.delete();
@@ -148,18 +169,61 @@ module tb_async_fifo;
   // ==========================================================================
   // Reader
   // ==========================================================================
+  // With +phase the reader captures as its flops would. A bit that moved
+  // off the clock edge since the last one reaches them along its own path,
+  // so each such bit is taken either as launched or as it is now.
+  logic              r_valid_launched;
+  logic [DATA_W-1:0] r_data_launched;
+  bit                r_moved = 1'b0;
+  bit                r_quiet = 1'b0;
+  logic              valid_taken;
+  logic [DATA_W-1:0] data_taken;
+  logic [DATA_W-1:0] bit_old;
+  int                doomed_taken = 0;
+  int                mixed_takes = 0;
+  int                torn_takes = 0;
+  int                errors_before;
+
   always @(posedge rclk) begin
-    if (rrst_n && r_valid && r_ready) begin
-      if (expected.size() == 0) begin
-        fail($sformatf("word %h read with nothing expected", r_data));
+    valid_taken = r_valid;
+    data_taken  = r_data;
+    if (phase && r_moved) begin
+      valid_taken = $urandom_range(0, 1) ? r_valid_launched : r_valid;
+      bit_old     = {$urandom, $urandom};
+      data_taken  = (r_data_launched & bit_old) | (r_data & ~bit_old);
+    end
+    r_valid_launched = r_valid;
+    r_data_launched  = r_data;
+
+    // The reader takes nothing at the edge that releases its own reset
+    if (rrst_n && !r_quiet && valid_taken && r_ready) begin
+      errors_before = errors;
+      if (doomed.size() != 0) begin
+        if (data_taken !== doomed[0]) fail($sformatf("read %h, expected %h committed before the FIFO reset", data_taken, doomed[0]));
+        void'(doomed.pop_front());
+        doomed_taken++;
+      end else if (expected.size() == 0) begin
+        fail($sformatf("word %h read with nothing expected", data_taken));
       end else begin
-        if (r_data !== expected[0]) fail($sformatf("read %h, expected %h", r_data, expected[0]));
+        if (data_taken !== expected[0]) fail($sformatf("read %h, expected %h", data_taken, expected[0]));
         void'(expected.pop_front());
         delivered++;
         // Planted fault: forget one expected word, which the check must catch
-        if (broken != 0 && delivered == 500 && expected.size() > 0) void'(expected.pop_front());
+        if (broken == 1 && delivered == 500 && expected.size() > 0) void'(expected.pop_front());
       end
+      if (r_moved) mixed_takes++;
+      if (r_moved && errors != errors_before) torn_takes++;
     end
+
+    // Words committed before a write reset are lost once the read side has
+    // stopped for the FIFO reset. Words pushed after a read reset are lost
+    // until the read side runs again, because the write side must have been
+    // reset by then and cannot run before it.
+    if (!r_running) doomed.delete();
+    if (rrst_n && r_running) discard = 1'b0;
+    if (rrst_n) r_quiet = 1'b0;
+    r_moved = 1'b0;
+
     if (rrst_n && r_flush && $test$plusargs("debug")) $display("%0t flush, %0d expected", $realtime, expected.size());
     if (rrst_n && r_flush) begin
       if (expected.size() != 0) fail($sformatf("flush with %0d committed words undelivered", expected.size()));
@@ -197,20 +261,126 @@ module tb_async_fifo;
   end
 
   // ==========================================================================
+  // Own-edge rule
+  // ==========================================================================
+  // With +phase every output that a domain reads may change only at a rising
+  // edge of that domain's clock, or while that domain's own reset is
+  // asserted. A change in the time step of the edge counts as at the edge.
+  // r_data matters only under r_valid, since distributed RAM is read straight
+  // at the read pointer and shows a word written to an empty FIFO's head.
+  int                off_edge [string];
+  logic              w_ready_seen;
+  logic              w_running_seen;
+  logic              w_room_seen;
+  logic [ADDR_W:0]   w_free_seen;
+  logic [ADDR_W-1:0] w_addr_seen;
+  logic              r_valid_seen;
+  logic [DATA_W-1:0] r_data_seen;
+  logic [ADDR_W:0]   r_level_seen;
+  logic              r_running_seen;
+  logic              r_flush_seen;
+  logic              r_open_seen;
+
+  task automatic moved_off_edge(input string name, input string clock, input realtime since);
+    off_edge[name] = off_edge.exists(name) ? off_edge[name] + 1 : 1;
+    fail($sformatf("%s changed off its %s edge, %0.3f ns after it, own reset released (wrst_n %b, rrst_n %b)",
+                   name, clock, since, wrst_n, rrst_n));
+  endtask
+
+  // Planted fault: edges stamped 0.5 ns early, which the rule must catch
+  function automatic realtime stamp(input realtime at);
+    return broken == 2 ? at - 0.5 : at;
+  endfunction
+
+  always @(w_ready, w_running, w_room, w_free, w_addr) begin
+    if (phase && wrst_n && $realtime != stamp(w_edge)) begin
+      if (w_ready   !== w_ready_seen)   moved_off_edge("w_ready",   "wclk", $realtime - w_edge);
+      if (w_running !== w_running_seen) moved_off_edge("w_running", "wclk", $realtime - w_edge);
+      if (w_room    !== w_room_seen)    moved_off_edge("w_room",    "wclk", $realtime - w_edge);
+      if (w_free    !== w_free_seen)    moved_off_edge("w_free",    "wclk", $realtime - w_edge);
+      if (w_addr    !== w_addr_seen)    moved_off_edge("w_addr",    "wclk", $realtime - w_edge);
+    end
+    w_ready_seen   = w_ready;
+    w_running_seen = w_running;
+    w_room_seen    = w_room;
+    w_free_seen    = w_free;
+    w_addr_seen    = w_addr;
+  end
+
+  always @(r_valid, r_data, r_level, r_running, r_flush, r_open) begin
+    if ($realtime == r_edge) begin
+      r_valid_launched = r_valid;
+      r_data_launched  = r_data;
+    end else if (r_valid !== r_valid_seen || r_data !== r_data_seen) begin
+      r_moved = 1'b1;
+    end
+    if (phase && rrst_n && $realtime != stamp(r_edge)) begin
+      if (r_valid   !== r_valid_seen)   moved_off_edge("r_valid",   "rclk", $realtime - r_edge);
+      if (r_data    !== r_data_seen && (r_valid_launched || r_valid))
+                                        moved_off_edge("r_data",    "rclk", $realtime - r_edge);
+      if (r_level   !== r_level_seen)   moved_off_edge("r_level",   "rclk", $realtime - r_edge);
+      if (r_running !== r_running_seen) moved_off_edge("r_running", "rclk", $realtime - r_edge);
+      if (r_flush   !== r_flush_seen)   moved_off_edge("r_flush",   "rclk", $realtime - r_edge);
+      if (r_open    !== r_open_seen)    moved_off_edge("r_open",    "rclk", $realtime - r_edge);
+    end
+    r_valid_seen   = r_valid;
+    r_data_seen    = r_data;
+    r_level_seen   = r_level;
+    r_running_seen = r_running;
+    r_flush_seen   = r_flush;
+    r_open_seen    = r_open;
+  end
+
+  // ==========================================================================
   // Reset rules
   // ==========================================================================
   // Sampled mid-cycle, since a reset may start on a clock edge
   always @(negedge wclk) if (!wrst_n && w_ready) fail("write side ready in its domain reset");
   always @(negedge rclk) if (!rrst_n && r_valid) fail("read side valid in its domain reset");
 
+  // With +phase a reset waits for traffic both ways, then asserts at a
+  // random phase of the far clock that is clear of every edge of either clock
+  int far_resets = 0;
+  int busy_resets = 0;
+
+  function automatic bit near_toggle();
+    realtime w_since = $realtime - w_toggle;
+    realtime r_since = $realtime - r_toggle;
+    return w_since < 0.002 || wperiod / 2 - w_since < 0.002 ||
+           r_since < 0.002 || rperiod / 2 - r_since < 0.002;
+  endfunction
+
+  task automatic far_phase(input bit far_read);
+    int cycles = 0;
+    while (!(r_valid && r_running && w_ready) && cycles < 4000) begin
+      @(posedge rclk);
+      cycles++;
+    end
+    if (r_valid && r_running && w_ready) busy_resets++;
+    if (far_read) begin
+      @(posedge rclk);
+      #(rperiod * $urandom_range(10, 990) / 1000.0);
+    end else begin
+      @(posedge wclk);
+      #(wperiod * $urandom_range(10, 990) / 1000.0);
+    end
+    while (near_toggle()) #0.005;
+    far_resets++;
+  endtask
+
   task automatic reset_write_side();
     // Off the clock grid, so that no model step shares a time step with it
-    #($urandom_range(0, 1000) * 0.01 + 0.003);
+    if (phase) far_phase(1'b1);
+    else       #($urandom_range(0, 1000) * 0.01 + 0.003);
     wrst_n = 1'b0;
     if ($test$plusargs("debug")) $display("%0t write reset, %0d expected, %0d pending", $realtime, expected.size(), pending.size());
-    // A write reset without drain is a FIFO reset; with drain only the
-    // uncommitted words go
-    if (!DRAIN) expected.delete();
+    // A write reset without drain is a FIFO reset, and the committed words
+    // may still be read until the read side stops. With drain only the
+    // uncommitted words go.
+    if (!DRAIN) begin
+      foreach (expected[i]) doomed.push_back(expected[i]);
+      expected.delete();
+    end
     pending.delete();
     #($urandom_range(1, 400) * 1.0);
     @(posedge wclk);
@@ -221,11 +391,15 @@ module tb_async_fifo;
 
   task automatic reset_read_side();
     // Off the clock grid, so that no model step shares a time step with it
-    #($urandom_range(0, 1000) * 0.01 + 0.003);
+    if (phase) far_phase(1'b0);
+    else       #($urandom_range(0, 1000) * 0.01 + 0.003);
     rrst_n = 1'b0;
+    r_quiet = 1'b1;
     if ($test$plusargs("debug")) $display("%0t read reset", $realtime);
     expected.delete();
+    doomed.delete();
     pending.delete();
+    discard = 1'b1;
     #($urandom_range(1, 400) * 1.0);
     @(posedge rclk);
     rrst_n <= 1'b1;
@@ -246,6 +420,16 @@ module tb_async_fifo;
     $display("end: rstate %0d w_running %b r_far %b w_up %b lost %b flush_hold %b wrst %b rrst %b level %0d free %0d", dut.rstate, w_running, dut.r_far, dut.w_up, dut.lost_sync, dut.flush_hold, wrst_n, rrst_n, r_level, w_free);
     if (delivered < 1000) fail($sformatf("only %0d words delivered", delivered));
     if ($test$plusargs("skew") && mixes == 0) fail("no multi-bit commit to mix");
+    if (phase && busy_resets < resets * 3 / 4) fail($sformatf("only %0d of %0d resets in traffic both ways", busy_resets, resets));
+    if (phase) begin
+      $display("phase: %0d resets at a far-clock phase, %0d in traffic both ways, %0d words taken after a write reset, %0d takes of a moved word, %0d of them wrong",
+               far_resets, busy_resets, doomed_taken, mixed_takes, torn_takes);
+      if (off_edge.num() != 0) begin
+        string moved = "";
+        foreach (off_edge[name]) moved = {moved, $sformatf(" %s %0d", name, off_edge[name])};
+        $display("changes off their own clock edge:%s", moved);
+      end
+    end
     if (errors == 0) $display("PASS tb_async_fifo ADDR_W=%0d DRAIN=%0d FRAMES=%0d: %0d words, %0d resets, %0d mixed samples", ADDR_W, DRAIN, FRAMES, delivered, resets, mixes);
     else             $fatal(1, "FAIL tb_async_fifo: %0d errors", errors);
     $finish;
