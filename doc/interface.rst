@@ -657,12 +657,16 @@ time, because the SPI slave is the only master of the register bus.
        port's RX, TX and ref domains through two-flop synchronizers within
        three of their cycles, a multi-bit value can be taken as a mix of
        old and new bits for one cycle, and a frame being received can be
-       cut or counted as an error. The TX side takes speed and enable only
-       on an idle line, so no transmitted frame is cut.
+       cut or counted as an error. The TX side takes speed only on an idle
+       line and starts no frame while the port is disabled, so no
+       transmitted frame is cut.
    * - Enable written while a frame is received or sent
-     - The TX side stops after the frame on the wire. A frame being
-       received when the disable arrives may be cut and counted as an
-       error.
+     - The TX side ends the frame on the wire whole and starts no other
+       while the port is disabled. A frame already dequeued into the TX
+       path waits there and leaves after the enable, ahead of any frame
+       dequeued later. It was checked against its gate when it was
+       dequeued and is not checked again. A frame being received when the
+       disable arrives may be cut and counted as an error.
    * - RX domain reset bit set while a frame is received
      - The frame is cut and counted in RX_TRUNCATED. Every frame complete
        in the RX FIFO is still delivered.

@@ -4865,6 +4865,12 @@ in the following table.
      - RX clock cut in mid-traffic, every frame complete before the cut
        delivered
      - Section 3.3, R3
+   * - mac_net_disable_1g, mac_net_disable_100m, mac_host_disable
+     - Port disabled eight times while a frame is on the wire with more
+       queued behind it, and enabled 5 to 20 us later: the frame on the
+       wire ends whole, none starts while the port is disabled, and every
+       frame leaves whole and in order and is counted
+     - Interface section 7
    * - mac_net_resets_1g, mac_net_resets_100m, mac_host_resets
      - Core, tx and RX domain reset alone in mid-traffic, an access in the
        first cycle after each

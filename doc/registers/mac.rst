@@ -123,8 +123,9 @@ first walk clears the RAM, and an access waits up to 10 core cycles for it.
 
 Speed, enable and MAX_LENGTH cross to the RX and TX domains as static
 levels and must be changed only while the port is disabled. The TX side
-takes speed and enable only on an idle line after the interframe gap, so a
-change never cuts a frame short. A core reset returns every register to its
+takes speed only on an idle line after the interframe gap and starts a
+frame only while the port is enabled, so a change never cuts a frame short
+and a disable holds the next frame until the enable. A core reset returns every register to its
 reset value, so a port at 100 Mb/s must be set again after it. port_up is
 high when the port is enabled, its RX clock is present and both FIFOs
 between the port and the core are running.
@@ -169,8 +170,8 @@ output register 16 ns (two tx cycles) after that edge at both speeds.
 ----------
 
 A frame starts once the TX FIFO holds all of its data words or 16 words,
-whichever is fewer, and the 12-byte gap after the previous frame has
-passed. The TX FIFO holds 32 words in distributed RAM. From the start the
+whichever is fewer, the 12-byte gap after the previous frame has passed
+and the port is enabled. The TX FIFO holds 32 words in distributed RAM. From the start the
 writer must deliver the remaining words at the line rate, which the egress
 queue reader does at one word per core cycle. A word still missing when it
 is due ends the frame with TX_ER, counts an underrun, and the rest of the

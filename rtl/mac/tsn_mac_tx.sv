@@ -40,16 +40,14 @@ module tsn_mac_tx
   // ==========================================================================
   // Byte timing
   // ==========================================================================
-  // One byte per cycle at 1 Gb/s, one per ten cycles at 100 Mb/s. Speed and
-  // enable are taken only on an idle line after the gap, so a change (or a
-  // core reset that restores the defaults) never cuts a frame short or
-  // splits it across two speeds. The strobe is registered from the values
-  // that phase and speed take next.
+  // One byte per cycle at 1 Gb/s, one per ten cycles at 100 Mb/s. Speed is
+  // taken only on an idle line after the gap, so a change (or a core reset
+  // that restores the defaults) never splits a frame across two speeds. The
+  // strobe is registered from the values that phase and speed take next.
   logic [3:0] phase;
   logic       strobe;
   logic       gigabit;
   logic       gigabit_next;
-  logic       live;
   logic       settled;
   logic [3:0] gap;
   logic       gap_zero;
@@ -74,12 +72,10 @@ module tsn_mac_tx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gigabit <= 1'b1;
-      live    <= 1'b0;
       strobe  <= 1'b1;
     end else begin
       gigabit <= gigabit_next;
       strobe  <= gigabit_next || phase == 4'd8;
-      if (settled) live <= enable;
     end
   end
 
@@ -147,6 +143,8 @@ module tsn_mac_tx
   // The next frame's metadata word is taken during the gap, so back-to-back
   // frames leave exactly IFG_BYTES idle bytes between them. The FCS is
   // folded in from the output byte, a byte behind the data.
+  // A frame starts only while the port is enabled and otherwise waits in
+  // hand, so a disable never cuts a frame and never loses the one behind.
   tx_meta_t         meta;
   logic             meta_nonzero;
   logic [LEN_W-1:0] left;
@@ -197,7 +195,7 @@ module tsn_mac_tx
                  : (lane == 2'd0) ? hold.data[31:24]
                  : word[31 - 8 * lane -: 8];
 
-    start_frame  = in_idle && strobe && gap_zero && ready_q && !cut;
+    start_frame  = in_idle && strobe && gap_zero && ready_q && !cut && enable;
     sfd_step     = in_preamble && strobe && step == 3'd7;
     underrun     = in_data && strobe && word_missing;
     data_end     = byte_step && !more_left && sent_done;
@@ -381,10 +379,8 @@ module tsn_mac_tx
   logic       ctl_rise;
   logic       ctl_fall;
   logic [3:0] nibble;
-  logic       send;
 
   assign nibble = (phase < 4'd5) ? out_byte[3:0] : out_byte[7:4];
-  assign send   = out_en & live;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -395,8 +391,8 @@ module tsn_mac_tx
     end else begin
       txd_rise <= gigabit ? out_byte[3:0] : nibble;
       txd_fall <= gigabit ? out_byte[7:4] : nibble;
-      ctl_rise <= send;
-      ctl_fall <= send ^ (out_er & live);
+      ctl_rise <= out_en;
+      ctl_fall <= out_en ^ out_er;
     end
   end
 

@@ -789,6 +789,22 @@ module tb_mac;
     endcase
   endtask
 
+  // The port is disabled while a frame is on the wire and enabled again 5 to
+  // 20 us later. The frame on the wire ends whole, nothing starts while the
+  // port is disabled, and the frame queued behind waits for the enable.
+  task automatic disable_round();
+    int sent;
+    while (line_bytes.size() < 8) @(posedge clk_core);
+    #($urandom_range(0, 200) * 1.0 + 0.37);
+    reg_write(8'h00, {30'b0, fast, 1'b0});
+    while (line_bytes.size() != 0) @(posedge clk_core);
+    sent = tx_good + tx_errored;
+    #($urandom_range(5000, 20000) * 1.0);
+    if (tx_good + tx_errored != sent || line_bytes.size() != 0) fail("frame sent while the port was disabled");
+    reg_write(8'h00, {30'b0, fast, 1'b1});
+    #($urandom_range(1000, 5000) * 1.0);
+  endtask
+
   initial begin
     int unsigned value;
     int unsigned overflow;
@@ -876,6 +892,16 @@ module tb_mac;
           random_tx_traffic(40);
         join
         drain(20000);
+      end
+
+      "disable": begin
+        fork
+          for (int i = 0; i < frames; i++)
+            write_tx_frame($urandom_range(200, 600), NETWORK && $urandom_range(0, 3) == 0, -1);
+          for (int round = 0; round < 8; round++) disable_round();
+        join
+        drain(20000);
+        check_counters();
       end
 
       "underrun": begin
