@@ -665,8 +665,11 @@ time, because the SPI slave is the only master of the register bus.
        while the port is disabled. A frame already dequeued into the TX
        path waits there and leaves after the enable, ahead of any frame
        dequeued later. It was checked against its gate when it was
-       dequeued and is not checked again. A frame being received when the
-       disable arrives may be cut and counted as an error.
+       dequeued and is not checked again. The scheduler dequeues nothing
+       while the port is disabled, and a host queue discards its head
+       frames and counts them in DISCARDED, as while the host link is
+       down. A frame being received when the disable arrives may be cut
+       and counted as an error.
    * - RX domain reset bit set while a frame is received
      - The frame is cut and counted in RX_TRUNCATED. Every frame complete
        in the RX FIFO is still delivered.
@@ -704,7 +707,9 @@ time, because the SPI slave is the only master of the register bus.
      - The transaction is lost. The MCU waits as in section 4.3.
    * - Soft tx reset and a frame being sent
      - The frame on the wire is cut, and a port loses at most that frame
-       and the one waiting behind it in its TX path.
+       and the one waiting behind it in its TX path. port_up stays high,
+       so the egress and host queues keep their frames and send them after
+       the reset, and a host queue discards nothing.
    * - Recovery state read or handle reset and a frame of that handle
      - Ordered by the state engine: a read returns the state after every
        frame decided before it, and a reset applies to every frame decided

@@ -198,9 +198,11 @@ given in the following table.
        and time_valid drops until the first snapshot after release, which
        raises time_restart and restarts the gate engines. A frame on the
        wire is cut and ended so that the partner discards it (section 3.3).
-       Frames in the egress queues are kept and sent after release. Receive
-       timestamps of frames whose SFD came before the release are not
-       valid.
+       Frames in the egress and host queues are kept and sent after
+       release, and port_up stays high. A port at 100 Mb/s drives TXC at
+       125 MHz, the transmitter's default, during the reset and for a few
+       tx cycles after it, with TX_CTL low. Receive timestamps of
+       frames whose SFD came before the release are not valid.
    * - core
      - ref reset, PLL lock lost, soft core reset register
      - Resets the lanes, queues, schedulers, recovery, registers and the
@@ -301,9 +303,19 @@ in reset until the core has taken the record and the RX domain is
 released. When a TX FIFO resets while its MAC is sending, the MAC ends the
 frame with a transmit error (TX_CTL error encoding) for its remaining
 bytes, so the partner discards it and no frame with a valid FCS ever holds
-stale words. port_up is low while the port's TX FIFO is in reset, and the
-scheduler clears its count of outstanding frames whenever port_up is low, so
-frames lost in the TX path never hold the scheduler.
+stale words.
+
+A port's link is up (port_up high) while the port is enabled, its RX clock
+is present at the configured rate and its RX FIFO is running. A TX FIFO
+reset is not a link that is down, so it leaves port_up high and the queues
+keep their frames. The MAC shows it to the scheduler alone, in tx_up, which
+is low while the write side of the TX FIFO is not running. Both signals are
+registered in the core domain. The scheduler dequeues only while both are
+high, and it clears its count of outstanding frames whenever tx_up is low,
+so frames lost in the TX path never hold it. A host queue discards its head
+frames only while port_up is low. A tx reset therefore loses at most the
+frame cut on the wire and the one waiting behind it in the TX path, toward
+the network and toward the host alike.
 
 3.4 Reset Order
 ---------------
@@ -1744,7 +1756,8 @@ The decision (deq_valid and deq_tc) is held low in these cases:
 - in the cycle of a speed change and the ten after it, while every class
   is timed again at the new speed and the start delay and guard band are
   reloaded (design review row T3),
-- from a tx_done that leaves a frame outstanding until the anchored latest
+- from a tx_done that leaves a frame outstanding, or from the return of
+  port_up and tx_up with one frame outstanding, until the anchored latest
   start has reached the eligible bits.
 
 With fewer than two frames outstanding and no hold, deq_valid is set when
@@ -1919,6 +1932,19 @@ adds 40 ns and the 14 byte times are 1,120 ns.
      - **107.2 ns**
    * - 14 byte times
      - 112 ns
+
+A disable holds the frame handed to the MAC until the enable (interface
+section 7). The count of outstanding frames is therefore kept while port_up
+is low and cleared only while tx_up is low, when the frames in the TX path
+are lost. When port_up and tx_up return with one frame outstanding, that
+frame is anchored in the same three steps, and the decision is held from
+the cycle of the return. The enable crosses to the MAC through a two-flop
+synchronizer and starts the held frame at once, so its preamble reaches
+the pin at most 48 ns after the core edge that writes the enable at
+1000 Mb/s (three tx cycles for the crossing and three for the start and
+output registers), and up to 72 ns later at 100 Mb/s. The anchor takes now two
+core cycles after that edge, at least 4.8 ns after it with the age of now,
+so the preamble follows now by at most 43.2 ns, within the 14 byte times.
 
 The selection's area at commit bf8bdb3 is given in the following table, in
 LUT sites of make area. Each part is the drop when it is removed from the
@@ -5011,6 +5037,12 @@ in the following table.
        100 Mb/s, let through in the cycle of the speed change, waits for
        the next window
      - Section 9.2, T3
+   * - sched_resume_held
+     - A frame held in the TX path while port_up is low leaves when it
+       returns, and the next frame, which fits the rest of the window only
+       without the held one, waits for the next window. Two frames lost in
+       a TX path reset do not stop later dequeues
+     - Sections 3.3, 9.2
    * - sys_lint
      - Verilator lint of the system block and time base
      - RTL rules

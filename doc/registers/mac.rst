@@ -127,8 +127,11 @@ takes speed only on an idle line after the interframe gap and starts a
 frame only while the port is enabled, so a change never cuts a frame short
 and a disable holds the next frame until the enable. A core reset returns every register to its
 reset value, so a port at 100 Mb/s must be set again after it. port_up is
-high when the port is enabled, its RX clock is present and both FIFOs
-between the port and the core are running.
+high when the port is enabled, its RX clock is present at the configured
+rate and its RX FIFO is running. A reset of the TX path (tx domain reset or
+TX FIFO in reset) leaves it high. It drives STATUS bit 2, the link LED, the
+queue STATUS registers and the host queue's discard rule, and it is
+registered, so it follows its sources one core cycle later.
 
 1 Receive
 ---------

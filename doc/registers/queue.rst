@@ -73,7 +73,7 @@ registers of both queues are listed in the following table. Offsets count
      - 31:0
      - 0
      - RO
-     - Head frames of class *c* discarded on request: by the scheduler's window rule on a network port, and while the host link is down on the host queue
+     - Head frames of class *c* discarded on request: by the scheduler's window rule on a network port, and while the host MAC's port_up is low on the host queue
 
 A page taken for class *c* must leave USED[c] at or below CAP[c]. Below
 RESERVE[c] the page comes from the class's own reserve, and above it only

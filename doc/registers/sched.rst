@@ -304,8 +304,12 @@ again from the current time plus 14 byte times, or the frame's own start
 delay bound if later, plus the frame and its gap. The highest eligible
 class is offered on deq_valid and deq_tc. These can change while deq_ready
 is low, and the dequeue happens in the cycle that both are high. At most
-two frames are outstanding between a dequeue and tx_done. With port_up low
-nothing is dequeued.
+two frames are outstanding between a dequeue and tx_done. Nothing is
+dequeued while the MAC's port_up or tx_up is low. The count of outstanding
+frames is cleared while tx_up is low, because frames in a TX path in reset
+never report, and it is kept while only port_up is low, because a disable
+holds the frame handed to the MAC. When both return with one frame
+outstanding, the estimate is set again as after a tx_done.
 
 Every class is evaluated in every core cycle. After a dequeue the next
 decision comes 7 cycles later at the earliest, and it includes the dequeued
@@ -313,7 +317,8 @@ class's next head, which relies on the queue showing that head in the fifth
 cycle after the dequeue (unit_egress_queue checks it). The decision is also
 held for 3 cycles from a lowered close limit, 5 from a time set or step
 (and while the gate engine restarts), 11 from a speed change and about 7
-from a tx_done that leaves a frame outstanding.
+from a tx_done that leaves a frame outstanding or from the port's return
+with one.
 
 The credit of a CBS class is 44 bits, signed, with 20 fraction bits, and
 saturates at both ends. The credits are updated in a rotation, one class

@@ -259,7 +259,7 @@ module tsn_lane
   logic [1:0] net_rx_valid, net_rx_ready;
   tx_report_t net_report [2];
   logic [1:0] net_report_valid, net_report_ready;
-  logic [1:0] net_up, net_speed_1g;
+  logic [1:0] net_up, net_tx_up, net_speed_1g;
 
   logic [1:0] net_rxc, net_rx_ctl, net_txc, net_tx_ctl, net_led;
   logic [1:0][3:0] net_rxd, net_txd;
@@ -334,6 +334,7 @@ module tsn_lane
       .time_valid    (time_valid),
       .time_restart  (time_restart),
       .port_up       (net_up[p]),
+      .tx_up         (net_tx_up[p]),
       .speed_1g      (net_speed_1g[p]),
       .head_valid    (head_valid),
       .head_wire_len (head_wire_len),
@@ -377,6 +378,7 @@ module tsn_lane
       .tx_report_valid (net_report_valid[p]),
       .tx_report_ready (net_report_ready[p]),
       .port_up         (net_up[p]),
+      .tx_up           (net_tx_up[p]),
       .speed_1g        (net_speed_1g[p]),
       .led             (net_led[p]),
       .reg_req         (net_mac_req[p]),

@@ -35,6 +35,7 @@ module tsn_host_mac
   output reg_rsp_t   reg_rsp
 );
 
+  logic       unused_tx_up;
   logic       unused_tx_done;
   tx_report_t unused_tx_report;
   logic       unused_tx_report_valid;
@@ -69,6 +70,7 @@ module tsn_host_mac
     .tx_report_valid (unused_tx_report_valid),
     .tx_report_ready (1'b1),
     .port_up         (port_up),
+    .tx_up           (unused_tx_up),
     .speed_1g        (speed_1g),
     .led             (led),
     .reg_req         (reg_req),

@@ -39,6 +39,7 @@ module tsn_mac
   input  logic              tx_report_ready,
 
   output logic              port_up,
+  output logic              tx_up,
   output logic              speed_1g,
   output logic              led,
 
@@ -613,8 +614,21 @@ module tsn_mac
     .q     ({core_present, core_holding})
   );
 
-  assign port_up = enable & core_present & rxf_r_running & txf_w_running;
-  assign status  = {port_up, core_holding, core_present};
+  // port_up is the link that the host queue, the status bits and the LED
+  // show. A TX reset keeps it, because its frames stay queued, and shows
+  // only in tx_up, which the scheduler needs to know that the frames in the
+  // TX path are lost.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      port_up <= 1'b0;
+      tx_up   <= 1'b0;
+    end else begin
+      port_up <= enable & core_present & rxf_r_running;
+      tx_up   <= txf_w_running;
+    end
+  end
+
+  assign status = {port_up, core_holding, core_present};
 
   // The LED goes dark for 13 ms out of every 27 ms while frames pass
   always_ff @(posedge clk_core or negedge rst_core_n) begin

@@ -38,6 +38,7 @@ module tsn_net_mac
   input  logic              tx_report_ready,
 
   output logic              port_up,
+  output logic              tx_up,
   output logic              speed_1g,
   output logic              led,
 

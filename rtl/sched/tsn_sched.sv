@@ -12,6 +12,7 @@ module tsn_sched
   input  logic                          time_restart,
 
   input  logic                          port_up,
+  input  logic                          tx_up,
   input  logic                          speed_1g,
 
   input  logic [CLASSES-1:0]            head_valid,
@@ -195,6 +196,7 @@ module tsn_sched
     .now_ns         (now_ns[31:0]),
     .time_restart   (time_restart_q),
     .port_up        (port_up),
+    .tx_up          (tx_up),
     .speed_1g       (speed_1g),
     .head_valid     (head_valid),
     .head_wire_len  (head_wire_len),

@@ -10,6 +10,7 @@ module tsn_sched_select
   input  logic [31:0]                   now_ns,
   input  logic                          time_restart,
   input  logic                          port_up,
+  input  logic                          tx_up,
   input  logic                          speed_1g,
 
   input  logic [CLASSES-1:0]            head_valid,
@@ -109,10 +110,29 @@ module tsn_sched_select
   end
 
   // ==========================================================================
+  // Port state
+  // ==========================================================================
+  // Frames are dequeued only while the link is up and the TX path is out of
+  // reset. A disable holds a frame already in the TX path until the enable,
+  // so a return with one frame outstanding anchors that frame again from
+  // the current time, as a tx_done does.
+  logic path_up;
+  logic path_up_q;
+  logic resume;
+  logic [1:0] outstanding;
+
+  assign path_up = port_up & tx_up;
+  assign resume  = path_up & ~path_up_q & (outstanding == 2'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) path_up_q <= 1'b0;
+    else        path_up_q <= path_up;
+  end
+
+  // ==========================================================================
   // Priority pick
   // ==========================================================================
   logic [CLASSES-1:0] eligible;
-  logic [1:0]         outstanding;
   logic [3:0]         hold_left;
   logic               hold_now;
   logic               handshake;
@@ -124,7 +144,7 @@ module tsn_sched_select
       if (eligible[c]) winner = 3'(c);
   end
 
-  assign deq_valid = port_up & (outstanding != 2'd2) & ~hold_now & (hold_left == '0) & (|eligible);
+  assign deq_valid = path_up & (outstanding != 2'd2) & ~hold_now & (hold_left == '0) & (|eligible);
   assign deq_tc    = winner;
   assign handshake = deq_valid & deq_ready;
 
@@ -179,7 +199,7 @@ module tsn_sched_select
   assign candidate = anchor_bound ? bound : earliest;
   assign lead      = 8'((candidate - latest_start) >> 24);
 
-  assign done_leaves_frame = tx_done & port_up & bound_fresh &
+  assign done_leaves_frame = tx_done & path_up & bound_fresh &
                              ((outstanding == 2'd2) | ((outstanding == 2'd1) & handshake));
   assign anchor_bound      = anchor_due & ~step[1] & ~step[2];
   assign gap_next          = anchor_bound & ~restart_q & ~time_restart;
@@ -207,9 +227,9 @@ module tsn_sched_select
       else if (anchor_bound || !lead[7] || !(&lead[6:0]))
         latest_start <= candidate;
 
-      if (restart_q || !port_up)  anchor_due <= 1'b0;
-      else if (done_leaves_frame) anchor_due <= 1'b1;
-      else if (anchor_bound)      anchor_due <= 1'b0;
+      if (restart_q || !path_up)            anchor_due <= 1'b0;
+      else if (done_leaves_frame || resume) anchor_due <= 1'b1;
+      else if (anchor_bound)                anchor_due <= 1'b0;
 
       if (restart_q)    bound_fresh <= 1'b0;
       else if (step[2]) bound_fresh <= 1'b1;
@@ -647,7 +667,7 @@ module tsn_sched_select
   end
 
   assign hold_now = limit_lowered | time_restart | speed_change | (retime_left != '0) |
-                    (engine_restart & ~unlimited) | anchor_due | anchor_gap |
+                    (engine_restart & ~unlimited) | resume | anchor_due | anchor_gap |
                     anchor_advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -666,7 +686,8 @@ module tsn_sched_select
       else if (limit_lowered && hold_left < HOLD_LOWERED)  hold_left <= HOLD_LOWERED;
       else if (hold_left != '0)                           hold_left <= hold_left - 4'd1;
 
-      if (!port_up)
+      // Frames in a TX path in reset never report
+      if (!tx_up)
         outstanding <= '0;
       else if (handshake && !(tx_done && outstanding != '0))
         outstanding <= outstanding + 2'd1;

@@ -71,6 +71,7 @@ module tb_mac;
   logic              tx_report_valid;
   logic              tx_report_ready = 1'b1;
   logic              port_up;
+  logic              tx_up;
   logic              speed_1g;
   logic              led;
   reg_req_t          reg_req = '0;
@@ -92,6 +93,7 @@ module tb_mac;
       .rx_word, .rx_valid, .rx_ready, .tx_word, .tx_valid, .tx_ready,
       .port_up, .speed_1g, .led, .reg_req, .reg_rsp
     );
+    assign tx_up           = dut.u_mac.tx_up;
     assign tx_done         = 1'b0;
     assign tx_report       = '0;
     assign tx_report_valid = 1'b0;
@@ -172,7 +174,15 @@ module tb_mac;
   bit      wait_up = 1'b0;
   bit      port_was_down = 1'b0;
 
-  always @(negedge port_up) port_was_down = 1'b1;
+  bit      link_dropped = 1'b0;
+  bit      tx_dropped = 1'b0;
+
+  always @(negedge port_up) begin
+    port_was_down = 1'b1;
+    link_dropped  = 1'b1;
+  end
+
+  always @(negedge tx_up) tx_dropped = 1'b1;
 
   initial begin
     symbol_t s;
@@ -773,12 +783,23 @@ module tb_mac;
         configure_port();
       end
       "tx": begin
+        link_dropped = 1'b0;
+        tx_dropped   = 1'b0;
         rst_tx_n = 1'b0;
         #($urandom_range(20, 300) * 1.0);
         @(posedge clk_tx);
         rst_tx_n <= 1'b1;
         @(posedge clk_core);
         if (tx_ready) fail("TX FIFO ready in the first cycle after a TX reset");
+        // The link stays up, and only tx_up shows the TX path reset
+        while (!tx_ready) @(posedge clk_core);
+        if (link_dropped) fail("port_up fell in a TX reset");
+        if (!tx_dropped) fail("tx_up stayed high through a TX reset");
+        // The transmitter restarts at its 1000 Mb/s default until the speed
+        // setting crosses again, so TXC is timed afresh
+        txc_rises      = 0;
+        txc_period_min = 1.0e9;
+        txc_period_max = 0;
       end
       "rx": begin
         reg_write(8'h00, {29'b0, 1'b1, fast, 1'b1});
@@ -868,7 +889,7 @@ module tb_mac;
         allow_loss    = 1'b1;
         tx_allow_loss = 1'b1;
         for (int round = 0; round < 6; round++) begin
-          string which = (round % 3 == 0) ? "core" : (round % 3 == 1) ? "tx" : "rx";
+          automatic string which = (round % 3 == 0) ? "core" : (round % 3 == 1) ? "tx" : "rx";
           fork
             random_rx_traffic(frames / 6);
             random_tx_traffic(frames / 6);

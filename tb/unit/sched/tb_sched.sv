@@ -45,6 +45,7 @@ module tb_sched;
   // Device under test
   // ==========================================================================
   logic                          port_up = 1'b1;
+  logic                          tx_up = 1'b1;
   logic                          speed_1g = 1'b1;
   logic [CLASSES-1:0]            head_valid;
   logic [CLASSES-1:0][LEN_W-1:0] head_wire_len;
@@ -64,6 +65,7 @@ module tb_sched;
     .time_valid    (time_valid),
     .time_restart  (time_restart),
     .port_up       (port_up),
+    .tx_up         (tx_up),
     .speed_1g      (speed_1g),
     .head_valid    (head_valid),
     .head_wire_len (head_wire_len),
@@ -1037,6 +1039,56 @@ module tb_sched;
       fail($sformatf("gated classes sent %0d and %0d frames in 300 us", sent[0], sent[1]));
   endtask
 
+  // A frame dequeued just before the port goes down waits in the TX path and
+  // leaves when the port comes back, 45 us into a 60 us window of class 0.
+  // The next frame fits the rest of that window only if the held frame is
+  // left out, and the transmitter model, which sends it after the held
+  // one, flags the close that it would cross. Then a TX path reset loses
+  // two outstanding frames, and dequeues must go on without their tx_done.
+  task automatic test_resume_held();
+    list_t  l;
+    longint open_time;
+    l.base = now_ns() + 40_000;
+    l.cycle = 100_000;
+    l.ext = 0;
+    l.len = 2;
+    l.gates[0] = 8'h01; l.interval[0] = 60_000;
+    l.gates[1] = 8'h00; l.interval[1] = 40_000;
+    start_list(l);
+    open_time = l.base + 100_000;
+
+    // held across the port down
+    wait_until(open_time + 1_000);
+    clear_stats();
+    push_frames(0, 1, 1500);
+    while (sent[0] == 0) @(posedge clk);
+    port_up   = 1'b0;
+    tx_end[0] = 64'h7FFF_FFFF_FFFF_FFFF;
+    wait_until(open_time + 45_000);
+    port_up   = 1'b1;
+    tx_end[0] = now_ns() + 30 + (1500 + 8) * byte_ns();
+    last_end  = tx_end[0];
+    push_frames(0, 1, 1000);
+    wait_until(open_time + 60_000);
+    expect_eq("frames dequeued in the window of the held frame", sent[0], 1);
+    wait_until(open_time + 120_000);
+    expect_eq("frames dequeued by the next window", sent[0], 2);
+
+    // lost in a TX reset
+    wait_until(open_time + 201_000);
+    clear_stats();
+    push_frames(0, 2, 1500);
+    while (sent[0] < 2) @(posedge clk);
+    tx_up = 1'b0;
+    tx_end.delete();
+    wait_ns(2_000);
+    tx_up    = 1'b1;
+    last_end = now_ns();
+    push_frames(0, 2, 200);
+    wait_ns(10_000);
+    expect_eq("frames dequeued after a TX reset", sent[0], 4);
+  endtask
+
   // only the current speed's start delay, guard band and lookahead sit in
   // registers, the first two in the selection unit; they follow writes and
   // speed changes
@@ -1640,6 +1692,7 @@ module tb_sched;
       "loop_mode":        test_loop_mode();
       "cbs_mode_credit":  test_cbs_mode_credit();
       "speed_change":     test_speed_change();
+      "resume_held":      test_resume_held();
       default: begin
         $display("FAIL: unknown test '%s'", test_name);
         $finish;

@@ -132,7 +132,7 @@ module partial_top
   // ==========================================================================
   word_t      a_rx_word, b_rx_word;
   logic       a_rx_valid, b_rx_valid, a_tx_ready, b_tx_ready;
-  logic       a_done, b_done, a_up, b_up, a_speed, b_speed;
+  logic       a_done, b_done, a_up, b_up, a_tx_up, b_tx_up, a_speed, b_speed;
   tx_report_t a_report, b_report;
   logic       a_report_valid, b_report_valid;
 
@@ -163,6 +163,7 @@ module partial_top
     .tx_report_valid (a_report_valid),
     .tx_report_ready (1'b1),
     .port_up         (a_up),
+    .tx_up           (a_tx_up),
     .speed_1g        (a_speed),
     .led             (a_led),
     .reg_req         (target_req[1]),
@@ -196,6 +197,7 @@ module partial_top
     .tx_report_valid (b_report_valid),
     .tx_report_ready (1'b1),
     .port_up         (b_up),
+    .tx_up           (b_tx_up),
     .speed_1g        (b_speed),
     .led             (b_led),
     .reg_req         (target_req[2]),
@@ -207,7 +209,7 @@ module partial_top
     if (!rst_core_n) sys_led <= 1'b0;
     else             sys_led <= ^{now, time_valid, time_restart, cvt_ack, cvt_time,
                                   a_report, a_report_valid, b_report, b_report_valid,
-                                  a_done, b_done, a_up, b_up, a_speed, b_speed,
+                                  a_done, b_done, a_up, b_up, a_tx_up, b_tx_up, a_speed, b_speed,
                                   bus_timeout, bus_timeout_addr};
   end
 
