@@ -45,6 +45,11 @@ uint64_t Scheduler::advance_ns(unsigned wire_len) const {
   return time + (time >> 9) + 8;
 }
 
+uint64_t Scheduler::fit_need_ns(unsigned wire_len) const {
+  return config.guard_ns + kPreamble * byte_ns() + config.sample_age_ns + rate_margin_ns() +
+         wire_len * byte_ns();
+}
+
 uint64_t Scheduler::latest_start(uint64_t now) const {
   uint64_t start = now + config.start_delay_ns;
   if (sent_)
@@ -52,11 +57,13 @@ uint64_t Scheduler::latest_start(uint64_t now) const {
   return start;
 }
 
+// A head frame is too long when the fit below refuses it even at the
+// opening of its class's longest window, with no frame ahead of it.
 bool Scheduler::too_long(int tc, unsigned wire_len) const {
   uint64_t window = gate.longest_window(tc);
   if (window == kNever)
     return false;
-  return frame_ns(wire_len) + config.guard_ns > window;
+  return config.start_delay_ns + fit_need_ns(wire_len) > window;
 }
 
 // A credit of zero or more found in stage 2 passes at once, a cycle before
@@ -258,9 +265,7 @@ SchedDecision Scheduler::decide(uint64_t now, const Heads& heads) const {
     if (config.lookahead_ns != 0)
       close = std::min(close, now + config.lookahead_ns);
     decision.close[tc] = close;
-    uint64_t need = config.guard_ns + kPreamble * byte_ns() + config.sample_age_ns +
-                    rate_margin_ns() + wire * byte_ns();
-    if (close != kNever && start + need > close)
+    if (close != kNever && start + fit_need_ns(wire) > close)
       continue;
 
     decision.eligible |= static_cast<uint8_t>(1u << tc);

@@ -85,13 +85,13 @@ module tsn_sched_select
   // ==========================================================================
   // Settings
   // ==========================================================================
-  // The sums of the guard band for the fit and the window rule follow it a
-  // cycle later. The register block reloads the settings after every speed
-  // change.
+  // The shifted start's sum follows the guard band a cycle later, and the
+  // window rule's sum follows it a cycle after that. The register block
+  // reloads the settings after every speed change.
   logic [31:0] start_delay;
   logic [31:0] guard_band;
   logic [31:0] start_shift;      // guard band + SHIFT
-  logic [31:0] guard_preamble;   // guard band + preamble
+  logic [31:0] window_need;      // start delay + guard band + SHIFT
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,8 +104,8 @@ module tsn_sched_select
   end
 
   always_ff @(posedge clk) begin
-    start_shift    <= guard_band + (speed_1g ? SHIFT_1G : SHIFT_100M);
-    guard_preamble <= guard_band + (speed_1g ? 32'd64 : 32'd640);
+    start_shift <= guard_band + (speed_1g ? SHIFT_1G : SHIFT_100M);
+    window_need <= start_delay + start_shift;
   end
 
   // ==========================================================================
@@ -314,21 +314,22 @@ module tsn_sched_select
   // ==========================================================================
   // Window rule
   // ==========================================================================
-  // A head whose (wire length + 8) byte times and guard band exceed the
-  // longest window of its class is dropped. The window is read from the
-  // register block's copy as the head unit picks the class, and the drop
-  // is decided two stages later. Drops are kept 8 cycles apart for the
-  // register block's counters.
+  // A head that the fit would refuse even at the opening of the longest
+  // window of its class, with now + start delay as the latest start, can
+  // never be sent and is dropped. The window is read from the register
+  // block's copy as the head unit picks the class, and the drop is decided
+  // two stages later. Drops are kept 8 cycles apart for the register
+  // block's counters.
   logic [31:0] window_q;
   logic        window_read;
   logic [2:0]  check_class, drop_class;
   logic        too_long;
   logic [2:0]  drop_wait;
   logic        drop_now;
-  logic [29:0] window_left;      // window less guard band and preamble, in units of 8 ns
+  logic [29:0] window_left;      // window less window_need, in units of 8 ns
   logic        window_short;
 
-  assign window_left  = 30'(({1'b0, window_q} - {1'b0, guard_preamble}) >> 3);
+  assign window_left  = 30'(({1'b0, window_q} - {1'b0, window_need}) >> 3);
   assign window_short = window_left[29] | ((window_left[28:15] == '0) & (window_left[14:0] < head_units_q));
   assign drop_now    = too_long & timed[drop_class] & head_valid[drop_class] & window_valid &
                        ~unlimited & (drop_wait == '0) & ~drop_valid & (retime_left == '0) &

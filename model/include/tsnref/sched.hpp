@@ -93,6 +93,9 @@ class Scheduler {
   // (wire length + 20) byte times with the rate margin, in ns
   uint64_t advance_ns(unsigned wire_len) const;
   uint64_t latest_start(uint64_t now) const;
+  // Guard band, preamble, sample age, rate margin and wire length, the part
+  // of the fit after the latest start
+  uint64_t fit_need_ns(unsigned wire_len) const;
   bool     too_long(int tc, unsigned wire_len) const;
 
   // One core cycle of credit bookkeeping, in the RTL's order. Updates run

@@ -846,18 +846,30 @@ module tb_sched;
     wait_until(l.base + 5_000);
 
     // 4000 - 592 - 64 = 3344 ns = 418 byte times: wire 411 never fits, and
-    // wire 395 fits when decided within 120 ns of the open
+    // wire 395 fits when decided within 120 ns of the open. The window rule
+    // drops a frame above 406 bytes: 512 + 64 + 64 + 91 + 16 + 406 * 8 =
+    // 3995 ns.
     open_time  = l.base + 10_000;
     close_time = open_time + 4_000;
     push_frames(0, 1, 411);
     clear_stats();
     wait_ns(20_000);
     expect_eq("frame of 411 bytes against a 4 us window", sent[0], 0);
+    expect_eq("frame of 411 bytes that never fits dropped", drops_seen[0], 1);
     reg_read(SCHED + R_DROPS, value);
-    expect_eq("no drop for a frame that fits the window only with margin", drops_seen[0], 0);
+    expect_eq("window drop counter", value, 1);
     queue_len[0].delete();
     @(posedge clk);
+
+    // the longest frame that the rule keeps fits at the open
+    wait_until(l.base + 25_000);
+    push_frames(0, 1, 406);
+    clear_stats();
     wait_until(l.base + 35_000);
+    expect_eq("frame of 406 bytes dropped", drops_seen[0], 0);
+    expect_eq("frame of 406 bytes sent", sent[0], 1);
+    queue_len[0].delete();
+    @(posedge clk);
     push_frames(0, 1, 395);
     clear_stats();
     wait_until(l.base + 45_000);
@@ -878,7 +890,9 @@ module tb_sched;
 
   // 100 Mb/s: class 0 open 40 us per 100 us, start delay 1600 + 80 and
   // guard 160: (wire + 8) * 80 <= 40000 - 1840 gives wire 469 at the open,
-  // so 470 never fits and 460 fits when decided within 720 ns
+  // so 470 never fits and 460 fits when decided within 720 ns. The window
+  // rule keeps up to 467 bytes: 1600 + 160 + 640 + 91 + 128 + 467 * 80 =
+  // 39979 ns.
   task automatic test_fit_limit_100m();
     list_t l;
     speed_1g = 1'b0;
@@ -894,20 +908,29 @@ module tb_sched;
     clear_stats();
     wait_until(l.base + 150_000);
     expect_eq("frame of 470 bytes against a 40 us window", sent[0], 0);
+    expect_eq("frame of 470 bytes that never fits dropped", drops_seen[0], 1);
     queue_len[0].delete();
     @(posedge clk);
-    wait_until(l.base + 160_000);
-    push_frames(0, 1, 460);
+    push_frames(0, 1, 467);
     clear_stats();
     wait_until(l.base + 250_000);
+    expect_eq("frame of 467 bytes dropped", drops_seen[0], 0);
+    expect_eq("frame of 467 bytes sent", sent[0], 1);
+    queue_len[0].delete();
+    @(posedge clk);
+    wait_until(l.base + 260_000);
+    push_frames(0, 1, 460);
+    clear_stats();
+    wait_until(l.base + 350_000);
     expect_eq("frame of 460 bytes against a 40 us window", sent[0], 1);
-    if (sent[0] == 1 && frame_start[0] - start_latency > l.base + 200_000 + DECISION_LAG * 13)
+    if (sent[0] == 1 && frame_start[0] - start_latency > l.base + 300_000 + DECISION_LAG * 13)
       fail($sformatf("fitting frame decided late, %0d ns after the open",
-                     frame_start[0] - start_latency - l.base - 200_000));
+                     frame_start[0] - start_latency - l.base - 300_000));
   endtask
 
-  // class 2 open 2 us per cycle: at 1 Gb/s a 1000-byte frame needs
-  // (1000 + 8) * 8 + 64 = 8128 ns and can never be sent
+  // class 2 open 2 us per cycle: at 1 Gb/s with the defaults a 1000-byte
+  // frame needs 512 + 64 + 64 + 91 + 16 + 1000 * 8 = 8747 ns from the open
+  // and can never be sent
   task automatic test_drop_rule();
     list_t l;
     l.base = now_ns() + 30_000;
@@ -935,17 +958,22 @@ module tb_sched;
     reg_read(SCHED + R_DEQUEUED + 16'd2, value);
     expect_eq("dequeue counter", value, 2);
 
-    // the rule's boundary: (235 + 8) * 8 + 64 = 2008 ns exceeds the window,
-    // (234 + 8) * 8 + 64 = 2000 ns does not, and the start delay keeps that
-    // frame waiting
+    // the rule's boundary: 747 + 157 * 8 = 2003 ns exceeds the window,
+    // 747 + 156 * 8 = 1995 ns does not, and that frame is sent. A frame of
+    // 234 bytes, whose (wire + 8) byte times and guard band fill the window
+    // exactly, never fits and is dropped.
     clear_stats();
-    push_frames(2, 1, 235);
+    push_frames(2, 1, 157);
     wait_ns(30_000);
-    expect_eq("frame 8 ns longer than the window dropped", drops_seen[2], 1);
+    expect_eq("frame 3 ns longer than the window allows dropped", drops_seen[2], 1);
+    push_frames(2, 1, 156);
+    wait_ns(30_000);
+    expect_eq("longest frame that the window allows kept", drops_seen[2], 1);
+    expect_eq("longest frame that the window allows sent", sent[2], 1);
     push_frames(2, 1, 234);
     wait_ns(30_000);
-    expect_eq("frame exactly as long as the window kept", drops_seen[2], 1);
-    expect_eq("frame exactly as long as the window not sent", sent[2], 0);
+    expect_eq("frame as long as the window with its guard band dropped", drops_seen[2], 2);
+    expect_eq("frames sent", sent[2], 1);
     queue_len[2].delete();
     @(posedge clk);
 
@@ -1336,7 +1364,10 @@ module tb_sched;
     end
   endtask
 
-  // class 5 waits behind its closed gate while class 2 is offered
+  // class 5 waits behind its closed gate while class 2 is offered. Its
+  // frame is queued once the list is in force, since at 100 Mb/s it cannot
+  // fit class 5's window in the list of the 1000 Mb/s pass and would be
+  // dropped.
   task automatic test_loop_gate_open();
     list_t  l;
     longint open;
@@ -1346,6 +1377,7 @@ module tb_sched;
       l = loop_list(now_ns() + 40_000, speed == 0);
       start_list(l);
       push_frames(2, 64, 200);
+      wait_until(l.base + 2_000);
       push_frames(5, 1, 100);
       for (int i = 0; i < LOOP_PHASES; i++) begin
         open = l.base + longint'(i + 1) * l.cycle + l.interval[0];
