@@ -278,22 +278,37 @@ module tb_egress_queue;
   logic     in_frame = 1'b0;
 
   // With the output always ready, the first data word of a frame leaves
-  // six cycles after its handshake, as the start delay counts it, and its
-  // metadata word a cycle before it.
-  localparam int FIRST_WORD_CYCLES = 6;
-  int handshake_cycle = -1, meta_cycle = -1, starts_timed = 0;
+  // six cycles after its handshake and its metadata word a cycle before
+  // it. The sixteenth data word, which the start delay counts to, leaves
+  // 26 cycles after the handshake.
+  localparam int FIRST_WORD_CYCLES     = 6;
+  localparam int SIXTEENTH_WORD_CYCLES = 26;
+  int handshake_cycle = -1, meta_cycle = -1, starts_timed = 0, words_timed = 0;
+  int data_words = 0;
 
   always @(posedge clk) begin
     if (rst_n && race_tc >= 0) begin
-      if (deq_valid && deq_ready) handshake_cycle = cycle;
+      if (deq_valid && deq_ready) begin
+        handshake_cycle = cycle;
+        data_words      = 0;
+      end
       if (tx_valid && tx_word.sof) meta_cycle = cycle;
-      if (tx_valid && !tx_word.sof && handshake_cycle >= 0) begin
-        if (cycle != handshake_cycle + FIRST_WORD_CYCLES || meta_cycle != cycle - 1)
-          fail($sformatf("first data word %0d and metadata word %0d cycles after the handshake, expected %0d and %0d",
-                         cycle - handshake_cycle, meta_cycle - handshake_cycle,
-                         FIRST_WORD_CYCLES, FIRST_WORD_CYCLES - 1));
-        handshake_cycle = -1;
-        starts_timed++;
+      if (tx_valid && tx_ready && !tx_word.sof && handshake_cycle >= 0) begin
+        data_words++;
+        if (data_words == 1) begin
+          if (cycle != handshake_cycle + FIRST_WORD_CYCLES || meta_cycle != cycle - 1)
+            fail($sformatf("first data word %0d and metadata word %0d cycles after the handshake, expected %0d and %0d",
+                           cycle - handshake_cycle, meta_cycle - handshake_cycle,
+                           FIRST_WORD_CYCLES, FIRST_WORD_CYCLES - 1));
+          starts_timed++;
+        end
+        if (data_words == 16) begin
+          if (cycle != handshake_cycle + SIXTEENTH_WORD_CYCLES)
+            fail($sformatf("sixteenth data word %0d cycles after the handshake, expected %0d",
+                           cycle - handshake_cycle, SIXTEENTH_WORD_CYCLES));
+          words_timed++;
+        end
+        if (data_words == 16 || tx_word.eof) handshake_cycle = -1;
       end
     end
   end
@@ -587,6 +602,7 @@ module tb_egress_queue;
     if (single_waits == 0 || chain_waits == 0 || races < 30 || held_fetches == 0)
       fail("a case of the shared list RAM was not reached");
     if (starts_timed < 30) fail($sformatf("only %0d frame starts timed", starts_timed));
+    if (words_timed < 30) fail($sformatf("only %0d sixteenth words timed", words_timed));
 
     $display("heads timed: %0d into an empty class, %0d after a dequeue", first_heads, refills);
     if (refills == 0 || first_heads == 0) fail("no head was timed");
