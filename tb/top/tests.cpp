@@ -593,10 +593,10 @@ TOP_TEST(top_latency_limits) {
 // figures that the specification derives (section 9.3)
 bool set_derived_minima(Bench& bench, bool gigabit) {
   for (int group = 0; group < 2; ++group) {
-    bool written = gigabit ? bench.write(reg::sched_delay_1g, 304, 0, group) &&
+    bool written = gigabit ? bench.write(reg::sched_delay_1g, 389, 0, group) &&
                                  bench.write(reg::sched_guard_1g, 16, 0, group)
-                           : bench.write(reg::sched_delay_100m, 368, 0, group) &&
-                                 bench.write(reg::sched_guard_100m, 56, 0, group);
+                           : bench.write(reg::sched_delay_100m, 389, 0, group) &&
+                                 bench.write(reg::sched_guard_100m, 88, 0, group);
     if (!written) return false;
   }
   return true;
