@@ -138,10 +138,14 @@ planned in the specification's test plan.
        class can never be sent, so every later frame of that class waits
        for ever.
      - High
-     - Such a head frame is dropped and counted. The longest window per
-       class is recomputed at every list switch and speed change, and a
-       class whose gate never closes has no limit.
-     - top_head_longer_than_window, sched_drop_rule
+     - A head frame that the fit refuses at the opening of its class's
+       longest window, counted with the start delay, guard band, preamble,
+       sample age and rate margin, is dropped and counted. The longest
+       window per class is recomputed at every list switch and speed
+       change, and a class whose gate never closes has no limit
+       (specification, section 9.4).
+     - top_head_longer_than_window, sched_drop_rule, sched_fit_limit,
+       sched_fit_limit_100m
    * - S2
      - The 100 Mb/s TXC pattern crossed from tx registers into the
        txc-clocked output register with 2 ns to spare. A bit that misses
@@ -203,8 +207,10 @@ in the following table, with the fix and the test that covers it.
        by about 12 ns.
      - Medium
      - The fit allows 91 ns, 7 cycles, since the earliest start now has a
-       register of its own for timing. The derived guard band is 16 ns at
-       1000 Mb/s and 56 ns at 100 Mb/s with the rate term.
+       register of its own for timing. Derived from the queue reader and
+       TX MAC as built, the start delay is 389 ns at both speeds and the
+       guard band 16 ns at 1000 Mb/s and 88 ns at 100 Mb/s with the rate
+       term (specification, section 9.3).
      - top_gate_close_derived_1g, top_gate_close_derived_100m
    * - T3
      - A speed change kept the frame times of the old speed. After a
@@ -298,9 +304,9 @@ in the following table, with the fix and the test that covers it.
        which would lengthen the start delay by 25.6 ns if the words were
        consecutive before.
      - Low
-     - Checked: the metadata word leaves 5 cycles after the handshake
-       instead of 3, and the first data word still at 6 and the sixteenth
-       at 26, so the start delay does not change (section 10.1).
+     - Checked: the metadata word leaves 5 cycles after the handshake,
+       the first data word at 6 and the sixteenth at 26 (section 10.1).
+       The start delay of section 9.3 counts from the sixteenth word.
      - unit_egress_queue
 
 The review confirmed the loop figures of every other kind of change, the

@@ -2037,11 +2037,19 @@ in every cycle, so a reloaded guard band also applies to a held latest
 start. A guard band reloaded in cycle 0 reaches the room at the end of
 cycle 3, a start delay at the end of cycle 4.
 
-The start delay register holds the fixed part of the delay from the dequeue
-to the first preamble bit at the pin, and the guard band register holds the
-variable part and the error of the core time. Both are per speed. A TX MAC
-starts a frame once its TX FIFO holds all of the frame's data words or 16
-words, whichever is fewer. The derivation is given in the following table.
+The start delay register holds the fixed part of the delay from the
+handshake edge to the first preamble nibble at the pins on an idle line, and
+the guard band register holds the variable part and the error of the core
+time. Both are per speed. A TX MAC starts a frame once its TX FIFO holds all
+of the frame's data words or 16 words, whichever is fewer, so the sixteenth
+data word sets the start of a long frame. The egress reader writes it 26
+core cycles after the handshake (section 10.1). Each later step takes one
+tx cycle: the second stage of the TX FIFO pointer synchronizer, its Gray
+decode, the level register, the start check, the preamble launch, the
+output register and the ODDR. The first synchronizer stage samples the
+pointer up to one tx cycle after the core edge that writes it, and at
+100 Mb/s the start waits up to nine tx cycles for the byte strobe, which
+comes every ten. The derivation is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -2050,61 +2058,57 @@ words, whichever is fewer. The derivation is given in the following table.
    * - Term
      - 1000 Mb/s
      - 100 Mb/s
-   * - Queue reader to first word in the TX FIFO (4 core cycles)
-     - 51.2 ns
-     - 51.2 ns
-   * - TX FIFO pointer synchronizer, fixed part (2 tx cycles)
+   * - Handshake to the sixteenth data word in the TX FIFO (26 core cycles)
+     - 332.8 ns
+     - 332.8 ns
+   * - Second synchronizer stage and Gray decode (2 tx cycles)
      - 16.0 ns
      - 16.0 ns
-   * - MAC start threshold, 16 words written at one per core cycle
-     - 204.8 ns
-     - 204.8 ns
    * - Registered FIFO level and start check (2 tx cycles)
      - 16.0 ns
      - 16.0 ns
-   * - Preamble launch and output register (2 tx cycles, 2 enables)
-     - 16.0 ns
-     - 80.0 ns
-   * - **Start delay, derived**
-     - **304.0 ns**
-     - **368.0 ns**
+   * - Preamble launch, output register and ODDR (3 tx cycles)
+     - 24.0 ns
+     - 24.0 ns
+   * - **Start delay, derived (388.8 ns), rounded up**
+     - **389 ns**
+     - **389 ns**
    * - Start delay register default
      - 512 ns
      - 1,600 ns
    * - Core time error bound (section 11.2)
      - 7 ns
      - 7 ns
-   * - TX FIFO pointer synchronizer, variable part (1 tx cycle)
+   * - First synchronizer stage (up to 1 tx cycle)
      - 8 ns
      - 8 ns
-   * - 25 MHz enable phase (1 enable period)
+   * - Byte strobe phase (up to 9 tx cycles)
      - 0 ns
-     - 40 ns
-   * - Derived start delay at the rate bound (1000 ppm)
-     - 0.3 ns
+     - 72 ns
+   * - Start delay and variable part at the rate bound (1000 ppm)
      - 0.4 ns
+     - 0.5 ns
    * - **Guard band, derived, rounded up**
      - **16 ns**
-     - **56 ns**
+     - **88 ns**
    * - Guard band register default
      - 64 ns
      - 160 ns
 
-The MAC's register document gives at most 261 ns from the metadata word to
-the first preamble nibble at the output register at 1000 Mb/s, and up to
-72 ns more at 100 Mb/s. With the 51 ns of the queue reader that is 312 ns
-at 1000 Mb/s, the derived start delay plus the 8 ns variable part of the
-guard band, and 384 ns at 100 Mb/s, below the derived 416 ns. The MAC unit
-testbench measures 263.6 ns at 1000 Mb/s to the first TXC edge with TX_CTL
-high, as the register document states, and 329.2 ns at 100 Mb/s
-(mac_net_basic_100m at commit 065b597). The register defaults exceed these
-figures. A larger start delay or guard band only shortens the usable part
-of each window.
+unit_egress_queue checks the first data word 6 and the sixteenth 26 core
+cycles after the handshake. The MAC unit testbench writes the data words
+at one per core cycle, 16 cycles from the metadata word to the sixteenth,
+and mac_net_basic_100m measures 329.2 ns from the metadata word to the
+first TXC edge with TX_CTL high (commit dfc527b). That is the 16 core
+cycles, the 56 ns of tx steps above, 50.4 ns of synchronizer and strobe
+phase and the 18 ns by which TXC follows the data at 100 Mb/s. The
+register defaults exceed the derived figures. A larger start delay or
+guard band only shortens the usable part of each window.
 
 The gate checker of the top-level testbench measures the last bit of each
 frame at the pins against its class's close time (design review row R1).
 The tests that run it with the start delay and guard band registers at the
-derived figures are listed with their results at commit bf8bdb3 in the
+derived figures are listed with their results at commit dfc527b in the
 following table (design review rows T1 and T2).
 
 .. list-table::
@@ -2115,32 +2119,49 @@ following table (design review rows T1 and T2).
      - Frames checked on A0 and B0
      - Least slack
    * - top_gate_close_derived_1g
-     - 52 and 52
-     - 121 ns
+     - 51 and 51
+     - 513 ns
    * - top_gate_close_derived_100m
-     - 117 and 117
-     - 235 ns
+     - 109 and 109
+     - 259 ns
    * - top_busy_link_rate_bound, time base at +1000 ppm, links busy
-       99.96 % and 100.0 % of the time
+       99.96 % and 100.01 % of the time
      - 108 and 108
-     - 209 ns
+     - 210 ns
 
-A copy of the selection without the anchor and without the rate margins
-sends a class 1 frame of top_busy_link_rate_bound 21 ns across its close.
+A copy of the selection of commit dfc527b without the anchor, the rate
+margin and the rate term of the advance gives top_busy_link_rate_bound the
+same results, so that test does not show those terms.
 
 9.4 Frames Longer Than Their Window
 -----------------------------------
 
-A head frame whose (wire length + 8) byte times plus the guard band exceed
-the longest open window of its class in the oper list, at the port's
-current speed, can never be sent. It is dropped and counted, so the frames
-behind it go on (design review row S1). The longest window of each class is
-recomputed at each list switch and speed change, one pass of the list per
-class (about 105 us for a full list), and no frame is dropped until they
-are ready. A window that runs across the end of a cycle into the
-next cycle's first entries counts as one window, and a class whose gate
-never closes has no limit. The rule does not apply while the gate function
-is disabled.
+A head frame that the fit of section 9.2 refuses even at the opening of the
+longest open window of its class in the oper list, with no frame ahead of
+it, can never be sent. It is dropped and counted, so the frames behind it
+go on (design review row S1). The rule drops the head frame when
+
+    start delay + guard band + preamble time + 91 ns + rate margin
+    + wire length byte times > longest window
+
+with the start delay, guard band, preamble time and rate margin of the
+port's current speed. The selection registers that sum less the wire
+length (window_need) a cycle after the shifted start's sum and compares
+the window less window_need with the frame time in units of 8 ns, as the
+fit compares the room. A frame that the rule keeps therefore fits at the
+opening of its longest window, because the eligible bit that first sees
+the gate open rests on a time sample taken before the opening (section
+9.3). sched_drop_rule, sched_fit_limit and sched_fit_limit_100m send the
+longest frame that the rule keeps in its first window and drop the next
+longer one.
+
+The longest window of each class is recomputed at each list switch and
+speed change, one pass of the list per class (about 105 us for a full
+list), and no frame is dropped until they are ready. A window that runs
+across the end of a cycle into the next cycle's first entries counts as
+one window, and a class whose gate never closes has no limit. Note that a
+head frame queued while a list switch is pending is judged against the
+running list. The rule does not apply while the gate function is disabled.
 
 10 Queues
 =========
@@ -2235,13 +2256,12 @@ fails on the two planted faults of section 16.1.
 The reader reads a frame's first data word before its metadata word is
 formed, and takes the cookie's low nibble from it. The metadata word leaves
 beside the data path in a register of its own, so the data words keep their
-timing. With the output always ready, the metadata word leaves 5 cycles
-after the handshake instead of 3, the first data word 6 cycles after it and
-the sixteenth 26 cycles after it, as with the reader of commit 25ea0e7
-(unit_egress_queue on both readers). The start delay of section 9.3 therefore does
-not change. Note that the reader passes three words in four cycles, since it
-issues a read only while a stage of its output pipeline is free, so the
-sixteenth word reaches the TX FIFO 20 core cycles after the first, not 15.
+timing. The reader passes three words in four cycles, since it issues a
+read only while a stage of its output pipeline is free, which is 1.875 Gb/s
+and above either line rate. With the output always ready, the metadata word
+leaves 5 cycles after the handshake, the first data word 6 cycles after it
+and the sixteenth 26 cycles after it (unit_egress_queue). Section 9.3
+counts the start delay from the sixteenth word.
 
 The head frame of each class is offered to the scheduler with its wire
 length. A frame queued into an empty class is offered three cycles after
@@ -4911,7 +4931,8 @@ in the following table.
        refused chains that wait for a record write, the pop of a class's
        only frame in the done cycle of the next, fetches held by a
        frame-list read, no two accesses on one port in a cycle. The first
-       data word 6 cycles and the metadata word 5 cycles after the handshake.
+       data word 6 cycles, the metadata word 5 cycles and the sixteenth
+       data word 26 cycles after the handshake.
        The two planted faults let a chain return take the write port beside
        a record, and drop the late load of the pop race.
      - Section 10.1, R7
@@ -4986,8 +5007,9 @@ in the following table.
        pattern in each mode
      - Sections 9.1, 9.2
    * - sched_fit_limit, sched_fit_limit_100m, sched_drop_rule
-     - Fit check at the limit at both speeds, head frames longer than their
-       window dropped
+     - Fit check at the limit at both speeds. Head frames that cannot fit
+       their longest window dropped and counted, and the longest frame that
+       the window rule keeps sent in its first window
      - Sections 9.2, 9.4, R1, S1
    * - sched_reset_access
      - Reset in mid-traffic with an access in the first cycle after

@@ -172,19 +172,20 @@ A frame starts once the TX FIFO holds all of its data words or 16 words,
 whichever is fewer, and the 12-byte gap after the previous frame has
 passed. The TX FIFO holds 32 words in distributed RAM. From the start the
 writer must deliver the remaining words at the line rate, which the egress
-queue reader does at one word per core cycle. A word still missing when it
-is due ends the frame with TX_ER, counts an underrun, and the rest of the
-frame is dropped up to its eof. When the TX FIFO resets, a frame that the
+queue reader does at three words in four core cycles. A word still missing
+when it is due ends the frame with TX_ER, counts an underrun, and the rest
+of the frame is dropped up to its eof. When the TX FIFO resets, a frame that the
 MAC holds takes no further word and ends the same way.
 
-For a frame of 16 words or more written at one word per core cycle, the
-first preamble nibble leaves the output register at most 261 ns after the
-metadata word is written at 1000 Mb/s (16 core cycles, a three-flop pointer
-crossing, two tx cycles for the registered FIFO level and start check, and
-three tx cycles to the pin), and up to 72 ns later at 100 Mb/s, which waits
-for its 25 MHz enable. The unit testbench measures 263.6 ns at 1000 Mb/s
-from the core clock edge that writes the metadata word to the first TXC
-edge with TX_CTL high.
+The first preamble nibble reaches the pins at most 64 ns after the core
+clock edge that writes the sixteenth data word (or the last, in a shorter
+frame) at 1000 Mb/s: up to one tx cycle to the first pointer synchronizer
+stage, then the second stage, the Gray decode, the level register, the
+start check, the preamble launch, the output register and the ODDR, one tx
+cycle each. At 100 Mb/s the start also waits up to nine tx cycles (72 ns)
+for the byte strobe. With the words written at one per core cycle,
+mac_net_basic_100m measures 329.2 ns from the core clock edge that writes
+the metadata word to the first TXC edge with TX_CTL high.
 
 At 1000 Mb/s TXC comes from an ODDR on clk_txc, 2 ns after the data. At
 100 Mb/s the 25 MHz TXC pattern is launched from falling-edge tx registers

@@ -335,9 +335,16 @@ reads negative. A read of CREDIT[c] is answered when class c passes its
 update, within 11 core cycles of the request, and a counter read waits for
 a cycle without a counter increment.
 
-A head frame whose (wire length + 8) byte times plus the guard band exceed
-the longest open window of its class is dropped with drop_valid and counted,
-so frames behind it go on. The windows are computed after every switch, one
+A head frame that the fit would refuse at the opening of the longest open
+window of its class, that is when
+
+   start delay + guard band + 8 x byte time + 91 ns + rate margin
+   + wire length x byte time > longest window
+
+at the current speed, is dropped with drop_valid and counted, so frames
+behind it go on. A frame that this rule keeps fits at the opening of that
+window. The rule judges the oper list in force, also while a switch is
+pending. The windows are computed after every switch, one
 pass of the list per class (about 105 us for a full list), and no frame is
 dropped until they are ready. A window that wraps over the cycle end counts
 as one. The rule does not apply while the gate enable is clear. The check
