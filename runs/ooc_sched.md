@@ -1046,3 +1046,53 @@ flow/ooc.sh does not run on main's flow for any unit (above). The whole
 device was not synthesized or routed with the new selection, so its share of the device
 (about 7,100 LUT sites more) and its routes inside it are not known. The
 four-state run and the netlist smoke test were not repeated.
+
+## Window rule with the fit's terms
+
+### Cause and fix
+
+The window rule dropped a head frame only when its (wire length + 8) byte
+times and the guard band exceeded the longest window of its class, while
+the fit also counts the start delay, the sample age and the rate margin.
+A frame between the two limits passed the rule, never fitted and held its
+class for ever. Commit c8c17bc registers start delay + guard band +
+preamble + sample age + rate margin (window_need) from the start delay and
+the shifted start's sum, in place of the guard band plus preamble, and
+compares the window less window_need with the frame time as before. The
+compare and its two stages are unchanged, and the new sum is one more
+32-bit adder between registers that change only on a reload.
+
+### Out-of-context runs
+
+Both runs used the committed flow at 104 MHz on the RTL of c8c17bc:
+
+    SEED=n bash flow/ooc.sh tsn_sched 104 OUTDIR rtl/common/tsn_ram_sdp.sv rtl/sched/*.sv
+
+| Run | RTL     | Seed | clk_core MHz | TRELLIS_COMB | FF    | RAMW |
+|-----|---------|-----:|-------------:|-------------:|------:|-----:|
+| 59  | 5ddbe16 | 1    | 110.01       | 4,947        |       |      |
+| 60  | 5ddbe16 | 2    | 110.04       | 4,947        |       |      |
+| 61  | c8c17bc | 1    | 115.17       | 4,936        | 2,927 | 51   |
+| 62  | c8c17bc | 2    | 112.69       | 4,936        | 2,927 | 51   |
+
+Run 61 reports:
+
+    clk_core                                              -       115.17     104.00  met
+    hold: no violation reported
+    TRELLIS_COMB      4936 of   83640
+    TRELLIS_FF        2927 of   83640
+
+No hold violation was reported on either seed, and the report step of
+flow/ooc.sh ran. The worst path of run 61 runs from the register bus's
+read source through the handshake into the crossing index, and that of run
+62 from the gate engine through tx_done and the handshake into the
+crossing index, 2.27 ns of logic and 6.41 and 6.60 ns of routing. Neither
+passes through the window rule.
+
+### Not checked
+
+Only seeds 1 and 2 were run, on the unit alone, and the whole design was
+not synthesized. Between runs 59 and 60 and this change the guard band's
+sums lost their reset (fe34ede) and now_ns became a unit copy (635a738),
+so the table does not isolate the window rule's share, and unit runs of
+the scheduler have moved by several MHz through placement alone.
