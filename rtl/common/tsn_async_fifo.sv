@@ -1,14 +1,15 @@
 // ----------------------------------------------------------------------------
-// tsn_async_fifo.sv  -  Gray-pointer FIFO, one reset unit
+// tsn_async_fifo.sv  -  Gray-pointer FIFO with a reset handshake
 // ----------------------------------------------------------------------------
-// The FIFO is one reset unit. FIFO reset asserts asynchronously on both
-// sides and each side releases through its own synchronizer. Neither side
-// accepts or presents a word until it has seen the far side released.
+// Each side is reset by its own domain reset alone. The far side learns of
+// a reset through a link state that crosses as a two-bit Gray code, so
+// nothing in a surviving domain changes off its own clock edge. A side
+// leaves a session when it sees the far side down, clears its pointers, and
+// starts a new one only after the far side has left the old one as well.
 //
-// With DRAIN set, a write-domain reset does not reach the pointers at once.
-// The read side first delivers every committed word, then asserts the FIFO
-// reset and holds it until the write domain is out of reset. Uncommitted
-// words (a frame being written) are discarded.
+// With DRAIN set, the read side first delivers every word committed before
+// a write-domain reset and pulses r_flush. Uncommitted words (a frame being
+// written) are discarded.
 //
 // In distributed RAM the low EARLY_W bits of a word can be written ahead of
 // its push, by w_early at the same write pointer, so the writer need not
@@ -22,7 +23,8 @@ module tsn_async_fifo #(
   parameter int ADDR_W   = 5,
   parameter bit DRAIN    = 1'b0,
   parameter int EARLY_W  = 0,
-  parameter bit REG_READ = ADDR_W >= 9
+  parameter bit REG_READ = ADDR_W >= 9,
+  parameter int W_WAIT   = 0
 ) (
   input  logic              wclk,
   input  logic              wrst_n,
@@ -69,64 +71,32 @@ module tsn_async_fifo #(
   endfunction
 
   // ==========================================================================
-  // Reset unit
+  // Link states
   // ==========================================================================
-  logic fifo_arst_n;
-  logic w_local_n;
-  logic r_local_n;
-  logic flush_hold;
-  logic w_up_q;
-  logic w_armed;
-  logic w_lost;
-  logic w_released;
-  logic w_released_q;
-  logic r_accepting;
-  logic r_accepting_q;
-  logic w_far;
-  logic r_far;
+  // Gray coded, so a sample taken while a step crosses reads either end.
+  // A reset jumps to LINK_DOWN in two bits at most, and a mixed sample of
+  // that jump is LINK_READY or LINK_TEAR, never LINK_RUN.
+  typedef enum logic [1:0] {
+    LINK_DOWN  = 2'b00,
+    LINK_READY = 2'b01,
+    LINK_RUN   = 2'b11,
+    LINK_TEAR  = 2'b10
+  } link_e;
 
-  if (DRAIN) begin : g_drain_reset
-    assign fifo_arst_n = rrst_n & ~flush_hold;
-  end else begin : g_plain_reset
-    assign fifo_arst_n = rrst_n & wrst_n;
-  end
+  link_e w_link;
+  link_e r_link;
+  link_e w_far;
+  link_e r_far;
+  logic [1:0] w_far_code;
+  logic [1:0] r_far_code;
 
-  tsn_reset_sync u_wrst (.clk(wclk), .arst_n(fifo_arst_n), .rst_n(w_local_n));
-  tsn_reset_sync u_rrst (.clk(rclk), .arst_n(fifo_arst_n), .rst_n(r_local_n));
+  // Both copies start at LINK_RUN, so a side just out of reset waits for a
+  // real sample of the far side before it leaves LINK_DOWN
+  tsn_sync #(.WIDTH(2), .INIT(2'b11)) u_w_far (.clk(wclk), .rst_n(wrst_n), .d(r_link), .q(w_far_code));
+  tsn_sync #(.WIDTH(2), .INIT(2'b11)) u_r_far (.clk(rclk), .rst_n(rrst_n), .d(w_link), .q(r_far_code));
 
-  // A write-domain reset leaves the write side lost until the next FIFO
-  // reset, so a pulse too short for the read side to see cannot reopen it
-  always_ff @(posedge wclk or negedge wrst_n) begin
-    if (!wrst_n) w_up_q <= 1'b0;
-    else         w_up_q <= 1'b1;
-  end
-
-  always_ff @(posedge wclk or negedge w_local_n) begin
-    if (!w_local_n) begin
-      w_armed <= 1'b0;
-      w_lost  <= 1'b0;
-    end else begin
-      if (w_up_q)            w_armed <= 1'b1;
-      if (w_armed && !w_up_q) w_lost <= 1'b1;
-    end
-  end
-
-  assign w_released = w_armed & ~w_lost & w_up_q;
-
-  // Both release flags leave from registers of their own, so no gate sits
-  // ahead of the synchronizers
-  always_ff @(posedge wclk or negedge w_local_n) begin
-    if (!w_local_n) w_released_q <= 1'b0;
-    else            w_released_q <= w_released;
-  end
-
-  always_ff @(posedge rclk or negedge r_local_n) begin
-    if (!r_local_n) r_accepting_q <= 1'b0;
-    else            r_accepting_q <= r_accepting;
-  end
-
-  tsn_sync u_w_far (.clk(wclk), .rst_n(w_local_n), .d(r_accepting_q), .q(w_far));
-  tsn_sync u_r_far (.clk(rclk), .rst_n(r_local_n), .d(w_released_q),  .q(r_far));
+  assign w_far = link_e'(w_far_code);
+  assign r_far = link_e'(r_far_code);
 
   // ==========================================================================
   // Write side
@@ -142,9 +112,42 @@ module tsn_async_fifo #(
   ptr_t wcommit_next;
   logic push;
   logic w_open_q;
+  logic w_clear;
+
+  // The pointers are cleared in LINK_DOWN once the read side has left its
+  // session, and the write side then offers a new one. It writes only once
+  // the read side runs and its pointer copy reads zero, so a copy still
+  // settling from the last session is never used. The pointers have no
+  // reset, because after a write-domain reset the read side may still read
+  // up to the committed pointer.
+  assign w_clear = (w_link == LINK_DOWN) && (w_far != LINK_RUN);
+
+  // W_WAIT holds the offer for that many cycles after the write-domain
+  // reset, for a writer that needs them before it can take a frame
+  localparam int WAIT_W = $clog2(W_WAIT + 1) + 1;
+
+  logic [WAIT_W-1:0] w_wait;
+
+  always_ff @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n)            w_wait <= WAIT_W'(W_WAIT);
+    else if (w_wait != '0)  w_wait <= w_wait - 1'b1;
+  end
+
+  always_ff @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n) begin
+      w_link <= LINK_DOWN;
+    end else begin
+      unique case (w_link)
+        LINK_DOWN:  if (w_clear && w_wait == '0)                               w_link <= LINK_READY;
+        LINK_READY: if (w_far == LINK_RUN && rsync_gray == '0 && rsync == '0) w_link <= LINK_RUN;
+        LINK_RUN:   if (w_far == LINK_DOWN || w_far == LINK_TEAR)             w_link <= LINK_TEAR;
+        default:                                                                w_link <= LINK_DOWN;
+      endcase
+    end
+  end
 
   tsn_sync #(.WIDTH(ADDR_W + 1)) u_rptr_sync (
-    .clk(wclk), .rst_n(w_local_n), .d(rptr_gray), .q(rsync_gray)
+    .clk(wclk), .rst_n(wrst_n), .d(rptr_gray), .q(rsync_gray)
   );
 
   // Both pointer copies are converted to binary in a register stage of their
@@ -157,8 +160,8 @@ module tsn_async_fifo #(
   ptr_t room_limit;
   ptr_t room_left;
 
-  always_ff @(posedge wclk or negedge w_local_n) begin
-    if (!w_local_n) begin
+  always_ff @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n) begin
       rsync      <= '0;
       room_limit <= ptr_t'(DEPTH - 3);
     end else begin
@@ -173,27 +176,18 @@ module tsn_async_fifo #(
   // registered a cycle earlier with room for two, which is the same
   // difference at -1 or above. It may refuse one word that would still
   // fit, but it keeps the subtraction out of the push and pointer path.
-  // Running is registered too, and the write-domain reset clears it
-  // directly, so it falls at once when that reset asserts. Both resets
-  // release in wclk.
   logic space_q;
-  logic run_rst_n;
 
-  assign run_rst_n = w_local_n & wrst_n;
+  assign w_running = (w_link == LINK_RUN);
   assign w_free    = ptr_t'(DEPTH) - (wptr - rsync);
   assign w_room    = !room_left[ADDR_W];
   assign w_ready   = w_running & space_q;
   assign push      = w_valid & w_ready;
   assign w_addr    = wptr[ADDR_W-1:0];
 
-  always_ff @(posedge wclk or negedge w_local_n) begin
-    if (!w_local_n) space_q <= 1'b0;
-    else            space_q <= !room_left[ADDR_W] || room_left == '1;
-  end
-
-  always_ff @(posedge wclk or negedge run_rst_n) begin
-    if (!run_rst_n) w_running <= 1'b0;
-    else            w_running <= w_released & w_far;
+  always_ff @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n) space_q <= 1'b0;
+    else         space_q <= !room_left[ADDR_W] || room_left == '1;
   end
 
   always_comb begin
@@ -202,8 +196,8 @@ module tsn_async_fifo #(
     wcommit_next = w_commit ? wptr_next : wcommit;
   end
 
-  always_ff @(posedge wclk or negedge w_local_n) begin
-    if (!w_local_n) begin
+  always_ff @(posedge wclk) begin
+    if (w_clear) begin
       wptr         <= '0;
       wcommit      <= '0;
       wcommit_gray <= '0;
@@ -222,6 +216,7 @@ module tsn_async_fifo #(
   logic              ram_we;
   logic [ADDR_W-1:0] ram_waddr;
   logic              fetch;
+  logic              r_stop;
   ptr_t              rptr;
 
   // A patch takes the write port and its data; the writer never pushes in
@@ -253,13 +248,19 @@ module tsn_async_fifo #(
     assign fetch    = words_left && (!ram_valid || ram_move);
     assign r_valid  = out_valid;
 
-    always_ff @(posedge rclk or negedge r_local_n) begin
-      if (!r_local_n)    r_data <= '0;
+    // The output reads zero outside a session, which the RX_TRUNC record
+    // of the MAC relies on
+    always_ff @(posedge rclk or negedge rrst_n) begin
+      if (!rrst_n)       r_data <= '0;
+      else if (r_stop)   r_data <= '0;
       else if (ram_move) r_data <= ram_data;
     end
 
-    always_ff @(posedge rclk or negedge r_local_n) begin
-      if (!r_local_n) begin
+    always_ff @(posedge rclk or negedge rrst_n) begin
+      if (!rrst_n) begin
+        ram_valid <= 1'b0;
+        out_valid <= 1'b0;
+      end else if (r_stop) begin
         ram_valid <= 1'b0;
         out_valid <= 1'b0;
       end else begin
@@ -292,15 +293,19 @@ module tsn_async_fifo #(
   // ==========================================================================
   // Read side
   // ==========================================================================
-  typedef enum logic [1:0] {R_WAIT, R_RUN, R_SETTLE, R_DRAIN} rstate_e;
+  typedef enum logic [2:0] {R_IDLE, R_RUN, R_SETTLE, R_DRAIN, R_FLUSH} rmode_e;
 
-  rstate_e          rstate;
-  ptr_t             wsync_gray;
-  ptr_t             wsync;
-  logic             w_up;
-  logic             lost_sync;
-  logic             open_sync;
-  logic [1:0]       settle;
+  rmode_e     rmode;
+  ptr_t       wsync_gray;
+  ptr_t       wsync;
+  logic       open_sync;
+  logic [1:0] settle;
+  logic [2:0] flush_count;
+  logic       r_active;
+  logic       far_down;
+  logic       far_up;
+  logic       pipe_empty;
+  logic       drained;
 
   // A store-and-forward commit moves the Gray pointer by a whole frame, so a
   // sample taken while its bits arrive can mix old and new bits. Such a
@@ -309,93 +314,103 @@ module tsn_async_fifo #(
   // Empty is a compare of the two Gray codes, so it needs no decode. Only
   // the level uses the binary copy, a cycle later.
   tsn_sync #(.WIDTH(ADDR_W + 1)) u_wptr_sync (
-    .clk(rclk), .rst_n(r_local_n), .d(wcommit_gray), .q(wsync_gray)
+    .clk(rclk), .rst_n(rrst_n), .d(wcommit_gray), .q(wsync_gray)
   );
-  tsn_sync u_open_sync (.clk(rclk), .rst_n(r_local_n), .d(w_open_q), .q(open_sync));
-  tsn_sync u_w_up (.clk(rclk), .rst_n(rrst_n), .d(w_up_q), .q(w_up));
-  tsn_sync u_lost_sync (.clk(rclk), .rst_n(r_local_n), .d(w_lost), .q(lost_sync));
+  tsn_sync u_open_sync (.clk(rclk), .rst_n(rrst_n), .d(w_open_q), .q(open_sync));
 
-  always_ff @(posedge rclk or negedge r_local_n) begin
-    if (!r_local_n) wsync <= '0;
-    else            wsync <= to_binary(wsync_gray);
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) wsync <= '0;
+    else         wsync <= to_binary(wsync_gray);
   end
+
+  assign far_down    = (r_far == LINK_DOWN) || (r_far == LINK_TEAR);
+  assign far_up      = (r_far == LINK_READY) || (r_far == LINK_RUN);
+  assign r_active    = (rmode == R_RUN) || (rmode == R_SETTLE) || (rmode == R_DRAIN);
+  assign words_left  = r_active && (rptr_gray != wsync_gray);
+  assign pipe_empty  = !out_valid && !ram_valid;
+  assign drained     = (rmode == R_DRAIN) && (rptr_gray == wsync_gray) && pipe_empty;
+  assign r_stop      = (rmode == R_RUN) && far_down && !DRAIN || drained;
+  assign r_running   = (rmode == R_RUN);
 
   // Level counts every word not yet taken, one cycle late
-  logic pipe_empty;
-
-  assign words_left  = (rstate != R_WAIT) && (rptr_gray != wsync_gray);
-  assign pipe_empty  = !out_valid && !ram_valid;
-  assign r_accepting = (rstate == R_RUN);
-  assign r_running   = (rstate == R_RUN);
-
-  always_ff @(posedge rclk or negedge r_local_n) begin
-    if (!r_local_n) r_level <= '0;
-    else            r_level <= (wsync - rptr) + ptr_t'(out_valid) + ptr_t'(ram_valid);
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n)       r_level <= '0;
+    else if (r_active) r_level <= (wsync - rptr) + ptr_t'(out_valid) + ptr_t'(ram_valid);
+    else               r_level <= '0;
   end
 
-  always_ff @(posedge rclk or negedge r_local_n) begin
-    if (!r_local_n) begin
-      rstate    <= R_WAIT;
-      rptr      <= '0;
-      rptr_gray <= '0;
-      settle    <= '0;
-      r_open    <= 1'b0;
-      r_flush   <= 1'b0;
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
+      r_link      <= LINK_DOWN;
+      rmode       <= R_IDLE;
+      rptr        <= '0;
+      rptr_gray   <= '0;
+      settle      <= '0;
+      flush_count <= '0;
+      r_open      <= 1'b0;
+      r_flush     <= 1'b0;
     end else begin
       r_flush <= 1'b0;
 
-      if (fetch) begin
+      if (r_stop) begin
+        rptr      <= '0;
+        rptr_gray <= '0;
+        r_link    <= (r_link == LINK_READY) ? LINK_DOWN : LINK_TEAR;
+      end else if (fetch) begin
         rptr      <= rptr + 1'b1;
         rptr_gray <= to_gray(rptr + 1'b1);
       end
 
-      unique case (rstate)
-        R_WAIT,
-        R_RUN:    if (DRAIN && (!w_up || lost_sync)) begin
-                    rstate <= R_SETTLE;
-                    settle <= 2'(SETTLE);
-                  end else if (r_far) begin
-                    rstate <= R_RUN;
+      // The link shows LINK_RUN a cycle after r_running rises, so the write
+      // side never writes before a reader could see the read side running
+      unique case (rmode)
+        R_IDLE:   unique case (r_link)
+                    LINK_DOWN:  if (r_far != LINK_RUN) r_link <= LINK_READY;
+                    LINK_READY: if (far_up && wsync_gray == '0 && wsync == '0) rmode <= R_RUN;
+                    default:    r_link <= LINK_DOWN;
+                  endcase
+        R_RUN:    if (far_down) begin
+                    if (DRAIN) begin
+                      rmode  <= R_SETTLE;
+                      settle <= 2'(SETTLE);
+                    end else begin
+                      rmode  <= R_IDLE;
+                    end
+                  end else if (r_link == LINK_READY) begin
+                    r_link <= LINK_RUN;
                   end
         // Let the last commit cross. The write side is stopped, so the
         // pointer copy then stays put and marks the end of the drain.
         R_SETTLE: if (settle == '0) begin
-                    rstate <= R_DRAIN;
+                    rmode  <= R_DRAIN;
                     r_open <= open_sync;
                   end else begin
                     settle <= settle - 1'b1;
                   end
-        R_DRAIN:  if (rptr_gray == wsync_gray && pipe_empty && !r_flush && !flush_hold) r_flush <= 1'b1;
-        default:  rstate <= R_WAIT;
+        R_DRAIN:  if (drained) begin
+                    rmode       <= R_FLUSH;
+                    r_flush     <= 1'b1;
+                    flush_count <= 3'(FLUSH);
+                  end
+        // Held for a few cycles at least, then until the reader lets go of
+        // r_hold, so its record is taken before a new session starts
+        R_FLUSH:  begin
+                    if (r_link != LINK_DOWN) r_link <= LINK_DOWN;
+                    if (flush_count != '0) begin
+                      flush_count <= flush_count - 1'b1;
+                    end else if (!r_hold) begin
+                      rmode  <= R_IDLE;
+                      r_open <= 1'b0;
+                    end
+                  end
+        default:  rmode <= R_IDLE;
       endcase
     end
   end
 
-  // ==========================================================================
-  // Flush hold
-  // ==========================================================================
-  // Lives outside the FIFO reset that it drives. Held for a few cycles at
-  // least, then until the write domain is out of reset and the reader lets
-  // go of r_hold. The output register reads zero all the while.
-  if (DRAIN) begin : g_flush
-    logic [2:0] flush_count;
-
-    always_ff @(posedge rclk or negedge rrst_n) begin
-      if (!rrst_n) begin
-        flush_hold  <= 1'b0;
-        flush_count <= '0;
-      end else if (r_flush) begin
-        flush_hold  <= 1'b1;
-        flush_count <= 3'(FLUSH);
-      end else if (flush_hold) begin
-        if (flush_count != '0) flush_count <= flush_count - 1'b1;
-        else if (w_up && !r_hold) flush_hold <= 1'b0;
-      end
-    end
-  end else begin : g_no_flush
+  if (!DRAIN) begin : g_no_drain
     logic unused_hold;
 
-    assign flush_hold  = 1'b0;
     assign unused_hold = r_hold;
   end
 

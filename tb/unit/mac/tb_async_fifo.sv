@@ -417,7 +417,7 @@ module tb_async_fifo;
       else                           reset_read_side();
     end
     #5000;
-    $display("end: rstate %0d w_running %b r_far %b w_up %b lost %b flush_hold %b wrst %b rrst %b level %0d free %0d", dut.rstate, w_running, dut.r_far, dut.w_up, dut.lost_sync, dut.flush_hold, wrst_n, rrst_n, r_level, w_free);
+    $display("end: w_link %0d r_link %0d rmode %0d w_running %b wrst %b rrst %b level %0d free %0d", dut.w_link, dut.r_link, dut.rmode, w_running, wrst_n, rrst_n, r_level, w_free);
     if (delivered < 1000) fail($sformatf("only %0d words delivered", delivered));
     if ($test$plusargs("skew") && mixes == 0) fail("no multi-bit commit to mix");
     if (phase && busy_resets < resets * 3 / 4) fail($sformatf("only %0d of %0d resets in traffic both ways", busy_resets, resets));

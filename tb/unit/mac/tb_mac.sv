@@ -966,8 +966,8 @@ module tb_mac;
   end
 
   if (!NETWORK) begin : g_host_trace
-    always @(rx_stopped or g_host.dut.u_mac.rst_rx_n or g_host.dut.u_mac.u_rx_fifo.rstate or port_up) if ($test$plusargs("debug"))
-      $display("%0t stopped %b rst_rx_n %b fifo read state %0d up %b", $realtime, rx_stopped, g_host.dut.u_mac.rst_rx_n, g_host.dut.u_mac.u_rx_fifo.rstate, port_up);
+    always @(rx_stopped or g_host.dut.u_mac.rst_rx_n or g_host.dut.u_mac.u_rx_fifo.rmode or port_up) if ($test$plusargs("debug"))
+      $display("%0t stopped %b rst_rx_n %b fifo read state %0d up %b", $realtime, rx_stopped, g_host.dut.u_mac.rst_rx_n, g_host.dut.u_mac.u_rx_fifo.rmode, port_up);
     always @(posedge clk_core) if ($test$plusargs("debug") && rx_valid && rx_ready && rx_word.sof)
       $display("%0t host word sof eof %b data %h", $realtime, rx_word.eof, rx_word.data);
   end
@@ -976,8 +976,8 @@ module tb_mac;
     always @(posedge rgmii_rxc) if ($test$plusargs("debug") && g_net.dut.u_mac.u_rx.st_write)
       $display("%0t rx end action %0d status %0d count %0d rst %b line_error %b", $realtime, g_net.dut.u_mac.u_rx.end_action,
                g_net.dut.u_mac.u_rx.status, g_net.dut.u_mac.u_rx.count, g_net.dut.u_mac.rst_rx_n, g_net.dut.u_mac.u_rx.line_error);
-    always @(rx_stopped or g_net.dut.u_mac.rst_rx_n or g_net.dut.u_mac.u_rx_fifo.rstate) if ($test$plusargs("debug"))
-      $display("%0t stopped %b rst_rx_n %b fifo read state %0d", $realtime, rx_stopped, g_net.dut.u_mac.rst_rx_n, g_net.dut.u_mac.u_rx_fifo.rstate);
+    always @(rx_stopped or g_net.dut.u_mac.rst_rx_n or g_net.dut.u_mac.u_rx_fifo.rmode) if ($test$plusargs("debug"))
+      $display("%0t stopped %b rst_rx_n %b fifo read state %0d", $realtime, rx_stopped, g_net.dut.u_mac.rst_rx_n, g_net.dut.u_mac.u_rx_fifo.rmode);
   end
 
   always @(rgmii_txc or rgmii_txd or rgmii_tx_ctl) if ($test$plusargs("pins")) $display("%0t pins txc %b ctl %b txd %h", $realtime, rgmii_txc, rgmii_tx_ctl, rgmii_txd);
