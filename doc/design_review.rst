@@ -75,9 +75,10 @@ planned in the specification's test plan.
        stale words with a valid FCS. RX FIFOs replay stale frames the same
        way.
      - Medium
-     - Each async FIFO is one reset unit. Both sides are held not ready,
-       both pointer sets reset together, and each side is released only
-       after it has seen the other side released.
+     - Each side of an async FIFO takes its own domain reset alone. A
+       link-state handshake ends the session on both sides, clears both
+       pointer sets and starts a new session only once both are clear
+       (specification section 3.2).
      - top_domain_reset_core, top_domain_reset_tx, top_domain_reset_rx_a,
        top_domain_reset_rx_b, top_domain_reset_rx_h, top_domain_reset_ref,
        mac_net_resets_1g, mac_net_resets_100m, mac_host_resets,
@@ -361,7 +362,11 @@ following table.
      - top_domain_reset_core, top_domain_reset_tx, top_domain_reset_rx_a,
        top_domain_reset_rx_b, top_domain_reset_rx_h, top_domain_reset_ref,
        mac_net_resets_1g, mac_net_resets_100m, mac_host_resets,
-       mac_fifo_plain_frames, mac_fifo_drain_frames
+       mac_fifo_plain_frames, mac_fifo_drain_frames,
+       mac_fifo_far_reset_phase_plain, mac_fifo_far_reset_phase_drain,
+       mac_fifo_far_reset_phase_block,
+       mac_fifo_far_reset_phase_drain_block,
+       mac_fifo_far_reset_phase_ratio
      - None
    * - R5
      - top_time_step_and_list_switch, sched_restart_step

@@ -259,31 +259,85 @@ unit testbench, and the MCU must wait at least 2 us after that edge before
 it lowers CS_N again. No domain's logic waits on an RX clock, so a port
 whose clock stops stalls nothing else.
 
-3.2 Async FIFO Reset Unit
--------------------------
+3.2 Async FIFO Reset Handshake
+------------------------------
 
 A FIFO whose two sides are in different domains must never be half reset,
 because a write pointer of zero against a read pointer of 25 reads as 39
-stale words (design review row R4). Each async FIFO is therefore one reset
-unit, and it resets as follows:
+stale words (design review row R4). Each side of an async FIFO is reset by
+its own domain reset alone, and the two sides agree on every new start
+through a handshake. No register of a domain that stays out of reset is
+touched by the other domain's reset, so every output that a domain reads
+changes only at an edge of that domain's clock.
 
-1. The domain resets of both sides are ORed into one FIFO reset, which is
-   asserted asynchronously on both sides at once. In an RX FIFO the write
-   side's reset joins it only after the drain of section 3.3.
-2. While it is asserted, both pointer sets and both synchronizer chains are
-   held at zero, write ready is low and read valid is low.
-3. Each side releases through its own reset synchronizer.
-4. Each side keeps its interface not ready (write ready low, read valid low)
-   until it has seen, through a two-flop synchronizer, that the far side is
-   also released.
+Each side keeps a link state, which crosses to the other side through a
+two-flop synchronizer per bit as a two-bit Gray code. The states are given
+in the following table.
 
-A write-domain reset too short for the read side to see leaves the write
-side marked lost until the next FIFO reset, so it cannot reopen unseen. No
-interface accepts a transfer while the logic behind it is in reset. A
-transfer offered in the first cycle after a reset ends is either accepted
-normally or held off by ready, and it is never lost or duplicated. Each
-release flag of step 4 is registered in its own domain before it crosses
-(section 4).
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - State
+     - Code
+     - Meaning
+   * - DOWN
+     - 00
+     - Set by the side's own reset, and entered after a session ends.
+       Pointers are cleared here once the far side is seen out of RUN.
+   * - READY
+     - 01
+     - Pointers are zero and a new session is offered.
+   * - RUN
+     - 11
+     - In a session. The write side takes words, the read side delivers
+       them.
+   * - TEAR
+     - 10
+     - One cycle on the way from RUN to DOWN.
+
+The sides move between the states as follows:
+
+1. A domain reset puts its own side in DOWN at once. Its copy of the far
+   state starts at RUN, so the side waits for a real sample before it
+   leaves DOWN.
+2. A side in DOWN clears its pointers when it sees the far side out of
+   RUN, and then goes to READY. The write side of an RX FIFO also waits 8
+   cycles after its reset, the time the RX MAC discards the line after its
+   own reset, so port_up never rises before the MAC can take a frame.
+3. The read side goes to RUN when it sees the write side in READY or RUN
+   and its copy of the write pointer reads zero. r_running rises then, and
+   the link shows RUN a cycle later. The write side goes to RUN when it
+   sees the read side in RUN and its copy of the read pointer reads zero.
+   Write ready and w_running rise then, so no word is written before the
+   read side runs.
+4. A side in RUN that sees the far side in DOWN or TEAR leaves the session
+   through TEAR to DOWN. Its running flag, write ready and read valid fall
+   at its own clock edge. The read side clears its pointers and its output
+   register at once, and the write side clears its pointers in DOWN (rule
+   2). The write pointers have no reset, so after a write-domain reset the
+   read side still reads up to the committed pointer until it leaves.
+5. The read side of an RX FIFO does not leave at once. It delivers every
+   word committed before the write-domain reset (section 3.3), pulses
+   r_flush and only then goes to TEAR. Its link shows RUN while it drains,
+   so the write side keeps its committed pointer. It stays in DOWN until
+   the MAC has taken its truncation record.
+
+A reset moves the link to DOWN in at most two bits, and a sample taken
+while they cross reads READY or TEAR, which the rules treat as out of RUN.
+A side never leaves DOWN while it sees the far side in RUN, so the far
+side sees every reset, however short, before a new session starts. The far
+side reacts two to three cycles of its own clock after the reset asserts.
+Every domain reset that the device forms lasts longer than that (a soft tx
+or core reset 1.28 us, an RX reset at least the clock monitor's time or
+two register writes). A reset of fewer than about three cycles of the far
+clock can end before the far side sees it, and a word that the far side
+takes in the first cycle after such a reset is lost with the session.
+Otherwise no interface accepts a transfer while the logic behind it is in
+reset, and a transfer offered in the first cycle after a reset ends is
+either accepted normally or held off by ready, and it is never lost or
+duplicated. Each link state leaves a register of its own in its own
+domain, so no gate sits ahead of the synchronizers (section 4).
 
 3.3 Frames Cut by a Reset
 -------------------------
@@ -291,8 +345,8 @@ release flag of step 4 is registered in its own domain before it crosses
 When an RX domain of a network port is reset, by clock loss, by its clock
 monitor or by register, the core side first freezes its copy of the
 committed write pointer. It drains all frames that are complete below that
-pointer, because its read side needs no RX clock, and only then joins the
-FIFO reset. The frame that was being written is discarded and counted as
+pointer, because its read side needs no RX clock, and only then leaves its
+session. The frame that was being written is discarded and counted as
 truncated. A frame whose recovery decision has been taken is therefore
 always delivered in full (design review row R3). On a network or host
 port, a frame cut before its first word (the metadata word or its slot)
@@ -303,10 +357,10 @@ completes the SFD, which is the edge of the fourth byte after the SFD at
 
 A host RX reset ends the frame in progress with an abort record (status
 RX_TRUNC). The RX_TRUNC record of either port is driven onto the RX FIFO's
-output while the FIFO reset holds that output at zero, and the FIFO stays
-in reset until the core has taken the record and the RX domain is
-released. When a TX FIFO resets while its MAC is sending, the MAC ends the
-frame with a transmit error (TX_CTL error encoding) for its remaining
+output while the read side, out of its session, holds that output at zero,
+and no new session starts until the core has taken the record and the RX
+domain is released. When a core reset ends a TX FIFO's session while its
+MAC is sending, the MAC ends the frame with a transmit error (TX_CTL error encoding) for its remaining
 bytes, so the partner discards it and no frame with a valid FCS ever holds
 stale words.
 
@@ -388,8 +442,8 @@ edge after its domain's hold signal rises (three synchronizer stages and
 the local register), in the same cycle as every other unit of its domain.
 The rules of sections 3.1 to 3.4 therefore hold unchanged. Each RX domain
 reset comes from its port's clock monitor and reaches that MAC's RX logic
-only, each side of an async FIFO releases through the FIFO's own
-synchronizers (section 3.2), and the time base's two handshakes restart
+only, each side of an async FIFO takes its own domain's reset and learns of
+the other's through the handshake of section 3.2, and the time base's two handshakes restart
 through a synchronizer pair fed by both of its local resets.
 
 Yosys merges registers with identical inputs, which would turn the local
@@ -647,23 +701,16 @@ nine MACs (RX data, TX data and TX completions).
      - 8-entry async FIFO, Gray pointers. The SFD time is written at the SFD
        into the free slot that the rest of the entry fills at the frame end
      - Pointer bit skew under 8 ns
-   * - Far-side release flag of each FIFO side (u_w_far, u_r_far)
+   * - Link state of each FIFO side, 2-bit Gray code (u_w_far, u_r_far)
      - Each side to the other
      - 54
-     - Two-flop synchronizer
-     - None
-   * - FIFO write-side state: frame open, write side lost, write domain up
-       (u_open_sync, u_lost_sync, u_w_up)
+     - Two-flop synchronizer per bit
+     - Bit skew under 8 ns
+   * - FIFO write side has a frame open (u_open_sync)
      - Write side to read side
-     - 81
+     - 27
      - Two-flop synchronizer
      - None
-   * - FIFO reset, formed from both sides' domain resets as in section
-       3.2 (u_wrst, u_rrst)
-     - Both sides
-     - 27
-     - Asynchronous assert, synchronized release on each side
-     - Release path timed inside each domain
    * - RX FIFO overflow event counter, 4-bit Gray code (u_overflow_sync)
      - rx_a\ *i*, rx_b\ *i*, rx_h\ *i* to core
      - 9
