@@ -217,6 +217,7 @@ module tsn_async_fifo #(
   logic [ADDR_W-1:0] ram_waddr;
   logic              fetch;
   logic              r_stop;
+  logic              r_active;
   ptr_t              rptr;
 
   // A patch takes the write port and its data; the writer never pushes in
@@ -249,11 +250,11 @@ module tsn_async_fifo #(
     assign r_valid  = out_valid;
 
     // The output reads zero outside a session, which the RX_TRUNC record
-    // of the MAC relies on
-    always_ff @(posedge rclk or negedge rrst_n) begin
-      if (!rrst_n)       r_data <= '0;
-      else if (r_stop)   r_data <= '0;
-      else if (ram_move) r_data <= ram_data;
+    // of the MAC relies on. A read-domain reset leaves the read side idle,
+    // so the clear needs no reset of its own.
+    always_ff @(posedge rclk) begin
+      if (r_stop || !r_active) r_data <= '0;
+      else if (ram_move)       r_data <= ram_data;
     end
 
     always_ff @(posedge rclk or negedge rrst_n) begin
@@ -301,7 +302,6 @@ module tsn_async_fifo #(
   logic       open_sync;
   logic [1:0] settle;
   logic [2:0] flush_count;
-  logic       r_active;
   logic       far_down;
   logic       far_up;
   logic       pipe_empty;
@@ -333,18 +333,27 @@ module tsn_async_fifo #(
   assign r_running   = (rmode == R_RUN);
 
   // Level counts every word not yet taken, one cycle late
-  always_ff @(posedge rclk or negedge rrst_n) begin
-    if (!rrst_n)       r_level <= '0;
-    else if (r_active) r_level <= (wsync - rptr) + ptr_t'(out_valid) + ptr_t'(ram_valid);
-    else               r_level <= '0;
+  always_ff @(posedge rclk) begin
+    if (r_active) r_level <= (wsync - rptr) + ptr_t'(out_valid) + ptr_t'(ram_valid);
+    else          r_level <= '0;
+  end
+
+  // The read pointer is held at zero while the read side is idle, which a
+  // read-domain reset makes it, so it needs no reset of its own
+  always_ff @(posedge rclk) begin
+    if (r_stop || rmode == R_IDLE) begin
+      rptr      <= '0;
+      rptr_gray <= '0;
+    end else if (fetch) begin
+      rptr      <= rptr + 1'b1;
+      rptr_gray <= to_gray(rptr + 1'b1);
+    end
   end
 
   always_ff @(posedge rclk or negedge rrst_n) begin
     if (!rrst_n) begin
       r_link      <= LINK_DOWN;
       rmode       <= R_IDLE;
-      rptr        <= '0;
-      rptr_gray   <= '0;
       settle      <= '0;
       flush_count <= '0;
       r_open      <= 1'b0;
@@ -352,14 +361,7 @@ module tsn_async_fifo #(
     end else begin
       r_flush <= 1'b0;
 
-      if (r_stop) begin
-        rptr      <= '0;
-        rptr_gray <= '0;
-        r_link    <= (r_link == LINK_READY) ? LINK_DOWN : LINK_TEAR;
-      end else if (fetch) begin
-        rptr      <= rptr + 1'b1;
-        rptr_gray <= to_gray(rptr + 1'b1);
-      end
+      if (r_stop) r_link <= (r_link == LINK_READY) ? LINK_DOWN : LINK_TEAR;
 
       // The link shows LINK_RUN a cycle after r_running rises, so the write
       // side never writes before a reader could see the read side running
