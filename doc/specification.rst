@@ -299,12 +299,16 @@ in the following table.
 The sides move between the states as follows:
 
 1. A domain reset puts its own side in DOWN at once. Its copy of the far
-   state starts at RUN, so the side waits for a real sample before it
-   leaves DOWN.
+   state starts at RUN, and the side stays in DOWN for 8 cycles of its own
+   clock and then 6 changes of the far side's beat, a toggle that the far
+   side flips every cycle (u_w_beat, u_r_beat). By then the far side has
+   seen the reset, however short it was, and has left any session that it
+   joined on an older sample. A beat faster than the side can sample only
+   makes the hold longer.
 2. A side in DOWN clears its pointers when it sees the far side out of
-   RUN, and then goes to READY. The write side of an RX FIFO also waits 8
-   cycles after its reset, the time the RX MAC discards the line after its
-   own reset, so port_up never rises before the MAC can take a frame.
+   RUN, and then goes to READY. The hold of rule 1 lasts at least 14 RX
+   cycles, longer than the 8 in which the RX MAC discards the line after
+   its reset, so port_up never rises before the MAC can take a frame.
 3. The read side goes to RUN when it sees the write side in READY or RUN
    and its copy of the write pointer reads zero. r_running rises then, and
    the link shows RUN a cycle later. The write side goes to RUN when it
@@ -325,18 +329,19 @@ The sides move between the states as follows:
 
 A reset moves the link to DOWN in at most two bits, and a sample taken
 while they cross reads READY or TEAR, which the rules treat as out of RUN.
-A side never leaves DOWN while it sees the far side in RUN, so the far
-side sees every reset, however short, before a new session starts. The far
-side reacts two to three cycles of its own clock after the reset asserts.
-Every domain reset that the device forms lasts longer than that (a soft tx
-or core reset 1.28 us, an RX reset at least the clock monitor's time or
-two register writes). A reset of fewer than about three cycles of the far
+A side never leaves DOWN while it sees the far side in RUN, and the hold
+of rule 1 keeps it from acting on a sample older than the far side's
+reaction, so no session outlives a reset of either side. The far side
+reacts two to three cycles of its own clock after the reset asserts, and
+the words that it takes until then are lost with the session. Every domain
+reset that the device forms lasts longer than that (a soft tx or core
+reset 1.28 us, an RX reset at least the clock monitor's time or two
+register writes). A reset of fewer than about three cycles of the far
 clock can end before the far side sees it, and a word that the far side
-takes in the first cycle after such a reset is lost with the session.
-Otherwise no interface accepts a transfer while the logic behind it is in
-reset, and a transfer offered in the first cycle after a reset ends is
-either accepted normally or held off by ready, and it is never lost or
-duplicated. Each link state leaves a register of its own in its own
+takes in the first cycle after such a reset is lost as well. Otherwise no
+interface accepts a transfer while the logic behind it is in reset, and a
+transfer offered in the first cycle after a reset ends is either accepted
+normally or held off by ready, and it is never lost or duplicated. Each link state leaves a register of its own in its own
 domain, so no gate sits ahead of the synchronizers (section 4).
 
 3.3 Frames Cut by a Reset
@@ -709,6 +714,11 @@ nine MACs (RX data, TX data and TX completions).
    * - FIFO write side has a frame open (u_open_sync)
      - Write side to read side
      - 27
+     - Two-flop synchronizer
+     - None
+   * - Beat toggle of each FIFO side (u_w_beat, u_r_beat)
+     - Each side to the other
+     - 54
      - Two-flop synchronizer
      - None
    * - RX FIFO overflow event counter, 4-bit Gray code (u_overflow_sync)

@@ -58,6 +58,7 @@ SYNC_GROUPS = [
     (r"(^|\.)u_overflow_sync\.meta$",        "gray",  8.0,   "RX overflow event counter"),
     (r"(^|\.)u_[wr]_far\.meta$",             "gray",  8.0,   "FIFO link state, 2-bit Gray code"),
     (r"(^|\.)u_open_sync\.meta$",            "level", None,  "FIFO write side frame open"),
+    (r"(^|\.)u_[wr]_beat\.meta$",            "level", None,  "FIFO far-side beat toggle"),
     (r"(^|\.)u_(ref|rx|tx)_settings\.meta$", "level", None,  "Port settings"),
     (r"(^|\.)u_status_sync\.meta$",          "level", None,  "Port status"),
     (r"(^|\.)u_time\.u_tx\.u_sync\.meta$",   "level", None,  "Time handshake toggle"),

@@ -23,8 +23,7 @@ module tsn_async_fifo #(
   parameter int ADDR_W   = 5,
   parameter bit DRAIN    = 1'b0,
   parameter int EARLY_W  = 0,
-  parameter bit REG_READ = ADDR_W >= 9,
-  parameter int W_WAIT   = 0
+  parameter bit REG_READ = ADDR_W >= 9
 ) (
   input  logic              wclk,
   input  logic              wrst_n,
@@ -99,6 +98,62 @@ module tsn_async_fifo #(
   assign r_far = link_e'(r_far_code);
 
   // ==========================================================================
+  // Hold after reset
+  // ==========================================================================
+  // Each side stays in LINK_DOWN after its own reset for HOLD_OWN cycles of
+  // its clock and then HOLD_FAR changes of the far side's beat, a toggle
+  // that the far side flips every cycle. The far side has then seen the
+  // reset, however short, and left any session that it had joined on an
+  // older sample, before this side samples its link again. A far beat that
+  // toggles faster than this side can sample only stretches the hold.
+  localparam int HOLD_OWN = 8;
+  localparam int HOLD_FAR = 6;
+
+  logic       w_beat;
+  logic       r_beat;
+  logic       w_beat_far;
+  logic       r_beat_far;
+  logic       w_beat_last;
+  logic       r_beat_last;
+  logic [3:0] w_hold_left;
+  logic [3:0] r_hold_left;
+
+  always_ff @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n) w_beat <= 1'b0;
+    else         w_beat <= ~w_beat;
+  end
+
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) r_beat <= 1'b0;
+    else         r_beat <= ~r_beat;
+  end
+
+  tsn_sync u_w_beat (.clk(wclk), .rst_n(wrst_n), .d(r_beat), .q(w_beat_far));
+  tsn_sync u_r_beat (.clk(rclk), .rst_n(rrst_n), .d(w_beat), .q(r_beat_far));
+
+  always_ff @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n) begin
+      w_hold_left      <= 4'(HOLD_OWN + HOLD_FAR);
+      w_beat_last <= 1'b0;
+    end else begin
+      w_beat_last <= w_beat_far;
+      if (w_hold_left > 4'(HOLD_FAR) || w_hold_left != '0 && w_beat_far != w_beat_last)
+        w_hold_left <= w_hold_left - 1'b1;
+    end
+  end
+
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
+      r_hold_left <= 4'(HOLD_OWN + HOLD_FAR);
+      r_beat_last <= 1'b0;
+    end else begin
+      r_beat_last <= r_beat_far;
+      if (r_hold_left > 4'(HOLD_FAR) || r_hold_left != '0 && r_beat_far != r_beat_last)
+        r_hold_left <= r_hold_left - 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Write side
   // ==========================================================================
   ptr_t wptr;
@@ -122,23 +177,12 @@ module tsn_async_fifo #(
   // up to the committed pointer.
   assign w_clear = (w_link == LINK_DOWN) && (w_far != LINK_RUN);
 
-  // W_WAIT holds the offer for that many cycles after the write-domain
-  // reset, for a writer that needs them before it can take a frame
-  localparam int WAIT_W = $clog2(W_WAIT + 1) + 1;
-
-  logic [WAIT_W-1:0] w_wait;
-
-  always_ff @(posedge wclk or negedge wrst_n) begin
-    if (!wrst_n)            w_wait <= WAIT_W'(W_WAIT);
-    else if (w_wait != '0)  w_wait <= w_wait - 1'b1;
-  end
-
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
       w_link <= LINK_DOWN;
     end else begin
       unique case (w_link)
-        LINK_DOWN:  if (w_clear && w_wait == '0)                               w_link <= LINK_READY;
+        LINK_DOWN:  if (w_clear && w_hold_left == '0)                          w_link <= LINK_READY;
         LINK_READY: if (w_far == LINK_RUN && rsync_gray == '0 && rsync == '0) w_link <= LINK_RUN;
         LINK_RUN:   if (w_far == LINK_DOWN || w_far == LINK_TEAR)             w_link <= LINK_TEAR;
         default:                                                                w_link <= LINK_DOWN;
@@ -367,7 +411,7 @@ module tsn_async_fifo #(
       // side never writes before a reader could see the read side running
       unique case (rmode)
         R_IDLE:   unique case (r_link)
-                    LINK_DOWN:  if (r_far != LINK_RUN) r_link <= LINK_READY;
+                    LINK_DOWN:  if (r_far != LINK_RUN && r_hold_left == '0) r_link <= LINK_READY;
                     LINK_READY: if (far_up && wsync_gray == '0 && wsync == '0) rmode <= R_RUN;
                     default:    r_link <= LINK_DOWN;
                   endcase

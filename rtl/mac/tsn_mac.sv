@@ -279,14 +279,14 @@ module tsn_mac
   logic               rxf_r_open;
   logic               truncate_pending;
 
-  // The RX MAC discards the line for 8 cycles after its reset, and the
-  // port must not report running before it can take a frame
+  // The RX MAC discards the line for 8 cycles after its reset, within the
+  // FIFO's own hold of at least 14, so port_up never rises before the MAC
+  // can take a frame
   tsn_async_fifo #(
     .DATA_W   (WORD_W),
     .ADDR_W   (RX_ADDR_W),
     .DRAIN    (1'b1),
-    .REG_READ (1'b1),
-    .W_WAIT   (8)
+    .REG_READ (1'b1)
   ) u_rx_fifo (
     .wclk         (rgmii_rxc),
     .wrst_n       (rst_rx_n),
