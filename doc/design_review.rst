@@ -315,7 +315,63 @@ credit accounting (no charge lost or doubled in any seed), the EBR counts
 (204, then 195, then 201 with preemption), the 36-bit list word, the read
 port's load of about 35 %, and that no specified storage was cut.
 
-4 Results
+4 Review of the Async FIFO Reset Handshake
+==========================================
+
+The handshake of specification section 3.2, which replaced the FIFO reset
+that both domains shared, was reviewed from the specification and the RTL
+alone. The review worked resets of every length and phase through each
+link state, ran the unit testbench with short resets aimed at each side's
+offer, and ran a bounded model check with free clocks and resets in which
+a synchronizer may take a bit that has just changed either old or new.
+Its findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A write-domain reset of 3 write cycles lands while the read side
+       joins the last offer. The write side samples the read link before
+       the read side has seen the reset, offers and runs a session of its
+       own, and pushes a word. The read side then leaves, joins the next
+       offer before that word's pointer has crossed, and delivers it in
+       the wrong session, after which its pointer stays ahead of the
+       write pointer.
+     - Medium
+     - Each side stays in DOWN after its own reset for 8 cycles of its
+       clock and then 3 round trips of a beat that the two sides flip in
+       turn, so the far side has reacted before the side samples it again
+       (section 3.2).
+     - Bounded model check of the review with resets of any length, from
+       the states after a one-step reset: no counterexample in 39 to 46
+       steps, about 10 to 14 of them in the restarted session (run on
+       the hold of commit b44829f, which counted a free-running beat, and
+       not kept in the repository)
+   * - U2
+     - The same short write reset in an RX FIFO. The write side starts a
+       new session while the read side drains, and the drain delivers
+       words of the live session with r_running low and takes r_open from
+       the live frame.
+     - Low
+     - As U1.
+     - As U1
+   * - U3
+     - The first hold counted changes of a toggle that the far side
+       flipped in every cycle. With the far clock at exactly twice the
+       near one and locked to it, every sample reads the same value, the
+       hold never ends and the FIFO never runs.
+     - Low
+     - The beat is flipped by each side only after it has seen the other
+       side's flip, so every round trip shows.
+     - mac_fifo_even_ratio
+
+5 Results
 =========
 
 The CI suite was run in full on an export of commit 7e11281, whose RTL is
@@ -399,6 +455,13 @@ following table.
        been routed
    * - S3
      - top_rejoin_then_cut_partner
+     - None
+   * - U1, U2
+     - mac_fifo_far_reset_phase_plain, mac_fifo_far_reset_phase_drain and
+       the bounded model check of section 4
+     - The model check is bounded and not kept in the repository
+   * - U3
+     - mac_fifo_even_ratio
      - None
 
 The RX FIFO budget, which a maximum-frame run at line rate once

@@ -300,13 +300,13 @@ The sides move between the states as follows:
 
 1. A domain reset puts its own side in DOWN at once. Its copy of the far
    state starts at RUN, and the side stays in DOWN for 8 cycles of its own
-   clock and then 6 changes of the far side's beat, a toggle that the far
-   side flips every cycle (u_w_beat, u_r_beat). By then the far side has
-   seen the reset, however short it was, and has left any session that it
-   joined on an older sample. A beat faster than the side can sample only
-   makes the hold longer.
+   clock and then 3 round trips of the beat, a bit that each side flips
+   once it has seen the other side's last flip (u_w_beat, u_r_beat). By
+   then the far side has seen the reset, however short it was, and has
+   left any session that it joined on an older sample. Because each flip
+   waits for the far side, the hold ends at any ratio of the two clocks.
 2. A side in DOWN clears its pointers when it sees the far side out of
-   RUN, and then goes to READY. The hold of rule 1 lasts at least 14 RX
+   RUN, and then goes to READY. The hold of rule 1 lasts more than 8 RX
    cycles, longer than the 8 in which the RX MAC discards the line after
    its reset, so port_up never rises before the MAC can take a frame.
 3. The read side goes to RUN when it sees the write side in READY or RUN
@@ -716,7 +716,7 @@ nine MACs (RX data, TX data and TX completions).
      - 27
      - Two-flop synchronizer
      - None
-   * - Beat toggle of each FIFO side (u_w_beat, u_r_beat)
+   * - Beat of each FIFO side, flipped in turn (u_w_beat, u_r_beat)
      - Each side to the other
      - 54
      - Two-flop synchronizer
@@ -5029,6 +5029,11 @@ any other way. The unit tests are given in the following table.
        taken is one that was pushed and not yet taken, with each bit that
        moved between two edges taken either old or new.
      - Sections 3.1, 3.2
+   * - mac_fifo_even_ratio
+     - Each side reset alone in mid-traffic with the write clock at
+       exactly half the read clock and locked to it, so the hold after a
+       reset must end at a ratio that a free-running toggle cannot show
+     - Section 3.2
    * - mac_net_basic_1g, mac_net_basic_100m, mac_host_basic_1g,
        mac_host_basic_100m
      - RGMII frames both ways with errors, stalls and a drifting RX clock,

@@ -101,13 +101,14 @@ module tsn_async_fifo #(
   // Hold after reset
   // ==========================================================================
   // Each side stays in LINK_DOWN after its own reset for HOLD_OWN cycles of
-  // its clock and then HOLD_FAR changes of the far side's beat, a toggle
-  // that the far side flips every cycle. The far side has then seen the
-  // reset, however short, and left any session that it had joined on an
-  // older sample, before this side samples its link again. A far beat that
-  // toggles faster than this side can sample only stretches the hold.
+  // its clock and then HOLD_FAR round trips of the beat, a bit that each
+  // side flips once it has seen the other's last flip. The far side has
+  // then seen the reset, however short, and left any session that it had
+  // joined on an older sample, before this side samples its link again.
+  // Each flip waits for the far side, so the count holds at any ratio of
+  // the two clocks.
   localparam int HOLD_OWN = 8;
-  localparam int HOLD_FAR = 6;
+  localparam int HOLD_FAR = 3;
 
   logic       w_beat;
   logic       r_beat;
@@ -119,13 +120,13 @@ module tsn_async_fifo #(
   logic [3:0] r_hold_left;
 
   always_ff @(posedge wclk or negedge wrst_n) begin
-    if (!wrst_n) w_beat <= 1'b0;
-    else         w_beat <= ~w_beat;
+    if (!wrst_n)                  w_beat <= 1'b0;
+    else if (w_beat == w_beat_far) w_beat <= ~w_beat;
   end
 
   always_ff @(posedge rclk or negedge rrst_n) begin
-    if (!rrst_n) r_beat <= 1'b0;
-    else         r_beat <= ~r_beat;
+    if (!rrst_n)                  r_beat <= 1'b0;
+    else if (r_beat != r_beat_far) r_beat <= ~r_beat;
   end
 
   tsn_sync u_w_beat (.clk(wclk), .rst_n(wrst_n), .d(r_beat), .q(w_beat_far));
@@ -133,7 +134,7 @@ module tsn_async_fifo #(
 
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
-      w_hold_left      <= 4'(HOLD_OWN + HOLD_FAR);
+      w_hold_left <= 4'(HOLD_OWN + HOLD_FAR);
       w_beat_last <= 1'b0;
     end else begin
       w_beat_last <= w_beat_far;

@@ -280,8 +280,8 @@ module tsn_mac
   logic               truncate_pending;
 
   // The RX MAC discards the line for 8 cycles after its reset, within the
-  // FIFO's own hold of at least 14, so port_up never rises before the MAC
-  // can take a frame
+  // FIFO's own hold of 8 cycles and three beat round trips, so port_up
+  // never rises before the MAC can take a frame
   tsn_async_fifo #(
     .DATA_W   (WORD_W),
     .ADDR_W   (RX_ADDR_W),
