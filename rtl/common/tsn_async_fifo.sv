@@ -178,15 +178,26 @@ module tsn_async_fifo #(
   // up to the committed pointer.
   assign w_clear = (w_link == LINK_DOWN) && (w_far != LINK_RUN);
 
+  // w_running is a register of its own, so the push and the RAM write
+  // enables start at a flop
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
-      w_link <= LINK_DOWN;
+      w_link    <= LINK_DOWN;
+      w_running <= 1'b0;
     end else begin
       unique case (w_link)
-        LINK_DOWN:  if (w_clear && w_hold_left == '0)                          w_link <= LINK_READY;
-        LINK_READY: if (w_far == LINK_RUN && rsync_gray == '0 && rsync == '0) w_link <= LINK_RUN;
-        LINK_RUN:   if (w_far == LINK_DOWN || w_far == LINK_TEAR)             w_link <= LINK_TEAR;
-        default:                                                                w_link <= LINK_DOWN;
+        LINK_DOWN:  if (w_clear && w_hold_left == '0) begin
+                      w_link <= LINK_READY;
+                    end
+        LINK_READY: if (w_far == LINK_RUN && rsync_gray == '0 && rsync == '0) begin
+                      w_link    <= LINK_RUN;
+                      w_running <= 1'b1;
+                    end
+        LINK_RUN:   if (w_far == LINK_DOWN || w_far == LINK_TEAR) begin
+                      w_link    <= LINK_TEAR;
+                      w_running <= 1'b0;
+                    end
+        default:    w_link <= LINK_DOWN;
       endcase
     end
   end
@@ -223,7 +234,6 @@ module tsn_async_fifo #(
   // fit, but it keeps the subtraction out of the push and pointer path.
   logic space_q;
 
-  assign w_running = (w_link == LINK_RUN);
   assign w_free    = ptr_t'(DEPTH) - (wptr - rsync);
   assign w_room    = !room_left[ADDR_W];
   assign w_ready   = w_running & space_q;
@@ -370,10 +380,10 @@ module tsn_async_fifo #(
 
   assign far_down    = (r_far == LINK_DOWN) || (r_far == LINK_TEAR);
   assign far_up      = (r_far == LINK_READY) || (r_far == LINK_RUN);
-  assign r_active    = (rmode == R_RUN) || (rmode == R_SETTLE) || (rmode == R_DRAIN);
+  assign r_active    = (rmode == R_RUN) || DRAIN && (rmode == R_SETTLE || rmode == R_DRAIN);
   assign words_left  = r_active && (rptr_gray != wsync_gray);
   assign pipe_empty  = !out_valid && !ram_valid;
-  assign drained     = (rmode == R_DRAIN) && (rptr_gray == wsync_gray) && pipe_empty;
+  assign drained     = DRAIN && (rmode == R_DRAIN) && (rptr_gray == wsync_gray) && pipe_empty;
   assign r_stop      = (rmode == R_RUN) && far_down && !DRAIN || drained;
   assign r_running   = (rmode == R_RUN);
 
