@@ -350,9 +350,11 @@ Its findings are given in the following table.
        (section 3.2).
      - Bounded model check of the review with resets of any length, from
        the states after a one-step reset: no counterexample in 39 to 46
-       steps, about 10 to 14 of them in the restarted session (run on
-       the hold of commit b44829f, which counted a free-running beat, and
-       not kept in the repository)
+       steps on the hold of commit b44829f, which counted a free-running
+       beat, and in 41 to 49 steps on the round-trip hold of ec200eb. A
+       session takes about 34 steps to start, so these runs see only the
+       first steps after a reset. The harness is not kept in the
+       repository.
    * - U2
      - The same short write reset in an RX FIFO. The write side starts a
        new session while the read side drains, and the drain delivers

@@ -46,8 +46,10 @@ each of whose faults must be caught by its check.
 
 `scripts/run_tests.py` runs the listed tests in parallel and ends with a
 line `N passed, M failed`. A test that fails for a reason in the design
-stays in the list and gets a line in `tests/known_failures.txt`; such a
-listed miss does not fail the run, and a listed test that passes does.
+stays in the list and gets a line in `tests/known_failures.txt`, followed
+by `expect REGEX` lines that its log must contain and `reject REGEX` lines
+that it must not. Such a listed miss does not fail the run if its log
+matches, and a listed test that passes, or fails in another way, does.
 
 The tools are those of the machine image: Yosys 0.69 with `read_slang`
 built in, Verilator 5.046, nextpnr-ecp5 0.11.1 with ecppack, Icarus
@@ -76,36 +78,37 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| Specification, interface document, review table (R1 to R10, S1 to S3, T1 to T12) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
-| Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states, four engine searches up to 2,194,424 states, each within 242 s beside the other release runs; five seeded faults caught | 03cfd99 release run for the searches; seeded faults c5cf8b3 and 58008f9, doc/recovery_model.rst |
+| Specification, interface document, review table (R1 to R10, S1 to S3, T1 to T12, U1 to U3) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
+| Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 60 s; recovery_pipe 469,300, pipe_pairs 545,224, pipe_handles 1,639,100 and pipe_time 2,230,904 states, each within 42 s beside the other release runs; five seeded faults caught | 12f6bb1 release run for the searches; seeded faults c5cf8b3 and 58008f9, doc/recovery_model.rst |
 | Reference model unit tests | pass | hand-worked case files and a nanosecond scan of the gate queries | `refmodel_unit`, `refmodel_gate_scan` |
-| CI suite (`make test` within `.ci/run`) | pass | 175 run, 173 passed, 0 failed, 2 listed misses (`sched_cbs_mode_credit`, `postroute_io_budget_fixture`) | clean clone of 5ac14ba, empty HOME, `bash .ci/run` |
-| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | 20 min 7 s at 5ac14ba (20 min 7 s at 30d98ab beside a synthesis and the five release tests) | clean clone of 5ac14ba, empty HOME, `bash .ci/run` |
-| Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent | tests/mutants.tsv, clean clone of 5ac14ba |
-| Whole-design synthesis (`make synth`) | fits | 65,816 LUT sites (78.7 %: 44,532 LUT4, 7,806 CCU2C, 1,418 DPR16X4), 43,716 FFs (52.3 %), 195 of 208 DP16KD, 2 MULT18X18D; 68,832 TRELLIS_COMB after packing (82 %); 22,869 flip-flops on 337 LSR nets, 13,889 of them on the 63 local reset nets (largest 1,141), 4,108 with a synchronous clear on 157 nets of 8 or more; 948 register-copy bits | 0abc334 |
+| CI suite (`make test` within `.ci/run`) | pass | CI_SUITE_FIG | CI_SUITE_RUN |
+| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | CI_TIME_FIG | CI_SUITE_RUN |
+| Planted faults (`make mutants`) | pass | MUTANT_FIG | tests/mutants.tsv, CI_SUITE_RUN |
+| Whole-design synthesis (`make synth`) | fits | 67,191 LUT sites (80.3 %: 45,871 LUT4, 7,824 CCU2C, 1,418 DPR16X4), 44,202 FFs (52.8 %), 195 of 208 DP16KD, 2 MULT18X18D; 63 local reset registers, the largest on 1,142 flip-flops | 12f6bb1 release run |
+| Whole-design synthesis before the async FIFO handshake, the window rule and the port_up split | fits | 65,816 LUT sites (78.7 %), 43,716 FFs, 195 DP16KD; 68,832 TRELLIS_COMB after packing (82 %); 22,869 flip-flops on 337 LSR nets; 948 register-copy bits | 0abc334 |
 | Whole-design synthesis before the register copies and the small clears | fits | 65,349 LUT sites (78.1 %), 43,368 FFs, 195 DP16KD, 592 LSR nets | 72205a0 |
 | Whole-design synthesis before the selection rework | fits | 58,931 LUT sites (70.5 %), 39,675 FFs, 195 DP16KD | 238e4e5, runs/pnr_closure.md |
 | Whole-design synthesis at the start of the routing work | fits, does not route | 62,032 LUT sites (74.2 %), 68,582 TRELLIS_COMB (82 %) after packing | 3ffb535, runs/pnr_full_3ffb535.md |
 | Whole-device routing, RTL of f143d26 with the floorplan | routed on seeds 1 to 4, bitstreams packed | router2 converged at iterations 112, 129, 123 and 110; routed crossing check 247 groups within bounds on every seed; timestamp transfer error at most 12.42 ns (16) | netlist of f143d26 with the netlist pass of 2ab1988, flow of 27b14e7, runs/pnr_floorplan.md |
 | Whole-device clocks, RTL of f143d26 with the floorplan | missed | clk_core 61.39 to 63.07 MHz (78.125), clk_tx 88.15 to 96.45 MHz (125), h_rxc[1] 118.39 to 121.08 MHz on seeds 1, 2 and 4 (125); seed 3 meets every RX clock | same runs; second analysis with every sink routed (aa91e7d) |
-| Whole-device routing, current RTL | not converged in four attempts | attempt 4, 03cfd99 in the v1.0 release run (B port's EBRs mirrored): seeds 1 to 4 diverged (least overuse 604, 290, 985 and 688 wires, stopped at 2,436, 1,578, 4,271 and 2,778); placement estimates clk_core 61.21 to 66.72 MHz, clk_tx 82.65 to 90.04 MHz; attempt 3, 0abc334: least 779, 823, 789 and 1,375; attempt 2, 72205a0: least 612, 373, 328 on seeds 1, 3, 4; attempt 1, 238e4e5: least 19 and 101 on seeds 1, 2 | runs/pnr_closure.md, runs/release_03cfd99.md |
-| Out-of-context timing, network and host MAC (rx and tx 166, core 104 MHz) | met on seeds 1 to 3, missed on seed 4 | network seed 1: RX 178.38, tx 184.43, core 132.71 MHz; seed 4 network RX 165.51 and host tx 161.24 MHz | fe8bc48, runs/ooc_mac.md |
+| Whole-device routing, current RTL | not converged | release run of 12f6bb1: seeds 1 to 4 diverged, least overuse 2,079, 2,192, 2,582 and 1,355 wires, stopped by route_watch.py at 20,431, 23,215, 20,472 and 9,483; 367a80c: least 1,038, 1,118, 975 and 517; ec200eb: least 910, 2,707, 1,417 and 1,390. Closure attempts 1 to 4 (238e4e5 to 03cfd99) in runs/pnr_closure.md, best least overuse 290 (03cfd99, seed 2) | runs/release_12f6bb1.md, runs/pnr_closure.md |
+| Out-of-context timing, network and host MAC (rx and tx 166, core 104 MHz) | host MAC met on seeds 1 and 2; network MAC tx missed on both | 12f6bb1: network RX 176.49 and 176.58, tx 161.81 and 151.49, core 120.92 and 123.43 MHz; host RX 204.46 and 213.40, tx 195.16 and 190.01, core 122.47 and 131.04 MHz; fe8bc48 met on seeds 1 to 3 | runs/release_12f6bb1.md, runs/ooc_mac.md |
 | Out-of-context timing, vector recovery (104 MHz) | met on seeds 1 and 2 | 121.20 and 124.95 MHz | 852758f, runs/ooc_recovery.md |
-| Out-of-context timing, scheduler (104 MHz) | met on seeds 1 and 2 | whole scheduler with the new selection 110.01 and 110.04 MHz at 5ddbe16 (114.51 and 110.57 at bf8bdb3); gate engine 139.35 and 138.33 MHz at ee7901d | runs/ooc_sched.md |
+| Out-of-context timing, scheduler (104 MHz) | met on seeds 1 and 2 | whole scheduler with the window rule of c8c17bc 115.17 and 112.69 MHz (110.01 and 110.04 at 5ddbe16); gate engine 139.35 and 138.33 MHz at ee7901d | runs/ooc_sched.md |
 | Selection loop, any change to a fresh decision (`sched_loop_*`) | met | at most 7 cycles from a dequeue, 3 from a head arrival, 1 from a gate opening or closing, 4 from a credit reaching zero, 2 from a class-mode change, against 7 | bf8bdb3, `sched_loop_*` |
 | Out-of-context timing, egress and host queues (104 MHz) | met on seeds 1 and 2 | egress 108.26 and 123.87, host 111.15 and 119.96 MHz | 4f323a1, runs/ooc_lane.md |
 | Out-of-context timing, time base (tx 166, core 104 MHz) and tagger (104 MHz) | met on seeds 1 to 3 | time base tx 183.55, 179.47, 172.86 and core 146.89, 147.56, 135.52 MHz; tagger 117.2, 113.1, 121.1 MHz | be0fb14 and 41368d5, runs/postroute_checks.md, runs/ooc_sys.md, runs/ooc_lane.md |
-| Line rate with maximum frames (`rel_line_rate_1522`) | pass | RX FIFO peak 531 words against the 539-word budget, no overflow; host RX FIFO peak 3 of 32 words | 03cfd99 release run; 30d98ab (the RTL with the selection, the EBR moves, the data registers without reset and the register copies); before that 5ddbe16, bf8bdb3 and 6051ee9 |
-| Line rate with 64-byte frames and in one class (`rel_line_rate_64`, `rel_line_rate_one_class`) | pass | | 03cfd99 release run; 30d98ab; before that 5ddbe16, bf8bdb3 and 6051ee9 |
-| 200 us closed window at 60 % load (`rel_closed_window_200us`) | pass | no gate violation | 03cfd99 release run; 30d98ab; before that 5ddbe16, bf8bdb3 and 6051ee9 |
-| CBS accuracy over 10 ms (`rel_cbs_accuracy_10ms`) | pass | -0.078 % and +0.027 % at 1000 Mb/s, +0.128 % at 100 Mb/s | 03cfd99 release run; 30d98ab; the same at 5ddbe16 |
+| Line rate with maximum frames (`rel_line_rate_1522`) | pass | RX FIFO peak 531 words against the 539-word budget, no overflow; host RX FIFO peak 3 of 32 words | 12f6bb1 release run; 03cfd99 and earlier |
+| Line rate with 64-byte frames and in one class (`rel_line_rate_64`, `rel_line_rate_one_class`) | pass | | 12f6bb1 release run; 03cfd99 and earlier |
+| 200 us closed window at 60 % load (`rel_closed_window_200us`) | pass | no gate violation | 12f6bb1 release run; 03cfd99 and earlier |
+| CBS accuracy over 10 ms (`rel_cbs_accuracy_10ms`) | pass | -0.078 % and +0.027 % at 1000 Mb/s, +0.128 % at 100 Mb/s | 12f6bb1 release run; the same at 03cfd99 |
 | Latency, host to both ports (`top_latency_limits`) | within the 4 us and 1 us limits | 0.85 us at 1000 Mb/s, worst 1.48 us, copies at most 0.65 us apart | 5ddbe16, specification section 14.3 |
-| Line coverage of the top-level testbench (`rel_top_line_coverage`) | 91.00 % | 3,461 of 3,780 lines | 03cfd99 release run; 30d98ab (3,369 of 3,691 at 892a905) |
-| Netlist smoke test (`rel_netlist_smoke`) | pass, on the flat netlist that nextpnr places | top_smoke on build/synth/palomar_top.json built flat with Verilator: build 3,247 s beside the release run (limit 3,600 s), 853 s alone; a changed gate is caught (`rel_netlist_smoke_catches_gate`); it timed out at the former 1,800 s limit in the release run of 0abc334 | 03cfd99 release run; 0abc334 |
-| Release run (`make release` on a clean clone), tagged v1.0 | ran; make exited 2 on the seeds | 88 min 26 s; lint, synthesis, CI suite (173 passed, 2 listed misses), release suite (15 passed, 2 listed misses), models pass; seeds 1 to 4 did not route, so no bitstream | 03cfd99, runs/release_03cfd99.md (earlier run of 0abc334 in runs/release_0abc334.md) |
-| Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no unknown output and no unknown control signal between the units over 32,000 samples; the run without reset is caught | 03cfd99 and 0abc334 release runs (29 min 19 s alone at 83efe55) |
-| Routed crossing and timestamp checks on the partial cut (`rel_postroute_partial`) | pass | 66 crossing groups within bounds, timestamp error 9.45 and 10.13 ns against 16, every clock of the cut met (clk_core 86.14, clk_tx 135.35 MHz) | 03cfd99 and 0abc334 release runs |
-| Routed crossing and timestamp checks on the lane cut (`rel_postroute_lane`) | crossings pass, clk_core misses (listed) | 95 crossing groups within bounds; clk_core 69.57 MHz (78.125), clk_tx 133.26 MHz (125), every RX clock met | 03cfd99 and 0abc334 release runs |
+| Line coverage of the top-level testbench (`rel_top_line_coverage`) | 91.00 % | 3,492 of 3,822 lines | 12f6bb1 release run (3,461 of 3,780 at 03cfd99) |
+| Netlist smoke test (`rel_netlist_smoke`) | pass, on the flat netlist that nextpnr places | top_smoke on build/synth/palomar_top.json built flat with Verilator: build 763 s beside the release run (limit 3,600 s); a changed gate is caught (`rel_netlist_smoke_catches_gate`) | 12f6bb1 release run; 3,247 s at 03cfd99 |
+| Release run (`make release` on a clean clone) | ran; make exited 2 on the seeds | about 33 min; lint, synthesis, CI suite (195 passed, 1 listed miss), release suite (15 passed, 2 listed misses), models pass; no seed routed, so no bitstream. The runs of 367a80c and ec200eb failed the four-state run and the routed cuts, which led to the fixes of b44829f, ec200eb and 12f6bb1 | 12f6bb1, runs/release_12f6bb1.md; v1.0 at 03cfd99, runs/release_03cfd99.md |
+| Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no unknown output and no unknown control signal between the units over 32,000 samples; the run without reset is caught. It failed at 367a80c, whose FIFO read side sampled the unreset write pointers in the cycle of the offer | 12f6bb1 release run; 03cfd99 |
+| Routed crossing and timestamp checks on the partial cut (`rel_postroute_partial`) | pass | 74 crossing groups within bounds, timestamp error 9.40 and 9.69 ns against 16, every clock of the cut met (clk_core 92.34, clk_tx 137.14 MHz) | 12f6bb1 release run |
+| Routed crossing and timestamp checks on the lane cut (`rel_postroute_lane`) | crossings pass, clk_core misses (listed) | 106 crossing groups within bounds; clk_core 70.32 MHz (78.125), clk_tx 132.50 MHz (125), every RX clock met | 12f6bb1 release run |
 
 ## Known issues
 
@@ -129,11 +132,16 @@ this one list.
    76 % of the congestion in one B scheduler at the die's edge (03cfd99,
    the v1.0 release run, least overuse 290 to 985). For 03cfd99 the best
    figures are the placement estimates (clk_core up to 66.72 MHz, clk_tx
-   up to 90.04 MHz) and the routed cuts:
-   the partial cut meets every clock, the lane cut misses clk_core at
-   69.57 MHz on the unregistered port status (port_up) from each MAC to
-   its queue. What limits them is the device's fill (82 % of its LUT
-   sites after packing, 7,855 LUT sites more than f143d26), the control
+   up to 90.04 MHz). The RTL of this release (12f6bb1, with the async FIFO
+   handshake, the window rule and the port_up split) is 1,375 LUT sites
+   larger than 03cfd99 and routed worse: in its release run every seed
+   diverged (seeds 1 to 4 diverged, least overuse 2,079, 2,192, 2,582 and 1,355 wires, stopped by route_watch.py at 20,431, 23,215, 20,472 and 9,483), as did the runs of 367a80c and ec200eb
+   (runs/release_12f6bb1.md). Its routed cuts: the partial cut meets every
+   clock, the lane cut misses clk_core at 70.32 MHz on a path from the
+   tagger's parse registers into its key RAM's write enable, 11.77 of 14.22
+   ns of it routing (port_up is registered since 9b2e77b). What limits
+   them is the device's fill (80.3 % of its LUT sites before packing,
+   82 % after at 0abc334), the control
    registers' resets on 63 fabric nets of up to 1,141 pins, and half the
    flip-flops not paired with their LUT. `rel_postroute_full` and
    `rel_postroute_lane` are listed misses, no bitstream of the current RTL
@@ -305,9 +313,12 @@ this one list.
     read is acknowledged a cycle later than other accesses. A frame that
     finds the transmit completion FIFO full at its SFD writes no completion.
     A clock-monitor window that spans a speed change can fail once. Out of
-    context on seed 4 the network MAC's RX clock reached 165.51 MHz and the
-    host MAC's tx clock 161.24 MHz against 166 (runs/ooc_mac.md); seeds 1
-    to 3 meet. The MDIO master, system registers, RGMII receive block and
+    context at 12f6bb1 the network MAC's tx clock reaches 161.81 and
+    151.49 MHz on seeds 1 and 2 against the unit target of 166, on the TX
+    FIFO's empty compare into its read pointer enable, six LUT levels
+    (runs/release_12f6bb1.md); the host MAC meets. At fe8bc48 seed 4 missed
+    the network MAC's RX clock (165.51 MHz) and the host MAC's tx clock
+    (161.24 MHz). The MDIO master, system registers, RGMII receive block and
     the MAC's host byte count still reset their data registers.
 18. The host receive queue's head refill after a dequeue can take up to
     three cycles longer than the egress queue's, and no test bounds it. The
@@ -333,3 +344,33 @@ this one list.
     passed the test's former 1,800 s limit; alone it built in 853 s. With
     the limit at 3,600 s it built in 3,247 s in the v1.0 release run
     (03cfd99) and passed.
+23. **A domain reset shorter than about three cycles of the far clock can
+    lose a word at an async FIFO.** Each FIFO side learns of the other
+    side's reset through a synchronizer (specification section 3.2), so a
+    reset that ends first lets the far side take words in the first cycle
+    after it, which are lost when it leaves the session. The device forms
+    no reset that short (a soft tx or core reset lasts 1.28 us). The MAC
+    testbench resets a domain for 20 to 300 ns, and at ec200eb, on 16
+    extra seeds (200 to 215) of each of its eight reset, clock-loss and
+    disable settings, 2 of the 128 runs failed its check that the TX FIFO
+    is not ready in the first core cycle after a tx reset (seed 203 of the
+    host resets, seed 214 of the network resets at 1000 Mb/s); with resets
+    of 60 ns or more both pass. The registered seeds pass. The handshake's
+    review (doc/design_review.rst, section 4) ran bounded model checks
+    only (no counterexample in 41 to 49 steps on the hold of ec200eb,
+    which 12f6bb1 keeps), and the harness is not in the repository.
+24. A frame that the scheduler had handed to the TX path before a port
+    was disabled leaves after the enable without a new gate check. The
+    transmitter drives TXC at 125 MHz during a tx reset and for a few
+    cycles after it, also on a port set to 100 Mb/s (specification
+    section 3.1).
+25. `top_busy_link_rate_bound` would still pass if the window rule left
+    out the anchor or rate terms of the fit; only `top_window_rule_unfit_head`
+    and the scheduler tests check the full sum. The reject line of
+    `rel_postroute_lane` in tests/known_failures.txt reads the 20 lines
+    that flow/postroute.sh prints, so a hold miss outside them would not
+    be seen by it.
+26. `top_smoke` stops at time 0 with seed 4 (`build/tb/top/Vtb --test
+    top_smoke --seed 4`) on the pending-count assertion of tsn_mac_regs,
+    which fires on the random register values before reset asserts. CI
+    runs seed 1.

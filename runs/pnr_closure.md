@@ -223,9 +223,9 @@ Four attempts are recorded, and the release goes on with the clocks missed
   left the primary network.
 - Half the flip-flops are not paired with the LUT that drives them after
   packing, and legalising adds about 31 % to the placer's wirelength.
-- port_up leaves each MAC unregistered and reaches the queue, scheduler and
-  host queue of its lane; registering it in the MAC adds one core cycle to
-  a status that changes only at enable, reset and clock loss.
+- port_up left each MAC unregistered and reached the queue, scheduler and
+  host queue of its lane. It is registered in the MAC since 9b2e77b, and
+  the lane cut of 12f6bb1 is limited elsewhere (runs/release_12f6bb1.md).
 
 ## Not checked
 
