@@ -81,9 +81,9 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Specification, interface document, review table (R1 to R10, S1 to S3, T1 to T12, U1 to U3) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
 | Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 60 s; recovery_pipe 469,300, pipe_pairs 545,224, pipe_handles 1,639,100 and pipe_time 2,230,904 states, each within 42 s beside the other release runs; five seeded faults caught | 12f6bb1 release run for the searches; seeded faults c5cf8b3 and 58008f9, doc/recovery_model.rst |
 | Reference model unit tests | pass | hand-worked case files and a nanosecond scan of the gate queries | `refmodel_unit`, `refmodel_gate_scan` |
-| CI suite (`make test` within `.ci/run`) | pass | CI_SUITE_FIG | CI_SUITE_RUN |
-| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | CI_TIME_FIG | CI_SUITE_RUN |
-| Planted faults (`make mutants`) | pass | MUTANT_FIG | tests/mutants.tsv, CI_SUITE_RUN |
+| CI suite (`make test` within `.ci/run`) | pass | 196 run, 195 passed, 0 failed, 1 listed miss (`sched_cbs_mode_credit`) | clean clone of e804f86, empty HOME, `bash .ci/run` |
+| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | 20 min 5 s at e804f86 | clean clone of e804f86, empty HOME, `bash .ci/run` |
+| Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent | tests/mutants.tsv, clean clone of e804f86, empty HOME, `bash .ci/run` |
 | Whole-design synthesis (`make synth`) | fits | 67,191 LUT sites (80.3 %: 45,871 LUT4, 7,824 CCU2C, 1,418 DPR16X4), 44,202 FFs (52.8 %), 195 of 208 DP16KD, 2 MULT18X18D; 63 local reset registers, the largest on 1,142 flip-flops | 12f6bb1 release run |
 | Whole-design synthesis before the async FIFO handshake, the window rule and the port_up split | fits | 65,816 LUT sites (78.7 %), 43,716 FFs, 195 DP16KD; 68,832 TRELLIS_COMB after packing (82 %); 22,869 flip-flops on 337 LSR nets; 948 register-copy bits | 0abc334 |
 | Whole-design synthesis before the register copies and the small clears | fits | 65,349 LUT sites (78.1 %), 43,368 FFs, 195 DP16KD, 592 LSR nets | 72205a0 |
