@@ -274,6 +274,7 @@ module tsn_async_fifo #(
   logic              r_stop;
   logic              r_active;
   ptr_t              rptr;
+  ptr_t              rptr_gray_inc;
 
   // A patch takes the write port and its data; the writer never pushes in
   // the same cycle
@@ -287,6 +288,7 @@ module tsn_async_fifo #(
   logic ram_valid;
   logic out_valid;
   logic words_left;
+  logic avail;
 
   if (REG_READ) begin : g_block
     logic [DATA_W-1:0] ram_data;
@@ -380,12 +382,23 @@ module tsn_async_fifo #(
 
   assign far_down    = (r_far == LINK_DOWN) || (r_far == LINK_TEAR);
   assign far_up      = (r_far == LINK_READY) || (r_far == LINK_RUN);
-  assign r_active    = (rmode == R_RUN) || DRAIN && (rmode == R_SETTLE || rmode == R_DRAIN);
-  assign words_left  = r_active && (rptr_gray != wsync_gray);
+  assign r_active    = r_running || DRAIN && (rmode == R_SETTLE || rmode == R_DRAIN);
+  assign words_left  = avail;
   assign pipe_empty  = !out_valid && !ram_valid;
   assign drained     = DRAIN && (rmode == R_DRAIN) && (rptr_gray == wsync_gray) && pipe_empty;
-  assign r_stop      = (rmode == R_RUN) && far_down && !DRAIN || drained;
-  assign r_running   = (rmode == R_RUN);
+  assign r_stop      = r_running && far_down && !DRAIN || drained;
+
+  // Words available, from a register, so the fetch and the reader's enables
+  // start at a flop. It compares the pointer that this cycle's fetch leaves
+  // with this cycle's copy of the write pointer, so a word is seen a cycle
+  // after its pointer arrives. A session ends only through r_stop, which
+  // clears the flag with the pointer.
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n)                  avail <= 1'b0;
+    else if (r_stop || !r_active) avail <= 1'b0;
+    else if (fetch)               avail <= rptr_gray_inc != wsync_gray;
+    else                          avail <= rptr_gray != wsync_gray;
+  end
 
   // Level counts every word not yet taken, one cycle late
   always_ff @(posedge rclk) begin
@@ -397,11 +410,13 @@ module tsn_async_fifo #(
   // read-domain reset makes it, so it needs no reset of its own
   always_ff @(posedge rclk) begin
     if (r_stop || rmode == R_IDLE) begin
-      rptr      <= '0;
-      rptr_gray <= '0;
+      rptr          <= '0;
+      rptr_gray     <= '0;
+      rptr_gray_inc <= to_gray(ptr_t'(1));
     end else if (fetch) begin
-      rptr      <= rptr + 1'b1;
-      rptr_gray <= to_gray(rptr + 1'b1);
+      rptr          <= rptr + 1'b1;
+      rptr_gray     <= rptr_gray_inc;
+      rptr_gray_inc <= to_gray(rptr + ptr_t'(2));
     end
   end
 
@@ -409,6 +424,7 @@ module tsn_async_fifo #(
     if (!rrst_n) begin
       r_link      <= LINK_DOWN;
       rmode       <= R_IDLE;
+      r_running   <= 1'b0;
       settle      <= '0;
       flush_count <= '0;
       r_open      <= 1'b0;
@@ -423,10 +439,14 @@ module tsn_async_fifo #(
       unique case (rmode)
         R_IDLE:   unique case (r_link)
                     LINK_DOWN:  if (r_far != LINK_RUN && r_hold_left == '0) r_link <= LINK_READY;
-                    LINK_READY: if (far_up && wsync_gray == '0 && wsync == '0) rmode <= R_RUN;
+                    LINK_READY: if (far_up && wsync_gray == '0 && wsync == '0) begin
+                                  rmode     <= R_RUN;
+                                  r_running <= 1'b1;
+                                end
                     default:    r_link <= LINK_DOWN;
                   endcase
         R_RUN:    if (far_down) begin
+                    r_running <= 1'b0;
                     if (DRAIN) begin
                       rmode  <= R_SETTLE;
                       settle <= 2'(SETTLE);
@@ -460,8 +480,15 @@ module tsn_async_fifo #(
                       r_open <= 1'b0;
                     end
                   end
-        default:  rmode <= R_IDLE;
+        default:  begin
+                    rmode     <= R_IDLE;
+                    r_running <= 1'b0;
+                  end
       endcase
+`ifndef SYNTHESIS
+      if (r_running != (rmode == R_RUN)) $error("%m: r_running differs from the read mode");
+      if (avail && !r_active)            $error("%m: words shown available outside a session");
+`endif
     end
   end
 
