@@ -666,11 +666,18 @@ time, because the SPI slave is the only master of the register bus.
    * - Enable written while a frame is received or sent
      - The TX side ends the frame on the wire whole and starts no other
        while the port is disabled. A frame already dequeued into the TX
-       path waits there and leaves after the enable, ahead of any frame
-       dequeued later. It was checked against its gate when it was
-       dequeued and is not checked again. The scheduler dequeues nothing
-       while the port is disabled, and a host queue discards its head
-       frames and counts them in DISCARDED, as while the host link is
+       path of a network port waits there, and after the enable it is
+       checked against its gate again, at the port's current speed. It
+       leaves only if its gate is open and it ends before the close, as if
+       it started one start delay after the check, and is otherwise
+       dropped and counted in WINDOW_DROPS of its class. It never waits for
+       a later window, because every frame behind it in the TX path would
+       wait with it. The scheduler dequeues nothing while the port is
+       disabled, nor after the enable until every held frame has left or
+       been dropped. A frame that is due to start while port_up is low for
+       a lost RX clock is checked in the same way. A frame toward a host has
+       no gate and leaves after the enable. A host queue discards its head frames while its port is
+       disabled and counts them in DISCARDED, as while the host link is
        down. A frame being received when the disable arrives may be cut
        and counted as an error.
    * - RX domain reset bit set while a frame is received

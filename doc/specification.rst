@@ -699,13 +699,20 @@ nine MACs (RX data, TX data and TX completions).
      - Async FIFO in distributed RAM, Gray pointers, start rule that cannot
        underrun
      - Pointer bit skew under 8 ns
-   * - TX completion entries {underrun, ts_req, cookie, length, SFD time},
-       host ports {underrun, length}
+   * - TX completion entries {ask, underrun, ts_req, cookie, length, SFD
+       time}, host ports {underrun, length}
      - tx to core
      - 9
      - 8-entry async FIFO, Gray pointers. The SFD time is written at the SFD
        into the free slot that the rest of the entry fills at the frame end
      - Pointer bit skew under 8 ns
+   * - Scheduler answers, tx_check and the tx_go and tx_drop toggles
+       (u_tx_answer)
+     - core to tx
+     - 6
+     - Two-flop synchronizer. Each answer flips one toggle, which only a
+       MAC that has asked reads (section 9.2)
+     - None
    * - Link state of each FIFO side, 2-bit Gray code (u_w_far, u_r_far)
      - Each side to the other
      - 54
@@ -1825,9 +1832,11 @@ The decision (deq_valid and deq_tc) is held low in these cases:
 - in the cycle of a speed change and the ten after it, while every class
   is timed again at the new speed and the start delay and guard band are
   reloaded (design review row T3),
-- from a tx_done that leaves a frame outstanding, or from the return of
-  port_up and tx_up with one frame outstanding, until the anchored latest
+- from a tx_done that leaves a frame outstanding until the anchored latest
   start has reached the eligible bits.
+
+Nothing is dequeued while tx_check is high, from a fall of port_up or tx_up
+until no frame is outstanding (held frames, below).
 
 With fewer than two frames outstanding and no hold, deq_valid is set when
 any eligible bit is set. The cycle-by-cycle sequence of a dequeue is given
@@ -2002,18 +2011,53 @@ adds 40 ns and the 14 byte times are 1,120 ns.
    * - 14 byte times
      - 112 ns
 
-A disable holds the frame handed to the MAC until the enable (interface
-section 7). The count of outstanding frames is therefore kept while port_up
-is low and cleared only while tx_up is low, when the frames in the TX path
-are lost. When port_up and tx_up return with one frame outstanding, that
-frame is anchored in the same three steps, and the decision is held from
-the cycle of the return. The enable crosses to the MAC through a two-flop
-synchronizer and starts the held frame at once, so its preamble reaches
-the pin at most 48 ns after the core edge that writes the enable at
-1000 Mb/s (three tx cycles for the crossing and three for the start and
-output registers), and up to 72 ns later at 100 Mb/s. The anchor takes now two
-core cycles after that edge, at least 4.8 ns after it with the age of now,
-so the preamble follows now by at most 43.2 ns, within the 14 byte times.
+A disable holds the frames handed to the MAC until the enable (interface
+section 7), and a held frame was fitted for a start that has since passed,
+possibly at another speed. The count of outstanding frames is therefore
+kept while port_up is low and cleared only while tx_up is low, when the
+frames in the TX path are lost. The selection keeps the class and wire
+length of each outstanding frame, oldest first, and raises tx_check when
+port_up or tx_up falls. It lowers it when both are high and no frame is
+outstanding, and nothing is dequeued in between. While tx_check is high the
+latest start is now + start delay in every cycle, so the room of every
+class is that of a frame starting one start delay from now, and the anchor
+of a tx_done is not taken.
+
+The TX MAC sees tx_check through a two-flop synchronizer. While it is high,
+a frame that would start writes a question into the completion FIFO
+instead, an entry with its ask bit set, and waits. The question follows
+every completion written before it, so when the selection reads it, every
+frame before the one asking has left the outstanding count, and the
+question concerns the oldest outstanding frame. In the cycle after the
+question, the selection registers that frame's gate state, the room of its
+class and its frame time at the current speed. In the cycle after that it
+answers. The frame may start when its gate is open and it fits, as in
+section 9.2, or when the gate function is disabled. The answer is then a
+flip of tx_go. Otherwise the answer is a flip of tx_drop, the frame leaves
+the outstanding count and its record, and it is counted in WINDOW_DROPS of
+its class. A question that comes while tx_check is low, or with no frame
+outstanding, is answered with tx_go. The MAC takes a flip of either toggle
+through the same synchronizer as its answer, and it follows the toggles
+while no question is open, so a flip left over from before a reset is
+never taken as an answer. On tx_go the frame starts at the next byte
+strobe if the port is still enabled. On tx_drop the MAC reads the frame's
+words out of the TX FIFO as it does after an underrun, and nothing reaches
+the pins. The frame is never kept for a later window, because every frame
+behind it in the TX path would wait with it.
+
+A frame answered with tx_go reaches the pin at most 48 ns after the core
+edge that loads the answer at 1000 Mb/s: two synchronizer stages, the first
+up to one tx cycle late, the register of the go, the preamble launch, the
+output register and the ODDR, one tx cycle each. At 100 Mb/s the byte
+strobe adds up to nine tx cycles, 120 ns in all. The room behind the
+answer rests on a time sample taken at the start of the seventh core cycle
+before that edge (the table of section 9.3, with the question's register in
+cycle *a* + 5), so the first preamble bit follows the sample by at most
+137.6 ns at 1000 Mb/s and 209.6 ns at 100 Mb/s. The check assumes a start
+one start delay after the sample, at least the derived 389 ns of section
+9.3, so it never passes a frame that then crosses its close. The question
+itself takes the completion FIFO's write, pointer synchronizer and read, so
+a held frame that fits leaves roughly 0.2 us after the enable.
 
 The selection's area at commit bf8bdb3 is given in the following table, in
 LUT sites of make area. Each part is the drop when it is removed from the
@@ -4879,6 +4923,16 @@ in the following table.
        counts as a TX underrun, with TX_FRAMES equal to the frames at the
        pins
      - Interface section 7
+   * - top_disable_held_frame_closed_gate,
+       top_disable_held_frame_near_close, top_disable_held_frame_fits
+     - B1 disabled 240 ns before the fifth of ten back-to-back class 0
+       frames ends, with the sixth dequeued, in a list of 60 us for class 0
+       alone and 30 us for the rest. Enabled 10 us into the closed window or
+       736 ns before the close, the sixth frame is dropped and counted in
+       WINDOW_DROPS; enabled 30 us into the window, it leaves within 1 us.
+       The other frames leave in later windows, DEQUEUED equals the frames
+       at the pins plus the drops, and the gate checker passes on B1
+     - Interface section 7, section 9.2
    * - top_disable_host_keeps_waiting_frame
      - H0 disabled within the last 1.5 us of a frame with frames from A0 and
        B0 queued behind it: a frame leaves after the enable, and every frame

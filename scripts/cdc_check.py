@@ -60,6 +60,7 @@ SYNC_GROUPS = [
     (r"(^|\.)u_open_sync\.meta$",            "level", None,  "FIFO write side frame open"),
     (r"(^|\.)u_[wr]_beat\.meta$",            "level", None,  "FIFO far-side beat toggle"),
     (r"(^|\.)u_(ref|rx|tx)_settings\.meta$", "level", None,  "Port settings"),
+    (r"(^|\.)u_tx_answer\.meta$",            "level", None,  "Scheduler answers to the TX MAC"),
     (r"(^|\.)u_status_sync\.meta$",          "level", None,  "Port status"),
     (r"(^|\.)u_time\.u_tx\.u_sync\.meta$",   "level", None,  "Time handshake toggle"),
     (r"(^|\.)u_time\.u_core\.u_sync\.meta$", "level", None,  "Time handshake toggle"),

@@ -170,7 +170,9 @@ bits and wrap.
      - 31:0
      - 0
      - RO
-     - Head frames of class c dropped because they exceed the longest window
+     - Frames of class c dropped for their gate: head frames that exceed
+       the longest window, and frames held in the TX path while the port
+       was down that no longer fit (section 6)
    * - 0x050
      - RESTARTS
      - 31:0
@@ -311,8 +313,17 @@ two frames are outstanding between a dequeue and tx_done. Nothing is
 dequeued while the MAC's port_up or tx_up is low. The count of outstanding
 frames is cleared while tx_up is low, because frames in a TX path in reset
 never report, and it is kept while only port_up is low, because a disable
-holds the frame handed to the MAC. When both return with one frame
-outstanding, the estimate is set again as after a tx_done.
+holds the frames handed to the MAC.
+
+From a fall of port_up or tx_up until no frame is outstanding, tx_check is
+high, nothing is dequeued and the estimate is the current time plus the
+start delay. The MAC then asks with tx_ask before it starts a frame, and
+the question always concerns the oldest outstanding frame. The frame is
+answered with a flip of tx_go when its gate is open and it fits from that
+estimate, and otherwise with a flip of tx_drop, in which case it no longer
+counts as outstanding and is counted in WINDOW_DROPS. The answer follows
+the question by two cycles. With the gate enable clear every held frame is
+answered with tx_go.
 
 Every class is evaluated in every core cycle. After a dequeue the next
 decision comes 7 cycles later at the earliest, and it includes the dequeued
@@ -320,8 +331,7 @@ class's next head, which relies on the queue showing that head in the fifth
 cycle after the dequeue (unit_egress_queue checks it). The decision is also
 held for 3 cycles from a lowered close limit, 5 from a time set or step
 (and while the gate engine restarts), 11 from a speed change and about 7
-from a tx_done that leaves a frame outstanding or from the port's return
-with one.
+from a tx_done that leaves a frame outstanding.
 
 The credit of a CBS class is 44 bits, signed, with 20 fraction bits, and
 saturates at both ends. The credits are updated in a rotation, one class

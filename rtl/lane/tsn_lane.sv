@@ -286,6 +286,7 @@ module tsn_lane
 
     word_t                         tx_word;
     logic                          tx_valid, tx_ready, tx_done;
+    logic                          tx_ask, tx_check, tx_go, tx_drop;
     logic [CLASSES-1:0]            head_valid;
     logic [CLASSES-1:0][LEN_W-1:0] head_wire_len;
     logic                          deq_valid, deq_ready, drop_valid;
@@ -344,6 +345,10 @@ module tsn_lane
       .drop_valid    (drop_valid),
       .drop_tc       (drop_tc),
       .tx_done       (tx_done),
+      .tx_ask        (tx_ask),
+      .tx_check      (tx_check),
+      .tx_go         (tx_go),
+      .tx_drop       (tx_drop),
       .gate_open     (gate_open),
       .reg_req       (net_sched_req[p]),
       .reg_rsp       (net_sched_rsp[p])
@@ -374,6 +379,10 @@ module tsn_lane
       .tx_valid        (tx_valid),
       .tx_ready        (tx_ready),
       .tx_done         (tx_done),
+      .tx_check        (tx_check),
+      .tx_go           (tx_go),
+      .tx_drop         (tx_drop),
+      .tx_ask          (tx_ask),
       .tx_report       (net_report[p]),
       .tx_report_valid (net_report_valid[p]),
       .tx_report_ready (net_report_ready[p]),

@@ -37,6 +37,7 @@ module tsn_host_mac
 
   logic       unused_tx_up;
   logic       unused_tx_done;
+  logic       unused_tx_ask;
   tx_report_t unused_tx_report;
   logic       unused_tx_report_valid;
 
@@ -66,6 +67,10 @@ module tsn_host_mac
     .tx_valid        (tx_valid),
     .tx_ready        (tx_ready),
     .tx_done         (unused_tx_done),
+    .tx_check        (1'b0),
+    .tx_go           (1'b0),
+    .tx_drop         (1'b0),
+    .tx_ask          (unused_tx_ask),
     .tx_report       (unused_tx_report),
     .tx_report_valid (unused_tx_report_valid),
     .tx_report_ready (1'b1),

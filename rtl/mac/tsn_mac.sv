@@ -34,6 +34,10 @@ module tsn_mac
   output logic              tx_ready,
 
   output logic              tx_done,
+  input  logic              tx_check,
+  input  logic              tx_go,
+  input  logic              tx_drop,
+  output logic              tx_ask,
   output tx_report_t        tx_report,
   output logic              tx_report_valid,
   input  logic              tx_report_ready,
@@ -59,7 +63,7 @@ module tsn_mac
   localparam int TX_START    = 16;
   localparam int DONE_ADDR_W = 3;
   localparam int STAMP_W     = NETWORK ? 48 + 30 : 0;
-  localparam int DONE_W      = 1 + LEN_W + (NETWORK ? 1 + 8 + STAMP_W : 0);
+  localparam int DONE_W      = 1 + LEN_W + (NETWORK ? 2 + 8 + STAMP_W : 0);
 
   localparam int C_RX_FRAMES    = 0;
   localparam int C_RX_BYTES     = 1;
@@ -455,15 +459,29 @@ module tsn_mac
   logic             done_ready;
   logic             done_running;
   logic             done_underrun;
+  logic             done_ask;
   logic             done_ts_req;
   logic [7:0]       done_cookie;
   logic [LEN_W-1:0] done_length;
+
+  logic tx_check_sync;
+  logic tx_go_sync;
+  logic tx_drop_sync;
 
   tsn_sync #(.WIDTH(2), .INIT(2'b11)) u_tx_settings (
     .clk   (clk_tx),
     .rst_n (rst_tx_n),
     .d     ({speed_1g, enable}),
     .q     ({tx_speed_1g, tx_enable})
+  );
+
+  // Scheduler answers, a level and two toggles. Each answer flips one
+  // toggle, so no bit needs another to be read with it.
+  tsn_sync #(.WIDTH(3), .INIT(3'b100)) u_tx_answer (
+    .clk   (clk_tx),
+    .rst_n (rst_tx_n),
+    .d     ({tx_check, tx_go, tx_drop}),
+    .q     ({tx_check_sync, tx_go_sync, tx_drop_sync})
   );
 
   tsn_mac_tx #(
@@ -475,6 +493,9 @@ module tsn_mac
     .clk_txc       (clk_txc),
     .speed_1g      (tx_speed_1g),
     .enable        (tx_enable),
+    .check         (NETWORK && tx_check_sync),
+    .answer_go     (tx_go_sync),
+    .answer_drop   (tx_drop_sync),
     .r_running     (txf_r_running),
     .r_valid       (txf_r_valid),
     .r_data        (txf_r_data),
@@ -485,6 +506,7 @@ module tsn_mac
     .done_ready    (done_ready),
     .done_running  (done_running),
     .done_underrun (done_underrun),
+    .done_ask      (done_ask),
     .done_ts_req   (done_ts_req),
     .done_cookie   (done_cookie),
     .done_length   (done_length),
@@ -510,6 +532,7 @@ module tsn_mac
   logic [DONE_W-1:0] donef_r_data;
   logic              donef_r_ready;
   logic              entry_underrun;
+  logic              entry_ask;
   logic              entry_ts_req;
   logic [7:0]        entry_cookie;
   logic [LEN_W-1:0]  entry_length;
@@ -553,33 +576,44 @@ module tsn_mac
     logic [29:0] entry_ns;
     logic [1:0]  unused_ns;
 
-    assign done_entry = {done_underrun, done_ts_req, done_cookie, done_length, tx_time.sec, tx_time.ns[29:0]};
-    assign {entry_underrun, entry_ts_req, entry_cookie, entry_length, entry_time.sec, entry_ns} = donef_r_data;
+    assign done_entry = {done_ask, done_underrun, done_ts_req, done_cookie, done_length, tx_time.sec,
+                         tx_time.ns[29:0]};
+    assign {entry_ask, entry_underrun, entry_ts_req, entry_cookie, entry_length, entry_time.sec,
+            entry_ns} = donef_r_data;
     assign entry_time.ns = {2'b00, entry_ns};
     assign unused_ns     = tx_time.ns[31:30];
   end else begin : g_done_plain
     ptp_time_t  unused_time;
-    logic [8:0] unused_report;
+    logic [9:0] unused_report;
 
-    // The host port sends no reports, so its entries serve the counters alone
+    // The host port sends no reports and asks no questions, so its entries
+    // serve the counters alone
     assign done_entry    = {done_underrun, done_length};
     assign {entry_underrun, entry_length} = donef_r_data;
+    assign entry_ask     = 1'b0;
     assign entry_ts_req  = 1'b0;
     assign entry_cookie  = '0;
     assign entry_time    = '0;
     assign unused_time   = tx_time;
-    assign unused_report = {done_ts_req, done_cookie};
+    assign unused_report = {done_ask, done_ts_req, done_cookie};
   end
 
   // The head entry is the report itself, so a report waits for its taker
-  // and completions behind it wait with it
-  assign tx_report_valid = NETWORK && donef_r_valid && entry_ts_req;
+  // and completions behind it wait with it. A question comes after every
+  // completion before it, so it always concerns the oldest frame that the
+  // scheduler still counts as outstanding.
+  assign tx_report_valid = NETWORK && donef_r_valid && entry_ts_req && !entry_ask;
   assign tx_report       = '{ts_req: 1'b1, cookie: entry_cookie, time_sfd: entry_time};
-  assign donef_r_ready   = donef_r_valid && (!NETWORK || !entry_ts_req || tx_report_ready);
+  assign donef_r_ready   = donef_r_valid && (!NETWORK || !entry_ts_req || entry_ask || tx_report_ready);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) tx_done <= 1'b0;
-    else             tx_done <= NETWORK && donef_r_ready;
+    if (!rst_core_n) begin
+      tx_done <= 1'b0;
+      tx_ask  <= 1'b0;
+    end else begin
+      tx_done <= NETWORK && donef_r_ready && !entry_ask;
+      tx_ask  <= NETWORK && donef_r_ready && entry_ask;
+    end
   end
 
   // ==========================================================================
@@ -587,7 +621,7 @@ module tsn_mac
   // ==========================================================================
   logic tx_completed;
 
-  assign tx_completed = donef_r_ready;
+  assign tx_completed = donef_r_ready && !entry_ask;
 
   always_comb begin
     count_add                 = '0;

@@ -5,6 +5,11 @@
 // words, whichever is fewer. If a word is still missing when it is due, the
 // frame ends with TX_ER, so a short or stale frame never leaves with a
 // valid FCS.
+//
+// While check is high a frame in hand asks before it starts, through an
+// entry of its own in the completion FIFO. The answer comes back as a flip
+// of answer_go or answer_drop, and a dropped frame is read out of the FIFO
+// without a word reaching the pins.
 module tsn_mac_tx
   import tsn_pkg::*;
 #(
@@ -16,6 +21,9 @@ module tsn_mac_tx
   input  logic               clk_txc,
   input  logic               speed_1g,
   input  logic               enable,
+  input  logic               check,
+  input  logic               answer_go,
+  input  logic               answer_drop,
 
   input  logic               r_running,
   input  logic               r_valid,
@@ -28,6 +36,7 @@ module tsn_mac_tx
   input  logic               done_ready,
   input  logic               done_running,
   output logic               done_underrun,
+  output logic               done_ask,
   output logic               done_ts_req,
   output logic [7:0]         done_cookie,
   output logic [LEN_W-1:0]   done_length,
@@ -145,6 +154,7 @@ module tsn_mac_tx
   // folded in from the output byte, a byte behind the data.
   // A frame starts only while the port is enabled and otherwise waits in
   // hand, so a disable never cuts a frame and never loses the one behind.
+  // After a disable the scheduler decides whether it still fits its gate.
   tx_meta_t         meta;
   logic             meta_nonzero;
   logic [LEN_W-1:0] left;
@@ -171,6 +181,13 @@ module tsn_mac_tx
   logic             byte_step;
 
   logic             take_meta;
+  logic             ask;
+  logic             asked;
+  logic             cleared;
+  logic             go_seen;
+  logic             drop_seen;
+  logic             answer_now;
+  logic             drop_held;
   logic             start_frame;
   logic             sfd_step;
   logic             underrun;
@@ -195,7 +212,12 @@ module tsn_mac_tx
                  : (lane == 2'd0) ? hold.data[31:24]
                  : word[31 - 8 * lane -: 8];
 
-    start_frame  = in_idle && strobe && gap_zero && ready_q && !cut && enable;
+    answer_now   = asked && (answer_go != go_seen || answer_drop != drop_seen);
+    drop_held    = answer_now && answer_drop != drop_seen && !cut;
+    ask          = in_idle && gap_zero && ready_q && !cut && enable && check && !cleared && !asked &&
+                   done_ready && done_running;
+    start_frame  = in_idle && strobe && gap_zero && ready_q && !cut && enable && !asked &&
+                   (cleared || !check);
     sfd_step     = in_preamble && strobe && step == 3'd7;
     underrun     = in_data && strobe && word_missing;
     data_end     = byte_step && !more_left && sent_done;
@@ -217,11 +239,11 @@ module tsn_mac_tx
       in_fcs      <= 1'b0;
       in_discard  <= 1'b0;
     end else begin
-      in_idle     <= in_idle && !start_frame || fcs_end || discard_end;
+      in_idle     <= in_idle && !start_frame && !drop_held || fcs_end || discard_end;
       in_preamble <= in_preamble && !sfd_step || start_frame;
       in_data     <= in_data && !underrun && !data_end || sfd_step;
       in_fcs      <= in_fcs && !fcs_end || data_end;
-      in_discard  <= in_discard && !discard_end || underrun;
+      in_discard  <= in_discard && !discard_end || underrun || drop_held;
     end
   end
 
@@ -257,8 +279,32 @@ module tsn_mac_tx
       if (!r_running && (meta_loaded || !in_idle)) cut <= 1'b1;
       else if (in_idle && cut && r_running)         cut <= 1'b0;
 
-      if (in_idle && cut || sfd_step)  meta_loaded <= 1'b0;
-      else if (take_meta && hold_meta) meta_loaded <= 1'b1;
+      if (in_idle && cut || sfd_step || drop_held) meta_loaded <= 1'b0;
+      else if (take_meta && hold_meta)             meta_loaded <= 1'b1;
+    end
+  end
+
+  // Question and answer. The answer toggles are followed while no question
+  // is open, so a late flip from before a reset is never taken as an
+  // answer. A go holds only while the port stays enabled.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      asked     <= 1'b0;
+      cleared   <= 1'b0;
+      go_seen   <= 1'b0;
+      drop_seen <= 1'b0;
+    end else begin
+      if (!asked || answer_now) begin
+        go_seen   <= answer_go;
+        drop_seen <= answer_drop;
+      end
+
+      if (cut || !r_running)   asked <= 1'b0;
+      else if (ask)            asked <= 1'b1;
+      else if (answer_now)     asked <= 1'b0;
+
+      if (cut || !enable || start_frame)             cleared <= 1'b0;
+      else if (answer_now && answer_go != go_seen)   cleared <= 1'b1;
     end
   end
 
@@ -358,11 +404,13 @@ module tsn_mac_tx
       stamp_ok      <= 1'b0;
       done_valid    <= 1'b0;
       done_underrun <= 1'b0;
+      done_ask      <= 1'b0;
     end else begin
       if (!done_running) stamp_ok <= 1'b0;
       else if (sfd_step) stamp_ok <= done_ready;
-      done_valid    <= (underrun || fcs_end) && stamp_ok;
+      done_valid    <= (underrun || fcs_end) && stamp_ok || ask;
       done_underrun <= underrun;
+      done_ask      <= ask;
     end
   end
 

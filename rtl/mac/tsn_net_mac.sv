@@ -33,6 +33,10 @@ module tsn_net_mac
   output logic              tx_ready,
 
   output logic              tx_done,
+  input  logic              tx_check,
+  input  logic              tx_go,
+  input  logic              tx_drop,
+  output logic              tx_ask,
   output tx_report_t        tx_report,
   output logic              tx_report_valid,
   input  logic              tx_report_ready,

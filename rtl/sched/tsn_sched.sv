@@ -24,6 +24,10 @@ module tsn_sched
   output logic [2:0]                    drop_tc,
 
   input  logic                          tx_done,
+  input  logic                          tx_ask,
+  output logic                          tx_check,
+  output logic                          tx_go,
+  output logic                          tx_drop,
 
   output logic [CLASSES-1:0]            gate_open,
 
@@ -185,6 +189,8 @@ module tsn_sched
   logic [31:0] credit_word;
   logic        deq_event;
   logic [2:0]  deq_event_tc;
+  logic        held_drop_valid;
+  logic [2:0]  held_drop_tc;
   logic        unused_window;
 
   // The selection reads the windows from the read-back copy below.
@@ -206,6 +212,12 @@ module tsn_sched
     .drop_valid     (drop_valid),
     .drop_tc        (drop_tc),
     .tx_done        (tx_done),
+    .tx_ask         (tx_ask),
+    .tx_check       (tx_check),
+    .tx_go          (tx_go),
+    .tx_drop        (tx_drop),
+    .held_drop_valid (held_drop_valid),
+    .held_drop_tc   (held_drop_tc),
     .gates          (gate_open),
     .limit          (limit),
     .unlimited      (~gate_enable),
@@ -233,11 +245,12 @@ module tsn_sched
   // ==========================================================================
   // Drops come at least 8 cycles apart and dequeues at least 7, so one
   // pending event per source is enough when drops go first, and a dequeue
-  // waits at most one cycle. The bus shares the read port and waits for a
-  // cycle without an increment.
+  // waits at most one cycle. A held frame is dropped only while nothing is
+  // dequeued, one per question of the MAC. The bus shares the read port and
+  // waits for a cycle without an increment.
   logic [31:0] count_mem [0:31];
-  logic        drop_pend, deq_pend, restart_pend;
-  logic [2:0]  drop_pend_tc, deq_pend_tc;
+  logic        drop_pend, held_pend, deq_pend, restart_pend;
+  logic [2:0]  drop_pend_tc, held_pend_tc, deq_pend_tc;
   logic        count_step;
   logic [4:0]  count_addr;
   logic [4:0]  count_raddr;
@@ -264,6 +277,8 @@ module tsn_sched
       count_addr   <= '0;
       drop_pend    <= 1'b0;
       drop_pend_tc <= '0;
+      held_pend    <= 1'b0;
+      held_pend_tc <= '0;
       deq_pend     <= 1'b0;
       deq_pend_tc  <= '0;
       restart_pend <= 1'b0;
@@ -279,6 +294,10 @@ module tsn_sched
           count_step <= 1'b1;
           count_addr <= {2'b01, drop_pend_tc};
           drop_pend  <= 1'b0;
+        end else if (held_pend) begin
+          count_step <= 1'b1;
+          count_addr <= {2'b01, held_pend_tc};
+          held_pend  <= 1'b0;
         end else if (deq_pend) begin
           count_step <= 1'b1;
           count_addr <= {2'b00, deq_pend_tc};
@@ -293,6 +312,10 @@ module tsn_sched
       if (drop_valid) begin
         drop_pend    <= 1'b1;
         drop_pend_tc <= drop_tc;
+      end
+      if (held_drop_valid) begin
+        held_pend    <= 1'b1;
+        held_pend_tc <= held_drop_tc;
       end
       if (deq_event) begin
         deq_pend    <= 1'b1;

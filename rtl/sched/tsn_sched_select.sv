@@ -21,6 +21,12 @@ module tsn_sched_select
   output logic                          drop_valid,
   output logic [2:0]                    drop_tc,
   input  logic                          tx_done,
+  input  logic                          tx_ask,
+  output logic                          tx_check,
+  output logic                          tx_go,
+  output logic                          tx_drop,
+  output logic                          held_drop_valid,
+  output logic [2:0]                    held_drop_tc,
 
   input  logic [CLASSES-1:0]            gates,
   input  logic [CLASSES-1:0][31:0]      limit,
@@ -113,20 +119,18 @@ module tsn_sched_select
   // Port state
   // ==========================================================================
   // Frames are dequeued only while the link is up and the TX path is out of
-  // reset. A disable holds a frame already in the TX path until the enable,
-  // so a return with one frame outstanding anchors that frame again from
-  // the current time, as a tx_done does.
+  // reset. From a drop of either until no frame is outstanding, the MAC
+  // asks before it starts a frame, and nothing is dequeued. A frame held in
+  // the TX path across a disable was fitted for a start that has passed.
   logic path_up;
-  logic path_up_q;
-  logic resume;
   logic [1:0] outstanding;
 
   assign path_up = port_up & tx_up;
-  assign resume  = path_up & ~path_up_q & (outstanding == 2'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) path_up_q <= 1'b0;
-    else        path_up_q <= path_up;
+    if (!rst_n)                    tx_check <= 1'b1;
+    else if (!path_up)             tx_check <= 1'b1;
+    else if (outstanding == 2'd0)  tx_check <= 1'b0;
   end
 
   // ==========================================================================
@@ -144,7 +148,7 @@ module tsn_sched_select
       if (eligible[c]) winner = 3'(c);
   end
 
-  assign deq_valid = path_up & (outstanding != 2'd2) & ~hold_now & (hold_left == '0) & (|eligible);
+  assign deq_valid = path_up & ~tx_check & (outstanding != 2'd2) & ~hold_now & (hold_left == '0) & (|eligible);
   assign deq_tc    = winner;
   assign handshake = deq_valid & deq_ready;
 
@@ -199,14 +203,15 @@ module tsn_sched_select
   assign candidate = anchor_bound ? bound : earliest;
   assign lead      = 8'((candidate - latest_start) >> 24);
 
-  assign done_leaves_frame = tx_done & path_up & bound_fresh &
+  assign done_leaves_frame = tx_done & path_up & ~tx_check & bound_fresh &
                              ((outstanding == 2'd2) | ((outstanding == 2'd1) & handshake));
   assign anchor_bound      = anchor_due & ~step[1] & ~step[2];
-  assign gap_next          = anchor_bound & ~restart_q & ~time_restart;
+  assign gap_next          = anchor_bound & ~restart_q & ~time_restart & ~tx_check;
 
   // A start more than 2^24 ns ahead is left over from a time jump, since
   // two outstanding frames end within 260 us. The modular compare alone
-  // would hold it for up to 2^31 ns.
+  // would hold it for up to 2^31 ns. While the MAC must ask, the latest
+  // start is now + start delay, the start assumed for a held frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       latest_start   <= '0;
@@ -220,16 +225,16 @@ module tsn_sched_select
       anchor_gap     <= anchor_bound & ~restart_q;
       anchor_advance <= anchor_gap & ~restart_q;
 
-      if (restart_q)
+      if (restart_q || tx_check)
         latest_start <= earliest;
       else if (step[2] || anchor_advance)
         latest_start <= latest_start + 32'(advance);
       else if (anchor_bound || !lead[7] || !(&lead[6:0]))
         latest_start <= candidate;
 
-      if (restart_q || !path_up)            anchor_due <= 1'b0;
-      else if (done_leaves_frame || resume) anchor_due <= 1'b1;
-      else if (anchor_bound)                anchor_due <= 1'b0;
+      if (restart_q || !path_up)  anchor_due <= 1'b0;
+      else if (done_leaves_frame) anchor_due <= 1'b1;
+      else if (anchor_bound)      anchor_due <= 1'b0;
 
       if (restart_q)    bound_fresh <= 1'b0;
       else if (step[2]) bound_fresh <= 1'b1;
@@ -657,6 +662,76 @@ module tsn_sched_select
   end
 
   // ==========================================================================
+  // Held frames
+  // ==========================================================================
+  // The class and wire length of each outstanding frame, oldest first. A
+  // question from the MAC follows every completion before it, so it always
+  // concerns the oldest. The frame is fitted from the room of its class two
+  // cycles later and must find its gate open. It is dropped if it does not
+  // fit, because the frames of every class behind it in the TX path would
+  // wait with it for a later window.
+  logic [1:0][2:0]       held_class;
+  logic [1:0][LEN_W-1:0] held_len;
+  logic                  frame_gone;
+  logic                  ask_q;
+  logic                  ask_held;
+  logic                  ask_gate;
+  logic                  ask_negative;
+  logic                  ask_far;
+  logic [14:0]           ask_room;
+  logic [14:0]           ask_units;
+  logic                  ask_fits;
+  logic                  held_drop;
+
+  assign ask_fits   = ask_gate & (unlimited | (~ask_negative & (ask_far | (ask_room >= ask_units))));
+  assign held_drop  = ask_q & ask_held & ~ask_fits;
+  assign frame_gone = (tx_done | held_drop) & (outstanding != '0);
+
+  always_ff @(posedge clk) begin
+    if (handshake && !frame_gone && outstanding == 2'd0 || handshake && frame_gone && outstanding == 2'd1) begin
+      held_class[0] <= winner;
+      held_len[0]   <= head_wire_len[winner];
+    end else if (frame_gone) begin
+      held_class[0] <= held_class[1];
+      held_len[0]   <= held_len[1];
+    end
+    if (handshake) begin
+      held_class[1] <= winner;
+      held_len[1]   <= head_wire_len[winner];
+    end
+
+    ask_gate     <= gates[held_class[0]];
+    ask_negative <= room_negative[held_class[0]];
+    ask_far      <= room_far[held_class[0]];
+    ask_room     <= room_units[held_class[0]];
+    ask_units    <= byte_units(12'(held_len[0]), speed_1g);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ask_q           <= 1'b0;
+      ask_held        <= 1'b0;
+      tx_go           <= 1'b0;
+      tx_drop         <= 1'b0;
+      held_drop_valid <= 1'b0;
+      held_drop_tc    <= '0;
+    end else begin
+      ask_q           <= tx_ask;
+      ask_held        <= tx_check & (outstanding != 2'd0);
+      held_drop_valid <= held_drop;
+      if (held_drop) held_drop_tc <= held_class[0];
+      if (ask_q) begin
+        if (held_drop) tx_drop <= ~tx_drop;
+        else           tx_go   <= ~tx_go;
+      end
+`ifndef SYNTHESIS
+      if (ask_q && tx_done)
+        $error("%m: completion between a question and its answer");
+`endif
+    end
+  end
+
+  // ==========================================================================
   // Eligibility, holds and outstanding frames
   // ==========================================================================
   // A credit of zero or more found in stage 2 passes the test in that
@@ -668,7 +743,7 @@ module tsn_sched_select
   end
 
   assign hold_now = limit_lowered | time_restart | speed_change | (retime_left != '0) |
-                    (engine_restart & ~unlimited) | resume | anchor_due | anchor_gap |
+                    (engine_restart & ~unlimited) | anchor_due | anchor_gap |
                     anchor_advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -690,9 +765,9 @@ module tsn_sched_select
       // Frames in a TX path in reset never report
       if (!tx_up)
         outstanding <= '0;
-      else if (handshake && !(tx_done && outstanding != '0))
+      else if (handshake && !frame_gone)
         outstanding <= outstanding + 2'd1;
-      else if (!handshake && tx_done && outstanding != '0)
+      else if (!handshake && frame_gone)
         outstanding <= outstanding - 2'd1;
     end
   end

@@ -249,7 +249,7 @@ void Sim::run_until(fs_t end) {
       after_eval();
     }
   }
-  now = end;
+  now = std::max(now, end);
 }
 
 bool Sim::wait_for(const std::function<bool()>& condition, fs_t timeout, fs_t poll) {

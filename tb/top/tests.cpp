@@ -1658,6 +1658,180 @@ TOP_TEST(top_window_rule_unfit_head) {
 }
 
 // ============================================================================
+// Frame held by a disable across a gate close
+// ============================================================================
+// Simulation time at which the device reaches a PTP time, the inverse of
+// Bench::device_ns
+static fs_t time_at_device_ns(const Bench& bench, uint64_t device) {
+  double elapsed = static_cast<double>(static_cast<int64_t>(device - bench.pps_ns)) * bench.sim.tx_period() /
+                   (8.0 + bench.rate_adj_ns);
+  return bench.pps_time + static_cast<fs_t>(std::llround(elapsed));
+}
+
+// Ten 300-byte class 0 stream frames wait in B1's queue for class 0's
+// window, open for the first 60 us of each 90 us cycle, and then leave
+// back to back. B1 is disabled just before the fifth frame ends, with the
+// sixth already dequeued behind it, and enabled again at enable_offset in
+// the same cycle. The sixth frame passed its fit check at the dequeue, but
+// after the enable it may leave only if it still ends before class 0's
+// close. Otherwise it must be dropped and counted in WINDOW_DROPS[0]. With
+// fits set, the enable leaves room for it, and it must leave within 1 us.
+static void held_frame_at_enable(Bench& bench, uint64_t enable_offset, bool fits) {
+  constexpr int LANE = 1;
+  constexpr int FRAMES = 10;
+  constexpr int HELD = 5;
+  constexpr uint64_t OPEN = 60'000;
+  constexpr uint64_t CYCLE = 90'000;
+  int host = port_of(GROUP_H, LANE);
+  int port = port_of(GROUP_B, LANE);
+  if (!bring_up(bench)) return;
+  if (!bench.write(reg::sched_delay_1g, 512, LANE, 1) || !bench.write(reg::sched_guard_1g, 64, LANE, 1)) return;
+  if (!bench.load_tx_streams(LANE, stream_entries(LANE, 1))) return;
+  if (!calibrate_time(bench)) return;
+
+  tsnref::GclConfig config;
+  config.entries = {{0x01, 0, static_cast<uint32_t>(OPEN)}, {0xFE, 0, static_cast<uint32_t>(CYCLE - OPEN)}};
+  config.cycle_ns = static_cast<uint32_t>(CYCLE);
+  config.base_ns = bench.device_ns(bench.sim.now) + 100'000;
+  GateChecker checker;
+  checker.port = port;
+  if (!program_gcl(bench, LANE, 1, config)) return;
+  checker.request(bench.sim.now, config);
+  auto offset_of = [&](fs_t time) { return (bench.device_ns(time) - config.base_ns) % CYCLE; };
+
+  // frames queued in the closed window ahead of cycle 2
+  uint64_t window = config.base_ns + 2 * CYCLE;
+  if (!bench.check(bench.device_ns(bench.sim.now) < window - 29'500, "gate list written too late for cycle 2"))
+    return;
+  bench.sim.run_until(time_at_device_ns(bench, window - 29'500));
+  std::vector<uint64_t> ids;
+  for (int i = 0; i < FRAMES; ++i) {
+    bench.may_drop[port] = i == HELD;
+    ids.push_back(bench.send(host, host_stream_frame(LANE, 0, 0, 296)));
+    bench.sim.wait_for([&] { return bench.sim.sources[host]->idle(); }, 10 * US);
+  }
+  bench.may_drop[port] = false;
+  RgmiiSink& sink = *bench.sim.sinks[port];
+  bench.check(sink.frames.empty() && !sink.busy(), "B1 sent ahead of class 0's window");
+  bench.check(bench.device_ns(bench.sim.now) < window, "the host was still sending when class 0's window opened");
+
+  // disable timed from the first two frames
+  if (!bench.sim.wait_for([&] { return sink.frames.size() >= 2; }, 20 * US)) {
+    bench.fail("B1 sent fewer than two frames in the first 20 us of class 0's window");
+    dump_scheduler(bench, port);
+    return;
+  }
+  fs_t spacing = sink.frames[1].first_bit - sink.frames[0].first_bit;
+  fs_t length = sink.frames[1].last_bit - sink.frames[1].first_bit;
+  fs_t fifth_end = sink.frames[1].first_bit + 3 * spacing + length;
+  std::printf("B1 frames start %lld ns apart and last %lld ns, the first at cycle offset %llu ns\n",
+              static_cast<long long>(spacing / NS), static_cast<long long>(length / NS),
+              static_cast<unsigned long long>(offset_of(sink.frames[0].first_bit)));
+  bench.sim.run_until(fifth_end - 240 * NS - WRITE_EDGE);
+  fs_t disabled = bench.sim.now + WRITE_EDGE;
+  if (!bench.write(reg::mac_control, 0x2, LANE, 1)) return;
+  auto dequeued_disabled = bench.read(reg::sched_dequeued, LANE, 1, 0);
+  if (!dequeued_disabled) return;
+
+  if (!bench.sim.wait_for([&] { return sink.frames.size() >= HELD; }, 5 * US)) {
+    bench.fail("the fifth frame did not end at B1");
+    return;
+  }
+  const ReceivedFrame& fifth = sink.frames[HELD - 1];
+  fs_t lead = fifth.last_bit - disabled;
+  std::printf("B1 disabled %lld ns before the fifth frame ended, %u class 0 frames dequeued\n",
+              static_cast<long long>(lead / NS), *dequeued_disabled);
+  bench.check(lead >= 80 * NS && lead <= 400 * NS,
+              "the disable landed " + std::to_string(lead / NS) +
+                  " ns before the end of the fifth frame, outside 80 to 400 ns");
+  bench.check(fifth.fcs_ok && !fifth.tx_error && sink.cut_frames == 0, "the fifth frame did not end whole at B1");
+  bench.check(*dequeued_disabled == HELD + 1,
+              "B1 had dequeued " + std::to_string(*dequeued_disabled) +
+                  " class 0 frames after the disable, expected 6 with the fifth on the wire and the sixth held");
+
+  // enable
+  fs_t enable_write = time_at_device_ns(bench, window + enable_offset) - WRITE_EDGE;
+  if (!bench.check(enable_write > bench.sim.now, "the enable write would have to start before the disable's "
+                                                 "checks ended; the enable offset is too early"))
+    return;
+  bench.sim.run_until(enable_write);
+  fs_t enabled = bench.sim.now + WRITE_EDGE;
+  if (!bench.write(reg::mac_control, 0x3, LANE, 1)) return;
+  std::printf("B1 enabled at cycle offset %llu ns\n", static_cast<unsigned long long>(offset_of(enabled)));
+  bench.check(bench.drain(400 * US), "frames of lane 1 did not all arrive");
+
+  for (size_t i = HELD; i < sink.frames.size(); ++i)
+    bench.check(sink.frames[i].first_bit > enabled,
+                "B1 started frame " + std::to_string(i + 1) + " at " + format_time(sink.frames[i].first_bit) +
+                    " while disabled, before the enable at " + format_time(enabled));
+
+  // the held frame
+  auto drops = bench.read(reg::sched_window_drops, LANE, 1, 0);
+  if (!drops) return;
+  const Match* held = nullptr;
+  std::vector<const Match*> later(FRAMES, nullptr);
+  for (const Match& match : bench.board.matches) {
+    if (match.port != port) continue;
+    if (match.id == ids[HELD]) held = &match;
+    for (int i = HELD + 1; i < FRAMES; ++i)
+      if (match.id == ids[i]) later[i] = &match;
+  }
+  if (held) {
+    uint64_t start = bench.device_ns(held->first_bit) - config.base_ns;
+    uint64_t end = bench.device_ns(held->last_bit) - config.base_ns;
+    uint64_t close = start / CYCLE * CYCLE + OPEN;
+    char text[200];
+    std::snprintf(text, sizeof text, "the sixth frame left B1 from cycle offset %llu to %llu ns, %s",
+                  static_cast<unsigned long long>(start % CYCLE), static_cast<unsigned long long>(end % CYCLE),
+                  start % CYCLE >= OPEN ? "inside class 0's closed window (60,000 to 90,000 ns)"
+                                        : "after class 0's close at 60,000 ns");
+    std::printf("sixth frame from cycle offset %llu to %llu ns in cycle %llu, dequeued in cycle 2\n",
+                static_cast<unsigned long long>(start % CYCLE), static_cast<unsigned long long>(end % CYCLE),
+                static_cast<unsigned long long>(start / CYCLE));
+    bench.check(start % CYCLE < OPEN && end <= close, text);
+    if (fits)
+      bench.check(held->first_bit > enabled && held->first_bit < enabled + 1 * US,
+                  "the sixth frame, which fits, left B1 at " + format_time(held->first_bit) +
+                      " and not within 1 us of the enable at " + format_time(enabled));
+  } else if (fits) {
+    bench.fail("the sixth frame never left B1 although it fits, WINDOW_DROPS[0] is " + std::to_string(*drops));
+  } else {
+    std::printf("sixth frame never left B1, %u window drops of class 0\n", *drops);
+    bench.check(*drops == 1, "the sixth frame never left B1, but WINDOW_DROPS[0] is " + std::to_string(*drops));
+  }
+  for (int i = HELD + 1; i < FRAMES; ++i) {
+    if (!bench.check(later[i] != nullptr, "frame " + std::to_string(i + 1) + " never left B1")) continue;
+    bench.check(later[i]->first_bit > enabled, "frame " + std::to_string(i + 1) + " left B1 before the enable");
+  }
+
+  // every frame dequeued leaves at the pins or is counted
+  auto dequeued = bench.read(reg::sched_dequeued, LANE, 1, 0);
+  auto sent = bench.read(reg::mac_tx_frames, LANE, 1);
+  auto underruns = bench.read(reg::mac_tx_underruns, LANE, 1);
+  if (!dequeued || !sent || !underruns) return;
+  int64_t at_pins = static_cast<int64_t>(sink.frames.size());
+  std::printf("B1 class 0: %u dequeued, %lld at the pins, %u sent, %u window drops, %u underruns\n", *dequeued,
+              static_cast<long long>(at_pins), *sent, *drops, *underruns);
+  bench.check(*dequeued == FRAMES, "B1 dequeued " + std::to_string(*dequeued) + " of the ten class 0 frames");
+  bench.check(*dequeued == at_pins + *drops + *underruns,
+              "B1 dequeued " + std::to_string(*dequeued) + " class 0 frames, but " + std::to_string(at_pins) +
+                  " left at the pins, " + std::to_string(*drops) + " were counted as window drops and " +
+                  std::to_string(*underruns) + " as TX underruns");
+  bench.check(*sent == at_pins,
+              "B1 TX_FRAMES is " + std::to_string(*sent) + " for " + std::to_string(at_pins) + " frames at the pins");
+  checker.run(bench);
+}
+
+// The enable lands 10 us into class 0's closed window
+TOP_TEST(top_disable_held_frame_closed_gate) { held_frame_at_enable(bench, 69'982, false); }
+
+// The enable lands 736 ns before class 0's close, too late for a 306-byte frame
+TOP_TEST(top_disable_held_frame_near_close) { held_frame_at_enable(bench, 59'264, false); }
+
+// The enable lands 30 us into class 0's window, with room for the frame
+TOP_TEST(top_disable_held_frame_fits) { held_frame_at_enable(bench, 30'000, true); }
+
+// ============================================================================
 // TXC pattern
 // ============================================================================
 TOP_TEST(top_txc_100m_pattern) {

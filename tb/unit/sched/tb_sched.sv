@@ -54,6 +54,10 @@ module tb_sched;
   logic                          drop_valid;
   logic [2:0]                    drop_tc;
   logic                          tx_done = 1'b0;
+  logic                          tx_ask = 1'b0;
+  logic                          tx_check;
+  logic                          tx_go;
+  logic                          tx_drop;
   logic [CLASSES-1:0]            gate_open;
   reg_req_t                      reg_req = '0;
   reg_rsp_t                      reg_rsp;
@@ -75,6 +79,10 @@ module tb_sched;
     .drop_valid    (drop_valid),
     .drop_tc       (drop_tc),
     .tx_done       (tx_done),
+    .tx_ask        (tx_ask),
+    .tx_check      (tx_check),
+    .tx_go         (tx_go),
+    .tx_drop       (tx_drop),
     .gate_open     (gate_open),
     .reg_req       (reg_req),
     .reg_rsp       (reg_rsp)
