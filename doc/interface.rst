@@ -670,11 +670,12 @@ time, because the SPI slave is the only master of the register bus.
        checked against its gate again, at the port's current speed. It
        leaves only if its gate is open and it ends before the close, as if
        it started one start delay after the check, and is otherwise
-       dropped and counted in WINDOW_DROPS of its class. It never waits for
+       dropped, counted in WINDOW_DROPS of its class and not reported as
+       sent, also when it asked for a timestamp. It never waits for
        a later window, because every frame behind it in the TX path would
        wait with it. The scheduler dequeues nothing while the port is
        disabled, nor after the enable until every held frame has left or
-       been dropped. A frame that is due to start while port_up is low for
+       been read out of the TX path. A frame that is due to start while port_up is low for
        a lost RX clock is checked in the same way. A frame toward a host has
        no gate and leaves after the enable. A host queue discards its head frames while its port is
        disabled and counts them in DISCARDED, as while the host link is

@@ -2029,14 +2029,19 @@ instead, an entry with its ask bit set, and waits. The question follows
 every completion written before it, so when the selection reads it, every
 frame before the one asking has left the outstanding count, and the
 question concerns the oldest outstanding frame. In the cycle after the
-question, the selection registers that frame's gate state, the room of its
-class and its frame time at the current speed. In the cycle after that it
-answers. The frame may start when its gate is open and it fits, as in
+question, or in the first one after it in which no hold of the list above
+is in force, the selection registers that frame's gate state, the room of
+its class and its frame time at the current speed. In the cycle after that
+it answers. The frame may start when its gate is open and it fits, as in
 section 9.2, or when the gate function is disabled. The answer is then a
-flip of tx_go. Otherwise the answer is a flip of tx_drop, the frame leaves
-the outstanding count and its record, and it is counted in WINDOW_DROPS of
-its class. A question that comes while tx_check is low, or with no frame
-outstanding, is answered with tx_go. The MAC takes a flip of either toggle
+flip of tx_go. Otherwise the answer is a flip of tx_drop, and the frame is
+counted in WINDOW_DROPS of its class. A question that comes while tx_check
+is low, or with no frame outstanding, is answered with tx_go. A dropped
+frame stays outstanding until the MAC has read its words out of the TX
+FIFO, up to 31 words at one per two tx cycles, and written a completion
+with both the ask and the underrun bit. A frame dequeued before that would
+be fitted from now + start delay but could start only after the read-out
+and a gap. The MAC takes a flip of either toggle
 through the same synchronizer as its answer, and it follows the toggles
 while no question is open, so a flip left over from before a reset is
 never taken as an answer. On tx_go the frame starts at the next byte
@@ -4933,6 +4938,14 @@ in the following table.
        The other frames leave in later windows, DEQUEUED equals the frames
        at the pins plus the drops, and the gate checker passes on B1
      - Interface section 7, section 9.2
+   * - top_disable_held_drop_then_short,
+       top_disable_held_short_drop_then_short
+     - The same with a held frame of 300 or 120 bytes and 64-byte frames
+       behind it, at the derived start delay and guard band (389 and
+       16 ns), enabled 2.1 us or 1.3 us before the close: the held frame is
+       dropped, and no frame behind it starts before the dropped one has
+       been read out, so none crosses the close
+     - Section 9.2
    * - top_disable_host_keeps_waiting_frame
      - H0 disabled within the last 1.5 us of a frame with frames from A0 and
        B0 queued behind it: a frame leaves after the enable, and every frame

@@ -320,9 +320,10 @@ high, nothing is dequeued and the estimate is the current time plus the
 start delay. The MAC then asks with tx_ask before it starts a frame, and
 the question always concerns the oldest outstanding frame. The frame is
 answered with a flip of tx_go when its gate is open and it fits from that
-estimate, and otherwise with a flip of tx_drop, in which case it no longer
-counts as outstanding and is counted in WINDOW_DROPS. The answer follows
-the question by two cycles. With the gate enable clear every held frame is
+estimate, and otherwise with a flip of tx_drop, in which case it is counted
+in WINDOW_DROPS and stays outstanding until the MAC has read it out of the
+TX path. The answer follows the question by two cycles, or waits while the
+decision is held as below. With the gate enable clear every held frame is
 answered with tx_go.
 
 Every class is evaluated in every core cycle. After a dequeue the next

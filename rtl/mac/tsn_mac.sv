@@ -599,9 +599,11 @@ module tsn_mac
   end
 
   // The head entry is the report itself, so a report waits for its taker
-  // and completions behind it wait with it. A question comes after every
-  // completion before it, so it always concerns the oldest frame that the
-  // scheduler still counts as outstanding.
+  // and completions behind it wait with it. A question (ask bit alone) comes
+  // after every completion before it, so it always concerns the oldest
+  // frame that the scheduler still counts as outstanding. A dropped frame
+  // ends with the ask and underrun bits, as a completion of its own that is
+  // neither counted nor reported.
   assign tx_report_valid = NETWORK && donef_r_valid && entry_ts_req && !entry_ask;
   assign tx_report       = '{ts_req: 1'b1, cookie: entry_cookie, time_sfd: entry_time};
   assign donef_r_ready   = donef_r_valid && (!NETWORK || !entry_ts_req || entry_ask || tx_report_ready);
@@ -611,8 +613,8 @@ module tsn_mac
       tx_done <= 1'b0;
       tx_ask  <= 1'b0;
     end else begin
-      tx_done <= NETWORK && donef_r_ready && !entry_ask;
-      tx_ask  <= NETWORK && donef_r_ready && entry_ask;
+      tx_done <= NETWORK && donef_r_ready && (!entry_ask || entry_underrun);
+      tx_ask  <= NETWORK && donef_r_ready && entry_ask && !entry_underrun;
     end
   end
 

@@ -8,8 +8,9 @@
 //
 // While check is high a frame in hand asks before it starts, through an
 // entry of its own in the completion FIFO. The answer comes back as a flip
-// of answer_go or answer_drop, and a dropped frame is read out of the FIFO
-// without a word reaching the pins.
+// of answer_go or answer_drop. A dropped frame is read out of the FIFO
+// without a word reaching the pins, and its completion, with both the ask
+// and underrun bits, is written once its last word is gone.
 module tsn_mac_tx
   import tsn_pkg::*;
 #(
@@ -188,6 +189,8 @@ module tsn_mac_tx
   logic             drop_seen;
   logic             answer_now;
   logic             drop_held;
+  logic             dropping;
+  logic             drop_end;
   logic             start_frame;
   logic             sfd_step;
   logic             underrun;
@@ -223,6 +226,7 @@ module tsn_mac_tx
     data_end     = byte_step && !more_left && sent_done;
     fcs_end      = in_fcs && strobe && step == 3'd3;
     discard_end  = in_discard && hold_valid && (hold.sof || hold.eof);
+    drop_end     = dropping && discard_end;
 
     take_meta    = in_idle && hold_valid && !meta_loaded && !cut;
     hold_take    = take_meta
@@ -291,6 +295,7 @@ module tsn_mac_tx
     if (!rst_n) begin
       asked     <= 1'b0;
       cleared   <= 1'b0;
+      dropping  <= 1'b0;
       go_seen   <= 1'b0;
       drop_seen <= 1'b0;
     end else begin
@@ -305,6 +310,9 @@ module tsn_mac_tx
 
       if (cut || !enable || start_frame)             cleared <= 1'b0;
       else if (answer_now && answer_go != go_seen)   cleared <= 1'b1;
+
+      if (!r_running || drop_end) dropping <= 1'b0;
+      else if (drop_held)         dropping <= 1'b1;
     end
   end
 
@@ -396,7 +404,8 @@ module tsn_mac_tx
   // slot, since nothing else is pushed in between. The metadata holds until
   // then, because the next one is taken on an idle line at the earliest. A
   // frame that finds the FIFO full at its SFD, or that sees it reset,
-  // writes no entry.
+  // writes no entry. A question, and the end of a dropped frame, find the
+  // FIFO empty, because every entry before them has been read.
   logic stamp_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -408,9 +417,9 @@ module tsn_mac_tx
     end else begin
       if (!done_running) stamp_ok <= 1'b0;
       else if (sfd_step) stamp_ok <= done_ready;
-      done_valid    <= (underrun || fcs_end) && stamp_ok || ask;
-      done_underrun <= underrun;
-      done_ask      <= ask;
+      done_valid    <= (underrun || fcs_end) && stamp_ok || ask || drop_end;
+      done_underrun <= underrun || drop_end;
+      done_ask      <= ask || drop_end;
     end
   end
 

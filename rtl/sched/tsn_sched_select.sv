@@ -666,13 +666,17 @@ module tsn_sched_select
   // ==========================================================================
   // The class and wire length of each outstanding frame, oldest first. A
   // question from the MAC follows every completion before it, so it always
-  // concerns the oldest. The frame is fitted from the room of its class two
-  // cycles later and must find its gate open. It is dropped if it does not
-  // fit, because the frames of every class behind it in the TX path would
-  // wait with it for a later window.
+  // concerns the oldest. The frame is fitted from the room of its class in
+  // the first cycle without a hold and must find its gate open. It is
+  // dropped if it does not fit, because the frames of every class behind
+  // it in the TX path would wait with it for a later window. A dropped
+  // frame stays outstanding until the MAC has read it out, so nothing new
+  // is fitted while its words still fill the TX FIFO.
   logic [1:0][2:0]       held_class;
   logic [1:0][LEN_W-1:0] held_len;
   logic                  frame_gone;
+  logic                  ask_pend;
+  logic                  ask_take;
   logic                  ask_q;
   logic                  ask_held;
   logic                  ask_gate;
@@ -684,8 +688,9 @@ module tsn_sched_select
   logic                  held_drop;
 
   assign ask_fits   = ask_gate & (unlimited | (~ask_negative & (ask_far | (ask_room >= ask_units))));
+  assign ask_take   = (tx_ask | ask_pend) & ~hold_now & (hold_left == '0);
   assign held_drop  = ask_q & ask_held & ~ask_fits;
-  assign frame_gone = (tx_done | held_drop) & (outstanding != '0);
+  assign frame_gone = tx_done & (outstanding != '0);
 
   always_ff @(posedge clk) begin
     if (handshake && !frame_gone && outstanding == 2'd0 || handshake && frame_gone && outstanding == 2'd1) begin
@@ -709,6 +714,7 @@ module tsn_sched_select
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ask_pend        <= 1'b0;
       ask_q           <= 1'b0;
       ask_held        <= 1'b0;
       tx_go           <= 1'b0;
@@ -716,8 +722,9 @@ module tsn_sched_select
       held_drop_valid <= 1'b0;
       held_drop_tc    <= '0;
     end else begin
-      ask_q           <= tx_ask;
-      ask_held        <= tx_check & (outstanding != 2'd0);
+      ask_pend        <= (tx_ask | ask_pend) & ~ask_take;
+      ask_q           <= ask_take;
+      if (ask_take) ask_held <= tx_check & (outstanding != 2'd0);
       held_drop_valid <= held_drop;
       if (held_drop) held_drop_tc <= held_class[0];
       if (ask_q) begin

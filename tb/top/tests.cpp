@@ -1676,7 +1676,21 @@ static fs_t time_at_device_ns(const Bench& bench, uint64_t device) {
 // after the enable it may leave only if it still ends before class 0's
 // close. Otherwise it must be dropped and counted in WINDOW_DROPS[0]. With
 // fits set, the enable leaves room for it, and it must leave within 1 us.
-static void held_frame_at_enable(Bench& bench, uint64_t enable_offset, bool fits) {
+// The held frame and the four behind it can be made shorter, and the start
+// delay and guard band set to their derived figures, so that a frame behind
+// a dropped one still fits in the same window.
+struct HeldCase {
+  uint64_t enable_offset;
+  bool fits = false;
+  size_t held_length = 296;
+  size_t later_length = 296;
+  uint32_t start_delay = 512;
+  uint32_t guard_band = 64;
+};
+
+static void held_frame_at_enable(Bench& bench, const HeldCase& test) {
+  uint64_t enable_offset = test.enable_offset;
+  bool fits = test.fits;
   constexpr int LANE = 1;
   constexpr int FRAMES = 10;
   constexpr int HELD = 5;
@@ -1685,7 +1699,9 @@ static void held_frame_at_enable(Bench& bench, uint64_t enable_offset, bool fits
   int host = port_of(GROUP_H, LANE);
   int port = port_of(GROUP_B, LANE);
   if (!bring_up(bench)) return;
-  if (!bench.write(reg::sched_delay_1g, 512, LANE, 1) || !bench.write(reg::sched_guard_1g, 64, LANE, 1)) return;
+  if (!bench.write(reg::sched_delay_1g, test.start_delay, LANE, 1) ||
+      !bench.write(reg::sched_guard_1g, test.guard_band, LANE, 1))
+    return;
   if (!bench.load_tx_streams(LANE, stream_entries(LANE, 1))) return;
   if (!calibrate_time(bench)) return;
 
@@ -1707,7 +1723,8 @@ static void held_frame_at_enable(Bench& bench, uint64_t enable_offset, bool fits
   std::vector<uint64_t> ids;
   for (int i = 0; i < FRAMES; ++i) {
     bench.may_drop[port] = i == HELD;
-    ids.push_back(bench.send(host, host_stream_frame(LANE, 0, 0, 296)));
+    size_t length = i < HELD ? 296 : i == HELD ? test.held_length : test.later_length;
+    ids.push_back(bench.send(host, host_stream_frame(LANE, 0, 0, length)));
     bench.sim.wait_for([&] { return bench.sim.sources[host]->idle(); }, 10 * US);
   }
   bench.may_drop[port] = false;
@@ -1823,13 +1840,24 @@ static void held_frame_at_enable(Bench& bench, uint64_t enable_offset, bool fits
 }
 
 // The enable lands 10 us into class 0's closed window
-TOP_TEST(top_disable_held_frame_closed_gate) { held_frame_at_enable(bench, 69'982, false); }
+TOP_TEST(top_disable_held_frame_closed_gate) { held_frame_at_enable(bench, {69'982}); }
 
 // The enable lands 736 ns before class 0's close, too late for a 306-byte frame
-TOP_TEST(top_disable_held_frame_near_close) { held_frame_at_enable(bench, 59'264, false); }
+TOP_TEST(top_disable_held_frame_near_close) { held_frame_at_enable(bench, {59'264}); }
 
 // The enable lands 30 us into class 0's window, with room for the frame
-TOP_TEST(top_disable_held_frame_fits) { held_frame_at_enable(bench, 30'000, true); }
+TOP_TEST(top_disable_held_frame_fits) { held_frame_at_enable(bench, {30'000, true}); }
+
+// The dropped frame is longer than the TX FIFO, and 64-byte frames behind it
+// fit before the close only if none starts before its words are read out
+TOP_TEST(top_disable_held_drop_then_short) {
+  held_frame_at_enable(bench, {57'899, false, 296, 60, 389, 16});
+}
+
+// The same with a 120-byte dropped frame, which lies in the TX FIFO whole
+TOP_TEST(top_disable_held_short_drop_then_short) {
+  held_frame_at_enable(bench, {58'660, false, 116, 60, 389, 16});
+}
 
 // ============================================================================
 // TXC pattern
