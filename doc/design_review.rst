@@ -373,7 +373,58 @@ Its findings are given in the following table.
        side's flip, so every round trip shows.
      - mac_fifo_even_ratio
 
-5 Results
+5 Review of the Held-Frame Check
+================================
+
+The check of frames held in the TX path across a port disable
+(specification section 9.2, interface section 7) was reviewed from the
+documents and the RTL of commit 519311f. The review worked disables and
+enables at each phase of a frame, link loss, resets during an open
+question, speed changes, report entries ahead of a question, the
+two-entry record and the async FIFO's registered words-available flag
+through the RTL, recomputed the timing figures of section 9.2, and swept
+the enable time in the top-level testbench. Its findings are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - B1 at 1000 Mb/s with the derived start delay and guard band (389
+       and 16 ns), a held 300-byte frame dropped at an enable 2.1 us
+       before class 0's close, 64-byte frames behind it. The drop answer
+       released the selection at once, and the next frame, fitted from now
+       + start delay, started only after the MAC had read up to 31 words
+       of the dropped frame out of the TX FIFO and counted a gap. It ended
+       45 ns after the close, and 5 to 157 ns with a 120-byte held frame.
+     - High
+     - A dropped frame stays outstanding until the MAC has read it out and
+       written a completion with the ask and underrun bits.
+     - top_disable_held_drop_then_short,
+       top_disable_held_short_drop_then_short
+   * - H2
+     - The scheduler unit testbench never asked, and its TX model sent
+       held frames on its own, so no unit test covered the answer, the
+       record or the count of held drops.
+     - Low
+     - Unit tests of the question and answer at both ends.
+     - sched_held_question, mac_net_held_question
+   * - H3
+     - Found by reasoning and not shown to cause a crossing: a question
+       answered in the cycle after limit_lowered used the room of the
+       limits before the lowering, which the decision holds for 3 cycles.
+     - Low
+     - A question is answered only in a cycle without a hold of the
+       decision.
+     - No test isolates it
+
+6 Results
 =========
 
 The CI suite was run in full on an export of commit 7e11281, whose RTL is
@@ -465,6 +516,18 @@ following table.
    * - U3
      - mac_fifo_even_ratio
      - None
+   * - H1
+     - top_disable_held_drop_then_short,
+       top_disable_held_short_drop_then_short,
+       top_disable_held_frame_closed_gate,
+       top_disable_held_frame_near_close, top_disable_held_frame_fits
+     - None
+   * - H2
+     - sched_held_question, mac_net_held_question
+     - None
+   * - H3
+     - None
+     - No test isolates a question in the cycles of a hold
 
 The RX FIFO budget, which a maximum-frame run at line rate once
 contradicted, now holds in rel_line_rate_1522. The host-to-network latency

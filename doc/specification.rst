@@ -703,8 +703,9 @@ nine MACs (RX data, TX data and TX completions).
        time}, host ports {underrun, length}
      - tx to core
      - 9
-     - 8-entry async FIFO, Gray pointers. The SFD time is written at the SFD
-       into the free slot that the rest of the entry fills at the frame end
+     - 8-entry async FIFO, Gray pointers. The SFD time is written a cycle
+       after the SFD into the free slot that the rest of the entry fills at
+       the frame end
      - Pointer bit skew under 8 ns
    * - Scheduler answers, tx_check and the tx_go and tx_drop toggles
        (u_tx_answer)
@@ -2627,8 +2628,9 @@ the cycle in which it is granted.
 11.5 Transmit Timestamps
 ------------------------
 
-The TX MAC writes tx_time into its completion FIFO at the tx edge that
-loads the SFD byte of a frame whose metadata requests it. That edge samples
+The TX MAC captures tx_time at the tx edge that loads the SFD byte of a
+frame whose metadata requests it, and writes it into its completion FIFO a
+cycle later. That edge samples
 the value published at the edge before, so the timestamp is the time of the
 tx edge one cycle (8 ns) ahead of the SFD load, on the time scale in force
 then. The nibble register and the ODDR launch the first SFD nibble two tx

@@ -518,9 +518,13 @@ module tsn_mac
   // ==========================================================================
   // Completions, TX to core
   // ==========================================================================
-  // The SFD time takes the low bits of an entry and is written at the SFD.
-  // The nanoseconds stay below 10^9, so their top two bits are not kept.
+  // The SFD time takes the low bits of an entry. It is captured at the SFD
+  // and written a cycle later, so the write enable of the RAM starts at a
+  // flop next to it. The nanoseconds stay below 10^9, so their top two bits
+  // are not kept.
   logic [DONE_W-1:0]      done_entry;
+  logic                   stamp_write;
+  ptp_time_t              stamp_time;
   logic [DONE_ADDR_W-1:0] unused_donef_addr;
   logic [DONE_ADDR_W:0]   unused_donef_free;
   logic                   unused_donef_room;
@@ -541,6 +545,15 @@ module tsn_mac
   assign done_ready   = donef_w_ready;
   assign done_running = donef_w_running;
 
+  always_ff @(posedge clk_tx or negedge rst_tx_n) begin
+    if (!rst_tx_n) stamp_write <= 1'b0;
+    else           stamp_write <= done_stamp;
+  end
+
+  always_ff @(posedge clk_tx) begin
+    if (done_stamp) stamp_time <= tx_time;
+  end
+
   tsn_async_fifo #(
     .DATA_W  (DONE_W),
     .ADDR_W  (DONE_ADDR_W),
@@ -551,7 +564,7 @@ module tsn_mac
     .w_valid      (done_valid),
     .w_data       (done_entry),
     .w_ready      (donef_w_ready),
-    .w_early      (done_stamp),
+    .w_early      (stamp_write),
     .w_commit     (1'b1),
     .w_rewind     (1'b0),
     .w_patch      (1'b0),
@@ -576,14 +589,15 @@ module tsn_mac
     logic [29:0] entry_ns;
     logic [1:0]  unused_ns;
 
-    assign done_entry = {done_ask, done_underrun, done_ts_req, done_cookie, done_length, tx_time.sec,
-                         tx_time.ns[29:0]};
+    assign done_entry = {done_ask, done_underrun, done_ts_req, done_cookie, done_length, stamp_time.sec,
+                         stamp_time.ns[29:0]};
     assign {entry_ask, entry_underrun, entry_ts_req, entry_cookie, entry_length, entry_time.sec,
             entry_ns} = donef_r_data;
     assign entry_time.ns = {2'b00, entry_ns};
-    assign unused_ns     = tx_time.ns[31:30];
+    assign unused_ns     = stamp_time.ns[31:30];
   end else begin : g_done_plain
     ptp_time_t  unused_time;
+    ptp_time_t  unused_stamp;
     logic [9:0] unused_report;
 
     // The host port sends no reports and asks no questions, so its entries
@@ -595,6 +609,7 @@ module tsn_mac
     assign entry_cookie  = '0;
     assign entry_time    = '0;
     assign unused_time   = tx_time;
+    assign unused_stamp  = stamp_time;
     assign unused_report = {done_ask, done_ts_req, done_cookie};
   end
 
