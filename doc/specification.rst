@@ -5122,6 +5122,14 @@ any other way. The unit tests are given in the following table.
        wire ends whole, none starts while the port is disabled, and every
        frame leaves whole and in order and is counted
      - Interface section 7
+   * - mac_net_held_question, mac_net_held_question_100m
+     - With tx_check high, every frame asks once with tx_ask and starts only
+       after a flip of tx_go given while the port is enabled, also around
+       six disables with a frame held or a question answered while the port
+       is disabled. A frame answered with a flip of tx_drop never reaches
+       the pins and gives no tx_done, report, TX_FRAMES or TX_UNDERRUNS
+       count, and the frames behind it leave whole and in order.
+     - Interface section 7, section 9.2
    * - mac_net_resets_1g, mac_net_resets_100m, mac_host_resets
      - Core, tx and RX domain reset alone in mid-traffic, an access in the
        first cycle after each

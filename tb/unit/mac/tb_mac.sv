@@ -99,6 +99,7 @@ module tb_mac;
     );
     assign tx_up           = dut.u_mac.tx_up;
     assign tx_done         = 1'b0;
+    assign tx_ask          = 1'b0;
     assign tx_report       = '0;
     assign tx_report_valid = 1'b0;
   end
@@ -544,9 +545,10 @@ module tb_mac;
   bit          have_low = 1'b0;
 
   task automatic line_byte(input logic en, input logic er, input logic [7:0] data);
+    if (en && line_bytes.size() == 0) frame_started();
     if (en && line_bytes.size() == 0 && meta_time.size() != 0) begin
       realtime latency = frame_start - meta_time.pop_front();
-      if (meta_idle.pop_front()) begin
+      if (meta_idle.pop_front() && !asking) begin
         if (latency > start_max) start_max = latency;
         if (latency < start_min) start_min = latency;
       end
@@ -678,10 +680,142 @@ module tb_mac;
 
   always @(posedge clk_core) begin
     if (NETWORK && tx_report_valid && tx_report_ready) begin
+      report_count++;
+      if (check_cookies) begin
+        if (report_cookies.size() == 0)
+          fail($sformatf("report with cookie %0d and no frame started at the pins", tx_report.cookie));
+        else if (tx_report.cookie != report_cookies.pop_front())
+          fail($sformatf("report with cookie %0d out of order", tx_report.cookie));
+      end
       if (sfd_time.size() != 0) stamp_delta(int'(tx_report.time_sfd.ns) - int'(sfd_time.pop_front()));
       else                      report_time.push_back(realtime'(tx_report.time_sfd.ns));
     end
   end
+
+  // ==========================================================================
+  // Scheduler questions and answers
+  // ==========================================================================
+  // The testbench plays the scheduler. A go counts only when it is given
+  // with the port enabled, and the frame that it lets through must be the
+  // next to start at the pins.
+  bit         asking = 1'b0;
+  bit         answer_hold = 1'b0;
+  bit         port_enabled = 1'b1;
+  bit         question_open = 1'b0;
+  bit         go_given = 1'b0;
+  bit         check_cookies = 1'b0;
+  int         check_low_cycles = 1000;
+  int         questions = 0;
+  int         answers_go = 0;
+  int         answers_drop = 0;
+  int         void_goes = 0;
+  int         dropped_reports = 0;
+  int         done_pulses = 0;
+  int         report_count = 0;
+  int         question_frame = -1;
+  logic [7:0] report_cookies [$];
+
+  always @(posedge clk_core) begin
+    check_low_cycles = tx_check ? 0 : check_low_cycles + 1;
+    if (rst_core_n && tx_done) done_pulses++;
+    if (rst_core_n && tx_ask) begin
+      questions++;
+      if (tx_done) fail("tx_done with a question");
+      if (check_low_cycles > 40) fail("question with tx_check low");
+      if (question_open) fail("second question before the answer");
+      if (go_given) fail("question after a go, before the frame started");
+      if (done_pulses != tx_good + tx_errored)
+        fail($sformatf("question after %0d tx_done pulses, %0d frames at the pins", done_pulses,
+                       tx_good + tx_errored));
+      if (tx_expected.size() == 0) fail("question with no frame in the TX path");
+      question_frame = tx_expected.size() != 0 ? tx_expected[0].id : -1;
+      question_open  = 1'b1;
+    end
+  end
+
+  task automatic frame_started();
+    if (asking) begin
+      if (!port_enabled) fail("frame started while the port was disabled");
+      if (question_open) fail("frame started before the answer to its question");
+      else if (!go_given) fail("frame started without a go after the latest enable");
+      go_given = 1'b0;
+    end
+    if (check_cookies && tx_expected.size() != 0 && tx_expected[0].ts_req)
+      report_cookies.push_back(tx_expected[0].cookie);
+  endtask
+
+  // A dropped frame never reaches the pins, so it leaves the expected list
+  // with the answer
+  task automatic answer(input bit drop);
+    if (tx_expected.size() == 0 || tx_expected[0].id != question_frame)
+      fail($sformatf("question of frame %0d answered with frame %0d at the head", question_frame,
+                     tx_expected.size() != 0 ? tx_expected[0].id : -1));
+    if (drop) begin
+      answers_drop++;
+      if (tx_expected.size() != 0) begin
+        if (tx_expected[0].ts_req) dropped_reports++;
+        void'(tx_expected.pop_front());
+      end
+      tx_drop <= ~tx_drop;
+    end else begin
+      answers_go++;
+      go_given = port_enabled;
+      if (!port_enabled) void_goes++;
+      tx_go <= ~tx_go;
+    end
+    question_open = 1'b0;
+  endtask
+
+  // Half the answers come in the next cycle, the rest up to 2 us late
+  task automatic answer_questions();
+    forever begin
+      @(posedge clk_core);
+      if (!question_open || answer_hold) continue;
+      if ($urandom_range(0, 1)) repeat ($urandom_range(1, 150)) @(posedge clk_core);
+      if (answer_hold) continue;
+      answer($urandom_range(0, 2) == 0);
+    end
+  endtask
+
+  // A frame may be dropped before the writer has given all its words, so
+  // the next one is not yet written
+  function automatic bit frames_left();
+    return tx_expected.size() != 0 || tx_sent < frames;
+  endfunction
+
+  task automatic set_enable(input bit enable);
+    if (!enable) port_enabled = 1'b0;
+    reg_write(8'h00, {30'b0, fast, enable});
+    if (enable) port_enabled = 1'b1;
+  endtask
+
+  // Disabled with a frame on the wire, so the frame behind it is held
+  // before its question (kind 0), or with a question open that is answered
+  // while the port is disabled, with a go (kind 1) or a drop (kind 2). A go
+  // given then is void, and the frame must ask again after the enable.
+  task automatic held_round(input int kind);
+    int sent;
+
+    if (kind == 0) begin
+      while (line_bytes.size() < 8 && frames_left()) @(posedge clk_core);
+      answer_hold = 1'b1;
+    end else begin
+      answer_hold = 1'b1;
+      while (!question_open && frames_left()) @(posedge clk_core);
+    end
+    if (!frames_left()) fail($sformatf("held round %0d with no frame left", kind));
+    repeat (4) @(posedge clk_core);
+    set_enable(1'b0);
+    while (line_bytes.size() != 0) @(posedge clk_core);
+    sent = tx_good + tx_errored;
+    #($urandom_range(1000, 5000) * 1.0);
+    if (question_open) answer(kind == 2);
+    #($urandom_range(4000, 15000) * 1.0);
+    if (tx_good + tx_errored != sent || line_bytes.size() != 0) fail("frame sent while the port was disabled");
+    set_enable(1'b1);
+    answer_hold = 1'b0;
+    #($urandom_range(2000, 8000) * 1.0);
+  endtask
 
   // ==========================================================================
   // Interface rules around resets
@@ -927,6 +1061,51 @@ module tb_mac;
         join
         drain(20000);
         check_counters();
+      end
+
+      "held": begin
+        int unsigned underruns;
+        int          reported;
+
+        tx_check <= 1'b1;
+        repeat (10) @(posedge clk_core);
+        asking        = 1'b1;
+        check_cookies = 1'b1;
+        fork
+          answer_questions();
+        join_none
+        fork
+          for (int i = 0; i < frames; i++) write_tx_frame($urandom_range(60, 600), $urandom_range(0, 2) == 0, -1);
+          for (int round = 0; round < 6; round++) begin
+            while (tx_good + answers_drop < (round + 1) * frames / 8) @(posedge clk_core);
+            held_round(round % 3);
+          end
+        join
+        while (tx_expected.size() != 0 || question_open) @(posedge clk_core);
+        drain(2000);
+        disable fork;
+
+        if (questions != answers_go + answers_drop) fail($sformatf("%0d questions, %0d answers", questions, answers_go + answers_drop));
+        if (questions != frames + void_goes)
+          fail($sformatf("%0d questions for %0d frames and %0d goes given while disabled", questions, frames, void_goes));
+        if (tx_good + answers_drop != frames) fail($sformatf("%0d frames at the pins and %0d dropped of %0d", tx_good, answers_drop, frames));
+        if (dropped_reports == 0 || void_goes == 0) fail("no frame with a timestamp request dropped, or no go given while disabled");
+        if (done_pulses != tx_good) fail($sformatf("%0d tx_done pulses for %0d frames at the pins", done_pulses, tx_good));
+        if (report_cookies.size() != 0) fail($sformatf("%0d reports missing", report_cookies.size()));
+        read_counter("tx_underruns", underruns);
+        if (underruns != 0) fail($sformatf("%0d underruns counted", underruns));
+        check_counters();
+        reported = report_count;
+
+        // Without tx_check frames start at once
+        tx_check <= 1'b0;
+        repeat (40) @(posedge clk_core);
+        asking = 1'b0;
+        for (int i = 0; i < 10; i++) write_tx_frame($urandom_range(60, 300), 1'b1, -1);
+        drain(20000);
+        if (report_count - reported != 10) fail($sformatf("%0d reports for 10 frames without a check", report_count - reported));
+        $display("held: %0d questions, %0d goes (%0d void), %0d drops (%0d with a timestamp request), %0d reports",
+                 questions, answers_go, void_goes, answers_drop, dropped_reports, report_count);
       end
 
       "underrun": begin
