@@ -5283,6 +5283,14 @@ any other way. The unit tests are given in the following table.
        without the held one, waits for the next window. Two frames lost in
        a TX path reset do not stop later dequeues
      - Sections 3.3, 9.2
+   * - sched_held_question
+     - tx_check rises when port_up or tx_up falls and stays high, with
+       nothing dequeued, until no frame is outstanding. Each tx_ask is
+       answered two cycles later by a flip of one toggle for the oldest held
+       frame, tx_drop with a WINDOW_DROPS count when its gate is closed or it
+       no longer fits, and tx_go when it fits, with the gate function off or
+       with nothing outstanding.
+     - Section 9.2
    * - sys_lint
      - Verilator lint of the system block and time base
      - RTL rules

@@ -330,11 +330,96 @@ module tb_sched;
       sent[c] = 0;
       sent_bytes[c] = 0;
       drops_seen[c] = 0;
+      held_drops[c] = 0;
     end
     order.delete();
     deq_cycle.delete();
     frame_start.delete();
     frame_tc.delete();
+  endtask
+
+  // ==========================================================================
+  // Questions of the transmitter model
+  // ==========================================================================
+  // A question is held for one cycle, as the MAC's tx_ask register holds
+  // it, and driven between edges like every other input. Each must be
+  // answered by a flip of exactly one toggle two cycles later, and no frame
+  // is dequeued while tx_check is high.
+  int     questions = 0;
+  int     answers_go = 0;
+  int     answers_drop = 0;
+  int     held_drops [CLASSES];
+  longint question_cycle = 0;
+  bit     answer_due = 0;
+  string  last_answer = "";
+  logic   go_seen = 1'b0;
+  logic   drop_seen = 1'b0;
+
+  always @(negedge clk) begin
+    #1;
+    if (rst_n) begin
+      bit go_flip, drop_flip;
+
+      go_flip   = tx_go != go_seen;
+      drop_flip = tx_drop != drop_seen;
+      if (go_flip || drop_flip) begin
+        if (go_flip && drop_flip) fail("tx_go and tx_drop flipped together");
+        if (!answer_due) fail("answer toggle flipped without a question");
+        else if (cycle_count - question_cycle != 2)
+          fail($sformatf("answer %0d cycles after the question, expected 2", cycle_count - question_cycle));
+        answer_due  = 0;
+        last_answer = go_flip ? "go" : "drop";
+        if (go_flip) answers_go++;
+        else         answers_drop++;
+      end
+      if (tx_ask) begin
+        if (answer_due) fail("question before the answer to the previous one");
+        answer_due     = 1;
+        question_cycle = cycle_count;
+        questions++;
+      end
+      if (deq_valid && deq_ready && tx_check) fail($sformatf("class %0d dequeued while tx_check is high", deq_tc));
+    end
+    go_seen   = tx_go;
+    drop_seen = tx_drop;
+  end
+
+  // A dropped frame leaves the transmitter model without a tx_done
+  task automatic ask(input string want, input string what);
+    int answered = answers_go + answers_drop;
+
+    @(negedge clk);
+    tx_ask <= 1'b1;
+    @(negedge clk);
+    tx_ask <= 1'b0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    #2;
+    if (answers_go + answers_drop == answered) begin
+      fail($sformatf("%s: question never answered", what));
+    end else begin
+      if (last_answer != want) fail($sformatf("%s: answered with %s, expected %s", what, last_answer, want));
+      if (last_answer == "drop" && tx_end.size() != 0) void'(tx_end.pop_front());
+    end
+  endtask
+
+  task automatic expect_check_high(input longint span, input string what);
+    longint deadline = now_ns() + span;
+    while (now_ns() < deadline) begin
+      @(negedge clk);
+      if (!tx_check) begin
+        fail($sformatf("%s: tx_check low", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_check_falls(input string what);
+    repeat (6) begin
+      @(negedge clk);
+      if (!tx_check) return;
+    end
+    fail($sformatf("%s: tx_check still high 6 cycles later", what));
   endtask
 
   // ==========================================================================
@@ -1125,6 +1210,164 @@ module tb_sched;
     expect_eq("frames dequeued after a TX reset", sent[0], 4);
   endtask
 
+  task automatic hold_frame(input int tc, input int wire_len);
+    int count = sent[tc];
+
+    push_frames(tc, 1, wire_len);
+    while (sent[tc] == count) @(posedge clk);
+    @(negedge clk);
+    port_up = 1'b0;
+    foreach (tx_end[i]) tx_end[i] = 64'h7FFF_FFFF_FFFF_FFFF;
+    repeat (3) @(negedge clk);
+    if (!tx_check) fail("tx_check low 3 cycles after port_up fell");
+  endtask
+
+  task automatic send_held(input int wire_len);
+    tx_end[0] = now_ns() + 30 + (wire_len + 8) * byte_ns();
+    last_end  = tx_end[0];
+  endtask
+
+  task automatic expect_drops(input int tc, input string what);
+    reg_read(SCHED + R_DROPS + 16'(tc), value);
+    expect_eq($sformatf("%s: WINDOW_DROPS[%0d]", what, tc), value, drops_seen[tc] + held_drops[tc]);
+  endtask
+
+  // Class 0 open for 60 us of every 100 us cycle and class 1 always. A
+  // class 0 frame of 1500 bytes, dequeued 1 us into a window and held while
+  // port_up is low, asks after port_up returns. From now + start delay it
+  // needs 512 + 64 + 64 + 91 + 16 + 1500 * 8 = 12747 ns before the close,
+  // so it is dropped in the closed window and 12.5 us before the close, and
+  // sent 13 us before the close. With two frames held, the question
+  // concerns the older one. With the gate function off a frame held into
+  // the closed window is sent. Class 1 frames wait while tx_check is high,
+  // which a TX path reset also raises.
+  task automatic test_held_question();
+    list_t  l;
+    longint open_time;
+
+    l.base = now_ns() + 40_000;
+    l.cycle = 100_000;
+    l.ext = 0;
+    l.len = 2;
+    l.gates[0] = 8'h03; l.interval[0] = 60_000;
+    l.gates[1] = 8'h02; l.interval[1] = 40_000;
+    start_list(l);
+    open_time = l.base + 100_000;
+    clear_stats();
+    if (tx_check) fail("tx_check high with no frame outstanding");
+
+    // asked in the closed window
+    wait_until(open_time + 1_000);
+    hold_frame(0, 1_500);
+    push_frames(1, 3, 200);
+    wait_until(open_time + 62_000);
+    port_up = 1'b1;
+    expect_check_high(2_000, "held frame after port_up returned");
+    expect_eq("class 1 frames dequeued while the frame is held", sent[1], 0);
+    ask("drop", "closed window");
+    held_drops[0]++;
+    expect_check_falls("dropped held frame");
+    wait_ns(5_000);
+    expect_eq("class 1 frames dequeued after the drop", sent[1], 3);
+    expect_drops(0, "closed window");
+
+    // asked 12.5 us before the close
+    open_time += 100_000;
+    wait_until(open_time + 1_000);
+    hold_frame(0, 1_500);
+    wait_until(open_time + 46_500);
+    port_up = 1'b1;
+    push_frames(1, 2, 200);
+    expect_check_high(1_000, "held frame near the close");
+    ask("drop", "near the close");
+    held_drops[0]++;
+    expect_check_falls("held frame dropped near the close");
+    wait_ns(5_000);
+    expect_eq("class 1 frames dequeued after the drop near the close", sent[1], 5);
+    expect_drops(0, "near the close");
+
+    // asked 13 us before the close: sent, and outstanding until its tx_done
+    open_time += 100_000;
+    wait_until(open_time + 1_000);
+    hold_frame(0, 1_500);
+    wait_until(open_time + 46_000);
+    port_up = 1'b1;
+    push_frames(1, 2, 200);
+    expect_check_high(1_000, "held frame that fits");
+    ask("go", "13 us before the close");
+    expect_check_high(5_000, "frame answered with a go");
+    expect_eq("class 1 frames dequeued before the tx_done of a sent frame", sent[1], 5);
+    send_held(1_500);
+    while (tx_end.size() != 0) @(posedge clk);
+    expect_check_falls("tx_done of the sent frame");
+    wait_ns(5_000);
+    expect_eq("class 1 frames dequeued after the tx_done", sent[1], 7);
+    expect_drops(0, "open window");
+
+    // two frames held, the class 0 frame older
+    open_time += 100_000;
+    wait_until(open_time + 1_000);
+    push_frames(0, 1, 1_500);
+    while (sent[0] == 3) @(posedge clk);
+    hold_frame(1, 300);
+    if (tx_end.size() != 2) fail($sformatf("%0d frames outstanding, expected 2", tx_end.size()));
+    wait_until(open_time + 70_000);
+    port_up = 1'b1;
+    push_frames(1, 1, 200);
+    ask("drop", "older of two held frames in the closed window");
+    held_drops[0]++;
+    expect_check_high(2_000, "one of two held frames left");
+    ask("go", "class 1 frame behind it");
+    expect_check_high(2_000, "class 1 frame answered with a go");
+    send_held(300);
+    while (tx_end.size() != 0) @(posedge clk);
+    expect_check_falls("tx_done of the class 1 frame");
+    wait_ns(5_000);
+    expect_eq("class 1 frames dequeued after the two held frames", sent[1], 9);
+    expect_drops(0, "two held frames");
+    expect_drops(1, "two held frames");
+
+    // gate function off, asked where class 0 would be closed
+    open_time += 100_000;
+    wait_until(open_time + 1_000);
+    reg_write(SCHED + R_CONTROL, 32'h0);
+    ref_active = 0;
+    hold_frame(0, 1_500);
+    wait_until(open_time + 70_000);
+    port_up = 1'b1;
+    ask("go", "gate function off");
+    send_held(1_500);
+    while (tx_end.size() != 0) @(posedge clk);
+    expect_check_falls("tx_done with the gate function off");
+    expect_drops(0, "gate function off");
+
+    // a TX path reset loses the frame, so tx_check falls at the return
+    wait_ns(2_000);
+    push_frames(1, 1, 200);
+    while (sent[1] == 9) @(posedge clk);
+    @(negedge clk);
+    tx_up = 1'b0;
+    tx_end.delete();
+    repeat (3) @(negedge clk);
+    if (!tx_check) fail("tx_check low 3 cycles after tx_up fell");
+    expect_check_high(2_000, "TX path in reset");
+    tx_up    = 1'b1;
+    last_end = now_ns();
+    expect_check_falls("return of tx_up with the frame lost");
+    push_frames(1, 1, 200);
+    wait_ns(5_000);
+    expect_eq("class 1 frames dequeued after the TX path reset", sent[1], 11);
+
+    // with tx_check low a question is answered with a go
+    wait_ns(2_000);
+    if (tx_check) fail("tx_check high with nothing outstanding");
+    ask("go", "question with tx_check low");
+
+    expect_eq("questions", questions, 7);
+    expect_eq("answers", answers_go + answers_drop, questions);
+    expect_eq("drops", answers_drop, 3);
+  endtask
+
   // only the current speed's start delay, guard band and lookahead sit in
   // registers, the first two in the selection unit; they follow writes and
   // speed changes
@@ -1733,6 +1976,7 @@ module tb_sched;
       "cbs_mode_credit":  test_cbs_mode_credit();
       "speed_change":     test_speed_change();
       "resume_held":      test_resume_held();
+      "held_question":    test_held_question();
       default: begin
         $display("FAIL: unknown test '%s'", test_name);
         $finish;
