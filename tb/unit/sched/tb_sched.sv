@@ -1210,11 +1210,27 @@ module tb_sched;
     expect_eq("frames dequeued after a TX reset", sent[0], 4);
   endtask
 
+  // A fault that leaves tx_check high would otherwise hang these waits
+  task automatic wait_held_dequeue(input int tc, input int count, input string what);
+    longint deadline = now_ns() + 20_000;
+    while (sent[tc] == count && now_ns() < deadline) @(posedge clk);
+    if (sent[tc] == count) fail($sformatf("%s: class %0d frame not dequeued in 20 us", what, tc));
+  endtask
+
+  task automatic wait_tx_done(input string what);
+    longint deadline = now_ns() + 20_000;
+    while (tx_end.size() != 0 && now_ns() < deadline) @(posedge clk);
+    if (tx_end.size() != 0) begin
+      fail($sformatf("%s: %0d frames still outstanding 20 us later", what, tx_end.size()));
+      tx_end.delete();
+    end
+  endtask
+
   task automatic hold_frame(input int tc, input int wire_len);
     int count = sent[tc];
 
     push_frames(tc, 1, wire_len);
-    while (sent[tc] == count) @(posedge clk);
+    wait_held_dequeue(tc, count, "frame to hold");
     @(negedge clk);
     port_up = 1'b0;
     foreach (tx_end[i]) tx_end[i] = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1298,7 +1314,7 @@ module tb_sched;
     expect_check_high(5_000, "frame answered with a go");
     expect_eq("class 1 frames dequeued before the tx_done of a sent frame", sent[1], 5);
     send_held(1_500);
-    while (tx_end.size() != 0) @(posedge clk);
+    wait_tx_done("sent frame");
     expect_check_falls("tx_done of the sent frame");
     wait_ns(5_000);
     expect_eq("class 1 frames dequeued after the tx_done", sent[1], 7);
@@ -1308,7 +1324,7 @@ module tb_sched;
     open_time += 100_000;
     wait_until(open_time + 1_000);
     push_frames(0, 1, 1_500);
-    while (sent[0] == 3) @(posedge clk);
+    wait_held_dequeue(0, 3, "older of two frames");
     hold_frame(1, 300);
     if (tx_end.size() != 2) fail($sformatf("%0d frames outstanding, expected 2", tx_end.size()));
     wait_until(open_time + 70_000);
@@ -1320,7 +1336,7 @@ module tb_sched;
     ask("go", "class 1 frame behind it");
     expect_check_high(2_000, "class 1 frame answered with a go");
     send_held(300);
-    while (tx_end.size() != 0) @(posedge clk);
+    wait_tx_done("class 1 frame");
     expect_check_falls("tx_done of the class 1 frame");
     wait_ns(5_000);
     expect_eq("class 1 frames dequeued after the two held frames", sent[1], 9);
@@ -1337,14 +1353,14 @@ module tb_sched;
     port_up = 1'b1;
     ask("go", "gate function off");
     send_held(1_500);
-    while (tx_end.size() != 0) @(posedge clk);
+    wait_tx_done("gate function off");
     expect_check_falls("tx_done with the gate function off");
     expect_drops(0, "gate function off");
 
     // a TX path reset loses the frame, so tx_check falls at the return
     wait_ns(2_000);
     push_frames(1, 1, 200);
-    while (sent[1] == 9) @(posedge clk);
+    wait_held_dequeue(1, 9, "frame lost in a TX path reset");
     @(negedge clk);
     tx_up = 1'b0;
     tx_end.delete();
