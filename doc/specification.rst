@@ -5127,8 +5127,9 @@ any other way. The unit tests are given in the following table.
        after a flip of tx_go given while the port is enabled, also around
        six disables with a frame held or a question answered while the port
        is disabled. A frame answered with a flip of tx_drop never reaches
-       the pins and gives no tx_done, report, TX_FRAMES or TX_UNDERRUNS
-       count, and the frames behind it leave whole and in order.
+       the pins and gives one tx_done, before the next question, but no
+       report, TX_FRAMES or TX_UNDERRUNS count, and the frames behind it
+       leave whole and in order.
      - Interface section 7, section 9.2
    * - mac_net_resets_1g, mac_net_resets_100m, mac_host_resets
      - Core, tx and RX domain reset alone in mid-traffic, an access in the
@@ -5289,7 +5290,8 @@ any other way. The unit tests are given in the following table.
        answered two cycles later by a flip of one toggle for the oldest held
        frame, tx_drop with a WINDOW_DROPS count when its gate is closed or it
        no longer fits, and tx_go when it fits, with the gate function off or
-       with nothing outstanding.
+       with nothing outstanding. A dropped frame stays outstanding until its
+       tx_done.
      - Section 9.2
    * - sys_lint
      - Verilator lint of the system block and time base

@@ -724,9 +724,9 @@ module tb_mac;
       if (check_low_cycles > 40) fail("question with tx_check low");
       if (question_open) fail("second question before the answer");
       if (go_given) fail("question after a go, before the frame started");
-      if (done_pulses != tx_good + tx_errored)
-        fail($sformatf("question after %0d tx_done pulses, %0d frames at the pins", done_pulses,
-                       tx_good + tx_errored));
+      if (done_pulses != tx_good + tx_errored + answers_drop)
+        fail($sformatf("question after %0d tx_done pulses, %0d frames at the pins and %0d dropped",
+                       done_pulses, tx_good + tx_errored, answers_drop));
       if (tx_expected.size() == 0) fail("question with no frame in the TX path");
       question_frame = tx_expected.size() != 0 ? tx_expected[0].id : -1;
       question_open  = 1'b1;
@@ -1090,7 +1090,9 @@ module tb_mac;
           fail($sformatf("%0d questions for %0d frames and %0d goes given while disabled", questions, frames, void_goes));
         if (tx_good + answers_drop != frames) fail($sformatf("%0d frames at the pins and %0d dropped of %0d", tx_good, answers_drop, frames));
         if (dropped_reports == 0 || void_goes == 0) fail("no frame with a timestamp request dropped, or no go given while disabled");
-        if (done_pulses != tx_good) fail($sformatf("%0d tx_done pulses for %0d frames at the pins", done_pulses, tx_good));
+        if (done_pulses != tx_good + answers_drop)
+          fail($sformatf("%0d tx_done pulses for %0d frames at the pins and %0d dropped", done_pulses, tx_good,
+                         answers_drop));
         if (report_cookies.size() != 0) fail($sformatf("%0d reports missing", report_cookies.size()));
         read_counter("tx_underruns", underruns);
         if (underruns != 0) fail($sformatf("%0d underruns counted", underruns));

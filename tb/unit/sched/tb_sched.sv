@@ -384,7 +384,7 @@ module tb_sched;
     drop_seen = tx_drop;
   end
 
-  // A dropped frame leaves the transmitter model without a tx_done
+  // A dropped frame is read out of the TX FIFO and then reports a tx_done
   task automatic ask(input string want, input string what);
     int answered = answers_go + answers_drop;
 
@@ -399,7 +399,7 @@ module tb_sched;
       fail($sformatf("%s: question never answered", what));
     end else begin
       if (last_answer != want) fail($sformatf("%s: answered with %s, expected %s", what, last_answer, want));
-      if (last_answer == "drop" && tx_end.size() != 0) void'(tx_end.pop_front());
+      if (last_answer == "drop" && tx_end.size() != 0) tx_end[0] = now_ns() + 500;
     end
   endtask
 
@@ -1282,6 +1282,9 @@ module tb_sched;
     expect_eq("class 1 frames dequeued while the frame is held", sent[1], 0);
     ask("drop", "closed window");
     held_drops[0]++;
+    expect_check_high(400, "dropped held frame while it is read out");
+    expect_eq("class 1 frames dequeued while the dropped frame is read out", sent[1], 0);
+    wait_tx_done("dropped held frame");
     expect_check_falls("dropped held frame");
     wait_ns(5_000);
     expect_eq("class 1 frames dequeued after the drop", sent[1], 3);
@@ -1297,6 +1300,8 @@ module tb_sched;
     expect_check_high(1_000, "held frame near the close");
     ask("drop", "near the close");
     held_drops[0]++;
+    expect_check_high(400, "held frame dropped near the close while it is read out");
+    wait_tx_done("held frame dropped near the close");
     expect_check_falls("held frame dropped near the close");
     wait_ns(5_000);
     expect_eq("class 1 frames dequeued after the drop near the close", sent[1], 5);
