@@ -446,8 +446,10 @@ CI run passed on a clean clone of commit 622f520, whose selection waits for
 the queue's refill, and the five release tests above passed again at
 342ae1c, which has the same RTL. rel_top_line_coverage passed on the same export with 91.00 %
 of the RTL lines. rel_netlist_smoke and rel_fourstate_after_reset were not
-run at a0774bd. The state of each row's covering tests is given in the
-following table.
+run at a0774bd. The tests of rows H1 and H2 passed in the CI suite at
+commit 25aba77, and H1's two tests failed on the RTL of 519311f, before
+its fix. The state of each row's covering tests is given in the following
+table.
 
 .. list-table::
    :header-rows: 1

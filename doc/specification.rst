@@ -2045,10 +2045,14 @@ be fitted from now + start delay but could start only after the read-out
 and a gap. The MAC takes a flip of either toggle
 through the same synchronizer as its answer, and it follows the toggles
 while no question is open, so a flip left over from before a reset is
-never taken as an answer. On tx_go the frame starts at the next byte
-strobe if the port is still enabled. On tx_drop the MAC reads the frame's
-words out of the TX FIFO as it does after an underrun, and nothing reaches
-the pins. The frame is never kept for a later window, because every frame
+never taken as an answer. The MAC asks only while its port is enabled,
+and once the TX FIFO holds the frame's start threshold. On tx_go the frame
+starts at the next byte strobe if the port is still enabled, and a go that
+finds the port disabled is void, so the frame asks again after the enable.
+On tx_drop the MAC reads the frame's words out of the TX FIFO as it does
+after an underrun, also those still to be written, and nothing reaches
+the pins. tx_check rises in the cycle after port_up or tx_up falls and
+falls in the cycle after the count of outstanding frames reaches zero. The frame is never kept for a later window, because every frame
 behind it in the TX path would wait with it.
 
 A frame answered with tx_go reaches the pin at most 48 ns after the core
