@@ -312,14 +312,11 @@ this one list.
 17. MAC counters show an event up to 14 core cycles late, and a counter
     read is acknowledged a cycle later than other accesses. A frame that
     finds the transmit completion FIFO full at its SFD writes no completion.
-    A clock-monitor window that spans a speed change can fail once. Out of
-    context at 12f6bb1 the network MAC's tx clock reaches 161.81 and
-    151.49 MHz on seeds 1 and 2 against the unit target of 166, on the TX
-    FIFO's empty compare into its read pointer enable, six LUT levels
-    (runs/release_12f6bb1.md); the host MAC meets. At fe8bc48 seed 4 missed
-    the network MAC's RX clock (165.51 MHz) and the host MAC's tx clock
-    (161.24 MHz). The MDIO master, system registers, RGMII receive block and
-    the MAC's host byte count still reset their data registers.
+    A clock-monitor window that spans a speed change can fail once. At
+    fe8bc48 seed 4 missed the network MAC's RX clock (165.51 MHz) and the
+    host MAC's tx clock (161.24 MHz) out of context; seeds 3 and 4 were not
+    run at 3ee0dd1. The MDIO master, system registers, RGMII receive block
+    and the MAC's host byte count still reset their data registers.
 18. The host receive queue's head refill after a dequeue can take up to
     three cycles longer than the egress queue's, and no test bounds it. The
     egress queue's next head arrives within the six cycles the selection
@@ -359,9 +356,7 @@ this one list.
     review (doc/design_review.rst, section 4) ran bounded model checks
     only (no counterexample in 41 to 49 steps on the hold of ec200eb,
     which 12f6bb1 keeps), and the harness is not in the repository.
-24. A frame that the scheduler had handed to the TX path before a port
-    was disabled leaves after the enable without a new gate check. The
-    transmitter drives TXC at 125 MHz during a tx reset and for a few
+24. The transmitter drives TXC at 125 MHz during a tx reset and for a few
     cycles after it, also on a port set to 100 Mb/s (specification
     section 3.1).
 25. `top_busy_link_rate_bound` would still pass if the window rule left
@@ -372,5 +367,21 @@ this one list.
     be seen by it.
 26. `top_smoke` stops at time 0 with seed 4 (`build/tb/top/Vtb --test
     top_smoke --seed 4`) on the pending-count assertion of tsn_mac_regs,
-    which fires on the random register values before reset asserts. CI
-    runs seed 1.
+    and with seed 7 on the assertion of tsn_page_pool that a link and a
+    frame-list write never share a cycle, in lane 1's host queue. Both fire
+    on the random register values before reset asserts. CI runs seed 1.
+27. **Held frames (specification section 9.2).** A question that reaches
+    the selection while a hold of the decision is in force waits for it
+    to end, so that a lowered limit or a time step reaches the room first
+    (review row H3). No test places a question in those cycles. A core
+    reset during an open question can flip tx_go in the MAC before the TX
+    FIFO's cut reaches it, so the held frame starts and ends with TX_ER a
+    few cycles later. The same race existed through the enable's reset
+    value before the question was added.
+28. Found in review and not simulated: a frame dequeued within about six
+    core cycles before tx_up falls (a tx reset) can be written whole into
+    the TX FIFO's next session and sent, while the selection has cleared
+    its count of outstanding frames. Its tx_done then removes the record
+    of the next frame dequeued and leaves the count one short, so a
+    held-frame check of that next frame would judge the wrong class and
+    length, and the selection could let a third frame into the TX path.

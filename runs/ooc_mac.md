@@ -358,3 +358,54 @@ top_domain_reset_rx_a, top_domain_reset_rx_b, top_domain_reset_rx_h,
 top_domain_reset_tx, top_domain_reset_core, top_cut_port_mid_merge,
 top_txc_100m_pattern, top_min_frames_padded and top_mdio_phy_access pass at
 fe8bc48.
+
+## Registered words-available flag and the held-frame question
+
+At 3d45846 the network MAC missed its tx target out of context, 161.81 and
+151.49 MHz on seeds 1 and 2 against 166, where fe8bc48 had reached 187.30
+and 195.12 MHz with the same recipe. The path of seed 1 ran from the TX
+FIFO's pointer registers through the Gray compare of the read pointer with
+the synchronized write pointer, the decode of the read mode (r_active,
+r_running) and the fetch, into the clock enable of the TX MAC's word
+buffer, six LUT levels (1.92 ns logic, 4.26 ns routing). The reset
+handshake of 2576761 had put the mode decode into that compare.
+
+Commit d0ab8fa makes r_running a register that is set and cleared with the
+read mode, and keeps a registered flag of words left. The flag compares
+the pointer that the cycle's fetch leaves, whose Gray code is kept a step
+ahead, with the cycle's pointer copy, so the fetch and the reader's
+enables start at flops and a word is seen one read cycle later. Commits
+519311f to 3ee0dd1 then added the question and answer of a held frame to
+the TX MAC (specification section 9.2) and moved the completion FIFO's
+early write a cycle after the SFD.
+
+Every run used the recipe of the closure runs above on an export of the
+commit named, seeds 1 and 2.
+
+| Unit         | Commit  | Seed | clk_tx MHz | rgmii_rxc MHz | clk_core MHz | TRELLIS_COMB | FF    |
+|--------------|---------|-----:|-----------:|--------------:|-------------:|-------------:|------:|
+| tsn_net_mac  | 3d45846 | 1    | 161.81     | 176.49        | 120.92       | 2,020        | 1,286 |
+| tsn_net_mac  | 3d45846 | 2    | 151.49     | 176.58        | 123.43       | 2,020        | 1,286 |
+| tsn_net_mac  | d0ab8fa | 1    | 180.05     | 176.03        | 131.20       | 2,080        | 1,316 |
+| tsn_net_mac  | d0ab8fa | 2    | 187.34     | 171.29        | 135.30       | 2,080        | 1,316 |
+| tsn_net_mac  | 3ee0dd1 | 1    | 179.44     | 181.46        | 118.34       | 2,099        | 1,408 |
+| tsn_net_mac  | 3ee0dd1 | 2    | 195.47     | 178.89        | 127.57       | 2,099        | 1,408 |
+| tsn_host_mac | 3ee0dd1 | 1    | 189.21     | 192.86        | 124.22       | 1,918        | 1,157 |
+| tsn_host_mac | 3ee0dd1 | 2    | 196.89     | 191.86        | 125.98       | 1,918        | 1,157 |
+
+Every clock meets its target on both seeds at 3ee0dd1, and no hold
+violation was reported. The d0ab8fa rows were run on the working copy with
+that commit's FIFO and the MACs of 3d45846. The worst tx path of
+3ee0dd1 on seed 1 now runs from the word buffer through the start decision,
+which takes the synchronized answer, into the CRC register (1.71 ns logic,
+3.87 ns routing). The network MAC reads:
+
+    clk_core                                              -       118.34     104.00  met
+    clk_ref                                               -       100.44      40.00  met
+    clk_tx                                                -       179.44     166.00  met
+    rgmii_rxc                                             -       181.46     166.00  met
+    hold: no violation reported
+
+The question and answer add 19 LUTs and 92 FFs to the network MAC, most of
+them the SFD time held for the early write. The figures are out of context
+only. The whole design's routed figures are in runs/release_3ee0dd1.md.

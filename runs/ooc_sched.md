@@ -1096,3 +1096,27 @@ not synthesized. Between runs 59 and 60 and this change the guard band's
 sums lost their reset (fe34ede) and now_ns became a unit copy (635a738),
 so the table does not isolate the window rule's share, and unit runs of
 the scheduler have moved by several MHz through placement alone.
+
+## Held-frame question
+
+The selection keeps the class and wire length of each outstanding frame,
+raises tx_check, holds the latest start at now + start delay while it is
+high, and answers the MAC's questions (specification section 9.2). The
+re-anchor at the port's return is removed. The runs used the committed flow
+at 104 MHz on exports of the commits named:
+
+    SEED=n bash flow/ooc.sh tsn_sched 104 OUTDIR rtl/common/tsn_ram_sdp.sv rtl/sched/*.sv
+
+| Run | RTL     | Seed | clk_core MHz | TRELLIS_COMB | FF    | RAMW |
+|-----|---------|-----:|-------------:|-------------:|------:|-----:|
+| 63  | 3d45846 | 1    | 110.35       | 4,962        | 2,928 | 51   |
+| 64  | 9653d4e | 1    | 117.62       | 5,125        | 2,997 | 51   |
+| 65  | 9653d4e | 2    | 111.05       | 5,125        | 2,997 | 51   |
+
+The scheduler RTL of 9653d4e is that of every later commit up to 3ee0dd1.
+No hold violation was reported. The worst path of run 64 runs from the
+credit rotation's class register into the credit adder's carry chain, that
+of run 65 from the head unit's pick (2.31 ns logic, 6.69 ns routing), and
+neither passes through the new logic. The question adds 163 LUTs and 69 FFs
+per port, 978 LUTs for the six ports. Only seeds 1 and 2 were run, and
+only seed 1 of the baseline.
