@@ -2632,9 +2632,10 @@ the cycle in which it is granted.
 11.5 Transmit Timestamps
 ------------------------
 
-The TX MAC captures tx_time at the tx edge that loads the SFD byte of a
-frame whose metadata requests it, and writes it into its completion FIFO a
-cycle later. That edge samples
+The TX MAC timestamps the tx edge that loads the SFD byte of a frame whose
+metadata requests it. A cycle later it writes into its completion FIFO the
+value that this edge sampled, taken from a copy of tx_time one cycle late.
+That edge samples
 the value published at the edge before, so the timestamp is the time of the
 tx edge one cycle (8 ns) ahead of the SFD load, on the time scale in force
 then. The nibble register and the ODDR launch the first SFD nibble two tx

@@ -518,10 +518,11 @@ module tsn_mac
   // ==========================================================================
   // Completions, TX to core
   // ==========================================================================
-  // The SFD time takes the low bits of an entry. It is captured at the SFD
-  // and written a cycle later, so the write enable of the RAM starts at a
-  // flop next to it. The nanoseconds stay below 10^9, so their top two bits
-  // are not kept.
+  // The SFD time takes the low bits of an entry. It is written a cycle
+  // after the SFD from a copy of tx_time that is itself a cycle late, so
+  // the value is the one that the SFD edge samples, and the RAM's write
+  // enable and data both start at flops. The nanoseconds stay below 10^9,
+  // so their top two bits are not kept.
   logic [DONE_W-1:0]      done_entry;
   logic                   stamp_write;
   ptp_time_t              stamp_time;
@@ -551,7 +552,7 @@ module tsn_mac
   end
 
   always_ff @(posedge clk_tx) begin
-    if (done_stamp) stamp_time <= tx_time;
+    stamp_time <= tx_time;
   end
 
   tsn_async_fifo #(
