@@ -25,9 +25,12 @@ if [ "$case_name" = partial ] || [ "$case_name" = lane ]; then
   top=${case_name}_top
   files=("$root/rtl/pkg/tsn_pkg.sv")
   for f in $(ls "$root"/rtl/*/*.sv | grep -v -e '/tsn_pkg.sv$' -e '/palomar_top.sv$' | sort); do files+=("$f"); done
-  TMPDIR=/tmp yosys -q -l synth.log -p "read_slang -D SYNTHESIS $(yosys-config --datdir)/ecp5/cells_bb.v \
-    ${files[*]} $root/tests/cases/postroute/$top.sv --top $top; hierarchy -check -top $top; \
-    synth_ecp5 -top $top -nowidelut -json $top.json"
+
+  # The device's own synthesis and netlist pass, so that the cut keeps the
+  # local reset registers and register copies apart as the device does
+  printf '%s\n' "${files[@]}" "$root/tests/cases/postroute/$top.sv" > rtl.f
+  SYNTH_TOP=$top RTL_F=rtl.f TMPDIR=/tmp yosys -q -l synth.log -c "$root/flow/synth.tcl"
+  python3 "$root/scripts/netlist_tune.py" mapped.json $top.json > tune.txt
 
   python3 - "$top.json" "$root/flow/palomar.lpf" > "$top.lpf" <<'PY'
 import json, re, sys
