@@ -78,7 +78,7 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| Specification, interface document, review table (R1 to R10, S1 to S3, T1 to T12, U1 to U3) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
+| Specification, interface document, review table (R1 to R10, S1 to S3, T1 to T12, U1 to U3, H1 to H3) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
 | Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 60 s; recovery_pipe 469,300, pipe_pairs 545,224, pipe_handles 1,639,100 and pipe_time 2,230,904 states, each within 42 s beside the other release runs; five seeded faults caught | 12f6bb1 release run for the searches; seeded faults c5cf8b3 and 58008f9, doc/recovery_model.rst |
 | Reference model unit tests | pass | hand-worked case files and a nanosecond scan of the gate queries | `refmodel_unit`, `refmodel_gate_scan` |
 | CI suite (`make test` within `.ci/run`) | pass | 196 run, 195 passed, 0 failed, 1 listed miss (`sched_cbs_mode_credit`) | clean clone of e804f86, empty HOME, `bash .ci/run` |
@@ -92,9 +92,9 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Whole-device routing, RTL of f143d26 with the floorplan | routed on seeds 1 to 4, bitstreams packed | router2 converged at iterations 112, 129, 123 and 110; routed crossing check 247 groups within bounds on every seed; timestamp transfer error at most 12.42 ns (16) | netlist of f143d26 with the netlist pass of 2ab1988, flow of 27b14e7, runs/pnr_floorplan.md |
 | Whole-device clocks, RTL of f143d26 with the floorplan | missed | clk_core 61.39 to 63.07 MHz (78.125), clk_tx 88.15 to 96.45 MHz (125), h_rxc[1] 118.39 to 121.08 MHz on seeds 1, 2 and 4 (125); seed 3 meets every RX clock | same runs; second analysis with every sink routed (aa91e7d) |
 | Whole-device routing, current RTL | not converged | release run of 12f6bb1: seeds 1 to 4 diverged, least overuse 2,079, 2,192, 2,582 and 1,355 wires, stopped by route_watch.py at 20,431, 23,215, 20,472 and 9,483; 367a80c: least 1,038, 1,118, 975 and 517; ec200eb: least 910, 2,707, 1,417 and 1,390. Closure attempts 1 to 4 (238e4e5 to 03cfd99) in runs/pnr_closure.md, best least overuse 290 (03cfd99, seed 2) | runs/release_12f6bb1.md, runs/pnr_closure.md |
-| Out-of-context timing, network and host MAC (rx and tx 166, core 104 MHz) | host MAC met on seeds 1 and 2; network MAC tx missed on both | 12f6bb1: network RX 176.49 and 176.58, tx 161.81 and 151.49, core 120.92 and 123.43 MHz; host RX 204.46 and 213.40, tx 195.16 and 190.01, core 122.47 and 131.04 MHz; fe8bc48 met on seeds 1 to 3 | runs/release_12f6bb1.md, runs/ooc_mac.md |
+| Out-of-context timing, network and host MAC (rx and tx 166, core 104 MHz) | met on seeds 1 and 2 | ac3e07d: network RX 191.39 and 176.03, tx 176.90 and 185.01, core 127.63 and 130.07 MHz; host RX 184.20 and 198.77, tx 198.85 and 196.23, core 128.90 and 126.28 MHz. The network MAC's tx clock missed at 3d45846 (161.81 and 151.49 MHz) | runs/ooc_mac.md |
 | Out-of-context timing, vector recovery (104 MHz) | met on seeds 1 and 2 | 121.20 and 124.95 MHz | 852758f, runs/ooc_recovery.md |
-| Out-of-context timing, scheduler (104 MHz) | met on seeds 1 and 2 | whole scheduler with the window rule of c8c17bc 115.17 and 112.69 MHz (110.01 and 110.04 at 5ddbe16); gate engine 139.35 and 138.33 MHz at ee7901d | runs/ooc_sched.md |
+| Out-of-context timing, scheduler (104 MHz) | met on seeds 1 and 2 | whole scheduler with the held-frame question of 9653d4e 117.62 and 111.05 MHz (the same RTL as ac3e07d); with the window rule of c8c17bc 115.17 and 112.69 MHz; gate engine 139.35 and 138.33 MHz at ee7901d | runs/ooc_sched.md |
 | Selection loop, any change to a fresh decision (`sched_loop_*`) | met | at most 7 cycles from a dequeue, 3 from a head arrival, 1 from a gate opening or closing, 4 from a credit reaching zero, 2 from a class-mode change, against 7 | bf8bdb3, `sched_loop_*` |
 | Out-of-context timing, egress and host queues (104 MHz) | met on seeds 1 and 2 | egress 108.26 and 123.87, host 111.15 and 119.96 MHz | 4f323a1, runs/ooc_lane.md |
 | Out-of-context timing, time base (tx 166, core 104 MHz) and tagger (104 MHz) | met on seeds 1 to 3 | time base tx 183.55, 179.47, 172.86 and core 146.89, 147.56, 135.52 MHz; tagger 117.2, 113.1, 121.1 MHz | be0fb14 and 41368d5, runs/postroute_checks.md, runs/ooc_sys.md, runs/ooc_lane.md |
@@ -102,6 +102,7 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Line rate with 64-byte frames and in one class (`rel_line_rate_64`, `rel_line_rate_one_class`) | pass | | 12f6bb1 release run; 03cfd99 and earlier |
 | 200 us closed window at 60 % load (`rel_closed_window_200us`) | pass | no gate violation | 12f6bb1 release run; 03cfd99 and earlier |
 | CBS accuracy over 10 ms (`rel_cbs_accuracy_10ms`) | pass | -0.078 % and +0.027 % at 1000 Mb/s, +0.128 % at 100 Mb/s | 12f6bb1 release run; the same at 03cfd99 |
+| No frame crosses a gate close after a port disable (`top_disable_held_*`, `sched_held_question`, `mac_net_held_question`) | pass | a frame held across a disable is dropped and counted in WINDOW_DROPS when it no longer fits (enable 10 us into the closed window, 736 ns before the close) and leaves 214 ns after an enable 30 us into its window; no frame behind a dropped one crosses the close at the derived start delay and guard band | CI suite at 6d43f68, specification section 9.2 |
 | Latency, host to both ports (`top_latency_limits`) | within the 4 us and 1 us limits | 0.85 us at 1000 Mb/s, worst 1.48 us, copies at most 0.65 us apart | 5ddbe16, specification section 14.3 |
 | Line coverage of the top-level testbench (`rel_top_line_coverage`) | 91.00 % | 3,492 of 3,822 lines | 12f6bb1 release run (3,461 of 3,780 at 03cfd99) |
 | Netlist smoke test (`rel_netlist_smoke`) | pass, on the flat netlist that nextpnr places | top_smoke on build/synth/palomar_top.json built flat with Verilator: build 763 s beside the release run (limit 3,600 s); a changed gate is caught (`rel_netlist_smoke_catches_gate`) | 12f6bb1 release run; 3,247 s at 03cfd99 |

@@ -392,8 +392,13 @@ commit named, seeds 1 and 2.
 | tsn_net_mac  | 3ee0dd1 | 2    | 195.47     | 178.89        | 127.57       | 2,099        | 1,408 |
 | tsn_host_mac | 3ee0dd1 | 1    | 189.21     | 192.86        | 124.22       | 1,918        | 1,157 |
 | tsn_host_mac | 3ee0dd1 | 2    | 196.89     | 191.86        | 125.98       | 1,918        | 1,157 |
+| tsn_net_mac  | ac3e07d | 1    | 176.90     | 191.39        | 127.63       | 2,092        | 1,408 |
+| tsn_net_mac  | ac3e07d | 2    | 185.01     | 176.03        | 130.07       | 2,092        | 1,408 |
+| tsn_host_mac | ac3e07d | 1    | 198.85     | 184.20        | 128.90       | 1,903        | 1,157 |
+| tsn_host_mac | ac3e07d | 2    | 196.23     | 198.77        | 126.28       | 1,903        | 1,157 |
 
-Every clock meets its target on both seeds at 3ee0dd1, and no hold
+Every clock meets its target on both seeds at 3ee0dd1 and at ac3e07d, whose
+MAC writes the SFD time from a free-running copy of tx_time, and no hold
 violation was reported. The d0ab8fa rows were run on the working copy with
 that commit's FIFO and the MACs of 3d45846. The worst tx path of
 3ee0dd1 on seed 1 now runs from the word buffer through the start decision,
@@ -406,6 +411,6 @@ which takes the synchronized answer, into the CRC register (1.71 ns logic,
     rgmii_rxc                                             -       181.46     166.00  met
     hold: no violation reported
 
-The question and answer add 19 LUTs and 92 FFs to the network MAC, most of
-them the SFD time held for the early write. The figures are out of context
+The question and answer add 12 to 19 LUTs and 92 FFs to the network MAC,
+most of them the copy of the SFD time for the early write. The figures are out of context
 only. The whole design's routed figures are in runs/release_3ee0dd1.md.
