@@ -79,12 +79,13 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
 | Specification, interface document, review table (R1 to R10, S1 to S3, T1 to T12, U1 to U3, H1 to H3) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
-| Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 60 s; recovery_pipe 469,300, pipe_pairs 545,224, pipe_handles 1,639,100 and pipe_time 2,230,904 states, each within 42 s beside the other release runs; five seeded faults caught | 12f6bb1 release run for the searches; seeded faults c5cf8b3 and 58008f9, doc/recovery_model.rst |
+| Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 59 s; recovery_pipe 469,300, pipe_pairs 545,224, pipe_handles 1,639,100 and pipe_time 2,230,904 states, each within 44 s beside the other release runs; five seeded faults caught | 6d43f68 release run for the searches; seeded faults c5cf8b3 and 58008f9, doc/recovery_model.rst |
 | Reference model unit tests | pass | hand-worked case files and a nanosecond scan of the gate queries | `refmodel_unit`, `refmodel_gate_scan` |
 | CI suite (`make test` within `.ci/run`) | pass | 196 run, 195 passed, 0 failed, 1 listed miss (`sched_cbs_mode_credit`) | clean clone of e804f86, empty HOME, `bash .ci/run` |
 | Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | 20 min 5 s at e804f86 | clean clone of e804f86, empty HOME, `bash .ci/run` |
 | Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent | tests/mutants.tsv, clean clone of e804f86, empty HOME, `bash .ci/run` |
-| Whole-design synthesis (`make synth`) | fits | 67,191 LUT sites (80.3 %: 45,871 LUT4, 7,824 CCU2C, 1,418 DPR16X4), 44,202 FFs (52.8 %), 195 of 208 DP16KD, 2 MULT18X18D; 63 local reset registers, the largest on 1,142 flip-flops | 12f6bb1 release run |
+| Whole-design synthesis (`make synth`) | fits | 68,699 LUT sites (82.1 %: 47,079 LUT4, 7,974 CCU2C, 1,418 DPR16X4), 45,033 FFs (53.8 %), 195 of 208 DP16KD, 2 MULT18X18D; 63 local reset registers, the largest on 1,155 flip-flops | 6d43f68 release run |
+| Whole-design synthesis before the held-frame check and the registered FIFO flags | fits | 67,191 LUT sites (80.3 %), 44,202 FFs, 195 DP16KD | 12f6bb1 release run |
 | Whole-design synthesis before the async FIFO handshake, the window rule and the port_up split | fits | 65,816 LUT sites (78.7 %), 43,716 FFs, 195 DP16KD; 68,832 TRELLIS_COMB after packing (82 %); 22,869 flip-flops on 337 LSR nets; 948 register-copy bits | 0abc334 |
 | Whole-design synthesis before the register copies and the small clears | fits | 65,349 LUT sites (78.1 %), 43,368 FFs, 195 DP16KD, 592 LSR nets | 72205a0 |
 | Whole-design synthesis before the selection rework | fits | 58,931 LUT sites (70.5 %), 39,675 FFs, 195 DP16KD | 238e4e5, runs/pnr_closure.md |
@@ -98,18 +99,18 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Selection loop, any change to a fresh decision (`sched_loop_*`) | met | at most 7 cycles from a dequeue, 3 from a head arrival, 1 from a gate opening or closing, 4 from a credit reaching zero, 2 from a class-mode change, against 7 | bf8bdb3, `sched_loop_*` |
 | Out-of-context timing, egress and host queues (104 MHz) | met on seeds 1 and 2 | egress 108.26 and 123.87, host 111.15 and 119.96 MHz | 4f323a1, runs/ooc_lane.md |
 | Out-of-context timing, time base (tx 166, core 104 MHz) and tagger (104 MHz) | met on seeds 1 to 3 | time base tx 183.55, 179.47, 172.86 and core 146.89, 147.56, 135.52 MHz; tagger 117.2, 113.1, 121.1 MHz | be0fb14 and 41368d5, runs/postroute_checks.md, runs/ooc_sys.md, runs/ooc_lane.md |
-| Line rate with maximum frames (`rel_line_rate_1522`) | pass | RX FIFO peak 531 words against the 539-word budget, no overflow; host RX FIFO peak 3 of 32 words | 12f6bb1 release run; 03cfd99 and earlier |
-| Line rate with 64-byte frames and in one class (`rel_line_rate_64`, `rel_line_rate_one_class`) | pass | | 12f6bb1 release run; 03cfd99 and earlier |
-| 200 us closed window at 60 % load (`rel_closed_window_200us`) | pass | no gate violation | 12f6bb1 release run; 03cfd99 and earlier |
-| CBS accuracy over 10 ms (`rel_cbs_accuracy_10ms`) | pass | -0.078 % and +0.027 % at 1000 Mb/s, +0.128 % at 100 Mb/s | 12f6bb1 release run; the same at 03cfd99 |
+| Line rate with maximum frames (`rel_line_rate_1522`) | pass | RX FIFO peak 531 words against the 539-word budget, no overflow; host RX FIFO peak 3 of 32 words | 6d43f68 release run; 12f6bb1 and earlier |
+| Line rate with 64-byte frames and in one class (`rel_line_rate_64`, `rel_line_rate_one_class`) | pass | | 6d43f68 release run; 12f6bb1 and earlier |
+| 200 us closed window at 60 % load (`rel_closed_window_200us`) | pass | no gate violation, least slack 941 ns | 6d43f68 release run; 12f6bb1 and earlier |
+| CBS accuracy over 10 ms (`rel_cbs_accuracy_10ms`) | pass | -0.078 % and +0.027 % at 1000 Mb/s, +0.128 % at 100 Mb/s | 6d43f68 release run; the same at 12f6bb1 and 03cfd99 |
 | No frame crosses a gate close after a port disable (`top_disable_held_*`, `sched_held_question`, `mac_net_held_question`) | pass | a frame held across a disable is dropped and counted in WINDOW_DROPS when it no longer fits (enable 10 us into the closed window, 736 ns before the close) and leaves 214 ns after an enable 30 us into its window; no frame behind a dropped one crosses the close at the derived start delay and guard band | CI suite at 6d43f68, specification section 9.2 |
 | Latency, host to both ports (`top_latency_limits`) | within the 4 us and 1 us limits | 0.85 us at 1000 Mb/s, worst 1.48 us, copies at most 0.65 us apart | 5ddbe16, specification section 14.3 |
-| Line coverage of the top-level testbench (`rel_top_line_coverage`) | 91.00 % | 3,492 of 3,822 lines | 12f6bb1 release run (3,461 of 3,780 at 03cfd99) |
-| Netlist smoke test (`rel_netlist_smoke`) | pass, on the flat netlist that nextpnr places | top_smoke on build/synth/palomar_top.json built flat with Verilator: build 763 s beside the release run (limit 3,600 s); a changed gate is caught (`rel_netlist_smoke_catches_gate`) | 12f6bb1 release run; 3,247 s at 03cfd99 |
+| Line coverage of the top-level testbench (`rel_top_line_coverage`) | 91.00 % | 3,583 of 3,915 lines | 6d43f68 release run (3,492 of 3,822 at 12f6bb1) |
+| Netlist smoke test (`rel_netlist_smoke`) | pass, on the flat netlist that nextpnr places | top_smoke on build/synth/palomar_top.json built flat with Verilator: build 857 s beside the release run (limit 3,600 s); a changed gate is caught (`rel_netlist_smoke_catches_gate`) | 6d43f68 release run; 763 s at 12f6bb1 |
 | Release run (`make release` on a clean clone) | ran; make exited 2 on the seeds | about 33 min; lint, synthesis, CI suite (195 passed, 1 listed miss), release suite (15 passed, 2 listed misses), models pass; no seed routed, so no bitstream. The runs of 367a80c and ec200eb failed the four-state run and the routed cuts, which led to the fixes of b44829f, ec200eb and 12f6bb1 | 12f6bb1, runs/release_12f6bb1.md; v1.0 at 03cfd99, runs/release_03cfd99.md |
-| Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no unknown output and no unknown control signal between the units over 32,000 samples; the run without reset is caught. It failed at 367a80c, whose FIFO read side sampled the unreset write pointers in the cycle of the offer | 12f6bb1 release run; 03cfd99 |
-| Routed crossing and timestamp checks on the partial cut (`rel_postroute_partial`) | pass | 74 crossing groups within bounds, timestamp error 9.40 and 9.69 ns against 16, every clock of the cut met (clk_core 92.34, clk_tx 137.14 MHz) | 12f6bb1 release run |
-| Routed crossing and timestamp checks on the lane cut (`rel_postroute_lane`) | crossings pass, clk_core misses (listed) | 106 crossing groups within bounds; clk_core 70.32 MHz (78.125), clk_tx 132.50 MHz (125), every RX clock met | 12f6bb1 release run |
+| Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no unknown output and no unknown control signal between the units over 32,000 samples; the run without reset is caught. It failed at 367a80c, whose FIFO read side sampled the unreset write pointers in the cycle of the offer | 6d43f68 release run; 12f6bb1 |
+| Routed crossing and timestamp checks on the partial cut (`rel_postroute_partial`) | pass | 74 crossing groups within bounds, timestamp error 9.29 and 9.27 ns against 16, every clock of the cut met (clk_core 90.86, clk_tx 134.86 MHz); the cuts are synthesized with flow/synth.tcl since 6d43f68 | 6d43f68 release run |
+| Routed crossing and timestamp checks on the lane cut (`rel_postroute_lane`) | crossings pass, clk_core misses (listed) | 108 crossing groups within bounds; clk_core 63.56 MHz (78.125), clk_tx 140.43 MHz (125), every RX clock met | 6d43f68 release run; 70.32 MHz at 12f6bb1 |
 
 ## Known issues
 
