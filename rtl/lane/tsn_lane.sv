@@ -323,6 +323,7 @@ module tsn_lane
       .tx_word       (tx_word),
       .tx_valid      (tx_valid),
       .tx_ready      (tx_ready),
+      .tx_up         (net_tx_up[p]),
       .port_up       (net_up[p]),
       .reg_req       (net_queue_req[p]),
       .reg_rsp       (net_queue_rsp[p])

@@ -25,6 +25,7 @@ module tsn_egress_queue
   output word_t                         tx_word,
   output logic                          tx_valid,
   input  logic                          tx_ready,
+  input  logic                          tx_up,
 
   input  logic                          port_up,
 
@@ -97,6 +98,7 @@ module tsn_egress_queue
     .tx_word       (tx_word),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),
+    .tx_up         (tx_up),
     .status_in     ({7'h0, port_up}),
     .reg_req       (reg_req),
     .reg_rsp       (reg_rsp)

@@ -94,6 +94,7 @@ module tsn_host_queue
     .tx_word       (tx_word),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),
+    .tx_up         (1'b1),
     .status_in     ({7'h0, port_up}),
     .reg_req       (reg_req),
     .reg_rsp       (reg_rsp)

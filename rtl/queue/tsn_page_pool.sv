@@ -38,6 +38,7 @@ module tsn_page_pool
   output word_t                         tx_word,
   output logic                          tx_valid,
   input  logic                          tx_ready,
+  input  logic                          tx_up,
 
   input  logic [7:0]                    status_in,
 
@@ -946,10 +947,11 @@ module tsn_page_pool
   logic             meta_due, meta_pending, meta_push;
   logic [3:0]       flight_nibble, first_nibble;
   logic             room;
+  logic             tx_busy, tx_lost, out_take;
 
   // The next frame is taken only when the last one has left the read and
   // landing registers, so the metadata word never waits behind a data word.
-  assign reader_idle = (rd_state == R_IDLE) & ~init_busy & ~flight & ~landed;
+  assign reader_idle = (rd_state == R_IDLE) & ~init_busy & ~flight & ~landed & ~tx_lost;
   // Each stage holds its word until the next one is free. A read is issued
   // only while one stage is empty, which frees the read register in the
   // same cycle without a path from tx_ready to the block RAM. The first
@@ -993,8 +995,8 @@ module tsn_page_pool
       if (single_serve) single_pend <= 1'b0;
       flight       <= data_re | (flight & ~move_land);
       landed       <= move_land | (landed & ~move_out);
-      out_valid    <= move_out | (out_valid & ~(tx_ready & ~meta_pending));
-      meta_pending <= meta_push | (meta_pending & ~tx_ready);
+      out_valid    <= move_out | (out_valid & ~(out_take & ~meta_pending));
+      meta_pending <= meta_push | (meta_pending & ~out_take);
       if (meta_push) meta_due <= 1'b0;
 
       case (rd_state)
@@ -1063,16 +1065,33 @@ module tsn_page_pool
   end
 
   // ==========================================================================
+  // Frames lost with the TX path
+  // ==========================================================================
+  // The scheduler counts no frame dequeued before a fall of tx_up, so the
+  // frame that the reader holds then is lost with the TX path, like the
+  // words already in the TX FIFO. Its words are still read, so its pages
+  // go back to the free list, but none is offered, also after tx_up
+  // returns. The next frame is taken once the last of them has gone.
+  assign tx_busy  = (rd_state != R_IDLE) | flight | landed | out_valid | meta_pending;
+  assign out_take = tx_ready | tx_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                 tx_lost <= 1'b0;
+    else if (!tx_up && tx_busy) tx_lost <= 1'b1;
+    else if (!tx_busy)          tx_lost <= 1'b0;
+  end
+
+  // ==========================================================================
   // Output register
   // ==========================================================================
   // The metadata word is formed once the first word is in the read or the
   // landing register, and leaves ahead of it. It waits while an older word
   // is still offered, so the two registers never hold words out of order.
-  assign out_free  = ~out_valid | (tx_ready & ~meta_pending);
+  assign out_free  = ~out_valid | (out_take & ~meta_pending);
   assign move_out  = landed & out_free & ~meta_due;
   assign move_land = flight & (~landed | move_out);
-  assign meta_push = meta_due & (flight | landed) & ~meta_pending & (~out_valid | tx_ready);
-  assign tx_valid  = meta_pending | out_valid;
+  assign meta_push = meta_due & (flight | landed) & ~meta_pending & (~out_valid | out_take);
+  assign tx_valid  = (meta_pending | out_valid) & ~tx_lost;
   assign tx_word   = meta_pending ? '{sof: 1'b1, eof: 1'b0, cnt: 2'd0, data: meta_word} : out_word;
 
   // The parts of the data RAM are joined by an OR after the read register,

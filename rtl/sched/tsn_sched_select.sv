@@ -734,6 +734,8 @@ module tsn_sched_select
 `ifndef SYNTHESIS
       if (ask_q && tx_done)
         $error("%m: completion between a question and its answer");
+      if (tx_up && tx_done && outstanding == 2'd0)
+        $error("%m: completion with no frame outstanding");
 `endif
     end
   end

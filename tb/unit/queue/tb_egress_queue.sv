@@ -27,7 +27,7 @@ module tb_egress_queue;
     .clk_core (clk), .rst_core_n (rst_n),
     .wr_word, .wr_valid, .wr_done, .wr_admitted,
     .head_valid, .head_wire_len, .deq_valid, .deq_tc, .deq_ready,
-    .drop_valid, .drop_tc, .tx_word, .tx_valid, .tx_ready,
+    .drop_valid, .drop_tc, .tx_word, .tx_valid, .tx_ready, .tx_up (1'b1),
     .port_up (1'b1), .reg_req, .reg_rsp
   );
 
