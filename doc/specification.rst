@@ -375,11 +375,24 @@ reset is not a link that is down, so it leaves port_up high and the queues
 keep their frames. The MAC shows it to the scheduler alone, in tx_up, which
 is low while the write side of the TX FIFO is not running. Both signals are
 registered in the core domain. The scheduler dequeues only while both are
-high, and it clears its count of outstanding frames whenever tx_up is low,
-so frames lost in the TX path never hold it. A host queue discards its head
-frames only while port_up is low. A tx reset therefore loses at most the
-frame cut on the wire and the one waiting behind it in the TX path, toward
-the network and toward the host alike.
+high, and it clears its count of outstanding frames whenever tx_up is low.
+Every frame that it dequeued before tx_up fell and that has not ended on
+the wire is therefore lost with the TX path. The words in the TX FIFO go
+with its session. An egress queue offers no further word of the frame that
+it is reading out when tx_up falls, also after tx_up returns. It still
+reads that frame to its end, one word per core cycle, so that its pages are
+freed, and takes the next frame only then. No frame dequeued before a tx
+reset starts after it, and every tx_done belongs to a frame that the
+scheduler counts. A network port loses at most two frames, the one cut on
+the wire and the one behind it, because the scheduler lets no more than two
+frames into the TX path.
+
+A host queue has no scheduler and no gates, and it discards its head
+frames only while port_up is low. It keeps the frame that it is reading out
+when the TX FIFO's session ends and sends it after the reset, whole if none
+of its words had entered the FIFO. The MAC discards the words of a frame
+whose first words went with the session. A host port loses the frame cut on
+the wire and every frame with words in its TX FIFO.
 
 3.4 Reset Order
 ---------------
