@@ -718,10 +718,17 @@ time, because the SPI slave is the only master of the register bus.
    * - Soft core reset and a running SPI transaction
      - The transaction is lost. The MCU waits as in section 4.3.
    * - Soft tx reset and a frame being sent
-     - The frame on the wire is cut, and a port loses at most that frame
-       and the one waiting behind it in its TX path. port_up stays high,
-       so the egress and host queues keep their frames and send them after
-       the reset, and a host queue discards nothing.
+     - The frame on the wire is cut. port_up stays high, so the egress and
+       host queues keep their frames and send them after the reset, and a
+       host queue discards nothing. A network port loses every frame that
+       its scheduler dequeued before the reset and that had not ended on
+       the wire, at most that frame and the one behind it. None of them
+       starts after the reset, also a frame that the egress queue was still
+       reading out, and the next frame waits until that read-out ends
+       (specification section 3.3). A host port loses the frame on the wire
+       and every frame with words in its TX FIFO, and sends a frame that
+       its queue was reading out after the reset, whole if none of its words
+       had entered the FIFO.
    * - Recovery state read or handle reset and a frame of that handle
      - Ordered by the state engine: a read returns the state after every
        frame decided before it, and a reset applies to every frame decided

@@ -378,14 +378,15 @@ registered in the core domain. The scheduler dequeues only while both are
 high, and it clears its count of outstanding frames whenever tx_up is low.
 Every frame that it dequeued before tx_up fell and that has not ended on
 the wire is therefore lost with the TX path. The words in the TX FIFO go
-with its session. An egress queue offers no further word of the frame that
-it is reading out when tx_up falls, also after tx_up returns. It still
-reads that frame to its end, one word per core cycle, so that its pages are
-freed, and takes the next frame only then. No frame dequeued before a tx
-reset starts after it, and every tx_done belongs to a frame that the
-scheduler counts. A network port loses at most two frames, the one cut on
-the wire and the one behind it, because the scheduler lets no more than two
-frames into the TX path.
+with its session. An egress queue offers no further word of a frame that it
+is reading out when tx_up falls, also after tx_up returns. That can be the
+frame in its reader and the one before it, whose last word may still wait
+in the output register. It still reads such a frame to its end, three words
+in four core cycles as in section 10.1, so that its pages are freed, and
+takes the next frame only then. No frame dequeued before a tx reset starts
+after it, and every tx_done belongs to a frame that the scheduler counts. A
+network port loses at most two frames, because the scheduler lets no more
+than two frames into the TX path.
 
 A host queue has no scheduler and no gates, and it discards its head
 frames only while port_up is low. It keeps the frame that it is reading out
@@ -2424,6 +2425,14 @@ and above either line rate. With the output always ready, the metadata word
 leaves 5 cycles after the handshake, the first data word 6 cycles after it
 and the sixteenth 26 cycles after it (unit_egress_queue). Section 9.3
 counts the start delay from the sixteenth word.
+
+A frame that the reader or its output register holds when tx_up falls is
+read to its end with the output taking every word, and no word is offered
+to the TX FIFO, also after tx_up returns (section 3.3). The reader is then
+not idle until the frame's last word has left the output register, so the
+next dequeue waits for it. The loss is registered a cycle after tx_up falls,
+and the TX FIFO's write side stays out of its session for far longer
+(section 3.2), so no word is taken before it.
 
 The head frame of each class is offered to the scheduler with its wire
 length. A frame queued into an empty class is offered three cycles after
@@ -5204,6 +5213,23 @@ any other way. The unit tests are given in the following table.
        The two planted faults let a chain return take the write port beside
        a record, and drop the late load of the pop race.
      - Section 10.1, R7
+   * - unit_egress_tx_reset, unit_egress_tx_reset_catches_replay,
+       unit_egress_tx_reset_catches_early_take
+     - Egress queue across falls of tx_up, behind a TX FIFO write side
+       whose ready falls with its running flag and whose tx_up follows a
+       cycle later, down for 12 to 400 cycles, with back-pressure while it
+       runs. Falls come 1 to 12 cycles after a dequeue, on a waiting
+       metadata word, mid-frame, on the last word and after it, for frames
+       of 60 to 1518 bytes and in random traffic. No word of a frame
+       dequeued before a fall is offered or taken after it. Frames
+       dequeued after the return arrive whole and in order, frames queued
+       at the fall are kept, FREE and USED return to the empty state, and
+       a full load of 639 pages is taken again. The next dequeue waits
+       only while the lost frame is read out at three words in four
+       cycles, within five cycles. The two planted faults offer the lost
+       frame's words again, and take the next frame while the lost frame's
+       last word is still in the output register.
+     - Sections 3.3, 10.1
    * - unit_host_queue, unit_host_queue_catches_list_address
      - Host queue under random traffic with aborts, overflow and a
        link-down flush: order, data and metadata per class, counters and

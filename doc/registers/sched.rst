@@ -311,8 +311,9 @@ class is offered on deq_valid and deq_tc. These can change while deq_ready
 is low, and the dequeue happens in the cycle that both are high. At most
 two frames are outstanding between a dequeue and tx_done. Nothing is
 dequeued while the MAC's port_up or tx_up is low. The count of outstanding
-frames is cleared while tx_up is low, because frames in a TX path in reset
-never report, and it is kept while only port_up is low, because a disable
+frames is cleared while tx_up is low, because every frame dequeued before
+tx_up fell is lost with the TX path and never reports (specification
+section 3.3). It is kept while only port_up is low, because a disable
 holds the frames handed to the MAC.
 
 From a fall of port_up or tx_up until no frame is outstanding, tx_check is

@@ -1071,7 +1071,9 @@ module tsn_page_pool
   // frame that the reader holds then is lost with the TX path, like the
   // words already in the TX FIFO. Its words are still read, so its pages
   // go back to the free list, but none is offered, also after tx_up
-  // returns. The next frame is taken once the last of them has gone.
+  // returns. The next frame is taken once the last of them has gone. The
+  // FIFO's ready falls a cycle before tx_up and stays low for many cycles,
+  // so tx_lost is set before it can rise again.
   assign tx_busy  = (rd_state != R_IDLE) | flight | landed | out_valid | meta_pending;
   assign out_take = tx_ready | tx_lost;
 

@@ -8,11 +8,11 @@ module tb_egress_tx_reset;
   localparam int FRAMES   = 1500;
   localparam int PORT_BIT = 0;
 
-  // A reader that passes one word per cycle once tx_up is low is done at
-  // most five cycles after its last read would be due: one cycle to
-  // register the loss, three for the read, landing and output registers
-  // and one to release the reader. Its first read comes three cycles after
-  // the dequeue handshake.
+  // The reader passes three words in four cycles, also while it reads a
+  // lost frame out, and is done at most five cycles after its last read
+  // would be due: one cycle to register the loss, three for the read,
+  // landing and output registers and one to release the reader. Its first
+  // read comes three cycles after the dequeue handshake.
   localparam int HOLD_MARGIN  = 5;
   localparam int START_CYCLES = 2;
   // metadata word and the three output stages, already past the RAM
@@ -408,7 +408,7 @@ module tb_egress_tx_reset;
       if (hold_active && deq_ready) begin
         int held, due_late, due_early;
         held            = cycle - hold_fall;
-        due_late        = hold_start + hold_words + HOLD_MARGIN;
+        due_late        = hold_start + (4 * hold_words + 2) / 3 + HOLD_MARGIN;
         due_early       = hold_fall + hold_words - PIPE_WORDS;
         hold_active     = 1'b0;
         last_held       = held;
@@ -422,7 +422,7 @@ module tb_egress_tx_reset;
         end
 
         if (cycle > due_late)
-          fail(5, $sformatf("next dequeue held %0d cycles after the fall for %0d words left, one word a cycle allows %0d",
+          fail(5, $sformatf("next dequeue held %0d cycles after the fall for %0d words left, three words in four cycles allow %0d",
                             held, hold_words, due_late - hold_fall));
         if (cycle < due_early)
           fail(5, $sformatf("next dequeue free %0d cycles after the fall with %0d words left", held, hold_words));
@@ -780,7 +780,7 @@ module tb_egress_tx_reset;
     $display("falls of tx_up: %0d, %0d offset cases, %0d event cases", falls, offsets_run, events_run);
     for (int p = 0; p < PLACES; p++) $display("  fall %-26s %0d", place_names[p], place_count[p]);
     $display("frames queued across a fall: %0d", held_frames);
-    $display("hold-ups measured %0d, unmeasured %0d, worst %0d cycles past one word a cycle",
+    $display("hold-ups measured %0d, unmeasured %0d, worst %0d cycles past three words in four cycles",
              holds_measured, holds_unmeasured, hold_excess_worst);
     $display("longest lost read-out: %0d words, next dequeue %0d cycles after its first read was due",
              long_words, long_cycles);
