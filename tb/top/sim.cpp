@@ -232,6 +232,8 @@ void Sim::run_until(fs_t end) {
     if (!events.empty()) time = std::min(time, events.top().time);
     if (time > end) break;
     now = time;
+    // in ps, the design's precision, so an RTL $error shows when it fired
+    context->time(static_cast<uint64_t>(now / PS));
 
     bool evaluate = false;
     for (Oscillator* clock : clocks)

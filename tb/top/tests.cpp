@@ -7,6 +7,7 @@
 #include <set>
 
 #include "bench.hpp"
+#include "verilated.h"
 
 namespace {
 
@@ -1180,6 +1181,308 @@ TOP_TEST(top_tx_reset_host_keeps_queue) {
                                   " after a tx reset, expected 0");
   bench.check(lost <= 2, "H1 lost " + std::to_string(lost) +
                              " frames in a tx reset, more than the frame cut on the wire and the one in its TX path");
+}
+
+// ============================================================================
+// Gates closed by a tx reset
+// ============================================================================
+// A tx reset puts PTP time back to zero, 30 minutes before the oper base of
+// A2's list, so every gate stays closed until the MCU sets the time again.
+// H2 sends bursts of sixty 64-byte class 0 frames to A2 alone, and each
+// burst meets one tx reset. No frame may start at A2 from the reset to the
+// time set. Each reset may lose the frame cut on the wire and the one behind
+// it, and the rest of the burst must leave once the gates reopen. The 24
+// resets step across the 672 ns frame period at A2, so a fall of tx_up
+// meets every point of the scheduler's dequeue cycle.
+
+// The reset reaches the TX MAC at most 237 ns after the last SCK edge of
+// the SOFT_RESET write: up to one core cycle to the SPI synchronizer and
+// five more to soft_tx_req (76.8 ns), up to one ref cycle to the ref
+// synchronizer and three more to the hold register that starts the
+// 32-cycle pulse (160 ns), and then an asynchronous assertion. A cut shows
+// at the pins within two tx cycles more.
+constexpr fs_t RESET_ALLOWANCE = 237 * NS;
+constexpr fs_t RESET_AT_PINS = RESET_ALLOWANCE + 16 * NS;
+
+// With the last SCK edge 29.6 ns after a ref rising edge, soft_tx_req rises
+// 94 to 107 ns after that ref edge, in the middle of a ref period, so the
+// reset follows the SCK edge by the same 210 ns at every clock phase. Any
+// ref edge can be chosen, so the reset moves over the frame period in 8 ns
+// steps.
+constexpr fs_t SCK_AFTER_REF = 29'600 * PS;
+
+static fs_t reference_rise(const Sim& sim, int64_t index) {
+  return sim.reference.origin + static_cast<fs_t>(std::llround(static_cast<double>(2 * index) * sim.reference.step));
+}
+
+static fs_t circular_distance(fs_t a, fs_t b, fs_t period) {
+  fs_t difference = ((a - b) % period + period) % period;
+  return std::min(difference, period - difference);
+}
+
+static bool whole(const ReceivedFrame& frame) {
+  return frame.preamble_ok && frame.fcs_ok && !frame.tx_error && !frame.odd_nibbles && frame.body.size() >= 64;
+}
+
+static std::string describe_frame(const ReceivedFrame& frame) {
+  std::string text = whole(frame) ? "whole frame" : "cut frame of " + std::to_string(frame.body.size()) + " bytes";
+  bool found = false;
+  uint64_t id = frame.body.size() > 4 ? find_id(Bytes(frame.body.begin(), frame.body.end() - 4), found) : 0;
+  if (found) text += " id " + std::to_string(id);
+  return text + " from " + format_time(frame.first_bit) + " to " + format_time(frame.last_bit);
+}
+
+TOP_TEST(top_tx_reset_no_late_frame) {
+  constexpr int LANE = 2;
+  constexpr int RESETS = 24;
+  constexpr int BURST = 60;
+  constexpr int LEAD = 8;
+  int host = port_of(GROUP_H, LANE);
+  int port = port_of(GROUP_A, LANE);
+  Sim& sim = bench.sim;
+  RgmiiSink& sink = *sim.sinks[port];
+
+  // H2 and A2 alone, untagged frames to A only
+  if (!bench.power_up()) return;
+  for (int enabled : {host, port})
+    if (!set_monitor_time(bench, enabled, 10) || !bench.enable_port(enabled, true)) return;
+  sim.run_for(40 * US);
+  if (!bench.write(reg::tag_default, 1, LANE)) return;
+  bench.tagger[LANE].config.default_mask = 1;
+
+  // Losses are judged per reset below, and the cut frames by their place
+  bench.may_drop[port] = true;
+  sink.allow_cut = true;
+
+  // one entry with every gate open
+  if (!calibrate_time(bench, 1'799)) return;
+  tsnref::GclConfig config;
+  config.entries = {{0xFF, 0, 50'000}};
+  config.cycle_ns = 50'000;
+  config.base_ns = bench.device_ns(sim.now) + 150'000 + sim.rng() % 150'000;
+  if (!program_gcl(bench, LANE, 0, config)) return;
+  bool running = false;
+  for (int poll = 0; poll < 60 && !running; ++poll) {
+    auto status = bench.read(reg::sched_status, LANE, 0);
+    if (!status) return;
+    running = (*status & 0x3) == 0x1 && bench.device_ns(sim.now) > config.base_ns;
+  }
+  if (!bench.check(running, "A2's gate list is not running 400 us after it was written")) return;
+
+  struct TxReset {
+    fs_t edge = 0;
+    fs_t time_set = 0;
+    fs_t target = 0;
+    std::vector<uint64_t> ids;
+  };
+  std::vector<TxReset> resets;
+  const fs_t period = static_cast<fs_t>(std::llround(84 * sim.tx_period()));
+  fs_t cut_delay = 220 * NS;   // until the first cut is seen
+  bool cut_delay_measured = false;
+
+  for (int k = 0; k < RESETS; ++k) {
+    TxReset reset;
+    size_t seen = sink.frames.size();
+    for (int i = 0; i < BURST; ++i) {
+      FrameSpec spec;
+      spec.length = 60;
+      reset.ids.push_back(bench.send(host, spec));
+    }
+    if (!sim.wait_for([&] { return sink.frames.size() >= seen + LEAD; }, 30 * US, 20 * NS)) {
+      bench.fail("burst " + std::to_string(k + 1) + ": fewer than " + std::to_string(LEAD) +
+                 " frames at A2 within 30 us");
+      dump_scheduler(bench, port);
+      return;
+    }
+
+    // SCK edge whose reset lands nearest the target point of the frame period
+    fs_t frame_start = sink.frames.back().first_bit;
+    reset.target = (300 * NS + 28 * NS * k) % (672 * NS);
+    int64_t first = static_cast<int64_t>((sim.now + WRITE_EDGE - sim.reference.origin) / (2 * sim.reference.step)) + 1;
+    fs_t nearest = -1;
+    for (int64_t n = first; n < first + 90; ++n) {
+      fs_t edge = reference_rise(sim, n) + SCK_AFTER_REF;
+      fs_t distance = circular_distance(edge + cut_delay - frame_start, reset.target, period);
+      if (edge - WRITE_EDGE > sim.now && (reset.edge == 0 || distance < nearest)) {
+        reset.edge = edge;
+        nearest = distance;
+      }
+    }
+    sim.run_until(reset.edge - WRITE_EDGE);
+    if (!bench.write(reg::sys_soft_reset, 2)) return;
+
+    // the first cut sets the delay from the SCK edge to the cut at the pins
+    if (!cut_delay_measured) {
+      for (size_t i = seen; i < sink.frames.size(); ++i) {
+        const ReceivedFrame& frame = sink.frames[i];
+        if (whole(frame) || frame.first_bit > reset.edge + RESET_AT_PINS || frame.last_bit < reset.edge) continue;
+        cut_delay = frame.last_bit - reset.edge;
+        cut_delay_measured = true;
+      }
+    }
+
+    // time valid again, then 20 to 40 us
+    bool valid = false;
+    for (int poll = 0; poll < 10 && !valid; ++poll) {
+      auto status = bench.read(reg::time_status);
+      if (!status) return;
+      valid = (*status & 0x3) == 0x1;
+    }
+    if (!bench.check(valid, "time not valid within ten polls after tx reset " + std::to_string(k + 1))) return;
+    sim.run_for((20 + static_cast<fs_t>(sim.rng() % 21)) * US);
+
+    // time set back onto the list's scale
+    reset.time_set = sim.now + 24 * US;
+    uint64_t device = bench.device_ns(reset.time_set);
+    uint64_t seconds = device / 1'000'000'000ull;
+    if (!bench.write(reg::time_set_sec_hi, static_cast<uint32_t>(seconds >> 32)) ||
+        !bench.write(reg::time_set_sec_lo, static_cast<uint32_t>(seconds)) ||
+        !bench.write(reg::time_set_ns, static_cast<uint32_t>(device % 1'000'000'000ull)))
+      return;
+    if (!bench.check(sim.now <= reset.time_set - WRITE_EDGE, "time set registers written too late")) return;
+    sim.run_until(reset.time_set - WRITE_EDGE);
+    if (!bench.write(reg::time_command, 1)) return;
+    resets.push_back(reset);
+
+    // rest of the burst
+    fs_t quiet_since = sim.now;
+    sim.wait_for([&] {
+      if (sink.busy() || !sim.sources[host]->idle()) quiet_since = sim.now;
+      return sim.now - quiet_since >= 3 * US;
+    }, 200 * US, 200 * NS);
+  }
+  bench.check(bench.drain(300 * US), "A2 did not fall quiet after the last burst");
+
+  // No frame starts from the reset to the time set, and none on the wire
+  // at the reset ends whole after it
+  int64_t late_starts = 0;
+  std::vector<int> cut_at(resets.size(), -1);
+  for (size_t i = 0; i < sink.frames.size(); ++i) {
+    const ReceivedFrame& frame = sink.frames[i];
+    bool placed = whole(frame);
+    for (size_t k = 0; k < resets.size(); ++k) {
+      const TxReset& reset = resets[k];
+      std::string which = "tx reset " + std::to_string(k + 1) + " (SCK edge at " + format_time(reset.edge) +
+                          ", time set at " + format_time(reset.time_set) + ")";
+      if (frame.first_bit > reset.edge + RESET_AT_PINS && frame.first_bit <= reset.time_set) {
+        ++late_starts;
+        bench.fail("A2: " + describe_frame(frame) + " started after " + which);
+        placed = true;
+        continue;
+      }
+      if (frame.first_bit > reset.edge + RESET_AT_PINS || frame.last_bit < reset.edge) continue;
+      if (whole(frame) && frame.last_bit > reset.edge + RESET_AT_PINS)
+        bench.fail("A2: " + describe_frame(frame) + " was on the wire at " + which + " and still ended whole");
+      if (!whole(frame)) {
+        if (cut_at[k] >= 0) bench.fail("A2: second cut frame at " + which + ": " + describe_frame(frame));
+        cut_at[k] = static_cast<int>(i);
+        placed = true;
+      }
+    }
+    if (!placed) bench.fail("A2: " + describe_frame(frame) + " is damaged and no tx reset explains it");
+  }
+
+  // Losses sit at the reset, at most two, and the rest of the burst leaves
+  // after the time set
+  std::map<uint64_t, const Match*> arrived;
+  for (const Match& match : bench.board.matches)
+    if (match.port == port) arrived[match.id] = &match;
+  std::vector<int> lost(resets.size(), 0);
+  int64_t sent = 0;
+  for (size_t k = 0; k < resets.size(); ++k) {
+    const TxReset& reset = resets[k];
+    std::string which = "tx reset " + std::to_string(k + 1) + " (SCK edge at " + format_time(reset.edge) + ")";
+    int last_before = -1;
+    int next_after = -1;
+    bool after_time_set = false;
+    for (int i = 0; i < BURST; ++i) {
+      ++sent;
+      auto found = arrived.find(reset.ids[i]);
+      if (found == arrived.end()) continue;
+      fs_t start = found->second->first_bit;
+      if (start <= reset.edge + RESET_AT_PINS) last_before = i;
+      else if (next_after < 0) next_after = i;
+      after_time_set = after_time_set || start > reset.time_set;
+    }
+    for (int i = 0; i < BURST; ++i) {
+      if (arrived.count(reset.ids[i])) continue;
+      ++lost[k];
+      if (i < last_before || (next_after >= 0 && i > next_after))
+        bench.fail("A2: frame id " + std::to_string(reset.ids[i]) + " of the burst of " + which +
+                   " lost away from the reset");
+    }
+    bench.check(after_time_set, "A2: no frame of the burst of " + which + " left after the time set at " +
+                                    format_time(reset.time_set));
+    bench.check(lost[k] <= 2, "A2 lost " + std::to_string(lost[k]) + " frames at " + which +
+                                  ", more than the one cut on the wire and the one behind it");
+  }
+
+  // Every cut lands the same delay after its SCK edge, which places the
+  // resets that fell between two frames
+  std::vector<fs_t> phases;
+  fs_t shortest = -1, longest = -1;
+  for (size_t k = 0; k < resets.size(); ++k) {
+    if (cut_at[k] < 0) continue;
+    fs_t delay = sink.frames[cut_at[k]].last_bit - resets[k].edge;
+    shortest = shortest < 0 ? delay : std::min(shortest, delay);
+    longest = std::max(longest, delay);
+  }
+  if (!bench.check(shortest >= 0, "no tx reset cut a frame at A2, so the reset moments are unknown")) return;
+  bench.check(longest - shortest <= 2 * NS && longest <= RESET_AT_PINS,
+              "cuts at A2 came " + format_time(shortest) + " to " + format_time(longest) +
+                  " after the SCK edge, not one fixed delay within " + format_time(RESET_AT_PINS));
+  for (size_t k = 0; k < resets.size(); ++k) {
+    fs_t moment = resets[k].edge + shortest;
+    fs_t start = -1;
+    for (const ReceivedFrame& frame : sink.frames)
+      if (frame.first_bit <= moment) start = frame.first_bit;
+    fs_t phase = start < 0 ? period : moment - start;
+    if (bench.options.verbose)
+      std::printf("tx reset %zu: SCK edge at %s, target %lld ns, %lld ns into the frame period, %s, %d lost\n",
+                  k + 1, format_time(resets[k].edge).c_str(), static_cast<long long>(resets[k].target / NS),
+                  static_cast<long long>(phase / NS), cut_at[k] >= 0 ? "cut a frame" : "between frames", lost[k]);
+    if (bench.check(phase < period, "tx reset " + std::to_string(k + 1) + " found A2 idle for a frame period"))
+      phases.push_back(phase);
+  }
+  int fewest = RESETS;
+  fs_t fewest_at = 0;
+  for (fs_t window = 0; window < period; window += 1 * NS) {
+    int hits = 0;
+    for (fs_t phase : phases) hits += ((phase - window) % period + period) % period < 80 * NS;
+    if (hits < fewest) {
+      fewest = hits;
+      fewest_at = window;
+    }
+  }
+  std::printf("A2: cuts %s after the SCK edge, every 80 ns window of the frame period hit at least %d times\n",
+              format_time(shortest).c_str(), fewest);
+  bench.check(fewest >= 2, "the tx resets hit the 80 ns window from " + std::to_string(fewest_at / NS) +
+                               " ns of the frame period only " + std::to_string(fewest) + " times");
+
+  // queue and scheduler counters
+  auto admitted = bench.read(reg::queue_admitted, LANE, 0, 0);
+  auto dropped = bench.read(reg::queue_dropped, LANE, 0, 0);
+  auto discarded = bench.read(reg::queue_discarded, LANE, 0, 0);
+  auto dequeued = bench.read(reg::sched_dequeued, LANE, 0, 0);
+  auto window_drops = bench.read(reg::sched_window_drops, LANE, 0, 0);
+  auto transmitted = bench.read(reg::mac_tx_frames, LANE, 0);
+  if (!admitted || !dropped || !discarded || !dequeued || !window_drops || !transmitted) return;
+  std::printf("A2 class 0: %u admitted, %u dropped, %u discarded, %u dequeued, %u window drops, %u sent\n",
+              *admitted, *dropped, *discarded, *dequeued, *window_drops, *transmitted);
+  bench.check(*admitted == sent, "A2 admitted " + std::to_string(*admitted) + " of " + std::to_string(sent) +
+                                     " class 0 frames");
+  bench.check(*dropped == 0 && *window_drops == 0,
+              "A2 class 0 counts " + std::to_string(*dropped) + " dropped and " + std::to_string(*window_drops) +
+                  " window drops, expected none");
+
+  // Verilator stops the run with exit status 1 at an RTL $error, so this
+  // catches one only if that default is ever turned off
+  bench.check(!sim.context->gotError(), "the RTL reported an error");
+
+  std::printf("A2: %d tx resets, %lld frames sent, %zu arrived, at most %d lost per reset, %lld started while the "
+              "gates were closed\n",
+              RESETS, static_cast<long long>(sent), arrived.size(), *std::max_element(lost.begin(), lost.end()),
+              static_cast<long long>(late_starts));
 }
 
 // ============================================================================
