@@ -728,7 +728,8 @@ time, because the SPI slave is the only master of the register bus.
        (specification section 3.3). A host port loses the frame on the wire
        and every frame with words in its TX FIFO, and sends a frame that
        its queue was reading out after the reset, whole if none of its words
-       had entered the FIFO.
+       had entered the FIFO. No counter records a frame lost in the TX
+       path.
    * - Recovery state read or handle reset and a frame of that handle
      - Ordered by the state engine: a read returns the state after every
        frame decided before it, and a reset applies to every frame decided

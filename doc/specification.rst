@@ -4986,6 +4986,16 @@ in the following table.
        most that frame and the one in its TX path, and the host queue
        discards no head frame
      - Section 3.1, interface section 7
+   * - top_tx_reset_no_late_frame
+     - H2 sends bursts of sixty 64-byte class 0 frames to A2 alone at
+       1000 Mb/s under a one-entry list with every gate open. 24 soft tx
+       resets step across the 672 ns frame period in 28 ns steps, each
+       followed by a time set 20 to 40 us after the time is valid again.
+       No frame starts at A2 from the reset to the time set, and none on
+       the wire at the reset ends whole. Each reset loses at most two
+       frames and only at the reset, the rest of each burst leaves after
+       the time set, and DROPPED and WINDOW_DROPS of class 0 stay at zero
+     - Sections 3.3, 8.3, interface section 7
    * - top_time_step_and_list_switch
      - Time steps back and forward, small and large, and a list switch in
        mid-traffic, gate checker throughout
