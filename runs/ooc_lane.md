@@ -365,3 +365,26 @@ although nextpnr exits with an error, at 5432a60 as well as at 9d81985,
 because `flow/postroute.sh` reports nextpnr's status but returns the
 crossing check's. The runner therefore reports the listed miss as an
 unexpected pass, and the test does not fail on a missed clock.
+
+## Egress queue with the tx_up loss (c494265)
+
+The pool now reads out, without offering a word, a frame that it holds
+when tx_up falls, and takes the next frame only after it. This puts an OR
+of the loss flag on tx_ready in the output stage and an AND on tx_valid.
+Both queues were run with the same command as above, before (dc02579) and
+after (c494265), seeds 1 and 2.
+
+| Unit             | Commit  | Seed | Fmax (MHz) | Result | COMB  | FF  |
+|------------------|---------|-----:|-----------:|--------|------:|----:|
+| tsn_egress_queue | dc02579 |    1 |     114.40 | met    | 1,416 | 674 |
+| tsn_egress_queue | dc02579 |    2 |     112.42 | met    | 1,416 | 674 |
+| tsn_egress_queue | c494265 |    1 |     120.76 | met    | 1,435 | 673 |
+| tsn_egress_queue | c494265 |    2 |     113.90 | met    | 1,435 | 673 |
+
+The worst path in all four runs ends at the writer's shared-page check,
+which the change does not touch. Hold was reported without a violation.
+
+    setup     0.00  8.78 Source u_pool.shared_ok_TRELLIS_FF_Q.DI   (c494265, seed 2)
+
+The host queue ties tx_up high, so its logic is unchanged, and it was not
+run again.
