@@ -424,7 +424,84 @@ following table.
        decision.
      - No test isolates it
 
-6 Results
+6 Review of the Loss at a TX Reset
+==================================
+
+The loss of frames at a tx domain reset (specification section 3.3,
+interface section 7) was reviewed from the documents and the RTL of commit
+fa7cc58 against that of dc02579. The review worked the cycle alignment of
+the TX FIFO's running flag, its ready and tx_up against the dequeue, the
+pop, the metadata word and a discard, a core reset, a disable overlapping a
+tx reset, a held-frame question open at the reset and the completion FIFO
+leaving its session. It swept the reset over every core-cycle phase of a
+60-byte frame period with a simulation check of words pushed after a fall
+of tx_up (106 runs at each speed, not kept), and probed the host ports with
+short frames and transmit reports. Its findings are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A2 at 1000 Mb/s with 64-byte class 0 frames back to back and every
+       gate open. A soft tx reset within about six core cycles after a
+       dequeue left the frame's words in the queue's output, and they were
+       written into the TX FIFO's next session. The frame left whole 2.06
+       to 2.10 us after the write, while the time was near zero and every
+       gate closed, and its tx_done came with no frame counted.
+     - High
+     - The egress queue reads a frame that it holds at a fall of tx_up to
+       its end without offering a word, and takes the next frame only then.
+       The selection flags a completion with no frame outstanding.
+     - top_tx_reset_no_late_frame, unit_egress_tx_reset
+   * - L2
+     - A host port loses the frame on the wire and every frame with words
+       in its 33 words of TX FIFO and word buffer: 3, 4 and 5 frames in one
+       reset with 60-byte frames, 54-byte frames and transmit reports in a
+       probe, up to six by reasoning. Interface section 7 said two.
+     - Medium
+     - The documents give the host ports' loss. The host queue keeps no
+       count of frames in its TX path, and none was added.
+     - No test checks the bound with short frames
+   * - L3
+     - The documents gave one word per cycle for the read-out of a lost
+       frame. The reader keeps its rate of three words in four cycles, so
+       a port stays idle up to about 6.5 us after tx_up returns.
+     - Low
+     - Specification sections 3.3 and 10.1 give the reader's rate.
+     - unit_egress_tx_reset
+   * - L4
+     - Found by reasoning: a frame that starts before the completion FIFO's
+       session runs writes no completion and stays counted, so tx_check
+       would never fall after a later disable. The first frame after a tx
+       reset started 43 tx cycles after that session in the one run
+       measured.
+     - Low
+     - Not changed. The start of a frame could also wait for the
+       completion FIFO to run.
+     - No test
+   * - L5
+     - Frames lost in the TX path are counted only in DEQUEUED, and
+       TX_FRAMES counted a frame whose last FCS byte a tx reset cut in the
+       output registers (39 against 38 whole frames, 100 Mb/s).
+     - Low
+     - The documents say how lost frames are counted. TX_FRAMES is not
+       changed.
+     - No test
+   * - L6
+     - The completion check catches a stale completion only at a count of
+       zero, not one that matches a later frame.
+     - Low
+     - Not changed.
+     - No test
+
+7 Results
 =========
 
 The CI suite was run in full on an export of commit 7e11281, whose RTL is
@@ -530,6 +607,20 @@ table.
    * - H3
      - None
      - No test isolates a question in the cycles of a hold
+   * - L1
+     - top_tx_reset_no_late_frame, unit_egress_tx_reset,
+       unit_egress_tx_reset_catches_replay,
+       unit_egress_tx_reset_catches_early_take
+     - None
+   * - L2
+     - top_tx_reset_host_keeps_queue, with 300-byte frames
+     - No test with short frames
+   * - L3
+     - unit_egress_tx_reset
+     - None
+   * - L4, L5, L6
+     - None
+     - Open, README known issues
 
 The RX FIFO budget, which a maximum-frame run at line rate once
 contradicted, now holds in rel_line_rate_1522. The host-to-network latency

@@ -722,14 +722,14 @@ time, because the SPI slave is the only master of the register bus.
        host queues keep their frames and send them after the reset, and a
        host queue discards nothing. A network port loses every frame that
        its scheduler dequeued before the reset and that had not ended on
-       the wire, at most that frame and the one behind it. None of them
+       the wire, at most two frames. None of them
        starts after the reset, also a frame that the egress queue was still
        reading out, and the next frame waits until that read-out ends
        (specification section 3.3). A host port loses the frame on the wire
-       and every frame with words in its TX FIFO, and sends a frame that
-       its queue was reading out after the reset, whole if none of its words
-       had entered the FIFO. No counter records a frame lost in the TX
-       path.
+       and every frame with words in its TX FIFO, up to six short frames,
+       and sends a frame that its queue was reading out after the reset,
+       whole if none of its words had entered the FIFO. A frame lost in the
+       TX path is counted in DEQUEUED but in no MAC counter.
    * - Recovery state read or handle reset and a frame of that handle
      - Ordered by the state engine: a read returns the state after every
        frame decided before it, and a reset applies to every frame decided

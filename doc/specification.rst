@@ -199,7 +199,8 @@ given in the following table.
        raises time_restart and restarts the gate engines. A frame on the
        wire is cut and ended so that the partner discards it (section 3.3).
        Frames in the egress and host queues are kept and sent after
-       release, and port_up stays high. A port at 100 Mb/s drives TXC at
+       release, except a frame that an egress queue is reading out, which
+       is lost (section 3.3), and port_up stays high. A port at 100 Mb/s drives TXC at
        125 MHz, the transmitter's default, during the reset and for a few
        tx cycles after it, with TX_CTL low. Receive timestamps of
        frames whose SFD came before the release are not valid.
@@ -388,12 +389,19 @@ after it, and every tx_done belongs to a frame that the scheduler counts. A
 network port loses at most two frames, because the scheduler lets no more
 than two frames into the TX path.
 
-A host queue has no scheduler and no gates, and it discards its head
-frames only while port_up is low. It keeps the frame that it is reading out
-when the TX FIFO's session ends and sends it after the reset, whole if none
-of its words had entered the FIFO. The MAC discards the words of a frame
-whose first words went with the session. A host port loses the frame cut on
-the wire and every frame with words in its TX FIFO.
+A host queue has no scheduler and no gates, and it discards its head frames
+only while port_up is low. It keeps the frame that it is reading out when
+the TX FIFO's session ends and sends it after the reset, whole if none of
+its words had entered the FIFO. The MAC discards the words of a frame whose
+first words went with the session. A host port loses the frame cut on the
+wire and every frame with words in its TX FIFO or in the MAC's word buffer,
+33 words together. Nothing limits how many frames these hold, so with short
+frames a host port can lose more than two, up to six with transmit reports
+of 8 words.
+
+Frames lost in the TX path are counted in DEQUEUED and charged to the
+credit of their class like frames sent, but in no MAC counter, and they get
+no transmit report.
 
 3.4 Reset Order
 ---------------
@@ -4981,10 +4989,10 @@ in the following table.
        not delivered counts in the host queue's DROPPED or DISCARDED
      - Interface section 7
    * - top_tx_reset_host_keeps_queue
-     - A tx reset while frames from A1 and B1 wait in the host queue toward
-       H1 at 100 Mb/s, landing 2 us before the end of a frame: H1 loses at
-       most that frame and the one in its TX path, and the host queue
-       discards no head frame
+     - A tx reset while 300-byte frames from A1 and B1 wait in the host
+       queue toward H1 at 100 Mb/s, landing 2 us before the end of a frame:
+       H1 loses at most that frame and the one in its TX path, and the host
+       queue discards no head frame
      - Section 3.1, interface section 7
    * - top_tx_reset_no_late_frame
      - H2 sends bursts of sixty 64-byte class 0 frames to A2 alone at

@@ -88,6 +88,11 @@ class, within nine cycles. A counter read waits, from its second cycle, for
 a cycle in which no counter of the queue is incremented. That comes within
 a few cycles, because a queue counts at most one frame in two cycles.
 
+A frame that an egress queue is reading out when the MAC's tx_up falls is
+read to its end without a word reaching the MAC (specification section
+3.3). Its pages stay in USED until then, and it is not counted in
+DISCARDED.
+
 The egress pool holds 20 KB (640 pages, ten EBRs) and the host pool 16 KB
 (512 pages, eight EBRs). The egress pool uses two more EBRs, which hold each
 page's link and frame-list entry in one 36-bit word. The host pool uses one

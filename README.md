@@ -78,7 +78,7 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| Specification, interface document, review table (R1 to R10, S1 to S3, T1 to T12, U1 to U3, H1 to H3) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
+| Specification, interface document, review table (R1 to R10, S1 to S3, T1 to T12, U1 to U3, H1 to H3, L1 to L6) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
 | Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 59 s; recovery_pipe 469,300, pipe_pairs 545,224, pipe_handles 1,639,100 and pipe_time 2,230,904 states, each within 44 s beside the other release runs; five seeded faults caught | 6d43f68 release run for the searches; seeded faults c5cf8b3 and 58008f9, doc/recovery_model.rst |
 | Reference model unit tests | pass | hand-worked case files and a nanosecond scan of the gate queries | `refmodel_unit`, `refmodel_gate_scan` |
 | CI suite (`make test` within `.ci/run`) | pass | 204 run, 203 passed, 0 failed, 1 listed miss (`sched_cbs_mode_credit`) | clean clone of d8cf0fb, empty HOME, `bash .ci/run` |
@@ -372,11 +372,14 @@ this one list.
     `rel_postroute_lane` in tests/known_failures.txt reads the 20 lines
     that flow/postroute.sh prints, so a hold miss outside them would not
     be seen by it.
-26. `top_smoke` stops at time 0 with seed 4 (`build/tb/top/Vtb --test
-    top_smoke --seed 4`) on the pending-count assertion of tsn_mac_regs,
-    and with seed 7 on the assertion of tsn_page_pool that a link and a
-    frame-list write never share a cycle, in lane 1's host queue. Both fire
-    on the random register values before reset asserts. CI runs seed 1.
+26. Most seeds of the top-level testbench stop at time 0 on an RTL
+    assertion that fires on the random register values before reset
+    asserts. Of seeds 1 to 20 at e426a35, only 1, 2, 3, 12, 16, 17 and 19
+    run; the others stop in their first evaluation, in every test, on
+    assertions of tsn_async_fifo (r_running against the read mode),
+    tsn_sched_select (a completion between a question and its answer),
+    tsn_page_pool (a link and a frame-list write in one cycle) or
+    tsn_mac_regs (the pending count). CI runs seed 1.
 27. **Held frames (specification section 9.2).** A question that reaches
     the selection while a hold of the decision is in force waits for it
     to end, so that a lowered limit or a time step reaches the room first
@@ -385,10 +388,27 @@ this one list.
     FIFO's cut reaches it, so the held frame starts and ends with TX_ER a
     few cycles later. The same race existed through the enable's reset
     value before the question was added.
-28. Found in review and not simulated: a frame dequeued within about six
-    core cycles before tx_up falls (a tx reset) can be written whole into
-    the TX FIFO's next session and sent, while the selection has cleared
-    its count of outstanding frames. Its tx_done then removes the record
-    of the next frame dequeued and leaves the count one short, so a
-    held-frame check of that next frame would judge the wrong class and
-    length, and the selection could let a third frame into the TX path.
+28. **Host ports lose more than two frames in a tx reset with short
+    frames** (review row L2). A host port loses the frame on the wire and
+    every frame with words in its TX FIFO and the MAC's word buffer (33
+    words). A probe, not kept as a test, lost 3 frames of 60 bytes, 4 of
+    54 bytes and 5 transmit reports in one reset at 1000 Mb/s; six is the
+    bound by reasoning. The host queue keeps no count of frames in its TX
+    path. `top_tx_reset_host_keeps_queue` checks two only with 300-byte
+    frames at 100 Mb/s.
+29. Found by reasoning and not simulated (review row L4): a TX MAC starts a
+    frame without waiting for its completion FIFO to run, and a frame that
+    starts first writes no completion. Its scheduler would then count it
+    for ever, and tx_check would never fall after a later disable, so the
+    port would stop dequeuing until the next tx reset. After a tx reset the
+    completion FIFO ran 43 tx cycles ahead of the first frame in the one
+    run measured.
+30. Frames lost in the TX path by a tx reset are counted only in DEQUEUED
+    and charged to their class's credit, and a port stays idle up to about
+    6.5 us after tx_up returns while the egress queue reads a lost
+    1528-byte frame out. A probe at 100 Mb/s saw TX_FRAMES count a frame
+    whose last FCS byte the reset cut in the output registers (review row
+    L5).
+31. The selection's check for a completion with no frame outstanding
+    (a simulation `$error`) does not catch a stale completion that arrives
+    while a later frame is counted (review row L6).
