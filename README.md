@@ -79,12 +79,13 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
 | Specification, interface document, review table (R1 to R10, S1 to S3, T1 to T12, U1 to U3, H1 to H3, L1 to L6) | written, checked by `doc_check` | every registered test is in the test plan | `make test` |
-| Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 59 s; recovery_pipe 469,300, pipe_pairs 545,224, pipe_handles 1,639,100 and pipe_time 2,230,904 states, each within 44 s beside the other release runs; five seeded faults caught | 6d43f68 release run for the searches; seeded faults c5cf8b3 and 58008f9, doc/recovery_model.rst |
+| Murphi models of recovery (`make model`) | pass; every seeded fault caught | recovery_msg 5,783,556 states in 60 s; recovery_pipe 469,300 (9 s), pipe_pairs 545,224 (13 s), pipe_handles 1,639,100 (60 s) and pipe_time 2,230,904 states (36 s) beside the other release runs; five seeded faults caught | a32ae08 release run for the searches (the same state counts at 6d43f68); seeded faults c5cf8b3 and 58008f9, doc/recovery_model.rst |
 | Reference model unit tests | pass | hand-worked case files and a nanosecond scan of the gate queries | `refmodel_unit`, `refmodel_gate_scan` |
-| CI suite (`make test` within `.ci/run`) | pass | 204 run, 203 passed, 0 failed, 1 listed miss (`sched_cbs_mode_credit`) | clean clone of d8cf0fb, empty HOME, `bash .ci/run` |
-| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | 20 min 4 s at d8cf0fb, beside the seeds of a release run | clean clone of d8cf0fb, empty HOME, `bash .ci/run` |
-| Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent | tests/mutants.tsv, clean clone of d8cf0fb, empty HOME, `bash .ci/run` |
-| Whole-design synthesis (`make synth`) | fits | 68,699 LUT sites (82.1 %: 47,079 LUT4, 7,974 CCU2C, 1,418 DPR16X4), 45,033 FFs (53.8 %), 195 of 208 DP16KD, 2 MULT18X18D; 63 local reset registers, the largest on 1,155 flip-flops | 6d43f68 release run |
+| CI suite (`make test` within `.ci/run`) | pass | 208 run, 207 passed, 0 failed, 1 listed miss (`sched_cbs_mode_credit`) | clean clone of 674b689, empty HOME, `bash .ci/run` |
+| Whole CI run (`bash .ci/run`: install, lint, tests beside synthesis and pack, planted faults) | pass | 20 min 11 s at 674b689, beside a release run | clean clone of 674b689, empty HOME, `bash .ci/run` |
+| Planted faults (`make mutants`) | pass | 4 of 5 caught, M002 listed as equivalent | tests/mutants.tsv, clean clone of 674b689, empty HOME, `bash .ci/run` |
+| Whole-design synthesis (`make synth`) | fits | 68,720 LUT sites (82.2 %: 47,100 LUT4, 7,974 CCU2C, 1,418 DPR16X4), 45,021 FFs (53.8 %), 195 of 208 DP16KD, 2 MULT18X18D; 63 local reset registers, the largest on 1,155 flip-flops | a32ae08 release run |
+| Whole-design synthesis before the loss at a tx reset | fits | 68,699 LUT sites (82.1 %), 45,033 FFs, 195 DP16KD | 6d43f68 release run |
 | Whole-design synthesis before the held-frame check and the registered FIFO flags | fits | 67,191 LUT sites (80.3 %), 44,202 FFs, 195 DP16KD | 12f6bb1 release run |
 | Whole-design synthesis before the async FIFO handshake, the window rule and the port_up split | fits | 65,816 LUT sites (78.7 %), 43,716 FFs, 195 DP16KD; 68,832 TRELLIS_COMB after packing (82 %); 22,869 flip-flops on 337 LSR nets; 948 register-copy bits | 0abc334 |
 | Whole-design synthesis before the register copies and the small clears | fits | 65,349 LUT sites (78.1 %), 43,368 FFs, 195 DP16KD, 592 LSR nets | 72205a0 |
@@ -92,25 +93,26 @@ are in runs/; the CI suite's own log is written to build/tests/ci/.
 | Whole-design synthesis at the start of the routing work | fits, does not route | 62,032 LUT sites (74.2 %), 68,582 TRELLIS_COMB (82 %) after packing | 3ffb535, runs/pnr_full_3ffb535.md |
 | Whole-device routing, RTL of f143d26 with the floorplan | routed on seeds 1 to 4, bitstreams packed | router2 converged at iterations 112, 129, 123 and 110; routed crossing check 247 groups within bounds on every seed; timestamp transfer error at most 12.42 ns (16) | netlist of f143d26 with the netlist pass of 2ab1988, flow of 27b14e7, runs/pnr_floorplan.md |
 | Whole-device clocks, RTL of f143d26 with the floorplan | missed | clk_core 61.39 to 63.07 MHz (78.125), clk_tx 88.15 to 96.45 MHz (125), h_rxc[1] 118.39 to 121.08 MHz on seeds 1, 2 and 4 (125); seed 3 meets every RX clock | same runs; second analysis with every sink routed (aa91e7d) |
-| Whole-device routing, current RTL | not converged | release run of 6d43f68: seeds 1 to 4 diverged, least overuse 6,233, 5,641, 4,983 and 5,641 wires, stopped by route_watch.py at 48,935, 54,496, 34,338 and 34,378; 12f6bb1: least 2,079, 2,192, 2,582 and 1,355; 367a80c: least 1,038, 1,118, 975 and 517; ec200eb: least 910, 2,707, 1,417 and 1,390. Closure attempts 1 to 4 (238e4e5 to 03cfd99) in runs/pnr_closure.md, best least overuse 290 (03cfd99, seed 2) | runs/release_6d43f68.md, runs/release_12f6bb1.md, runs/pnr_closure.md |
+| Whole-device routing, current RTL | not converged | release run of a32ae08: seeds 1 to 4 diverged, least overuse 3,842, 5,862, 5,247 and 4,586 wires, stopped by route_watch.py at 23,020, 54,365, 39,918 and 47,021; 6d43f68: seeds 1 to 4 diverged, least overuse 6,233, 5,641, 4,983 and 5,641 wires, stopped by route_watch.py at 48,935, 54,496, 34,338 and 34,378; 12f6bb1: least 2,079, 2,192, 2,582 and 1,355; 367a80c: least 1,038, 1,118, 975 and 517; ec200eb: least 910, 2,707, 1,417 and 1,390. Closure attempts 1 to 4 (238e4e5 to 03cfd99) in runs/pnr_closure.md, best least overuse 290 (03cfd99, seed 2) | runs/release_a32ae08.md, runs/release_6d43f68.md, runs/release_12f6bb1.md, runs/pnr_closure.md |
 | Out-of-context timing, network and host MAC (rx and tx 166, core 104 MHz) | met on seeds 1 and 2 | ac3e07d: network RX 191.39 and 176.03, tx 176.90 and 185.01, core 127.63 and 130.07 MHz; host RX 184.20 and 198.77, tx 198.85 and 196.23, core 128.90 and 126.28 MHz. The network MAC's tx clock missed at 3d45846 (161.81 and 151.49 MHz) | runs/ooc_mac.md |
 | Out-of-context timing, vector recovery (104 MHz) | met on seeds 1 and 2 | 121.20 and 124.95 MHz | 852758f, runs/ooc_recovery.md |
 | Out-of-context timing, scheduler (104 MHz) | met on seeds 1 and 2 | whole scheduler with the held-frame question of 9653d4e 117.62 and 111.05 MHz (the same RTL as ac3e07d); with the window rule of c8c17bc 115.17 and 112.69 MHz; gate engine 139.35 and 138.33 MHz at ee7901d | runs/ooc_sched.md |
 | Selection loop, any change to a fresh decision (`sched_loop_*`) | met | at most 7 cycles from a dequeue, 3 from a head arrival, 1 from a gate opening or closing, 4 from a credit reaching zero, 2 from a class-mode change, against 7 | bf8bdb3, `sched_loop_*` |
-| Out-of-context timing, egress and host queues (104 MHz) | met on seeds 1 and 2 | egress 108.26 and 123.87, host 111.15 and 119.96 MHz | 4f323a1, runs/ooc_lane.md |
+| Out-of-context timing, egress and host queues (104 MHz) | met on seeds 1 and 2 | egress with the tx_up loss of c494265 120.76 and 113.90 (114.40 and 112.42 at dc02579); host 111.15 and 119.96 MHz at 4f323a1 | c494265, dc02579 and 4f323a1, runs/ooc_lane.md |
 | Out-of-context timing, time base (tx 166, core 104 MHz) and tagger (104 MHz) | met on seeds 1 to 3 | time base tx 183.55, 179.47, 172.86 and core 146.89, 147.56, 135.52 MHz; tagger 117.2, 113.1, 121.1 MHz | be0fb14 and 41368d5, runs/postroute_checks.md, runs/ooc_sys.md, runs/ooc_lane.md |
-| Line rate with maximum frames (`rel_line_rate_1522`) | pass | RX FIFO peak 531 words against the 539-word budget, no overflow; host RX FIFO peak 3 of 32 words | 6d43f68 release run; 12f6bb1 and earlier |
-| Line rate with 64-byte frames and in one class (`rel_line_rate_64`, `rel_line_rate_one_class`) | pass | | 6d43f68 release run; 12f6bb1 and earlier |
-| 200 us closed window at 60 % load (`rel_closed_window_200us`) | pass | no gate violation, least slack 941 ns | 6d43f68 release run; 12f6bb1 and earlier |
-| CBS accuracy over 10 ms (`rel_cbs_accuracy_10ms`) | pass | -0.078 % and +0.027 % at 1000 Mb/s, +0.128 % at 100 Mb/s | 6d43f68 release run; the same at 12f6bb1 and 03cfd99 |
-| No frame crosses a gate close after a port disable (`top_disable_held_*`, `sched_held_question`, `mac_net_held_question`) | pass | a frame held across a disable is dropped and counted in WINDOW_DROPS when it no longer fits (enable 10 us into the closed window, 736 ns before the close) and leaves 214 ns after an enable 30 us into its window; no frame behind a dropped one crosses the close at the derived start delay and guard band | CI suite at 6d43f68, specification section 9.2 |
+| Line rate with maximum frames (`rel_line_rate_1522`) | pass | RX FIFO peak 531 words against the 539-word budget, no overflow; host RX FIFO peak 3 of 32 words | a32ae08 release run; 6d43f68, 12f6bb1 and earlier |
+| Line rate with 64-byte frames and in one class (`rel_line_rate_64`, `rel_line_rate_one_class`) | pass | | a32ae08 release run; 6d43f68, 12f6bb1 and earlier |
+| 200 us closed window at 60 % load (`rel_closed_window_200us`) | pass | no gate violation, least slack 941 ns | a32ae08 release run; 6d43f68, 12f6bb1 and earlier |
+| CBS accuracy over 10 ms (`rel_cbs_accuracy_10ms`) | pass | -0.078 % and +0.027 % at 1000 Mb/s, +0.128 % at 100 Mb/s | a32ae08 release run; the same at 6d43f68, 12f6bb1 and 03cfd99 |
+| No frame crosses a gate close after a port disable (`top_disable_held_*`, `sched_held_question`, `mac_net_held_question`) | pass | a frame held across a disable is dropped and counted in WINDOW_DROPS when it no longer fits (enable 10 us into the closed window, 736 ns before the close) and leaves 214 ns after an enable 30 us into its window; no frame behind a dropped one crosses the close at the derived start delay and guard band | CI suite at 674b689, specification section 9.2 |
+| No frame starts after a tx reset while the gates are closed (`top_tx_reset_no_late_frame`, `unit_egress_tx_reset`) | pass | 24 soft tx resets across the 672 ns period of 64-byte frames on A2: none of the frames dequeued before a reset starts after it, at most 2 lost per reset; on the RTL of dc02579 two or three stale frames per run left whole while every gate was closed, on six seeds | CI suite at 674b689, specification section 3.3 |
 | Latency, host to both ports (`top_latency_limits`) | within the 4 us and 1 us limits | 0.85 us at 1000 Mb/s, worst 1.48 us, copies at most 0.65 us apart | 5ddbe16, specification section 14.3 |
-| Line coverage of the top-level testbench (`rel_top_line_coverage`) | 91.00 % | 3,583 of 3,915 lines | 6d43f68 release run (3,492 of 3,822 at 12f6bb1) |
-| Netlist smoke test (`rel_netlist_smoke`) | pass, on the flat netlist that nextpnr places | top_smoke on build/synth/palomar_top.json built flat with Verilator: build 857 s beside the release run (limit 3,600 s); a changed gate is caught (`rel_netlist_smoke_catches_gate`) | 6d43f68 release run; 763 s at 12f6bb1 |
-| Release run (`make release` on a clean clone) | ran; make exited 2 on the seeds | about 71 min beside a CI run; lint, synthesis, CI suite (203 passed, 1 listed miss), release suite (15 passed, 2 listed misses), models pass; no seed routed, so no bitstream. The runs of 9653d4e, 3ee0dd1 and ac3e07d failed the lane cut's clk_tx, which led to the fixes of 3ee0dd1, ac3e07d and 6d43f68 | 6d43f68, runs/release_6d43f68.md; 12f6bb1, runs/release_12f6bb1.md; v1.0 at 03cfd99, runs/release_03cfd99.md |
-| Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no unknown output and no unknown control signal between the units over 32,000 samples; the run without reset is caught. It failed at 367a80c, whose FIFO read side sampled the unreset write pointers in the cycle of the offer | 6d43f68 release run; 12f6bb1 |
-| Routed crossing and timestamp checks on the partial cut (`rel_postroute_partial`) | pass | 74 crossing groups within bounds, timestamp error 9.29 and 9.27 ns against 16, every clock of the cut met (clk_core 90.86, clk_tx 134.86 MHz); the cuts are synthesized with flow/synth.tcl since 6d43f68 | 6d43f68 release run |
-| Routed crossing and timestamp checks on the lane cut (`rel_postroute_lane`) | crossings pass, clk_core misses (listed) | 108 crossing groups within bounds; clk_core 63.56 MHz (78.125), clk_tx 140.43 MHz (125), every RX clock met | 6d43f68 release run; 70.32 MHz at 12f6bb1 |
+| Line coverage of the top-level testbench (`rel_top_line_coverage`) | 91.00 % | 3,599 of 3,920 lines | a32ae08 release run (3,583 of 3,915 at 6d43f68) |
+| Netlist smoke test (`rel_netlist_smoke`) | pass, on the flat netlist that nextpnr places | top_smoke on build/synth/palomar_top.json built flat with Verilator: build 1,377 s beside the release run (limit 3,600 s); a changed gate is caught (`rel_netlist_smoke_catches_gate`) | a32ae08 release run; 857 s at 6d43f68 |
+| Release run (`make release` on a clean clone) | ran; make exited 2 on the seeds | about 71 min beside a CI run; lint, synthesis, CI suite (207 passed, 1 listed miss), release suite (15 passed, 2 listed misses), models pass; no seed routed, so no bitstream | a32ae08, runs/release_a32ae08.md; 6d43f68, runs/release_6d43f68.md; 12f6bb1, runs/release_12f6bb1.md; v1.0 at 03cfd99, runs/release_03cfd99.md |
+| Four-state run after reset (Icarus, `rel_fourstate_after_reset`) | pass | no unknown output and no unknown control signal between the units over 32,000 samples; the run without reset is caught. It failed at 367a80c, whose FIFO read side sampled the unreset write pointers in the cycle of the offer | a32ae08 release run; 6d43f68 |
+| Routed crossing and timestamp checks on the partial cut (`rel_postroute_partial`) | pass | 74 crossing groups within bounds, timestamp error 9.29 and 9.27 ns against 16, every clock of the cut met (clk_core 90.86, clk_tx 134.86 MHz); the cuts are synthesized with flow/synth.tcl since 6d43f68 | a32ae08 release run; the same at 6d43f68 |
+| Routed crossing and timestamp checks on the lane cut (`rel_postroute_lane`) | crossings pass, clk_core misses (listed) | 108 crossing groups within bounds; clk_core 70.76 MHz (78.125), clk_tx 138.70 MHz (125), every RX clock met | a32ae08 release run; 63.56 MHz at 6d43f68 |
 
 ## Known issues
 
@@ -137,16 +139,18 @@ this one list.
    up to 90.04 MHz). The RTL of 12f6bb1 (the async FIFO handshake, the
    window rule and the port_up split) was 1,375 LUT sites larger than
    03cfd99 and routed worse, every seed diverging with least overuse
-   1,355 to 2,582 wires (runs/release_12f6bb1.md). The RTL of this release
-   (6d43f68, with the held-frame check) is 1,508 LUT sites larger again,
-   and in its release run every seed diverged earlier, from least overuse
-   6,233, 5,641, 4,983 and 5,641 wires at iterations 16 to 20
-   (runs/release_6d43f68.md). Its routed cuts, synthesized as the device
+   1,355 to 2,582 wires (runs/release_12f6bb1.md). The RTL of 6d43f68,
+   with the held-frame check, is 1,508 LUT sites larger again, and in its
+   release run every seed diverged earlier, from least overuse 4,983 to
+   6,233 wires at iterations 16 to 20 (runs/release_6d43f68.md). The
+   current RTL (a32ae08, 21 LUT sites more) diverged from least overuse
+   3,842, 5,862, 5,247 and 4,586 wires at iterations 18 to 21
+   (runs/release_a32ae08.md). Its routed cuts, synthesized as the device
    is: the partial cut meets every clock, the lane cut misses clk_core at
-   63.56 MHz on a path from the head entry of one completion FIFO through
-   the report arbiter into the other port's TX counters, 12.76 of 15.73 ns
-   of it routing. What limits the device is its fill (82.1 % of its LUT
-   sites before packing), the control
+   70.76 MHz on a path from one port's speed register in its MAC, placed
+   54 rows away, through that port's selection into its queue's discard
+   logic, 11.80 of 14.13 ns of it routing. What limits the device is its
+   fill (82.2 % of its LUT sites before packing), the control
    registers' resets on 63 fabric nets of up to 1,155 pins, and half the
    flip-flops not paired with their LUT. `rel_postroute_full` and
    `rel_postroute_lane` are listed misses, no bitstream of the current RTL
@@ -195,8 +199,8 @@ this one list.
    moves (6051ee9), recovery 1,774 per lane against 1,600. Earlier area
    passes missed their own targets (gate engine 1,907 for 1,300, register
    block 635 for 500, recovery 1,762 for 1,700), and runs/ooc_sched.md and
-   runs/ooc_recovery.md say why. make synth reports 68,699 LUT sites at
-   6d43f68 (82.1 %), against 67,191 at 12f6bb1, 65,349 at 72205a0 and
+   runs/ooc_recovery.md say why. make synth reports 68,720 LUT sites at
+   a32ae08 (82.2 %), against 68,699 at 6d43f68, 67,191 at 12f6bb1, 65,349 at 72205a0 and
    57,818 at 25ea0e7. The check of held frames adds 163 LUTs to each
    scheduler (runs/ooc_sched.md).
 6. **Frame preemption exceeds the tenth of the first release in LUT
