@@ -525,8 +525,10 @@ the queue's refill, and the five release tests above passed again at
 of the RTL lines. rel_netlist_smoke and rel_fourstate_after_reset were not
 run at a0774bd. The tests of rows H1 and H2 passed in the CI suite at
 commit 25aba77, and H1's two tests failed on the RTL of 519311f, before
-its fix. The state of each row's covering tests is given in the following
-table.
+its fix. The tests of rows L1 and L3 passed in the CI suite on a clean
+clone of commit 674b689, and top_tx_reset_no_late_frame failed on the RTL
+of dc02579, before the fix of L1, on seeds 1, 2, 3, 12, 16 and 17. The
+state of each row's covering tests is given in the following table.
 
 .. list-table::
    :header-rows: 1
